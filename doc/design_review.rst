@@ -1,0 +1,263 @@
+.. ============================================================================
+.. design_review.rst  Review findings, fixes and covering tests
+.. ============================================================================
+
+==========================
+Lenzburg-SHP Design Review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. Each finding was shown with a failing
+case and has been fixed in the Lenzburg-SHP Shaper Specification. The
+findings of the first review are listed below. The last column gives the
+state of the covering test or run, and "planned" means that it has not yet
+been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - A bank's last eligible tunnel departs, and its requeue is still on
+       the way back when the bank ends its loop without a candidate. The
+       selector sees nothing eligible and jumps V to a slow tunnel's start
+       tag. The returning tunnel is filed far behind V, and the slow tunnel
+       is served about as often as the fast one instead of 500 times less.
+       An activation still in the crossbar or tag pipeline during a jump
+       likewise becomes eligible far too early, and a jump could move V
+       back.
+     - high
+     - V jumps only while no candidate is eligible, no departure awaits its
+       requeue, and no event is on its way through the top or a bank. A
+       jump only moves V later. S4 later replaced the wait for requeues by
+       a bound.
+     - Bench run with two tunnels of inverse weights 2 and 1,000 in
+       different banks, with the ratio of departures checked against the
+       model. Bench case with an activation arriving as the last eligible
+       tunnel departs.
+     - planned
+   * - DR-02
+     - The fine shaping wheel's current bucket has moved 20 buckets ahead
+       to a slow tunnel. A fast tunnel requeued into the bucket of V looks
+       to lie beyond the fine span and is filed in a coarse bucket behind
+       the coarse current bucket. It is found only after the slow tunnel
+       has left, about 30 ms later.
+     - high
+     - A current bucket never passes the bucket of V. A tag before the fine
+       current bucket is filed in that bucket, and only a tag beyond the
+       fine span goes to the coarse wheel. A shaping coarse bucket that V
+       enters is refiled.
+     - Bench case with a slow tunnel holding the first bucket and a fast
+       tunnel requeued behind it, at BUCKETS 256 and 1,024, with the
+       departure order checked against the model.
+     - planned
+   * - DR-03
+     - Candidate C is alone in its bucket. Tunnel X is filed into the same
+       bucket and linked behind C through the candidate register's copy of
+       the link. A better tunnel then displaces C without a grant, and the
+       link copy is lost. When C departs later its table link is empty, and
+       X is in no list.
+     - high
+     - A candidate that leaves the register without a grant has its whole
+       entry written back with the link copy.
+     - Bench case with an insertion behind the candidate and a withdrawal,
+       followed by a full drain in which all tunnels are accounted for.
+     - planned
+   * - DR-04
+     - A tunnel that drained long ago, or whose entry holds data from
+       before a reset, is activated. Its stored F reads as ahead of V
+       through the compare window, so S is set up to 2^39 ahead and the
+       tunnel waits for seconds. A reset sweep of the state field alone is
+       not possible without a write mask, and would leave W at 0.
+     - high
+     - A fourth state, idle-stale, makes an activation take S = V. The reset
+       sweep writes whole entries as idle-stale with the default W. The idle
+       scrub marks an idle entry stale once its F precedes V. A write of
+       W = 0 is refused.
+     - Bench run that activates a tunnel after V has passed its old F by
+       more than 2^39 (by a large inverse weight), and after a core reset
+       in mid-traffic. Register test that writes W = 0.
+     - planned
+   * - DR-05
+     - Tunnel T drains (a requeue of length 0) and is activated in the next
+       cycle. The activation reads T's state before the requeue's
+       write-back lands, finds it in flight and is dropped, so T stays idle
+       while the queue manager holds its frame. Two activations of an idle
+       tunnel can also both pass, and a register write of W can overwrite
+       an event's update.
+     - high
+     - An event or register access for a tunnel between another access's
+       table read and write-back is held until that write lands. An
+       activation and a requeue for one bank in one cycle are queued
+       requeue first.
+     - Bench case with a requeue of length 0 and an activation of the same
+       tunnel at every distance from 0 to 8 cycles. Same-cycle activation
+       and requeue. Register write of W during traffic on that tunnel.
+     - planned
+   * - DR-06
+     - A tunnel reaches the scheduling calendar with F = 400 while
+       V = 1,100. Its F - V is negative and, compared as an unsigned number,
+       loses to every candidate whose F follows V.
+     - medium
+     - The four differences are compared as signed 40-bit numbers.
+     - Bench case with a candidate whose F precedes V, checked against the
+       model.
+     - planned
+   * - DR-07
+     - With a 12-cycle loop, four banks give exactly one departure per 3.0
+       cycles. A withdrawal costs a bank about 4 cycles, so one withdrawal
+       in ten departures gives 3.1 cycles and misses the target.
+     - high
+     - The loop is designed at 10 cycles for all four banks, against the limit
+       of 12.
+     - Workload run printing departure_interval_cycles with mixed weights
+       that cause withdrawals. Single-bank runs printing commit_loop_cycles
+       and commit_loop_spread_cycles.
+     - planned
+   * - DR-08
+     - The 48 macros draw 192 mW. Fed through one source point per bump at
+       a 50 um pitch, and scaled from drops measured on this kit, the top
+       alone drops 3.0 to 3.8%, above both a 2% share and the whole 3%
+       limit.
+     - high
+     - The top is fed through source points along the straps under each
+       16 um pad. The limit is shared as 2.4% for the top and 0.6% for each
+       partition.
+     - Sign-off IR check at shp_top and shp_bank, and the project's own sum
+       of the two levels' drops.
+     - planned
+   * - DR-09
+     - Each table macro has all its pins on one 84 um side. Four macros
+       need 336 um of outer edge to face the logic, which is more than a
+       bank's outer edges offer, so at most two can face it.
+     - medium
+     - The table macros stand in two facing pairs (R0 and MY), each pair
+       sharing a pin channel of about 10 um that opens toward the logic. The
+       outline includes the channels and halos.
+     - Floorplan check script (macro orientation, pin channel width) and
+       global route overflow at the bank.
+     - planned
+   * - DR-10
+     - Shares of 20%, 60% and 20% leave nothing for the 25 ps uncertainty
+       and 5% OCV. A top clock tree balanced to the partitions' clock pins
+       leaves a bank's flops about 300 ps later than those of the top and
+       the selector, which costs 150 to 300 ps of hold delay on each of
+       about 320 nets.
+     - medium
+     - Shares of 20%, 50% and 20% with 10% kept back. The top tree is
+       balanced to each partition's register latency from its timing view.
+     - Flat timing across both levels with extracted parasitics, setup and
+       hold, in both modes.
+     - planned
+   * - DR-11
+     - The 283,000 cells of the estimate are synthesized cells, and leave
+       2.5% for placement against a placed total of 290,000. Hold buffers
+       at the SRAM inputs and tree and repair buffers add 15 to 25%, so
+       BUCKETS = 1,024 would land near 340,000 placed cells.
+     - medium
+     - The placement overhead is measured on the first placed run, and
+       BUCKETS is set from it. 512 is expected.
+     - First synthesis and first placed run, recorded in runs/ with the
+       cell counts of each level.
+     - planned
+   * - DR-12
+     - A per-tunnel read A waits in a bank when a register port reset alone
+       clears the front end, and a new write B is raised. The core then
+       answers A, reg_ack rises with A's data as the result of B, and B is
+       never written. The core can also read an address while the reset
+       changes it.
+     - medium
+     - The core copies address and data when it takes a request. A request
+       that falls before acknowledge is completed or drained without
+       acknowledge before the next is taken. The register port reset's
+       minimum length covers the crossing.
+     - Bench run with a register port reset alone in each cycle of a
+       register transfer, followed by an access in the first cycle after
+       the reset ends.
+     - planned
+
+2 Second review
+===============
+
+A second review of the plan as fixed found the five further cases listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - One bank holds a fast tunnel among 500 slow ones. With fine buckets
+       about 2^20 byte times wide, many finish tags fall into one bucket,
+       which is served in list order rather than by F, so the fast tunnel
+       waits behind slow ones and loses its share.
+     - high
+     - FINE_SHIFT = 10 makes a fine bucket 1,024 byte times wide. A tag
+       beyond the coarse span is parked in the coarse bucket farthest ahead
+       and refiled when V enters it. Scheduling coarse buckets are refiled
+       into the fine wheel in the same way.
+     - Bench case with one fast tunnel among 500 slow ones in one bank.
+     - planned
+   * - S2
+     - A register access to the bank's current candidate waits for the
+       candidate to leave the register. When that candidate is a shaping
+       head waiting for a jump, the waiting access keeps the bank's pending
+       flag up, so the jump never comes, the candidate never leaves and the
+       shaper stops.
+     - high
+     - Register reads and writes of the current candidate are served from
+       the candidate register, and invalid events for it are dropped
+       there, without waiting.
+     - Bench case with register reads and writes of the current candidate
+       and an activation of it.
+     - planned
+   * - S3
+     - After a core reset the queue manager returns requeues for
+       departures issued before it. They find their tunnels idle-stale and
+       are dropped, but each still returns rq_done, so the selector's count
+       of departures awaiting their requeues falls below the true number. A
+       jump can then pass a requeue that is still on its way.
+     - high
+     - A bank raises rq_done only for a requeue that matched an in-flight
+       tunnel.
+     - Bench case with stray requeues after a core reset.
+     - planned
+   * - S4
+     - The tunnels' rates add up to half of line rate. After each departure
+       a bank has nothing eligible until the requeue has made the round
+       trip through the queue manager, and a jump waits for it. The line
+       idles for that round trip after each frame, and the departure rate
+       falls far below the configured rates.
+     - high
+     - The jump is bounded by the finish tags of the outstanding
+       departures, kept in a table of 16 for each bank in the selector,
+       instead of waiting for their requeues. A bank can present its
+       earliest shaping head for a grant together with the jump.
+     - Bench run with 4,096 tunnels at half of line rate.
+     - planned
+   * - S5
+     - A run of jumps moves V far faster than the idle scrub covers the
+       table. An idle entry's F then falls more than 2^39 behind V before
+       the scrub reaches it, reads as ahead of V, and the next activation
+       of that tunnel waits for seconds.
+     - high
+     - The scrub guard ends an epoch when all banks have finished a whole
+       scrub pass, and no jump moves V beyond 2^36 past the V at the start
+       of the epoch.
+     - Bench case with jumps near 2^36.
+     - planned

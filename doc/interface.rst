@@ -1,0 +1,417 @@
+.. ============================================================================
+.. interface.rst  Shaper ports, registers and ordering rules
+.. ============================================================================
+
+==============================
+Lenzburg-SHP Shaper Interface
+==============================
+
+1 Function at the ports
+=======================
+
+The shaper takes activations and requeues from the queue manager and
+answers with departures. An activation reports a tunnel that has become
+backlogged, with the length of its head frame. A departure names the tunnel
+whose head frame is to be sent next. For each departure the queue manager
+returns exactly one requeue, which carries the length of the tunnel's new
+head frame, or 0 when the tunnel has drained. The egress returns credit in
+bytes, and departures are issued only while the credit count is above 0. A
+register port on its own clock gives access to the configuration, the
+status, the counters and the table entry of each tunnel.
+
+The scheduling rules, the sustained departure rate and the commit loop are
+given in the Lenzburg-SHP Shaper Specification, sections 2 and 4.
+
+
+2 Ports
+=======
+
+The ports of shp_top are listed below. Each input is registered by a flop
+near its pin, and each output is driven by a flop. Inputs are sampled on
+the rising edge of their clock, and outputs change only after a rising
+edge.
+
+=============  ===  =====  =======  ====================================================
+Port           Dir  Width  Clock    Function
+=============  ===  =====  =======  ====================================================
+clk            in   1               core clock
+rst_n          in   1      async    core reset, active low
+reg_clk        in   1               register port clock
+reg_rst_n      in   1      async    register port reset, active low
+act_valid      in   1      clk      activation offered
+act_ready      out  1      clk      activation can be taken
+act_data       in   32     clk      activation word
+rq_valid       in   1      clk      requeue offered
+rq_ready       out  1      clk      requeue can be taken
+rq_data        in   32     clk      requeue word
+dep_valid      out  1      clk      departure offered
+dep_ready      in   1      clk      departure can be taken
+dep_data       out  16     clk      departure word
+egr_credit     in   16     clk      bytes of egress credit returned in this cycle
+reg_req        in   1      reg_clk  register request
+reg_write      in   1      reg_clk  1 for a write, 0 for a read
+reg_addr       in   16     reg_clk  word address
+reg_wdata      in   32     reg_clk  write data
+reg_ack        out  1      reg_clk  register acknowledge
+reg_rdata      out  32     reg_clk  read data, valid while reg_ack is 1
+scan_en        in   1               scan shift enable
+scan_mode      in   1               scan mode, bypasses the reset synchronizers
+scan_in        in   41     clk,     scan chain inputs
+                           reg_clk
+scan_out       out  41     clk,     scan chain outputs
+                           reg_clk
+=============  ===  =====  =======  ====================================================
+
+In functional mode scan_en and scan_mode must be 0. The scan chains and
+their clocks are given in the Lenzburg-SHP Shaper Specification, section 9.
+
+
+3 Queue-manager interface
+=========================
+
+3.1 Transfers
+-------------
+
+The activation, requeue and departure ports use the same valid and ready
+rules:
+
+- a transfer takes place at a rising edge of clk at which valid and ready
+  are both 1
+- once valid is 1, it stays 1 and the data stay unchanged until the
+  transfer
+- ready can change in any cycle, and the receiver may hold it low for any
+  time
+
+act_ready and rq_ready are flop outputs and do not depend on act_valid,
+act_data, rq_valid or rq_data in the same cycle. They are low while the
+core is in reset or its reset sweep runs, and while the input buffers are
+full. The queue manager may hold dep_ready low for any time. Departures
+then wait in the shaper, the selector stops granting when its departure
+queue is full, and no departure is lost.
+
+3.2 Formats
+-----------
+
+Activation and requeue words have the format below.
+
+=======  ========  ==============================================
+Bits     Field     Content
+=======  ========  ==============================================
+[31:16]  length    frame length L in bytes
+[15:0]   tunnel    tunnel number
+=======  ========  ==============================================
+
+A tunnel number has the fields below. A departure word is the 16-bit
+tunnel number of the departing tunnel, with the base taken from CONFIG.
+
+=======  ===========  ==============================================
+Bits     Field        Content
+=======  ===========  ==============================================
+[15:12]  base         must equal CONFIG.TUNNEL_BASE
+[11:2]   index        local index within the bank
+[1:0]    bank         bank that owns the tunnel
+=======  ===========  ==============================================
+
+3.3 Event rules
+---------------
+
+An activation must name a tunnel that is idle or idle-stale and must have a
+length of at least 1. The tunnel is then filed with the tags of the
+Lenzburg-SHP Shaper Specification, section 2.2.
+
+Each departure must be answered by exactly one requeue for that tunnel, at
+any later time and in any order among tunnels. A requeue with a length
+above 0 gives the tunnel's new head frame, and the tunnel is filed again. A
+requeue with length 0 reports that the tunnel has drained, and the tunnel
+becomes idle. A tunnel is not granted again until its requeue has been
+filed.
+
+At most 16 departures of one bank can await their requeues. A bank at its
+share of line rate departs once in 12 cycles, so the round trip from a
+grant to the filing of its requeue must stay within 192 cycles (160 ns) to
+keep that rate. A longer round trip lowers the departure rate and breaks
+nothing.
+
+CONFIG must be written only while no tunnel is filed or in flight. A
+requeue that comes back after the base has changed is dropped as foreign,
+and its tunnel stays in flight until a core reset.
+
+
+4 Egress credit
+===============
+
+egr_credit carries the bytes of egress credit returned in a cycle, or 0 for
+none. It has no handshake and is sampled in each cycle. The credit count is
+a 24-bit two's complement number. It starts at 0 after a core reset, and
+an addition saturates at 8,388,607 (2^23 - 1). A departure is granted only
+while the count is above 0, and each grant subtracts the frame length, so
+the count can fall as low as -65,534. The count can be read in the CREDIT
+register.
+
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on reg_clk, in the steps
+below.
+
+====  =========================================  ===================================
+Step  Requester                                  Shaper
+====  =========================================  ===================================
+1     sets reg_addr, reg_write and reg_wdata,
+      and raises reg_req
+2                                                raises reg_ack, with reg_rdata valid
+                                                 for a read
+3     lowers reg_req
+4                                                lowers reg_ack
+====  =========================================  ===================================
+
+reg_addr, reg_write and reg_wdata must be stable from the cycle in which
+reg_req rises until reg_req falls. reg_req must not fall before reg_ack has
+risen, and the next request may be raised once reg_ack is low. reg_rdata
+stays valid while reg_ack is 1. After a write its value carries no meaning.
+The port delays are given in the Lenzburg-SHP Shaper Specification,
+section 10.5.
+
+The time to acknowledge is not fixed. A global register is answered after
+the crossing into the core clock and back. A per-tunnel access also waits
+behind the events queued for its bank, for the write-back of an earlier
+access to the same tunnel, and for the reset sweep after a core reset.
+reg_ack is not raised while the core is in reset. All addresses are
+acknowledged, including those that hold no register.
+
+5.2 Address map
+---------------
+
+The 16-bit word address is decoded as shown below.
+
+============  =============  ===========================================
+reg_addr[15]  Space          Decode
+============  =============  ===========================================
+0             global         reg_addr[14:0] selects a global register
+1             per tunnel     reg_addr[14:3] = tunnel[11:0],
+                             reg_addr[2:0] = field
+============  =============  ===========================================
+
+A per-tunnel address uses the low 12 bits of the tunnel number, without
+the base, so tunnel[1:0] selects the bank.
+
+5.3 Global registers
+--------------------
+
+The global registers are listed below. Addresses not listed read 0 and
+ignore writes.
+
+=============  ===============  ======  ==============  =================================================
+Address        Name             Access  Reset           Content
+=============  ===============  ======  ==============  =================================================
+0x0000         ID               RO      0x5348_5031     fixed identifier
+0x0001         CONFIG           RW      0               [3:0] TUNNEL_BASE
+0x0002         STATUS           RO      0               [0] init_done of all banks, [1] departure
+                                                        queue empty
+0x0003         VTIME_LO         RO      0               V[31:0]
+0x0004         VTIME_HI         RO      0               [7:0] V[39:32]
+0x0005         CREDIT           RO      0               credit count, sign-extended to 32 bits
+0x0006         DEPARTURES       RO      0               departures issued, 32 bits, wrapping
+0x0007         DROP_FOREIGN     RO      0               events with a foreign base, 16 bits, saturating
+0x0008         DROP_ACT_ZERO    RO      0               activations of length 0, 16 bits, saturating
+0x0010 + b     DROP_ACT_BUSY    RO      0               bank b, activations of a tunnel that is not idle
+                                                        or idle-stale, 16 bits, saturating
+0x0014 + b     DROP_RQ_IDLE     RO      0               bank b, requeues of a tunnel not in flight,
+                                                        16 bits, saturating
+0x0018 + b     WEIGHT_REFUSED   RO      0               bank b, writes of W = 0, 16 bits, saturating
+=============  ===============  ======  ==============  =================================================
+
+Bits not named in a register read 0. STATUS.init_done reads 1 once all four
+banks have finished their reset sweeps, and STATUS[1] reads 1 while the
+departure queue is empty.
+
+The counters are cleared only by a core reset. A read does not clear them,
+and writes to them are ignored. A saturating counter stops at 65,535.
+
+5.4 Per-tunnel fields
+---------------------
+
+The fields of a tunnel are listed below. They read the tunnel's current
+table entry, or the bank's candidate register when the tunnel is its
+current candidate.
+
+=====  ==========  ======  =========================================================
+Field  Name        Access  Content
+=====  ==========  ======  =========================================================
+0      WEIGHT      RW      [19:0] inverse weight W
+1      STATE       RO      [1:0] state, [31:16] head length
+2      START_LO    RO      S[31:0]
+3      START_HI    RO      [7:0] S[39:32]
+4      FINISH_LO   RO      F[31:0]
+5      FINISH_HI   RO      [7:0] F[39:32]
+6, 7               RO      0
+=====  ==========  ======  =========================================================
+
+The state codes are idle (0), idle-stale (1), filed (2) and in flight (3).
+A filed tunnel waits in a wheel or is its bank's candidate. An in-flight
+tunnel has departed and awaits its requeue. Bits not named read 0, and
+writes to read-only fields are ignored. A write of W = 0 is refused
+(section 6).
+
+A write of W takes effect at the next tag computation of the tunnel. The
+frame whose tags are already computed keeps its F. After a core reset each
+tunnel reads as idle-stale, with W = 4,096, both tags 0 and head length 0.
+
+The low and high halves of V, S and F are read in separate accesses. While
+the tunnel or the shaper has traffic, the two halves can belong to
+different values.
+
+
+6 Drops and refusals
+====================
+
+An event that breaks the rules of section 3.3 is taken at its port like
+any other, is then dropped, and leaves no trace except its counter. The
+cases are listed below.
+
+=====================================================  =========  =================
+Case                                                   Found in   Counter
+=====================================================  =========  =================
+activation or requeue whose base differs from          top        DROP_FOREIGN
+CONFIG.TUNNEL_BASE
+activation with length 0                               top        DROP_ACT_ZERO
+activation of a tunnel that is filed or in flight      bank       DROP_ACT_BUSY b
+requeue of a tunnel that is not in flight              bank       DROP_RQ_IDLE b
+register write of W = 0                                bank       WEIGHT_REFUSED b
+=====================================================  =========  =================
+
+A dropped requeue does not stand for the requeue of any departure, so the
+outstanding departures are not changed by it. A refused write of W = 0
+leaves the tunnel's W as it was, and is acknowledged like any other write.
+
+
+7 Resets
+========
+
+7.1 Reset lengths
+-----------------
+
+Both resets are asynchronous at the pin, active low, and can be asserted
+alone or together, with any overlap. Each must be held low for the minimum
+length below while its clock runs.
+
+=========  ==========================  ======================================================
+Reset      Minimum length              Covers
+=========  ==========================  ======================================================
+rst_n      8 clk cycles (6.7 ns)       the two-flop synchronizer, the two distribution
+                                       stages and the synchronous reset of the core flops
+reg_rst_n  4 reg_clk cycles (20 ns)    the synchronizer on reg_clk, the request's crossing
+                                       into the core and the core's drain of an access
+=========  ==========================  ======================================================
+
+The core enters reset four clk cycles after rst_n falls and leaves it four
+clk cycles after rst_n rises. The front end enters and leaves reset two
+reg_clk cycles after reg_rst_n. In scan_mode the pins drive the resets
+without the synchronizers.
+
+7.2 Core reset alone
+--------------------
+
+A core reset clears all scheduling state. V, the credit count, CONFIG and
+the counters return to 0, queued events and departures are discarded, and
+each tunnel takes the reset entry of section 5.4. Transfers taken in the
+cycles between the fall of rst_n and the core's entry into reset are lost
+with the rest of the state. From the core's entry into reset until the
+reset sweep has finished, act_ready, rq_ready and dep_valid are 0. Global
+registers are answered as soon as the core has left reset, and per-tunnel
+accesses wait for the sweep. The sweep ends, and act_ready and rq_ready can
+rise, within 300 clk cycles after rst_n rises.
+
+The register front end is not reset. A register access in progress is
+completed after the core reset ends, because the core still sees the
+request and serves it, against the state after the reset. A write that the
+core had already taken before the reset can therefore be carried out a
+second time. Requeues for departures issued before the reset find their
+tunnels idle-stale and are dropped as DROP_RQ_IDLE.
+
+7.3 Register port reset alone
+-----------------------------
+
+A register port reset clears the front end and lowers reg_ack. The core's
+registers and tunnels are not changed. If the core had taken the access in
+progress, it completes or drains it without raising acknowledge, and
+returns to idle before it takes another. A write that the core had taken
+therefore takes effect, and one that it had not taken does not. The front
+end takes no new request until the core's acknowledge, as seen through its
+synchronizer, is low.
+
+7.4 First access after a reset
+------------------------------
+
+The outcome of an access made in the first cycle after each reset ends is
+given below.
+
+==========  ================================  ==================================================
+Reset       Access                            Outcome
+==========  ================================  ==================================================
+rst_n       activation or requeue             not taken while act_ready and rq_ready are 0, and
+                                              taken once the sweep has finished, as long as
+                                              valid stays 1
+rst_n       departure                         none offered, dep_valid stays 0 until a grant
+rst_n       egr_credit                        a value in the first 8 cycles after rst_n rises
+                                              may be discarded, and each later value is added
+rst_n       global register                   served once the core has left reset, with the
+                                              reset values (STATUS.init_done reads 0 until the
+                                              sweep has finished)
+rst_n       per-tunnel register               served after the sweep, and reads the swept
+                                              entry
+reg_rst_n   any register access               served normally, and reg_ack can wait for the
+                                              core to finish an access taken before the reset
+both        any                               as for rst_n
+==========  ================================  ==================================================
+
+
+8 Requests that meet
+====================
+
+The outcome, or that the order is free, wherever two requests meet on one
+tunnel, register or resource is given below.
+
+======================================  ===================================================================
+Requests                                Outcome
+======================================  ===================================================================
+two events for one tunnel, in any       served in arrival order, the second waiting until the first's
+cycles                                  write-back has landed, so the result is that of the two in turn
+activation and requeue for one bank in  the requeue is served first, so an activation after a requeue of
+one cycle                               length 0 for the same tunnel is taken, and one after a requeue with
+                                        L > 0 is dropped as DROP_ACT_BUSY
+activation and requeue for different    served independently, and their relative order is free
+banks in one cycle
+register access and events for one      the register access is served after the activation and requeue of
+bank in one cycle                       that cycle
+register write of W during traffic on   takes effect at the tunnel's next tag computation, and the frame
+that tunnel                             already filed keeps its F
+register access to the current          served from the candidate register without waiting for the
+candidate of a bank                     candidate to leave
+register access to a tunnel between a   held until the write-back lands, then served with the new entry
+table read and its write-back
+head read and head write of one bucket  the design bypasses the written head to the read, so the result is
+in one cycle                            that of the write first
+tunnels filed in one bucket             each is inserted at the head of the list, or behind the candidate
+                                        when the bucket holds the presented candidate, and the order of
+                                        departures among the tunnels of one bucket is free
+equal F - V at two or more banks        granted round-robin among those banks
+grant and withdrawal of one candidate   the grant pops the withdrawn candidate, and its departure is
+                                        issued
+egr_credit and a grant in one cycle     both are applied in that cycle
+CONFIG write and events in flight       events taken before reg_ack rises for the write can be checked
+                                        against either base, and later ones are checked against the new
+                                        base
+counter read and increment in one       the read returns the value before or after the increment
+cycle
+per-tunnel access during the reset      held until the sweep has finished
+sweep
+======================================  ===================================================================
+
+The width of one bucket, and so the range over which departure order is
+free within a bank, is given in the Lenzburg-SHP Shaper Specification,
+section 3.3.

@@ -1,0 +1,864 @@
+.. ============================================================================
+.. specification.rst  Shaper design, floorplan and clocking
+.. ============================================================================
+
+==================================
+Lenzburg-SHP Shaper Specification
+==================================
+
+1 Design
+========
+
+The shaper schedules the 4,096 tunnels of one 400G egress pipeline of a
+VXLAN gateway by WF2Q+. The queue manager reports each tunnel that becomes
+backlogged (an activation) and the next frame of each tunnel that has just
+sent one (a requeue). The shaper answers with one departure per frame,
+chosen by finish tag among the tunnels that are eligible, and holds the
+egress within the credit that it returns. The design is built in ASAP7 for
+1.2 GHz at the slow corner.
+
+Tunnels are spread over four identical bank partitions by the two low bits
+of the tunnel number. A bank keeps the tags of its 1,024 tunnels in a
+tunnel table, files each backlogged tunnel in one of four timing wheels,
+and presents its smallest eligible finish tag as its candidate. The
+selector partition takes the smallest of the four candidates, advances
+virtual time and issues the departure. The top holds the queue-manager
+interface, the crossbar with one event queue per bank, the register port
+with its clock-domain crossing, and the reset and clock distribution.
+
+The ports, the register map and the outcome of colliding requests are given
+in the Lenzburg-SHP Shaper Interface.
+
+1.1 Levels
+----------
+
+The design has two levels of hierarchy. The cell counts in the table below
+are estimates for BUCKETS = 1,024 and are replaced by the first synthesis.
+
+============  ======  ==========================================  ======================  ============  ===========
+Level         Copies  Contents                                    Macros per copy         Cells (est.)  Utilization
+============  ======  ==========================================  ======================  ============  ===========
+shp_bank      4       event intake, tag unit, four wheels,        4 fakeram_256x128,      65,000        62%
+                      tunnel table, bank controller, candidate    8 fakeregfile_128x64
+shp_selector  1       candidate inputs, minimum of four,          none                    8,000         68%
+                      virtual time, credit, outstanding
+                      departures, departure queue
+shp_top       1       queue-manager interface, crossbar, event    none of its own         15,000        not set
+                      queues, register port, register block,
+                      resets
+============  ======  ==========================================  ======================  ============  ===========
+
+The total is about 283,000 synthesized cells and 48 macros. Placement adds
+clock tree, repair and hold buffers, and the SRAM inputs alone need several
+hold buffers each. The placement overhead is measured on the first placed
+run, and BUCKETS is then set to bring the placed total nearest 290,000
+cells. With an overhead near 20% this is expected to be 512.
+
+1.2 Parameters
+--------------
+
+The shared parameters of the RTL are listed below.
+
+===============  =========================  ===================================================
+Name             Value                      Meaning
+===============  =========================  ===================================================
+TAG_W            40                         width of tags and of virtual time V
+WEIGHT_W         20                         width of the inverse weight W
+LEN_W            16                         width of the frame length L in bytes
+BANKS            4                          bank partitions
+BANK_TUNNELS     1,024                      tunnels per bank (10-bit local index)
+BUCKETS          1,024                      buckets per wheel, a power of two from 256 to 1,024
+FINE_SHIFT       10                         a fine bucket is 1,024 byte times wide
+COARSE_SHIFT     FINE_SHIFT + log2 BUCKETS  a coarse bucket is one fine span wide
+DEFAULT_WEIGHT   4,096                      inverse weight written by the reset sweep
+MAX_OUTSTANDING  16                         departures per bank awaiting their requeue
+DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
+EVQ_DEPTH        8                          entries of each event queue in the top
+INTAKE_DEPTH     8                          entries of each bank's intake buffer
+===============  =========================  ===================================================
+
+BUCKETS is a parameter of shp_bank with its default taken from the package.
+
+
+2 Scheduling
+============
+
+2.1 Tags and virtual time
+-------------------------
+
+Virtual time V and all tags are 40-bit numbers in byte times at line rate.
+At 400 Gb/s one byte time is 20 ps. Tag a precedes tag b when bit 39 of
+a - b is set, so two tags are compared by the sign of their 40-bit
+difference. The compare is correct while the two tags lie within
+2^39 of each other.
+
+The inverse weight W runs from 1 to 1,048,575 and the length L is at most
+65,535 bytes, so one frame advances a tag by L x W, which is less than
+2^36. A backlogged tunnel is given at least 1/W of the egress rate while
+the configuration rule of section 2.5 holds.
+
+2.2 Start and finish tags
+-------------------------
+
+A tunnel's tags are computed on each activation and on each requeue by the
+rules in the table below. S and F are the start and finish tags, and the
+stored F is the one held in the tunnel table.
+
+================================  ===============================  ============
+Event                             Start tag S                      Finish tag F
+================================  ===============================  ============
+activation of an idle tunnel      the later of V and the stored F  S + L x W
+activation of an idle-stale       V                                S + L x W
+tunnel
+requeue after a departure, L > 0  the stored F                     S + L x W
+requeue with L = 0                tunnel becomes idle              unchanged
+================================  ===============================  ============
+
+The idle-stale state marks an entry whose stored F may no longer compare
+correctly with V. An activation of such a tunnel therefore starts at V.
+
+2.3 Eligibility
+---------------
+
+A tunnel is eligible when its S does not follow V. When its tags are
+computed, an eligible tunnel is filed by F in the scheduling calendar, and
+any other tunnel is filed by S in the shaping calendar. A shaping fine
+bucket is transferred to the scheduling calendar, head first, once V has
+passed the bucket. A tunnel can therefore become eligible up to one fine
+bucket late, but never early, and no tunnel departs while its S follows V.
+
+2.4 Advance of virtual time
+---------------------------
+
+On each grant V advances by the granted length L, modulo 2^40. When no
+tunnel can become eligible without V moving, V jumps forward instead. A
+jump is taken only while both of these hold, and they must have held for
+12 cycles, which covers the pipeline between the banks and the jump search:
+
+- no bank presents an eligible candidate
+- nothing can still produce one, which means that no bank raises pending
+  and no event that a top port has accepted is still on its way to a bank
+
+A bank raises pending while events are in its intake, its tag pipeline is
+busy, a transfer or refile is under way, or it is replacing its candidate.
+
+The jump target J is the earliest of the shape_start of each bank with
+shape_valid set and the F of each outstanding departure. A departure is
+outstanding from its grant until its bank has filed or drained the
+requeue. That requeue gives the tunnel S = F, so V must not pass that F
+while the requeue is on its way. If J follows V, V is set to J. If J is
+the shape_start of a bank whose candidate has elig = 0, that candidate is
+eligible at the new V and may be granted in the same decision, and V then
+advances by its length from J. A jump never moves V earlier.
+
+The selector keeps a table of up to MAX_OUTSTANDING departures for each
+bank, each with its tunnel and F. A grant adds an entry, and the bank's
+rq_done pulse removes the entry of that tunnel. A bank with a full table
+is not granted. A bank raises rq_done only for a requeue that
+matched an in-flight tunnel, never for a dropped requeue, so a stray
+requeue cannot remove an entry. While a removal is being rescanned, an
+entry's F may be taken from an earlier copy, which can only make J earlier.
+
+Jumps are also held back by the scrub guard, because the idle scrub of
+section 3.7 must visit each entry before V has moved too far. The selector
+keeps V_mark, the value of V at the start of the current epoch. An epoch
+ends when all four banks have pulsed scrub_wrap twice since it began, so
+that each bank has finished one whole pass inside it. V_mark then takes
+the value of V and a new epoch begins. A jump may not move V beyond
+V_mark + 2^36, and a jump whose target lies beyond stops there. Grants
+still advance V as usual.
+
+2.5 Configuration rule
+----------------------
+
+The sum of 1/W over all 4,096 tunnels must not exceed 1, so the tunnels'
+rates add up to at most line rate. With all tunnels at DEFAULT_WEIGHT the
+sum is 1.
+
+Under this rule each filed tag lies within 2^38 of V. A tunnel is granted
+only while its S does not follow V, so its next S leads V by less than
+2^36 and its next F by less than 2^37. An eligible tunnel's F trails V by
+less than one largest frame of each tunnel (4,096 x 65,535 byte times,
+which is less than 2^28). The compare window of 2^39 is twice this bound.
+
+When the rule is broken, the tags of the oversubscribed tunnels fall
+further and further behind V. Once a tag leaves the window its compares
+give the wrong answer, and the order of departures among those tunnels
+becomes unreliable. No state is lost and nothing hangs, and all backlogged
+tunnels are still served.
+
+
+3 Bank
+======
+
+3.1 Tunnel table
+----------------
+
+The tunnel table is held in four fakeram_256x128 macros. Bits [1:0] of the
+local index select the macro and bits [9:2] the word. An entry holds the
+fields in the table below, packed from bit 127 down in the order given.
+
+==========  ====  ====================================================
+Field       Bits  Content
+==========  ====  ====================================================
+start       40    start tag S
+finish      40    finish tag F
+weight      20    inverse weight W
+length      16    head length L
+link        10    next tunnel in the same bucket
+state       2     idle (0), idle-stale (1), filed (2), in flight (3)
+==========  ====  ====================================================
+
+The macros have no write mask, so a table write is always a whole entry. A
+filed tunnel is in a wheel or is the candidate, and an in-flight tunnel has
+departed and awaits its requeue.
+
+3.2 Wheels
+----------
+
+Each bank has the four wheels listed below. A calendar is a fine and a
+coarse wheel.
+
+==================  ====  ==========  ==========
+Wheel               Name  Calendar    Ordered by
+==================  ====  ==========  ==========
+shaping fine        SF    shaping     S
+shaping coarse      SC    shaping     S
+scheduling fine     DF    scheduling  F
+scheduling coarse   DC    scheduling  F
+==================  ====  ==========  ==========
+
+Each wheel has a BUCKETS-bit occupancy bitmap in flops, a summary bitmap
+with one bit for every 32 buckets, and two fakeregfile_128x64 macros for
+the bucket heads. Bit 0 of the bucket number selects the macro, bits [9:3]
+the word and bits [2:1] a 16-bit lane. The head index sits in lane bits
+[9:0] and the other lane bits are written 0. The write mask writes one
+lane. With BUCKETS = 512 the upper half of each head macro is unused.
+
+The fine bucket of a tag t is (t >> FINE_SHIFT) mod BUCKETS, and its coarse
+bucket is (t >> COARSE_SHIFT) mod BUCKETS. The table below gives the
+resulting widths and spans for the accepted range of BUCKETS. A span is
+the tag range that one turn of a wheel covers.
+
+=======  ============  ==========  ============  ====================
+BUCKETS  Fine bucket   Fine span   Coarse span   Coarse span at 400G
+=======  ============  ==========  ============  ====================
+1,024    2^10          2^20        2^30          21.5 ms
+512      2^10          2^19        2^28          5.4 ms
+256      2^10          2^18        2^26          1.3 ms
+=======  ============  ==========  ============  ====================
+
+3.3 Filing
+----------
+
+Each wheel searches from its current bucket. A current bucket advances over
+empty buckets but never past the bucket of V. A tag is filed in a calendar
+by these rules:
+
+- a tag that precedes the fine wheel's current bucket is filed in that
+  current bucket
+- a tag within the fine span ahead goes to the fine wheel
+- a tag beyond the fine span but within the coarse span goes to the coarse
+  wheel
+- a tag beyond the coarse span is parked in the coarse bucket farthest
+  ahead (the current coarse bucket less 1, mod BUCKETS)
+
+When V enters a coarse bucket of either calendar, the tunnels in it are
+refiled one by one into the fine wheel, into the scheduling calendar, or
+parked again.
+
+The bank's candidate comes from the first occupied bucket of DF, or from
+that of DC when it is earlier at coarse resolution. Buckets hold singly
+linked lists with insertion at the head, and the order of the tunnels in
+one bucket is free. A bank's departures therefore follow F to within one
+fine bucket, or to within one coarse bucket when its earliest F lies beyond
+the fine span.
+
+3.4 Candidate and withdrawal
+----------------------------
+
+The candidate register holds a copy of the whole entry of the bank's
+current candidate, and cand_seq toggles each time a new candidate is
+loaded. The candidate stays at the head of its bucket. A tunnel inserted
+into the candidate's bucket is linked behind it through the candidate
+register's copy of the link.
+
+A bank that must replace its candidate withdraws it by lowering cand_valid,
+waits until any grant issued against it has arrived (cycle 4 of the commit
+loop), and then presents the new one. A grant that arrives in that time
+pops the withdrawn candidate. A candidate that leaves the register without
+a grant has its whole entry written back with the link copy, so that a
+tunnel linked behind it stays in the list.
+
+When the bank holds no scheduling tunnel, the candidate register may hold
+the earliest shaping head with elig = 0, and shape_start then carries its
+S. The selector can then jump and grant in one decision. At other times
+shape_start is a lower bound on all start tags waiting in the bank.
+
+3.5 Access schedule and hazards
+-------------------------------
+
+The bank controller gives the table and head macros to commit-loop
+accesses in fixed cycles, and to requeues, activations, shaping transfers,
+refiles, the idle scrub and register accesses in the remaining cycles. An
+event or register access for a tunnel that is between a table read and its
+write-back elsewhere in the bank is held until that write lands, so two
+accesses to one tunnel never overlap. A register read or write of the
+current candidate is served from the candidate register, which is the
+current copy of that entry, so it does not wait for the candidate to leave.
+
+The tag unit computes L x W with a radix-4 Booth multiplier and adds and
+compares tags with 40-bit Han-Carlson prefix adders, in a pipeline of three
+stages.
+
+3.6 Reset sweep
+---------------
+
+After the core leaves reset, each bank writes all 1,024 table entries
+whole in 256 cycles, four macros in parallel. Each entry is written with
+state idle-stale, both tags 0, W = DEFAULT_WEIGHT, length 0 and link 0. The
+bitmaps are flops and clear with the reset, so the head macros need no
+sweep. The bank raises init_done when the sweep has finished. A core reset
+therefore sets all inverse weights back to DEFAULT_WEIGHT.
+
+3.7 Idle scrub
+--------------
+
+An idle entry's stored F would age out of the compare window as V moves
+on. In free table cycles, and in a guaranteed slot at least once every 16
+cycles, the bank reads one entry and writes it back as idle-stale if it is
+idle and its F precedes V. A pass over the 1,024 entries therefore takes
+at most 16,384 cycles, and scrub_wrap pulses at the end of each pass.
+
+Within one epoch of the scrub guard (section 2.4), jumps move V by at most
+2^36. The epoch lasts at most two passes. Grants come at most four in 10
+cycles, one for each bank's loop, and each moves V by at most 65,535, so in
+two passes they move V by less than 2^30. Between two visits of one entry V therefore advances by less
+than 2 x (2^36 + 2^30). This is far inside the 2^39 window, so an idle F
+that falls behind V is marked before it can compare wrongly.
+
+3.8 Units
+---------
+
+The bank is built from the units in the table below.
+
+=======================================  =========================================
+Unit                                     Module
+=======================================  =========================================
+event intake, credit return              shp_bank_intake
+tag computation                          shp_tag_unit, shp_booth_mul,
+                                         shp_prefix_add
+wheel bitmap, summary and search         shp_wheel (four instances)
+table and head access schedule           shp_bank_ctrl
+candidate, lookahead and withdrawal      shp_candidate
+memory wrappers                          shp_sram_sp_256x128, shp_sram_tp_128x64
+=======================================  =========================================
+
+3.9 Bank ports
+--------------
+
+The ports of shp_bank are listed below. Outputs are driven by flops and
+inputs go straight into flops.
+
+==============================  ===  =====  =================================================
+Port                            Dir  Width  Function
+==============================  ===  =====  =================================================
+clk, rst_n                      in   1      core clock, synchronous reset
+scan_en, scan_mode              in   1      test controls
+scan_in, scan_out               in,  8      scan chains
+                                out
+ev_valid                        in   1      one event in this cycle
+ev_data                         in   48     {kind[2:0], field[2:0], index[9:0], data[31:0]}
+ev_credit                       out  1      one intake slot freed
+rsp_valid, rsp_data             out  1, 32  answer to a register event, in order
+cand_valid                      out  1      candidate register holds a grantable tunnel
+cand_seq                        out  1      toggles with each new candidate
+cand_tunnel                     out  10     local index of the candidate
+cand_finish                     out  40     F of the candidate
+cand_length                     out  16     head length of the candidate
+elig                            out  1      candidate is eligible
+shape_valid, shape_start        out  1, 40  a shaping tunnel waits, and the bound on its S
+pending                         out  1      the bank can still produce a candidate
+rq_done, rq_done_tunnel         out  1, 10  a matched requeue was filed or drained
+scrub_wrap                      out  1      the idle scrub finished a pass
+init_done                       out  1      the reset sweep has finished
+grant_valid                     in   1      grant of the presented candidate
+vt                              in   40     virtual time
+stat_drop_act_busy,             out  1      drop and refusal pulses for the counters
+stat_drop_rq_idle,
+stat_weight_refused
+==============================  ===  =====  =================================================
+
+The event kinds in ev_data are activation (1), requeue (2), register read
+(3) and register write (4). For an activation or a requeue, data[15:0]
+holds the length. The top's event queue starts with INTAKE_DEPTH credits,
+and each ev_credit pulse returns one. A register write is answered with
+data 0.
+
+
+4 Commit loop
+=============
+
+The commit loop runs from a bank's candidate register, through the
+selector's choice, to that bank's next candidate. It is designed at 10
+cycles for all banks, against the limit of 12. Four banks at a 12-cycle
+loop would give one departure per 3.0 cycles with no margin, so each slot
+lost to a withdrawal would miss the throughput target. Each step in the
+table below is a flop-to-flop transfer.
+
+=====  ==========  ==========================================================
+Cycle  Place       Step
+=====  ==========  ==========================================================
+0      bank        candidate register loaded
+1      top wiring  candidate registered at the selector input
+2      selector    F - V of the four candidates registered
+3      selector    minimum of four, credit and queue checks, grant and
+                   departure registered
+4      top wiring  grant registered at the bank input
+5      bank        next tunnel taken from the candidate's link or from the
+                   lookahead's next bucket, head and bitmap updates issued
+6      bank        head read of the next bucket, when the bucket emptied
+7, 8   bank        table read of the next tunnel, data registered
+9      bank        choice against a newer insertion
+10     bank        next candidate loaded
+=====  ==========  ==========================================================
+
+Virtual time reaches all four banks through the same number of registers, and the
+candidate and grant paths have the same registers for all banks, so the
+loop is the same for all four.
+
+The testbench reports the figures below, which the sign-off limits name.
+Each has the limit shown.
+
+==========================  =============================================  =========
+Figure                      Definition                                     Limit
+==========================  =============================================  =========
+departure_interval_cycles   sustained cycles per departure, with eligible  at most 3
+                            tunnels spread over all banks
+commit_loop_cycles          the largest of the four banks' departure       at most 12
+                            intervals when that bank alone holds eligible
+                            tunnels
+commit_loop_spread_cycles   the largest of those intervals less the        0
+                            smallest
+==========================  =============================================  =========
+
+
+5 Selector
+==========
+
+The selector registers the four candidates (cycle 1) and computes F - V for
+each in a 40-bit subtractor (cycle 2). In cycle 3 it picks, among the
+eligible candidates, the one with the smallest difference as a signed
+number, with ties going round-robin, and registers the grant and the
+departure. A candidate whose F precedes V has a negative difference and
+wins against any candidate whose F follows V.
+
+A bank is granted only while all of these hold:
+
+- its cand_valid is 1 and its cand_seq differs from the one last granted
+- the credit count is above 0
+- the departure queue has room for all grants in flight
+- the bank has fewer than MAX_OUTSTANDING outstanding departures
+- all four banks have raised init_done
+
+On a grant, V advances by L, the credit count falls by L, the departure
+enters the queue and the bank's outstanding table records the tunnel and
+F. The credit count and its limits are given in the Lenzburg-SHP Shaper
+Interface, section 4. Jumps and the scrub guard are described in section
+2.4.
+
+The ports of shp_selector are listed below. Per-bank buses are packed with
+bank b at [W*b +: W] for a field of width W, so bank b of cand_finish is
+at [40*b +: 40].
+
+=====================================  ===  ======  =============================================
+Port                                   Dir  Width   Function
+=====================================  ===  ======  =============================================
+clk, rst_n, scan_en, scan_mode         in   1       clock, synchronous reset, test controls
+scan_in, scan_out                      in,  4       scan chains
+                                       out
+cand_valid, cand_seq, elig, pending,   in   4       one bit for each bank
+rq_done, shape_valid, scrub_wrap,
+init_done
+cand_tunnel, rq_done_tunnel            in   4 x 10  local indices
+cand_finish, shape_start               in   4 x 40  tags
+cand_length                            in   4 x 16  head lengths
+grant_valid                            out  4       one grant bit for each bank
+vt                                     out  40      virtual time
+dep_valid, dep_data                    out  1, 12   departure queue head, {index[9:0], bank[1:0]}
+dep_ready                              in   1       pop of the departure queue head
+credit_in                              in   16      registered copy of egr_credit
+stat_credit                            out  24      credit count
+stat_departure                         out  1       one pulse for each grant
+=====================================  ===  ======  =============================================
+
+
+6 Top
+=====
+
+The top contains the units in the table below.
+
+=====================  =======================================================
+Module                 Function
+=====================  =======================================================
+shp_qm_if              input registers and skid buffers for activation and
+                       requeue, output stage for departures
+shp_crossbar           steers events by tunnel[1:0] into the four event queues
+shp_event_queue        four instances, EVQ_DEPTH entries, two writes a cycle,
+                       sends to its bank on credits
+shp_reg_frontend       register port on reg_clk
+shp_reg_block          crossing, global registers, per-tunnel events, bank
+                       responses
+shp_reset_ctrl         reset synchronizers, scan bypass and distribution
+shp_sync_2ff           two-flop synchronizer wrapper
+shp_clock_gate         clock gate wrapper
+=====================  =======================================================
+
+Each top input is registered by a flop near its pin before any logic, and
+each top output is driven by a flop. Both the activation and the requeue
+input can reach one event queue in one cycle, and the requeue is written
+first. The bank's intake buffer covers the credit round trip. The
+candidate, grant and vt paths between the banks and the selector are flop
+to flop, with no top register between them. The departure queue head feeds
+a two-entry skid register in the top, which drives dep_valid and dep_data.
+
+The register port front end runs on reg_clk and crosses to the core with a
+level handshake through two-flop synchronizers. Address, data and direction
+are held stable while the request is up, and the core copies them when it
+takes the request. Per-tunnel accesses travel to the owning bank as
+register events through its event queue, and read data returns on the
+bank's response port.
+
+
+7 Memories
+==========
+
+The design uses two macro types from the kit, listed below.
+
+===================  ============  ======================  ============  ====  ===================
+Macro                Words x bits  Ports                   Size (um)     Used  Wrapper
+===================  ============  ======================  ============  ====  ===================
+fakeram_256x128      256 x 128     one read or write,      16.72 x 84.0  16    shp_sram_sp_256x128
+                                   no write mask
+fakeregfile_128x64   128 x 64      one read and one        8.36 x 33.6   32    shp_sram_tp_128x64
+                                   write, bit write mask
+===================  ============  ======================  ============  ====  ===================
+
+Both macros have all signal pins on one long side, on M4, and obstruct M1
+to M4. The two-port wrapper drives both macro clocks from clk and turns a
+lane write into the bit mask.
+
+The project simulates both macros with models of its own, written from
+their Liberty views. The kit's models OR the write data into the old word,
+and the kit's 128x64 model has single-port pins where its LEF and Liberty
+views have separate read and write ports. The models behave as listed
+below.
+
+====================================  ======================  ======================
+Case                                  fakeram_256x128         fakeregfile_128x64
+====================================  ======================  ======================
+write                                 replaces the word       replaces the bits
+                                                              under the mask
+read                                  data after the edge     data after the edge
+                                      that samples it         that samples it
+read and write of one word            old word                old word
+in one cycle
+cycle without a read                  output unknown          output unknown
+====================================  ======================  ======================
+
+A head read that meets a head write of the same bucket therefore returns
+the old word from the macro, and the bank bypasses the written lane to the
+read data, so the read gives the new head. The kit gives the macros'
+Liberty at the typical corner only, so macro timing at the slow and fast
+corners is an estimate.
+
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The design has two clocks, asynchronous to each other, as listed below.
+
+=======  =======  ========  ========  ===========================================
+Clock    Port     func      shift     Logic
+=======  =======  ========  ========  ===========================================
+clk      clk      0.833 ns  10 ns     everything except the register front end
+reg_clk  reg_clk  5.0 ns    10 ns     register port front end in the top
+=======  =======  ========  ========  ===========================================
+
+Two modes are timed. In func, scan_en and scan_mode are 0. In shift, both
+are 1 and both clocks run at 100 MHz. The uncertainty is 25 ps for setup
+and 8 ps for hold in both modes, with 5% OCV on cells and nets. Timing is
+closed at the corners below.
+
+======  =======  ===========  ========================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  ========================================
+SS      0.63 V   100 C        setup and hold
+FF      0.77 V   0 C          hold
+TT      0.70 V   25 C         power and static IR drop
+======  =======  ===========  ========================================
+
+Only two-flop synchronizers (shp_sync_2ff) cross between clk and reg_clk.
+Data that crosses is held stable while its level handshake is up and is
+copied by the receiver after its synchronized edge.
+
+8.2 Resets
+----------
+
+Each clock has its own active-low reset, rst_n and reg_rst_n, asynchronous
+at the pin. ASAP7 scan flops have no asynchronous reset, so flops have a
+synchronous reset or none. Each reset passes a two-flop synchronizer in
+the top. The core reset then passes a registered distribution of two
+stages, one chain for each bank, the selector and the top's own core logic,
+so that all of them enter and leave reset in the same cycle, four clk
+cycles after the pin. The partitions' rst_n ports are synchronous. In
+scan_mode the pins bypass the synchronizers.
+
+A core reset alone clears all scheduling state, V, the credit count and the
+counters, and starts the reset sweep (section 3.6). A register port reset
+alone clears only the front end. The register crossing survives a reset of
+either side alone. If the synchronized request falls before the core has
+acknowledged, the core completes or drains that access without raising
+acknowledge and returns to idle before it takes another. The minimum reset
+lengths and the outcome of an access after each reset are given in the
+Lenzburg-SHP Shaper Interface, section 7.
+
+
+9 Test and cells
+================
+
+Full scan uses SDFH flops, which have only a QN output, so each stage of a
+chain inverts. A chain holds at most 1,024 flops and stays within one clock
+domain. Each partition brings its chains to its own scan ports, and the top
+connects them to its scan ports. The RTL ties all scan_out bits low, and
+the chains are stitched in layout. The chain counts are listed below.
+
+=============  ======  =======  ===========================  ============
+Level          Chains  Clock    Top-level scan_in, scan_out  Count at top
+=============  ======  =======  ===========================  ============
+shp_bank b     8 each  clk      [8*b + i], i = 0 to 7        32
+shp_selector   4       clk      [32 + i], i = 0 to 3         4
+shp_top        4       clk      [36] to [39]                 4
+shp_top        1       reg_clk  [40]                         1
+=============  ======  =======  ===========================  ============
+
+The selector's outstanding tables alone hold about 3,300 flops (64 entries
+of tunnel and F), so its four chains are close to full. The flop counts of
+each level are checked against its chains at the first synthesis.
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper shp_clock_gate,
+with the test enable on scan_en. They are used on wide register groups
+that load with an enable (queue storage, candidate and lookahead entries,
+tag pipeline data, the outstanding tables and the register block).
+Synthesis may use RVT, LVT and SLVT cells, with SLVT at most 25% of the
+cells.
+
+
+10 Floorplan
+============
+
+10.1 Sizes
+----------
+
+The outlines are derived from the cell estimates of section 1.1 and the
+kit's macro sizes. Two assumptions are made. The estimates are taken as
+placed cell counts, because BUCKETS is set to bring the placed total near
+290,000 (section 1.1). The mean placed cell area is taken as 0.11 um2 for
+this kit's mix of flops and logic. Utilization is the cell and macro area
+over the outline's area. All figures in this section are estimates, and
+the first synthesis replaces them.
+
+The bank and selector areas follow in the table below.
+
+=================================  ==============  ==============
+Item (um, um2)                     shp_bank        shp_selector
+=================================  ==============  ==============
+cell area                          7,150           880
+4 fakeram_256x128 (1,404.5 each)   5,617.9
+8 fakeregfile_128x64 (280.9 each)  2,247.2
+cell and macro area                15,015          880
+utilization                        62%             68%
+outline area                       24,218          1,294
+outline                            171.4 x 141.3   36 x 36
+=================================  ==============  ==============
+
+The selector's estimate does not yet include its outstanding tables
+(section 9), so its outline is expected to grow. The top's own 15,000
+cells take about 1,650 um2 in the spine and the channels.
+
+The die is a rectangle, 1.3:1 east-west. Its width is two bank widths and
+the spine, and its height two bank heights and one channel. The spine is
+40 um wide, which is the 30 um keep-out with 5 um on each side for the
+wires that pass it, and the channel is 12 um. The resulting die is
+382.9 x 294.5 um, about 0.113 mm2. The bank's two outer edges then add up
+to 312.7 um, less than the 336 um that four table macros would need to face
+the logic from the outer edges alone (section 10.3).
+
+10.2 Arrangement
+----------------
+
+The four banks sit in the quadrants, placed so that each bank's candidate,
+grant, time and event pins lie at its corner nearest the die center. The
+placement of each bank instance is given below.
+
+========  ==========  ===========
+Instance  Quadrant    Orientation
+========  ==========  ===========
+u_bank0   north-west  R0
+u_bank1   north-east  MY
+u_bank2   south-west  MX
+u_bank3   south-east  R180
+========  ==========  ===========
+
+A vertical spine of top-level logic runs north to south between the bank
+columns. From north to south it holds the register port front end, with
+its pins on the north edge, the keep-out, the crossbar and event queues at
+the junction with the channel, and the selector south of the center. A
+horizontal channel of 12 um separates the north and south banks. It
+carries the queue-manager ports from the west edge and the egress credit
+from the east edge to the spine. Plain channels between partitions are at
+most 12 um wide.
+
+The keep-out for the chip's process-voltage monitor is 30 x 30 um,
+centered 35 um north of the die center, and blocks cells and M1 to M7.
+With the die of section 10.1 and its origin at the south-west corner, it
+spans x = 176.4 to 206.4 um and y = 167.3 to 197.3 um, which is 14 um north
+of the channel. Because the keep-out takes the center, the selector lies
+nearer the south banks, and the longer wires to the north banks must still
+fit the top wiring share of section 10.5.
+
+10.3 Macros in the bank
+-----------------------
+
+Each fakeram_256x128 has its pins on one 84 um side. The four table macros
+stand in two facing pairs, an MY and an R0 macro side by side with a pin
+channel of about 10 um between them. The channel opens toward the logic,
+and M5 and M6 cross over the macros. A pair is 43.4 um wide and 84 um
+deep, and the two pairs stand along the bank's outer horizontal edge,
+taking 86.9 um of it. Each wheel's two head macros stand next to that
+wheel's bitmap. The bank outline includes the pin channels and the macro
+halos.
+
+10.4 Pins and layers
+--------------------
+
+A bank has 271 signal ports and the selector 607, counted from the port
+tables of sections 3.9 and 5. A bank's ports lie on its two inner edges
+near the inner corner. The selector's ports go on all four sides. At four
+M5 tracks (0.192 um) per pin they need 117 um of the 144 um perimeter of
+its estimated outline, so the selector is close to pin-limited.
+
+Partitions use M1 to M6 and have their power pins on M6. The top routes
+signals up to M7 and carries power on M8 and M9.
+
+10.5 Port budgets
+-----------------
+
+Each partition port is driven by, or drives, a flop inside the partition,
+with at most a buffer between, and no combinational path crosses a
+partition edge. The 833 ps period is shared between the levels as shown
+below. Budgets count from the mean clock arrival at the registers.
+
+=====================================  =====  =========
+Share                                  Part   ps
+=====================================  =====  =========
+launching partition, flop to port      20%    166.6
+top wiring, port to port               50%    416.5
+capturing partition, port to flop      20%    166.6
+kept back for uncertainty, OCV, skew   10%    83.3
+=====================================  =====  =========
+
+A partition's constraints therefore set an input or output delay of
+641.4 ps on each port (833 ps less the 25 ps setup uncertainty and the
+166.6 ps share), which leaves the partition's path its share. In
+shift mode the same shares of the 10 ns period give 7,975 ps. Minimum
+delays are 0 ps, and hold across the levels is closed in the flat timing.
+scan_en and scan_mode are constant in each mode and are not timed. The
+port groups are listed below.
+
+=============  ==================  ==================================================  ===  =========
+Partition      Group               Ports                                               Dir  Delay, ps
+=============  ==================  ==================================================  ===  =========
+shp_bank       events in           ev_valid, ev_data                                   in   641.4
+shp_bank       grant and time in   grant_valid, vt                                     in   641.4
+shp_bank       reset               rst_n                                               in   641.4
+shp_bank       candidate out       cand_*, elig, pending, shape_*, rq_done*,           out  641.4
+                                   scrub_wrap, init_done
+shp_bank       responses out       ev_credit, rsp_valid, rsp_data, stat_*              out  641.4
+shp_selector   candidates in       cand_*, elig, pending, shape_*, rq_done*,           in   641.4
+                                   scrub_wrap, init_done
+shp_selector   top inputs          rst_n, dep_ready, credit_in                         in   641.4
+shp_selector   grant and time out  grant_valid, vt                                     out  641.4
+shp_selector   top outputs         dep_valid, dep_data, stat_credit, stat_departure    out  641.4
+both           scan                scan_in, scan_out (shift mode)                      in,  7,975
+                                                                                       out
+=============  ==================  ==================================================  ===  =========
+
+The top-level ports have the external delays below. The rightmost column is
+what is left inside the top for the path between the pin and its flop.
+
+===================  ==================================  ========  ==============
+Interface            Ports                               Delay     Left in the top
+===================  ==================================  ========  ==============
+queue manager        act_*, rq_*, dep_*                  330 ps    478 ps
+egress credit        egr_credit                          420 ps    388 ps
+register port        reg_*                               2.5 ns    2,475 ps
+===================  ==================================  ========  ==============
+
+10.6 Power
+----------
+
+The macro power for IR analysis is 6 mW for each fakeram_256x128 and 3 mW
+for each fakeregfile_128x64 at 1.2 GHz. The 16 table macros and the 32
+head macros therefore draw 96 mW each, 192 mW in all (48 mW a bank), which
+is about 1.7 W/mm2 over the estimated die before any logic.
+
+The static IR-drop limit is 3% of the supply on each rail. The drops of the
+two levels add, so the limit is shared with most of it in the top, whose
+grid carries the whole current. IR drop is analysed at the typical corner,
+and the millivolts below are at its 0.70 V supply.
+
+==========  =====  ========
+Level       Share  Drop
+==========  =====  ========
+shp_top     2.4%   16.8 mV
+partition   0.6%   4.2 mV
+total       3.0%   21.0 mV
+==========  =====  ========
+
+The chip's bump pitch is assumed to be 50 um, which gives about 35 pads
+over the estimated die. The top is fed through source points along the M9 strap
+under each 16 um pad, spread over the pad's width, and not through one
+point per bump. Each pad must lie over an M9 strap of its net.
+
+10.7 Clocking
+-------------
+
+The clock enters at the south edge of the spine and runs north up it to the
+partitions and the top's flops. The register port clock enters at the north
+edge and serves only the front end. The top's clock tree is balanced to
+each partition's register latency from its timing view, not to its clock
+pin, so that the flops of all levels see one clock. vt fans out from the
+selector to the four banks and is registered in each on arrival. The reset
+distribution of section 8.2 is placed along the same path, with its last
+stage beside each partition.
+
+
+11 Fixed names
+==============
+
+The names below are used by the sign-off limits and must not change.
+
+==============================  ==================================================
+Kind                            Names
+==============================  ==================================================
+levels                          shp_bank, shp_selector, shp_top
+clocks                          clk, reg_clk
+modes                           func, shift
+top-level port prefixes         act\_, rq\_, dep\_, egr\_, reg\_, scan\_
+testbench figures               departure_interval_cycles, commit_loop_cycles,
+                                commit_loop_spread_cycles
+==============================  ==================================================
