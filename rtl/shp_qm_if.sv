@@ -1,0 +1,253 @@
+// ============================================================================
+// shp_qm_if.sv  Queue-manager pin registers, skid buffers, departure stage
+// ============================================================================
+
+module shp_qm_if
+  import shp_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               init_all,
+  input  logic [3:0]         tunnel_base,
+
+  input  logic               act_valid,
+  output logic               act_ready,
+  input  logic [31:0]        act_data,
+  input  logic               rq_valid,
+  output logic               rq_ready,
+  input  logic [31:0]        rq_data,
+  output logic               dep_valid,
+  input  logic               dep_ready,
+  output logic [15:0]        dep_data,
+
+  output logic               rq_head_valid,
+  output logic [31:0]        rq_head_data,
+  input  logic               rq_head_taken,
+  output logic               act_head_valid,
+  output logic [31:0]        act_head_data,
+  input  logic               act_head_taken,
+
+  input  logic               selector_dep_valid,
+  input  logic [INDEX_W+1:0] selector_dep_data,
+  output logic               selector_dep_ready,
+
+  output logic               busy,
+  output logic               departure_empty
+);
+
+  // Channel 0 carries requeues and channel 1 activations.
+  localparam int CHANNELS = 2;
+
+  // Ready is a flop, so two transfers can already be under way when it
+  // falls, and the head is consumed one cycle after it is written. Three
+  // entries keep ready high at one transfer per cycle.
+  localparam int SKID_DEPTH = 3;
+
+  logic [CHANNELS-1:0]   pin_valid;
+  logic [31:0]           pin_data [CHANNELS];
+  logic [CHANNELS-1:0]   shown_ready;
+  logic [CHANNELS-1:0]   ready;
+  logic [CHANNELS-1:0]   transfer;
+  logic [CHANNELS-1:0]   head_taken;
+
+  logic [SKID_DEPTH-1:0] skid_valid [CHANNELS];
+  logic [31:0]           skid_data  [CHANNELS][SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] kept_valid [CHANNELS];
+  logic [SKID_DEPTH-1:0] skid_write [CHANNELS];
+  logic [SKID_DEPTH-1:0] next_valid [CHANNELS];
+  logic [CHANNELS-1:0]   room_ahead;
+
+  // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid   <= '0;
+      shown_ready <= '0;
+    end
+    else begin
+      pin_valid[0] <= rq_valid;
+      pin_valid[1] <= act_valid;
+      shown_ready  <= ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data[0] <= rq_data;
+    pin_data[1] <= act_data;
+  end
+
+  assign transfer   = pin_valid & shown_ready;
+  assign head_taken = {act_head_taken, rq_head_taken};
+
+  // ==========================================================================
+  // Skid buffers
+  // ==========================================================================
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      kept_valid[c] = head_taken[c] ? (skid_valid[c] >> 1) : skid_valid[c];
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (i == 0) begin
+          skid_write[c][i] = transfer[c] && !kept_valid[c][0];
+        end
+        else begin
+          skid_write[c][i] = transfer[c] && !kept_valid[c][i] && kept_valid[c][i-1];
+        end
+      end
+      next_valid[c] = kept_valid[c] | skid_write[c];
+    end
+  end
+
+  // Room for one more transfer beyond those already allowed
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ready[c]) begin
+        room_ahead[c] = !next_valid[c][SKID_DEPTH-2];
+      end
+      else begin
+        room_ahead[c] = !next_valid[c][SKID_DEPTH-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+      busy  <= 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        skid_valid[c] <= '0;
+      end
+    end
+    else begin
+      ready <= init_all ? room_ahead : '0;
+      busy  <= (|transfer) || (|skid_valid[0]) || (|skid_valid[1]);
+      for (int c = 0; c < CHANNELS; c++) begin
+        skid_valid[c] <= next_valid[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] stored;
+
+      shp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (skid_write[c][i] || (head_taken[c] && skid_valid[c][i])),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (i == SKID_DEPTH - 1) begin : g_tail
+        always_ff @(posedge entry_clk) begin
+          stored <= pin_data[c];
+        end
+      end
+      else begin : g_body
+        always_ff @(posedge entry_clk) begin
+          stored <= skid_write[c][i] ? pin_data[c] : skid_data[c][i+1];
+        end
+      end
+
+      assign skid_data[c][i] = stored;
+    end
+  end
+
+  assign rq_ready       = ready[0];
+  assign act_ready      = ready[1];
+  assign rq_head_valid  = skid_valid[0][0];
+  assign rq_head_data   = skid_data[0][0];
+  assign act_head_valid = skid_valid[1][0];
+  assign act_head_data  = skid_data[1][0];
+
+  // ==========================================================================
+  // Departure output stage
+  // ==========================================================================
+
+  // dep_ready is only seen through its pin register, one cycle after the
+  // cycle it answers. A departure is therefore shown for one cycle and the
+  // pin is low in the next, while the outcome is read, so no departure can
+  // be taken twice. That gives at most one departure every two cycles.
+
+  logic               shown_departure;
+  logic               ready_seen;
+  logic               departure_taken;
+  logic               current_valid;
+  logic [INDEX_W+1:0] current_data;
+  logic               spare_valid;
+  logic [INDEX_W+1:0] spare_data;
+  logic               intake;
+  logic               current_free;
+  logic               next_current_valid;
+  logic [INDEX_W+1:0] next_current_data;
+  logic               next_spare_valid;
+
+  assign departure_taken = shown_departure && ready_seen;
+  assign intake          = selector_dep_valid && selector_dep_ready;
+  assign current_free    = !current_valid || departure_taken;
+
+  always_comb begin
+    next_current_valid = current_valid;
+    next_current_data  = current_data;
+    next_spare_valid   = spare_valid;
+    if (current_free) begin
+      if (spare_valid) begin
+        next_current_valid = 1'b1;
+        next_current_data  = spare_data;
+        next_spare_valid   = intake;
+      end
+      else begin
+        next_current_valid = intake;
+        next_current_data  = selector_dep_data;
+      end
+    end
+    else if (intake) begin
+      next_spare_valid = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_departure    <= 1'b0;
+      ready_seen         <= 1'b0;
+      current_valid      <= 1'b0;
+      spare_valid        <= 1'b0;
+      dep_valid          <= 1'b0;
+      selector_dep_ready <= 1'b0;
+    end
+    else begin
+      shown_departure    <= dep_valid;
+      ready_seen         <= dep_ready;
+      current_valid      <= next_current_valid;
+      spare_valid        <= next_spare_valid;
+      dep_valid          <= next_current_valid && !dep_valid;
+      selector_dep_ready <= !(next_current_valid && next_spare_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_data <= next_current_data;
+    dep_data     <= {tunnel_base, next_current_data};
+    if (intake && (!current_free || spare_valid)) begin
+      spare_data <= selector_dep_data;
+    end
+  end
+
+  assign departure_empty = !current_valid && !spare_valid;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(transfer[0] && (&kept_valid[0])));
+      assert (!(transfer[1] && (&kept_valid[1])));
+    end
+  end
+
+endmodule

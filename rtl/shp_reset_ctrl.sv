@@ -1,0 +1,71 @@
+// ============================================================================
+// shp_reset_ctrl.sv  Reset synchronizers and equal-depth distribution
+// ============================================================================
+
+module shp_reset_ctrl
+  import shp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             reg_clk,
+  input  logic             reg_rst_n,
+  input  logic             scan_mode,
+
+  output logic [BANKS-1:0] bank_rst_n,
+  output logic             selector_rst_n,
+  output logic             core_rst_n,
+  output logic             reg_side_rst_n
+);
+
+  localparam int RESET_STAGES = 2;
+
+  // Destinations 0 to 3 are the banks, 4 the selector and 5 the top's own
+  // core logic. Each has its own chain so that layout can place the last
+  // stage beside its partition.
+  localparam int DESTINATIONS = BANKS + 2;
+
+  logic core_synced;
+  logic core_source;
+  logic reg_synced;
+
+  logic [RESET_STAGES-1:0] stage [DESTINATIONS];
+
+  // ==========================================================================
+  // Synchronizers with scan bypass
+  // ==========================================================================
+
+  shp_sync_2ff u_core_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_synced)
+  );
+
+  shp_sync_2ff u_reg_sync (
+    .clk (reg_clk),
+    .d   (reg_rst_n),
+    .q   (reg_synced)
+  );
+
+  assign core_source    = scan_mode ? rst_n : core_synced;
+  assign reg_side_rst_n = scan_mode ? reg_rst_n : reg_synced;
+
+  // ==========================================================================
+  // Core distribution
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      stage[d] <= {stage[d][RESET_STAGES-2:0], core_source};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_rst_n[b] = stage[b][RESET_STAGES-1];
+    end
+  end
+
+  assign selector_rst_n = stage[BANKS][RESET_STAGES-1];
+  assign core_rst_n     = stage[BANKS+1][RESET_STAGES-1];
+
+endmodule
