@@ -168,42 +168,38 @@ module shp_qm_if
   // Departure output stage
   // ==========================================================================
 
-  // dep_ready is only seen through its pin register, one cycle after the
-  // cycle it answers. A departure is therefore shown for one cycle and the
-  // pin is low in the next, while the outcome is read, so no departure can
-  // be taken twice. That gives at most one departure every two cycles.
+  // dep_ready goes straight into the output stage, so dep_valid and dep_data
+  // hold until the transfer. The stage sits at the west pins, where the
+  // 330 ps input budget leaves room for the hold mux.
 
-  logic               shown_departure;
-  logic               ready_seen;
   logic               departure_taken;
   logic               current_valid;
   logic [INDEX_W+1:0] current_data;
   logic               spare_valid;
   logic [INDEX_W+1:0] spare_data;
   logic               intake;
-  logic               current_free;
   logic               next_current_valid;
   logic [INDEX_W+1:0] next_current_data;
   logic               next_spare_valid;
 
-  assign departure_taken = shown_departure && ready_seen;
+  assign departure_taken = current_valid && dep_ready;
   assign intake          = selector_dep_valid && selector_dep_ready;
-  assign current_free    = !current_valid || departure_taken;
+  assign dep_valid       = current_valid;
 
   always_comb begin
     next_current_valid = current_valid;
     next_current_data  = current_data;
     next_spare_valid   = spare_valid;
-    if (current_free) begin
-      if (spare_valid) begin
-        next_current_valid = 1'b1;
-        next_current_data  = spare_data;
-        next_spare_valid   = intake;
-      end
-      else begin
-        next_current_valid = intake;
-        next_current_data  = selector_dep_data;
-      end
+
+    if (departure_taken) begin
+      next_current_valid = spare_valid;
+      next_current_data  = spare_data;
+      next_spare_valid   = 1'b0;
+    end
+
+    if (intake && !next_current_valid) begin
+      next_current_valid = 1'b1;
+      next_current_data  = selector_dep_data;
     end
     else if (intake) begin
       next_spare_valid = 1'b1;
@@ -212,19 +208,13 @@ module shp_qm_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shown_departure    <= 1'b0;
-      ready_seen         <= 1'b0;
       current_valid      <= 1'b0;
       spare_valid        <= 1'b0;
-      dep_valid          <= 1'b0;
       selector_dep_ready <= 1'b0;
     end
     else begin
-      shown_departure    <= dep_valid;
-      ready_seen         <= dep_ready;
       current_valid      <= next_current_valid;
       spare_valid        <= next_spare_valid;
-      dep_valid          <= next_current_valid && !dep_valid;
       selector_dep_ready <= !(next_current_valid && next_spare_valid);
     end
   end
@@ -232,7 +222,7 @@ module shp_qm_if
   always_ff @(posedge clk) begin
     current_data <= next_current_data;
     dep_data     <= {tunnel_base, next_current_data};
-    if (intake && (!current_free || spare_valid)) begin
+    if (intake && next_spare_valid) begin
       spare_data <= selector_dep_data;
     end
   end
