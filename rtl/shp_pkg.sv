@@ -39,7 +39,7 @@ package shp_pkg;
   // ==========================================================================
 
   localparam int BANK_SCAN_CHAINS = 8;
-  localparam int SEL_SCAN_CHAINS  = 4;
+  localparam int SEL_SCAN_CHAINS  = 6;
   localparam int TOP_SCAN_CHAINS  = 5;
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + SEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -1,0 +1,1302 @@
+// ============================================================================
+// shp_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module shp_tb;
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+
+  localparam int  TUNNELS        = 4096;
+  localparam int  SCRIPT_LINES   = 16384;
+  localparam int  LOG_DEPTH      = 65536;
+  localparam int  POOL_DEPTH     = 256;
+  localparam int  FIFO_DEPTH     = 8192;
+  localparam int  RAW_DEPTH      = 256;
+  localparam real REG_PERIOD_NS  = 5.0;
+  localparam int  CORE_RESET_MIN = 8;
+  localparam int  REG_RESET_MIN  = 4;
+  localparam int  INIT_CYCLES    = 256;
+  localparam int  REG_TIMEOUT    = 4000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5348_5031;
+
+  localparam logic [15:0] REG_ID         = 16'h0000;
+  localparam logic [15:0] REG_CONFIG     = 16'h0001;
+  localparam logic [15:0] REG_VTIME_LO   = 16'h0003;
+  localparam logic [15:0] REG_DROP_RQ    = 16'h0014;
+
+  // queue-manager view of a tunnel
+  localparam byte QM_IDLE    = 0;
+  localparam byte QM_QUEUED  = 1;
+  localparam byte QM_ACTIVE  = 2;
+  localparam byte QM_FLIGHT  = 3;
+  localparam byte QM_REACT   = 4;
+
+  // script operations
+  localparam byte OP_END            = 8'h00;
+  localparam byte OP_FRAMES         = 8'h01;
+  localparam byte OP_ACT_RAW        = 8'h02;
+  localparam byte OP_RQ_RAW         = 8'h03;
+  localparam byte OP_CREDIT         = 8'h04;
+  localparam byte OP_SETTLE         = 8'h05;
+  localparam byte OP_EXPECT_COUNT   = 8'h06;
+  localparam byte OP_EXPECT_PREFIX  = 8'h07;
+  localparam byte OP_REG_WRITE      = 8'h08;
+  localparam byte OP_REG_READ       = 8'h09;
+  localparam byte OP_WAIT           = 8'h0A;
+  localparam byte OP_HOLD_REQUEUE   = 8'h0B;
+  localparam byte OP_REACTIVATE     = 8'h0C;
+  localparam byte OP_FIGURE         = 8'h0D;
+  localparam byte OP_WAIT_DEPARTED  = 8'h0E;
+  localparam byte OP_DEP_READY      = 8'h0F;
+  localparam byte OP_LATENCY        = 8'h10;
+  localparam byte OP_CORE_RESET     = 8'h11;
+  localparam byte OP_REG_READ_TIMED = 8'h12;
+  localparam byte OP_DRAIN          = 8'h14;
+  localparam byte OP_CASE           = 8'h16;
+  localparam byte OP_FRAMES_RANGE   = 8'h17;
+  localparam byte OP_WATCHDOG       = 8'h18;
+  localparam byte OP_LOOP_WINDOW    = 8'h19;
+  localparam byte OP_LOOP_FIGURES   = 8'h1A;
+  localparam byte OP_REG_RESET      = 8'h1B;
+  localparam byte OP_BOTH_RESET     = 8'h1C;
+  localparam byte OP_REG_RESET_SWEEP  = 8'h1D;
+  localparam byte OP_CORE_RESET_SWEEP = 8'h1E;
+  localparam byte OP_EXPECT_STRAYS  = 8'h1F;
+  localparam byte OP_EXPECT_READY_LOW = 8'h20;
+  localparam byte OP_CREDIT_BOUND   = 8'h21;
+  localparam byte OP_EXPECT_START_AT_V = 8'h22;
+  localparam byte OP_EXPECT_SPAN    = 8'h23;
+  localparam byte OP_RECORD_VTIME   = 8'h24;
+  localparam byte OP_EXPECT_START_RECORDED = 8'h25;
+  localparam byte OP_WEIGHT_RANGE   = 8'h26;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  real   period_ns;
+  string test_name;
+  int    seed;
+  longint watchdog_cycles;
+  bit    verbose;
+  int    trace_tunnel;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        act_valid;
+  logic        act_ready;
+  logic [31:0] act_data;
+  logic        rq_valid;
+  logic        rq_ready;
+  logic [31:0] rq_data;
+  logic        dep_valid;
+  logic        dep_ready;
+  logic [15:0] dep_data;
+  logic [15:0] egr_credit;
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [42:0] scan_in;
+  logic [42:0] scan_out;
+
+  shp_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .act_valid  (act_valid),
+    .act_ready  (act_ready),
+    .act_data   (act_data),
+    .rq_valid   (rq_valid),
+    .rq_ready   (rq_ready),
+    .rq_data    (rq_data),
+    .dep_valid  (dep_valid),
+    .dep_ready  (dep_ready),
+    .dep_data   (dep_data),
+    .egr_credit (egr_credit),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  logic [103:0] script [SCRIPT_LINES];
+
+  // check results
+  int     failures;
+  longint cycle;
+  bit     judge;
+
+  // queue manager
+  int     backlog        [TUNNELS];
+  int     frame_length   [TUNNELS];
+  byte    qm_state       [TUNNELS];
+  int     departed       [TUNNELS];
+  bit     requeue_held   [TUNNELS];
+  int     react_target   [TUNNELS];
+  int     react_distance [TUNNELS];
+  int     react_length   [TUNNELS];
+  longint react_cycle    [TUNNELS];
+  logic [3:0] tunnel_base;
+
+  logic [32:0] act_fifo [FIFO_DEPTH];
+  int          act_head;
+  int          act_tail;
+  logic [31:0] raw_requeue [RAW_DEPTH];
+  int          raw_head;
+  int          raw_tail;
+
+  int     pool_tunnel [POOL_DEPTH];
+  longint pool_due    [POOL_DEPTH];
+  bit     pool_used   [POOL_DEPTH];
+  int     pool_count;
+  int     react_count;
+  int     latency_min;
+  int     latency_max;
+
+  // presented events
+  bit     act_raw;
+  bit     act_react;
+  int     act_tunnel;
+  bit     rq_raw;
+  int     rq_tunnel;
+  int     rq_length;
+  logic   act_ready_seen;
+  logic   rq_ready_seen;
+  logic   dep_valid_seen;
+  logic [15:0] dep_data_seen;
+  longint act_low_cycles;
+  longint rq_low_cycles;
+
+  // departures and frames
+  int     dep_total;
+  longint dep_all;
+  longint frames_added;
+  int     dep_log_tunnel [LOG_DEPTH];
+  longint dep_log_cycle  [LOG_DEPTH];
+
+  // credit and departure-ready patterns
+  int     credit_mode;
+  longint credit_remaining;
+  longint credit_given;
+  longint bytes_departed;
+  bit     credit_exact;
+  int     ready_mode;
+  int     ready_percent;
+
+  // resets
+  int     core_reset_request;
+  int     core_reset_remaining;
+  bit     core_reset_strays;
+  bit     core_in_reset;
+  longint core_reset_rise_cycle;
+  realtime core_reset_fall_time;
+  int     stray_count [4];
+  int     stray_total;
+  logic [31:0] stray_word [RAW_DEPTH];
+
+  // V read back for later comparison
+  logic [31:0] recorded_vtime_low;
+  logic [31:0] recorded_vtime_high;
+
+  // figures
+  real    loop_interval [4];
+  bit     loop_measured [4];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    failures++;
+    $display("CHECK FAIL cycle %0d: %s", cycle, message);
+    $error("%s", message);
+  endtask
+
+  function automatic string port_status();
+    return $sformatf("%0d departures, the last at cycle %0d, %0d frames and %0d requeues waiting, act %b/%b rq %b/%b dep %b/%b (valid/ready)",
+                     dep_total, dep_total > 0 ? dep_log_cycle[(dep_total - 1) % LOG_DEPTH] : 0,
+                     frames_added - dep_all, pool_count, act_valid, act_ready, rq_valid, rq_ready,
+                     dep_valid, dep_ready);
+  endfunction
+
+  function automatic string tunnel_name(input int tunnel);
+    return $sformatf("tunnel 0x%03h (bank %0d, index %0d)", tunnel, tunnel & 3, tunnel >> 2);
+  endfunction
+
+  // ==========================================================================
+  // Setup
+  // ==========================================================================
+
+  initial begin
+    period_ns = 0.833;
+    test_name = "workload";
+    seed = 1;
+    verbose = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("verbose"))
+      verbose = 1'b1;
+    trace_tunnel = -1;
+    void'($value$plusargs("trace=%h", trace_tunnel));
+    void'($urandom(seed));
+
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    act_valid = 1'b0;
+    act_data = '0;
+    rq_valid = 1'b0;
+    rq_data = '0;
+    dep_ready = 1'b0;
+    egr_credit = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    failures = 0;
+    cycle = 0;
+    judge = 1'b0;
+    watchdog_cycles = 400000;
+    tunnel_base = 4'd0;
+    latency_min = 4;
+    latency_max = 24;
+    credit_mode = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    frames_added = 0;
+    dep_all = 0;
+    act_low_cycles = 0;
+    rq_low_cycles = 0;
+    core_reset_request = 0;
+    core_reset_remaining = CORE_RESET_MIN;
+    core_reset_strays = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_rise_cycle = 0;
+    core_reset_fall_time = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      stray_count[bank] = 0;
+      loop_interval[bank] = 0.0;
+      loop_measured[bank] = 1'b0;
+    end
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      backlog[tunnel] = 0;
+      frame_length[tunnel] = 0;
+      requeue_held[tunnel] = 1'b0;
+      react_target[tunnel] = -1;
+      react_distance[tunnel] = -1;
+      react_length[tunnel] = 0;
+      react_cycle[tunnel] = 0;
+    end
+    clear_scheduler_view();
+    for (int line = 0; line < SCRIPT_LINES; line++)
+      script[line] = '0;
+    $readmemh({"tests/cases/", test_name, ".hex"}, script);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(1.37 + 0.01 * ($urandom % 100));
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  end
+
+  // Scheduler-side view of the queue manager, cleared by every core reset
+  task automatic clear_scheduler_view();
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      qm_state[tunnel] = QM_IDLE;
+      departed[tunnel] = 0;
+    end
+    act_head = 0;
+    act_tail = 0;
+    raw_head = 0;
+    raw_tail = 0;
+    for (int slot = 0; slot < POOL_DEPTH; slot++)
+      pool_used[slot] = 1'b0;
+    pool_count = 0;
+    react_count = 0;
+    act_raw = 1'b0;
+    act_react = 1'b0;
+    act_tunnel = 0;
+    rq_raw = 1'b0;
+    rq_tunnel = 0;
+    rq_length = 0;
+    act_ready_seen = 1'b0;
+    rq_ready_seen = 1'b0;
+    dep_valid_seen = 1'b0;
+    dep_data_seen = '0;
+    dep_total = 0;
+    credit_remaining = 0;
+    credit_given = 0;
+    bytes_departed = 0;
+    credit_exact = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Queue manager, departures and credit (clk falling edge)
+  // ==========================================================================
+
+  function automatic logic [31:0] event_word(input int tunnel, input int length);
+    return {length[15:0], tunnel_base, tunnel[11:0]};
+  endfunction
+
+  function automatic void push_activation(input int tunnel);
+    act_fifo[act_tail % FIFO_DEPTH] = {1'b0, event_word(tunnel, frame_length[tunnel])};
+    act_tail++;
+    qm_state[tunnel] = QM_QUEUED;
+  endfunction
+
+  function automatic int pick_due_requeue();
+    int chosen;
+    int seen;
+    chosen = -1;
+    seen = 0;
+    for (int slot = 0; slot < POOL_DEPTH; slot++) begin
+      if (pool_used[slot] && pool_due[slot] <= cycle && !requeue_held[pool_tunnel[slot]]) begin
+        seen++;
+        if ($urandom % seen == 0)
+          chosen = slot;
+      end
+    end
+    return chosen;
+  endfunction
+
+  task automatic take_departure(input logic [15:0] word);
+    int tunnel;
+    int slot;
+    tunnel = int'(word[11:0]);
+    if (word[15:12] != tunnel_base) begin
+      fail($sformatf("departure 0x%04h has base %0d, expected %0d", word, word[15:12], tunnel_base));
+      return;
+    end
+    if (qm_state[tunnel] == QM_FLIGHT) begin
+      fail($sformatf("second departure of %s without its requeue", tunnel_name(tunnel)));
+      return;
+    end
+    if (qm_state[tunnel] != QM_ACTIVE || backlog[tunnel] <= 0) begin
+      fail($sformatf("departure of %s, which is not backlogged (state %0d, backlog %0d)",
+                     tunnel_name(tunnel), qm_state[tunnel], backlog[tunnel]));
+      return;
+    end
+    if (credit_exact && bytes_departed >= credit_given)
+      fail($sformatf("departure of %s with %0d bytes departed against %0d bytes of credit",
+                     tunnel_name(tunnel), bytes_departed, credit_given));
+    bytes_departed += frame_length[tunnel];
+    qm_state[tunnel] = QM_FLIGHT;
+    backlog[tunnel]--;
+    departed[tunnel]++;
+    if (dep_total < LOG_DEPTH) begin
+      dep_log_tunnel[dep_total] = tunnel;
+      dep_log_cycle[dep_total] = cycle;
+    end
+    dep_total++;
+    dep_all++;
+    if (verbose)
+      $display("cycle %0d departure %0d of %s", cycle, dep_total, tunnel_name(tunnel));
+    slot = -1;
+    for (int index = 0; index < POOL_DEPTH; index++) begin
+      if (!pool_used[index] && slot < 0)
+        slot = index;
+    end
+    if (slot < 0) begin
+      fail("requeue pool full");
+      return;
+    end
+    pool_used[slot] = 1'b1;
+    pool_tunnel[slot] = tunnel;
+    pool_due[slot] = cycle + latency_min + ($urandom % (latency_max - latency_min + 1));
+    pool_count++;
+  endtask
+
+  task automatic start_core_reset();
+    core_reset_remaining = core_reset_request;
+    core_reset_request = 0;
+    core_in_reset = 1'b1;
+    core_reset_fall_time = $realtime;
+    rst_n = 1'b0;
+    for (int bank = 0; bank < 4; bank++)
+      stray_count[bank] = 0;
+    stray_total = 0;
+    if (core_reset_strays) begin
+      for (int slot = 0; slot < POOL_DEPTH; slot++) begin
+        if (pool_used[slot] && stray_total < RAW_DEPTH) begin
+          stray_word[stray_total] = event_word(pool_tunnel[slot],
+            backlog[pool_tunnel[slot]] > 0 ? frame_length[pool_tunnel[slot]] : 0);
+          stray_count[pool_tunnel[slot] & 3]++;
+          stray_total++;
+        end
+      end
+    end
+    clear_scheduler_view();
+    tunnel_base = 4'd0;
+    for (int index = 0; index < stray_total; index++) begin
+      raw_requeue[raw_tail % RAW_DEPTH] = stray_word[index];
+      raw_tail++;
+    end
+    act_valid = 1'b0;
+    rq_valid = 1'b0;
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      react_target[tunnel] = -1;
+      react_distance[tunnel] = -1;
+      if (backlog[tunnel] > 0)
+        push_activation(tunnel);
+    end
+    credit_mode = 0;
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles: %s", cycle, port_status()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // core reset pin
+    if (core_reset_request > 0 && core_reset_remaining == 0) begin
+      start_core_reset();
+    end else if (core_reset_remaining > 0) begin
+      core_reset_remaining--;
+      if (core_reset_remaining == 0) begin
+        rst_n = 1'b1;
+        core_reset_rise_cycle = cycle;
+        core_in_reset = 1'b0;
+        judge = 1'b1;
+      end
+    end
+
+    // ports held in reset
+    if (judge && !rst_n && $realtime - core_reset_fall_time > 6.0 * period_ns) begin
+      if (act_ready !== 1'b0 || rq_ready !== 1'b0)
+        fail("act_ready or rq_ready high while the core is in reset");
+      if (dep_valid !== 1'b0)
+        fail("dep_valid high while the core is in reset");
+    end
+    if (judge && rst_n && cycle - core_reset_rise_cycle < INIT_CYCLES) begin
+      if (act_ready === 1'b1 || rq_ready === 1'b1)
+        fail($sformatf("act_ready or rq_ready high %0d cycles after reset, before the table sweep can finish",
+                       cycle - core_reset_rise_cycle));
+    end
+
+    if (judge && rst_n) begin
+      if (trace_tunnel >= 0 && rq_valid && rq_ready_seen && rq_data[11:0] == trace_tunnel[11:0])
+        $display("cycle %0d requeue 0x%08h taken", cycle, rq_data);
+      if (trace_tunnel >= 0 && act_valid && act_ready_seen && act_data[11:0] == trace_tunnel[11:0])
+        $display("cycle %0d activation 0x%08h taken", cycle, act_data);
+      if (trace_tunnel >= 0 && dep_valid_seen && dep_ready && dep_data_seen[11:0] == trace_tunnel[11:0])
+        $display("cycle %0d departure 0x%04h taken", cycle, dep_data_seen);
+
+      // accepted events
+      if (rq_valid && rq_ready_seen) begin
+        if (!rq_raw) begin
+          if (rq_length == 0) begin
+            int target;
+            target = react_target[rq_tunnel];
+            react_target[rq_tunnel] = -1;
+            if (target != rq_tunnel) begin
+              if (backlog[rq_tunnel] > 0)
+                push_activation(rq_tunnel);
+              else
+                qm_state[rq_tunnel] = QM_IDLE;
+            end
+            if (target >= 0 && qm_state[target] != QM_REACT) begin
+              qm_state[target] = QM_REACT;
+              react_count++;
+            end
+            if (target >= 0)
+              react_cycle[target] = cycle + react_distance[target];
+          end else begin
+            qm_state[rq_tunnel] = QM_ACTIVE;
+          end
+        end
+        rq_valid = 1'b0;
+      end
+      if (act_valid && act_ready_seen) begin
+        if (act_react) begin
+          if (qm_state[act_tunnel] != QM_REACT)
+            fail($sformatf("reactivation of %s taken before its requeue", tunnel_name(act_tunnel)));
+          else
+            react_count--;
+          qm_state[act_tunnel] = QM_ACTIVE;
+          react_distance[act_tunnel] = -1;
+          backlog[act_tunnel]++;
+          frames_added++;
+        end else if (!act_raw) begin
+          qm_state[act_tunnel] = QM_ACTIVE;
+        end
+        act_valid = 1'b0;
+        act_react = 1'b0;
+      end
+
+      // departures
+      if (dep_valid_seen && dep_ready)
+        take_departure(dep_data_seen);
+      else if (dep_valid_seen && !dep_ready && (dep_valid !== 1'b1 || dep_data !== dep_data_seen))
+        fail($sformatf("departure 0x%04h offered without dep_ready, then dep_valid %b with 0x%04h",
+                       dep_data_seen, dep_valid, dep_data));
+
+      // requeue choice
+      if (!rq_valid) begin
+        if (raw_head != raw_tail) begin
+          rq_data = raw_requeue[raw_head % RAW_DEPTH];
+          rq_raw = 1'b1;
+          rq_valid = 1'b1;
+          raw_head++;
+        end else if (pool_count > 0) begin
+          int slot;
+          slot = pick_due_requeue();
+          if (slot >= 0) begin
+            int tunnel;
+            int length;
+            tunnel = pool_tunnel[slot];
+            length = backlog[tunnel] > 0 ? frame_length[tunnel] : 0;
+            if (length == 0 && react_target[tunnel] >= 0 && react_distance[react_target[tunnel]] == 0) begin
+              int target;
+              target = react_target[tunnel];
+              // same-cycle activation goes out only when both ports will take it
+              if (!act_valid && act_ready && rq_ready) begin
+                act_data = event_word(target, react_length[target]);
+                frame_length[target] = react_length[target];
+                act_valid = 1'b1;
+                act_raw = 1'b0;
+                act_react = 1'b1;
+                act_tunnel = target;
+                if (target != tunnel) begin
+                  qm_state[target] = QM_REACT;
+                  react_count++;
+                end
+              end else begin
+                slot = -1;
+              end
+            end
+            if (slot >= 0) begin
+              pool_used[slot] = 1'b0;
+              pool_count--;
+              rq_data = event_word(tunnel, length);
+              rq_raw = 1'b0;
+              rq_tunnel = tunnel;
+              rq_length = length;
+              rq_valid = 1'b1;
+            end
+          end
+        end
+      end
+
+      // activation choice
+      if (!act_valid) begin
+        int react_tunnel;
+        react_tunnel = -1;
+        if (react_count > 0) begin
+          for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+            if (qm_state[tunnel] == QM_REACT && react_distance[tunnel] > 0 &&
+                cycle + 1 >= react_cycle[tunnel] && react_tunnel < 0)
+              react_tunnel = tunnel;
+          end
+        end
+        if (react_tunnel >= 0) begin
+          frame_length[react_tunnel] = react_length[react_tunnel];
+          act_data = event_word(react_tunnel, react_length[react_tunnel]);
+          act_valid = 1'b1;
+          act_raw = 1'b0;
+          act_react = 1'b1;
+          act_tunnel = react_tunnel;
+        end else if (act_head != act_tail) begin
+          logic [32:0] entry;
+          entry = act_fifo[act_head % FIFO_DEPTH];
+          act_head++;
+          act_raw = entry[32];
+          act_react = 1'b0;
+          act_tunnel = int'(entry[11:0]);
+          if (!entry[32])
+            entry[31:16] = frame_length[act_tunnel][15:0];
+          act_data = entry[31:0];
+          act_valid = 1'b1;
+        end
+      end
+
+      // departure ready pattern
+      case (ready_mode)
+        0: dep_ready = 1'b1;
+        1: dep_ready = ($urandom % 100) < ready_percent;
+        default: dep_ready = 1'b0;
+      endcase
+
+      // egress credit
+      case (credit_mode)
+        1: begin
+          egr_credit = 16'hFFFF;
+          credit_exact = 1'b0;
+        end
+        2: begin
+          if (credit_remaining > 0) begin
+            egr_credit = credit_remaining > 65535 ? 16'hFFFF : 16'(credit_remaining);
+            credit_remaining -= egr_credit;
+            credit_given += egr_credit;
+          end else begin
+            egr_credit = '0;
+          end
+        end
+        default: egr_credit = '0;
+      endcase
+
+      if (act_valid && !act_ready)
+        act_low_cycles++;
+      if (rq_valid && !rq_ready)
+        rq_low_cycles++;
+    end else begin
+      act_valid = 1'b0;
+      rq_valid = 1'b0;
+      dep_ready = 1'b0;
+      egr_credit = '0;
+    end
+
+    act_ready_seen = act_ready;
+    rq_ready_seen = rq_ready;
+    dep_valid_seen = judge && rst_n ? dep_valid : 1'b0;
+    dep_data_seen = dep_data;
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  // reg_ack must stay low while the core is held in reset
+  always @(posedge reg_ack) begin
+    if (judge && !rst_n && $realtime - core_reset_fall_time > 25.0)
+      fail("reg_ack raised while the core is in reset");
+  end
+
+  task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output int cycles);
+    cycles = 0;
+    rdata = '0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    forever begin
+      @(negedge reg_clk);
+      cycles++;
+      if (reg_ack === 1'b1)
+        break;
+      if (cycles > REG_TIMEOUT) begin
+        fail($sformatf("no acknowledge for register 0x%04h after %0d reg_clk cycles", address, cycles));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    forever begin
+      @(negedge reg_clk);
+      cycles++;
+      if (reg_ack === 1'b0)
+        break;
+      if (cycles > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack for 0x%04h stays high after reg_req fell", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write_checked(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    int cycles;
+    reg_transfer(1'b1, address, data, rdata, cycles);
+    if (address == REG_CONFIG)
+      tunnel_base = data[3:0];
+  endtask
+
+  task automatic reg_read_checked(input logic [15:0] address, input logic [31:0] expected,
+                                  input logic [31:0] mask);
+    logic [31:0] rdata;
+    int cycles;
+    reg_transfer(1'b0, address, '0, rdata, cycles);
+    if (verbose)
+      $display("cycle %0d register 0x%04h reads 0x%08h", cycle, address, rdata);
+    if ((rdata & mask) !== (expected & mask))
+      fail($sformatf("register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h%s",
+                     address, rdata, expected, mask,
+                     address[15] ? $sformatf(" (%s field %0d)", tunnel_name(int'(address[14:3])), address[2:0]) : ""));
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  // Quiet: nothing left to send except requeues that the script holds back
+  function automatic bit queue_manager_quiet();
+    bit quiet;
+    quiet = act_head == act_tail && raw_head == raw_tail && react_count == 0 && !act_valid && !rq_valid;
+    if (pool_count > 0)
+      for (int slot = 0; slot < POOL_DEPTH; slot++)
+        if (pool_used[slot] && !requeue_held[pool_tunnel[slot]])
+          quiet = 1'b0;
+    return quiet;
+  endfunction
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic settle(input int expected, input int hold, input int timeout);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (dep_total > expected) begin
+        fail($sformatf("%0d departures, the model expects %0d; last was %s",
+                       dep_total, expected, tunnel_name(dep_log_tunnel[(dep_total - 1) % LOG_DEPTH])));
+        return;
+      end
+      if (dep_total == expected && queue_manager_quiet())
+        break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d departures after %0d cycles, the model expects %0d; %s", dep_total, timeout, expected, port_status()));
+        return;
+      end
+    end
+    repeat (hold) begin
+      @(posedge clk);
+      if (dep_total != expected) begin
+        fail($sformatf("departure of %s beyond the %0d that the model expects",
+                       tunnel_name(dep_log_tunnel[(dep_total - 1) % LOG_DEPTH]), expected));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_departed(input int count, input int timeout);
+    longint start;
+    start = cycle;
+    while (dep_total < count) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("only %0d of %0d departures after %0d cycles; %s", dep_total, count, timeout, port_status()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(input int timeout);
+    longint start;
+    int     shown;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (frames_added == dep_all && queue_manager_quiet())
+        break;
+      if (cycle - start > timeout) begin
+        shown = 0;
+        for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+          if ((backlog[tunnel] != 0 || qm_state[tunnel] != QM_IDLE) && shown < 8) begin
+            fail($sformatf("%s not drained after %0d cycles: %0d frames left, state %0d",
+                           tunnel_name(tunnel), timeout, backlog[tunnel], qm_state[tunnel]));
+            shown++;
+          end
+        end
+        fail($sformatf("%0d frames given and %0d departed", frames_added, dep_all));
+        return;
+      end
+    end
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++)
+      if (backlog[tunnel] != 0 || qm_state[tunnel] != QM_IDLE)
+        fail($sformatf("%s left with %0d frames in state %0d after the drain",
+                       tunnel_name(tunnel), backlog[tunnel], qm_state[tunnel]));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(input int length, input bit strays);
+    core_reset_strays = strays;
+    core_reset_request = length;
+    wait (core_in_reset === 1'b1);
+    wait (rst_n === 1'b1);
+  endtask
+
+  // Reset of the register side alone; reg_req falls with it, since its source
+  // sits in the same clock domain
+  task automatic reg_reset(input int length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic check_after_core_reset();
+    reg_read_checked(REG_VTIME_LO, 32'h0, 32'hFFFF_FFFF);
+    reg_read_checked(16'h0005, 32'h0, 32'hFFFF_FFFF);
+    reg_read_checked(16'h0006, 32'h0, 32'hFFFF_FFFF);
+    reg_read_checked(16'h0007, 32'h0, 32'hFFFF_FFFF);
+    reg_read_checked(16'h0008, 32'h0, 32'hFFFF_FFFF);
+    for (int bank = 0; bank < 4; bank++) begin
+      reg_read_checked(16'h0010 + 16'(bank), 32'h0, 32'hFFFF_FFFF);
+      reg_read_checked(REG_DROP_RQ + 16'(bank), 32'(stray_count[bank]), 32'hFFFF_FFFF);
+      reg_read_checked(16'h0018 + 16'(bank), 32'h0, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Both resets at their minimum lengths, each followed by an access in its
+  // first cycle: an activation on the core side and an ID read on the other
+  task automatic both_resets(input int core_length, input int reg_length, input int probe_tunnel);
+    logic [31:0] rdata;
+    int cycles;
+    frame_length[probe_tunnel] = 64;
+    fork
+      begin
+        @(posedge clk);
+        core_reset_strays = 1'b0;
+        core_reset_request = core_length;
+        backlog[probe_tunnel] += 1;
+        frames_added++;
+      end
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (reg_length) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        reg_transfer(1'b0, REG_ID, '0, rdata, cycles);
+        if (rdata !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after the register reset gave 0x%08h", rdata));
+      end
+    join
+    while (qm_state[probe_tunnel] == QM_QUEUED && cycle - core_reset_rise_cycle < 4000)
+      @(posedge clk);
+    if (qm_state[probe_tunnel] == QM_QUEUED)
+      fail($sformatf("activation of %s raised at reset release never accepted", tunnel_name(probe_tunnel)));
+    else if (verbose)
+      $display("cycle %0d activation accepted %0d cycles after rst_n rose", cycle, cycle - core_reset_rise_cycle);
+  endtask
+
+  // A register reset in every reg_clk cycle of a per-tunnel read, each
+  // followed in its first cycle by a write to another tunnel
+  task automatic reg_reset_sweep(input int victim, input int other, input int depth);
+    logic [31:0] rdata;
+    logic [31:0] victim_weight;
+    logic [31:0] value;
+    int cycles;
+    int length;
+    victim_weight = 32'd333;
+    reg_write_checked(16'h8000 | 16'(victim << 3), victim_weight);
+    reg_transfer(1'b0, 16'h8000 | 16'(victim << 3), '0, rdata, length);
+    if (rdata !== victim_weight)
+      fail($sformatf("weight of %s read 0x%08h before the sweep", tunnel_name(victim), rdata));
+    if (depth > 0)
+      length = depth;
+    for (int step = 0; step <= length + 1; step++) begin
+      value = 32'd1000 + 32'(step);
+      @(negedge reg_clk);
+      reg_write = (step % 3) == 2;
+      reg_addr = (step % 3) == 1 ? REG_ID : 16'h8000 | 16'(victim << 3);
+      reg_wdata = 32'd500 + 32'(step);
+      reg_req = 1'b1;
+      for (int wait_step = 0; wait_step < step; wait_step++) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1)
+          reg_req = 1'b0;
+      end
+      if (reg_write && reg_req === 1'b0)
+        victim_weight = reg_wdata;
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (REG_RESET_MIN) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      reg_transfer(1'b1, 16'h8000 | 16'(other << 3), value, rdata, cycles);
+      reg_transfer(1'b0, 16'h8000 | 16'(other << 3), '0, rdata, cycles);
+      if (rdata !== value)
+        fail($sformatf("reset in cycle %0d of a transfer: write of %0d to %s in the first cycle after reads %0d",
+                       step, value, tunnel_name(other), rdata));
+      reg_transfer(1'b0, 16'h8000 | 16'(victim << 3), '0, rdata, cycles);
+      if (rdata !== victim_weight && !((step % 3) == 2 && rdata === 32'd500 + 32'(step)))
+        fail($sformatf("reset in cycle %0d of a transfer: weight of %s reads %0d, expected %0d",
+                       step, tunnel_name(victim), rdata, victim_weight));
+      victim_weight = rdata;
+      reg_transfer(1'b0, REG_ID, '0, rdata, cycles);
+      if (rdata !== ID_VALUE)
+        fail($sformatf("reset in cycle %0d of a transfer: ID reads 0x%08h", step, rdata));
+    end
+  endtask
+
+  // A core reset in every reg_clk cycle of a per-tunnel read; the read must
+  // end with the weight from before the reset or the default
+  task automatic core_reset_sweep(input int victim, input int depth, input int core_length);
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    int cycles;
+    bit acked;
+    previous = 32'd777;
+    for (int step = 0; step <= depth; step++) begin
+      reg_write_checked(16'h8000 | 16'(victim << 3), previous);
+      @(negedge reg_clk);
+      reg_write = 1'b0;
+      reg_addr = 16'h8000 | 16'(victim << 3);
+      reg_req = 1'b1;
+      acked = 1'b0;
+      rdata = '0;
+      for (int wait_step = 0; wait_step < step; wait_step++) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1 && !acked) begin
+          acked = 1'b1;
+          rdata = reg_rdata;
+          reg_req = 1'b0;
+        end
+      end
+      core_reset_strays = 1'b0;
+      core_reset_request = core_length;
+      wait (core_in_reset === 1'b1);
+      cycles = 0;
+      while (!acked && cycles < REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        cycles++;
+        if (reg_ack === 1'b1) begin
+          acked = 1'b1;
+          rdata = reg_rdata;
+          reg_req = 1'b0;
+        end
+      end
+      if (!acked)
+        fail($sformatf("core reset in cycle %0d of a read: no acknowledge", step));
+      else if (rdata !== previous && rdata !== 32'd4096)
+        fail($sformatf("core reset in cycle %0d of a read: weight %0d, expected %0d or the default",
+                       step, rdata, previous));
+      while (reg_ack === 1'b1 && cycles < 2 * REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        cycles++;
+      end
+      wait (core_in_reset === 1'b0);
+      wait_cycles(INIT_CYCLES + 64);
+      reg_read_checked(16'h8000 | 16'(victim << 3), 32'd4096, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // ==========================================================================
+  // Checks on the departure log
+  // ==========================================================================
+
+  function automatic int prefix_count(input int length, input int tunnel);
+    int count;
+    count = 0;
+    for (int index = 0; index < length && index < LOG_DEPTH; index++)
+      if (dep_log_tunnel[index] == tunnel)
+        count++;
+    return count;
+  endfunction
+
+  function automatic real interval(input int first, input int last);
+    if (last <= first || last >= dep_total || last >= LOG_DEPTH)
+      return -1.0;
+    return real'(dep_log_cycle[last] - dep_log_cycle[first]) / real'(last - first);
+  endfunction
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+
+  task automatic run_line(input logic [103:0] line, output bit done);
+    logic [7:0]  op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] rdata;
+    int          cycles;
+    real         value;
+    op = line[103:96];
+    a = line[95:64];
+    b = line[63:32];
+    c = line[31:0];
+    done = 1'b0;
+    case (op)
+      OP_END: done = 1'b1;
+
+      OP_FRAMES: begin
+        @(posedge clk);
+        backlog[a] += int'(b);
+        frame_length[a] = int'(c);
+        frames_added += b;
+        if (qm_state[a] == QM_IDLE)
+          push_activation(int'(a));
+      end
+
+      OP_FRAMES_RANGE: begin
+        @(posedge clk);
+        for (int index = 0; index < int'(b); index++) begin
+          int tunnel;
+          tunnel = int'(a[31:16]) + index * int'(a[15:0]);
+          backlog[tunnel] += int'(c[31:16]);
+          frame_length[tunnel] = int'(c[15:0]);
+          frames_added += c[31:16];
+          if (qm_state[tunnel] == QM_IDLE)
+            push_activation(tunnel);
+        end
+      end
+
+      OP_ACT_RAW: begin
+        @(posedge clk);
+        act_fifo[act_tail % FIFO_DEPTH] = {1'b1, a};
+        act_tail++;
+      end
+
+      OP_RQ_RAW: begin
+        @(posedge clk);
+        raw_requeue[raw_tail % RAW_DEPTH] = a;
+        raw_tail++;
+      end
+
+      OP_CREDIT: begin
+        @(posedge clk);
+        credit_mode = int'(a);
+        if (a == 2)
+          credit_remaining += b;
+      end
+
+      OP_SETTLE: settle(int'(a), int'(b), int'(c));
+
+      OP_WAIT_DEPARTED: wait_departed(int'(a), int'(c));
+
+      OP_EXPECT_COUNT: begin
+        if (departed[a] != int'(b))
+          fail($sformatf("%s departed %0d times, the model expects %0d", tunnel_name(int'(a)), departed[a], b));
+      end
+
+      OP_EXPECT_PREFIX: begin
+        int count;
+        wait_departed(int'(a), 50000);
+        count = prefix_count(int'(a), int'(b));
+        if (count < int'(c[31:16]) || count > int'(c[15:0]))
+          fail($sformatf("%s has %0d of the first %0d departures, the model allows %0d to %0d",
+                         tunnel_name(int'(b)), count, a, c[31:16], c[15:0]));
+        else if (verbose)
+          $display("%s has %0d of the first %0d departures (%0d to %0d)",
+                   tunnel_name(int'(b)), count, a, c[31:16], c[15:0]);
+      end
+
+      OP_REG_WRITE: reg_write_checked(a[15:0], b);
+
+      OP_REG_READ: reg_read_checked(a[15:0], b, c);
+
+      OP_REG_READ_TIMED: begin
+        reg_transfer(1'b0, a[15:0], '0, rdata, cycles);
+        if (cycles > int'(b))
+          fail($sformatf("read of 0x%04h took %0d reg_clk cycles, limit %0d", a[15:0], cycles, b));
+        else if (verbose)
+          $display("read of 0x%04h took %0d reg_clk cycles", a[15:0], cycles);
+      end
+
+      OP_WAIT: wait_cycles(longint'(a));
+
+      OP_HOLD_REQUEUE: begin
+        @(posedge clk);
+        requeue_held[a] = b[0];
+      end
+
+      OP_REACTIVATE: begin
+        @(posedge clk);
+        react_target[a] = int'(c[31:16]);
+        react_distance[c[31:16]] = int'(b);
+        react_length[c[31:16]] = int'(c[15:0]);
+      end
+
+      OP_DEP_READY: begin
+        @(posedge clk);
+        ready_mode = int'(a);
+        ready_percent = int'(b);
+      end
+
+      OP_LATENCY: begin
+        @(posedge clk);
+        latency_min = int'(a);
+        latency_max = int'(b);
+      end
+
+      OP_WATCHDOG: watchdog_cycles = longint'(a);
+
+      OP_CASE: $display("cycle %0d case %0d", cycle, a);
+
+      OP_FIGURE: begin
+        wait_departed(int'(c) + 1, 50000);
+        value = interval(int'(b), int'(c));
+        case (a)
+          0: $display("FIGURE departure_interval_cycles %0.3f", value);
+          1: $display("FIGURE wide_departure_interval_cycles %0.3f", value);
+          default: $display("FIGURE interval_%0d_cycles %0.3f", a, value);
+        endcase
+      end
+
+      OP_LOOP_WINDOW: begin
+        wait_departed(int'(c) + 1, 50000);
+        loop_interval[a] = interval(int'(b), int'(c));
+        loop_measured[a] = 1'b1;
+        $display("bank %0d departure interval %0.3f cycles", a, loop_interval[a]);
+      end
+
+      OP_LOOP_FIGURES: begin
+        real largest;
+        real smallest;
+        largest = 0.0;
+        smallest = 1.0e9;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (!loop_measured[bank] || loop_interval[bank] < 0.0)
+            fail($sformatf("no departure interval measured for bank %0d", bank));
+          if (loop_interval[bank] > largest)
+            largest = loop_interval[bank];
+          if (loop_interval[bank] < smallest)
+            smallest = loop_interval[bank];
+        end
+        $display("FIGURE commit_loop_cycles %0.3f", largest);
+        $display("FIGURE commit_loop_spread_cycles %0.3f", largest - smallest);
+      end
+
+      OP_CORE_RESET: begin
+        core_reset(int'(a), b[0]);
+        if (b[1]) begin
+          reg_transfer(1'b0, REG_VTIME_LO, '0, rdata, cycles);
+          if (rdata !== 32'h0)
+            fail($sformatf("VTIME_LO read in the first cycle after the core reset gave 0x%08h", rdata));
+        end
+      end
+
+      OP_REG_RESET: begin
+        reg_reset(int'(a));
+        reg_transfer(1'b0, REG_ID, '0, rdata, cycles);
+        if (rdata !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after the register reset gave 0x%08h", rdata));
+      end
+
+      OP_BOTH_RESET: both_resets(int'(a), int'(b), int'(c));
+
+      OP_REG_RESET_SWEEP: reg_reset_sweep(int'(a), int'(b), int'(c));
+
+      OP_CORE_RESET_SWEEP: core_reset_sweep(int'(a), int'(b), int'(c));
+
+      OP_EXPECT_STRAYS: check_after_core_reset();
+
+      OP_EXPECT_READY_LOW: begin
+        if (act_low_cycles + rq_low_cycles < longint'(a))
+          fail($sformatf("event ports refused only %0d cycles, expected back-pressure of at least %0d",
+                         act_low_cycles + rq_low_cycles, a));
+        $display("event ports held off for %0d activation and %0d requeue cycles", act_low_cycles, rq_low_cycles);
+      end
+
+      OP_CREDIT_BOUND: begin
+        if (!credit_exact)
+          fail("credit bound asked for after unlimited credit");
+        else if (bytes_departed < credit_given)
+          fail($sformatf("departures stopped at %0d bytes with %0d bytes of credit", bytes_departed, credit_given));
+      end
+
+      OP_EXPECT_START_AT_V: begin
+        logic [31:0] vtime;
+        logic [31:0] start;
+        reg_transfer(1'b0, REG_VTIME_LO, '0, vtime, cycles);
+        reg_transfer(1'b0, 16'h8000 | 16'(a << 3) | 16'd2, '0, start, cycles);
+        if (start !== vtime - b)
+          fail($sformatf("%s starts at 0x%08h, V is 0x%08h after its %0d-byte departure",
+                         tunnel_name(int'(a)), start, vtime, b));
+      end
+
+      OP_EXPECT_SPAN: begin
+        logic [31:0] start;
+        logic [31:0] finish;
+        reg_transfer(1'b0, 16'h8000 | 16'(a << 3) | 16'd2, '0, start, cycles);
+        reg_transfer(1'b0, 16'h8000 | 16'(a << 3) | 16'd4, '0, finish, cycles);
+        if (finish - start !== b)
+          fail($sformatf("%s has F - S = %0d, expected %0d", tunnel_name(int'(a)), finish - start, b));
+      end
+
+      OP_RECORD_VTIME: begin
+        reg_transfer(1'b0, REG_VTIME_LO, '0, recorded_vtime_low, cycles);
+        reg_transfer(1'b0, REG_VTIME_LO + 16'd1, '0, recorded_vtime_high, cycles);
+      end
+
+      OP_EXPECT_START_RECORDED: begin
+        logic [31:0] start_low;
+        logic [31:0] start_high;
+        reg_transfer(1'b0, 16'h8000 | 16'(a << 3) | 16'd2, '0, start_low, cycles);
+        reg_transfer(1'b0, 16'h8000 | 16'(a << 3) | 16'd3, '0, start_high, cycles);
+        if (start_low !== recorded_vtime_low || start_high !== recorded_vtime_high)
+          fail($sformatf("%s starts at 0x%02h_%08h, V was 0x%02h_%08h when it was activated",
+                         tunnel_name(int'(a)), start_high[7:0], start_low,
+                         recorded_vtime_high[7:0], recorded_vtime_low));
+      end
+
+      OP_WEIGHT_RANGE: begin
+        for (int index = 0; index < int'(b); index++)
+          reg_write_checked(16'h8000 | 16'((int'(a[31:16]) + index * int'(a[15:0])) << 3), c);
+      end
+
+      OP_DRAIN: drain(int'(a));
+
+      default: fail($sformatf("unknown script operation 0x%02h", op));
+    endcase
+  endtask
+
+  initial begin
+    bit done;
+    int line;
+    // power-on reset of both domains at their minimum lengths
+    #0.001;
+    repeat (REG_RESET_MIN) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait (rst_n === 1'b1);
+    if (script[0] == '0) begin
+      fail($sformatf("no script lines read for test %s", test_name));
+    end else begin
+      line = 0;
+      done = 1'b0;
+      while (!done && line < SCRIPT_LINES) begin
+        run_line(script[line], done);
+        line++;
+      end
+      if (!done)
+        fail("script has no end");
+    end
+
+    $display("run %s seed %0d: %0d departures, %0d frames, %0d cycles, %0d failed checks",
+             test_name, seed, dep_all, frames_added, cycle, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,968 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Testbench scripts with the model's expected results
+# ============================================================================
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import shp_model as m  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# ============================================================================
+# Script operations (the testbench decodes the same codes)
+# ============================================================================
+
+OP_END = 0x00
+OP_FRAMES = 0x01
+OP_ACT_RAW = 0x02
+OP_RQ_RAW = 0x03
+OP_CREDIT = 0x04
+OP_SETTLE = 0x05
+OP_EXPECT_COUNT = 0x06
+OP_EXPECT_PREFIX = 0x07
+OP_REG_WRITE = 0x08
+OP_REG_READ = 0x09
+OP_WAIT = 0x0A
+OP_HOLD_REQUEUE = 0x0B
+OP_REACTIVATE = 0x0C
+OP_FIGURE = 0x0D
+OP_WAIT_DEPARTED = 0x0E
+OP_DEP_READY = 0x0F
+OP_LATENCY = 0x10
+OP_CORE_RESET = 0x11
+OP_REG_READ_TIMED = 0x12
+OP_DRAIN = 0x14
+OP_CASE = 0x16
+OP_FRAMES_RANGE = 0x17
+OP_WATCHDOG = 0x18
+OP_LOOP_WINDOW = 0x19
+OP_LOOP_FIGURES = 0x1A
+OP_REG_RESET = 0x1B
+OP_BOTH_RESET = 0x1C
+OP_REG_RESET_SWEEP = 0x1D
+OP_CORE_RESET_SWEEP = 0x1E
+OP_EXPECT_STRAYS = 0x1F
+OP_EXPECT_READY_LOW = 0x20
+OP_CREDIT_BOUND = 0x21
+OP_EXPECT_START_AT_V = 0x22
+OP_EXPECT_SPAN = 0x23
+OP_RECORD_VTIME = 0x24
+OP_EXPECT_START_RECORDED = 0x25
+OP_WEIGHT_RANGE = 0x26
+
+CREDIT_NONE = 0
+CREDIT_UNLIMITED = 1
+CREDIT_ADD = 2
+
+FULL = 0xFFFFFFFF
+
+# ============================================================================
+# Share tolerance
+# ============================================================================
+
+# The wheels order finish tags at bucket resolution, and the bank and the
+# selector each may take any tunnel of a bucket, so a tunnel can lose up to
+# two buckets of virtual time against exact order. A departed tunnel is also
+# out of the race for its round trip: the queue manager's latency plus the
+# design's own path, taken as at most 64 cycles, at one departure per 3
+# cycles and up to the longest frame per departure. Either loss is made good
+# later, because the tunnel then has the earliest finish tag, so the count over
+# a prefix of departures stays within the sum, in frames of that tunnel, plus
+# one frame at each end.
+BUCKET_BYTES = 1 << m.FINE_SHIFT
+DESIGN_ROUND_TRIP = 64
+CYCLES_PER_DEPARTURE = 3
+
+
+def share_tolerance(length, weight, longest, latency_max):
+    round_trip = math.ceil((DESIGN_ROUND_TRIP + latency_max) / CYCLES_PER_DEPARTURE)
+    lag = 2 * BUCKET_BYTES + round_trip * longest
+    return 2 + math.ceil(lag / (length * weight))
+
+
+# ============================================================================
+# Script builder
+# ============================================================================
+
+class Script:
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.lines = []
+        self.shaper = m.Shaper()
+        self.qm = m.QueueManager(self.shaper)
+        self.unlimited = False
+        self.latency_max = 24
+        self.case_number = 0
+
+    def op(self, code, a=0, b=0, c=0):
+        self.lines.append((code, a & FULL, b & FULL, c & FULL))
+
+    # ------------------------------------------------------------------------
+    # Traffic
+    # ------------------------------------------------------------------------
+
+    def case(self):
+        self.case_number += 1
+        self.op(OP_CASE, self.case_number)
+
+    def watchdog(self, cycles):
+        self.op(OP_WATCHDOG, cycles)
+
+    def latency(self, low, high):
+        self.latency_max = high
+        self.op(OP_LATENCY, low, high)
+
+    def frames(self, tunnel, count, length):
+        self.op(OP_FRAMES, tunnel, count, length)
+        self.qm.add_frames(tunnel, count, length)
+
+    def frames_range(self, first, stride, tunnels, count, length):
+        self.op(OP_FRAMES_RANGE, (first << 16) | stride, tunnels, (count << 16) | length)
+        for index in range(tunnels):
+            self.qm.add_frames(first + index * stride, count, length)
+
+    def activate_raw(self, word):
+        self.op(OP_ACT_RAW, word)
+        self.shaper.activate(word)
+
+    def requeue_raw(self, word):
+        self.op(OP_RQ_RAW, word)
+        self.shaper.requeue(word)
+
+    def hold(self, tunnel):
+        self.op(OP_HOLD_REQUEUE, tunnel, 1)
+        self.qm.hold(tunnel)
+
+    def release(self, tunnel):
+        self.op(OP_HOLD_REQUEUE, tunnel, 0)
+        self.qm.release(tunnel)
+
+    def reactivate(self, trigger, distance, target, length):
+        self.op(OP_REACTIVATE, trigger, distance, (target << 16) | length)
+        self.qm.react[trigger] = (target, length)
+
+    def credit_none(self):
+        if self.unlimited:
+            raise ValueError("credit count is unknown after unlimited credit")
+        self.op(OP_CREDIT, CREDIT_NONE)
+
+    def credit_add(self, amount):
+        if self.unlimited:
+            raise ValueError("credit count is unknown after unlimited credit")
+        self.op(OP_CREDIT, CREDIT_ADD, amount)
+        self.shaper.add_credit(amount)
+
+    def credit_for_backlog(self):
+        """Adds exactly the credit that the frames still waiting need."""
+        waiting = sum(frames * length for frames, length in zip(self.qm.backlog, self.qm.length))
+        self.credit_add(max(waiting - self.shaper.credit, 0))
+
+    def credit_unlimited(self):
+        self.unlimited = True
+        self.shaper.unlimited_credit = True
+        self.op(OP_CREDIT, CREDIT_UNLIMITED)
+
+    def settle(self, hold=64, timeout=30000):
+        self.qm.settle()
+        self.op(OP_SETTLE, self.shaper.departures, hold, timeout)
+
+    def drain(self, timeout=60000):
+        self.qm.settle()
+        if any(self.qm.backlog):
+            raise ValueError("the model leaves frames behind")
+        self.op(OP_DRAIN, timeout)
+
+    def wait(self, cycles):
+        self.op(OP_WAIT, cycles)
+
+    def dep_ready(self, mode, percent=100):
+        self.op(OP_DEP_READY, mode, percent)
+
+    # ------------------------------------------------------------------------
+    # Checks
+    # ------------------------------------------------------------------------
+
+    def expect_count(self, tunnel):
+        self.op(OP_EXPECT_COUNT, tunnel, self.qm.counts[tunnel])
+
+    def expect_prefix(self, length, tunnel, low, high):
+        self.op(OP_EXPECT_PREFIX, length, tunnel, (max(low, 0) << 16) | min(high, 0xFFFF))
+
+    def prefix_count(self, length, tunnel):
+        return self.qm.order[:length].count(tunnel)
+
+    def write(self, address, data):
+        self.op(OP_REG_WRITE, address, data)
+        self.shaper.reg_write(address, data)
+
+    def read(self, address, mask=FULL):
+        self.op(OP_REG_READ, address, self.shaper.reg_read(address), mask)
+
+    def read_value(self, address, value, mask=FULL):
+        self.op(OP_REG_READ, address, value, mask)
+
+    def read_tunnel(self, tunnel):
+        entry = self.shaper.tunnels[tunnel]
+        self.read(m.tunnel_address(tunnel, m.FIELD_WEIGHT))
+        self.read_state(tunnel)
+        for field in (m.FIELD_START_LO, m.FIELD_START_HI, m.FIELD_FINISH_LO, m.FIELD_FINISH_HI):
+            self.read(m.tunnel_address(tunnel, field))
+
+    # An idle entry turns stale at the scrub's pace, and a drained entry's head
+    # length is not specified
+    def read_state(self, tunnel):
+        entry = self.shaper.tunnels[tunnel]
+        mask = FULL
+        if entry.state in (m.IDLE, m.IDLE_STALE):
+            mask = 0x0000FFFF
+            if m.precedes(entry.finish, self.shaper.vtime):
+                mask = 0x0000FFFE
+        self.read(m.tunnel_address(tunnel, m.FIELD_STATE), mask)
+
+    def read_counters(self):
+        for address in (m.REG_DEPARTURES, m.REG_DROP_FOREIGN, m.REG_DROP_ACT_ZERO):
+            self.read(address)
+        for bank in range(m.BANKS):
+            self.read(m.REG_DROP_ACT_BUSY + bank)
+            self.read(m.REG_DROP_RQ_IDLE + bank)
+            self.read(m.REG_WEIGHT_REFUSED + bank)
+
+    def set_weight_range(self, first, stride, tunnels, weight):
+        self.op(OP_WEIGHT_RANGE, (first << 16) | stride, tunnels, weight)
+        for index in range(tunnels):
+            self.shaper.reg_write(m.tunnel_address(first + index * stride, m.FIELD_WEIGHT), weight)
+
+    def set_weight(self, tunnel, weight):
+        self.write(m.tunnel_address(tunnel, m.FIELD_WEIGHT), weight)
+
+    # ------------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------------
+
+    def save(self):
+        self.op(OP_END)
+        path = os.path.join(HERE, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by tests/cases/gen_cases.py from model/shp_model.py, do not edit\n")
+            handle.write("// %s\n" % self.title)
+            for code, a, b, c in self.lines:
+                handle.write("%02x%08x%08x%08x\n" % (code, a, b, c))
+        return path
+
+
+def tunnel_of(bank, index):
+    return (index << 2) | bank
+
+
+# ============================================================================
+# Workload
+# ============================================================================
+
+# Per bank: (tunnels, inverse weight, length). The rates add up to exactly line
+# rate, so backlogged tunnels stay eligible and V never has to jump, and the
+# mixed products of length and weight make requeued fast tunnels overtake slow
+# candidates.
+WORKLOAD_CLASSES = [(4, 32, 256), (4, 64, 512), (4, 128, 128), (4, 128, 1024)]
+WORKLOAD_PREFIX = 3000
+WORKLOAD_WINDOW = (600, 2600)
+
+
+def workload():
+    script = Script("workload", "Sustained traffic over four banks, shares and departure interval")
+    script.watchdog(200000)
+    script.latency(4, 24)
+    tunnels = []
+    for bank in range(m.BANKS):
+        index = 0
+        for count, weight, length in WORKLOAD_CLASSES:
+            for _ in range(count):
+                tunnel = tunnel_of(bank, 16 + index + 8 * bank)
+                tunnels.append((tunnel, weight, length))
+                index += 1
+    for tunnel, weight, _ in tunnels:
+        script.set_weight(tunnel, weight)
+
+    # trial run of the model for the frame counts
+    trial = m.QueueManager(m.Shaper())
+    trial.shaper.unlimited_credit = True
+    for tunnel, weight, length in tunnels:
+        trial.shaper.tunnels[tunnel].weight = weight
+        trial.add_frames(tunnel, 1000, length)
+    trial.settle(limit=WORKLOAD_PREFIX)
+    longest = max(length for _, _, length in tunnels)
+
+    script.case()
+    for tunnel, weight, length in tunnels:
+        expected = trial.counts[tunnel]
+        tolerance = share_tolerance(length, weight, longest, script.latency_max)
+        script.frames(tunnel, expected + tolerance + 4, length)
+    script.wait(200)
+    script.credit_unlimited()
+    script.op(OP_FIGURE, 0, WORKLOAD_WINDOW[0], WORKLOAD_WINDOW[1])
+    script.qm.settle(limit=WORKLOAD_PREFIX)
+    for tunnel, weight, length in tunnels:
+        expected = script.prefix_count(WORKLOAD_PREFIX, tunnel)
+        tolerance = share_tolerance(length, weight, longest, script.latency_max)
+        script.expect_prefix(WORKLOAD_PREFIX, tunnel, expected - tolerance, expected + tolerance)
+
+    script.case()
+    script.drain()
+    for tunnel, _, _ in tunnels:
+        script.expect_count(tunnel)
+    script.read(m.REG_DEPARTURES)
+    script.read_counters()
+    script.read_value(m.REG_STATUS, 3)
+    return script
+
+
+# ============================================================================
+# Commit loop, one bank at a time
+# ============================================================================
+
+LOOP_TUNNELS = 12
+LOOP_FRAMES = 30
+LOOP_WINDOW = (60, 300)
+
+
+def commit_loop():
+    script = Script("commit_loop", "Each bank alone holds eligible tunnels")
+    script.watchdog(120000)
+    script.latency(4, 16)
+    for bank in range(m.BANKS):
+        for index in range(LOOP_TUNNELS):
+            script.set_weight(tunnel_of(bank, 100 + index), 6)
+    script.credit_unlimited()
+    for bank in range(m.BANKS):
+        script.case()
+        first = script.shaper.departures
+        for index in range(LOOP_TUNNELS):
+            script.frames(tunnel_of(bank, 100 + index), LOOP_FRAMES, 64)
+        script.op(OP_LOOP_WINDOW, bank, first + LOOP_WINDOW[0], first + LOOP_WINDOW[1])
+        script.drain()
+        for index in range(LOOP_TUNNELS):
+            script.expect_count(tunnel_of(bank, 100 + index))
+    script.op(OP_LOOP_FIGURES)
+    script.read(m.REG_DEPARTURES)
+    return script
+
+
+# ============================================================================
+# Back-pressure
+# ============================================================================
+
+def backpressure():
+    script = Script("backpressure", "Departure ready low, credit exhausted, full queues")
+    script.watchdog(150000)
+    script.latency(4, 24)
+
+    # credit exhausted, counted from reset
+    script.case()
+    group = [tunnel_of(bank, 40 + index) for bank in range(m.BANKS) for index in range(3)]
+    for tunnel in group:
+        script.frames(tunnel, 4, 100)
+    script.settle(hold=200)
+    script.read(m.REG_CREDIT)
+    script.credit_add(1000)
+    script.settle(hold=200)
+    script.op(OP_CREDIT_BOUND)
+    script.read(m.REG_CREDIT)
+    script.read(m.REG_DEPARTURES)
+    script.credit_add(1)
+    script.settle(hold=200)
+    script.credit_add(99)
+    script.settle(hold=200)
+    script.read(m.REG_CREDIT)
+    script.credit_add(1)
+    script.settle(hold=200)
+    script.read(m.REG_CREDIT)
+    script.credit_add(250)
+    script.settle(hold=200)
+    script.read(m.REG_CREDIT)
+    script.read(m.REG_DEPARTURES)
+    script.credit_add(10000)
+    script.drain()
+    script.read(m.REG_CREDIT)
+
+    # full queues: activations and stray requeues for one bank in every cycle
+    script.case()
+    flood = [tunnel_of(2, 200 + index) for index in range(48)]
+    strays = [tunnel_of(2, 300 + index) for index in range(48)]
+    for tunnel, stray in zip(flood, strays):
+        script.frames(tunnel, 2, 64)
+        script.requeue_raw(m.event_word(stray, 64))
+    script.settle(hold=100)
+    script.op(OP_EXPECT_READY_LOW, 1)
+    script.read(m.REG_DROP_RQ_IDLE + 2)
+    script.credit_add(48 * 2 * 64)
+    script.drain()
+    for tunnel in flood:
+        script.expect_count(tunnel)
+
+    # departure ready held low, then random, then high
+    script.case()
+    script.dep_ready(2)
+    group = [tunnel_of(bank, 500 + index) for bank in range(m.BANKS) for index in range(8)]
+    for tunnel in group:
+        script.frames(tunnel, 12, 128)
+    script.credit_unlimited()
+    script.wait(600)
+    script.read_value(m.REG_STATUS, 1, 0x3)
+    script.op(OP_EXPECT_COUNT, group[0], 0)
+    script.dep_ready(1, 30)
+    script.wait(1500)
+    script.dep_ready(0)
+    script.drain()
+    for tunnel in group:
+        script.expect_count(tunnel)
+    script.read(m.REG_DEPARTURES)
+    script.read_value(m.REG_STATUS, 3)
+    return script
+
+
+# ============================================================================
+# Bad events and event hazards
+# ============================================================================
+
+def events():
+    script = Script("events", "Dropped events, counters, requeue and activation meeting")
+    script.watchdog(150000)
+    script.latency(4, 12)
+
+    # foreign base, zero length, busy activation, requeue not in flight
+    script.case()
+    filed = tunnel_of(0, 7)
+    flying = tunnel_of(1, 9)
+    idle = tunnel_of(2, 11)
+    script.frames(filed, 3, 300)
+    script.frames(flying, 2, 200)
+    script.settle()
+    script.activate_raw(m.event_word((5 << 12) | tunnel_of(3, 3), 100))
+    script.requeue_raw(m.event_word((7 << 12) | tunnel_of(3, 4), 100))
+    script.activate_raw(m.event_word(idle, 0))
+    script.activate_raw(m.event_word(filed, 300))
+    script.requeue_raw(m.event_word(idle, 100))
+    script.requeue_raw(m.event_word(filed, 300))
+    script.requeue_raw(m.event_word(tunnel_of(3, 5), 0))
+    script.settle(hold=100)
+    script.read_counters()
+    script.read_tunnel(filed)
+    script.read_tunnel(idle)
+
+    # busy activation of a tunnel in flight, with its requeue held
+    script.case()
+    script.hold(flying)
+    script.credit_add(1)
+    script.settle(hold=100)
+    script.activate_raw(m.event_word(flying, 200))
+    script.settle(hold=100)
+    script.read_tunnel(flying)
+    script.read_counters()
+    script.release(flying)
+    script.credit_add(100000)
+    script.drain()
+    script.read_counters()
+    script.read(m.REG_CREDIT)
+
+    # a new tunnel base moves the foreign check
+    script.case()
+    script.write(m.REG_CONFIG, 0x9)
+    script.read(m.REG_CONFIG)
+    script.activate_raw(m.event_word(tunnel_of(1, 20), 100))
+    script.frames(tunnel_of(1, 21), 2, 100)
+    script.drain()
+    script.read(m.REG_DROP_FOREIGN)
+    script.expect_count(tunnel_of(1, 21))
+    script.write(m.REG_CONFIG, 0x0)
+
+    # requeue of length 0, then an activation of the same tunnel 0 to 8 cycles on
+    script.case()
+    script.latency(2, 2)
+    for distance in range(9):
+        tunnel = tunnel_of(distance % 4, 60 + distance)
+        script.reactivate(tunnel, distance, tunnel, 150)
+        script.frames(tunnel, 1, 150)
+        script.drain()
+        script.expect_count(tunnel)
+    script.read_counters()
+
+    # requeue of length 0 meeting an activation of another tunnel of the bank
+    for distance in range(3):
+        trigger = tunnel_of(3, 80 + distance)
+        target = tunnel_of(3, 90 + distance)
+        script.reactivate(trigger, distance, target, 170)
+        script.frames(trigger, 1, 120)
+        script.drain()
+        script.expect_count(trigger)
+        script.expect_count(target)
+    script.read_counters()
+
+    # weight written while the tunnel is in traffic
+    script.case()
+    script.latency(4, 24)
+    busy = tunnel_of(2, 33)
+    others = [tunnel_of(bank, 34 + index) for bank in range(m.BANKS) for index in range(4)]
+    script.credit_unlimited()
+    script.frames(busy, 40, 200)
+    for tunnel in others:
+        script.frames(tunnel, 20, 100)
+    script.wait(150)
+    script.op(OP_REG_WRITE, m.tunnel_address(busy, m.FIELD_WEIGHT), 77)
+    script.op(OP_REG_READ, m.tunnel_address(busy, m.FIELD_WEIGHT), 77, FULL)
+    script.drain()
+    script.op(OP_EXPECT_SPAN, busy, 200 * 77)
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# Registers
+# ============================================================================
+
+def registers():
+    script = Script("registers", "Global and per-tunnel registers")
+    script.watchdog(150000)
+    script.latency(4, 24)
+
+    # global registers after reset
+    script.case()
+    script.read_value(m.REG_STATUS, 0, 0x1)
+    script.wait(300)
+    for address in (m.REG_ID, m.REG_CONFIG, m.REG_VTIME_LO, m.REG_VTIME_HI, m.REG_CREDIT):
+        script.read(address)
+    script.read_value(m.REG_STATUS, 3)
+    script.read_counters()
+    for address in (0x0009, 0x000F, 0x001C, 0x0100, 0x7FFF):
+        script.read_value(address, 0)
+
+    # writes to read-only and unmapped addresses are ignored
+    for address in (m.REG_ID, m.REG_VTIME_LO, m.REG_DEPARTURES, 0x0009, 0x7FFF):
+        script.op(OP_REG_WRITE, address, 0xA5A5A5A5)
+    for address in (m.REG_ID, m.REG_VTIME_LO, m.REG_DEPARTURES):
+        script.read(address)
+    script.read_value(0x0009, 0)
+    script.write(m.REG_CONFIG, 0xFFFFFFF5)
+    script.read(m.REG_CONFIG)
+    script.write(m.REG_CONFIG, 0)
+
+    # per-tunnel fields at reset, weight writes, refused zero
+    script.case()
+    probes = [0, 1, 2, 3, 0x7FC, 0x801, 0xFFE, 0xFFF]
+    for tunnel in probes:
+        script.read_tunnel(tunnel)
+        script.read_value(m.tunnel_address(tunnel, 6), 0)
+        script.read_value(m.tunnel_address(tunnel, 7), 0)
+    for number, tunnel in enumerate(probes):
+        script.set_weight(tunnel, 0xFFF00000 | (0x1234 + number))
+        script.read(m.tunnel_address(tunnel, m.FIELD_WEIGHT))
+    for tunnel in probes[:4]:
+        script.set_weight(tunnel, 0)
+        script.read(m.tunnel_address(tunnel, m.FIELD_WEIGHT))
+    script.set_weight(probes[0], 0xFFF00000)
+    script.read(m.tunnel_address(probes[0], m.FIELD_WEIGHT))
+    for field in (m.FIELD_STATE, m.FIELD_START_LO, m.FIELD_FINISH_HI):
+        script.op(OP_REG_WRITE, m.tunnel_address(probes[1], field), 0x5A5A5A5A)
+    script.read_tunnel(probes[1])
+    script.read_counters()
+
+    # tags at activation, departure and drain, up to the widest product
+    script.case()
+    wide = tunnel_of(1, 50)
+    script.set_weight(wide, m.WEIGHT_MAX)
+    script.frames(wide, 2, m.LENGTH_MAX)
+    narrow = tunnel_of(2, 50)
+    script.set_weight(narrow, 3)
+    script.frames(narrow, 1, 1)
+    script.settle()
+    script.read_tunnel(wide)
+    script.read_tunnel(narrow)
+    script.credit_add(1)
+    script.settle()
+    script.read_tunnel(wide)
+    script.read_tunnel(narrow)
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+    script.read(m.REG_CREDIT)
+    script.hold(wide)
+    script.credit_add(m.LENGTH_MAX + 1)
+    script.settle()
+    script.read_tunnel(wide)
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+    script.release(wide)
+    script.hold(wide)
+    script.settle()
+    script.read_tunnel(wide)
+    script.read(m.REG_CREDIT)
+    script.read(m.REG_DEPARTURES)
+    script.release(wide)
+    script.settle()
+
+    # read of a candidate that other banks keep beating, its bank held at
+    # its limit of outstanding departures so that it is never granted
+    script.case()
+    script.credit_unlimited()
+    script.read(m.REG_STATUS)
+    blockers = [tunnel_of(0, 80 + index) for index in range(m.MAX_OUTSTANDING)]
+    for tunnel in blockers:
+        script.hold(tunnel)
+        script.frames(tunnel, 1, 64)
+    script.settle(hold=50)
+    winners = [tunnel_of(bank, 71 + index) for bank in (1, 2, 3) for index in range(6)]
+    for tunnel in winners:
+        script.set_weight(tunnel, 8)
+    for tunnel in winners:
+        script.frames(tunnel, 40, 256)
+    loser = tunnel_of(0, 70)
+    script.set_weight(loser, 900000)
+    script.frames(loser, 1, 1000)
+    script.wait(300)
+    for field in (m.FIELD_WEIGHT, m.FIELD_STATE, m.FIELD_START_LO, m.FIELD_FINISH_LO):
+        script.op(OP_REG_READ_TIMED, m.tunnel_address(loser, field), 40)
+    script.op(OP_REG_READ, m.tunnel_address(loser, m.FIELD_STATE), (1000 << 16) | m.FILED, FULL)
+    script.op(OP_REG_WRITE, m.tunnel_address(loser, m.FIELD_WEIGHT), 800000)
+    script.op(OP_REG_READ_TIMED, m.tunnel_address(loser, m.FIELD_WEIGHT), 40)
+    script.op(OP_REG_READ, m.tunnel_address(loser, m.FIELD_WEIGHT), 800000, FULL)
+    script.shaper.tunnels[loser].weight = 800000
+    for tunnel in blockers:
+        script.release(tunnel)
+    script.drain()
+    script.expect_count(loser)
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# DR-01 and DR-06: virtual time jumps and late finish tags
+# ============================================================================
+
+def jumps():
+    script = Script("jumps", "Jumps of V with requeues and activations under way, late finish tags")
+    script.watchdog(200000)
+    script.latency(4, 24)
+
+    # candidate whose finish tag precedes V (DR-06), counted credit from reset
+    script.case()
+    late = tunnel_of(0, 5)
+    long_frame = tunnel_of(2, 5)
+    fresh = tunnel_of(1, 5)
+    for tunnel in (late, long_frame, fresh):
+        script.set_weight(tunnel, 1)
+    script.hold(late)
+    script.frames(late, 2, 100)
+    script.frames(long_frame, 1, 1500)
+    script.settle(hold=100)
+    script.credit_add(1)
+    script.settle(hold=100)
+    script.expect_count(late)
+    script.credit_add(100)
+    script.settle(hold=100)
+    script.expect_count(long_frame)
+    script.release(late)
+    script.frames(fresh, 1, 100)
+    script.settle(hold=100)
+    script.read_tunnel(late)
+    script.read_tunnel(fresh)
+    script.read(m.REG_VTIME_LO)
+    script.credit_add(1500)
+    script.settle(hold=100)
+    script.expect_count(late)
+    script.expect_count(fresh)
+    script.credit_add(100)
+    script.drain()
+    script.read(m.REG_CREDIT)
+
+    # weights 2 and 1,000 in two banks, slow tunnel ahead in the shaping wheel (DR-01)
+    script.case()
+    fast = tunnel_of(0, 12)
+    slow = tunnel_of(1, 12)
+    script.set_weight(fast, 2)
+    script.set_weight(slow, 1000)
+    first = script.shaper.departures
+    script.credit_unlimited()
+    script.frames(fast, 300, 1000)
+    script.wait(100)
+    script.frames(slow, 3, 1000)
+    script.qm.settle(limit=300)
+    prefix = first + 300
+    # The slow tunnel may take one departure at its activation while the fast
+    # one is in flight, and no other until V reaches its next start tag
+    slow_count = script.prefix_count(prefix, slow)
+    script.expect_prefix(prefix, slow, slow_count, slow_count + 1)
+    script.expect_prefix(prefix, fast, 300 - slow_count - 1, 300 - slow_count)
+    script.drain()
+    script.expect_count(fast)
+    script.expect_count(slow)
+
+    # activation under way while the last eligible tunnel drains (DR-01)
+    script.case()
+    for number, distance in enumerate((-6, -2, 0, 1, 2, 4, 8)):
+        last = tunnel_of(0, 20 + number)
+        arriving = tunnel_of(2 if number % 2 == 0 else 0, 40 + number)
+        parked = tunnel_of(1, 60 + number)
+        script.set_weight(parked, 1000)
+        script.set_weight(last, 10)
+        script.set_weight(arriving, 10)
+
+        # last held in flight with its F behind V, parked waiting far ahead
+        script.hold(last)
+        script.frames(last, 1, 100)
+        script.wait(4)
+        script.frames(parked, 2, 1000)
+        script.settle(hold=100)
+        script.op(OP_RECORD_VTIME)
+
+        script.hold(arriving)
+        if distance < 0:
+            script.frames(arriving, 1, 100)
+            script.wait(-distance)
+            script.release(last)
+        else:
+            script.reactivate(last, distance, arriving, 100)
+            script.release(last)
+        script.settle(hold=100)
+        script.op(OP_EXPECT_START_RECORDED, arriving)
+        script.release(arriving)
+        script.drain()
+        script.expect_count(parked)
+        script.expect_count(arriving)
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# DR-02, DR-03 and a fast tunnel among slow ones in one bucket
+# ============================================================================
+
+SLOW_CROWD = 500
+
+
+def wheels():
+    script = Script("wheels", "Wheel filing, withdrawal and crowded buckets")
+    script.watchdog(300000)
+    script.latency(4, 24)
+
+    # insert behind the candidate, withdrawal, drain (DR-03), counted credit
+    script.case()
+    for bank in range(m.BANKS):
+        candidate = tunnel_of(bank, 100)
+        behind = tunnel_of(bank, 101)
+        third = tunnel_of(bank, 102)
+        winner = tunnel_of(bank, 103)
+        second_winner = tunnel_of(bank, 104)
+        script.set_weight(candidate, 410)
+        script.set_weight(behind, 411)
+        script.set_weight(third, 412)
+        script.set_weight(winner, 51)
+        script.set_weight(second_winner, 20)
+        gap = 5 * bank
+        script.frames(candidate, 1, 100)
+        script.wait(40)
+        script.frames(behind, 1, 100)
+        script.wait(gap)
+        script.frames(third, 1, 100)
+        script.wait(gap)
+        script.frames(winner, 1, 100)
+        script.wait(40)
+        script.frames(second_winner, 1, 100)
+    script.settle(hold=100)
+    for bank in range(m.BANKS):
+        script.read_tunnel(tunnel_of(bank, 101))
+    script.credit_add(800)
+    script.settle()
+    for bank in range(m.BANKS):
+        script.expect_count(tunnel_of(bank, 104))
+    script.credit_for_backlog()
+    script.drain()
+    for bank in range(m.BANKS):
+        for index in range(100, 105):
+            script.expect_count(tunnel_of(bank, index))
+
+    # fast tunnel among 500 slow ones in one bucket of one bank
+    script.case()
+    script.latency(4, 8)
+    crowd = [tunnel_of(0, 200 + index) for index in range(SLOW_CROWD)]
+    quick = tunnel_of(0, 199)
+    for tunnel in crowd:
+        script.set_weight(tunnel, 1000)
+    script.set_weight(quick, 2)
+    first = script.shaper.departures
+    script.frames(quick, 400, 1000)
+    script.frames_range(crowd[0], 4, SLOW_CROWD, 2, 1000)
+    script.settle(hold=50)
+    script.credit_unlimited()
+    script.qm.settle(limit=600)
+    prefix = first + 600
+    round_trip = math.ceil((DESIGN_ROUND_TRIP + 8) / 10)
+    ideal = script.prefix_count(prefix, quick)
+    script.expect_prefix(prefix, quick, 600 // (round_trip + 1) - 2, ideal + 2)
+    script.drain()
+    script.expect_count(quick)
+
+    # fast tunnel requeued behind a slow tunnel's shaping bucket (DR-02)
+    script.case()
+    near = tunnel_of(0, 120)
+    far = tunnel_of(2, 120)
+    fast = tunnel_of(1, 120)
+    script.set_weight(near, 21)
+    script.set_weight(far, 1000)
+    script.set_weight(fast, 16)
+    script.latency(4, 24)
+    first = script.shaper.departures
+    script.frames(fast, 400, 64)
+    script.frames(near, 40, 1000)
+    script.frames(far, 3, 1600)
+    script.qm.settle(limit=200)
+    prefix = first + 200
+    for tunnel in (near, far, fast):
+        count = script.prefix_count(prefix, tunnel)
+        script.expect_prefix(prefix, tunnel, count - 2, count + 2)
+    script.drain()
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# DR-04: stale finish tags across the wrap of V
+# ============================================================================
+
+def wrap():
+    script = Script("wrap", "Idle finish tags while V advances more than 2^39")
+    script.watchdog(1500000)
+    script.latency(4, 12)
+    script.credit_unlimited()
+
+    script.case()
+    early = tunnel_of(3, 1)
+    later_one = tunnel_of(2, 2)
+    script.frames(early, 1, 100)
+    script.drain()
+    script.read_tunnel(early)
+    script.set_weight(later_one, 3)
+    script.frames(later_one, 1, 200)
+    script.drain()
+
+    script.case()
+    slow = tunnel_of(1, 3)
+    script.set_weight(slow, m.WEIGHT_MAX)
+    script.frames(slow, 10, m.LENGTH_MAX)
+    script.drain(timeout=1200000)
+    script.read_tunnel(early)
+    script.read_state(later_one)
+
+    script.case()
+    script.op(OP_RECORD_VTIME)
+    script.frames(early, 1, 100)
+    script.settle()
+    script.op(OP_EXPECT_START_RECORDED, early)
+    script.drain()
+    script.op(OP_RECORD_VTIME)
+    script.frames(later_one, 1, 200)
+    script.settle()
+    script.op(OP_EXPECT_START_RECORDED, later_one)
+    script.drain()
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+def resets():
+    script = Script("resets", "Each reset alone in traffic, both together, resets within transfers")
+    script.watchdog(300000)
+    script.latency(4, 24)
+    traffic = [tunnel_of(bank, 10 + index) for bank in range(m.BANKS) for index in range(8)]
+    marked = traffic[5]
+
+    # core reset alone in traffic, with stray requeues after it
+    script.case()
+    script.set_weight(marked, 55)
+    script.op(OP_CREDIT, CREDIT_UNLIMITED)
+    for tunnel in traffic:
+        script.op(OP_FRAMES, tunnel, 200 if tunnel == marked else 30, 64 + 8 * (tunnel >> 2))
+    script.wait(1200)
+    script.op(OP_CORE_RESET, 8, 0x3)
+    script.op(OP_WAIT, 400)
+    script.op(OP_EXPECT_STRAYS)
+    script.read_value(m.tunnel_address(marked, m.FIELD_WEIGHT), m.DEFAULT_WEIGHT)
+    length = 64 + 8 * (marked >> 2)
+    script.read_value(m.tunnel_address(marked, m.FIELD_STATE), (length << 16) | m.FILED)
+    script.read_value(m.tunnel_address(marked, m.FIELD_START_LO), 0)
+    script.read_value(m.tunnel_address(marked, m.FIELD_FINISH_LO), length * m.DEFAULT_WEIGHT)
+    script.op(OP_REG_WRITE, m.tunnel_address(marked, m.FIELD_WEIGHT), 55)
+    script.op(OP_CREDIT, CREDIT_UNLIMITED)
+    script.op(OP_DRAIN, 60000)
+
+    # register reset alone in traffic
+    script.case()
+    for tunnel in traffic:
+        script.op(OP_FRAMES, tunnel, 20, 128)
+    script.wait(500)
+    script.op(OP_REG_RESET, 4)
+    script.op(OP_REG_READ, m.tunnel_address(marked, m.FIELD_WEIGHT), 55, FULL)
+
+    # register reset in every cycle of a transfer (DR-12)
+    script.case()
+    script.op(OP_REG_RESET_SWEEP, tunnel_of(1, 500), tunnel_of(2, 501), 0)
+    script.op(OP_DRAIN, 60000)
+
+    # both resets together at their minimum lengths, in traffic
+    script.case()
+    for tunnel in traffic:
+        script.op(OP_FRAMES, tunnel, 10, 64)
+    script.wait(600)
+    script.op(OP_BOTH_RESET, 8, 4, tunnel_of(3, 700))
+    script.op(OP_WAIT, 100)
+    script.op(OP_EXPECT_STRAYS)
+    script.op(OP_CREDIT, CREDIT_UNLIMITED)
+    script.op(OP_DRAIN, 60000)
+
+    # core reset in every cycle of a register transfer
+    script.case()
+    script.op(OP_CORE_RESET_SWEEP, tunnel_of(0, 600), 12, 8)
+
+    # long core reset with a transfer waiting
+    script.case()
+    script.op(OP_CORE_RESET_SWEEP, tunnel_of(1, 601), 1, 64)
+    return script
+
+
+# ============================================================================
+# Many tunnels
+# ============================================================================
+
+WIDE_TUNNELS = 4096
+WIDE_FRAMES = 2
+
+
+def wide():
+    script = Script("wide", "Every tunnel backlogged at half line rate in sum")
+    script.watchdog(600000)
+    script.latency(4, 24)
+    script.set_weight_range(0, 1, WIDE_TUNNELS, 2 * m.DEFAULT_WEIGHT)
+    script.frames_range(0, 1, WIDE_TUNNELS, WIDE_FRAMES, 64)
+    script.wait(100)
+    script.credit_unlimited()
+    total = WIDE_TUNNELS * WIDE_FRAMES
+    script.op(OP_FIGURE, 1, 200, total - 200)
+    script.drain()
+    script.read(m.REG_DEPARTURES)
+    script.read_counters()
+    return script
+
+
+def main():
+    for build in (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide):
+        path = build().save()
+        print("wrote", os.path.relpath(path))
+
+
+if __name__ == "__main__":
+    main()
