@@ -75,7 +75,7 @@ given in the Lenzburg-SHP Shaper Interface, section 7.
 5 Scan
 ======
 
-The block has 41 scan chains of at most 1,024 flops each, with chain 40 on
+The block has 43 scan chains of at most 1,024 flops each, with chain 42 on
 reg_clk and the others on clk. The chain mapping is given in the
 Lenzburg-SHP Shaper Specification, section 9. Each stage of a chain
 inverts, so a chain with an odd number of flops returns its input

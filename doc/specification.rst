@@ -475,7 +475,7 @@ at [40*b +: 40].
 Port                                   Dir  Width   Function
 =====================================  ===  ======  =============================================
 clk, rst_n, scan_en, scan_mode         in   1       clock, synchronous reset, test controls
-scan_in, scan_out                      in,  4       scan chains
+scan_in, scan_out                      in,  6       scan chains
                                        out
 cand_valid, cand_seq, elig, pending,   in   4       one bit for each bank
 rq_done, shape_valid, scrub_wrap,
@@ -640,14 +640,13 @@ the chains are stitched in layout. The chain counts are listed below.
 Level          Chains  Clock    Top-level scan_in, scan_out  Count at top
 =============  ======  =======  ===========================  ============
 shp_bank b     8 each  clk      [8*b + i], i = 0 to 7        32
-shp_selector   4       clk      [32 + i], i = 0 to 3         4
-shp_top        4       clk      [36] to [39]                 4
-shp_top        1       reg_clk  [40]                         1
+shp_selector   6       clk      [32 + i], i = 0 to 5         6
+shp_top        4       clk      [38] to [41]                 4
+shp_top        1       reg_clk  [42]                         1
 =============  ======  =======  ===========================  ============
 
-The selector's outstanding tables alone hold about 3,300 flops (64 entries
-of tunnel and F), so its four chains are close to full. The flop counts of
-each level are checked against its chains at the first synthesis.
+The first synthesis gave the selector 5,092 flops, most of them in the
+outstanding tables (64 entries of tunnel and F), so it has six chains.
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper shp_clock_gate,
 with the test enable on scan_en. They are used on wide register groups
