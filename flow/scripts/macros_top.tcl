@@ -1,0 +1,95 @@
+# ============================================================================
+# macros_top.tcl  Banks, selector and keep-out at the top
+# ============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+set center_y [expr {($core_y0 + $core_y1) / 2.0}]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ----------------------------------------------------------------------------
+# Banks in the quadrants
+# ----------------------------------------------------------------------------
+
+# Banks 0 to 3 go north-west, north-east, south-west and south-east. The
+# orientations bring every bank's interface corner to the die center.
+set banks [instances_of shp_bank]
+if {[llength $banks] != 4} {
+  utl::error FLW 931 "macros: expected 4 banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
+
+set places [list \
+  [list $core_x0                     [expr {$core_y1 - $bank_h}] R0] \
+  [list [expr {$core_x1 - $bank_w}]  [expr {$core_y1 - $bank_h}] MY] \
+  [list $core_x0                     $core_y0                    MX] \
+  [list [expr {$core_x1 - $bank_w}]  $core_y0                    R180]]
+
+foreach inst $banks place $places {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Selector south of the channel junction
+# ----------------------------------------------------------------------------
+
+set selectors [instances_of shp_selector]
+if {[llength $selectors] != 1} {
+  utl::error FLW 932 "macros: expected 1 selector, found [llength $selectors]"
+}
+set selector [lindex $selectors 0]
+set selector_master [$selector getMaster]
+set selector_w [expr {[$selector_master getWidth] / double($dbu)}]
+set selector_h [expr {[$selector_master getHeight] / double($dbu)}]
+
+set selector_top [expr {$center_y - $::env(SHP_CHANNEL_HEIGHT) / 2.0 - $::env(SHP_JUNCTION)}]
+set selector_x   [expr {$center_x - $selector_w / 2.0}]
+set selector_y   [expr {$selector_top - $selector_h}]
+if {$selector_y < $core_y0} {
+  utl::error FLW 933 "macros: selector of $selector_h um does not fit under the junction"
+}
+place_macro -macro_name [$selector getName] -location [list $selector_x $selector_y] -orientation R0
+$selector setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
+# Process monitor keep-out
+# ----------------------------------------------------------------------------
+
+# The keep-out blocks cells and M1 to M7. Rows under it are split by the tap
+# script, which reads this blockage.
+lassign $::env(SHP_KEEPOUT) keep_w keep_h keep_dx keep_dy
+set keep_x0 [expr {$center_x + $keep_dx - $keep_w / 2.0}]
+set keep_y0 [expr {$center_y + $keep_dy - $keep_h / 2.0}]
+set keep_x1 [expr {$keep_x0 + $keep_w}]
+set keep_y1 [expr {$keep_y0 + $keep_h}]
+
+set blockage [odb::dbBlockage_create $block [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
+foreach level {1 2 3 4 5 6 7} {
+  odb::dbObstruction_create $block [$tech findLayer M$level] \
+    [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]
+}
+puts [format "macros: keep-out %.2f %.2f %.2f %.2f" $keep_x0 $keep_y0 $keep_x1 $keep_y1]

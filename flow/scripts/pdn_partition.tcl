@@ -1,0 +1,47 @@
+# ============================================================================
+# pdn_partition.tcl  Partition grid from rails to M6 pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 straps run over the macros, whose obstructions end at M4. The
+# pitch of 5.4 um is twenty rows.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Memory macros
+# ----------------------------------------------------------------------------
+
+# The memories' supply pins are M4 bars across the whole macro, joined to
+# the core grid's M5 straps above them.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $memories [$master getName]] < 0} {
+    lappend memories [$master getName]
+  }
+}
+if {[llength $memories] > 0} {
+  set halo $::env(SHP_MACRO_HALO)
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
+    -halo [list $halo $halo $halo $halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}

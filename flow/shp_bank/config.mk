@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk  Bank partition layout settings
+# ============================================================================
+
+export DESIGN_NAME     = shp_bank
+export DESIGN_NICKNAME = shp_bank
+export PLATFORM        = asap7
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+SHP_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SHP_UTILIZATION    = 0.62
+export SHP_MACRO_HALO     = 2.0
+export SHP_ROW_HALO       = 2.0
+export SHP_TABLE_CHANNEL  = 10.0
+export SHP_HEAD_CHANNEL   = 6.0
+
+export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SHP_SCRIPTS)/macros_bank.tcl
+export MACRO_PLACE_HALO    = 2.0 2.0
+export TAPCELL_TCL         = $(SHP_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(SHP_SCRIPTS)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SHP_SCAN_CHAINS        = clk:0-7
+export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(SHP_SCRIPTS)/macro_clocks_detach.tcl
+export POST_CTS_TCL = $(SHP_SCRIPTS)/macro_clocks_attach.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,48 @@
+# ============================================================================
+# config.mk  Selector partition layout settings
+# ============================================================================
+
+export DESIGN_NAME     = shp_selector
+export DESIGN_NICKNAME = shp_selector
+export PLATFORM        = asap7
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+SHP_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SHP_UTILIZATION    = 0.68
+export SHP_ROW_HALO       = 2.0
+
+export PRE_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL      = $(SHP_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SHP_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL        = $(SHP_SCRIPTS)/tapcell.tcl
+export PDN_TCL            = $(SHP_SCRIPTS)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SHP_SCAN_CHAINS        = clk:0-5
+export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4

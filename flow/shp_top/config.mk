@@ -1,0 +1,59 @@
+# ============================================================================
+# config.mk  Top level layout settings
+# ============================================================================
+
+export DESIGN_NAME     = shp_top
+export DESIGN_NICKNAME = shp_top
+export PLATFORM        = asap7
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+SHP_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+# ----------------------------------------------------------------------------
+# Partitions and corners
+# ----------------------------------------------------------------------------
+
+# Partition views come from each partition's own run, one corner a session.
+SHP_BANK_VIEWS     ?= $(SHP_PARTITION_HOME)/shp_bank/results
+SHP_SELECTOR_VIEWS ?= $(SHP_PARTITION_HOME)/shp_selector/results
+
+export ADDITIONAL_LEFS = $(SHP_BANK_VIEWS)/shp_bank.lef \
+                         $(SHP_SELECTOR_VIEWS)/shp_selector.lef
+export ADDITIONAL_LIBS = $(SHP_BANK_VIEWS)/shp_bank_slow.lib \
+                         $(SHP_SELECTOR_VIEWS)/shp_selector_slow.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(SHP_BANK_VIEWS)/shp_bank_fast.lib \
+                         $(SHP_SELECTOR_VIEWS)/shp_selector_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SHP_ROW_HALO       = $(SHP_BLOCK_HALO)
+
+export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SHP_SCRIPTS)/macros_top.tcl
+export MACRO_PLACE_HALO    = $(SHP_BLOCK_HALO) $(SHP_BLOCK_HALO)
+export TAPCELL_TCL         = $(SHP_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(SHP_SCRIPTS)/pdn_top.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SHP_SCAN_CHAINS       = clk:38-41 reg_clk:42
+export POST_GLOBAL_PLACE_TCL = $(SHP_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
