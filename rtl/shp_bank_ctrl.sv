@@ -1,0 +1,1524 @@
+// ============================================================================
+// shp_bank_ctrl.sv  Bank event path, filing and memory access schedule
+// ============================================================================
+
+module shp_bank_ctrl
+  import shp_pkg::*;
+#(
+  parameter  int BUCKETS     = shp_pkg::BUCKETS,
+  localparam int BUCKET_BITS = $clog2(BUCKETS),
+  localparam int CONTEXT_W   = INDEX_W + WEIGHT_W + LEN_W + 1
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [TAG_W-1:0]            vt_q,
+
+  input  logic                        intake_valid,
+  input  logic [47:0]                 intake_data,
+  output logic                        intake_take,
+  input  logic                        intake_busy,
+
+  input  logic                        cand_loaded,
+  input  logic [INDEX_W-1:0]          cand_tunnel,
+  input  logic [TAG_W-1:0]            cand_start,
+  input  logic [TAG_W-1:0]            cand_finish,
+  input  logic [WEIGHT_W-1:0]         cand_weight,
+  input  logic [LEN_W-1:0]            cand_length,
+  input  logic [INDEX_W-1:0]          cand_link,
+  input  logic [1:0]                  cand_wheel,
+  input  logic [BUCKET_BITS-1:0]      cand_bucket,
+  input  logic                        cand_busy,
+  input  logic                        cand_withdrawing,
+  input  logic                        cand_stale,
+  input  logic                        cand_trigger,
+  input  logic                        anchor_valid,
+  input  logic [1:0]                  anchor_wheel,
+  input  logic [BUCKET_BITS-1:0]      anchor_bucket,
+  input  logic                        pick_valid,
+  input  logic [1:0]                  pick_wheel,
+  input  logic [BUCKET_BITS-1:0]      pick_bucket,
+  input  logic                        newer_valid,
+  input  logic [1:0]                  newer_wheel,
+  input  logic [BUCKET_BITS-1:0]      newer_bucket,
+  input  logic                        commit_block,
+  input  logic                        hold_write_valid,
+  input  logic [INDEX_W-1:0]          hold_write_tunnel,
+  input  logic                        hold_pick_valid,
+  input  logic [INDEX_W-1:0]          hold_pick_tunnel,
+  input  logic                        cand_head_write_valid,
+  input  logic [1:0]                  cand_head_write_wheel,
+  input  logic [BUCKET_BITS-1:0]      cand_head_write_bucket,
+  input  logic [INDEX_W-1:0]          cand_head_write_data,
+  input  logic                        cand_head_read_valid,
+  input  logic [1:0]                  cand_head_read_wheel,
+  input  logic [BUCKET_BITS-1:0]      cand_head_read_bucket,
+  input  logic                        cand_table_write_valid,
+  input  logic [INDEX_W-1:0]          cand_table_write_tunnel,
+  input  table_entry_t                cand_table_write_entry,
+  input  logic                        cand_table_read_valid,
+  input  logic [INDEX_W-1:0]          cand_table_read_tunnel,
+
+  output logic [3:0][INDEX_W-1:0]     head_read_lane,
+  output table_entry_t                cand_read_entry,
+  output logic [3:0][BUCKET_BITS-1:0] current_bucket,
+  output logic [3:0]                  drain_needed,
+  output logic                        drain_active,
+  output logic [1:0]                  drain_wheel,
+  output logic [BUCKET_BITS-1:0]      drain_bucket,
+  output logic                        withdraw_request,
+  output logic                        commit_valid,
+  output logic                        commit_behind,
+  output logic [1:0]                  commit_wheel,
+  output logic [BUCKET_BITS-1:0]      commit_bucket,
+  output logic [INDEX_W-1:0]          commit_tunnel,
+  output table_entry_t                commit_entry,
+  output logic [2:0]                  recent_valid,
+  output logic [2:0][1:0]             recent_wheel,
+  output logic [2:0][BUCKET_BITS-1:0] recent_bucket,
+  output logic                        weight_update_valid,
+  output logic [WEIGHT_W-1:0]         weight_update_value,
+  output logic                        last_weight_valid,
+  output logic [INDEX_W-1:0]          last_weight_tunnel,
+  output logic [WEIGHT_W-1:0]         last_weight_value,
+
+  output logic [3:0]                  wheel_set_valid,
+  output logic [3:0]                  wheel_drain_clear_valid,
+  output logic [3:0][BUCKET_BITS-1:0] wheel_target_bucket,
+  input  logic [3:0]                  wheel_target_occupied,
+  input  logic [3:0]                  wheel_current_occupied,
+  input  logic [3:0]                  wheel_empty,
+  output logic [3:0][BUCKET_BITS-1:0] wheel_search_start,
+  input  logic [3:0]                  wheel_found,
+  input  logic [3:0][BUCKET_BITS-1:0] wheel_found_bucket,
+  input  logic [3:0][BUCKET_BITS-1:0] wheel_found_start,
+
+  output logic                        tag_in_valid,
+  output logic [1:0]                  tag_in_rule,
+  output logic [TAG_W-1:0]            tag_in_stored_finish,
+  output logic [LEN_W-1:0]            tag_in_length,
+  output logic [WEIGHT_W-1:0]         tag_in_weight,
+  output logic [CONTEXT_W-1:0]        tag_in_context,
+  input  logic                        tag_out_valid,
+  input  logic [TAG_W-1:0]            tag_out_start,
+  input  logic [TAG_W-1:0]            tag_out_finish,
+  input  logic [CONTEXT_W-1:0]        tag_out_context,
+
+  output logic [3:0]                  table_enable,
+  output logic [3:0]                  table_write,
+  output logic [3:0][7:0]             table_address,
+  output table_entry_t [3:0]          table_write_data,
+  input  table_entry_t [3:0]          table_read_data,
+
+  output logic [7:0]                  head_read_enable,
+  output logic [7:0][6:0]             head_read_address,
+  input  logic [7:0][63:0]            head_read_data,
+  output logic [7:0]                  head_write_enable,
+  output logic [7:0][6:0]             head_write_address,
+  output logic [7:0][63:0]            head_write_data,
+  output logic [7:0][63:0]            head_write_mask,
+
+  output logic                        rsp_valid,
+  output logic [31:0]                 rsp_data,
+  output logic                        pending,
+  output logic                        rq_done,
+  output logic [INDEX_W-1:0]          rq_done_tunnel,
+  output logic                        scrub_wrap,
+  output logic                        init_done,
+  output logic                        shape_valid,
+  output logic [TAG_W-1:0]            shape_start,
+  output logic                        stat_drop_act_busy,
+  output logic                        stat_drop_rq_idle,
+  output logic                        stat_weight_refused
+);
+
+  localparam logic [1:0] WHEEL_DF = 2'd0;
+  localparam logic [1:0] WHEEL_DC = 2'd1;
+  localparam logic [1:0] WHEEL_SF = 2'd2;
+  localparam logic [1:0] WHEEL_SC = 2'd3;
+
+  localparam int ABS_W        = TAG_W - FINE_SHIFT;
+  localparam int COARSE_W     = ABS_W - BUCKET_BITS;
+  localparam int COARSE_SHIFT = FINE_SHIFT + BUCKET_BITS;
+  localparam int FILING_DEPTH = 4;
+
+  localparam logic [2:0] KIND_ACTIVATE = 3'd1;
+  localparam logic [2:0] KIND_REQUEUE  = 3'd2;
+  localparam logic [2:0] KIND_READ     = 3'd3;
+  localparam logic [2:0] KIND_WRITE    = 3'd4;
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_ACTIVATE,
+    OP_REQUEUE,
+    OP_READ,
+    OP_WRITE,
+    OP_SCRUB,
+    OP_DRAIN
+  } operation_t;
+
+  typedef struct packed {
+    logic               file;
+    logic               requeue;
+    logic               register_write;
+    logic [INDEX_W-1:0] tunnel;
+    table_entry_t       entry;
+  } filing_t;
+
+  function automatic logic [31:0] field_word(input logic [2:0] field, input table_entry_t entry);
+    case (field)
+      3'd0:    field_word = 32'(entry.weight);
+      3'd1:    field_word = {entry.length, 14'd0, entry.state};
+      3'd2:    field_word = entry.start[31:0];
+      3'd3:    field_word = {24'd0, entry.start[39:32]};
+      3'd4:    field_word = entry.finish[31:0];
+      3'd5:    field_word = {24'd0, entry.finish[39:32]};
+      default: field_word = 32'd0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Reset sweep
+  // ==========================================================================
+
+  logic [8:0] sweep_count;
+  logic       initialized;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+      initialized <= 1'b0;
+    end
+    else if (!initialized) begin
+      sweep_count <= sweep_count + 1'b1;
+      initialized <= sweep_count == 9'd255;
+    end
+  end
+
+  table_entry_t sweep_entry;
+
+  assign sweep_entry.start  = '0;
+  assign sweep_entry.finish = '0;
+  assign sweep_entry.weight = DEFAULT_WEIGHT;
+  assign sweep_entry.length = '0;
+  assign sweep_entry.link   = '0;
+  assign sweep_entry.state  = STATE_IDLE_STALE;
+
+  // ==========================================================================
+  // Declarations shared by the stages below
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    BACKEND_IDLE,
+    BACKEND_COMPUTE,
+    BACKEND_TARGET,
+    BACKEND_DECIDE,
+    BACKEND_COMMIT
+  } backend_state_t;
+
+  typedef enum logic [1:0] {
+    CLASS_EMPTY,
+    CLASS_HEAD,
+    CLASS_BEHIND
+  } insert_class_t;
+
+  backend_state_t         backend_state;
+  logic [1:0]             target_wheel;
+  logic [BUCKET_BITS-1:0] target_bucket;
+  logic                   backend_file_hold;
+
+  logic [3:0][ABS_W-1:0]  current_abs;
+  logic [3:0]             current_moved;
+  filing_t                filing_head;
+
+  logic [3:0]             cand_table_write_here;
+  logic                   fc_table_write;
+  logic [1:0]             fc_macro;
+  logic [3:0]             read_blocked;
+  logic [3:0]             issue_blocked;
+
+  // ==========================================================================
+  // Current buckets
+  // ==========================================================================
+
+  // Every current bucket advances over empty buckets towards its bound and
+  // never passes it: virtual time for the fine wheels, the fine wheel's
+  // current coarse bucket for the coarse wheels.
+  logic [3:0][ABS_W-1:0] bound;
+  logic [3:0][ABS_W-1:0] wheel_mask;
+  logic [3:0][ABS_W-1:0] distance;
+  logic [3:0][ABS_W-1:0] distance_bound;
+  logic [ABS_W-1:0]      distance_fine_bound;
+
+  assign bound[WHEEL_DF]      = vt_q[TAG_W-1:FINE_SHIFT];
+  assign bound[WHEEL_SF]      = vt_q[TAG_W-1:FINE_SHIFT];
+  assign bound[WHEEL_DC]      = ABS_W'(current_abs[WHEEL_DF] >> BUCKET_BITS);
+  assign bound[WHEEL_SC]      = ABS_W'(current_abs[WHEEL_SF] >> BUCKET_BITS);
+  assign wheel_mask[WHEEL_DF] = {ABS_W{1'b1}};
+  assign wheel_mask[WHEEL_SF] = {ABS_W{1'b1}};
+  assign wheel_mask[WHEEL_DC] = ABS_W'({COARSE_W{1'b1}});
+  assign wheel_mask[WHEEL_SC] = ABS_W'({COARSE_W{1'b1}});
+
+  for (genvar w = 0; w < 4; w++) begin : g_current
+    assign current_bucket[w] = current_abs[w][BUCKET_BITS-1:0];
+  end
+
+  logic [3:0][ABS_W-1:0] bound_delayed;
+  logic [ABS_W-1:0]      fine_bound;
+
+  // The bound is taken one cycle late, which only delays a move. Both fine
+  // wheels share theirs.
+  always_ff @(posedge clk) begin
+    fine_bound <= vt_q[TAG_W-1:FINE_SHIFT];
+  end
+
+  assign bound_delayed[WHEEL_DF] = fine_bound;
+  assign bound_delayed[WHEEL_SF] = fine_bound;
+
+  always_ff @(posedge clk) begin
+    bound_delayed[WHEEL_DC] <= bound[WHEEL_DC];
+    bound_delayed[WHEEL_SC] <= bound[WHEEL_SC];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      distance[w] <= (bound_delayed[w] - current_abs[w]) & wheel_mask[w];
+    end
+  end
+
+  // The distance is registered with the bound it was taken from, since a
+  // later bound can lie past the first occupied bucket
+  always_ff @(posedge clk) begin
+    distance_bound[WHEEL_DC] <= bound_delayed[WHEEL_DC];
+    distance_bound[WHEEL_SC] <= bound_delayed[WHEEL_SC];
+    distance_fine_bound      <= fine_bound;
+  end
+
+  assign distance_bound[WHEEL_DF] = distance_fine_bound;
+  assign distance_bound[WHEEL_SF] = distance_fine_bound;
+
+  // First stage: the nearest occupied or claimed bucket of each wheel, as an
+  // offset from its current bucket
+  logic [3:0]                  advance_known;
+  logic [3:0][BUCKET_BITS-1:0] advance_offset;
+  logic [3:0]                  advance_occupied;
+
+  // Nearest of two offsets, so the seven sources reduce as a tree
+  function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
+    if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
+      nearer = b;
+    end
+    else begin
+      nearer = a;
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [6:0][BUCKET_BITS:0] source;
+    logic [BUCKET_BITS:0]      nearest;
+
+    for (int w = 0; w < 4; w++) begin
+      source[0] = {!(anchor_valid && anchor_wheel == 2'(w)) && wheel_found[w] && wheel_found_start[w] == current_bucket[w],
+                   BUCKET_BITS'(wheel_found_bucket[w] - current_bucket[w])};
+      source[1] = {cand_loaded && cand_wheel == 2'(w), BUCKET_BITS'(cand_bucket - current_bucket[w])};
+      source[2] = {pick_valid && pick_wheel == 2'(w), BUCKET_BITS'(pick_bucket - current_bucket[w])};
+      source[3] = {newer_valid && newer_wheel == 2'(w), BUCKET_BITS'(newer_bucket - current_bucket[w])};
+      for (int i = 0; i < 3; i++) begin
+        source[4+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
+      end
+      nearest = nearer(nearer(nearer(source[0], source[1]), nearer(source[2], source[3])),
+                       nearer(nearer(source[4], source[5]), source[6]));
+
+      advance_known[w]    <= nearest[BUCKET_BITS];
+      advance_offset[w]   <= nearest[BUCKET_BITS-1:0];
+      advance_occupied[w] <= !wheel_empty[w] || |{source[1][BUCKET_BITS], source[2][BUCKET_BITS], source[3][BUCKET_BITS],
+                                                  source[4][BUCKET_BITS], source[5][BUCKET_BITS], source[6][BUCKET_BITS]};
+    end
+  end
+
+  // Second stage: move. A first stage taken before a move of the wheel, or
+  // before a commit into it in the last cycle, is not used.
+  logic [3:0][ABS_W-1:0] current_next;
+  logic [3:0]            current_update;
+
+  always_comb begin
+    logic hold;
+
+    for (int w = 0; w < 4; w++) begin
+      hold = !initialized || backend_file_hold || current_moved[w]
+          || (drain_active && drain_wheel == 2'(w))
+          || (cand_loaded && cand_stale && cand_wheel == 2'(w))
+          || (recent_valid[0] && recent_wheel[0] == 2'(w));
+
+      current_next[w]   = current_abs[w];
+      current_update[w] = 1'b0;
+      if (!hold) begin
+        if (!advance_occupied[w]) begin
+          current_next[w] = distance_bound[w];
+        end
+        else if (advance_known[w] && ABS_W'(advance_offset[w]) <= distance[w]) begin
+          current_next[w] = (current_abs[w] + ABS_W'(advance_offset[w])) & wheel_mask[w];
+        end
+        else if (advance_known[w]) begin
+          current_next[w] = distance_bound[w];
+        end
+        current_update[w] = current_next[w] != current_abs[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_abs   <= '0;
+      current_moved <= '0;
+    end
+    else begin
+      current_abs   <= current_next;
+      current_moved <= current_update;
+    end
+  end
+
+  // ==========================================================================
+  // Search starts
+  // ==========================================================================
+
+  // The candidate's wheel searches from the bucket after the candidate, so
+  // the next occupied bucket is ready before a grant can arrive.
+  for (genvar w = 0; w < 4; w++) begin : g_search
+    assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1 : current_bucket[w];
+  end
+
+  // ==========================================================================
+  // Drain of passed shaping buckets and entered coarse buckets
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    DRAIN_IDLE,
+    DRAIN_HEAD,
+    DRAIN_HEAD_WAIT,
+    DRAIN_ISSUE,
+    DRAIN_WAIT,
+    DRAIN_COOL
+  } drain_state_t;
+
+  drain_state_t       drain_state;
+  logic [INDEX_W-1:0] drain_tunnel;
+  logic [1:0]         drain_cool;
+  logic               drain_head_grant;
+  logic               drain_issue_taken;
+  logic               drain_link_valid;
+  logic [INDEX_W-1:0] drain_link;
+
+  assign drain_needed[WHEEL_DF] = 1'b0;
+  assign drain_needed[WHEEL_SF] = wheel_current_occupied[WHEEL_SF] && current_abs[WHEEL_SF] != vt_q[TAG_W-1:FINE_SHIFT];
+  assign drain_needed[WHEEL_DC] = wheel_current_occupied[WHEEL_DC];
+  assign drain_needed[WHEEL_SC] = wheel_current_occupied[WHEEL_SC];
+
+  logic [3:0] drain_claimed;
+  logic [3:0] drain_on_candidate;
+  logic [3:0] drain_startable;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      drain_on_candidate[w] = cand_loaded && cand_wheel == 2'(w) && cand_bucket == current_bucket[w];
+      drain_claimed[w]      = drain_on_candidate[w]
+                           || (pick_valid && pick_wheel == 2'(w) && pick_bucket == current_bucket[w])
+                           || (newer_valid && newer_wheel == 2'(w) && newer_bucket == current_bucket[w]);
+      drain_startable[w]    = initialized && drain_needed[w] && !drain_claimed[w] && !current_moved[w]
+                           && !(backend_file_hold && (backend_state == BACKEND_TARGET || target_wheel == 2'(w)));
+    end
+  end
+
+  assign withdraw_request = |(drain_needed & drain_on_candidate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_state <= DRAIN_IDLE;
+      drain_cool  <= '0;
+    end
+    else begin
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (drain_startable[WHEEL_SF] || drain_startable[WHEEL_DC] || drain_startable[WHEEL_SC]) begin
+            drain_state <= DRAIN_HEAD;
+          end
+        end
+        DRAIN_HEAD: begin
+          if (drain_head_grant) begin
+            drain_state <= DRAIN_HEAD_WAIT;
+          end
+        end
+        DRAIN_HEAD_WAIT: begin
+          drain_state <= DRAIN_ISSUE;
+        end
+        DRAIN_ISSUE: begin
+          if (drain_issue_taken) begin
+            drain_state <= DRAIN_WAIT;
+          end
+        end
+        DRAIN_WAIT: begin
+          if (drain_link_valid) begin
+            drain_state <= drain_link == drain_tunnel ? DRAIN_COOL : DRAIN_ISSUE;
+          end
+        end
+        // The emptied bucket reaches the search results three cycles after
+        // its clear and the candidate's nearest-bucket registers one cycle
+        // later, and it stays claimed until then
+        default: begin
+          drain_cool <= drain_cool + 1'b1;
+          if (drain_cool == 2'd3) begin
+            drain_state <= DRAIN_IDLE;
+            drain_cool  <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_state == DRAIN_IDLE) begin
+      drain_wheel  <= drain_startable[WHEEL_SF] ? WHEEL_SF : drain_startable[WHEEL_DC] ? WHEEL_DC : WHEEL_SC;
+      drain_bucket <= drain_startable[WHEEL_SF] ? current_bucket[WHEEL_SF] : drain_startable[WHEEL_DC] ? current_bucket[WHEEL_DC] : current_bucket[WHEEL_SC];
+    end
+    if (drain_state == DRAIN_HEAD_WAIT) begin
+      drain_tunnel <= head_read_lane[drain_wheel];
+    end
+    else if (drain_state == DRAIN_WAIT && drain_link_valid) begin
+      drain_tunnel <= drain_link;
+    end
+  end
+
+  assign drain_active = drain_state != DRAIN_IDLE;
+
+  // The last tunnel of the bucket links to itself; the bucket is then empty
+  for (genvar w = 0; w < 4; w++) begin : g_drain_clear
+    assign wheel_drain_clear_valid[w] = drain_state == DRAIN_WAIT && drain_link_valid && drain_link == drain_tunnel && drain_wheel == 2'(w);
+  end
+
+  // ==========================================================================
+  // Idle scrub
+  // ==========================================================================
+
+  logic [INDEX_W-1:0] scrub_pointer;
+  logic [3:0]         scrub_idle;
+  logic               scrub_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_pointer <= '0;
+      scrub_idle    <= '0;
+      scrub_wrap    <= 1'b0;
+    end
+    else begin
+      scrub_wrap <= scrub_taken && scrub_pointer == {INDEX_W{1'b1}};
+      if (scrub_taken) begin
+        scrub_pointer <= scrub_pointer + 1'b1;
+        scrub_idle    <= '0;
+      end
+      else if (initialized && scrub_idle != 4'd15) begin
+        scrub_idle <= scrub_idle + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Issue stage
+  // ==========================================================================
+
+  logic [2:0]          event_kind;
+  logic [2:0]          event_field;
+  logic [INDEX_W-1:0]  event_index;
+  logic [31:0]         event_word;
+
+  assign event_kind  = intake_data[47:45];
+  assign event_field = intake_data[44:42];
+  assign event_index = intake_data[41:32];
+  assign event_word  = intake_data[31:0];
+
+  // Same-tunnel interlock over every access between its table read and its
+  // table write
+  logic                            read1_valid;
+  operation_t                      read1_op;
+  logic                            read1_read;
+  logic [INDEX_W-1:0]              read1_tunnel;
+  logic                            read2_valid;
+  operation_t                      read2_op;
+  logic                            read2_read;
+  logic [INDEX_W-1:0]              read2_tunnel;
+  logic [2:0]                      shadow_valid;
+  logic [2:0][INDEX_W-1:0]         shadow_tunnel;
+  filing_t [FILING_DEPTH-1:0]      filing_slot;
+  logic [FILING_DEPTH-1:0]         filing_slot_valid;
+  logic [2:0]                      filing_count;
+
+  function automatic logic busy_tunnel(
+    input logic [INDEX_W-1:0]         tunnel,
+    input logic                       r1_valid,
+    input logic [INDEX_W-1:0]         r1_tunnel,
+    input logic                       r2_valid,
+    input logic [INDEX_W-1:0]         r2_tunnel,
+    input logic [2:0]                 s_valid,
+    input logic [2:0][INDEX_W-1:0]    s_tunnel,
+    input logic [FILING_DEPTH-1:0]    f_valid,
+    input filing_t [FILING_DEPTH-1:0] f_slot,
+    input logic                       w_valid,
+    input logic [INDEX_W-1:0]         w_tunnel,
+    input logic                       p_valid,
+    input logic [INDEX_W-1:0]         p_tunnel
+  );
+    busy_tunnel = (r1_valid && r1_tunnel == tunnel) || (r2_valid && r2_tunnel == tunnel)
+               || (w_valid && w_tunnel == tunnel) || (p_valid && p_tunnel == tunnel);
+    for (int i = 0; i < 3; i++) begin
+      busy_tunnel = busy_tunnel || (s_valid[i] && s_tunnel[i] == tunnel);
+    end
+    for (int i = 0; i < FILING_DEPTH; i++) begin
+      busy_tunnel = busy_tunnel || (f_valid[i] && f_slot[i].tunnel == tunnel);
+    end
+  endfunction
+
+  logic event_busy;
+  logic drain_busy;
+  logic scrub_busy;
+
+  assign event_busy = busy_tunnel(event_index, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
+                                  shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
+                                  hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
+  assign drain_busy = busy_tunnel(drain_tunnel, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
+                                  shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
+                                  hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
+  assign scrub_busy = busy_tunnel(scrub_pointer, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
+                                  shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
+                                  hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
+
+  // Every operation that reads may push one filing entry, so it issues only
+  // with room for all that are already on their way.
+  logic [2:0] on_the_way;
+  logic       filing_room;
+
+  assign on_the_way  = 3'(read1_valid && read1_read) + 3'(read2_valid && read2_read) + 3'(shadow_valid[0]) + 3'(shadow_valid[1]) + 3'(shadow_valid[2]);
+  assign filing_room = 4'(filing_count) + 4'(on_the_way) < 4'(FILING_DEPTH);
+
+  logic event_served;
+  logic event_refused;
+  logic event_candidate;
+  logic event_leaving;
+  logic event_weight_write;
+
+  // An event for a candidate that leaves in this cycle waits one cycle,
+  // after which the interlock holds it until the write-back lands
+  assign event_candidate    = cand_loaded && event_index == cand_tunnel && !cand_trigger;
+  assign event_leaving      = cand_loaded && event_index == cand_tunnel && cand_trigger;
+  assign event_weight_write = event_kind == KIND_WRITE && event_field == 3'd0;
+  assign event_refused      = event_weight_write && event_word[WEIGHT_W-1:0] == '0;
+  assign event_served       = !(event_kind inside {KIND_ACTIVATE, KIND_REQUEUE, KIND_READ, KIND_WRITE})
+                           || (event_kind == KIND_WRITE && (event_field != 3'd0 || event_refused))
+                           || event_candidate;
+
+  table_entry_t candidate_entry;
+
+  assign candidate_entry.start  = cand_start;
+  assign candidate_entry.finish = cand_finish;
+  assign candidate_entry.weight = cand_weight;
+  assign candidate_entry.length = cand_length;
+  assign candidate_entry.link   = cand_link;
+  assign candidate_entry.state  = STATE_FILED;
+
+  logic               issue_valid;
+  operation_t         issue_op;
+  logic               issue_read;
+  logic [INDEX_W-1:0] issue_tunnel;
+  logic               issue_served;
+  logic [31:0]        issue_word;
+  logic               scrub_skip;
+
+  always_comb begin
+    issue_valid       = 1'b0;
+    issue_op          = OP_NONE;
+    issue_read        = 1'b0;
+    issue_tunnel      = event_index;
+    issue_served      = 1'b0;
+    issue_word        = event_word;
+    intake_take       = 1'b0;
+    drain_issue_taken = 1'b0;
+    scrub_taken       = 1'b0;
+    scrub_skip        = 1'b0;
+
+    if (initialized) begin
+      if (drain_state == DRAIN_ISSUE && !drain_busy && !issue_blocked[drain_tunnel[1:0]] && filing_room) begin
+        issue_valid       = 1'b1;
+        issue_op          = OP_DRAIN;
+        issue_read        = 1'b1;
+        issue_tunnel      = drain_tunnel;
+        drain_issue_taken = 1'b1;
+      end
+      else if (scrub_idle == 4'd15 && (scrub_busy || (!issue_blocked[scrub_pointer[1:0]] && filing_room))) begin
+        issue_valid  = !scrub_busy;
+        issue_op     = OP_SCRUB;
+        issue_read   = !scrub_busy;
+        issue_tunnel = scrub_pointer;
+        scrub_taken  = 1'b1;
+      end
+      else if (intake_valid && event_served) begin
+        issue_valid  = 1'b1;
+        issue_served = 1'b1;
+        intake_take  = 1'b1;
+        if (event_kind == KIND_READ) begin
+          issue_word = field_word(event_field, candidate_entry);
+        end
+        case (event_kind)
+          KIND_ACTIVATE: issue_op = OP_ACTIVATE;
+          KIND_REQUEUE:  issue_op = OP_REQUEUE;
+          KIND_READ:     issue_op = OP_READ;
+          KIND_WRITE:    issue_op = OP_WRITE;
+          default:       issue_op = OP_NONE;
+        endcase
+      end
+      else if (intake_valid && !event_leaving && !event_busy && !issue_blocked[event_index[1:0]] && filing_room) begin
+        issue_valid = 1'b1;
+        issue_read  = 1'b1;
+        intake_take = 1'b1;
+        case (event_kind)
+          KIND_ACTIVATE: issue_op = OP_ACTIVATE;
+          KIND_REQUEUE:  issue_op = OP_REQUEUE;
+          KIND_READ:     issue_op = OP_READ;
+          default:       issue_op = OP_WRITE;
+        endcase
+      end
+      else if (!intake_valid && (scrub_busy || (!issue_blocked[scrub_pointer[1:0]] && filing_room))) begin
+        issue_valid  = !scrub_busy;
+        issue_op     = OP_SCRUB;
+        issue_read   = !scrub_busy;
+        issue_tunnel = scrub_pointer;
+        scrub_taken  = 1'b1;
+      end
+      scrub_skip = scrub_taken && scrub_busy;
+    end
+  end
+
+  // Weight writes
+  logic issue_weight_write;
+
+  assign issue_weight_write  = intake_take && event_weight_write && !event_refused;
+  assign weight_update_valid = issue_weight_write && event_candidate;
+  assign weight_update_value = event_word[WEIGHT_W-1:0];
+
+  // The latest weight written to each tunnel is kept for one tunnel, which
+  // is enough because the register port has one access outstanding.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_weight_valid <= 1'b0;
+    end
+    else if (issue_weight_write) begin
+      last_weight_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_weight_write) begin
+      last_weight_tunnel <= event_index;
+      last_weight_value  <= event_word[WEIGHT_W-1:0];
+    end
+  end
+
+  // A register write that read its entry before the tunnel reached the
+  // candidate path does not write the table; the candidate path holds the
+  // new weight and writes the entry back itself.
+  logic               write_pending;
+  logic [INDEX_W-1:0] write_pending_tunnel;
+  logic               write_tainted;
+  logic               write_retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_tainted <= 1'b0;
+    end
+    else if (issue_weight_write && !event_candidate) begin
+      write_pending <= 1'b1;
+      write_tainted <= 1'b0;
+    end
+    else begin
+      if (write_retire) begin
+        write_pending <= 1'b0;
+      end
+      if (write_pending && ((cand_loaded && cand_tunnel == write_pending_tunnel)
+                         || (hold_pick_valid && hold_pick_tunnel == write_pending_tunnel)
+                         || (cand_table_read_valid && cand_table_read_tunnel == write_pending_tunnel))) begin
+        write_tainted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_weight_write && !event_candidate) begin
+      write_pending_tunnel <= event_index;
+    end
+  end
+
+  // ==========================================================================
+  // Read stages
+  // ==========================================================================
+
+  logic               read1_served;
+  logic [2:0]         read1_field;
+  logic [31:0]        read1_word;
+  logic               read2_served;
+  logic [2:0]         read2_field;
+  logic [31:0]        read2_word;
+  table_entry_t       read2_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+    end
+    else begin
+      read1_valid <= issue_valid;
+      read2_valid <= read1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_op     <= issue_op;
+    read1_read   <= issue_read;
+    read1_tunnel <= issue_tunnel;
+    read1_served <= issue_served;
+    read1_field  <= event_field;
+    read1_word   <= issue_word;
+    read2_op     <= read1_op;
+    read2_read   <= read1_read;
+    read2_tunnel <= read1_tunnel;
+    read2_served <= read1_served;
+    read2_field  <= read1_field;
+    read2_word   <= read1_word;
+  end
+
+  logic read2_clk;
+
+  shp_clock_gate u_read2_gate (
+    .clk         (clk),
+    .enable      (read1_valid && read1_read),
+    .test_enable (scan_en),
+    .gated_clk   (read2_clk)
+  );
+
+  always_ff @(posedge read2_clk) begin
+    read2_entry <= table_read_data[read1_tunnel[1:0]];
+  end
+
+  // ==========================================================================
+  // Event decisions
+  // ==========================================================================
+
+  logic [TAG_W-1:0] finish_minus_vt;
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_scrub_order (
+    .a         (read2_entry.finish),
+    .b         (~vt_q),
+    .carry_in  (1'b1),
+    .sum       (finish_minus_vt),
+    .carry_out ()
+  );
+
+  logic    decide_launch;
+  logic    decide_push;
+  filing_t decide_filing;
+  logic    decide_respond;
+  logic    decide_drop_activate;
+  logic    decide_drop_requeue;
+  logic    decide_refused;
+
+  always_comb begin
+    logic idle;
+    logic in_flight;
+
+    idle      = read2_entry.state == STATE_IDLE || read2_entry.state == STATE_IDLE_STALE;
+    in_flight = read2_entry.state == STATE_IN_FLIGHT;
+
+    decide_launch                = 1'b0;
+    decide_push                  = 1'b0;
+    decide_respond               = 1'b0;
+    decide_drop_activate         = 1'b0;
+    decide_drop_requeue          = 1'b0;
+    decide_refused               = 1'b0;
+    decide_filing.file           = 1'b0;
+    decide_filing.requeue        = 1'b0;
+    decide_filing.register_write = 1'b0;
+    decide_filing.tunnel         = read2_tunnel;
+    decide_filing.entry          = read2_entry;
+    tag_in_rule                  = RULE_VT;
+
+    if (read2_valid) begin
+      case (read2_op)
+        OP_ACTIVATE: begin
+          if (!read2_served && idle) begin
+            decide_launch = 1'b1;
+            tag_in_rule   = read2_entry.state == STATE_IDLE ? RULE_LATER : RULE_VT;
+          end
+          else begin
+            decide_drop_activate = 1'b1;
+          end
+        end
+        OP_REQUEUE: begin
+          if (!read2_served && in_flight && read2_word[LEN_W-1:0] != '0) begin
+            decide_launch = 1'b1;
+            tag_in_rule   = RULE_FINISH;
+          end
+          else if (!read2_served && in_flight) begin
+            decide_push                 = 1'b1;
+            decide_filing.requeue       = 1'b1;
+            decide_filing.entry.length  = '0;
+            decide_filing.entry.state   = STATE_IDLE;
+          end
+          else begin
+            decide_drop_requeue = 1'b1;
+          end
+        end
+        OP_READ: begin
+          decide_respond = 1'b1;
+        end
+        OP_WRITE: begin
+          decide_respond = 1'b1;
+          decide_refused = read2_served && read2_field == 3'd0 && read2_word[WEIGHT_W-1:0] == '0;
+          if (!read2_served) begin
+            decide_push                  = 1'b1;
+            decide_filing.register_write = 1'b1;
+            decide_filing.entry.weight   = read2_word[WEIGHT_W-1:0];
+          end
+        end
+        OP_SCRUB: begin
+          if (read2_entry.state == STATE_IDLE && finish_minus_vt[TAG_W-1]) begin
+            decide_push               = 1'b1;
+            decide_filing.entry.state = STATE_IDLE_STALE;
+          end
+        end
+        OP_DRAIN: begin
+          decide_push        = 1'b1;
+          decide_filing.file = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign drain_link_valid = read2_valid && read2_op == OP_DRAIN;
+  assign drain_link       = read2_entry.link;
+
+  // ==========================================================================
+  // Tag unit
+  // ==========================================================================
+
+  assign tag_in_valid         = decide_launch;
+  assign tag_in_stored_finish = read2_entry.finish;
+  assign tag_in_length        = read2_word[LEN_W-1:0];
+  assign tag_in_weight        = read2_entry.weight;
+  assign tag_in_context       = {read2_tunnel, read2_entry.weight, read2_word[LEN_W-1:0], read2_op == OP_REQUEUE};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_valid <= '0;
+    end
+    else begin
+      shadow_valid <= {shadow_valid[1:0], decide_launch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shadow_tunnel <= {shadow_tunnel[1:0], read2_tunnel};
+  end
+
+  filing_t tag_filing;
+
+  assign tag_filing.file           = 1'b1;
+  assign tag_filing.requeue        = tag_out_context[0];
+  assign tag_filing.register_write = 1'b0;
+  assign tag_filing.tunnel         = tag_out_context[CONTEXT_W-1 -: INDEX_W];
+  assign tag_filing.entry.start    = tag_out_start;
+  assign tag_filing.entry.finish   = tag_out_finish;
+  assign tag_filing.entry.weight   = tag_out_context[LEN_W+1 +: WEIGHT_W];
+  assign tag_filing.entry.length   = tag_out_context[1 +: LEN_W];
+  assign tag_filing.entry.link     = '0;
+  assign tag_filing.entry.state    = STATE_FILED;
+
+  // ==========================================================================
+  // Filing queue
+  // ==========================================================================
+
+  logic [1:0] filing_write_pointer;
+  logic [1:0] filing_read_pointer;
+  logic       filing_pop;
+  filing_t    filing_first;
+  filing_t    filing_second;
+
+  for (genvar i = 0; i < FILING_DEPTH; i++) begin : g_filing
+    logic    take_tag;
+    logic    take_decide;
+    logic    slot_clk;
+    filing_t slot_data;
+
+    assign take_tag    = tag_out_valid && filing_write_pointer == 2'(i);
+    assign take_decide = decide_push && (tag_out_valid ? filing_write_pointer + 2'd1 : filing_write_pointer) == 2'(i);
+
+    shp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (take_tag || take_decide),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= take_tag ? tag_filing : decide_filing;
+    end
+
+    assign filing_slot[i] = slot_data;
+
+    assign filing_slot_valid[i] = 3'(2'(2'(i) - filing_read_pointer)) < filing_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filing_write_pointer <= '0;
+      filing_read_pointer  <= '0;
+      filing_count         <= '0;
+    end
+    else begin
+      filing_write_pointer <= filing_write_pointer + 2'(tag_out_valid) + 2'(decide_push);
+      filing_read_pointer  <= filing_read_pointer + 2'(filing_pop);
+      filing_count         <= filing_count + 3'(tag_out_valid) + 3'(decide_push) - 3'(filing_pop);
+    end
+  end
+
+  assign filing_first  = filing_slot[filing_read_pointer];
+  assign filing_second = filing_slot[filing_read_pointer + 2'd1];
+
+  // The entry under filing is copied out of the queue, so that the queue's
+  // read mux stays off the filing paths. It stays in the queue, and so in
+  // the interlock, until its commit.
+  logic filing_load;
+  logic filing_head_clk;
+
+  shp_clock_gate u_filing_head_gate (
+    .clk         (clk),
+    .enable      (filing_load),
+    .test_enable (scan_en),
+    .gated_clk   (filing_head_clk)
+  );
+
+  always_ff @(posedge filing_head_clk) begin
+    filing_head <= backend_state == BACKEND_IDLE ? filing_first : filing_second;
+  end
+
+  // ==========================================================================
+  // Filing: compare against virtual time and the current buckets
+  // ==========================================================================
+
+  logic [TAG_W-1:0] vt_minus_start;
+  logic [TAG_W-1:0] finish_minus_df;
+  logic [TAG_W-1:0] finish_minus_dc;
+  logic [TAG_W-1:0] start_minus_sf;
+  logic [TAG_W-1:0] start_minus_sc;
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_eligible (
+    .a         (vt_q),
+    .b         (~filing_head.entry.start),
+    .carry_in  (1'b1),
+    .sum       (vt_minus_start),
+    .carry_out ()
+  );
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_scheduling_fine (
+    .a         (filing_head.entry.finish),
+    .b         (~{current_abs[WHEEL_DF], {FINE_SHIFT{1'b0}}}),
+    .carry_in  (1'b1),
+    .sum       (finish_minus_df),
+    .carry_out ()
+  );
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_scheduling_coarse (
+    .a         (filing_head.entry.finish),
+    .b         (~{current_abs[WHEEL_DC][COARSE_W-1:0], {COARSE_SHIFT{1'b0}}}),
+    .carry_in  (1'b1),
+    .sum       (finish_minus_dc),
+    .carry_out ()
+  );
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_shaping_fine (
+    .a         (filing_head.entry.start),
+    .b         (~{current_abs[WHEEL_SF], {FINE_SHIFT{1'b0}}}),
+    .carry_in  (1'b1),
+    .sum       (start_minus_sf),
+    .carry_out ()
+  );
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_shaping_coarse (
+    .a         (filing_head.entry.start),
+    .b         (~{current_abs[WHEEL_SC][COARSE_W-1:0], {COARSE_SHIFT{1'b0}}}),
+    .carry_in  (1'b1),
+    .sum       (start_minus_sc),
+    .carry_out ()
+  );
+
+  logic filed_eligible;
+  logic filed_before;
+  logic filed_within;
+  logic filed_coarse_within;
+
+  always_ff @(posedge clk) begin
+    if (backend_state == BACKEND_COMPUTE) begin
+      filed_eligible <= !vt_minus_start[TAG_W-1];
+      if (!vt_minus_start[TAG_W-1]) begin
+        filed_before        <= finish_minus_df[TAG_W-1];
+        filed_within        <= finish_minus_df[TAG_W-1:COARSE_SHIFT] == '0;
+        filed_coarse_within <= finish_minus_dc[TAG_W-1:COARSE_SHIFT+BUCKET_BITS] == '0;
+      end
+      else begin
+        filed_before        <= start_minus_sf[TAG_W-1];
+        filed_within        <= start_minus_sf[TAG_W-1:COARSE_SHIFT] == '0;
+        filed_coarse_within <= start_minus_sc[TAG_W-1:COARSE_SHIFT+BUCKET_BITS] == '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Filing: target bucket and insertion
+  // ==========================================================================
+
+  logic [TAG_W-1:0] filed_key;
+  logic [1:0]       fine_wheel;
+  logic [1:0]       coarse_wheel;
+
+  assign filed_key    = filed_eligible ? filing_head.entry.finish : filing_head.entry.start;
+  assign fine_wheel   = filed_eligible ? WHEEL_DF : WHEEL_SF;
+  assign coarse_wheel = filed_eligible ? WHEEL_DC : WHEEL_SC;
+
+  // A tag beyond the coarse span is parked in the coarse bucket farthest
+  // ahead and filed again when that bucket is entered.
+  logic [1:0]             target_wheel_next;
+  logic [BUCKET_BITS-1:0] target_bucket_next;
+
+  always_comb begin
+    if (filed_before) begin
+      target_wheel_next  = fine_wheel;
+      target_bucket_next = current_bucket[fine_wheel];
+    end
+    else if (filed_within) begin
+      target_wheel_next  = fine_wheel;
+      target_bucket_next = filed_key[FINE_SHIFT +: BUCKET_BITS];
+    end
+    else if (filed_coarse_within) begin
+      target_wheel_next  = coarse_wheel;
+      target_bucket_next = filed_key[COARSE_SHIFT +: BUCKET_BITS];
+    end
+    else begin
+      target_wheel_next  = coarse_wheel;
+      target_bucket_next = current_bucket[coarse_wheel] - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (backend_state == BACKEND_TARGET) begin
+      target_wheel  <= target_wheel_next;
+      target_bucket <= target_bucket_next;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_target
+    assign wheel_target_bucket[w] = target_bucket;
+  end
+
+  logic target_claimed;
+  logic target_candidate;
+  logic target_draining;
+  logic target_occupied;
+
+  assign target_claimed   = (pick_valid && pick_wheel == target_wheel && pick_bucket == target_bucket)
+                         || (newer_valid && newer_wheel == target_wheel && newer_bucket == target_bucket);
+  assign target_candidate = cand_loaded && cand_wheel == target_wheel && cand_bucket == target_bucket;
+  assign target_draining  = drain_active && drain_wheel == target_wheel && drain_bucket == target_bucket;
+  assign target_occupied  = wheel_target_occupied[target_wheel];
+
+  logic          backend_head_read;
+  insert_class_t insert_class;
+  logic          commit_first;
+  logic [INDEX_W-1:0] commit_head;
+  logic          head_write_free;
+  logic          commit_now;
+  logic          plain_now;
+
+  assign backend_head_read = backend_state == BACKEND_DECIDE && !target_draining && !target_claimed && !target_candidate
+                          && target_occupied && !(cand_head_read_valid && cand_head_read_wheel == target_wheel);
+
+  assign backend_file_hold = backend_state == BACKEND_TARGET || backend_state == BACKEND_DECIDE
+                          || (backend_state == BACKEND_COMMIT && filing_head.file);
+
+  // Checks repeated in the commit cycle, since the candidate can have moved
+  logic commit_recheck;
+  logic commit_table_free;
+
+  assign commit_table_free = !read_blocked[filing_head.tunnel[1:0]];
+  assign head_write_free   = !(cand_head_write_valid && cand_head_write_wheel == target_wheel);
+  assign commit_recheck    = !target_claimed && !target_draining
+                          && (insert_class == CLASS_BEHIND ? target_candidate && !cand_trigger : !target_candidate);
+  assign commit_now        = backend_state == BACKEND_COMMIT && filing_head.file && !commit_block && commit_recheck
+                          && commit_table_free && (insert_class == CLASS_BEHIND || head_write_free);
+  assign plain_now         = backend_state == BACKEND_COMMIT && !filing_head.file && commit_table_free;
+  assign filing_pop        = commit_now || plain_now;
+  assign write_retire      = plain_now && filing_head.register_write;
+
+  backend_state_t after_pop;
+
+  assign after_pop   = filing_count > 3'd1 ? (filing_second.file ? BACKEND_COMPUTE : BACKEND_COMMIT) : BACKEND_IDLE;
+  assign filing_load = (backend_state == BACKEND_IDLE && filing_count != '0) || (filing_pop && filing_count > 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backend_state <= BACKEND_IDLE;
+    end
+    else begin
+      case (backend_state)
+        BACKEND_IDLE: begin
+          if (filing_count != '0) begin
+            backend_state <= filing_first.file ? BACKEND_COMPUTE : BACKEND_COMMIT;
+          end
+        end
+        BACKEND_COMPUTE: begin
+          backend_state <= BACKEND_TARGET;
+        end
+        // A current bucket that moved at the end of the compare cycle
+        // makes the compare stale
+        BACKEND_TARGET: begin
+          backend_state <= |current_moved ? BACKEND_COMPUTE : BACKEND_DECIDE;
+        end
+        BACKEND_DECIDE: begin
+          if (target_draining) begin
+            backend_state <= BACKEND_COMPUTE;
+          end
+          else if (!target_claimed && (target_candidate || !target_occupied || backend_head_read)) begin
+            backend_state <= BACKEND_COMMIT;
+          end
+        end
+        default: begin
+          if (filing_pop) begin
+            backend_state <= after_pop;
+          end
+          else if (filing_head.file && !commit_block && !commit_recheck) begin
+            backend_state <= BACKEND_DECIDE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (backend_state == BACKEND_DECIDE) begin
+      insert_class <= target_candidate ? CLASS_BEHIND : target_occupied ? CLASS_HEAD : CLASS_EMPTY;
+      commit_first <= 1'b1;
+    end
+    else begin
+      commit_first <= 1'b0;
+    end
+    if (commit_first) begin
+      commit_head <= head_read_lane[target_wheel];
+    end
+  end
+
+  // Commit of a filed tunnel
+  logic [INDEX_W-1:0] filed_link;
+
+  always_comb begin
+    case (insert_class)
+      CLASS_BEHIND: filed_link = cand_link == cand_tunnel ? filing_head.tunnel : cand_link;
+      CLASS_HEAD:   filed_link = commit_first ? head_read_lane[target_wheel] : commit_head;
+      default:      filed_link = filing_head.tunnel;
+    endcase
+  end
+
+  assign commit_valid        = commit_now;
+  assign commit_behind       = insert_class == CLASS_BEHIND;
+  assign commit_wheel        = target_wheel;
+  assign commit_bucket       = target_bucket;
+  assign commit_tunnel       = filing_head.tunnel;
+  assign commit_entry.start  = filing_head.entry.start;
+  assign commit_entry.finish = filing_head.entry.finish;
+  assign commit_entry.weight = filing_head.entry.weight;
+  assign commit_entry.length = filing_head.entry.length;
+  assign commit_entry.link   = filed_link;
+  assign commit_entry.state  = STATE_FILED;
+
+  for (genvar w = 0; w < 4; w++) begin : g_set
+    assign wheel_set_valid[w] = commit_now && insert_class == CLASS_EMPTY && target_wheel == 2'(w);
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end
+    else begin
+      recent_valid <= {recent_valid[1:0], commit_now && insert_class != CLASS_BEHIND};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_wheel  <= {recent_wheel[1:0], target_wheel};
+    recent_bucket <= {recent_bucket[1:0], target_bucket};
+  end
+
+  assign fc_table_write = commit_now || (plain_now && !(filing_head.register_write && write_tainted));
+  assign fc_macro       = filing_head.tunnel[1:0];
+
+  // ==========================================================================
+  // Tunnel table access
+  // ==========================================================================
+
+  // The candidate path owns its cycles: the write-back on one macro in the
+  // cycle after its trigger, and the read on all four in the cycle after
+  // that, since its macro is known only from the head read data.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      cand_table_write_here[m] = cand_table_write_valid && cand_table_write_tunnel[1:0] == 2'(m);
+      read_blocked[m]          = !initialized || cand_table_write_here[m] || cand_table_read_valid;
+      issue_blocked[m]         = read_blocked[m] || (backend_state == BACKEND_COMMIT && fc_macro == 2'(m));
+    end
+  end
+
+  logic [1:0] cand_read_macro;
+
+  always_ff @(posedge clk) begin
+    if (cand_table_read_valid) begin
+      cand_read_macro <= cand_table_read_tunnel[1:0];
+    end
+  end
+
+  assign cand_read_entry = table_read_data[cand_read_macro];
+
+  always_comb begin
+    logic fc_here;
+    logic issue_here;
+    logic cand_read_here;
+
+    for (int m = 0; m < 4; m++) begin
+      cand_read_here = cand_table_read_valid && cand_table_read_tunnel[1:0] == 2'(m);
+      fc_here        = fc_table_write && fc_macro == 2'(m);
+      issue_here     = issue_valid && issue_read && issue_tunnel[1:0] == 2'(m);
+
+      table_enable[m]     = !initialized || cand_table_write_here[m] || cand_read_here || fc_here || issue_here;
+      table_write[m]      = !initialized || cand_table_write_here[m] || fc_here;
+      table_address[m]    = issue_tunnel[INDEX_W-1:2];
+      table_write_data[m] = filing_head.entry;
+      if (!initialized) begin
+        table_address[m]    = sweep_count[7:0];
+        table_write_data[m] = sweep_entry;
+      end
+      else if (cand_table_write_here[m]) begin
+        table_address[m]    = cand_table_write_tunnel[INDEX_W-1:2];
+        table_write_data[m] = cand_table_write_entry;
+      end
+      else if (cand_read_here) begin
+        table_address[m] = cand_table_read_tunnel[INDEX_W-1:2];
+      end
+      else if (fc_here) begin
+        table_address[m] = filing_head.tunnel[INDEX_W-1:2];
+        if (commit_now) begin
+          table_write_data[m] = commit_entry;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bucket head access
+  // ==========================================================================
+
+  logic [3:0]                  head_read_any;
+  logic [3:0][BUCKET_BITS-1:0] head_read_bucket;
+  logic [3:0][2:0]             head_last_read;
+
+  always_comb begin
+    logic                   cand_read;
+    logic                   backend_read;
+    logic                   drain_read;
+    logic                   cand_write;
+    logic                   backend_write;
+    logic [BUCKET_BITS-1:0] write_bucket;
+    logic [INDEX_W-1:0]     write_value;
+
+    drain_head_grant = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      cand_read           = cand_head_read_valid && cand_head_read_wheel == 2'(w);
+      backend_read        = backend_head_read && target_wheel == 2'(w);
+      drain_read          = drain_state == DRAIN_HEAD && drain_wheel == 2'(w) && !cand_read && !backend_read;
+      head_read_any[w]    = cand_read || backend_read || drain_read;
+      head_read_bucket[w] = cand_read ? cand_head_read_bucket : backend_read ? target_bucket : drain_bucket;
+      if (drain_read) begin
+        drain_head_grant = 1'b1;
+      end
+
+      cand_write    = cand_head_write_valid && cand_head_write_wheel == 2'(w);
+      backend_write = commit_now && insert_class != CLASS_BEHIND && target_wheel == 2'(w);
+      write_bucket  = cand_write ? cand_head_write_bucket : target_bucket;
+      write_value   = cand_write ? cand_head_write_data : filing_head.tunnel;
+
+      for (int k = 0; k < 2; k++) begin
+        head_read_enable[2*w+k]   = head_read_any[w] && head_read_bucket[w][0] == 1'(k);
+        head_read_address[2*w+k]  = 7'(head_read_bucket[w][BUCKET_BITS-1:3]);
+        head_write_enable[2*w+k]  = (cand_write || backend_write) && write_bucket[0] == 1'(k);
+        head_write_address[2*w+k] = 7'(write_bucket[BUCKET_BITS-1:3]);
+        head_write_data[2*w+k]    = {4{6'd0, write_value}};
+        head_write_mask[2*w+k]    = 64'hFFFF << {write_bucket[2:1], 4'd0};
+      end
+    end
+  end
+
+  // Read data is used only in the cycle after its read
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      if (head_read_any[w]) begin
+        head_last_read[w] <= head_read_bucket[w][2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [63:0] word;
+
+    for (int w = 0; w < 4; w++) begin
+      word              = head_read_data[2*w + int'(head_last_read[w][0])];
+      head_read_lane[w] = word[{head_last_read[w][2:1], 4'd0} +: INDEX_W];
+    end
+  end
+
+  // ==========================================================================
+  // Responses, counters and completions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid           <= 1'b0;
+      stat_drop_act_busy  <= 1'b0;
+      stat_drop_rq_idle   <= 1'b0;
+      stat_weight_refused <= 1'b0;
+      rq_done             <= 1'b0;
+    end
+    else begin
+      rsp_valid           <= decide_respond;
+      stat_drop_act_busy  <= decide_drop_activate;
+      stat_drop_rq_idle   <= decide_drop_requeue;
+      stat_weight_refused <= decide_refused;
+      rq_done             <= filing_pop && filing_head.requeue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_respond) begin
+      if (read2_op == OP_READ) begin
+        rsp_data <= read2_served ? read2_word : field_word(read2_field, read2_entry);
+      end
+      else begin
+        rsp_data <= '0;
+      end
+    end
+    if (filing_pop) begin
+      rq_done_tunnel <= filing_head.tunnel;
+    end
+  end
+
+  assign init_done = initialized;
+
+  // ==========================================================================
+  // Pending and waiting start tags
+  // ==========================================================================
+
+  logic       pending_now;
+  logic [1:0] pending_trail;
+
+  // The scrub alone never holds pending
+  assign pending_now = !initialized || intake_busy || (read1_valid && read1_op != OP_SCRUB) || (read2_valid && read2_op != OP_SCRUB)
+                    || |shadow_valid || filing_count != '0
+                    || backend_state != BACKEND_IDLE || drain_active || |drain_needed || cand_busy || cand_withdrawing
+                    || (cand_loaded && cand_stale) || write_pending
+                    || (!cand_loaded && !(wheel_empty[WHEEL_DF] && wheel_empty[WHEEL_DC] && wheel_empty[WHEEL_SF]));
+
+  // Held two cycles past the last cause, so that the candidate and shape
+  // outputs have settled when it falls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_trail <= 2'b11;
+      pending       <= 1'b1;
+    end
+    else begin
+      pending_trail <= {pending_trail[0], pending_now};
+      pending       <= pending_now || |pending_trail;
+    end
+  end
+
+  logic [BUCKET_BITS-1:0] shaping_coarse_offset;
+  logic [COARSE_W-1:0]    shaping_coarse_first;
+
+  assign shaping_coarse_offset = wheel_found_bucket[WHEEL_SC] - current_bucket[WHEEL_SC];
+  assign shaping_coarse_first  = current_abs[WHEEL_SC][COARSE_W-1:0] + COARSE_W'(shaping_coarse_offset);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shape_valid <= 1'b0;
+    end
+    else begin
+      shape_valid <= (cand_loaded && cand_wheel == WHEEL_SF) || !wheel_empty[WHEEL_SF] || !wheel_empty[WHEEL_SC];
+    end
+  end
+
+  // Lower bound on every waiting start tag: the shaping candidate itself,
+  // else the shaping fine current bucket, else the first coarse bucket
+  always_ff @(posedge clk) begin
+    if (cand_loaded && cand_wheel == WHEEL_SF) begin
+      shape_start <= cand_start;
+    end
+    else if (!wheel_empty[WHEEL_SF]) begin
+      shape_start <= {current_abs[WHEEL_SF], {FINE_SHIFT{1'b0}}};
+    end
+    else if (wheel_found[WHEEL_SC] && wheel_found_start[WHEEL_SC] == current_bucket[WHEEL_SC]) begin
+      shape_start <= {shaping_coarse_first, {COARSE_SHIFT{1'b0}}};
+    end
+    else begin
+      shape_start <= {current_abs[WHEEL_SC][COARSE_W-1:0], {COARSE_SHIFT{1'b0}}};
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) commit_now |-> !target_draining);
+
+  // A tunnel on its way into the candidate register is never being filed
+  logic pick_in_filing;
+
+  always_comb begin
+    pick_in_filing = (read1_valid && read1_op == OP_DRAIN && read1_tunnel == hold_pick_tunnel)
+                  || (read2_valid && read2_op == OP_DRAIN && read2_tunnel == hold_pick_tunnel);
+    for (int i = 0; i < 3; i++) begin
+      pick_in_filing = pick_in_filing || (shadow_valid[i] && shadow_tunnel[i] == hold_pick_tunnel);
+    end
+    for (int i = 0; i < FILING_DEPTH; i++) begin
+      pick_in_filing = pick_in_filing || (filing_slot_valid[i] && filing_slot[i].file && filing_slot[i].tunnel == hold_pick_tunnel);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) hold_pick_valid |-> !pick_in_filing);
+  assert property (@(posedge clk) disable iff (!rst_n) tag_out_valid == shadow_valid[2]);
+  assert property (@(posedge clk) disable iff (!rst_n) filing_count <= 3'(FILING_DEPTH));
+
+endmodule

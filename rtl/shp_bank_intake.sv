@@ -1,0 +1,102 @@
+// ============================================================================
+// shp_bank_intake.sv  Bank event buffer and credit return
+// ============================================================================
+
+module shp_bank_intake #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 48
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             ev_valid,
+  input  logic [WIDTH-1:0] ev_data,
+  output logic             ev_credit,
+
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             head_take,
+  output logic             busy
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+
+  logic                 arrival_valid;
+  logic [WIDTH-1:0]     arrival_data;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W:0]   count;
+  logic [WIDTH-1:0]     storage [DEPTH];
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end
+    else begin
+      arrival_valid <= ev_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_data <= ev_data;
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
+
+    shp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrival_valid && write_pointer == POINTER_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= arrival_data;
+    end
+
+    assign storage[i] = entry_data;
+  end
+
+  // ==========================================================================
+  // Pointers and credit
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      ev_credit     <= 1'b0;
+    end
+    else begin
+      if (arrival_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (head_take) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count     <= count + (POINTER_W+1)'(arrival_valid) - (POINTER_W+1)'(head_take);
+      ev_credit <= head_take;
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_data  = storage[read_pointer];
+  assign busy       = head_valid || arrival_valid;
+
+  // The top sends only on credit, so an arrival always finds a free slot
+  assert property (@(posedge clk) disable iff (!rst_n) arrival_valid |-> count < (POINTER_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+
+endmodule

@@ -1,0 +1,720 @@
+// ============================================================================
+// shp_candidate.sv  Candidate register, lookahead, withdrawal and reload
+// ============================================================================
+
+module shp_candidate
+  import shp_pkg::*;
+#(
+  parameter  int BUCKETS     = shp_pkg::BUCKETS,
+  localparam int BUCKET_BITS = $clog2(BUCKETS)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic                        grant_q,
+  input  logic [TAG_W-1:0]            vt_q,
+
+  output logic                        cand_valid,
+  output logic                        cand_seq,
+  output logic                        elig,
+
+  output logic                        cand_loaded,
+  output logic [INDEX_W-1:0]          cand_tunnel,
+  output logic [TAG_W-1:0]            cand_start,
+  output logic [TAG_W-1:0]            cand_finish,
+  output logic [WEIGHT_W-1:0]         cand_weight,
+  output logic [LEN_W-1:0]            cand_length,
+  output logic [INDEX_W-1:0]          cand_link,
+  output logic [1:0]                  cand_wheel,
+  output logic [BUCKET_BITS-1:0]      cand_bucket,
+
+  output logic                        busy,
+  output logic                        withdrawing,
+  output logic                        stale,
+  output logic                        trigger_now,
+  output logic                        anchor_valid,
+  output logic [1:0]                  anchor_wheel,
+  output logic [BUCKET_BITS-1:0]      anchor_bucket,
+  output logic                        pick_valid,
+  output logic [1:0]                  pick_wheel,
+  output logic [BUCKET_BITS-1:0]      pick_bucket,
+  output logic                        newer_valid,
+  output logic [1:0]                  newer_wheel,
+  output logic [BUCKET_BITS-1:0]      newer_bucket,
+  output logic                        commit_block,
+  output logic                        hold_write_valid,
+  output logic [INDEX_W-1:0]          hold_write_tunnel,
+  output logic                        hold_pick_valid,
+  output logic [INDEX_W-1:0]          hold_pick_tunnel,
+
+  output logic                        bitmap_clear_valid,
+  output logic [1:0]                  bitmap_clear_wheel,
+  output logic [BUCKET_BITS-1:0]      bitmap_clear_bucket,
+  output logic                        head_write_valid,
+  output logic [1:0]                  head_write_wheel,
+  output logic [BUCKET_BITS-1:0]      head_write_bucket,
+  output logic [INDEX_W-1:0]          head_write_data,
+  output logic                        head_read_valid,
+  output logic [1:0]                  head_read_wheel,
+  output logic [BUCKET_BITS-1:0]      head_read_bucket,
+  input  logic [3:0][INDEX_W-1:0]     head_read_lane,
+  output logic                        table_write_valid,
+  output logic [INDEX_W-1:0]          table_write_tunnel,
+  output table_entry_t                table_write_entry,
+  output logic                        table_read_valid,
+  output logic [INDEX_W-1:0]          table_read_tunnel,
+  input  table_entry_t                table_read_entry,
+
+  input  logic [3:0][BUCKET_BITS-1:0] current_bucket,
+  input  logic [3:0]                  wheel_empty,
+  input  logic [3:0]                  search_found,
+  input  logic [3:0][BUCKET_BITS-1:0] search_bucket,
+  input  logic [3:0][BUCKET_BITS-1:0] search_start,
+  input  logic [3:0]                  drain_needed,
+  input  logic                        drain_active,
+  input  logic [1:0]                  drain_wheel,
+  input  logic [BUCKET_BITS-1:0]      drain_bucket,
+  input  logic                        withdraw_request,
+
+  input  logic                        commit_valid,
+  input  logic                        commit_behind,
+  input  logic [1:0]                  commit_wheel,
+  input  logic [BUCKET_BITS-1:0]      commit_bucket,
+  input  logic [INDEX_W-1:0]          commit_tunnel,
+  input  table_entry_t                commit_entry,
+  input  logic [2:0]                  recent_valid,
+  input  logic [2:0][1:0]             recent_wheel,
+  input  logic [2:0][BUCKET_BITS-1:0] recent_bucket,
+
+  input  logic                        weight_update_valid,
+  input  logic [WEIGHT_W-1:0]         weight_update_value,
+  input  logic                        last_weight_valid,
+  input  logic [INDEX_W-1:0]          last_weight_tunnel,
+  input  logic [WEIGHT_W-1:0]         last_weight_value
+);
+
+  localparam logic [1:0] WHEEL_DF = 2'd0;
+  localparam logic [1:0] WHEEL_DC = 2'd1;
+  localparam logic [1:0] WHEEL_SF = 2'd2;
+
+  // Cycles from the fall of cand_valid to the last grant that can still
+  // arrive for it: selector input, difference, grant, bank input.
+  localparam int GRANT_ROUND_TRIP = 4;
+
+  // Wheel codes double as ranks: scheduling fine before scheduling coarse
+  // before shaping fine. Within a wheel the bucket offset from the current
+  // bucket orders buckets.
+  function automatic logic key_before(
+    input logic [1:0]             wheel_a,
+    input logic [BUCKET_BITS-1:0] offset_a,
+    input logic [1:0]             wheel_b,
+    input logic [BUCKET_BITS-1:0] offset_b
+  );
+    key_before = (wheel_a < wheel_b) || (wheel_a == wheel_b && offset_a < offset_b);
+  endfunction
+
+  logic                   loaded;
+  logic                   presented;
+  logic                   present_pending;
+  logic                   sequence_bit;
+  logic                   eligible;
+  logic                   stale_flag;
+  logic                   withdraw_wait;
+  logic [2:0]             withdraw_count;
+  logic [INDEX_W-1:0]     register_tunnel;
+  logic [TAG_W-1:0]       register_start;
+  logic [TAG_W-1:0]       register_finish;
+  logic [WEIGHT_W-1:0]    register_weight;
+  logic [LEN_W-1:0]       register_length;
+  logic [INDEX_W-1:0]     register_link;
+  logic [1:0]             register_wheel;
+  logic [BUCKET_BITS-1:0] register_bucket;
+
+  // ==========================================================================
+  // Current copy of the entry
+  // ==========================================================================
+
+  // Insertions behind the candidate and weight writes are held off in the
+  // cycle of a pop or withdrawal, so that the write-back takes the register
+  logic [INDEX_W-1:0]  link_next;
+  logic [WEIGHT_W-1:0] weight_next;
+  logic                behind_now;
+
+  assign behind_now  = commit_valid && commit_behind;
+  assign link_next   = behind_now ? commit_tunnel : register_link;
+  assign weight_next = weight_update_valid ? weight_update_value : register_weight;
+
+  logic [BUCKET_BITS-1:0] candidate_offset;
+  logic [BUCKET_BITS-1:0] commit_offset;
+
+  assign candidate_offset = register_bucket - current_bucket[register_wheel];
+  assign commit_offset    = commit_bucket - current_bucket[commit_wheel];
+
+  // ==========================================================================
+  // Lookahead in the candidate wheel
+  // ==========================================================================
+
+  // The search result misses commits of the last three cycles, which the
+  // recent records supply.
+  logic                   lookahead_valid;
+  logic [BUCKET_BITS-1:0] lookahead_bucket;
+  logic [BUCKET_BITS-1:0] lookahead_offset;
+
+  function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
+    if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
+      nearer = b;
+    end
+    else begin
+      nearer = a;
+    end
+  endfunction
+
+  // The nearest of the search result and the recent commits is taken a
+  // cycle ahead; the commit of the last cycle is added where it is used.
+  logic                   ahead_valid;
+  logic [BUCKET_BITS-1:0] ahead_bucket;
+
+  always_ff @(posedge clk) begin
+    logic [3:0][BUCKET_BITS:0] source;
+    logic [BUCKET_BITS:0]      nearest;
+
+    source[0] = {search_found[register_wheel]
+                 && search_start[register_wheel] == register_bucket + 1'b1
+                 && search_bucket[register_wheel] != register_bucket
+                 && !(drain_active && drain_wheel == register_wheel && drain_bucket == search_bucket[register_wheel]),
+                 BUCKET_BITS'(search_bucket[register_wheel] - current_bucket[register_wheel])};
+    for (int i = 0; i < 3; i++) begin
+      source[1+i] = {recent_valid[i] && recent_wheel[i] == register_wheel && recent_bucket[i] != register_bucket,
+                     BUCKET_BITS'(recent_bucket[i] - current_bucket[register_wheel])};
+    end
+    nearest      = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
+    ahead_valid  <= nearest[BUCKET_BITS];
+    ahead_bucket <= nearest[BUCKET_BITS-1:0] + current_bucket[register_wheel];
+  end
+
+  always_comb begin
+    logic [BUCKET_BITS:0] nearest;
+
+    nearest = nearer({ahead_valid, BUCKET_BITS'(ahead_bucket - current_bucket[register_wheel])},
+                     {recent_valid[0] && recent_wheel[0] == register_wheel && recent_bucket[0] != register_bucket,
+                      BUCKET_BITS'(recent_bucket[0] - current_bucket[register_wheel])});
+    lookahead_valid  = nearest[BUCKET_BITS];
+    lookahead_offset = nearest[BUCKET_BITS-1:0];
+    lookahead_bucket = lookahead_offset + current_bucket[register_wheel];
+  end
+
+  // ==========================================================================
+  // First bucket when no candidate is held
+  // ==========================================================================
+
+  logic [2:0]                  first_valid;
+  logic [2:0][BUCKET_BITS-1:0] first_bucket;
+  logic [2:0]                  first_ahead_valid;
+  logic [2:0][BUCKET_BITS-1:0] first_ahead_bucket;
+
+  // Taken a cycle ahead like the lookahead
+  always_ff @(posedge clk) begin
+    logic [3:0][BUCKET_BITS:0] source;
+    logic [BUCKET_BITS:0]      nearest;
+
+    for (int w = 0; w < 3; w++) begin
+      source[0] = {search_found[w] && search_start[w] == current_bucket[w], BUCKET_BITS'(search_bucket[w] - current_bucket[w])};
+      for (int i = 0; i < 3; i++) begin
+        source[1+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
+      end
+      nearest               = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
+      first_ahead_valid[w]  <= nearest[BUCKET_BITS];
+      first_ahead_bucket[w] <= nearest[BUCKET_BITS-1:0] + current_bucket[w];
+    end
+  end
+
+  always_comb begin
+    logic [BUCKET_BITS:0] nearest;
+
+    for (int w = 0; w < 3; w++) begin
+      nearest = nearer({first_ahead_valid[w], BUCKET_BITS'(first_ahead_bucket[w] - current_bucket[w])},
+                       {recent_valid[0] && recent_wheel[0] == 2'(w), BUCKET_BITS'(recent_bucket[0] - current_bucket[w])});
+      first_valid[w]  = nearest[BUCKET_BITS];
+      first_bucket[w] = nearest[BUCKET_BITS-1:0] + current_bucket[w];
+    end
+  end
+
+  logic                   choose_ready;
+  logic [1:0]             choose_wheel;
+  logic [BUCKET_BITS-1:0] choose_bucket;
+
+  always_comb begin
+    choose_ready  = 1'b0;
+    choose_wheel  = WHEEL_DF;
+    choose_bucket = first_bucket[WHEEL_DF];
+    if (!wheel_empty[WHEEL_DF]) begin
+      choose_ready = first_valid[WHEEL_DF];
+    end
+    else if (!wheel_empty[WHEEL_DC]) begin
+      choose_wheel  = WHEEL_DC;
+      choose_bucket = first_bucket[WHEEL_DC];
+      choose_ready  = first_valid[WHEEL_DC] && !drain_needed[WHEEL_DC] && !(drain_active && drain_wheel == WHEEL_DC);
+    end
+    else if (!wheel_empty[WHEEL_SF]) begin
+      choose_wheel  = WHEEL_SF;
+      choose_bucket = first_bucket[WHEEL_SF];
+      choose_ready  = first_valid[WHEEL_SF] && !drain_needed[WHEEL_SF] && !(drain_active && drain_wheel == WHEEL_SF);
+    end
+  end
+
+  // ==========================================================================
+  // Triggers
+  // ==========================================================================
+
+  logic pop_trigger;
+  logic withdraw_trigger;
+  logic choose_trigger;
+  logic trigger;
+  logic pop_has_link;
+
+  assign pop_trigger      = loaded && grant_q;
+  assign withdraw_trigger = withdraw_wait && withdraw_count == 3'(GRANT_ROUND_TRIP) && !grant_q;
+  assign choose_trigger   = !loaded && !busy && choose_ready;
+  assign trigger          = pop_trigger || withdraw_trigger || choose_trigger;
+  assign trigger_now      = pop_trigger || withdraw_trigger;
+  assign pop_has_link     = register_link != register_tunnel;
+
+  logic                   next_pick_valid;
+  logic                   next_pick_head;
+  logic [1:0]             next_pick_wheel;
+  logic [BUCKET_BITS-1:0] next_pick_bucket;
+
+  always_comb begin
+    next_pick_valid  = 1'b0;
+    next_pick_head   = 1'b1;
+    next_pick_wheel  = register_wheel;
+    next_pick_bucket = register_bucket;
+    if (pop_trigger) begin
+      if (stale_flag) begin
+        next_pick_valid = 1'b0;
+      end
+      else if (pop_has_link) begin
+        next_pick_valid = !withdraw_request;
+        next_pick_head  = 1'b0;
+      end
+      else begin
+        next_pick_valid  = lookahead_valid;
+        next_pick_bucket = lookahead_bucket;
+      end
+    end
+    else if (choose_trigger) begin
+      next_pick_valid  = 1'b1;
+      next_pick_wheel  = choose_wheel;
+      next_pick_bucket = choose_bucket;
+    end
+  end
+
+  // Pop of the last tunnel of its bucket
+  assign bitmap_clear_valid  = pop_trigger && !pop_has_link;
+  assign bitmap_clear_wheel  = register_wheel;
+  assign bitmap_clear_bucket = register_bucket;
+
+  // ==========================================================================
+  // Reload pipeline
+  // ==========================================================================
+
+  logic                   issue_valid;
+  logic                   issue_write_valid;
+  logic [INDEX_W-1:0]     issue_write_tunnel;
+  table_entry_t           issue_write_entry;
+  logic                   issue_write_in_flight;
+  logic [TAG_W-1:0]       issue_write_start;
+  logic [TAG_W-1:0]       issue_write_finish;
+  logic [WEIGHT_W-1:0]    issue_write_weight;
+  logic [LEN_W-1:0]       issue_write_length;
+  logic [INDEX_W-1:0]     issue_write_link;
+  logic                   issue_head_write_valid;
+  logic [1:0]             issue_head_write_wheel;
+  logic [BUCKET_BITS-1:0] issue_head_write_bucket;
+  logic                   issue_pick_valid;
+  logic                   issue_pick_head;
+  logic [1:0]             issue_pick_wheel;
+  logic [BUCKET_BITS-1:0] issue_pick_bucket;
+  logic [INDEX_W-1:0]     issue_pick_tunnel;
+
+  logic                   address_valid;
+  logic                   address_pick_valid;
+  logic                   address_pick_head;
+  logic [1:0]             address_pick_wheel;
+  logic [BUCKET_BITS-1:0] address_pick_bucket;
+  logic [INDEX_W-1:0]     address_pick_tunnel;
+
+  logic                   read_valid;
+  logic                   read_pick_valid;
+  logic [1:0]             read_pick_wheel;
+  logic [BUCKET_BITS-1:0] read_pick_bucket;
+  logic [INDEX_W-1:0]     read_pick_tunnel;
+
+  logic                   data_valid;
+  logic                   data_pick_valid;
+  logic [1:0]             data_pick_wheel;
+  logic [BUCKET_BITS-1:0] data_pick_bucket;
+  logic [INDEX_W-1:0]     data_pick_tunnel;
+  table_entry_t           data_entry;
+  logic [TAG_W-1:0]       data_start;
+  logic [TAG_W-1:0]       data_finish;
+  logic [WEIGHT_W-1:0]    data_weight;
+  logic [LEN_W-1:0]       data_length;
+  logic [INDEX_W-1:0]     data_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid            <= 1'b0;
+      issue_write_valid      <= 1'b0;
+      issue_head_write_valid <= 1'b0;
+      issue_pick_valid       <= 1'b0;
+      address_valid          <= 1'b0;
+      address_pick_valid     <= 1'b0;
+      read_valid             <= 1'b0;
+      read_pick_valid        <= 1'b0;
+      data_valid             <= 1'b0;
+      data_pick_valid        <= 1'b0;
+    end
+    else begin
+      issue_valid            <= trigger;
+      issue_write_valid      <= pop_trigger || withdraw_trigger;
+      issue_head_write_valid <= pop_trigger && pop_has_link;
+      issue_pick_valid       <= trigger && next_pick_valid;
+      address_valid          <= issue_valid;
+      address_pick_valid     <= issue_pick_valid;
+      read_valid             <= address_valid;
+      read_pick_valid        <= address_pick_valid;
+      data_valid             <= read_valid;
+      data_pick_valid        <= read_pick_valid;
+    end
+  end
+
+  // Cycle 5: entry write-back, head write and pick
+  always_ff @(posedge clk) begin
+    if (trigger_now) begin
+      issue_write_tunnel       <= register_tunnel;
+      issue_write_start        <= register_start;
+      issue_write_finish       <= register_finish;
+      issue_write_weight       <= register_weight;
+      issue_write_length       <= register_length;
+      issue_write_link         <= register_link;
+      issue_write_in_flight    <= pop_trigger;
+      issue_head_write_wheel   <= register_wheel;
+      issue_head_write_bucket  <= register_bucket;
+    end
+    if (trigger) begin
+      issue_pick_head          <= next_pick_head;
+      issue_pick_wheel         <= next_pick_wheel;
+      issue_pick_bucket        <= next_pick_bucket;
+      issue_pick_tunnel        <= register_link;
+    end
+  end
+
+  // Cycle 6: head read data gives the tunnel
+  logic [INDEX_W-1:0] address_tunnel;
+
+  assign address_tunnel = address_pick_head ? head_read_lane[address_pick_wheel] : address_pick_tunnel;
+
+  always_ff @(posedge clk) begin
+    address_pick_head   <= issue_pick_head;
+    address_pick_wheel  <= issue_pick_wheel;
+    address_pick_bucket <= issue_pick_bucket;
+    address_pick_tunnel <= issue_pick_tunnel;
+    read_pick_wheel     <= address_pick_wheel;
+    read_pick_bucket    <= address_pick_bucket;
+    read_pick_tunnel    <= address_tunnel;
+    data_pick_wheel     <= read_pick_wheel;
+    data_pick_bucket    <= read_pick_bucket;
+    data_pick_tunnel    <= read_pick_tunnel;
+  end
+
+  // Cycle 8: table data registered
+  logic data_clk;
+
+  shp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_start  <= table_read_entry.start;
+    data_finish <= table_read_entry.finish;
+    data_weight <= table_read_entry.weight;
+    data_length <= table_read_entry.length;
+    data_link   <= table_read_entry.link;
+  end
+
+  assign data_entry.start  = data_start;
+  assign data_entry.finish = data_finish;
+  assign data_entry.weight = data_weight;
+  assign data_entry.length = data_length;
+  assign data_entry.link   = data_link;
+  assign data_entry.state  = STATE_FILED;
+
+  assign head_write_valid  = issue_head_write_valid;
+  assign head_write_wheel  = issue_head_write_wheel;
+  assign head_write_bucket = issue_head_write_bucket;
+  assign head_write_data   = issue_write_link;
+
+  // A pop leaves the entry in flight, a withdrawal leaves it filed
+  assign issue_write_entry.start  = issue_write_start;
+  assign issue_write_entry.finish = issue_write_finish;
+  assign issue_write_entry.weight = issue_write_weight;
+  assign issue_write_entry.length = issue_write_length;
+  assign issue_write_entry.link   = issue_write_link;
+  assign issue_write_entry.state  = issue_write_in_flight ? STATE_IN_FLIGHT : STATE_FILED;
+  assign head_read_valid   = issue_pick_valid && issue_pick_head;
+  assign head_read_wheel   = issue_pick_wheel;
+  assign head_read_bucket  = issue_pick_bucket;
+  assign table_write_valid  = issue_write_valid;
+  assign table_write_tunnel = issue_write_tunnel;
+  assign table_write_entry  = issue_write_entry;
+  assign table_read_valid   = address_pick_valid;
+  assign table_read_tunnel  = address_tunnel;
+
+  // ==========================================================================
+  // Newer insertion
+  // ==========================================================================
+
+  // A tunnel filed at the head of a bucket during cycles 4 to 7 is kept
+  // whole, so that cycle 8 can take it in place of the pick when it is
+  // earlier. Commits are held off in cycle 8.
+  logic                   newer_window;
+  logic                   newer_capture;
+  logic                   newer_held;
+  logic [1:0]             newer_held_wheel;
+  logic [BUCKET_BITS-1:0] newer_held_bucket;
+  logic [INDEX_W-1:0]     newer_tunnel;
+  table_entry_t           newer_entry;
+  logic [TAG_W-1:0]       newer_start;
+  logic [TAG_W-1:0]       newer_finish;
+  logic [WEIGHT_W-1:0]    newer_weight;
+  logic [LEN_W-1:0]       newer_length;
+  logic [INDEX_W-1:0]     newer_link;
+  logic [BUCKET_BITS-1:0] newer_offset;
+
+  assign newer_window  = trigger || issue_valid || address_valid || read_valid;
+  assign newer_offset  = newer_held_bucket - current_bucket[newer_held_wheel];
+  assign newer_capture = newer_window && commit_valid && !commit_behind
+                      && (trigger || !newer_held || key_before(commit_wheel, commit_offset, newer_held_wheel, newer_offset));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newer_held <= 1'b0;
+    end
+    else if (data_valid) begin
+      newer_held <= 1'b0;
+    end
+    else if (trigger) begin
+      newer_held <= newer_capture;
+    end
+    else if (newer_capture) begin
+      newer_held <= 1'b1;
+    end
+  end
+
+  logic newer_clk;
+
+  shp_clock_gate u_newer_gate (
+    .clk         (clk),
+    .enable      (newer_capture),
+    .test_enable (scan_en),
+    .gated_clk   (newer_clk)
+  );
+
+  always_ff @(posedge newer_clk) begin
+    newer_held_wheel  <= commit_wheel;
+    newer_held_bucket <= commit_bucket;
+    newer_tunnel      <= commit_tunnel;
+    newer_start       <= commit_entry.start;
+    newer_finish      <= commit_entry.finish;
+    newer_weight      <= commit_entry.weight;
+    newer_length      <= commit_entry.length;
+    newer_link        <= commit_entry.link;
+  end
+
+  assign newer_entry.start  = newer_start;
+  assign newer_entry.finish = newer_finish;
+  assign newer_entry.weight = newer_weight;
+  assign newer_entry.length = newer_length;
+  assign newer_entry.link   = newer_link;
+  assign newer_entry.state  = STATE_FILED;
+
+  // ==========================================================================
+  // Choice and load
+  // ==========================================================================
+
+  logic                   use_newer;
+  logic                   load;
+  table_entry_t           load_entry;
+  logic [INDEX_W-1:0]     load_tunnel;
+  logic [1:0]             load_wheel;
+  logic [BUCKET_BITS-1:0] load_bucket;
+  logic [BUCKET_BITS-1:0] data_offset;
+
+  assign data_offset = data_pick_bucket - current_bucket[data_pick_wheel];
+  assign use_newer   = data_pick_valid && newer_held && key_before(newer_held_wheel, newer_offset, data_pick_wheel, data_offset);
+  assign load        = data_pick_valid;
+  assign load_entry  = use_newer ? newer_entry : data_entry;
+  assign load_tunnel = use_newer ? newer_tunnel : data_pick_tunnel;
+  assign load_wheel  = use_newer ? newer_held_wheel : data_pick_wheel;
+  assign load_bucket = use_newer ? newer_held_bucket : data_pick_bucket;
+
+  // ==========================================================================
+  // Candidate register
+  // ==========================================================================
+
+  logic register_clk;
+
+  shp_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (load || behind_now || weight_update_valid),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  // A weight written while the tunnel was on its way into the register is
+  // applied again here; the write is the latest for that tunnel.
+  always_ff @(posedge register_clk) begin
+    if (load) begin
+      register_tunnel <= load_tunnel;
+      register_start  <= load_entry.start;
+      register_finish <= load_entry.finish;
+      register_length <= load_entry.length;
+      register_link   <= load_entry.link;
+      register_wheel  <= load_wheel;
+      register_bucket <= load_bucket;
+      if (last_weight_valid && last_weight_tunnel == load_tunnel) begin
+        register_weight <= last_weight_value;
+      end
+      else begin
+        register_weight <= load_entry.weight;
+      end
+    end
+    else begin
+      register_link   <= link_next;
+      register_weight <= weight_next;
+    end
+  end
+
+  // ==========================================================================
+  // Presentation, withdrawal and eligibility
+  // ==========================================================================
+
+  logic start_withdraw;
+  logic commit_earlier;
+
+  assign commit_earlier = commit_valid && !commit_behind && loaded && !busy
+                       && key_before(commit_wheel, commit_offset, register_wheel, candidate_offset);
+  assign start_withdraw = presented && !grant_q && !withdraw_wait && (stale_flag || withdraw_request);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded          <= 1'b0;
+      presented       <= 1'b0;
+      present_pending <= 1'b0;
+      sequence_bit    <= 1'b0;
+      stale_flag      <= 1'b0;
+      withdraw_wait   <= 1'b0;
+      withdraw_count  <= '0;
+    end
+    else begin
+      if (trigger) begin
+        loaded          <= 1'b0;
+        presented       <= 1'b0;
+        present_pending <= 1'b0;
+        stale_flag      <= 1'b0;
+        withdraw_wait   <= 1'b0;
+        withdraw_count  <= '0;
+      end
+      else begin
+        if (load) begin
+          loaded          <= 1'b1;
+          present_pending <= 1'b1;
+        end
+        if (present_pending) begin
+          presented       <= 1'b1;
+          present_pending <= 1'b0;
+          sequence_bit    <= !sequence_bit;
+        end
+        if (commit_earlier) begin
+          stale_flag <= 1'b1;
+        end
+        if (start_withdraw) begin
+          presented      <= 1'b0;
+          withdraw_wait  <= 1'b1;
+          withdraw_count <= 3'd1;
+        end
+        else if (withdraw_wait && withdraw_count != 3'(GRANT_ROUND_TRIP)) begin
+          withdraw_count <= withdraw_count + 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [TAG_W-1:0] start_minus_vt;
+
+  shp_prefix_add #(
+    .WIDTH (TAG_W)
+  ) u_eligible (
+    .a         (vt_q),
+    .b         (~register_start),
+    .carry_in  (1'b1),
+    .sum       (start_minus_vt),
+    .carry_out ()
+  );
+
+  // Eligible while the start tag is not after virtual time
+  always_ff @(posedge clk) begin
+    eligible <= !start_minus_vt[TAG_W-1];
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign cand_valid   = presented;
+  assign cand_seq     = sequence_bit;
+  assign elig         = eligible;
+  assign cand_loaded  = loaded;
+  assign cand_tunnel  = register_tunnel;
+  assign cand_start   = register_start;
+  assign cand_finish  = register_finish;
+  assign cand_weight  = register_weight;
+  assign cand_length  = register_length;
+  assign cand_link    = register_link;
+  assign cand_wheel   = register_wheel;
+  assign cand_bucket  = register_bucket;
+  assign busy         = issue_valid || address_valid || read_valid || data_valid;
+  assign withdrawing  = withdraw_wait;
+  assign stale        = stale_flag;
+  assign commit_block = data_valid;
+
+  assign anchor_valid  = (busy && issue_pick_valid) || (busy && address_pick_valid) || read_pick_valid || data_pick_valid || loaded;
+  assign anchor_wheel  = busy ? (issue_pick_valid ? issue_pick_wheel : address_pick_valid ? address_pick_wheel : read_pick_valid ? read_pick_wheel : data_pick_wheel) : register_wheel;
+  assign anchor_bucket = busy ? (issue_pick_valid ? issue_pick_bucket : address_pick_valid ? address_pick_bucket : read_pick_valid ? read_pick_bucket : data_pick_bucket) : register_bucket;
+
+  assign pick_valid  = issue_pick_valid || address_pick_valid || read_pick_valid || data_pick_valid;
+  assign pick_wheel  = anchor_wheel;
+  assign pick_bucket = anchor_bucket;
+  assign newer_valid  = newer_held;
+  assign newer_wheel  = newer_held_wheel;
+  assign newer_bucket = newer_held_bucket;
+
+  assign hold_write_valid  = issue_write_valid;
+  assign hold_write_tunnel = issue_write_tunnel;
+  assign hold_pick_valid   = (issue_pick_valid && !issue_pick_head) || (address_pick_valid && !address_pick_head) || read_pick_valid || data_pick_valid;
+  assign hold_pick_tunnel  = read_pick_valid ? read_pick_tunnel : data_pick_valid ? data_pick_tunnel : address_pick_valid ? address_pick_tunnel : issue_pick_tunnel;
+
+  assert property (@(posedge clk) disable iff (!rst_n) trigger_now |-> !behind_now && !weight_update_valid);
+
+  // A drained bucket never becomes the candidate's
+  assert property (@(posedge clk) disable iff (!rst_n) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
+
+  // Grants come only for a presented candidate
+  assert property (@(posedge clk) disable iff (!rst_n) grant_q |-> loaded && !present_pending);
+
+endmodule

@@ -1,0 +1,207 @@
+// ============================================================================
+// shp_wheel.sv  Occupancy bitmap, summary and bucket search
+// ============================================================================
+
+module shp_wheel #(
+  parameter  int BUCKETS     = 1024,
+  localparam int BUCKET_BITS = $clog2(BUCKETS)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   set_request,
+  input  logic [BUCKET_BITS-1:0] set_request_bucket,
+  input  logic                   pop_request,
+  input  logic [BUCKET_BITS-1:0] pop_request_bucket,
+  input  logic                   drain_request,
+  input  logic [BUCKET_BITS-1:0] drain_request_bucket,
+
+  input  logic [BUCKET_BITS-1:0] target_bucket,
+  output logic                   target_occupied,
+  input  logic [BUCKET_BITS-1:0] current_bucket,
+  output logic                   current_occupied,
+  output logic                   empty,
+
+  input  logic [BUCKET_BITS-1:0] search_start,
+  output logic                   found,
+  output logic [BUCKET_BITS-1:0] found_bucket,
+  output logic [BUCKET_BITS-1:0] found_start
+);
+
+  localparam int GROUPS     = BUCKETS / 32;
+  localparam int GROUP_BITS = BUCKET_BITS - 5;
+
+  logic [BUCKETS-1:0] bitmap;
+  logic [BUCKETS-1:0] bitmap_next;
+  logic [GROUPS-1:0]  summary;
+  logic [GROUPS-1:0]  summary_next;
+
+  // Lowest set bit of a word, as a tree over bytes
+  function automatic logic [4:0] first_of_word(input logic [31:0] bits);
+    logic [3:0]      byte_hit;
+    logic [3:0][2:0] byte_first;
+    logic [1:0]      byte_index;
+
+    for (int b = 0; b < 4; b++) begin
+      byte_hit[b]   = |bits[8*b +: 8];
+      byte_first[b] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*b + i]) begin
+          byte_first[b] = 3'(i);
+        end
+      end
+    end
+    if (byte_hit[0]) begin
+      byte_index = 2'd0;
+    end
+    else if (byte_hit[1]) begin
+      byte_index = 2'd1;
+    end
+    else if (byte_hit[2]) begin
+      byte_index = 2'd2;
+    end
+    else begin
+      byte_index = 2'd3;
+    end
+    first_of_word = {byte_index, byte_first[byte_index]};
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] first_of_groups(input logic [GROUPS-1:0] bits);
+    first_of_groups = '0;
+    for (int i = GROUPS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of_groups = GROUP_BITS'(i);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Update requests
+  // ==========================================================================
+
+  // Requests arrive registered, one cycle after their decision, to keep the
+  // filing and pop decisions off the bitmap. The probes see a request as
+  // already done.
+  function automatic logic occupied_now(input logic [BUCKETS-1:0] bits, input logic [BUCKET_BITS-1:0] bucket,
+                                        input logic set_hit, input logic pop_hit, input logic drain_hit);
+    occupied_now = (bits[bucket] || set_hit) && !pop_hit && !drain_hit;
+  endfunction
+
+  // ==========================================================================
+  // Bitmap and summary
+  // ==========================================================================
+
+  always_comb begin
+    bitmap_next = bitmap;
+    if (pop_request) begin
+      bitmap_next[pop_request_bucket] = 1'b0;
+    end
+    if (drain_request) begin
+      bitmap_next[drain_request_bucket] = 1'b0;
+    end
+    if (set_request) begin
+      bitmap_next[set_request_bucket] = 1'b1;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_summary
+    assign summary_next[g] = |bitmap_next[32*g +: 32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap  <= '0;
+      summary <= '0;
+    end
+    else begin
+      bitmap  <= bitmap_next;
+      summary <= summary_next;
+    end
+  end
+
+  assign target_occupied  = occupied_now(bitmap, target_bucket,
+                                         set_request && set_request_bucket == target_bucket,
+                                         pop_request && pop_request_bucket == target_bucket,
+                                         drain_request && drain_request_bucket == target_bucket);
+  assign current_occupied = occupied_now(bitmap, current_bucket,
+                                         set_request && set_request_bucket == current_bucket,
+                                         pop_request && pop_request_bucket == current_bucket,
+                                         drain_request && drain_request_bucket == current_bucket);
+  assign empty            = ~|summary;
+
+  // ==========================================================================
+  // Search, first stage
+  // ==========================================================================
+
+  // The ring search from the start bucket is split into the start group
+  // (bits at or above the start bit), the groups above it, and a wrap to
+  // the first occupied group, so no rotator is needed.
+  logic [BUCKET_BITS-1:0] start;
+  logic [GROUP_BITS-1:0]  start_group;
+  logic [31:0]            start_word;
+  logic [31:0]            start_word_above;
+  logic [GROUPS-1:0]      groups_above;
+
+  always_ff @(posedge clk) begin
+    start <= search_start;
+  end
+
+  assign start_group      = start[BUCKET_BITS-1:5];
+  assign start_word       = bitmap[32*start_group +: 32];
+  assign start_word_above = start_word & ({32{1'b1}} << start[4:0]);
+  assign groups_above     = summary & ({GROUPS{1'b1}} << (32'(start_group) + 1));
+
+  logic                   first_same_hit;
+  logic [4:0]             first_same_bit;
+  logic                   first_above_hit;
+  logic [GROUP_BITS-1:0]  first_above_group;
+  logic                   first_any_hit;
+  logic [GROUP_BITS-1:0]  first_any_group;
+  logic [BUCKET_BITS-1:0] first_start;
+
+  always_ff @(posedge clk) begin
+    first_same_hit    <= |start_word_above;
+    first_same_bit    <= first_of_word(start_word_above);
+    first_above_hit   <= |groups_above;
+    first_above_group <= first_of_groups(groups_above);
+    first_any_hit     <= |summary;
+    first_any_group   <= first_of_groups(summary);
+    first_start       <= start;
+  end
+
+  // ==========================================================================
+  // Search, second stage
+  // ==========================================================================
+
+  // A group emptied since the first stage gives no hit, and the caller
+  // waits for the next result.
+  logic [GROUP_BITS-1:0] second_group;
+  logic [31:0]           second_word;
+
+  assign second_group = first_above_hit ? first_above_group : first_any_group;
+  assign second_word  = bitmap[32*second_group +: 32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end
+    else begin
+      found <= first_same_hit || (first_any_hit && |second_word);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_same_hit) begin
+      found_bucket <= {first_start[BUCKET_BITS-1:5], first_same_bit};
+    end
+    else begin
+      found_bucket <= {second_group, first_of_word(second_word)};
+    end
+    found_start <= first_start;
+  end
+
+  // Pops, drains and filing never meet on one bucket in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n) !(set_request && pop_request && set_request_bucket == pop_request_bucket));
+  assert property (@(posedge clk) disable iff (!rst_n) !(set_request && drain_request && set_request_bucket == drain_request_bucket));
+
+endmodule
