@@ -21,14 +21,18 @@ module shp_departure_queue
   localparam int DEPTH  = DEP_QUEUE_DEPTH;
   localparam int WIDTH  = INDEX_W + 2;
 
-  // Entry 0 is the head and drives the partition port. Occupancy is kept as
-  // a thermometer, so entry_valid[0] is a flop as well.
+  // Entry 0 is the head. Occupancy is kept as a thermometer, so
+  // entry_valid[0] is a flop as well.
   logic [DEPTH-1:0] entry_valid;
   logic [WIDTH-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0] entry_clk;
 
+  logic             ready_seen;
+  logic             shown;
+  logic             presented;
   logic             shift;
   logic [DEPTH-1:0] shifted_valid;
+  logic [DEPTH-1:0] next_valid;
   logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] entry_load;
 
@@ -36,8 +40,14 @@ module shp_departure_queue
   // Occupancy
   // ==========================================================================
 
-  assign shift         = pop && entry_valid[0];
+  // The pop port is registered before the queue moves, and the head is
+  // shifted out one cycle after its transfer. The head is withdrawn for
+  // that one cycle, so that it is not taken twice. This is the only gate
+  // between the pop port and a flop.
+
+  assign shift         = ready_seen && shown;
   assign shifted_valid = shift ? (entry_valid >> 1) : entry_valid;
+  assign next_valid    = shifted_valid | write_slot;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -54,9 +64,15 @@ module shp_departure_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      ready_seen  <= 1'b0;
+      shown       <= 1'b0;
+      presented   <= 1'b0;
     end
     else begin
-      entry_valid <= shifted_valid | write_slot;
+      entry_valid <= next_valid;
+      ready_seen  <= pop;
+      shown       <= presented;
+      presented   <= next_valid[0] && !(presented && pop);
     end
   end
 
@@ -88,7 +104,7 @@ module shp_departure_queue
     assign entry_data[i] = stored;
   end
 
-  assign head_valid = entry_valid[0];
+  assign head_valid = presented;
   assign head_data  = entry_data[0];
   assign full       = entry_valid[DEPTH-1];
 

@@ -9,7 +9,6 @@ module shp_outstanding
   input  logic               rst_n,
   input  logic               scan_en,
 
-  input  logic               offered,
   input  logic               insert,
   input  logic [INDEX_W-1:0] insert_tunnel,
   input  logic [TAG_W-1:0]   insert_finish,
@@ -18,7 +17,8 @@ module shp_outstanding
 
   output logic               room,
   output logic               earliest_valid,
-  output logic [TAG_W-1:0]   earliest_finish
+  output logic [TAG_W-1:0]   earliest_finish,
+  output logic               current
 );
 
   localparam int ENTRIES = MAX_OUTSTANDING;
@@ -29,6 +29,7 @@ module shp_outstanding
 
   logic [ENTRIES-1:0] free_slot;
   logic [ENTRIES-1:0] write_slot;
+  logic [ENTRIES-1:0] next_valid;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] entry_clk;
 
@@ -40,8 +41,8 @@ module shp_outstanding
   logic [TAG_W-1:0]   partial_finish;
   logic               fold_valid;
   logic [TAG_W-1:0]   fold_finish;
-  logic               merged_valid;
-  logic [TAG_W-1:0]   merged_finish;
+  logic               changed;
+  logic               pass_clean;
 
   function automatic logic precedes(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
     logic [TAG_W-1:0] difference;
@@ -64,7 +65,7 @@ module shp_outstanding
   end
 
   assign write_slot = insert ? free_slot : '0;
-  assign room       = !(&entry_valid);
+  assign next_valid = (entry_valid & ~match) | write_slot;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -75,9 +76,11 @@ module shp_outstanding
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      room        <= 1'b1;
     end
     else begin
-      entry_valid <= (entry_valid & ~match) | write_slot;
+      entry_valid <= next_valid;
+      room        <= !(&next_valid);
     end
   end
 
@@ -110,14 +113,15 @@ module shp_outstanding
   // ==========================================================================
 
   // One entry is folded per cycle and the result is published at the end of
-  // each pass. Removals wait for the next pass. Every candidate on offer is
-  // folded into both the running pass and the published value, whether it is
-  // granted or not, which keeps the grant out of this path. The published
-  // finish is therefore never later than the true earliest one.
+  // each pass. The published value is current only after a whole pass with
+  // no insert or removal, and the selector takes no jump before that. This
+  // keeps the candidates' finish tags and the grant out of the search. A
+  // change in the last cycle of a pass lands in time for the next pass.
 
   // The scan position is one-hot, to keep a decoder out of the read
   assign scan_last     = scan_slot[ENTRIES-1];
   assign scanned_valid = |(entry_valid & scan_slot);
+  assign changed       = insert || (|match);
 
   always_comb begin
     scanned_finish = '0;
@@ -127,32 +131,12 @@ module shp_outstanding
   end
 
   always_comb begin
-    logic take_partial;
-    logic take_scanned;
-    take_partial = partial_valid
-                && (!scanned_valid || !precedes(scanned_finish, partial_finish))
-                && (!offered || !precedes(insert_finish, partial_finish));
-    take_scanned = scanned_valid
-                && (!offered || !precedes(insert_finish, scanned_finish));
-    fold_valid = partial_valid || scanned_valid || offered;
-    if (take_partial) begin
+    fold_valid = partial_valid || scanned_valid;
+    if (partial_valid && (!scanned_valid || !precedes(scanned_finish, partial_finish))) begin
       fold_finish = partial_finish;
     end
-    else if (take_scanned) begin
+    else begin
       fold_finish = scanned_finish;
-    end
-    else begin
-      fold_finish = insert_finish;
-    end
-  end
-
-  always_comb begin
-    merged_valid = earliest_valid || offered;
-    if (earliest_valid && (!offered || !precedes(insert_finish, earliest_finish))) begin
-      merged_finish = earliest_finish;
-    end
-    else begin
-      merged_finish = insert_finish;
     end
   end
 
@@ -160,18 +144,31 @@ module shp_outstanding
     if (!rst_n) begin
       scan_slot      <= ENTRIES'(1);
       partial_valid  <= 1'b0;
+      pass_clean     <= 1'b1;
       earliest_valid <= 1'b0;
+      current        <= 1'b1;
     end
     else begin
-      scan_slot      <= {scan_slot[ENTRIES-2:0], scan_slot[ENTRIES-1]};
-      partial_valid  <= fold_valid && !scan_last;
-      earliest_valid <= scan_last ? fold_valid : merged_valid;
+      scan_slot     <= {scan_slot[ENTRIES-2:0], scan_slot[ENTRIES-1]};
+      partial_valid <= fold_valid && !scan_last;
+
+      if (scan_last) begin
+        earliest_valid <= fold_valid;
+        pass_clean     <= 1'b1;
+        current        <= pass_clean && !changed;
+      end
+      else begin
+        pass_clean     <= pass_clean && !changed;
+        current        <= current && !changed;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_finish  <= fold_finish;
-    earliest_finish <= scan_last ? fold_finish : merged_finish;
+    partial_finish <= fold_finish;
+    if (scan_last) begin
+      earliest_finish <= fold_finish;
+    end
   end
 
 endmodule

@@ -169,37 +169,33 @@ module shp_qm_if
   // ==========================================================================
 
   // dep_ready goes straight into the output stage, so dep_valid and dep_data
-  // hold until the transfer. The stage sits at the west pins, where the
-  // 330 ps input budget leaves room for the hold mux.
+  // hold until the transfer. Only the load select of the head register
+  // depends on it, to keep the 330 ps input budget.
 
-  logic               departure_taken;
   logic               current_valid;
   logic [INDEX_W+1:0] current_data;
   logic               spare_valid;
   logic [INDEX_W+1:0] spare_data;
+  logic [3:0]         base_copy;
   logic               intake;
+  logic               load_current;
+  logic [INDEX_W+1:0] refill_data;
   logic               next_current_valid;
-  logic [INDEX_W+1:0] next_current_data;
   logic               next_spare_valid;
 
-  assign departure_taken = current_valid && dep_ready;
-  assign intake          = selector_dep_valid && selector_dep_ready;
-  assign dep_valid       = current_valid;
+  assign intake       = selector_dep_valid && selector_dep_ready;
+  assign load_current = !current_valid || dep_ready;
+  assign refill_data  = spare_valid ? spare_data : selector_dep_data;
+  assign dep_valid    = current_valid;
+  assign dep_data     = {base_copy, current_data};
 
   always_comb begin
     next_current_valid = current_valid;
-    next_current_data  = current_data;
     next_spare_valid   = spare_valid;
 
-    if (departure_taken) begin
-      next_current_valid = spare_valid;
-      next_current_data  = spare_data;
-      next_spare_valid   = 1'b0;
-    end
-
-    if (intake && !next_current_valid) begin
-      next_current_valid = 1'b1;
-      next_current_data  = selector_dep_data;
+    if (load_current) begin
+      next_current_valid = spare_valid || intake;
+      next_spare_valid   = spare_valid && intake;
     end
     else if (intake) begin
       next_spare_valid = 1'b1;
@@ -219,10 +215,14 @@ module shp_qm_if
     end
   end
 
+  // Spare loads on every intake behind a full head; its valid bit says
+  // whether the copy is used
   always_ff @(posedge clk) begin
-    current_data <= next_current_data;
-    dep_data     <= {tunnel_base, next_current_data};
-    if (intake && next_spare_valid) begin
+    base_copy <= tunnel_base;
+    if (load_current) begin
+      current_data <= refill_data;
+    end
+    if (intake && current_valid) begin
       spare_data <= selector_dep_data;
     end
   end

@@ -83,6 +83,8 @@ module shp_reg_block
   logic         rdata_load;
   logic [31:0]  rdata_next;
   logic         rdata_clk;
+  logic         response_seen;
+  logic         carry_pending;
 
   // ==========================================================================
   // Request crossing
@@ -111,6 +113,44 @@ module shp_reg_block
 
   assign global_access = !copy_addr[15];
   assign copy_bank     = copy_addr[4:3];
+
+  // ==========================================================================
+  // Bank responses
+  // ==========================================================================
+
+  // Each bank's answer is taken straight into a register of its own, because
+  // the wires from the banks leave no time for the bank select.
+  logic [BANKS-1:0] response_valid;
+  logic [31:0]      response_data [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= '0;
+    end
+    else begin
+      response_valid <= rsp_valid;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_response
+    logic        response_clk;
+    logic [31:0] captured;
+
+    shp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rsp_valid[b]),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      captured <= rsp_data[b*32 +: 32];
+    end
+
+    assign response_data[b] = captured;
+  end
+
+  assign response_seen = response_valid[copy_bank];
 
   // ==========================================================================
   // Access sequence
@@ -142,7 +182,12 @@ module shp_reg_block
           end
         end
         CORE_DECODE: begin
-          state <= global_access ? CORE_RESPOND : CORE_SEND;
+          if (!global_access) begin
+            state <= CORE_SEND;
+          end
+          else if (!carry_pending) begin
+            state <= CORE_RESPOND;
+          end
         end
         CORE_SEND: begin
           if (dropped || !request_synced) begin
@@ -153,7 +198,7 @@ module shp_reg_block
           end
         end
         CORE_WAIT: begin
-          if (rsp_valid[copy_bank]) begin
+          if (response_seen) begin
             state <= CORE_RESPOND;
           end
         end
@@ -194,7 +239,8 @@ module shp_reg_block
     if (!rst_n) begin
       tunnel_base <= '0;
     end
-    else if ((state == CORE_DECODE) && global_access && copy_write && (copy_addr[14:0] == ADDR_CONFIG)) begin
+    else if ((state == CORE_DECODE) && global_access && !carry_pending && copy_write
+             && (copy_addr[14:0] == ADDR_CONFIG)) begin
       tunnel_base <= copy_wdata[3:0];
     end
   end
@@ -205,8 +251,10 @@ module shp_reg_block
 
   logic [1:0]  counter_step  [COUNTERS];
   logic [15:0] counter_value [COUNTERS];
-  logic [31:0] departures;
-  logic        departures_clk;
+  logic [15:0] departures_low;
+  logic [15:0] departures_high;
+  logic        low_clk;
+  logic        high_clk;
 
   always_comb begin
     counter_step[0] = drop_foreign;
@@ -245,19 +293,47 @@ module shp_reg_block
     assign counter_value[k] = count;
   end
 
-  shp_clock_gate u_departures_gate (
+  // The departure count is two 16-bit halves with the carry registered
+  // between them. A global read waits in CORE_DECODE while a carry is
+  // pending, so that it never sees the high half one step behind.
+  shp_clock_gate u_low_gate (
     .clk         (clk),
     .enable      (stat_departure || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (departures_clk)
+    .gated_clk   (low_clk)
   );
 
-  always_ff @(posedge departures_clk) begin
+  always_ff @(posedge low_clk) begin
     if (!rst_n) begin
-      departures <= '0;
+      departures_low <= '0;
     end
     else begin
-      departures <= departures + 1'b1;
+      departures_low <= departures_low + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_pending <= 1'b0;
+    end
+    else begin
+      carry_pending <= stat_departure && (&departures_low);
+    end
+  end
+
+  shp_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (carry_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (!rst_n) begin
+      departures_high <= '0;
+    end
+    else begin
+      departures_high <= departures_high + 1'b1;
     end
   end
 
@@ -274,7 +350,7 @@ module shp_reg_block
       ADDR_VTIME_LO:      read_value = vt[31:0];
       ADDR_VTIME_HI:      read_value = {24'd0, vt[TAG_W-1:32]};
       ADDR_CREDIT:        read_value = {{8{stat_credit[23]}}, stat_credit};
-      ADDR_DEPARTURES:    read_value = departures;
+      ADDR_DEPARTURES:    read_value = {departures_high, departures_low};
       ADDR_DROP_FOREIGN:  read_value = {16'd0, counter_value[0]};
       ADDR_DROP_ACT_ZERO: read_value = {16'd0, counter_value[1]};
       default: begin
@@ -287,9 +363,9 @@ module shp_reg_block
     endcase
   end
 
-  assign rdata_load = ((state == CORE_DECODE) && global_access)
-                   || ((state == CORE_WAIT) && rsp_valid[copy_bank]);
-  assign rdata_next = (state == CORE_WAIT) ? rsp_data[copy_bank*32 +: 32]
+  assign rdata_load = ((state == CORE_DECODE) && global_access && !carry_pending)
+                   || ((state == CORE_WAIT) && response_seen);
+  assign rdata_next = (state == CORE_WAIT) ? response_data[copy_bank]
                     : (copy_write ? 32'd0 : read_value);
 
   // No reset, so that an answer being sampled across a core reset keeps

@@ -19,16 +19,18 @@ module shp_reset_ctrl
 
   localparam int RESET_STAGES = 2;
 
-  // Destinations 0 to 3 are the banks, 4 the selector and 5 the top's own
-  // core logic. Each has its own chain so that layout can place the last
-  // stage beside its partition.
-  localparam int DESTINATIONS = BANKS + 2;
+  // Destinations 0 to 3 are the banks, 4 the top's own core logic and 5 the
+  // selector. Each has its own chain so that layout can place the last
+  // stage beside its partition. The selector registers its reset port once
+  // more inside, so its chain is one stage shorter.
+  localparam int DESTINATIONS = BANKS + 1;
 
   logic core_synced;
   logic core_source;
   logic reg_synced;
 
   logic [RESET_STAGES-1:0] stage [DESTINATIONS];
+  logic [RESET_STAGES-2:0] selector_stage;
 
   // ==========================================================================
   // Synchronizers with scan bypass
@@ -57,6 +59,7 @@ module shp_reset_ctrl
     for (int d = 0; d < DESTINATIONS; d++) begin
       stage[d] <= {stage[d][RESET_STAGES-2:0], core_source};
     end
+    selector_stage <= (RESET_STAGES-1)'({selector_stage, core_source});
   end
 
   always_comb begin
@@ -65,7 +68,7 @@ module shp_reset_ctrl
     end
   end
 
-  assign selector_rst_n = stage[BANKS][RESET_STAGES-1];
-  assign core_rst_n     = stage[BANKS+1][RESET_STAGES-1];
+  assign core_rst_n     = stage[BANKS][RESET_STAGES-1];
+  assign selector_rst_n = selector_stage[RESET_STAGES-2];
 
 endmodule

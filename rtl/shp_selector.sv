@@ -43,7 +43,7 @@ module shp_selector
   localparam int SETTLE_W     = 4;
 
   // Cycles without any grant, jump, pending flag, eligible candidate or
-  // candidate change before a jump may fire. It covers the four registers of
+  // candidate change before a jump may fire. It covers the five registers of
   // the jump search and the banks' reaction to the last grant or vt change.
   localparam int JUMP_SETTLE  = 12;
 
@@ -60,6 +60,18 @@ module shp_selector
   endfunction
 
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Reset register
+  // ==========================================================================
+
+  // The reset port is registered like every other input, and the top hands
+  // the selector its reset one stage early to make up for it.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // ==========================================================================
   // Cycle 1: input registers
@@ -81,7 +93,7 @@ module shp_selector
   logic [15:0]        in_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid       <= '0;
       in_elig        <= '0;
       in_pending     <= '0;
@@ -134,7 +146,7 @@ module shp_selector
   logic [BANKS-1:0][BANKS-1:0] s2_equal;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_valid   <= '0;
       s2_elig    <= '0;
       s2_pending <= '0;
@@ -172,14 +184,14 @@ module shp_selector
   logic [BANKS-1:0] grant;
   logic [BANKS-1:0] outstanding_room;
   logic [BANKS-1:0] outstanding_valid;
+  logic [BANKS-1:0] outstanding_current;
   logic [TAG_W-1:0] outstanding_finish [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_outstanding
     shp_outstanding u_outstanding (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .scan_en         (scan_en),
-      .offered         (s2_valid[b]),
       .insert          (grant[b]),
       .insert_tunnel   (s2_tunnel[b]),
       .insert_finish   (s2_finish[b]),
@@ -187,7 +199,8 @@ module shp_selector
       .remove_tunnel   (in_rq_tunnel[b]),
       .room            (outstanding_room[b]),
       .earliest_valid  (outstanding_valid[b]),
-      .earliest_finish (outstanding_finish[b])
+      .earliest_finish (outstanding_finish[b]),
+      .current         (outstanding_current[b])
     );
   end
 
@@ -195,8 +208,8 @@ module shp_selector
   // Jump search
   // ==========================================================================
 
-  // Four registered steps find the earliest of the shaping start tags and the
-  // outstanding finish tags. Sources 0 to 3 are banks' shape_start and come
+  // Five registered steps find the earliest of the shaping start tags and the
+  // outstanding finish tags and check it against V. Sources 0 to 3 are banks' shape_start and come
   // first, so a tie keeps the shaping source and its candidate can be granted.
 
   logic [TAG_W-1:0]    virtual_time;
@@ -230,7 +243,7 @@ module shp_selector
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int k = 0; k < 4; k++) begin
         level1_valid[k] <= 1'b0;
       end
@@ -281,37 +294,43 @@ module shp_selector
     end
   end
 
-  // Target against V and the scrub limit
-  logic             beyond_limit;
-  logic             target_ahead;
-  logic [BANKS-1:0] target_bank;
-  logic [LEN_W-1:0] target_length;
-
-  assign beyond_limit = precedes(scrub_limit, level3_tag);
-  assign target_ahead = beyond_limit ? precedes(virtual_time, scrub_limit)
-                                     : precedes(virtual_time, level3_tag);
-
-  always_comb begin
-    target_bank   = '0;
-    target_length = in_length[level3_source[1:0]];
-    if (!beyond_limit && !level3_source[SOURCE_W-1]) begin
-      target_bank[level3_source[1:0]] = 1'b1;
-    end
-  end
+  // Target against V and the scrub limit, compared a cycle ahead of the
+  // decision because the two 40-bit compares and the mux do not fit in one
+  logic                check_valid;
+  logic [TAG_W-1:0]    check_tag;
+  logic [TAG_W-1:0]    check_limit;
+  logic                check_beyond;
+  logic                check_limit_ahead;
+  logic                check_tag_ahead;
+  logic [BANKS-1:0]    check_bank;
+  logic [LEN_W:0]      check_low_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      jump_valid <= 1'b0;
+    if (!reset_n) begin
+      check_valid <= 1'b0;
+      jump_valid  <= 1'b0;
     end
     else begin
-      jump_valid <= level3_valid && target_ahead;
+      check_valid <= level3_valid;
+      jump_valid  <= check_valid && (check_beyond ? check_limit_ahead : check_tag_ahead);
     end
   end
 
   always_ff @(posedge clk) begin
-    jump_target        <= beyond_limit ? scrub_limit : level3_tag;
-    jump_target_length <= level3_tag + TAG_W'(target_length);
-    jump_bank          <= target_bank;
+    check_tag         <= level3_tag;
+    check_limit       <= scrub_limit;
+    check_beyond      <= precedes(scrub_limit, level3_tag);
+    check_limit_ahead <= precedes(virtual_time, scrub_limit);
+    check_tag_ahead   <= precedes(virtual_time, level3_tag);
+    check_low_sum     <= (LEN_W+1)'(level3_tag[LEN_W-1:0]) + (LEN_W+1)'(in_length[level3_source[1:0]]);
+    check_bank        <= '0;
+    if (!level3_source[SOURCE_W-1]) begin
+      check_bank[level3_source[1:0]] <= 1'b1;
+    end
+
+    jump_target        <= check_beyond ? check_limit : check_tag;
+    jump_target_length <= {check_tag[TAG_W-1:LEN_W] + (TAG_W-LEN_W)'(check_low_sum[LEN_W]), check_low_sum[LEN_W-1:0]};
+    jump_bank          <= check_beyond ? '0 : check_bank;
   end
 
   // ==========================================================================
@@ -345,12 +364,10 @@ module shp_selector
   logic                        any_grant;
   logic [1:0]                  granted_bank;
   logic [INDEX_W-1:0]          granted_tunnel;
-  logic [LEN_W-1:0]            granted_length;
-  logic [TAG_W-1:0]            advanced_time [BANKS];
+  (* keep *) logic [TAG_W-1:0] advanced_time [BANKS];
   logic [TAG_W-1:0]            next_time;
   logic                        epoch_end;
 
-  assign all_init = &in_init_done;
 
   // Candidates on offer
   always_comb begin
@@ -390,6 +407,15 @@ module shp_selector
   end
 
   // Credit and queue checks
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      all_init <= 1'b0;
+    end
+    else begin
+      all_init <= &in_init_done;
+    end
+  end
+
   assign credit_positive = !credit[CREDIT_W-1] && (credit != '0);
   assign grant_ready     = credit_positive && !queue_full && all_init;
   assign normal_grant    = grant_ready && (low_offer || high_offer);
@@ -398,7 +424,7 @@ module shp_selector
   always_comb begin
     calm = all_init;
     for (int b = 0; b < BANKS; b++) begin
-      if ((s2_valid[b] && s2_elig[b]) || s2_pending[b] || s2_changed[b]) begin
+      if ((s2_valid[b] && s2_elig[b]) || s2_pending[b] || s2_changed[b] || !outstanding_current[b]) begin
         calm = 1'b0;
       end
     end
@@ -430,12 +456,10 @@ module shp_selector
   always_comb begin
     granted_bank   = '0;
     granted_tunnel = '0;
-    granted_length = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (grant[b]) begin
         granted_bank   = granted_bank | 2'(b);
         granted_tunnel = granted_tunnel | s2_tunnel[b];
-        granted_length = granted_length | s2_length[b];
       end
     end
   end
@@ -461,11 +485,49 @@ module shp_selector
 
   // Credit count
   logic [CREDIT_W:0]   credit_added;
+  logic                credit_saturated;
   logic [CREDIT_W-1:0] credit_capped;
+  (* keep *) logic [CREDIT_W-1:0] credit_debited [BANKS];
+  logic [CREDIT_W-1:0] next_credit;
+  logic [15:0]         credit_late;
+  logic [LEN_W:0]      credit_net [BANKS];
 
-  assign credit_added  = {credit[CREDIT_W-1], credit} + (CREDIT_W+1)'(in_credit);
-  assign credit_capped = (!credit_added[CREDIT_W] && credit_added[CREDIT_W-1]) ? CREDIT_MAX
-                                                                              : credit_added[CREDIT_W-1:0];
+  // The returned credit is applied one cycle after its input register, so
+  // that the returned credit less each candidate's L is formed a cycle
+  // ahead. Every bank's debit is then one add before the grant is known,
+  // and a saturated count takes the limit less L instead.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_late <= '0;
+    end
+    else begin
+      credit_late <= in_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_net[b] <= (LEN_W+1)'(in_credit) - (LEN_W+1)'(in_length[b]);
+    end
+  end
+
+  assign credit_added     = {credit[CREDIT_W-1], credit} + (CREDIT_W+1)'(credit_late);
+  assign credit_saturated = !credit_added[CREDIT_W] && credit_added[CREDIT_W-1];
+  assign credit_capped    = credit_saturated ? CREDIT_MAX : credit_added[CREDIT_W-1:0];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_debited[b] = credit_saturated ? {CREDIT_MAX[CREDIT_W-1:LEN_W], ~s2_length[b]}
+                                           : credit + CREDIT_W'($signed(credit_net[b]));
+    end
+  end
+
+  always_comb begin
+    next_credit = any_grant ? '0 : credit_capped;
+    for (int b = 0; b < BANKS; b++) begin
+      next_credit = next_credit | (credit_debited[b] & {CREDIT_W{grant[b]}});
+    end
+  end
 
   // Scrub epoch
   always_comb begin
@@ -478,7 +540,7 @@ module shp_selector
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       grant_valid    <= '0;
       stat_departure <= 1'b0;
       blocked        <= '0;
@@ -496,7 +558,7 @@ module shp_selector
       grant_valid    <= grant;
       stat_departure <= any_grant;
       virtual_time   <= next_time;
-      credit         <= credit_capped - CREDIT_W'(granted_length);
+      credit         <= next_credit;
 
       for (int b = 0; b < BANKS; b++) begin
         if (grant[b]) begin
@@ -542,7 +604,7 @@ module shp_selector
 
   shp_departure_queue u_departure_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .push       (any_grant),
     .push_data  ({granted_tunnel, granted_bank}),
@@ -557,7 +619,7 @@ module shp_selector
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n === 1'b1) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(any_grant && queue_full));
     end
