@@ -1,0 +1,5 @@
+# ============================================================================
+# flow-tools.mk  Place-and-route tool for the layout flow
+# ============================================================================
+
+export OPENROAD_EXE := $(shell command -v laypnr)
