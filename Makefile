@@ -1,0 +1,209 @@
+# ============================================================================
+# Makefile  Build, check and sign off every level
+# ============================================================================
+
+include tools/tools.mk
+-include flow/flow.mk
+
+LEVELS     := shp_bank shp_selector shp_top
+PARTITIONS := shp_bank shp_selector
+SYNTH_DIR  := build/synth
+SIGNOFF    := $(PINNED) signoff
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+bench_runs   = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json)
+
+.PHONY: all synth synth-bank synth-selector synth-top synth-check equiv-synth \
+        bench design-checks mutant-checks early ci signoff views clean-synth
+
+all: synth
+
+.SECONDEXPANSION:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: synth-bank synth-selector synth-top
+
+synth-bank:     $(SYNTH_DIR)/shp_bank/shp_bank.v
+synth-selector: $(SYNTH_DIR)/shp_selector/shp_selector.v
+synth-top:      $(SYNTH_DIR)/shp_top/shp_top.v
+
+# Partitions are black boxes at the top. The layout flow may name their
+# timing views in TOP_VIEW_LIBS so that the top is built against them.
+TOP_VIEW_LIBS ?=
+blackboxes_shp_top := $(PARTITIONS)
+view_libs_shp_top   = $(TOP_VIEW_LIBS)
+resets_shp_bank     := rst_n
+resets_shp_selector := rst_n
+resets_shp_top      := rst_n reg_rst_n
+
+define synth_rule
+$(SYNTH_DIR)/$(1)/$(1).v: $(call design_files,$(1)) constraints/$(1)_func.sdc designs/$(1).json $(SYNTH_SCRIPT) tools/tools.mk
+	$$(call synthesize,$(1),$(SYNTH_DIR)/$(1),constraints/$(1)_func.sdc,$(call design_files,$(1)),$$(blackboxes_$(1)),$$(view_libs_$(1)),$$(resets_$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# SLVT share and cell count of every netlist
+synth-check: synth
+	failed=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/cell_mix.py $(SYNTH_DIR)/$$level/$$level.v --max-slvt-percent 25 || failed=1; \
+	done; \
+	exit $$failed
+
+# Synthesized netlist against the RTL
+equiv-synth: $(addprefix equiv-synth-,$(LEVELS))
+
+clocks_shp_bank     := clk
+clocks_shp_selector := clk
+clocks_shp_top      := clk reg_clk
+
+equiv-synth-%: $$(SYNTH_DIR)/$$*/$$*.v
+	$(call prove,$*,$<,$(SYNTH_DIR)/$*/stages,$(SYNTH_DIR)/$*/equiv,$(clocks_$*),$(blackboxes_$*),$(call design_files,$*))
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# ============================================================================
+# Testbench on the RTL
+# ============================================================================
+
+BENCH_DIR   := $(SYNTH_DIR)/bench
+BENCH_FILES := $(call design_files,shp_top) tb/shp_tb.sv \
+               sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+
+bench:
+	mkdir -p $(BENCH_DIR)
+	failed=0; \
+	for run in $(call bench_runs,shp_top); do \
+	  if $(call simulate,$(BENCH_FILES),shp_tb,+test=$$run,$(BENCH_DIR)/$$run.log) \
+	     && [ "$$(tail -n 1 $(BENCH_DIR)/$$run.log)" = "BENCH PASS" ]; then \
+	    echo "bench $$run: pass"; \
+	  else \
+	    echo "bench $$run: FAIL"; tail -n 5 $(BENCH_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Scan shift and four-state reset checks
+# ============================================================================
+
+include tools/checks.mk
+
+CHECK_DIR     := build/checks
+KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
+MEMORY_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
+
+SCAN_CHAINS_shp_bank     := clk:0-7
+SCAN_CHAINS_shp_selector := clk:0-5
+SCAN_CHAINS_shp_top      := clk:0-41 reg_clk:42
+
+SCAN_NETLIST_shp_bank     ?= build/flow/shp_bank/results/3_place.def
+SCAN_NETLIST_shp_selector ?= build/flow/shp_selector/results/3_place.def
+SCAN_NETLIST_shp_top      ?= build/flow/shp_top/results/3_place.def $(SCAN_NETLIST_shp_bank) $(SCAN_NETLIST_shp_selector)
+
+NETLIST_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef \
+                $(wildcard build/flow/shp_bank/results/shp_bank.lef build/flow/shp_selector/results/shp_selector.lef)
+
+FOUR_STATE_NETLIST_shp_bank     ?= $(SYNTH_DIR)/shp_bank/shp_bank.v
+FOUR_STATE_NETLIST_shp_selector ?= $(SYNTH_DIR)/shp_selector/shp_selector.v
+FOUR_STATE_NETLIST_shp_top      ?= $(SYNTH_DIR)/shp_top/shp_top.v $(FOUR_STATE_NETLIST_shp_bank) $(FOUR_STATE_NETLIST_shp_selector)
+
+.PHONY: scan-shift four-state
+
+scan-shift-%:
+	python3 scripts/scan_shift.py --top $* --netlist $(SCAN_NETLIST_$*) --chains $(SCAN_CHAINS_$*) \
+	  --cells $(KIT_CELLS) --models $(MEMORY_MODELS) --lef $(NETLIST_LEFS) \
+	  --simulator '$(CHECK_SIM_NETLIST)' --work $(CHECK_DIR)/scan-$*
+
+four-state-rtl-%:
+	python3 scripts/four_state_reset.py --level $* --models sim/ICGx1_ASAP7_75t_R.sv $(MEMORY_MODELS) \
+	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECK_DIR)/four-state-rtl-$*
+
+four-state-netlist-%:
+	python3 scripts/four_state_reset.py --level $* --netlist $(FOUR_STATE_NETLIST_$*) --lef $(NETLIST_LEFS) \
+	  --cells $(KIT_CELLS) --models $(MEMORY_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --work $(CHECK_DIR)/four-state-netlist-$*
+
+scan-shift:
+	@failed=""; for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift-$$level || failed="$$failed $$level"; done; \
+	[ -z "$$failed" ] || { echo "scan shift failed:$$failed"; exit 1; }
+
+four-state:
+	@failed=""; for level in $(LEVELS); do for view in rtl netlist; do \
+	  $(MAKE) --no-print-directory four-state-$$view-$$level || failed="$$failed $$view-$$level"; done; done; \
+	[ -z "$$failed" ] || { echo "four-state failed:$$failed"; exit 1; }
+
+# ============================================================================
+# Sign-off checks
+# ============================================================================
+
+# Every run of the command gets a folder of its own, because a run empties it.
+design-checks: $(addprefix design-,$(LEVELS))
+
+design-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-$*-design
+
+mutant-checks: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only mutants --out build/signoff-$*-mutants
+
+# The placed DEF of a level is judged once the layout flow has written it,
+# and until then the synthesized netlist stands in.
+placed_or_synth = $(or $(wildcard $(FLOW_RESULTS_$(1))/3_place.def),$(SYNTH_DIR)/$(1)/$(1).v)
+
+EARLY_INPUT_shp_bank     ?= $(call placed_or_synth,shp_bank)
+EARLY_INPUT_shp_selector ?= $(call placed_or_synth,shp_selector)
+EARLY_INPUT_shp_top      ?= $(call placed_or_synth,shp_top)
+
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $$(EARLY_INPUT_$$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out build/signoff-$*-early
+
+# The layout flow provides flow-final (every level to GDS). Partitions are
+# signed off first, because the top's check of the levels reads their runs.
+signoff: flow-final
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The layout flow provides flow-ci (every level as far as it routes) and
+# floorplan-check. Every step runs, and the run fails if any step failed.
+CI_STEPS := design-checks mutant-checks synth-check equiv-synth flow-ci early floorplan-check
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) -k --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The layout flow provides flow-views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+views: flow-views

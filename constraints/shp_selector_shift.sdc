@@ -1,0 +1,80 @@
+# ============================================================================
+# shp_selector_shift.sdc  Selector partition, scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clock clk
+# ============================================================================
+
+set period      10000.0
+set uncertainty 25.0
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  8.0          [get_clocks clk]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode: scan enable held high
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: reset bypass and test controls held on
+set_case_analysis 1 [get_ports scan_mode]
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Drive and load
+# ============================================================================
+
+# Timing views are written without port drivers, because the abstract would
+# count the clock port's driver into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10.0 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Each port delay leaves this partition's path its 20% share of the period
+# once the setup uncertainty is taken. The rest is the top's wiring, the
+# other partition and the margin kept back.
+set boundary [expr {$period - $uncertainty - 0.2 * $period}]
+set outside  [at_mean_arrival clk]
+
+# Candidates in
+set candidate [get_ports {cand_* elig[*] pending[*] rq_done* shape_* scrub_wrap[*] init_done[*]}]
+set_input_delay  {*}$outside -max $boundary $candidate
+set_input_delay  {*}$outside -min 0.0       $candidate
+
+# Grant and time out
+set_output_delay {*}$outside -max $boundary [get_ports {grant_valid[*] vt[*]}]
+set_output_delay {*}$outside -min 0.0       [get_ports {grant_valid[*] vt[*]}]
+
+# Departure and credit
+set_output_delay {*}$outside -max $boundary [get_ports {dep_valid dep_data[*]}]
+set_output_delay {*}$outside -min 0.0       [get_ports {dep_valid dep_data[*]}]
+set_input_delay  {*}$outside -max $boundary [get_ports {dep_ready credit_in[*]}]
+set_input_delay  {*}$outside -min 0.0       [get_ports {dep_ready credit_in[*]}]
+
+# Statistics out
+set_output_delay {*}$outside -max $boundary [get_ports stat_*]
+set_output_delay {*}$outside -min 0.0       [get_ports stat_*]
+
+# Reset and scan
+set_input_delay  {*}$outside -max $boundary [get_ports {rst_n scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0       [get_ports {rst_n scan_in[*]}]
+set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0       [get_ports {scan_out[*]}]

@@ -1,0 +1,70 @@
+# ============================================================================
+# shp_bank.toml  Sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/shp_bank.limits.toml"
+design  = "designs/shp_bank.json"
+
+[vars]
+layout = "build/flow/shp_bank/results"
+
+[files]
+synth = "build/synth/shp_bank/shp_bank.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/shp_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shp_bank_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Each port delay is the period less the setup uncertainty and this
+# partition's 20% share. Shift mode keeps the same share of its own period.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6414]
+output_ns = [0.0, 0.6414]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained after the floorplan, and the RTL ties scan_out low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "scan_mode"]
+reason = "test controls, constant within each mode"
