@@ -43,10 +43,33 @@ module shp_bank
   output logic                        stat_weight_refused
 );
 
-  localparam int CONTEXT_W = INDEX_W + WEIGHT_W + LEN_W + 1;
+  localparam int CONTEXT_W = WEIGHT_W + LEN_W + 1;
 
   // Chains are stitched in layout
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+
+  // The port reset is registered once for each unit, because one net to
+  // every register of the bank cannot settle within the port budget. Every
+  // bank has the same depth, so all leave reset in one cycle.
+  logic       bank_rst_n;
+  logic       intake_rst_n;
+  logic       tag_rst_n;
+  logic [3:0] wheel_rst_n;
+  logic       candidate_rst_n;
+  logic       ctrl_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n      <= rst_n;
+    intake_rst_n    <= rst_n;
+    tag_rst_n       <= rst_n;
+    wheel_rst_n     <= {4{rst_n}};
+    candidate_rst_n <= rst_n;
+    ctrl_rst_n      <= rst_n;
+  end
 
   // ==========================================================================
   // Input registers
@@ -56,7 +79,7 @@ module shp_bank
   logic [TAG_W-1:0] vt_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       grant_q <= 1'b0;
       vt_q    <= '0;
     end
@@ -80,7 +103,7 @@ module shp_bank
     .WIDTH (48)
   ) u_intake (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (intake_rst_n),
     .scan_en    (scan_en),
     .ev_valid   (ev_valid),
     .ev_data    (ev_data),
@@ -110,7 +133,7 @@ module shp_bank
     .CONTEXT_W (CONTEXT_W)
   ) u_tag_unit (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (tag_rst_n),
     .in_valid         (tag_in_valid),
     .in_rule          (tag_in_rule),
     .in_stored_finish (tag_in_stored_finish),
@@ -134,12 +157,18 @@ module shp_bank
   logic [3:0][BUCKET_BITS-1:0] wheel_target_bucket;
   logic [3:0]                  wheel_target_occupied;
   logic [3:0][BUCKET_BITS-1:0] current_bucket;
+  logic [3:0]                  current_moved;
   logic [3:0]                  wheel_current_occupied;
   logic [3:0]                  wheel_empty;
   logic [3:0][BUCKET_BITS-1:0] wheel_search_start;
+  logic [3:0]                  wheel_result_valid;
   logic [3:0]                  wheel_found;
   logic [3:0][BUCKET_BITS-1:0] wheel_found_bucket;
   logic [3:0][BUCKET_BITS-1:0] wheel_found_start;
+
+  logic [3:0]                  recent_valid;
+  logic [3:0][1:0]             recent_wheel;
+  logic [3:0][BUCKET_BITS-1:0] recent_bucket;
 
   logic                   bitmap_clear_valid;
   logic [1:0]             bitmap_clear_wheel;
@@ -156,7 +185,7 @@ module shp_bank
   logic [BUCKET_BITS-1:0] drain_request_bucket;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       set_request   <= '0;
       pop_request   <= '0;
       drain_request <= '0;
@@ -182,7 +211,7 @@ module shp_bank
       .BUCKETS (BUCKETS)
     ) u_wheel (
       .clk                  (clk),
-      .rst_n                (rst_n),
+      .rst_n                (wheel_rst_n[w]),
       .set_request          (set_request[w]),
       .set_request_bucket   (recent_bucket[0]),
       .pop_request          (pop_request[w]),
@@ -192,9 +221,11 @@ module shp_bank
       .target_bucket        (wheel_target_bucket[w]),
       .target_occupied      (wheel_target_occupied[w]),
       .current_bucket       (current_bucket[w]),
+      .current_moved        (current_moved[w]),
       .current_occupied     (wheel_current_occupied[w]),
       .empty                (wheel_empty[w]),
       .search_start         (wheel_search_start[w]),
+      .result_valid         (wheel_result_valid[w]),
       .found                (wheel_found[w]),
       .found_bucket         (wheel_found_bucket[w]),
       .found_start          (wheel_found_start[w])
@@ -261,6 +292,8 @@ module shp_bank
   logic                   cand_busy;
   logic                   cand_withdrawing;
   logic                   cand_stale;
+  logic [1:0]             cand_stale_wheel;
+  logic [BUCKET_BITS-1:0] cand_stale_bucket;
   logic                   cand_trigger;
   logic                   anchor_valid;
   logic [1:0]             anchor_wheel;
@@ -276,6 +309,7 @@ module shp_bank
   logic [INDEX_W-1:0]     hold_write_tunnel;
   logic                   hold_pick_valid;
   logic [INDEX_W-1:0]     hold_pick_tunnel;
+  logic                   cand_head_write_next;
   logic                   cand_head_write_valid;
   logic [1:0]             cand_head_write_wheel;
   logic [BUCKET_BITS-1:0] cand_head_write_bucket;
@@ -300,9 +334,6 @@ module shp_bank
   logic [BUCKET_BITS-1:0]      commit_bucket;
   logic [INDEX_W-1:0]          commit_tunnel;
   table_entry_t                commit_entry;
-  logic [2:0]                  recent_valid;
-  logic [2:0][1:0]             recent_wheel;
-  logic [2:0][BUCKET_BITS-1:0] recent_bucket;
   logic                        weight_update_valid;
   logic [WEIGHT_W-1:0]         weight_update_value;
   logic                        last_weight_valid;
@@ -313,7 +344,7 @@ module shp_bank
     .BUCKETS (BUCKETS)
   ) u_candidate (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (candidate_rst_n),
     .scan_en             (scan_en),
     .grant_q             (grant_q),
     .vt_q                (vt_q),
@@ -332,6 +363,8 @@ module shp_bank
     .busy                (cand_busy),
     .withdrawing         (cand_withdrawing),
     .stale               (cand_stale),
+    .stale_wheel         (cand_stale_wheel),
+    .stale_bucket        (cand_stale_bucket),
     .trigger_now         (cand_trigger),
     .anchor_valid        (anchor_valid),
     .anchor_wheel        (anchor_wheel),
@@ -350,6 +383,7 @@ module shp_bank
     .bitmap_clear_valid  (bitmap_clear_valid),
     .bitmap_clear_wheel  (bitmap_clear_wheel),
     .bitmap_clear_bucket (bitmap_clear_bucket),
+    .head_write_next     (cand_head_write_next),
     .head_write_valid    (cand_head_write_valid),
     .head_write_wheel    (cand_head_write_wheel),
     .head_write_bucket   (cand_head_write_bucket),
@@ -366,6 +400,7 @@ module shp_bank
     .table_read_entry    (cand_read_entry),
     .current_bucket      (current_bucket),
     .wheel_empty         (wheel_empty),
+    .search_valid        (wheel_result_valid),
     .search_found        (wheel_found),
     .search_bucket       (wheel_found_bucket),
     .search_start        (wheel_found_start),
@@ -398,7 +433,7 @@ module shp_bank
     .BUCKETS (BUCKETS)
   ) u_ctrl (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (ctrl_rst_n),
     .scan_en                 (scan_en),
     .vt_q                    (vt_q),
     .intake_valid            (intake_valid),
@@ -417,6 +452,8 @@ module shp_bank
     .cand_busy               (cand_busy),
     .cand_withdrawing        (cand_withdrawing),
     .cand_stale              (cand_stale),
+    .cand_stale_wheel        (cand_stale_wheel),
+    .cand_stale_bucket       (cand_stale_bucket),
     .cand_trigger            (cand_trigger),
     .anchor_valid            (anchor_valid),
     .anchor_wheel            (anchor_wheel),
@@ -432,6 +469,7 @@ module shp_bank
     .hold_write_tunnel       (hold_write_tunnel),
     .hold_pick_valid         (hold_pick_valid),
     .hold_pick_tunnel        (hold_pick_tunnel),
+    .cand_head_write_next    (cand_head_write_next),
     .cand_head_write_valid   (cand_head_write_valid),
     .cand_head_write_wheel   (cand_head_write_wheel),
     .cand_head_write_bucket  (cand_head_write_bucket),
@@ -447,6 +485,7 @@ module shp_bank
     .head_read_lane          (head_read_lane),
     .cand_read_entry         (cand_read_entry),
     .current_bucket          (current_bucket),
+    .current_moved           (current_moved),
     .drain_needed            (drain_needed),
     .drain_active            (drain_active),
     .drain_wheel             (drain_wheel),
@@ -473,6 +512,7 @@ module shp_bank
     .wheel_current_occupied  (wheel_current_occupied),
     .wheel_empty             (wheel_empty),
     .wheel_search_start      (wheel_search_start),
+    .wheel_result_valid      (wheel_result_valid),
     .wheel_found             (wheel_found),
     .wheel_found_bucket      (wheel_found_bucket),
     .wheel_found_start       (wheel_found_start),

@@ -7,7 +7,7 @@ module shp_bank_ctrl
 #(
   parameter  int BUCKETS     = shp_pkg::BUCKETS,
   localparam int BUCKET_BITS = $clog2(BUCKETS),
-  localparam int CONTEXT_W   = INDEX_W + WEIGHT_W + LEN_W + 1
+  localparam int CONTEXT_W   = WEIGHT_W + LEN_W + 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -31,6 +31,8 @@ module shp_bank_ctrl
   input  logic                        cand_busy,
   input  logic                        cand_withdrawing,
   input  logic                        cand_stale,
+  input  logic [1:0]                  cand_stale_wheel,
+  input  logic [BUCKET_BITS-1:0]      cand_stale_bucket,
   input  logic                        cand_trigger,
   input  logic                        anchor_valid,
   input  logic [1:0]                  anchor_wheel,
@@ -46,6 +48,7 @@ module shp_bank_ctrl
   input  logic [INDEX_W-1:0]          hold_write_tunnel,
   input  logic                        hold_pick_valid,
   input  logic [INDEX_W-1:0]          hold_pick_tunnel,
+  input  logic                        cand_head_write_next,
   input  logic                        cand_head_write_valid,
   input  logic [1:0]                  cand_head_write_wheel,
   input  logic [BUCKET_BITS-1:0]      cand_head_write_bucket,
@@ -62,6 +65,7 @@ module shp_bank_ctrl
   output logic [3:0][INDEX_W-1:0]     head_read_lane,
   output table_entry_t                cand_read_entry,
   output logic [3:0][BUCKET_BITS-1:0] current_bucket,
+  output logic [3:0]                  current_moved,
   output logic [3:0]                  drain_needed,
   output logic                        drain_active,
   output logic [1:0]                  drain_wheel,
@@ -73,9 +77,9 @@ module shp_bank_ctrl
   output logic [BUCKET_BITS-1:0]      commit_bucket,
   output logic [INDEX_W-1:0]          commit_tunnel,
   output table_entry_t                commit_entry,
-  output logic [2:0]                  recent_valid,
-  output logic [2:0][1:0]             recent_wheel,
-  output logic [2:0][BUCKET_BITS-1:0] recent_bucket,
+  output logic [3:0]                  recent_valid,
+  output logic [3:0][1:0]             recent_wheel,
+  output logic [3:0][BUCKET_BITS-1:0] recent_bucket,
   output logic                        weight_update_valid,
   output logic [WEIGHT_W-1:0]         weight_update_value,
   output logic                        last_weight_valid,
@@ -89,6 +93,7 @@ module shp_bank_ctrl
   input  logic [3:0]                  wheel_current_occupied,
   input  logic [3:0]                  wheel_empty,
   output logic [3:0][BUCKET_BITS-1:0] wheel_search_start,
+  input  logic [3:0]                  wheel_result_valid,
   input  logic [3:0]                  wheel_found,
   input  logic [3:0][BUCKET_BITS-1:0] wheel_found_bucket,
   input  logic [3:0][BUCKET_BITS-1:0] wheel_found_start,
@@ -184,14 +189,17 @@ module shp_bank_ctrl
   logic [8:0] sweep_count;
   logic       initialized;
 
+  // init_done is a copy of initialized that drives the port alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_count <= '0;
       initialized <= 1'b0;
+      init_done   <= 1'b0;
     end
     else if (!initialized) begin
       sweep_count <= sweep_count + 1'b1;
       initialized <= sweep_count == 9'd255;
+      init_done   <= sweep_count == 9'd255;
     end
   end
 
@@ -228,7 +236,6 @@ module shp_bank_ctrl
   logic                   backend_file_hold;
 
   logic [3:0][ABS_W-1:0]  current_abs;
-  logic [3:0]             current_moved;
   filing_t                filing_head;
 
   logic [3:0]             cand_table_write_here;
@@ -275,24 +282,43 @@ module shp_bank_ctrl
   assign bound_delayed[WHEEL_DF] = fine_bound;
   assign bound_delayed[WHEEL_SF] = fine_bound;
 
-  always_ff @(posedge clk) begin
-    bound_delayed[WHEEL_DC] <= bound[WHEEL_DC];
-    bound_delayed[WHEEL_SC] <= bound[WHEEL_SC];
-  end
+  // A coarse wheel counts in fine spans, so its registers hold only the low
+  // COARSE_W bits and the rest read as zero
+  logic [1:0][COARSE_W-1:0] coarse_bound;
+  logic [1:0][COARSE_W-1:0] coarse_distance;
+  logic [1:0][COARSE_W-1:0] coarse_distance_bound;
+  logic [1:0][ABS_W-1:0]    fine_distance;
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      distance[w] <= (bound_delayed[w] - current_abs[w]) & wheel_mask[w];
-    end
+    coarse_bound[0] <= bound[WHEEL_DC][COARSE_W-1:0];
+    coarse_bound[1] <= bound[WHEEL_SC][COARSE_W-1:0];
   end
+
+  assign bound_delayed[WHEEL_DC] = ABS_W'(coarse_bound[0]);
+  assign bound_delayed[WHEEL_SC] = ABS_W'(coarse_bound[1]);
+
+  always_ff @(posedge clk) begin
+    fine_distance[0]   <= bound_delayed[WHEEL_DF] - current_abs[WHEEL_DF];
+    fine_distance[1]   <= bound_delayed[WHEEL_SF] - current_abs[WHEEL_SF];
+    coarse_distance[0] <= COARSE_W'(bound_delayed[WHEEL_DC] - current_abs[WHEEL_DC]);
+    coarse_distance[1] <= COARSE_W'(bound_delayed[WHEEL_SC] - current_abs[WHEEL_SC]);
+  end
+
+  assign distance[WHEEL_DF] = fine_distance[0];
+  assign distance[WHEEL_SF] = fine_distance[1];
+  assign distance[WHEEL_DC] = ABS_W'(coarse_distance[0]);
+  assign distance[WHEEL_SC] = ABS_W'(coarse_distance[1]);
 
   // The distance is registered with the bound it was taken from, since a
   // later bound can lie past the first occupied bucket
   always_ff @(posedge clk) begin
-    distance_bound[WHEEL_DC] <= bound_delayed[WHEEL_DC];
-    distance_bound[WHEEL_SC] <= bound_delayed[WHEEL_SC];
+    coarse_distance_bound[0] <= coarse_bound[0];
+    coarse_distance_bound[1] <= coarse_bound[1];
     distance_fine_bound      <= fine_bound;
   end
+
+  assign distance_bound[WHEEL_DC] = ABS_W'(coarse_distance_bound[0]);
+  assign distance_bound[WHEEL_SC] = ABS_W'(coarse_distance_bound[1]);
 
   assign distance_bound[WHEEL_DF] = distance_fine_bound;
   assign distance_bound[WHEEL_SF] = distance_fine_bound;
@@ -303,7 +329,7 @@ module shp_bank_ctrl
   logic [3:0][BUCKET_BITS-1:0] advance_offset;
   logic [3:0]                  advance_occupied;
 
-  // Nearest of two offsets, so the seven sources reduce as a tree
+  // Nearest of two offsets, so the eight sources reduce as a tree
   function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
     if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
       nearer = b;
@@ -314,7 +340,7 @@ module shp_bank_ctrl
   endfunction
 
   always_ff @(posedge clk) begin
-    logic [6:0][BUCKET_BITS:0] source;
+    logic [7:0][BUCKET_BITS:0] source;
     logic [BUCKET_BITS:0]      nearest;
 
     for (int w = 0; w < 4; w++) begin
@@ -326,13 +352,18 @@ module shp_bank_ctrl
       for (int i = 0; i < 3; i++) begin
         source[4+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
       end
+      source[7] = {cand_loaded && cand_stale && cand_stale_wheel == 2'(w), BUCKET_BITS'(cand_stale_bucket - current_bucket[w])};
       nearest = nearer(nearer(nearer(source[0], source[1]), nearer(source[2], source[3])),
-                       nearer(nearer(source[4], source[5]), source[6]));
+                       nearer(nearer(source[4], source[5]), nearer(source[6], source[7])));
 
-      advance_known[w]    <= nearest[BUCKET_BITS];
+      // Without a search result from the current bucket the nearest claim
+      // may lie beyond an occupied bucket, so the wheel waits for one
+      advance_known[w]    <= nearest[BUCKET_BITS]
+                          && ((wheel_result_valid[w] && wheel_found_start[w] == current_bucket[w]) || (anchor_valid && anchor_wheel == 2'(w)));
       advance_offset[w]   <= nearest[BUCKET_BITS-1:0];
       advance_occupied[w] <= !wheel_empty[w] || |{source[1][BUCKET_BITS], source[2][BUCKET_BITS], source[3][BUCKET_BITS],
-                                                  source[4][BUCKET_BITS], source[5][BUCKET_BITS], source[6][BUCKET_BITS]};
+                                                  source[4][BUCKET_BITS], source[5][BUCKET_BITS], source[6][BUCKET_BITS],
+                                                  source[7][BUCKET_BITS]};
     end
   end
 
@@ -347,7 +378,6 @@ module shp_bank_ctrl
     for (int w = 0; w < 4; w++) begin
       hold = !initialized || backend_file_hold || current_moved[w]
           || (drain_active && drain_wheel == 2'(w))
-          || (cand_loaded && cand_stale && cand_wheel == 2'(w))
           || (recent_valid[0] && recent_wheel[0] == 2'(w));
 
       current_next[w]   = current_abs[w];
@@ -367,16 +397,28 @@ module shp_bank_ctrl
     end
   end
 
+  logic [1:0][ABS_W-1:0]    fine_current;
+  logic [1:0][COARSE_W-1:0] coarse_current;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current_abs   <= '0;
-      current_moved <= '0;
+      fine_current   <= '0;
+      coarse_current <= '0;
+      current_moved  <= '0;
     end
     else begin
-      current_abs   <= current_next;
-      current_moved <= current_update;
+      fine_current[0]   <= current_next[WHEEL_DF];
+      fine_current[1]   <= current_next[WHEEL_SF];
+      coarse_current[0] <= current_next[WHEEL_DC][COARSE_W-1:0];
+      coarse_current[1] <= current_next[WHEEL_SC][COARSE_W-1:0];
+      current_moved     <= current_update;
     end
   end
+
+  assign current_abs[WHEEL_DF] = fine_current[0];
+  assign current_abs[WHEEL_SF] = fine_current[1];
+  assign current_abs[WHEEL_DC] = ABS_W'(coarse_current[0]);
+  assign current_abs[WHEEL_SC] = ABS_W'(coarse_current[1]);
 
   // ==========================================================================
   // Search starts
@@ -410,7 +452,15 @@ module shp_bank_ctrl
   logic [INDEX_W-1:0] drain_link;
 
   assign drain_needed[WHEEL_DF] = 1'b0;
-  assign drain_needed[WHEEL_SF] = wheel_current_occupied[WHEEL_SF] && current_abs[WHEEL_SF] != vt_q[TAG_W-1:FINE_SHIFT];
+  // Virtual time only moves on, so a shaping bucket that it had passed a
+  // cycle ago is still passed
+  logic shaping_passed;
+
+  always_ff @(posedge clk) begin
+    shaping_passed <= current_abs[WHEEL_SF] != fine_bound;
+  end
+
+  assign drain_needed[WHEEL_SF] = wheel_current_occupied[WHEEL_SF] && shaping_passed;
   assign drain_needed[WHEEL_DC] = wheel_current_occupied[WHEEL_DC];
   assign drain_needed[WHEEL_SC] = wheel_current_occupied[WHEEL_SC];
 
@@ -422,6 +472,7 @@ module shp_bank_ctrl
     for (int w = 0; w < 4; w++) begin
       drain_on_candidate[w] = cand_loaded && cand_wheel == 2'(w) && cand_bucket == current_bucket[w];
       drain_claimed[w]      = drain_on_candidate[w]
+                           || (cand_loaded && cand_stale && cand_stale_wheel == 2'(w) && cand_stale_bucket == current_bucket[w])
                            || (pick_valid && pick_wheel == 2'(w) && pick_bucket == current_bucket[w])
                            || (newer_valid && newer_wheel == 2'(w) && newer_bucket == current_bucket[w]);
       drain_startable[w]    = initialized && drain_needed[w] && !drain_claimed[w] && !current_moved[w]
@@ -915,7 +966,7 @@ module shp_bank_ctrl
   assign tag_in_stored_finish = read2_entry.finish;
   assign tag_in_length        = read2_word[LEN_W-1:0];
   assign tag_in_weight        = read2_entry.weight;
-  assign tag_in_context       = {read2_tunnel, read2_entry.weight, read2_word[LEN_W-1:0], read2_op == OP_REQUEUE};
+  assign tag_in_context       = {read2_entry.weight, read2_word[LEN_W-1:0], read2_op == OP_REQUEUE};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -935,7 +986,8 @@ module shp_bank_ctrl
   assign tag_filing.file           = 1'b1;
   assign tag_filing.requeue        = tag_out_context[0];
   assign tag_filing.register_write = 1'b0;
-  assign tag_filing.tunnel         = tag_out_context[CONTEXT_W-1 -: INDEX_W];
+  // The interlock's record of the tunnel leaves the tag unit with it
+  assign tag_filing.tunnel         = shadow_tunnel[2];
   assign tag_filing.entry.start    = tag_out_start;
   assign tag_filing.entry.finish   = tag_out_finish;
   assign tag_filing.entry.weight   = tag_out_context[LEN_W+1 +: WEIGHT_W];
@@ -1144,8 +1196,12 @@ module shp_bank_ctrl
   logic target_draining;
   logic target_occupied;
 
+  // A bucket whose head the candidate path writes in this cycle is claimed
+  // too, since a head read of it now would return the old head.
   assign target_claimed   = (pick_valid && pick_wheel == target_wheel && pick_bucket == target_bucket)
-                         || (newer_valid && newer_wheel == target_wheel && newer_bucket == target_bucket);
+                         || (newer_valid && newer_wheel == target_wheel && newer_bucket == target_bucket)
+                         || (cand_head_write_valid && cand_head_write_wheel == target_wheel
+                             && cand_head_write_bucket == target_bucket);
   assign target_candidate = cand_loaded && cand_wheel == target_wheel && cand_bucket == target_bucket;
   assign target_draining  = drain_active && drain_wheel == target_wheel && drain_bucket == target_bucket;
   assign target_occupied  = wheel_target_occupied[target_wheel];
@@ -1268,13 +1324,13 @@ module shp_bank_ctrl
       recent_valid <= '0;
     end
     else begin
-      recent_valid <= {recent_valid[1:0], commit_now && insert_class != CLASS_BEHIND};
+      recent_valid <= {recent_valid[2:0], commit_now && insert_class != CLASS_BEHIND};
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_wheel  <= {recent_wheel[1:0], target_wheel};
-    recent_bucket <= {recent_bucket[1:0], target_bucket};
+    recent_wheel  <= {recent_wheel[2:0], target_wheel};
+    recent_bucket <= {recent_bucket[2:0], target_bucket};
   end
 
   assign fc_table_write = commit_now || (plain_now && !(filing_head.register_write && write_tainted));
@@ -1343,6 +1399,7 @@ module shp_bank_ctrl
   // Bucket head access
   // ==========================================================================
 
+  logic [3:0][1:0][3:0]        lane_write;
   logic [3:0]                  head_read_any;
   logic [3:0][BUCKET_BITS-1:0] head_read_bucket;
   logic [3:0][2:0]             head_last_read;
@@ -1378,7 +1435,24 @@ module shp_bank_ctrl
         head_write_enable[2*w+k]  = (cand_write || backend_write) && write_bucket[0] == 1'(k);
         head_write_address[2*w+k] = 7'(write_bucket[BUCKET_BITS-1:3]);
         head_write_data[2*w+k]    = {4{6'd0, write_value}};
-        head_write_mask[2*w+k]    = 64'hFFFF << {write_bucket[2:1], 4'd0};
+        for (int lane = 0; lane < 4; lane++) begin
+          head_write_mask[2*w+k][16*lane +: 16] = {16{lane_write[w][k][lane]}};
+        end
+      end
+    end
+  end
+
+  // The lane of the next head write is decoded a cycle ahead, into one
+  // register for each macro and lane, to keep a decode off the mask pins.
+  // A candidate write takes the wheel's write port, so a filing commit can
+  // use the lane of its target only in a cycle without one.
+  always_ff @(posedge clk) begin
+    logic [1:0] lane_next;
+
+    for (int w = 0; w < 4; w++) begin
+      lane_next = (cand_head_write_next && cand_wheel == 2'(w)) ? cand_bucket[2:1] : target_bucket[2:1];
+      for (int k = 0; k < 2; k++) begin
+        lane_write[w][k] <= 4'b0001 << lane_next;
       end
     end
   end
@@ -1436,7 +1510,6 @@ module shp_bank_ctrl
     end
   end
 
-  assign init_done = initialized;
 
   // ==========================================================================
   // Pending and waiting start tags
@@ -1501,7 +1574,19 @@ module shp_bank_ctrl
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) commit_now |-> !target_draining);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_now |-> !target_draining);
+
+  // Every head write finds its lane decoded
+  for (genvar w = 0; w < 4; w++) begin : g_lane_check
+    logic       writing;
+    logic [1:0] lane;
+
+    assign writing = (cand_head_write_valid && cand_head_write_wheel == 2'(w))
+                  || (commit_now && insert_class != CLASS_BEHIND && target_wheel == 2'(w));
+    assign lane    = (cand_head_write_valid && cand_head_write_wheel == 2'(w)) ? cand_head_write_bucket[2:1] : target_bucket[2:1];
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> lane_write[w][0] == 4'b0001 << lane && lane_write[w][1] == 4'b0001 << lane);
+  end
 
   // A tunnel on its way into the candidate register is never being filed
   logic pick_in_filing;
@@ -1517,8 +1602,8 @@ module shp_bank_ctrl
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) hold_pick_valid |-> !pick_in_filing);
-  assert property (@(posedge clk) disable iff (!rst_n) tag_out_valid == shadow_valid[2]);
-  assert property (@(posedge clk) disable iff (!rst_n) filing_count <= 3'(FILING_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_pick_valid |-> !pick_in_filing);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_out_valid == shadow_valid[2]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) filing_count <= 3'(FILING_DEPTH));
 
 endmodule

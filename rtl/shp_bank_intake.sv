@@ -96,7 +96,7 @@ module shp_bank_intake #(
   assign busy       = head_valid || arrival_valid;
 
   // The top sends only on credit, so an arrival always finds a free slot
-  assert property (@(posedge clk) disable iff (!rst_n) arrival_valid |-> count < (POINTER_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival_valid |-> count < (POINTER_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_take |-> head_valid);
 
 endmodule

@@ -32,6 +32,8 @@ module shp_candidate
   output logic                        busy,
   output logic                        withdrawing,
   output logic                        stale,
+  output logic [1:0]                  stale_wheel,
+  output logic [BUCKET_BITS-1:0]      stale_bucket,
   output logic                        trigger_now,
   output logic                        anchor_valid,
   output logic [1:0]                  anchor_wheel,
@@ -51,6 +53,7 @@ module shp_candidate
   output logic                        bitmap_clear_valid,
   output logic [1:0]                  bitmap_clear_wheel,
   output logic [BUCKET_BITS-1:0]      bitmap_clear_bucket,
+  output logic                        head_write_next,
   output logic                        head_write_valid,
   output logic [1:0]                  head_write_wheel,
   output logic [BUCKET_BITS-1:0]      head_write_bucket,
@@ -68,6 +71,7 @@ module shp_candidate
 
   input  logic [3:0][BUCKET_BITS-1:0] current_bucket,
   input  logic [3:0]                  wheel_empty,
+  input  logic [3:0]                  search_valid,
   input  logic [3:0]                  search_found,
   input  logic [3:0][BUCKET_BITS-1:0] search_bucket,
   input  logic [3:0][BUCKET_BITS-1:0] search_start,
@@ -83,9 +87,9 @@ module shp_candidate
   input  logic [BUCKET_BITS-1:0]      commit_bucket,
   input  logic [INDEX_W-1:0]          commit_tunnel,
   input  table_entry_t                commit_entry,
-  input  logic [2:0]                  recent_valid,
-  input  logic [2:0][1:0]             recent_wheel,
-  input  logic [2:0][BUCKET_BITS-1:0] recent_bucket,
+  input  logic [3:0]                  recent_valid,
+  input  logic [3:0][1:0]             recent_wheel,
+  input  logic [3:0][BUCKET_BITS-1:0] recent_bucket,
 
   input  logic                        weight_update_valid,
   input  logic [WEIGHT_W-1:0]         weight_update_value,
@@ -115,11 +119,14 @@ module shp_candidate
   endfunction
 
   logic                   loaded;
+  logic                   load;
   logic                   presented;
   logic                   present_pending;
   logic                   sequence_bit;
   logic                   eligible;
   logic                   stale_flag;
+  logic [1:0]             earliest_wheel;
+  logic [BUCKET_BITS-1:0] earliest_bucket;
   logic                   withdraw_wait;
   logic [2:0]             withdraw_count;
   logic [INDEX_W-1:0]     register_tunnel;
@@ -155,14 +162,16 @@ module shp_candidate
   // Lookahead in the candidate wheel
   // ==========================================================================
 
-  // The search result misses commits of the last three cycles, which the
-  // recent records supply.
-  logic                   lookahead_valid;
-  logic [BUCKET_BITS-1:0] lookahead_bucket;
-  logic [BUCKET_BITS-1:0] lookahead_offset;
+  // The search result misses commits of the last five cycles, which the
+  // recent records supply. Without a complete search from the bucket after
+  // the candidate there is no lookahead, since a recent commit alone could
+  // lie beyond an occupied bucket. Offsets count from the bucket after the
+  // candidate, and buckets are kept whole so that the pick needs no adder.
+  // Nearest of two {valid, offset, bucket} entries
+  localparam int ENTRY_W = 2 * BUCKET_BITS + 1;
 
-  function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
-    if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
+  function automatic logic [ENTRY_W-1:0] nearer(input logic [ENTRY_W-1:0] a, input logic [ENTRY_W-1:0] b);
+    if (!a[ENTRY_W-1] || (b[ENTRY_W-1] && b[ENTRY_W-2 -: BUCKET_BITS] < a[ENTRY_W-2 -: BUCKET_BITS])) begin
       nearer = b;
     end
     else begin
@@ -170,39 +179,57 @@ module shp_candidate
     end
   endfunction
 
-  // The nearest of the search result and the recent commits is taken a
-  // cycle ahead; the commit of the last cycle is added where it is used.
-  logic                   ahead_valid;
-  logic [BUCKET_BITS-1:0] ahead_bucket;
+  logic [BUCKET_BITS-1:0] after_candidate;
+
+  assign after_candidate = register_bucket + 1'b1;
+
+  // Search result of the candidate wheel
+  logic                   result_complete;
+  logic                   result_found;
+  logic [BUCKET_BITS-1:0] result_bucket;
+  logic [BUCKET_BITS-1:0] result_offset;
 
   always_ff @(posedge clk) begin
-    logic [3:0][BUCKET_BITS:0] source;
-    logic [BUCKET_BITS:0]      nearest;
+    logic found_draining;
 
-    source[0] = {search_found[register_wheel]
-                 && search_start[register_wheel] == register_bucket + 1'b1
-                 && search_bucket[register_wheel] != register_bucket
-                 && !(drain_active && drain_wheel == register_wheel && drain_bucket == search_bucket[register_wheel]),
-                 BUCKET_BITS'(search_bucket[register_wheel] - current_bucket[register_wheel])};
-    for (int i = 0; i < 3; i++) begin
+    found_draining  = drain_active && drain_wheel == register_wheel && drain_bucket == search_bucket[register_wheel];
+    result_complete <= !load && search_valid[register_wheel] && search_start[register_wheel] == after_candidate
+                    && !(search_found[register_wheel] && found_draining);
+    result_found    <= search_found[register_wheel] && search_bucket[register_wheel] != register_bucket;
+    result_bucket   <= search_bucket[register_wheel];
+    result_offset   <= search_bucket[register_wheel] - after_candidate;
+  end
+
+  // Nearest of the result and the commits of the four cycles before
+  logic                   ahead_complete;
+  logic                   ahead_valid;
+  logic [BUCKET_BITS-1:0] ahead_bucket;
+  logic [BUCKET_BITS-1:0] ahead_offset;
+
+  always_ff @(posedge clk) begin
+    logic [4:0][ENTRY_W-1:0] source;
+    logic [ENTRY_W-1:0]      nearest;
+
+    source[0] = {result_found, result_offset, result_bucket};
+    for (int i = 0; i < 4; i++) begin
       source[1+i] = {recent_valid[i] && recent_wheel[i] == register_wheel && recent_bucket[i] != register_bucket,
-                     BUCKET_BITS'(recent_bucket[i] - current_bucket[register_wheel])};
+                     BUCKET_BITS'(recent_bucket[i] - after_candidate), recent_bucket[i]};
     end
-    nearest      = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
-    ahead_valid  <= nearest[BUCKET_BITS];
-    ahead_bucket <= nearest[BUCKET_BITS-1:0] + current_bucket[register_wheel];
+    nearest = nearer(nearer(nearer(source[0], source[1]), nearer(source[2], source[3])), source[4]);
+
+    ahead_complete <= result_complete && !load;
+    {ahead_valid, ahead_offset, ahead_bucket} <= nearest;
   end
 
-  always_comb begin
-    logic [BUCKET_BITS:0] nearest;
+  // The commit of the last cycle is added where the lookahead is used
+  logic                   lookahead_valid;
+  logic [BUCKET_BITS-1:0] lookahead_bucket;
+  logic                   last_commit_nearer;
 
-    nearest = nearer({ahead_valid, BUCKET_BITS'(ahead_bucket - current_bucket[register_wheel])},
-                     {recent_valid[0] && recent_wheel[0] == register_wheel && recent_bucket[0] != register_bucket,
-                      BUCKET_BITS'(recent_bucket[0] - current_bucket[register_wheel])});
-    lookahead_valid  = nearest[BUCKET_BITS];
-    lookahead_offset = nearest[BUCKET_BITS-1:0];
-    lookahead_bucket = lookahead_offset + current_bucket[register_wheel];
-  end
+  assign last_commit_nearer = recent_valid[0] && recent_wheel[0] == register_wheel && recent_bucket[0] != register_bucket
+                           && (!ahead_valid || BUCKET_BITS'(recent_bucket[0] - after_candidate) < ahead_offset);
+  assign lookahead_valid    = ahead_complete && (ahead_valid || last_commit_nearer);
+  assign lookahead_bucket   = last_commit_nearer ? recent_bucket[0] : ahead_bucket;
 
   // ==========================================================================
   // First bucket when no candidate is held
@@ -210,34 +237,44 @@ module shp_candidate
 
   logic [2:0]                  first_valid;
   logic [2:0][BUCKET_BITS-1:0] first_bucket;
+  logic [2:0]                  first_ahead_complete;
   logic [2:0]                  first_ahead_valid;
   logic [2:0][BUCKET_BITS-1:0] first_ahead_bucket;
+  logic [2:0]                  occupied;
 
-  // Taken a cycle ahead like the lookahead
+  // Taken a cycle ahead like the lookahead, from the current buckets
   always_ff @(posedge clk) begin
-    logic [3:0][BUCKET_BITS:0] source;
-    logic [BUCKET_BITS:0]      nearest;
+    logic [3:0][ENTRY_W-1:0] source;
+    logic [ENTRY_W-1:0]      nearest;
 
     for (int w = 0; w < 3; w++) begin
-      source[0] = {search_found[w] && search_start[w] == current_bucket[w], BUCKET_BITS'(search_bucket[w] - current_bucket[w])};
+      source[0] = {search_found[w], BUCKET_BITS'(search_bucket[w] - current_bucket[w]), search_bucket[w]};
       for (int i = 0; i < 3; i++) begin
-        source[1+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
+        source[1+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w]), recent_bucket[i]};
       end
-      nearest               = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
-      first_ahead_valid[w]  <= nearest[BUCKET_BITS];
-      first_ahead_bucket[w] <= nearest[BUCKET_BITS-1:0] + current_bucket[w];
+      nearest                 = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
+      first_ahead_complete[w] <= search_valid[w] && search_start[w] == current_bucket[w];
+      first_ahead_valid[w]    <= nearest[ENTRY_W-1];
+      first_ahead_bucket[w]   <= nearest[BUCKET_BITS-1:0];
     end
   end
 
   always_comb begin
-    logic [BUCKET_BITS:0] nearest;
+    logic last_nearer;
 
     for (int w = 0; w < 3; w++) begin
-      nearest = nearer({first_ahead_valid[w], BUCKET_BITS'(first_ahead_bucket[w] - current_bucket[w])},
-                       {recent_valid[0] && recent_wheel[0] == 2'(w), BUCKET_BITS'(recent_bucket[0] - current_bucket[w])});
-      first_valid[w]  = nearest[BUCKET_BITS];
-      first_bucket[w] = nearest[BUCKET_BITS-1:0] + current_bucket[w];
+      last_nearer     = recent_valid[0] && recent_wheel[0] == 2'(w)
+                     && (!first_ahead_valid[w]
+                         || BUCKET_BITS'(recent_bucket[0] - current_bucket[w]) < BUCKET_BITS'(first_ahead_bucket[w] - current_bucket[w]));
+      first_valid[w]  = first_ahead_complete[w] && (first_ahead_valid[w] || last_nearer);
+      first_bucket[w] = last_nearer ? recent_bucket[0] : first_ahead_bucket[w];
     end
+  end
+
+  // The summary shows a commit two cycles late, and the newer insertion
+  // covers only commits from the trigger on
+  for (genvar w = 0; w < 3; w++) begin : g_occupied
+    assign occupied[w] = !wheel_empty[w] || (recent_valid[0] && recent_wheel[0] == 2'(w));
   end
 
   logic                   choose_ready;
@@ -248,15 +285,15 @@ module shp_candidate
     choose_ready  = 1'b0;
     choose_wheel  = WHEEL_DF;
     choose_bucket = first_bucket[WHEEL_DF];
-    if (!wheel_empty[WHEEL_DF]) begin
+    if (occupied[WHEEL_DF]) begin
       choose_ready = first_valid[WHEEL_DF];
     end
-    else if (!wheel_empty[WHEEL_DC]) begin
+    else if (occupied[WHEEL_DC]) begin
       choose_wheel  = WHEEL_DC;
       choose_bucket = first_bucket[WHEEL_DC];
       choose_ready  = first_valid[WHEEL_DC] && !drain_needed[WHEEL_DC] && !(drain_active && drain_wheel == WHEEL_DC);
     end
-    else if (!wheel_empty[WHEEL_SF]) begin
+    else if (occupied[WHEEL_SF]) begin
       choose_wheel  = WHEEL_SF;
       choose_bucket = first_bucket[WHEEL_SF];
       choose_ready  = first_valid[WHEEL_SF] && !drain_needed[WHEEL_SF] && !(drain_active && drain_wheel == WHEEL_SF);
@@ -290,11 +327,13 @@ module shp_candidate
     next_pick_head   = 1'b1;
     next_pick_wheel  = register_wheel;
     next_pick_bucket = register_bucket;
-    if (pop_trigger) begin
-      if (stale_flag) begin
-        next_pick_valid = 1'b0;
-      end
-      else if (pop_has_link) begin
+    if (stale_flag && (pop_trigger || withdraw_trigger)) begin
+      next_pick_valid  = 1'b1;
+      next_pick_wheel  = earliest_wheel;
+      next_pick_bucket = earliest_bucket;
+    end
+    else if (pop_trigger) begin
+      if (pop_has_link) begin
         next_pick_valid = !withdraw_request;
         next_pick_head  = 1'b0;
       end
@@ -454,6 +493,7 @@ module shp_candidate
   assign data_entry.link   = data_link;
   assign data_entry.state  = STATE_FILED;
 
+  assign head_write_next   = pop_trigger && pop_has_link;
   assign head_write_valid  = issue_head_write_valid;
   assign head_write_wheel  = issue_head_write_wheel;
   assign head_write_bucket = issue_head_write_bucket;
@@ -548,7 +588,6 @@ module shp_candidate
   // ==========================================================================
 
   logic                   use_newer;
-  logic                   load;
   table_entry_t           load_entry;
   logic [INDEX_W-1:0]     load_tunnel;
   logic [1:0]             load_wheel;
@@ -609,6 +648,19 @@ module shp_candidate
 
   assign commit_earlier = commit_valid && !commit_behind && loaded && !busy
                        && key_before(commit_wheel, commit_offset, register_wheel, candidate_offset);
+
+  // The earliest bucket filed since the load is where the next pick goes
+  // once a stale candidate leaves, by grant or by withdrawal.
+  logic [BUCKET_BITS-1:0] earliest_offset;
+
+  assign earliest_offset = earliest_bucket - current_bucket[earliest_wheel];
+
+  always_ff @(posedge clk) begin
+    if (commit_earlier && (!stale_flag || key_before(commit_wheel, commit_offset, earliest_wheel, earliest_offset))) begin
+      earliest_wheel  <= commit_wheel;
+      earliest_bucket <= commit_bucket;
+    end
+  end
   assign start_withdraw = presented && !grant_q && !withdraw_wait && (stale_flag || withdraw_request);
 
   always_ff @(posedge clk) begin
@@ -667,9 +719,15 @@ module shp_candidate
     .carry_out ()
   );
 
-  // Eligible while the start tag is not after virtual time
+  // Eligible while the start tag is not after virtual time. The register
+  // holds no tunnel after reset, so the flag is cleared then too.
   always_ff @(posedge clk) begin
-    eligible <= !start_minus_vt[TAG_W-1];
+    if (!rst_n) begin
+      eligible <= 1'b0;
+    end
+    else begin
+      eligible <= loaded && !start_minus_vt[TAG_W-1];
+    end
   end
 
   // ==========================================================================
@@ -691,6 +749,8 @@ module shp_candidate
   assign busy         = issue_valid || address_valid || read_valid || data_valid;
   assign withdrawing  = withdraw_wait;
   assign stale        = stale_flag;
+  assign stale_wheel  = earliest_wheel;
+  assign stale_bucket = earliest_bucket;
   assign commit_block = data_valid;
 
   assign anchor_valid  = (busy && issue_pick_valid) || (busy && address_pick_valid) || read_pick_valid || data_pick_valid || loaded;
@@ -709,12 +769,12 @@ module shp_candidate
   assign hold_pick_valid   = (issue_pick_valid && !issue_pick_head) || (address_pick_valid && !address_pick_head) || read_pick_valid || data_pick_valid;
   assign hold_pick_tunnel  = read_pick_valid ? read_pick_tunnel : data_pick_valid ? data_pick_tunnel : address_pick_valid ? address_pick_tunnel : issue_pick_tunnel;
 
-  assert property (@(posedge clk) disable iff (!rst_n) trigger_now |-> !behind_now && !weight_update_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) trigger_now |-> !behind_now && !weight_update_valid);
 
   // A drained bucket never becomes the candidate's
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
 
   // Grants come only for a presented candidate
-  assert property (@(posedge clk) disable iff (!rst_n) grant_q |-> loaded && !present_pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_q |-> loaded && !present_pending);
 
 endmodule

@@ -19,10 +19,12 @@ module shp_wheel #(
   input  logic [BUCKET_BITS-1:0] target_bucket,
   output logic                   target_occupied,
   input  logic [BUCKET_BITS-1:0] current_bucket,
+  input  logic                   current_moved,
   output logic                   current_occupied,
   output logic                   empty,
 
   input  logic [BUCKET_BITS-1:0] search_start,
+  output logic                   result_valid,
   output logic                   found,
   output logic [BUCKET_BITS-1:0] found_bucket,
   output logic [BUCKET_BITS-1:0] found_start
@@ -123,10 +125,35 @@ module shp_wheel #(
                                          set_request && set_request_bucket == target_bucket,
                                          pop_request && pop_request_bucket == target_bucket,
                                          drain_request && drain_request_bucket == target_bucket);
-  assign current_occupied = occupied_now(bitmap, current_bucket,
-                                         set_request && set_request_bucket == current_bucket,
-                                         pop_request && pop_request_bucket == current_bucket,
-                                         drain_request && drain_request_bucket == current_bucket);
+  // The current bucket's bit is read a cycle early, then brought up to date
+  // with the requests of that cycle. A bucket that has just moved is not
+  // known yet and reads as empty.
+  logic                   current_bit;
+  logic                   last_set;
+  logic                   last_pop;
+  logic                   last_drain;
+  logic [BUCKET_BITS-1:0] last_set_bucket;
+  logic [BUCKET_BITS-1:0] last_pop_bucket;
+  logic [BUCKET_BITS-1:0] last_drain_bucket;
+  logic                   current_before_now;
+
+  always_ff @(posedge clk) begin
+    current_bit       <= bitmap[current_bucket];
+    last_set          <= set_request;
+    last_pop          <= pop_request;
+    last_drain        <= drain_request;
+    last_set_bucket   <= set_request_bucket;
+    last_pop_bucket   <= pop_request_bucket;
+    last_drain_bucket <= drain_request_bucket;
+  end
+
+  assign current_before_now = (last_set && last_set_bucket == current_bucket)
+                           || (current_bit && !(last_pop && last_pop_bucket == current_bucket)
+                               && !(last_drain && last_drain_bucket == current_bucket));
+  assign current_occupied   = !current_moved
+                           && ((current_before_now || (set_request && set_request_bucket == current_bucket))
+                               && !(pop_request && pop_request_bucket == current_bucket)
+                               && !(drain_request && drain_request_bucket == current_bucket));
   assign empty            = ~|summary;
 
   // ==========================================================================
@@ -173,8 +200,8 @@ module shp_wheel #(
   // Search, second stage
   // ==========================================================================
 
-  // A group emptied since the first stage gives no hit, and the caller
-  // waits for the next result.
+  // A group emptied since the first stage gives no hit and an invalid
+  // result, and the caller waits for the next one.
   logic [GROUP_BITS-1:0] second_group;
   logic [31:0]           second_word;
 
@@ -183,10 +210,12 @@ module shp_wheel #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      found <= 1'b0;
+      result_valid <= 1'b0;
+      found        <= 1'b0;
     end
     else begin
-      found <= first_same_hit || (first_any_hit && |second_word);
+      result_valid <= first_same_hit || !first_any_hit || |second_word;
+      found        <= first_same_hit || (first_any_hit && |second_word);
     end
   end
 
@@ -200,8 +229,32 @@ module shp_wheel #(
     found_start <= first_start;
   end
 
+  // A current bucket never moves past an occupied bucket
+  logic [BUCKET_BITS-1:0] current_before;
+
+  always_ff @(posedge clk) begin
+    current_before <= current_bucket;
+  end
+
+  function automatic logic passes_occupied(input logic [BUCKETS-1:0] bits, input logic [BUCKET_BITS-1:0] from,
+                                           input logic [BUCKET_BITS-1:0] to);
+    passes_occupied = 1'b0;
+    for (int i = 0; i < BUCKETS; i++) begin
+      if (bits[i] && BUCKET_BITS'(BUCKET_BITS'(i) - from) < BUCKET_BITS'(to - from)) begin
+        passes_occupied = 1'b1;
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && current_bucket != current_before) begin
+      assert (!passes_occupied(bitmap, current_before, current_bucket))
+        else $display("%m move %0d -> %0d passes occupied at %t", current_before, current_bucket, $time);
+    end
+  end
+
   // Pops, drains and filing never meet on one bucket in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(set_request && pop_request && set_request_bucket == pop_request_bucket));
-  assert property (@(posedge clk) disable iff (!rst_n) !(set_request && drain_request && set_request_bucket == drain_request_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(set_request && pop_request && set_request_bucket == pop_request_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(set_request && drain_request && set_request_bucket == drain_request_bucket));
 
 endmodule
