@@ -176,13 +176,15 @@ module shp_bank
   logic [1:0]             drain_wheel;
   logic [BUCKET_BITS-1:0] drain_bucket;
 
-  // Bitmap updates, registered once for all four wheels. The bucket of a
-  // set is the controller's record of its last commit.
-  logic [3:0]             set_request;
-  logic [3:0]             pop_request;
-  logic [BUCKET_BITS-1:0] pop_request_bucket;
-  logic [3:0]             drain_request;
-  logic [BUCKET_BITS-1:0] drain_request_bucket;
+  // Bitmap updates, registered with a copy of each bucket for every wheel,
+  // because one copy would drive the decoders of all four bitmaps
+  logic [BUCKET_BITS-1:0]      commit_bucket;
+  logic [3:0]                  set_request;
+  logic [3:0][BUCKET_BITS-1:0] set_request_bucket;
+  logic [3:0]                  pop_request;
+  logic [3:0][BUCKET_BITS-1:0] pop_request_bucket;
+  logic [3:0]                  drain_request;
+  logic [3:0][BUCKET_BITS-1:0] drain_request_bucket;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
@@ -198,8 +200,9 @@ module shp_bank
   end
 
   always_ff @(posedge clk) begin
-    pop_request_bucket   <= bitmap_clear_bucket;
-    drain_request_bucket <= drain_bucket;
+    set_request_bucket   <= {4{commit_bucket}};
+    pop_request_bucket   <= {4{bitmap_clear_bucket}};
+    drain_request_bucket <= {4{drain_bucket}};
   end
 
   // Wheels in order: scheduling fine, scheduling coarse, shaping fine,
@@ -213,11 +216,11 @@ module shp_bank
       .clk                  (clk),
       .rst_n                (wheel_rst_n[w]),
       .set_request          (set_request[w]),
-      .set_request_bucket   (recent_bucket[0]),
+      .set_request_bucket   (set_request_bucket[w]),
       .pop_request          (pop_request[w]),
-      .pop_request_bucket   (pop_request_bucket),
+      .pop_request_bucket   (pop_request_bucket[w]),
       .drain_request        (drain_request[w]),
-      .drain_request_bucket (drain_request_bucket),
+      .drain_request_bucket (drain_request_bucket[w]),
       .target_bucket        (wheel_target_bucket[w]),
       .target_occupied      (wheel_target_occupied[w]),
       .current_bucket       (current_bucket[w]),
@@ -331,7 +334,6 @@ module shp_bank
   logic                        commit_valid;
   logic                        commit_behind;
   logic [1:0]                  commit_wheel;
-  logic [BUCKET_BITS-1:0]      commit_bucket;
   logic [INDEX_W-1:0]          commit_tunnel;
   table_entry_t                commit_entry;
   logic                        weight_update_valid;

@@ -220,6 +220,7 @@ module shp_bank_ctrl
     BACKEND_IDLE,
     BACKEND_COMPUTE,
     BACKEND_TARGET,
+    BACKEND_PROBE,
     BACKEND_DECIDE,
     BACKEND_COMMIT
   } backend_state_t;
@@ -270,6 +271,8 @@ module shp_bank_ctrl
     assign current_bucket[w] = current_abs[w][BUCKET_BITS-1:0];
   end
 
+  logic [1:0][ABS_W-1:0]    fine_current;
+  logic [1:0][COARSE_W-1:0] coarse_current;
   logic [3:0][ABS_W-1:0] bound_delayed;
   logic [ABS_W-1:0]      fine_bound;
 
@@ -297,11 +300,34 @@ module shp_bank_ctrl
   assign bound_delayed[WHEEL_DC] = ABS_W'(coarse_bound[0]);
   assign bound_delayed[WHEEL_SC] = ABS_W'(coarse_bound[1]);
 
+  logic [1:0][ABS_W-1:0]    fine_difference;
+  logic [1:0][COARSE_W-1:0] coarse_difference;
+
+  for (genvar k = 0; k < 2; k++) begin : g_distance
+    shp_prefix_add #(
+      .WIDTH (ABS_W)
+    ) u_fine (
+      .a         (fine_bound),
+      .b         (~fine_current[k]),
+      .carry_in  (1'b1),
+      .sum       (fine_difference[k]),
+      .carry_out ()
+    );
+
+    shp_prefix_add #(
+      .WIDTH (COARSE_W)
+    ) u_coarse (
+      .a         (coarse_bound[k]),
+      .b         (~coarse_current[k]),
+      .carry_in  (1'b1),
+      .sum       (coarse_difference[k]),
+      .carry_out ()
+    );
+  end
+
   always_ff @(posedge clk) begin
-    fine_distance[0]   <= bound_delayed[WHEEL_DF] - current_abs[WHEEL_DF];
-    fine_distance[1]   <= bound_delayed[WHEEL_SF] - current_abs[WHEEL_SF];
-    coarse_distance[0] <= COARSE_W'(bound_delayed[WHEEL_DC] - current_abs[WHEEL_DC]);
-    coarse_distance[1] <= COARSE_W'(bound_delayed[WHEEL_SC] - current_abs[WHEEL_SC]);
+    fine_distance   <= fine_difference;
+    coarse_distance <= coarse_difference;
   end
 
   assign distance[WHEEL_DF] = fine_distance[0];
@@ -323,13 +349,37 @@ module shp_bank_ctrl
   assign distance_bound[WHEEL_DF] = distance_fine_bound;
   assign distance_bound[WHEEL_SF] = distance_fine_bound;
 
-  // First stage: the nearest occupied or claimed bucket of each wheel, as an
+  // First stage: every occupied or claimed bucket of each wheel, as an
   // offset from its current bucket
+  logic [3:0][7:0][BUCKET_BITS:0] claim;
+  logic [3:0]                     claim_searched;
+  logic [3:0]                     claim_occupied;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      claim[w][0] <= {!(anchor_valid && anchor_wheel == 2'(w)) && wheel_found[w] && wheel_found_start[w] == current_bucket[w],
+                      BUCKET_BITS'(wheel_found_bucket[w] - current_bucket[w])};
+      claim[w][1] <= {cand_loaded && cand_wheel == 2'(w), BUCKET_BITS'(cand_bucket - current_bucket[w])};
+      claim[w][2] <= {pick_valid && pick_wheel == 2'(w), BUCKET_BITS'(pick_bucket - current_bucket[w])};
+      claim[w][3] <= {newer_valid && newer_wheel == 2'(w), BUCKET_BITS'(newer_bucket - current_bucket[w])};
+      for (int i = 0; i < 3; i++) begin
+        claim[w][4+i] <= {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
+      end
+      claim[w][7] <= {cand_loaded && cand_stale && cand_stale_wheel == 2'(w), BUCKET_BITS'(cand_stale_bucket - current_bucket[w])};
+
+      // Without a search result from the current bucket the nearest claim
+      // may lie beyond an occupied bucket, so the wheel waits for one
+      claim_searched[w] <= (wheel_result_valid[w] && wheel_found_start[w] == current_bucket[w]) || (anchor_valid && anchor_wheel == 2'(w));
+      claim_occupied[w] <= !wheel_empty[w];
+    end
+  end
+
+  // Second stage: the nearest claim
   logic [3:0]                  advance_known;
   logic [3:0][BUCKET_BITS-1:0] advance_offset;
   logic [3:0]                  advance_occupied;
 
-  // Nearest of two offsets, so the eight sources reduce as a tree
+  // Nearest of two offsets, so the eight claims reduce as a tree
   function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
     if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
       nearer = b;
@@ -340,35 +390,33 @@ module shp_bank_ctrl
   endfunction
 
   always_ff @(posedge clk) begin
-    logic [7:0][BUCKET_BITS:0] source;
-    logic [BUCKET_BITS:0]      nearest;
+    logic [BUCKET_BITS:0] nearest;
 
     for (int w = 0; w < 4; w++) begin
-      source[0] = {!(anchor_valid && anchor_wheel == 2'(w)) && wheel_found[w] && wheel_found_start[w] == current_bucket[w],
-                   BUCKET_BITS'(wheel_found_bucket[w] - current_bucket[w])};
-      source[1] = {cand_loaded && cand_wheel == 2'(w), BUCKET_BITS'(cand_bucket - current_bucket[w])};
-      source[2] = {pick_valid && pick_wheel == 2'(w), BUCKET_BITS'(pick_bucket - current_bucket[w])};
-      source[3] = {newer_valid && newer_wheel == 2'(w), BUCKET_BITS'(newer_bucket - current_bucket[w])};
-      for (int i = 0; i < 3; i++) begin
-        source[4+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
-      end
-      source[7] = {cand_loaded && cand_stale && cand_stale_wheel == 2'(w), BUCKET_BITS'(cand_stale_bucket - current_bucket[w])};
-      nearest = nearer(nearer(nearer(source[0], source[1]), nearer(source[2], source[3])),
-                       nearer(nearer(source[4], source[5]), nearer(source[6], source[7])));
+      nearest = nearer(nearer(nearer(claim[w][0], claim[w][1]), nearer(claim[w][2], claim[w][3])),
+                       nearer(nearer(claim[w][4], claim[w][5]), nearer(claim[w][6], claim[w][7])));
 
-      // Without a search result from the current bucket the nearest claim
-      // may lie beyond an occupied bucket, so the wheel waits for one
-      advance_known[w]    <= nearest[BUCKET_BITS]
-                          && ((wheel_result_valid[w] && wheel_found_start[w] == current_bucket[w]) || (anchor_valid && anchor_wheel == 2'(w)));
+      advance_known[w]    <= nearest[BUCKET_BITS] && claim_searched[w];
       advance_offset[w]   <= nearest[BUCKET_BITS-1:0];
-      advance_occupied[w] <= !wheel_empty[w] || |{source[1][BUCKET_BITS], source[2][BUCKET_BITS], source[3][BUCKET_BITS],
-                                                  source[4][BUCKET_BITS], source[5][BUCKET_BITS], source[6][BUCKET_BITS],
-                                                  source[7][BUCKET_BITS]};
+      advance_occupied[w] <= claim_occupied[w] || |{claim[w][1][BUCKET_BITS], claim[w][2][BUCKET_BITS], claim[w][3][BUCKET_BITS],
+                                                     claim[w][4][BUCKET_BITS], claim[w][5][BUCKET_BITS], claim[w][6][BUCKET_BITS],
+                                                     claim[w][7][BUCKET_BITS]};
     end
   end
 
-  // Second stage: move. A first stage taken before a move of the wheel, or
-  // before a commit into it in the last cycle, is not used.
+  // Third stage: move. Claims taken before a move of the wheel in the last
+  // two cycles, or before a commit into it in those cycles, are not used.
+  logic [3:0] moved_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved_before <= '0;
+    end
+    else begin
+      moved_before <= current_moved;
+    end
+  end
+
   logic [3:0][ABS_W-1:0] current_next;
   logic [3:0]            current_update;
 
@@ -376,9 +424,10 @@ module shp_bank_ctrl
     logic hold;
 
     for (int w = 0; w < 4; w++) begin
-      hold = !initialized || backend_file_hold || current_moved[w]
+      hold = !initialized || backend_file_hold || current_moved[w] || moved_before[w]
           || (drain_active && drain_wheel == 2'(w))
-          || (recent_valid[0] && recent_wheel[0] == 2'(w));
+          || (recent_valid[0] && recent_wheel[0] == 2'(w))
+          || (recent_valid[1] && recent_wheel[1] == 2'(w));
 
       current_next[w]   = current_abs[w];
       current_update[w] = 1'b0;
@@ -396,9 +445,6 @@ module shp_bank_ctrl
       end
     end
   end
-
-  logic [1:0][ABS_W-1:0]    fine_current;
-  logic [1:0][COARSE_W-1:0] coarse_current;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1217,7 +1263,7 @@ module shp_bank_ctrl
   assign backend_head_read = backend_state == BACKEND_DECIDE && !target_draining && !target_claimed && !target_candidate
                           && target_occupied && !(cand_head_read_valid && cand_head_read_wheel == target_wheel);
 
-  assign backend_file_hold = backend_state == BACKEND_TARGET || backend_state == BACKEND_DECIDE
+  assign backend_file_hold = backend_state == BACKEND_TARGET || backend_state == BACKEND_PROBE || backend_state == BACKEND_DECIDE
                           || (backend_state == BACKEND_COMMIT && filing_head.file);
 
   // Checks repeated in the commit cycle, since the candidate can have moved
@@ -1256,7 +1302,11 @@ module shp_bank_ctrl
         // A current bucket that moved at the end of the compare cycle
         // makes the compare stale
         BACKEND_TARGET: begin
-          backend_state <= |current_moved ? BACKEND_COMPUTE : BACKEND_DECIDE;
+          backend_state <= |current_moved ? BACKEND_COMPUTE : BACKEND_PROBE;
+        end
+        // The wheels read the target's group word
+        BACKEND_PROBE: begin
+          backend_state <= BACKEND_DECIDE;
         end
         BACKEND_DECIDE: begin
           if (target_draining) begin

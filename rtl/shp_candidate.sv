@@ -594,8 +594,25 @@ module shp_candidate
   logic [BUCKET_BITS-1:0] load_bucket;
   logic [BUCKET_BITS-1:0] data_offset;
 
+  // The order of the newer insertion and the pick is taken in cycle 7,
+  // from the insertion that cycle 8 will hold. A current bucket never
+  // passes either of them, so the order still holds in cycle 8.
+  logic [BUCKET_BITS-1:0] read_offset;
+  logic                   newer_first;
+
+  assign read_offset = read_pick_bucket - current_bucket[read_pick_wheel];
+
+  always_ff @(posedge clk) begin
+    if (newer_capture && !data_valid) begin
+      newer_first <= key_before(commit_wheel, commit_offset, read_pick_wheel, read_offset);
+    end
+    else begin
+      newer_first <= newer_held && !data_valid && !trigger && key_before(newer_held_wheel, newer_offset, read_pick_wheel, read_offset);
+    end
+  end
+
   assign data_offset = data_pick_bucket - current_bucket[data_pick_wheel];
-  assign use_newer   = data_pick_valid && newer_held && key_before(newer_held_wheel, newer_offset, data_pick_wheel, data_offset);
+  assign use_newer   = data_pick_valid && newer_first;
   assign load        = data_pick_valid;
   assign load_entry  = use_newer ? newer_entry : data_entry;
   assign load_tunnel = use_newer ? newer_tunnel : data_pick_tunnel;
@@ -773,6 +790,9 @@ module shp_candidate
 
   // A drained bucket never becomes the candidate's
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                  data_pick_valid |-> use_newer == (newer_held && key_before(newer_held_wheel, newer_offset, data_pick_wheel, data_offset)));
 
   // Grants come only for a presented candidate
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_q |-> loaded && !present_pending);

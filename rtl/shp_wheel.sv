@@ -84,10 +84,6 @@ module shp_wheel #(
   // Requests arrive registered, one cycle after their decision, to keep the
   // filing and pop decisions off the bitmap. The probes see a request as
   // already done.
-  function automatic logic occupied_now(input logic [BUCKETS-1:0] bits, input logic [BUCKET_BITS-1:0] bucket,
-                                        input logic set_hit, input logic pop_hit, input logic drain_hit);
-    occupied_now = (bits[bucket] || set_hit) && !pop_hit && !drain_hit;
-  endfunction
 
   // ==========================================================================
   // Bitmap and summary
@@ -121,10 +117,6 @@ module shp_wheel #(
     end
   end
 
-  assign target_occupied  = occupied_now(bitmap, target_bucket,
-                                         set_request && set_request_bucket == target_bucket,
-                                         pop_request && pop_request_bucket == target_bucket,
-                                         drain_request && drain_request_bucket == target_bucket);
   // The current bucket's bit is read a cycle early, then brought up to date
   // with the requests of that cycle. A bucket that has just moved is not
   // known yet and reads as empty.
@@ -155,6 +147,22 @@ module shp_wheel #(
                                && !(pop_request && pop_request_bucket == current_bucket)
                                && !(drain_request && drain_request_bucket == current_bucket));
   assign empty            = ~|summary;
+
+  // The target's group word is registered and its bit picked a cycle later,
+  // so the target bucket must hold for one cycle before the probe is read.
+  logic [31:0] target_word;
+  logic        target_before_now;
+
+  always_ff @(posedge clk) begin
+    target_word <= bitmap[32*target_bucket[BUCKET_BITS-1:5] +: 32];
+  end
+
+  assign target_before_now = (last_set && last_set_bucket == target_bucket)
+                          || (target_word[target_bucket[4:0]] && !(last_pop && last_pop_bucket == target_bucket)
+                              && !(last_drain && last_drain_bucket == target_bucket));
+  assign target_occupied   = (target_before_now || (set_request && set_request_bucket == target_bucket))
+                          && !(pop_request && pop_request_bucket == target_bucket)
+                          && !(drain_request && drain_request_bucket == target_bucket);
 
   // ==========================================================================
   // Search, first stage
