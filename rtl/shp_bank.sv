@@ -157,6 +157,7 @@ module shp_bank
   logic [3:0][BUCKET_BITS-1:0] wheel_target_bucket;
   logic [3:0]                  wheel_target_occupied;
   logic [3:0][BUCKET_BITS-1:0] current_bucket;
+  logic [3:0][BUCKET_BITS-1:0] wheel_current_bucket;
   logic [3:0]                  current_moved;
   logic [3:0]                  wheel_current_occupied;
   logic [3:0]                  wheel_empty;
@@ -175,35 +176,7 @@ module shp_bank
   logic [BUCKET_BITS-1:0] bitmap_clear_bucket;
   logic [1:0]             drain_wheel;
   logic [BUCKET_BITS-1:0] drain_bucket;
-
-  // Bitmap updates, registered with a copy of each bucket for every wheel,
-  // because one copy would drive the decoders of all four bitmaps
-  logic [BUCKET_BITS-1:0]      commit_bucket;
-  logic [3:0]                  set_request;
-  logic [3:0][BUCKET_BITS-1:0] set_request_bucket;
-  logic [3:0]                  pop_request;
-  logic [3:0][BUCKET_BITS-1:0] pop_request_bucket;
-  logic [3:0]                  drain_request;
-  logic [3:0][BUCKET_BITS-1:0] drain_request_bucket;
-
-  always_ff @(posedge clk) begin
-    if (!bank_rst_n) begin
-      set_request   <= '0;
-      pop_request   <= '0;
-      drain_request <= '0;
-    end
-    else begin
-      set_request   <= wheel_set_valid;
-      pop_request   <= wheel_pop_clear_valid;
-      drain_request <= wheel_drain_clear_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    set_request_bucket   <= {4{commit_bucket}};
-    pop_request_bucket   <= {4{bitmap_clear_bucket}};
-    drain_request_bucket <= {4{drain_bucket}};
-  end
+  logic [BUCKET_BITS-1:0] commit_bucket;
 
   // Wheels in order: scheduling fine, scheduling coarse, shaping fine,
   // shaping coarse
@@ -215,15 +188,15 @@ module shp_bank
     ) u_wheel (
       .clk                  (clk),
       .rst_n                (wheel_rst_n[w]),
-      .set_request          (set_request[w]),
-      .set_request_bucket   (set_request_bucket[w]),
-      .pop_request          (pop_request[w]),
-      .pop_request_bucket   (pop_request_bucket[w]),
-      .drain_request        (drain_request[w]),
-      .drain_request_bucket (drain_request_bucket[w]),
+      .set_valid            (wheel_set_valid[w]),
+      .set_bucket           (commit_bucket),
+      .pop_valid            (wheel_pop_clear_valid[w]),
+      .pop_bucket           (bitmap_clear_bucket),
+      .drain_valid          (wheel_drain_clear_valid[w]),
+      .drain_bucket         (drain_bucket),
       .target_bucket        (wheel_target_bucket[w]),
       .target_occupied      (wheel_target_occupied[w]),
-      .current_bucket       (current_bucket[w]),
+      .current_bucket       (wheel_current_bucket[w]),
       .current_moved        (current_moved[w]),
       .current_occupied     (wheel_current_occupied[w]),
       .empty                (wheel_empty[w]),
@@ -401,6 +374,7 @@ module shp_bank
     .table_read_tunnel   (cand_table_read_tunnel),
     .table_read_entry    (cand_read_entry),
     .current_bucket      (current_bucket),
+    .current_moved       (current_moved),
     .wheel_empty         (wheel_empty),
     .search_valid        (wheel_result_valid),
     .search_found        (wheel_found),
@@ -487,6 +461,7 @@ module shp_bank
     .head_read_lane          (head_read_lane),
     .cand_read_entry         (cand_read_entry),
     .current_bucket          (current_bucket),
+    .wheel_current_bucket    (wheel_current_bucket),
     .current_moved           (current_moved),
     .drain_needed            (drain_needed),
     .drain_active            (drain_active),

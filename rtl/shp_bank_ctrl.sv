@@ -65,6 +65,7 @@ module shp_bank_ctrl
   output logic [3:0][INDEX_W-1:0]     head_read_lane,
   output table_entry_t                cand_read_entry,
   output logic [3:0][BUCKET_BITS-1:0] current_bucket,
+  output logic [3:0][BUCKET_BITS-1:0] wheel_current_bucket,
   output logic [3:0]                  current_moved,
   output logic [3:0]                  drain_needed,
   output logic                        drain_active,
@@ -267,8 +268,10 @@ module shp_bank_ctrl
   assign wheel_mask[WHEEL_DC] = ABS_W'({COARSE_W{1'b1}});
   assign wheel_mask[WHEEL_SC] = ABS_W'({COARSE_W{1'b1}});
 
+  logic [3:0][BUCKET_BITS-1:0] current_low;
+
   for (genvar w = 0; w < 4; w++) begin : g_current
-    assign current_bucket[w] = current_abs[w][BUCKET_BITS-1:0];
+    assign current_low[w] = current_abs[w][BUCKET_BITS-1:0];
   end
 
   logic [1:0][ABS_W-1:0]    fine_current;
@@ -351,53 +354,64 @@ module shp_bank_ctrl
 
   // First stage: every occupied or claimed bucket of each wheel, as an
   // offset from its current bucket
+  logic [3:0][BUCKET_BITS-1:0]    claim_current;
   logic [3:0][7:0][BUCKET_BITS:0] claim;
   logic [3:0]                     claim_searched;
   logic [3:0]                     claim_occupied;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
-      claim[w][0] <= {!(anchor_valid && anchor_wheel == 2'(w)) && wheel_found[w] && wheel_found_start[w] == current_bucket[w],
-                      BUCKET_BITS'(wheel_found_bucket[w] - current_bucket[w])};
-      claim[w][1] <= {cand_loaded && cand_wheel == 2'(w), BUCKET_BITS'(cand_bucket - current_bucket[w])};
-      claim[w][2] <= {pick_valid && pick_wheel == 2'(w), BUCKET_BITS'(pick_bucket - current_bucket[w])};
-      claim[w][3] <= {newer_valid && newer_wheel == 2'(w), BUCKET_BITS'(newer_bucket - current_bucket[w])};
+      claim[w][0] <= {!(anchor_valid && anchor_wheel == 2'(w)) && wheel_found[w] && wheel_found_start[w] == claim_current[w],
+                      BUCKET_BITS'(wheel_found_bucket[w] - claim_current[w])};
+      claim[w][1] <= {cand_loaded && cand_wheel == 2'(w), BUCKET_BITS'(cand_bucket - claim_current[w])};
+      claim[w][2] <= {pick_valid && pick_wheel == 2'(w), BUCKET_BITS'(pick_bucket - claim_current[w])};
+      claim[w][3] <= {newer_valid && newer_wheel == 2'(w), BUCKET_BITS'(newer_bucket - claim_current[w])};
       for (int i = 0; i < 3; i++) begin
-        claim[w][4+i] <= {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w])};
+        claim[w][4+i] <= {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - claim_current[w])};
       end
-      claim[w][7] <= {cand_loaded && cand_stale && cand_stale_wheel == 2'(w), BUCKET_BITS'(cand_stale_bucket - current_bucket[w])};
+      claim[w][7] <= {cand_loaded && cand_stale && cand_stale_wheel == 2'(w), BUCKET_BITS'(cand_stale_bucket - claim_current[w])};
 
       // Without a search result from the current bucket the nearest claim
       // may lie beyond an occupied bucket, so the wheel waits for one
-      claim_searched[w] <= (wheel_result_valid[w] && wheel_found_start[w] == current_bucket[w]) || (anchor_valid && anchor_wheel == 2'(w));
+      claim_searched[w] <= (wheel_result_valid[w] && wheel_found_start[w] == claim_current[w]) || (anchor_valid && anchor_wheel == 2'(w));
       claim_occupied[w] <= !wheel_empty[w];
     end
   end
 
-  // Second stage: the nearest claim
+  // Second stage: the nearest claim. Every pair of claims is compared at
+  // once and the claim that no other precedes is selected, which is two
+  // levels shallower than a tree of nearer-of-two steps. Ties go to the
+  // lower claim, so exactly one is selected.
   logic [3:0]                  advance_known;
   logic [3:0][BUCKET_BITS-1:0] advance_offset;
   logic [3:0]                  advance_occupied;
 
-  // Nearest of two offsets, so the eight claims reduce as a tree
-  function automatic logic [BUCKET_BITS:0] nearer(input logic [BUCKET_BITS:0] a, input logic [BUCKET_BITS:0] b);
-    if (!a[BUCKET_BITS] || (b[BUCKET_BITS] && b[BUCKET_BITS-1:0] < a[BUCKET_BITS-1:0])) begin
-      nearer = b;
-    end
-    else begin
-      nearer = a;
-    end
-  endfunction
-
   always_ff @(posedge clk) begin
-    logic [BUCKET_BITS:0] nearest;
+    logic [7:0][7:0]        later;
+    logic [7:0]             nearest;
+    logic [BUCKET_BITS-1:0] offset;
 
     for (int w = 0; w < 4; w++) begin
-      nearest = nearer(nearer(nearer(claim[w][0], claim[w][1]), nearer(claim[w][2], claim[w][3])),
-                       nearer(nearer(claim[w][4], claim[w][5]), nearer(claim[w][6], claim[w][7])));
+      for (int i = 0; i < 8; i++) begin
+        for (int j = i + 1; j < 8; j++) begin
+          later[i][j] = claim[w][j][BUCKET_BITS-1:0] < claim[w][i][BUCKET_BITS-1:0];
+        end
+      end
 
-      advance_known[w]    <= nearest[BUCKET_BITS] && claim_searched[w];
-      advance_offset[w]   <= nearest[BUCKET_BITS-1:0];
+      offset = '0;
+      for (int i = 0; i < 8; i++) begin
+        nearest[i] = claim[w][i][BUCKET_BITS];
+        for (int j = 0; j < i; j++) begin
+          nearest[i] = nearest[i] && !(claim[w][j][BUCKET_BITS] && !later[j][i]);
+        end
+        for (int j = i + 1; j < 8; j++) begin
+          nearest[i] = nearest[i] && !(claim[w][j][BUCKET_BITS] && later[i][j]);
+        end
+        offset = offset | ({BUCKET_BITS{nearest[i]}} & claim[w][i][BUCKET_BITS-1:0]);
+      end
+
+      advance_known[w]    <= |nearest && claim_searched[w];
+      advance_offset[w]   <= offset;
       advance_occupied[w] <= claim_occupied[w] || |{claim[w][1][BUCKET_BITS], claim[w][2][BUCKET_BITS], claim[w][3][BUCKET_BITS],
                                                      claim[w][4][BUCKET_BITS], claim[w][5][BUCKET_BITS], claim[w][6][BUCKET_BITS],
                                                      claim[w][7][BUCKET_BITS]};
@@ -420,37 +434,50 @@ module shp_bank_ctrl
   logic [3:0][ABS_W-1:0] current_next;
   logic [3:0]            current_update;
 
+  // A move is flagged from the distance and the offset rather than by
+  // comparing the next bucket, to keep the adder off the flag. The distance
+  // is exact here, because a wheel that moved in this cycle is held.
   always_comb begin
     logic hold;
+    logic distance_nonzero;
 
     for (int w = 0; w < 4; w++) begin
       hold = !initialized || backend_file_hold || current_moved[w] || moved_before[w]
           || (drain_active && drain_wheel == 2'(w))
           || (recent_valid[0] && recent_wheel[0] == 2'(w))
           || (recent_valid[1] && recent_wheel[1] == 2'(w));
+      distance_nonzero = |distance[w];
 
       current_next[w]   = current_abs[w];
       current_update[w] = 1'b0;
       if (!hold) begin
         if (!advance_occupied[w]) begin
-          current_next[w] = distance_bound[w];
+          current_next[w]   = distance_bound[w];
+          current_update[w] = distance_nonzero;
         end
         else if (advance_known[w] && ABS_W'(advance_offset[w]) <= distance[w]) begin
-          current_next[w] = (current_abs[w] + ABS_W'(advance_offset[w])) & wheel_mask[w];
+          current_next[w]   = (current_abs[w] + ABS_W'(advance_offset[w])) & wheel_mask[w];
+          current_update[w] = |advance_offset[w];
         end
         else if (advance_known[w]) begin
-          current_next[w] = distance_bound[w];
+          current_next[w]   = distance_bound[w];
+          current_update[w] = distance_nonzero;
         end
-        current_update[w] = current_next[w] != current_abs[w];
       end
     end
   end
 
+  // The low bits are copied for the claims, the candidate and the wheels,
+  // because one register would drive all of their subtractors and
+  // multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fine_current   <= '0;
-      coarse_current <= '0;
-      current_moved  <= '0;
+      fine_current         <= '0;
+      coarse_current       <= '0;
+      current_moved        <= '0;
+      claim_current        <= '0;
+      current_bucket       <= '0;
+      wheel_current_bucket <= '0;
     end
     else begin
       fine_current[0]   <= current_next[WHEEL_DF];
@@ -458,6 +485,11 @@ module shp_bank_ctrl
       coarse_current[0] <= current_next[WHEEL_DC][COARSE_W-1:0];
       coarse_current[1] <= current_next[WHEEL_SC][COARSE_W-1:0];
       current_moved     <= current_update;
+      for (int w = 0; w < 4; w++) begin
+        claim_current[w]        <= current_next[w][BUCKET_BITS-1:0];
+        current_bucket[w]       <= current_next[w][BUCKET_BITS-1:0];
+        wheel_current_bucket[w] <= current_next[w][BUCKET_BITS-1:0];
+      end
     end
   end
 
@@ -473,7 +505,7 @@ module shp_bank_ctrl
   // The candidate's wheel searches from the bucket after the candidate, so
   // the next occupied bucket is ready before a grant can arrive.
   for (genvar w = 0; w < 4; w++) begin : g_search
-    assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1 : current_bucket[w];
+    assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1 : current_low[w];
   end
 
   // ==========================================================================
@@ -516,11 +548,11 @@ module shp_bank_ctrl
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      drain_on_candidate[w] = cand_loaded && cand_wheel == 2'(w) && cand_bucket == current_bucket[w];
+      drain_on_candidate[w] = cand_loaded && cand_wheel == 2'(w) && cand_bucket == current_low[w];
       drain_claimed[w]      = drain_on_candidate[w]
-                           || (cand_loaded && cand_stale && cand_stale_wheel == 2'(w) && cand_stale_bucket == current_bucket[w])
-                           || (pick_valid && pick_wheel == 2'(w) && pick_bucket == current_bucket[w])
-                           || (newer_valid && newer_wheel == 2'(w) && newer_bucket == current_bucket[w]);
+                           || (cand_loaded && cand_stale && cand_stale_wheel == 2'(w) && cand_stale_bucket == current_low[w])
+                           || (pick_valid && pick_wheel == 2'(w) && pick_bucket == current_low[w])
+                           || (newer_valid && newer_wheel == 2'(w) && newer_bucket == current_low[w]);
       drain_startable[w]    = initialized && drain_needed[w] && !drain_claimed[w] && !current_moved[w]
                            && !(backend_file_hold && (backend_state == BACKEND_TARGET || target_wheel == 2'(w)));
     end
@@ -575,7 +607,7 @@ module shp_bank_ctrl
   always_ff @(posedge clk) begin
     if (drain_state == DRAIN_IDLE) begin
       drain_wheel  <= drain_startable[WHEEL_SF] ? WHEEL_SF : drain_startable[WHEEL_DC] ? WHEEL_DC : WHEEL_SC;
-      drain_bucket <= drain_startable[WHEEL_SF] ? current_bucket[WHEEL_SF] : drain_startable[WHEEL_DC] ? current_bucket[WHEEL_DC] : current_bucket[WHEEL_SC];
+      drain_bucket <= drain_startable[WHEEL_SF] ? current_low[WHEEL_SF] : drain_startable[WHEEL_DC] ? current_low[WHEEL_DC] : current_low[WHEEL_SC];
     end
     if (drain_state == DRAIN_HEAD_WAIT) begin
       drain_tunnel <= head_read_lane[drain_wheel];
@@ -1210,7 +1242,7 @@ module shp_bank_ctrl
   always_comb begin
     if (filed_before) begin
       target_wheel_next  = fine_wheel;
-      target_bucket_next = current_bucket[fine_wheel];
+      target_bucket_next = current_low[fine_wheel];
     end
     else if (filed_within) begin
       target_wheel_next  = fine_wheel;
@@ -1222,7 +1254,7 @@ module shp_bank_ctrl
     end
     else begin
       target_wheel_next  = coarse_wheel;
-      target_bucket_next = current_bucket[coarse_wheel] - 1'b1;
+      target_bucket_next = current_low[coarse_wheel] - 1'b1;
     end
   end
 
@@ -1450,6 +1482,7 @@ module shp_bank_ctrl
   // ==========================================================================
 
   logic [3:0][1:0][3:0]        lane_write;
+  logic [7:0][INDEX_W-1:0]     head_value;
   logic [3:0]                  head_read_any;
   logic [3:0][BUCKET_BITS-1:0] head_read_bucket;
   logic [3:0][2:0]             head_last_read;
@@ -1461,7 +1494,6 @@ module shp_bank_ctrl
     logic                   cand_write;
     logic                   backend_write;
     logic [BUCKET_BITS-1:0] write_bucket;
-    logic [INDEX_W-1:0]     write_value;
 
     drain_head_grant = 1'b0;
     for (int w = 0; w < 4; w++) begin
@@ -1477,17 +1509,27 @@ module shp_bank_ctrl
       cand_write    = cand_head_write_valid && cand_head_write_wheel == 2'(w);
       backend_write = commit_now && insert_class != CLASS_BEHIND && target_wheel == 2'(w);
       write_bucket  = cand_write ? cand_head_write_bucket : target_bucket;
-      write_value   = cand_write ? cand_head_write_data : filing_head.tunnel;
 
       for (int k = 0; k < 2; k++) begin
         head_read_enable[2*w+k]   = head_read_any[w] && head_read_bucket[w][0] == 1'(k);
         head_read_address[2*w+k]  = 7'(head_read_bucket[w][BUCKET_BITS-1:3]);
         head_write_enable[2*w+k]  = (cand_write || backend_write) && write_bucket[0] == 1'(k);
         head_write_address[2*w+k] = 7'(write_bucket[BUCKET_BITS-1:3]);
-        head_write_data[2*w+k]    = {4{6'd0, write_value}};
+        head_write_data[2*w+k]    = {4{6'd0, head_value[2*w+k]}};
         for (int lane = 0; lane < 4; lane++) begin
           head_write_mask[2*w+k][16*lane +: 16] = {16{lane_write[w][k][lane]}};
         end
+      end
+    end
+  end
+
+  // The value of the next head write is taken a cycle ahead too, into one
+  // register for each macro. A filing commit's tunnel is already in
+  // filing_head in the cycle before it.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < 2; k++) begin
+        head_value[2*w+k] <= (cand_head_write_next && cand_wheel == 2'(w)) ? cand_link : filing_head.tunnel;
       end
     end
   end
@@ -1591,7 +1633,7 @@ module shp_bank_ctrl
   logic [BUCKET_BITS-1:0] shaping_coarse_offset;
   logic [COARSE_W-1:0]    shaping_coarse_first;
 
-  assign shaping_coarse_offset = wheel_found_bucket[WHEEL_SC] - current_bucket[WHEEL_SC];
+  assign shaping_coarse_offset = wheel_found_bucket[WHEEL_SC] - current_low[WHEEL_SC];
   assign shaping_coarse_first  = current_abs[WHEEL_SC][COARSE_W-1:0] + COARSE_W'(shaping_coarse_offset);
 
   always_ff @(posedge clk) begin
@@ -1612,7 +1654,7 @@ module shp_bank_ctrl
     else if (!wheel_empty[WHEEL_SF]) begin
       shape_start <= {current_abs[WHEEL_SF], {FINE_SHIFT{1'b0}}};
     end
-    else if (wheel_found[WHEEL_SC] && wheel_found_start[WHEEL_SC] == current_bucket[WHEEL_SC]) begin
+    else if (wheel_found[WHEEL_SC] && wheel_found_start[WHEEL_SC] == current_low[WHEEL_SC]) begin
       shape_start <= {shaping_coarse_first, {COARSE_SHIFT{1'b0}}};
     end
     else begin
@@ -1626,7 +1668,12 @@ module shp_bank_ctrl
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_now |-> !target_draining);
 
-  // Every head write finds its lane decoded
+  // The move flag agrees with the bucket it moves to
+  for (genvar w = 0; w < 4; w++) begin : g_move_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) current_update[w] == (current_next[w] != current_abs[w]));
+  end
+
+  // Every head write finds its lane and value ready
   for (genvar w = 0; w < 4; w++) begin : g_lane_check
     logic       writing;
     logic [1:0] lane;
@@ -1636,6 +1683,12 @@ module shp_bank_ctrl
     assign lane    = (cand_head_write_valid && cand_head_write_wheel == 2'(w)) ? cand_head_write_bucket[2:1] : target_bucket[2:1];
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> lane_write[w][0] == 4'b0001 << lane && lane_write[w][1] == 4'b0001 << lane);
+
+    logic [INDEX_W-1:0] value;
+
+    assign value = (cand_head_write_valid && cand_head_write_wheel == 2'(w)) ? cand_head_write_data : filing_head.tunnel;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> head_value[2*w] == value && head_value[2*w+1] == value);
   end
 
   // A tunnel on its way into the candidate register is never being filed

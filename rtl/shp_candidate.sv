@@ -70,6 +70,7 @@ module shp_candidate
   input  table_entry_t                table_read_entry,
 
   input  logic [3:0][BUCKET_BITS-1:0] current_bucket,
+  input  logic [3:0]                  current_moved,
   input  logic [3:0]                  wheel_empty,
   input  logic [3:0]                  search_valid,
   input  logic [3:0]                  search_found,
@@ -167,21 +168,27 @@ module shp_candidate
   // the candidate there is no lookahead, since a recent commit alone could
   // lie beyond an occupied bucket. Offsets count from the bucket after the
   // candidate, and buckets are kept whole so that the pick needs no adder.
-  // Nearest of two {valid, offset, bucket} entries
-  localparam int ENTRY_W = 2 * BUCKET_BITS + 1;
-
-  function automatic logic [ENTRY_W-1:0] nearer(input logic [ENTRY_W-1:0] a, input logic [ENTRY_W-1:0] b);
-    if (!a[ENTRY_W-1] || (b[ENTRY_W-1] && b[ENTRY_W-2 -: BUCKET_BITS] < a[ENTRY_W-2 -: BUCKET_BITS])) begin
-      nearer = b;
-    end
-    else begin
-      nearer = a;
-    end
-  endfunction
-
   logic [BUCKET_BITS-1:0] after_candidate;
 
   assign after_candidate = register_bucket + 1'b1;
+
+  // Offsets of the recent commits are taken a cycle early, from the bucket
+  // that each will hold in the next cycle. After a load they are a cycle
+  // stale, and so is everything that is marked complete then.
+  logic [3:0][BUCKET_BITS-1:0] recent_next_bucket;
+  logic [3:0][1:0]             recent_next_wheel;
+  logic [3:0]                  recent_ahead_match;
+  logic [3:0][BUCKET_BITS-1:0] recent_ahead_offset;
+
+  assign recent_next_bucket = {recent_bucket[2:0], commit_bucket};
+  assign recent_next_wheel  = {recent_wheel[2:0], commit_wheel};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      recent_ahead_match[i]  <= recent_next_wheel[i] == register_wheel && recent_next_bucket[i] != register_bucket;
+      recent_ahead_offset[i] <= recent_next_bucket[i] + ~register_bucket;
+    end
+  end
 
   // Search result of the candidate wheel
   logic                   result_complete;
@@ -200,25 +207,50 @@ module shp_candidate
     result_offset   <= search_bucket[register_wheel] - after_candidate;
   end
 
-  // Nearest of the result and the commits of the four cycles before
+  // Nearest of the result and the commits of the four cycles before. Every
+  // pair is compared at once, and ties go to the lower entry.
   logic                   ahead_complete;
   logic                   ahead_valid;
   logic [BUCKET_BITS-1:0] ahead_bucket;
   logic [BUCKET_BITS-1:0] ahead_offset;
 
   always_ff @(posedge clk) begin
-    logic [4:0][ENTRY_W-1:0] source;
-    logic [ENTRY_W-1:0]      nearest;
+    logic [4:0]                  valid;
+    logic [4:0][BUCKET_BITS-1:0] offset;
+    logic [4:0][BUCKET_BITS-1:0] bucket;
+    logic [4:0]                  nearest;
+    logic [BUCKET_BITS-1:0]      nearest_offset;
+    logic [BUCKET_BITS-1:0]      nearest_bucket;
 
-    source[0] = {result_found, result_offset, result_bucket};
+    valid[0]  = result_found;
+    offset[0] = result_offset;
+    bucket[0] = result_bucket;
     for (int i = 0; i < 4; i++) begin
-      source[1+i] = {recent_valid[i] && recent_wheel[i] == register_wheel && recent_bucket[i] != register_bucket,
-                     BUCKET_BITS'(recent_bucket[i] - after_candidate), recent_bucket[i]};
+      valid[1+i]  = recent_valid[i] && recent_ahead_match[i];
+      offset[1+i] = recent_ahead_offset[i];
+      bucket[1+i] = recent_bucket[i];
     end
-    nearest = nearer(nearer(nearer(source[0], source[1]), nearer(source[2], source[3])), source[4]);
+
+    nearest_offset = '0;
+    nearest_bucket = '0;
+    for (int i = 0; i < 5; i++) begin
+      nearest[i] = valid[i];
+      for (int j = 0; j < 5; j++) begin
+        if (j < i) begin
+          nearest[i] = nearest[i] && !(valid[j] && offset[j] <= offset[i]);
+        end
+        else if (j > i) begin
+          nearest[i] = nearest[i] && !(valid[j] && offset[j] < offset[i]);
+        end
+      end
+      nearest_offset = nearest_offset | ({BUCKET_BITS{nearest[i]}} & offset[i]);
+      nearest_bucket = nearest_bucket | ({BUCKET_BITS{nearest[i]}} & bucket[i]);
+    end
 
     ahead_complete <= result_complete && !load;
-    {ahead_valid, ahead_offset, ahead_bucket} <= nearest;
+    ahead_valid    <= |valid;
+    ahead_offset   <= nearest_offset;
+    ahead_bucket   <= nearest_bucket;
   end
 
   // The commit of the last cycle is added where the lookahead is used
@@ -226,8 +258,7 @@ module shp_candidate
   logic [BUCKET_BITS-1:0] lookahead_bucket;
   logic                   last_commit_nearer;
 
-  assign last_commit_nearer = recent_valid[0] && recent_wheel[0] == register_wheel && recent_bucket[0] != register_bucket
-                           && (!ahead_valid || BUCKET_BITS'(recent_bucket[0] - after_candidate) < ahead_offset);
+  assign last_commit_nearer = recent_valid[0] && recent_ahead_match[0] && (!ahead_valid || recent_ahead_offset[0] < ahead_offset);
   assign lookahead_valid    = ahead_complete && (ahead_valid || last_commit_nearer);
   assign lookahead_bucket   = last_commit_nearer ? recent_bucket[0] : ahead_bucket;
 
@@ -240,22 +271,63 @@ module shp_candidate
   logic [2:0]                  first_ahead_complete;
   logic [2:0]                  first_ahead_valid;
   logic [2:0][BUCKET_BITS-1:0] first_ahead_bucket;
+  logic [2:0][BUCKET_BITS-1:0] first_ahead_offset;
   logic [2:0]                  occupied;
+
+  // The recent commits' offsets from the current buckets are taken a cycle
+  // early as well. A wheel whose current bucket has just moved gives no
+  // result in that cycle, since its offsets would mix two current buckets.
+  logic [2:0][2:0]                  first_recent_match;
+  logic [2:0][2:0][BUCKET_BITS-1:0] first_recent_offset;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 3; w++) begin
+      for (int i = 0; i < 3; i++) begin
+        first_recent_match[w][i]  <= recent_next_wheel[i] == 2'(w);
+        first_recent_offset[w][i] <= recent_next_bucket[i] - current_bucket[w];
+      end
+    end
+  end
 
   // Taken a cycle ahead like the lookahead, from the current buckets
   always_ff @(posedge clk) begin
-    logic [3:0][ENTRY_W-1:0] source;
-    logic [ENTRY_W-1:0]      nearest;
+    logic [3:0]                  valid;
+    logic [3:0][BUCKET_BITS-1:0] offset;
+    logic [3:0][BUCKET_BITS-1:0] bucket;
+    logic [3:0]                  nearest;
+    logic [BUCKET_BITS-1:0]      nearest_offset;
+    logic [BUCKET_BITS-1:0]      nearest_bucket;
 
     for (int w = 0; w < 3; w++) begin
-      source[0] = {search_found[w], BUCKET_BITS'(search_bucket[w] - current_bucket[w]), search_bucket[w]};
+      valid[0]  = search_found[w];
+      offset[0] = search_bucket[w] - current_bucket[w];
+      bucket[0] = search_bucket[w];
       for (int i = 0; i < 3; i++) begin
-        source[1+i] = {recent_valid[i] && recent_wheel[i] == 2'(w), BUCKET_BITS'(recent_bucket[i] - current_bucket[w]), recent_bucket[i]};
+        valid[1+i]  = recent_valid[i] && first_recent_match[w][i];
+        offset[1+i] = first_recent_offset[w][i];
+        bucket[1+i] = recent_bucket[i];
       end
-      nearest                 = nearer(nearer(source[0], source[1]), nearer(source[2], source[3]));
-      first_ahead_complete[w] <= search_valid[w] && search_start[w] == current_bucket[w];
-      first_ahead_valid[w]    <= nearest[ENTRY_W-1];
-      first_ahead_bucket[w]   <= nearest[BUCKET_BITS-1:0];
+
+      nearest_offset = '0;
+      nearest_bucket = '0;
+      for (int i = 0; i < 4; i++) begin
+        nearest[i] = valid[i];
+        for (int j = 0; j < 4; j++) begin
+          if (j < i) begin
+            nearest[i] = nearest[i] && !(valid[j] && offset[j] <= offset[i]);
+          end
+          else if (j > i) begin
+            nearest[i] = nearest[i] && !(valid[j] && offset[j] < offset[i]);
+          end
+        end
+        nearest_offset = nearest_offset | ({BUCKET_BITS{nearest[i]}} & offset[i]);
+        nearest_bucket = nearest_bucket | ({BUCKET_BITS{nearest[i]}} & bucket[i]);
+      end
+
+      first_ahead_complete[w] <= search_valid[w] && search_start[w] == current_bucket[w] && !current_moved[w];
+      first_ahead_valid[w]    <= |valid;
+      first_ahead_offset[w]   <= nearest_offset;
+      first_ahead_bucket[w]   <= nearest_bucket;
     end
   end
 
@@ -263,9 +335,8 @@ module shp_candidate
     logic last_nearer;
 
     for (int w = 0; w < 3; w++) begin
-      last_nearer     = recent_valid[0] && recent_wheel[0] == 2'(w)
-                     && (!first_ahead_valid[w]
-                         || BUCKET_BITS'(recent_bucket[0] - current_bucket[w]) < BUCKET_BITS'(first_ahead_bucket[w] - current_bucket[w]));
+      last_nearer     = recent_valid[0] && first_recent_match[w][0]
+                     && (!first_ahead_valid[w] || first_recent_offset[w][0] < first_ahead_offset[w]);
       first_valid[w]  = first_ahead_complete[w] && (first_ahead_valid[w] || last_nearer);
       first_bucket[w] = last_nearer ? recent_bucket[0] : first_ahead_bucket[w];
     end

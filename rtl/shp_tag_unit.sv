@@ -25,8 +25,9 @@ module shp_tag_unit
   logic                 stage1_valid;
   logic [1:0]           stage1_rule;
   logic [TAG_W-1:0]     stage1_stored_finish;
-  logic [LEN_W-1:0]     stage1_length;
-  logic [WEIGHT_W-1:0]  stage1_weight;
+  logic [35:0]          stage1_sum_row;
+  logic [35:0]          stage1_carry_row;
+  logic                 stage1_overflow;
   logic [TAG_W-1:0]     stage1_vt;
   logic [CONTEXT_W-1:0] stage1_context;
 
@@ -59,14 +60,27 @@ module shp_tag_unit
   end
 
   // ==========================================================================
-  // Stage 1: operands and virtual time
+  // Stage 1: product rows
   // ==========================================================================
+
+  logic [35:0] product_sum_row;
+  logic [35:0] product_carry_row;
+  logic        product_overflow;
+
+  shp_booth_mul u_product (
+    .length    (in_length),
+    .weight    (in_weight),
+    .sum_row   (product_sum_row),
+    .carry_row (product_carry_row),
+    .overflow  (product_overflow)
+  );
 
   always_ff @(posedge clk) begin
     stage1_rule          <= in_rule;
     stage1_stored_finish <= in_stored_finish;
-    stage1_length        <= in_length;
-    stage1_weight        <= in_weight;
+    stage1_sum_row       <= product_sum_row;
+    stage1_carry_row     <= product_carry_row;
+    stage1_overflow      <= product_overflow;
     stage1_vt            <= vt;
     stage1_context       <= in_context;
   end
@@ -79,9 +93,6 @@ module shp_tag_unit
   logic             vt_precedes_finish;
   logic             take_finish;
   logic [TAG_W-1:0] start_tag;
-  logic [35:0]      product_sum_row;
-  logic [35:0]      product_carry_row;
-  logic             product_overflow;
   logic [TAG_W-1:0] addend_sum_row;
   logic [TAG_W-1:0] addend_carry_row;
   logic [TAG_W-1:0] finish_sum_row;
@@ -104,17 +115,9 @@ module shp_tag_unit
   assign take_finish = stage1_rule[1] | (stage1_rule[0] & vt_precedes_finish);
   assign start_tag   = take_finish ? stage1_stored_finish : stage1_vt;
 
-  shp_booth_mul u_product (
-    .length    (stage1_length),
-    .weight    (stage1_weight),
-    .sum_row   (product_sum_row),
-    .carry_row (product_carry_row),
-    .overflow  (product_overflow)
-  );
-
   // An overflow of the product rows is taken back by adding -2^36
-  assign addend_sum_row   = {4'b0000, product_sum_row};
-  assign addend_carry_row = {{4{product_overflow}}, product_carry_row};
+  assign addend_sum_row   = {4'b0000, stage1_sum_row};
+  assign addend_carry_row = {{4{stage1_overflow}}, stage1_carry_row};
 
   // Start plus both rows, reduced to two rows. The carry row is held one
   // place low, and its top bit would fall beyond the tag, so it is dropped.

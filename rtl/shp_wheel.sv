@@ -9,12 +9,12 @@ module shp_wheel #(
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic                   set_request,
-  input  logic [BUCKET_BITS-1:0] set_request_bucket,
-  input  logic                   pop_request,
-  input  logic [BUCKET_BITS-1:0] pop_request_bucket,
-  input  logic                   drain_request,
-  input  logic [BUCKET_BITS-1:0] drain_request_bucket,
+  input  logic                   set_valid,
+  input  logic [BUCKET_BITS-1:0] set_bucket,
+  input  logic                   pop_valid,
+  input  logic [BUCKET_BITS-1:0] pop_bucket,
+  input  logic                   drain_valid,
+  input  logic [BUCKET_BITS-1:0] drain_bucket,
 
   input  logic [BUCKET_BITS-1:0] target_bucket,
   output logic                   target_occupied,
@@ -77,28 +77,84 @@ module shp_wheel #(
     end
   endfunction
 
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] bits);
+    logic seen;
+
+    seen = 1'b0;
+    for (int i = 0; i < GROUPS; i++) begin
+      lowest_group[i] = bits[i] && !seen;
+      seen            = seen || bits[i];
+    end
+  endfunction
+
+  function automatic logic [31:0] group_word(input logic [BUCKETS-1:0] bits, input logic [GROUPS-1:0] select);
+    group_word = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word = group_word | ({32{select[g]}} & bits[32*g +: 32]);
+    end
+  endfunction
+
   // ==========================================================================
   // Update requests
   // ==========================================================================
 
-  // Requests arrive registered, one cycle after their decision, to keep the
-  // filing and pop decisions off the bitmap. The probes see a request as
-  // already done.
+  // Requests are registered here, one cycle after their decision, to keep
+  // the filing and pop decisions off the bitmap. Each bucket is also
+  // registered as a one-hot group and bit, so that the bitmap and summary
+  // updates need no decoder. The probes see a request as already done.
+  logic                   set_request;
+  logic [BUCKET_BITS-1:0] set_request_bucket;
+  logic [GROUPS-1:0]      set_group;
+  logic [31:0]            set_bit;
+  logic                   pop_request;
+  logic [BUCKET_BITS-1:0] pop_request_bucket;
+  logic [GROUPS-1:0]      pop_group;
+  logic [31:0]            pop_bit;
+  logic                   drain_request;
+  logic [BUCKET_BITS-1:0] drain_request_bucket;
+  logic [GROUPS-1:0]      drain_group;
+  logic [31:0]            drain_bit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_request   <= 1'b0;
+      pop_request   <= 1'b0;
+      drain_request <= 1'b0;
+    end
+    else begin
+      set_request   <= set_valid;
+      pop_request   <= pop_valid;
+      drain_request <= drain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_request_bucket   <= set_bucket;
+    set_group            <= GROUPS'(1) << set_bucket[BUCKET_BITS-1:5];
+    set_bit              <= 32'd1 << set_bucket[4:0];
+    pop_request_bucket   <= pop_bucket;
+    pop_group            <= GROUPS'(1) << pop_bucket[BUCKET_BITS-1:5];
+    pop_bit              <= 32'd1 << pop_bucket[4:0];
+    drain_request_bucket <= drain_bucket;
+    drain_group          <= GROUPS'(1) << drain_bucket[BUCKET_BITS-1:5];
+    drain_bit            <= 32'd1 << drain_bucket[4:0];
+  end
 
   // ==========================================================================
   // Bitmap and summary
   // ==========================================================================
 
   always_comb begin
-    bitmap_next = bitmap;
-    if (pop_request) begin
-      bitmap_next[pop_request_bucket] = 1'b0;
-    end
-    if (drain_request) begin
-      bitmap_next[drain_request_bucket] = 1'b0;
-    end
-    if (set_request) begin
-      bitmap_next[set_request_bucket] = 1'b1;
+    logic [31:0] pop_mask;
+    logic [31:0] drain_mask;
+    logic [31:0] set_mask;
+
+    pop_mask   = pop_request ? pop_bit : '0;
+    drain_mask = drain_request ? drain_bit : '0;
+    set_mask   = set_request ? set_bit : '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      bitmap_next[32*g +: 32] = (bitmap[32*g +: 32] & ~({32{pop_group[g]}} & pop_mask) & ~({32{drain_group[g]}} & drain_mask))
+                              | ({32{set_group[g]}} & set_mask);
     end
   end
 
@@ -189,19 +245,19 @@ module shp_wheel #(
   logic                   first_same_hit;
   logic [4:0]             first_same_bit;
   logic                   first_above_hit;
-  logic [GROUP_BITS-1:0]  first_above_group;
   logic                   first_any_hit;
-  logic [GROUP_BITS-1:0]  first_any_group;
+  logic [GROUPS-1:0]      second_select;
+  logic [GROUP_BITS-1:0]  second_group;
   logic [BUCKET_BITS-1:0] first_start;
 
   always_ff @(posedge clk) begin
-    first_same_hit    <= |start_word_above;
-    first_same_bit    <= first_of_word(start_word_above);
-    first_above_hit   <= |groups_above;
-    first_above_group <= first_of_groups(groups_above);
-    first_any_hit     <= |summary;
-    first_any_group   <= first_of_groups(summary);
-    first_start       <= start;
+    first_same_hit  <= |start_word_above;
+    first_same_bit  <= first_of_word(start_word_above);
+    first_above_hit <= |groups_above;
+    first_any_hit   <= |summary;
+    second_select   <= |groups_above ? lowest_group(groups_above) : lowest_group(summary);
+    second_group    <= |groups_above ? first_of_groups(groups_above) : first_of_groups(summary);
+    first_start     <= start;
   end
 
   // ==========================================================================
@@ -210,11 +266,9 @@ module shp_wheel #(
 
   // A group emptied since the first stage gives no hit and an invalid
   // result, and the caller waits for the next one.
-  logic [GROUP_BITS-1:0] second_group;
-  logic [31:0]           second_word;
+  logic [31:0] second_word;
 
-  assign second_group = first_above_hit ? first_above_group : first_any_group;
-  assign second_word  = bitmap[32*second_group +: 32];
+  assign second_word = group_word(bitmap, second_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
