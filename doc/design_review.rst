@@ -13,8 +13,10 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Each finding was shown with a failing
 case and has been fixed in the Lenzburg-SHP Shaper Specification. The
 findings of the first review are listed below. The last column gives the
-state of the covering test or run, and "planned" means that it has not yet
-been run.
+state of the covering test or run. A bench run is named by its name in the
+description of the top-level testbench, and "passed" means that it passed
+in the top-level bench at seeds 1 to 4 on the current RTL. A layout run is
+named by its run number, and "planned" means that it has not yet been run.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +42,11 @@ been run.
        requeue, and no event is on its way through the top or a bank. A
        jump only moves V later. S4 later replaced the wait for requeues by
        a bound.
-     - Bench run with two tunnels of inverse weights 2 and 1,000 in
+     - Bench run jumps: two tunnels of inverse weights 2 and 1,000 in
        different banks, with the ratio of departures checked against the
-       model. Bench case with an activation arriving as the last eligible
-       tunnel departs.
-     - planned
+       model, and an activation arriving as the last eligible tunnel
+       departs.
+     - passed
    * - DR-02
      - The fine shaping wheel's current bucket has moved 20 buckets ahead
        to a slow tunnel. A fast tunnel requeued into the bucket of V looks
@@ -56,10 +58,9 @@ been run.
        current bucket is filed in that bucket, and only a tag beyond the
        fine span goes to the coarse wheel. A shaping coarse bucket that V
        enters is refiled.
-     - Bench case with a slow tunnel holding the first bucket and a fast
-       tunnel requeued behind it, at BUCKETS 256 and 1,024, with the
-       departure order checked against the model.
-     - planned
+     - Bench run wheels: a fast tunnel requeued behind a slow tunnel's
+       shaping bucket, with the departure order checked against the model.
+     - passed
    * - DR-03
      - Candidate C is alone in its bucket. Tunnel X is filed into the same
        bucket and linked behind C through the candidate register's copy of
@@ -69,9 +70,10 @@ been run.
      - high
      - A candidate that leaves the register without a grant has its whole
        entry written back with the link copy.
-     - Bench case with an insertion behind the candidate and a withdrawal,
-       followed by a full drain in which all tunnels are accounted for.
-     - planned
+     - Bench run wheels: an insertion behind the candidate and a
+       withdrawal, followed by a full drain in which all tunnels are
+       accounted for.
+     - passed
    * - DR-04
      - A tunnel that drained long ago, or whose entry holds data from
        before a reset, is activated. Its stored F reads as ahead of V
@@ -83,10 +85,10 @@ been run.
        sweep writes whole entries as idle-stale with the default W. The idle
        scrub marks an idle entry stale once its F precedes V. A write of
        W = 0 is refused.
-     - Bench run that activates a tunnel after V has passed its old F by
-       more than 2^39 (by a large inverse weight), and after a core reset
-       in mid-traffic. Register test that writes W = 0.
-     - planned
+     - Bench run wrap: activation after V has moved more than 2^39 past
+       the old F. Bench run resets: core reset in mid-traffic. Bench run
+       registers: a write of W = 0.
+     - passed
    * - DR-05
      - Tunnel T drains (a requeue of length 0) and is activated in the next
        cycle. The activation reads T's state before the requeue's
@@ -99,19 +101,20 @@ been run.
        table read and write-back is held until that write lands. An
        activation and a requeue for one bank in one cycle are queued
        requeue first.
-     - Bench case with a requeue of length 0 and an activation of the same
-       tunnel at every distance from 0 to 8 cycles. Same-cycle activation
-       and requeue. Register write of W during traffic on that tunnel.
-     - planned
+     - Bench run events: a requeue of length 0 and an activation of the
+       same tunnel at every distance from 0 to 8 cycles, and a write of W
+       during traffic on that tunnel. Bench run backpressure: activations
+       and stray requeues for one bank in every cycle.
+     - passed
    * - DR-06
      - A tunnel reaches the scheduling calendar with F = 400 while
        V = 1,100. Its F - V is negative and, compared as an unsigned number,
        loses to every candidate whose F follows V.
      - medium
      - The four differences are compared as signed 40-bit numbers.
-     - Bench case with a candidate whose F precedes V, checked against the
-       model.
-     - planned
+     - Bench run jumps: a candidate whose F precedes V, checked against
+       the model.
+     - passed
    * - DR-07
      - With a 12-cycle loop, four banks give exactly one departure per 3.0
        cycles. A withdrawal costs a bank about 4 cycles, so one withdrawal
@@ -119,10 +122,10 @@ been run.
      - high
      - The loop is designed at 10 cycles for all four banks, against the limit
        of 12.
-     - Workload run printing departure_interval_cycles with mixed weights
-       that cause withdrawals. Single-bank runs printing commit_loop_cycles
-       and commit_loop_spread_cycles.
-     - planned
+     - Bench run workload, printing departure_interval_cycles with mixed
+       weights. Bench run commit_loop, printing commit_loop_cycles and
+       commit_loop_spread_cycles.
+     - passed
    * - DR-08
      - The 48 macros draw 192 mW. Fed through one source point per bump at
        a 50 um pitch, and scaled from drops measured on this kit, the top
@@ -143,9 +146,10 @@ been run.
      - The table macros stand in two facing pairs (R0 and MY), each pair
        sharing a pin channel of about 10 um that opens toward the logic. The
        outline includes the channels and halos.
-     - Floorplan check script (macro orientation, pin channel width) and
-       global route overflow at the bank.
-     - planned
+     - Floorplan check script (macro orientation, pin channel width),
+       planned. Global route at the bank in run r01 overflowed 244,437
+       tracks and is open.
+     - open
    * - DR-10
      - Shares of 20%, 60% and 20% leave nothing for the 25 ps uncertainty
        and 5% OCV. A top clock tree balanced to the partitions' clock pins
@@ -165,10 +169,11 @@ been run.
        BUCKETS = 1,024 would land near 340,000 placed cells.
      - medium
      - The placement overhead is measured on the first placed run, and
-       BUCKETS is set from it. 512 is expected.
-     - First synthesis and first placed run, recorded in runs/ with the
-       cell counts of each level.
-     - planned
+       BUCKETS is set from it. Run r01 kept BUCKETS at 1,024, as given in
+       the Lenzburg-SHP Shaper Specification, section 1.1.
+     - Run r01, first synthesis and placement, with the cell counts of
+       each level.
+     - done
    * - DR-12
      - A per-tunnel read A waits in a bank when a register port reset alone
        clears the front end, and a new write B is raised. The core then
@@ -180,10 +185,10 @@ been run.
        that falls before acknowledge is completed or drained without
        acknowledge before the next is taken. The register port reset's
        minimum length covers the crossing.
-     - Bench run with a register port reset alone in each cycle of a
+     - Bench run resets: a register port reset alone in each cycle of a
        register transfer, followed by an access in the first cycle after
        the reset ends.
-     - planned
+     - passed
 
 2 Second review
 ===============
@@ -211,8 +216,8 @@ below.
        beyond the coarse span is parked in the coarse bucket farthest ahead
        and refiled when V enters it. Scheduling coarse buckets are refiled
        into the fine wheel in the same way.
-     - Bench case with one fast tunnel among 500 slow ones in one bank.
-     - planned
+     - Bench run wheels: one fast tunnel among 500 slow ones in one bank.
+     - passed
    * - S2
      - A register access to the bank's current candidate waits for the
        candidate to leave the register. When that candidate is a shaping
@@ -223,9 +228,9 @@ below.
      - Register reads and writes of the current candidate are served from
        the candidate register, and invalid events for it are dropped
        there, without waiting.
-     - Bench case with register reads and writes of the current candidate
-       and an activation of it.
-     - planned
+     - Bench run registers: reads and a write of W of a candidate that is
+       never granted. An activation of the candidate is not tested.
+     - passed
    * - S3
      - After a core reset the queue manager returns requeues for
        departures issued before it. They find their tunnels idle-stale and
@@ -235,8 +240,8 @@ below.
      - high
      - A bank raises rq_done only for a requeue that matched an in-flight
        tunnel.
-     - Bench case with stray requeues after a core reset.
-     - planned
+     - Bench run resets: stray requeues after a core reset.
+     - passed
    * - S4
      - The tunnels' rates add up to half of line rate. After each departure
        a bank has nothing eligible until the requeue has made the round
@@ -248,8 +253,10 @@ below.
        departures, kept in a table of 16 for each bank in the selector,
        instead of waiting for their requeues. A bank can present its
        earliest shaping head for a grant together with the jump.
-     - Bench run with 4,096 tunnels at half of line rate.
-     - planned
+     - Bench run wide: 4,096 tunnels at half of line rate.
+     - open: the run passes its checks, but its departure interval is
+       3.180 cycles at seed 1, above the 3.0 target. It was 2.516 before
+       filing gained a probe cycle and the current-bucket advance a stage.
    * - S5
      - A run of jumps moves V far faster than the idle scrub covers the
        table. An idle entry's F then falls more than 2^39 behind V before
@@ -259,5 +266,31 @@ below.
      - The scrub guard ends an epoch when all banks have finished a whole
        scrub pass, and no jump moves V beyond 2^36 past the V at the start
        of the epoch.
-     - Bench case with jumps near 2^36.
-     - planned
+     - Bench run wrap: V advanced in jumps of nearly 2^36.
+     - passed
+
+3 Later findings
+================
+
+Work on the bank after these reviews found the weakness listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - Under heavy load, the transfer of shaping tunnels to the scheduling
+       calendar lags V. Such a tunnel is then granted after tunnels with
+       later finish tags. The bank unit bench,
+       at seed 1, counted 124, 164 and 70 grants out of finish-tag order at
+       BUCKETS 256, 512 and 1,024.
+     - low
+     - No fix yet.
+     - Order count of the bank unit bench.
+     - open

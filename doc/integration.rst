@@ -56,7 +56,7 @@ register port      reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0],  reg_clk
 core clock, reset  clk, rst_n                                                     south
 register clock,    reg_clk, reg_rst_n                                             north
 reset
-scan               scan_en, scan_mode, scan_in[40:0], scan_out[40:0]              south
+scan               scan_en, scan_mode, scan_in[42:0], scan_out[42:0]              south
 =================  ====================================================  =======  =====
 
 The queue manager sits next to the west edge. Its round trip from a
@@ -75,12 +75,12 @@ given in the Lenzburg-SHP Shaper Interface, section 7.
 5 Scan
 ======
 
-The block has 43 scan chains of at most 1,024 flops each, with chain 42 on
-reg_clk and the others on clk. The chain mapping is given in the
-Lenzburg-SHP Shaper Specification, section 9. Each stage of a chain
-inverts, so a chain with an odd number of flops returns its input
-inverted. In shift mode scan_en and scan_mode are 1 and both clocks run at
-100 MHz. scan_en and scan_mode are not timed, so the tester should change
+The block has 43 scan chains, with chain 42 on reg_clk and the others on
+clk. The chain mapping is given in the Lenzburg-SHP Shaper Specification,
+section 9. Each stage of a chain inverts, so a chain with an odd number of
+flops returns its input inverted. Every scan_out bit is 0 in func mode. In
+shift mode scan_en and scan_mode are 1 and both clocks run at 100 MHz.
+scan_en and scan_mode are not timed, so the tester should change
 them only while the clocks are stopped. scan_mode also lets the reset pins
 act without their synchronizers.
 
@@ -109,10 +109,12 @@ the macro power and the share of the IR-drop limit between the levels.
 These points are open at the time of writing:
 
 - The die outline, the partition outlines and the keep-out coordinates are
-  estimates derived from cell estimates. The first synthesis replaces them,
-  and the selector outline is expected to grow.
+  those of the first placement (run r01). The spine is to be widened so
+  that the selector is near square, which will change them.
 - The bump pitch of 50 um is assumed and must be confirmed by the chip.
 - The kit gives the macros' Liberty at the typical corner only, so macro
   timing at the slow and fast corners is an estimate.
-- No view has been built, no level has been signed off, and no figure has
-  yet been measured.
+- No view has been built and no level has been signed off. The first
+  synthesis and placement (run r01) missed setup at every level and left
+  the bank and the selector congested. No clock tree, routing or
+  extraction has been run.

@@ -26,8 +26,8 @@ given in the Lenzburg-SHP Shaper Specification, sections 2 and 4.
 2 Ports
 =======
 
-The ports of shp_top are listed below. Each input is registered by a flop
-near its pin, and each output is driven by a flop. Inputs are sampled on
+The ports of shp_top are listed below. Each input except dep_ready is
+registered by a flop near its pin, and each output is driven by a flop. Inputs are sampled on
 the rising edge of their clock, and outputs change only after a rising
 edge.
 
@@ -85,9 +85,13 @@ rules:
 act_ready and rq_ready are flop outputs and do not depend on act_valid,
 act_data, rq_valid or rq_data in the same cycle. They are low while the
 core is in reset or its reset sweep runs, and while the input buffers are
-full. The queue manager may hold dep_ready low for any time. Departures
-then wait in the shaper, the selector stops granting when its departure
-queue is full, and no departure is lost.
+full. Each can stay high at one transfer a cycle.
+
+dep_valid and dep_data are held until the cycle in which dep_ready is
+seen high. The shaper offers at most one departure every 2 cycles. The
+queue manager may hold dep_ready low for any time. Departures then wait in
+the shaper, the selector stops granting when its departure queue is full,
+and no departure is lost.
 
 3.2 Formats
 -----------
@@ -143,10 +147,11 @@ and its tunnel stays in flight until a core reset.
 egr_credit carries the bytes of egress credit returned in a cycle, or 0 for
 none. It has no handshake and is sampled in each cycle. The credit count is
 a 24-bit two's complement number. It starts at 0 after a core reset, and
-an addition saturates at 8,388,607 (2^23 - 1). A departure is granted only
-while the count is above 0, and each grant subtracts the frame length, so
-the count can fall as low as -65,534. The count can be read in the CREDIT
-register.
+an addition saturates at 8,388,607 (2^23 - 1). A value on egr_credit
+reaches the count three clk cycles after its pin register samples it. A departure is
+granted only while the count is above 0, and each grant subtracts the
+frame length, so the count can fall as low as -65,534. The count can be
+read in the CREDIT register.
 
 
 5 Register port
@@ -177,8 +182,9 @@ The port delays are given in the Lenzburg-SHP Shaper Specification,
 section 10.5.
 
 The time to acknowledge is not fixed. A global register is answered after
-the crossing into the core clock and back. A per-tunnel access also waits
-behind the events queued for its bank, for the write-back of an earlier
+the crossing into the core clock and back. A per-tunnel access takes one
+clk cycle more for the bank's answer register, and also waits behind the
+events queued for its bank, for the write-back of an earlier
 access to the same tunnel, and for the reset sweep after a core reset.
 reg_ack is not raised while the core is in reset. All addresses are
 acknowledged, including those that hold no register.
@@ -210,8 +216,8 @@ Address        Name             Access  Reset           Content
 =============  ===============  ======  ==============  =================================================
 0x0000         ID               RO      0x5348_5031     fixed identifier
 0x0001         CONFIG           RW      0               [3:0] TUNNEL_BASE
-0x0002         STATUS           RO      0               [0] init_done of all banks, [1] departure
-                                                        queue empty
+0x0002         STATUS           RO      0               [0] init_done of all banks, [1] no departure
+                                                        waiting
 0x0003         VTIME_LO         RO      0               V[31:0]
 0x0004         VTIME_HI         RO      0               [7:0] V[39:32]
 0x0005         CREDIT           RO      0               credit count, sign-extended to 32 bits
@@ -226,8 +232,9 @@ Address        Name             Access  Reset           Content
 =============  ===============  ======  ==============  =================================================
 
 Bits not named in a register read 0. STATUS.init_done reads 1 once all four
-banks have finished their reset sweeps, and STATUS[1] reads 1 while the
-departure queue is empty.
+banks have finished their reset sweeps. STATUS[1] reads 1 while neither
+the head of the selector's departure queue nor the top's output stage holds
+a departure.
 
 The counters are cleared only by a core reset. A read does not clear them,
 and writes to them are ignored. A saturating counter stops at 65,535.
@@ -253,9 +260,9 @@ Field  Name        Access  Content
 
 The state codes are idle (0), idle-stale (1), filed (2) and in flight (3).
 A filed tunnel waits in a wheel or is its bank's candidate. An in-flight
-tunnel has departed and awaits its requeue. Bits not named read 0, and
-writes to read-only fields are ignored. A write of W = 0 is refused
-(section 6).
+tunnel has departed and awaits its requeue. Bits not named read 0.
+Writes to read-only fields are ignored and acknowledged. A write of W = 0
+is refused (section 6).
 
 A write of W takes effect at the next tag computation of the tunnel. The
 frame whose tags are already computed keeps its F. After a core reset each
@@ -302,14 +309,16 @@ length below while its clock runs.
 =========  ==========================  ======================================================
 Reset      Minimum length              Covers
 =========  ==========================  ======================================================
-rst_n      8 clk cycles (6.7 ns)       the two-flop synchronizer, the two distribution
-                                       stages and the synchronous reset of the core flops
+rst_n      8 clk cycles (6.7 ns)       the two-flop synchronizer, the distribution stages,
+                                       the banks' own reset registers and the synchronous
+                                       reset of the core flops
 reg_rst_n  4 reg_clk cycles (20 ns)    the synchronizer on reg_clk, the request's crossing
                                        into the core and the core's drain of an access
 =========  ==========================  ======================================================
 
-The core enters reset four clk cycles after rst_n falls and leaves it four
-clk cycles after rst_n rises. The front end enters and leaves reset two
+The top's core logic and the selector enter reset four clk cycles after
+rst_n falls and leave it four clk cycles after rst_n rises. The banks
+follow one cycle later. The front end enters and leaves reset two
 reg_clk cycles after reg_rst_n. In scan_mode the pins drive the resets
 without the synchronizers.
 
@@ -357,7 +366,7 @@ rst_n       activation or requeue             not taken while act_ready and rq_r
                                               taken once the sweep has finished, as long as
                                               valid stays 1
 rst_n       departure                         none offered, dep_valid stays 0 until a grant
-rst_n       egr_credit                        a value in the first 8 cycles after rst_n rises
+rst_n       egr_credit                        a value in the first 5 cycles after rst_n rises
                                               may be discarded, and each later value is added
 rst_n       global register                   served once the core has left reset, with the
                                               reset values (STATUS.init_done reads 0 until the
@@ -394,15 +403,15 @@ register access to the current          served from the candidate register witho
 candidate of a bank                     candidate to leave
 register access to a tunnel between a   held until the write-back lands, then served with the new entry
 table read and its write-back
-head read and head write of one bucket  the design bypasses the written head to the read, so the result is
-in one cycle                            that of the write first
+head read and head write of one bucket  the filing waits while the candidate path writes that bucket's head,
+in one cycle                            so the read returns the new head
 tunnels filed in one bucket             each is inserted at the head of the list, or behind the candidate
                                         when the bucket holds the presented candidate, and the order of
                                         departures among the tunnels of one bucket is free
 equal F - V at two or more banks        granted round-robin among those banks
 grant and withdrawal of one candidate   the grant pops the withdrawn candidate, and its departure is
                                         issued
-egr_credit and a grant in one cycle     both are applied in that cycle
+egr_credit and a grant in one cycle     both are applied, the credit three cycles after its sample
 CONFIG write and events in flight       events taken before reg_ack rises for the write can be checked
                                         against either base, and later ones are checked against the new
                                         base

@@ -32,27 +32,29 @@ in the Lenzburg-SHP Shaper Interface.
 1.1 Levels
 ----------
 
-The design has two levels of hierarchy. The cell counts in the table below
-are estimates for BUCKETS = 1,024 and are replaced by the first synthesis.
+The design has two levels of hierarchy, listed below with the cell counts
+of the first synthesis and placement at BUCKETS = 1,024 (run r01).
 
-============  ======  ==========================================  ======================  ============  ===========
-Level         Copies  Contents                                    Macros per copy         Cells (est.)  Utilization
-============  ======  ==========================================  ======================  ============  ===========
-shp_bank      4       event intake, tag unit, four wheels,        4 fakeram_256x128,      65,000        62%
+============  ======  ==========================================  ======================  ===========  ===========  ===========
+Level         Copies  Contents                                    Macros per copy         Synthesized  Placed       Utilization
+============  ======  ==========================================  ======================  ===========  ===========  ===========
+shp_bank      4       event intake, tag unit, four wheels,        4 fakeram_256x128,      51,657       65,130       62%
                       tunnel table, bank controller, candidate    8 fakeregfile_128x64
-shp_selector  1       candidate inputs, minimum of four,          none                    8,000         68%
+shp_selector  1       candidate inputs, minimum of four,          none                    14,033       16,032       68%
                       virtual time, credit, outstanding
                       departures, departure queue
-shp_top       1       queue-manager interface, crossbar, event    none of its own         15,000        not set
+shp_top       1       queue-manager interface, crossbar, event    none of its own         8,226        not counted  not set
                       queues, register port, register block,
                       resets
-============  ======  ==========================================  ======================  ============  ===========
+============  ======  ==========================================  ======================  ===========  ===========  ===========
 
-The total is about 283,000 synthesized cells and 48 macros. Placement adds
-clock tree, repair and hold buffers, and the SRAM inputs alone need several
-hold buffers each. The placement overhead is measured on the first placed
-run, and BUCKETS is then set to bring the placed total nearest 290,000
-cells. With an overhead near 20% this is expected to be 512.
+Placement in r01 added about 23% at the bank and 14% at the selector,
+before clock tree and repair buffers. The placed total of about 286,500
+cells lies nearest the planned 290,000 at BUCKETS = 1,024, so BUCKETS stays
+there. At 512 buckets the bank synthesized to 32,266 cells, which would
+leave the design near 190,000. The counts move with the RTL, and the
+latest synthesis of the bank gave 51,321 cells. That synthesis has not been
+placed.
 
 1.2 Parameters
 --------------
@@ -132,15 +134,21 @@ bucket late, but never early, and no tunnel departs while its S follows V.
 
 On each grant V advances by the granted length L, modulo 2^40. When no
 tunnel can become eligible without V moving, V jumps forward instead. A
-jump is taken only while both of these hold, and they must have held for
-12 cycles, which covers the pipeline between the banks and the jump search:
+jump is taken only while all of these hold:
 
-- no bank presents an eligible candidate
-- nothing can still produce one, which means that no bank raises pending
-  and no event that a top port has accepted is still on its way to a bank
+- no bank presents an eligible candidate, and no candidate has changed
+- no bank raises pending, and no event that a top port has accepted is
+  still on its way to a bank
+- the earliest finish tag of every outstanding table is current
 
-A bank raises pending while events are in its intake, its tag pipeline is
-busy, a transfer or refile is under way, or it is replacing its candidate.
+These must have held for 12 cycles in a row, and any grant or jump starts
+the count again. The 12 cycles cover the five registers of the jump search
+and the banks' answer to the last grant or change of V. The selector sees
+a bank as pending while the bank raises pending, while that bank's event
+queue in the top is busy, or while the queue-manager interface holds an
+event. A bank raises pending while events are in its intake, its tag
+pipeline is busy, a transfer or refile is under way, or it is replacing
+its candidate (section 3.8).
 
 The jump target J is the earliest of the shape_start of each bank with
 shape_valid set and the F of each outstanding departure. A departure is
@@ -148,25 +156,31 @@ outstanding from its grant until its bank has filed or drained the
 requeue. That requeue gives the tunnel S = F, so V must not pass that F
 while the requeue is on its way. If J follows V, V is set to J. If J is
 the shape_start of a bank whose candidate has elig = 0, that candidate is
-eligible at the new V and may be granted in the same decision, and V then
-advances by its length from J. A jump never moves V earlier.
+eligible at the new V and is granted in the same decision, and V is then
+set to J + L. A tie between a shape_start and an outstanding F goes to the
+shape_start, so that its candidate can be granted. A jump never moves V
+earlier.
 
 The selector keeps a table of up to MAX_OUTSTANDING departures for each
 bank, each with its tunnel and F. A grant adds an entry, and the bank's
 rq_done pulse removes the entry of that tunnel. A bank with a full table
-is not granted. A bank raises rq_done only for a requeue that
-matched an in-flight tunnel, never for a dropped requeue, so a stray
-requeue cannot remove an entry. While a removal is being rescanned, an
-entry's F may be taken from an earlier copy, which can only make J earlier.
+is not granted. A bank raises rq_done only for a requeue that matched an
+in-flight tunnel, for L = 0 as well as for L > 0, and never for a dropped
+requeue, so a stray requeue cannot remove an entry. Each table folds one
+entry a cycle into its earliest F and publishes the result at the end of a
+pass of 16 cycles. The result is current only after a whole pass with no
+insert or removal. A jump can therefore come up to about 32 cycles after
+the last grant or rq_done.
 
 Jumps are also held back by the scrub guard, because the idle scrub of
 section 3.7 must visit each entry before V has moved too far. The selector
-keeps V_mark, the value of V at the start of the current epoch. An epoch
+keeps a scrub limit, which is V_mark + 2^36 for the value V_mark of V at
+the start of the current epoch, and is 2^36 after a core reset. An epoch
 ends when all four banks have pulsed scrub_wrap twice since it began, so
-that each bank has finished one whole pass inside it. V_mark then takes
-the value of V and a new epoch begins. A jump may not move V beyond
-V_mark + 2^36, and a jump whose target lies beyond stops there. Grants
-still advance V as usual.
+that each bank has finished one whole pass inside it. The limit is then
+set to V + 2^36 and a new epoch begins. A jump whose target lies beyond
+the limit stops at the limit and grants nothing. Grants still advance V
+as usual.
 
 2.5 Configuration rule
 ----------------------
@@ -248,12 +262,31 @@ BUCKETS  Fine bucket   Fine span   Coarse span   Coarse span at 400G
 256      2^10          2^18        2^26          1.3 ms
 =======  ============  ==========  ============  ====================
 
+Each wheel searches its bitmap from a start bucket in two registered
+stages. The first stage takes the bits of the start group at and above the
+start bucket and the summary bits of the groups above it, and failing
+those the first occupied group from bucket 0, so the ring search needs no
+rotator. The second stage finds the first set bit in the chosen group. A
+group that has emptied between the stages gives an invalid result, and the
+user waits for the next one. The candidate's wheel searches from the
+bucket after the candidate, and every other wheel from its current bucket.
+Bitmap updates are registered once before they reach the bitmap, and the
+probes of the current and target buckets count them as already done.
+
+Each wheel has a current bucket, which advances over empty buckets towards
+a bound and never passes it. The bound of a fine wheel is the bucket of V,
+and that of a coarse wheel is the current coarse bucket of its fine wheel.
+A current bucket moves to the nearest bucket that is occupied or claimed
+(section 3.8), or to its bound when none lies before it. It moves only on a
+complete search result from the current bucket, and at most once every
+three cycles after a move of that wheel or a commit into it. It also holds
+while that wheel is drained and while the filing engine is between its
+target and commit steps.
+
 3.3 Filing
 ----------
 
-Each wheel searches from its current bucket. A current bucket advances over
-empty buckets but never past the bucket of V. A tag is filed in a calendar
-by these rules:
+A tag is filed in a calendar by these rules:
 
 - a tag that precedes the fine wheel's current bucket is filed in that
   current bucket
@@ -263,49 +296,133 @@ by these rules:
 - a tag beyond the coarse span is parked in the coarse bucket farthest
   ahead (the current coarse bucket less 1, mod BUCKETS)
 
-When V enters a coarse bucket of either calendar, the tunnels in it are
-refiled one by one into the fine wheel, into the scheduling calendar, or
-parked again.
+Buckets hold singly linked lists with insertion at the head, and the last
+tunnel of a list links to itself. The order of the tunnels in one bucket is
+free. A bank's departures therefore follow F to within one fine bucket, or
+to within one coarse bucket when its earliest F lies beyond the fine span.
 
-The bank's candidate comes from the first occupied bucket of DF, or from
-that of DC when it is earlier at coarse resolution. Buckets hold singly
-linked lists with insertion at the head, and the order of the tunnels in
-one bucket is free. A bank's departures therefore follow F to within one
-fine bucket, or to within one coarse bucket when its earliest F lies beyond
-the fine span.
+The filing engine files one tunnel at a time from a queue of four entries,
+which the tag unit and the event decisions fill. It takes the steps below,
+about 5 cycles for each filed tunnel.
 
-3.4 Candidate and withdrawal
-----------------------------
+========  ==================================================================
+Step      Action
+========  ==================================================================
+compare   S against V, and the key (F when eligible, else S) against the
+          current buckets of the fine and coarse wheels, registered
+target    wheel and bucket from the filing rules, registered, or compare
+          again when a current bucket moved at the end of the compare
+probe     the target wheel reads the target's 32-bit group word
+classify  the target bucket is empty, holds a list, or holds the candidate,
+          and a head read is issued for a list
+commit    table write of the entry with its link, and the head write and
+          bitmap set that its class needs
+========  ==================================================================
+
+A tunnel filed into an empty bucket links to itself and becomes its head.
+One filed into a list links to the old head and becomes the new head. One
+filed into the candidate's bucket takes the candidate's link and becomes the
+candidate register's link, and no head is written. The classify step waits
+while the target is claimed, and goes back to compare when the target is
+being drained. The commit checks the claim and the candidate again, because
+the candidate can have moved, and waits for its table macro and, for a head
+write, for the wheel's write port. A requeue of length 0, a register write
+and a scrub write skip the first four steps and only write the table.
+
+When V has passed the current bucket of SF, or has entered the current
+bucket of DC or SC, that bucket is drained. The bank reads its head, then
+reads each tunnel's entry in list order and files it again through the
+filing engine, and clears the bitmap bit at the tunnel that links to
+itself. The bucket stays claimed for 4 cycles after the clear, until the
+searches no longer show it. A drain of the candidate's bucket withdraws the
+candidate first, and no drain starts on a claimed bucket.
+
+3.4 Candidate
+-------------
 
 The candidate register holds a copy of the whole entry of the bank's
 current candidate, and cand_seq toggles each time a new candidate is
-loaded. The candidate stays at the head of its bucket. A tunnel inserted
-into the candidate's bucket is linked behind it through the candidate
-register's copy of the link.
+presented. The candidate stays at the head of its bucket. Wheels rank DF
+first, then DC, then SF, and buckets within a wheel rank by their offset
+from its current bucket.
 
-A bank that must replace its candidate withdraws it by lowering cand_valid,
-waits until any grant issued against it has arrived (cycle 4 of the commit
-loop), and then presents the new one. A grant that arrives in that time
-pops the withdrawn candidate. A candidate that leaves the register without
-a grant has its whole entry written back with the link copy, so that a
-tunnel linked behind it stays in the list.
+When the register is empty and no reload is under way, the bank chooses
+the first occupied bucket of DF. If DF is empty it takes that of DC, and
+if DC is also empty that of SF. A DC or SF bucket is not chosen while that
+wheel needs or runs a drain. SC never supplies a candidate. An SF candidate
+is presented with elig = 0, and shape_start then carries its S, so the
+selector can jump and grant it in one decision. At other times shape_start
+is a lower bound on every start tag waiting in the bank.
 
-When the bank holds no scheduling tunnel, the candidate register may hold
-the earliest shaping head with elig = 0, and shape_start then carries its
-S. The selector can then jump and grant in one decision. At other times
-shape_start is a lower bound on all start tags waiting in the bank.
+The candidate's wheel keeps a lookahead, the next occupied bucket after the
+candidate. It is the nearer of the search from the bucket after the
+candidate and the filing commits of the last five cycles, which that search
+does not yet show. Without a complete search from the bucket after the
+candidate there is no lookahead, since a recent commit alone could lie
+beyond an occupied bucket.
 
-3.5 Access schedule and hazards
--------------------------------
+On a grant the candidate is popped. If it links to another tunnel, that
+tunnel is read from the table and becomes the next candidate. If it is the
+last tunnel of its bucket, the bitmap bit is cleared and the head of the
+lookahead bucket is read first. No reload starts when the popped tunnel
+is the last of its bucket and there is no lookahead, or when it links to
+another but a drain needs their bucket. The register then stays empty
+until the choose step finds a bucket. A tunnel filed at the head of any bucket
+while the reload is under way is held whole, and it is loaded instead of
+the reload's tunnel when its bucket ranks earlier.
 
-The bank controller gives the table and head macros to commit-loop
-accesses in fixed cycles, and to requeues, activations, shaping transfers,
-refiles, the idle scrub and register accesses in the remaining cycles. An
-event or register access for a tunnel that is between a table read and its
-write-back elsewhere in the bank is held until that write lands, so two
-accesses to one tunnel never overlap. A register read or write of the
-current candidate is served from the candidate register, which is the
-current copy of that entry, so it does not wait for the candidate to leave.
+A filing commit into a bucket that ranks before the candidate's makes the
+candidate stale, and the bank keeps the earliest such bucket. A stale
+candidate is withdrawn. After a stale candidate leaves, by grant or by
+withdrawal, the next pick goes to the earliest bucket filed since its
+load.
+
+A bank withdraws its candidate when it is stale or when a drain needs its
+bucket. It lowers cand_valid, waits 4 cycles for any grant still in flight,
+and then writes back the whole entry with the register's link copy, with
+state filed, so that a tunnel linked behind it stays in the list. A grant
+that arrives in those 4 cycles pops the withdrawn candidate. elig is taken
+each cycle from S and vt, and is 0 while the register is empty.
+
+3.5 Memory access schedule
+--------------------------
+
+Each table macro serves at most one access a cycle, in the order of
+priority below.
+
+========  ==================  ============================================
+Priority  Access              Macros
+========  ==================  ============================================
+1         reset sweep         all four, until init_done
+2         candidate path      write-back on the entry's macro in cycle 5,
+                              read on all four in cycle 6, because the
+                              macro is known only from the head read data
+3         filing commit       the filed tunnel's macro
+4         issue-stage reads   the accessed tunnel's macro
+========  ==================  ============================================
+
+At the issue stage a drain read comes first, then the scrub in its
+guaranteed slot, then the event at the head of the intake, and then the
+scrub in a free cycle. An access issues only when its macro is free in
+the next cycle and the filing queue has room for every access on its way.
+An event that is answered from the candidate register (section 3.8) needs
+no table read.
+
+Each wheel's two head macros share one read address and one write address,
+and bucket bit 0 selects the macro. The users of each port are listed
+below in order of priority.
+
+==========  ======================================================
+Port        Users
+==========  ======================================================
+read        candidate path (cycle 5), filing classify step, drain
+write       candidate path (cycle 5, the popped tunnel's link as the
+            new head), filing commit
+==========  ======================================================
+
+Head read data is used only in the cycle after the read. The lane mask and
+the value of each head write are decoded a cycle ahead into registers, to
+keep the decode off the macro pins.
 
 The tag unit computes L x W with a radix-4 Booth multiplier and adds and
 compares tags with 40-bit Han-Carlson prefix adders, in a pipeline of three
@@ -314,30 +431,74 @@ stages.
 3.6 Reset sweep
 ---------------
 
-After the core leaves reset, each bank writes all 1,024 table entries
-whole in 256 cycles, four macros in parallel. Each entry is written with
-state idle-stale, both tags 0, W = DEFAULT_WEIGHT, length 0 and link 0. The
-bitmaps are flops and clear with the reset, so the head macros need no
-sweep. The bank raises init_done when the sweep has finished. A core reset
-therefore sets all inverse weights back to DEFAULT_WEIGHT.
+Each unit of the bank registers the bank's rst_n once before use. After
+reset, each bank writes all 1,024 table entries whole in 256 cycles, four
+macros in parallel. Each entry is written with state idle-stale, both tags
+0, W = DEFAULT_WEIGHT, length 0 and link 0. The bitmaps are flops and clear
+with the reset, so the head macros need no sweep. init_done rises 257
+cycles after the bank's rst_n rises. A core reset therefore sets all
+inverse weights back to DEFAULT_WEIGHT.
 
 3.7 Idle scrub
 --------------
 
 An idle entry's stored F would age out of the compare window as V moves
-on. In free table cycles, and in a guaranteed slot at least once every 16
-cycles, the bank reads one entry and writes it back as idle-stale if it is
-idle and its F precedes V. A pass over the 1,024 entries therefore takes
-at most 16,384 cycles, and scrub_wrap pulses at the end of each pass.
+on. The scrub reads one entry in every free cycle at the issue stage, and
+takes a guaranteed slot once 15 cycles have passed without one. It writes
+the entry back as idle-stale if it is idle and its F precedes V. An entry
+that the interlock of section 3.8 holds is passed over in that pass. A pass
+over the 1,024 entries takes at most about 16,384 cycles, and scrub_wrap
+pulses when the scrub passes entry 1,023.
 
 Within one epoch of the scrub guard (section 2.4), jumps move V by at most
 2^36. The epoch lasts at most two passes. Grants come at most four in 10
 cycles, one for each bank's loop, and each moves V by at most 65,535, so in
-two passes they move V by less than 2^30. Between two visits of one entry V therefore advances by less
-than 2 x (2^36 + 2^30). This is far inside the 2^39 window, so an idle F
-that falls behind V is marked before it can compare wrongly.
+two passes they move V by less than 2^30. Between two visits of one entry V
+therefore advances by less than 2 x (2^36 + 2^30). This is far inside the
+2^39 window, so an idle F that falls behind V is marked before it can
+compare wrongly.
 
-3.8 Units
+3.8 Hazards and pending
+-----------------------
+
+An event, register access, drain read or scrub for a tunnel is held at the
+issue stage while any later stage holds that tunnel. These stages are the
+two table read stages, the three stages of the tag unit, the filing queue
+up to the commit, the candidate path's write-back in flight and the reload
+of the candidate path. Two accesses to one tunnel therefore never overlap.
+
+The candidate register is the current copy of the candidate's entry. A
+register read of the candidate is answered from the register, a write of W
+is written into the register, and an activation or requeue of it is
+invalid and is dropped and counted. None of these waits for the candidate
+to leave. An event for a candidate that leaves in that cycle waits one
+cycle, and the interlock then holds it until the write-back lands. A write
+of W that read its entry before the tunnel entered the candidate path does
+not write the table. The latest written W is kept and applied again when
+that tunnel is loaded into the register.
+
+A bucket is claimed while it holds the candidate, while a tunnel from it is
+on its way into the candidate register, while it holds the held newer
+insertion, or while it is a stale candidate's earliest bucket. A bucket whose head the candidate path writes in a cycle is
+claimed in that cycle too, since a head read of it then would return the
+old head. The filing engine does not read the head of a claimed bucket,
+and a drain does not start on one.
+
+A bank raises pending while any of these holds: the reset sweep runs,
+events are in the intake or in a read stage, the tag unit or the filing
+queue holds an entry, the filing engine or a drain is busy or a drain is
+needed, the candidate path is reloading or withdrawing, the candidate is
+stale, a write of W waits for the candidate path, or the register is empty
+while DF, DC or SF holds a tunnel. The scrub alone does not raise pending.
+pending stays high for 2 cycles after its last cause, so that the candidate
+and shape outputs have settled when it falls.
+
+A bank pulses rq_done when a requeue that matched an in-flight tunnel
+leaves the filing engine, filed for L > 0 or written idle for L = 0.
+Register writes to the read-only fields of a tunnel are ignored and
+answered with 0.
+
+3.9 Units
 ---------
 
 The bank is built from the units in the table below.
@@ -354,8 +515,8 @@ candidate, lookahead and withdrawal      shp_candidate
 memory wrappers                          shp_sram_sp_256x128, shp_sram_tp_128x64
 =======================================  =========================================
 
-3.9 Bank ports
---------------
+3.10 Bank ports
+---------------
 
 The ports of shp_bank are listed below. Outputs are driven by flops and
 inputs go straight into flops.
@@ -409,18 +570,23 @@ table below is a flop-to-flop transfer.
 =====  ==========  ==========================================================
 Cycle  Place       Step
 =====  ==========  ==========================================================
-0      bank        candidate register loaded
+0      bank        cand_valid and cand_seq registered
 1      top wiring  candidate registered at the selector input
-2      selector    F - V of the four candidates registered
+2      selector    six pairwise compares of the candidates' F registered
 3      selector    minimum of four, credit and queue checks, grant and
                    departure registered
-4      top wiring  grant registered at the bank input
-5      bank        next tunnel taken from the candidate's link or from the
-                   lookahead's next bucket, head and bitmap updates issued
-6      bank        head read of the next bucket, when the bucket emptied
-7, 8   bank        table read of the next tunnel, data registered
-9      bank        choice against a newer insertion
-10     bank        next candidate loaded
+4      top wiring  grant registered in the bank's input register, pop
+                   decision, next tunnel from the candidate's link or else
+                   the lookahead bucket
+5      bank        write-back of the popped entry in flight, head write,
+                   head read of the lookahead bucket
+6      bank        head read data through the lane multiplexer to the table
+                   address, all four table macros reserved
+7      bank        table data registered, choice against a newer insertion
+                   registered
+8      bank        candidate register loaded, filing commits held
+9      bank        elig taken from S and vt
+10     bank        new candidate presented
 =====  ==========  ==========================================================
 
 Virtual time reaches all four banks through the same number of registers, and the
@@ -446,26 +612,37 @@ commit_loop_spread_cycles   the largest of those intervals less the        0
 5 Selector
 ==========
 
-The selector registers the four candidates (cycle 1) and computes F - V for
-each in a 40-bit subtractor (cycle 2). In cycle 3 it picks, among the
-eligible candidates, the one with the smallest difference as a signed
-number, with ties going round-robin, and registers the grant and the
-departure. A candidate whose F precedes V has a negative difference and
-wins against any candidate whose F follows V.
+The selector registers the four candidates (cycle 1). In cycle 2 it
+compares the F of every pair of candidates, six compares in all, and
+registers the results. The order of two candidates' F is the order of their
+F - V as signed 40-bit numbers while both tags lie within the bound of
+section 2.5, so the compares need no V.
+In cycle 3 it picks, among the eligible candidates, the one with the
+earliest F, with ties going round-robin, and registers the grant and the
+departure. A candidate whose F precedes V therefore wins against any
+candidate whose F follows V.
 
 A bank is granted only while all of these hold:
 
 - its cand_valid is 1 and its cand_seq differs from the one last granted
 - the credit count is above 0
-- the departure queue has room for all grants in flight
+- the departure queue is not full
 - the bank has fewer than MAX_OUTSTANDING outstanding departures
 - all four banks have raised init_done
 
 On a grant, V advances by L, the credit count falls by L, the departure
 enters the queue and the bank's outstanding table records the tunnel and
-F. The credit count and its limits are given in the Lenzburg-SHP Shaper
+F. Returned credit is added to the count one cycle after the selector's
+input register, so that each bank's debit can be formed a cycle ahead. The
+credit count and its limits are given in the Lenzburg-SHP Shaper
 Interface, section 4. Jumps and the scrub guard are described in section
 2.4.
+
+The departure queue has DEP_QUEUE_DEPTH entries. It registers its pop
+input before it moves, and withdraws its head for the cycle after each
+transfer so that the head is not taken twice, so it passes on at most one
+departure every 2 cycles. The selector registers its rst_n port once
+inside, like its other inputs.
 
 The ports of shp_selector are listed below. Per-bank buses are packed with
 bank b at [W*b +: W] for a field of width W, so bank b of cand_finish is
@@ -504,8 +681,9 @@ Module                 Function
 shp_qm_if              input registers and skid buffers for activation and
                        requeue, output stage for departures
 shp_crossbar           steers events by tunnel[1:0] into the four event queues
-shp_event_queue        four instances, EVQ_DEPTH entries, two writes a cycle,
-                       sends to its bank on credits
+shp_event_queue        four instances, EVQ_DEPTH entries, three write ports
+                       (requeue, activation, register), sends to its bank on
+                       credits
 shp_reg_frontend       register port on reg_clk
 shp_reg_block          crossing, global registers, per-tunnel events, bank
                        responses
@@ -514,20 +692,38 @@ shp_sync_2ff           two-flop synchronizer wrapper
 shp_clock_gate         clock gate wrapper
 =====================  =======================================================
 
-Each top input is registered by a flop near its pin before any logic, and
-each top output is driven by a flop. Both the activation and the requeue
-input can reach one event queue in one cycle, and the requeue is written
-first. The bank's intake buffer covers the credit round trip. The
-candidate, grant and vt paths between the banks and the selector are flop
-to flop, with no top register between them. The departure queue head feeds
-a two-entry skid register in the top, which drives dep_valid and dep_data.
+Each top input except dep_ready is registered by a flop near its pin
+before any logic, and each top output is driven by a flop. act_ready and
+rq_ready are flops, so two transfers can already be under way when one
+falls, and each input has a skid buffer of 3 entries behind its pin
+register. This keeps ready high at one transfer a cycle. The activation,
+the requeue and a register event can all reach one event queue in one
+cycle, and are written in the order requeue, activation, register. The
+bank's intake buffer covers the credit round trip.
+
+The candidate, grant and vt paths between the banks and the selector are
+flop to flop, with no top register between them. The pending input of the
+selector for each bank is the OR of that bank's pending, the busy flag of
+its event queue and the busy flag of the queue-manager interface. An event
+queue stays busy for 3 cycles after each send, which covers the bank's
+delay in raising pending. This OR is the only gate between a bank port and
+a selector input register.
+
+The departure queue head feeds a two-entry output stage in the top, whose
+head register drives dep_valid and dep_data and holds them until dep_ready
+is seen high. dep_ready goes straight into that stage and drives only the
+load select of the head register, to keep within its input budget.
 
 The register port front end runs on reg_clk and crosses to the core with a
 level handshake through two-flop synchronizers. Address, data and direction
 are held stable while the request is up, and the core copies them when it
 takes the request. Per-tunnel accesses travel to the owning bank as
 register events through its event queue, and read data returns on the
-bank's response port.
+bank's response port. Each bank's answer is taken into a register of its
+own before the read data register, which adds one clk cycle to every
+per-tunnel access. The departure counter is kept as two 16-bit halves with
+a registered carry, and a read of DEPARTURES waits while a carry is
+pending.
 
 
 7 Memories
@@ -566,9 +762,9 @@ in one cycle
 cycle without a read                  output unknown          output unknown
 ====================================  ======================  ======================
 
-A head read that meets a head write of the same bucket therefore returns
-the old word from the macro, and the bank bypasses the written lane to the
-read data, so the read gives the new head. The kit gives the macros'
+A head read that meets a head write of the same bucket would therefore
+return the old head. The bank never issues such a read, because a bucket
+whose head is being written is claimed (section 3.8). The kit gives the macros'
 Liberty at the typical corner only, so macro timing at the slow and fast
 corners is an estimate.
 
@@ -611,10 +807,15 @@ copied by the receiver after its synchronized edge.
 Each clock has its own active-low reset, rst_n and reg_rst_n, asynchronous
 at the pin. ASAP7 scan flops have no asynchronous reset, so flops have a
 synchronous reset or none. Each reset passes a two-flop synchronizer in
-the top. The core reset then passes a registered distribution of two
-stages, one chain for each bank, the selector and the top's own core logic,
-so that all of them enter and leave reset in the same cycle, four clk
-cycles after the pin. The partitions' rst_n ports are synchronous. In
+the top. The core reset then passes a registered distribution with one
+chain for each bank, one for the top's own core logic and one for the
+selector, so that layout can place the last stage beside its partition.
+The bank and top chains have two stages. The selector registers its rst_n
+port once inside, so its chain has one stage. The top's core logic, the
+selector's logic and the banks' rst_n ports therefore leave reset in the
+same cycle, four clk cycles after the pin. Each unit of a bank registers
+its rst_n once more (section 3.6) and leaves reset one cycle later, and all
+four banks alike. The partitions' rst_n ports are synchronous. In
 scan_mode the pins bypass the synchronizers.
 
 A core reset alone clears all scheduling state, V, the credit count and the
@@ -634,7 +835,9 @@ Full scan uses SDFH flops, which have only a QN output, so each stage of a
 chain inverts. A chain holds at most 1,024 flops and stays within one clock
 domain. Each partition brings its chains to its own scan ports, and the top
 connects them to its scan ports. The RTL ties all scan_out bits low, and
-the chains are stitched in layout. The chain counts are listed below.
+the chains are stitched in layout. The stitch drives each scan_out bit with
+the AND of its chain's last flop and scan_en, so every scan_out bit is 0 in
+func mode. The 43 chains are listed below.
 
 =============  ======  =======  ===========================  ============
 Level          Chains  Clock    Top-level scan_in, scan_out  Count at top
@@ -645,8 +848,9 @@ shp_top        4       clk      [38] to [41]                 4
 shp_top        1       reg_clk  [42]                         1
 =============  ======  =======  ===========================  ============
 
-The first synthesis gave the selector 5,092 flops, most of them in the
-outstanding tables (64 entries of tunnel and F), so it has six chains.
+The first synthesis (run r01) gave the selector 5,092 flops, most of them
+in the outstanding tables (64 entries of tunnel and F), so it has six
+chains.
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper shp_clock_gate,
 with the test enable on scan_en. They are used on wide register groups
@@ -662,38 +866,36 @@ cells.
 10.1 Sizes
 ----------
 
-The outlines are derived from the cell estimates of section 1.1 and the
-kit's macro sizes. Two assumptions are made. The estimates are taken as
-placed cell counts, because BUCKETS is set to bring the placed total near
-290,000 (section 1.1). The mean placed cell area is taken as 0.11 um2 for
-this kit's mix of flops and logic. Utilization is the cell and macro area
-over the outline's area. All figures in this section are estimates, and
-the first synthesis replaces them.
+The floorplan solves each partition's outline from its synthesized cell
+area and macro area at the starting utilization, 62% for the bank and 68%
+for the selector. Utilization is the cell and macro area over the
+outline's area. The macro area of a bank is listed below.
 
-The bank and selector areas follow in the table below.
-
-=================================  ==============  ==============
-Item (um, um2)                     shp_bank        shp_selector
-=================================  ==============  ==============
-cell area                          7,150           880
+=================================  ========
+Macros of one bank                 um2
+=================================  ========
 4 fakeram_256x128 (1,404.5 each)   5,617.9
 8 fakeregfile_128x64 (280.9 each)  2,247.2
-cell and macro area                15,015          880
-utilization                        62%             68%
-outline area                       24,218          1,294
-outline                            171.4 x 141.3   36 x 36
-=================================  ==============  ==============
+total                              7,865.1
+=================================  ========
 
-The selector's estimate does not yet include its outstanding tables
-(section 9), so its outline is expected to grow. The top's own 15,000
-cells take about 1,650 um2 in the spine and the channels.
+Run r01 gave the outlines below from the first synthesis.
+
+============  ===============  ===========
+Level         Outline (um)     Area (um2)
+============  ===============  ===========
+shp_bank      171.72 x 140.40  24,110
+shp_selector  35.64 x 116.64   4,157
+shp_top       386.69 x 295.92  114,429
+============  ===============  ===========
 
 The die is a rectangle, 1.3:1 east-west. Its width is two bank widths and
-the spine, and its height two bank heights and one channel. The spine is
-40 um wide, which is the 30 um keep-out with 5 um on each side for the
-wires that pass it, and the channel is 12 um. The resulting die is
-382.9 x 294.5 um, about 0.113 mm2. The bank's two outer edges then add up
-to 312.7 um, less than the 336 um that four table macros would need to face
+the spine, and its height two bank heights and one channel. In r01 the
+selector's outline was a strip set by the width of the spine, and it
+overflowed its vertical routing layers, so the spine is to be widened until
+the selector is near square. The outlines above will change with it, and
+no later outline has been measured. The bank's two outer edges add up to
+312.1 um, less than the 336 um that four table macros would need to face
 the logic from the outer edges alone (section 10.3).
 
 10.2 Arrangement
@@ -723,9 +925,8 @@ most 12 um wide.
 
 The keep-out for the chip's process-voltage monitor is 30 x 30 um,
 centered 35 um north of the die center, and blocks cells and M1 to M7.
-With the die of section 10.1 and its origin at the south-west corner, it
-spans x = 176.4 to 206.4 um and y = 167.3 to 197.3 um, which is 14 um north
-of the channel. Because the keep-out takes the center, the selector lies
+With the r01 die of section 10.1 and its origin at the south-west corner,
+it spans x = 178.3 to 208.3 um and y = 168.0 to 198.0 um. Because the keep-out takes the center, the selector lies
 nearer the south banks, and the longer wires to the north banks must still
 fit the top wiring share of section 10.5.
 
@@ -745,10 +946,10 @@ halos.
 --------------------
 
 A bank has 271 signal ports and the selector 607, counted from the port
-tables of sections 3.9 and 5. A bank's ports lie on its two inner edges
+tables of sections 3.10 and 5. A bank's ports lie on its two inner edges
 near the inner corner. The selector's ports go on all four sides. At four
-M5 tracks (0.192 um) per pin they need 117 um of the 144 um perimeter of
-its estimated outline, so the selector is close to pin-limited.
+M5 tracks (0.192 um) per pin they need 117 um of the selector's
+perimeter.
 
 Partitions use M1 to M6 and have their power pins on M6. The top routes
 signals up to M7 and carries power on M8 and M9.
@@ -813,7 +1014,7 @@ register port        reg_*                               2.5 ns    2,475 ps
 The macro power for IR analysis is 6 mW for each fakeram_256x128 and 3 mW
 for each fakeregfile_128x64 at 1.2 GHz. The 16 table macros and the 32
 head macros therefore draw 96 mW each, 192 mW in all (48 mW a bank), which
-is about 1.7 W/mm2 over the estimated die before any logic.
+is about 1.7 W/mm2 over the r01 die before any logic.
 
 The static IR-drop limit is 3% of the supply on each rail. The drops of the
 two levels add, so the limit is shared with most of it in the top, whose
@@ -829,7 +1030,7 @@ total       3.0%   21.0 mV
 ==========  =====  ========
 
 The chip's bump pitch is assumed to be 50 um, which gives about 35 pads
-over the estimated die. The top is fed through source points along the M9 strap
+over the r01 die. The top is fed through source points along the M9 strap
 under each 16 um pad, spread over the pad's width, and not through one
 point per bump. Each pad must lie over an M9 strap of its net.
 
