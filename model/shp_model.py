@@ -117,6 +117,7 @@ class Shaper:
         self.in_flight = set()
         self.idle = set()
         self.jumps = 0
+        self.rotate = 0
 
     # counters saturate at 16 bits
     @staticmethod
@@ -233,7 +234,9 @@ class Shaper:
         for tunnel in self.filed:
             if not self.eligible(tunnel) or outstanding[tunnel & 3] >= MAX_OUTSTANDING:
                 continue
-            key = (signed_difference(self.tunnels[tunnel].finish, self.vtime), tunnel)
+            # equal F - V goes round-robin, from the bank after the last grant
+            place = ((tunnel & 3) - self.rotate) % BANKS
+            key = (signed_difference(self.tunnels[tunnel].finish, self.vtime), place, tunnel)
             if best_key is None or key < best_key:
                 best = tunnel
                 best_key = key
@@ -245,6 +248,7 @@ class Shaper:
         if not self.unlimited_credit:
             self.credit -= entry.length
         entry.state = IN_FLIGHT
+        self.rotate = ((tunnel & 3) + 1) % BANKS
         self.filed.discard(tunnel)
         self.in_flight.add(tunnel)
         self.departures = (self.departures + 1) & 0xFFFFFFFF

@@ -10,17 +10,18 @@ module shp_tb;
   // Sizes and codes
   // ==========================================================================
 
-  localparam int  TUNNELS        = 4096;
-  localparam int  SCRIPT_LINES   = 16384;
-  localparam int  LOG_DEPTH      = 65536;
-  localparam int  POOL_DEPTH     = 256;
-  localparam int  FIFO_DEPTH     = 8192;
-  localparam int  RAW_DEPTH      = 256;
-  localparam real REG_PERIOD_NS  = 5.0;
-  localparam int  CORE_RESET_MIN = 8;
-  localparam int  REG_RESET_MIN  = 4;
-  localparam int  INIT_CYCLES    = 256;
-  localparam int  REG_TIMEOUT    = 4000;
+  localparam int  TUNNELS         = 4096;
+  localparam int  SCRIPT_LINES    = 16384;
+  localparam int  LOG_DEPTH       = 65536;
+  localparam int  POOL_DEPTH      = 256;
+  localparam int  FIFO_DEPTH      = 8192;
+  localparam int  RAW_DEPTH       = 256;
+  localparam real REG_PERIOD_NS   = 5.0;
+  localparam int  CORE_RESET_MIN  = 8;
+  localparam int  REG_RESET_MIN   = 4;
+  localparam int  INIT_CYCLES     = 256;
+  localparam int  REG_TIMEOUT     = 4000;
+  localparam int  MAX_OUTSTANDING = 16;
 
   localparam logic [31:0] ID_VALUE = 32'h5348_5031;
 
@@ -74,6 +75,8 @@ module shp_tb;
   localparam byte OP_RECORD_VTIME   = 8'h24;
   localparam byte OP_EXPECT_START_RECORDED = 8'h25;
   localparam byte OP_WEIGHT_RANGE   = 8'h26;
+  localparam byte OP_EXPECT_DEPARTURE = 8'h27;
+  localparam byte OP_EXPECT_VTIME_RECORDED = 8'h28;
 
   // ==========================================================================
   // Run settings
@@ -197,6 +200,7 @@ module shp_tb;
   // departures and frames
   int     dep_total;
   longint dep_all;
+  int     bank_in_flight [4];
   longint frames_added;
   int     dep_log_tunnel [LOG_DEPTH];
   longint dep_log_cycle  [LOG_DEPTH];
@@ -359,6 +363,8 @@ module shp_tb;
     dep_valid_seen = 1'b0;
     dep_data_seen = '0;
     dep_total = 0;
+    for (int bank = 0; bank < 4; bank++)
+      bank_in_flight[bank] = 0;
     credit_remaining = 0;
     credit_given = 0;
     bytes_departed = 0;
@@ -415,6 +421,10 @@ module shp_tb;
       fail($sformatf("departure of %s with %0d bytes departed against %0d bytes of credit",
                      tunnel_name(tunnel), bytes_departed, credit_given));
     bytes_departed += frame_length[tunnel];
+    bank_in_flight[tunnel & 3]++;
+    if (bank_in_flight[tunnel & 3] > MAX_OUTSTANDING)
+      fail($sformatf("departure of %s leaves %0d departures of bank %0d awaiting their requeue",
+                     tunnel_name(tunnel), bank_in_flight[tunnel & 3], tunnel & 3));
     qm_state[tunnel] = QM_FLIGHT;
     backlog[tunnel]--;
     departed[tunnel]++;
@@ -523,6 +533,7 @@ module shp_tb;
       // accepted events
       if (rq_valid && rq_ready_seen) begin
         if (!rq_raw) begin
+          bank_in_flight[rq_tunnel & 3]--;
           if (rq_length == 0) begin
             int target;
             target = react_target[rq_tunnel];
@@ -1261,6 +1272,27 @@ module shp_tb;
       OP_WEIGHT_RANGE: begin
         for (int index = 0; index < int'(b); index++)
           reg_write_checked(16'h8000 | 16'((int'(a[31:16]) + index * int'(a[15:0])) << 3), c);
+      end
+
+      OP_EXPECT_DEPARTURE: begin
+        wait_departed(int'(a) + 1, 50000);
+        if (int'(a) >= LOG_DEPTH)
+          fail($sformatf("departure %0d lies beyond the departure log", a));
+        else if (dep_total > int'(a) && dep_log_tunnel[a] != int'(b))
+          fail($sformatf("departure %0d is %s, the model expects %s",
+                         a, tunnel_name(dep_log_tunnel[a]), tunnel_name(int'(b))));
+      end
+
+      OP_EXPECT_VTIME_RECORDED: begin
+        logic [31:0] vtime_low;
+        logic [31:0] vtime_high;
+        logic [39:0] expected;
+        reg_transfer(1'b0, REG_VTIME_LO, '0, vtime_low, cycles);
+        reg_transfer(1'b0, REG_VTIME_LO + 16'd1, '0, vtime_high, cycles);
+        expected = {recorded_vtime_high[7:0], recorded_vtime_low} + 40'(a);
+        if ({vtime_high[7:0], vtime_low} !== expected)
+          fail($sformatf("V reads 0x%02h_%08h, expected 0x%02h_%08h, %0d past the recorded value",
+                         vtime_high[7:0], vtime_low, expected[39:32], expected[31:0], a));
       end
 
       OP_DRAIN: drain(int'(a));

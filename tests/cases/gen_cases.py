@@ -54,6 +54,8 @@ OP_EXPECT_SPAN = 0x23
 OP_RECORD_VTIME = 0x24
 OP_EXPECT_START_RECORDED = 0x25
 OP_WEIGHT_RANGE = 0x26
+OP_EXPECT_DEPARTURE = 0x27
+OP_EXPECT_VTIME_RECORDED = 0x28
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -163,6 +165,14 @@ class Script:
         waiting = sum(frames * length for frames, length in zip(self.qm.backlog, self.qm.length))
         self.credit_add(max(waiting - self.shaper.credit, 0))
 
+    def credit_step(self):
+        """Raises the credit count from 0 or below to exactly 1, for one grant."""
+        self.credit_add(1 - self.shaper.credit)
+
+    def credit_clear(self):
+        """Brings a count that a grant left below 0 back to 0."""
+        self.credit_add(-self.shaper.credit)
+
     def credit_unlimited(self):
         self.unlimited = True
         self.shaper.unlimited_credit = True
@@ -193,6 +203,10 @@ class Script:
 
     def expect_prefix(self, length, tunnel, low, high):
         self.op(OP_EXPECT_PREFIX, length, tunnel, (max(low, 0) << 16) | min(high, 0xFFFF))
+
+    def expect_order(self, first):
+        for index in range(first, len(self.qm.order)):
+            self.op(OP_EXPECT_DEPARTURE, index, self.qm.order[index])
 
     def prefix_count(self, length, tunnel):
         return self.qm.order[:length].count(tunnel)
@@ -353,13 +367,134 @@ def commit_loop():
 
 
 # ============================================================================
+# Selector order, ties, jumps and outstanding departures
+# ============================================================================
+
+# Credit is counted and given for one grant at a time, so that every
+# decision sees all four candidates and the order across banks is exact.
+ORDER_ROUNDS = [(0, 1, 2, 3), (3, 2, 1, 0), (0, 3, 1, 2), (2, 1, 3, 0)]
+JUMP_ROUNDS = [(0, 2, 1, 3), (1, 3, 0, 2)]
+
+
+def selector_order(script):
+    # smallest F - V, with finish tags a few thousand byte times apart
+    script.case()
+    for number, ranking in enumerate(ORDER_ROUNDS):
+        first = len(script.qm.order)
+        tunnels = []
+        for place, bank in enumerate(ranking):
+            tunnel = tunnel_of(bank, 0x10 + number)
+            script.set_weight(tunnel, 10 * (place + 1))
+            tunnels.append((tunnel, 100 + 20 * place))
+        for tunnel, length in tunnels:
+            script.frames(tunnel, 1, length)
+        script.settle(hold=100)
+        for _ in tunnels:
+            script.credit_step()
+            script.settle()
+            script.read(m.REG_VTIME_LO)
+            script.read(m.REG_CREDIT)
+        script.expect_order(first)
+    script.read(m.REG_VTIME_HI)
+    script.read(m.REG_DEPARTURES)
+
+    # equal F - V in all banks after a grant to each bank in turn
+    script.case()
+    for leader_bank in range(m.BANKS):
+        first = len(script.qm.order)
+        leader = tunnel_of(leader_bank, 0x14 + leader_bank)
+        script.set_weight(leader, 1)
+        tied = [tunnel_of(bank, 0x18 + leader_bank) for bank in range(m.BANKS)]
+        for tunnel in tied:
+            script.set_weight(tunnel, 50)
+        script.frames(leader, 1, 64)
+        for tunnel in tied:
+            script.frames(tunnel, 1, 80)
+        script.settle(hold=100)
+        for _ in range(1 + len(tied)):
+            script.credit_step()
+            script.settle()
+        script.expect_order(first)
+        script.read(m.REG_VTIME_LO)
+
+    # jumps to the earliest start tag, one shaping tunnel in each bank
+    script.case()
+    for number, ranking in enumerate(JUMP_ROUNDS):
+        first = len(script.qm.order)
+        tunnels = []
+        for place, bank in enumerate(ranking):
+            tunnel = tunnel_of(bank, 0x1C + number)
+            script.set_weight(tunnel, 10 * (place + 1))
+            tunnels.append(tunnel)
+        for tunnel in tunnels:
+            script.frames(tunnel, 2, 100)
+        script.settle(hold=100)
+        script.credit_add(1 - script.shaper.credit + 7 * 100)
+        script.settle(hold=100)
+        script.expect_order(first)
+        script.credit_clear()
+
+    # a held requeue bounds the jump: V stops at its F, a start tag
+    # before it is reached and one after it is not
+    script.case()
+    for bank in range(m.BANKS):
+        held = tunnel_of(bank, 0x30 + bank)
+        before = tunnel_of((bank + 1) % m.BANKS, 0x34 + bank)
+        after = tunnel_of((bank + 2) % m.BANKS, 0x38 + bank)
+        script.set_weight(held, 1000)
+        script.set_weight(before, 500)
+        script.set_weight(after, 1100)
+        script.op(OP_RECORD_VTIME)
+        script.hold(held)
+        script.frames(held, 1, 100)
+        script.frames(before, 2, 100)
+        script.frames(after, 2, 100)
+        script.settle(hold=50)
+        script.credit_add(1 - script.shaper.credit + 4 * 100)
+        script.settle(hold=200)
+        script.expect_count(after)
+        script.op(OP_EXPECT_VTIME_RECORDED, 100 * 1000)
+        script.release(held)
+        script.settle(hold=100)
+        script.expect_count(after)
+        script.credit_clear()
+
+    # sixteen departures of every bank await their requeues, twice, with
+    # tunnel numbers of high and of low index bits; a jump in each bank
+    # then finds no entry left behind
+    script.case()
+    script.latency(200, 240)
+    for number, group in enumerate((0x3F0, 0x000)):
+        for bank in range(m.BANKS):
+            for index in range(m.MAX_OUTSTANDING):
+                script.frames(tunnel_of(bank, group + index), 1, 64)
+        script.credit_for_backlog()
+        script.settle(hold=100, timeout=60000)
+        script.latency(4, 24)
+        probes = [tunnel_of(bank, 0x3C + number) for bank in range(m.BANKS)]
+        for tunnel in probes:
+            script.set_weight(tunnel, 1000)
+            script.frames(tunnel, 2, 64)
+        script.credit_for_backlog()
+        script.settle(hold=100)
+        for tunnel in probes:
+            script.expect_count(tunnel)
+        script.credit_clear()
+        script.latency(200, 240)
+    script.latency(4, 24)
+    script.read(m.REG_DEPARTURES)
+    script.read_counters()
+
+
+# ============================================================================
 # Back-pressure
 # ============================================================================
 
 def backpressure():
-    script = Script("backpressure", "Departure ready low, credit exhausted, full queues")
-    script.watchdog(150000)
+    script = Script("backpressure", "Selector order, departure ready low, credit exhausted, full queues")
+    script.watchdog(250000)
     script.latency(4, 24)
+    selector_order(script)
 
     # credit exhausted, counted from reset
     script.case()
@@ -831,6 +966,11 @@ def wheels():
 # DR-04: stale finish tags across the wrap of V
 # ============================================================================
 
+SWEEP_LENGTH = 64
+SWEEP_WEIGHT = 16401
+SWEEP_FRAMES = 1100
+
+
 def wrap():
     script = Script("wrap", "Idle finish tags while V advances more than 2^39")
     script.watchdog(1500000)
@@ -866,6 +1006,16 @@ def wrap():
     script.settle()
     script.op(OP_EXPECT_START_RECORDED, later_one)
     script.drain()
+
+    # one tunnel in each bank, each frame a little over one fine span, so
+    # that the tags step through every coarse bucket of both calendars
+    script.case()
+    sweepers = [tunnel_of(bank, 0x3E0) for bank in range(m.BANKS)]
+    for tunnel in sweepers:
+        script.set_weight(tunnel, SWEEP_WEIGHT)
+    for tunnel in sweepers:
+        script.frames(tunnel, SWEEP_FRAMES, SWEEP_LENGTH)
+    script.drain(timeout=400000)
     script.read_counters()
     return script
 
