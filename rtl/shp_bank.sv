@@ -154,6 +154,7 @@ module shp_bank
   logic [3:0]                  wheel_set_valid;
   logic [3:0]                  wheel_pop_clear_valid;
   logic [3:0]                  wheel_drain_clear_valid;
+  logic [3:0][BUCKET_BITS-1:0] wheel_probe_bucket;
   logic [3:0][BUCKET_BITS-1:0] wheel_target_bucket;
   logic [3:0]                  wheel_target_occupied;
   logic [3:0][BUCKET_BITS-1:0] current_bucket;
@@ -194,6 +195,7 @@ module shp_bank
       .pop_bucket           (bitmap_clear_bucket),
       .drain_valid          (wheel_drain_clear_valid[w]),
       .drain_bucket         (drain_bucket),
+      .probe_bucket         (wheel_probe_bucket[w]),
       .target_bucket        (wheel_target_bucket[w]),
       .target_occupied      (wheel_target_occupied[w]),
       .current_bucket       (wheel_current_bucket[w]),
@@ -307,6 +309,7 @@ module shp_bank
   logic                        commit_valid;
   logic                        commit_behind;
   logic [1:0]                  commit_wheel;
+  logic [BUCKET_BITS-1:0]      commit_offset;
   logic [INDEX_W-1:0]          commit_tunnel;
   table_entry_t                commit_entry;
   logic                        weight_update_valid;
@@ -389,6 +392,7 @@ module shp_bank
     .commit_behind       (commit_behind),
     .commit_wheel        (commit_wheel),
     .commit_bucket       (commit_bucket),
+    .commit_offset       (commit_offset),
     .commit_tunnel       (commit_tunnel),
     .commit_entry        (commit_entry),
     .recent_valid        (recent_valid),
@@ -472,6 +476,7 @@ module shp_bank
     .commit_behind           (commit_behind),
     .commit_wheel            (commit_wheel),
     .commit_bucket           (commit_bucket),
+    .commit_offset           (commit_offset),
     .commit_tunnel           (commit_tunnel),
     .commit_entry            (commit_entry),
     .recent_valid            (recent_valid),
@@ -484,6 +489,7 @@ module shp_bank
     .last_weight_value       (last_weight_value),
     .wheel_set_valid         (wheel_set_valid),
     .wheel_drain_clear_valid (wheel_drain_clear_valid),
+    .wheel_probe_bucket      (wheel_probe_bucket),
     .wheel_target_bucket     (wheel_target_bucket),
     .wheel_target_occupied   (wheel_target_occupied),
     .wheel_current_occupied  (wheel_current_occupied),

@@ -76,6 +76,7 @@ module shp_bank_ctrl
   output logic                        commit_behind,
   output logic [1:0]                  commit_wheel,
   output logic [BUCKET_BITS-1:0]      commit_bucket,
+  output logic [BUCKET_BITS-1:0]      commit_offset,
   output logic [INDEX_W-1:0]          commit_tunnel,
   output table_entry_t                commit_entry,
   output logic [3:0]                  recent_valid,
@@ -89,6 +90,7 @@ module shp_bank_ctrl
 
   output logic [3:0]                  wheel_set_valid,
   output logic [3:0]                  wheel_drain_clear_valid,
+  output logic [3:0][BUCKET_BITS-1:0] wheel_probe_bucket,
   output logic [3:0][BUCKET_BITS-1:0] wheel_target_bucket,
   input  logic [3:0]                  wheel_target_occupied,
   input  logic [3:0]                  wheel_current_occupied,
@@ -236,6 +238,7 @@ module shp_bank_ctrl
   logic [1:0]             target_wheel;
   logic [BUCKET_BITS-1:0] target_bucket;
   logic                   backend_file_hold;
+  logic [3:0]             filing_calendar;
 
   logic [3:0][ABS_W-1:0]  current_abs;
   filing_t                filing_head;
@@ -442,7 +445,7 @@ module shp_bank_ctrl
     logic distance_nonzero;
 
     for (int w = 0; w < 4; w++) begin
-      hold = !initialized || backend_file_hold || current_moved[w] || moved_before[w]
+      hold = !initialized || (backend_file_hold && filing_calendar[w]) || current_moved[w] || moved_before[w]
           || (drain_active && drain_wheel == 2'(w))
           || (recent_valid[0] && recent_wheel[0] == 2'(w))
           || (recent_valid[1] && recent_wheel[1] == 2'(w));
@@ -554,7 +557,7 @@ module shp_bank_ctrl
                            || (pick_valid && pick_wheel == 2'(w) && pick_bucket == current_low[w])
                            || (newer_valid && newer_wheel == 2'(w) && newer_bucket == current_low[w]);
       drain_startable[w]    = initialized && drain_needed[w] && !drain_claimed[w] && !current_moved[w]
-                           && !(backend_file_hold && (backend_state == BACKEND_TARGET || target_wheel == 2'(w)));
+                           && !(backend_file_hold && (backend_state == BACKEND_TARGET ? filing_calendar[w] : target_wheel == 2'(w)));
     end
   end
 
@@ -1234,6 +1237,12 @@ module shp_bank_ctrl
   assign fine_wheel   = filed_eligible ? WHEEL_DF : WHEEL_SF;
   assign coarse_wheel = filed_eligible ? WHEEL_DC : WHEEL_SC;
 
+  // Only the calendar under filing holds its current buckets
+  assign filing_calendar[WHEEL_DF] = filed_eligible;
+  assign filing_calendar[WHEEL_DC] = filed_eligible;
+  assign filing_calendar[WHEEL_SF] = !filed_eligible;
+  assign filing_calendar[WHEEL_SC] = !filed_eligible;
+
   // A tag beyond the coarse span is parked in the coarse bucket farthest
   // ahead and filed again when that bucket is entered.
   logic [1:0]             target_wheel_next;
@@ -1267,6 +1276,32 @@ module shp_bank_ctrl
 
   for (genvar w = 0; w < 4; w++) begin : g_target
     assign wheel_target_bucket[w] = target_bucket;
+  end
+
+  // In the target step every wheel probes the bucket that the key gives it,
+  // so a target taken from the key is classified in the next cycle. The
+  // current and parking buckets are probed a cycle later instead.
+  logic                        target_step;
+  logic [3:0][BUCKET_BITS-1:0] key_bucket;
+  logic                        key_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_step <= 1'b0;
+    end
+    else begin
+      target_step <= backend_state == BACKEND_COMPUTE;
+    end
+  end
+
+  assign key_bucket[WHEEL_DF] = filing_head.entry.finish[FINE_SHIFT +: BUCKET_BITS];
+  assign key_bucket[WHEEL_DC] = filing_head.entry.finish[COARSE_SHIFT +: BUCKET_BITS];
+  assign key_bucket[WHEEL_SF] = filing_head.entry.start[FINE_SHIFT +: BUCKET_BITS];
+  assign key_bucket[WHEEL_SC] = filing_head.entry.start[COARSE_SHIFT +: BUCKET_BITS];
+  assign key_target           = !filed_before && (filed_within || filed_coarse_within);
+
+  for (genvar w = 0; w < 4; w++) begin : g_probe
+    assign wheel_probe_bucket[w] = target_step ? key_bucket[w] : target_bucket;
   end
 
   logic target_claimed;
@@ -1331,10 +1366,18 @@ module shp_bank_ctrl
         BACKEND_COMPUTE: begin
           backend_state <= BACKEND_TARGET;
         end
-        // A current bucket that moved at the end of the compare cycle
-        // makes the compare stale
+        // A current bucket of the calendar that moved at the end of the
+        // compare cycle makes the compare stale
         BACKEND_TARGET: begin
-          backend_state <= |current_moved ? BACKEND_COMPUTE : BACKEND_PROBE;
+          if (current_moved[fine_wheel] || current_moved[coarse_wheel]) begin
+            backend_state <= BACKEND_COMPUTE;
+          end
+          else if (key_target) begin
+            backend_state <= BACKEND_DECIDE;
+          end
+          else begin
+            backend_state <= BACKEND_PROBE;
+          end
         end
         // The wheels read the target's group word
         BACKEND_PROBE: begin
@@ -1373,6 +1416,15 @@ module shp_bank_ctrl
     end
   end
 
+  // The target's offset from its wheel's current bucket is registered a
+  // cycle ahead of the commit, which is exact because that wheel is held
+  // from the target step to the commit.
+  logic [BUCKET_BITS-1:0] target_offset;
+
+  always_ff @(posedge clk) begin
+    target_offset <= target_bucket - current_low[target_wheel];
+  end
+
   // Commit of a filed tunnel
   logic [INDEX_W-1:0] filed_link;
 
@@ -1388,6 +1440,7 @@ module shp_bank_ctrl
   assign commit_behind       = insert_class == CLASS_BEHIND;
   assign commit_wheel        = target_wheel;
   assign commit_bucket       = target_bucket;
+  assign commit_offset       = target_offset;
   assign commit_tunnel       = filing_head.tunnel;
   assign commit_entry.start  = filing_head.entry.start;
   assign commit_entry.finish = filing_head.entry.finish;
@@ -1667,6 +1720,13 @@ module shp_bank_ctrl
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_now |-> !target_draining);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   commit_now |-> target_offset == BUCKET_BITS'(target_bucket - current_low[target_wheel]));
+
+  // A target taken from the key was probed in the target step
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   backend_state == BACKEND_DECIDE && $past(backend_state) == BACKEND_TARGET |-> key_bucket[target_wheel] == target_bucket);
 
   // The move flag agrees with the bucket it moves to
   for (genvar w = 0; w < 4; w++) begin : g_move_check

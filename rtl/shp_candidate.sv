@@ -86,6 +86,7 @@ module shp_candidate
   input  logic                        commit_behind,
   input  logic [1:0]                  commit_wheel,
   input  logic [BUCKET_BITS-1:0]      commit_bucket,
+  input  logic [BUCKET_BITS-1:0]      commit_offset,
   input  logic [INDEX_W-1:0]          commit_tunnel,
   input  table_entry_t                commit_entry,
   input  logic [3:0]                  recent_valid,
@@ -154,10 +155,8 @@ module shp_candidate
   assign weight_next = weight_update_valid ? weight_update_value : register_weight;
 
   logic [BUCKET_BITS-1:0] candidate_offset;
-  logic [BUCKET_BITS-1:0] commit_offset;
 
   assign candidate_offset = register_bucket - current_bucket[register_wheel];
-  assign commit_offset    = commit_bucket - current_bucket[commit_wheel];
 
   // ==========================================================================
   // Lookahead in the candidate wheel

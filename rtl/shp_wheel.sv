@@ -16,6 +16,7 @@ module shp_wheel #(
   input  logic                   drain_valid,
   input  logic [BUCKET_BITS-1:0] drain_bucket,
 
+  input  logic [BUCKET_BITS-1:0] probe_bucket,
   input  logic [BUCKET_BITS-1:0] target_bucket,
   output logic                   target_occupied,
   input  logic [BUCKET_BITS-1:0] current_bucket,
@@ -204,13 +205,14 @@ module shp_wheel #(
                                && !(drain_request && drain_request_bucket == current_bucket));
   assign empty            = ~|summary;
 
-  // The target's group word is registered and its bit picked a cycle later,
-  // so the target bucket must hold for one cycle before the probe is read.
+  // The group word of the probe bucket is registered and the target's bit
+  // picked from it a cycle later, so the target bucket must equal the probe
+  // bucket of the cycle before.
   logic [31:0] target_word;
   logic        target_before_now;
 
   always_ff @(posedge clk) begin
-    target_word <= bitmap[32*target_bucket[BUCKET_BITS-1:5] +: 32];
+    target_word <= bitmap[32*probe_bucket[BUCKET_BITS-1:5] +: 32];
   end
 
   assign target_before_now = (last_set && last_set_bucket == target_bucket)
