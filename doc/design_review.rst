@@ -254,9 +254,7 @@ below.
        instead of waiting for their requeues. A bank can present its
        earliest shaping head for a grant together with the jump.
      - Bench run wide: 4,096 tunnels at half of line rate.
-     - open: the run passes its checks, but its departure interval is
-       3.180 cycles at seed 1, above the 3.0 target. It was 2.516 before
-       filing gained a probe cycle and the current-bucket advance a stage.
+     - passed, at 2.515 cycles per departure on seeds 1 to 4
    * - S5
      - A run of jumps moves V far faster than the idle scrub covers the
        table. An idle entry's F then falls more than 2^39 behind V before
@@ -287,10 +285,11 @@ Work on the bank after these reviews found the weakness listed below.
    * - L1
      - Under heavy load, the transfer of shaping tunnels to the scheduling
        calendar lags V. Such a tunnel is then granted after tunnels with
-       later finish tags. The bank unit bench,
-       at seed 1, counted 124, 164 and 70 grants out of finish-tag order at
-       BUCKETS 256, 512 and 1,024.
+       later finish tags. The bank unit bench, at seed 1, counted 124, 164
+       and 70 grants out of finish-tag order at BUCKETS 256, 512 and 1,024.
      - low
-     - No fix yet.
+     - Filings whose target comes from the tag skip the probe cycle, and
+       only the filed calendar holds its current buckets. The counts fell
+       to 0, 0 and 0 at seed 1, and to 13 at every size at seed 3.
      - Order count of the bank unit bench.
-     - open
+     - fixed, with the seed 3 residue listed

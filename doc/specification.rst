@@ -280,8 +280,8 @@ A current bucket moves to the nearest bucket that is occupied or claimed
 (section 3.8), or to its bound when none lies before it. It moves only on a
 complete search result from the current bucket, and at most once every
 three cycles after a move of that wheel or a commit into it. It also holds
-while that wheel is drained and while the filing engine is between its
-target and commit steps.
+while that wheel is drained and while the filing engine is between the
+target and commit steps of a tunnel for that wheel's calendar.
 
 3.3 Filing
 ----------
@@ -303,7 +303,8 @@ to within one coarse bucket when its earliest F lies beyond the fine span.
 
 The filing engine files one tunnel at a time from a queue of four entries,
 which the tag unit and the event decisions fill. It takes the steps below,
-about 5 cycles for each filed tunnel.
+4 cycles for a tunnel whose target comes from its tag, and 5 when the
+target is the current or the parking bucket.
 
 ========  ==================================================================
 Step      Action
@@ -312,7 +313,10 @@ compare   S against V, and the key (F when eligible, else S) against the
           current buckets of the fine and coarse wheels, registered
 target    wheel and bucket from the filing rules, registered, or compare
           again when a current bucket moved at the end of the compare
-probe     the target wheel reads the target's 32-bit group word
+probe     only for a target in the current or parking bucket: the target
+          wheel reads the target's 32-bit group word (for other targets
+          every wheel reads the group word of its tag's bucket in the
+          target step)
 classify  the target bucket is empty, holds a list, or holds the candidate,
           and a head read is issued for a list
 commit    table write of the entry with its link, and the head write and
