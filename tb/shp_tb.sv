@@ -77,6 +77,7 @@ module shp_tb;
   localparam byte OP_WEIGHT_RANGE   = 8'h26;
   localparam byte OP_EXPECT_DEPARTURE = 8'h27;
   localparam byte OP_EXPECT_VTIME_RECORDED = 8'h28;
+  localparam byte OP_EXPECT_INTERVALS = 8'h29;
 
   // ==========================================================================
   // Run settings
@@ -1177,6 +1178,19 @@ module shp_tb;
         loop_interval[a] = interval(int'(b), int'(c));
         loop_measured[a] = 1'b1;
         $display("bank %0d departure interval %0.3f cycles", a, loop_interval[a]);
+      end
+
+      OP_EXPECT_INTERVALS: begin
+        longint gap;
+        wait_departed(int'(b) + 1, 50000);
+        for (int index = int'(a); index < int'(b) && index + 1 < LOG_DEPTH && index + 1 < dep_total; index++) begin
+          gap = dep_log_cycle[index + 1] - dep_log_cycle[index];
+          if (gap < longint'(c[31:16]) || gap > longint'(c[15:0])) begin
+            fail($sformatf("departure %0d of %s came %0d cycles after the one before, expected %0d to %0d",
+                           index + 1, tunnel_name(dep_log_tunnel[index + 1]), gap, c[31:16], c[15:0]));
+            break;
+          end
+        end
       end
 
       OP_LOOP_FIGURES: begin

@@ -56,6 +56,7 @@ OP_EXPECT_START_RECORDED = 0x25
 OP_WEIGHT_RANGE = 0x26
 OP_EXPECT_DEPARTURE = 0x27
 OP_EXPECT_VTIME_RECORDED = 0x28
+OP_EXPECT_INTERVALS = 0x29
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -204,6 +205,9 @@ class Script:
     def expect_prefix(self, length, tunnel, low, high):
         self.op(OP_EXPECT_PREFIX, length, tunnel, (max(low, 0) << 16) | min(high, 0xFFFF))
 
+    def expect_intervals(self, first, last, low, high):
+        self.op(OP_EXPECT_INTERVALS, first, last, (low << 16) | high)
+
     def expect_order(self, first):
         for index in range(first, len(self.qm.order)):
             self.op(OP_EXPECT_DEPARTURE, index, self.qm.order[index])
@@ -342,11 +346,183 @@ def workload():
 LOOP_TUNNELS = 12
 LOOP_FRAMES = 30
 LOOP_WINDOW = (60, 300)
+LOOP_CYCLES = 10
+
+# Inverse weights of single frames of 4,096 bytes whose finish tags lie in
+# the fine span, in the coarse span and beyond it, with empty buckets between
+SPREAD_LENGTH = 4096
+SPREAD_WEIGHTS = [255, 7, 2000, 100, 1, 300000, 600, 40000, 3]
+
+# Shaping tunnels in consecutive buckets, one for each bit of a bitmap word
+ROW_TUNNELS = 32
+
+# Tunnels whose finish tags stay two buckets apart, each frame moving its own
+# tags sixteen buckets on, at line rate in sum
+CYCLE_TUNNELS = 8
+CYCLE_LENGTH = 2048
+CYCLE_FRAMES = 10
+
+
+def require_apart(script, tunnels, key):
+    """Exact order within a bank needs every tag in a bucket of its own."""
+    tags = sorted(key(script.shaper.tunnels[tunnel]) - script.shaper.vtime for tunnel in tunnels)
+    fine_span = m.TAG_MASK >> (m.TAG_BITS - 2 * m.FINE_SHIFT)
+    for earlier, later_tag in zip(tags, tags[1:]):
+        width = fine_span + 1 if earlier > fine_span else BUCKET_BYTES
+        if later_tag // width == earlier // width:
+            raise ValueError("tags %d and %d share a bucket" % (earlier, later_tag))
+
+
+def bank_order(script, bank):
+    """Exact order of one bank alone, with counted credit."""
+
+    # finish tags across empty, coarse and parked buckets
+    script.case()
+    first = len(script.qm.order)
+    spread = [tunnel_of(bank, 200 + index) for index in range(len(SPREAD_WEIGHTS))]
+    for tunnel, weight in zip(spread, SPREAD_WEIGHTS):
+        script.set_weight(tunnel, weight)
+        script.frames(tunnel, 1, SPREAD_LENGTH)
+    script.settle(hold=50)
+    require_apart(script, spread, lambda entry: entry.finish)
+    for tunnel in spread[:3]:
+        script.read_tunnel(tunnel)
+    script.credit_for_backlog()
+    script.settle()
+    script.expect_order(first)
+    script.read(m.REG_VTIME_LO)
+
+    # the same tunnels again, waiting in the shaping calendar for jumps
+    script.case()
+    first = len(script.qm.order)
+    ahead = [tunnel for tunnel in spread
+             if m.precedes(script.shaper.vtime, script.shaper.tunnels[tunnel].finish)]
+    for tunnel in ahead:
+        script.frames(tunnel, 1, 64)
+    script.settle(hold=100)
+    require_apart(script, ahead, lambda entry: entry.start)
+    script.read(m.REG_VTIME_LO)
+    for tunnel in ahead:
+        script.read_tunnel(tunnel)
+    script.credit_for_backlog()
+    script.settle(hold=100)
+    script.expect_order(first)
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+    script.read_tunnel(ahead[-1])
+
+    # a shaping tunnel in each of 32 buckets in a row, for jumps through them
+    script.case()
+    first = len(script.qm.order)
+    row = [tunnel_of(bank, 320 + index) for index in range(ROW_TUNNELS)]
+    for number, tunnel in enumerate(row):
+        script.set_weight(tunnel, ROW_TUNNELS + 8 + number)
+        script.frames(tunnel, 1, BUCKET_BYTES)
+    script.settle(hold=40)
+    require_apart(script, row, lambda entry: entry.finish)
+    script.credit_for_backlog()
+    script.settle()
+    for tunnel in row:
+        script.set_weight(tunnel, 1)
+        script.frames(tunnel, 1, 64)
+    script.settle(hold=100)
+    require_apart(script, row, lambda entry: entry.start)
+    script.credit_for_backlog()
+    script.settle(hold=100)
+    script.expect_order(first)
+    script.read(m.REG_VTIME_LO)
+
+    # insertions ahead of and behind the candidate, one grant at a time
+    script.case()
+    first = len(script.qm.order)
+    named = {}
+    for name, index, weight in (("a", 0, 60), ("b", 1, 120), ("c", 2, 20), ("d", 3, 90), ("e", 4, 10)):
+        named[name] = tunnel_of(bank, 240 + index)
+        script.set_weight(named[name], weight)
+    for name in "abc":
+        script.frames(named[name], 1, 1000)
+        script.settle(hold=40)
+        script.read_tunnel(named["a"])
+    require_apart(script, [named[name] for name in "abc"], lambda entry: entry.finish)
+    script.credit_step()
+    script.settle()
+    script.read_tunnel(named["a"])
+    script.read_state(named["c"])
+    for name in "de":
+        script.frames(named[name], 1, 1000)
+        script.settle(hold=40)
+        script.read_tunnel(named["a"])
+    require_apart(script, [named[name] for name in "abde"], lambda entry: entry.finish)
+    for _ in range(4):
+        script.credit_step()
+        script.settle()
+        script.read(m.REG_VTIME_LO)
+    script.expect_order(first)
+    script.credit_clear()
+
+    # requeues filed ahead of the others while the bank runs at its loop
+    script.case()
+    first = len(script.qm.order)
+    cycle = [tunnel_of(bank, 260 + index) for index in range(CYCLE_TUNNELS)]
+    for number, tunnel in enumerate(cycle):
+        script.set_weight(tunnel, number + 1)
+        script.frames(tunnel, 1, CYCLE_LENGTH)
+    script.settle(hold=40)
+    require_apart(script, cycle, lambda entry: entry.finish)
+    for tunnel in cycle:
+        script.set_weight(tunnel, CYCLE_TUNNELS)
+        script.frames(tunnel, CYCLE_FRAMES - 1, CYCLE_LENGTH)
+    script.credit_for_backlog()
+    script.settle()
+    script.expect_order(first)
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_CREDIT)
+
+
+def bank_drains(script, bank):
+    """V passes a row of shaping buckets, then a row of scheduling coarse buckets."""
+    runners = [tunnel_of(bank, 400 + index) for index in range(4)]
+    for tunnel in runners:
+        script.set_weight(tunnel, 4)
+
+    # shaping fine buckets in a row, transferred as V passes them
+    script.case()
+    row = [tunnel_of(bank, 420 + index) for index in range(ROW_TUNNELS)]
+    for number, tunnel in enumerate(row):
+        script.set_weight(tunnel, 16 * (number + 4))
+        script.frames(tunnel, 1, 64)
+    script.drain()
+    for tunnel in row:
+        script.set_weight(tunnel, 1)
+        script.frames(tunnel, 1, 64)
+    for tunnel in runners:
+        script.frames(tunnel, 10, BUCKET_BYTES)
+    script.drain()
+    for tunnel in row + runners:
+        script.expect_count(tunnel)
+
+    # scheduling coarse buckets in a row, refiled as V enters them
+    script.case()
+    for number, tunnel in enumerate(row):
+        script.set_weight(tunnel, 16 * number + 40)
+        script.frames(tunnel, 1, m.LENGTH_MAX)
+    for tunnel in runners:
+        script.frames(tunnel, 140, m.LENGTH_MAX)
+    script.drain()
+    for tunnel in row + runners:
+        script.expect_count(tunnel)
+    script.read(m.REG_DEPARTURES)
 
 
 def commit_loop():
     script = Script("commit_loop", "Each bank alone holds eligible tunnels")
-    script.watchdog(120000)
+    script.watchdog(300000)
+    script.latency(4, 4)
+    for bank in range(m.BANKS):
+        bank_order(script, bank)
+    script.credit_unlimited()
+    for bank in range(m.BANKS):
+        bank_drains(script, bank)
     script.latency(4, 16)
     for bank in range(m.BANKS):
         for index in range(LOOP_TUNNELS):
@@ -358,6 +534,7 @@ def commit_loop():
         for index in range(LOOP_TUNNELS):
             script.frames(tunnel_of(bank, 100 + index), LOOP_FRAMES, 64)
         script.op(OP_LOOP_WINDOW, bank, first + LOOP_WINDOW[0], first + LOOP_WINDOW[1])
+        script.expect_intervals(first + LOOP_TUNNELS, first + LOOP_WINDOW[1], LOOP_CYCLES, LOOP_CYCLES)
         script.drain()
         for index in range(LOOP_TUNNELS):
             script.expect_count(tunnel_of(bank, 100 + index))
