@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout flow from netlist through placement
+# flow.mk  Layout flow from netlist through global route
 # ============================================================================
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -18,12 +18,17 @@ FLOW_PYTHON  ?= python3
 # ----------------------------------------------------------------------------
 
 # The bank outline is solved for the die aspect, so the spine, channel and
-# block halo must agree at every level.
+# block halo must agree at every level. The spine holds the selector with
+# the block halo on either side. The selector is made a fifth wider than
+# tall, because at a square outline its vertical routing demand was twice
+# the horizontal. Its top stands one halo below the channel, level with the
+# south banks' top edges, so that its side pins face the banks' candidate
+# pins.
 export SHP_DIE_ASPECT     = 1.3
-export SHP_SPINE_WIDTH    = 40.0
+export SHP_SPINE_WIDTH    = 76.0
 export SHP_CHANNEL_HEIGHT = 11.88
 export SHP_BLOCK_HALO     = 2.0
-export SHP_JUNCTION       = 10.0
+export SHP_JUNCTION       = 2.0
 export SHP_KEEPOUT        = 30.0 30.0 0.0 35.0
 export SHP_PARTITION_HOME = $(FLOW_BUILD)
 
@@ -31,7 +36,8 @@ export SHP_PARTITION_HOME = $(FLOW_BUILD)
 # Inputs and CPU sets per level
 # ----------------------------------------------------------------------------
 
-FLOW_LEVELS = shp_bank shp_selector shp_top
+FLOW_LEVELS     = shp_bank shp_selector shp_top
+FLOW_PARTITIONS = shp_bank shp_selector
 
 FLOW_NETLIST_shp_bank     ?= $(SYNTH_BUILD)/shp_bank/shp_bank.v
 FLOW_NETLIST_shp_selector ?= $(SYNTH_BUILD)/shp_selector/shp_selector.v
@@ -40,24 +46,53 @@ FLOW_SDC_shp_bank         ?= $(PROJECT_DIR)/constraints/shp_bank_func.sdc
 FLOW_SDC_shp_selector     ?= $(PROJECT_DIR)/constraints/shp_selector_func.sdc
 FLOW_SDC_shp_top          ?= $(PROJECT_DIR)/constraints/shp_top_func.sdc
 
+# The top starts again from its floorplan whenever a partition's views change.
+FLOW_VIEWS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/$(level).lef \
+                       $(FLOW_BUILD)/$(level)/results/$(level)_slow.lib $(FLOW_BUILD)/$(level)/results/$(level)_fast.lib)
+
+# Constants that the partitions' timing views cannot carry
+FLOW_SDC_VIEWS_shp_top = $(FLOW_DIR)/shp_top/views.sdc
+
 FLOW_CHECK_LEFS_shp_top = --lef $(FLOW_BUILD)/shp_bank/results/shp_bank.lef \
                           --lef $(FLOW_BUILD)/shp_selector/results/shp_selector.lef
 
-# The partitions run side by side on CPU sets of their own.
+# The levels run side by side on CPU sets of their own.
 FLOW_CPUS_shp_bank        ?= 0-7
 FLOW_CPUS_shp_selector    ?= 8-11
-FLOW_CPUS_shp_top         ?= 0-7
+FLOW_CPUS_shp_top         ?= 12-14
 FLOW_THREADS_shp_bank     ?= 8
 FLOW_THREADS_shp_selector ?= 4
-FLOW_THREADS_shp_top      ?= 8
+FLOW_THREADS_shp_top      ?= 4
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Global route keeps a congested result, so that a level still reports its
+# timing there and its overflow is judged by the gate.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Last stage that continuous integration runs at each level. Detailed
+# routing joins a level once its global route has no overflow and its slack
+# is within 5% of the period.
+FLOW_CI_STAGE_shp_bank     ?= grt
+FLOW_CI_STAGE_shp_selector ?= grt
+FLOW_CI_STAGE_shp_top      ?= grt
+
 # ----------------------------------------------------------------------------
 # Stage rules per level
 # ----------------------------------------------------------------------------
+
+# Stages of the flow, each saving its database (2_floorplan, 3_place,
+# 4_cts, 5_1_grt, 5_route)
+FLOW_STAGES = floorplan place cts grt route
+
+FLOW_FROM ?= place
+FLOW_CLEAN_floorplan = clean_floorplan clean_place clean_cts clean_route
+FLOW_CLEAN_place     = clean_place clean_cts clean_route
+FLOW_CLEAN_cts       = clean_cts clean_route
+FLOW_CLEAN_grt       = clean_route
+FLOW_CLEAN_route     = clean_route
 
 define flow_level
 FLOW_WORK_$(1)    = $(FLOW_BUILD)/$(1)
@@ -74,45 +109,58 @@ flow_make_$(1) = mkdir -p $$(FLOW_WORK_$(1)) && cd $$(FLOW_WORK_$(1)) && \
     OBJECTS_DIR=$$(FLOW_WORK_$(1))/objects \
     NUM_CORES=$$(FLOW_THREADS_$(1)) \
     DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+    SHP_SDC=$$(FLOW_SDC_$(1)) \
     -o $$(FLOW_RESULTS_$(1))/1_2_yosys.v -o $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
 
 # The netlist and constraints are copied to where the flow's own synthesis
-# would leave them, so that the flow starts at the floorplan.
-$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1))
+# would leave them, so that the flow starts at the floorplan. The flow is
+# told that the copies are old, so its database of them is removed here.
+$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_VIEWS_$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
+	rm -f $$(FLOW_RESULTS_$(1))/1_synth.odb $$(FLOW_RESULTS_$(1))/1_synth.sdc
 
-$$(FLOW_RESULTS_$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
+$$(FLOW_RESULTS_$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1)) $$(FLOW_SDC_VIEWS_$(1))
 	mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cat $$^ > $$@
+	rm -f $$(FLOW_RESULTS_$(1))/1_synth.odb $$(FLOW_RESULTS_$(1))/1_synth.sdc
 
-.PHONY: flow-inputs-$(1) flow-floorplan-$(1) flow-place-$(1) flow-stage-$(1) flow-def-$(1)
-.PHONY: flow-report-$(1) flow-picture-$(1) flow-check-$(1) flow-abstract-$(1)
+.PHONY: flow-inputs-$(1) flow-stage-$(1) flow-restart-$(1) flow-def-$(1)
+.PHONY: flow-report-$(1) flow-picture-$(1) flow-check-$(1) flow-abstract-$(1) flow-gate-$(1)
+.PHONY: $$(foreach stage,$$(FLOW_STAGES),flow-$$(stage)-$(1))
 
 flow-inputs-$(1): $$(FLOW_RESULTS_$(1))/1_2_yosys.v $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
 
-flow-floorplan-$(1): flow-inputs-$(1)
-	$$(flow_make_$(1)) floorplan
+# Each stage target runs the stages before it that are out of date.
+$$(foreach stage,$$(FLOW_STAGES),flow-$$(stage)-$(1)): flow-%-$(1): flow-inputs-$(1)
+	$$(flow_make_$(1)) $$*
 
-flow-place-$(1): flow-inputs-$(1)
-	$$(flow_make_$(1)) place
+# After a hook or setting has changed, the stage it belongs to and every
+# later one are cleared: make flow-restart-LEVEL FLOW_FROM=place
+flow-restart-$(1):
+	$$(flow_make_$(1)) $$(FLOW_CLEAN_$$(FLOW_FROM))
 
-# Any stage target of the flow, such as clean_place to restart placement
-# after a placement hook has changed
+# Any stage target of the flow itself, such as do-5_1_grt
 flow-stage-$(1): flow-inputs-$(1)
 	$$(flow_make_$(1)) $$(FLOW_TARGET)
 
-# DEF of the floorplan and of the placed design, for the checks and pictures
+# DEF of the floorplan and of the placed design, for the checks and
+# pictures. A stage that the last run did not reach leaves no DEF, so that
+# no check reads an earlier run's layout.
 flow-def-$(1):
+	rm -f $$(FLOW_RESULTS_$(1))/2_floorplan.def $$(FLOW_RESULTS_$(1))/3_place.def
+	$$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) --reached 2_floorplan
 	$$(flow_make_$(1)) run FLOW_STAGE=2_floorplan RUN_SCRIPT=$$(FLOW_DIR)/scripts/export_def.tcl RUN_LOG_NAME_STEM=export_floorplan
+	$$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) --reached 3_place
 	$$(flow_make_$(1)) run FLOW_STAGE=3_place RUN_SCRIPT=$$(FLOW_DIR)/scripts/export_def.tcl RUN_LOG_NAME_STEM=export_place
 
 flow-report-$(1):
 	$$(flow_make_$(1)) run RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
 
+FLOW_PICTURE_STAGE ?= 3_place
 flow-picture-$(1):
 	QT_QPA_PLATFORM=offscreen $$(flow_make_$(1)) run OPENROAD_EXE=$$(shell command -v $$(FLOW_VIEWER)) \
-	  FLOW_STAGE=3_place RUN_SCRIPT=$$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+	  FLOW_STAGE=$$(FLOW_PICTURE_STAGE) RUN_SCRIPT=$$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
 
 flow-check-$(1):
 	$$(FLOW_PYTHON) $$(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) \
@@ -121,38 +169,66 @@ flow-check-$(1):
 	  --placed $$(FLOW_RESULTS_$(1))/3_place.def \
 	  --lef $$(FLOW_HOME)/platforms/asap7/lef $$(FLOW_CHECK_LEFS_$(1))
 
-# One timing view a session, so that each corner keeps its own delays
+# One timing view a session, so that each corner keeps its own delays. The
+# view is taken from the last stage that is newer than the one before it.
 flow-abstract-$(1):
-	$$(flow_make_$(1)) run CORNERS=slow ABSTRACT_SOURCE=3_place SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
-	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	$$(flow_make_$(1)) run CORNERS=fast ABSTRACT_SOURCE=3_place SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
+	stage=$$$$($$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) --last-stage) && \
+	$$(flow_make_$(1)) run CORNERS=slow ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
+	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow && \
+	$$(flow_make_$(1)) run CORNERS=fast ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
 	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+
+# Figures of the last stage reached, held to the limits and the listed misses
+flow-gate-$(1):
+	stage=$$$$($$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) --last-stage) && \
+	$$(flow_make_$(1)) run FLOW_STAGE=$$$$stage RUN_SCRIPT=$$(FLOW_DIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=stage_report
+	$$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) \
+	  --logs $$(FLOW_WORK_$(1))/logs --reports $$(FLOW_WORK_$(1))/reports \
+	  --level $(1) --target $$(FLOW_CI_STAGE_$(1)) --pending $$(PROJECT_DIR)/signoff/pending
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # ----------------------------------------------------------------------------
-# Whole flow to placement
+# Whole flow
 # ----------------------------------------------------------------------------
 
-.PHONY: flow-partitions flow-place flow-defs flow-checks floorplan-check flow-ci
+.PHONY: flow-partitions flow-place flow-grt flow-defs flow-checks floorplan-check flow-ci flow-ci-stages
 
+FLOW_PARTITION_STAGE ?= place
 flow-partitions:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 2 flow-abstract-shp_bank flow-abstract-shp_selector
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 2 $(foreach level,$(FLOW_PARTITIONS),flow-$(FLOW_PARTITION_STAGE)-$(level))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 2 $(foreach level,$(FLOW_PARTITIONS),flow-abstract-$(level))
 
-flow-abstract-shp_bank: flow-place-shp_bank
-flow-abstract-shp_selector: flow-place-shp_selector
-flow-place-shp_top: flow-partitions
+# The top needs the partitions' views, which continuous integration builds
+# on its own.
+FLOW_TOP_NEEDS ?= flow-partitions
+flow-place-shp_top flow-cts-shp_top flow-grt-shp_top flow-route-shp_top: $(FLOW_TOP_NEEDS)
 
 flow-place: flow-place-shp_top
 
-flow-defs: flow-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(foreach level,$(FLOW_LEVELS),flow-def-$(level))
+flow-grt: FLOW_PARTITION_STAGE = grt
+flow-grt: flow-grt-shp_top
+
+flow-defs:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(foreach level,$(FLOW_LEVELS),flow-def-$(level))
 
 flow-checks: $(foreach level,$(FLOW_LEVELS),flow-check-$(level))
 
-# Entry points for the project's continuous integration, which for now runs
-# every level as far as placement
 floorplan-check: flow-checks
 
-flow-ci: flow-defs
+# Every level runs as far as it goes, the partitions side by side; the top
+# is then built against the views of whatever stage they reached. The gates
+# judge every level even when a stage failed.
+flow-ci-stages:
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j 2 $(foreach level,$(FLOW_PARTITIONS),flow-$(FLOW_CI_STAGE_$(level))-$(level))
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j 2 $(foreach level,$(FLOW_PARTITIONS),flow-abstract-$(level))
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k FLOW_TOP_NEEDS= flow-$(FLOW_CI_STAGE_shp_top)-shp_top
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k flow-defs
+
+flow-ci: flow-ci-stages
+	failed=0; \
+	for level in $(FLOW_LEVELS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-gate-$$level || failed=1; \
+	done; \
+	exit $$failed

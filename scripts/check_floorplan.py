@@ -23,9 +23,9 @@ KEEPOUT_LAYERS = ["M%d" % n for n in range(1, 8)]
 TABLE_CHANNEL = (8.0, 12.0)
 MAX_CHAIN = 1024
 SCAN_CHAINS = {
-    "shp_bank": {"clk": list(range(0, 8))},
-    "shp_selector": {"clk": list(range(0, 4))},
-    "shp_top": {"clk": list(range(36, 40)), "reg_clk": [40]},
+    "shp_bank": {"clk": list(range(0, 12))},
+    "shp_selector": {"clk": list(range(0, 6))},
+    "shp_top": {"clk": list(range(54, 58)), "reg_clk": [58]},
 }
 ROUTING = {
     "shp_bank": ("M2", "M6", ["M6"]),
@@ -37,6 +37,18 @@ BANK_PLACES = {"u_bank0": ("NW", "N"), "u_bank1": ("NE", "FN"),
 NON_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Share of an edge, from the interface corner, that a bank's pins may use
 BANK_PIN_REACH = 0.4
+# Pitch of the pins that face between bank and selector, and the largest
+# distance of a south bank's row at the selector from the top of the edge
+PIN_PITCH = 0.192
+SELECTOR_PIN_TOP = 2.0
+# Selector ports that carry one bank's field, and the field's width
+BANK_PORT_WIDTHS = {"cand_valid": 1, "cand_seq": 1, "elig": 1, "pending": 1, "rq_done": 1, "shape_valid": 1,
+                    "scrub_wrap": 1, "init_done": 1, "grant_valid": 1, "cand_tunnel": 10, "rq_done_tunnel": 10,
+                    "cand_finish": 40, "shape_start": 40, "cand_length": 16}
+# Ports that the top passes straight to the partitions: bank b chain i at
+# 12 b + i, selector chain i at 48 + i
+PASSED_CHAINS = [("u_bank%d" % (port // 12), port % 12) for port in range(48)] + \
+                [("u_selector", chain) for chain in range(6)]
 
 
 class CheckError(Exception):
@@ -356,24 +368,18 @@ def expected_side(level, name, width, height, pin, settings):
         south_reach = ((1 - BANK_PIN_REACH) * width, width)
         if port in ("cand_valid", "cand_seq", "elig", "pending", "rq_done", "shape_valid", "scrub_wrap",
                     "init_done", "grant_valid", "cand_tunnel", "rq_done_tunnel", "cand_length",
-                    "cand_finish", "shape_start", "vt"):
+                    "cand_finish", "shape_start"):
             return "east", east_reach
-        if re.match(r"(ev|rsp|stat|scan)_", port) or port in ("clk", "rst_n"):
+        if re.match(r"(ev|rsp|stat|scan)_", port) or port in ("clk", "rst_n", "vt"):
             return "south", south_reach
     elif level == "shp_selector":
-        widths = {"cand_valid": 1, "cand_seq": 1, "elig": 1, "pending": 1, "rq_done": 1, "shape_valid": 1,
-                  "scrub_wrap": 1, "init_done": 1, "grant_valid": 1, "cand_tunnel": 10, "rq_done_tunnel": 10,
-                  "cand_finish": 40, "shape_start": 40, "cand_length": 16}
+        widths = BANK_PORT_WIDTHS
         if port in widths:
             bank = bit(name) // widths[port]
             return [("north", (0, width / 2)), ("north", (width / 2, width)),
-                    ("west", (0, height)), ("east", (0, height))][bank]
-        if port == "vt":
-            return "north", (0, width)
-        if port.startswith("dep_"):
-            return "west", (0, height)
-        if port in ("credit_in",) or port.startswith("stat_"):
-            return "east", (0, height)
+                    ("west", (height / 2, height)), ("east", (height / 2, height))][bank]
+        if port == "vt" or port.startswith("dep_") or port == "credit_in" or port.startswith("stat_"):
+            return "north", (width / 4, 3 * width / 4)
         if port in ("clk", "rst_n") or port.startswith("scan_"):
             return "south", (0, width)
     return None, None
@@ -398,6 +404,30 @@ def check_pins(level, placed, settings, failures, report):
                             % (name, along, span[0], span[1], side))
         counted += 1
     report.append("pin sides: %d signal ports checked" % counted)
+
+    # South banks' candidates run down from the top of the west and east
+    # edges at the bank's pin pitch, so each meets its bank pin straight
+    if level == "shp_selector":
+        for bank, side in ((2, "west"), (3, "east")):
+            places = []
+            for name, pin in placed["pins"].items():
+                port = base(name)
+                if (port in BANK_PORT_WIDTHS and bit(name) // BANK_PORT_WIDTHS[port] == bank
+                        and pin_side(pin, width, height)[0] == side):
+                    places.append(pin_side(pin, width, height)[1])
+            if len(places) < 2:
+                failures.append("no candidate pins of bank %d on the %s edge" % (bank, side))
+                continue
+            places.sort()
+            steps = {round(b - a, 3) for a, b in zip(places, places[1:])}
+            report.append("bank %d candidate pins from %.2f to %.2f um on the %s edge, steps %s"
+                          % (bank, places[0], places[-1], side, sorted(steps)))
+            if height - places[-1] > SELECTOR_PIN_TOP:
+                failures.append("bank %d candidate pins end %.2f um below the top of the %s edge"
+                                % (bank, height - places[-1], side))
+            if any(abs(step - PIN_PITCH) > 0.01 for step in steps):
+                failures.append("bank %d candidate pins on the %s edge are not at the %.3f um pitch"
+                                % (bank, side, PIN_PITCH))
 
 
 def check_macros(level, placed, masters, settings, failures, report):
@@ -513,6 +543,42 @@ def port_net(net, loads, components, net_of):
     return reached
 
 
+def source_port(net, driver, components, net_of):
+    """Input port that drives a net through buffers, or None."""
+    for _ in range(64):
+        source = driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "PIN":
+            return source[1]
+        if not re.match(r"(BUF|HB)", components[source[0]]["master"]):
+            return None
+        net = net_of.get((source[0], "A"))
+    return None
+
+
+def scan_gate(net, loads, components, net_of, driver):
+    """AND gate that a chain end reaches through buffers, with scan_en on its
+    other input."""
+    for current in port_net(net, loads, components, net_of):
+        for instance, pin in loads.get(current, []):
+            if instance == "PIN" or not components[instance]["master"].startswith("AND2"):
+                continue
+            other = {"A": "B", "B": "A"}.get(pin)
+            if other and source_port(net_of.get((instance, other)), driver, components, net_of) == "scan_en":
+                return instance
+    return None
+
+
+def check_port_names(placed, failures):
+    """A net that carries a port's name must hold that port, or a netlist
+    written from the layout joins the two."""
+    for name in placed["pins"]:
+        connections = placed["nets"].get(name)
+        if connections is not None and ("PIN", name) not in connections:
+            failures.append("net %s does not hold the port of that name" % name)
+
+
 def check_scan(level, placed, masters, failures, report):
     components = placed["components"]
     net_of = {}
@@ -561,8 +627,11 @@ def check_scan(level, placed, masters, failures, report):
             if not chain:
                 failures.append("chain %d has no flops" % port)
                 continue
-            if out_net is None or net is None or out_net not in port_net(net, loads, components, net_of):
-                failures.append("chain %d does not end on scan_out[%d]" % (port, port))
+            gate = scan_gate(net, loads, components, net_of, driver) if net is not None else None
+            if gate is None:
+                failures.append("chain %d does not end on an AND of its last flop and scan_en" % port)
+            elif out_net is None or out_net not in port_net(net_of.get((gate, "Y")), loads, components, net_of):
+                failures.append("chain %d gate %s does not drive scan_out[%d]" % (port, gate, port))
             if len(chain) > MAX_CHAIN:
                 failures.append("chain %d holds %d flops, over %d" % (port, len(chain), MAX_CHAIN))
             domains = {clock_domain(placed, masters, flop, "CLK", drivers) for flop in chain}
@@ -580,10 +649,11 @@ def check_scan(level, placed, masters, failures, report):
     if missing:
         failures.append("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
 
+    check_port_names(placed, failures)
+
     # The top passes its other scan ports straight to the partitions
     if level == "shp_top":
-        for port in range(36):
-            block, index = ("u_bank%d" % (port // 8), port % 8) if port < 32 else ("u_selector", port - 32)
+        for port, (block, index) in enumerate(PASSED_CHAINS):
             inward = net_of.get(("PIN", "scan_in[%d]" % port))
             reached = port_net(inward, loads, components, net_of) if inward else []
             if not any((block, "scan_in[%d]" % index) in placed["nets"].get(net, []) for net in reached):

@@ -8,7 +8,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 set ::env(TIMING_VIEWS) 1
+
+# Once the tree is built, the view carries its latency.
+set built [expr {$::env(ABSTRACT_SOURCE) ni {2_floorplan 3_place}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SHP_VIEW_SDC)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

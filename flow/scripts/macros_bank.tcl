@@ -29,14 +29,33 @@ proc size_of {master_name} {
 
 # A facing pair: the west macro mirrored so that both pin edges face the
 # shared channel. Location is the pair's lower-left corner.
+# The placer snaps a macro to the M4 tracks of its pins, which can lift it
+# past the core's north edge, so a pair that ends above the core is moved
+# down by one track at a time.
 proc place_pair {west east x y channel} {
-  set master [[[ord::get_db_block] findInst $west] getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set master [[$block findInst $west] getMaster]
+  set dbu [$block getDbUnitsPerMicron]
   set width [expr {[$master getWidth] / double($dbu)}]
-  place_macro -macro_name $west -location [list $x $y] -orientation MY
-  place_macro -macro_name $east -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  set core_top [[$block getCoreArea] yMax]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    place_macro -macro_name $west -location [list $x $y] -orientation MY
+    place_macro -macro_name $east -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+    set top [expr {max([[[$block findInst $west] getBBox] yMax], [[[$block findInst $east] getBBox] yMax])}]
+    if {$top <= $core_top} {
+      break
+    }
+    set y [expr {$y - 0.048}]
+    foreach name [list $west $east] {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+  }
   foreach name [list $west $east] {
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    if {[[$inst getBBox] yMax] > $core_top} {
+      utl::error FLW 923 "macros: $name ends above the core"
+    }
+    $inst setPlacementStatus FIRM
   }
 }
 

@@ -47,9 +47,29 @@ set places [list \
   [list $core_x0                     $core_y0                    MX] \
   [list [expr {$core_x1 - $bank_w}]  $core_y0                    R180]]
 
+# The placer snaps a bank to the tracks of its pins, which can push it past
+# the core's edge by part of a track, so it is moved back one M4 track at a
+# time.
+set core_box [$block getCoreArea]
 foreach inst $banks place $places {
   lassign $place x y orientation
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set over_y [expr {[$box yMax] > [$core_box yMax]}]
+    set over_x [expr {[$box xMax] > [$core_box xMax]}]
+    if {!$over_x && !$over_y} {
+      break
+    }
+    $inst setPlacementStatus PLACED
+    set y [expr {$y - 0.048 * $over_y}]
+    set x [expr {$x - 0.048 * $over_x}]
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    utl::error FLW 934 "macros: [$inst getName] does not fit the core"
+  }
   $inst setPlacementStatus FIRM
 }
 

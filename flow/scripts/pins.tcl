@@ -54,8 +54,9 @@ proc find_pins {patterns {filter ""}} {
 }
 
 # Place pins on one edge between two distances from its low end, on the
-# layer's tracks, spread as widely as the span allows up to four tracks.
-proc place_edge {names edge layer_name from to} {
+# layer's tracks, spread as widely as the span allows up to the given
+# number of tracks.
+proc place_edge {names edge layer_name from to {widest 4}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -78,7 +79,7 @@ proc place_edge {names edge layer_name from to} {
   if {$count == 0} {
     return
   }
-  set step [expr {min(4, [llength $usable] / $count)}]
+  set step [expr {min($widest, [llength $usable] / $count)}]
   if {$step < 2} {
     utl::error FLW 911 "pins: $count pins do not fit $edge from $from to $to um on $layer_name"
   }
@@ -111,43 +112,60 @@ proc place_edge {names edge layer_name from to} {
 set horizontal M4
 set vertical   M5
 set margin     1.0
+set pin_pitch  0.192
 
 switch $::env(DESIGN_NAME) {
   shp_bank {
-    # Selector and time interface on the east edge, rising from the corner
+    # Selector interface on the east edge, rising from the corner in the
+    # order of the selector's own pins. The selector's top stands one
+    # junction below the bank's corner, so the row starts that much further
+    # from the corner and each pin meets its selector pin on one track.
     set to_selector [find_pins {cand_valid cand_seq elig pending rq_done shape_valid scrub_wrap \
-      init_done grant_valid cand_tunnel rq_done_tunnel cand_length cand_finish shape_start vt}]
-    place_edge $to_selector east $horizontal $margin [expr {$margin + 0.192 * [llength $to_selector]}]
+      init_done grant_valid cand_tunnel rq_done_tunnel cand_length cand_finish shape_start}]
+    set from [expr {$margin + $::env(SHP_JUNCTION)}]
+    place_edge $to_selector east $horizontal $from [expr {$from + $pin_pitch * [llength $to_selector]}]
 
-    # Events, responses, clock, reset and scan on the south edge
-    set to_top [find_pins {ev_* rsp_* stat_* clk rst_n scan_*}]
-    set span   [expr {0.192 * [llength $to_top]}]
+    # Events, responses, clock, reset and scan on the south edge. Time comes
+    # in at the corner from the channel, which leads it to the selector's
+    # north edge clear of the narrow gap beside the selector.
+    set to_top [find_pins {ev_* rsp_* stat_* clk rst_n scan_* vt}]
+    set span   [expr {$pin_pitch * [llength $to_top]}]
     place_edge $to_top south $vertical [expr {$die_w - $margin - $span}] [expr {$die_w - $margin}]
   }
 
   shp_selector {
     # Bank b of the packed candidate buses. Banks 0 to 3 stand north-west,
     # north-east, south-west and south-east of the selector.
+    # Fields in the order of the bank's own pins, which rise from its
+    # interface corner
     set ::per_bank {cand_valid 1 cand_seq 1 elig 1 pending 1 rq_done 1 shape_valid 1 scrub_wrap 1
-                    init_done 1 grant_valid 1 cand_tunnel 10 rq_done_tunnel 10 cand_finish 40
-                    shape_start 40 cand_length 16}
+                    init_done 1 grant_valid 1 cand_tunnel 10 rq_done_tunnel 10 cand_length 16
+                    cand_finish 40 shape_start 40}
     proc of_bank {bank name} {
       set width [dict get $::per_bank [base_name $name]]
       return [expr {[bit_index $name] / $width == $bank}]
     }
     set bank_ports [dict keys $::per_bank]
 
-    set half  [expr {$die_w / 2.0}]
-    set split [expr {0.4 * $die_h}]
-    place_edge [find_pins $bank_ports {of_bank 0}] north $vertical $margin [expr {$half - 4.0}]
-    place_edge [find_pins vt] north $vertical [expr {$half - 4.0}] [expr {$half + 4.0}]
-    place_edge [find_pins $bank_ports {of_bank 1}] north $vertical [expr {$half + 4.0}] [expr {$die_w - $margin}]
-    place_edge [find_pins $bank_ports {of_bank 2}] west $horizontal $split [expr {$die_h - $margin}]
-    place_edge [find_pins $bank_ports {of_bank 3}] east $horizontal $split [expr {$die_h - $margin}]
-
-    # Departure west toward the queue manager, credit and counters east
-    place_edge [find_pins dep_*] west $horizontal $margin [expr {$split - $margin}]
-    place_edge [find_pins {credit_in stat_*}] east $horizontal $margin [expr {$split - $margin}]
+    # North banks on the north edge, west and east of its middle, where time,
+    # departure, credit and counters go toward the junction. South banks
+    # take the top of the west and east edges at the bank's pin pitch, so
+    # that every wire crosses the narrow gap beside the selector straight.
+    set middle [find_pins {vt dep_* credit_in stat_*}]
+    set middle_span [expr {0.048 * 3 * [llength $middle]}]
+    set middle_west [expr {($die_w - $middle_span) / 2.0}]
+    set middle_east [expr {($die_w + $middle_span) / 2.0}]
+    set spread 1000
+    # Each bank's first field lies nearest its interface corner, so that the
+    # wires between the two rows of pins do not cross.
+    place_edge [lreverse [find_pins $bank_ports {of_bank 0}]] north $vertical $margin $middle_west $spread
+    place_edge $middle north $vertical $middle_west $middle_east
+    place_edge [find_pins $bank_ports {of_bank 1}] north $vertical $middle_east [expr {$die_w - $margin}] $spread
+    foreach bank {2 3} side {west east} {
+      set names [lreverse [find_pins $bank_ports [list of_bank $bank]]]
+      set low [expr {$die_h - $margin - $pin_pitch * [llength $names]}]
+      place_edge $names $side $horizontal $low [expr {$die_h - $margin}]
+    }
 
     # Clock, reset and scan from the south end of the spine
     place_edge [find_pins {clk rst_n scan_*}] south $vertical $margin [expr {$die_w - $margin}]

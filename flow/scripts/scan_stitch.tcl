@@ -3,8 +3,18 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set max_length 1024
+
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master == "NULL"} {
+  utl::error FLW 958 "scan: no AND2x2_ASAP7_75t_R in the libraries"
+}
+set enable_net [[$block findBTerm scan_en] getNet]
+if {$enable_net == "NULL"} {
+  utl::error FLW 959 "scan: scan_en is not connected"
+}
 
 # Clock port that reaches a clock pin, through buffers, inverters and
 # clock gates.
@@ -51,6 +61,36 @@ proc net_of_output {inst pin} {
   return $net
 }
 
+# A net left without loads loses its driver when that is a tie or a buffer,
+# and a buffer's input net is pruned in turn.
+proc prune_net {net port} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set upstream "NULL"
+  if {$driver != ""} {
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set upstream [[$driver findITerm A] getNet]
+    } elseif {![regexp {^TIE(LO|HI)} $master]} {
+      utl::error FLW 956 "scan: $port is driven by [$driver getName] ($master), not a tie"
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  if {$upstream != "NULL"} {
+    prune_net $upstream $port
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
@@ -68,14 +108,15 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Chain order and stitching
+# Chain order
 # ----------------------------------------------------------------------------
 
-# Chains run in serpentine bands of 5.4 um. A synchronizer's first stage is
-# put right before its second, so that it feeds no other flop and never ends
-# a chain.
+# Chains run in serpentine bands of 5.4 um. A synchronizer's two stages form
+# one unit, first stage ahead, and chains are cut only between units, so a
+# first stage feeds no other flop and never ends a chain.
 set band [expr {round(5.4 * $dbu)}]
 set stitched {}
+set chain_specs {}
 foreach spec $::env(SHP_SCAN_CHAINS) {
   lassign [split $spec :] domain range
   lassign [split $range -] first last
@@ -101,26 +142,67 @@ foreach spec $::env(SHP_SCAN_CHAINS) {
     set key [expr {$row % 2 == 0 ? $x : -$x}]
     lappend ordered [list $row $key $inst]
   }
-  set sorted {}
+  set units {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $ordered]] {
     set inst [lindex $entry 2]
     if {[dict exists $first_stages [$inst getName]]} {
-      lappend sorted [dict get $first_stages [$inst getName]]
+      lappend units [list [dict get $first_stages [$inst getName]] $inst]
+    } else {
+      lappend units [list $inst]
     }
-    lappend sorted $inst
   }
 
-  set count [llength $sorted]
+  set count [llength [dict get $flops $domain]]
   set length [expr {($count + $chains - 1) / $chains}]
-  # An overlong chain is stitched anyway, so that placement goes on, and the
-  # floorplan check fails on it.
   if {$length > $max_length} {
-    utl::warn FLW 953 "scan: $count flops on $domain need chains of $length, over $max_length"
+    utl::error FLW 953 "scan: $count flops on $domain need chains of $length, over $max_length"
   }
 
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set port [expr {$first + $chain}]
-    set members [lrange $sorted [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  # Units are dealt out in order, and a chain closes once it holds its share
+  # of the flops.
+  set members {}
+  set current {}
+  set taken 0
+  set chain 0
+  foreach unit $units {
+    lappend current {*}$unit
+    incr taken [llength $unit]
+    if {$chain < $chains - 1 && $taken >= ($chain + 1) * $count / $chains} {
+      lappend members $current
+      set current {}
+      incr chain
+    }
+  }
+  lappend members $current
+  foreach chain_members $members {
+    if {[llength $chain_members] > $max_length} {
+      utl::error FLW 953 "scan: a chain on $domain would hold [llength $chain_members] flops, over $max_length"
+    }
+  }
+  lappend chain_specs [list $domain $first $members]
+}
+
+foreach domain [dict keys $flops] {
+  if {[lsearch -exact $stitched $domain] < 0} {
+    utl::error FLW 957 "scan: [llength [dict get $flops $domain]] flops on $domain have no chain"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set gate_w [$gate_master getWidth]
+set gate_h [$gate_master getHeight]
+
+foreach spec $chain_specs {
+  lassign $spec domain first members
+  set port $first
+  foreach chain_members $members {
+    if {[llength $chain_members] == 0} {
+      utl::error FLW 960 "scan: chain $port on $domain has no flops"
+    }
 
     # Chain input
     set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -133,46 +215,49 @@ foreach spec $::env(SHP_SCAN_CHAINS) {
       $scan_in connect $previous
     }
 
-    foreach inst $members {
+    foreach inst $chain_members {
       [$inst findITerm SI] connect $previous
       set previous [net_of_output $inst QN]
     }
 
-    # Chain output, replacing the tie that the netlist left on the port
-    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    # Netlist tie off the port
+    set port_name "scan_out\[$port\]"
+    set scan_out [$block findBTerm $port_name]
     if {$scan_out == "NULL"} {
-      utl::error FLW 955 "scan: no port scan_out\[$port\]"
+      utl::error FLW 955 "scan: no port $port_name"
     }
     set old_net [$scan_out getNet]
     if {$old_net != "NULL"} {
-      set loads 0
-      set ties {}
-      foreach iterm [$old_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          incr loads
-          continue
-        }
-        set driver [$iterm getInst]
-        if {![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]]} {
-          utl::error FLW 956 "scan: scan_out\[$port\] is driven by [$driver getName], not a tie"
-        }
-        lappend ties $driver
-      }
       $scan_out disconnect
-      if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old_net
-      }
+      prune_net $old_net $port_name
     }
-    $scan_out connect $previous
-    puts "scan: chain $port on $domain, [llength $members] flops"
+    # A tie net that still feeds logic keeps the port's name after buffer
+    # removal, and a netlist written later would join it to the port.
+    set named [$block findNet $port_name]
+    if {$named != "NULL"} {
+      $named rename "scan_tie_$port"
+    }
+
+    # Gate at the port: scan_out is the chain end only while scan_en is high,
+    # so that it is constant in functional mode and known after reset.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    set out_net [odb::dbNet_create $block $port_name]
+    [$gate findITerm Y] connect $out_net
+    $scan_out connect $out_net
+
+    set pin_box [$scan_out getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $gate_w)}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $gate_h)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    set last [lindex $chain_members end]
+    puts "scan: chain $port on $domain, [llength $chain_members] flops, ends on [$last getName]"
+    incr port
   }
 }
 
-foreach domain [dict keys $flops] {
-  if {[lsearch -exact $stitched $domain] < 0} {
-    utl::error FLW 957 "scan: [llength [dict get $flops $domain]] flops on $domain have no chain"
-  }
-}
+# The gates come after the grid, so they are joined to the supplies here.
+global_connect

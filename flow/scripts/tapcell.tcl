@@ -11,7 +11,9 @@ set min_row [expr {round(14.0 * $dbu)}]
 # ----------------------------------------------------------------------------
 
 # The tap cutter sees only macros, so rows through a keep-out are split here
-# to keep taps and endcaps out of it.
+# to keep taps and endcaps out of it. Rows within one row height of the
+# keep-out are split too, because their rails there are cut by the
+# keep-out's obstructions and their cells would lose a supply.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
@@ -19,7 +21,8 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] ||
+    set reach [$row_box dy]
+    if {[$row_box yMin] > [$box yMax] + $reach || [$row_box yMax] < [$box yMin] - $reach ||
         [$row_box xMin] >= [$box xMax] || [$row_box xMax] <= [$box xMin]} {
       continue
     }

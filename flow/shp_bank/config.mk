@@ -45,7 +45,7 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_partition.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export SHP_SCAN_CHAINS        = clk:0-7
+export SHP_SCAN_CHAINS        = clk:0-11
 export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 
@@ -53,8 +53,9 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export PRE_CTS_TCL  = $(SHP_SCRIPTS)/macro_clocks_detach.tcl
-export POST_CTS_TCL = $(SHP_SCRIPTS)/macro_clocks_attach.tcl
+export PRE_CTS_TCL            = $(SHP_SCRIPTS)/macro_clocks_detach.tcl
+export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -63,3 +64,8 @@ export POST_CTS_TCL = $(SHP_SCRIPTS)/macro_clocks_attach.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Global route overflow lies almost all on the vertical layers, so those
+# keep a smaller reserve.
+export SHP_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10 M6 0.25
+export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl

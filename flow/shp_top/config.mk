@@ -46,9 +46,21 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_top.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export SHP_SCAN_CHAINS       = clk:38-41 reg_clk:42
+export SHP_SCAN_CHAINS       = clk:54-57 reg_clk:58
 export POST_GLOBAL_PLACE_TCL = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Candidate wires from the south banks are a few microns long, and without
+# a margin they missed hold by 10 ps after global route, so hold is
+# repaired with 10 ps to spare.
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -57,3 +69,8 @@ export PLACE_DENSITY         = 0.60
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Overflow is vertical alone, in the gaps beside the selector's top corners,
+# so the vertical layers keep a smaller reserve.
+export SHP_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10 M6 0.25 M7 0.10
+export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl

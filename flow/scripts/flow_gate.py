@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_gate.py  Stage reached and its figures against listed misses
+# ============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route"]
+TARGETS = {"floorplan": "2_floorplan", "place": "3_place", "cts": "4_cts",
+           "grt": "5_1_grt", "route": "5_route"}
+SUMMARY_KEYS = ["stage", "setup_wns_ns", "hold_wns_ns", "unconstrained_endpoints",
+                "illegal_macros", "unconnected_supply_pins", "broken_grids", "placed_cells"]
+# Slack that rounding can account for between a listed figure and a run
+SLACK_TOLERANCE_NS = 0.001
+
+
+class GateError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def last_stage(results):
+    """Last stage whose database is newer than the one before it."""
+    reached = None
+    previous_time = None
+    for stage in STAGES:
+        path = os.path.join(results, stage + ".odb")
+        if not os.path.isfile(path):
+            break
+        mtime = os.path.getmtime(path)
+        if previous_time is not None and mtime < previous_time:
+            break
+        reached = stage
+        previous_time = mtime
+    return reached
+
+
+def read_summary(path):
+    if not os.path.isfile(path):
+        raise GateError("no stage summary %s" % path)
+    summary = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                raise GateError("unparsed summary line: %s" % line.strip())
+            summary[words[0]] = words[1]
+    missing = [key for key in SUMMARY_KEYS if key not in summary]
+    if missing:
+        raise GateError("summary lacks %s" % ", ".join(missing))
+    return summary
+
+
+def read_pending(path):
+    if not os.path.isfile(path):
+        raise GateError("no list of misses %s" % path)
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            key, _, text = line.strip().partition(" ")
+            rows.append((key, text.strip()))
+    return rows
+
+
+# How a listed row gives its figure: slack in ns ("WNS -0.261 ns"), overflow
+# after the word ("overflow 117,431")
+FIGURES = {"slack": r"(-?\d+(?:\.\d+)?)\s*ns\b", "routing": r"overflow\s+(\d[\d,]*)"}
+
+
+def listed(rows, level, check):
+    """Figure that a row for this level and check gives, or None when no
+    such row gives one. Of several, the strictest counts."""
+    figures = []
+    for key, text in rows:
+        if not fnmatch.fnmatchcase("%s:%s" % (level, check), key):
+            continue
+        match = re.search(FIGURES[check], text)
+        if match:
+            figures.append(float(match.group(1).replace(",", "")))
+    if not figures:
+        return None
+    return max(figures) if check == "slack" else min(figures)
+
+
+def route_overflow(logs):
+    """Total overflow of the last global route congestion table."""
+    path = os.path.join(logs, "5_1_grt.log")
+    if not os.path.isfile(path):
+        raise GateError("no global route log %s" % path)
+    total = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", line)
+            if match:
+                total = int(match.group(1))
+    if total is None:
+        raise GateError("no congestion table in %s" % path)
+    return total
+
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+
+def gate(args):
+    failures = []
+    report = []
+    reached = last_stage(args.results)
+    target = TARGETS[args.target]
+    report.append("stage reached %s, target %s" % (reached, target))
+    if reached is None:
+        raise GateError("no stage database in %s" % args.results)
+    if STAGES.index(reached) < STAGES.index(target):
+        failures.append("stopped after %s, short of %s" % (reached, target))
+
+    summary = read_summary(os.path.join(args.reports, "stage_report.txt"))
+    if summary["stage"] != reached:
+        raise GateError("summary is of %s, not of %s" % (summary["stage"], reached))
+    rows = read_pending(args.pending)
+
+    for key, what in (("unconstrained_endpoints", "unconstrained endpoints"),
+                      ("illegal_macros", "illegal macros"),
+                      ("unconnected_supply_pins", "supply pins without a net"),
+                      ("broken_grids", "supply grids not connected")):
+        count = int(summary[key])
+        report.append("%s: %d" % (what, count))
+        if count:
+            failures.append("%d %s" % (count, what))
+
+    for key, check in (("setup_wns_ns", "setup"), ("hold_wns_ns", "hold")):
+        slack = float(summary[key])
+        report.append("%s slack %.4f ns" % (check, slack))
+        if slack >= 0:
+            continue
+        allowed = listed(rows, args.level, "slack")
+        if allowed is None:
+            failures.append("%s slack %.4f ns, and no %s:slack row gives a figure" % (check, slack, args.level))
+        elif slack < allowed - SLACK_TOLERANCE_NS:
+            failures.append("%s slack %.4f ns, beyond the listed %.4f ns" % (check, slack, allowed))
+
+    # A route log older than the last stage reached belongs to an earlier run.
+    route_log = os.path.join(args.logs, "5_1_grt.log")
+    reached_odb = os.path.join(args.results, reached + ".odb")
+    attempted_route = (os.path.isfile(route_log) and
+                       os.path.getmtime(route_log) >= os.path.getmtime(reached_odb))
+    if STAGES.index(target) >= STAGES.index("5_1_grt") and attempted_route:
+        overflow = route_overflow(args.logs)
+        report.append("global route overflow %d" % overflow)
+        if overflow:
+            allowed = listed(rows, args.level, "routing")
+            if allowed is None or overflow > allowed:
+                failures.append("global route overflow %d" % overflow)
+
+    report.append("placed cells without taps and fill: %s" % summary["placed_cells"])
+    for line in report:
+        print("  " + line)
+    for line in failures:
+        print("  FAIL " + line)
+    print("flow gate %s: %s" % (args.level, "FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stage reached and its figures against listed misses")
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--last-stage", action="store_true", help="print the last stage reached")
+    parser.add_argument("--reached", choices=STAGES, help="succeed only if this stage was reached")
+    parser.add_argument("--logs")
+    parser.add_argument("--reports")
+    parser.add_argument("--level")
+    parser.add_argument("--target", choices=sorted(TARGETS))
+    parser.add_argument("--pending")
+    args = parser.parse_args()
+
+    if args.reached:
+        reached = last_stage(args.results)
+        if reached is None or STAGES.index(reached) < STAGES.index(args.reached):
+            print("flow gate: %s not reached in %s" % (args.reached, args.results), file=sys.stderr)
+            return 1
+        return 0
+
+    if args.last_stage:
+        reached = last_stage(args.results)
+        if reached is None:
+            print("flow gate: no stage database in %s" % args.results, file=sys.stderr)
+            return 2
+        print(reached)
+        return 0
+
+    for name in ("logs", "reports", "level", "target", "pending"):
+        if getattr(args, name) is None:
+            parser.error("--%s is required" % name)
+    try:
+        return gate(args)
+    except (GateError, OSError, ValueError, KeyError) as error:
+        print("flow gate %s: cannot run: %s" % (args.level, error))
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
