@@ -99,9 +99,9 @@ KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
 MEMORY_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
 
-SCAN_CHAINS_shp_bank     := clk:0-7
+SCAN_CHAINS_shp_bank     := clk:0-11
 SCAN_CHAINS_shp_selector := clk:0-5
-SCAN_CHAINS_shp_top      := clk:0-41 reg_clk:42
+SCAN_CHAINS_shp_top      := clk:0-57 reg_clk:58
 
 SCAN_NETLIST_shp_bank     ?= build/flow/shp_bank/results/3_place.def
 SCAN_NETLIST_shp_selector ?= build/flow/shp_selector/results/3_place.def

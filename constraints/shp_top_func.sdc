@@ -70,8 +70,8 @@ set_input_delay  {*}$core_outside -min 0.0            [get_ports dep_ready]
 set_input_delay  {*}$core_outside -max $egress_credit [get_ports {egr_credit[*]}]
 set_input_delay  {*}$core_outside -min 0.0            [get_ports {egr_credit[*]}]
 
-# Core scan chains, timed like the queue-manager ports. Every chain but the
-# last is on clk, and the last serves the register port on reg_clk.
+# Core scan chains. Every chain but the last is on clk, and the last serves
+# the register port on reg_clk.
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in   {}
 set core_scan_out  {}
@@ -105,11 +105,21 @@ set_output_delay {*}$register_outside -min 0.0            $register_outputs
 
 # rst_n and reg_rst_n are asynchronous at the pins and feed only the first
 # stage of their two-flop synchronizers in this mode. Each is bounded to one
-# period of the clock that samples it, and hold has no meaning there.
+# period of the clock that samples it, and hold has no meaning there. The
+# zero input delays only name the clock that each bound counts from.
+set_input_delay 0.0 -clock clk     [get_ports rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+
+# In this mode scan_en is 0, so a scan flop's SI input is deselected and the
+# scan_in pins reach no register. The equivalence proof of every netlist, run
+# with scan_en held at 0, shows that no register depends on them. Setup and
+# hold from the scan inputs are therefore not timed in func mode.
+set_false_path -from [get_ports $core_scan_in]
+set_false_path -from [get_ports "scan_in\[$register_chain\]"]
 
 # Between clk and reg_clk only the request and acknowledge synchronizers and
 # the words that the handshake holds steady cross. Every crossing is bounded

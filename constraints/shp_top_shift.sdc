@@ -92,7 +92,10 @@ set_output_delay {*}$register_outside -min 0.0     $register_outputs
 
 # The reset pins stay asynchronous in shift mode and are held steady by the
 # tester while it shifts. Each is bounded to one shift period, and hold has
-# no meaning for an asynchronous input.
+# no meaning for an asynchronous input. The zero input delays only name the
+# clock that each bound counts from.
+set_input_delay 0.0 -clock clk     [get_ports rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -56,7 +56,7 @@ register port      reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0],  reg_clk
 core clock, reset  clk, rst_n                                                     south
 register clock,    reg_clk, reg_rst_n                                             north
 reset
-scan               scan_en, scan_mode, scan_in[42:0], scan_out[42:0]              south
+scan               scan_en, scan_mode, scan_in[58:0], scan_out[58:0]              south
 =================  ====================================================  =======  =====
 
 The queue manager sits next to the west edge. Its round trip from a
@@ -75,7 +75,7 @@ given in the Lenzburg-SHP Shaper Interface, section 7.
 5 Scan
 ======
 
-The block has 43 scan chains, with chain 42 on reg_clk and the others on
+The block has 59 scan chains, with chain 58 on reg_clk and the others on
 clk. The chain mapping is given in the Lenzburg-SHP Shaper Specification,
 section 9. Each stage of a chain inverts, so a chain with an odd number of
 flops returns its input inverted. Every scan_out bit is 0 in func mode. In

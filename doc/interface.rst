@@ -56,9 +56,9 @@ reg_ack        out  1      reg_clk  register acknowledge
 reg_rdata      out  32     reg_clk  read data, valid while reg_ack is 1
 scan_en        in   1               scan shift enable
 scan_mode      in   1               scan mode, bypasses the reset synchronizers
-scan_in        in   43     clk,     scan chain inputs
+scan_in        in   59     clk,     scan chain inputs
                            reg_clk
-scan_out       out  43     clk,     scan chain outputs
+scan_out       out  59     clk,     scan chain outputs
                            reg_clk
 =============  ===  =====  =======  ====================================================
 

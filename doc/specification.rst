@@ -530,7 +530,7 @@ Port                            Dir  Width  Function
 ==============================  ===  =====  =================================================
 clk, rst_n                      in   1      core clock, synchronous reset
 scan_en, scan_mode              in   1      test controls
-scan_in, scan_out               in,  8      scan chains
+scan_in, scan_out               in,  12     scan chains
                                 out
 ev_valid                        in   1      one event in this cycle
 ev_data                         in   48     {kind[2:0], field[2:0], index[9:0], data[31:0]}
@@ -841,20 +841,20 @@ domain. Each partition brings its chains to its own scan ports, and the top
 connects them to its scan ports. The RTL ties all scan_out bits low, and
 the chains are stitched in layout. The stitch drives each scan_out bit with
 the AND of its chain's last flop and scan_en, so every scan_out bit is 0 in
-func mode. The 43 chains are listed below.
+func mode. The 59 chains are listed below.
 
 =============  ======  =======  ===========================  ============
 Level          Chains  Clock    Top-level scan_in, scan_out  Count at top
 =============  ======  =======  ===========================  ============
-shp_bank b     8 each  clk      [8*b + i], i = 0 to 7        32
-shp_selector   6       clk      [32 + i], i = 0 to 5         6
-shp_top        4       clk      [38] to [41]                 4
-shp_top        1       reg_clk  [42]                         1
+shp_bank b     12      clk      [12*b + i], i = 0 to 11      48
+shp_selector   6       clk      [48 + i], i = 0 to 5         6
+shp_top        4       clk      [54] to [57]                 4
+shp_top        1       reg_clk  [58]                         1
 =============  ======  =======  ===========================  ============
 
 The first synthesis (run r01) gave the selector 5,092 flops, most of them
 in the outstanding tables (64 entries of tunnel and F), so it has six
-chains.
+chains. The pipelined bank synthesized to 9,889 flops, so it has twelve.
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper shp_clock_gate,
 with the test enable on scan_en. They are used on wide register groups

@@ -38,7 +38,7 @@ package shp_pkg;
   // Scan chains
   // ==========================================================================
 
-  localparam int BANK_SCAN_CHAINS = 8;
+  localparam int BANK_SCAN_CHAINS = 12;
   localparam int SEL_SCAN_CHAINS  = 6;
   localparam int TOP_SCAN_CHAINS  = 5;
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + SEL_SCAN_CHAINS + TOP_SCAN_CHAINS;

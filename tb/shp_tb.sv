@@ -116,8 +116,8 @@ module shp_tb;
   logic [31:0] reg_rdata;
   logic        scan_en;
   logic        scan_mode;
-  logic [42:0] scan_in;
-  logic [42:0] scan_out;
+  logic [58:0] scan_in;
+  logic [58:0] scan_out;
 
   shp_top dut (
     .clk        (clk),
