@@ -71,7 +71,9 @@ set_input_delay  {*}$core_outside -max $egress_credit [get_ports {egr_credit[*]}
 set_input_delay  {*}$core_outside -min 0.0            [get_ports {egr_credit[*]}]
 
 # Core scan chains. Every chain but the last is on clk, and the last serves
-# the register port on reg_clk.
+# the register port on reg_clk. In this mode the tester holds scan_in
+# steady, so the inputs get the whole period; the outputs are 0 through
+# their scan_en gates.
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in   {}
 set core_scan_out  {}
@@ -79,7 +81,7 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core_outside -max $queue_manager [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -max 0.0            [get_ports $core_scan_in]
 set_input_delay  {*}$core_outside -min 0.0            [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $queue_manager [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0.0            [get_ports $core_scan_out]
@@ -114,12 +116,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# In this mode scan_en is 0, so a scan flop's SI input is deselected and the
-# scan_in pins reach no register. The equivalence proof of every netlist, run
-# with scan_en held at 0, shows that no register depends on them. Setup and
-# hold from the scan inputs are therefore not timed in func mode.
-set_false_path -from [get_ports $core_scan_in]
-set_false_path -from [get_ports "scan_in\[$register_chain\]"]
 
 # Between clk and reg_clk only the request and acknowledge synchronizers and
 # the words that the handshake holds steady cross. Every crossing is bounded

@@ -114,6 +114,16 @@ class Tracer:
                 return None, parity
         return None, parity
 
+    def is_shift_gate(self, cell, pins, pin):
+        """A two-input AND whose other input is scan_en passes the chain in shift mode."""
+        if not re.match(r"^AND2x", base_name(cell)) or "Y" not in pins or pin not in ("A", "B"):
+            return False
+        other = pins.get("B" if pin == "A" else "A")
+        if other is None:
+            return False
+        port, parity = self.backward(other, False)
+        return port == "scan_en" and parity == 0
+
     def clock(self, root):
         if root not in self.clock_cache:
             self.clock_cache[root] = self.backward(root, True)
@@ -141,6 +151,8 @@ class Tracer:
                 kind = buffer_kind(cell)
                 if kind is not None and pin == "A" and "Y" in pins:
                     queue.append((pins["Y"], parity ^ kind))
+                elif self.is_shift_gate(cell, pins, pin):
+                    queue.append((pins["Y"], parity))
                 elif pin == "SI" and is_scan_flop(cell):
                     ends.append(("flop", number, parity))
         return ends
