@@ -94,12 +94,15 @@ FLOW_CLEAN_cts       = clean_cts clean_route
 FLOW_CLEAN_grt       = clean_route
 FLOW_CLEAN_route     = clean_route
 
+# Each level's flow runs its stages one at a time: under a shared job
+# server the flow's floorplan copy rule reads a constraints file before the
+# floorplan step has written it.
 define flow_level
 FLOW_WORK_$(1)    = $(FLOW_BUILD)/$(1)
 FLOW_RESULTS_$(1) = $(FLOW_BUILD)/$(1)/results
 
 flow_make_$(1) = mkdir -p $$(FLOW_WORK_$(1)) && cd $$(FLOW_WORK_$(1)) && \
-  taskset -c $$(FLOW_CPUS_$(1)) $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  taskset -c $$(FLOW_CPUS_$(1)) $$(MAKE) --no-print-directory -j 1 -f $$(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
     FLOW_HOME=$$(FLOW_HOME) \
     WORK_HOME=$$(FLOW_WORK_$(1)) \
