@@ -72,7 +72,7 @@ set_input_delay  {*}$core_outside -min 0.0            [get_ports {egr_credit[*]}
 
 # Core scan chains. Every chain but the last is on clk, and the last serves
 # the register port on reg_clk. In this mode the tester holds scan_in
-# steady, so the inputs get the whole period; the outputs are 0 through
+# steady, so the inputs get a budget of 100 ps; the outputs are 0 through
 # their scan_en gates.
 set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in   {}
@@ -81,7 +81,7 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core_outside -max 0.0            [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -max 100.0          [get_ports $core_scan_in]
 set_input_delay  {*}$core_outside -min 0.0            [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $queue_manager [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0.0            [get_ports $core_scan_out]

@@ -179,7 +179,9 @@ flow-abstract-$(1):
 	$$(flow_make_$(1)) run CORNERS=slow ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
 	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow && \
 	$$(flow_make_$(1)) run CORNERS=fast ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
-	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast && \
+	$$(flow_make_$(1)) run CORNERS=typical ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \
+	  RUN_SCRIPT=$$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical
 
 # Figures of the last stage reached, held to the limits and the listed misses
 flow-gate-$(1):

@@ -31,11 +31,12 @@ sdc  = ["constraints/shp_top_shift.sdc"]
 # Port budgets of the scan ports and of shift mode, drive and load
 # ============================================================================
 
-# The functional budget of the queue-manager ports holds for the scan ports
+# In func mode the tester holds scan_in steady, and scan_out is 0 through its
+# scan_en gate, so the scan inputs get a budget of 100 ps
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.330]
+input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.330]
 
 [[timing.port]]
