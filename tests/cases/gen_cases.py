@@ -514,12 +514,91 @@ def bank_drains(script, bank):
     script.read(m.REG_DEPARTURES)
 
 
+BUCKETS = 1024
+COARSE_SHIFT = m.FINE_SHIFT + 10
+COARSE_BYTES = 1 << COARSE_SHIFT
+COARSE_RUNS = 28
+DRAIN_BUCKETS = [(247, 905), (300, 800)]
+
+
+def bucket_drains(script, bank):
+    """V enters a scheduling coarse bucket and passes a shaping fine bucket, one grant at a time."""
+    coarse = tunnel_of(bank, 701)
+    shaping = tunnel_of(bank, 703)
+    runner = tunnel_of((bank + 1) % m.BANKS, 702)
+    script.set_weight(runner, 1)
+    for number, (coarse_bucket, fine_bucket) in enumerate(DRAIN_BUCKETS):
+        script.case()
+
+        # V jumps to the middle of the coarse bucket two before. Each jump
+        # needs a tunnel of its own, because the last tags of a jumper lie
+        # far ahead of V.
+        jumper = tunnel_of(bank, 704 + number)
+        vtime = script.shaper.vtime
+        current = vtime >> COARSE_SHIFT
+        ahead = (coarse_bucket - 2 - current) % BUCKETS
+        advance = ((current + ahead) << COARSE_SHIFT) + COARSE_BYTES // 2 - vtime
+        script.set_weight(jumper, advance // m.LENGTH_MAX - 1)
+        script.frames(jumper, 2, m.LENGTH_MAX)
+        script.credit_for_backlog()
+        script.drain()
+
+        # a finish tag in the coarse bucket and a start tag in the fine bucket
+        vtime = script.shaper.vtime
+        base = vtime >> COARSE_SHIFT << COARSE_SHIFT
+        finish = base + 2 * COARSE_BYTES + COARSE_BYTES // 2
+        start = base + (fine_bucket << m.FINE_SHIFT) + 512
+        script.frames(runner, COARSE_RUNS, m.LENGTH_MAX)
+        script.settle(hold=40)
+        script.set_weight(coarse, (finish - vtime) // m.LENGTH_MAX)
+        script.frames(coarse, 1, m.LENGTH_MAX)
+        script.set_weight(shaping, (start - vtime) // 64)
+        script.frames(shaping, 2, 64)
+        script.settle(hold=40)
+
+        # runner departures carry V through both buckets
+        for _ in range(COARSE_RUNS):
+            script.credit_step()
+            script.settle(hold=24)
+        script.credit_for_backlog()
+        script.drain()
+        script.credit_clear()
+        for tunnel in (runner, coarse, shaping):
+            script.expect_count(tunnel)
+
+
+def coarse_lookahead(script, bank):
+    """A scheduling coarse candidate whose next bucket lies in the next group, with group 0 occupied."""
+    script.case()
+    first, second, far = (tunnel_of(bank, 720 + index) for index in range(3))
+    vtime = script.shaper.vtime
+    current = vtime >> COARSE_SHIFT
+    group = (current + 2 + 31) // 32
+    turn = current - current % BUCKETS + BUCKETS
+    buckets = {first: 32 * group - 2, second: 32 * group + 14, far: turn + 10}
+    if buckets[first] < current + 2 or buckets[far] - current >= BUCKETS or buckets[second] >= buckets[far]:
+        raise ValueError("coarse buckets out of reach at V %#x" % vtime)
+    for tunnel, bucket in buckets.items():
+        script.set_weight(tunnel, ((bucket << COARSE_SHIFT) + COARSE_BYTES // 2 - vtime) // m.LENGTH_MAX)
+        script.frames(tunnel, 1, m.LENGTH_MAX)
+        script.settle(hold=20)
+    script.settle(hold=40)
+    for _ in range(3):
+        script.credit_step()
+        script.settle()
+    script.credit_clear()
+    for tunnel in buckets:
+        script.expect_count(tunnel)
+
+
 def commit_loop():
     script = Script("commit_loop", "Each bank alone holds eligible tunnels")
     script.watchdog(300000)
     script.latency(4, 4)
     for bank in range(m.BANKS):
         bank_order(script, bank)
+    bucket_drains(script, 0)
+    coarse_lookahead(script, 2)
     script.credit_unlimited()
     for bank in range(m.BANKS):
         bank_drains(script, bank)
