@@ -11,7 +11,9 @@ Layout runs
 
 Each row is one run of a level, with the stage it reached and the figures
 that the flow reported there. Slack is at the SS corner with 5% derates
-and 25 ps setup uncertainty, before parasitic extraction. Overflow is the
+and 25 ps setup uncertainty, before parasitic extraction, and hold in ps
+where the stage reports it. The r02 bank row is a trial without the scan
+stitch. Overflow is the
 global router's total at the end of that stage. Runs that decided
 something have a record of their own, named in the last column.
 
@@ -21,4 +23,12 @@ Run    Level         Stage       WNS (ps)  TNS (ns)   Hold    Overflow  DRC    A
 r01    shp_bank      placement   -470      -951       n/a     244,437   n/a    171.72 x 140.40    run01_first_place
 r01    shp_selector  placement   -107      -11.0      n/a     170,411   n/a    35.64 x 116.64     run01_first_place
 r01    shp_top       placement   -84       -0.52      n/a     16,622    n/a    386.69 x 295.92    run01_first_place
+r02    shp_bank      global rt.  -5        n/a        -0.6    102       n/a    171.7 x 140.4      run02_spine_and_wheels
+r02    shp_selector  global rt.  +0.4      0.0        -6.5    1,394     n/a    71.28 x 59.40      run02_spine_and_wheels
+r03    shp_bank      global rt.  -60.8     -4.59      +0.1    63,906    n/a    167.40 x 151.20    run03_scan_twelve
+r03    shp_selector  global rt.  +0.4      0.0        -6.5    1,394     n/a    72.36 x 60.48      run03_scan_twelve
+r03    shp_top       global rt.  +27.8     0.0        +10.0   178       n/a    411.91 x 315.36    run03_scan_twelve
+r04    shp_bank      global rt.  -60.8     -4.59      +0.1    63,906    n/a    167.40 x 151.20    run03_scan_twelve
+r04    shp_selector  global rt.  +0.4      0.0        -6.5    1,394     n/a    72.36 x 60.48      run03_scan_twelve
+r04    shp_top       global rt.  +20.8     0.0        +9.9    1,284     n/a    411.91 x 315.36    run03_scan_twelve
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================
