@@ -143,7 +143,9 @@ foreach spec $::env(SHP_SCAN_CHAINS) {
     lappend ordered [list $row $key $inst]
   }
   set units {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $ordered]] {
+  # Sorted by position along the band first, then stably by band, so that
+  # each band is walked whole before the next.
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
     set inst [lindex $entry 2]
     if {[dict exists $first_stages [$inst getName]]} {
       lappend units [list [dict get $first_stages [$inst getName]] $inst]
