@@ -1719,18 +1719,32 @@ module shp_bank_ctrl
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_now |-> !target_draining);
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) commit_now |-> !target_draining);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    commit_now |-> target_offset == BUCKET_BITS'(target_bucket - current_low[target_wheel]));
 
   // A target taken from the key was probed in the target step
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    backend_state == BACKEND_DECIDE && $past(backend_state) == BACKEND_TARGET |-> key_bucket[target_wheel] == target_bucket);
+`endif
 
   // The move flag agrees with the bucket it moves to
   for (genvar w = 0; w < 4; w++) begin : g_move_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) current_update[w] == (current_next[w] != current_abs[w]));
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) current_update[w] == (current_next[w] != current_abs[w]));
+`endif
   end
 
   // Every head write finds its lane and value ready
@@ -1742,13 +1756,17 @@ module shp_bank_ctrl
                   || (commit_now && insert_class != CLASS_BEHIND && target_wheel == 2'(w));
     assign lane    = (cand_head_write_valid && cand_head_write_wheel == 2'(w)) ? cand_head_write_bucket[2:1] : target_bucket[2:1];
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> lane_write[w][0] == 4'b0001 << lane && lane_write[w][1] == 4'b0001 << lane);
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) writing |-> lane_write[w][0] == 4'b0001 << lane && lane_write[w][1] == 4'b0001 << lane);
+`endif
 
     logic [INDEX_W-1:0] value;
 
     assign value = (cand_head_write_valid && cand_head_write_wheel == 2'(w)) ? cand_head_write_data : filing_head.tunnel;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> head_value[2*w] == value && head_value[2*w+1] == value);
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) writing |-> head_value[2*w] == value && head_value[2*w+1] == value);
+`endif
   end
 
   // A tunnel on its way into the candidate register is never being filed
@@ -1765,8 +1783,10 @@ module shp_bank_ctrl
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_pick_valid |-> !pick_in_filing);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_out_valid == shadow_valid[2]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) filing_count <= 3'(FILING_DEPTH));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) hold_pick_valid |-> !pick_in_filing);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tag_out_valid == shadow_valid[2]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) filing_count <= 3'(FILING_DEPTH));
+`endif
 
 endmodule

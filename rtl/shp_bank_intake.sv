@@ -95,8 +95,20 @@ module shp_bank_intake #(
   assign head_data  = storage[read_pointer];
   assign busy       = head_valid || arrival_valid;
 
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top sends only on credit, so an arrival always finds a free slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival_valid |-> count < (POINTER_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_take |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) arrival_valid |-> count < (POINTER_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) head_take |-> head_valid);
+`endif
 
 endmodule

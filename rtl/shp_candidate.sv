@@ -856,15 +856,27 @@ module shp_candidate
   assign hold_pick_valid   = (issue_pick_valid && !issue_pick_head) || (address_pick_valid && !address_pick_head) || read_pick_valid || data_pick_valid;
   assign hold_pick_tunnel  = read_pick_valid ? read_pick_tunnel : data_pick_valid ? data_pick_tunnel : address_pick_valid ? address_pick_tunnel : issue_pick_tunnel;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) trigger_now |-> !behind_now && !weight_update_valid);
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) trigger_now |-> !behind_now && !weight_update_valid);
 
   // A drained bucket never becomes the candidate's
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) load |-> !(drain_active && drain_wheel == load_wheel && drain_bucket == load_bucket));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                   data_pick_valid |-> use_newer == (newer_held && key_before(newer_held_wheel, newer_offset, data_pick_wheel, data_offset)));
 
   // Grants come only for a presented candidate
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_q |-> loaded && !present_pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) grant_q |-> loaded && !present_pending);
+`endif
 
 endmodule

@@ -233,11 +233,23 @@ module shp_qm_if
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && reset_seen) begin
       assert (!(transfer[0] && (&kept_valid[0])));
       assert (!(transfer[1] && (&kept_valid[1])));
     end
   end
+`endif
 
 endmodule

@@ -618,11 +618,23 @@ module shp_selector
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n === 1'b1) begin
+    if (reset_n === 1'b1 && reset_seen) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(any_grant && queue_full));
     end
   end
+`endif
 
 endmodule

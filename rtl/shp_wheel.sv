@@ -310,15 +310,27 @@ module shp_wheel #(
     end
   endfunction
 
+`ifndef SYNTHESIS
+  // Assertions wait for the first reset, because the state before it is
+  // arbitrary in runs from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b1 && current_bucket != current_before) begin
+    if (rst_n === 1'b1 && reset_seen && current_bucket != current_before) begin
       assert (!passes_occupied(bitmap, current_before, current_bucket))
         else $display("%m move %0d -> %0d passes occupied at %t", current_before, current_bucket, $time);
     end
   end
 
   // Pops, drains and filing never meet on one bucket in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(set_request && pop_request && set_request_bucket == pop_request_bucket));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(set_request && drain_request && set_request_bucket == drain_request_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(set_request && pop_request && set_request_bucket == pop_request_bucket));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(set_request && drain_request && set_request_bucket == drain_request_bucket));
+`endif
 
 endmodule
