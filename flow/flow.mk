@@ -72,27 +72,26 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # timing there and its overflow is judged by the gate.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Last stage that continuous integration runs at each level. Detailed
-# routing joins a level once its global route has no overflow and its slack
-# is within 5% of the period.
-FLOW_CI_STAGE_shp_bank     ?= grt
-FLOW_CI_STAGE_shp_selector ?= grt
-FLOW_CI_STAGE_shp_top      ?= grt
+# Last stage that continuous integration runs at each level
+FLOW_CI_STAGE_shp_bank     ?= finish
+FLOW_CI_STAGE_shp_selector ?= finish
+FLOW_CI_STAGE_shp_top      ?= finish
 
 # ----------------------------------------------------------------------------
 # Stage rules per level
 # ----------------------------------------------------------------------------
 
 # Stages of the flow, each saving its database (2_floorplan, 3_place,
-# 4_cts, 5_1_grt, 5_route)
-FLOW_STAGES = floorplan place cts grt route
+# 4_cts, 5_1_grt, 5_route, 6_final with its GDS, DEF, netlist and SPEF)
+FLOW_STAGES = floorplan place cts grt route finish
 
 FLOW_FROM ?= place
-FLOW_CLEAN_floorplan = clean_floorplan clean_place clean_cts clean_route
-FLOW_CLEAN_place     = clean_place clean_cts clean_route
-FLOW_CLEAN_cts       = clean_cts clean_route
-FLOW_CLEAN_grt       = clean_route
-FLOW_CLEAN_route     = clean_route
+FLOW_CLEAN_floorplan = clean_floorplan clean_place clean_cts clean_route clean_finish
+FLOW_CLEAN_place     = clean_place clean_cts clean_route clean_finish
+FLOW_CLEAN_cts       = clean_cts clean_route clean_finish
+FLOW_CLEAN_grt       = clean_route clean_finish
+FLOW_CLEAN_route     = clean_route clean_finish
+FLOW_CLEAN_finish    = clean_finish
 
 # Each level's flow runs its stages one at a time: under a shared job
 # server the flow's floorplan copy rule reads a constraints file before the
@@ -208,12 +207,16 @@ flow-partitions:
 # The top needs the partitions' views, which continuous integration builds
 # on its own.
 FLOW_TOP_NEEDS ?= flow-partitions
-flow-place-shp_top flow-cts-shp_top flow-grt-shp_top flow-route-shp_top: $(FLOW_TOP_NEEDS)
+flow-place-shp_top flow-cts-shp_top flow-grt-shp_top flow-route-shp_top flow-finish-shp_top: $(FLOW_TOP_NEEDS)
 
 flow-place: flow-place-shp_top
 
 flow-grt: FLOW_PARTITION_STAGE = grt
 flow-grt: flow-grt-shp_top
+
+# Every level to GDS, the top on the routed partitions' views
+flow-final: FLOW_PARTITION_STAGE = finish
+flow-final: flow-finish-shp_top
 
 flow-defs:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(foreach level,$(FLOW_LEVELS),flow-def-$(level))
@@ -237,3 +240,32 @@ flow-ci: flow-ci-stages
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-gate-$$level || failed=1; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's GDS, abstract, timing views by corner, netlist, parasitics
+# and constraints, from its final layout. The top's abstract and timing
+# views are what chip integration places and times.
+FLOW_VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+FLOW_VIEW_CORNERS = slow typical fast
+
+.PHONY: flow-views $(foreach level,$(FLOW_LEVELS),flow-views-$(level))
+
+flow-views: flow-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-abstract-shp_top
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(foreach level,$(FLOW_LEVELS),flow-views-$(level))
+
+$(foreach level,$(FLOW_LEVELS),flow-views-$(level)): flow-views-%:
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/flow_gate.py --results $(FLOW_BUILD)/$*/results --reached 6_final
+	rm -rf $(FLOW_VIEWS_DIR)/$*
+	mkdir -p $(FLOW_VIEWS_DIR)/$*
+	cp $(FLOW_BUILD)/$*/results/6_final.gds $(FLOW_VIEWS_DIR)/$*/$*.gds
+	cp $(FLOW_BUILD)/$*/results/6_final.v $(FLOW_VIEWS_DIR)/$*/$*.v
+	cp $(FLOW_BUILD)/$*/results/6_final.spef $(FLOW_VIEWS_DIR)/$*/$*.spef
+	cp $(FLOW_BUILD)/$*/results/6_final.def $(FLOW_VIEWS_DIR)/$*/$*.def
+	cp $(FLOW_BUILD)/$*/results/$*.lef $(FLOW_VIEWS_DIR)/$*/$*.lef
+	$(foreach corner,$(FLOW_VIEW_CORNERS),cp $(FLOW_BUILD)/$*/results/$*_$(corner).lib $(FLOW_VIEWS_DIR)/$*/$*_$(corner).lib &&) true
+	cp $(PROJECT_DIR)/constraints/$*_func.sdc $(PROJECT_DIR)/constraints/$*_shift.sdc $(FLOW_VIEWS_DIR)/$*/
+	ls -l $(FLOW_VIEWS_DIR)/$*

@@ -68,3 +68,15 @@ reason = "scan flops are swapped in and chained after the floorplan, and the RTL
 scheme = "static"
 from   = ["scan_en", "scan_mode"]
 reason = "test controls, constant within each mode"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The partitions' resets arrive already synchronized, and bypassed in test
+# mode, by the top's reset controller, so scan_mode stays unread here. The
+# port is kept so that every partition has the same scan interface.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the reset bypass for test mode is in the top's reset controller; the partition port is kept for a common scan interface"

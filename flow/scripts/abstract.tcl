@@ -18,8 +18,13 @@ read_sdc $::env(SHP_VIEW_SDC)
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed level's view is timed on its extracted wires.
+if {$::env(ABSTRACT_SOURCE) == "6_final"} {
+  read_spef -corner [lindex $::env(CORNERS) 0] $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set corner [lindex $::env(CORNERS) 0]
 set_clock_latency -source 0 [all_clocks]

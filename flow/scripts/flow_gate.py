@@ -9,9 +9,9 @@ import os
 import re
 import sys
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
 TARGETS = {"floorplan": "2_floorplan", "place": "3_place", "cts": "4_cts",
-           "grt": "5_1_grt", "route": "5_route"}
+           "grt": "5_1_grt", "route": "5_route", "finish": "6_final"}
 SUMMARY_KEYS = ["stage", "setup_wns_ns", "hold_wns_ns", "unconstrained_endpoints",
                 "illegal_macros", "unconnected_supply_pins", "broken_grids", "placed_cells"]
 # Slack that rounding can account for between a listed figure and a run
@@ -72,18 +72,20 @@ def read_pending(path):
 
 
 # How a listed row gives its figure: slack in ns ("WNS -0.261 ns"), overflow
-# after the word ("overflow 117,431")
-FIGURES = {"slack": r"(-?\d+(?:\.\d+)?)\s*ns\b", "routing": r"overflow\s+(\d[\d,]*)"}
+# after the word ("overflow 117,431"), router faults before the words
+# ("12 detailed route violations")
+FIGURES = {"slack": r"(-?\d+(?:\.\d+)?)\s*ns\b", "routing": r"overflow\s+(\d[\d,]*)",
+           "violations": r"(\d[\d,]*)\s+detailed route violations"}
 
 
-def listed(rows, level, check):
+def listed(rows, level, check, figure=None):
     """Figure that a row for this level and check gives, or None when no
     such row gives one. Of several, the strictest counts."""
     figures = []
     for key, text in rows:
         if not fnmatch.fnmatchcase("%s:%s" % (level, check), key):
             continue
-        match = re.search(FIGURES[check], text)
+        match = re.search(FIGURES[figure or check], text)
         if match:
             figures.append(float(match.group(1).replace(",", "")))
     if not figures:
@@ -105,6 +107,21 @@ def route_overflow(logs):
     if total is None:
         raise GateError("no congestion table in %s" % path)
     return total
+
+
+def route_faults(reports):
+    """Violations in the detailed router's last report."""
+    path = os.path.join(reports, "5_route_drc.rpt")
+    if not os.path.isfile(path):
+        raise GateError("no detailed route report %s" % path)
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("violation type:"):
+                count += 1
+            elif line.strip() and not line.startswith(("\tsrcs:", "\tbbox", "\tcomment:")):
+                raise GateError("unparsed line in %s: %s" % (path, line.strip()))
+    return count
 
 
 # ----------------------------------------------------------------------------
@@ -147,11 +164,15 @@ def gate(args):
         elif slack < allowed - SLACK_TOLERANCE_NS:
             failures.append("%s slack %.4f ns, beyond the listed %.4f ns" % (check, slack, allowed))
 
-    # A route log older than the last stage reached belongs to an earlier run.
+    # Short of global route, a route log older than the last stage reached
+    # belongs to an earlier run.
     route_log = os.path.join(args.logs, "5_1_grt.log")
     reached_odb = os.path.join(args.results, reached + ".odb")
-    attempted_route = (os.path.isfile(route_log) and
-                       os.path.getmtime(route_log) >= os.path.getmtime(reached_odb))
+    if STAGES.index(reached) >= STAGES.index("5_1_grt"):
+        attempted_route = True
+    else:
+        attempted_route = (os.path.isfile(route_log) and
+                           os.path.getmtime(route_log) >= os.path.getmtime(reached_odb))
     if STAGES.index(target) >= STAGES.index("5_1_grt") and attempted_route:
         overflow = route_overflow(args.logs)
         report.append("global route overflow %d" % overflow)
@@ -159,6 +180,15 @@ def gate(args):
             allowed = listed(rows, args.level, "routing")
             if allowed is None or overflow > allowed:
                 failures.append("global route overflow %d" % overflow)
+
+    # Faults that detailed routing left, from its last report
+    if STAGES.index(target) >= STAGES.index("5_route") and STAGES.index(reached) >= STAGES.index("5_route"):
+        faults = route_faults(args.reports)
+        report.append("detailed route violations %d" % faults)
+        if faults:
+            allowed = listed(rows, args.level, "routing", "violations")
+            if allowed is None or faults > allowed:
+                failures.append("%d detailed route violations" % faults)
 
     report.append("placed cells without taps and fill: %s" % summary["placed_cells"])
     for line in report:

@@ -27,6 +27,55 @@ proc size_of {master_name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# The memories' M4 pins are 24 nm wide at the pin edge. Where an M5 track
+# crosses a pin column, or no M3 track does, the router's access to the
+# pins beside the supply bars failed (over 1,000 spacing faults at three
+# head macros). Each macro is moved by the least distance, up to 72 nm,
+# that puts an M3 track inside the pin column and no M5 track.
+proc tracks_near {layer_name low high} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set found {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lassign [$grid getGridPatternX $index] origin count step
+    set first [expr {max(0, ($low - $origin) / $step)}]
+    for {set track $first} {$track < $count} {incr track} {
+      set x [expr {$origin + $track * $step}]
+      if {$x > $high} {
+        break
+      }
+      if {$x >= $low} {
+        lappend found $x
+      }
+    }
+  }
+  return $found
+}
+
+proc align_pins {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set core [$block getCoreArea]
+  set pin_width 24
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set shifted [expr {$x + 6 * $step}]
+    if {$shifted < [$core xMin] || $shifted + $width > [$core xMax]} {
+      continue
+    }
+    set pin [expr {$mirrored ? $shifted + $width - $pin_width : $shifted}]
+    if {[llength [tracks_near M3 [expr {$pin + 3}] [expr {$pin + $pin_width - 3}]]] > 0 &&
+        [llength [tracks_near M5 [expr {$pin + 1}] [expr {$pin + $pin_width - 1}]]] == 0} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $shifted $y
+      return
+    }
+  }
+  utl::error FLW 924 "macros: no position within 72 nm puts $name's pins on track"
+}
+
 # A facing pair: the west macro mirrored so that both pin edges face the
 # shared channel. Location is the pair's lower-left corner.
 # The placer snaps a macro to the M4 tracks of its pins, which can lift it
@@ -50,6 +99,8 @@ proc place_pair {west east x y channel} {
       [$block findInst $name] setPlacementStatus PLACED
     }
   }
+  align_pins $west
+  align_pins $east
   foreach name [list $west $east] {
     set inst [$block findInst $name]
     if {[[$inst getBBox] yMax] > $core_top} {
@@ -115,4 +166,41 @@ place_pair [lindex $heads 4] [lindex $heads 5] $x $y $head_channel
 set x [expr {$x + $head_pair + 2 * $halo}]
 place_pair [lindex $heads 6] [lindex $heads 7] $x $y $head_channel
 
-puts "macros: 12 placed, north row gap [format %.2f $gap] um"
+# ----------------------------------------------------------------------------
+# Head macro pin columns
+# ----------------------------------------------------------------------------
+
+# Pins 0.144 um apart that the router reached by vias from M5 broke the
+# cut and end-of-line spacing between neighbours, at a different head
+# macro in each run. M5 is blocked over each pin column, so that every pin
+# is reached along M4 from outside the macro.
+set m5 [[$db getTech] findLayer M5]
+set reach [expr {round(0.060 * $dbu)}]
+foreach name $heads {
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+  odb::dbObstruction_create $block $m5 [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+}
+
+# ----------------------------------------------------------------------------
+# Room under the second table pair
+# ----------------------------------------------------------------------------
+
+# The read data of all four tables meet in a multiplexer below the second
+# pair, and its 512 inputs, their buffers and the tables' hold buffers packed
+# that area to 117% of the routing it holds, which left about 200 detailed
+# routing faults there. Cells are held to a lower density in a band below the
+# pair, so that the multiplexer spreads out. At 45% the cells pushed out
+# of the band crowded the area below it instead.
+set band_height 16.0
+set pair_low  [[[$block findInst [lindex $tables 2]] getBBox] xMin]
+set pair_high [[[$block findInst [lindex $tables 3]] getBBox] xMax]
+set pair_base [[[$block findInst [lindex $tables 2]] getBBox] yMin]
+set band [list [expr {$pair_low / double($dbu)}] [expr {$pair_base / double($dbu) - $halo - $band_height}] \
+               [expr {$pair_high / double($dbu)}] [expr {$pair_base / double($dbu) - $halo}]]
+if {$::env(SHP_READ_BAND_DENSITY) > 0} {
+  create_blockage -region $band -max_density $::env(SHP_READ_BAND_DENSITY)
+}
+
+puts "macros: 12 placed, north row gap [format %.2f $gap] um, read multiplexer band $band"

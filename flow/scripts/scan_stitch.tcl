@@ -7,9 +7,10 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set max_length 1024
 
-set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
-if {$gate_master == "NULL"} {
-  utl::error FLW 958 "scan: no AND2x2_ASAP7_75t_R in the libraries"
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+if {$gate_master == "NULL" || $buffer_master == "NULL"} {
+  utl::error FLW 958 "scan: no AND2x2_ASAP7_75t_R or BUFx2_ASAP7_75t_R in the libraries"
 }
 set enable_net [[$block findBTerm scan_en] getNet]
 if {$enable_net == "NULL"} {
@@ -211,11 +212,23 @@ foreach spec $chain_specs {
     if {$scan_in == "NULL"} {
       utl::error FLW 954 "scan: no port scan_in\[$port\]"
     }
-    set previous [$scan_in getNet]
-    if {$previous == "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in_$port"]
-      $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net == "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in_$port"]
+      $scan_in connect $port_net
     }
+
+    # A buffer takes the port, as at every other input, so that hold repair
+    # can add delay behind it. Without it a chain's first flop missed hold
+    # by 26 ps at the port.
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+    [$in_buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+    [$in_buffer findITerm Y] connect $previous
+    set pin_box [$scan_in getBBox]
+    $in_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $gate_w)}] \
+                           [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $gate_h)}]
+    $in_buffer setPlacementStatus PLACED
 
     foreach inst $chain_members {
       [$inst findITerm SI] connect $previous
@@ -241,19 +254,26 @@ foreach spec $chain_specs {
     }
 
     # Gate at the port: scan_out is the chain end only while scan_en is high,
-    # so that it is constant in functional mode and known after reset.
+    # so that it is constant in functional mode and known after reset. A
+    # buffer drives the port, as at every other output.
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $enable_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm Y] connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $gated_net
     set out_net [odb::dbNet_create $block $port_name]
-    [$gate findITerm Y] connect $out_net
+    [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
 
     set pin_box [$scan_out getBBox]
     set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $gate_w)}]
     set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $gate_h)}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
 
     set last [lindex $chain_members end]
     puts "scan: chain $port on $domain, [llength $chain_members] flops, ends on [$last getName]"

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage $::env(FLOW_STAGE)
 set constraints [dict get {2_floorplan 2_floorplan.sdc 3_place 3_place.sdc 4_cts 4_cts.sdc
-                           5_1_grt 5_1_grt.sdc 5_route 5_route.sdc} $stage]
+                           5_1_grt 5_1_grt.sdc 5_route 5_route.sdc 6_final 6_final.sdc} $stage]
 load_design $stage.odb $constraints
 
 set block [ord::get_db_block]
@@ -20,10 +20,17 @@ puts $out [format "%-24s %s" stage $stage]
 # ----------------------------------------------------------------------------
 
 # Routed stages are judged on their own guides, earlier ones on placement.
-if {$stage in {4_cts 5_1_grt 5_route}} {
+if {$stage in {4_cts 5_1_grt 5_route 6_final}} {
   set_propagated_clock [all_clocks]
 }
-if {$stage == "5_1_grt" && [file exists $::env(RESULTS_DIR)/route.guide]} {
+# The extracted parasitics are read for each corner, since one read
+# leaves the fast corner's hold a few ps off.
+if {$stage == "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  puts $out [format "%-24s %s" parasitics extracted]
+} elseif {$stage == "5_1_grt" && [file exists $::env(RESULTS_DIR)/route.guide]} {
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing
   puts $out [format "%-24s %s" parasitics global_route]

@@ -32,7 +32,9 @@ export SHP_UTILIZATION    = 0.62
 export SHP_MACRO_HALO     = 2.0
 export SHP_ROW_HALO       = 2.0
 export SHP_TABLE_CHANNEL  = 10.0
-export SHP_HEAD_CHANNEL   = 6.0
+export SHP_HEAD_CHANNEL   = 8.0
+export SHP_READ_BAND_DENSITY = 0
+
 
 export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
@@ -49,6 +51,11 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_partition.tcl
 export SHP_SCAN_CHAINS        = clk:0-11
 export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
+# The placer swells cells where routes would fill more than 90% of a
+# region, not 100%, because the read multiplexer of the four tables and
+# the hold buffers added after placement left a few regions at 117% of
+# what detailed routing could fill.
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -70,3 +77,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # keep a smaller reserve.
 export SHP_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10 M6 0.25
 export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Last repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold keeps 5 ps in hand for what flat timing across the levels may add
+# to this level's own figure.
+export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
+export SHP_ECO_SETUP_MARGIN = 2
+export SHP_ECO_HOLD_MARGIN  = 5

@@ -47,6 +47,12 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The first routed run missed hold by 3.5 ps at the scan and candidate inputs
+# and setup by 0.6 ps at the candidate inputs, so repairs keep 10 ps of hold
+# and 5 ps of setup in hand.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -59,3 +65,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ones, so the vertical layers keep a smaller reserve.
 export SHP_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10 M6 0.25
 export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Last repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold keeps 5 ps in hand for what flat timing across the levels may add
+# to this level's own figure.
+export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
+export SHP_ECO_SETUP_MARGIN = 2
+export SHP_ECO_HOLD_MARGIN  = 5

@@ -27,6 +27,15 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(SHP_BANK_VIEWS)/shp_bank_fast.lib \
                          $(SHP_SELECTOR_VIEWS)/shp_selector_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                         $(SHP_BANK_VIEWS)/shp_bank_typical.lib \
+                         $(SHP_SELECTOR_VIEWS)/shp_selector_typical.lib
+
+# The partitions' layouts are merged into the top's GDS. The memories'
+# layouts are empty, as in the partitions.
+export ADDITIONAL_GDS  = $(SHP_BANK_VIEWS)/6_final.gds \
+                         $(SHP_SELECTOR_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,3 +83,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 # so the vertical layers keep a smaller reserve.
 export SHP_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10 M6 0.25 M7 0.10
 export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(SHP_SCRIPTS)/final_layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Last repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold keeps 5 ps in hand for what flat timing across the levels may add
+# to this level's own figure.
+export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
+export SHP_ECO_SETUP_MARGIN = 2
+export SHP_ECO_HOLD_MARGIN  = 5

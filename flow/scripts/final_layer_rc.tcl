@@ -1,0 +1,8 @@
+# ============================================================================
+# final_layer_rc.tcl  Resistance of the top's supply layers
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's drop analysis. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
