@@ -59,31 +59,39 @@ set_load 10.0 [all_outputs]
 set boundary [expr {$period - $uncertainty - 0.2 * $period}]
 set outside  [at_mean_arrival clk]
 
+# Each side of a partition edge holds its outputs for 25 ps after the mean
+# clock arrival, and every input counts on that. The banks and the selector
+# face each other across gaps that hold no cells, where the top cannot add
+# hold delay, and a flop's clock-to-output at the fast corner alone exceeds
+# 25 ps. Inputs that the top drives are held to this by the top's own
+# timing against the partition's views.
+set held 25.0
+
 # Events in
 set_input_delay  {*}$outside -max $boundary [get_ports {ev_valid ev_data[*]}]
-set_input_delay  {*}$outside -min 0.0       [get_ports {ev_valid ev_data[*]}]
+set_input_delay  {*}$outside -min $held     [get_ports {ev_valid ev_data[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports ev_credit]
-set_output_delay {*}$outside -min 0.0       [get_ports ev_credit]
+set_output_delay {*}$outside -min -$held    [get_ports ev_credit]
 
 # Register responses
 set_output_delay {*}$outside -max $boundary [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -min 0.0       [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min -$held    [get_ports {rsp_valid rsp_data[*]}]
 
 # Candidate out
 set candidate [get_ports {cand_* elig shape_* pending rq_done* scrub_wrap init_done}]
 set_output_delay {*}$outside -max $boundary $candidate
-set_output_delay {*}$outside -min 0.0       $candidate
+set_output_delay {*}$outside -min -$held    $candidate
 
 # Grant and time in
 set_input_delay  {*}$outside -max $boundary [get_ports {grant_valid vt[*]}]
-set_input_delay  {*}$outside -min 0.0       [get_ports {grant_valid vt[*]}]
+set_input_delay  {*}$outside -min $held     [get_ports {grant_valid vt[*]}]
 
 # Statistics out
 set_output_delay {*}$outside -max $boundary [get_ports stat_*]
-set_output_delay {*}$outside -min 0.0       [get_ports stat_*]
+set_output_delay {*}$outside -min -$held    [get_ports stat_*]
 
 # Reset and scan
 set_input_delay  {*}$outside -max $boundary [get_ports {rst_n scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0       [get_ports {rst_n scan_in[*]}]
+set_input_delay  {*}$outside -min $held     [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0       [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -$held    [get_ports {scan_out[*]}]

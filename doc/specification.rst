@@ -978,10 +978,18 @@ kept back for uncertainty, OCV, skew   10%    83.3
 A partition's constraints therefore set an input or output delay of
 641.4 ps on each port (833 ps less the 25 ps setup uncertainty and the
 166.6 ps share), which leaves the partition's path its share. In
-shift mode the same shares of the 10 ns period give 7,975 ps. Minimum
-delays are 0 ps, and hold across the levels is closed in the flat timing.
-scan_en and scan_mode are constant in each mode and are not timed. The
-port groups are listed below.
+shift mode the same shares of the 10 ns period give 7,975 ps. scan_en and
+scan_mode are constant in each mode and are not timed.
+
+Every partition output is held for 25 ps after the mean clock arrival,
+and every partition input counts on that, so its minimum input delay is
+25 ps. The banks and the selector face each other across gaps of under
+2 um that hold no cells, so the top cannot add hold delay to the wires
+between them, and a flop's clock-to-output at the fast corner alone is
+longer than 25 ps. Inputs that the top drives are held to the same by the
+top's own timing against the partitions' views, and hold across the levels
+is also judged in the flat timing. The port groups are listed below with
+their maximum delays.
 
 =============  ==================  ==================================================  ===  =========
 Partition      Group               Ports                                               Dir  Delay, ps
@@ -1045,7 +1053,11 @@ The clock enters at the south edge of the spine and runs north up it to the
 partitions and the top's flops. The register port clock enters at the north
 edge and serves only the front end. The top's clock tree is balanced to
 each partition's register latency from its timing view, not to its clock
-pin, so that the flops of all levels see one clock. vt fans out from the
+pin, so that the flops of all levels see one clock. Inside a bank, the
+memories' clock pins are taken off the clock net while the tree is built
+and then joined to the nearest leaf that carries the clock ungated, so
+that they are clocked with the bank's flops and never behind a clock
+gate. vt fans out from the
 selector to the four banks and is registered in each on arrival. The reset
 distribution of section 8.2 is placed along the same path, with its last
 stage beside each partition.

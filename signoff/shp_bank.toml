@@ -31,9 +31,11 @@ sdc  = ["constraints/shp_bank_shift.sdc"]
 
 # Each port delay is the period less the setup uncertainty and this
 # partition's 20% share. Shift mode keeps the same share of its own period.
+# Outputs are held for 25 ps after the mean clock arrival, and inputs count
+# on the same from the other side of the edge.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.6414]
+input_ns  = [0.025, 0.6414]
 output_ns = [0.0, 0.6414]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10

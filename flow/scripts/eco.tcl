@@ -38,8 +38,67 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SHP_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(SHP_ECO_SETUP_MARGIN) -hold_margin $::env(SHP_ECO_HOLD_MARGIN) -verbose
+
+# Hold buffers from the earlier repairs on paths that now miss setup are
+# taken out where the end's hold slack leaves room for them, 13 ps each at
+# the fast corner. A bank output missed setup by 7 ps behind a hold buffer
+# that its hold, with 11 ps in hand, did not need once routed.
+set hold_margin  $::env(SHP_ECO_HOLD_MARGIN)
+set setup_margin $::env(SHP_ECO_SETUP_MARGIN)
+set spare {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max [expr {$setup_margin * 1e-12}]] {
+  set hold [lindex [find_timing_paths -path_delay min -to [$path pin]] 0]
+  set room [expr {[$hold slack] * 1e12 - $hold_margin}]
+  foreach pin [[$path path] pins] {
+    set inst [$pin instance]
+    if {$inst == "NULL" || $room < 13.0} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [lsearch -exact $spare $name] < 0 && [[$block findInst $name] isDoNotTouch] == 0} {
+      lappend spare $name
+      set room [expr {$room - 13.0}]
+    }
+  }
+}
+if {[llength $spare] > 0} {
+  remove_buffers $spare
+}
+puts "eco: [llength $spare] hold buffers taken off paths that miss setup"
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Ends that the repair leaves short of hold get buffers at the register
+# pin, where their setup slack pays for them. The repair took back such
+# fixes at the selector's candidate inputs whenever setup slipped anywhere
+# else, though each of those ends had 14 ps or more of setup in hand. A
+# buffer is counted at 10 ps at the fast corner and 26 ps at the slow one.
+set padded 0
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max [expr {$hold_margin * 1e-12}]] {
+  set pin   [$path pin]
+  set hold  [expr {[$path slack] * 1e12}]
+  set setup [expr {[[lindex [find_timing_paths -path_delay max -to $pin] 0] slack] * 1e12}]
+  set wanted  [expr {int(ceil(($hold_margin - $hold) / 10.0))}]
+  set allowed [expr {int(floor(($setup - $setup_margin) / 26.0))}]
+  set count   [expr {min($wanted, $allowed)}]
+  if {$count <= 0} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch]} {
+    continue
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -buffer_name hold_pin -net_name hold_pin_net
+  }
+  incr padded
+}
+puts "eco: $padded register pins padded for hold"
+
+# Slew and load limits, which hold buffers on long wires broke at the bank
+repair_design
 detailed_placement
 check_placement
 

@@ -173,10 +173,12 @@ def gate(args):
     else:
         attempted_route = (os.path.isfile(route_log) and
                            os.path.getmtime(route_log) >= os.path.getmtime(reached_odb))
+    # Once detailed routing is reached, its own faults are judged instead.
+    routed = STAGES.index(reached) >= STAGES.index("5_route")
     if STAGES.index(target) >= STAGES.index("5_1_grt") and attempted_route:
         overflow = route_overflow(args.logs)
-        report.append("global route overflow %d" % overflow)
-        if overflow:
+        report.append("global route overflow %d%s" % (overflow, " (routed in detail)" if routed else ""))
+        if overflow and not routed:
             allowed = listed(rows, args.level, "routing")
             if allowed is None or overflow > allowed:
                 failures.append("global route overflow %d" % overflow)

@@ -4,7 +4,41 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets of the register tree, with the location of their driver
+# Net that a leaf net comes from through buffers and inverters, with the
+# number of inverters passed, or "" where a clock gate or other cell lies
+# on the way.
+proc leaf_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [$net getName] $inverted]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inverted
+    } elseif {![regexp {^BUF} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Leaf nets of the register tree that carry the root clock ungated and in
+# its own sense, with the location of their driver. A memory on a clock
+# gate's leaf would be clocked only while that gate is enabled.
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -16,22 +50,39 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend seen [$net getName]
+  set source [leaf_source $net]
+  if {$source == "" || [lindex $source 1] % 2 != 0} {
+    continue
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+      lappend leaves [list $parent [lindex $source 0] {*}[[$iterm getInst] getLocation]]
     }
   }
 }
 
+# Each pin goes through a buffer of its own to the net that feeds the
+# nearest leaf buffer, one level above the registers' leaves, where that
+# leaf comes from the net the pin was taken from. The memories' clock pins
+# lie at the bank's outer edge, 80 um or more from the nearest rows, and
+# hung on a leaf with that wire they were clocked 200 ps after the
+# registers, which the bank's timing view then gave as its latency and
+# which cost hold buffers at every memory input.
 foreach entry $::shp_macro_clocks {
   lassign $entry inst_name pin net_name
-  set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] x y
-  set origin_net [$block findNet $net_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$block findInst $inst_name] getLocation] x y
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net source leaf_x leaf_y
+    if {$source != $net_name} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best == "" || $distance < $best_distance} {
       set best $net
@@ -39,8 +90,10 @@ foreach entry $::shp_macro_clocks {
     }
   }
   if {$best == ""} {
-    set best $origin_net
+    utl::error FLW 941 "clocks: no ungated leaf of $net_name for $inst_name/$pin"
   }
-  [$inst findITerm $pin] connect $best
+  $iterm connect $best
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list "$inst_name/$pin"] \
+    -buffer_name macro_clock -net_name macro_clock_net
 }
-puts "clocks: [llength $::shp_macro_clocks] memory clock pins joined to the register tree"
+puts "clocks: [llength $::shp_macro_clocks] memory clock pins buffered from the nets above ungated leaves"

@@ -113,3 +113,31 @@ foreach level {1 2 3 4 5 6 7} {
     [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]
 }
 puts [format "macros: keep-out %.2f %.2f %.2f %.2f" $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+
+# ----------------------------------------------------------------------------
+# Wires across the gaps beside the selector
+# ----------------------------------------------------------------------------
+
+# A south bank's candidate pins face the selector's across a gap of under
+# 2 um that holds no cells. Hold and slew buffers that the repairs put on
+# these wires stood outside the gap, so each buffered wire ran through it
+# twice, and 1,700 routing faults were left there. These nets join one
+# partition pin to another and are kept free of buffers. Timed on the
+# partitions' views, they held 41 ps of hold at the fast corner and 148 ps
+# at the slow one without buffers.
+set kept 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set owners [lsort [lmap iterm $iterms {[$iterm getInst] getName}]]
+  if {$owners in {{u_bank2 u_selector} {u_bank3 u_selector}}} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept == 0} {
+  utl::error FLW 934 "macros: no net joins a south bank to the selector"
+}
+puts "macros: $kept nets between the south banks and the selector kept free of buffers"

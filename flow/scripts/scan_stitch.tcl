@@ -220,7 +220,8 @@ foreach spec $chain_specs {
 
     # A buffer takes the port, as at every other input, so that hold repair
     # can add delay behind it. Without it a chain's first flop missed hold
-    # by 26 ps at the port.
+    # by 26 ps at the port. Setup repair took one such buffer out again, so
+    # the port buffers are kept from repairs.
     set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
     [$in_buffer findITerm A] connect $port_net
     set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
@@ -229,6 +230,7 @@ foreach spec $chain_specs {
     $in_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $gate_w)}] \
                            [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $gate_h)}]
     $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
 
     foreach inst $chain_members {
       [$inst findITerm SI] connect $previous
@@ -274,6 +276,7 @@ foreach spec $chain_specs {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
     }
+    $buffer setDoNotTouch 1
 
     set last [lindex $chain_members end]
     puts "scan: chain $port on $domain, [llength $chain_members] flops, ends on [$last getName]"

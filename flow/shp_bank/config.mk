@@ -65,6 +65,11 @@ export PRE_CTS_TCL            = $(SHP_SCRIPTS)/macro_clocks_detach.tcl
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Detailed routing moved the bank's worst slacks by up to 8 ps from global
+# route, so the repairs before it keep 5 ps of setup and hold in hand.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 5
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -85,5 +90,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
 # Hold keeps 5 ps in hand for what flat timing across the levels may add
 # to this level's own figure.
 export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
-export SHP_ECO_SETUP_MARGIN = 2
+# The repair's hold buffers before the tables cost up to 6 ps of setup
+# once rerouted, so the bank keeps 6 ps of setup in hand here.
+export SHP_ECO_SETUP_MARGIN = 6
 export SHP_ECO_HOLD_MARGIN  = 5
