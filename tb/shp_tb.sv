@@ -1173,11 +1173,20 @@ module shp_tb;
         endcase
       end
 
+      // The loop of one bank is its longest gap in the window, and its
+      // throughput the departures per cycle over the whole window
       OP_LOOP_WINDOW: begin
+        longint longest_gap;
         wait_departed(int'(c) + 1, 50000);
         loop_interval[a] = interval(int'(b), int'(c));
         loop_measured[a] = 1'b1;
-        $display("bank %0d departure interval %0.3f cycles", a, loop_interval[a]);
+        longest_gap = 0;
+        for (int index = int'(b); index < int'(c) && index + 1 < LOG_DEPTH; index++)
+          if (dep_log_cycle[index + 1] - dep_log_cycle[index] > longest_gap)
+            longest_gap = dep_log_cycle[index + 1] - dep_log_cycle[index];
+        $display("FIGURE commit_loop_cycles_bank%0d %0d", a, longest_gap);
+        $display("FIGURE departures_per_cycle_bank%0d %0.4f", a,
+                 loop_interval[a] > 0.0 ? 1.0 / loop_interval[a] : 0.0);
       end
 
       OP_EXPECT_INTERVALS: begin

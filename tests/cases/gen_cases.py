@@ -961,6 +961,8 @@ def registers():
     script.read_tunnel(probes[1])
     script.read_counters()
 
+    products(script)
+
     # tags at activation, departure and drain, up to the widest product
     script.case()
     wide = tunnel_of(1, 50)
@@ -1028,13 +1030,214 @@ def registers():
     return script
 
 
+# Every length is filed with a weight of all ones and one of alternate bits
+PRODUCT_WEIGHTS = (m.WEIGHT_MAX, 0xAAAAA, 0x55555)
+
+
+def booth_lengths():
+    """Lengths whose radix-4 digits between them take every recoding at every digit."""
+    def windows(length):
+        multiplier = length << 1
+        return {(digit, (multiplier >> (2 * digit)) & 7) for digit in range(9)}
+
+    wanted = set()
+    for length in range(1, m.LENGTH_MAX + 1):
+        wanted |= windows(length)
+    chosen = []
+    while wanted:
+        best = max(range(1, m.LENGTH_MAX + 1), key=lambda length: (len(windows(length) & wanted), length))
+        chosen.append(best)
+        wanted -= windows(best)
+    return chosen
+
+
+def products(script):
+    """Tags of every Booth recoding at every digit, in every bank."""
+    script.case()
+    if script.shaper.credit > 0:
+        raise ValueError("credit left before the products are filed")
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+    lengths = booth_lengths()
+    for bank in range(m.BANKS):
+        tunnels = []
+        for number, length in enumerate(lengths):
+            for choice in range(2):
+                tunnel = tunnel_of(bank, 600 + 2 * number + choice)
+                weight = PRODUCT_WEIGHTS[0] if choice == 0 else PRODUCT_WEIGHTS[1 + (number + bank) % 2]
+                script.set_weight(tunnel, weight)
+                script.frames(tunnel, 1, length)
+                tunnels.append(tunnel)
+        script.settle(hold=40)
+        for tunnel in tunnels:
+            for field in (m.FIELD_START_LO, m.FIELD_FINISH_LO, m.FIELD_FINISH_HI):
+                script.read(m.tunnel_address(tunnel, field))
+    script.credit_for_backlog()
+    script.drain()
+    script.read_counters()
+
+
+# ============================================================================
+# V crossing powers of two, and filings that race a pop
+# ============================================================================
+
+# Boundaries of V, each crossed by a grant in its bank, in rising order and
+# all below the first scrub limit of 2^36
+CROSSINGS = [(1, 1 << 24), (0, 1 << 26), (2, 1 << 32), (3, 1 << 34), (0, 1 << 35)]
+
+
+def product_near(advance, slack=256):
+    """A length and weight whose product lies within slack of advance."""
+    for length in range(m.LENGTH_MAX, m.LENGTH_MAX // 2, -1):
+        weight = (advance + slack) // length
+        if 1 <= weight <= m.WEIGHT_MAX and abs(length * weight - advance) <= slack:
+            return length, weight
+    raise ValueError("no frame of %d byte times" % advance)
+
+
+def store_finish(script, tunnel, finish):
+    """One frame that leaves the tunnel idle with its stored F near finish."""
+    length, weight = product_near(finish - script.shaper.vtime)
+    script.set_weight(tunnel, weight)
+    script.frames(tunnel, 1, length)
+
+
+def move_vtime(script, target, jumper, trim):
+    """Moves V to exactly target by a jump to a jumper's start tag and one short frame."""
+    vtime = script.shaper.vtime
+    weight = (target - vtime) // m.LENGTH_MAX - 1
+    script.set_weight(jumper, weight)
+    script.frames(jumper, 2, m.LENGTH_MAX)
+    script.credit_for_backlog()
+    script.drain()
+    rest = target - script.shaper.vtime
+    if rest < 0 or rest > m.LENGTH_MAX:
+        raise ValueError("jump to %#x ends at %#x" % (target, script.shaper.vtime))
+    if rest:
+        script.set_weight(trim, 1)
+        script.frames(trim, 1, rest)
+        script.credit_for_backlog()
+        script.drain()
+
+
+def crossing(script, bank, boundary, number):
+    """Grants of a runner in the next bank carry V across a power of two, one
+    at a time, while a shaping and a scheduling tunnel wait ahead in this
+    bank. A tunnel is then filed into each calendar just behind them, and
+    both must still depart in order."""
+    script.case()
+    helper = (bank + 1) % m.BANKS
+    base = 800 + 16 * number
+    jumper = tunnel_of(helper, base)
+    trim = tunnel_of(helper, base + 1)
+    runner = tunnel_of(helper, base + 2)
+    holder = tunnel_of(bank, base + 3)
+    claim = tunnel_of(bank, base + 4)
+    late_shaping = tunnel_of(bank, base + 5)
+    late_eligible = tunnel_of(bank, base + 6)
+    first_bucket = boundary // BUCKET_BYTES
+
+    # stored finish tags ahead of the boundary, for activations later
+    store_finish(script, claim, boundary + 12 * BUCKET_BYTES + 512)
+    store_finish(script, late_shaping, boundary + 5 * BUCKET_BYTES + 512)
+    script.settle(hold=40)
+    script.credit_for_backlog()
+    script.drain()
+
+    move_vtime(script, boundary - 6 * BUCKET_BYTES, jumper, trim)
+
+    # runner, a far holder in the scheduling calendar, and the claim
+    # waiting in the shaping calendar
+    first = len(script.qm.order)
+    script.set_weight(runner, 1)
+    script.set_weight(holder, 1600)
+    script.set_weight(claim, 1)
+    script.set_weight(late_shaping, 1)
+    script.set_weight(late_eligible, 1)
+    script.frames(runner, 8, 4 * BUCKET_BYTES)
+    script.frames(holder, 1, 64)
+    script.frames(claim, 1, 64)
+    script.settle(hold=40)
+    for _ in range(2):
+        script.credit_step()
+        script.settle(hold=40)
+    if script.shaper.vtime // BUCKET_BYTES != first_bucket + 2:
+        raise ValueError("V is %#x after the crossing" % script.shaper.vtime)
+
+    # a scheduling tunnel behind the runner and a shaping tunnel behind the claim
+    script.frames(late_eligible, 1, 1000)
+    script.frames(late_shaping, 1, 64)
+    script.settle(hold=40)
+    script.read(m.REG_VTIME_LO)
+    script.read_tunnel(late_shaping)
+    keys = [script.shaper.tunnels[tunnel].finish for tunnel in (runner, holder, late_eligible)]
+    keys += [script.shaper.tunnels[tunnel].start for tunnel in (claim, late_shaping)]
+    if len({key // BUCKET_BYTES for key in keys}) != len(keys):
+        raise ValueError("tags share a bucket after the crossing of %#x" % boundary)
+    for _ in range(5):
+        script.credit_step()
+        script.settle(hold=100)
+    script.expect_order(first)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in (runner, holder, claim, late_shaping, late_eligible):
+        script.expect_count(tunnel)
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+
+
+# A new tunnel is activated, for a bucket between the candidate and the next
+# occupied one, at every distance in cycles before the credit for the grant
+# that pops the candidate, so that its filing meets the lookahead and the
+# reload at each of their steps
+RACE_DISTANCES = range(2, 22)
+
+
+def race(script, bank, distance, number):
+    base = 720 + 3 * number
+    candidate = tunnel_of(bank, base)
+    newer = tunnel_of(bank, base + 1)
+    farther = tunnel_of(bank, base + 2)
+    first = len(script.qm.order)
+    vtime = script.shaper.vtime
+    # the candidate's bucket has bit 4 clear, the newer tunnel lies 8 buckets
+    # beyond it and the farther one 24
+    bucket = (vtime // BUCKET_BYTES + 2 + 31) // 32 * 32 + 2 * (number % 4)
+    for tunnel, ahead in ((candidate, 0), (farther, 24)):
+        finish = (bucket + ahead) * BUCKET_BYTES + 512
+        script.set_weight(tunnel, (finish - vtime) // 64)
+        script.frames(tunnel, 1, 64)
+    script.settle(hold=24)
+    finish = (bucket + 8) * BUCKET_BYTES + 512
+    script.set_weight(newer, (finish - vtime) // 64)
+    script.frames(newer, 1, 64)
+    script.wait(distance)
+    script.credit_step()
+    script.settle(hold=24)
+    for _ in range(2):
+        script.credit_step()
+        script.settle(hold=24)
+    script.expect_order(first)
+
+
+def races(script):
+    for bank in range(m.BANKS):
+        script.case()
+        for number, distance in enumerate(RACE_DISTANCES):
+            race(script, bank, distance, number)
+        script.credit_clear()
+
+
 # ============================================================================
 # DR-01 and DR-06: virtual time jumps and late finish tags
 # ============================================================================
 
 def jumps():
     script = Script("jumps", "Jumps of V with requeues and activations under way, late finish tags")
-    script.watchdog(200000)
+    script.watchdog(250000)
+    script.latency(4, 16)
+    for number, (bank, boundary) in enumerate(CROSSINGS):
+        crossing(script, bank, boundary, number)
     script.latency(4, 24)
 
     # candidate whose finish tag precedes V (DR-06), counted credit from reset
@@ -1174,6 +1377,11 @@ def wheels():
         for index in range(100, 105):
             script.expect_count(tunnel_of(bank, index))
 
+    coarse_crowds(script)
+    for bank in (0, 2):
+        stale_drains(script, bank)
+    races(script)
+
     # fast tunnel among 500 slow ones in one bucket of one bank
     script.case()
     script.latency(4, 8)
@@ -1216,6 +1424,103 @@ def wheels():
     script.drain()
     script.read_counters()
     return script
+
+
+COARSE_CROWD = 4
+CROWD_LENGTH = 4096
+
+
+def coarse_crowds(script):
+    """Four tunnels in one scheduling coarse bucket of every bank, and then in one shaping coarse bucket."""
+    script.case()
+    vtime = script.shaper.vtime
+    target = ((vtime >> COARSE_SHIFT) + 3) << COARSE_SHIFT
+
+    # A scheduling fine tunnel in each bank holds the candidate register, so
+    # that the crowd's bucket is not the candidate's and every filing into it
+    # after the first finds it occupied
+    for bank in range(m.BANKS):
+        anchor = tunnel_of(bank, 139)
+        script.set_weight(anchor, 1)
+        script.frames(anchor, 1, 64)
+    script.settle(hold=40)
+    crowd = []
+    for bank in range(m.BANKS):
+        for index in range(COARSE_CROWD):
+            tunnel = tunnel_of(bank, 140 + index)
+            finish = target + COARSE_BYTES // 4 + (3 * index + bank) * BUCKET_BYTES
+            script.set_weight(tunnel, (finish - vtime) // CROWD_LENGTH)
+            script.frames(tunnel, 2, CROWD_LENGTH)
+            crowd.append(tunnel)
+    script.settle(hold=40)
+    for tunnel in crowd[:COARSE_CROWD]:
+        script.read_state(tunnel)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in crowd:
+        script.expect_count(tunnel)
+
+
+def stale_drains(script, bank):
+    """A candidate made stale by a filing into an earlier bucket, whose bucket is drained later."""
+    runner = tunnel_of((bank + 1) % m.BANKS, 150)
+    blocker = tunnel_of((bank + 2) % m.BANKS, 151)
+    script.set_weight(runner, 1)
+
+    # shaping: the first tunnel waits as the candidate, the second is
+    # activated with its stored F ahead of V and so files into an earlier
+    # shaping bucket, then V passes that bucket by grants
+    script.case()
+    first = tunnel_of(bank, 152)
+    second = tunnel_of(bank, 153)
+    script.set_weight(first, 200)
+    script.set_weight(second, 100)
+    script.set_weight(blocker, 4000)
+    script.frames(blocker, 1, BUCKET_BYTES)
+    script.frames(first, 2, BUCKET_BYTES)
+    script.frames(second, 1, BUCKET_BYTES)
+    script.settle(hold=40)
+    for _ in range(2):
+        script.credit_step()
+        script.settle()
+    script.frames(second, 1, BUCKET_BYTES)
+    script.settle(hold=40)
+    script.read_tunnel(second)
+    script.frames(runner, 40, 4 * BUCKET_BYTES)
+    script.settle(hold=40)
+    passed = script.shaper.tunnels[second].start + 2 * BUCKET_BYTES
+    runner_grants(script, passed)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in (first, second, runner, blocker):
+        script.expect_count(tunnel)
+
+    # scheduling coarse: the same with the candidate in a coarse bucket
+    script.case()
+    first = tunnel_of(bank, 154)
+    second = tunnel_of(bank, 155)
+    vtime = script.shaper.vtime
+    current = vtime >> COARSE_SHIFT
+    for tunnel, ahead in ((first, 5), (second, 2)):
+        finish = ((current + ahead) << COARSE_SHIFT) + COARSE_BYTES // 2
+        script.set_weight(tunnel, (finish - vtime) // m.LENGTH_MAX)
+        script.frames(tunnel, 1, m.LENGTH_MAX)
+        script.settle(hold=40)
+    script.frames(runner, 48, m.LENGTH_MAX)
+    script.settle(hold=40)
+    runner_grants(script, (current + 2) << COARSE_SHIFT)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in (first, second, runner):
+        script.expect_count(tunnel)
+
+
+def runner_grants(script, target):
+    """One grant at a time until V has passed target, so that no grant can
+    meet the withdrawal of a candidate whose bucket V has just passed."""
+    while m.precedes(script.shaper.vtime, target):
+        script.credit_step()
+        script.settle(hold=40)
 
 
 # ============================================================================
@@ -1264,16 +1569,44 @@ def wrap():
     script.drain()
 
     # one tunnel in each bank, each frame a little over one fine span, so
-    # that the tags step through every coarse bucket of both calendars
+    # that the tags step through every coarse bucket of both calendars. The
+    # four tags tie at every step. A last grant to bank 3 sets the round
+    # robin to bank 0, whose activation also arrives first, so that the
+    # order of the jumps is exact.
     script.case()
+    script.frames(tunnel_of(3, 0x3E1), 1, SWEEP_LENGTH)
+    script.drain()
     sweepers = [tunnel_of(bank, 0x3E0) for bank in range(m.BANKS)]
     for tunnel in sweepers:
         script.set_weight(tunnel, SWEEP_WEIGHT)
+    first = len(script.qm.order)
     for tunnel in sweepers:
         script.frames(tunnel, SWEEP_FRAMES, SWEEP_LENGTH)
     script.drain(timeout=400000)
+    script.expect_order(first)
+    coarse_groups(script)
     script.read_counters()
     return script
+
+
+# A frame that moves the tags 31 shaping coarse buckets on makes the search
+# from the current coarse bucket find the next one in the group above. One
+# that moves them 1,000 buckets on wraps the search round to a group below,
+# 24 buckets further back at each step.
+GROUP_STEPS = [(31 * COARSE_BYTES + 4096, SWEEP_LENGTH, 36), (1000 * COARSE_BYTES + 4096, m.LENGTH_MAX, 44)]
+
+
+def coarse_groups(script):
+    """One tunnel alone in each bank in turn, jumping through every group of the shaping coarse wheel."""
+    for bank in range(m.BANKS):
+        for number, (step, length, frames) in enumerate(GROUP_STEPS):
+            script.case()
+            tunnel = tunnel_of(bank, 0x3E2 + number)
+            script.set_weight(tunnel, step // length)
+            script.frames(tunnel, frames, length)
+            script.drain(timeout=200000)
+            script.read(m.REG_VTIME_LO)
+            script.read(m.REG_VTIME_HI)
 
 
 # ============================================================================
@@ -1347,12 +1680,17 @@ def resets():
 WIDE_TUNNELS = 4096
 WIDE_FRAMES = 2
 
+# A quarter of the tunnels, 256 in each bank, run at half their default rate,
+# so the rates add up to 7/8 of line rate. Each weight costs a register
+# write, which is why the rest keep the default.
+WIDE_SLOW_TUNNELS = 1024
+
 
 def wide():
-    script = Script("wide", "Every tunnel backlogged at half line rate in sum")
+    script = Script("wide", "Every tunnel backlogged at 7/8 of line rate in sum")
     script.watchdog(600000)
     script.latency(4, 24)
-    script.set_weight_range(0, 1, WIDE_TUNNELS, 2 * m.DEFAULT_WEIGHT)
+    script.set_weight_range(0, 1, WIDE_SLOW_TUNNELS, 2 * m.DEFAULT_WEIGHT)
     script.frames_range(0, 1, WIDE_TUNNELS, WIDE_FRAMES, 64)
     script.wait(100)
     script.credit_unlimited()

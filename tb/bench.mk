@@ -1,0 +1,105 @@
+# ============================================================================
+# bench.mk  Testbench runs, coverage and bank figures in Verilator
+# ============================================================================
+
+VERIF_DIR     := build/verif
+VERIF_CPUS    ?= 8-11
+VERIF_THREADS ?= 4
+VERIF_PINNED   = taskset -c $(VERIF_CPUS)
+
+# Files and runs as the design description of the top level lists them
+VERIF_DESIGN   = designs/shp_top.json
+VERIF_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VERIF_DESIGN)) \
+                 tb/shp_tb.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+VERIF_RUNS     = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(VERIF_DESIGN))
+VERIF_SECONDS  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["seconds"])' $(VERIF_DESIGN))
+VERIF_PERIOD  := 0.833
+
+VERILATE = $(VERIF_PINNED) verilator --binary --timing -j $(VERIF_THREADS) -Wno-fatal --top-module shp_tb
+
+.PHONY: bench-runs bench-figures coverage
+
+# ============================================================================
+# Builds
+# ============================================================================
+
+$(VERIF_DIR)/bench/obj/shp_tb: $(VERIF_FILES) $(VERIF_DESIGN)
+	mkdir -p $(VERIF_DIR)/bench
+	$(VERILATE) -Mdir $(VERIF_DIR)/bench/obj -o shp_tb $(VERIF_FILES) > $(VERIF_DIR)/bench/build.log 2>&1 \
+	  || { tail -n 20 $(VERIF_DIR)/bench/build.log; exit 1; }
+
+$(VERIF_DIR)/coverage/obj/shp_tb: $(VERIF_FILES) $(VERIF_DESIGN)
+	mkdir -p $(VERIF_DIR)/coverage
+	$(VERILATE) --coverage-line -Mdir $(VERIF_DIR)/coverage/obj -o shp_tb $(VERIF_FILES) > $(VERIF_DIR)/coverage/build.log 2>&1 \
+	  || { tail -n 20 $(VERIF_DIR)/coverage/build.log; exit 1; }
+
+# ============================================================================
+# Every run, with its time
+# ============================================================================
+
+# The runs go one after another, so that their sum compares with the
+# bench's time budget. BENCH_SEEDS="1 2 3 4" repeats them for each seed.
+BENCH_SEEDS ?= 1
+
+bench-runs: $(VERIF_DIR)/bench/obj/shp_tb
+	@mkdir -p $(VERIF_DIR)/bench/logs
+	@failed=""; \
+	for seed in $(BENCH_SEEDS); do \
+	  total=0; \
+	  for run in $(VERIF_RUNS); do \
+	    log=$(VERIF_DIR)/bench/logs/$$run.$$seed.log; \
+	    start=$$(date +%s.%N); \
+	    taskset -c $(firstword $(subst -, ,$(VERIF_CPUS))) $< +test=$$run +seed=$$seed +period_ns=$(VERIF_PERIOD) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    total=$$(echo "$$total + $$seconds" | bc); \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	      printf "bench %-14s seed %s  %6.2f s  pass\n" $$run $$seed $$seconds; \
+	    else \
+	      printf "bench %-14s seed %s  %6.2f s  FAIL\n" $$run $$seed $$seconds; \
+	      grep -m 5 "CHECK FAIL" $$log; failed="$$failed $$run.$$seed"; \
+	    fi; \
+	  done; \
+	  printf "bench seed %s: %.1f s for all runs, %s s allowed\n" $$seed $$total $(VERIF_SECONDS); \
+	  if [ $$(echo "$$total > $(VERIF_SECONDS)" | bc) = 1 ]; then failed="$$failed time.$$seed"; fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench runs failed:$$failed"; exit 1; }
+
+# ============================================================================
+# Bank figures
+# ============================================================================
+
+# FIGURE_LOGS may name other logs, for example those of the team's simulator
+FIGURE_DIR  := $(VERIF_DIR)/figures
+FIGURE_LOGS ?= $(FIGURE_DIR)/commit_loop.log $(FIGURE_DIR)/workload.log
+
+$(FIGURE_DIR)/%.log: $(VERIF_DIR)/bench/obj/shp_tb tests/cases/%.hex
+	mkdir -p $(FIGURE_DIR)
+	taskset -c $(firstword $(subst -, ,$(VERIF_CPUS))) $< +test=$* +seed=1 +period_ns=$(VERIF_PERIOD) > $@ 2>&1 || true
+
+bench-figures: $(FIGURE_LOGS)
+	python3 scripts/bench_figures.py $(FIGURE_LOGS) --table $(FIGURE_DIR)/figures.rst
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# COVERAGE_RUNS and COVERAGE_MIN may be narrowed or raised on the command line
+COVERAGE_RUNS ?= $(VERIF_RUNS)
+COVERAGE_MIN  ?= 90
+
+coverage: $(VERIF_DIR)/coverage/obj/shp_tb
+	@rm -rf $(VERIF_DIR)/coverage/runs
+	@mkdir -p $(VERIF_DIR)/coverage/runs
+	@failed=""; \
+	for run in $(COVERAGE_RUNS); do \
+	  log=$(VERIF_DIR)/coverage/runs/$$run.log; \
+	  taskset -c $(firstword $(subst -, ,$(VERIF_CPUS))) $< +test=$$run +seed=1 +period_ns=$(VERIF_PERIOD) \
+	    +verilator+coverage+file+$(VERIF_DIR)/coverage/runs/$$run.dat > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "coverage run $$run: FAIL"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "coverage runs failed:$$failed"; exit 1; }
+	verilator_coverage -write $(VERIF_DIR)/coverage/merged.dat $(VERIF_DIR)/coverage/runs/*.dat
+	python3 tb/coverage_report.py $(VERIF_DIR)/coverage/merged.dat --rtl rtl \
+	  --min-lines $(COVERAGE_MIN) --min-branches $(COVERAGE_MIN) --uncovered $(VERIF_DIR)/coverage/uncovered.txt
