@@ -10,3 +10,6 @@ CHECK_CPUS ?= 11-14
 # they carry no delays that the checks need.
 CHECK_SIM_RTL     := taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim --threads 4 --top {top} -f {files}
 CHECK_SIM_NETLIST := taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim --threads 4 -nospecify --top {top} -f {files}
+
+# Timer of the port register clock arrival script of the target checks
+TARGETS_TIMER := laypnr -no_init -threads $(TARGETS_THREADS) -exit
