@@ -13,3 +13,7 @@ CHECK_SIM_NETLIST := taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim --threads 4 -nospe
 
 # Timer of the port register clock arrival script of the target checks
 TARGETS_TIMER := laypnr -no_init -threads $(TARGETS_THREADS) -exit
+
+# Engine of the flat timing across the levels: the layout tool's timer, a
+# quarter of a minute a session against several for the open timer
+FLAT_TIMING_ENGINE := $(PNR_EXE)
