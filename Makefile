@@ -4,6 +4,9 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+include tb/bench.mk
+include scripts/targets/targets.mk
+include scripts/flat_timing.mk
 
 LEVELS     := shp_bank shp_selector shp_top
 PARTITIONS := shp_bank shp_selector
@@ -103,18 +106,18 @@ SCAN_CHAINS_shp_bank     := clk:0-11
 SCAN_CHAINS_shp_selector := clk:0-5
 SCAN_CHAINS_shp_top      := clk:0-57 reg_clk:58
 
-SCAN_NETLIST_shp_bank     ?= build/flow/shp_bank/results/3_place.def
-SCAN_NETLIST_shp_selector ?= build/flow/shp_selector/results/3_place.def
-SCAN_NETLIST_shp_top      ?= build/flow/shp_top/results/3_place.def $(SCAN_NETLIST_shp_bank) $(SCAN_NETLIST_shp_selector)
+SCAN_NETLIST_shp_bank     ?= build/flow/shp_bank/results/6_final.def
+SCAN_NETLIST_shp_selector ?= build/flow/shp_selector/results/6_final.def
+SCAN_NETLIST_shp_top      ?= build/flow/shp_top/results/6_final.def $(SCAN_NETLIST_shp_bank) $(SCAN_NETLIST_shp_selector)
 
 NETLIST_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef \
                 $(wildcard build/flow/shp_bank/results/shp_bank.lef build/flow/shp_selector/results/shp_selector.lef)
 
-FOUR_STATE_NETLIST_shp_bank     ?= $(SYNTH_DIR)/shp_bank/shp_bank.v
-FOUR_STATE_NETLIST_shp_selector ?= $(SYNTH_DIR)/shp_selector/shp_selector.v
-FOUR_STATE_NETLIST_shp_top      ?= $(SYNTH_DIR)/shp_top/shp_top.v $(FOUR_STATE_NETLIST_shp_bank) $(FOUR_STATE_NETLIST_shp_selector)
+FOUR_STATE_NETLIST_shp_bank     ?= build/flow/shp_bank/results/6_final.v
+FOUR_STATE_NETLIST_shp_selector ?= build/flow/shp_selector/results/6_final.v
+FOUR_STATE_NETLIST_shp_top      ?= build/flow/shp_top/results/6_final.v $(FOUR_STATE_NETLIST_shp_bank) $(FOUR_STATE_NETLIST_shp_selector)
 
 .PHONY: scan-shift four-state
 
@@ -168,15 +171,21 @@ early: $(addprefix early-,$(LEVELS))
 early-%: $$(EARLY_INPUT_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out build/signoff-$*-early
 
-# The layout flow provides flow-final (every level to GDS). Partitions are
-# signed off first, because the top's check of the levels reads their runs.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_RECORD ?=
+
+# The layout flow provides flow-final (every level to GDS) and flow-views.
+# Partitions are signed off first, because the top's check of the levels
+# reads their runs, and flat timing and the targets read all three.
 signoff: flow-final
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	for step in scan-shift four-state flat-timing targets views; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
 
 # ============================================================================
@@ -185,7 +194,8 @@ signoff: flow-final
 
 # The layout flow provides flow-ci (every level as far as it routes) and
 # floorplan-check. Every step runs, and the run fails if any step failed.
-CI_STEPS := design-checks mutant-checks synth-check equiv-synth flow-ci early floorplan-check
+CI_STEPS := design-checks mutant-checks coverage bench-figures synth-check equiv-synth flow-ci early \
+            floorplan-check targets-cases
 
 ci:
 	@passed=0; failed=0; missed=""; \
