@@ -8,9 +8,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set max_length 1024
 
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_name   [expr {[info exists ::env(SHP_SCAN_PORT_BUFFER)] ? $::env(SHP_SCAN_PORT_BUFFER) : "BUFx2_ASAP7_75t_R"}]
+set buffer_master [$db findMaster $buffer_name]
 if {$gate_master == "NULL" || $buffer_master == "NULL"} {
-  utl::error FLW 958 "scan: no AND2x2_ASAP7_75t_R or BUFx2_ASAP7_75t_R in the libraries"
+  utl::error FLW 958 "scan: no AND2x2_ASAP7_75t_R or $buffer_name in the libraries"
 }
 set enable_net [[$block findBTerm scan_en] getNet]
 if {$enable_net == "NULL"} {

@@ -49,6 +49,9 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_partition.tcl
 # ----------------------------------------------------------------------------
 
 export SHP_SCAN_CHAINS        = clk:0-11
+# A stronger port buffer, since a chain's first flop missed setup by 0.8 ps
+# in func mode behind the smallest one, which repairs may not resize.
+export SHP_SCAN_PORT_BUFFER   = BUFx4_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 # The placer swells cells where routes would fill more than 90% of a
@@ -69,6 +72,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # route, so the repairs before it keep 5 ps of setup and hold in hand.
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
+
+# Sign-off's extraction read 24 pins of the scan enable tree up to 22 ps
+# over the 320 ps slew limit that the flow's repairs had just met, so the
+# repairs keep a fifth of the slew and load limits in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -94,3 +103,7 @@ export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
 # once rerouted, so the bank keeps 6 ps of setup in hand here.
 export SHP_ECO_SETUP_MARGIN = 6
 export SHP_ECO_HOLD_MARGIN  = 5
+export SHP_ECO_SLEW_MARGIN  = 20
+# Sign-off read 16 scan enable pins up to 47 ps over the slew limit, on a
+# tree that the repairs could not see under case analysis.
+export SHP_ECO_SCAN_FREE    = 1
