@@ -91,7 +91,12 @@ set_output_delay {*}$outside -max $boundary [get_ports stat_*]
 set_output_delay {*}$outside -min -$held    [get_ports stat_*]
 
 # Reset and scan
-set_input_delay  {*}$outside -max $boundary [get_ports {rst_n scan_in[*]}]
-set_input_delay  {*}$outside -min $held     [get_ports {rst_n scan_in[*]}]
+# In func mode the tester holds scan_in steady, and the top passes it on
+# from its own ports, whose func budget is 100 ps, across the top's wiring
+# share. So scan_in arrives at most 516.5 ps after the mean clock arrival.
+set scan_boundary [expr {100.0 + 0.5 * $period}]
+set_input_delay  {*}$outside -max $boundary      [get_ports rst_n]
+set_input_delay  {*}$outside -max $scan_boundary [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min $held          [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -$held    [get_ports {scan_out[*]}]

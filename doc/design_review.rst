@@ -146,10 +146,9 @@ named by its run number, and "planned" means that it has not yet been run.
      - The table macros stand in two facing pairs (R0 and MY), each pair
        sharing a pin channel of about 10 um that opens toward the logic. The
        outline includes the channels and halos.
-     - Floorplan check script (macro orientation, pin channel width),
-       planned. Global route at the bank in run r01 overflowed 244,437
-       tracks and is open.
-     - open
+     - Floorplan check script (macro orientation, pin channel width) on
+       the placed and final layouts, and the bank's detailed route.
+     - passed, routed with 0 faults (run r05)
    * - DR-10
      - Shares of 20%, 60% and 20% leave nothing for the 25 ps uncertainty
        and 5% OCV. A top clock tree balanced to the partitions' clock pins
@@ -253,8 +252,9 @@ below.
        departures, kept in a table of 16 for each bank in the selector,
        instead of waiting for their requeues. A bank can present its
        earliest shaping head for a grant together with the jump.
-     - Bench run wide: 4,096 tunnels at half of line rate.
-     - passed, at 2.515 cycles per departure on seeds 1 to 4
+     - Bench run wide: 4,096 tunnels whose rates add up to 7/8 of line
+       rate.
+     - passed on seeds 1 to 4, at 3.467 cycles per departure at seed 1
    * - S5
      - A run of jumps moves V far faster than the idle scrub covers the
        table. An idle entry's F then falls more than 2^39 behind V before

@@ -19,7 +19,7 @@ Shaper Specification and the ports in the Lenzburg-SHP Shaper Interface.
 ================
 
 The views below are built for shp_top, shp_bank and shp_selector from a
-clean checkout by make views.
+clean checkout by make views, and stand in build/views/LEVEL.
 
 =========  ==============================================================
 View       Content
@@ -27,15 +27,19 @@ View       Content
 GDS        routed layout, with the partitions and macros merged into the
            top
 LEF        abstract with pins, obstructions and power pins
-Liberty    timing views at the slow and fast corners
+Liberty    timing views at the slow, typical and fast corners, each
+           written with that corner alone loaded
 netlist    routed Verilog netlist
 SPEF       extracted parasitics
 SDC        constraints by mode (func and shift)
 =========  ==============================================================
 
-A partition's timing view gives its register latency, to which the top's
-clock tree is balanced. Chip timing should use the views of all three
-levels, or flat timing with the SPEF of each.
+Each timing view gives as its clock tree path the mean latency of the
+level's registers at that corner, the point from which the port budgets
+count, and the top's clock tree is balanced to it. Every partition holds
+its outputs for 25 ps after that point and counts on the same at its
+inputs (section 10.5 of the specification). Chip timing should use the
+views of all three levels, or flat timing with the SPEF of each.
 
 3 Ports
 =======
@@ -108,13 +112,8 @@ the macro power and the share of the IR-drop limit between the levels.
 
 These points are open at the time of writing:
 
-- The die outline, the partition outlines and the keep-out coordinates are
-  those of the first placement (run r01). The spine is to be widened so
-  that the selector is near square, which will change them.
 - The bump pitch of 50 um is assumed and must be confirmed by the chip.
 - The kit gives the macros' Liberty at the typical corner only, so macro
   timing at the slow and fast corners is an estimate.
-- No view has been built and no level has been signed off. The first
-  synthesis and placement (run r01) missed setup at every level and left
-  the bank and the selector congested. No clock tree, routing or
-  extraction has been run.
+- The state of each level's sign-off is kept in the repository's README,
+  with the run and commit of each figure.

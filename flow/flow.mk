@@ -269,3 +269,21 @@ $(foreach level,$(FLOW_LEVELS),flow-views-$(level)): flow-views-%:
 	$(foreach corner,$(FLOW_VIEW_CORNERS),cp $(FLOW_BUILD)/$*/results/$*_$(corner).lib $(FLOW_VIEWS_DIR)/$*/$*_$(corner).lib &&) true
 	cp $(PROJECT_DIR)/constraints/$*_func.sdc $(PROJECT_DIR)/constraints/$*_shift.sdc $(FLOW_VIEWS_DIR)/$*/
 	ls -l $(FLOW_VIEWS_DIR)/$*
+
+# ----------------------------------------------------------------------------
+# Pictures of the final GDS
+# ----------------------------------------------------------------------------
+
+FLOW_GDS_LAYERS_shp_bank     = M4 M5 M6
+FLOW_GDS_LAYERS_shp_selector = M4 M5 M6
+FLOW_GDS_LAYERS_shp_top      = M5 M6 M7
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),flow-gds-picture-$(level))
+
+$(foreach level,$(FLOW_LEVELS),flow-gds-picture-$(level)): flow-gds-picture-%:
+	mkdir -p $(FLOW_BUILD)/$*/reports/pictures
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/gds_picture.py \
+	  -rd gds=$(FLOW_BUILD)/$*/results/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(FLOW_BUILD)/$*/reports/pictures/6_final_gds.png \
+	  -rd width=1200 -rd show="$(FLOW_GDS_LAYERS_$*)"

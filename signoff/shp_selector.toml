@@ -33,6 +33,13 @@ sdc  = ["constraints/shp_selector_shift.sdc"]
 # partition's 20% share. Shift mode keeps the same share of its own period.
 # Outputs are held for 25 ps after the mean clock arrival, and inputs count
 # on the same from the other side of the edge.
+# In func mode scan_in comes from the top's scan ports, whose budget is
+# 100 ps, across the top's 50% wiring share.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.025, 0.5165]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.025, 0.6414]

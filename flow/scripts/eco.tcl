@@ -75,6 +75,8 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbo
 # fixes at the selector's candidate inputs whenever setup slipped anywhere
 # else, though each of those ends had 14 ps or more of setup in hand. A
 # buffer is counted at 10 ps at the fast corner and 26 ps at the slow one.
+# Output ports are left out, since a buffer there drives the port's load
+# and cost 40 ps of setup where 26 were counted.
 set padded 0
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max [expr {$hold_margin * 1e-12}]] {
   set pin   [$path pin]
@@ -87,6 +89,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_ma
     continue
   }
   set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $name]] > 0} {
+    continue
+  }
   set iterm [$block findITerm $name]
   if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch]} {
     continue

@@ -80,10 +80,13 @@ FIGURES = {"slack": r"(-?\d+(?:\.\d+)?)\s*ns\b", "routing": r"overflow\s+(\d[\d,
 
 def listed(rows, level, check, figure=None):
     """Figure that a row for this level and check gives, or None when no
-    such row gives one. Of several, the strictest counts."""
+    such row gives one. Of several, the strictest counts. A row keyed
+    flow_CHECK whose text starts with the level lists a miss of the flow's
+    own figures that sign-off does not share."""
     figures = []
     for key, text in rows:
-        if not fnmatch.fnmatchcase("%s:%s" % (level, check), key):
+        own = key == "flow_%s" % check and text.split()[:1] == [level]
+        if not own and not fnmatch.fnmatchcase("%s:%s" % (level, check), key):
             continue
         match = re.search(FIGURES[figure or check], text)
         if match:

@@ -30,8 +30,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Memory macros
 # ----------------------------------------------------------------------------
 
-# The memories' supply pins are M4 bars across the whole macro, joined to
-# the core grid's M5 straps above them.
+# The memories' supply pins are M4 bars across the whole macro. At the core
+# grid's 5.4 um pitch a head macro met one or two M5 straps, and sign-off
+# read 1.29% of static drop at the head macros against the bank's 0.6%, so
+# each memory gets M5 straps of its own at a 1.8 um pitch, joined to its M4
+# bars and to the core grid's M6 straps.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -40,8 +43,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $memories] > 0} {
-  set halo $::env(SHP_MACRO_HALO)
+  # The memory grid covers the macro alone. With the halo in it as well,
+  # the rows in the halo lost their connection to the straps, and a clock
+  # buffer there read 3.6% of drop on VSS.
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
-    -halo [list $halo $halo $halo $halo]
+    -halo {0 0 0 0}
+  add_pdn_stripe  -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
   add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
 }
