@@ -62,7 +62,7 @@ FLOW_CPUS_shp_selector    ?= 8-11
 FLOW_CPUS_shp_top         ?= 12-14
 FLOW_THREADS_shp_bank     ?= 8
 FLOW_THREADS_shp_selector ?= 4
-FLOW_THREADS_shp_top      ?= 4
+FLOW_THREADS_shp_top      ?= 3
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin.

@@ -11,8 +11,9 @@ Layout runs
 
 Each row is one run of a level, with the stage it reached and the figures
 that the flow reported there. Slack is at the SS corner with 5% derates
-and 25 ps setup uncertainty, before parasitic extraction, and hold in ps
-where the stage reports it. The r02 bank row is a trial without the scan
+and 25 ps setup uncertainty, before parasitic extraction up to global
+route and on the flow's own extraction at the final stage, and hold in ps
+where the stage reports it. DRC is the detailed router's count of faults. The r02 bank row is a trial without the scan
 stitch. Overflow is the
 global router's total at the end of that stage. Runs that decided
 something have a record of their own, named in the last column.
@@ -31,4 +32,11 @@ r03    shp_top       global rt.  +27.8     0.0        +10.0   178       n/a    4
 r04    shp_bank      global rt.  -60.8     -4.59      +0.1    63,906    n/a    167.40 x 151.20    run03_scan_twelve
 r04    shp_selector  global rt.  +0.4      0.0        -6.5    1,394     n/a    72.36 x 60.48      run03_scan_twelve
 r04    shp_top       global rt.  +20.8     0.0        +9.9    1,284     n/a    411.91 x 315.36    run03_scan_twelve
+r05    shp_bank      global rt.  -8.1      n/a        +3.0    17        n/a    167.40 x 151.20    run05_detailed_routing
+r05    shp_selector  global rt.  -3.5      n/a        -7.8    0         n/a    72.36 x 60.48      run05_detailed_routing
+r05    shp_bank      detail rt.  n/a       n/a        n/a     17        1,044  167.40 x 151.20    run05_detailed_routing
+r05    shp_bank      final       +6.1      n/a        +0.2    87        0      167.40 x 151.20    run05_detailed_routing
+r05    shp_top       detail rt.  n/a       n/a        n/a     12        1,718  411.91 x 315.36    run05_detailed_routing
+r06    shp_selector  final       +2.2      n/a        +1.2    0         0      72.36 x 60.48      run06_clocks_and_budgets
+r06    shp_top       final       +89.7     0.0        +6.9    5         0      411.91 x 315.36    run06_clocks_and_budgets
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================
