@@ -137,7 +137,7 @@ named by its run number, and "planned" means that it has not yet been run.
        partition.
      - Sign-off IR check at shp_top and shp_bank, and the project's own sum
        of the two levels' drops.
-     - planned
+     - open, bank 0.614% and top 17.1% (run r07)
    * - DR-09
      - Each table macro has all its pins on one 84 um side. Four macros
        need 336 um of outer edge to face the logic, which is more than a
@@ -160,7 +160,7 @@ named by its run number, and "planned" means that it has not yet been run.
        balanced to each partition's register latency from its timing view.
      - Flat timing across both levels with extracted parasitics, setup and
        hold, in both modes.
-     - planned
+     - passed, +13.9 ps of hold across the partition edges (run r07)
    * - DR-11
      - The 283,000 cells of the estimate are synthesized cells, and leave
        2.5% for placement against a placed total of 290,000. Hold buffers
