@@ -48,8 +48,9 @@ with no buffer. The levels check stays open while the bank fails.
 3 Not checked
 =============
 
-The target checks of scripts/targets were run on their bad inputs only,
-not on these layouts.
+The target checks (make targets) ran on these layouts afterwards and missed
+10 of 21 items, each listed in signoff/pending; their causes were not
+analysed in this run.
 
 4 Flat timing
 =============

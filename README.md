@@ -78,8 +78,15 @@ Open, each with its figure in `signoff/pending`:
 - The flow's own extraction reads the bank's setup 17 ps and the
   selector's hold 0.5 ps worse than sign-off, which passes both; these are
   listed for the flow's gate.
-- The project's target checks (`make targets`) were run on their bad
-  inputs only, not on the final layouts.
+- The project's target checks (`make targets`, on the final layouts) pass
+  11 and miss 10: the sum of the levels' static drops (17.2% to 17.6%
+  against 3%), the clock spread across partition edges at the top (68.1 ps
+  slow, 54.1 ps fast, against 20.8 ps), the floorplan and scan check on the
+  final bank and top DEFs, the keep-out's routing obstruction, which the
+  final DEF no longer carries, and the starting utilization, whose
+  floorplan DEFs were stale. Port register spread is within 20.8 ps at both
+  partitions (bank 19.7 ps, selector 20.1 ps at the slow corner), and SLVT is
+  12.0% of all placed cells.
 - Mutant survivors that the bench does not kill, although the sign-off bar
   passes: at the bank 11 and 15 (nearest-claim choice), 12 (shaping coarse
   search group) and 16 (shaping fine distance bits); at the top 6 (the same
