@@ -296,10 +296,22 @@ def ps(value):
     return f"{value:.1f}"
 
 
+def shown(args, path):
+    """A file's path as seen from the checkout, so that the report names no
+    machine's folders."""
+    resolved = Path(path).resolve()
+    for root, name in ((Path(args.build), "build"), (PROJECT.resolve(), ".")):
+        try:
+            return str(Path(name) / resolved.relative_to(root))
+        except ValueError:
+            continue
+    return str(path)
+
+
 def write_report(args, sessions, references):
     lines = [f"Flat timing of {DESIGN} with {', '.join(PARTITIONS)}",
-             f"Written by scripts/flat_timing.py from the {args.source} results under {args.build}",
-             f"Timing engine: {args.engine}. Times in ps.", ""]
+             f"Written by scripts/flat_timing.py from the {args.source} results under build",
+             "Timing engine: the one that FLAT_TIMING_ENGINE names (tools/README.rst). Times in ps.", ""]
 
     summary_rows = []
     for (mode, corner), session in sessions.items():
@@ -347,7 +359,7 @@ def write_report(args, sessions, references):
                 continue
             seen.add(path)
             changed = datetime.datetime.fromtimestamp(Path(path).stat().st_mtime).strftime("%Y-%m-%d %H:%M")
-            rows.append([kind, changed, path])
+            rows.append([kind, changed, shown(args, path)])
     lines += table(["kind", "changed", "file"], rows) + [""]
 
     lines += ["3 Worst paths", ""]

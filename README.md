@@ -119,10 +119,15 @@ hand-off views were not built from r09 in this session.
 
 ## RTL freeze
 
-The RTL is frozen at commit ee4e298, the last change to `rtl/` (the
-assertions wait for the first reset, which the gate-level runs from a
-random start called for). A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test.
+The RTL was frozen at commit ee4e298 (the assertions wait for the first
+reset, which the gate-level runs from a random start called for). A later
+change to `rtl/` needs a reason from a report, a review finding or a
+failing test. The changes since the freeze are these.
+
+| Commit  | Change to `rtl/`                                              | Called for by                                                  |
+|---------|---------------------------------------------------------------|----------------------------------------------------------------|
+| 4ef6753 | reset scan bypass moved behind the distribution stages        | the top's crossings check at sign-off, run r07 (reset crossing) |
+| 2dbcc57 | expiry of lost requeues, displaced weight write, assertion gate on a whole reset | review cases R2 and R3 (design review, section 4); random-start resets of the gate-level runs |
 
 ## Building and testing
 
