@@ -10,7 +10,7 @@ include $(PROJECT_DIR)/tools/flow-tools.mk
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
 SYNTH_BUILD  ?= $(PROJECT_DIR)/build/synth
-FLOW_VIEWER  ?= openroad
+FLOW_KLAYOUT ?= klayout
 FLOW_PYTHON  ?= python3
 
 # ----------------------------------------------------------------------------
@@ -160,7 +160,7 @@ $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1)) $$(FLOW_SDC_VIEWS_$(1))
 	fi
 
 .PHONY: flow-inputs-$(1) flow-stage-$(1) flow-restart-$(1) flow-def-$(1)
-.PHONY: flow-report-$(1) flow-picture-$(1) flow-check-$(1) flow-abstract-$(1) flow-gate-$(1)
+.PHONY: flow-report-$(1) flow-check-$(1) flow-abstract-$(1) flow-gate-$(1)
 .PHONY: $$(foreach stage,$$(FLOW_STAGES),flow-$$(stage)-$(1))
 
 flow-inputs-$(1): $$(FLOW_RESULTS_$(1))/1_2_yosys.v $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
@@ -198,11 +198,6 @@ flow-def-$(1):
 
 flow-report-$(1):
 	$$(flow_make_$(1)) run RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
-
-FLOW_PICTURE_STAGE ?= 3_place
-flow-picture-$(1):
-	QT_QPA_PLATFORM=offscreen $$(flow_make_$(1)) run OPENROAD_EXE=$$(shell command -v $$(FLOW_VIEWER)) \
-	  FLOW_STAGE=$$(FLOW_PICTURE_STAGE) RUN_SCRIPT=$$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
 
 flow-check-$(1): flow-def-$(1)
 	$$(FLOW_PYTHON) $$(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) \
@@ -350,31 +345,54 @@ flow-views-cases:
 	  --run "$(FLOW_PYTHON) $(FLOW_DIR)/scripts/handoff.py --flow-home $(FLOW_HOME) --signoff $(FLOW_VIEW_SIGNOFF)"
 
 # ----------------------------------------------------------------------------
-# Pictures of the final GDS
+# Layout pictures
 # ----------------------------------------------------------------------------
 
-FLOW_GDS_LAYERS_shp_bank     = M4 M5 M6
-FLOW_GDS_LAYERS_shp_selector = M4 M5 M6
-FLOW_GDS_LAYERS_shp_top      = M5 M6 M7
+# Each level is drawn from its placed and its final DEF into runs/pictures,
+# the top with its partitions' final layouts inside. The pictures are
+# committed, so a run that renews them names itself in FLOW_PICTURE_NOTE.
+FLOW_PICTURES     ?= $(PROJECT_DIR)/runs/pictures
+FLOW_PICTURE_NOTE ?=
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),flow-gds-picture-$(level))
+FLOW_PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+                    $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/$(level).lef)
 
-$(foreach level,$(FLOW_LEVELS),flow-gds-picture-$(level)): flow-gds-picture-%:
-	mkdir -p $(FLOW_BUILD)/$*/reports/pictures
-	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/gds_picture.py \
-	  -rd gds=$(FLOW_BUILD)/$*/results/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd png=$(FLOW_BUILD)/$*/reports/pictures/6_final_gds.png \
-	  -rd width=1200 -rd show="$(FLOW_GDS_LAYERS_$*)"
+FLOW_PICTURE_STRAPS_shp_bank     = M5 M6
+FLOW_PICTURE_STRAPS_shp_selector = M5 M6
+FLOW_PICTURE_STRAPS_shp_top      = M9 M8
+FLOW_PICTURE_WIDTH_shp_bank      = 600
+FLOW_PICTURE_WIDTH_shp_selector  = 600
+FLOW_PICTURE_WIDTH_shp_top       = 480
+FLOW_PICTURE_PARTS_shp_top       = $(foreach level,$(FLOW_PARTITIONS),$(level)=$(FLOW_BUILD)/$(level)/results/6_final.def)
 
-# Floorplan of the top for the README: partitions, memories, spine and
-# keep-out drawn as filled outlines
-FLOW_README_PICTURE ?= $(PROJECT_DIR)/runs/pictures/shp_top_floorplan.png
+# $(call flow_picture,LEVEL,STAGE,NAME) draws one stage's DEF of a level.
+define flow_picture
+QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS_$(1)) $(FLOW_KLAYOUT) -z -nc -rx -r $(FLOW_DIR)/scripts/layout_picture.py \
+  -rd def_file=$(FLOW_BUILD)/$(1)/results/$(2).def -rd lefs="$(FLOW_PICTURE_LEFS)" \
+  -rd partitions="$(FLOW_PICTURE_PARTS_$(1))" -rd straps="$(FLOW_PICTURE_STRAPS_$(1))" \
+  -rd png=$(FLOW_PICTURES)/$(1)_$(3).png -rd width=$(FLOW_PICTURE_WIDTH_$(1)) -rd note="$(FLOW_PICTURE_NOTE)"
+endef
 
-.PHONY: flow-readme-picture
-flow-readme-picture:
-	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/readme_picture.py \
+.PHONY: flow-pictures flow-floorplan-picture $(foreach level,$(FLOW_LEVELS),flow-picture-$(level))
+
+flow-pictures: $(foreach level,$(FLOW_LEVELS),flow-picture-$(level)) flow-floorplan-picture
+
+$(foreach level,$(FLOW_LEVELS),flow-picture-$(level)): flow-picture-%: flow-def-%
+	mkdir -p $(FLOW_PICTURES)
+	$(call flow_picture,$*,3_place,place)
+	$(call flow_picture,$*,6_final,final)
+
+flow-picture-shp_top: $(foreach level,$(FLOW_PARTITIONS),flow-def-$(level))
+
+# Floorplan record of the top: partitions, memories, spine and keep-out
+# drawn as filled outlines
+FLOW_FLOORPLAN_PICTURE ?= $(FLOW_PICTURES)/shp_top_floorplan.png
+
+flow-floorplan-picture: flow-def-shp_top
+	QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS_shp_top) $(FLOW_KLAYOUT) -z -nc -rx -r $(FLOW_DIR)/scripts/floorplan_picture.py \
 	  -rd gds=$(FLOW_BUILD)/shp_top/results/6_final.gds \
 	  -rd def_file=$(FLOW_BUILD)/shp_top/results/6_final.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
-	  -rd png=$(FLOW_README_PICTURE) -rd width=800 -rd font=2
+	  -rd png=$(FLOW_FLOORPLAN_PICTURE) -rd width=800 -rd font=2

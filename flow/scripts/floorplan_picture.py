@@ -1,8 +1,8 @@
 # ============================================================================
-# readme_picture.py  Floorplan picture of the top from its GDS
+# floorplan_picture.py  Floorplan diagram of the top from its GDS
 # ============================================================================
 
-# Run as: klayout -zz -r readme_picture.py -rd gds=FILE -rd def_file=FILE
+# Run as: klayout -z -r floorplan_picture.py -rd gds=FILE -rd def_file=FILE
 #         -rd lefs="FILE FILE" -rd png=FILE -rd width=PIXELS -rd font=NUMBER
 
 import re
@@ -172,4 +172,11 @@ view.zoom_box(pya.DBox(frame.left * picture.dbu, frame.bottom * picture.dbu,
 pixels = int(width)
 height = int(round(pixels * frame.height() / frame.width()))
 view.save_image(png, pixels, height)
+
+# The picture names its generator and its layouts.
+image = pya.QImage(png)
+image.setText("Software", "flow/scripts/floorplan_picture.py")
+image.setText("Source", " ".join("/".join(path.split("/")[-3:]) for path in (gds, def_file)))
+if not image.save(png, "PNG"):
+    raise RuntimeError("%s: not written" % png)
 print("picture: %s, %d x %d, 4 banks, selector, %d macros" % (png, pixels, height, count))

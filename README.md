@@ -13,7 +13,7 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Floorplan of the top (run r09): four banks in the quadrants with their table (orange) and head (yellow) memories, the spine with the keep-out (hatched) and the selector](runs/pictures/shp_top_floorplan.png)
+![Final layout of the top (run r09, 480 x 437 px): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/shp_top_final.png)
 
 **Status: not signed off.** In run r09 (`make signoff` from a clean
 checkout of commit 2f1d804) every level was routed to GDS with 0 router
@@ -156,7 +156,7 @@ sign-off runs. Other targets: `make synth`, `make bench`, `make coverage`,
 `make bench-review-runs`, `make bench-random-resets`, `make scan-shift`,
 `make four-state`, `make flat-timing`, `make targets`, `make early`, `make
 equiv-final`, `make flow-views-cases` (the hand-off check on bad inputs)
-and `make -f flow/flow.mk flow-readme-picture`.
+and `make -f flow/flow.mk flow-pictures` (the layout pictures in `runs/pictures`).
 
 The project needs the `signoff` command (only its SIGNOFF PASS counts as
 signed off), the open tools of the OpenROAD flow (OpenROAD, OpenSTA,
