@@ -140,14 +140,25 @@ CONFIG must be written only while no tunnel is filed or in flight. A
 requeue that comes back after the base has changed is dropped as foreign,
 and its tunnel stays in flight until a core reset.
 
-A departure whose requeue has not been filed expires between 14,336 and
-245,760 clk cycles (12 to 205 us) after its grant, and is counted in
-REQUEUE_TIMEOUT of its bank. The time depends on the bank's load and is
-given in the Lenzburg-SHP Shaper Specification, section 2.4. From then on
-the departure no longer holds back virtual time or counts against the 16
-of its bank, so a lost requeue stops no other tunnel. Its tunnel stays in
-flight, and a requeue that arrives later is still taken, with the tags of
-section 2.2 of the specification for an expired departure.
+A departure whose requeue has not come back is released once line rate,
+counted from the departure's transfer at the port, would have carried
+virtual time past the departure's finish tag, and within 3,170 clk
+cycles (2.6 us) after the transfer. From then on the departure no longer
+holds back virtual time beyond line rate, so a late or lost requeue slows
+no other tunnel below its share. The requeue of a released departure is
+still taken, with the tags of the Lenzburg-SHP Shaper Specification,
+section 2.2, for a released departure.
+
+A released departure whose requeue has not been filed expires between
+14,336 and 248,926 clk cycles (12 to 207 us) after its transfer, and is
+counted in REQUEUE_TIMEOUT of its bank. The time depends on the bank's load
+and is given in the Lenzburg-SHP Shaper Specification, section 2.7. From
+then on the departure no longer counts against the 16 of its bank. Its
+tunnel stays in flight, and a requeue that arrives later is still taken.
+A departure that the queue manager has not yet taken (dep_ready held low)
+is neither released nor expired. A requeue that the shaper has already
+taken into the bank's intake when its departure would expire is filed
+first, and the departure then does not expire.
 
 
 4 Egress credit
@@ -279,8 +290,8 @@ A write of W takes effect at the next tag computation of the tunnel. The
 frame whose tags are already computed keeps its F. After a core reset each
 tunnel reads as idle-stale, with W = 4,096, both tags 0 and head length 0.
 
-The F of a tunnel whose departure has expired is moved up to V when the
-scrub finds it behind V, so its FINISH fields can read a later value than
+The F of a tunnel whose departure has been released or has expired is
+moved up to V when the scrub finds it behind V, so its FINISH fields can read a later value than
 the F of its last frame.
 
 The low and high halves of V, S and F are read in separate accesses. While
@@ -436,6 +447,10 @@ counter read and increment in one       the read returns the value before or aft
 cycle
 per-tunnel access during the reset      held until the sweep has finished
 sweep
+requeue and the release of its          either can go first, and a requeue filed first starts at the stored
+departure                               F, one filed after the release at the later of V and F
+requeue in a bank's intake and the      the requeue is filed first and the departure does not expire
+expiry of its departure
 ======================================  ===================================================================
 
 The width of one bucket, and so the range over which departure order is

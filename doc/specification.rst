@@ -75,6 +75,8 @@ COARSE_SHIFT     FINE_SHIFT + log2 BUCKETS  a coarse bucket is one fine span wid
 DEFAULT_WEIGHT   4,096                      inverse weight written by the reset sweep
 MAX_OUTSTANDING  16                         departures per bank awaiting their requeue
 EXPIRY_VISITS    15                         scrub visits after which a departure expires
+RELEASE_SPAN     2^17                       byte times after its transfer by which a
+                                            departure is released
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
 EVQ_DEPTH        8                          entries of each event queue in the top
 INTAKE_DEPTH     8                          entries of each bank's intake buffer
@@ -114,19 +116,21 @@ activation of an idle tunnel      the later of V and the stored F  S + L x W
 activation of an idle-stale       V                                S + L x W
 tunnel
 requeue after a departure, L > 0  the stored F                     S + L x W
-requeue after an expired          the later of V and the stored F  S + L x W
-departure, L > 0
+requeue after a released or       the later of V and the stored F  S + L x W
+expired departure, L > 0
 requeue with L = 0                tunnel becomes idle              unchanged
 ================================  ===============================  ============
 
 The idle-stale state marks an entry whose stored F may no longer compare
 correctly with V. An activation of such a tunnel therefore starts at V.
 
-A departure expires when its requeue has not come back within
-EXPIRY_VISITS visits of the idle scrub (section 2.4). V may since have
-passed its F by any amount, so a late requeue starts its tunnel as an
-activation of an idle tunnel would. The tunnel then takes no long run of
-departures ahead of the others.
+A departure is released when its requeue has not come back by the time
+that line rate would have carried V past the departure's F, and it expires
+later if the requeue is lost (sections 2.6 and 2.7). V may since have
+passed its F, so the requeue of a released or expired departure starts its
+tunnel as an activation of an idle tunnel would. The tunnel then takes no
+long run of departures ahead of the others, and its tags stay inside the
+compare window.
 
 2.3 Eligibility
 ---------------
@@ -141,68 +145,55 @@ bucket late, but never early, and no tunnel departs while its S follows V.
 2.4 Advance of virtual time
 ---------------------------
 
-On each grant V advances by the granted length L, modulo 2^40. When no
-tunnel can become eligible without V moving, V jumps forward instead. A
-jump is taken only while all of these hold:
+V advances by the rule of WF2Q+. On each grant V advances by the granted
+length L, modulo 2^40. When no tunnel is eligible after that, V moves on
+to the earliest start tag that a waiting tunnel can have, so that one
+becomes eligible. This move is a jump. The selector takes it from bounds
+that are never later than the true earliest start tag, and a jump never
+moves V earlier.
 
-- no bank presents an eligible candidate, and no candidate has changed
-- no bank raises pending, and no event that a top port has accepted is
-  still on its way to a bank
-- the earliest finish tag of every outstanding table is current
+The jump target J is the earliest of the following bounds:
 
-These must have held for 12 cycles in a row, and any grant or jump starts
-the count again. The 12 cycles cover the five registers of the jump search
-and the banks' answer to the last grant or change of V. The selector sees
-a bank as pending while the bank raises pending, while that bank's event
-queue in the top is busy, or while the queue-manager interface holds an
-event. A bank raises pending while events are in its intake, its tag
-pipeline is busy, a transfer or refile is under way, or it is replacing
-its candidate (section 3.8).
+- the shape_start of each bank with shape_valid set (section 3.4)
+- the F of each outstanding departure that is held (section 2.6)
 
-The jump target J is the earliest of the shape_start of each bank with
-shape_valid set and the F of each outstanding departure. A departure is
-outstanding from its grant until its bank has filed or drained the
-requeue, or until it expires. That requeue gives the tunnel S = F, so V
-must not pass that F while the requeue is on its way. If J follows V, V
-is set to J. If J is the shape_start of a bank whose candidate has
-elig = 0, that candidate is eligible at the new V and is granted in the
+If J follows V, V is set to J, but no further than the pace limit P while
+any released departure is outstanding, and no further than the scrub limit.
+If J is the shape_start of a bank whose candidate is its shaping candidate
+(elig = 0), that candidate is eligible at the new V and is granted in the
 same decision, and V is then set to J + L. A tie between a shape_start and
 an outstanding F goes to the shape_start, so that its candidate can be
-granted. A jump never moves V earlier.
+granted. A jump that stops at P or at the scrub limit grants nothing.
 
-The selector keeps a table of up to MAX_OUTSTANDING departures for each
-bank, each with its tunnel and F. A grant adds an entry, and the bank's
-rq_done pulse removes the entry of that tunnel. A bank with a full table
-is not granted. A bank raises rq_done only for a requeue that matched an
-in-flight tunnel, for L = 0 as well as for L > 0, and never for a dropped
-requeue, so a stray requeue cannot remove an entry. Each table folds one
-entry a cycle into its earliest F and publishes the result at the end of a
-pass of 16 cycles. The result is current only after a whole pass with no
-insert or removal, and a jump needs 12 calm cycles after that. An insert in
-the first cycle of a pass makes the table current 32 cycles later, so a
-jump can come up to about 44 cycles after the last grant or rq_done.
+A jump is taken in any cycle in which all of these hold:
 
-A requeue that never comes back, for example one dropped as foreign, would
-otherwise hold V at its F for good, and sixteen of them would close their
-bank to grants. The idle scrub of section 3.7 therefore ages every
-in-flight entry. The departure writes the entry with a count of 0 in its
-link field, which an in-flight tunnel does not use, and each scrub visit
-adds one. The visit that brings the count to EXPIRY_VISITS expires the
-departure, and the count stays there, so a departure expires once. The bank then pulses rq_done for the tunnel as it does for a
-filed requeue, so the selector's entry stops bounding jumps and frees its
-slot, and it pulses stat_requeue_timeout, which the REQUEUE_TIMEOUT counter
-of the bank counts. The tunnel stays in flight, and a requeue that comes
-later is filed by the rules of section 2.2.
+- no candidate is granted by the normal rule of section 5
+- V has not changed in the 2 cycles before
+- no bank is pending, which here means that an activation is on its way to
+  the bank or its shaping or scheduling calendar is being changed
+  (section 3.8)
 
-A scrub pass takes from 1,024 cycles in an idle bank to 16,384 cycles under
-a full event load, so a departure expires between 14,336 and 245,760
-cycles (12 us to 205 us) after its grant, and later by one pass for each
-visit that the interlock passes over and by the time that drains hold the
-filing queue. That is far beyond the
-192-cycle round trip that a bank needs for its full rate (Lenzburg-SHP
-Shaper Interface, section 3.3). While V is held at a lost requeue's F,
-nothing departs and the banks are idle, so the expiry comes near the short
-end.
+No wait for a calm period is needed, because every bound stays valid as
+it ages. A bank's shape_start stays valid through the reload of its
+candidate (section 3.4). A grant's F bounds every jump after the grant,
+and a requeue that is on its way is bounded by its outstanding departure
+until the bank has filed it. Only an activation can bring a
+start tag that no bound covers, so a bank is pending while one is on its
+way. The selector sees a bank as pending while the bank raises pending,
+while that bank's event queue in the top holds an activation, or while the
+queue-manager interface holds an activation for it.
+
+The selector keeps a line count C, which advances by 125 byte times in
+every 3 cycles (41, 42 and 42 in turn), so that it follows line rate. The
+pace limit P is the later of these two values:
+
+- the earliest pace bound of the released departures (section 2.6)
+- the V after the last grant, advanced by C since that grant
+
+P is never earlier than V. A jump under P therefore moves V on at line
+rate at most, and a released departure never stops V. The pace limit
+applies only while a released departure is outstanding, which is until its
+requeue has been filed, or until it expires when the requeue is lost.
 
 Jumps are also held back by the scrub guard, because the idle scrub of
 section 3.7 must visit each entry before V has moved too far. The selector
@@ -213,6 +204,14 @@ that each bank has finished one whole pass inside it. The limit is then
 set to V + 2^36 and a new epoch begins. A jump whose target lies beyond
 the limit stops at the limit and grants nothing. Grants still advance V
 as usual.
+
+The selector may act on bounds and on a pace limit that are up to 24
+cycles old. A bound can only become earlier through a grant, whose F
+bounds every jump after it, through a filed requeue, which its outstanding
+departure covers until shape_start does, or through an activation, for
+which its bank is pending. Any other bound that is late is therefore never
+later than the true one, so it can delay a jump but never lets V pass a
+start tag early.
 
 2.5 Configuration rule
 ----------------------
@@ -234,6 +233,152 @@ becomes unreliable. No state is lost and nothing hangs, and all backlogged
 tunnels are still served.
 
 
+2.6 Outstanding departures
+--------------------------
+
+A departure is outstanding from its grant until its bank has filed or
+drained the requeue, or until the departure expires. The selector keeps a
+table of up to MAX_OUTSTANDING outstanding departures for each bank, each
+with its tunnel, its F and its pace. A grant adds an entry, and the bank's
+rq_done pulse removes the entry of that tunnel. An rq_done that matches no
+entry changes nothing. A bank with a full table is not granted.
+
+Every departure of a tunnel is answered by a requeue, and the tunnel is
+not granted again until that requeue has been filed. A tunnel therefore
+has at most one departure outstanding, and can take at most one frame in
+each round trip of its requeue, whatever V does. A departure is held from
+its grant until it is released. While it is held, its F bounds jumps,
+because its requeue will give the tunnel S = F. It is released once its
+pace bound has passed the earlier of its F and V_t + RELEASE_SPAN, where
+V_t is V in the cycle of the departure's transfer on the departure port
+(dep_valid and dep_ready both 1). The pace bound is V_t advanced by C
+since the transfer, so it tells where line rate would have carried V by
+now. A departure is held for at least the time that line rate needs to
+carry V from V_t to F, and for at most RELEASE_SPAN byte times
+(3,146 cycles) after its transfer.
+
+A tunnel whose requeue comes back before its departure is released is
+served exactly as WF2Q+ serves a backlogged tunnel, since V has not been
+taken past its F by a jump. A tunnel whose round trip is longer is limited
+by its round trip. Holding V at its F would then give it nothing and
+would slow every other tunnel, so the release lets V go on, under the pace
+limit, at line rate. Its requeue starts the tunnel at the later of V and F
+(section 2.2).
+
+Each table keeps two published results, the earliest F of its held
+entries and the earliest pace of its released entries, with a valid bit
+for each. An insert is folded into the earliest held F in the cycle after
+its grant. The table visits one entry a cycle, finds whether it is
+released, and publishes both results at the end of each pass of 16
+cycles. A removed entry, and an entry found released, can therefore stay
+in the earliest held F until the end of the next pass. That bound is
+earlier than the true one and only delays jumps. A removal changes the
+published results no earlier than the cycle after rq_done has reached the
+selector's input register. The bank's shape_start, which reaches the
+selector in step with rq_done, then already covers the filed tunnel
+(section 3.8). A released entry keeps its slot until its rq_done or its
+expiry.
+
+When the table finds an entry released, the selector sends the tunnel on
+the bank's release port (release_valid and release_tunnel). The bank marks
+the in-flight entry released, so that its requeue is filed by the rule for
+a released departure and the idle scrub starts to age it. A release that
+reaches the bank after the tunnel's requeue has been filed finds the
+tunnel not in flight and is ignored. The tunnel cannot have been granted
+again by then, because a grant needs a filed requeue and a commit loop of
+10 cycles, and a release reaches the bank at most 4 cycles after its
+rq_done has left the bank.
+
+2.7 Expiry of a lost requeue
+----------------------------
+
+A requeue that never comes back, for example one dropped as foreign, would
+otherwise hold its slot for good, and sixteen of them would close their
+bank to grants. The idle scrub of section 3.7 therefore ages every
+released in-flight entry. The departure writes the entry with a count of 0
+in its link field, which an in-flight tunnel does not use, and each scrub
+visit of a released entry adds one. A held entry is not aged, so aging
+starts after the departure's transfer. The visit that brings the count to
+EXPIRY_VISITS expires the departure, and the count stays there, so a
+departure expires once. The bank then pulses rq_done for the tunnel as it
+does for a filed requeue, so the selector's entry frees its slot, and it
+pulses stat_requeue_timeout, which the REQUEUE_TIMEOUT counter of the bank
+counts. The tunnel stays in flight, and a requeue that comes later is filed
+by the rules of section 2.2.
+
+A scrub pass takes from 1,024 cycles in an idle bank to 16,384 cycles under
+a full event load, so a departure expires between 14,336 and 245,760
+cycles after its release. The release comes at most 3,146 cycles after the
+transfer and is seen within 20 cycles, so the expiry comes between 14,336
+and 248,926 cycles (12 us to 207 us) after the transfer. It is later by
+one pass for each visit that the interlock passes over and by the time
+that drains hold the filing queue. A departure that the queue manager has
+not yet taken (dep_ready held low) is neither released nor aged. A lost
+requeue no longer stops V, since its departure is released like any other
+that outstays its pace, so the expiry only frees its slot and counts the
+loss.
+
+A visit that would expire a departure leaves the count one short while a
+requeue for the same tunnel waits in the bank's intake, so that the
+requeue is filed first and the departure does not expire.
+
+2.8 Shares under the advance rule
+---------------------------------
+
+The cases below are those of the Lenzburg-SHP Design Review, sections 1,
+2, 4 and 5. The figures use 41.67 byte times per cycle (line rate at
+1.2 GHz) and a round trip of at most 64 cycles in the design plus the
+queue manager's latency. They show that a tunnel limited by its own round
+trip still gets one frame per round trip and slows no other tunnel below
+1/W, and that the ratio that DR-01 protects holds.
+
+R1 (16 tunnels with W = 32 and L = 125, start tags 250 byte times apart).
+Each departure is owed every 6 cycles on average, and each needs a jump.
+No calm period is waited for, and a bank's shape_start stays valid while
+it reloads, so a jump and its grant can come 3 cycles after the previous
+grant. Each bank is owed a departure every 24 cycles and its commit loop
+takes 10. Before the change, jumps came every 28 to 85 cycles.
+
+E1 (tunnel A with W = 16 and L = 125, the other 4,095 tunnels with
+W = 4,368, a round trip of 192 cycles). V after A's grant is at least
+S + 125, so A's pace bound passes its F = S + 2,000 at most 45 cycles after
+its transfer, and the table sees this within 20 cycles. V therefore waits
+at A's F for at most 65 cycles after A's transfer in each 192-cycle round
+trip. After the release
+P lets V go at once to where line rate since the transfer, or since the
+last grant, would have carried it, so the wait is made good and does not
+add up. The other tunnels trail their 1/W of line rate by a fixed lag of
+at most 45 cycles, in place of the quarter of their share that they got
+before. A takes one frame per round trip, all that its round trip allows.
+
+DR-01 (tunnel A with W = 2 and L = 1,000, tunnel B with W = 1,000 and
+L = 1,000, in two banks, the queue manager's latency 4 to 24 cycles).
+V after A's grant is S + 1,000 and A's F is S + 2,000, so A is released 24
+cycles after its transfer if its requeue has not come back. When the
+requeue comes back earlier, V moves 2,000 per frame of A, as in the
+reference model.
+Otherwise V moves on under P at line rate until the requeue comes, by at
+most 1,000 + 88 x 41.67 = 4,667 byte times per frame of A. Over the 300
+departures that the jumps testbench run counts, V moves at most 1.4 M byte
+times in place of the reference model's 0.6 M. B's start tags are 1 M
+apart, so B takes at most one departure more than the model's count, which
+the window of one frame in that run allows. The ratio would break only at a round trip beyond 136
+cycles. B's share stays at most 1/W of line rate, because no jump moves V
+faster than line rate while A's departure is released. A released
+departure's requeue starts at V or later, so A is never filed far behind
+V.
+
+R2 (lost requeue of T with F = V + 4,000). T is released about 93 cycles
+after its transfer, and V then moves on under P, so the fifteen waiting
+tunnels depart at their rates. The expiry at least 14,336 cycles after the
+release counts the loss and frees T's slot.
+
+S4 (rates adding up to 7/8 of line rate) and S5 (jumps of nearly 2^36)
+keep their rules. A jump still waits for nothing but its bounds, and the
+scrub limit and the 2^36 bound of section 3.7 still hold, because P only
+slows jumps.
+
+
 3 Bank
 ======
 
@@ -252,7 +397,8 @@ finish      40    finish tag F
 weight      20    inverse weight W
 length      16    head length L
 link        10    next tunnel in the same bucket, or for an in-flight
-                  tunnel the count of scrub visits in bits [3:0]
+                  tunnel the count of scrub visits in bits [3:0] and
+                  the released flag in bit [4]
 state       2     idle (0), idle-stale (1), filed (2), in flight (3)
 ==========  ====  ====================================================
 
@@ -388,8 +534,28 @@ the first occupied bucket of DF. If DF is empty it takes that of DC, and
 if DC is also empty that of SF. A DC or SF bucket is not chosen while that
 wheel needs or runs a drain. SC never supplies a candidate. An SF candidate
 is presented with elig = 0, and shape_start then carries its S, so the
-selector can jump and grant it in one decision. At other times shape_start
-is a lower bound on every start tag waiting in the bank.
+selector can jump and grant it in one decision.
+
+shape_start is a bound for the jumps of section 2.4. Except during a
+reload, as described below, it is never later than the S of any tunnel in
+the shaping calendar, in the candidate register or on its way between
+them. It is the first of these that applies:
+
+- the S of the candidate, while the register holds a shaping candidate,
+  also while it is withdrawn
+- the start of the bucket after the granted candidate's bucket, while the
+  reload after the grant of a shaping candidate is under way and the
+  lookahead or the granted candidate's link shows the next tunnel
+- the start of the shaping fine wheel's current bucket, while that wheel
+  holds a tunnel
+- the start of the shaping coarse wheel's first occupied bucket
+
+During the reload, tunnels still in the granted candidate's bucket are
+bounded only by the start of the next bucket. V can therefore pass their S
+by less than one fine bucket before they are presented, which is the
+lateness that section 2.3 already allows, and they are then presented with
+elig = 1. A bound that follows V is what lets a jump go on while a bank
+reloads after a grant.
 
 The candidate's wheel keeps a lookahead, the next occupied bucket after the
 candidate. It is the nearer of the search from the bucket after the
@@ -438,9 +604,9 @@ Priority  Access              Macros
 4         issue-stage reads   the accessed tunnel's macro
 ========  ==================  ============================================
 
-At the issue stage a drain read comes first, then the scrub in its
-guaranteed slot, then the event at the head of the intake, and then the
-scrub in a free cycle. An access issues only when its macro is free in
+At the issue stage a drain read comes first, then a release mark
+(section 3.8), then the scrub in its guaranteed slot, then the event at
+the head of the intake, and then the scrub in a free cycle. An access issues only when its macro is free in
 the next cycle and the filing queue has room for every access on its way.
 An event that is answered from the candidate register (section 3.8) needs
 no table read.
@@ -483,10 +649,13 @@ An idle entry's stored F would age out of the compare window as V moves
 on. The scrub reads one entry in every free cycle at the issue stage, and
 takes a guaranteed slot once 15 cycles have passed without one. It writes
 the entry back as idle-stale if it is idle and its F precedes V. It writes
-an in-flight entry back with its visit count raised by one, which expires
-the departure at EXPIRY_VISITS (section 2.4). Once the departure has
-expired, it moves a stored F that precedes V up to V, so that the late
-requeue's compare of F with V stays correct however late it comes. An entry
+a released in-flight entry back with its visit count raised by one, which
+expires the departure at EXPIRY_VISITS (section 2.7), and leaves a held
+one as it is. Once the departure has been released, it moves a stored F
+that precedes V up to V, so that the late requeue's compare of F with V
+stays correct however late it comes. A visit that would expire a
+departure while a requeue for that tunnel waits in the intake writes the
+entry back unchanged. An entry
 that the interlock of section 3.8 holds is passed over in that pass. A pass
 over the 1,024 entries takes at most about 16,384 cycles, and scrub_wrap
 pulses when the scrub passes entry 1,023.
@@ -497,16 +666,16 @@ cycles, one for each bank's loop, and each moves V by at most 65,535, so in
 two passes they move V by less than 2^30. Between two visits of one entry V
 therefore advances by less than 2 x (2^36 + 2^30). This is far inside the
 2^39 window, so an idle F that falls behind V is marked before it can
-compare wrongly, and so is the F of an expired departure.
+compare wrongly, and so is the F of a released or expired departure.
 
 3.8 Hazards and pending
 -----------------------
 
-An event, register access, drain read or scrub for a tunnel is held at the
-issue stage while any later stage holds that tunnel. These stages are the
-two table read stages, the three stages of the tag unit, the filing queue
-up to the commit, the candidate path's write-back in flight and the reload
-of the candidate path. Two accesses to one tunnel therefore never overlap.
+An event, register access, drain read, release mark or scrub for a tunnel
+is held at the issue stage while any later stage holds that tunnel. These
+stages are the two table read stages, the three stages of the tag unit,
+the filing queue up to the commit, the candidate path's write-back in
+flight and the reload of the candidate path. Two accesses to one tunnel therefore never overlap.
 
 The candidate register is the current copy of the candidate's entry. A
 register read of the candidate is answered from the register, a write of W
@@ -529,19 +698,42 @@ claimed in that cycle too, since a head read of it then would return the
 old head. The filing engine does not read the head of a claimed bucket,
 and a drain does not start on one.
 
-A bank raises pending while any of these holds: the reset sweep runs,
-events are in the intake or in a read stage, the tag unit or the filing
-queue holds an entry, the filing engine or a drain is busy or a drain is
-needed, the candidate path is reloading or withdrawing, the candidate is
-stale, a write of W waits for the candidate path, or the register is empty
-while DF, DC or SF holds a tunnel. The scrub alone does not raise pending.
-pending stays high for 2 cycles after its last cause, so that the candidate
-and shape outputs have settled when it falls.
+pending tells the selector that shape_start may not yet bound a start tag
+that the bank will soon hold. A bank raises pending while any of these
+holds:
+
+- the reset sweep runs
+- an activation is in the intake, in a read stage, in the tag unit or in
+  the filing queue
+- a drain or a refile is busy or needed
+- DF or DC holds a tunnel while the register holds no eligible candidate,
+  for example during a reload, a withdrawal or while the candidate is
+  stale
+
+Requeues, register accesses, release marks and the scrub do not raise
+pending, and neither do the reload and withdrawal of a shaping candidate,
+because shape_start and the outstanding departures bound them. pending
+stays high for 2 cycles after its last cause, so that the candidate and
+shape outputs have settled when it falls. A requeue that is filed into the
+shaping calendar is covered by shape_start no later than the cycle in
+which the bank raises rq_done for it.
 
 A bank pulses rq_done when a requeue that matched an in-flight tunnel
 leaves the filing engine, filed for L > 0 or written idle for L = 0. It
 also pulses rq_done when the scrub's write that expires a departure leaves
-the filing engine.
+the filing engine. A dropped requeue raises no rq_done.
+
+A release from the selector (release_valid with release_tunnel) is taken
+into a queue of MAX_OUTSTANDING entries, which cannot overflow because the
+selector sends at most one release for each outstanding departure. At the
+issue stage a release mark comes after a drain read and ahead of the
+scrub and the event at the head of the intake (section 3.5). It reads the entry and, if the tunnel is
+in flight, writes it back with the released flag of its link field set,
+and otherwise writes nothing. A requeue that is filed after the mark takes
+the rule of a released departure. When a requeue and a release of one
+tunnel meet, either can go first. A requeue that goes first is filed at
+S = F and the release is then ignored, so the tunnel is filed at most a
+few cycles of line rate behind V.
 Register writes to the read-only fields of a tunnel are ignored and
 answered with 0.
 
@@ -586,12 +778,15 @@ cand_finish                     out  40     F of the candidate
 cand_length                     out  16     head length of the candidate
 elig                            out  1      candidate is eligible
 shape_valid, shape_start        out  1, 40  a shaping tunnel waits, and the bound on its S
-pending                         out  1      the bank can still produce a candidate
+pending                         out  1      shape_start may not yet bound a start tag on
+                                            its way (section 3.8)
 rq_done, rq_done_tunnel         out  1, 10  a matched requeue was filed or drained, or a
                                             departure expired
 scrub_wrap                      out  1      the idle scrub finished a pass
 init_done                       out  1      the reset sweep has finished
 grant_valid                     in   1      grant of the presented candidate
+release_valid, release_tunnel   in   1, 10  an outstanding departure of this tunnel was
+                                            released
 vt                              in   40     virtual time
 stat_drop_act_busy,             out  1      drop, refusal and expiry pulses for the
 stat_drop_rq_idle,                          counters
@@ -666,6 +861,10 @@ compares the F of every pair of candidates, six compares in all, and
 registers the results. The order of two candidates' F is the order of their
 F - V as signed 40-bit numbers while both tags lie within the bound of
 section 2.5, so the compares need no V.
+In cycle 2 it also compares each bank's shape_start with V, so that a
+shaping candidate (elig = 0) whose S no longer follows V counts as
+eligible without waiting for the bank's elig to follow V. The compare uses
+V of the cycle before, which can only make it late.
 In cycle 3 it picks, among the eligible candidates, the one with the
 earliest F, with ties going round-robin, and registers the grant and the
 departure. A candidate whose F precedes V therefore wins against any
@@ -681,11 +880,17 @@ A bank is granted only while all of these hold:
 
 On a grant, V advances by L, the credit count falls by L, the departure
 enters the queue and the bank's outstanding table records the tunnel and
-F. Returned credit is added to the count one cycle after the selector's
+F. Departures leave the queue and the top's output stage in grant order,
+and the top pulses dep_sent for each one transferred at the departure port.
+The selector keeps the bank and table slot of each departure not yet
+transferred in a queue of the same order, and at each dep_sent records V
+and C in the entry of the oldest, which starts its pace (section 2.6).
+Returned credit is added to the count one cycle after the selector's
 input register, so that each bank's debit can be formed a cycle ahead. The
 credit count and its limits are given in the Lenzburg-SHP Shaper
-Interface, section 4. Jumps and the scrub guard are described in section
-2.4.
+Interface, section 4. Jumps, the pace limit and the scrub guard are
+described in section 2.4, and the outstanding tables and releases in
+section 2.6.
 
 The departure queue has DEP_QUEUE_DEPTH entries. It registers its pop
 input before it moves, and withdraws its head for the cycle after each
@@ -713,6 +918,10 @@ grant_valid                            out  4       one grant bit for each bank
 vt                                     out  40      virtual time
 dep_valid, dep_data                    out  1, 12   departure queue head, {index[9:0], bank[1:0]}
 dep_ready                              in   1       pop of the departure queue head
+dep_sent                               in   1       a departure was transferred at the top's
+                                                    departure port
+release_valid                          out  4       one release bit for each bank
+release_tunnel                         out  4 x 10  local index of the released departure
 credit_in                              in   16      registered copy of egr_credit
 stat_credit                            out  24      credit count
 stat_departure                         out  1       one pulse for each grant
@@ -751,17 +960,22 @@ cycle, and are written in the order requeue, activation, register. The
 bank's intake buffer covers the credit round trip.
 
 The candidate, grant and vt paths between the banks and the selector are
-flop to flop, with no top register between them. The pending input of the
-selector for each bank is the OR of that bank's pending, the busy flag of
-its event queue and the busy flag of the queue-manager interface. An event
-queue stays busy for 3 cycles after each send, which covers the bank's
-delay in raising pending. This OR is the only gate between a bank port and
+flop to flop, with no top register between them, and so are the release
+paths from the selector to the banks. The pending input of the selector
+for each bank is the OR of that bank's pending, the activation flag of its
+event queue and the activation flag of the queue-manager interface. An
+event queue raises its flag while it holds an activation and for 3 cycles
+after it sends one, which covers the bank's delay in raising pending. The
+queue-manager interface raises its flag while an activation is in its pin
+register or skid buffer. This OR is the only gate between a bank port and
 a selector input register.
 
 The departure queue head feeds a two-entry output stage in the top, whose
 head register drives dep_valid and dep_data and holds them until dep_ready
 is seen high. dep_ready goes straight into that stage and drives only the
-load select of the head register, to keep within its input budget.
+load select of the head register, to keep within its input budget. The
+stage registers each transfer at the port (dep_valid and dep_ready both 1)
+and drives dep_sent to the selector from that flop.
 
 The register port front end runs on reg_clk and crosses to the core with a
 level handshake through two-flop synchronizers. Address, data and direction

@@ -117,6 +117,7 @@ class Shaper:
         self.requeue_timeout = [0] * BANKS
         self.filed = set()
         self.in_flight = set()
+        self.released = set()
         self.expired = set()
         self.idle = set()
         self.jumps = 0
@@ -175,7 +176,8 @@ class Shaper:
             self.drop_rq_idle[bank] = self._count(self.drop_rq_idle[bank])
             return "idle"
         self.in_flight.discard(tunnel)
-        late = tunnel in self.expired
+        late = tunnel in self.released
+        self.released.discard(tunnel)
         self.expired.discard(tunnel)
         if length == 0:
             entry.state = IDLE
@@ -188,9 +190,20 @@ class Shaper:
         self.filed.add(tunnel)
         return "filed"
 
-    # The design's scrub expires a departure at its 15th visit of the entry;
-    # the model has no cycles and expires those that the caller names, or
-    # all, at once.
+    # The design releases a departure once line rate since its transfer
+    # would have carried V past its F. The model has no cycles and releases
+    # those that the caller names, or all, at once, as if the requeue had
+    # stayed away that long.
+    def release_outstanding(self, tunnels=None):
+        waiting = self.in_flight - self.released
+        if tunnels is not None:
+            waiting &= set(tunnels)
+        self.released |= waiting
+        return len(waiting)
+
+    # The design's scrub expires a released departure at its 15th visit of
+    # the entry; the model expires those that the caller names, or all, at
+    # once, and releases them too.
     def expire_outstanding(self, tunnels=None):
         waiting = self.in_flight - self.expired
         if tunnels is not None:
@@ -199,6 +212,7 @@ class Shaper:
             bank = tunnel & 3
             self.requeue_timeout[bank] = self._count(self.requeue_timeout[bank])
         self.expired |= waiting
+        self.released |= waiting
         return len(waiting)
 
     def add_credit(self, amount):
@@ -219,8 +233,10 @@ class Shaper:
         """One decision of the selector; returns the departed tunnel or None.
 
         When no tunnel is eligible, V jumps to the earliest waiting start tag
-        or finish tag of an outstanding departure, whether or not credit is
-        left, and never backwards.
+        or finish tag of a held departure, whether or not credit is left, and
+        never backwards. A released departure bounds no jump. The design
+        then moves V at line rate at most, which the model, having no
+        cycles, does not show: it takes the outcome once V has got there.
         """
         chosen = self._earliest_finish()
         if chosen is None:
@@ -238,7 +254,7 @@ class Shaper:
     def _jump_target(self):
         target = None
         tags = [self.tunnels[t].start for t in self.filed]
-        tags += [self.tunnels[t].finish for t in self.in_flight - self.expired]
+        tags += [self.tunnels[t].finish for t in self.in_flight - self.released]
         for tag in tags:
             if target is None or precedes(tag, target):
                 target = tag
@@ -267,6 +283,8 @@ class Shaper:
         if not self.unlimited_credit:
             self.credit -= entry.length
         entry.state = IN_FLIGHT
+        self.released.discard(tunnel)
+        self.expired.discard(tunnel)
         self.rotate = ((tunnel & 3) + 1) % BANKS
         self.filed.discard(tunnel)
         self.in_flight.add(tunnel)
@@ -358,7 +376,11 @@ class QueueManager:
     """Per-tunnel backlogs in front of the shaper, as the testbench keeps them.
 
     A departed tunnel's requeue is returned after `delay` decisions (0 returns
-    it at once); a tunnel whose requeue is held waits for release().
+    it at once); a tunnel whose requeue is held waits for release(). Every
+    returned requeue is taken to come back before its departure is
+    released. When nothing can depart and no requeue is on its way, the
+    departures whose requeues are held or lost are released, and then the
+    lost ones expire.
     """
 
     def __init__(self, shaper, delay=0):
@@ -426,6 +448,10 @@ class QueueManager:
         coming = {tunnel for _, tunnel in self.returning}
         return [tunnel for tunnel in self.shaper.in_flight if tunnel not in coming]
 
+    # In-flight tunnels whose requeue the testbench holds back
+    def _held(self):
+        return [tunnel for _, tunnel in self.returning if tunnel in self.held]
+
     def _return_due(self, force=False):
         keep = []
         ready = [entry for entry in self.returning if entry[1] not in self.held]
@@ -448,6 +474,8 @@ class QueueManager:
             if tunnel is None:
                 pending = [entry for entry in self.returning if entry[1] not in self.held]
                 if not pending:
+                    if self.shaper.release_outstanding(self._held() + self._lost()):
+                        continue
                     if self.shaper.expire_outstanding(self._lost()):
                         continue
                     break
