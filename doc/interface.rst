@@ -132,8 +132,9 @@ filed.
 
 At most 16 departures of one bank can await their requeues. A bank at its
 share of line rate departs once in 12 cycles, so the round trip from a
-grant to the filing of its requeue must stay within 192 cycles (160 ns) to
-keep that rate. A longer round trip lowers the departure rate and breaks
+grant to the filing of its requeue must stay within 188 cycles (157 ns) to
+keep that rate, since the departure's slot is freed about 4 cycles after
+the filing. A longer round trip lowers the departure rate and breaks
 nothing.
 
 CONFIG must be written only while no tunnel is filed or in flight. A
@@ -368,7 +369,11 @@ completed after the core reset ends, because the core still sees the
 request and serves it, against the state after the reset. A write that the
 core had already taken before the reset can therefore be carried out a
 second time. Requeues for departures issued before the reset find their
-tunnels idle-stale and are dropped as DROP_RQ_IDLE.
+tunnels idle-stale and are dropped as DROP_RQ_IDLE. The queue manager must
+therefore activate again every tunnel that still has a backlog once
+act_ready has risen, as it would a newly backlogged tunnel. The credit
+count restarts at 0, so the egress must return its whole available credit
+again, on egr_credit, after the reset (section 4).
 
 7.3 Register port reset alone
 -----------------------------

@@ -100,7 +100,16 @@ difference. The compare is correct while the two tags lie within
 The inverse weight W runs from 1 to 1,048,575 and the length L is at most
 65,535 bytes, so one frame advances a tag by L x W, which is less than
 2^36. A backlogged tunnel is given at least 1/W of the egress rate while
-the configuration rule of section 2.5 holds.
+the configuration rule of section 2.5 holds, as long as its own requeues
+can keep up with that rate. A tunnel is served at most once for each round
+trip of its requeue (the Lenzburg-SHP Shaper Interface, section 3.3), so a
+tunnel whose frame time at 1/W, L x W / 41.67 clk cycles, is shorter than
+its round trip is given one frame for each round trip instead. Each bank
+also serves at most one frame in each commit loop of 10 cycles and holds
+at most MAX_OUTSTANDING departures, so the tunnels of one bank together
+are given at most one frame per 10 cycles and MAX_OUTSTANDING frames per
+round trip. A tunnel limited in these ways slows no other tunnel below its
+1/W (section 2.8).
 
 2.2 Start and finish tags
 -------------------------
@@ -159,15 +168,20 @@ The jump target J is the earliest of the following bounds:
 
 If J follows V, V is set to J, but no further than the pace limit P while
 any released departure is outstanding, and no further than the scrub limit.
-If J is the shape_start of a bank whose candidate is its shaping candidate
-(elig = 0), that candidate is eligible at the new V and is granted in the
-same decision, and V is then set to J + L. A tie between a shape_start and
-an outstanding F goes to the shape_start, so that its candidate can be
+If J is the shape_start of a bank whose candidate is a valid shaping
+candidate (cand_valid = 1, elig = 0), and every grant condition of
+section 5 holds for that bank, the candidate is eligible at the new V and
+is granted in the same decision, and V is then set to J + L. Otherwise V is
+set to J and nothing is granted. Banks tied at J are taken in the
+round-robin order of section 5. A tie between a shape_start and an
+outstanding F goes to the shape_start, so that its candidate can be
 granted. A jump that stops at P or at the scrub limit grants nothing.
 
 A jump is taken in any cycle in which all of these hold:
 
-- no candidate is granted by the normal rule of section 5
+- no bank presents an eligible candidate (elig = 1, or a shaping
+  candidate whose shape_start does not follow V), whatever holds back its
+  grant (credit, a full departure queue or a full outstanding table)
 - V has not changed in the 2 cycles before
 - no bank is pending, which here means that an activation is on its way to
   the bank or its shaping or scheduling calendar is being changed
@@ -188,7 +202,7 @@ every 3 cycles (41, 42 and 42 in turn), so that it follows line rate. The
 pace limit P is the later of these two values:
 
 - the earliest pace bound of the released departures (section 2.6)
-- the V after the last grant, advanced by C since that grant
+- the V after the last grant or the last jump, advanced by C since then
 
 P is never earlier than V. A jump under P therefore moves V on at line
 rate at most, and a released departure never stops V. The pace limit
@@ -202,8 +216,8 @@ the start of the current epoch, and is 2^36 after a core reset. An epoch
 ends when all four banks have pulsed scrub_wrap twice since it began, so
 that each bank has finished one whole pass inside it. The limit is then
 set to V + 2^36 and a new epoch begins. A jump whose target lies beyond
-the limit stops at the limit and grants nothing. Grants still advance V
-as usual.
+the limit stops at the later of V and the limit and grants nothing. Grants
+still advance V as usual.
 
 The selector may act on bounds and on a pace limit that are up to 24
 cycles old. A bound can only become earlier through a grant, whose F
@@ -284,10 +298,10 @@ the bank's release port (release_valid and release_tunnel). The bank marks
 the in-flight entry released, so that its requeue is filed by the rule for
 a released departure and the idle scrub starts to age it. A release that
 reaches the bank after the tunnel's requeue has been filed finds the
-tunnel not in flight and is ignored. The tunnel cannot have been granted
-again by then, because a grant needs a filed requeue and a commit loop of
-10 cycles, and a release reaches the bank at most 4 cycles after its
-rq_done has left the bank.
+tunnel not in flight and is ignored. A release can wait in the bank's
+release queue behind drain reads, so the bank drops a queued release for a
+tunnel when it files or drains that tunnel's requeue. A release therefore
+never marks a later departure of the same tunnel.
 
 2.7 Expiry of a lost requeue
 ----------------------------
@@ -333,11 +347,19 @@ trip still gets one frame per round trip and slows no other tunnel below
 1/W, and that the ratio that DR-01 protects holds.
 
 R1 (16 tunnels with W = 32 and L = 125, start tags 250 byte times apart).
-Each departure is owed every 6 cycles on average, and each needs a jump.
+Each tunnel's frame time at 1/W is 4,000 byte times, or 96 cycles, and
+each departure is owed every 6 cycles on average, and each needs a jump.
 No calm period is waited for, and a bank's shape_start stays valid while
 it reloads, so a jump and its grant can come 3 cycles after the previous
 grant. Each bank is owed a departure every 24 cycles and its commit loop
-takes 10. Before the change, jumps came every 28 to 85 cycles.
+takes 10. Before the change, jumps came every 28 to 85 cycles. A tunnel
+gets its share only while its round trip is under about 86 cycles (its 96
+cycles less the 10 of the commit loop), as in the bench run, whose queue
+manager answers in 30 cycles. At the 192-cycle round trip that the
+interface allows, each tunnel is limited by its round trip to one frame in
+about 200 cycles, and the other tunnels are not slowed by it. The same 16
+tunnels in one bank would be limited by its commit loop to one frame per
+160 cycles each.
 
 E1 (tunnel A with W = 16 and L = 125, the other 4,095 tunnels with
 W = 4,368, a round trip of 192 cycles). V after A's grant is at least
@@ -349,7 +371,13 @@ P lets V go at once to where line rate since the transfer, or since the
 last grant, would have carried it, so the wait is made good and does not
 add up. The other tunnels trail their 1/W of line rate by a fixed lag of
 at most 45 cycles, in place of the quarter of their share that they got
-before. A takes one frame per round trip, all that its round trip allows.
+before. A takes one frame per round trip, all that its round trip allows. At
+this round trip and with 125-byte frames, a bank's 16 outstanding slots
+carry 16 frames per 192 cycles, just the rate that a quarter of the
+tunnels owe together. A holds its slot for most of each round trip, so the
+other tunnels of A's bank are limited by the slots to about 99% of their
+1/W, as section 2.1 states for a bank's tunnels together, while the
+tunnels of the other banks get their whole share.
 
 DR-01 (tunnel A with W = 2 and L = 1,000, tunnel B with W = 1,000 and
 L = 1,000, in two banks, the queue manager's latency 4 to 24 cycles).
@@ -541,8 +569,11 @@ reload, as described below, it is never later than the S of any tunnel in
 the shaping calendar, in the candidate register or on its way between
 them. It is the first of these that applies:
 
-- the S of the candidate, while the register holds a shaping candidate,
-  also while it is withdrawn
+- the start of the earliest bucket filed since the candidate's load,
+  while the register holds a stale shaping candidate, also while it is
+  withdrawn
+- the S of the candidate, while the register holds a shaping candidate
+  that is not stale
 - the start of the bucket after the granted candidate's bucket, while the
   reload after the grant of a shaping candidate is under way and the
   lookahead or the granted candidate's link shows the next tunnel
@@ -883,7 +914,9 @@ enters the queue and the bank's outstanding table records the tunnel and
 F. Departures leave the queue and the top's output stage in grant order,
 and the top pulses dep_sent for each one transferred at the departure port.
 The selector keeps the bank and table slot of each departure not yet
-transferred in a queue of the same order, and at each dep_sent records V
+transferred in a queue of the same order, with room for every departure
+between a grant and its transfer (DEP_QUEUE_DEPTH, the top's output
+stage and the grants on their way), and at each dep_sent records V
 and C in the entry of the oldest, which starts its pace (section 2.6).
 Returned credit is added to the count one cycle after the selector's
 input register, so that each bank's debit can be formed a cycle ahead. The
