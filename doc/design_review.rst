@@ -464,3 +464,106 @@ expiry.
      - The delay is now given as about 44 cycles (section 2.4).
      - None.
      - fixed in the specification
+
+6 Read of the paced advance of V
+================================
+
+The advance of V was changed to close R1 and E1 (section 4 and 5): jumps
+no longer wait for a calm period, a departure's F bounds jumps only until
+the departure is released, and V is then paced at line rate
+(Lenzburg-SHP Shaper Specification, sections 2.4 and 2.6). The changed
+specification was read once more, by working R1, E1, DR-01, S4, S5, R2,
+E2, E6 and a core reset in the middle of a jump through it alone, without
+the RTL or the model. S4, S5, R2, E6 and the reset case passed. The faults
+found are listed below, and each was fixed in the specification before the
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - An eligible candidate waits for credit while a shaping candidate in
+       another bank starts 2^35 ahead. With no normal grant possible, V
+       jumps 2^35, and a tunnel activated when credit returns starts
+       there, far ahead of the waiting one.
+     - high
+     - A jump needs that no bank presents an eligible candidate, whatever
+       holds back its grant (section 2.4).
+     - Bench run backpressure (credit exhausted with shaping tunnels
+       waiting).
+     - fixed in the specification
+   * - P2
+     - A tunnel filed ahead of a stale shaping candidate is bounded by
+       nothing once the filing's pending flag falls, so V can pass its S by
+       490,000 byte times.
+     - medium
+     - While the candidate is stale, shape_start is the start of the
+       earliest bucket filed since its load (section 3.4).
+     - Bench run jumps (activation ahead of a shaping candidate).
+     - fixed in the specification
+   * - P3
+     - R1 at the 192-cycle round trip that the interface allows, or with
+       all sixteen tunnels in one bank, cannot reach 1/W: each tunnel is
+       served once per round trip, and a bank once per commit loop.
+     - high, as a promise
+     - Section 2.1 states the limits of round trip, commit loop and
+       outstanding slots under which 1/W holds, and section 2.8 works R1
+       and E1 against them.
+     - Bench runs r1_paced (30-cycle queue manager) and e1_round_trip.
+     - fixed in the specification
+   * - P4
+     - A jump to a shaping candidate's start grants it in the same
+       decision even with the departure queue full, and the lost
+       departure's F then holds V for good.
+     - high
+     - The same-decision grant keeps every grant condition of section 5,
+       and otherwise V moves to J with no grant (section 2.4).
+     - Bench run e2_dep_hold.
+     - fixed in the specification
+   * - P5
+     - A release waiting behind drain reads in the bank marks the tunnel's
+       next departure, which then ages while the queue manager has not
+       taken it.
+     - medium
+     - The bank drops a queued release when it files or drains that
+       tunnel's requeue (section 2.6).
+     - None yet.
+     - fixed in the specification
+   * - P6
+     - The depth of the selector's queue of departures not yet transferred
+       was not given.
+     - low
+     - It holds every departure between grant and transfer (section 5).
+     - None.
+     - fixed in the specification
+   * - P7
+     - Grants can take V past the scrub limit, and a jump then stopped at
+       the limit would move V back.
+     - low
+     - A capped jump stops at the later of V and the limit (section 2.4).
+     - None.
+     - fixed in the specification
+   * - P8
+     - After a jump with no grant to a held F that is then released, both
+       terms of the pace limit lie behind V, and jumps stop until the next
+       grant.
+     - low
+     - The pace limit counts from the last grant or jump (section 2.4).
+     - None.
+     - fixed in the specification
+   * - P9
+     - After a core reset alone, the queue manager was not told to
+       activate its backlogged tunnels again, and the egress not told to
+       return its credit again.
+     - medium
+     - Both duties are stated (Lenzburg-SHP Shaper Interface, section
+       7.2).
+     - Bench run resets.
+     - fixed in the interface document
