@@ -1081,42 +1081,34 @@ module shp_tb;
     return real'(dep_log_cycle[last] - dep_log_cycle[first]) / real'(last - first);
   endfunction
 
-  // The k-th frame of a tunnel after the window start is owed at k x L x W
-  // byte times, 1/W of line rate, and may come up to lag cycles later
-  task automatic expect_rate(input int tunnel, input longint advance, input int frames, input int lag);
+  // A tunnel owed one frame every `advance` byte times must depart at least
+  // frames - tolerance times within the window of `frames` such frame times
+  // that opens at RATE_START
+  task automatic expect_rate(input int tunnel, input longint advance, input int frames, input int tolerance);
     real    frame_cycles;
-    longint deadline;
+    longint window_end;
     int     seen;
     int     index;
     frame_cycles = real'(advance) * BYTE_TIME_NS / period_ns;
+    window_end = rate_start_cycle + longint'($ceil(real'(frames) * frame_cycles));
     seen = 0;
     index = rate_start_departure;
     forever begin
-      while (index < dep_total && index < LOG_DEPTH && seen < frames) begin
-        if (dep_log_tunnel[index] == tunnel) begin
+      while (index < dep_total && index < LOG_DEPTH && dep_log_cycle[index] <= window_end) begin
+        if (dep_log_tunnel[index] == tunnel)
           seen++;
-          deadline = rate_start_cycle + longint'($ceil(real'(seen) * frame_cycles)) + longint'(lag);
-          if (dep_log_cycle[index] > deadline) begin
-            fail($sformatf("%s frame %0d of the window departed at cycle %0d, owed by cycle %0d (one frame every %0.1f cycles, %0d cycles of lag)",
-                           tunnel_name(tunnel), seen, dep_log_cycle[index], deadline, frame_cycles, lag));
-            return;
-          end
-        end
         index++;
       end
-      if (seen >= frames)
+      if (cycle > window_end || index >= LOG_DEPTH)
         break;
-      deadline = rate_start_cycle + longint'($ceil(real'(seen + 1) * frame_cycles)) + longint'(lag);
-      if (cycle > deadline) begin
-        fail($sformatf("%s has %0d frames %0d cycles into the window, owed %0d (one frame every %0.1f cycles, %0d cycles of lag)",
-                       tunnel_name(tunnel), seen, cycle - rate_start_cycle,
-                       int'($floor(real'(cycle - rate_start_cycle - lag) / frame_cycles)), frame_cycles, lag));
-        return;
-      end
       @(posedge clk);
     end
-    $display("rate %s: %0d frames by cycle %0d of the window, one owed every %0.1f cycles",
-             tunnel_name(tunnel), frames, dep_log_cycle[index - 1] - rate_start_cycle, frame_cycles);
+    if (seen < frames - tolerance)
+      fail($sformatf("%s departed %0d times in the %0d cycles of its rate window, owed %0d (one frame every %0.1f cycles) less %0d",
+                     tunnel_name(tunnel), seen, window_end - rate_start_cycle, frames, frame_cycles, tolerance));
+    else
+      $display("rate %s: %0d frames in the %0d cycles of its rate window, owed %0d less %0d",
+               tunnel_name(tunnel), seen, window_end - rate_start_cycle, frames, tolerance);
   endtask
 
   // ==========================================================================

@@ -278,6 +278,16 @@ class Script:
         return path
 
 
+def settle_holding(script, departures, hold=40):
+    """Settles with requeues held: the model makes exactly `departures` and
+    then the jump that the held departures bound, and releases none of them."""
+    if script.qm.settle(limit=departures) != departures:
+        raise ValueError("the model makes fewer than %d departures" % departures)
+    if script.shaper.decide() is not None:
+        raise ValueError("the model departs beyond the credit given")
+    script.op(OP_SETTLE, script.shaper.departures, hold, 30000)
+
+
 def tunnel_of(bank, index):
     return (index << 2) | bank
 
@@ -1772,26 +1782,26 @@ PACED_TUNNELS = 16
 PACED_FRAMES = 20
 PACED_LATENCY = 30
 
+# Every paced tunnel is held to 1/W over a window of this many of its own
+# frame times, and is backlogged with more frames than that
+RATE_WINDOW_FRAMES = 16
+
 # Weight classes of the second case: (tunnels, inverse weight, length), rates
 # adding up to 0.65, start tags 137 byte times apart
 MIXED_CLASSES = [(4, 16, 200), (8, 48, 125), (8, 96, 64), (8, 64, 150), (4, 160, 64)]
 MIXED_SPACING = 137
-MIXED_WINDOW_CYCLES = 3000
 
 # Start tags are set from the stored F of a one-byte frame, whose weight is
 # this far ahead of V plus the tunnel's offset
 PACED_LEAD = 5000
 
 
-def frame_cycles(length, weight):
-    return length * weight * BYTE_TIME_NS / PERIOD_NS
-
-
-def rate_lag(length, weight, latency_max):
-    """Cycles by which a frame may trail its share of line rate: one frame at
-    each end, two buckets of V, and the round trip of its requeue."""
+def rate_tolerance(interval_cycles, latency_max):
+    """Frames that a tunnel owed one frame every interval_cycles may miss in
+    its window: one frame at each end, and the delay of two buckets of V and
+    of its requeue's round trip, in frames."""
     buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
-    return math.ceil(2 * frame_cycles(length, weight) + buckets + DESIGN_ROUND_TRIP + latency_max)
+    return 2 + math.ceil((buckets + DESIGN_ROUND_TRIP + latency_max) / interval_cycles)
 
 
 def paced_start(script, anchor, tunnels):
@@ -1828,12 +1838,20 @@ def paced_window(script, tunnels, backlogged=False):
     if not backlogged:
         for tunnel, _, length, _, frames in tunnels:
             script.frames(tunnel, frames, length)
-    for tunnel, weight, length, _, frames in tunnels:
-        lag = rate_lag(length, weight, script.latency_max)
-        script.op(OP_EXPECT_RATE, tunnel, length * weight, (frames << 16) | lag)
+    for tunnel, weight, length, _, _ in tunnels:
+        expect_rate(script, tunnel, length * weight)
     script.drain()
     for tunnel, _, _, _, _ in tunnels:
         script.expect_count(tunnel)
+
+
+def expect_rate(script, tunnel, advance, tolerance=None):
+    """One frame owed every `advance` byte times, over the rate window."""
+    if tolerance is None:
+        tolerance = rate_tolerance(advance * BYTE_TIME_NS / PERIOD_NS, script.latency_max)
+    if tolerance >= RATE_WINDOW_FRAMES // 2:
+        raise ValueError("tunnel %#x: a tolerance of %d frames leaves no check" % (tunnel, tolerance))
+    script.op(OP_EXPECT_RATE, tunnel, advance, (RATE_WINDOW_FRAMES << 16) | tolerance)
 
 
 def paced():
@@ -1869,12 +1887,283 @@ def paced():
     index = 0
     for count, weight, length in MIXED_CLASSES:
         for _ in range(count):
-            frames = int(MIXED_WINDOW_CYCLES // frame_cycles(length, weight))
             tunnels.append((tunnel_of(index % m.BANKS, 840 + index // m.BANKS), weight, length,
-                            MIXED_SPACING * index, frames))
+                            MIXED_SPACING * index, PACED_FRAMES))
             index += 1
     paced_start(script, anchor, tunnels)
     paced_window(script, tunnels)
+    script.read_counters()
+    return script
+
+
+# ============================================================================
+# A paced tunnel whose frame time is shorter than its round trip
+# ============================================================================
+
+# Review case E1: tunnel A at W = 16 with 125-byte frames is owed a frame
+# every 48 cycles, and its requeue comes back about 192 cycles after its
+# grant. The other tunnels fill the rest of line rate, so their rates and
+# A's add up to exactly 1, and their start tags lie 1/0.9375 of their own
+# frame length apart, so V must jump a little after every grant, as with
+# the 4,095 tunnels at W = 4,368 of the full case. 120 tunnels at W = 128
+# need 120 weight writes where the full case needs 4,095, and their frame
+# time of 768 cycles is still four round trips.
+E1_WEIGHT = 16
+E1_LENGTH = 125
+E1_FRAMES = 24
+E1_LATENCY = 160
+E1_OTHERS = 120
+E1_OTHER_WEIGHT = 128
+E1_OTHER_LENGTH = 250
+E1_OTHER_FRAMES = 20
+
+
+def first_lengths():
+    """Lengths of the others' first frames, all granted at one V, whose F
+    then lie one start-tag spacing apart from the V that they leave behind
+    up to one whole frame of tags beyond it."""
+    advance = E1_OTHER_WEIGHT * E1_OTHER_LENGTH
+    total = 0
+    while True:
+        lengths = [-(-(total + advance * (k + 1) // E1_OTHERS) // E1_OTHER_WEIGHT) for k in range(E1_OTHERS)]
+        if sum(lengths) <= total:
+            return lengths
+        total = sum(lengths)
+
+
+def round_trip():
+    script = Script("e1_round_trip", "A paced tunnel whose round trip is longer than its frame time, shares of the others")
+    script.watchdog(120000)
+    script.latency(E1_LATENCY, E1_LATENCY)
+    script.case()
+    paced_tunnel = tunnel_of(0, 700)
+    first = tunnel_of(0, 710)
+    others = [first + k for k in range(E1_OTHERS)]
+    if 1 / E1_WEIGHT + E1_OTHERS / E1_OTHER_WEIGHT != 1:
+        raise ValueError("the rates of case E1 must add up to line rate")
+
+    # The others' first frames, granted together on counted credit, leave
+    # their stored F spread ahead of V. The backlog that follows activates
+    # each at its stored F, with no tunnel eligible ahead of time.
+    script.set_weight(paced_tunnel, E1_WEIGHT)
+    script.set_weight_range(first, 1, E1_OTHERS, E1_OTHER_WEIGHT)
+    lengths = first_lengths()
+    for tunnel, length in zip(others, lengths):
+        script.frames(tunnel, 1, length)
+    script.settle(hold=40)
+    script.credit_add(sum(lengths))
+    script.settle(hold=40)
+    vtime = script.shaper.vtime
+    for tunnel in others:
+        script.frames(tunnel, E1_OTHER_FRAMES, E1_OTHER_LENGTH)
+        if not m.precedes(vtime, script.shaper.tunnels[tunnel].start):
+            raise ValueError("tunnel %#x is eligible before the window" % tunnel)
+
+    # A joins at V, and the egress runs at line rate
+    script.frames(paced_tunnel, E1_FRAMES, E1_LENGTH)
+    script.settle(hold=40)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    script.op(OP_RATE_START)
+
+    # A can depart once a round trip, which is at most the queue manager's
+    # latency and the design's own path, and loses at most two buckets
+    round_trip_cycles = E1_LATENCY + DESIGN_ROUND_TRIP
+    round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
+    buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
+    expect_rate(script, paced_tunnel, round_trip_bytes, 2 + math.ceil(buckets / round_trip_cycles))
+    for tunnel in others:
+        expect_rate(script, tunnel, E1_OTHER_WEIGHT * E1_OTHER_LENGTH)
+    script.drain()
+    for tunnel in others + [paced_tunnel]:
+        script.expect_count(tunnel)
+    return script
+
+
+# ============================================================================
+# Departures held at the port beyond the expiry
+# ============================================================================
+
+# Review case E2: the queue manager holds dep_ready low with six departures
+# granted and waiting. The interface sets no bound on the hold. A departure
+# that the queue manager has not taken is neither released nor aged, so its
+# F must hold V back for the whole hold, below a tunnel that waits for
+# shaping far ahead. In an idle bank the present design expires a departure
+# at its fifteenth scrub visit, at most 15 x 1,024 cycles after the grant,
+# and V and the counters are read after that. EXPIRY_VISITS is a constant of
+# the design's package, not a parameter, so the hold is not shortened.
+E2_TUNNELS = 6
+E2_WEIGHT = 32
+E2_LENGTH = 125
+E2_HOLD = 17000
+E2_SHAPED_LEAD = 50000
+
+
+def departure_hold():
+    script = Script("e2_dep_hold", "Departures held at the port past the expiry, V held at their F and nothing expired")
+    script.watchdog(80000)
+    script.latency(4, 24)
+    script.case()
+    shaped = tunnel_of(3, 720)
+    held = [tunnel_of(k % m.BANKS, 730 + k // m.BANKS) for k in range(E2_TUNNELS)]
+
+    # The shaped tunnel's stored F lies E2_SHAPED_LEAD ahead of V. It is
+    # activated only once the others wait eligible, or V would jump to it.
+    script.set_weight(shaped, E2_SHAPED_LEAD)
+    for tunnel in held:
+        script.set_weight(tunnel, E2_WEIGHT)
+    script.frames(shaped, 1, 1)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    for tunnel in held:
+        script.frames(tunnel, 2, E2_LENGTH)
+    script.settle(hold=40)
+    script.set_weight(shaped, E2_WEIGHT)
+    script.frames(shaped, 1, E2_LENGTH)
+    script.settle(hold=40)
+    if script.shaper.eligible(shaped):
+        raise ValueError("the shaped tunnel is eligible")
+
+    # credit for one frame of each, granted while dep_ready is low
+    script.dep_ready(2)
+    for tunnel in held:
+        script.qm.hold(tunnel)
+    script.credit_add(E2_TUNNELS * E2_LENGTH)
+    if script.qm.settle(limit=E2_TUNNELS) != E2_TUNNELS or script.shaper.decide() is not None:
+        raise ValueError("the model does not grant exactly one frame of each")
+    script.wait(E2_HOLD)
+    script.read(m.REG_VTIME_LO)
+    for bank in range(m.BANKS):
+        script.read(m.REG_REQUEUE_TIMEOUT + bank)
+
+    # Every requeue is filed and none has expired. Each departure is released
+    # soon after its transfer, because V already stands at its F, and V may
+    # then move on toward the shaped tunnel before the requeue is filed, so
+    # the start tags are not compared.
+    script.dep_ready(0)
+    for tunnel in held:
+        script.qm.release(tunnel)
+    script.settle(hold=60)
+    for tunnel in held:
+        script.read_state(tunnel)
+    for bank in range(m.BANKS):
+        script.read(m.REG_REQUEUE_TIMEOUT + bank)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in held + [shaped]:
+        script.expect_count(tunnel)
+    return script
+
+
+# ============================================================================
+# Requeues that meet the expiry
+# ============================================================================
+
+# Review case E6. A departure expires at the earliest 14 x 1,024 cycles
+# after its grant (Lenzburg-SHP Shaper Specification, section 2.7), and in
+# an idle bank within 15 x 1,024 cycles of its release, which here comes
+# about 100 cycles after its transfer. The first part returns eight
+# requeues of bank 0 behind a stream of stray requeues to that bank, so
+# that they wait in its intake, and they all reach the port before the
+# earliest expiry. The second part returns a requeue of bank 1 after its
+# departure has expired, while another departure of that bank holds V, so
+# that its second rq_done meets no entry of the outstanding table.
+E6_TARGETS = 8
+E6_WEIGHT = 32
+E6_LENGTH = 125
+E6_EARLIEST_EXPIRY = 14 * 1024
+E6_IDLE_EXPIRY = 15 * 1024
+E6_STRAYS_EACH = 4
+
+# The holder's F lies 125 x 65,536 byte times ahead, so its departure is
+# held for RELEASE_SPAN (3,146 cycles) after its transfer, well past the
+# read of V, and the shaped tunnel's start tag lies 64 x 1,000,000 beyond
+E6_HOLDER_WEIGHT = 65536
+E6_SHAPED_WEIGHT = 1000000
+E6_SHAPED_LENGTH = 64
+
+
+def intake_expiry():
+    script = Script("e6_intake_expiry", "Requeues in the intake as the expiry comes, and a late requeue's second rq_done")
+    script.watchdog(60000)
+    script.latency(4, 4)
+    script.case()
+    targets = [tunnel_of(0, 740 + k) for k in range(E6_TARGETS)]
+    strays = [tunnel_of(0, 760 + k) for k in range(E6_TARGETS * E6_STRAYS_EACH)]
+    late = tunnel_of(1, 740)
+    holder = tunnel_of(1, 741)
+    shaped = tunnel_of(2, 740)
+
+    # one departure of each target and of the late tunnel, requeues held
+    for tunnel in targets + [late]:
+        script.set_weight(tunnel, E6_WEIGHT)
+    for tunnel in targets:
+        script.frames(tunnel, 2, E6_LENGTH)
+    script.frames(late, 1, E6_LENGTH)
+    for tunnel in targets + [late]:
+        script.hold(tunnel)
+    settle_holding(script, 0)
+    script.credit_add((E6_TARGETS + 1) * E6_LENGTH)
+    settle_holding(script, E6_TARGETS + 1)
+
+    # The settle ends at most about 200 cycles after the first grant, so the
+    # targets' requeues all reach the port before the earliest expiry
+    script.wait(E6_EARLIEST_EXPIRY - 600)
+    for number, tunnel in enumerate(targets):
+        for stray in strays[number * E6_STRAYS_EACH:(number + 1) * E6_STRAYS_EACH]:
+            script.requeue_raw(m.event_word(stray, E6_LENGTH))
+        script.release(tunnel)
+    settle_holding(script, 0)
+    for tunnel in targets:
+        script.read_state(tunnel)
+        script.read(m.tunnel_address(tunnel, m.FIELD_START_LO))
+        script.read(m.tunnel_address(tunnel, m.FIELD_FINISH_LO))
+    script.read(m.REG_REQUEUE_TIMEOUT)
+    script.read(m.REG_DROP_RQ_IDLE)
+    script.credit_for_backlog()
+    settle_holding(script, E6_TARGETS)
+
+    # the late tunnel's departure has expired in its idle bank
+    script.case()
+    script.wait(E6_IDLE_EXPIRY + 1600 - E6_EARLIEST_EXPIRY)
+    script.shaper.expire_outstanding([late])
+    script.read(m.REG_REQUEUE_TIMEOUT + 1)
+
+    # the holder's departure bounds V, and the shaped tunnel waits beyond it
+    script.set_weight(holder, E6_HOLDER_WEIGHT)
+    script.hold(holder)
+    script.frames(holder, 1, E6_LENGTH)
+    script.credit_for_backlog()
+    settle_holding(script, 1)
+    script.set_weight(shaped, E6_SHAPED_WEIGHT)
+    script.frames(shaped, 1, E6_SHAPED_LENGTH)
+    script.credit_for_backlog()
+    settle_holding(script, 1)
+    script.set_weight(shaped, E6_WEIGHT)
+    script.frames(shaped, 1, E6_LENGTH)
+    settle_holding(script, 0)
+    if script.shaper.eligible(shaped):
+        raise ValueError("the shaped tunnel is eligible")
+    vtime = script.shaper.vtime
+
+    # The late requeue drains its tunnel and pulses rq_done once more. The
+    # holder's entry must stay, so V must not jump to the shaped tunnel.
+    script.release(late)
+    settle_holding(script, 0, hold=300)
+    if script.shaper.vtime != vtime:
+        raise ValueError("V moved in the model")
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_REQUEUE_TIMEOUT + 1)
+    script.read(m.REG_DROP_RQ_IDLE + 1)
+    script.read_state(late)
+
+    # the holder's own requeue lets V reach the shaped tunnel
+    script.release(holder)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in targets + [late, holder, shaped]:
+        script.expect_count(tunnel)
     script.read_counters()
     return script
 
@@ -2024,10 +2313,18 @@ def weight_races():
     return script
 
 
+BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
+          paced, round_trip, departure_hold, intake_expiry, lost_requeue, weight_races)
+
+
 def main():
-    for build in (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
-                  paced, lost_requeue, weight_races):
-        path = build().save()
+    """Writes every script, or only those named on the command line."""
+    names = sys.argv[1:]
+    for build in BUILDS:
+        script = build()
+        if names and script.name not in names:
+            continue
+        path = script.save()
         print("wrote", os.path.relpath(path))
 
 
