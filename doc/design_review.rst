@@ -407,7 +407,8 @@ expiry.
        shorter than the round trip. A fix needs either an age after which
        an entry stops bounding jumps, well under the expiry, or a
        per-tunnel term in the configuration rule.
-     - Not run.
+     - Bench run e1_round_trip: tunnel A and 120 others at W = 128 whose
+       frame time is four round trips, each share checked.
      - open
    * - E2
      - The queue manager holds dep_ready low for 16,000 cycles, which the
@@ -417,7 +418,7 @@ expiry.
      - medium
      - None yet. Aging should start when the departure is transferred at
        the port, not at the grant.
-     - Not run.
+     - Bench run e2_dep_hold: dep_ready held low for 17,000 cycles.
      - open
    * - E3
      - The specification did not say that the visit count stops at
@@ -454,7 +455,8 @@ expiry.
      - None yet. The specification must say that an rq_done matching no
        entry changes nothing, and the intake's requeue should come ahead
        of an expiring visit.
-     - Bench run r2_lost_requeue (late requeue after the expiry).
+     - Bench run e6_intake_expiry (requeues before the earliest expiry, and a
+       late requeue whose second rq_done meets no entry).
      - open
    * - E7
      - The specification gave a jump at most 32 cycles after the last
