@@ -9,20 +9,199 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Rounds of placement and routing
+# ----------------------------------------------------------------------------
+
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Nets of every cell that is new, resized or moved lose their wires.
+proc eco_route {block cells} {
+  detailed_placement
+  check_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells $name] && [dict get $cells $name] == $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  global_connect
+}
+
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics, one read a corner
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+eco_extract $spef
+
+# ----------------------------------------------------------------------------
+# Port budgets on the extracted tree
+# ----------------------------------------------------------------------------
+
+# The budgets' reference register was chosen when the tree was built, on
+# estimated wires. A level that keeps a port margin has its constraints
+# read again here, so that the register is chosen on the extracted tree as
+# sign-off chooses it. The constraints set the ports' drivers and loads
+# anew, so the parasitics are read again after them.
+set port_check [info exists ::env(SHP_ECO_PORT_MARGIN)]
+if {$port_check} {
+  set ::clock_tree_built 1
+  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Output delays without the reference register
+# The layout tool times an output's reference register as a capture clock,
+# early for setup and late for hold with the common path's pessimism
+# removed, where sign-off takes the late arrival for setup and the early
+# one for hold. It read the bank's cand_finish[19] 5.7 ps short of hold at
+# the fast corner where sign-off had 14.0 ps in hand (run r09). Once the
+# reference was chosen again on the extracted tree, its hold repair turned
+# output buffers into delay cells, and cand_finish[1] then missed setup by
+# 98 ps. Each output delay is therefore set again as a plain delay from
+# the clock edge, less the reference's late arrival at the first corner
+# for setup and its early arrival at the last corner for hold. Output setup
+# at the fast corner and output hold at the slow one then read 130 ps and
+# 106 ps better than at sign-off, where r09 had 95 ps and 57 ps in hand.
+if {$port_check} {
+  set setup_corner [lindex $::env(CORNERS) 0]
+  set hold_corner  [lindex $::env(CORNERS) end]
+  set port_sdc $::env(OBJECTS_DIR)/eco_ports.sdc
+  write_sdc $port_sdc
+  set channel [open $port_sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set arrivals [dict create]
+  set outputs 0
+  foreach line $lines {
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} $line -> delay clock side reference port]} {
+      continue
+    }
+    if {![dict exists $arrivals $reference]} {
+      foreach corner [list $setup_corner $hold_corner] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $reference]]
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          error "eco: no rising arrival at $reference in corner $corner"
+        }
+        dict set arrivals $reference $corner [list $early $late]
+      }
+    }
+    if {$side == "max"} {
+      set arrival [lindex [dict get $arrivals $reference $setup_corner] 1]
+    } else {
+      set arrival [lindex [dict get $arrivals $reference $hold_corner] 0]
+    }
+    set_output_delay [expr {$delay - $arrival}] -clock [get_clocks $clock] -$side [get_ports $port]
+    incr outputs
+  }
+  if {$outputs == 0 && [llength [all_outputs]] > 0} {
+    error "eco: no output delay with a reference register in $port_sdc"
+  }
+  puts "eco: $outputs output delays set from the reference arrivals $arrivals"
 }
 
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+# ----------------------------------------------------------------------------
+# Input buffers onto their pins
+# ----------------------------------------------------------------------------
+
+# Placement put an input's buffer beside its register, so the outside
+# driver carried the long wire, and its slow edge also slowed the buffer.
+# The buffer of an input under the port margin is moved onto its pin and
+# made a BUFx6f of its own threshold voltage, so that it drives that wire
+# itself, and the moves are routed before the repair reads them. The
+# register stays where it is. A moved BUFx2 that kept its size left vt[1]
+# 2.3 ps of setup at sign-off, where the layout tool read 6.3 ps or more.
+set late_ports {}
+if {$port_check} {
+  foreach port [all_inputs -no_clocks] {
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    if {$path != "" && [$path slack] * 1e12 < $::env(SHP_ECO_PORT_MARGIN)} {
+      lappend late_ports [get_full_name $port]
+    }
+  }
+  puts "eco: [llength $late_ports] inputs under the port margin"
+}
+
+if {[llength $late_ports] > 0} {
+  set cells [eco_cells $block]
+  global_route -start_incremental
+  set core [$block getCoreArea]
+  set pinned 0
+  foreach name $late_ports {
+    set bterm [$block findBTerm $name]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [lindex $loads 0]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      continue
+    }
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[regexp {^BUFx([0-9]+)f?_(.*)$} [[$inst getMaster] getName] -> size flavour] && $size < 6} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_$flavour]
+    }
+    incr pinned
+  }
+  puts "eco: $pinned input buffers moved onto their pins"
+  eco_route $block $cells
+  eco_extract $spef
+  set setup_before [sta::worst_slack -max]
+  set hold_before  [sta::worst_slack -min]
+  puts [format "eco: buffers moved, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+}
+
 if {$setup_before >= $::env(SHP_ECO_SETUP_MARGIN) && $hold_before >= $::env(SHP_ECO_HOLD_MARGIN)} {
   puts "eco: nothing to repair"
   return
@@ -32,11 +211,7 @@ if {$setup_before >= $::env(SHP_ECO_SETUP_MARGIN) && $hold_before >= $::env(SHP_
 # Repair
 # ----------------------------------------------------------------------------
 
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
+set cells [eco_cells $block]
 global_route -start_incremental
 
 # Hold buffers from the earlier repairs on paths that now miss setup are
@@ -117,43 +292,11 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 if {$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
-detailed_placement
-check_placement
-
-# Nets of every cell that is new, resized or moved lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells $name] && [dict get $cells $name] == $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
-  }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $touched] nets to route again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-global_connect
+eco_route $block $cells
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+eco_extract $spef
 puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -109,6 +109,10 @@ export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
 export SHP_ECO_SETUP_MARGIN = 6
 export SHP_ECO_HOLD_MARGIN  = 5
 export SHP_ECO_SLEW_MARGIN  = 20
+# The layout tool's extraction read the wire of ev_data[9] 9% lighter than
+# sign-off's, and the path into its register 4.5 ps faster (run r09), so
+# every input under 15 ps of setup has its buffer moved onto its pin.
+export SHP_ECO_PORT_MARGIN  = 15
 # Sign-off read 16 scan enable pins up to 47 ps over the slew limit, on a
 # tree that the repairs could not see under case analysis.
 export SHP_ECO_SCAN_FREE    = 1
