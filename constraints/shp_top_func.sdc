@@ -25,6 +25,12 @@ set_clock_uncertainty -hold  8.0  [get_clocks {clk reg_clk}]
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: reset synchronizers in use, bypass held off
 set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: partition chain ends held low. Each partition gates the
+# end of every chain with scan_en, as the top does its own, so its scan_out
+# pins are 0 while scan_en is. The partitions' timing views keep the clocked
+# arcs to scan_out for shift mode but carry no function, so the constant is
+# set on those pins.
+set_case_analysis 0 [get_pins {u_bank*/scan_out[*] u_selector/scan_out[*]}]
 
 # ============================================================================
 # Variation

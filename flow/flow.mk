@@ -50,8 +50,8 @@ FLOW_SDC_shp_top          ?= $(PROJECT_DIR)/constraints/shp_top_func.sdc
 FLOW_VIEWS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/$(level).lef \
                        $(FLOW_BUILD)/$(level)/results/$(level)_slow.lib $(FLOW_BUILD)/$(level)/results/$(level)_fast.lib)
 
-# Constants that the partitions' timing views cannot carry
-FLOW_SDC_VIEWS_shp_top = $(FLOW_DIR)/shp_top/views.sdc
+# The top's GDS takes in the partitions' own.
+FLOW_GDS_INPUTS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/6_final.gds)
 
 FLOW_CHECK_LEFS_shp_top = --lef $(FLOW_BUILD)/shp_bank/results/shp_bank.lef \
                           --lef $(FLOW_BUILD)/shp_selector/results/shp_selector.lef
@@ -99,6 +99,21 @@ FLOW_CLEAN_cts       = clean_cts clean_route clean_finish
 FLOW_CLEAN_grt       = clean_route clean_finish
 FLOW_CLEAN_route     = clean_route clean_finish
 FLOW_CLEAN_finish    = clean_finish
+
+# $(call flow_stream,LEVEL) streams the final GDS unless the one on record
+# was streamed from the current final DEF and partition layouts. The flow's
+# own rule merges again on every call, and each merge stamps a new date
+# into the GDS.
+define flow_stream
+record=$(FLOW_RESULTS_$(1))/6_final.gds.sha256; \
+if sha256sum $(FLOW_RESULTS_$(1))/6_final.def $(FLOW_GDS_INPUTS_$(1)) $(FLOW_RESULTS_$(1))/6_final.gds 2>/dev/null \
+     | cmp -s - $$record; then \
+  echo "stream: 6_final.gds is current"; \
+else \
+  rm -f $$record && $(flow_make_$(1)) finish && \
+  sha256sum $(FLOW_RESULTS_$(1))/6_final.def $(FLOW_GDS_INPUTS_$(1)) $(FLOW_RESULTS_$(1))/6_final.gds > $$record; \
+fi
+endef
 
 # $(call flow_export,LEVEL,STAGE) writes the stage's DEF from its database
 # unless the DEF on record is current, and fails where the stage was not
@@ -151,7 +166,7 @@ $$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_VIEWS_$(1))
 	fi
 	mv $$@.views.new $$@.views
 
-$$(FLOW_RESULTS_$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1)) $$(FLOW_SDC_VIEWS_$(1))
+$$(FLOW_RESULTS_$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
 	mkdir -p $$(dir $$@)
 	if [ -f $$@ ] && cat $$^ | cmp -s - $$@; then \
 	  touch $$@; \
@@ -172,11 +187,12 @@ $$(foreach stage,$$(filter-out finish,$$(FLOW_STAGES)),flow-$$(stage)-$(1)): flo
 # The flow's final report deletes every routing obstruction before it writes
 # the final DEF, which would leave the keep-out open to chip integration.
 # The DEF is written again from the final database, which is saved before
-# the deletion, and the GDS is then streamed from it.
+# the deletion, and the GDS is then streamed from it. A second call on a
+# finished level rewrites no final file.
 flow-finish-$(1): flow-inputs-$(1)
 	$$(flow_make_$(1)) $$(FLOW_WORK_$(1))/logs/6_report.log
 	$$(call flow_export,$(1),6_final)
-	$$(flow_make_$(1)) finish
+	$$(call flow_stream,$(1))
 
 # After a hook or setting has changed, the stage it belongs to and every
 # later one are cleared: make flow-restart-LEVEL FLOW_FROM=place
@@ -208,6 +224,8 @@ flow-check-$(1): flow-def-$(1)
 
 # One timing view a session, so that each corner keeps its own delays. The
 # view is taken from the last stage that is newer than the one before it.
+# A view or LEF whose content is unchanged keeps its file and date, so that
+# the top is not laid out again.
 flow-abstract-$(1):
 	stage=$$$$($$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/flow_gate.py --results $$(FLOW_RESULTS_$(1)) --last-stage) && \
 	$$(flow_make_$(1)) run CORNERS=slow ABSTRACT_SOURCE=$$$$stage SHP_VIEW_SDC=$$(FLOW_SDC_$(1)) \

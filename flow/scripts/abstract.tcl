@@ -15,6 +15,13 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SHP_VIEW_SDC)
+
+# The view serves both modes of the level above, so scan_en is left free.
+# Held at 0, it would cut the arc from clk through each chain's gate to
+# scan_out, and the level above could not time its scan outputs. The level
+# above holds scan_en in each mode, and the scan_out pins in func mode.
+unset_case_analysis [get_ports scan_en]
+
 if {$built} {
   set_propagated_clock [all_clocks]
 }
@@ -26,20 +33,104 @@ if {$::env(ABSTRACT_SOURCE) == "6_final"} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+# Each file is written beside its last copy and takes its place only where
+# its content differs, so that a view written again from the same layout
+# keeps its date and nothing downstream is rebuilt.
+proc install {path} {
+  set fresh $path.new
+  if {[file exists $path]} {
+    set handle [open $path rb]
+    set old [read $handle]
+    close $handle
+    set handle [open $fresh rb]
+    set new [read $handle]
+    close $handle
+    if {$old eq $new} {
+      file delete $fresh
+      puts "abstract: $path unchanged"
+      return
+    }
+  }
+  file rename -force $fresh $path
+  puts "abstract: $path written"
+}
+
 set corner [lindex $::env(CORNERS) 0]
 set_clock_latency -source 0 [all_clocks]
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner $view
+write_timing_model -scene $corner $view.new
+
+# ----------------------------------------------------------------------------
+# Port register latency
+# ----------------------------------------------------------------------------
+
+# Registers that a port reaches or is reached from, memories, clock gates
+# and partitions aside. Clock and scan ports reach every register and are left out.
+proc port_register_clock_pins {} {
+  set quiet {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend quiet [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $quiet && ![string match scan_* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  if {[llength $inputs] > 0} {
+    set cells [get_fanout -from $inputs -endpoints_only -only_cells -flat -trace_arcs enabled]
+  }
+  if {[llength $outputs] > 0} {
+    set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells -flat -trace_arcs enabled]]
+  }
+  set pins {}
+  foreach inst [lsort -unique $cells] {
+    set master [get_property $inst ref_name]
+    if {[string match fake* $master] || [string match ICG* $master] || [string match shp_* $master]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 
 # The level above balances its tree to the clock tree paths of the view,
 # which the model takes from the earliest and latest clock pins, memories
-# included. The bank's memories stand 140 ps after its registers, so both
-# paths are moved to the mean register latency at this corner, the point
-# that the port budgets count from, keeping their dependence on the clock
-# slew.
+# included. Both paths are moved to the mean latency of the port registers
+# on clk at this corner, midway between early and late, keeping their
+# dependence on the clock slew. Those registers are the ends of every path
+# across the partition edge, which the level above lines up with its own.
 if {$built} {
-  set mean [mean_clock_arrival clk]
-  set handle [open $view]
+  set latencies {}
+  foreach pin [port_register_clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clocks ne "clk"} {
+      continue
+    }
+    lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  if {[llength $latencies] == 0} {
+    puts "abstract: no port register on clk"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set handle [open $view.new]
   set lines [split [read $handle] "\n"]
   close $handle
   set tree_path 0
@@ -55,9 +146,13 @@ if {$built} {
     }
     lappend edited $line
   }
-  set handle [open $view w]
+  set handle [open $view.new w]
   puts -nonewline $handle [join $edited "\n"]
   close $handle
-  puts [format "abstract: clock tree paths set to the mean register latency, %.1f ps" $mean]
+  puts [format "abstract: clock tree paths set to the mean port register latency, %.1f ps over %d registers (mean of all registers %.1f ps)" \
+          $mean [llength $latencies] [mean_clock_arrival clk]]
 }
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+install $view
+
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef.new
+install $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

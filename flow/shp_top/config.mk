@@ -57,7 +57,14 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_top.tcl
 
 export SHP_SCAN_CHAINS       = clk:54-57 reg_clk:58
 export POST_GLOBAL_PLACE_TCL = $(SHP_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(SHP_SCRIPTS)/scan_enable_tree.tcl
 export PLACE_DENSITY         = 0.60
+
+# The scan_en and scan_mode nets are constant under the constraints and are
+# repaired in the placement step alone, on estimated wires. Routed, a branch
+# of the scan_en tree read 299.9 ps against the 320 ps limit, so repair
+# aims 20% under the limit.
+export SLEW_MARGIN           = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree

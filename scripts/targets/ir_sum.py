@@ -40,8 +40,8 @@ def worst_drops(folder, layout, rails):
     if layout is not None:
         if not os.path.isfile(layout):
             raise RunError("cannot read %s" % layout)
-        judged = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()}
-        if judged.get(os.path.normpath(layout)) != sha256(layout):
+        judged = {os.path.realpath(name): digest for name, digest in report.get("inputs", {}).items()}
+        if judged.get(os.path.realpath(layout)) != sha256(layout):
             raise RunError("the run in %s did not judge the current %s" % (folder, layout))
     check = report.get("checks", {}).get("ir")
     if check is None:
