@@ -96,3 +96,15 @@ reason = "test controls, constant within each mode"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the reset bypass for test mode is in the top's reset controller; the partition port is kept for a common scan interface"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# The bank alone with a model of the selector: register reads right after a
+# requeue, the eligibility edge, the scrub's compare against V at every
+# power of two and a walk through the coarse groups
+[[extra_bench]]
+top      = "shp_bank_cases_tb"
+files    = ["tests/unit/shp_bank_cases_tb.sv"]
+plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound"]

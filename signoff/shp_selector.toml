@@ -96,3 +96,13 @@ reason = "test controls, constant within each mode"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the reset bypass for test mode is in the top's reset controller; the partition port is kept for a common scan interface"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# The selector alone: order, jumps, credit and the scrub guard
+[[extra_bench]]
+top      = "shp_selector_tb"
+files    = ["tests/unit/shp_selector_tb.sv"]
+plusargs = ["+seed=1"]

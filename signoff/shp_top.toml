@@ -180,3 +180,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after the floorplan, and the RTL ties the top's own scan outputs low"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# The top with credit for one grant at a time: the eligibility edge, the
+# pick among buckets filed ahead of a stale candidate and the scrub's
+# compare just behind V, in every bank
+[[extra_bench]]
+top      = "shp_top_cases_tb"
+files    = ["tests/unit/shp_top_cases_tb.sv"]
+plusargs = ["+test=order"]

@@ -500,18 +500,21 @@ module shp_selector_tb;
     test_outstanding_limit();
     if (failures == 0) begin
       $display("ALL PASS");
+      $display("BENCH PASS");
       $finish;
     end
     else begin
       foreach (failed_tests[k]) begin
         $display("MISS %s", failed_tests[k]);
       end
+      $display("BENCH FAIL");
       $fatal(1, "%0d tests failed", failures);
     end
   end
 
   initial begin
     #2000000;
+    $display("BENCH FAIL");
     $fatal(1, "time-out");
   end
 

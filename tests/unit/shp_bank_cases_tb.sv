@@ -1,0 +1,1154 @@
+// ============================================================================
+// shp_bank_cases_tb.sv  Directed cases of one bank at its built size
+// ============================================================================
+
+module shp_bank_cases_tb;
+
+  import shp_pkg::*;
+
+  localparam logic [2:0] KIND_ACTIVATE = 3'd1;
+  localparam logic [2:0] KIND_REQUEUE  = 3'd2;
+  localparam logic [2:0] KIND_READ     = 3'd3;
+  localparam logic [2:0] KIND_WRITE    = 3'd4;
+
+  localparam int QM_IDLE      = 0;
+  localparam int QM_ACTIVE    = 1;
+  localparam int QM_IN_FLIGHT = 2;
+
+  // ==========================================================================
+  // Clock, reset and the bank
+  // ==========================================================================
+
+  logic clk = 1'b0;
+  logic rst_n;
+  real  half_period = 0.4165;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      half_period = period / 2.0;
+    end
+  end
+
+  always #(half_period) clk = !clk;
+
+  logic                        ev_valid;
+  logic [47:0]                 ev_data;
+  logic                        ev_credit;
+  logic                        rsp_valid;
+  logic [31:0]                 rsp_data;
+  logic                        cand_valid;
+  logic                        cand_seq;
+  logic [INDEX_W-1:0]          cand_tunnel;
+  logic [TAG_W-1:0]            cand_finish;
+  logic [LEN_W-1:0]            cand_length;
+  logic                        elig;
+  logic                        shape_valid;
+  logic [TAG_W-1:0]            shape_start;
+  logic                        pending;
+  logic                        rq_done;
+  logic [INDEX_W-1:0]          rq_done_tunnel;
+  logic                        scrub_wrap;
+  logic                        init_done;
+  logic                        grant_valid;
+  logic [TAG_W-1:0]            vtime;
+  logic                        stat_drop_act_busy;
+  logic                        stat_drop_rq_idle;
+  logic                        stat_weight_refused;
+  logic                        stat_requeue_timeout;
+  logic [BANK_SCAN_CHAINS-1:0] scan_out;
+
+  shp_bank dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .scan_mode           (1'b0),
+    .scan_in             ('0),
+    .scan_out            (scan_out),
+    .ev_valid            (ev_valid),
+    .ev_data             (ev_data),
+    .ev_credit           (ev_credit),
+    .rsp_valid           (rsp_valid),
+    .rsp_data            (rsp_data),
+    .cand_valid          (cand_valid),
+    .cand_seq            (cand_seq),
+    .cand_tunnel         (cand_tunnel),
+    .cand_finish         (cand_finish),
+    .cand_length         (cand_length),
+    .elig                (elig),
+    .shape_valid         (shape_valid),
+    .shape_start         (shape_start),
+    .pending             (pending),
+    .rq_done             (rq_done),
+    .rq_done_tunnel      (rq_done_tunnel),
+    .scrub_wrap          (scrub_wrap),
+    .init_done           (init_done),
+    .grant_valid         (grant_valid),
+    .vt                  (vtime),
+    .stat_drop_act_busy  (stat_drop_act_busy),
+    .stat_drop_rq_idle   (stat_drop_rq_idle),
+    .stat_weight_refused (stat_weight_refused),
+    .stat_requeue_timeout (stat_requeue_timeout)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  longint      cycle;
+  int          errors;
+  int          credits;
+  logic [47:0] event_queue [$];
+  longint      event_due [$];
+
+  int          qm_state       [1024];
+  int          backlog        [1024][$];
+  logic [19:0] weight         [1024];
+  logic [19:0] weight_before  [1024];
+  logic [39:0] last_finish    [1024];
+  bit          finish_known   [1024];
+  logic [39:0] expect_start   [1024];
+  logic [39:0] expect_finish  [1024];
+  logic [39:0] expect_other   [1024];
+  bit          expect_known   [1024];
+  bit          filed_seen     [1024];
+  longint      filed_cycle    [1024];
+  bit          manual_requeue [1024];
+  longint      departures     [1024];
+
+  longint      requeue_due    [$];
+  int          requeue_tunnel [$];
+
+  int          grant_count;
+  int          requeue_count;
+  int          rq_done_count;
+  int          drop_act_count;
+  int          drop_rq_count;
+  int          refused_count;
+  int          wrap_count;
+  int          withdraw_count;
+  int          order_misses;
+  bit          hold_grants;
+  bit          check_order;
+  longint      grant_cycles [$];
+
+  logic [31:0] response_word;
+  bit          response_seen;
+
+  function automatic bit precedes(input logic [39:0] a, input logic [39:0] b);
+    logic [39:0] difference;
+    difference = a - b;
+    return difference[39];
+  endfunction
+
+  task automatic fail(input string message);
+    $display("CHECK FAIL cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
+  // ==========================================================================
+  // Event port with credits
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      credits  <= INTAKE_DEPTH;
+    end
+    else begin
+      int available;
+      available = credits + (ev_credit ? 1 : 0);
+      ev_valid  <= 1'b0;
+      if (event_queue.size() != 0 && available > 0 && event_due[0] <= cycle) begin
+        ev_valid <= 1'b1;
+        ev_data  <= event_queue.pop_front();
+        void'(event_due.pop_front());
+        available--;
+      end
+      credits <= available;
+      if (available > INTAKE_DEPTH) begin
+        fail("more credits returned than given");
+      end
+    end
+  end
+
+  task automatic send_event(input logic [2:0] kind, input logic [2:0] field, input int tunnel, input logic [31:0] word, input longint due);
+    event_queue.push_back({kind, field, 10'(tunnel), word});
+    event_due.push_back(due);
+  endtask
+
+  // ==========================================================================
+  // Queue manager: frames, activations and requeues
+  // ==========================================================================
+
+  task automatic add_frames(input int tunnel, input int count, input int length);
+    bit was_empty;
+    was_empty = backlog[tunnel].size() == 0;
+    for (int i = 0; i < count; i++) begin
+      backlog[tunnel].push_back(length);
+    end
+    if (qm_state[tunnel] == QM_IDLE && was_empty) begin
+      qm_state[tunnel]     = QM_ACTIVE;
+      expect_known[tunnel] = 1'b0;
+      send_event(KIND_ACTIVATE, 3'd0, tunnel, 32'(length), cycle);
+    end
+  endtask
+
+  task automatic send_requeue(input int tunnel);
+    int length;
+    length = backlog[tunnel].size() == 0 ? 0 : backlog[tunnel][0];
+    send_event(KIND_REQUEUE, 3'd0, tunnel, 32'(length), cycle);
+    requeue_count++;
+    if (length == 0) begin
+      qm_state[tunnel] = QM_IDLE;
+    end
+    else begin
+      qm_state[tunnel]      = QM_ACTIVE;
+      expect_start[tunnel]  = last_finish[tunnel];
+      expect_finish[tunnel] = last_finish[tunnel] + 40'(length) * 40'(weight[tunnel]);
+      expect_other[tunnel]  = last_finish[tunnel] + 40'(length) * 40'(weight_before[tunnel]);
+      expect_known[tunnel]  = 1'b1;
+      filed_seen[tunnel]    = 1'b0;
+    end
+  endtask
+
+  int requeue_delay = 4;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      while (requeue_due.size() != 0 && requeue_due[0] <= cycle) begin
+        void'(requeue_due.pop_front());
+        send_requeue(requeue_tunnel.pop_front());
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Selector model: input register, difference, grant
+  // ==========================================================================
+
+  logic               s1_valid, s1_seq, s1_elig, s1_pending, s1_shape_valid;
+  logic [9:0]         s1_tunnel;
+  logic [39:0]        s1_finish, s1_shape_start;
+  logic [15:0]        s1_length;
+  logic               s2_valid, s2_seq, s2_elig, s2_pending, s2_shape_valid;
+  logic [9:0]         s2_tunnel;
+  logic [39:0]        s2_finish, s2_shape_start;
+  logic [15:0]        s2_length;
+  logic               granted_valid;
+  logic               granted_seq;
+
+  // +jump_bound checks every jump against the waiting start tags
+  bit                 jump_bound = $test$plusargs("jump_bound");
+
+  // A move of V that the bench asks for, taken while grants are held
+  bit                 vtime_move;
+  logic [39:0]        vtime_target;
+
+  task automatic record_grant(input int tunnel, input logic [39:0] finish, input int length, input logic [39:0] now_vt);
+    grant_count++;
+    grant_cycles.push_back(cycle);
+    departures[tunnel]++;
+    if (qm_state[tunnel] != QM_ACTIVE) begin
+      fail($sformatf("grant of tunnel %0d that is not backlogged and filed (state %0d)", tunnel, qm_state[tunnel]));
+      return;
+    end
+    if (backlog[tunnel].size() == 0 || backlog[tunnel][0] != length) begin
+      fail($sformatf("tunnel %0d granted with length %0d", tunnel, length));
+    end
+    if (expect_known[tunnel] && expect_finish[tunnel] != finish && expect_other[tunnel] != finish) begin
+      fail($sformatf("tunnel %0d finish %0h, expected %0h", tunnel, finish, expect_finish[tunnel]));
+    end
+    if (check_order) begin
+      for (int y = 0; y < 1024; y++) begin
+        if (y != tunnel && qm_state[y] == QM_ACTIVE && expect_known[y] && filed_seen[y]
+            && !precedes(now_vt, expect_start[y] + 40'd8192)
+            && precedes(expect_finish[y] + 40'd2048, finish)) begin
+          order_misses++;
+          if (order_misses < 10) begin
+            $display("ORDER cycle %0d: tunnel %0d (F %0h) granted before tunnel %0d (F %0h)", cycle, tunnel, finish, y, expect_finish[y]);
+          end
+        end
+      end
+    end
+    void'(backlog[tunnel].pop_front());
+    qm_state[tunnel]     = QM_IN_FLIGHT;
+    last_finish[tunnel]  = finish;
+    finish_known[tunnel] = 1'b1;
+    expect_known[tunnel] = 1'b0;
+    if (!manual_requeue[tunnel]) begin
+      requeue_due.push_back(cycle + requeue_delay);
+      requeue_tunnel.push_back(tunnel);
+    end
+  endtask
+
+  // A jump never passes the start tag of a tunnel that waits for V. The
+  // bench's selector keeps no outstanding finish tags, so a tunnel counts
+  // only from the third cycle after its rq_done, when shape_start must
+  // cover it at the selector's input registers.
+  task automatic check_jump(input logic [39:0] target);
+    for (int y = 0; y < 1024; y++) begin
+      if (qm_state[y] == QM_ACTIVE && expect_known[y] && filed_seen[y] && cycle - filed_cycle[y] > 2
+          && precedes(vtime, expect_start[y]) && precedes(expect_start[y], target)) begin
+        fail($sformatf("jump of V to %0h passes the start tag %0h of tunnel %0d", target, expect_start[y], y));
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid      <= 1'b0;
+      s2_valid      <= 1'b0;
+      grant_valid   <= 1'b0;
+      granted_valid <= 1'b0;
+      vtime         <= '0;
+    end
+    else begin
+      logic        fresh;
+      logic        jump;
+      logic [39:0] next_vt;
+
+      s1_valid       <= cand_valid;
+      s1_seq         <= cand_seq;
+      s1_elig        <= elig;
+      s1_tunnel      <= cand_tunnel;
+      s1_finish      <= cand_finish;
+      s1_length      <= cand_length;
+      s1_pending     <= pending;
+      s1_shape_valid <= shape_valid;
+      s1_shape_start <= shape_start;
+      s2_valid       <= s1_valid;
+      s2_seq         <= s1_seq;
+      s2_elig        <= s1_elig;
+      s2_tunnel      <= s1_tunnel;
+      s2_finish      <= s1_finish;
+      s2_length      <= s1_length;
+      s2_pending     <= s1_pending;
+      s2_shape_valid <= s1_shape_valid;
+      s2_shape_start <= s1_shape_start;
+
+      // A granted sequence value stays blocked until another one is seen
+      if (granted_valid && granted_seq != s2_seq) begin
+        granted_valid <= 1'b0;
+      end
+      fresh   = s2_valid && !(granted_valid && granted_seq == s2_seq);
+      next_vt = vtime;
+      jump    = 1'b0;
+      grant_valid <= 1'b0;
+
+      // Jump only with nothing that could still produce an earlier tunnel
+      if (!(fresh && s2_elig) && !s2_pending && !pending && s2_shape_valid && precedes(vtime, s2_shape_start)
+          && requeue_due.size() == 0 && event_queue.size() == 0 && !hold_grants) begin
+        jump    = 1'b1;
+        next_vt = s2_shape_start;
+        if (jump_bound) begin
+          check_jump(next_vt);
+        end
+      end
+
+      if (fresh && !hold_grants && (s2_elig || (jump && !s2_elig))) begin
+        grant_valid   <= 1'b1;
+        granted_valid <= 1'b1;
+        granted_seq   <= s2_seq;
+        record_grant(int'(s2_tunnel), s2_finish, int'(s2_length), next_vt);
+        next_vt = next_vt + 40'(s2_length);
+      end
+      if (vtime_move && hold_grants) begin
+        next_vt    = vtime_target;
+        vtime_move = 1'b0;
+      end
+      vtime <= next_vt;
+    end
+  end
+
+  // ==========================================================================
+  // Bank outputs
+  // ==========================================================================
+
+  logic cand_valid_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycle           <= 0;
+      cand_valid_last <= 1'b0;
+    end
+    else begin
+      cycle           <= cycle + 1;
+      cand_valid_last <= cand_valid;
+      if (rq_done) begin
+        rq_done_count++;
+        filed_seen[rq_done_tunnel]  = 1'b1;
+        filed_cycle[rq_done_tunnel] = cycle;
+      end
+      if (stat_drop_act_busy) begin
+        drop_act_count++;
+      end
+      if (stat_drop_rq_idle) begin
+        drop_rq_count++;
+      end
+      if (stat_weight_refused) begin
+        refused_count++;
+      end
+      if (scrub_wrap) begin
+        wrap_count++;
+      end
+      if (rsp_valid) begin
+        response_word = rsp_data;
+        response_seen = 1'b1;
+      end
+      if (cand_valid_last && !cand_valid && !grant_valid) begin
+        withdraw_count++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic move_vtime(input logic [39:0] target);
+    vtime_target = target;
+    vtime_move   = 1'b1;
+    while (vtime_move) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic register_read(input int tunnel, input int field, output logic [31:0] word);
+    response_seen = 1'b0;
+    send_event(KIND_READ, 3'(field), tunnel, 32'd0, cycle);
+    for (int i = 0; i < 2000 && !response_seen; i++) begin
+      @(posedge clk);
+    end
+    if (!response_seen) begin
+      fail($sformatf("no response to read of tunnel %0d field %0d", tunnel, field));
+    end
+    #0.1;
+    word = response_word;
+  endtask
+
+  // While a weight write is on its way, a requeue may use either weight
+  task automatic register_write(input int tunnel, input int field, input logic [31:0] word);
+    weight_before[tunnel] = weight[tunnel];
+    if (field == 0 && word[19:0] != 0) begin
+      weight[tunnel] = word[19:0];
+    end
+    response_seen = 1'b0;
+    send_event(KIND_WRITE, 3'(field), tunnel, word, cycle);
+    for (int i = 0; i < 2000 && !response_seen; i++) begin
+      @(posedge clk);
+    end
+    if (!response_seen) begin
+      fail($sformatf("no response to write of tunnel %0d field %0d", tunnel, field));
+    end
+    weight_before[tunnel] = weight[tunnel];
+  endtask
+
+  task automatic wait_drained(input int limit, input string name);
+    int i;
+    for (i = 0; i < limit; i++) begin
+      bit busy;
+      busy = event_queue.size() != 0 || requeue_due.size() != 0 || pending || cand_valid;
+      for (int t = 0; t < 1024; t++) begin
+        if (qm_state[t] != QM_IDLE || backlog[t].size() != 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    if (i == limit) begin
+      int stuck;
+      stuck = 0;
+      for (int t = 0; t < 1024; t++) begin
+        if (qm_state[t] != QM_IDLE || backlog[t].size() != 0) begin
+          if (stuck < 8) begin
+            $display("  tunnel %0d state %0d backlog %0d", t, qm_state[t], backlog[t].size());
+          end
+          stuck++;
+        end
+      end
+      fail($sformatf("%s: not drained after %0d cycles (%0d tunnels left, pending %0b, cand_valid %0b)", name, limit, stuck, pending, cand_valid));
+    end
+  endtask
+
+  task automatic bench_reset(input int length);
+    rst_n = 1'b0;
+    for (int t = 0; t < 1024; t++) begin
+      qm_state[t]       = QM_IDLE;
+      backlog[t].delete();
+      weight[t]         = DEFAULT_WEIGHT;
+      weight_before[t]  = DEFAULT_WEIGHT;
+      finish_known[t]   = 1'b0;
+      expect_known[t]   = 1'b0;
+      filed_seen[t]     = 1'b0;
+      manual_requeue[t] = 1'b0;
+      departures[t]     = 0;
+    end
+    event_queue.delete();
+    event_due.delete();
+    requeue_due.delete();
+    requeue_tunnel.delete();
+    wait_cycles(length);
+    rst_n = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  task automatic wait_init(input string name);
+    int i;
+    for (i = 0; i < 400 && !init_done; i++) begin
+      @(posedge clk);
+    end
+    if (!init_done) begin
+      fail($sformatf("%s: init_done did not rise", name));
+    end
+    else begin
+      $display("INFO %s: init_done %0d cycles after reset", name, i + 1);
+      if (i + 1 < 256) begin
+        fail("reset sweep shorter than 256 cycles");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_reset_state();
+    logic [31:0] word;
+    int          probes [5] = '{0, 1, 514, 771, 1023};
+    foreach (probes[i]) begin
+      register_read(probes[i], 1, word);
+      if (word[1:0] != 2'd1) begin
+        fail($sformatf("tunnel %0d state %0d after reset, expected idle-stale", probes[i], word[1:0]));
+      end
+      register_read(probes[i], 0, word);
+      if (word != 32'(DEFAULT_WEIGHT)) begin
+        fail($sformatf("tunnel %0d weight %0d after reset", probes[i], word));
+      end
+    end
+    register_read(5, 6, word);
+    if (word != 0) begin
+      fail("field 6 reads non-zero");
+    end
+    $display("INFO reset_state: done");
+  endtask
+
+  task automatic test_basic();
+    logic [31:0] word;
+    int          start_grants;
+    start_grants = grant_count;
+    for (int t = 0; t < 6; t++) begin
+      add_frames(t * 37, 3, 64 + 100 * t);
+    end
+    wait_drained(20000, "basic");
+    if (grant_count - start_grants != 18) begin
+      fail($sformatf("basic: %0d departures, expected 18", grant_count - start_grants));
+    end
+    for (int t = 0; t < 6; t++) begin
+      register_read(t * 37, 1, word);
+      if (word[1:0] != 2'd0) begin
+        fail($sformatf("basic: tunnel %0d state %0d after drain, expected idle", t * 37, word[1:0]));
+      end
+    end
+    $display("INFO basic: %0d departures", grant_count - start_grants);
+  endtask
+
+  // Sustained grants with only this bank holding eligible tunnels
+  task automatic test_loop(output int loop_cycles);
+    int     tunnels [8] = '{3, 70, 141, 260, 389, 522, 650, 1001};
+    longint first;
+    int     low;
+    int     high;
+    int     total;
+    int     count;
+    foreach (tunnels[i]) begin
+      register_write(tunnels[i], 0, 32'd2);
+    end
+    foreach (tunnels[i]) begin
+      add_frames(tunnels[i], 60, 256);
+    end
+    wait_cycles(200);
+    first = grant_cycles.size();
+    wait_cycles(2000);
+    low   = 1 << 30;
+    high  = 0;
+    total = 0;
+    count = 0;
+    for (int i = int'(first) + 1; i < grant_cycles.size(); i++) begin
+      int interval;
+      interval = int'(grant_cycles[i] - grant_cycles[i-1]);
+      low   = interval < low ? interval : low;
+      high  = interval > high ? interval : high;
+      total += interval;
+      count++;
+    end
+    wait_drained(60000, "loop");
+    loop_cycles = high;
+    $display("INFO loop: %0d intervals, smallest %0d, largest %0d, mean %0.2f cycles per departure", count, low, high, real'(total) / real'(count));
+    $display("commit_loop_cycles %0d", high);
+    if (low != 10 || high != 10) begin
+      fail($sformatf("commit loop intervals %0d to %0d, expected exactly 10", low, high));
+    end
+  endtask
+
+  // Drain then reactivate one tunnel at distances of 1 to 9 cycles
+  task automatic test_requeue_then_activate();
+    int tunnel;
+    int drops;
+    drops  = drop_act_count;
+    tunnel = 77;
+    manual_requeue[tunnel] = 1'b1;
+    for (int distance = 1; distance <= 9; distance++) begin
+      longint base;
+      add_frames(tunnel, 1, 300);
+      for (int i = 0; i < 3000 && qm_state[tunnel] != QM_IN_FLIGHT; i++) begin
+        @(posedge clk);
+      end
+      if (qm_state[tunnel] != QM_IN_FLIGHT) begin
+        fail($sformatf("requeue_then_activate: tunnel not granted at distance %0d", distance));
+        return;
+      end
+      wait_cycles(3);
+      base = cycle + 1;
+      send_event(KIND_REQUEUE, 3'd0, tunnel, 32'd0, base);
+      requeue_count++;
+      qm_state[tunnel] = QM_IDLE;
+      backlog[tunnel].push_back(200 + distance);
+      qm_state[tunnel]     = QM_ACTIVE;
+      expect_known[tunnel] = 1'b0;
+      send_event(KIND_ACTIVATE, 3'd0, tunnel, 32'(200 + distance), base + distance);
+      for (int i = 0; i < 3000 && qm_state[tunnel] != QM_IN_FLIGHT; i++) begin
+        @(posedge clk);
+      end
+      if (qm_state[tunnel] != QM_IN_FLIGHT) begin
+        fail($sformatf("requeue_then_activate: reactivated tunnel lost at distance %0d", distance));
+        return;
+      end
+      wait_cycles(3);
+      send_event(KIND_REQUEUE, 3'd0, tunnel, 32'd0, cycle);
+      requeue_count++;
+      qm_state[tunnel] = QM_IDLE;
+      wait_drained(3000, "requeue_then_activate");
+    end
+    manual_requeue[tunnel] = 1'b0;
+    if (drop_act_count != drops) begin
+      fail($sformatf("requeue_then_activate: %0d activations dropped", drop_act_count - drops));
+    end
+    $display("INFO requeue_then_activate: distances 1 to 9 passed");
+  endtask
+
+  // Insertion behind the candidate, then a withdrawal, then a full drain
+  task automatic test_withdraw_link();
+    logic [39:0] base;
+    int          c_tunnel;
+    int          x_tunnel;
+    int          y_tunnel;
+    int          withdrawals;
+    c_tunnel    = 400;
+    x_tunnel    = 404;
+    y_tunnel    = 408;
+    withdrawals = withdraw_count;
+    register_write(c_tunnel, 0, 32'd30);
+    register_write(x_tunnel, 0, 32'd31);
+    register_write(y_tunnel, 0, 32'd1);
+    hold_grants = 1'b1;
+    wait_cycles(10);
+    base = vtime;
+    add_frames(c_tunnel, 2, 100);
+    for (int i = 0; i < 500 && !(cand_valid && cand_tunnel == 10'(c_tunnel)); i++) begin
+      @(posedge clk);
+    end
+    if (!(cand_valid && cand_tunnel == 10'(c_tunnel))) begin
+      fail("withdraw_link: first tunnel never presented");
+    end
+    // Same fine bucket as the candidate, so it is linked behind it
+    add_frames(x_tunnel, 2, 97);
+    wait_cycles(40);
+    // Earlier bucket, so the candidate is withdrawn
+    add_frames(y_tunnel, 2, 100);
+    for (int i = 0; i < 500 && !(cand_valid && cand_tunnel == 10'(y_tunnel)); i++) begin
+      @(posedge clk);
+    end
+    if (!(cand_valid && cand_tunnel == 10'(y_tunnel))) begin
+      fail("withdraw_link: earlier tunnel never replaced the candidate");
+    end
+    if (withdraw_count == withdrawals) begin
+      fail("withdraw_link: no withdrawal seen");
+    end
+    hold_grants = 1'b0;
+    wait_drained(20000, "withdraw_link");
+    if (departures[x_tunnel] != 2 || departures[c_tunnel] != 2 || departures[y_tunnel] != 2) begin
+      fail($sformatf("withdraw_link: departures %0d %0d %0d", departures[c_tunnel], departures[x_tunnel], departures[y_tunnel]));
+    end
+    $display("INFO withdraw_link: %0d withdrawals, base %0h", withdraw_count - withdrawals, base);
+  endtask
+
+  // Register accesses to the presented candidate
+  task automatic test_candidate_registers();
+    logic [31:0] word;
+    logic [39:0] finish;
+    int          tunnel;
+    tunnel = 611;
+    register_write(tunnel, 0, 32'd5);
+    hold_grants = 1'b1;
+    add_frames(tunnel, 4, 500);
+    for (int i = 0; i < 500 && !(cand_valid && cand_tunnel == 10'(tunnel)); i++) begin
+      @(posedge clk);
+    end
+    if (!(cand_valid && cand_tunnel == 10'(tunnel))) begin
+      fail("candidate_registers: tunnel never presented");
+    end
+    finish = cand_finish;
+    register_read(tunnel, 1, word);
+    if (word[1:0] != 2'd2 || word[31:16] != 16'd500) begin
+      fail($sformatf("candidate_registers: state word %0h", word));
+    end
+    register_read(tunnel, 4, word);
+    if (word != finish[31:0]) begin
+      fail($sformatf("candidate_registers: finish %0h, presented %0h", word, finish[31:0]));
+    end
+    register_write(tunnel, 0, 32'd9);
+    register_read(tunnel, 0, word);
+    if (word != 32'd9) begin
+      fail($sformatf("candidate_registers: weight reads %0d after write of 9", word));
+    end
+    register_write(tunnel, 0, 32'd0);
+    register_read(tunnel, 0, word);
+    if (word != 32'd9) begin
+      fail("candidate_registers: write of weight 0 was not refused");
+    end
+    if (!(cand_valid && cand_tunnel == 10'(tunnel))) begin
+      fail("candidate_registers: register accesses disturbed the candidate");
+    end
+    hold_grants = 1'b0;
+    wait_drained(20000, "candidate_registers");
+    register_read(tunnel, 0, word);
+    if (word != 32'd9) begin
+      fail($sformatf("candidate_registers: weight %0d after the candidate departed", word));
+    end
+    $display("INFO candidate_registers: done");
+  endtask
+
+  // Weight writes while the tunnel is busy; each later tag uses the new weight
+  task automatic test_weight_during_traffic();
+    int tunnel;
+    tunnel = 900;
+    register_write(tunnel, 0, 32'd3);
+    add_frames(tunnel, 200, 128);
+    add_frames(901, 200, 128);
+    for (int step = 0; step < 12; step++) begin
+      wait_cycles(37 + 11 * step);
+      register_write(tunnel, 0, 32'(4 + step));
+    end
+    wait_drained(60000, "weight_during_traffic");
+    $display("INFO weight_during_traffic: done");
+  endtask
+
+  // Tunnels waiting for a later start tag, with virtual time jumping
+  task automatic test_shaping();
+    int start_grants;
+    start_grants = grant_count;
+    register_write(12, 0, 32'd4000);
+    register_write(13, 0, 32'd60);
+    add_frames(12, 4, 1000);
+    add_frames(13, 40, 700);
+    wait_drained(100000, "shaping");
+    if (grant_count - start_grants != 44) begin
+      fail($sformatf("shaping: %0d departures, expected 44", grant_count - start_grants));
+    end
+    $display("INFO shaping: %0d departures, vt %0h", grant_count - start_grants, vtime);
+  endtask
+
+  // A slow tunnel holding the first bucket and a fast one requeued behind it
+  task automatic test_slow_fast();
+    int start_fast;
+    register_write(20, 0, 32'd20000);
+    register_write(21, 0, 32'd2);
+    add_frames(20, 3, 1000);
+    wait_cycles(100);
+    start_fast = departures[21];
+    add_frames(21, 100, 200);
+    wait_drained(200000, "slow_fast");
+    $display("INFO slow_fast: fast departures %0d, slow %0d", departures[21] - start_fast, departures[20]);
+  endtask
+
+  // Invalid events are dropped and counted
+  task automatic test_drops();
+    int act;
+    int rq;
+    int refused;
+    act     = drop_act_count;
+    rq      = drop_rq_count;
+    refused = refused_count;
+    hold_grants = 1'b1;
+    add_frames(30, 1, 100);
+    wait_cycles(30);
+    send_event(KIND_ACTIVATE, 3'd0, 30, 32'd80, cycle);
+    send_event(KIND_REQUEUE, 3'd0, 31, 32'd80, cycle);
+    wait_cycles(30);
+    register_write(32, 0, 32'd0);
+    hold_grants = 1'b0;
+    wait_drained(20000, "drops");
+    if (drop_act_count - act != 1 || drop_rq_count - rq != 1 || refused_count - refused != 1) begin
+      fail($sformatf("drops: counted %0d %0d %0d, expected 1 1 1", drop_act_count - act, drop_rq_count - rq, refused_count - refused));
+    end
+    $display("INFO drops: done");
+  endtask
+
+  // An idle tunnel whose finish falls behind virtual time is marked stale
+  task automatic test_scrub();
+    logic [31:0] word;
+    int          wraps;
+    wraps = wrap_count;
+    register_write(40, 0, 32'd3);
+    add_frames(40, 1, 100);
+    wait_drained(20000, "scrub");
+    register_write(41, 0, 32'd50);
+    add_frames(41, 20, 1500);
+    wait_drained(200000, "scrub");
+    wait_cycles(40000);
+    register_read(40, 1, word);
+    if (word[1:0] != 2'd1) begin
+      fail($sformatf("scrub: tunnel 40 state %0d, expected idle-stale", word[1:0]));
+    end
+    if (wrap_count - wraps < 2) begin
+      fail($sformatf("scrub: %0d passes in 40000 cycles", wrap_count - wraps));
+    end
+    $display("INFO scrub: %0d passes", wrap_count - wraps);
+  endtask
+
+  // Many tunnels at mixed weights, with grants held now and then
+  task automatic test_mixed(input int seed);
+    int unsigned state;
+    state = seed;
+    for (int t = 0; t < 64; t++) begin
+      state = state * 1103515245 + 12345;
+      register_write(t * 16 + 5, 0, 32'(1 + (state >>> 8) % 200));
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 0; t < 64; t++) begin
+        state = state * 1103515245 + 12345;
+        add_frames(t * 16 + 5, 1 + (state >>> 8) % 4, 64 + (state >>> 4) % 1400);
+      end
+      for (int i = 0; i < 20; i++) begin
+        state = state * 1103515245 + 12345;
+        hold_grants = ((state >>> 12) % 4) == 0;
+        wait_cycles(5 + (state >>> 6) % 30);
+      end
+      hold_grants = 1'b0;
+    end
+    wait_drained(400000, "mixed");
+    $display("INFO mixed: %0d departures so far, %0d withdrawals", grant_count, withdraw_count);
+  endtask
+
+  // Release grants for exactly one departure and return its tunnel
+  task automatic grant_one(output int tunnel, input string name);
+    int start_count;
+    start_count = grant_count;
+    hold_grants = 1'b0;
+    for (int i = 0; i < 2000 && grant_count == start_count; i++) begin
+      @(posedge clk);
+      if (grant_valid) begin
+        hold_grants = 1'b1;
+      end
+    end
+    hold_grants = 1'b1;
+    tunnel = -1;
+    if (grant_count != start_count + 1) begin
+      fail($sformatf("%s: %0d departures where one was released", name, grant_count - start_count));
+    end
+    else begin
+      tunnel = int'(s2_tunnel);
+    end
+  endtask
+
+  // Next multiple of 2^k at or after V, plus an offset
+  function automatic logic [39:0] aligned_after(input logic [39:0] now, input int k, input logic [39:0] offset);
+    logic [39:0] unit;
+    unit = 40'd1 << k;
+    return ((now + unit) & ~(unit - 40'd1)) + offset;
+  endfunction
+
+  // A requeued start tag just after V, with V's low bits below S's, is
+  // not eligible: the bank keeps presenting the eligible tunnel ahead of it
+  task automatic test_eligible_edge();
+    int late;
+    int early;
+    int granted;
+    late  = 150;
+    early = 151;
+    register_write(late, 0, 32'd2);
+    register_write(early, 0, 32'd100);
+    hold_grants = 1'b1;
+    wait_cycles(10);
+    for (int offset = 64; offset < 128; offset += 16) begin
+      move_vtime(aligned_after(vtime, 14, 40'(offset)));
+      add_frames(late, 2, 64);
+      add_frames(early, 1, 100);
+      wait_cycles(60);
+      grant_one(granted, "eligible_edge");
+      if (granted != late) begin
+        fail($sformatf("eligible_edge: first departure %0d, expected %0d", granted, late));
+      end
+      wait_cycles(80);
+      grant_one(granted, "eligible_edge");
+      if (granted != early) begin
+        fail($sformatf("eligible_edge: tunnel %0d departed before the eligible tunnel %0d (S - V = %0d)",
+                       granted, early, 128 - 64));
+      end
+      hold_grants = 1'b0;
+      wait_drained(5000, "eligible_edge");
+      hold_grants = 1'b1;
+    end
+    hold_grants = 1'b0;
+    $display("INFO eligible_edge: done");
+  endtask
+
+  // An idle tunnel whose F lies 2^k ahead of V stays idle through scrub
+  // passes, for every k that one frame can reach, and turns idle-stale
+  // once V passes F
+  task automatic test_scrub_order();
+    logic [31:0] word;
+    logic [39:0] finish;
+    logic [39:0] start;
+    int          tunnel;
+    int          granted;
+    int          wraps;
+    tunnel = 260;
+    register_write(tunnel, 0, 32'hFFFFF);
+    hold_grants = 1'b1;
+    wait_cycles(10);
+    finish = aligned_after(vtime, 37, 40'h10_0000_0000) - 40'd1;
+    start  = finish - 40'd65535 * 40'hFFFFF;
+    move_vtime(start);
+    add_frames(tunnel, 1, 65535);
+    wait_cycles(60);
+    grant_one(granted, "scrub_order");
+    wait_drained(2000, "scrub_order");
+    hold_grants = 1'b1;
+    register_read(tunnel, 4, word);
+    if (word != finish[31:0]) begin
+      fail($sformatf("scrub_order: finish %0h, expected %0h", word, finish[31:0]));
+    end
+    for (int k = 35; k >= 0; k--) begin
+      move_vtime(finish - (40'd1 << k));
+      wraps = wrap_count;
+      for (int i = 0; i < 6000 && wrap_count - wraps < 2; i++) begin
+        @(posedge clk);
+      end
+      register_read(tunnel, 1, word);
+      if (word[1:0] != 2'd0) begin
+        fail($sformatf("scrub_order: state %0d with F = V + 2^%0d, expected idle", word[1:0], k));
+      end
+    end
+    move_vtime(finish + 40'd1);
+    wraps = wrap_count;
+    for (int i = 0; i < 6000 && wrap_count - wraps < 2; i++) begin
+      @(posedge clk);
+    end
+    register_read(tunnel, 1, word);
+    if (word[1:0] != 2'd1) begin
+      fail($sformatf("scrub_order: state %0d once V passed F, expected idle-stale", word[1:0]));
+    end
+    hold_grants = 1'b0;
+    $display("INFO scrub_order: done");
+  endtask
+
+  // A register read that follows a requeue of the same tunnel by 0 to 12
+  // cycles returns the requeue's new tags
+  task automatic test_requeue_then_read();
+    logic [31:0] word;
+    logic [39:0] finish;
+    int          tunnel;
+    tunnel = 333;
+    register_write(tunnel, 0, 32'd7);
+    manual_requeue[tunnel] = 1'b1;
+    for (int distance = 0; distance <= 12; distance++) begin
+      longint base;
+      add_frames(tunnel, 2, 100 + distance);
+      for (int i = 0; i < 3000 && qm_state[tunnel] != QM_IN_FLIGHT; i++) begin
+        @(posedge clk);
+      end
+      if (qm_state[tunnel] != QM_IN_FLIGHT) begin
+        fail($sformatf("requeue_then_read: tunnel not granted at distance %0d", distance));
+        break;
+      end
+      hold_grants = 1'b1;
+      wait_cycles(3);
+      finish = last_finish[tunnel] + 40'(100 + distance) * 40'd7;
+      base = cycle + 1;
+      send_event(KIND_REQUEUE, 3'd0, tunnel, 32'(100 + distance), base);
+      requeue_count++;
+      qm_state[tunnel]      = QM_ACTIVE;
+      expect_start[tunnel]  = last_finish[tunnel];
+      expect_finish[tunnel] = finish;
+      expect_other[tunnel]  = finish;
+      expect_known[tunnel]  = 1'b1;
+      response_seen = 1'b0;
+      send_event(KIND_READ, 3'd4, tunnel, 32'd0, base + distance);
+      for (int i = 0; i < 2000 && !response_seen; i++) begin
+        @(posedge clk);
+      end
+      #0.1;
+      if (!response_seen || response_word != finish[31:0]) begin
+        fail($sformatf("requeue_then_read: finish read %0h at distance %0d, expected %0h", response_word, distance, finish[31:0]));
+      end
+      hold_grants = 1'b0;
+      for (int i = 0; i < 3000 && qm_state[tunnel] != QM_IN_FLIGHT; i++) begin
+        @(posedge clk);
+      end
+      send_event(KIND_REQUEUE, 3'd0, tunnel, 32'd0, cycle);
+      requeue_count++;
+      qm_state[tunnel] = QM_IDLE;
+      wait_drained(3000, "requeue_then_read");
+    end
+    manual_requeue[tunnel] = 1'b0;
+    $display("INFO requeue_then_read: distances 0 to 12 passed");
+  endtask
+
+  // Shaped traffic over both calendars: weights up to 2^17 put start and
+  // finish tags in every wheel, and held grants let V jump far ahead
+  task automatic test_shaping_mix(input int seed);
+    int unsigned state;
+    state = seed;
+    for (int t = 0; t < 96; t++) begin
+      state = state * 1103515245 + 12345;
+      register_write(t * 10 + 3, 0, 32'(1 + ((state >>> 8) % 4 == 0 ? (state >>> 4) % 131072 : (state >>> 4) % 600)));
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int t = 0; t < 96; t++) begin
+        state = state * 1103515245 + 12345;
+        if ((state >>> 20) % 3 != 0) begin
+          add_frames(t * 10 + 3, 1 + (state >>> 8) % 3, 64 + (state >>> 4) % 1400);
+        end
+      end
+      for (int i = 0; i < 12; i++) begin
+        state = state * 1103515245 + 12345;
+        hold_grants = ((state >>> 12) % 3) == 0;
+        wait_cycles(3 + (state >>> 6) % 40);
+      end
+      hold_grants = 1'b0;
+    end
+    wait_drained(400000, "shaping_mix");
+    $display("INFO shaping_mix: %0d departures so far, %0d withdrawals", grant_count, withdraw_count);
+  endtask
+
+  // A tunnel filed in the shaping coarse wheel in each of its 32 groups in
+  // turn, found by the second stage of the search from the group below,
+  // with V crossing a multiple of 2^35 on its way
+  task automatic test_coarse_groups();
+    logic [39:0] start;
+    int          tunnel;
+    tunnel = 517;
+    register_write(tunnel, 0, 32'd524288);
+    for (int step = 0; step < 34; step++) begin
+      hold_grants = 1'b1;
+      wait_cycles(4);
+      start = (vtime & ~40'h7_FFFF_FFFF) + 40'h7_8000_0000 + 40'h5_0000;
+      if (!precedes(vtime, start)) begin
+        start = start + 40'h8_0000_0000;
+      end
+      move_vtime(start);
+      add_frames(tunnel, 2, 8192);
+      hold_grants = 1'b0;
+      wait_drained(20000, $sformatf("coarse_groups step %0d", step));
+      if (departures[tunnel] != 2 * (step + 1)) begin
+        fail($sformatf("coarse_groups: %0d departures after step %0d", departures[tunnel], step));
+        break;
+      end
+    end
+    $display("INFO coarse_groups: V %0h", vtime);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    string test;
+    int    loop_cycles;
+    int    seed;
+
+    errors         = 0;
+    grant_count    = 0;
+    requeue_count  = 0;
+    rq_done_count  = 0;
+    drop_act_count = 0;
+    drop_rq_count  = 0;
+    refused_count  = 0;
+    wrap_count     = 0;
+    withdraw_count = 0;
+    order_misses   = 0;
+    hold_grants    = 1'b0;
+    check_order    = 1'b1;
+    vtime_move     = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "directed";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+
+    bench_reset(8);
+    wait_init("reset");
+    test_reset_state();
+
+    case (test)
+      "directed": begin
+        test_basic();
+        test_loop(loop_cycles);
+        test_requeue_then_activate();
+        test_withdraw_link();
+        test_candidate_registers();
+        test_weight_during_traffic();
+        test_drops();
+        test_shaping();
+        test_slow_fast();
+        test_mixed(seed);
+        test_scrub();
+      end
+      "edges": begin
+        test_requeue_then_read();
+        test_eligible_edge();
+        test_scrub_order();
+        test_coarse_groups();
+      end
+      "shaping": begin
+        test_shaping_mix(seed);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+
+    if (rq_done_count != requeue_count) begin
+      fail($sformatf("requeues %0d, rq_done %0d, dropped %0d", requeue_count, rq_done_count, drop_rq_count));
+    end
+    $display("INFO departures %0d, withdrawals %0d, order misses %0d", grant_count, withdraw_count, order_misses);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2000000;
+    $display("BENCH FAIL");
+    $error("watchdog: run not finished after 2 ms");
+    $finish;
+  end
+
+endmodule
