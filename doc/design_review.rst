@@ -442,10 +442,12 @@ expiry.
        record's pin count and from the statistics group of the port
        budgets.
      - low
-     - None yet in the floorplan record, which is renewed from the next
-       layout.
-     - None.
-     - open
+     - The floorplan record counts 280 bank ports, stat_requeue_timeout
+       included, with 155 pins on the bank's south edge, and lists the port
+       in the statistics group of the port budgets.
+     - Run r10 (commit 1710840): the bank's abstract holds 280 signal pins
+       and the final DEF places stat_requeue_timeout on the south edge.
+     - fixed
    * - E6
      - A late requeue of an expired departure pulses rq_done a second
        time, for which the selector has no entry, and a requeue already

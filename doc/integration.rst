@@ -14,8 +14,9 @@ the bank partition shp_bank and one selector partition shp_selector. It
 schedules the 4,096 tunnels of one 400G egress pipeline, and the gateway
 uses four instances of it. The function is given in the Lenzburg-SHP
 Shaper Specification and the ports in the Lenzburg-SHP Shaper Interface.
-The block is 414.072 x 317.52 um. Figures below that come from a layout
-name their run; run r07 is the layout that commit c4d2fe8 builds.
+The block is 414.072 x 317.52 um in run r10. Figures below that come
+from a layout name their run; run r07 is the layout that commit c4d2fe8
+builds, and run r10 the one that commit 1710840 builds.
 
 2 Ports
 =======
@@ -86,7 +87,7 @@ reset is given in the Lenzburg-SHP Shaper Interface, section 7.4.
 The block has 59 scan chains of SDFH flops, with chain 58 on reg_clk and
 the others on clk. Each stage inverts, so a chain with an odd number of
 flops returns its input inverted. The chains by level are listed below
-(run r07), and the mapping of scan_in and scan_out bits to levels is
+(run r10), and the mapping of scan_in and scan_out bits to levels is
 given in the Lenzburg-SHP Shaper Specification, section 9.
 
 ============  ============  =======  ======================
@@ -94,7 +95,7 @@ Level         Top bits      Clock    Flops in each chain
 ============  ============  =======  ======================
 u_bank0 to 3  [0] to [47]   clk      824 or 825
 u_selector    [48] to [53]  clk      883
-shp_top       [54] to [57]  clk      653 or 654
+shp_top       [54] to [57]  clk      669 or 670
 shp_top       [58]          reg_clk  90
 ============  ============  =======  ======================
 
@@ -111,10 +112,11 @@ scan_mode also lets the reset pins act without their synchronizers.
 
 The block has one power domain, with the nets VDD and VSS. The
 partitions have their power pins on M6. The top carries power on M8 and
-M9, and its VDD and VSS pins are vertical M9 straps 1.6 um wide, each
-net every 25 um. The feed that the grid is designed and analysed for, and the share
-of the 3% static drop between the levels, are given in the Lenzburg-SHP
-Shaper Specification, section 10.6. The power and static drop of run r07
+M9, and its VDD and VSS pins are its vertical M9 straps, 2.0 um wide,
+each net every 6.25 um (66 pins of each net in run r10). The feed that
+the grid is designed and analysed for, and the share of the 3% static
+drop between the levels, are given in the Lenzburg-SHP Shaper
+Specification, section 10.6. The power and static drop of run r07
 are listed below. Both are taken at the typical corner (0.70 V) and
 1.2 GHz, on the simulated workload of sign-off's power check.
 
@@ -204,9 +206,9 @@ retime one partition alone from its own views.
 
 A 30 x 30 um area, centered 35 um north of the center of the block's
 outline, is left for the chip's process-voltage monitor. In block
-coordinates it spans x = 192.036 to 222.036 um and y = 178.760 to
-208.760 um. The block places no cells in it and no wires on M1 to M7. M8
-and M9 are not blocked.
+coordinates (run r10) it spans x = 192.036 to 222.036 um and y =
+178.760 to 208.760 um. The block places no cells in it and no wires on
+M1 to M7. M8 and M9 are not blocked.
 
 8 Layers
 ========

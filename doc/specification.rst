@@ -1193,21 +1193,21 @@ nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector fills the spine less a 2 um halo on each
 side, so its width is fixed at 71.28 um, and its height holds its cells
 at 68%. Every level keeps a margin of two rows (0.54 um) between core and
-die. The figures of run r07 are listed below.
+die. The figures of run r10 (commit 1710840) are listed below.
 
 ============  ===============  ===============  ===============  =========
 Level         Cells at         Core (um)        Die (um)         Die area
               floorplan (um2)                                    (um2)
 ============  ===============  ===============  ===============  =========
-shp_bank      8,094.1          167.40 x 151.20  168.48 x 152.28  25,656
+shp_bank      8,103.0          167.40 x 151.20  168.48 x 152.28  25,656
 shp_selector  2,890.3          71.28 x 59.40    72.36 x 60.48    4,376
-shp_top       1,572.3          412.99 x 316.44  414.07 x 317.52  131,476
+shp_top       1,628.0          412.99 x 316.44  414.07 x 317.52  131,476
 ============  ===============  ===============  ===============  =========
 
 The bank's macros block 12,218 um2 of its core, which leaves its cells
-61.8% of the rows outside them. The selector's cells fill 68.3% of its
-core. The die is 1.304:1 east-west. At the end of the flow (run r07) the
-cells and macros fill 67.2% of the bank's core and 75.7% of the
+61.9% of the rows outside them. The selector's cells fill 68.3% of its
+core. The die is 1.304:1 east-west. At the end of the flow (run r10) the
+cells and macros fill 66.7% of the bank's core and 75.7% of the
 selector's, after tree, repair and hold buffers. The bank's two outer
 edges add up to 318.6 um, less than the 336 um that four table macros
 would need to face the logic from the outer edges alone (section 10.3).
@@ -1222,7 +1222,7 @@ four. The events come from the queue manager on the west edge through the
 crossbar and event queues, which stand at the junction of the channel and
 the spine, where all four banks' event pins are near. The four banks sit
 in the quadrants, each turned so that its interface corner lies nearest
-the die center. The placement of every partition in run r07 is given below,
+the die center. The placement of every partition in run r10 is given below,
 with the die origin at its south-west corner.
 
 ==========  ==========  ===========  =================
@@ -1256,11 +1256,19 @@ the longer wires to the north banks must still fit the top wiring share
 of section 10.5.
 
 The keep-out for the chip's process-voltage monitor is 30 x 30 um,
-centered 35 um north of the die center. In run r07 it spans x = 192.036
+centered 35 um north of the die center. In run r10 it spans x = 192.036
 to 222.036 um and y = 178.760 to 208.760 um. The floorplan puts a
 placement blockage and an obstruction on each of M1 to M7 over it, and
-the top's rows under it are split. In r07 no cell and no shape on M1 to
-M7 lies in it, but the final DEF keeps only the placement blockage.
+the top's rows under it are split. In r10 no cell and no shape on M1 to
+M7 lies in it, and the final DEF keeps both the placement blockage and
+the obstruction on M1 to M7.
+
+The floorplan of the top is drawn below from the final layout of run r10.
+
+.. figure:: ../runs/pictures/shp_top_floorplan.png
+   :width: 640
+
+   Floorplan of the top: banks, selector, memories, spine and keep-out (run r10)
 
 10.3 Macros in the bank
 -----------------------
@@ -1277,7 +1285,7 @@ them. Each wheel's two head macros form one facing pair with an 8 um pin
 channel and stand next to that wheel's bitmap: the pairs of wheels 0 and
 1 along the north edge east of the tables, and those of wheels 2 and 3
 along the west edge below the first table pair. Every macro has a halo of
-2 um. The positions of run r07 are listed below, in the bank's own frame.
+2 um. The positions of run r10 are listed below, in the bank's own frame.
 
 ==========================  ===========  ===========  ==================
 Instances                   Master       Orientation  Origin (um)
@@ -1295,25 +1303,27 @@ g_head[4] to g_head[7]      128x64       MY, R0,      0.558, 16.912,
 ==========================  ===========  ===========  ==================
 
 The read data of all four tables meet in one multiplexer below the second
-table pair. Cells are held to a lower density in a band there, so that
-the multiplexer spreads out instead of crowding the routing. M5 is
-blocked over each head macro's pin column, so that every pin is reached
-along M4 from outside the macro.
+table pair. The floorplan can hold cells to a lower density in a band
+there, so that the multiplexer spreads out instead of crowding the
+routing, but the band is off in run r10 and the bank's final DEF holds no
+placement blockage. M5 is blocked over each head macro's pin column, so
+that every pin is reached along M4 from outside the macro.
 
 10.4 Pins and layers
 --------------------
 
-A bank has 279 ports and the selector 611, counted from their abstracts.
-The pins stand on the tracks of M4 on vertical edges and M5 on horizontal
-ones, 0.192 um apart, in the order that keeps the wires between two rows
-of pins from crossing. The pin rows of run r07 are listed below, each
-span measured from the low end of its edge in the level's own frame.
+A bank has 280 ports, stat_requeue_timeout included, and the selector
+611, counted from their abstracts in run r10. The pins stand on the
+tracks of M4 on vertical edges and M5 on horizontal ones, 0.192 um
+apart, in the order that keeps the wires between two rows of pins from
+crossing. The pin rows of run r10 are listed below, each span measured
+from the low end of its edge in the level's own frame.
 
 ============  =====  =====  ====  ==============  ==========================================
 Level         Edge   Layer  Pins  Span (um)       Ports
 ============  =====  =====  ====  ==============  ==========================================
 shp_bank      east   M4     125   3.0 to 27.0     candidate, grant (to the selector)
-shp_bank      south  M5     154   137.9 to 167.5  events, responses, statistics, vt, clock,
+shp_bank      south  M5     155   137.7 to 167.5  events, responses, statistics, vt, clock,
                                                   reset, scan
 shp_selector  north  M5     125   1.0 to 29.3     u_bank0's candidate and grant
 shp_selector  north  M5     95    29.3 to 43.0    vt, departure, credit, statistics
@@ -1330,14 +1340,15 @@ shp_top       south  M5     122   170.0 to 244.0  clk, rst_n, scan\_*
 Partitions route signals on M2 to M6, with the clock on M4 to M6, and
 have their power pins on M6. The top routes signals on M2 to M7 and
 carries power on M8 and M9. M1 holds only the cells' own shapes. The
-routed wire on each layer in run r07 is given below in mm.
+routed wire on each layer in the final DEF of run r10 is given below in
+mm.
 
 ============  =====  =====  =====  =====  =====  =====  =====
 Level         M2     M3     M4     M5     M6     M7     Total
 ============  =====  =====  =====  =====  =====  =====  =====
-shp_bank      72.0   155.4  123.6  113.5  82.9   0      547.4
+shp_bank      75.8   152.1  124.5  115.9  90.3   0      558.5
 shp_selector  15.4   30.3   22.6   13.9   10.3   0      92.5
-shp_top       19.0   29.5   37.0   22.8   23.3   15.6   147.3
+shp_top       18.3   28.0   37.2   24.0   25.1   17.7   150.2
 ============  =====  =====  =====  =====  =====  =====  =====
 
 10.5 Port budgets
@@ -1379,7 +1390,8 @@ shift mode the same shares of the 10 ns period give 10,000 - 25 - 2,000 =
 7,975 ps on every port. Inputs are budgeted with a BUFx4_ASAP7_75t_R
 driver and outputs with a 10 fF load. The last column of each table gives
 the largest wire capacitance of the top's nets on the group's ports in the
-sign-off extraction of run r07, pin capacitance excluded. The bank's port
+sign-off extraction of run r07, pin capacitance excluded, so the bank's
+stat_requeue_timeout, added after r07, is not in it. The bank's port
 groups are listed below, with delays in ps.
 
 =================  ========================================  ===  =====  =====  ====  =========  =====
@@ -1399,7 +1411,8 @@ candidate out      cand_valid, cand_seq, cand_tunnel[9:0],   out  641.4  7,975  
                    init_done
 responses out      ev_credit, rsp_valid, rsp_data[31:0]      out  641.4  7,975  -25   10 fF      12.7
 statistics out     stat_drop_act_busy, stat_drop_rq_idle,    out  641.4  7,975  -25   10 fF      16.0
-                   stat_weight_refused
+                   stat_weight_refused,
+                   stat_requeue_timeout
 scan out           scan_out[11:0]                            out  641.4  7,975  -25   10 fF      22.0
 =================  ========================================  ===  =====  =====  ====  =========  =====
 
@@ -1464,7 +1477,7 @@ register port        reg_*                               2.5 ns    2,475 ps
 The macro power for IR analysis is 6 mW for each fakeram_256x128 and 3 mW
 for each fakeregfile_128x64 at 1.2 GHz. The 16 table macros and the 32
 head macros therefore draw 96 mW each, 192 mW in all (48 mW a bank), which
-is about 1.7 W/mm2 over the r01 die before any logic.
+is about 1.5 W/mm2 over the r10 die before any logic.
 
 The static IR-drop limit is 3% of the supply on each rail. The drops of the
 two levels add, so the limit is shared with most of it in the top, whose
@@ -1484,7 +1497,7 @@ cells under 2 mW, 539 mW in all. A bank thus draws 190 mA on each rail
 through its 28 M6 pins of that net, 6.8 mA a pin.
 
 The chip's bumps are assumed to stand on a 50 um grid centered on the die,
-at every site at least half a pitch inside the die's edge. On the r07 die
+at every site at least half a pitch inside the die's edge. On the r10 die
 (414.07 x 317.52 um) that gives 8 columns and 6 rows, 48 pads of 16 um.
 VDD and VSS alternate in a checkerboard, with VDD at the south-west site,
 so each rail has 24 pads. Each pad lies over two M9 straps of its net, and
@@ -1608,14 +1621,14 @@ serpentine bands of 5.4 um in the order of the flops' positions, and the
 two stages of a synchronizer stay together, first stage ahead, so that a
 first stage never ends a chain. Each
 scan_in is buffered at its port, and each scan_out is gated by scan_en
-(section 9). The chains of run r07 are listed below.
+(section 9). The chains of run r10 are listed below.
 
 ============  ======  =======  ============================
 Level         Chains  Clock    Flops in a chain
 ============  ======  =======  ============================
-shp_bank      12      clk      824, and 825 in chain 11
+shp_bank      12      clk      824, and 825 in chains 5 and 11
 shp_selector  6       clk      883
-shp_top       4       clk      653 to 654
+shp_top       4       clk      669 to 670
 shp_top       1       reg_clk  90
 ============  ======  =======  ============================
 
