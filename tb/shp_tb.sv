@@ -20,6 +20,7 @@ module shp_tb;
   localparam int  CORE_RESET_MIN  = 8;
   localparam int  REG_RESET_MIN   = 4;
   localparam int  INIT_CYCLES     = 256;
+  localparam int  CREDIT_DISCARD  = 5;
   localparam int  REG_TIMEOUT     = 4000;
   localparam int  MAX_OUTSTANDING = 16;
   localparam real BYTE_TIME_NS    = 0.020;
@@ -82,6 +83,8 @@ module shp_tb;
   localparam byte OP_RATE_START     = 8'h2A;
   localparam byte OP_EXPECT_RATE    = 8'h2B;
   localparam byte OP_WEIGHT_RACE    = 8'h2C;
+  localparam byte OP_EXPECT_VTIME_WITHIN = 8'h2D;
+  localparam byte OP_EXPECT_SERVED  = 8'h2E;
 
   // ==========================================================================
   // Run settings
@@ -225,6 +228,8 @@ module shp_tb;
   int     core_reset_request;
   int     core_reset_remaining;
   bit     core_reset_strays;
+  bit     core_reset_credit;
+  bit     backlogged_at_reset [TUNNELS];
   bit     core_in_reset;
   longint core_reset_rise_cycle;
   realtime core_reset_fall_time;
@@ -319,6 +324,7 @@ module shp_tb;
     core_reset_request = 0;
     core_reset_remaining = register_first ? 0 : CORE_RESET_MIN;
     core_reset_strays = 1'b0;
+    core_reset_credit = 1'b0;
     core_in_reset = 1'b1;
     core_reset_rise_cycle = 0;
     core_reset_fall_time = 0;
@@ -337,6 +343,7 @@ module shp_tb;
       react_distance[tunnel] = -1;
       react_length[tunnel] = 0;
       react_cycle[tunnel] = 0;
+      backlogged_at_reset[tunnel] = 1'b0;
     end
     clear_scheduler_view();
     for (int line = 0; line < SCRIPT_LINES; line++)
@@ -467,6 +474,8 @@ module shp_tb;
   endtask
 
   task automatic start_core_reset();
+    int     kept_mode;
+    longint unspent;
     core_reset_remaining = core_reset_request;
     core_reset_request = 0;
     core_in_reset = 1'b1;
@@ -485,7 +494,13 @@ module shp_tb;
         end
       end
     end
+    // The egress returns the credit that no transferred departure has used,
+    // and a running pattern goes on, once the core is out of reset
+    kept_mode = core_reset_credit ? credit_mode : 0;
+    unspent = credit_given + credit_remaining - bytes_departed;
     clear_scheduler_view();
+    if (kept_mode == 2 && unspent > 0)
+      credit_remaining = unspent;
     tunnel_base = 4'd0;
     for (int index = 0; index < stray_total; index++) begin
       raw_requeue[raw_tail % RAW_DEPTH] = stray_word[index];
@@ -496,10 +511,11 @@ module shp_tb;
     for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
       react_target[tunnel] = -1;
       react_distance[tunnel] = -1;
+      backlogged_at_reset[tunnel] = backlog[tunnel] > 0;
       if (backlog[tunnel] > 0)
         push_activation(tunnel);
     end
-    credit_mode = 0;
+    credit_mode = kept_mode;
   endtask
 
   always @(negedge clk) begin
@@ -681,8 +697,10 @@ module shp_tb;
         default: dep_ready = 1'b0;
       endcase
 
-      // egress credit
-      case (credit_mode)
+      // egress credit, none in the cycles after a core reset that may discard it
+      if (cycle - core_reset_rise_cycle <= CREDIT_DISCARD)
+        egr_credit = '0;
+      else case (credit_mode)
         1: begin
           egr_credit = 16'hFFFF;
           credit_exact = 1'b0;
@@ -877,8 +895,9 @@ module shp_tb;
   // Resets
   // ==========================================================================
 
-  task automatic core_reset(input int length, input bit strays);
+  task automatic core_reset(input int length, input bit strays, input bit credit);
     core_reset_strays = strays;
+    core_reset_credit = credit;
     core_reset_request = length;
     wait (core_in_reset === 1'b1);
     wait (rst_n === 1'b1);
@@ -917,6 +936,7 @@ module shp_tb;
       begin
         @(posedge clk);
         core_reset_strays = 1'b0;
+        core_reset_credit = 1'b0;
         core_reset_request = core_length;
         backlog[probe_tunnel] += 1;
         frames_added++;
@@ -1014,6 +1034,7 @@ module shp_tb;
         end
       end
       core_reset_strays = 1'b0;
+      core_reset_credit = 1'b0;
       core_reset_request = core_length;
       wait (core_in_reset === 1'b1);
       cycles = 0;
@@ -1292,7 +1313,7 @@ module shp_tb;
       end
 
       OP_CORE_RESET: begin
-        core_reset(int'(a), b[0]);
+        core_reset(int'(a), b[0], b[2]);
         if (b[1]) begin
           reg_transfer(1'b0, REG_VTIME_LO, '0, rdata, cycles);
           if (rdata !== 32'h0)
@@ -1388,6 +1409,32 @@ module shp_tb;
         if ({vtime_high[7:0], vtime_low} !== expected)
           fail($sformatf("V reads 0x%02h_%08h, expected 0x%02h_%08h, %0d past the recorded value",
                          vtime_high[7:0], vtime_low, expected[39:32], expected[31:0], a));
+      end
+
+      OP_EXPECT_VTIME_WITHIN: begin
+        logic [31:0] vtime_low;
+        logic [31:0] vtime_high;
+        logic [39:0] lowest;
+        logic [39:0] beyond;
+        reg_transfer(1'b0, REG_VTIME_LO, '0, vtime_low, cycles);
+        reg_transfer(1'b0, REG_VTIME_LO + 16'd1, '0, vtime_high, cycles);
+        lowest = {recorded_vtime_high[7:0], recorded_vtime_low} + 40'(a);
+        beyond = {vtime_high[7:0], vtime_low} - lowest;
+        if (beyond > 40'(b))
+          fail($sformatf("V reads 0x%02h_%08h, expected 0x%02h_%08h to %0d beyond it",
+                         vtime_high[7:0], vtime_low, lowest[39:32], lowest[31:0], b));
+      end
+
+      OP_EXPECT_SERVED: begin
+        int missed;
+        missed = 0;
+        for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+          if (backlogged_at_reset[tunnel] && departed[tunnel] == 0) begin
+            if (missed < 8)
+              fail($sformatf("%s had a backlog at the core reset and has not departed since", tunnel_name(tunnel)));
+            missed++;
+          end
+        end
       end
 
       OP_DRAIN: drain(int'(a));

@@ -60,6 +60,8 @@ OP_EXPECT_INTERVALS = 0x29
 OP_RATE_START = 0x2A
 OP_EXPECT_RATE = 0x2B
 OP_WEIGHT_RACE = 0x2C
+OP_EXPECT_VTIME_WITHIN = 0x2D
+OP_EXPECT_SERVED = 0x2E
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -162,6 +164,8 @@ class Script:
     def credit_add(self, amount):
         if self.unlimited:
             raise ValueError("credit count is unknown after unlimited credit")
+        if amount < 0:
+            raise ValueError("credit cannot be taken back")
         self.op(OP_CREDIT, CREDIT_ADD, amount)
         self.shaper.add_credit(amount)
 
@@ -642,8 +646,19 @@ def commit_loop():
 
 # Credit is counted and given for one grant at a time, so that every
 # decision sees all four candidates and the order across banks is exact.
+# A held departure whose F lies 100 x HELD_WEIGHT byte times ahead is
+# released about 2,400 cycles after its transfer, and V is read twice
+# before that. A bound may lie up to one fine bucket before the F that it
+# stands for. After the later tunnel's last grant, V may move on at line
+# rate toward that grant's F until its drained requeue is filed and its
+# entry removed, at most 24 + 64 + 32 cycles, or about 5,000 byte times,
+# which HELD_PACE_SPAN rounds up.
 ORDER_ROUNDS = [(0, 1, 2, 3), (3, 2, 1, 0), (0, 3, 1, 2), (2, 1, 3, 0)]
 JUMP_ROUNDS = [(0, 2, 1, 3), (1, 3, 0, 2)]
+HELD_WEIGHT = 1000
+HELD_CHECK_WAIT = 800
+HELD_RELEASE_TIMEOUT = 3000
+HELD_PACE_SPAN = 8 * (1 << m.FINE_SHIFT)
 
 
 def selector_order(script):
@@ -704,31 +719,6 @@ def selector_order(script):
         script.expect_order(first)
         script.credit_clear()
 
-    # a held requeue bounds the jump: V stops at its F, a start tag
-    # before it is reached and one after it is not
-    script.case()
-    for bank in range(m.BANKS):
-        held = tunnel_of(bank, 0x30 + bank)
-        before = tunnel_of((bank + 1) % m.BANKS, 0x34 + bank)
-        after = tunnel_of((bank + 2) % m.BANKS, 0x38 + bank)
-        script.set_weight(held, 1000)
-        script.set_weight(before, 500)
-        script.set_weight(after, 1100)
-        script.op(OP_RECORD_VTIME)
-        script.hold(held)
-        script.frames(held, 1, 100)
-        script.frames(before, 2, 100)
-        script.frames(after, 2, 100)
-        script.settle(hold=50)
-        script.credit_add(1 - script.shaper.credit + 4 * 100)
-        script.settle(hold=200)
-        script.expect_count(after)
-        script.op(OP_EXPECT_VTIME_RECORDED, 100 * 1000)
-        script.release(held)
-        script.settle(hold=100)
-        script.expect_count(after)
-        script.credit_clear()
-
     # sixteen departures of every bank await their requeues, twice, with
     # tunnel numbers of high and of low index bits; a jump in each bank
     # then finds no entry left behind
@@ -760,13 +750,154 @@ def selector_order(script):
 # Back-pressure
 # ============================================================================
 
+# An eligible tunnel waits for credit while a shaping tunnel of another
+# bank starts far ahead. V must stay where it is, so that a tunnel
+# activated before the credit returns starts at that V and departs ahead
+# of the shaping one. The waiting tunnel's F lies beyond the shaping
+# tunnel's first F, so the shaping tunnel is granted first.
+WAIT_FAR_WEIGHT = 4096
+WAIT_BLOCKER_WEIGHT = 8000
+WAIT_CYCLES = 600
+
+
+def waiting_without_credit(script):
+    script.case()
+    for number in range(2):
+        far = tunnel_of(1 + number, 120 + number)
+        waiting = tunnel_of(0 + 2 * number, 124 + number)
+        newer = tunnel_of(3 - number, 128 + number)
+        first = len(script.qm.order)
+        script.set_weight(far, WAIT_FAR_WEIGHT)
+        script.set_weight(waiting, WAIT_BLOCKER_WEIGHT)
+        script.set_weight(newer, 1)
+        if script.shaper.credit > 0:
+            raise ValueError("credit is left before the case")
+        script.frames(waiting, 1, 1000)
+        script.frames(far, 2, 1000)
+        script.settle(hold=50)
+        script.credit_step()
+        script.settle(hold=50)
+        if script.qm.order[first:] != [far]:
+            raise ValueError("the far tunnel is not granted alone")
+        script.op(OP_RECORD_VTIME)
+        recorded = script.shaper.vtime
+        script.wait(WAIT_CYCLES)
+        script.op(OP_EXPECT_VTIME_RECORDED, 0)
+        script.op(OP_EXPECT_SPAN, far, 1000 * WAIT_FAR_WEIGHT)
+        script.frames(newer, 1, 100)
+        script.settle(hold=50)
+        script.op(OP_EXPECT_START_RECORDED, newer)
+        for hold in (50, 200):
+            script.credit_step()
+            script.settle(hold=hold)
+        script.expect_order(first)
+        script.op(OP_EXPECT_VTIME_RECORDED, script.shaper.vtime - recorded)
+        script.credit_for_backlog()
+        script.drain()
+        for tunnel in (far, waiting, newer):
+            script.expect_count(tunnel)
+
+
+# The same with the departure queue full. With dep_ready low, twelve
+# eligible tunnels whose F lies 200,000 byte times ahead fill the queue, and
+# the rest of them wait. How many fit is the design's, so V is read back
+# once the grants have stopped and compared with itself.
+FILL_TUNNELS = 12
+FILL_WEIGHT = 2000
+FILL_GRANT_WAIT = 300
+
+
+def waiting_with_full_queue(script):
+    script.case()
+    far = tunnel_of(1, 132)
+    waiting = tunnel_of(0, 132)
+    newer = tunnel_of(3, 132)
+    fill = [tunnel_of(bank, 136 + index) for bank in range(m.BANKS) for index in range(FILL_TUNNELS // m.BANKS)]
+    first = len(script.qm.order)
+    script.set_weight(far, WAIT_FAR_WEIGHT)
+    script.set_weight(waiting, WAIT_BLOCKER_WEIGHT)
+    script.set_weight(newer, 1)
+    for tunnel in fill:
+        script.set_weight(tunnel, FILL_WEIGHT)
+    if script.shaper.credit > 0:
+        raise ValueError("credit is left before the case")
+    script.frames(waiting, 1, 1000)
+    script.frames(far, 2, 1000)
+    script.settle(hold=50)
+    script.credit_step()
+    script.settle(hold=50)
+    if script.qm.order[first:] != [far]:
+        raise ValueError("the far tunnel is not granted alone")
+
+    script.dep_ready(2)
+    for tunnel in fill:
+        script.frames(tunnel, 1, 100)
+    script.settle(hold=50)
+    script.credit_for_backlog()
+    script.wait(FILL_GRANT_WAIT)
+    script.op(OP_RECORD_VTIME)
+    script.wait(WAIT_CYCLES)
+    script.op(OP_EXPECT_VTIME_RECORDED, 0)
+    script.frames(newer, 1, 100)
+    script.wait(100)
+    script.op(OP_EXPECT_START_RECORDED, newer)
+    script.read_value(m.REG_STATUS, 1, 0x3)
+    script.dep_ready(0)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in fill + [far, waiting, newer]:
+        script.expect_count(tunnel)
+
+
+def held_release():
+    script = Script("held_release", "A held departure bounds jumps until line rate has passed its F")
+    script.watchdog(250000)
+    script.latency(4, 24)
+    # a held departure bounds the jump until it is released: V stops at its
+    # F, a start tag before it is reached and one after it is not, and once
+    # line rate since the transfer has passed F, V moves on to the later one
+    # with the requeue still away
+    script.case()
+    for bank in range(m.BANKS):
+        held = tunnel_of(bank, 0x30 + bank)
+        before = tunnel_of((bank + 1) % m.BANKS, 0x34 + bank)
+        after = tunnel_of((bank + 2) % m.BANKS, 0x38 + bank)
+        script.set_weight(held, HELD_WEIGHT)
+        script.set_weight(before, 500)
+        script.set_weight(after, 1100)
+        script.op(OP_RECORD_VTIME)
+        recorded = script.shaper.vtime
+        script.hold(held)
+        script.frames(held, 1, 100)
+        script.frames(before, 2, 100)
+        script.frames(after, 2, 100)
+        script.settle(hold=50)
+        script.credit_add(1 - script.shaper.credit + 4 * 100)
+        settle_holding(script, 4, hold=200)
+        script.expect_count(after)
+        script.op(OP_EXPECT_VTIME_WITHIN, 100 * HELD_WEIGHT - BUCKET_BYTES, BUCKET_BYTES)
+        script.wait(HELD_CHECK_WAIT)
+        script.expect_count(after)
+        script.op(OP_EXPECT_VTIME_WITHIN, 100 * HELD_WEIGHT - BUCKET_BYTES, BUCKET_BYTES)
+        script.settle(hold=100, timeout=HELD_RELEASE_TIMEOUT)
+        script.expect_count(after)
+        script.op(OP_EXPECT_VTIME_WITHIN, script.shaper.vtime - recorded, HELD_PACE_SPAN)
+        script.release(held)
+        script.settle(hold=100)
+        script.credit_clear()
+
+    return script
+
+
 def backpressure():
     script = Script("backpressure", "Selector order, departure ready low, credit exhausted, full queues")
     script.watchdog(250000)
     script.latency(4, 24)
     selector_order(script)
+    waiting_without_credit(script)
+    waiting_with_full_queue(script)
 
-    # credit exhausted, counted from reset
+    # credit exhausted
     script.case()
     group = [tunnel_of(bank, 40 + index) for bank in range(m.BANKS) for index in range(3)]
     for tunnel in group:
@@ -1246,6 +1377,16 @@ def races(script):
 # DR-01 and DR-06: virtual time jumps and late finish tags
 # ============================================================================
 
+# The late tunnel's next F lies 2 x 100 x LATE_WEIGHT past its S, which
+# the long frame takes V beyond, and its held departure is released no
+# earlier than about 760 cycles after the transfer. The last tunnel of the
+# DR-01 case has F - S beyond RELEASE_SPAN, so V waits at its F for 3,146
+# cycles after the transfer.
+LATE_WEIGHT = 320
+LONG_FRAME = 65000
+LAST_WEIGHT = 2000
+
+
 def jumps():
     script = Script("jumps", "Jumps of V with requeues and activations under way, late finish tags")
     script.watchdog(250000)
@@ -1254,39 +1395,52 @@ def jumps():
         crossing(script, bank, boundary, number)
     script.latency(4, 24)
 
-    # candidate whose finish tag precedes V (DR-06), counted credit from reset
+    # candidate whose finish tag precedes V (DR-06), counted credit from reset.
+    # The late tunnel's requeue is held while a long frame of another bank
+    # takes V past the late tunnel's next F, and comes back well before line
+    # rate since its transfer passes its F, so it is filed at S = F.
     script.case()
+    script.op(OP_RECORD_VTIME)
+    recorded = script.shaper.vtime
     late = tunnel_of(0, 5)
     long_frame = tunnel_of(2, 5)
     fresh = tunnel_of(1, 5)
-    for tunnel in (late, long_frame, fresh):
-        script.set_weight(tunnel, 1)
+    script.set_weight(late, LATE_WEIGHT)
+    script.set_weight(long_frame, 1)
+    script.set_weight(fresh, 1)
+    first = len(script.qm.order)
     script.hold(late)
     script.frames(late, 2, 100)
-    script.frames(long_frame, 1, 1500)
+    script.frames(long_frame, 1, LONG_FRAME)
     script.settle(hold=100)
-    script.credit_add(1)
-    script.settle(hold=100)
-    script.expect_count(late)
-    script.credit_add(100)
-    script.settle(hold=100)
-    script.expect_count(long_frame)
+    script.credit_step()
+    settle_holding(script, 1, hold=50)
+    script.credit_step()
+    settle_holding(script, 1, hold=50)
     script.release(late)
+    script.settle(hold=100)
+    script.op(OP_EXPECT_VTIME_RECORDED, script.shaper.vtime - recorded)
+    script.op(OP_EXPECT_SPAN, late, 100 * LATE_WEIGHT)
+    script.op(OP_RECORD_VTIME)
     script.frames(fresh, 1, 100)
     script.settle(hold=100)
-    script.read_tunnel(late)
-    script.read_tunnel(fresh)
-    script.read(m.REG_VTIME_LO)
-    script.credit_add(1500)
-    script.settle(hold=100)
+    script.op(OP_EXPECT_START_RECORDED, fresh)
+    if not m.precedes(script.shaper.tunnels[late].finish, script.shaper.vtime):
+        raise ValueError("the late tunnel's F does not precede V")
+    for _ in range(2):
+        script.credit_step()
+        script.settle(hold=100)
+    script.expect_order(first)
     script.expect_count(late)
     script.expect_count(fresh)
-    script.credit_add(100)
-    script.drain()
+    script.credit_clear()
     script.read(m.REG_CREDIT)
 
     # a late requeue filed in the current bucket while V moves on
     late_filings(script)
+
+    # activations filed ahead of a stale shaping candidate
+    stale_races(script)
 
     # weights 2 and 1,000 in two banks, slow tunnel ahead in the shaping wheel (DR-01)
     script.case()
@@ -1317,15 +1471,16 @@ def jumps():
         arriving = tunnel_of(2 if number % 2 == 0 else 0, 40 + number)
         parked = tunnel_of(1, 60 + number)
         script.set_weight(parked, 1000)
-        script.set_weight(last, 10)
+        script.set_weight(last, LAST_WEIGHT)
         script.set_weight(arriving, 10)
 
-        # last held in flight with its F behind V, parked waiting far ahead
+        # last held in flight with its F ahead, so that V waits at that F
+        # until the release, with parked waiting far beyond it
         script.hold(last)
         script.frames(last, 1, 100)
         script.wait(4)
         script.frames(parked, 2, 1000)
-        script.settle(hold=100)
+        settle_holding(script, 2, hold=100)
         script.op(OP_RECORD_VTIME)
 
         script.hold(arriving)
@@ -1336,7 +1491,7 @@ def jumps():
         else:
             script.reactivate(last, distance, arriving, 100)
             script.release(last)
-        script.settle(hold=100)
+        settle_holding(script, 1, hold=100)
         script.op(OP_EXPECT_START_RECORDED, arriving)
         script.release(arriving)
         script.drain()
@@ -1344,6 +1499,76 @@ def jumps():
         script.expect_count(arriving)
     script.read_counters()
     return script
+
+
+# ============================================================================
+# Activations filed ahead of a stale shaping candidate
+# ============================================================================
+
+# A blocker waits eligible without credit, so that V cannot jump while the
+# candidate C and the tunnel T are set up in one bank. C is a shaping
+# candidate far ahead with a small weight, and T is idle with its stored F
+# between V and C's S and a large weight, so that C's F precedes T's. T is
+# activated at each distance in cycles before the credit for the blocker's
+# grant, after which nothing is eligible. V must then stop within one fine
+# bucket of T's S, and T departs before C. A jump to C's S would make both
+# eligible and grant C first.
+STALE_DISTANCES = range(0, 40, 3)
+STALE_LEAD = 100000
+STALE_FAR = 512000
+
+
+def stale_race(script, number, distance):
+    blocker = tunnel_of(0, 600 + number)
+    candidate = tunnel_of(2, 600 + number)
+    earlier = tunnel_of(2, 630 + number)
+    first = len(script.qm.order)
+    script.set_weight(blocker, 1000)
+    script.set_weight(candidate, STALE_FAR // 1000)
+    script.set_weight(earlier, STALE_LEAD // 1000)
+    script.frames(blocker, 1, 1000)
+    script.settle(hold=24)
+
+    # C granted once, its requeue filed far ahead with W = 1
+    script.hold(candidate)
+    script.frames(candidate, 2, 1000)
+    script.settle(hold=24)
+    script.credit_step()
+    settle_holding(script, 1, hold=24)
+    script.set_weight(candidate, 1)
+    script.release(candidate)
+    script.settle(hold=24)
+
+    # T granted once and drained, idle with F ahead of V
+    script.frames(earlier, 1, 1000)
+    script.settle(hold=24)
+    script.credit_step()
+    script.settle(hold=24)
+    script.set_weight(earlier, 1000)
+    script.op(OP_RECORD_VTIME)
+    recorded = script.shaper.vtime
+
+    script.frames(earlier, 1, 1000)
+    script.wait(distance)
+    script.credit_step()
+    script.settle(hold=150)
+    start = script.shaper.tunnels[earlier].start
+    if script.shaper.vtime != start or not m.precedes(start, script.shaper.tunnels[candidate].start):
+        raise ValueError("V does not stop at T's start tag")
+    if not m.precedes(script.shaper.tunnels[candidate].finish, script.shaper.tunnels[earlier].finish):
+        raise ValueError("C's F does not precede T's")
+    script.op(OP_EXPECT_VTIME_WITHIN, start - recorded, BUCKET_BYTES)
+    for _ in range(2):
+        script.credit_step()
+        script.settle(hold=40)
+    script.expect_order(first)
+    script.credit_clear()
+
+
+def stale_races(script):
+    script.case()
+    for number, distance in enumerate(STALE_DISTANCES):
+        stale_race(script, number, distance)
 
 
 # A requeue whose F precedes V is filed in the current bucket of the
@@ -1676,6 +1901,13 @@ def coarse_groups(script):
 # Resets
 # ============================================================================
 
+# Flags of a core reset: stray requeues after it, a VTIME read in its first
+# cycle, and credit returned by the egress after it
+RESET_STRAYS = 0x1
+RESET_READ_VTIME = 0x2
+RESET_CREDIT_RETURNED = 0x4
+
+
 def resets():
     script = Script("resets", "Each reset alone in traffic, both together, resets within transfers")
     script.watchdog(300000)
@@ -1733,6 +1965,24 @@ def resets():
     # long core reset with a transfer waiting
     script.case()
     script.op(OP_CORE_RESET_SWEEP, tunnel_of(1, 601), 1, 64)
+
+    # core reset alone in traffic on counted credit, with no further step
+    # of the script: the queue manager activates every backlogged tunnel
+    # again and the egress returns its unspent credit, so every frame
+    # departs and the count ends at 0
+    script.case()
+    served = [tunnel_of(bank, 40 + index) for bank in range(m.BANKS) for index in range(6)]
+    total = 0
+    for tunnel in served:
+        length = 64 + 16 * (tunnel >> 2 & 7)
+        script.op(OP_FRAMES, tunnel, 16, length)
+        total += 16 * length
+    script.op(OP_CREDIT, CREDIT_ADD, total)
+    script.wait(300)
+    script.op(OP_CORE_RESET, 8, RESET_CREDIT_RETURNED)
+    script.op(OP_DRAIN, 60000)
+    script.op(OP_EXPECT_SERVED)
+    script.read_value(m.REG_CREDIT, 0)
     return script
 
 
@@ -2053,7 +2303,60 @@ def departure_hold():
     script.drain()
     for tunnel in held + [shaped]:
         script.expect_count(tunnel)
+
+    full_queue_jumps(script)
     return script
+
+
+# Review case P4: with dep_ready low, shaping tunnels whose start tags lie
+# 250 byte times apart are each reached by a jump and granted in the same
+# decision until the departure queue is full. The next jump must then grant
+# nothing. Each F lies 4,000 past its S, beyond the start tags still
+# waiting, so the held departures do not bound these jumps. A blocker waits
+# eligible without credit while the start tags are stored, so that V stays
+# put, and is granted first once the credit comes.
+P4_TUNNELS = 16
+P4_HOLD = 3000
+
+
+def full_queue_jumps(script):
+    script.case()
+    blocker = tunnel_of(0, 760)
+    tunnels = [tunnel_of(k % m.BANKS, 770 + k // m.BANKS) for k in range(P4_TUNNELS)]
+    script.set_weight(blocker, 1000)
+    for k, tunnel in enumerate(tunnels):
+        script.set_weight(tunnel, PACED_LEAD + PACED_SPACING * k)
+    script.frames(blocker, 1, 100)
+    script.settle(hold=40)
+    for tunnel in tunnels:
+        script.frames(tunnel, 1, 1)
+    script.credit_add(P4_TUNNELS - script.shaper.credit)
+    script.settle(hold=40)
+    for tunnel in tunnels:
+        script.set_weight(tunnel, PACED_WEIGHT)
+        script.frames(tunnel, 2, PACED_LENGTH)
+    script.settle(hold=40)
+    for tunnel in tunnels:
+        if script.shaper.eligible(tunnel):
+            raise ValueError("tunnel %#x is eligible before the hold" % tunnel)
+
+    script.dep_ready(2)
+    for tunnel in tunnels + [blocker]:
+        script.qm.hold(tunnel)
+    script.credit_for_backlog()
+    script.qm.settle(limit=P4_TUNNELS + 1)
+    script.wait(P4_HOLD)
+    script.read_value(m.REG_STATUS, 1, 0x3)
+    for bank in range(m.BANKS):
+        script.read(m.REG_REQUEUE_TIMEOUT + bank)
+
+    script.dep_ready(0)
+    for tunnel in tunnels + [blocker]:
+        script.qm.release(tunnel)
+    script.drain()
+    for tunnel in tunnels + [blocker]:
+        script.expect_count(tunnel)
+    script.read(m.REG_DEPARTURES)
 
 
 # ============================================================================
@@ -2314,7 +2617,7 @@ def weight_races():
 
 
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
-          paced, round_trip, departure_hold, intake_expiry, lost_requeue, weight_races)
+          paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races)
 
 
 def main():
