@@ -325,18 +325,18 @@ departure interval of 2.530 cycles.
        85 cycles. Each tunnel is owed a frame every 96 cycles and gets one
        every 450 to 1,360.
      - high
-     - None yet. While a bank reloads after a grant, its published start
-       bound lies at or behind V, so any faster advance of V that is
-       bounded by the banks' start tags still waits for the reload, about
-       10 cycles, where one departure per 6 cycles is owed. A fix needs a
-       start bound that stays valid through the reload, eligibility of a
-       presented shaping candidate taken in the selector from shape_start
-       and V, and a guard that tells activations on their way from
-       requeues, which the outstanding table already bounds.
+     - Jumps no longer wait for a calm period: every bound stays valid as
+       it ages, a bank's shape_start stays valid through its reload, and
+       only an activation on its way makes a bank pending (specification,
+       sections 2.4 and 3.4). A jump can then follow a grant within a few
+       cycles.
      - Bench run r1_paced: the case itself, then paced tunnels of mixed
        weights in every bank, each tunnel's departures checked against
        1/W of line rate.
-     - open, fails at seed 1
+     - fixed in the specification
+       (section 2.4); the RTL
+       of 2dbcc57 still fails
+       r1_paced
    * - R2
      - V is 1,000,000 when tunnel T departs with F = 1,004,000, and its
        requeue is dropped with a foreign base. Fifteen other tunnels wait
@@ -402,24 +402,29 @@ expiry.
        trip and the other tunnels depart once every 12 cycles, a quarter of
        what they are owed.
      - high
-     - None yet. It shares its cause with R1: the outstanding table bounds
-       V by the F of a departure whose frame time at its own rate is
-       shorter than the round trip. A fix needs either an age after which
-       an entry stops bounding jumps, well under the expiry, or a
-       per-tunnel term in the configuration rule.
+     - A departure bounds jumps only until line rate since its transfer
+       has passed its F. It is then released, V moves on no faster than
+       line rate, and its requeue starts at the later of V and F
+       (specification, section 2.6).
      - Bench run e1_round_trip: tunnel A and 120 others at W = 128 whose
        frame time is four round trips, each share checked.
-     - open
+     - fixed in the specification
+       (section 2.6); the RTL
+       of 2dbcc57 still fails
+       e1_round_trip
    * - E2
      - The queue manager holds dep_ready low for 16,000 cycles, which the
        interface allows. An undelivered departure expires at its fifteenth
        scrub visit in an idle bank, V jumps past its F, and its requeue
        then starts at V, 3.86 M byte times behind where it belonged.
      - medium
-     - None yet. Aging should start when the departure is transferred at
-       the port, not at the grant.
+     - Only a released departure ages, and a departure is released no
+       earlier than its transfer at the port (specification, section 2.7).
      - Bench run e2_dep_hold: dep_ready held low for 17,000 cycles.
-     - open
+     - fixed in the specification
+       (section 2.7); the RTL
+       of 2dbcc57 still fails
+       e2_dep_hold
    * - E3
      - The specification did not say that the visit count stops at
        EXPIRY_VISITS. Read literally, it wraps after 16 visits and the
@@ -454,12 +459,14 @@ expiry.
        waiting in the intake is expired when the scrub's guaranteed slot
        comes first.
      - low
-     - None yet. The specification must say that an rq_done matching no
-       entry changes nothing, and the intake's requeue should come ahead
-       of an expiring visit.
+     - An rq_done that matches no entry changes nothing, and a visit that
+       would expire a departure waits while its requeue is in the intake
+       (specification, sections 2.6 and 2.7).
      - Bench run e6_intake_expiry (requeues before the earliest expiry, and a
        late requeue whose second rq_done meets no entry).
-     - open
+     - fixed in the specification
+       (section 2.7); passes on
+       the RTL of 2dbcc57
    * - E7
      - The specification gave a jump at most 32 cycles after the last
        grant or rq_done. An insert in the first cycle of a pass makes the
@@ -502,7 +509,10 @@ RTL was written.
        holds back its grant (section 2.4).
      - Bench run backpressure (credit exhausted with shaping tunnels
        waiting).
-     - fixed in the specification
+     - fixed in the specification;
+       its case passes on the
+       RTL of 2dbcc57, which
+       keeps the earlier rules
    * - P2
      - A tunnel filed ahead of a stale shaping candidate is bounded by
        nothing once the filing's pending flag falls, so V can pass its S by
@@ -511,7 +521,10 @@ RTL was written.
      - While the candidate is stale, shape_start is the start of the
        earliest bucket filed since its load (section 3.4).
      - Bench run jumps (activation ahead of a shaping candidate).
-     - fixed in the specification
+     - fixed in the specification;
+       its case passes on the
+       RTL of 2dbcc57, which
+       keeps the earlier rules
    * - P3
      - R1 at the 192-cycle round trip that the interface allows, or with
        all sixteen tunnels in one bank, cannot reach 1/W: each tunnel is
@@ -530,7 +543,10 @@ RTL was written.
      - The same-decision grant keeps every grant condition of section 5,
        and otherwise V moves to J with no grant (section 2.4).
      - Bench run e2_dep_hold.
-     - fixed in the specification
+     - fixed in the specification;
+       its case passes on the
+       RTL of 2dbcc57, which
+       keeps the earlier rules
    * - P5
      - A release waiting behind drain reads in the bank marks the tunnel's
        next departure, which then ages while the queue manager has not
@@ -570,4 +586,7 @@ RTL was written.
      - Both duties are stated (Lenzburg-SHP Shaper Interface, section
        7.2).
      - Bench run resets.
-     - fixed in the interface document
+     - fixed in the specification;
+       its case passes on the
+       RTL of 2dbcc57, which
+       keeps the earlier rules
