@@ -13,20 +13,21 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top (run r09, 480 x 437 px): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/shp_top_final.png)
+![Final layout of the top (run r10, 480 x 437 px): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/shp_top_final.png)
 
-**Status: not signed off.** In run r09 (`make signoff` from a clean
-checkout of commit 2f1d804) every level was routed to GDS with 0 router
-faults and taken through the whole sign-off command. The selector reads
-SIGNOFF PASS. The bank passes every check but one setup path, 4.3 ps short
-at an input port. The top passes its static drop, timing, routing and
-DRC, and fails on its partitions' scan_out ports (no clocked arc in the
-partitions' views), 31 pins up to 2.8 ps over the slew limit and two
-unbuffered scan_out ports. The open items stand in `signoff/pending`.
+**Status: signed off on the layout, not released.** In run r10
+(`make signoff` from a clean checkout of commit 1710840, with the top's
+sign-off run again at commit 5ef029d on the same layouts) the bank, the
+selector and the top each read SIGNOFF PASS, and the scan shift, four-state
+and flat timing checks pass. One own target is missed: the clock spread at
+the top's partition edges. The RTL still holds the earlier advance of
+virtual time, so paced tunnels do not get their 1/W share (review case R1
+and E1); the specification already gives the new rules, and their RTL is
+not finished. The open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
-The figures below come from run r09 at commit 2f1d804 (the sign-off
+The figures below come from run r10 at commit 1710840 (the sign-off
 command's own extraction, SS and FF corners, 5% OCV, 25 ps setup and 8 ps
 hold uncertainty), and from the bench at seed 1, except where a row names
 another source. Figures that touch the memories rest on their typical-only
@@ -34,26 +35,27 @@ timing and power views and are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns | bank -4.3 ps, selector +8.4 ps, top +44.7 ps; flat +26.8 ps | r09 sign-off, flat timing | open (bank) |
-| Hold at SS and FF | 8 ps uncertainty | bank +8.4 ps, selector +9.9 ps, top +5.4 ps; flat +5.0 ps (+14.9 ps across partition edges) | r09 sign-off, flat timing | met |
-| Register port clock | 200 MHz, asynchronous | timed at the top, register crossings bounded to one core period | r09 sign-off | met |
+| Core clock, setup at SS | 0.833 ns | bank +5.1 ps, selector +8.4 ps, top +37.3 ps; flat +25.6 ps | r10 sign-off, flat timing | met |
+| Hold at SS and FF | 8 ps uncertainty | bank +7.2 ps, selector +9.9 ps, top +4.6 ps; flat +7.0 ps (+18.1 ps across partition edges) | r10 sign-off, flat timing | met |
+| Register port clock | 200 MHz, asynchronous | timed at the top, register crossings bounded to one core period | r10 sign-off | met |
 | Throughput, banks spread | one departure per 3 cycles | 2.526 cycles | bench workload | met in simulation |
 | Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in every bank, spread 0 (table below) | bench commit_loop | met in simulation |
 | Single bank alone | one departure per 12 cycles | one per 10 cycles in every bank | bench commit_loop | met in simulation |
-| Paced tunnels | at least 1/W of the egress rate | a paced tunnel of W = 32 gets one frame every 850 to 900 cycles where one every 96 is owed | bench r1_paced | open (review case R1) |
-| Starting utilization | banks 62%, selector 68% | 61.5%, 68.3% | utilization_start target (r09) | met |
-| Outline | 1.3:1 east-west, top at most 132,000 um2 | 411.91 x 315.36 um (r07), bank 25,656 um2, selector 4,376 um2 | r09 sign-off goals | met |
-| Keep-out | 30 x 30 um, 35 um north of center, cells and M1 to M7 | no cell or M1 to M7 shape inside; the obstruction is kept in the final DEF | keepout targets (r08) | met |
-| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 1.81% VDD, 2.16% VSS (fed at 48 pads); bank 0.461%, 0.477%; selector 0.261%, 0.299% | r09 sign-off | met |
-| SLVT share | at most 25% of cells | bank 6.7%, selector 4.2%, top 2.9%, all 6.3% of placed cells | slvt_share target (r09) | met |
-| Size | about 290,000 placed cells, 48 macros | 269,373 placed cells (4 x 59,986 + 17,836 + 11,593), 48 macros | r09 sign-off | 7.1% under, reported |
-| Routing | no faults | 0 at every level | r09 sign-off | met |
-| DRC and LVS | no class of error beyond a stock block's | passed at every level | r09 sign-off | met |
-| Mutants | 26 of 30 and 14 of 20 | passed at every level that ran them | r09 sign-off | met |
+| Paced tunnels | at least 1/W of the egress rate | a paced tunnel of W = 32 departs 2 times in a window that owes 16 | bench r1_paced | open (review cases R1, E1) |
+| Starting utilization | banks 62%, selector 68% | 61.5%, 68.3% | utilization_start target (r10) | met |
+| Outline | 1.3:1 east-west, top at most 132,000 um2 | die 414.07 x 317.52 um, bank 25,656 um2, selector 4,376 um2 | r10 sign-off goals | met |
+| Keep-out | 30 x 30 um, 35 um north of center, cells and M1 to M7 | no cell or M1 to M7 shape inside; the obstruction is kept in the final DEF | keepout targets (r10) | met |
+| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 1.81% VDD, 2.16% VSS (fed at 48 pads); bank 0.461%, 0.477%; selector 0.261%, 0.299%; summed at most 2.64% | r10 sign-off, ir_drop target | met |
+| Clock spread at partition edges | at most 20.8 ps | 49.7 ps slow, 39.0 ps fast | boundary_skew target (r10) | open |
+| SLVT share | at most 25% of cells | bank 6.6%, selector 4.2%, top 3.4%, all 6.3% of placed cells | slvt_share target (r10) | met |
+| Size | about 290,000 placed cells, 48 macros | 269,906 placed cells (4 x 60,145 + 17,836 + 11,490), 48 macros | r10 sign-off | 6.9% under, reported |
+| Routing | no faults | 0 at every level | r10 sign-off | met |
+| DRC and LVS | no class of error beyond a stock block's | passed at every level | r10 sign-off | met |
+| Mutants | 26 of 30 and 14 of 20 | passed at every level | r10 sign-off | met |
 | Coverage | 90% of lines and branches | 99.24% lines, 98.05% branches | make coverage | met |
 
 The bank figures of the bench are listed below, bank by bank, from the
-commit_loop run at seed 1 (bench-figures, r09 sign-off record). The
+commit_loop run at seed 1 (bench-figures, r10 target checks). The
 single-bank interval is the run's departures per cycle for that bank.
 
 | Bank | Commit loop (cycles) | Single-bank departure interval (cycles) |
@@ -73,49 +75,41 @@ the count measured at 1,024.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the
-RTL of every unit at full size, the self-checking bench with its runs
-(every listed run passes at seeds 1 to 4), the review runs of the changed
-scheduling rules with R2 and R3 fixed, resets from random two-state starts,
-mutants and coverage, constraints for func and shift at every level,
-synthesis with equivalence to the RTL, equivalence of every final netlist
-with scan held off, the layout of every level to GDS with a repair stage
-on the routed database, the selector's whole sign-off, the supply grid of
-every level (static drop met at every level and summed), the keep-out
-obstruction through the final DEF, the port budgets, the hand-off views
-with a stand-alone SDC, the floorplan record and the integration notes.
+Closed: the RTL of every unit at full size with the self-checking bench
+(every listed run passes at seeds 1 to 4), review cases R2 and R3,
+resets from random two-state starts, mutants and coverage, constraints
+for func and shift at every level, synthesis with equivalence to the RTL,
+equivalence of every final netlist with scan held off, the layout of every
+level to GDS with a repair stage on the routed database, the whole
+sign-off of every level (r10), the supply grid of every level with the
+summed drop, the keep-out obstruction through the final DEF, the
+partitions' scan_out arcs in their views, the top's scan enable tree, the
+port budgets, the hand-off views with a stand-alone SDC, the floorplan
+record and the integration notes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The bank misses setup by 4.3 ps from ev_data[9] into its intake register.
-  The input budget counts from the reference register's late arrival, and
-  the capturing register is clocked 47 ps earlier. The layout tool times
-  the reference pin early, so its repair reads the path as met.
-- The top's scan_out ports read as unconstrained and as asynchronous
-  crossings, because the partitions' timing views are written with scan_en
-  held at 0 and lose the clk to scan_out arcs. 31 scan-enable pins of the
-  event queues are up to 2.8 ps over the 320 ps slew limit, and scan_out[50]
-  and scan_out[51] reach a partition pin with no buffer. The top's check
-  of the levels stays open while the bank fails.
-- Clock spread at the top's partition edges is 39.6 ps slow and 37.2 ps
-  fast (r09, 68.1 and 54.1 ps in r07) against 20.8 ps, and is not yet
-  mended.
-- The summed static drop was not judged by the target check in r09,
-  because the top's final DEF was exported again after its sign-off run.
-  The sign-off figures add up to at most 2.64% (VSS, top and bank) against
-  3%.
-- Review case R1: paced tunnels whose every departure needs a jump get a
-  fraction of 1/W (bench run r1_paced, listed). The second read of the new
-  rules found a high fault of the same cause (E1), an expiry counted from
-  the grant rather than the transfer (E2) and smaller faults, in
-  `doc/design_review.rst`.
-- Mutant survivors, listed by the sign-off runs (bank 12, 13, 17, 18, 91,
-  94; selector 15, 17, 99), have no killing test yet.
-
-On the r09 layouts the scan shift and four-state checks and flat timing
-pass, and the target checks pass 16 items and miss 2 (the clock spread at
-the partition edges, and the summed drop, which could not run). The
-hand-off views were not built from r09 in this session.
+- The paced advance of virtual time. The specification (sections 2.4 to
+  2.8) and the reference model give rules under which a tunnel limited by
+  its own round trip slows no other tunnel below 1/W (review cases R1, E1,
+  E2, E6), and a second read of them found faults P1 to P9, fixed in the
+  specification (`doc/design_review.rst`, section 6). The RTL of commit
+  2dbcc57 keeps the earlier rules, so the review runs r1_paced,
+  e1_round_trip, e2_dep_hold and held_release miss. Their RTL is not
+  finished: on a working copy the jump cadence gave 11 of the 16 frames
+  that r1_paced needs (12), and the selector's decision path missed by
+  38.5 ps in synthesis.
+- Clock spread at the top's partition edges: 49.7 ps slow and 39.0 ps fast
+  in r10 against 20.8 ps. Three attempts are recorded in
+  `runs/run10_closure.rst`, section 5; the third met it in a working run
+  only at one value of a view offset, and was not taken into the flow.
+- The bank's case bench finds V jumping past a tunnel in the shaping
+  coarse wheel in one run (`bank_jump_bound`), with its own model of the
+  selector; the cause is not analysed.
+- Mutant survivors without a killing test: bank 12, 13, 17, 18, 94, 96;
+  selector 15, 21, 99, 103; top 6, 7, 8, 94, 100, 103, 108 (run
+  `runs/run10_closure.rst`, section 6). Bank 96 is a real fault: a drain's
+  head read can be displaced in the cycle that grants it.
 
 ## RTL freeze
 
