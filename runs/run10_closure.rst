@@ -119,7 +119,9 @@ The summed drop check refused r09 because it compared sign-off's relative
 input paths with an absolute one, not because the DEF had changed. It now
 compares real paths, and final views, LEFs and GDS are written again only
 when their content changes. In r10 the sums are 2.27% on VDD and 2.64% on
-VSS with a bank, and 2.07% and 2.46% with the selector, against 3%.
+VSS with a bank, and 2.07% and 2.46% with the selector, against 3%. Given a
+copy of the top's final DEF with one line added, the check refused the
+pairing ("did not judge the current" DEF), as it must.
 
 5 Clock spread at the partition edges
 =====================================
@@ -175,5 +177,45 @@ to 2.3 ps later at FF than flat timing.
   bench of commit 5ef029d the selector's outstanding-table survivors 21
   and 103 appear, because the held-departure case that caught them moved
   into the review run held_release.
+- Survivors with no killing test, and what each changes, are listed
+  below. None is shown equivalent by a proof; the reasons given are
+  arguments from the specification and the RTL.
+
+  ==============  ================================================================
+  Survivor        Change, and why no test kills it yet
+  ==============  ================================================================
+  bank 12, 17     advance_known claim terms: they change only when a current
+                  bucket moves, and every bench gives identical departures
+  bank 13         a group number bit of the shaping coarse wheel: a walk of a
+                  tunnel through all 32 groups does not show it
+  bank 18         a carry of the fine distance that acts only when V crosses a
+                  2^35 boundary
+  bank 94         SF occupancy no longer raises pending; the specification
+                  (section 3.8) lists no such cause, so a jump may only come a
+                  few cycles earlier, to a bound that is still valid
+  bank 96         a drain's head read can be taken while the drained wheel's own
+                  head read is displaced in the same cycle: a real fault, which
+                  no bench reaches
+  selector 15     one bank's scrub wraps counted in its partner's counter: shows
+                  only when two paired banks scrub at different rates in one epoch
+  selector 21,    the outstanding table's scan: caught before by the
+  103             held-departure case now in the review run held_release
+  selector 99     the wrong source index of a pair in the jump search: needs two
+                  banks of a pair presenting shaping candidates at one jump
+  top 6           as bank 18, in bank 0
+  top 7           bank 3's intake busy flag: the event queue's activation flag
+                  covers the bank's delay unless an activation waits longer
+  top 8           rdata_load in any state on response_seen: a bank answers only a
+                  register event, once, and the core leaves its wait state only
+                  on that answer
+  top 94          a weight write on a tunnel being reloaded in bank 1 with a
+                  grant right after, not reached
+  top 100         a drain starting while a filing targets that wheel: a
+                  same-cycle race that no bench reaches
+  top 103         a filing commit waits while the candidate path writes any
+                  wheel's head: it changes only timing, by one cycle at most
+  top 108         drain_cool bit 1: not analysed
+  ==============  ================================================================
+
 - The lock check reads N/A in the clean clone, which has no reference lock
   beside it.

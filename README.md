@@ -134,10 +134,13 @@ four seeds, synthesis with the SLVT check, equivalence of every
 synthesized netlist, the layout flow of every level to GDS with its gate
 (which times the final layout with OpenSTA), equivalence of every final
 netlist with scan held off, the early constraint checks, the floorplan
-check and the own target checks on their bad inputs. A clean run of
-`.ci/run` took 1,817 s at commit 2308dc8, before the review runs, the
-random-start resets and the final-netlist equivalence (about 2 minutes
-together) were added.
+check and the own target checks on their bad inputs. The continuous
+integration service ran `.ci/run` from a clean checkout with an empty
+HOME on commit 4670a5e in 2,083 s; the extra benches added since then
+lengthen the mutant checks, and no clean run was timed on this machine
+after them. The top's mutant check takes about 38 minutes at two jobs, 80%
+of it in proofs, most of them for the survivors, so each survivor that a
+test kills shortens it by 4 to 6 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
