@@ -19,7 +19,10 @@ side, then the top. The top failed only on its pending row for the check
 of the levels, which no longer had anything to hold, so the row was
 removed (commit 5ef029d) and the top's whole sign-off was run again on the
 same layouts, with the benches of that commit, and the hand-off views were
-built from it.
+built from it. make signoff took 1 h 59 min on 11 cores, of which the top's
+sign-off took about 45 minutes. Its last step, the hand-off views, failed
+at the top only because the top's second sign-off run, started meanwhile,
+had emptied its folder; the views were built again after that run.
 
 2 Results
 =========
@@ -170,10 +173,12 @@ to 2.3 ps later at FF than flat timing.
   runs r1_paced, e1_round_trip, e2_dep_hold and held_release miss, as
   listed.
 - The mutant check passed at every level. Survivors of r10: bank 12, 13,
-  17, 18, 91, 94, 96, 101, 102 (91, 101 and 102 are killed by the bank's
-  case bench, added after commit 1710840); selector 15, 17, 99 (17 killed
-  by the selector's unit bench); top 6, 7, 8, 92, 94, 100, 101, 103, 108
-  (92 and 101 fail under the top's case bench when run alone). With the
+  17, 18, 91, 94, 96, 101, 102; selector 15, 17, 99; top 6, 7, 8, 92, 94,
+  100, 101, 103, 108. The mutant checks were run again at every level with
+  the case benches added after commit 1710840 as extra benches (bank
+  947 s, selector 422 s, top 1,816 s, two jobs each), and they killed bank
+  91, 101 and 102, selector 17 and top 92 and 101; the top's whole sign-off
+  run at commit 5ef029d carries them too. With the
   bench of commit 5ef029d the selector's outstanding-table survivors 21
   and 103 appear, because the held-departure case that caught them moved
   into the review run held_release.

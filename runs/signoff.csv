@@ -11,18 +11,18 @@ shp_bank,bench_departures_per_cycle_bank1,0.1
 shp_bank,bench_departures_per_cycle_bank2,0.1
 shp_bank,bench_departures_per_cycle_bank3,0.1
 shp_bank,bench_wide_departure_interval_cycles,3.478
-shp_bank,cell_area_um2,8963.99
+shp_bank,cell_area_um2,8974.27
 shp_bank,core_area_um2,25310.9
 shp_bank,die_area_um2,25656.1
 shp_bank,excepted_endpoints,0
 shp_bank,exceptions,4
-shp_bank,hold_slack_ns,0.008374
+shp_bank,hold_slack_ns,0.007157
 shp_bank,period_ns,0.833
-shp_bank,power_mw,133.043
-shp_bank,setup_slack_ns,-0.004295
+shp_bank,power_mw,133.045
+shp_bank,setup_slack_ns,0.005101
 shp_bank,synth_cells,49672
 shp_bank,timed_endpoints,42944
-shp_bank,wire_length_um,558417
+shp_bank,wire_length_um,558512
 shp_selector,bench_commit_loop_cycles,10
 shp_selector,bench_commit_loop_cycles_bank0,10
 shp_selector,bench_commit_loop_cycles_bank1,10
@@ -59,16 +59,16 @@ shp_top,bench_departures_per_cycle_bank1,0.1
 shp_top,bench_departures_per_cycle_bank2,0.1
 shp_top,bench_departures_per_cycle_bank3,0.1
 shp_top,bench_wide_departure_interval_cycles,3.478
-shp_top,cell_area_um2,1895.76
+shp_top,cell_area_um2,1894.57
 shp_top,core_area_um2,130687
 shp_top,die_area_um2,131476
 shp_top,excepted_endpoints,1354
-shp_top,exceptions,20
-shp_top,hold_slack_ns,0.005436
+shp_top,exceptions,21
+shp_top,hold_slack_ns,0.004633
 shp_top,max_delays_ns,15.833
 shp_top,period_ns,0.833
-shp_top,power_mw,538.492
-shp_top,setup_slack_ns,0.044677
-shp_top,synth_cells,8582
-shp_top,timed_endpoints,13181
-shp_top,wire_length_um,149740
+shp_top,power_mw,538.507
+shp_top,setup_slack_ns,0.037272
+shp_top,synth_cells,8669
+shp_top,timed_endpoints,13235
+shp_top,wire_length_um,150227
