@@ -22,7 +22,11 @@ same layouts, with the benches of that commit, and the hand-off views were
 built from it. make signoff took 1 h 59 min on 11 cores, of which the top's
 sign-off took about 45 minutes. Its last step, the hand-off views, failed
 at the top only because the top's second sign-off run, started meanwhile,
-had emptied its folder; the views were built again after that run.
+had emptied its folder. The views were built again after that run (make
+views, 19 minutes): GDS, LEF, Liberty at three corners, netlist, SPEF and
+the stand-alone SDC by mode for every level, and at every level each worst
+slack of the views' timing lay within 2.5 ps of sign-off's. The top's final
+DEF kept the digest that sign-off judged.
 
 2 Results
 =========

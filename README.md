@@ -19,7 +19,9 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 (`make signoff` from a clean checkout of commit 1710840, with the top's
 sign-off run again at commit 5ef029d on the same layouts) the bank, the
 selector and the top each read SIGNOFF PASS, and the scan shift, four-state
-and flat timing checks pass. One own target is missed: the clock spread at
+and flat timing checks pass. The hand-off views were built from that run,
+and their timing agrees with sign-off's within 2.5 ps at every level. One
+own target is missed: the clock spread at
 the top's partition edges. The RTL still holds the earlier advance of
 virtual time, so paced tunnels do not get their 1/W share (review case R1
 and E1); the specification already gives the new rules, and their RTL is
