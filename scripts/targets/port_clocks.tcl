@@ -158,5 +158,24 @@ foreach {kind cells} $groups {
 foreach pin $block_clocks {
   puts $out [arrival_line block_clock $pin]
 }
+
+# Each clock port's first loads carry the port driver that the SDC models.
+# A partition's registers count from its clock pin at the top, where the
+# top's own driver and wires already stand, so the boundary spread takes
+# this arrival off them.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set late {}
+    set early {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $source]] {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    if {[llength $late] > 0} {
+      puts $out [format "clock_port\t%s\t%s\t%s\t%s" [get_full_name $source] [get_name $clock] \
+                   [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early]]
+    }
+  }
+}
 close $out
 puts "port_clocks: $count register clock pins, [llength $block_clocks] partition clock pins"

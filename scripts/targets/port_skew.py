@@ -33,7 +33,7 @@ class ArrivalError(Exception):
 
 def read_arrivals(path):
     """Late and early arrival in ps at each clock pin, by kind (port,
-    partition:INSTANCE:MASTER or block_clock) and clock. The time unit
+    partition:INSTANCE:MASTER, block_clock or clock_port) and clock. The time unit
     follows from the core clock's period."""
     if not os.path.isfile(path):
         log = os.path.splitext(path)[0] + ".log"
@@ -54,7 +54,7 @@ def read_arrivals(path):
             if fields[0] == "period" and len(fields) == 3:
                 periods[fields[1]] = float(fields[2])
                 continue
-            if len(fields) != 5 or not (fields[0] in ("port", "block_clock") or fields[0].startswith("partition:")):
+            if len(fields) != 5 or not (fields[0] in ("port", "block_clock", "clock_port") or fields[0].startswith("partition:")):
                 raise ArrivalError("%s:%d unparsed: %s" % (path, number, line[:80]))
             kind, pin, clocks, late, early = fields
             if not clocks or "," in clocks:
@@ -86,7 +86,10 @@ def core_pins(arrivals, kind, path):
 def boundary(top, partitions):
     """Registers at both ends of every path that crosses a partition edge,
     in the chip's time: the top's registers that face a partition, and each
-    partition copy's port registers moved by the arrival at its clock pin."""
+    partition copy's port registers moved by the arrival at its clock pin.
+    A partition's own run drives its clock port through the SDC's driver,
+    which the top's arrival at the pin already holds, so the arrival at
+    that port's first loads is taken off its registers."""
     pins = {}
     for kind, clocks in top.items():
         if kind.startswith("partition:"):
@@ -106,8 +109,9 @@ def boundary(top, partitions):
         if len(clock) != 1:
             raise ArrivalError("instance %s has %d clock pins on %s" % (instance, len(clock), CORE_CLOCK))
         late, early = clock[0]
-        for pin, (inner_late, inner_early) in partitions[master].items():
-            pins["%s/%s" % (instance, pin)] = (late + inner_late, early + inner_early)
+        inner, driver_late, driver_early = partitions[master]
+        for pin, (inner_late, inner_early) in inner.items():
+            pins["%s/%s" % (instance, pin)] = (late + inner_late - driver_late, early + inner_early - driver_early)
     return pins, sorted(copies)
 
 
@@ -130,7 +134,12 @@ def main():
         for spec in args.partition:
             key, _, path = spec.partition("=")
             master, _, corner = key.partition(":")
-            partitions.setdefault(corner, {})[master] = core_pins(read_arrivals(path), "port", path)
+            arrivals = read_arrivals(path)
+            drivers = list(arrivals.get("clock_port", {}).get(CORE_CLOCK, {}).values())
+            if len(drivers) != 1:
+                raise ArrivalError("%s gives %d clock ports of %s, so its port driver cannot be taken off"
+                                   % (path, len(drivers), CORE_CLOCK))
+            partitions.setdefault(corner, {})[master] = (core_pins(arrivals, "port", path),) + drivers[0]
 
         # Own ports of the level
         parts = []

@@ -69,9 +69,9 @@ def expect_miss(found, errors):
     for item in found:
         print("  %-6s %-18s %-13s %s" % (item["status"], item["target"], item["level"], item["measured"]))
     judged = sum(1 for item in found if caught(item))
-    missing = errors - {(item["target"], item["level"]) for item in found}
+    missing = errors - {(item["target"], item["level"]) for item in found if item["status"] == "error"}
     for target, level in sorted(missing):
-        print("  absent %-18s %-13s no row was written" % (target, level))
+        print("  absent %-18s %-13s no row refused its input" % (target, level))
     print("target cases: %d faults caught, %d not caught" % (judged, len(wrong) + len(missing)))
     return 1 if wrong or missing or not judged else 0
 

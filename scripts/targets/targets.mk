@@ -211,8 +211,12 @@ targets-cases:
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
 	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank.tsv \
 	  --out $(TARGETS_CASE_DIR)/boundary.json
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
+	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank_nodriver.tsv \
+	  --out $(TARGETS_CASE_DIR)/boundary_nodriver.json
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/summary.py --expect-miss --out $(TARGETS_CASE_DIR)/cases.txt \
-	  --expect-error utilization_start:shp_bank --expect-error floorplan_stale:shp_bank \
+	  --expect-error utilization_start:shp_bank --expect-error floorplan_stale:shp_bank --expect-error port_skew:shp_top \
 	  --exit-row $(call targets_exit,floorplan_stale,shp_bank,$(TARGETS_CASE_DIR)/floorplan_stale) \
 	  $(TARGETS_CASE_DIR)/top.json $(TARGETS_CASE_DIR)/partition.json $(TARGETS_CASE_DIR)/stale.json \
-	  $(TARGETS_CASE_DIR)/ir.json $(TARGETS_CASE_DIR)/skew.json $(TARGETS_CASE_DIR)/boundary.json
+	  $(TARGETS_CASE_DIR)/ir.json $(TARGETS_CASE_DIR)/skew.json $(TARGETS_CASE_DIR)/boundary.json \
+	  $(TARGETS_CASE_DIR)/boundary_nodriver.json

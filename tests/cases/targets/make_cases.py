@@ -178,9 +178,12 @@ def skew_case():
 
 def boundary_case():
     """Arrivals in ps as the timing script writes them. The top clocks its
-    registers at 640 ps and the bank's clock pin at 220 ps, and the bank's
-    own port registers lie 230 ps behind its pin, so the two ends of a path
-    across the edge stand 190 ps apart."""
+    registers at 640 ps and the bank's clock pin at 220 ps. The bank's own
+    run drives its clock port through a modelled driver that reaches the
+    first loads at 10 ps, and its port registers at 230 ps, so they stand
+    220 ps behind the pin in the chip and the two ends of a path across the
+    edge 200 ps apart. A bank run that gives no clock port arrival cannot
+    be put on the top's time and must be refused."""
     top = ["# %s" % NOTE, "period\tclk\t833.0",
            "port\tact_in_reg/CLK\tclk\t635.0\t600.0",
            "partition:u_bank0:shp_bank\tevent_reg/CLK\tclk\t640.0\t605.0",
@@ -190,7 +193,8 @@ def boundary_case():
             "port\tintake_reg/CLK\tclk\t230.0\t215.0",
             "port\tresponse_reg/CLK\tclk\t235.0\t220.0"]
     write("boundary_top.tsv", "\n".join(top) + "\n")
-    write("boundary_bank.tsv", "\n".join(bank) + "\n")
+    write("boundary_bank.tsv", "\n".join(bank + ["clock_port\tclk\tclk\t10.0\t8.0"]) + "\n")
+    write("boundary_bank_nodriver.tsv", "\n".join(bank) + "\n")
 
 
 if __name__ == "__main__":
