@@ -167,9 +167,12 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set late {}
     set early {}
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $source]] {
-      lappend late [get_property $pin arrival_max_rise]
-      lappend early [get_property $pin arrival_min_rise]
+    set name [get_full_name $source]
+    foreach pin [get_fanout -from $source -pin_levels 1 -flat] {
+      if {[get_full_name $pin] ne $name} {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+      }
     }
     if {[llength $late] > 0} {
       puts $out [format "clock_port\t%s\t%s\t%s\t%s" [get_full_name $source] [get_name $clock] \
