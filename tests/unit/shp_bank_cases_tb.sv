@@ -245,6 +245,14 @@ module shp_bank_cases_tb;
   bit                 vtime_move;
   logic [39:0]        vtime_target;
 
+  // Departures of the other banks, which move V every other_period cycles
+  int                 other_period;
+  int unsigned        other_state;
+
+  // Tunnels whose F lies beyond the fine span, checked at coarse resolution
+  bit                 coarse_check;
+  bit                 coarse_member [1024];
+
   task automatic record_grant(input int tunnel, input logic [39:0] finish, input int length, input logic [39:0] now_vt);
     grant_count++;
     grant_cycles.push_back(cycle);
@@ -268,6 +276,16 @@ module shp_bank_cases_tb;
           if (order_misses < 10) begin
             $display("ORDER cycle %0d: tunnel %0d (F %0h) granted before tunnel %0d (F %0h)", cycle, tunnel, finish, y, expect_finish[y]);
           end
+        end
+      end
+    end
+    // A tunnel whose F is more than two coarse buckets after that of an
+    // eligible coarse tunnel must not go first
+    if (coarse_check) begin
+      for (int y = 0; y < 1024; y++) begin
+        if (coarse_member[y] && y != tunnel && qm_state[y] == QM_ACTIVE && expect_known[y] && filed_seen[y]
+            && !precedes(now_vt, expect_start[y]) && precedes(expect_finish[y] + 40'h20_0000, finish)) begin
+          fail($sformatf("tunnel %0d (F %0h) granted before coarse tunnel %0d (F %0h) at V %0h", tunnel, finish, y, expect_finish[y], now_vt));
         end
       end
     end
@@ -352,6 +370,10 @@ module shp_bank_cases_tb;
         granted_seq   <= s2_seq;
         record_grant(int'(s2_tunnel), s2_finish, int'(s2_length), next_vt);
         next_vt = next_vt + 40'(s2_length);
+      end
+      if (other_period != 0 && cycle % other_period == 0) begin
+        other_state = other_state * 1103515245 + 12345;
+        next_vt     = next_vt + 40'(64 + (other_state >>> 8) % 1400);
       end
       if (vtime_move && hold_grants) begin
         next_vt    = vtime_target;
@@ -1068,6 +1090,71 @@ module shp_bank_cases_tb;
     $display("INFO coarse_groups: V %0h", vtime);
   endtask
 
+
+  // Drains of SF, SC and DC while the other banks move V. They depart once
+  // every period cycles, so the phase of the drains against this bank's
+  // grants and filings changes from one period to the next.
+  task automatic test_drain_wheels(input int period);
+    int fine [4]   = '{600, 601, 602, 603};
+    int coarse [4] = '{610, 611, 612, 613};
+    int shaped [4] = '{620, 621, 622, 623};
+    int far [2]    = '{630, 631};
+    int departed [1024];
+    foreach (fine[i]) begin
+      register_write(fine[i], 0, 32'd8);
+      register_write(coarse[i], 0, 32'(3600 + 100 * i));
+      register_write(shaped[i], 0, 32'(300 + 50 * i));
+      coarse_member[coarse[i]] = 1'b1;
+    end
+    foreach (far[i]) begin
+      register_write(far[i], 0, 32'(6000 + 1000 * i));
+    end
+    for (int t = 600; t < 640; t++) begin
+      departed[t] = int'(departures[t]);
+    end
+
+    other_state  = period;
+    other_period = period;
+    coarse_check = 1'b1;
+    foreach (fine[i]) begin
+      add_frames(fine[i], 300, 1500);
+    end
+    foreach (coarse[i]) begin
+      add_frames(coarse[i], 12, 300 + 7 * i);
+    end
+    foreach (shaped[i]) begin
+      add_frames(shaped[i], 12, 1000 + 11 * i);
+    end
+    foreach (far[i]) begin
+      add_frames(far[i], 4, 1200);
+    end
+    wait_drained(200000, "drain_wheels");
+    other_period = 0;
+    coarse_check = 1'b0;
+
+    // Every frame departs once
+    foreach (fine[i]) begin
+      if (departures[fine[i]] - departed[fine[i]] != 300) begin
+        fail($sformatf("drain_wheels: tunnel %0d departed %0d times, expected 300", fine[i], departures[fine[i]] - departed[fine[i]]));
+      end
+    end
+    foreach (coarse[i]) begin
+      coarse_member[coarse[i]] = 1'b0;
+      if (departures[coarse[i]] - departed[coarse[i]] != 12) begin
+        fail($sformatf("drain_wheels: tunnel %0d departed %0d times, expected 12", coarse[i], departures[coarse[i]] - departed[coarse[i]]));
+      end
+      if (departures[shaped[i]] - departed[shaped[i]] != 12) begin
+        fail($sformatf("drain_wheels: tunnel %0d departed %0d times, expected 12", shaped[i], departures[shaped[i]] - departed[shaped[i]]));
+      end
+    end
+    foreach (far[i]) begin
+      if (departures[far[i]] - departed[far[i]] != 4) begin
+        fail($sformatf("drain_wheels: tunnel %0d departed %0d times, expected 4", far[i], departures[far[i]] - departed[far[i]]));
+      end
+    end
+    $display("INFO drain_wheels: other banks every %0d cycles, V %0h", period, vtime);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1090,6 +1177,8 @@ module shp_bank_cases_tb;
     hold_grants    = 1'b0;
     check_order    = 1'b1;
     vtime_move     = 1'b0;
+    other_period   = 0;
+    coarse_check   = 1'b0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "directed";
     end
@@ -1120,6 +1209,11 @@ module shp_bank_cases_tb;
         test_eligible_edge();
         test_scrub_order();
         test_coarse_groups();
+      end
+      "drains": begin
+        for (int period = 4; period <= 11; period++) begin
+          test_drain_wheels(period);
+        end
       end
       "shaping": begin
         test_shaping_mix(seed);
