@@ -229,24 +229,29 @@ M7       not used                                signals, clock
 M8, M9   not used                                power, M9 power pins
 =======  ======================================  ==========================
 
-9 Not signed off
-================
+9 Release 1.0: deviations and open items
+========================================
 
-The block is not signed off. The items below are open in run r09, each
-with its figure in the repository's list of open items and its state in
-the README.
+Release 1.0 signs off at every level, but its RTL does not yet meet every
+rule of the Lenzburg-SHP Shaper Specification. The deviations are listed
+in that specification's section 12, with the conditions under which each
+shows and the bench run that measures it:
 
-- The bank misses setup by 4.3 ps on one input path (ev_data[9] into the
-  intake register), whose capturing register is clocked 47 ps ahead of the
-  reference register that its budget counts from.
-- The top's own sign-off fails on the partitions' scan_out pins, which
-  carry no clocked arc in their timing views and so read as unconstrained
-  and asynchronous, on 31 scan-enable pins up to 2.8 ps over the 320 ps
-  slew limit, and on two scan_out ports without a buffer.
-- The clock spread across partition edges is 39.6 ps at the slow corner
-  and 37.2 ps at the fast one, against 20.8 ps.
-- Paced tunnels whose every departure needs a jump of V get a fraction of
-  1/W of the egress rate (design review cases R1 and E1).
+- R1, paced tunnels (bench run r1_paced)
+- E1, a long round trip (e1_round_trip)
+- E2, departures held at the port (e2_dep_hold)
+- the held departure's release (held_release)
+- E6, a requeue in the intake against an expiring visit (e6_intake_expiry
+  passes; the race is not reachable from the ports)
+- the bank's drain head read in its granting cycle: examined, and not a
+  deviation (the state that the surviving mutant 96 needs is not reached)
+- a jump of V past a tunnel in the shaping coarse wheel
+  (bank_jump_bound)
+
+Other open items:
+
+- The clock spread across partition edges is 44.2 ps at the slow corner
+  and 36.0 ps at the fast one on the layouts of run r10, against 20.8 ps.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract.

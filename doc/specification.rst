@@ -1650,3 +1650,125 @@ top-level port prefixes         act\_, rq\_, dep\_, egr\_, reg\_, scan\_
 testbench figures               departure_interval_cycles, commit_loop_cycles,
                                 commit_loop_spread_cycles
 ==============================  ==================================================
+
+
+12 Deviations of release 1.0
+============================
+
+Release 1.0 is built from the RTL of commit 2dbcc57, which was written to
+this specification before the paced advance of V (sections 2.4 to 2.8)
+and the fixes of the Lenzburg-SHP Design Review, sections 5 and 6, were given. Its
+scheduler advances V by the rule that it replaced: a jump waits for a
+whole clean pass of the outstanding table and then 12 calm cycles, and
+every outstanding departure bounds jumps with its F until its requeue
+comes back. The rows below are the places where release 1.0 departs from
+this specification, each with the bench run that shows it and that run's
+figure at seed 1. A run that release 1.0 fails is listed as a miss of the
+release. Two rows show no failing run: the E6 race can't be set up from
+the ports, and the drain's head read was examined for a fault that an
+earlier record named and found to meet its rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 24 22 20
+
+   * - Rule
+     - Specification
+     - Release 1.0
+     - Shows when
+     - Bench run and figure
+   * - R1, paced tunnels
+     - Every bound of a jump stays valid as it ages, so a jump may follow
+       a grant within a few cycles and a paced tunnel departs at 1/W of
+       line rate (section 2.4).
+     - A jump waits for a clean pass of the outstanding table and 12 calm
+       cycles, and each returning requeue starts the wait again, so jumps
+       come every 28 to 85 cycles.
+     - Tunnels whose start tags lie ahead of V after each grant, so that
+       each departure needs a jump, and whose rates add up to less than
+       line rate.
+     - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
+       window, where 12 are needed (16 owed less a tolerance of 4).
+   * - E1, long round trip
+     - A departure bounds jumps only until line rate since its transfer
+       has passed its F; it is then released and V moves on no faster than
+       line rate (section 2.6).
+     - An outstanding departure bounds every jump with its F until its
+       requeue comes back, however long the round trip.
+     - A tunnel whose round trip to the queue manager exceeds its frame
+       time, while the other tunnels need jumps.
+     - e1_round_trip: tunnel 0xb18 departs 3 times in its 12,293-cycle
+       rate window, where 13 are needed (16 owed less 3).
+   * - E2, departures held at the port
+     - Only a released departure ages, and a departure is released no
+       earlier than its transfer at the port (section 2.7).
+     - A departure ages from its grant at each scrub visit and expires at
+       the fifteenth, at most 15,360 cycles after its grant in an idle
+       bank, even while the queue manager holds dep_ready low; V then
+       jumps past its F and REQUEUE_TIMEOUT counts it.
+     - dep_ready held low for more than about 15,000 cycles with granted
+       departures waiting in the departure queue.
+     - e2_dep_hold: 17,000 cycles into the hold V reads 50,000 where the
+       held F of 4,001 is expected, and REQUEUE_TIMEOUT reads 2, 2, 1 and
+       1 in the four banks.
+   * - Held departure's release
+     - A held departure stops bounding jumps once line rate since its
+       transfer has passed its F, or after RELEASE_SPAN (section 2.6).
+     - V stays at the held F until the requeue comes back.
+     - A requeue that takes longer than the time that line rate needs to
+       carry V from the departure's V to its F, while another tunnel
+       waits for a jump.
+     - held_release: 3,000 cycles after the transfer 4 departures have
+       left where 5 are due (cycle 4,868).
+   * - E6, requeue in the intake against an expiring visit
+     - A scrub visit that would expire a departure waits while that
+       tunnel's requeue is in the bank's intake (section 2.7).
+     - The visit expires the departure when the scrub's guaranteed slot
+       comes before the intake's head: REQUEUE_TIMEOUT counts it, its
+       rq_done lets V pass its F, and the requeue behind it starts at the
+       later of V and the stored F.
+     - A requeue that reaches the intake in the cycles of the departure's
+       fifteenth scrub visit, at least 15,360 cycles after its grant.
+     - e6_intake_expiry passes (requeues 450 cycles or more before the
+       earliest expiry, and a late requeue whose second rq_done meets no
+       entry). The race itself can't be set up from the ports, so no run
+       shows it.
+   * - Jump bound of a shaping candidate
+     - shape_start is never later than the S of any tunnel in the shaping
+       calendar (section 3.4), so that a tunnel becomes eligible at most
+       one fine bucket late (section 2.3).
+     - While the bank presents a shaping fine candidate, shape_start
+       carries that candidate's S without a compare with the first
+       occupied bucket of the shaping coarse wheel, and pending stays low,
+       so V can jump past a tunnel that waits in that wheel. The overshoot
+       is below one fine span (2^20 byte times). The passed tunnel keeps
+       its share, since its next S is its stored F, but frames whose S
+       lies in the overshoot become eligible at once and may depart ahead
+       of it.
+     - A tunnel is filed in the shaping coarse wheel beyond the fine span,
+       V stays in the coarse bucket before it, and a later tunnel is
+       filed in the shaping fine wheel with S in the first tunnel's coarse
+       bucket or later and becomes the candidate.
+     - Bank case bench, +test=directed +seed=1 +jump_bound: at cycle 522
+       V jumps to 0x148000, past tunnel 74's S of 0x108000 (262,144 byte
+       times), and tunnel 74 departs 28 cycles after the jump. The same
+       case gives the one order miss of +test=shaping +seed=1 (cycle
+       17,011), which the run counts but does not fail on.
+   * - Drain head read in its granting cycle
+     - Each wheel's head read port serves the candidate path, then the
+       filing's classify step, then the drain, and a drain's read is
+       taken only on the drained wheel (section 3.5).
+     - No deviation. The RTL grants the drain's head read only when the
+       drained wheel's own port is free. The sign-off mutant 96, which
+       grants it whenever the port of the scheduling fine wheel is free,
+       survives because the state in which the two differ (the drained
+       wheel's port taken in the drain's first head cycle) is kept out by
+       the drain's start guard and the bucket claims (section 3.8). This
+       rests on that argument and on simulation monitors, not on a proof.
+     - Not reached: monitors counted no drain start with the drained
+       wheel's port taken, over about 128,000 drain starts in unit runs
+       and 7,581 in the top bench's runs.
+     - Bank case bench, +test=drains: drains of the shaping fine, shaping
+       coarse and scheduling coarse wheels while V moves, passes; it fails
+       on a bank whose scheduling coarse drain is removed. Mutant 96
+       survives it.

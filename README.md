@@ -106,12 +106,17 @@ Open, each with its figure in `signoff/pending`:
   `runs/run10_closure.rst`, section 5; the third met it in a working run
   only at one value of a view offset, and was not taken into the flow.
 - The bank's case bench finds V jumping past a tunnel in the shaping
-  coarse wheel in one run (`bank_jump_bound`), with its own model of the
-  selector; the cause is not analysed.
+  coarse wheel (`bank_jump_bound`): the bank presents a shaping fine
+  candidate's start tag as its jump bound without comparing it with the
+  shaping coarse wheel's first bucket. This is a deviation of the RTL
+  (specification, section 12); the run also flags 24 jumps that pass a
+  start tag inside the target's own fine bucket, which the specification
+  allows and the check does not.
 - Mutant survivors without a killing test: bank 12, 13, 17, 18, 94, 96;
   selector 15, 21, 99, 103; top 6, 7, 8, 94, 100, 103, 108 (run
-  `runs/run10_closure.rst`, section 6). Bank 96 is a real fault: a drain's
-  head read can be displaced in the cycle that grants it.
+  `runs/run10_closure.rst`, section 6). Bank 96 is not a fault of the
+  design, as that record said: the state in which it differs is not
+  reached (argument and simulation monitors, no proof).
 
 ## RTL freeze
 
