@@ -52,4 +52,7 @@ r09    shp_top       sign-off    +44.7     0.0        +5.4    n/a       0      4
 r10    shp_bank      sign-off    +5.1      n/a        +7.2    n/a       0      167.40 x 151.20    run10_closure
 r10    shp_selector  sign-off    +8.4      0.0        +9.9    n/a       0      72.36 x 60.48      run10_closure
 r10    shp_top       sign-off    +37.3     0.0        +4.6    n/a       0      411.91 x 315.36    run10_closure
+r11    shp_bank      sign-off    +5.1      n/a        +7.2    n/a       0      167.40 x 151.20    run11_release
+r11    shp_selector  sign-off    +8.4      0.0        +9.9    n/a       0      72.36 x 60.48      run11_release
+r11    shp_top       sign-off    +37.3     0.0        +4.6    n/a       0      411.91 x 315.36    run11_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================
