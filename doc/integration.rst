@@ -16,7 +16,9 @@ uses four instances of it. The function is given in the Lenzburg-SHP
 Shaper Specification and the ports in the Lenzburg-SHP Shaper Interface.
 The block is 414.072 x 317.52 um in run r10. Figures below that come
 from a layout name their run; run r07 is the layout that commit c4d2fe8
-builds, and run r10 the one that commit 1710840 builds.
+builds, and run r10 the one that commit 1710840 builds. Run r11 is the
+sign-off run of release 1.0 (commit 6041680); it rebuilt the final DEFs of
+r10 byte for byte, so figures of r10's layout hold for release 1.0.
 
 2 Ports
 =======
@@ -63,7 +65,7 @@ reg_clk  north    5.0 ns (200 MHz)       10 ns     register port front end
 
 The clock enters at the south end of the spine and runs north to the
 partitions and the top's flops. The mean arrival at the top's own
-registers in run r07 is 360 ps at the slow corner, and the trees, their
+registers in run r11 is 397 ps at the slow corner, and the trees, their
 insertion delay and their spread are given in the Lenzburg-SHP Shaper
 Specification, section 10.7.
 
@@ -116,21 +118,22 @@ M9, and its VDD and VSS pins are its vertical M9 straps, 2.0 um wide,
 each net every 6.25 um (66 pins of each net in run r10). The feed that
 the grid is designed and analysed for, and the share of the 3% static
 drop between the levels, are given in the Lenzburg-SHP Shaper
-Specification, section 10.6. The power and static drop of run r07
-are listed below. Both are taken at the typical corner (0.70 V) and
+Specification, section 10.6. The power and static drop of run r11
+(release 1.0) are listed below. Both are taken at the typical corner (0.70 V) and
 1.2 GHz, on the simulated workload of sign-off's power check.
 
 ============  ==========  ============  =============  ============  =====
 Level         Power (mW)  Current (mA)  Drop VDD (%)   Drop VSS (%)  Share
 ============  ==========  ============  =============  ============  =====
-shp_bank      133.2       190           0.61           0.50          0.6%
+shp_bank      133.0       190           0.46           0.48          0.6%
 shp_selector  4.7         6.7           0.26           0.30          0.6%
-shp_top       538.9       770           16.96          17.09         2.4%
+shp_top       538.5       769           1.81           2.16          2.4%
 ============  ==========  ============  =============  ============  =====
 
 The top's figure includes its four banks and the selector. The 48
-memories draw most of it. In r07 the top's drop is far over its share,
-so the block is not yet fit for the chip's grid (section 9).
+memories draw most of it. The top's drop is taken with the block fed at
+its 48 pads, as the specification's section 10.6 gives them; with a
+partition's own drop added it reaches 2.64% on VSS, within the 3%.
 
 6 Views and timing
 ==================
@@ -166,17 +169,17 @@ sign-off's by more than 2.5 ps. Sign-off picks the reference register in
 each corner's session and the hand-off file one register for all three,
 and both lie within 0.34 ps of the mean arrival, taken midway between
 early and late. The checks read the early or late arrival, which differ
-between the two registers by up to 1.9 ps. The worst slacks of run r07
-over both modes and all three corners are compared below.
+between the two registers by up to 1.9 ps. The worst slacks of run r11
+(release 1.0) over both modes and all three corners are compared below.
 
 ============  =========  =========  =========  =========  ===============
 Level         Setup,     Setup,     Hold,      Hold,      Largest
               sign-off   hand-off   sign-off   hand-off   difference
               (ps)       (ps)       (ps)       (ps)       (ps)
 ============  =========  =========  =========  =========  ===============
-shp_bank      6.68       5.71       9.23       9.23       1.44
+shp_bank      5.10       5.26       7.16       7.16       1.43
 shp_selector  8.37       8.23       9.89       9.89       0.60
-shp_top       38.36      38.36      7.99       7.99       1.93
+shp_top       37.27      37.27      4.63       4.61       1.38
 ============  =========  =========  =========  =========  ===============
 
 With the reference pins left out, so that the budgets count from the clock
@@ -251,7 +254,7 @@ shows and the bench run that measures it:
 Other open items:
 
 - The clock spread across partition edges is 44.2 ps at the slow corner
-  and 36.0 ps at the fast one on the layouts of run r10, against 20.8 ps.
+  and 36.0 ps at the fast one in run r11, against 20.8 ps.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract.
