@@ -1193,7 +1193,10 @@ nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector fills the spine less a 2 um halo on each
 side, so its width is fixed at 71.28 um, and its height holds its cells
 at 68%. Every level keeps a margin of two rows (0.54 um) between core and
-die. The figures of run r10 (commit 1710840) are listed below.
+die. The figures of run r10 (commit 1710840) are listed below. Run r11,
+the sign-off run of release 1.0 (commit 6041680), rebuilt r10's final DEFs
+byte for byte, so the layout figures of r10 in this section are those of
+release 1.0.
 
 ============  ===============  ===============  ===============  =========
 Level         Cells at         Core (um)        Die (um)         Die area
@@ -1268,7 +1271,7 @@ The floorplan of the top is drawn below from the final layout of run r10.
 .. figure:: ../runs/pictures/shp_top_floorplan.png
    :width: 640
 
-   Floorplan of the top: banks, selector, memories, spine and keep-out (run r10)
+   Floorplan of the top: banks, selector, memories, spine and keep-out (run r11)
 
 10.3 Macros in the bank
 -----------------------
@@ -1492,8 +1495,9 @@ partition   0.6%   4.2 mV
 total       3.0%   21.0 mV
 ==========  =====  ========
 
-In run r07 each bank drew 133.2 mW, the selector 4.7 mW and the top's own
-cells under 2 mW, 539 mW in all. A bank thus draws 190 mA on each rail
+In run r11 (release 1.0) each bank drew 133.0 mW, the selector 4.7 mW
+and the top's own cells under 2 mW, 538.5 mW in all (r07: 133.2 mW a
+bank, 539 mW in all). A bank thus draws 190 mA on each rail
 through its 28 M6 pins of that net, 6.8 mA a pin.
 
 The chip's bumps are assumed to stand on a 50 um grid centered on the die,
@@ -1547,16 +1551,17 @@ five pads of a rail over a bank, helped by those around it, give about
 
 The figures below were measured by the sign-off analysis in run r08, on
 the top laid out with this grid against the r07 partitions' views, and on
-the bank laid out with its 2.7 um M5 pitch.
+the bank laid out with its 2.7 um M5 pitch, and in run r11 (release 1.0)
+on the final layouts of every level.
 
-=========  ====  ==============  ==============
-Level      Rail  r07             r08
-=========  ====  ==============  ==============
-shp_top    VDD   16.96%          1.81% (12.7 mV)
-shp_top    VSS   17.09%          2.17% (15.2 mV)
-shp_bank   VDD   0.614%          0.459% (3.2 mV)
-shp_bank   VSS   0.50%           0.350% (2.5 mV)
-=========  ====  ==============  ==============
+=========  ====  ==============  ===============  ===============
+Level      Rail  r07             r08              r11
+=========  ====  ==============  ===============  ===============
+shp_top    VDD   16.96%          1.81% (12.7 mV)  1.81% (12.7 mV)
+shp_top    VSS   17.09%          2.17% (15.2 mV)  2.16% (15.1 mV)
+shp_bank   VDD   0.614%          0.459% (3.2 mV)  0.461% (3.2 mV)
+shp_bank   VSS   0.50%           0.350% (2.5 mV)  0.477% (3.3 mV)
+=========  ====  ==============  ===============  ===============
 
 Inside a partition, rows end at every macro halo. At an M5 pitch of 5.4
 um the rail of a row beside a head macro ran 4.4 um from the halo to its
@@ -1587,30 +1592,32 @@ of the period, 83.3 ps, for the setup uncertainty of 25 ps and the 5%
 late derate on the 90% of the period that a path between partitions
 takes, 37.5 ps. That leaves 20.8 ps, the largest spread allowed between
 the clock arrivals at the registers on the two sides of a partition edge,
-and so at the port registers of each level. The figures of run r07 at the
-slow and fast corners are given below. Insertion delay is the mean
+and so at the port registers of each level. The figures of run r11
+(release 1.0) at the slow and fast corners are given below. Insertion delay is the mean
 arrival at the port registers from the level's own clock pin, with its
 range, and spread is the largest difference between them.
 
 ============  =========  ==============================  ================
 Level         Corner     Insertion delay (ps)            Spread (ps)
 ============  =========  ==============================  ================
-shp_bank      slow       289 (281 to 300)                19.7
-shp_bank      fast       162 (154 to 167)                12.9
+shp_bank      slow       291 (286 to 295)                8.9
+shp_bank      fast       162 (154 to 168)                14.2
 shp_selector  slow       209 (202 to 222)                20.1
 shp_selector  fast       113 (110 to 117)                7.4
-shp_top       slow       377 (370 to 387)                16.8
-shp_top       fast       201 (196 to 203)                7.5
+shp_top       slow       416 (403 to 422)                19.1
+shp_top       fast       224 (218 to 229)                11.1
 ============  =========  ==============================  ================
 
 Within each level the port registers meet the 20.8 ps. Across the
-partition edges, over the 2,259 port registers of the top and the five
-partitions, the spread in r07 is 68.1 ps at the slow corner and 54.1 ps
-at the fast one, so the top's tree is not yet balanced to the views'
-latencies closely enough. The mean arrival over all registers of a level
-at the slow corner is 265.7 ps in the bank, 192.5 ps in the selector and
-360.1 ps at the top, and reg_clk reaches its 84 port registers within
-5.4 ps.
+partition edges, over the 2,327 registers at both ends of the paths that
+cross them, with each partition's registers taken from its clock pin at
+the top, the spread in r11 is 44.2 ps at the slow corner and 36.0 ps at
+the fast one, so the top's tree is not yet balanced to the views'
+latencies closely enough: the top's own registers that face a bank arrive
+from 408 to 442 ps at the slow corner, and the banks' port registers from
+442 to 452 ps. The mean arrival over all registers of a level at the slow
+corner is 271.3 ps in the bank, 192.5 ps in the selector and 397.0 ps at
+the top, and reg_clk reaches its 84 port registers within 5.5 ps.
 
 10.8 Scan chains in the layout
 ------------------------------
