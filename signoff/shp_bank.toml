@@ -103,8 +103,10 @@ reason = "the reset bypass for test mode is in the top's reset controller; the p
 
 # The bank alone with a model of the selector: register reads right after a
 # requeue, the eligibility edge, the scrub's compare against V at every
-# power of two and a walk through the coarse groups
+# power of two, a walk through the coarse groups, V crossing every power of
+# two with a shaping tunnel waiting just past it, and a shaping coarse
+# tunnel found by the wrap of the search in every group
 [[extra_bench]]
 top      = "shp_bank_cases_tb"
 files    = ["tests/unit/shp_bank_cases_tb.sv"]
-plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound", "+test=drains"]
+plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound", "+test=drains", "+test=crossings", "+test=coarse_wrap"]

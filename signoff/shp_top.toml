@@ -187,8 +187,9 @@ reason = "scan flops are swapped in and chained after the floorplan, and the RTL
 
 # The top with credit for one grant at a time: the eligibility edge, the
 # pick among buckets filed ahead of a stale candidate and the scrub's
-# compare just behind V, in every bank
+# compare just behind V, in every bank, and a weight write to the tunnel
+# linked behind the candidate as both are granted
 [[extra_bench]]
 top      = "shp_top_cases_tb"
 files    = ["tests/unit/shp_top_cases_tb.sv"]
-plusargs = ["+test=order"]
+plusargs = ["+test=order", "+test=linked_write"]

@@ -41,8 +41,8 @@ top_rtl=(
 )
 
 # Bench, its sources and its runs; the last bank run is a listed miss
-bank_runs=("+test=directed +seed=1" "+test=edges +jump_bound" "+test=shaping +seed=1" "+test=drains" "+test=directed +seed=1 +jump_bound")
-top_runs=("+test=order")
+bank_runs=("+test=directed +seed=1" "+test=edges +jump_bound" "+test=shaping +seed=1" "+test=drains" "+test=crossings" "+test=coarse_wrap" "+test=directed +seed=1 +jump_bound")
+top_runs=("+test=order" "+test=linked_write")
 
 status=0
 

@@ -1091,6 +1091,124 @@ module shp_bank_cases_tb;
   endtask
 
 
+  // A shaping tunnel waits a few fine buckets past a multiple of 2^k while
+  // V crosses that multiple from the fine wheel's current bucket, so the
+  // distance of the current bucket to V carries into bit k - FINE_SHIFT.
+  // The current bucket must stop at V's bucket, and the tunnel departs once
+  // a jump reaches its start.
+  task automatic test_fine_crossing(input int k);
+    logic [39:0] boundary;
+    logic [39:0] start;
+    int          tunnel;
+    int          granted;
+    longint      count_before;
+    tunnel = 700;
+    hold_grants = 1'b1;
+    wait_cycles(4);
+    boundary = aligned_after(vtime + 40'h1_0000, k, 40'd0);
+
+    // V is carried towards the boundary in steps of 2^34 at most, with two
+    // scrub passes after each, as the scrub guard allows
+    while (precedes(vtime + 40'h4_0000_0000, boundary - 40'd16384)) begin
+      move_vtime(vtime + 40'h4_0000_0000);
+      wait_cycles(2100);
+    end
+    move_vtime(boundary - 40'd16384);
+
+    // The first frame is eligible at once; its requeue is filed by S = F,
+    // 30 fine buckets after V and 16 after the boundary
+    add_frames(tunnel, 1, 2048);
+    add_frames(tunnel, 1, 300);
+    wait_cycles(40);
+    grant_one(granted, "fine_crossing");
+    if (granted != tunnel) begin
+      fail($sformatf("fine_crossing 2^%0d: first departure %0d, expected %0d", k, granted, tunnel));
+    end
+    wait_cycles(60);
+    start = expect_start[tunnel];
+    if (start != boundary + 40'd16384) begin
+      fail($sformatf("fine_crossing 2^%0d: start %0h, expected %0h", k, start, boundary + 40'd16384));
+    end
+
+    // Cross the boundary, stopping 12 buckets short of the start. V has
+    // passed no shaping bucket and nothing is filed, so the candidate stays
+    // presented and nothing raises pending.
+    move_vtime(boundary + 40'd4096);
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk);
+      if (!cand_valid || cand_tunnel != 10'(tunnel) || elig || pending) begin
+        fail($sformatf("fine_crossing 2^%0d: %0d cycles after V moved to %0h, short of the start %0h: cand_valid %0b tunnel %0d elig %0b pending %0b",
+                       k, i, vtime, start, cand_valid, cand_tunnel, elig, pending));
+        break;
+      end
+    end
+    count_before = departures[tunnel];
+    hold_grants = 1'b0;
+    for (int i = 0; i < 600 && departures[tunnel] == count_before; i++) begin
+      @(posedge clk);
+    end
+    if (departures[tunnel] == count_before) begin
+      fail($sformatf("fine_crossing 2^%0d: tunnel %0d with S %0h not granted within 600 cycles, V %0h, pending %0b",
+                     k, tunnel, start, vtime, pending));
+    end
+    wait_drained(5000, $sformatf("fine_crossing 2^%0d", k));
+  endtask
+
+  // A tunnel in the shaping coarse wheel almost one coarse span ahead, in
+  // the group below the current bucket's group, so that the search wraps.
+  // shape_start must be the start of the tunnel's coarse bucket, for each
+  // group in turn.
+  task automatic test_coarse_wrap();
+    int          groups;
+    logic [39:0] target;
+    logic [39:0] expected;
+    logic [39:0] coarse;
+    int          bucket;
+    int          step;
+    int          tunnel;
+    int          granted;
+    int          weight_value;
+    tunnel       = 710;
+    groups       = BUCKETS / 32;
+    weight_value = ((BUCKETS - 30) << (COARSE_SHIFT - 16)) + 1;
+    register_write(tunnel, 0, 32'(weight_value));
+    for (int group = 0; group < groups; group++) begin
+      hold_grants = 1'b1;
+      wait_cycles(4);
+
+      // V to bucket 5 of the next group, at least two coarse buckets on
+      bucket = ((group + 1) % groups) * 32 + 5;
+      coarse = (vtime >> COARSE_SHIFT) + 40'd2;
+      step   = (bucket - int'(coarse % 40'(BUCKETS)) + BUCKETS) % BUCKETS;
+      coarse = coarse + 40'(step);
+      target = coarse << COARSE_SHIFT;
+      move_vtime(target);
+
+      // One frame of 65,535 bytes puts the requeue's S BUCKETS - 30 coarse
+      // buckets ahead, in bucket 7 of this group
+      add_frames(tunnel, 1, 65535);
+      add_frames(tunnel, 1, 64);
+      wait_cycles(40);
+      grant_one(granted, "coarse_wrap");
+      if (granted != tunnel) begin
+        fail($sformatf("coarse_wrap group %0d: first departure %0d, expected %0d", group, granted, tunnel));
+      end
+      wait_cycles(80);
+      expected = (expect_start[tunnel] >> COARSE_SHIFT) << COARSE_SHIFT;
+      if (int'((expect_start[tunnel] >> COARSE_SHIFT) % 40'(BUCKETS)) != group * 32 + 7) begin
+        fail($sformatf("coarse_wrap group %0d: start %0h lies in coarse bucket %0d", group, expect_start[tunnel],
+                       int'((expect_start[tunnel] >> COARSE_SHIFT) % 40'(BUCKETS))));
+      end
+      if (!shape_valid || shape_start != expected || pending) begin
+        fail($sformatf("coarse_wrap group %0d: shape_valid %0b shape_start %0h pending %0b, expected the coarse bucket start %0h",
+                       group, shape_valid, shape_start, pending, expected));
+      end
+      hold_grants = 1'b0;
+      wait_drained(20000, $sformatf("coarse_wrap group %0d", group));
+    end
+    $display("INFO coarse_wrap: V %0h", vtime);
+  endtask
+
   // Drains of SF, SC and DC while the other banks move V. They depart once
   // every period cycles, so the phase of the drains against this bank's
   // grants and filings changes from one period to the next.
@@ -1217,6 +1335,16 @@ module shp_bank_cases_tb;
       end
       "shaping": begin
         test_shaping_mix(seed);
+      end
+      "crossings": begin
+        register_write(700, 0, 32'd16);
+        for (int k = 11; k < TAG_W; k++) begin
+          test_fine_crossing(k);
+        end
+        $display("INFO crossings: V %0h", vtime);
+      end
+      "coarse_wrap": begin
+        test_coarse_wrap();
       end
       default: begin
         fail($sformatf("unknown test %s", test));

@@ -11,6 +11,7 @@ module shp_top_cases_tb;
   localparam logic [15:0] ADDR_STATUS   = 16'h0002;
   localparam logic [15:0] ADDR_VTIME_LO = 16'h0003;
   localparam logic [15:0] ADDR_CREDIT   = 16'h0005;
+  localparam logic [15:0] ADDR_DROP_RQ  = 16'h0014;
   localparam int          REQUEUE_DELAY = 12;
 
   // ==========================================================================
@@ -412,6 +413,64 @@ module shp_top_cases_tb;
     end
   endtask
 
+  // A weight write to the tunnel linked behind the bank's candidate meets
+  // the candidate's grant, the reload of the linked tunnel and its own
+  // grant, while activations of three other tunnels of the bank, with later
+  // finish tags, fill the filing queue ahead of the write. The activations
+  // and the credit for both grants are given at the offsets from the rise
+  // of reg_req. The write must hold, the linked tunnel's requeue must be
+  // filed and every frame must depart.
+  task automatic case_linked_write(input int bank, input int index, input int fill_offset, input int credit_offset);
+    int          candidate;
+    int          linked;
+    int          needed;
+    logic [31:0] word;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    candidate = tunnel_of(bank, index);
+    linked    = tunnel_of(bank, index + 4);
+    reg_read(ADDR_DROP_RQ + 16'(bank), drops_before);
+
+    // The candidate first, then the linked tunnel in its bucket
+    add_frames(candidate, 2, 100);
+    wait_cycles(40);
+    add_frames(linked, 2, 100);
+    wait_cycles(60);
+
+    // Credit for two grants of 100 bytes
+    reg_read(ADDR_CREDIT, word);
+    needed = 101 - int'($signed(word));
+
+    fork
+      reg_write_word({1'b1, 12'(linked), 3'd0}, 32'd12);
+      begin
+        @(posedge reg_req);
+        fork
+          begin
+            wait_cycles(fill_offset);
+            for (int f = 1; f <= 3; f++) begin
+              backlog[tunnel_of(bank, index + f)].push_back(200);
+              act_words.push_back({16'd200, 16'(tunnel_of(bank, index + f))});
+            end
+          end
+          begin
+            wait_cycles(credit_offset);
+            credit_add = needed;
+          end
+        join
+      end
+    join
+    wait_cycles(300);
+    drain_by_one($sformatf("linked_write bank %0d activations at %0d, credit at %0d", bank, fill_offset, credit_offset));
+
+    reg_read({1'b1, 12'(linked), 3'd0}, word);
+    reg_read(ADDR_DROP_RQ + 16'(bank), drops_after);
+    if (drops_after != drops_before || word != 32'd12) begin
+      fail($sformatf("linked_write bank %0d activations at %0d, credit at %0d: DROP_RQ_IDLE %0d where %0d was read before, weight %0d where 12 was written",
+                     bank, fill_offset, credit_offset, drops_after, drops_before, word));
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -456,6 +515,19 @@ module shp_top_cases_tb;
           case_eligible_edge(bank);
           case_stale_pick(bank);
           case_scrub_edge(bank);
+        end
+      end
+      "linked_write": begin
+        int index;
+        index = 10;
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int fill = 4; fill <= 6 && errors == 0; fill++) begin
+            for (int credit = 11; credit <= 18 && errors == 0; credit++) begin
+              case_linked_write(bank, index, fill, credit);
+              index += 5;
+            end
+          end
+          index = 10;
         end
       end
       default: begin
