@@ -218,14 +218,19 @@ signoff: synth flow-final
 	done; \
 	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
 
+# Equivalence proofs of mutant survivors that no port shows
+.PHONY: mutant-proofs
+mutant-proofs:
+	BUILD_DIR=$(abspath build/proofs) tests/proofs/run_proofs.sh
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 # The layout flow provides flow-ci (every level as far as it routes) and
 # floorplan-check. Every step runs, and the run fails if any step failed.
-CI_STEPS := design-checks mutant-checks coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci equiv-final \
-            early floorplan-check targets-cases
+CI_STEPS := design-checks mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
+            equiv-final early floorplan-check targets-cases
 
 ci:
 	@passed=0; failed=0; missed=""; \
