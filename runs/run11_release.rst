@@ -239,7 +239,9 @@ shaping tunnel waiting just past it) kills bank 18, +test=coarse_wrap (the
 shaping coarse wheel's search wrapping in every group) kills bank 13, and
 the top's +test=linked_write (a weight write to the tunnel linked behind a
 granted candidate) kills top 94. The sign-off benches run them from the
-commit after the release; no sign-off run has been made with them. Top 8
+commit after the release; no sign-off run has been made with them, but a
+clean .ci/run on commit 0252696 (14 of 14 steps in 2,239 s) ran the mutant
+checks with them and confirmed the three kills. Top 8
 is proved equivalent (tests/proofs: rdata_load of the register block
 equals the mutant's in every reachable state, under the bank's rule that
 it answers only an accepted register event, once; the proof fails with

@@ -97,7 +97,10 @@ with the conditions under which each shows and the bench figure):
 - the jump bound of a shaping candidate (bank_jump_bound misses)
 - the drain's head read in its granting cycle: examined, no deviation
 
-Listed misses, with the figures of r11 and seed 1 (`signoff/pending`):
+Listed misses (`signoff/pending`), with their figures at seed 1:
+boundary_skew from r11, the review runs from the clean CI run on the
+release commit, and bank_jump_bound from `tests/unit/run_cases.sh` on the
+release RTL.
 
 | Item | Figure | Limit or rule |
 |---|---|---|
@@ -154,8 +157,9 @@ Open, each with its figure in `signoff/pending`:
   bucket, which the specification allows and the check does not.
 - Mutant survivors of r11: bank 12, 13, 17, 18, 94, 96; selector 15, 21,
   99, 103; top 6, 7, 8, 94, 100, 103, 108. Case runs added since kill bank
-  13, 18 and top 94, and top 8 is proved equivalent (`tests/proofs`); no
-  sign-off run has been made with them yet. Bank 96 is not a fault of the
+  13, 18 and top 94, and top 8 is proved equivalent (`tests/proofs`); the
+  CI mutant check on commit 0252696 leaves bank 12, 17, 94, 96 and top 6,
+  7, 8, 100, 103, 108, and no sign-off run has been made with them yet. Bank 96 is not a fault of the
   design, as the r10 record said: the state in which it differs is not
   reached (argument and simulation monitors, no proof;
   `runs/run11_release.rst`, section 6).
@@ -187,7 +191,9 @@ netlist with scan held off, the early constraint checks, the floorplan
 check and the own target checks on their bad inputs. The continuous
 integration service ran `.ci/run` on commit 690b7a4 in 2,429 s. A clean `.ci/run` with an empty HOME on the release
 commit 6041680, in a fresh clone on this machine, passed all 13 steps in
-2,204 s (other work held up to four of the 15 cores meanwhile).
+2,204 s (other work held up to four of the 15 cores meanwhile), and on
+commit 0252696, with the new case runs and the proof step, all 14 steps
+in 2,239 s.
 The top's mutant check takes about 38 minutes at two jobs, 80% of it in
 proofs, most of them for the survivors, so each survivor that a test kills
 shortens it by 4 to 6 minutes.
