@@ -590,3 +590,180 @@ RTL was written.
        its case passes on the
        RTL of 2dbcc57, which
        keeps the earlier rules
+
+7 Third read of the advance rules
+=================================
+
+The changed rules of sections 2.1 to 2.8, 3.4, 3.8 and 5 were read once
+more by working cases through the specification alone, without the RTL or
+the model. DR-01 at the queue manager's stated latency, an activation on
+its way during a jump, A's own service in E1, R1 at round trips of 30 and
+192 cycles, the parameter arithmetic and the state that a core reset
+leaves inside the shaper passed. The faults found are listed below, with two more that the cycle model of the advance rules showed
+while the fixes were settled (V13 in the bench run r2_lost_requeue, V14 in
+the model). Each fix was written into the specification and the
+reference model before the RTL. Model runs are named by their case in
+model/shp_pace.py (specification, section 2.8), and each passed its check
+that no jump passes a waiting start tag by more than one fine bucket.
+None of the fixes changes the commit loop of eligible candidates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1
+     - E1 with 125-byte frames and start tags 133 byte times apart: every
+       departure needs a jump, and a jump with its grant could follow the
+       previous grant only by 6 cycles, one departure per 6 cycles where
+       one per 3.2 is owed, so the other tunnels got at most 53% of 1/W.
+       In R1 the cadence of 6 equalled the demand with no margin.
+     - high
+     - Fast grant in the commit path: cycle 2 compares every bank's
+       shape_start with V, the other banks, the covers, H and P, and
+       cycle 3 grants the earliest and sets V to S + L, 3 cycles after
+       the previous change of V and 10 after the bank's last grant. The
+       selector takes a candidate as eligible from its own compare, the
+       bank presents its first occupied shaping fine bucket beside an
+       eligible candidate, and cand_more is new (sections 2.4, 3.4, 5).
+     - e1_every_jump, r1_paced, e1_round_trip, bank case bench
+       +jump_bound; model r1 (1.123 of 1/W), e1_125 (0.939), e1_full
+       (0.874)
+     - fixed in the specification
+   * - V2
+     - One published bound served as hard bound and as pace bound. A pace
+       bound that trails V hid a held F_A, V passed F_A by line rate while
+       A was held, and A was filed behind V, so DR-01's ratio fell to
+       about 210.
+     - high
+     - The tables publish the two earliest held F, and P takes no pace
+       bound (sections 2.4, 2.6).
+     - v2_hidden_held
+     - fixed in the specification
+   * - V3
+     - A held F passed by the grants of other tunnels still blocked every
+       jump until the next pass without it, 17 to 47 cycles, once in each
+       round trip of A in E1.
+     - high
+     - Each pass publishes the two earliest held F that do not precede V,
+       and the selector takes the earlier that still follows V at once.
+       With both passed it keeps the second until the next pass, which
+       blocked 36 cycles in 90,000 of the model's full E1 (section 2.6).
+     - v3_passed_held; model e1_full
+     - fixed in the specification
+   * - V4
+     - V that reached a held F exactly stood there until the release,
+       30 to 100 cycles without a departure in 8 of 133 phases of E1.
+     - medium
+     - A held F that V reaches through a grant is passed. V stands only
+       at a held F that it jumped to, until the requeue or the release,
+       and sections 2.1 and 2.4 give that bound.
+     - held_release, jumps (DR-01); model held, dr01_30
+     - fixed in the specification
+   * - V5
+     - P's line term restarted at each grant and jump, so it credited the
+       stall at a held F and counted a grant's L twice. DR-01 at a round
+       trip of 150 cycles gave B 1.28 of 1/W.
+     - medium
+     - P is a track that advances at line rate and stays within
+       PACE_AHEAD of V, is not moved by grants, and takes V's value while
+       the pace does not apply (section 2.4).
+     - r2_pace_cap, jumps; model r2 (V at 1.000 of line rate), held
+     - fixed in the specification
+   * - V6
+     - The release distance was taken from V before the grant, while the
+       mark counts from the transfer, so a departure held at the port
+       while later grants moved V was released about 400 cycles after its
+       pace.
+     - medium
+     - D is taken from V when the selector learns of the transfer
+       (dep_sent), which is at least S + L for a fast grant (section 2.6).
+     - None yet.
+     - fixed in the specification
+   * - V7
+     - The release-time figures did not follow from the mark rule.
+     - low
+     - 113 to 144 cycles after the selector learns of the transfer for
+       D = RELEASE_HOLD, 115 to 146 after the transfer at the port, at
+       most 3,178 (sections 2.6, 2.7 and the Lenzburg-SHP Shaper
+       Interface, section 3.3).
+     - None.
+     - fixed in the specification
+   * - V8
+     - A core reset in the middle of a jump left V, C, the pace, the
+       tables and the requeue of an earlier departure unstated.
+     - medium
+     - Sections 2.2, 2.4 and 2.6 give the state after a core reset, that
+       dep_valid is 0 from the first cycle after the top's core logic
+       has entered reset, and that a requeue of an earlier departure is
+       dropped as DROP_RQ_IDLE, with the queue manager's duty.
+     - resets
+     - fixed in the specification
+   * - V9
+     - A reload substitute that was the earliest bound was neither a
+       target nor said to stop the jump, so E1 could wait 12 to 13 cycles.
+     - low
+     - A jump is made to the earliest target only when no cover is
+       earlier, a tie goes to the shape_start, and a cover never moves V
+       (section 2.4).
+     - e1_every_jump; model e1_125
+     - fixed in the specification
+   * - V10
+     - A tunnel limited by its round trip held one of its bank's slots
+       and lowered its bank-mates below 1/W.
+     - low
+     - Section 2.1 states the held slot, and section 2.8 gives the
+       bank-mates' share, which the model finds equal to the other
+       banks' (mean 0.932 in full E1).
+     - e1_round_trip; model e1_full
+     - fixed in the specification
+   * - V11
+     - Section 2.8 gave one bank's R1 loop as 10 cycles, where a jump
+       through the search took 13, and named a 192-cycle round trip as
+       the interface's.
+     - low
+     - A bank alone receives a fast grant every 10 cycles, so 160 cycles
+       per tunnel holds, and 192 is named as an example beside the
+       interface's 188.
+     - None.
+     - fixed in the specification
+   * - V12
+     - Three statements contradicted the rules: bounds never later than
+       the earliest S, shape_start never later than any shaping S, and a
+       filed requeue covered with no stated margin.
+     - low
+     - Bounds are at most one fine bucket later (sections 2.4 and 3.4),
+       and the margin of one cycle between the covering shape_start and
+       the removal is stated (sections 2.6 and 3.8).
+     - Bank case bench +jump_bound
+     - fixed in the specification
+   * - V13
+     - r2_lost_requeue: T's released departure stopped giving a pace
+       bound once its mark lay more than 128 units behind, and with it the
+       pace limit, so V ran at about 6.5 times line rate (92 times in the
+       model, whose waiting tunnels never drain).
+     - high
+     - The pace applies while any departure is released or passed,
+       whatever its mark reads (section 2.4).
+     - r2_pace_cap, r2_lost_requeue; model r2
+     - fixed in the specification
+   * - V14
+     - DR-01 with a passed held F bounding nothing: a grant of B carries V
+       past A's held F, V jumps straight to B's next S a million byte
+       times on, and A's requeues are filed far behind V. The model gave
+       a ratio of 1 at a 30-cycle round trip with V3's fix alone, and 4 at
+       a 150-cycle round trip with the rules of the previous round.
+     - high
+     - A passed held F paces V as a release does, until its requeue is
+       filed (section 2.4). The model keeps 500 at round trips of 30 and
+       54 cycles, 475 at 150. When A's round trip exceeds its frame time
+       at 1/W, one grant past its F can leave V at line rate and A's
+       requeues behind it, and the ratio falls toward 24,000 divided by
+       the round trip (324 at 88 cycles), with B at its 1/W.
+     - jumps; model dr01_30, dr01_54, dr01_88, dr01_150, dr01_250
+     - fixed in the specification

@@ -143,15 +143,18 @@ and its tunnel stays in flight until a core reset.
 
 A departure whose requeue has not come back is released once line rate,
 counted from the departure's transfer at the port, would have carried
-virtual time past the departure's finish tag, and within 3,170 clk
-cycles (2.6 us) after the transfer. From then on the departure no longer
+virtual time past the departure's finish tag, but no earlier than 115 clk
+cycles and no later than 3,178 clk cycles (2.6 us) after the transfer.
+The release of a departure whose finish tag lies at most RELEASE_HOLD
+units (4,096 byte times) ahead comes 115 to 146 clk cycles after the
+transfer. From then on the departure no longer
 holds back virtual time beyond line rate, so a late or lost requeue slows
 no other tunnel below its share. The requeue of a released departure is
 still taken, with the tags of the Lenzburg-SHP Shaper Specification,
 section 2.2, for a released departure.
 
 A released departure whose requeue has not been filed expires between
-14,336 and 248,926 clk cycles (12 to 207 us) after its transfer, and is
+14,336 and 248,958 clk cycles (12 to 207 us) after its transfer, and is
 counted in REQUEUE_TIMEOUT of its bank. The time depends on the bank's load
 and is given in the Lenzburg-SHP Shaper Specification, section 2.7. From
 then on the departure no longer counts against the 16 of its bank. Its

@@ -77,6 +77,13 @@ MAX_OUTSTANDING  16                         departures per bank awaiting their r
 EXPIRY_VISITS    15                         scrub visits after which a departure expires
 RELEASE_SPAN     2^17                       byte times after its transfer by which a
                                             departure is released
+PACE_SHIFT       10                         marks and pace bounds count units of
+                                            2^PACE_SHIFT byte times
+MARK_W           8                          width of a release mark in units
+MARK_LIMIT       127                        largest release distance in units
+RELEASE_HOLD     4                          smallest release distance in units
+PACE_AHEAD       375                        byte times by which the pace limit may
+                                            lead V
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
 EVQ_DEPTH        8                          entries of each event queue in the top
 INTAKE_DEPTH     8                          entries of each bank's intake buffer
@@ -108,8 +115,17 @@ its round trip is given one frame for each round trip instead. Each bank
 also serves at most one frame in each commit loop of 10 cycles and holds
 at most MAX_OUTSTANDING departures, so the tunnels of one bank together
 are given at most one frame per 10 cycles and MAX_OUTSTANDING frames per
-round trip. A tunnel limited in these ways slows no other tunnel below its
-1/W (section 2.8).
+round trip. This holds for shaping grants too, which a bank alone receives
+every 10 cycles (section 2.4).
+
+A tunnel limited by its round trip slows the others in two bounded ways.
+Its departure holds one of its bank's MAX_OUTSTANDING slots almost
+throughout, so its bank-mates share the other slots. While the departure
+is held, V can stand at its F after a jump to it, until the requeue is
+filed or the departure is released, which is 113 to 144 cycles after the
+selector learns of the transfer when F lies within RELEASE_HOLD units of
+V (section 2.6). The other tunnels keep their 1/W outside these stalls. Section 2.8 gives the
+shares that result.
 
 2.2 Start and finish tags
 -------------------------
@@ -141,6 +157,15 @@ tunnel as an activation of an idle tunnel would. The tunnel then takes no
 long run of departures ahead of the others, and its tags stay inside the
 compare window.
 
+A core reset clears every departure that the shaper has issued (section
+8.2). dep_valid is 0 from the first cycle after the top's core logic has
+entered reset, so a departure that the queue manager takes up to that
+cycle was issued and is answered by a requeue. A requeue that answers a
+departure issued before the reset finds its tunnel idle-stale once the
+reset sweep has ended, and is dropped and counted as DROP_RQ_IDLE. The
+queue manager must therefore activate every tunnel that still has a
+backlog again (the Lenzburg-SHP Shaper Interface, section 7.2).
+
 2.3 Eligibility
 ---------------
 
@@ -158,74 +183,180 @@ V advances by the rule of WF2Q+. On each grant V advances by the granted
 length L, modulo 2^40. When no tunnel is eligible after that, V moves on
 to the earliest start tag that a waiting tunnel can have, so that one
 becomes eligible. This move is a jump. The selector takes it from bounds
-that are never later than the true earliest start tag, and a jump never
-moves V earlier.
+that are at most one fine bucket later than the true earliest start tag
+(section 2.3), and a jump never moves V earlier.
 
-The jump target J is the earliest of the following bounds:
+A jump is made only while a tunnel waits for shaping, which the selector
+sees as a bank with shape_valid set. With no such bank, V stays where the
+last grant left it, because no tunnel would become eligible. In particular
+V does not move to the F of a departure whose requeue is on its way, since
+that requeue can drain its tunnel.
 
-- the shape_start of each bank with shape_valid set (section 3.4)
-- the F of each outstanding departure that is held (section 2.6)
+The bounds are listed below. A bound that is a target can be the value
+that V jumps to, and every bound holds V back.
 
-If J follows V, V is set to J, but no further than the pace limit P while
-any released departure is outstanding, and no further than the scrub limit.
-If J is the shape_start of a bank whose candidate is a valid shaping
-candidate (cand_valid = 1, elig = 0), and every grant condition of
-section 5 holds for that bank, the candidate is eligible at the new V and
-is granted in the same decision, and V is then set to J + L. Otherwise V is
-set to J and nothing is granted. Banks tied at J are taken in the
-round-robin order of section 5. A tie between a shape_start and an
-outstanding F goes to the shape_start, so that its candidate can be
-granted. A jump that stops at P or at the scrub limit grants nothing.
+===========================  ==========================================  ============================
+Bound                        Value                                       Target
+===========================  ==========================================  ============================
+shape_start of a bank        the bank's bound on its waiting S           yes
+                             (section 3.4)
+held bound H                 the earliest F of the held departures that  only below every waiting
+                             V has not passed (section 2.6)              shape_start
+pace limit P                 line rate from V without credit, while a    only below every waiting
+                             departure is released or passed             shape_start and H
+cover of a bank              the bank's bound for 7 cycles after a fast  never
+                             grant (below)
+scrub limit                  V_mark + 2^36 (below)                       V stops there
+===========================  ==========================================  ============================
 
-A jump is taken in any cycle in which all of these hold:
+J is the earliest target. A jump to J is made only when no cover is
+earlier than J. A tie between a cover and a shape_start goes to the
+shape_start, a tie between a shape_start and H or P goes to the
+shape_start, and banks tied at J are taken in bank order, bank 0 first. A
+cover never moves V.
 
-- no bank presents an eligible candidate (elig = 1, or a shaping
-  candidate whose shape_start does not follow V), whatever holds back its
-  grant (credit, a full departure queue or a full outstanding table)
-- V has not changed in the 2 cycles before
+A held F that V has reached or passed through a grant is passed, and from
+then on it bounds nothing and paces V (below). Its requeue is filed at
+S = F and is eligible on arrival. A held F that V reaches by a jump to it
+is not passed. V stands there, with J equal to V, until the departure is
+released or its requeue is filed and its entry has left the published
+bounds. This stall is what keeps the ratio of DR-01, and it lasts at most
+until the release (section 2.6).
+
+Fast grant
+~~~~~~~~~~
+
+A shaping candidate is granted at the jump that makes it eligible, in the
+commit path. In cycle 2 the selector compares every bank's shape_start
+with V, with the other banks' shape_start, with the covers, with H and,
+while the pace limit applies, with P, and registers the result and S + L.
+A bank with cand_valid = 1, elig = 0, shape_valid = 1 and shape_below = 0
+presents its candidate's own S on shape_start, and such a bank is
+offered for a fast grant when its S follows V, is not later than H or
+(while paced) P, is the earliest shape_start of the banks that are not
+covered, ties going to the lower bank, is not later than any cover, and
+the bank itself is not covered. When its S does not follow V, the
+candidate is eligible by the selector's own compare and is offered as a
+normal candidate, without waiting for the bank's elig.
+
+In cycle 3 the offered bank is granted when no normal grant is made, no
+bank presents an eligible candidate that is fresh or that has cand_more
+set, no bank is pending, V has not changed since cycle 1 of this
+decision, and every grant condition of section 5 holds for the bank. V is
+then set to S + L, which is the V' = max(V + L, J) of WF2Q+ with the jump
+carried by the grant, and the departure's F enters the held bound in the
+next cycle. A fast grant can follow the previous change of V by 3 cycles,
+and a bank alone receives a fast grant every 10 cycles.
+
+This is the jump cadence that the 1/W promise of section 2.1 needs where
+every departure needs a jump. Tunnels whose rates add up to r of line
+rate and whose frames are L bytes need a departure every 3L/(125 r)
+cycles, which the cadence of 3 cycles covers for r up to L/125, and a bank
+alone covers tunnels that together need a departure every 10 cycles or
+more.
+
+A bank granted in a fast grant presents the granted S until its reload
+bound (section 3.4) reaches the selector. For 7 cycles after such a grant,
+or until that bank's rq_done, the selector takes in place of that bank's
+shape_start a cover: the start of the bucket after the granted S's
+bucket, or of the bucket after that when the bank reported the candidate
+as the last of its bucket (cand_last). The bank itself presents this
+bound during the reload. The selector cannot tell whether the bank has a
+next shaping tunnel, so the cover bounds jumps but is never a target.
+
+Jump search
+~~~~~~~~~~~
+
+A jump without a grant, to H, to P, to a shape_start or to the scrub
+limit, is found by a search that samples its sources and takes five
+registers. It is made in any cycle in which all of these hold:
+
+- no bank presents an eligible candidate (elig = 1, or S not following V
+  by the selector's compare), whatever holds back its grant (credit, a
+  full departure queue or a full outstanding table)
+- no grant has been made in the 5 cycles before, because a grant's F
+  reaches the search in the cycle after the grant, and the search and its
+  compare with V take five registers
+- no jump has been made in the 3 cycles before, so that the target has
+  been compared with the V after that jump
 - no bank is pending, which here means that an activation is on its way to
   the bank or its shaping or scheduling calendar is being changed
   (section 3.8)
+
+A J taken from a bank's shape_start is dropped, and no jump is made, when
+the bank presents another shape_start in the cycle before the decision.
+The search grants nothing. If J follows V, V is set to J, but no further
+than the scrub limit.
 
 No wait for a calm period is needed, because every bound stays valid as
 it ages. A bank's shape_start stays valid through the reload of its
 candidate (section 3.4). A grant's F bounds every jump after the grant,
 and a requeue that is on its way is bounded by its outstanding departure
-until the bank has filed it. Only an activation can bring a
-start tag that no bound covers, so a bank is pending while one is on its
-way. The selector sees a bank as pending while the bank raises pending,
-while that bank's event queue in the top holds an activation, or while the
+until the bank has filed it. Only an activation can bring a start tag
+that no bound covers, so a bank is pending while one is on its way. The
+selector sees a bank as pending while the bank raises pending, while that
+bank's event queue in the top holds an activation, or while the
 queue-manager interface holds an activation for it.
+
+Pace limit
+~~~~~~~~~~
 
 The selector keeps a line count C, which advances by 125 byte times in
 every 3 cycles (41, 42 and 42 in turn), so that it follows line rate. The
-pace limit P is the later of these two values:
+pace applies while any outstanding departure is released or has a passed
+F, which the selector sees as soon as the earlier published held F no
+longer follows V. It applies whether or not the departure's mark still
+reads correctly. The selector keeps a track T of 40 bits. While the pace
+does not apply, T takes the value of V in every cycle. While it applies,
+T advances by the step of C in every cycle but is never more than
+PACE_AHEAD ahead of V, and a grant does not move it. P is T.
 
-- the earliest pace bound of the released departures (section 2.6)
-- the V after the last grant or the last jump, advanced by C since then
+P bounds every jump and every fast grant, so that V's advance by jumps and
+fast grants is at most line rate, plus PACE_AHEAD and one frame, over any
+time in which the pace applies. A grant that takes V beyond T is counted
+against the track, since no jump or fast grant moves V again until T has
+passed V. V gains no credit for the time it stands still beyond
+PACE_AHEAD. Normal grants of eligible candidates are not held back by P,
+and the credit holds them to line rate. PACE_AHEAD covers the search,
+which samples P five cycles before its decision and jumps at most every
+4 cycles, so that V can follow T at line rate. A released or passed
+departure therefore never stops V, and V moves on toward the waiting
+start tags at line rate.
 
-P is never earlier than V. A jump under P therefore moves V on at line
-rate at most, and a released departure never stops V. The pace limit
-applies only while a released departure is outstanding, which is until its
-requeue has been filed, or until it expires when the requeue is lost.
+Scrub guard
+~~~~~~~~~~~
 
 Jumps are also held back by the scrub guard, because the idle scrub of
 section 3.7 must visit each entry before V has moved too far. The selector
 keeps a scrub limit, which is V_mark + 2^36 for the value V_mark of V at
-the start of the current epoch, and is 2^36 after a core reset. An epoch
-ends when all four banks have pulsed scrub_wrap twice since it began, so
-that each bank has finished one whole pass inside it. The limit is then
-set to V + 2^36 and a new epoch begins. A jump whose target lies beyond
-the limit stops at the later of V and the limit and grants nothing. Grants
-still advance V as usual.
+the start of the current epoch. An epoch ends when all four banks have
+pulsed scrub_wrap twice since it began, so that each bank has finished one
+whole pass inside it. The limit is then set to V + 2^36 and a new epoch
+begins. A jump whose target lies beyond the limit stops at the later of V
+and the limit and grants nothing. Grants still advance V as usual.
 
-The selector may act on bounds and on a pace limit that are up to 24
-cycles old. A bound can only become earlier through a grant, whose F
-bounds every jump after it, through a filed requeue, which its outstanding
-departure covers until shape_start does, or through an activation, for
-which its bank is pending. Any other bound that is late is therefore never
-later than the true one, so it can delay a jump but never lets V pass a
-start tag early.
+Age of the bounds
+~~~~~~~~~~~~~~~~~
+
+The search may act on bounds and a pace limit that are up to 40 cycles
+old. A bound can only become earlier through a grant, whose F bounds
+every jump and fast grant after it, through a filed requeue, which its
+outstanding departure covers until shape_start does, or through an
+activation, for which its bank is pending. Any other bound that is late
+is therefore never later than the true one, so it can delay a jump but
+never lets V pass a start tag early.
+
+State after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset leaves V, C and T at 0, the pace off, no held F published or
+collected, every outstanding table entry free with its mark, distance and
+notes cleared, the scrub limit at 2^36 with V_mark = 0, the send-order
+queue and the departure queue empty, no cover, and no fast grant offered.
+The selector, the top's core logic and the banks' ports leave reset in the
+same cycle (section 8.2), so no grant, jump or release decided before the
+reset survives it.
+
 
 2.5 Configuration rule
 ----------------------
@@ -253,23 +384,48 @@ tunnels are still served.
 A departure is outstanding from its grant until its bank has filed or
 drained the requeue, or until the departure expires. The selector keeps a
 table of up to MAX_OUTSTANDING outstanding departures for each bank, each
-with its tunnel, its F and its pace. A grant adds an entry, and the bank's
-rq_done pulse removes the entry of that tunnel. An rq_done that matches no
-entry changes nothing. A bank with a full table is not granted.
+with its tunnel, its F, its release distance and mark, and its released
+and passed notes. A grant adds an entry, and the bank's rq_done pulse
+removes the entry of that tunnel. An rq_done that matches no entry changes
+nothing. A bank with a full table is not granted.
 
 Every departure of a tunnel is answered by a requeue, and the tunnel is
 not granted again until that requeue has been filed. A tunnel therefore
 has at most one departure outstanding, and can take at most one frame in
 each round trip of its requeue, whatever V does. A departure is held from
-its grant until it is released. While it is held, its F bounds jumps,
-because its requeue will give the tunnel S = F. It is released once its
-pace bound has passed the earlier of its F and V_t + RELEASE_SPAN, where
-V_t is V in the cycle of the departure's transfer on the departure port
-(dep_valid and dep_ready both 1). The pace bound is V_t advanced by C
-since the transfer, so it tells where line rate would have carried V by
-now. A departure is held for at least the time that line rate needs to
-carry V from V_t to F, and for at most RELEASE_SPAN byte times
-(3,146 cycles) after its transfer.
+its grant until it is released. While it is held and V has not passed its
+F, its F bounds jumps, because its requeue will give the tunnel S = F. It
+is released once its pace has passed the earlier of its F and
+V_t + RELEASE_SPAN, where V_t is V in the cycle in which the selector
+learns of the departure's transfer on the departure port (dep_valid and
+dep_ready both 1), two cycles after it, through dep_sent. The pace is V_t
+advanced by C since then, so it tells where line rate would have carried V
+by now. A departure is held for at least the time that line rate needs to
+carry V from V_t to F, and is released at most 3,178 cycles after its
+transfer (RELEASE_SPAN, 3,146 cycles, and two visits of its slot).
+
+The table keeps each F whole, and counts marks in units of 2^PACE_SHIFT
+byte times. The release distance D, from V_t to F in whole units rounded
+up, is taken when dep_sent names the entry, which is the oldest of the
+send-order queue (section 5). D is at least RELEASE_HOLD and at most
+MARK_LIMIT units. A departure whose F lies further ahead is released only
+by RELEASE_SPAN, 128 units after its transfer. For a fast grant V_t is at
+least S + L, so D never counts from before the jump that the grant
+carried. The first visit of the table after the selector learns of the
+transfer writes the mark C + 1 + D in units, and the first visit at which
+C has reached the mark releases the departure. The release needs from D to
+D + 1 units of line rate after that visit, and comes at a visit of the
+entry's slot, every 16 cycles. For D = RELEASE_HOLD the release therefore
+comes 112 or 128 cycles after the first visit, 113 to 144 cycles after the
+selector learns of the transfer, and up to one pass of 16 cycles after
+the pace has passed F for a larger D. Once released, an entry no longer
+reads its mark, so the MARK_W bits read correctly for as long as they are
+used. RELEASE_HOLD covers the round trip of a requeue through the design
+and the queue manager (64 + 24 cycles), so that a requeue answered in that
+time is filed at S = F also when F lies only a few hundred byte times
+ahead of V. Without it, the departures of a single bank at its loop rate
+would be released before their requeues came back, and their refiling at
+V would break that bank's 10-cycle loop.
 
 A tunnel whose requeue comes back before its departure is released is
 served exactly as WF2Q+ serves a backlogged tunnel, since V has not been
@@ -279,19 +435,40 @@ would slow every other tunnel, so the release lets V go on, under the pace
 limit, at line rate. Its requeue starts the tunnel at the later of V and F
 (section 2.2).
 
-Each table keeps two published results, the earliest F of its held
-entries and the earliest pace of its released entries, with a valid bit
-for each. An insert is folded into the earliest held F in the cycle after
-its grant. The table visits one entry a cycle, finds whether it is
-released, and publishes both results at the end of each pass of 16
-cycles. A removed entry, and an entry found released, can therefore stay
-in the earliest held F until the end of the next pass. That bound is
-earlier than the true one and only delays jumps. A removal changes the
-published results no earlier than the cycle after rq_done has reached the
-selector's input register. The bank's shape_start, which reaches the
-selector in step with rq_done, then already covers the filed tunnel
-(section 3.8). A released entry keeps its slot until its rq_done or its
-expiry.
+The four tables visit their entries in step, one a cycle. A visit of a
+held entry whose F does not precede V enters that F into the running
+pair, the two earliest such F over all four tables, and the running pair
+is published as h1 and h2 at the end of each pass of 16 cycles. The same
+visit notes the entry passed when its F precedes V, or equals V while V
+does not stand at it after a jump (section 2.4). The note stays until the
+entry leaves or is released. The F of each grant enters the published
+pair and the running pair in the cycle after the grant, and a grant in the
+last two cycles of a pass also enters the next pass, so that no insert is
+missed. Two registered flags tell whether any entry of the four tables is
+released, and whether any held entry carries the passed note. The tables
+publish no other bound.
+
+From the published pair and the current V, the selector forms the held
+bound H in every cycle. H is h1 while h1 follows V, h2 when h1 no longer
+follows V but h2 does, and h2 when neither does, or no bound when h2 is
+empty. A held F that V passes through a grant therefore stops bounding
+jumps at once while a second one is known. When both have been passed,
+h2 lies at or below V and blocks every jump and fast grant until the end
+of the pass, because a third held F may lie just beyond V. The pace of
+section 2.4 applies while either flag is set or h1 no longer follows V,
+and H and that condition are registered together from the same V.
+
+A removed entry, and an entry found released, can stay in the published
+pair until the end of the next pass. That bound is earlier than the true
+one and only delays jumps. A removal changes the published pair no earlier
+than the cycle after rq_done has reached the selector's input register,
+and H is registered once more before the fast grant's compare and the
+search sample it. The bank's shape_start covers the filed tunnel from the
+cycle after its rq_done (section 3.8), so it reaches the selector's input
+register in the cycle after rq_done does. Both the fast grant and the
+search therefore see the covering shape_start at least one cycle before
+they see the removal. A released entry keeps its slot until its rq_done
+or its expiry.
 
 When the table finds an entry released, the selector sends the tunnel on
 the bank's release port (release_valid and release_tunnel). The bank marks
@@ -300,8 +477,15 @@ a released departure and the idle scrub starts to age it. A release that
 reaches the bank after the tunnel's requeue has been filed finds the
 tunnel not in flight and is ignored. A release can wait in the bank's
 release queue behind drain reads, so the bank drops a queued release for a
-tunnel when it files or drains that tunnel's requeue. A release therefore
+tunnel when it files or drains that tunnel's requeue. It also drops a
+release of that tunnel that arrives in the 4 cycles after, which the
+selector can have sent before it saw the rq_done. A release therefore
 never marks a later departure of the same tunnel.
+
+A core reset frees every entry of the four tables and clears the
+published pair, the flags and the send-order queue (section 2.4), so no
+release is sent for a departure issued before the reset.
+
 
 2.7 Expiry of a lost requeue
 ----------------------------
@@ -322,13 +506,14 @@ by the rules of section 2.2.
 
 A scrub pass takes from 1,024 cycles in an idle bank to 16,384 cycles under
 a full event load, so a departure expires between 14,336 and 245,760
-cycles after its release. The release comes at most 3,146 cycles after the
-transfer and is seen within 20 cycles, so the expiry comes between 14,336
-and 248,926 cycles (12 us to 207 us) after the transfer. It is later by
+cycles after its release. The release comes at most 3,178 cycles after the
+transfer (RELEASE_SPAN and two visits of the table) and reaches the bank
+within 20 cycles, so the expiry comes between 14,336 and 248,958 cycles
+(12 us to 207 us) after the transfer. It is later by
 one pass for each visit that the interlock passes over and by the time
 that drains hold the filing queue. A departure that the queue manager has
 not yet taken (dep_ready held low) is neither released nor aged. A lost
-requeue no longer stops V, since its departure is released like any other
+requeue does not stop V, since its departure is released like any other
 that outstays its pace, so the expiry only frees its slot and counts the
 loss.
 
@@ -340,66 +525,107 @@ requeue is filed first and the departure does not expire.
 ---------------------------------
 
 The cases below are those of the Lenzburg-SHP Design Review, sections 1,
-2, 4 and 5. The figures use 41.67 byte times per cycle (line rate at
-1.2 GHz) and a round trip of at most 64 cycles in the design plus the
-queue manager's latency. They show that a tunnel limited by its own round
-trip still gets one frame per round trip and slows no other tunnel below
-1/W, and that the ratio that DR-01 protects holds.
+2, 4, 5 and 7. The figures use 41.67 byte times per cycle (line rate at
+1.2 GHz) and a round trip, from grant to the filing of the requeue, of
+30 cycles in the design plus the queue manager's latency. Shares are
+departures x L x W over the measured cycles at line rate, so 1.0 is
+exactly 1/W. Every figure marked as a model figure comes from the cycle
+model of the advance rules in model/shp_pace.py, and the command that
+gives it is named with it. The model has four banks with their shaping and
+scheduling fine wheels, the 10-cycle commit loop, withdrawals, pending,
+the reload bound and the bank's shape_start, and the selector's normal
+and fast grants, search, covers, outstanding tables, held bound, releases
+and pace limit. It leaves out the coarse wheels, activations, register
+accesses, the departure queue and the scrub guard, and it fails a run in
+which a jump passes a waiting start tag by more than one fine bucket.
+
+The model figures are listed below. Each case was run with
+``python3 model/shp_pace.py CASE``, or all of them with
+``python3 model/shp_pace.py all``.
+
+===========  =====================================  ==============================================
+CASE         Case                                   Model figure
+===========  =====================================  ==============================================
+r1           R1, 16 tunnels, W = 32, L = 125,       share 1.123 to 1.125, a departure every
+             start tags 250 apart, round trip 60    5.33 cycles where 6 are owed
+e1_250       E1 scaled, A beside 120 tunnels at     others 1.003, A 177 frames of 189.5 round
+             W = 128, L = 250, round trip 190       trips
+e1_125       E1 scaled at L = 125, start tags 133   others 0.939 to 0.960 (mean 0.950), a
+             apart, every departure needs a jump    departure every 3.31 cycles
+e1_full      E1, A beside 4,095 tunnels at          others 0.874 to 1.019 (mean 0.932), A's
+             W = 4,368, L = 125                     bank-mates mean 0.932 as well, a departure
+                                                    every 3.37 cycles where 3.2 are owed, A 452
+                                                    frames of 473.7 round trips
+dr01_30      DR-01, round trip 30                   A:B 500
+dr01_54      DR-01, round trip 54                   A:B 500
+dr01_88      DR-01, round trip 88                   A:B 324
+dr01_150     DR-01, round trip 150                  A:B 475
+dr01_250     DR-01, round trip 250                  A:B 166
+r2           R2, T's requeue lost among 15          V at 1.000 of line rate while T is released
+             waiting tunnels
+held         held_release, a held F at 100,000      V leaves the held F 2,468 cycles after the
+             and a waiting S 10,000 beyond it       transfer, the later tunnel departs at 2,700
+===========  =====================================  ==============================================
 
 R1 (16 tunnels with W = 32 and L = 125, start tags 250 byte times apart).
 Each tunnel's frame time at 1/W is 4,000 byte times, or 96 cycles, and
-each departure is owed every 6 cycles on average, and each needs a jump.
-No calm period is waited for, and a bank's shape_start stays valid while
-it reloads, so a jump and its grant can come 3 cycles after the previous
-grant. Each bank is owed a departure every 24 cycles and its commit loop
-takes 10. Before the change, jumps came every 28 to 85 cycles. A tunnel
-gets its share only while its round trip is under about 86 cycles (its 96
-cycles less the 10 of the commit loop), as in the bench run, whose queue
-manager answers in 30 cycles. At the 192-cycle round trip that the
-interface allows, each tunnel is limited by its round trip to one frame in
-about 200 cycles, and the other tunnels are not slowed by it. The same 16
-tunnels in one bank would be limited by its commit loop to one frame per
-160 cycles each.
+each departure needs a jump. The fast grant of section 2.4 can follow the
+previous grant by 3 cycles, so the cadence of 6 cycles that the rates
+need is met with room. The tunnels take more than 1/W, because WF2Q+ lends
+them the half of line rate that is not used and V is held only by each
+tunnel's held F until its requeue is filed. A tunnel gets its share while
+its round trip is under about 86 cycles (its 96 cycles less the 10 of the
+commit loop). At 192 cycles, a round trip chosen as an example, each
+tunnel is limited by its round trip to one frame in about 200 cycles,
+and the other tunnels are not slowed by it. The same 16 tunnels in one
+bank receive a fast grant every 10 cycles, one frame per 160 cycles
+each.
 
 E1 (tunnel A with W = 16 and L = 125, the other 4,095 tunnels with
-W = 4,368, a round trip of 192 cycles). V after A's grant is at least
-S + 125, so A's pace bound passes its F = S + 2,000 at most 45 cycles after
-its transfer, and the table sees this within 20 cycles. V therefore waits
-at A's F for at most 65 cycles after A's transfer in each 192-cycle round
-trip. After the release
-P lets V go at once to where line rate since the transfer, or since the
-last grant, would have carried it, so the wait is made good and does not
-add up. The other tunnels trail their 1/W of line rate by a fixed lag of
-at most 45 cycles, in place of the quarter of their share that they got
-before. A takes one frame per round trip, all that its round trip allows. At
-this round trip and with 125-byte frames, a bank's 16 outstanding slots
-carry 16 frames per 192 cycles, just the rate that a quarter of the
-tunnels owe together. A holds its slot for most of each round trip, so the
-other tunnels of A's bank are limited by the slots to about 99% of their
-1/W, as section 2.1 states for a bank's tunnels together, while the
-tunnels of the other banks get their whole share.
+W = 4,368, a round trip of 190 cycles). A's departure is held at least
+113 cycles after the selector learns of its transfer, most of its round
+trip. V after A's grant is at least S + 125, and the grants and jumps of
+the other tunnels carry V past A's F = S + 2,000 within about 45 to 85
+cycles. From then on A's F bounds nothing and the pace applies until A's
+requeue is filed, so V moves at line rate at most, which is what the
+other tunnels owe together (0.9375 of line rate with A's 1/W). Their
+start tags lie 133 byte times apart with 125-byte frames, so every
+departure needs a jump, and a fast grant every 3.2 cycles on average
+keeps up. A holds its bank's slot for most of each round trip, and its
+bank-mates share the other 15. In the model they got the same mean share
+as the other banks' tunnels. The losses that remain are decisions that
+the held bound or a bank's bucket-wide bound holds back, and the
+stretches in which both published held F have been passed (36 cycles in
+90,000 of e1_full). A takes one frame per round trip less the stalls,
+all that its round trip allows.
 
 DR-01 (tunnel A with W = 2 and L = 1,000, tunnel B with W = 1,000 and
-L = 1,000, in two banks, the queue manager's latency 4 to 24 cycles).
-V after A's grant is S + 1,000 and A's F is S + 2,000, so A is released 24
-cycles after its transfer if its requeue has not come back. When the
-requeue comes back earlier, V moves 2,000 per frame of A, as in the
-reference model.
-Otherwise V moves on under P at line rate until the requeue comes, by at
-most 1,000 + 88 x 41.67 = 4,667 byte times per frame of A. Over the 300
-departures that the jumps testbench run counts, V moves at most 1.4 M byte
-times in place of the reference model's 0.6 M. B's start tags are 1 M
-apart, so B takes at most one departure more than the model's count, which
-the window of one frame in that run allows. The ratio would break only at a round trip beyond 136
-cycles. B's share stays at most 1/W of line rate, because no jump moves V
-faster than line rate while A's departure is released. A released
-departure's requeue starts at V or later, so A is never filed far behind
-V.
+L = 1,000, in two banks). V after A's grant is S + 1,000 and A's F is
+S + 2,000. With nothing else eligible, V jumps to A's held F and stands
+there until A's requeue is filed at S = F, so V moves 2,000 per frame of
+A and the ratio is 500, as in the reference model, while A's round trip
+is shorter than its frame time at 1/W (48 cycles), and usually up to the
+release. Once a grant of B carries V past A's held F, the pace applies
+until A's requeue is filed, and V moves on at line rate. When A's round
+trip is longer than its frame time at 1/W, A's requeues then fall behind
+V for good, A takes one frame per round trip and B its 1/W, and the ratio
+falls toward 24,000 divided by the round trip in cycles. A round trip
+longer than the release adds line rate for the rest of each round trip.
+The queue manager's latency of 4 to 24 cycles gives round trips of 34 to
+54 cycles, at which the model keeps 500.
 
-R2 (lost requeue of T with F = V + 4,000). T is released about 93 cycles
-after its transfer, and V then moves on under P, so the fifteen waiting
-tunnels depart at their rates. The expiry at least 14,336 cycles after the
-release counts the loss and frees T's slot.
+R2 (lost requeue of T with F = V + 4,000, fifteen tunnels waiting for
+jumps). T is released 113 to 144 cycles after the selector learns of its
+transfer, and V then moves on under the pace limit at line rate, so the
+fifteen waiting tunnels depart at their rates. The pace applies for as
+long as the released departure is outstanding, whatever its mark reads.
+The expiry at least 14,336 cycles after the release counts the loss and
+frees T's slot.
+
+Held release (a held departure with F 100,000 byte times ahead, a tunnel
+waiting 10,000 byte times beyond it). V stands at the held F until the
+release, and then moves at line rate to the waiting start tag, about 240
+cycles, since the pace gives no credit for the time that V stood.
 
 S4 (rates adding up to 7/8 of line rate) and S5 (jumps of nearly 2^36)
 keep their rules. A jump still waits for nothing but its bounds, and the
@@ -562,31 +788,77 @@ the first occupied bucket of DF. If DF is empty it takes that of DC, and
 if DC is also empty that of SF. A DC or SF bucket is not chosen while that
 wheel needs or runs a drain. SC never supplies a candidate. An SF candidate
 is presented with elig = 0, and shape_start then carries its S, so the
-selector can jump and grant it in one decision.
+selector can jump and grant it in one decision, unless a tunnel of the
+shaping coarse wheel may start earlier (shape_below, below).
 
-shape_start is a bound for the jumps of section 2.4. Except during a
-reload, as described below, it is never later than the S of any tunnel in
-the shaping calendar, in the candidate register or on its way between
-them. It is the first of these that applies:
+shape_start is a bound for the jumps and fast grants of section 2.4. It
+is at most one fine bucket later than the S of any tunnel in the shaping
+calendar, in the candidate register or on its way between them. It can be
+later because a bucket is filled at its head, so a tunnel of smaller S can
+lie behind the candidate in its bucket, and because of the reload bound
+below. It is the first of these that applies:
 
-- the start of the earliest bucket filed since the candidate's load,
-  while the register holds a stale shaping candidate, also while it is
-  withdrawn
 - the S of the candidate, while the register holds a shaping candidate
-  that is not stale
-- the start of the bucket after the granted candidate's bucket, while the
-  reload after the grant of a shaping candidate is under way and the
-  lookahead or the granted candidate's link shows the next tunnel
+  that is not stale, or the start of the shaping coarse wheel's first
+  occupied bucket when that wheel holds a tunnel and the bucket starts
+  no later than the candidate's fine bucket
+- the start of the bucket after the next tunnel's bucket, while the reload
+  after the grant of a shaping candidate is under way and the lookahead or
+  the granted candidate's link shows the next tunnel, or the start of the
+  shaping coarse wheel's first occupied bucket when that is not later.
+  The next tunnel's bucket is the granted candidate's own when it links
+  to the next tunnel, and the lookahead bucket otherwise. The bound is
+  formed in the cycle after the pop, and the next bound below stands for
+  it in that cycle.
+- the start of the shaping fine wheel's current bucket in the cycle after
+  a commit to either shaping wheel
+- the start of the shaping fine wheel's first occupied bucket, while that
+  wheel holds a tunnel, the register holds an eligible candidate and the
+  wheel's search from its current bucket is complete
 - the start of the shaping fine wheel's current bucket, while that wheel
-  holds a tunnel
+  holds a tunnel. This also covers a stale shaping candidate and the
+  earlier bucket that made it stale.
 - the start of the shaping coarse wheel's first occupied bucket
 
-During the reload, tunnels still in the granted candidate's bucket are
-bounded only by the start of the next bucket. V can therefore pass their S
-by less than one fine bucket before they are presented, which is the
-lateness that section 2.3 already allows, and they are then presented with
-elig = 1. A bound that follows V is what lets a jump go on while a bank
-reloads after a grant.
+The shaping fine wheel holds tags up to one fine span ahead of its
+current bucket (section 3.3), which reaches into the coarse bucket after
+the current one. A tunnel filed in the shaping coarse wheel while the
+current bucket was earlier can wait in that coarse bucket, so a shaping
+candidate or a reload bound alone could lie beyond it by up to one fine
+span. The first two bounds are therefore capped at the start of the
+shaping coarse wheel's first occupied bucket, taken from a register a
+cycle old. Only a commit to the shaping coarse wheel makes that bucket
+earlier, and pending covers the lag after it (section 3.8).
+
+shape_below is 0 only while shape_start carries the candidate's own S,
+and the start of the second bucket after the candidate's lies at or
+before the first occupied bucket of the shaping coarse wheel, or that
+wheel is empty. The selector grants a shaping candidate in a fast grant
+only while shape_below is 0 (section 2.4), so that the cover that it then
+takes for the bank, up to two buckets after the candidate's, never passes
+a tunnel that waits in the shaping coarse wheel. A candidate in the last
+two fine buckets before that wheel's first bucket is granted once V has
+reached its S.
+
+During the reload, the tunnels of the next tunnel's bucket are bounded only
+by the start of the bucket after it. V can therefore pass their S by up to
+one fine bucket before they are presented, which is the lateness that
+section 2.3 already allows, and they are then presented with elig = 1. A
+bound that follows V is what lets a jump go on while a bank reloads after
+a grant.
+
+cand_last is 1 while the candidate is the last tunnel of its bucket, that
+is while the register's link copy names the candidate itself. A tunnel
+linked behind the candidate clears it. The selector uses it to cover a bank
+granted in a fast grant until the bank's own reload bound arrives (section
+2.4).
+
+cand_more is 1 while the scheduling fine or coarse wheel holds a tunnel
+besides the candidate, and is registered with the candidate outputs. An
+eligible candidate with cand_more set keeps the selector from a fast grant
+or a jump even after it has been granted, because the bank's next
+candidate will be eligible too. Without it, a grant of the last eligible
+candidate would block fast grants until the bank's elig has fallen.
 
 The candidate's wheel keeps a lookahead, the next occupied bucket after the
 candidate. It is the nearer of the search from the bucket after the
@@ -737,17 +1009,28 @@ holds:
 - an activation is in the intake, in a read stage, in the tag unit or in
   the filing queue
 - a drain or a refile is busy or needed
-- DF or DC holds a tunnel while the register holds no eligible candidate,
-  for example during a reload, a withdrawal or while the candidate is
-  stale
+- DF or DC holds a tunnel while the register holds no eligible candidate
+  that is loaded, not stale and not withdrawing, for example during a
+  reload
+- fewer than 8 cycles have passed since a commit to the shaping coarse
+  wheel, whose search for its first occupied bucket lags the commit
 
 Requeues, register accesses, release marks and the scrub do not raise
 pending, and neither do the reload and withdrawal of a shaping candidate,
 because shape_start and the outstanding departures bound them. pending
 stays high for 2 cycles after its last cause, so that the candidate and
 shape outputs have settled when it falls. A requeue that is filed into the
-shaping calendar is covered by shape_start no later than the cycle in
-which the bank raises rq_done for it.
+shaping calendar is covered by shape_start no later than the cycle after
+the one in which the bank raises rq_done for it, or for the shaping coarse
+wheel by pending. The removal of its outstanding departure reaches the
+selector's held bound at least one cycle later than that shape_start
+reaches the selector's input register (section 2.6), which is the margin
+that the fast grant and the search both keep. The selector's cover of a
+bank ends at the same rq_done, and the bank's own shape_start covers the
+requeue from the next cycle. A commit shows in the wheel's bitmap two cycles after
+the commit step, so in the cycle after the commit shape_start takes the
+shaping fine wheel's current bucket (section 3.4), and a candidate that
+the commit makes stale is known by then.
 
 A bank pulses rq_done when a requeue that matched an in-flight tunnel
 leaves the filing engine, filed for L > 0 or written idle for L = 0. It
@@ -804,11 +1087,14 @@ ev_credit                       out  1      one intake slot freed
 rsp_valid, rsp_data             out  1, 32  answer to a register event, in order
 cand_valid                      out  1      candidate register holds a grantable tunnel
 cand_seq                        out  1      toggles with each new candidate
+cand_last                       out  1      the candidate is the last tunnel of its bucket
+cand_more                       out  1      DF or DC holds a tunnel besides the candidate
 cand_tunnel                     out  10     local index of the candidate
 cand_finish                     out  40     F of the candidate
 cand_length                     out  16     head length of the candidate
 elig                            out  1      candidate is eligible
 shape_valid, shape_start        out  1, 40  a shaping tunnel waits, and the bound on its S
+shape_below                     out  1      a jump to shape_start grants no candidate
 pending                         out  1      shape_start may not yet bound a start tag on
                                             its way (section 3.8)
 rq_done, rq_done_tunnel         out  1, 10  a matched requeue was filed or drained, or a
@@ -892,14 +1178,21 @@ compares the F of every pair of candidates, six compares in all, and
 registers the results. The order of two candidates' F is the order of their
 F - V as signed 40-bit numbers while both tags lie within the bound of
 section 2.5, so the compares need no V.
-In cycle 2 it also compares each bank's shape_start with V, so that a
-shaping candidate (elig = 0) whose S no longer follows V counts as
-eligible without waiting for the bank's elig to follow V. The compare uses
-V of the cycle before, which can only make it late.
+
+Also in cycle 2 it compares every bank's shape_start with V, with the
+other banks' shape_start, with the covers, with the held bound H and with
+the pace limit P, six pairwise compares of shape_start among them, and
+registers for each bank whether its shaping candidate is due (S does not
+follow V) or offered for a fast grant, together with S + L and the cover
+that a fast grant would start (section 2.4). A due candidate is eligible
+for cycle 3 as if the bank had raised elig, which the bank does up to
+4 cycles later.
+
 In cycle 3 it picks, among the eligible candidates, the one with the
 earliest F, with ties going round-robin, and registers the grant and the
 departure. A candidate whose F precedes V therefore wins against any
-candidate whose F follows V.
+candidate whose F follows V. With no eligible candidate granted, it makes
+the fast grant of section 2.4, or the jump that the search has found.
 
 A bank is granted only while all of these hold:
 
@@ -914,10 +1207,10 @@ enters the queue and the bank's outstanding table records the tunnel and
 F. Departures leave the queue and the top's output stage in grant order,
 and the top pulses dep_sent for each one transferred at the departure port.
 The selector keeps the bank and table slot of each departure not yet
-transferred in a queue of the same order, with room for every departure
-between a grant and its transfer (DEP_QUEUE_DEPTH, the top's output
-stage and the grants on their way), and at each dep_sent records V
-and C in the entry of the oldest, which starts its pace (section 2.6).
+transferred in a queue of the same order, with 16 entries, room for every
+departure between a grant and its transfer (DEP_QUEUE_DEPTH, the top's
+output stage and the grants on their way), and at each dep_sent marks the
+entry of the oldest as transferred, which starts its pace (section 2.6).
 Returned credit is added to the count one cycle after the selector's
 input register, so that each bank's debit can be formed a cycle ahead. The
 credit count and its limits are given in the Lenzburg-SHP Shaper
@@ -941,8 +1234,9 @@ Port                                   Dir  Width   Function
 clk, rst_n, scan_en, scan_mode         in   1       clock, synchronous reset, test controls
 scan_in, scan_out                      in,  6       scan chains
                                        out
-cand_valid, cand_seq, elig, pending,   in   4       one bit for each bank
-rq_done, shape_valid, scrub_wrap,
+cand_valid, cand_seq, cand_last,       in   4       one bit for each bank
+cand_more, elig, pending, rq_done,
+shape_valid, shape_below, scrub_wrap,
 init_done
 cand_tunnel, rq_done_tunnel            in   4 x 10  local indices
 cand_finish, shape_start               in   4 x 40  tags
@@ -1394,8 +1688,10 @@ shift mode the same shares of the 10 ns period give 10,000 - 25 - 2,000 =
 driver and outputs with a 10 fF load. The last column of each table gives
 the largest wire capacitance of the top's nets on the group's ports in the
 sign-off extraction of run r07, pin capacitance excluded, so the bank's
-stat_requeue_timeout, added after r07, is not in it. The bank's port
-groups are listed below, with delays in ps.
+stat_requeue_timeout, added after r07, and the release, dep_sent,
+cand_last, shape_below and cand_more ports, added after r10, are not in
+it. The
+bank's port groups are listed below, with delays in ps.
 
 =================  ========================================  ===  =====  =====  ====  =========  =====
 Group              Ports                                     Dir  Max    Max    Min   Driver or  Top
@@ -1403,15 +1699,18 @@ Group              Ports                                     Dir  Max    Max    
                                                                                                  fF
 =================  ========================================  ===  =====  =====  ====  =========  =====
 events in          ev_valid, ev_data[47:0]                   in   641.4  7,975  25    BUFx4      7.0
-grant and time in  grant_valid, vt[39:0]                     in   641.4  7,975  25    BUFx4      24.5
+grant and time in  grant_valid, vt[39:0], release_valid,     in   641.4  7,975  25    BUFx4      24.5
+                   release_tunnel[9:0]
 reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.4
 scan in            scan_in[11:0]                             in   516.5  7,975  25    BUFx4      13.6
-candidate out      cand_valid, cand_seq, cand_tunnel[9:0],   out  641.4  7,975  -25   10 fF      10.5
-                   cand_finish[39:0], cand_length[15:0],
+candidate out      cand_valid, cand_seq, cand_last,          out  641.4  7,975  -25   10 fF      10.5
+                   cand_more,
+                   cand_tunnel[9:0], cand_finish[39:0],
+                   cand_length[15:0],
                    elig, pending, rq_done,
                    rq_done_tunnel[9:0], shape_valid,
-                   shape_start[39:0], scrub_wrap,
-                   init_done
+                   shape_start[39:0], shape_below,
+                   scrub_wrap, init_done
 responses out      ev_credit, rsp_valid, rsp_data[31:0]      out  641.4  7,975  -25   10 fF      12.7
 statistics out     stat_drop_act_busy, stat_drop_rq_idle,    out  641.4  7,975  -25   10 fF      16.0
                    stat_weight_refused,
@@ -1428,16 +1727,19 @@ Group              Ports                                     Dir  Max    Max    
                                                                                                  fF
 =================  ========================================  ===  =====  =====  ====  =========  =====
 candidates in      cand_valid[3:0], cand_seq[3:0],           in   641.4  7,975  25    BUFx4      10.5
-                   cand_tunnel[39:0], cand_finish[159:0],
+                   cand_last[3:0], cand_more[3:0],
+                   cand_tunnel[39:0],
+                   cand_finish[159:0],
                    cand_length[63:0], elig[3:0],
                    pending[3:0], rq_done[3:0],
                    rq_done_tunnel[39:0], shape_valid[3:0],
-                   shape_start[159:0], scrub_wrap[3:0],
-                   init_done[3:0]
-ready, credit in   dep_ready, credit_in[15:0]                in   641.4  7,975  25    BUFx4      6.4
+                   shape_start[159:0], shape_below[3:0],
+                   scrub_wrap[3:0], init_done[3:0]
+ready, credit in   dep_ready, dep_sent, credit_in[15:0]      in   641.4  7,975  25    BUFx4      6.4
 reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.6
 scan in            scan_in[5:0]                              in   516.5  7,975  25    BUFx4      4.1
-grant, time out    grant_valid[3:0], vt[39:0]                out  641.4  7,975  -25   10 fF      24.5
+grant, time out    grant_valid[3:0], vt[39:0],               out  641.4  7,975  -25   10 fF      24.5
+                   release_valid[3:0], release_tunnel[39:0]
 departure out      dep_valid, dep_data[11:0]                 out  641.4  7,975  -25   10 fF      14.2
 statistics out     stat_credit[23:0], stat_departure         out  641.4  7,975  -25   10 fF      2.9
 scan out           scan_out[5:0]                             out  641.4  7,975  -25   10 fF      11.2
@@ -1664,7 +1966,7 @@ testbench figures               departure_interval_cycles, commit_loop_cycles,
 
 Release 1.0 is built from the RTL of commit 2dbcc57, which was written to
 this specification before the paced advance of V (sections 2.4 to 2.8)
-and the fixes of the Lenzburg-SHP Design Review, sections 5 and 6, were given. Its
+and the fixes of the Lenzburg-SHP Design Review, sections 5 to 7, were given. Its
 scheduler advances V by the rule that it replaced: a jump waits for a
 whole clean pass of the outstanding table and then 12 calm cycles, and
 every outstanding departure bounds jumps with its F until its requeue
@@ -1673,17 +1975,20 @@ this specification, each with the bench run that shows it and that run's
 figure at seed 1. A run that release 1.0 fails is listed as a miss of the
 release. Two rows show no failing run: the E6 race can't be set up from
 the ports, and the drain's head read was examined for a fault that an
-earlier record named and found to meet its rule.
+earlier record named and found to meet its rule. The last column says
+whether the design still shows the deviation once its RTL meets the rules
+of sections 2.4 to 2.8 as they now stand, and which figure says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 24 22 20
+   :widths: 10 19 20 18 18 15
 
    * - Rule
      - Specification
      - Release 1.0
      - Shows when
      - Bench run and figure
+     - Under the present rules
    * - R1, paced tunnels
      - Every bound of a jump stays valid as it ages, so a jump may follow
        a grant within a few cycles and a paced tunnel departs at 1/W of
@@ -1696,6 +2001,8 @@ earlier record named and found to meet its rule.
        line rate.
      - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
        window, where 12 are needed (16 owed less a tolerance of 4).
+     - Not shown. The fast grant follows a grant by 3 cycles where 6 are
+       needed, and the model gives 1.123 of 1/W (section 2.8, r1).
    * - E1, long round trip
      - A departure bounds jumps only until line rate since its transfer
        has passed its F; it is then released and V moves on no faster than
@@ -1706,6 +2013,9 @@ earlier record named and found to meet its rule.
        time, while the other tunnels need jumps.
      - e1_round_trip: tunnel 0xb18 departs 3 times in its 12,293-cycle
        rate window, where 13 are needed (16 owed less 3).
+     - Not shown. The model gives the others 0.874 to 1.019 of 1/W in
+       full E1 and 0.939 to 0.960 at 125 bytes (section 2.8, e1_full,
+       e1_125).
    * - E2, departures held at the port
      - Only a released departure ages, and a departure is released no
        earlier than its transfer at the port (section 2.7).
@@ -1718,6 +2028,8 @@ earlier record named and found to meet its rule.
      - e2_dep_hold: 17,000 cycles into the hold V reads 50,000 where the
        held F of 4,001 is expected, and REQUEUE_TIMEOUT reads 2, 2, 1 and
        1 in the four banks.
+     - Not shown. The rule is unchanged, and e2_dep_hold passed on the
+       RTL of the previous round.
    * - Held departure's release
      - A held departure stops bounding jumps once line rate since its
        transfer has passed its F, or after RELEASE_SPAN (section 2.6).
@@ -1727,6 +2039,9 @@ earlier record named and found to meet its rule.
        waits for a jump.
      - held_release: 3,000 cycles after the transfer 4 departures have
        left where 5 are due (cycle 4,868).
+     - Not shown. V leaves the held F at the release and moves on at
+       line rate, in the model 2,468 and 2,700 cycles after the transfer
+       (section 2.8, held).
    * - E6, requeue in the intake against an expiring visit
      - A scrub visit that would expire a departure waits while that
        tunnel's requeue is in the bank's intake (section 2.7).
@@ -1740,6 +2055,7 @@ earlier record named and found to meet its rule.
        earliest expiry, and a late requeue whose second rq_done meets no
        entry). The race itself can't be set up from the ports, so no run
        shows it.
+     - Unchanged rule. No run can show it.
    * - Jump bound of a shaping candidate
      - shape_start is never later than the S of any tunnel in the shaping
        calendar (section 3.4), so that a tunnel becomes eligible at most
@@ -1761,6 +2077,9 @@ earlier record named and found to meet its rule.
        times), and tunnel 74 departs 28 cycles after the jump. The same
        case gives the one order miss of +test=shaping +seed=1 (cycle
        17,011), which the run counts but does not fail on.
+     - Not shown. The cap and shape_below of section 3.4 keep every jump
+       within one fine bucket. The +jump_bound runs of the previous round
+       found no jump farther than that.
    * - Drain head read in its granting cycle
      - Each wheel's head read port serves the candidate path, then the
        filing's classify step, then the drain, and a drain's read is
@@ -1779,3 +2098,4 @@ earlier record named and found to meet its rule.
        coarse and scheduling coarse wheels while V moves, passes; it fails
        on a bank whose scheduling coarse drain is removed. Mutant 96
        survives it.
+     - No deviation, as in release 1.0.
