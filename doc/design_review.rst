@@ -767,3 +767,194 @@ None of the fixes changes the commit loop of eligible candidates.
        the round trip (324 at 88 cycles), with B at its 1/W.
      - jumps; model dr01_30, dr01_54, dr01_88, dr01_150, dr01_250
      - fixed in the specification
+
+8 Fourth read of the advance rules
+==================================
+
+The rules of section 7 were read afresh from the specification and the
+interface alone, by working cases through them by hand. R1 at round trips
+of 60 and 188 cycles, E1's tunnel A, DR-01 at a queue-manager latency of
+4 with the stand as intended, a lost requeue, a core reset in the middle
+of a jump, a fast grant against a full departure queue and the commit
+loop passed. The faults found are listed below, with one more (W10) that
+the cycle model showed in the longer DR-01 runs made for W2, and one
+(W11) that was found while the RTL of W2 was built. Each fix was written
+into the specification, and the advance rules into the reference model,
+before the RTL. The pass point of W2 was then changed to the one that the
+RTL builds, because the first rule failed dr01_long_trip. Model runs are
+named by their case in
+model/shp_pace.py (specification, section 2.8). dr01_long_trip,
+wrap_fast and reset_stale_requeue are top-level bench runs, and
++test=reload_commit is a case of the bank case bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - DR-01 at a round trip of 34 cycles: V jumps to A's held F, and the
+       next H, formed from h1 = V, is no bound, while the pace condition
+       "h1 no longer follows V" holds. V moves off A's F at line rate
+       and A's requeue is filed behind V. The stand that section 2.4
+       relied on could not be built from section 2.6.
+     - high
+     - The stand flag as the selector has it: set when a jump takes its
+       target from a held F, cleared by every grant and every other
+       jump. H is h1 while h1 follows V or equals V with the flag set,
+       and the pace applies while h1 precedes V or equals V without it
+       (sections 2.4, 2.6).
+     - jumps (DR-01), dr01_long_trip; model dr01_30, dr01_38, held
+     - fixed in the specification
+   * - W2
+     - DR-01 with B at W = 1,000: V stands at A's held F after every jump
+       to it until A's requeue or the release, 113 to 144 cycles after
+       the transfer, although line rate passes A's F about 24 cycles
+       after it. B was held to 0.843 of 1/W at a round trip of 54 cycles
+       and 0.313 at 150 in the model of section 7's rules.
+     - high
+     - The departure is passed once its pace, V_t advanced by C, has
+       passed F, and its requeue is still filed at S = F. A departure
+       with D0 below RELEASE_HOLD is given a pass point at dep_sent, the
+       first whole unit of C beyond C_t + F - V_t in steps of 128 byte
+       times, never early. Every visit that finds C there notes the pass,
+       and a note of the F that V stands at ends the stand in that cycle.
+       A longer departure's release is its pass. RELEASE_HOLD governs
+       only the release and the expiry (sections 2.1, 2.4, 2.6). The rule
+       first written, a pass point C + 1 + D0 from the first visit acted
+       on at the end of a pass, ended the stand 35 to 98 cycles after the
+       transfer and failed dr01_long_trip (B 11 of 16 frames). The model
+       now gives B 0.988 of 1/W at round trips of 46, 62, 72 and 88
+       cycles, 0.867 at 54, 0.916 at 150 and 0.940 at 250 (section 2.8).
+     - dr01_long_trip, jumps, held_release, passed on the RTL of commit
+       fd5b860; model dr01_46 to dr01_250
+     - fixed in the specification
+   * - W3
+     - A requeue committed into the shaping fine wheel during the reload
+       after a fast grant: rq_done ends the selector's cover, and the
+       reload bound, ranked before the commit rule, lets shape_start
+       stand a whole coarse span beyond the filed S, so a fast grant of
+       another bank passes it by about 18 fine buckets.
+     - medium
+     - The commit rule comes before the reload bound, and a commit to
+       either shaping wheel ends the reload bound for the rest of the
+       reload, as the bank's RTL does (section 3.4).
+     - bank case bench +test=reload_commit
+     - fixed in the specification
+   * - W4
+     - A tunnel drains before a core reset and the queue manager
+       activates it again after the sweep while its owed requeue of
+       length 0 is still queued. The stale requeue ends the new
+       departure, the real requeue is dropped as DROP_RQ_IDLE, and the
+       tunnel stays idle while the queue manager holds its frames.
+     - high
+     - The queue manager returns or discards every requeue owed for a
+       departure taken up to the core's entry into reset before it
+       activates that tunnel again. In one cycle the requeue is served
+       first, so the stale requeue is dropped (section 2.2, the
+       Lenzburg-SHP Shaper Interface, section 7.2).
+     - reset_stale_requeue
+     - fixed in the specification
+   * - W5
+     - E1 at 125-byte frames with the rates adding up to 1: section 2.1
+       promised 1/W, and section 2.8's own figures gave the others 0.874
+       to 1.019 of it.
+     - medium
+     - Section 2.1 states the shortfall where every departure needs a
+       jump, with the model's figures and the bench's (13 to 15 of 16
+       frames), and says where the slots go: the covers of fast grants
+       and the pace without credit.
+     - e1_every_jump; model e1_125, e1_full
+     - fixed in the specification
+   * - W6
+     - R1 at a round trip of 90 cycles: section 2.1 promised 1/W because
+       the frame time (96 cycles) is longer, but the filing of a requeue
+       is followed by about 10 cycles before the next grant, so a tunnel
+       gets at most 0.97 of 1/W.
+     - low
+     - The round trip is defined as grant to filing, and the threshold
+       is the round trip plus 10 cycles (section 2.1, the Lenzburg-SHP
+       Shaper Interface, section 3.3).
+     - None.
+     - fixed in the specification
+   * - W7
+     - The expiry bound of 248,958 cycles did not hold when the scrub
+       passes over an interlocked entry or yields its slot to drains and
+       release marks, the latest release left out the 2 cycles to
+       dep_sent, and sections 3.7 and 3.8 disagreed on whether an
+       interlocked scrub visit waits.
+     - low
+     - Expiry at least 14,336 cycles, and at most 248,960 when no
+       interlock or drain delays the scrub; latest release 3,180. The
+       bank passes an interlocked scrub visit over without waiting,
+       which sections 3.7 and 3.8 now both say (sections 2.6, 2.7 and
+       the Lenzburg-SHP Shaper Interface, section 3.3).
+     - None.
+     - fixed in the specification
+   * - W8
+     - The pin record gave every row 0.192 um, which r10's selector
+       middle row (0.144 um) and the top's queue-manager row (0.096 um)
+       did not keep, and at which the 374 north pins of the release 1.1
+       selector do not fit. The outline spoke of a 2 um halo where the
+       gaps are 1.82 and 1.78 um.
+     - medium
+     - The record gives each row's pitch as the pin placement sets it,
+       and the rows of the first release 1.1 floorplan, whose north bank
+       groups take 0.144 um. The outline states the gaps (section 10).
+     - None.
+     - fixed in the specification
+   * - W9
+     - Case S5 with fast grants: tunnel K moves V by nearly 2^36 at each
+       fast grant, which no compare held at the scrub limit, so V passed
+       an idle tunnel's F by more than 2^39 inside one scrub epoch.
+     - high
+     - The fast grant's cycle-2 compares include S not later than the
+       scrub limit, which the selector's RTL already has, and the search
+       then stops at the limit (sections 2.4 and 5).
+     - wrap_fast
+     - fixed in the specification
+   * - W10
+     - DR-01 at round trips of 150 and 250 cycles, found in the model: A
+       is released while V is below its F, its requeue is filed ahead of
+       V at max(V, F), and once the removal turns the pace off nothing
+       bounds it until shape_start does. A fast grant of B then passed
+       A's S by 997,000 byte times. The rules of section 7 fail the same
+       way at 250 cycles in a run of 10^6 cycles.
+     - high
+     - The pace stays on for 16 cycles after the removal of a released
+       or passed entry, so P bounds the requeue until its bank's
+       shape_start covers it (sections 2.4 and 2.6).
+     - model dr01_150, dr01_250, which fail without the hold (a pass of
+       997,000 byte times). dr01_long_trip does not cover it: it passed on
+       the RTL of commit fd5b860, which has no hold, and the model's
+       dr01_72 passes without the hold too.
+     - fixed in the specification
+   * - W11
+     - DR-01 with A's round trip between its frame time at 1/W and its
+       release, found while the RTL of W2 was built: A's departure is
+       passed in every frame and its requeue filed at S = F while V moves
+       on at line rate, so A's tags fall about 917 byte times further
+       behind V with every frame, 5 x 10^6 after 384,000 cycles of
+       dr01_long_trip, without limit. Section 2.5's bound of 2^28 on how
+       far an eligible F trails V breaks after about 3 x 10^5 frames of A,
+       and the compare window later.
+     - high
+     - A held departure whose F trails V by more than RELEASE_LAG = 128
+       units (2^17 byte times) at a visit is released at that visit,
+       through the release port and with the refiling at max(V, F). A
+       start tag then trails V by at most RELEASE_LAG and one frame's
+       L x W, plus a margin of about 1,000 byte times at line rate. A
+       tunnel that keeps up with its share, and a single bank at its loop
+       rate, are not affected (sections 1.2, 2.5, 2.6). The model releases
+       A 110 times in 10^6 cycles at a round trip of 72 cycles and keeps
+       B at 0.988 of 1/W. At 54 cycles the releases return A to V, where
+       its stands hold B to 0.867 (section 2.8).
+     - dr01_long_trip, its check of A's start tag against V; model
+       dr01_54 to dr01_88, of which dr01_72 fails that bound without the
+       release
+     - fixed in the specification

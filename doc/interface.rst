@@ -56,9 +56,9 @@ reg_ack        out  1      reg_clk  register acknowledge
 reg_rdata      out  32     reg_clk  read data, valid while reg_ack is 1
 scan_en        in   1               scan shift enable
 scan_mode      in   1               scan mode, bypasses the reset synchronizers
-scan_in        in   59     clk,     scan chain inputs
+scan_in        in   61     clk,     scan chain inputs
                            reg_clk
-scan_out       out  59     clk,     scan chain outputs
+scan_out       out  61     clk,     scan chain outputs
                            reg_clk
 =============  ===  =====  =======  ====================================================
 
@@ -130,34 +130,54 @@ requeue with length 0 reports that the tunnel has drained, and the tunnel
 becomes idle. A tunnel is not granted again until its requeue has been
 filed.
 
+The round trip of a requeue runs from the grant of its departure to the
+filing of the requeue in the tunnel's bank. It is the queue manager's
+latency from the departure to the requeue plus about 30 clk cycles in the
+shaper. The bank and the selector take about 10 clk cycles more from the
+filing to the tunnel's next grant, so a tunnel is served at most once in
+each round trip plus 10 clk cycles. Only a tunnel whose frame time at
+its weight is longer than that is given its full share (the Lenzburg-SHP
+Shaper Specification, section 2.1).
+
 At most 16 departures of one bank can await their requeues. A bank at its
-share of line rate departs once in 12 cycles, so the round trip from a
-grant to the filing of its requeue must stay within 188 cycles (157 ns) to
-keep that rate, since the departure's slot is freed about 4 cycles after
-the filing. A longer round trip lowers the departure rate and breaks
-nothing.
+share of line rate departs once in 12 cycles, so the round trip must stay
+within 188 cycles (157 ns) to keep that rate, since the departure's slot
+is freed about 4 cycles after the filing. A longer round trip lowers the
+departure rate and breaks nothing.
 
 CONFIG must be written only while no tunnel is filed or in flight. A
 requeue that comes back after the base has changed is dropped as foreign,
 and its tunnel stays in flight until a core reset.
 
-A departure whose requeue has not come back is released once line rate,
-counted from the departure's transfer at the port, would have carried
-virtual time past the departure's finish tag, but no earlier than 115 clk
-cycles and no later than 3,178 clk cycles (2.6 us) after the transfer.
+A departure whose requeue has not come back stops holding back virtual
+time soon after line rate, counted from the departure's transfer at the
+port, would have carried virtual time past the departure's finish tag
+(the Lenzburg-SHP Shaper Specification, section 2.6). From then on a late or lost requeue slows no other tunnel below its
+share, and the requeue is still filed at the departure's finish tag. The
+departure is also released once that point is passed, but no earlier than
+115 clk cycles and no later than 3,180 clk cycles (2.65 us) after the
+transfer, and a requeue after the release is filed with the tags of the
+Lenzburg-SHP Shaper Specification, section 2.2, for a released departure.
 The release of a departure whose finish tag lies at most RELEASE_HOLD
 units (4,096 byte times) ahead comes 115 to 146 clk cycles after the
-transfer. From then on the departure no longer
-holds back virtual time beyond line rate, so a late or lost requeue slows
-no other tunnel below its share. The requeue of a released departure is
-still taken, with the tags of the Lenzburg-SHP Shaper Specification,
-section 2.2, for a released departure.
+transfer.
 
-A released departure whose requeue has not been filed expires between
-14,336 and 248,958 clk cycles (12 to 207 us) after its transfer, and is
-counted in REQUEUE_TIMEOUT of its bank. The time depends on the bank's load
-and is given in the Lenzburg-SHP Shaper Specification, section 2.7. From
-then on the departure no longer counts against the 16 of its bank. Its
+A tunnel whose round trip lies between its frame time at its share and
+that release is refiled at its finish tag while virtual time moves on, so
+its tags fall behind virtual time with each frame. Once a departure's
+finish tag trails virtual time by more than RELEASE_LAG units (2^17 byte
+times), the departure is released, whatever its age, and its requeue
+starts the tunnel at virtual time. The tunnel's start tag, as the
+register port reads it, therefore trails virtual time by at most about
+2^17 byte times and the advance of its tags by one frame (L x W).
+
+A released departure whose requeue has not been filed expires at least
+14,336 clk cycles (12 us) after its transfer, and at most 248,960 clk
+cycles (207 us) after it when no interlock or drain delays the bank's
+scrub. It is counted in REQUEUE_TIMEOUT of its bank. The time depends on
+the bank's load and is given in the Lenzburg-SHP Shaper Specification,
+section 2.7. From then on the departure no longer counts against the 16
+of its bank. Its
 tunnel stays in flight, and a requeue that arrives later is still taken.
 A departure that the queue manager has not yet taken (dep_ready held low)
 is neither released nor expired. A requeue that the shaper has already
@@ -371,10 +391,21 @@ The register front end is not reset. A register access in progress is
 completed after the core reset ends, because the core still sees the
 request and serves it, against the state after the reset. A write that the
 core had already taken before the reset can therefore be carried out a
-second time. Requeues for departures issued before the reset find their
-tunnels idle-stale and are dropped as DROP_RQ_IDLE. The queue manager must
-therefore activate again every tunnel that still has a backlog once
-act_ready has risen, as it would a newly backlogged tunnel. The credit
+second time.
+
+A departure taken at the port up to the core's entry into reset was issued
+and is owed its requeue. The queue manager must return, or discard, every
+requeue owed for such a departure before it activates that tunnel again.
+A returned requeue then finds its tunnel idle-stale after the sweep, and
+is dropped and counted in DROP_RQ_IDLE. A requeue and an activation of the
+same tunnel in one cycle meet the rule, because the requeue is served
+first (section 8). A stale requeue that came after the new activation
+would be taken as the requeue of the tunnel's next departure, with that
+frame's length or as a drain, and the real requeue would then be dropped,
+so a tunnel that the queue manager still holds frames for could stay idle
+for good. Once its owed requeues are returned, the queue manager must
+activate again every tunnel that still has a backlog, as it would a newly
+backlogged tunnel, once act_ready has risen. The credit
 count restarts at 0, so the egress must return its whole available credit
 again, on egr_credit, after the reset (section 4).
 

@@ -82,6 +82,10 @@ PACE_SHIFT       10                         marks and pace bounds count units of
 MARK_W           8                          width of a release mark in units
 MARK_LIMIT       127                        largest release distance in units
 RELEASE_HOLD     4                          smallest release distance in units
+RELEASE_LAG      128                        units by which a held F may trail V before
+                                            its departure is released
+PASS_FINE_W      3                          a pass point is found in steps of
+                                            2^(PACE_SHIFT - PASS_FINE_W) byte times
 PACE_AHEAD       375                        byte times by which the pace limit may
                                             lead V
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
@@ -108,24 +112,54 @@ The inverse weight W runs from 1 to 1,048,575 and the length L is at most
 65,535 bytes, so one frame advances a tag by L x W, which is less than
 2^36. A backlogged tunnel is given at least 1/W of the egress rate while
 the configuration rule of section 2.5 holds, as long as its own requeues
-can keep up with that rate. A tunnel is served at most once for each round
-trip of its requeue (the Lenzburg-SHP Shaper Interface, section 3.3), so a
-tunnel whose frame time at 1/W, L x W / 41.67 clk cycles, is shorter than
-its round trip is given one frame for each round trip instead. Each bank
-also serves at most one frame in each commit loop of 10 cycles and holds
-at most MAX_OUTSTANDING departures, so the tunnels of one bank together
-are given at most one frame per 10 cycles and MAX_OUTSTANDING frames per
-round trip. This holds for shaping grants too, which a bank alone receives
-every 10 cycles (section 2.4).
+can keep up with that rate, with the two limits below.
+
+The round trip of a requeue runs from the grant of the departure to the
+filing of its requeue in the bank (the Lenzburg-SHP Shaper Interface,
+section 3.3). A tunnel is not granted again until that filing, and its
+bank and the selector then take about 10 cycles more to present and grant
+it (section 4). A tunnel whose frame time at 1/W, L x W / 41.67 clk
+cycles, is shorter than its round trip plus 10 cycles is therefore given
+one frame in each round trip plus 10 cycles instead. Each bank also serves
+at most one frame in each commit loop of 10 cycles and holds at most
+MAX_OUTSTANDING departures, so the tunnels of one bank together are given
+at most one frame per 10 cycles and MAX_OUTSTANDING frames per round trip.
+This holds for shaping grants too, which a bank alone receives every 10
+cycles (section 2.4).
+
+Where every departure needs a jump, because each tunnel's next start tag
+lies ahead of V, the departures are fast grants (section 2.4), and tunnels
+whose rates add up to nearly line rate fall short of 1/W. E1 at 125-byte
+frames, with start tags 133 byte times apart and the rates adding up to 1,
+gives the other tunnels 0.939 to 0.960 of 1/W in the model with 120 of
+them and 0.874 to 1.019 with all 4,095 (section 2.8, e1_125 and e1_full).
+The bench run e1_every_jump of the same case with 120 tunnels gave each 13
+or 14 of the 16 frames owed in its rate window, most of them 14 (0.875),
+on the RTL of commit fd5b860.
+The slots go in two places. A fast grant covers its bank for up to 7
+cycles with the start of a later bucket, which holds back the start tags
+of other banks that lie behind the cover until the bank presents its next
+candidate. And the pace limit gives V no credit for the time that it
+stands still beyond PACE_AHEAD, so a slot lost while a departure is
+released or passed is not made up.
 
 A tunnel limited by its round trip slows the others in two bounded ways.
 Its departure holds one of its bank's MAX_OUTSTANDING slots almost
 throughout, so its bank-mates share the other slots. While the departure
 is held, V can stand at its F after a jump to it, until the requeue is
-filed or the departure is released, which is 113 to 144 cycles after the
-selector learns of the transfer when F lies within RELEASE_HOLD units of
-V (section 2.6). The other tunnels keep their 1/W outside these stalls. Section 2.8 gives the
-shares that result.
+filed or the departure's pace, line rate since its transfer, has passed F
+(section 2.6). The pass is found in steps of 128 byte times and noted at
+a visit of the entry's slot, so the stand outlasts line rate by up to 47
+cycles, which the pace does not make up. Where the requeue comes back
+after the note, V has moved on and the tunnel's next F lies behind V, so
+no stand follows until a release by RELEASE_LAG starts the tunnel at V
+again. In DR-01 the model gives B 0.988 of 1/W at round trips of 46, 62,
+72 and 88 cycles. At 54 cycles A's requeue mostly comes back before the
+note while A starts at V, so the stands go on, and B gets 0.867. At 150
+and 250 cycles A's departure is released before its requeue comes back,
+V stands at each of A's F for 28 to 29 cycles, and B gets 0.916 and 0.940
+of 1/W (section 2.8).
+
 
 2.2 Start and finish tags
 -------------------------
@@ -162,9 +196,13 @@ A core reset clears every departure that the shaper has issued (section
 entered reset, so a departure that the queue manager takes up to that
 cycle was issued and is answered by a requeue. A requeue that answers a
 departure issued before the reset finds its tunnel idle-stale once the
-reset sweep has ended, and is dropped and counted as DROP_RQ_IDLE. The
-queue manager must therefore activate every tunnel that still has a
-backlog again (the Lenzburg-SHP Shaper Interface, section 7.2).
+reset sweep has ended, and is dropped and counted as DROP_RQ_IDLE, as
+long as it comes before the tunnel's next activation. One that came after
+would be taken as the requeue of the tunnel's next departure. The queue
+manager must therefore return or discard every requeue owed for a
+departure taken up to the core's entry into reset before it activates that
+tunnel again, and then activate every tunnel that still has a backlog (the
+Lenzburg-SHP Shaper Interface, section 7.2).
 
 2.3 Eligibility
 ---------------
@@ -215,29 +253,38 @@ shape_start, a tie between a shape_start and H or P goes to the
 shape_start, and banks tied at J are taken in bank order, bank 0 first. A
 cover never moves V.
 
-A held F that V has reached or passed through a grant is passed, and from
-then on it bounds nothing and paces V (below). Its requeue is filed at
-S = F and is eligible on arrival. A held F that V reaches by a jump to it
-is not passed. V stands there, with J equal to V, until the departure is
-released or its requeue is filed and its entry has left the published
-bounds. This stall is what keeps the ratio of DR-01, and it lasts at most
-until the release (section 2.6).
+A held F is passed once V has reached or passed it through a grant, or
+once the departure's pace, line rate since its transfer, has passed it
+(section 2.6). From then on it bounds nothing and paces V (below), and its
+requeue is still filed at S = F. A held F that V reaches by a jump is not
+passed by that jump. The selector keeps a stand flag, which is set when a
+jump takes its target from a held F (H, or the F of one of the last two
+grants, which the search takes as sources of their own before they reach
+H) and is cleared by every grant and every other jump. It is also
+cleared in the cycle in which an outstanding table notes the F that V
+stands at as passed by its pace (section 2.6). While it is set, V stands
+at the held F with J equal to V. The stand therefore ends when the pass
+of that F is noted, or when the departure is released or its requeue is
+filed and the published pair has dropped the F. This stand is what keeps
+the ratio of DR-01 while the requeue comes back within the line-rate time
+from V_t to F. Its length is given in section 2.6, and RELEASE_HOLD does
+not lengthen it.
 
 Fast grant
 ~~~~~~~~~~
 
 A shaping candidate is granted at the jump that makes it eligible, in the
 commit path. In cycle 2 the selector compares every bank's shape_start
-with V, with the other banks' shape_start, with the covers, with H and,
-while the pace limit applies, with P, and registers the result and S + L.
-A bank with cand_valid = 1, elig = 0, shape_valid = 1 and shape_below = 0
-presents its candidate's own S on shape_start, and such a bank is
-offered for a fast grant when its S follows V, is not later than H or
-(while paced) P, is the earliest shape_start of the banks that are not
-covered, ties going to the lower bank, is not later than any cover, and
-the bank itself is not covered. When its S does not follow V, the
-candidate is eligible by the selector's own compare and is offered as a
-normal candidate, without waiting for the bank's elig.
+with V, with the other banks' shape_start, with the covers, with H, with
+the scrub limit and, while the pace limit applies, with P, and registers
+the result and S + L. A bank with cand_valid = 1, elig = 0, shape_valid =
+1 and shape_below = 0 presents its candidate's own S on shape_start, and
+such a bank is offered for a fast grant when its S follows V, is not later
+than H, the scrub limit or (while paced) P, is the earliest shape_start of
+the banks that are not covered, ties going to the lower bank, is not later
+than any cover, and the bank itself is not covered. When its S does not
+follow V, the candidate is eligible by the selector's own compare and is
+offered as a normal candidate, without waiting for the bank's elig.
 
 In cycle 3 the offered bank is granted when no normal grant is made, no
 bank presents an eligible candidate that is fresh or that has cand_more
@@ -251,9 +298,10 @@ and a bank alone receives a fast grant every 10 cycles.
 This is the jump cadence that the 1/W promise of section 2.1 needs where
 every departure needs a jump. Tunnels whose rates add up to r of line
 rate and whose frames are L bytes need a departure every 3L/(125 r)
-cycles, which the cadence of 3 cycles covers for r up to L/125, and a bank
-alone covers tunnels that together need a departure every 10 cycles or
-more.
+cycles. The cadence of 3 cycles covers that for r up to L/125 while no
+cover or pace holds a decision back, and a bank alone covers tunnels that
+together need a departure every 10 cycles or more. Section 2.1 gives the
+shares that remain when the rates add up to 1.
 
 A bank granted in a fast grant presents the granted S until its reload
 bound (section 3.4) reaches the selector. For 7 cycles after such a grant,
@@ -304,12 +352,18 @@ Pace limit
 The selector keeps a line count C, which advances by 125 byte times in
 every 3 cycles (41, 42 and 42 in turn), so that it follows line rate. The
 pace applies while any outstanding departure is released or has a passed
-F, which the selector sees as soon as the earlier published held F no
-longer follows V. It applies whether or not the departure's mark still
-reads correctly. The selector keeps a track T of 40 bits. While the pace
-does not apply, T takes the value of V in every cycle. While it applies,
-T advances by the step of C in every cycle but is never more than
-PACE_AHEAD ahead of V, and a grant does not move it. P is T.
+F, which the selector sees as soon as the earlier published held F
+precedes V or equals V without the stand flag, and for 16 cycles after the
+entry of such a departure has been removed. It applies whether or not the
+departure's mark still reads correctly. The 16 cycles are needed because
+the requeue of a released or passed departure can be filed ahead of V, at
+max(V, F) or at S = F, and is then bounded by P alone until its bank's
+shape_start covers it (section 3.8). Without them a fast grant of another
+bank could pass its S by a whole frame of that other tunnel. The selector
+keeps a track T of 40 bits. While the pace does not apply, T takes the
+value of V in every cycle. While it applies, T advances by the step of C
+in every cycle but is never more than PACE_AHEAD ahead of V, and a grant
+does not move it. P is T.
 
 P bounds every jump and every fast grant, so that V's advance by jumps and
 fast grants is at most line rate, plus PACE_AHEAD and one frame, over any
@@ -333,29 +387,34 @@ the start of the current epoch. An epoch ends when all four banks have
 pulsed scrub_wrap twice since it began, so that each bank has finished one
 whole pass inside it. The limit is then set to V + 2^36 and a new epoch
 begins. A jump whose target lies beyond the limit stops at the later of V
-and the limit and grants nothing. Grants still advance V as usual.
+and the limit and grants nothing, and a shaping candidate whose S lies
+beyond the limit is not offered for a fast grant (above), so the jump
+that the search then makes stops at the limit. Normal grants still
+advance V as usual.
 
 Age of the bounds
 ~~~~~~~~~~~~~~~~~
 
 The search may act on bounds and a pace limit that are up to 40 cycles
-old. A bound can only become earlier through a grant, whose F bounds
-every jump and fast grant after it, through a filed requeue, which its
-outstanding departure covers until shape_start does, or through an
-activation, for which its bank is pending. Any other bound that is late
+old. A bound can only become earlier through a grant, whose F bounds every
+jump and fast grant after it, through a filed requeue, which its
+outstanding departure covers until shape_start does (through the held
+bound, or through P when the departure was released or passed), or through
+an activation, for which its bank is pending. Any other bound that is late
 is therefore never later than the true one, so it can delay a jump but
 never lets V pass a start tag early.
 
 State after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset leaves V, C and T at 0, the pace off, no held F published or
-collected, every outstanding table entry free with its mark, distance and
-notes cleared, the scrub limit at 2^36 with V_mark = 0, the send-order
-queue and the departure queue empty, no cover, and no fast grant offered.
-The selector, the top's core logic and the banks' ports leave reset in the
-same cycle (section 8.2), so no grant, jump or release decided before the
-reset survives it.
+A core reset leaves V, C and T at 0, the pace off and its 16-cycle hold
+clear, the stand flag clear, no held F published or collected, every
+outstanding table entry free with its marks, distances and notes cleared,
+the scrub limit at 2^36 with V_mark = 0, the send-order queue and the
+departure queue empty, no cover, and no fast grant offered. The selector,
+the top's core logic and the banks' ports leave reset in the same cycle
+(section 8.2), so no grant, jump or release decided before the reset
+survives it.
 
 
 2.5 Configuration rule
@@ -369,7 +428,23 @@ Under this rule each filed tag lies within 2^38 of V. A tunnel is granted
 only while its S does not follow V, so its next S leads V by less than
 2^36 and its next F by less than 2^37. An eligible tunnel's F trails V by
 less than one largest frame of each tunnel (4,096 x 65,535 byte times,
-which is less than 2^28). The compare window of 2^39 is twice this bound.
+which is less than 2^28). The compare window of 2^39 is twice the bound
+on a leading tag.
+
+A tunnel limited by its round trip is refiled at S = F while V moves on
+at line rate (section 2.6), so its tags can trail V further, and would
+do so by more on every frame. A held departure whose F trails V by more
+than RELEASE_LAG units is therefore released, and its requeue starts the
+tunnel at V. While such a tunnel has a departure outstanding, its F
+trails V by at most RELEASE_LAG units and its start tag by at most that
+and its L x W, both plus a margin: the advance of V between two visits
+of the entry's slot (16 cycles) and while the release goes on to the
+bank. The start tag in the
+tunnel table therefore trails V by less than 2^17 + 2^36 and the margin,
+and an eligible tunnel's F by less than 2^28 + 2^17 and the margin. At
+line rate the margin is about 1,000 byte times. Such a trailing tag and
+any filed tag, which leads V by less than 2^38, therefore lie within the
+compare window of 2^39.
 
 When the rule is broken, the tags of the oversubscribed tunnels fall
 further and further behind V. Once a tag leaves the window its compares
@@ -393,70 +468,125 @@ Every departure of a tunnel is answered by a requeue, and the tunnel is
 not granted again until that requeue has been filed. A tunnel therefore
 has at most one departure outstanding, and can take at most one frame in
 each round trip of its requeue, whatever V does. A departure is held from
-its grant until it is released. While it is held and V has not passed its
-F, its F bounds jumps, because its requeue will give the tunnel S = F. It
-is released once its pace has passed the earlier of its F and
-V_t + RELEASE_SPAN, where V_t is V in the cycle in which the selector
-learns of the departure's transfer on the departure port (dep_valid and
-dep_ready both 1), two cycles after it, through dep_sent. The pace is V_t
-advanced by C since then, so it tells where line rate would have carried V
-by now. A departure is held for at least the time that line rate needs to
-carry V from V_t to F, and is released at most 3,178 cycles after its
-transfer (RELEASE_SPAN, 3,146 cycles, and two visits of its slot).
+its grant until it is released. While it is held and its F has not been
+passed, its F bounds jumps, because its requeue will give the tunnel
+S = F. Its pace is V_t advanced by C since V_t, where V_t is V in the
+cycle in which the selector learns of the departure's transfer on the
+departure port (dep_valid and dep_ready both 1), two cycles after it,
+through dep_sent. The pace tells where line rate would have carried V by
+now. The departure is passed once its pace has passed F (or once V has
+passed F through a grant, section 2.4), and it is released once its pace
+has passed F and has also advanced by RELEASE_HOLD units, once it has
+advanced by RELEASE_SPAN, or once its F trails V by more than
+RELEASE_LAG units. A departure therefore bounds V for at least the time
+that line rate needs to carry V from V_t to F, and is released at most
+3,180 cycles after its transfer (2 cycles to dep_sent, a first visit
+within 16, RELEASE_SPAN of 3,146 cycles and a visit of its slot within
+16).
 
 The table keeps each F whole, and counts marks in units of 2^PACE_SHIFT
-byte times. The release distance D, from V_t to F in whole units rounded
-up, is taken when dep_sent names the entry, which is the oldest of the
-send-order queue (section 5). D is at least RELEASE_HOLD and at most
-MARK_LIMIT units. A departure whose F lies further ahead is released only
-by RELEASE_SPAN, 128 units after its transfer. For a fast grant V_t is at
-least S + L, so D never counts from before the jump that the grant
-carried. The first visit of the table after the selector learns of the
-transfer writes the mark C + 1 + D in units, and the first visit at which
-C has reached the mark releases the departure. The release needs from D to
-D + 1 units of line rate after that visit, and comes at a visit of the
-entry's slot, every 16 cycles. For D = RELEASE_HOLD the release therefore
-comes 112 or 128 cycles after the first visit, 113 to 144 cycles after the
-selector learns of the transfer, and up to one pass of 16 cycles after
-the pace has passed F for a larger D. Once released, an entry no longer
-reads its mark, so the MARK_W bits read correctly for as long as they are
-used. RELEASE_HOLD covers the round trip of a requeue through the design
-and the queue manager (64 + 24 cycles), so that a requeue answered in that
-time is filed at S = F also when F lies only a few hundred byte times
-ahead of V. Without it, the departures of a single bank at its loop rate
-would be released before their requeues came back, and their refiling at
-V would break that bank's 10-cycle loop.
+byte times. When dep_sent names the entry, which is the oldest of the
+send-order queue (section 5), the selector takes V_t and the line count
+C_t of that cycle. The distance D0 is the unit of F less the unit of V_t,
+plus one (F and V_t shifted right by PACE_SHIFT), so it is never less
+than F - V_t in units. The release distance D is D0 but at least
+RELEASE_HOLD. For a fast grant V_t is at least S + L, so neither counts
+from before the jump that the grant carried. The first visit of the table
+after the selector learns of the transfer writes the release mark
+C + 1 + D in units, from C of the cycle before the visit, and a later
+visit at which C has reached the mark releases the departure. A
+departure whose D0 is above MARK_LIMIT is given the mark C + 1 +
+MARK_LIMIT instead, and is released at the visit after the one that finds
+C there, about RELEASE_SPAN after its transfer. Each mark is taken at a
+visit of the entry's slot, every 16 cycles. For D = RELEASE_HOLD the
+release therefore comes 112 or 128 cycles after the first visit, 113 to
+144 cycles after the selector learns of the transfer. Once released, an
+entry no longer reads its marks, so the MARK_W bits read correctly for as
+long as they are used.
 
-A tunnel whose requeue comes back before its departure is released is
+A departure whose D0 is RELEASE_HOLD or more has no pass point of its own.
+Its release mark lies beyond the count at which its pace passes F, because
+D is at least D0, so its release is its pass. A departure whose D0 is
+below RELEASE_HOLD, a short departure, is given a pass point P at
+dep_sent, from V_t, C_t and F in steps of 2^(PACE_SHIFT - PASS_FINE_W)
+(128) byte times::
+
+    P = floor((floor(C_t / 128) + floor(F / 128) + 1 - floor(V_t / 128)) / 8) + 1
+
+P is the first whole unit of C beyond C_t + F - V_t with C_t and V_t
+rounded down to a multiple of 128 and F raised to the next multiple above
+it. C reaches it between 2 and 1,322 byte times (32 cycles) after its
+pace has passed F, so the pass point is never early. The entry keeps P in
+its mark field until the first visit, which writes the release mark and
+keeps P as a lead of up to seven units before the mark. A longer lead is
+kept as seven, which can only make the note later. Every visit from the
+first on that finds C at or past P notes the departure passed. The note
+therefore comes at most 47 cycles after line rate since V_t has carried V
+past F. For the F of DR-01's tunnel A, about 1,000 byte times ahead of
+V_t, that is 24 to 71 cycles after dep_sent.
+
+A held departure whose F trails V by more than RELEASE_LAG units at a
+visit after the selector has learned of its transfer is released at that
+visit, through the release port and with the refiling at max(V, F) of any
+release. The compare is exact, so the release comes at the first visit
+at which V - F exceeds 2^17 byte times. Only a passed departure
+can trail V so far, since an F that has not been passed bounds V. It is
+the departure of a tunnel whose round trip lies between its frame time at
+1/W and its release: such a tunnel is refiled at S = F on every frame
+while V moves on at line rate, and without this release its tags would
+fall further behind V on every frame, without limit (section 2.5). A
+tunnel whose requeues keep up with its share, and a single bank at its
+loop rate, never trail V by RELEASE_LAG and are not affected.
+
+RELEASE_HOLD governs only the release, and with it the refiling at
+max(V, F) and the expiry that ages from it. It covers the round trip of a
+requeue through the design and the queue manager (64 + 24 cycles), so
+that a requeue answered in that time is filed at S = F also when F lies
+only a few hundred byte times ahead of V. Without it, the departures of a
+single bank at its loop rate would be released before their requeues came
+back, and their refiling at V would break that bank's 10-cycle loop. A
+passed departure is still refiled at S = F, so the pass keeps that loop.
+
+A tunnel whose requeue comes back before its departure is passed is
 served exactly as WF2Q+ serves a backlogged tunnel, since V has not been
 taken past its F by a jump. A tunnel whose round trip is longer is limited
 by its round trip. Holding V at its F would then give it nothing and
-would slow every other tunnel, so the release lets V go on, under the pace
-limit, at line rate. Its requeue starts the tunnel at the later of V and F
-(section 2.2).
+would slow every other tunnel, so the pass lets V go on, under the pace
+limit, at line rate. Its requeue starts the tunnel at S = F until the
+release, and at the later of V and F after it (section 2.2). Its tags
+then fall further behind V on every frame, until a departure whose F
+trails V by more than RELEASE_LAG is released and its requeue starts the
+tunnel at V again.
 
 The four tables visit their entries in step, one a cycle. A visit of a
-held entry whose F does not precede V enters that F into the running
-pair, the two earliest such F over all four tables, and the running pair
-is published as h1 and h2 at the end of each pass of 16 cycles. The same
-visit notes the entry passed when its F precedes V, or equals V while V
-does not stand at it after a jump (section 2.4). The note stays until the
-entry leaves or is released. The F of each grant enters the published
-pair and the running pair in the cycle after the grant, and a grant in the
-last two cycles of a pass also enters the next pass, so that no insert is
-missed. Two registered flags tell whether any entry of the four tables is
-released, and whether any held entry carries the passed note. The tables
-publish no other bound.
+held entry that carries no passed note and whose F does not precede V
+enters that F into the running pair, the two earliest such F over all four
+tables, and the running pair is published as h1 and h2 at the end of each
+pass of 16 cycles. The same visit notes the entry passed when its F
+precedes V or when C has reached its pass point. An F that V has reached
+exactly is left to the selector's compare with the stand flag (below),
+and a visit that notes that F passed by its pace clears the stand flag in
+the same cycle, so that V does not wait for the end of the pass. The note
+stays until the entry leaves or is released. The F of each grant
+enters the published pair and the running pair in the cycle after the
+grant, and a grant in the last two cycles of a pass also enters the next
+pass, so that no insert is missed. Two registered flags tell whether any
+entry of the four tables is released, and whether any held entry carries
+the passed note. The tables publish no other bound.
 
 From the published pair and the current V, the selector forms the held
-bound H in every cycle. H is h1 while h1 follows V, h2 when h1 no longer
-follows V but h2 does, and h2 when neither does, or no bound when h2 is
-empty. A held F that V passes through a grant therefore stops bounding
-jumps at once while a second one is known. When both have been passed,
-h2 lies at or below V and blocks every jump and fast grant until the end
-of the pass, because a third held F may lie just beyond V. The pace of
-section 2.4 applies while either flag is set or h1 no longer follows V,
-and H and that condition are registered together from the same V.
+bound H in every cycle. H is h1 while h1 follows V, or while h1 equals V
+with the stand flag of section 2.4 set. Otherwise H is h2, or no bound
+when h2 is empty. A held F that V reaches or passes through a grant
+therefore stops bounding jumps at once while a second one is known, and
+one that V has jumped to holds V there until its pass is noted. When both
+have been passed, h2 lies at or below V and blocks every jump and fast
+grant until the end of the pass, because a third held F may lie just
+beyond V. The pace of
+section 2.4 applies while either flag is set, while h1 precedes V or
+equals V without the stand flag, and for 16 cycles after the removal of
+a released or passed entry. H and that condition are registered together
+from the same V.
 
 A removed entry, and an entry found released, can stay in the published
 pair until the end of the next pass. That bound is earlier than the true
@@ -467,8 +597,12 @@ search sample it. The bank's shape_start covers the filed tunnel from the
 cycle after its rq_done (section 3.8), so it reaches the selector's input
 register in the cycle after rq_done does. Both the fast grant and the
 search therefore see the covering shape_start at least one cycle before
-they see the removal. A released entry keeps its slot until its rq_done
-or its expiry.
+they see the removal. An entry that is released or passed leaves the
+published pair by the end of the next pass, and P bounds its requeue
+instead. The pace stays on for 16 cycles
+after the entry's removal, longer than the cycle that shape_start takes to
+follow rq_done into the selector's input register. A released entry keeps
+its slot until its rq_done or its expiry.
 
 When the table finds an entry released, the selector sends the tunnel on
 the bank's release port (release_valid and release_tunnel). The bank marks
@@ -482,9 +616,9 @@ release of that tunnel that arrives in the 4 cycles after, which the
 selector can have sent before it saw the rq_done. A release therefore
 never marks a later departure of the same tunnel.
 
-A core reset frees every entry of the four tables and clears the
-published pair, the flags and the send-order queue (section 2.4), so no
-release is sent for a departure issued before the reset.
+A core reset frees every entry of the four tables and clears the published
+pair, the flags, the 16-cycle pace hold and the send-order queue (section
+2.4), so no release is sent for a departure issued before the reset.
 
 
 2.7 Expiry of a lost requeue
@@ -506,16 +640,17 @@ by the rules of section 2.2.
 
 A scrub pass takes from 1,024 cycles in an idle bank to 16,384 cycles under
 a full event load, so a departure expires between 14,336 and 245,760
-cycles after its release. The release comes at most 3,178 cycles after the
-transfer (RELEASE_SPAN and two visits of the table) and reaches the bank
-within 20 cycles, so the expiry comes between 14,336 and 248,958 cycles
-(12 us to 207 us) after the transfer. It is later by
-one pass for each visit that the interlock passes over and by the time
-that drains hold the filing queue. A departure that the queue manager has
-not yet taken (dep_ready held low) is neither released nor aged. A lost
-requeue does not stop V, since its departure is released like any other
-that outstays its pace, so the expiry only frees its slot and counts the
-loss.
+cycles after its release. The release comes at most 3,180 cycles after the
+transfer (section 2.6) and reaches the bank within 20 cycles, so the expiry
+comes at least 14,336 cycles after the transfer, and at most 248,960
+cycles (207 us) after it when no interlock or drain delays the bank's
+scrub. Each visit that the interlock passes over (section 3.7) adds a
+pass, and drain reads and release marks, which come before the scrub's
+guaranteed slot (section 3.5), lengthen the pass that they fall in. A
+departure that the queue manager has not yet taken (dep_ready held low)
+is neither released nor aged. A lost requeue does not stop V, since its
+departure is passed or released like any other that outstays its pace,
+so the expiry only frees its slot and counts the loss.
 
 A visit that would expire a departure leaves the count one short while a
 requeue for the same tunnel waits in the bank's intake, so that the
@@ -525,7 +660,7 @@ requeue is filed first and the departure does not expire.
 ---------------------------------
 
 The cases below are those of the Lenzburg-SHP Design Review, sections 1,
-2, 4, 5 and 7. The figures use 41.67 byte times per cycle (line rate at
+2, 4, 5, 7 and 8. The figures use 41.67 byte times per cycle (line rate at
 1.2 GHz) and a round trip, from grant to the filing of the requeue, of
 30 cycles in the design plus the queue manager's latency. Shares are
 departures x L x W over the measured cycles at line rate, so 1.0 is
@@ -536,58 +671,124 @@ scheduling fine wheels, the 10-cycle commit loop, withdrawals, pending,
 the reload bound and the bank's shape_start, and the selector's normal
 and fast grants, search, covers, outstanding tables, held bound, releases
 and pace limit. It leaves out the coarse wheels, activations, register
-accesses, the departure queue and the scrub guard, and it fails a run in
-which a jump passes a waiting start tag by more than one fine bucket.
+accesses, the departure queue and the scrub guard. It fails a run in
+which a jump passes a waiting start tag by more than one fine bucket, or
+in which a start tag refiled at S = F trails V by more than the bound of
+section 2.5, taken as RELEASE_LAG, the tunnel's L x W, and V's advance
+in the 20 cycles before the filing.
 
-The model figures are listed below. Each case was run with
+The model presents a tunnel that is filed into an empty bank as its
+candidate two cycles before its grant, where the RTL takes about 10
+(section 4). A model round trip therefore gives a tunnel limited by it one
+frame per round trip plus 2 cycles, and stands for an RTL round trip about
+8 cycles shorter.
+
+The model figures are listed below, with the bench's figure where a run
+of the top-level testbench measures the same case. Each case was run with
 ``python3 model/shp_pace.py CASE``, or all of them with
-``python3 model/shp_pace.py all``.
+``python3 model/shp_pace.py all``. The bench figures were measured at
+seeds 1 to 4 on the RTL of commit fd5b860, which builds the pass point and
+the end of the stand of section 2.6 (from commit 0f727aa) but neither the
+pace hold of section 2.4 nor the release by RELEASE_LAG.
 
-===========  =====================================  ==============================================
-CASE         Case                                   Model figure
-===========  =====================================  ==============================================
-r1           R1, 16 tunnels, W = 32, L = 125,       share 1.123 to 1.125, a departure every
-             start tags 250 apart, round trip 60    5.33 cycles where 6 are owed
-e1_250       E1 scaled, A beside 120 tunnels at     others 1.003, A 177 frames of 189.5 round
-             W = 128, L = 250, round trip 190       trips
-e1_125       E1 scaled at L = 125, start tags 133   others 0.939 to 0.960 (mean 0.950), a
-             apart, every departure needs a jump    departure every 3.31 cycles
-e1_full      E1, A beside 4,095 tunnels at          others 0.874 to 1.019 (mean 0.932), A's
-             W = 4,368, L = 125                     bank-mates mean 0.932 as well, a departure
-                                                    every 3.37 cycles where 3.2 are owed, A 452
-                                                    frames of 473.7 round trips
-dr01_30      DR-01, round trip 30                   A:B 500
-dr01_54      DR-01, round trip 54                   A:B 500
-dr01_88      DR-01, round trip 88                   A:B 324
-dr01_150     DR-01, round trip 150                  A:B 475
-dr01_250     DR-01, round trip 250                  A:B 166
-r2           R2, T's requeue lost among 15          V at 1.000 of line rate while T is released
-             waiting tunnels
-held         held_release, a held F at 100,000      V leaves the held F 2,468 cycles after the
-             and a waiting S 10,000 beyond it       transfer, the later tunnel departs at 2,700
-===========  =====================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 35 25
+
+   * - CASE
+     - Case
+     - Model figure
+     - Bench figure
+   * - r1
+     - R1, 16 tunnels, W = 32, L = 125, start tags 250 apart, round trip 60
+     - share 1.123 to 1.125, a departure every 5.33 cycles where 6 are
+       owed
+     - r1_paced: each tunnel at least 16 of the 16 frames owed
+   * - e1_250
+     - E1 scaled, A beside 120 tunnels at W = 128, L = 250, round trip 190
+     - others 1.003 to 1.024, A 177 frames of 189.5 round trips
+     - e1_round_trip: each other tunnel at least 16 of 16 frames
+   * - e1_125
+     - E1 scaled at L = 125, start tags 133 apart, every departure needs a
+       jump
+     - others 0.939 to 0.960 (mean 0.950), a departure every 3.31 cycles
+     - e1_every_jump: 13 or 14 of 16 frames (0.81 or 0.88), 14 for 72 to
+       77 of the 120 tunnels
+   * - e1_full
+     - E1, A beside 4,095 tunnels at W = 4,368, L = 125
+     - others 0.874 to 1.019 (mean 0.933), A's bank-mates mean 0.932, a
+       departure every 3.37 cycles where 3.2 are owed, A 452 frames of
+       473.7 round trips
+     -
+   * - dr01_30
+     - DR-01, round trip 30
+     - A:B 500, B 1.494 of 1/W
+     -
+   * - dr01_38
+     - DR-01, round trip 38
+     - A:B 500, B 1.181
+     -
+   * - dr01_46
+     - DR-01, round trip 46
+     - A:B 500, B 0.988
+     - jumps, at round trips of 34 to 54: passes
+   * - dr01_54
+     - DR-01, round trip 54
+     - A:B 491, B 0.867 (36 of 41.5 frames), 5 releases by RELEASE_LAG
+     -
+   * - dr01_62
+     - DR-01, round trip 62
+     - A:B 376, B 0.988 (41 of 41.5 frames), A 15,562 frames (one in 64
+       cycles), 77 releases by RELEASE_LAG
+     - dr01_long_trip (round trip about 70): B 17 of the 16 frames owed in
+       its rate window, A 5,403 to 5,407 frames in 384,117 cycles (one in
+       71 cycles)
+   * - dr01_72
+     - DR-01, round trip 72
+     - A:B 325, B 0.988, 110 releases by RELEASE_LAG
+     -
+   * - dr01_88
+     - DR-01, round trip 88
+     - A:B 268, B 0.988, 145 releases by RELEASE_LAG
+     -
+   * - dr01_150
+     - DR-01, round trip 150
+     - A:B 171, B 0.916
+     -
+   * - dr01_250
+     - DR-01, round trip 250
+     - A:B 100, B 0.940
+     -
+   * - r2
+     - R2, T's requeue lost among 15 waiting tunnels
+     - V at 1.000 of line rate while T is released
+     - r2_pace_cap: V at 0.83 of line rate (34.52 byte times a cycle)
+   * - held
+     - held_release, a held F at 100,000 and a waiting S 10,000 beyond it
+     - V leaves the held F 2,484 cycles after the transfer, the later
+       tunnel departs at 2,716
+     - held_release passes
 
 R1 (16 tunnels with W = 32 and L = 125, start tags 250 byte times apart).
 Each tunnel's frame time at 1/W is 4,000 byte times, or 96 cycles, and
 each departure needs a jump. The fast grant of section 2.4 can follow the
-previous grant by 3 cycles, so the cadence of 6 cycles that the rates
-need is met with room. The tunnels take more than 1/W, because WF2Q+ lends
-them the half of line rate that is not used and V is held only by each
-tunnel's held F until its requeue is filed. A tunnel gets its share while
-its round trip is under about 86 cycles (its 96 cycles less the 10 of the
-commit loop). At 192 cycles, a round trip chosen as an example, each
-tunnel is limited by its round trip to one frame in about 200 cycles,
-and the other tunnels are not slowed by it. The same 16 tunnels in one
-bank receive a fast grant every 10 cycles, one frame per 160 cycles
-each.
+previous grant by 3 cycles, so the cadence of 6 cycles that the rates need
+is met with room. The tunnels take more than 1/W, because WF2Q+ lends them
+the half of line rate that is not used and V is held only by each tunnel's
+held F until its requeue is filed. A tunnel gets its share while its round
+trip plus 10 cycles is under its 96 cycles (section 2.1), that is while
+the round trip is under about 86 cycles. At 192 cycles, a round trip
+chosen as an example, each tunnel is limited by its round trip to one
+frame in about 200 cycles, and the other tunnels are not slowed by it. The
+same 16 tunnels in one bank receive a fast grant every 10 cycles, one
+frame per 160 cycles each.
 
 E1 (tunnel A with W = 16 and L = 125, the other 4,095 tunnels with
-W = 4,368, a round trip of 190 cycles). A's departure is held at least
-113 cycles after the selector learns of its transfer, most of its round
-trip. V after A's grant is at least S + 125, and the grants and jumps of
-the other tunnels carry V past A's F = S + 2,000 within about 45 to 85
-cycles. From then on A's F bounds nothing and the pace applies until A's
-requeue is filed, so V moves at line rate at most, which is what the
+W = 4,368, a round trip of 190 cycles). V after A's grant is at least
+S + 125, and the grants and jumps of the other tunnels carry V past A's
+F = S + 2,000 within about 45 to 85 cycles, before A's pace passes it. From
+then on A's F bounds nothing and the pace applies until A's requeue is
+filed, so V moves at line rate at most, which is what the
 other tunnels owe together (0.9375 of line rate with A's 1/W). Their
 start tags lie 133 byte times apart with 125-byte frames, so every
 departure needs a jump, and a fast grant every 3.2 cycles on average
@@ -595,42 +796,94 @@ keeps up. A holds its bank's slot for most of each round trip, and its
 bank-mates share the other 15. In the model they got the same mean share
 as the other banks' tunnels. The losses that remain are decisions that
 the held bound or a bank's bucket-wide bound holds back, and the
-stretches in which both published held F have been passed (36 cycles in
+stretches in which both published held F have been passed (31 cycles in
 90,000 of e1_full). A takes one frame per round trip less the stalls,
-all that its round trip allows.
+all that its round trip allows: 452 frames in the model, where one per
+round trip would be 473.7, and in the RTL at most one per round trip plus
+10 cycles, 450.
 
 DR-01 (tunnel A with W = 2 and L = 1,000, tunnel B with W = 1,000 and
 L = 1,000, in two banks). V after A's grant is S + 1,000 and A's F is
 S + 2,000. With nothing else eligible, V jumps to A's held F and stands
 there until A's requeue is filed at S = F, so V moves 2,000 per frame of
-A and the ratio is 500, as in the reference model, while A's round trip
-is shorter than its frame time at 1/W (48 cycles), and usually up to the
-release. Once a grant of B carries V past A's held F, the pace applies
-until A's requeue is filed, and V moves on at line rate. When A's round
-trip is longer than its frame time at 1/W, A's requeues then fall behind
-V for good, A takes one frame per round trip and B its 1/W, and the ratio
-falls toward 24,000 divided by the round trip in cycles. A round trip
-longer than the release adds line rate for the rest of each round trip.
-The queue manager's latency of 4 to 24 cycles gives round trips of 34 to
-54 cycles, at which the model keeps 500.
+A and the ratio is 500, as in the reference model. That holds while A's
+round trip plus the path from filing to grant is shorter than its frame
+time at 1/W (48 cycles), so that B also keeps its 1/W, as at round trips
+of 30 and 38 cycles in the model. With a longer round trip, the table
+notes A's departure passed 24 to 71 cycles after dep_sent, and the stand
+ends in that cycle (section 2.6). Once a requeue comes back after the
+note, V has moved on at line rate, and A's requeue is filed at S = F
+behind V. A's next F then lies behind V at its grant, so no stand
+follows. A takes one frame per round trip and the path, and B takes its
+1/W, so the ratio falls to about 24,000 divided by the round trip plus 10
+cycles in the RTL (plus 2 in the model). The model gives 376, 325 and 268
+at round trips of 62, 72 and 88 cycles, with B at 41 of its 41.5 frames.
+In dr01_long_trip, at a round trip of about 70 cycles, which stands for
+about 62 in the model, A took one frame in 71 cycles, and B took 17 of
+the 16 frames owed in its rate window on the RTL of commit fd5b860 and 14
+on the RTL that adds the pace hold and RELEASE_LAG (commit b6e4ffe), where
+the run needs 13. There the pace hold lowers B's share, while in the model
+at 62 cycles B gets 0.892 without the hold and 0.988 with it. That
+difference between the RTL and the model is not explained yet.
+
+Once A has fallen behind, its tags fall further behind V on every frame,
+by V's advance at line rate over A's round trip and path, less its L x W.
+Without RELEASE_LAG the model at 72 cycles leaves A's F 14.6 x 10^6 byte
+times behind V after 10^6 cycles (about 1,080 a frame), and
+dr01_long_trip, on RTL without the release, left A about 5 x 10^6 behind
+after 384,000 cycles (about 917 a frame). With RELEASE_LAG, A's departure
+is released once its F trails V by 128 units, 77, 110 and 145 times in
+the runs at 62, 72 and 88 cycles. Its requeue starts A at V, and the
+stands at A's F that follow, until A has fallen behind again, take 5,096
+to 7,175 cycles of each run. The largest lag of a held F behind V in the
+DR-01 runs is 131,709 byte times, and of a start tag 133,500, within the
+bound of section 2.5. At 62 to 88 cycles the releases change neither B's
+share nor the ratio by more than 1.
+
+At 54 cycles, just above A's frame time, A has two steady states. While A
+starts at V, its requeue mostly comes back before the note, V stands at
+each of A's F, the ratio stays near 500, and B gets V's rate, about 0.86
+of 1/W. Once a requeue comes back after the note, A falls behind V and
+stays there, and B gets 0.988 with a ratio of 430, as the model gives
+without RELEASE_LAG. Each release by RELEASE_LAG returns A to V. In the
+model run A came back 5 times and spent most of the run at V, with a
+ratio of 491 and B at 0.867.
+
+At 150 and 250 cycles A's departure is released by its mark before its
+requeue comes back, so each requeue starts A at V. V jumps to A's next F
+and stands there until the note, 28 to 29 cycles in each of A's frames.
+The note comes up to 47 cycles later than line rate would carry V past F,
+and the pace does not make up that delay. V moves at 0.92 and 0.95 of
+line rate, and B gets 0.916 and 0.940 of 1/W. The queue manager's
+latency of 4 to 24 cycles in the bench's jumps run gives round trips of
+34 to 54 cycles, which stand for 26 to 46 in the model, below A's frame
+time, and the model gives the ratio 500 with B at 0.988 at 46 cycles.
 
 R2 (lost requeue of T with F = V + 4,000, fifteen tunnels waiting for
-jumps). T is released 113 to 144 cycles after the selector learns of its
-transfer, and V then moves on under the pace limit at line rate, so the
+jumps). T's distance is RELEASE_HOLD, so it is passed and released
+together, 113 to 144 cycles after the selector learns of its transfer,
+and V then moves on under the pace limit at line rate, so the
 fifteen waiting tunnels depart at their rates. The pace applies for as
 long as the released departure is outstanding, whatever its mark reads.
 The expiry at least 14,336 cycles after the release counts the loss and
-frees T's slot.
+frees T's slot. The bench run r2_pace_cap measured V at 0.83 of line rate
+while T was released (34.52 byte times a cycle) on the RTL of commit
+fd5b860, as on the first release 1.1 RTL, below the model's 1.000. Its
+check is the cap of line rate, which that RTL met.
 
 Held release (a held departure with F 100,000 byte times ahead, a tunnel
 waiting 10,000 byte times beyond it). V stands at the held F until the
-release, and then moves at line rate to the waiting start tag, about 240
-cycles, since the pace gives no credit for the time that V stood.
+pace passes it, which at this distance is also the release. The visit that
+releases the entry still enters its F into the running pair, so V leaves
+the F at the end of the next pass, and then moves at line rate to the
+waiting start tag, about 240 cycles, since the pace gives no credit for the
+time that V stood.
 
 S4 (rates adding up to 7/8 of line rate) and S5 (jumps of nearly 2^36)
 keep their rules. A jump still waits for nothing but its bounds, and the
 scrub limit and the 2^36 bound of section 3.7 still hold, because P only
-slows jumps.
+slows jumps and no fast grant is offered beyond the scrub limit (section
+2.4).
 
 
 3 Bank
@@ -802,16 +1055,18 @@ below. It is the first of these that applies:
   that is not stale, or the start of the shaping coarse wheel's first
   occupied bucket when that wheel holds a tunnel and the bucket starts
   no later than the candidate's fine bucket
+- the start of the shaping fine wheel's current bucket in the cycle after
+  a commit to either shaping wheel
 - the start of the bucket after the next tunnel's bucket, while the reload
-  after the grant of a shaping candidate is under way and the lookahead or
-  the granted candidate's link shows the next tunnel, or the start of the
+  after the grant of a shaping candidate is under way, the lookahead or
+  the granted candidate's link shows the next tunnel, and no commit to
+  either shaping wheel has been made since the pop, or the start of the
   shaping coarse wheel's first occupied bucket when that is not later.
   The next tunnel's bucket is the granted candidate's own when it links
   to the next tunnel, and the lookahead bucket otherwise. The bound is
-  formed in the cycle after the pop, and the next bound below stands for
-  it in that cycle.
-- the start of the shaping fine wheel's current bucket in the cycle after
-  a commit to either shaping wheel
+  formed in the cycle after the pop, and the bounds below stand for it in
+  that cycle. A commit ends it for the rest of the reload, because the
+  committed tunnel can start earlier than the next tunnel's bucket.
 - the start of the shaping fine wheel's first occupied bucket, while that
   wheel holds a tunnel, the register holds an eligible candidate and the
   wheel's search from its current bucket is complete
@@ -958,10 +1213,15 @@ one as it is. Once the departure has been released, it moves a stored F
 that precedes V up to V, so that the late requeue's compare of F with V
 stays correct however late it comes. A visit that would expire a
 departure while a requeue for that tunnel waits in the intake writes the
-entry back unchanged. An entry
-that the interlock of section 3.8 holds is passed over in that pass. A pass
-over the 1,024 entries takes at most about 16,384 cycles, and scrub_wrap
-pulses when the scrub passes entry 1,023.
+entry back unchanged.
+
+A visit of an entry that the interlock of section 3.8 holds is passed
+over. The scrub does not wait for the tunnel, and moves on to the next
+entry without an access, so the entry is next visited a pass later and the
+visit passed over neither ages nor scrubs it. A pass over the 1,024
+entries takes at most 16,384 cycles while no drain read or release mark
+takes the guaranteed slot, and scrub_wrap pulses when the scrub passes
+entry 1,023.
 
 Within one epoch of the scrub guard (section 2.4), jumps move V by at most
 2^36. The epoch lasts at most two passes. Grants come at most four in 10
@@ -974,8 +1234,9 @@ compare wrongly, and so is the F of a released or expired departure.
 3.8 Hazards and pending
 -----------------------
 
-An event, register access, drain read, release mark or scrub for a tunnel
-is held at the issue stage while any later stage holds that tunnel. These
+An event, register access, drain read or release mark for a tunnel is
+held at the issue stage while any later stage holds that tunnel, and a
+scrub visit of that tunnel is passed over (section 3.7). These
 stages are the two table read stages, the three stages of the tag unit,
 the filing queue up to the commit, the candidate path's write-back in
 flight and the reload of the candidate path. Two accesses to one tunnel therefore never overlap.
@@ -1180,8 +1441,9 @@ F - V as signed 40-bit numbers while both tags lie within the bound of
 section 2.5, so the compares need no V.
 
 Also in cycle 2 it compares every bank's shape_start with V, with the
-other banks' shape_start, with the covers, with the held bound H and with
-the pace limit P, six pairwise compares of shape_start among them, and
+other banks' shape_start, with the covers, with the held bound H, with
+the scrub limit and with the pace limit P, six pairwise compares of
+shape_start among them, and
 registers for each bank whether its shaping candidate is due (S does not
 follow V) or offered for a fast grant, together with S + L and the cover
 that a fast grant would start (section 2.4). A due candidate is eligible
@@ -1430,20 +1692,21 @@ domain. Each partition brings its chains to its own scan ports, and the top
 connects them to its scan ports. The RTL ties all scan_out bits low, and
 the chains are stitched in layout. The stitch drives each scan_out bit with
 the AND of its chain's last flop and scan_en, so every scan_out bit is 0 in
-func mode. The 59 chains are listed below.
+func mode. The 61 chains are listed below.
 
 =============  ======  =======  ===========================  ============
 Level          Chains  Clock    Top-level scan_in, scan_out  Count at top
 =============  ======  =======  ===========================  ============
 shp_bank b     12      clk      [12*b + i], i = 0 to 11      48
-shp_selector   6       clk      [48 + i], i = 0 to 5         6
-shp_top        4       clk      [54] to [57]                 4
-shp_top        1       reg_clk  [58]                         1
+shp_selector   8       clk      [48 + i], i = 0 to 7         8
+shp_top        4       clk      [56] to [59]                 4
+shp_top        1       reg_clk  [60]                         1
 =============  ======  =======  ===========================  ============
 
-The first synthesis (run r01) gave the selector 5,092 flops, most of them
-in the outstanding tables (64 entries of tunnel and F), so it has six
-chains. The pipelined bank synthesized to 9,889 flops, so it has twelve.
+The pipelined bank synthesized to 9,889 flops, so it has twelve chains.
+The selector of release 1.0 had 5,092 flops in six chains. The fast grant
+and the held pair of section 2.4 take it to about 7,200 flops, more than
+seven chains hold, so it has eight.
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper shp_clock_gate,
 with the test enable on scan_en. They are used on wide register groups
@@ -1484,9 +1747,10 @@ high, so the bank's width W and height H follow from
 
 The width is then rounded up to 1.08 um (20 sites) and the height to the
 nearest pair of rows that keeps the area, so that a mirrored bank keeps
-its rail order. The selector fills the spine less a 2 um halo on each
-side, so its width is fixed at 71.28 um, and its height holds its cells
-at 68%. Every level keeps a margin of two rows (0.54 um) between core and
+its rail order. The selector's die is 3.60 um narrower than the spine,
+which leaves gaps of 1.82 um on its west side and 1.78 um on its east
+side (section 10.2), so its core width is fixed at 71.28 um, and its
+height holds its cells at 68%. Every level keeps a margin of two rows (0.54 um) between core and
 die. The figures of run r10 (commit 1710840) are listed below. Run r11,
 the sign-off run of release 1.0 (commit 6041680), rebuilt r10's final DEFs
 byte for byte, so the layout figures of r10 in this section are those of
@@ -1611,28 +1875,54 @@ that every pin is reached along M4 from outside the macro.
 
 A bank has 280 ports, stat_requeue_timeout included, and the selector
 611, counted from their abstracts in run r10. The pins stand on the
-tracks of M4 on vertical edges and M5 on horizontal ones, 0.192 um
-apart, in the order that keeps the wires between two rows of pins from
-crossing. The pin rows of run r10 are listed below, each span measured
-from the low end of its edge in the level's own frame.
+tracks of M4 on vertical edges and M5 on horizontal ones, which lie
+0.048 um apart, in the order that keeps the wires between two rows of
+pins from crossing. Each row is given a span of its edge and is centered
+in it, with the same number of tracks between neighbouring pins, at most
+four (0.192 um) and otherwise as many as the span allows. The rows of the
+bank and of the selector's west and east edges are given exactly four
+tracks a pin, so that each bank pin faces its selector pin. The pin rows
+of run r10 are listed below, each span measured from the low end of its
+edge in the level's own frame.
 
-============  =====  =====  ====  ==============  ==========================================
-Level         Edge   Layer  Pins  Span (um)       Ports
-============  =====  =====  ====  ==============  ==========================================
-shp_bank      east   M4     125   3.0 to 27.0     candidate, grant (to the selector)
-shp_bank      south  M5     155   137.7 to 167.5  events, responses, statistics, vt, clock,
-                                                  reset, scan
-shp_selector  north  M5     125   1.0 to 29.3     u_bank0's candidate and grant
-shp_selector  north  M5     95    29.3 to 43.0    vt, departure, credit, statistics
-shp_selector  north  M5     125   43.0 to 71.4    u_bank1's candidate and grant
-shp_selector  west   M4     125   35.5 to 59.5    u_bank2's candidate and grant
-shp_selector  east   M4     125   35.5 to 59.5    u_bank3's candidate and grant
-shp_selector  south  M5     16    1.0 to 71.4     clock, reset, scan
-shp_top       west   M4     86    153.8 to 163.7  act\_*, rq\_*, dep\_* (in the channel)
-shp_top       east   M4     16    153.8 to 163.7  egr_credit (in the channel)
-shp_top       north  M5     85    170.0 to 244.0  reg\_*, reg_clk, reg_rst_n
-shp_top       south  M5     122   170.0 to 244.0  clk, rst_n, scan\_*
-============  =====  =====  ====  ==============  ==========================================
+============  =====  =====  ====  ==============  ===========  ==========================================
+Level         Edge   Layer  Pins  Span (um)       Pitch (um)   Ports
+============  =====  =====  ====  ==============  ===========  ==========================================
+shp_bank      east   M4     125   3.0 to 27.0     0.192        candidate, grant (to the selector)
+shp_bank      south  M5     155   137.7 to 167.5  0.192        events, responses, statistics, vt, clock,
+                                                               reset, scan
+shp_selector  north  M5     125   1.0 to 29.3     0.192        u_bank0's candidate and grant
+shp_selector  north  M5     95    29.3 to 43.0    0.144        vt, departure, credit, statistics
+shp_selector  north  M5     125   43.0 to 71.4    0.192        u_bank1's candidate and grant
+shp_selector  west   M4     125   35.5 to 59.5    0.192        u_bank2's candidate and grant
+shp_selector  east   M4     125   35.5 to 59.5    0.192        u_bank3's candidate and grant
+shp_selector  south  M5     16    1.0 to 71.4     0.192        clock, reset, scan
+shp_top       west   M4     86    153.8 to 163.7  0.096        act\_*, rq\_*, dep\_* (in the channel)
+shp_top       east   M4     16    153.8 to 163.7  0.192        egr_credit (in the channel)
+shp_top       north  M5     85    170.0 to 244.0  0.192        reg\_*, reg_clk, reg_rst_n
+shp_top       south  M5     122   170.0 to 244.0  0.192        clk, rst_n, scan\_*
+============  =====  =====  ====  ==============  ===========  ==========================================
+
+The selector's middle row has a span of three tracks a pin, and the top's
+queue-manager row fits the channel only at two (0.096 um), so those two
+rows are denser than the rest. The release 1.1 ports (sections 3.10 and
+5) bring each bank group to 139 pins and the middle row to 96, 374 pins
+on the selector's north edge, which do not fit at 0.192 um. In the first
+floorplan of the release 1.1 selector (die 72.36 x 93.96 um) the middle
+row is given four tracks a pin, so that global route no longer overflows
+where it meets the bank groups, and the north bank groups take three.
+Those rows are listed below.
+
+============  =====  =====  ====  ==============  ===========  ==========================================
+Level         Edge   Layer  Pins  Span (um)       Pitch (um)   Ports
+============  =====  =====  ====  ==============  ===========  ==========================================
+shp_bank      east   M4     139   3.0 to 29.7     0.192        candidate, grant, release (to the selector)
+shp_selector  north  M5     139   1.0 to 27.0     0.144        u_bank0's candidate, grant and release
+shp_selector  north  M5     96    27.0 to 45.4    0.192        vt, departure, credit, statistics
+shp_selector  north  M5     139   45.4 to 71.4    0.144        u_bank1's candidate, grant and release
+shp_selector  west   M4     139   66.3 to 93.0    0.192        u_bank2's candidate, grant and release
+shp_selector  east   M4     139   66.3 to 93.0    0.192        u_bank3's candidate, grant and release
+============  =====  =====  ====  ==============  ===========  ==========================================
 
 Partitions route signals on M2 to M6, with the clock on M4 to M6, and
 have their power pins on M6. The top routes signals on M2 to M7 and
@@ -1975,9 +2265,14 @@ this specification, each with the bench run that shows it and that run's
 figure at seed 1. A run that release 1.0 fails is listed as a miss of the
 release. Two rows show no failing run: the E6 race can't be set up from
 the ports, and the drain's head read was examined for a fault that an
-earlier record named and found to meet its rule. The last column says
-whether the design still shows the deviation once its RTL meets the rules
-of sections 2.4 to 2.8 as they now stand, and which figure says so.
+earlier record named and found to meet its rule. The RTL in the
+repository is still that of release 1.0, so it shows every deviation
+below until the release 1.1 RTL replaces it. The last column says whether
+the design still shows the deviation once its RTL meets the rules of
+sections 2.4 to 2.8 as they now stand, and which figure says so. A bench
+figure there was measured at seeds 1 to 4 on the release 1.1 RTL of
+commit fd5b860, which builds the pass point of section 2.6 but not the
+pace hold of section 2.4 or the release by RELEASE_LAG.
 
 .. list-table::
    :header-rows: 1
@@ -2002,7 +2297,9 @@ of sections 2.4 to 2.8 as they now stand, and which figure says so.
      - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
        window, where 12 are needed (16 owed less a tolerance of 4).
      - Not shown. The fast grant follows a grant by 3 cycles where 6 are
-       needed, and the model gives 1.123 of 1/W (section 2.8, r1).
+       needed, and the model gives 1.123 of 1/W (section 2.8, r1). On the
+       release 1.1 RTL r1_paced gave each tunnel at least 16 frames where
+       12 are needed.
    * - E1, long round trip
      - A departure bounds jumps only until line rate since its transfer
        has passed its F; it is then released and V moves on no faster than
@@ -2013,9 +2310,12 @@ of sections 2.4 to 2.8 as they now stand, and which figure says so.
        time, while the other tunnels need jumps.
      - e1_round_trip: tunnel 0xb18 departs 3 times in its 12,293-cycle
        rate window, where 13 are needed (16 owed less 3).
-     - Not shown. The model gives the others 0.874 to 1.019 of 1/W in
-       full E1 and 0.939 to 0.960 at 125 bytes (section 2.8, e1_full,
-       e1_125).
+     - Not shown beyond the shortfall that section 2.1 states where every
+       departure needs a jump. The model gives the others 0.874 to 1.019
+       of 1/W in full E1 and 0.939 to 0.960 at 125 bytes (section 2.8,
+       e1_full, e1_125). On the release 1.1 RTL e1_round_trip gave each
+       tunnel at least 16 frames where 13 are needed, and e1_every_jump 13
+       or 14 of 16 where 13 are needed.
    * - E2, departures held at the port
      - Only a released departure ages, and a departure is released no
        earlier than its transfer at the port (section 2.7).
@@ -2029,7 +2329,7 @@ of sections 2.4 to 2.8 as they now stand, and which figure says so.
        held F of 4,001 is expected, and REQUEUE_TIMEOUT reads 2, 2, 1 and
        1 in the four banks.
      - Not shown. The rule is unchanged, and e2_dep_hold passed on the
-       RTL of the previous round.
+       release 1.1 RTL.
    * - Held departure's release
      - A held departure stops bounding jumps once line rate since its
        transfer has passed its F, or after RELEASE_SPAN (section 2.6).
@@ -2039,9 +2339,10 @@ of sections 2.4 to 2.8 as they now stand, and which figure says so.
        waits for a jump.
      - held_release: 3,000 cycles after the transfer 4 departures have
        left where 5 are due (cycle 4,868).
-     - Not shown. V leaves the held F at the release and moves on at
-       line rate, in the model 2,468 and 2,700 cycles after the transfer
-       (section 2.8, held).
+     - Not shown. V leaves the held F once its pace has passed it and
+       moves on at line rate, in the model 2,484 and 2,716 cycles after
+       the transfer (section 2.8, held). held_release passed on the
+       release 1.1 RTL.
    * - E6, requeue in the intake against an expiring visit
      - A scrub visit that would expire a departure waits while that
        tunnel's requeue is in the bank's intake (section 2.7).

@@ -12,10 +12,13 @@ PACE_SHIFT = 10
 MAX_OUTSTANDING = 16
 RELEASE_HOLD = 4
 MARK_LIMIT = 127
-RELEASE_SPAN_UNITS = 128
+RELEASE_LAG = 128
+PASS_FINE = 3
+LEAD_LIMIT = 7
 PACE_AHEAD = 375
 PASS = 16
 COVER_CYCLES = 7
+PACE_HOLD = 16
 INF = float("inf")
 
 # Bank outputs in cycles after the selector's decision (loop cycle 3)
@@ -124,6 +127,8 @@ class Bank:
             tunnel.released = False
             self.sim.rq_done(self.index, tunnel, cycle)
             return
+        if not tunnel.released:
+            self.sim.check_lag(tunnel, view, cycle)
         tunnel.start = max(view, tunnel.finish) if tunnel.released else tunnel.finish
         tunnel.released = False
         tunnel.finish = tunnel.start + tunnel.length * tunnel.weight
@@ -260,10 +265,38 @@ class Entry:
         self.tunnel = tunnel
         self.finish = finish
         self.transfer = transfer
+        self.distance = None
+        self.short = False
         self.far = False
+        self.pass_point = None
         self.mark = None
+        self.lead = 0
+        self.span_passed = False
         self.passed = False
         self.released = False
+
+    # dep_sent pops the entry: distance in whole units, and for a short
+    # departure the pass point in eighths of a unit, never early
+    def send(self, v, count):
+        finish = int(self.finish)
+        v = int(v)
+        self.distance = (finish >> PACE_SHIFT) + 1 - (v >> PACE_SHIFT)
+        self.short = self.distance < RELEASE_HOLD
+        self.far = not self.short and self.distance > MARK_LIMIT
+        if self.short:
+            fine = PACE_SHIFT - PASS_FINE
+            eighths = (count >> fine) + (finish >> fine) + 1 - (v >> fine)
+            self.pass_point = (eighths >> PASS_FINE) + 1
+
+    # the first visit writes the release mark and keeps the pass point as
+    # a lead before it
+    def write_mark(self, count):
+        base = (count >> PACE_SHIFT) + 1
+        if self.short:
+            self.mark = base + RELEASE_HOLD
+            self.lead = min(self.mark - self.pass_point, LEAD_LIMIT)
+        else:
+            self.mark = base + (MARK_LIMIT if self.far else self.distance)
 
 
 class Sim:
@@ -288,8 +321,10 @@ class Sim:
         self.pair = (INF, INF)
         self.running_pair = (INF, INF)
         self.track = 0
+        self.pace_hold = 0
         self.stand = False
         self.stand_next = False
+        self.stand_passed = False
         self.search_kind = None
         self.held_bound = []
         self.pace_bound = []
@@ -298,6 +333,10 @@ class Sim:
         self.fast_grants = 0
         self.jumps = {}
         self.worst_pass = 0
+        self.lag_releases = 0
+        self.worst_held_lag = 0
+        self.worst_start_lag = 0
+        self.lag_excess = 0
         self.paced_cycles = 0
         self.paced_advance = 0
         self.stand_cycles = 0
@@ -324,6 +363,15 @@ class Sim:
             return self.cover[2]
         out = self.banks[bank].history[x - 1]
         return out.shape_start if out.shape_valid else INF
+
+    def check_lag(self, tunnel, view, cycle):
+        # a start tag trails V by at most RELEASE_LAG, one frame, and V's
+        # advance in a pass and the release's way to the bank
+        lag = view - tunnel.start
+        self.worst_start_lag = max(self.worst_start_lag, lag)
+        advance = view - self.vtime(cycle - 1 - PASS - 4)
+        excess = lag - tunnel.length * tunnel.weight - advance - (RELEASE_LAG << PACE_SHIFT)
+        self.lag_excess = max(self.lag_excess, excess)
 
     def check_pass(self, target):
         # a jump may pass a waiting start tag by at most one fine bucket
@@ -452,13 +500,23 @@ class Sim:
             self.tables[b].append(entry)
         while self.removals and self.removals[0][0] <= x:
             _, b, tunnel = self.removals.pop(0)
+            # The requeue of a released or passed departure can be filed
+            # ahead of V, and P alone bounds it until shape_start does.
+            if any(e.tunnel is tunnel and (e.released or e.passed) for e in self.tables[b]):
+                self.pace_hold = x + 1 + PACE_HOLD
             self.tables[b] = [e for e in self.tables[b] if e.tunnel is not tunnel]
             if self.cover is not None and self.cover[1] == b and self.cover[3] >= x:
                 self.cover = (self.cover[0], b, self.cover[2], x)
 
+        # dep_sent
+        v = self.vtime(x)
+        for table in self.tables:
+            for e in table:
+                if e.transfer == x:
+                    e.send(v, line_count(x))
+
         # one visit a cycle in each table
         slot = x % PASS
-        v = self.vtime(x)
         units = line_count(x) >> PACE_SHIFT
         for table in self.tables:
             if slot >= len(table):
@@ -466,20 +524,34 @@ class Sim:
             e = table[slot]
             if e.released:
                 continue
-            if x >= e.transfer and e.mark is None:
-                # release distance from V at the transfer
-                distance = -(-(e.finish - self.vtime(e.transfer)) // (1 << PACE_SHIFT))
-                e.far = distance > MARK_LIMIT
-                e.mark = units + 1 + (RELEASE_SPAN_UNITS if e.far else max(distance, RELEASE_HOLD))
-            elif e.mark is not None and units >= e.mark:
+            releasing = False
+            pace_passed = False
+            if e.distance is not None and x > e.transfer:
+                if e.mark is None:
+                    pace_passed = e.short and units >= e.pass_point
+                    e.write_mark(line_count(x - 1))
+                else:
+                    pace_passed = e.short and units >= e.mark - e.lead
+                    if units >= e.mark and e.far and not e.span_passed:
+                        e.span_passed = True
+                    elif units >= e.mark or e.span_passed:
+                        releasing = True
+                lag = v - e.finish
+                self.worst_held_lag = max(self.worst_held_lag, lag)
+                if lag > RELEASE_LAG << PACE_SHIFT:
+                    if not releasing:
+                        self.lag_releases += 1
+                    releasing = True
+            if not e.passed and pace_passed and e.finish == v:
+                self.stand_passed = True
+            if e.finish < v or pace_passed:
+                e.passed = True
+            if not e.passed:
+                self.running_pair = tuple(sorted(self.running_pair + (e.finish,))[:2])
+            if releasing:
                 e.released = True
                 if e.tunnel.in_flight:
                     e.tunnel.released = True
-                continue
-            if not e.finish < v:
-                self.running_pair = tuple(sorted(self.running_pair + (e.finish,))[:2])
-            if e.finish < v or (e.finish == v and not self.stand):
-                e.passed = True
 
         # a grant's F bounds at once
         granted = self.grant_finish.get(x - 1, INF)
@@ -503,7 +575,7 @@ class Sim:
                 self.blocked_cycles += 1
 
         # pace limit, line rate without credit for standing still
-        paced = any(e.released or e.passed for table in self.tables for e in table)
+        paced = any(e.released or e.passed for table in self.tables for e in table) or x < self.pace_hold
         paced = paced or (first < INF and not follows(first))
         if paced:
             self.track = min(self.track + line_count(x) - line_count(x - 1), v + PACE_AHEAD)
@@ -517,6 +589,11 @@ class Sim:
                 self.stand_cycles += 1
         self.held_bound.append(held)
         self.pace_bound.append(self.track if paced else INF)
+
+        # the F that V stands at is noted passed, which ends the stand
+        if self.stand_passed:
+            self.stand = False
+            self.stand_passed = False
 
     def run(self, cycles, warmup):
         self.measure_from = warmup
@@ -579,11 +656,15 @@ CASES = {
     "e1_250": (lambda: case_e1(120, 128, 250, 120 * 267), 40000, 4000),
     "e1_125": (lambda: case_e1(120, 128, 125, 16000), 40000, 4000),
     "e1_full": (lambda: case_e1(4095, 4368, 125, 4368 * 125), 100000, 10000),
-    "dr01_30": (lambda: case_dr01(30), 200000, 4000),
-    "dr01_54": (lambda: case_dr01(54), 200000, 4000),
-    "dr01_88": (lambda: case_dr01(88), 200000, 4000),
-    "dr01_150": (lambda: case_dr01(150), 200000, 4000),
-    "dr01_250": (lambda: case_dr01(250), 200000, 4000),
+    "dr01_30": (lambda: case_dr01(30), 1000000, 4000),
+    "dr01_38": (lambda: case_dr01(38), 1000000, 4000),
+    "dr01_46": (lambda: case_dr01(46), 1000000, 4000),
+    "dr01_54": (lambda: case_dr01(54), 1000000, 4000),
+    "dr01_62": (lambda: case_dr01(62), 1000000, 4000),
+    "dr01_72": (lambda: case_dr01(72), 1000000, 4000),
+    "dr01_88": (lambda: case_dr01(88), 1000000, 4000),
+    "dr01_150": (lambda: case_dr01(150), 1000000, 4000),
+    "dr01_250": (lambda: case_dr01(250), 1000000, 4000),
     "r2": (case_r2, 16000, 400),
     "held": (case_held, 6000, 10),
 }
@@ -596,8 +677,8 @@ def report(name, sim, cycles, warmup):
     for t in sim.tunnels:
         groups.setdefault(t.name, []).append(t.departures * t.length * t.weight / window)
     for group, shares in sorted(groups.items()):
-        print("  %-7s tunnels %4d  share of 1/W  min %.3f  mean %.3f"
-              % (group, len(shares), min(shares), sum(shares) / len(shares)))
+        print("  %-7s tunnels %4d  share of 1/W  min %.3f  mean %.3f  max %.3f"
+              % (group, len(shares), min(shares), sum(shares) / len(shares), max(shares)))
     advance = sim.vtime(cycles - 1) - sim.vtime(warmup)
     departures = sum(t.departures for t in sim.tunnels)
     print("  cycles per departure %.2f  fast grants %d  jumps %s"
@@ -626,7 +707,10 @@ def report(name, sim, cycles, warmup):
               % (None if leave is None else leave - transfer,
                  after.grant_cycles[1] - transfer if len(after.grant_cycles) > 1 else None))
     print("  largest pass of a waiting start tag %d byte times (limit %d)" % (sim.worst_pass, BUCKET))
-    return sim.worst_pass <= BUCKET
+    print("  largest lag behind V of a held F %d, of a start tag refiled at S = F %d byte times, "
+          "%d releases by lag, %d byte times over the bound"
+          % (sim.worst_held_lag, sim.worst_start_lag, sim.lag_releases, max(sim.lag_excess, 0)))
+    return sim.worst_pass <= BUCKET and sim.lag_excess <= 0
 
 
 def main():
@@ -642,7 +726,8 @@ def main():
         if not report(name, sim, cycles, warmup):
             failed.append(name)
     if failed:
-        print("FAIL: a jump passed a waiting start tag by more than one fine bucket in %s" % ", ".join(failed))
+        print("FAIL: a jump passed a waiting start tag by more than one fine bucket, or a start tag trailed V "
+              "beyond its bound, in %s" % ", ".join(failed))
         sys.exit(1)
 
 
