@@ -120,8 +120,8 @@ KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
 MEMORY_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
 
 SCAN_CHAINS_shp_bank     := clk:0-11
-SCAN_CHAINS_shp_selector := clk:0-5
-SCAN_CHAINS_shp_top      := clk:0-57 reg_clk:58
+SCAN_CHAINS_shp_selector := clk:0-7
+SCAN_CHAINS_shp_top      := clk:0-59 reg_clk:60
 
 SCAN_NETLIST_shp_bank     ?= build/flow/shp_bank/results/6_final.def
 SCAN_NETLIST_shp_selector ?= build/flow/shp_selector/results/6_final.def
@@ -219,6 +219,16 @@ signoff: synth flow-final
 	[ -z "$$failed" ] || { echo "signoff failed:$$failed"; exit 1; }
 
 # Equivalence proofs of mutant survivors that no port shows
+# Names used before their declaration, in the RTL of every level and in
+# the check's bad input, which must fail
+DECLARATION_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: rtl-declarations
+rtl-declarations:
+	python3 scripts/rtl_declarations.py --design designs/shp_top.json --models $(DECLARATION_MODELS)
+	if python3 scripts/rtl_declarations.py --top port_before_declaration tests/cases/declarations/port_before_declaration.sv; then \
+	  echo "rtl-declarations: the bad input passed"; exit 1; fi
+
 .PHONY: mutant-proofs
 mutant-proofs:
 	BUILD_DIR=$(abspath build/proofs) tests/proofs/run_proofs.sh
@@ -229,7 +239,7 @@ mutant-proofs:
 
 # The layout flow provides flow-ci (every level as far as it routes) and
 # floorplan-check. Every step runs, and the run fails if any step failed.
-CI_STEPS := design-checks mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
+CI_STEPS := design-checks rtl-declarations mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
             equiv-final early floorplan-check targets-cases
 
 ci:

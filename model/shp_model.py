@@ -122,6 +122,7 @@ class Shaper:
         self.idle = set()
         self.jumps = 0
         self.rotate = 0
+        self.standing = False
 
     # counters saturate at 16 bits
     @staticmethod
@@ -232,11 +233,14 @@ class Shaper:
     def decide(self):
         """One decision of the selector; returns the departed tunnel or None.
 
-        When no tunnel is eligible, V jumps to the earliest waiting start tag
-        or finish tag of a held departure, whether or not credit is left, and
-        never backwards. A released departure bounds no jump. The design
-        then moves V at line rate at most, which the model, having no
-        cycles, does not show: it takes the outcome once V has got there.
+        When no tunnel is eligible and one waits for shaping, V jumps to the
+        earliest waiting start tag, or to the finish tag of a held departure
+        when that is earlier, whether or not credit is left, and never
+        backwards. With no tunnel waiting, V stays. A released departure,
+        and a held one whose finish tag V has reached or passed through a
+        grant, bounds no jump. The design then moves V at line rate at most,
+        which the model, having no cycles, does not show: it takes the
+        outcome once V has got there.
         """
         chosen = self._earliest_finish()
         if chosen is None:
@@ -244,6 +248,7 @@ class Shaper:
             if target is not None and precedes(self.vtime, target):
                 self.vtime = target
                 self.jumps += 1
+                self.standing = target not in [self.tunnels[t].start for t in self.filed]
                 self._scrub()
                 chosen = self._earliest_finish()
         if chosen is None or not self._credit_open():
@@ -252,9 +257,15 @@ class Shaper:
         return chosen
 
     def _jump_target(self):
+        if not self.filed:
+            return None
         target = None
         tags = [self.tunnels[t].start for t in self.filed]
-        tags += [self.tunnels[t].finish for t in self.in_flight - self.released]
+        # a held F that V has passed, or reached through a grant, bounds
+        # nothing; V stands at one that it jumped to
+        tags += [self.tunnels[t].finish for t in self.in_flight - self.released
+                 if precedes(self.vtime, self.tunnels[t].finish)
+                 or (self.standing and self.tunnels[t].finish == self.vtime)]
         for tag in tags:
             if target is None or precedes(tag, target):
                 target = tag
@@ -280,6 +291,7 @@ class Shaper:
     def _depart(self, tunnel):
         entry = self.tunnels[tunnel]
         self.vtime = (self.vtime + entry.length) & TAG_MASK
+        self.standing = False
         if not self.unlimited_credit:
             self.credit -= entry.length
         entry.state = IN_FLIGHT

@@ -23,12 +23,15 @@ module shp_bank
 
   output logic                        cand_valid,
   output logic                        cand_seq,
+  output logic                        cand_last,
+  output logic                        cand_more,
   output logic [INDEX_W-1:0]          cand_tunnel,
   output logic [TAG_W-1:0]            cand_finish,
   output logic [LEN_W-1:0]            cand_length,
   output logic                        elig,
   output logic                        shape_valid,
   output logic [TAG_W-1:0]            shape_start,
+  output logic                        shape_below,
   output logic                        pending,
   output logic                        rq_done,
   output logic [INDEX_W-1:0]          rq_done_tunnel,
@@ -37,6 +40,8 @@ module shp_bank
 
   input  logic                        grant_valid,
   input  logic [TAG_W-1:0]            vt,
+  input  logic                        release_valid,
+  input  logic [INDEX_W-1:0]          release_tunnel,
 
   output logic                        stat_drop_act_busy,
   output logic                        stat_drop_rq_idle,
@@ -76,18 +81,26 @@ module shp_bank
   // Input registers
   // ==========================================================================
 
-  logic             grant_q;
-  logic [TAG_W-1:0] vt_q;
+  logic               grant_q;
+  logic [TAG_W-1:0]   vt_q;
+  logic               release_q;
+  logic [INDEX_W-1:0] release_tunnel_q;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
-      grant_q <= 1'b0;
-      vt_q    <= '0;
+      grant_q   <= 1'b0;
+      vt_q      <= '0;
+      release_q <= 1'b0;
     end
     else begin
-      grant_q <= grant_valid;
-      vt_q    <= vt;
+      grant_q   <= grant_valid;
+      vt_q      <= vt;
+      release_q <= release_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_tunnel_q <= release_tunnel;
   end
 
   // ==========================================================================
@@ -97,22 +110,26 @@ module shp_bank
   logic        intake_valid;
   logic [47:0] intake_data;
   logic        intake_take;
-  logic        intake_busy;
+  logic        intake_activation;
+  logic [9:0]  intake_probe_index;
+  logic        intake_probe_requeue;
 
   shp_bank_intake #(
     .DEPTH (INTAKE_DEPTH),
     .WIDTH (48)
   ) u_intake (
-    .clk        (clk),
-    .rst_n      (intake_rst_n),
-    .scan_en    (scan_en),
-    .ev_valid   (ev_valid),
-    .ev_data    (ev_data),
-    .ev_credit  (ev_credit),
-    .head_valid (intake_valid),
-    .head_data  (intake_data),
-    .head_take  (intake_take),
-    .busy       (intake_busy)
+    .clk           (clk),
+    .rst_n         (intake_rst_n),
+    .scan_en       (scan_en),
+    .ev_valid      (ev_valid),
+    .ev_data       (ev_data),
+    .ev_credit     (ev_credit),
+    .head_valid    (intake_valid),
+    .head_data     (intake_data),
+    .head_take     (intake_take),
+    .probe_index   (intake_probe_index),
+    .probe_requeue (intake_probe_requeue),
+    .activation    (intake_activation)
   );
 
   // ==========================================================================
@@ -188,26 +205,26 @@ module shp_bank
     shp_wheel #(
       .BUCKETS (BUCKETS)
     ) u_wheel (
-      .clk                  (clk),
-      .rst_n                (wheel_rst_n[w]),
-      .set_valid            (wheel_set_valid[w]),
-      .set_bucket           (commit_bucket),
-      .pop_valid            (wheel_pop_clear_valid[w]),
-      .pop_bucket           (bitmap_clear_bucket),
-      .drain_valid          (wheel_drain_clear_valid[w]),
-      .drain_bucket         (drain_bucket),
-      .probe_bucket         (wheel_probe_bucket[w]),
-      .target_bucket        (wheel_target_bucket[w]),
-      .target_occupied      (wheel_target_occupied[w]),
-      .current_bucket       (wheel_current_bucket[w]),
-      .current_moved        (current_moved[w]),
-      .current_occupied     (wheel_current_occupied[w]),
-      .empty                (wheel_empty[w]),
-      .search_start         (wheel_search_start[w]),
-      .result_valid         (wheel_result_valid[w]),
-      .found                (wheel_found[w]),
-      .found_bucket         (wheel_found_bucket[w]),
-      .found_start          (wheel_found_start[w])
+      .clk              (clk),
+      .rst_n            (wheel_rst_n[w]),
+      .set_valid        (wheel_set_valid[w]),
+      .set_bucket       (commit_bucket),
+      .pop_valid        (wheel_pop_clear_valid[w]),
+      .pop_bucket       (bitmap_clear_bucket),
+      .drain_valid      (wheel_drain_clear_valid[w]),
+      .drain_bucket     (drain_bucket),
+      .probe_bucket     (wheel_probe_bucket[w]),
+      .target_bucket    (wheel_target_bucket[w]),
+      .target_occupied  (wheel_target_occupied[w]),
+      .current_bucket   (wheel_current_bucket[w]),
+      .current_moved    (current_moved[w]),
+      .current_occupied (wheel_current_occupied[w]),
+      .empty            (wheel_empty[w]),
+      .search_start     (wheel_search_start[w]),
+      .result_valid     (wheel_result_valid[w]),
+      .found            (wheel_found[w]),
+      .found_bucket     (wheel_found_bucket[w]),
+      .found_start      (wheel_found_start[w])
     );
   end
 
@@ -263,17 +280,23 @@ module shp_bank
   // ==========================================================================
 
   logic                   cand_loaded;
+  logic [INDEX_W-1:0]     candidate_tunnel;
+  logic [TAG_W-1:0]       candidate_finish;
+  logic [LEN_W-1:0]       candidate_length;
   logic [TAG_W-1:0]       cand_start;
   logic [WEIGHT_W-1:0]    cand_weight;
   logic [INDEX_W-1:0]     cand_link;
   logic [1:0]             cand_wheel;
   logic [BUCKET_BITS-1:0] cand_bucket;
-  logic                   cand_busy;
   logic                   cand_withdrawing;
   logic                   cand_stale;
   logic [1:0]             cand_stale_wheel;
   logic [BUCKET_BITS-1:0] cand_stale_bucket;
   logic                   cand_trigger;
+  logic                   cand_first_valid;
+  logic [BUCKET_BITS-1:0] cand_first_offset;
+  logic                   cand_shaping_pop;
+  logic [BUCKET_BITS-1:0] cand_shaping_bucket;
   logic                   anchor_valid;
   logic [1:0]             anchor_wheel;
   logic [BUCKET_BITS-1:0] anchor_bucket;
@@ -330,21 +353,29 @@ module shp_bank
     .cand_valid          (cand_valid),
     .cand_seq            (cand_seq),
     .elig                (elig),
+    .port_tunnel         (cand_tunnel),
+    .port_finish         (cand_finish),
+    .port_length         (cand_length),
     .cand_loaded         (cand_loaded),
-    .cand_tunnel         (cand_tunnel),
+    .cand_tunnel         (candidate_tunnel),
     .cand_start          (cand_start),
-    .cand_finish         (cand_finish),
+    .cand_finish         (candidate_finish),
     .cand_weight         (cand_weight),
-    .cand_length         (cand_length),
+    .cand_length         (candidate_length),
     .cand_link           (cand_link),
     .cand_wheel          (cand_wheel),
     .cand_bucket         (cand_bucket),
-    .busy                (cand_busy),
+    .cand_last           (cand_last),
+    .cand_more           (cand_more),
     .withdrawing         (cand_withdrawing),
     .stale               (cand_stale),
     .stale_wheel         (cand_stale_wheel),
     .stale_bucket        (cand_stale_bucket),
     .trigger_now         (cand_trigger),
+    .shaping_first_valid (cand_first_valid),
+    .shaping_first_offset (cand_first_offset),
+    .shaping_pop         (cand_shaping_pop),
+    .shaping_pop_bucket  (cand_shaping_bucket),
     .anchor_valid        (anchor_valid),
     .anchor_wheel        (anchor_wheel),
     .anchor_bucket       (anchor_bucket),
@@ -420,22 +451,29 @@ module shp_bank
     .intake_valid            (intake_valid),
     .intake_data             (intake_data),
     .intake_take             (intake_take),
-    .intake_busy             (intake_busy),
+    .intake_activation       (intake_activation),
+    .intake_probe_index      (intake_probe_index),
+    .intake_probe_requeue    (intake_probe_requeue),
+    .release_valid           (release_q),
+    .release_tunnel          (release_tunnel_q),
     .cand_loaded             (cand_loaded),
-    .cand_tunnel             (cand_tunnel),
+    .cand_tunnel             (candidate_tunnel),
     .cand_start              (cand_start),
-    .cand_finish             (cand_finish),
+    .cand_finish             (candidate_finish),
     .cand_weight             (cand_weight),
-    .cand_length             (cand_length),
+    .cand_length             (candidate_length),
     .cand_link               (cand_link),
     .cand_wheel              (cand_wheel),
     .cand_bucket             (cand_bucket),
-    .cand_busy               (cand_busy),
     .cand_withdrawing        (cand_withdrawing),
     .cand_stale              (cand_stale),
     .cand_stale_wheel        (cand_stale_wheel),
     .cand_stale_bucket       (cand_stale_bucket),
     .cand_trigger            (cand_trigger),
+    .cand_first_valid        (cand_first_valid),
+    .cand_first_offset       (cand_first_offset),
+    .cand_shaping_pop        (cand_shaping_pop),
+    .cand_shaping_bucket     (cand_shaping_bucket),
     .anchor_valid            (anchor_valid),
     .anchor_wheel            (anchor_wheel),
     .anchor_bucket           (anchor_bucket),
@@ -531,6 +569,7 @@ module shp_bank
     .init_done               (init_done),
     .shape_valid             (shape_valid),
     .shape_start             (shape_start),
+    .shape_below             (shape_below),
     .stat_drop_act_busy      (stat_drop_act_busy),
     .stat_drop_rq_idle       (stat_drop_rq_idle),
     .stat_weight_refused     (stat_weight_refused),

@@ -17,7 +17,11 @@ module shp_bank_ctrl
   input  logic                        intake_valid,
   input  logic [47:0]                 intake_data,
   output logic                        intake_take,
-  input  logic                        intake_busy,
+  input  logic                        intake_activation,
+  output logic [INDEX_W-1:0]          intake_probe_index,
+  input  logic                        intake_probe_requeue,
+  input  logic                        release_valid,
+  input  logic [INDEX_W-1:0]          release_tunnel,
 
   input  logic                        cand_loaded,
   input  logic [INDEX_W-1:0]          cand_tunnel,
@@ -28,12 +32,15 @@ module shp_bank_ctrl
   input  logic [INDEX_W-1:0]          cand_link,
   input  logic [1:0]                  cand_wheel,
   input  logic [BUCKET_BITS-1:0]      cand_bucket,
-  input  logic                        cand_busy,
   input  logic                        cand_withdrawing,
   input  logic                        cand_stale,
   input  logic [1:0]                  cand_stale_wheel,
   input  logic [BUCKET_BITS-1:0]      cand_stale_bucket,
   input  logic                        cand_trigger,
+  input  logic                        cand_first_valid,
+  input  logic [BUCKET_BITS-1:0]      cand_first_offset,
+  input  logic                        cand_shaping_pop,
+  input  logic [BUCKET_BITS-1:0]      cand_shaping_bucket,
   input  logic                        anchor_valid,
   input  logic [1:0]                  anchor_wheel,
   input  logic [BUCKET_BITS-1:0]      anchor_bucket,
@@ -135,6 +142,7 @@ module shp_bank_ctrl
   output logic                        init_done,
   output logic                        shape_valid,
   output logic [TAG_W-1:0]            shape_start,
+  output logic                        shape_below,
   output logic                        stat_drop_act_busy,
   output logic                        stat_drop_rq_idle,
   output logic                        stat_weight_refused,
@@ -163,7 +171,8 @@ module shp_bank_ctrl
     OP_READ,
     OP_WRITE,
     OP_SCRUB,
-    OP_DRAIN
+    OP_DRAIN,
+    OP_RELEASE
   } operation_t;
 
   typedef struct packed {
@@ -243,6 +252,7 @@ module shp_bank_ctrl
 
   logic [3:0][ABS_W-1:0]  current_abs;
   filing_t                filing_head;
+  logic                   filing_pop;
 
   logic [3:0]             cand_table_write_here;
   logic                   fc_table_write;
@@ -655,6 +665,110 @@ module shp_bank_ctrl
   end
 
   // ==========================================================================
+  // Release queue
+  // ==========================================================================
+
+  // The selector sends at most one release for each outstanding departure,
+  // so MAX_OUTSTANDING entries are enough. A release is dropped once its
+  // tunnel's requeue has been filed or drained, so that it never marks a
+  // later departure. That covers releases already queued, and those that
+  // the selector sent before it saw the rq_done, which arrive within four
+  // cycles of it.
+  localparam int RELEASE_W     = $clog2(RELEASE_QUEUE);
+  localparam int RELEASE_LATE  = 4;
+
+  logic [INDEX_W-1:0]       release_entry [RELEASE_QUEUE];
+  logic [RELEASE_QUEUE-1:0] release_live;
+  logic [RELEASE_W-1:0]     release_write;
+  logic [RELEASE_QUEUE-1:0] release_read;
+  logic [RELEASE_W:0]       release_count;
+  logic                     release_taken;
+  logic                     release_dropped;
+  logic                     release_pop;
+  logic                     release_stale;
+  logic [INDEX_W-1:0]       release_head;
+  logic                     filed_requeue;
+  logic [RELEASE_LATE-1:0]  done_recent;
+  logic [INDEX_W-1:0]       done_tunnel [RELEASE_LATE];
+
+  for (genvar i = 0; i < RELEASE_QUEUE; i++) begin : g_release
+    logic               release_clk;
+    logic [INDEX_W-1:0] stored;
+
+    shp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (release_valid && release_write == RELEASE_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+      stored <= release_tunnel;
+    end
+
+    assign release_entry[i] = stored;
+  end
+
+  // The read pointer is one-hot, so that each of its bits selects one
+  // entry and the head is an AND-OR of the entries
+  logic release_head_live;
+
+  always_comb begin
+    release_head      = '0;
+    release_head_live = 1'b0;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      release_head      = release_head | ({INDEX_W{release_read[i]}} & release_entry[i]);
+      release_head_live = release_head_live | (release_read[i] && release_live[i]);
+    end
+  end
+
+  assign release_dropped = release_count != '0 && !release_head_live;
+  assign release_pop     = release_taken || release_dropped;
+  assign filed_requeue   = filing_pop && filing_head.requeue;
+
+  always_comb begin
+    release_stale = filed_requeue && filing_head.tunnel == release_tunnel;
+    for (int k = 0; k < RELEASE_LATE; k++) begin
+      if (done_recent[k] && done_tunnel[k] == release_tunnel) begin
+        release_stale = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write <= '0;
+      release_read  <= RELEASE_QUEUE'(1);
+      release_count <= '0;
+      release_live  <= '0;
+      done_recent   <= '0;
+    end
+    else begin
+      release_write <= release_write + RELEASE_W'(release_valid);
+      if (release_pop) begin
+        release_read <= {release_read[RELEASE_QUEUE-2:0], release_read[RELEASE_QUEUE-1]};
+      end
+      release_count <= release_count + (RELEASE_W+1)'(release_valid) - (RELEASE_W+1)'(release_pop);
+      done_recent   <= {done_recent[RELEASE_LATE-2:0], filed_requeue};
+      for (int i = 0; i < RELEASE_QUEUE; i++) begin
+        if (release_valid && release_write == RELEASE_W'(i)) begin
+          release_live[i] <= !release_stale;
+        end
+        else if (filed_requeue && release_entry[i] == filing_head.tunnel) begin
+          release_live[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_tunnel[0] <= filing_head.tunnel;
+    for (int k = 1; k < RELEASE_LATE; k++) begin
+      done_tunnel[k] <= done_tunnel[k-1];
+    end
+  end
+
+  // ==========================================================================
   // Issue stage
   // ==========================================================================
 
@@ -712,6 +826,7 @@ module shp_bank_ctrl
   logic event_busy;
   logic drain_busy;
   logic scrub_busy;
+  logic release_busy;
 
   assign event_busy = busy_tunnel(event_index, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
                                   shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
@@ -719,6 +834,9 @@ module shp_bank_ctrl
   assign drain_busy = busy_tunnel(drain_tunnel, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
                                   shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
                                   hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
+  assign release_busy = busy_tunnel(release_head, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
+                                    shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
+                                    hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
   assign scrub_busy = busy_tunnel(scrub_pointer, read1_valid && read1_read, read1_tunnel, read2_valid && read2_read, read2_tunnel,
                                   shadow_valid, shadow_tunnel, filing_slot_valid, filing_slot,
                                   hold_write_valid, hold_write_tunnel, hold_pick_valid, hold_pick_tunnel);
@@ -773,6 +891,7 @@ module shp_bank_ctrl
     issue_word        = event_word;
     intake_take       = 1'b0;
     drain_issue_taken = 1'b0;
+    release_taken     = 1'b0;
     scrub_taken       = 1'b0;
     scrub_skip        = 1'b0;
 
@@ -783,6 +902,13 @@ module shp_bank_ctrl
         issue_read        = 1'b1;
         issue_tunnel      = drain_tunnel;
         drain_issue_taken = 1'b1;
+      end
+      else if (release_count != '0 && release_head_live && !release_busy && !issue_blocked[release_head[1:0]] && filing_room) begin
+        issue_valid   = 1'b1;
+        issue_op      = OP_RELEASE;
+        issue_read    = 1'b1;
+        issue_tunnel  = release_head;
+        release_taken = 1'b1;
       end
       else if (scrub_idle == 4'd15 && (scrub_busy || (!issue_blocked[scrub_pointer[1:0]] && filing_room))) begin
         issue_valid  = !scrub_busy;
@@ -898,6 +1024,7 @@ module shp_bank_ctrl
   logic               read2_served;
   logic [2:0]         read2_field;
   logic [31:0]        read2_word;
+  logic [LEN_W-1:0]   read2_length;
   table_entry_t       read2_entry;
 
   always_ff @(posedge clk) begin
@@ -924,6 +1051,7 @@ module shp_bank_ctrl
     read2_served <= read1_served;
     read2_field  <= read1_field;
     read2_word   <= read1_word;
+    read2_length <= read1_word[LEN_W-1:0];
   end
 
   logic read2_clk;
@@ -955,15 +1083,24 @@ module shp_bank_ctrl
     .carry_out ()
   );
 
-  // An in-flight entry's link holds the number of scrub visits since its
-  // departure, and EXPIRY_VISITS marks a departure that has expired
+  // An in-flight entry's link holds the released flag in bit 4 and the
+  // number of scrub visits since the release in bits [3:0]. EXPIRY_VISITS
+  // marks a departure that has expired.
   localparam logic [3:0] AGE_EXPIRED = 4'(EXPIRY_VISITS);
 
   logic [3:0] flight_age;
   logic       flight_expired;
+  logic       flight_released;
+  logic       flight_expiring;
 
-  assign flight_age     = read2_entry.link[3:0];
-  assign flight_expired = flight_age == AGE_EXPIRED;
+  assign flight_age      = read2_entry.link[3:0];
+  assign flight_expired  = flight_age == AGE_EXPIRED;
+  assign flight_released = read2_entry.link[4];
+  assign flight_expiring = flight_age == AGE_EXPIRED - 1'b1;
+
+  // A requeue of the tunnel that waits in the intake keeps the departure
+  // from expiring, so that it is filed first
+  assign intake_probe_index = read2_tunnel;
 
   logic    decide_launch;
   logic    decide_push;
@@ -1009,7 +1146,7 @@ module shp_bank_ctrl
         OP_REQUEUE: begin
           if (!read2_served && in_flight && read2_word[LEN_W-1:0] != '0) begin
             decide_launch = 1'b1;
-            tag_in_rule   = flight_expired ? RULE_LATER : RULE_FINISH;
+            tag_in_rule   = flight_released ? RULE_LATER : RULE_FINISH;
           end
           else if (!read2_served && in_flight) begin
             decide_push                 = 1'b1;
@@ -1038,17 +1175,20 @@ module shp_bank_ctrl
             decide_push               = 1'b1;
             decide_filing.entry.state = STATE_IDLE_STALE;
           end
-          // The expiry pulses rq_done as a requeue would, so that the
-          // selector's entry stops bounding jumps and frees its slot
-          else if (in_flight && !flight_expired) begin
+          // Only released departures age. The expiry pulses rq_done as a
+          // requeue would, so that the selector's entry frees its slot. A
+          // released F that falls behind V is moved up to V, so that it
+          // stays inside the compare window however late the requeue comes.
+          else if (in_flight && flight_released && !flight_expired && !(flight_expiring && intake_probe_requeue)) begin
             decide_push                   = 1'b1;
             decide_filing.entry.link[3:0] = flight_age + 1'b1;
-            decide_filing.requeue         = flight_age == AGE_EXPIRED - 1'b1;
-            decide_expire                 = flight_age == AGE_EXPIRED - 1'b1;
+            decide_filing.requeue         = flight_expiring;
+            decide_expire                 = flight_expiring;
+            if (finish_minus_vt[TAG_W-1]) begin
+              decide_filing.entry.finish = vt_q;
+            end
           end
-          // An expired F that falls behind V is moved up to V, so that it
-          // stays inside the compare window however late the requeue comes
-          else if (in_flight && finish_minus_vt[TAG_W-1]) begin
+          else if (in_flight && flight_expired && finish_minus_vt[TAG_W-1]) begin
             decide_push                = 1'b1;
             decide_filing.entry.finish = vt_q;
           end
@@ -1056,6 +1196,12 @@ module shp_bank_ctrl
         OP_DRAIN: begin
           decide_push        = 1'b1;
           decide_filing.file = 1'b1;
+        end
+        OP_RELEASE: begin
+          if (in_flight) begin
+            decide_push                 = 1'b1;
+            decide_filing.entry.link[4] = 1'b1;
+          end
         end
         default: begin
         end
@@ -1072,16 +1218,22 @@ module shp_bank_ctrl
 
   assign tag_in_valid         = decide_launch;
   assign tag_in_stored_finish = read2_entry.finish;
-  assign tag_in_length        = read2_word[LEN_W-1:0];
+  // The multiplier's operand has a register of its own, since its Booth
+  // digits alone load every bit some twenty times
+  assign tag_in_length        = read2_length;
   assign tag_in_weight        = read2_entry.weight;
   assign tag_in_context       = {read2_entry.weight, read2_word[LEN_W-1:0], read2_op == OP_REQUEUE};
 
+  logic [2:0] shadow_activation;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_valid <= '0;
+      shadow_valid      <= '0;
+      shadow_activation <= '0;
     end
     else begin
-      shadow_valid <= {shadow_valid[1:0], decide_launch};
+      shadow_valid      <= {shadow_valid[1:0], decide_launch};
+      shadow_activation <= {shadow_activation[1:0], decide_launch && read2_op == OP_ACTIVATE};
     end
   end
 
@@ -1109,7 +1261,6 @@ module shp_bank_ctrl
 
   logic [1:0] filing_write_pointer;
   logic [1:0] filing_read_pointer;
-  logic       filing_pop;
   filing_t    filing_first;
   filing_t    filing_second;
 
@@ -1294,10 +1445,17 @@ module shp_bank_ctrl
     end
   end
 
+  // The compares against the candidate path take a copy of the target, to
+  // keep them off the target's fan-out to the wheels and head memories
+  logic [1:0]             match_wheel;
+  logic [BUCKET_BITS-1:0] match_bucket;
+
   always_ff @(posedge clk) begin
     if (backend_state == BACKEND_TARGET) begin
       target_wheel  <= target_wheel_next;
       target_bucket <= target_bucket_next;
+      match_wheel   <= target_wheel_next;
+      match_bucket  <= target_bucket_next;
     end
   end
 
@@ -1338,12 +1496,12 @@ module shp_bank_ctrl
 
   // A bucket whose head the candidate path writes in this cycle is claimed
   // too, since a head read of it now would return the old head.
-  assign target_claimed   = (pick_valid && pick_wheel == target_wheel && pick_bucket == target_bucket)
-                         || (newer_valid && newer_wheel == target_wheel && newer_bucket == target_bucket)
-                         || (cand_head_write_valid && cand_head_write_wheel == target_wheel
-                             && cand_head_write_bucket == target_bucket);
-  assign target_candidate = cand_loaded && cand_wheel == target_wheel && cand_bucket == target_bucket;
-  assign target_draining  = drain_active && drain_wheel == target_wheel && drain_bucket == target_bucket;
+  assign target_claimed   = (pick_valid && pick_wheel == match_wheel && pick_bucket == match_bucket)
+                         || (newer_valid && newer_wheel == match_wheel && newer_bucket == match_bucket)
+                         || (cand_head_write_valid && cand_head_write_wheel == match_wheel
+                             && cand_head_write_bucket == match_bucket);
+  assign target_candidate = cand_loaded && cand_wheel == match_wheel && cand_bucket == match_bucket;
+  assign target_draining  = drain_active && drain_wheel == match_wheel && drain_bucket == match_bucket;
   assign target_occupied  = wheel_target_occupied[target_wheel];
 
   logic          backend_head_read;
@@ -1691,13 +1849,42 @@ module shp_bank_ctrl
 
   logic       pending_now;
   logic [1:0] pending_trail;
+  logic       filing_activation;
+  logic       eligible_loaded;
+  logic [7:0] coarse_commits;
 
-  // The scrub alone never holds pending
-  assign pending_now = !initialized || intake_busy || (read1_valid && read1_op != OP_SCRUB) || (read2_valid && read2_op != OP_SCRUB)
-                    || |shadow_valid || filing_count != '0
-                    || backend_state != BACKEND_IDLE || drain_active || |drain_needed || cand_busy || cand_withdrawing
-                    || (cand_loaded && cand_stale) || write_pending
-                    || (!cand_loaded && !(wheel_empty[WHEEL_DF] && wheel_empty[WHEEL_DC] && wheel_empty[WHEEL_SF]));
+  // Filed activations and drains, which share the file flag
+  always_comb begin
+    filing_activation = 1'b0;
+    for (int i = 0; i < FILING_DEPTH; i++) begin
+      if (filing_slot_valid[i] && filing_slot[i].file && !filing_slot[i].requeue) begin
+        filing_activation = 1'b1;
+      end
+    end
+  end
+
+  assign eligible_loaded = cand_loaded && !cand_wheel[1] && !cand_stale && !cand_withdrawing;
+
+  // The shaping coarse wheel's first bucket is found by a search that can
+  // lag a commit, so pending covers the search after every commit there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coarse_commits <= '0;
+    end
+    else begin
+      coarse_commits <= {coarse_commits[6:0], commit_now && target_wheel == WHEEL_SC};
+    end
+  end
+
+  // Requeues, register accesses, release marks and the scrub never hold
+  // pending, since the outstanding departures and shape_start bound them.
+  // The pop or withdrawal of the candidate raises it at once, because
+  // cand_valid falls in the next cycle while elig falls a cycle later.
+  assign pending_now = !initialized || intake_activation
+                    || (read1_valid && read1_op == OP_ACTIVATE) || (read2_valid && read2_op == OP_ACTIVATE)
+                    || |shadow_activation || filing_activation
+                    || drain_active || |drain_needed || |coarse_commits
+                    || (!(wheel_empty[WHEEL_DF] && wheel_empty[WHEEL_DC]) && (!eligible_loaded || cand_trigger));
 
   // Held two cycles past the last cause, so that the candidate and shape
   // outputs have settled when it falls
@@ -1718,22 +1905,175 @@ module shp_bank_ctrl
   assign shaping_coarse_offset = wheel_found_bucket[WHEEL_SC] - current_low[WHEEL_SC];
   assign shaping_coarse_first  = current_abs[WHEEL_SC][COARSE_W-1:0] + COARSE_W'(shaping_coarse_offset);
 
+  // After the pop of a shaping candidate whose successor is known, the
+  // bucket after the successor's bounds the shaping tunnels until the
+  // register is loaded again. A commit to a shaping wheel ends it, since the
+  // new tunnel can start earlier. The bound is formed a cycle after the pop
+  // from the registered successor bucket, and the shaping fine wheel's
+  // current bucket stands in for that cycle.
+  logic             reload_valid;
+  logic             reload_ready;
+  logic [ABS_W-1:0] reload_bucket;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reload_valid <= 1'b0;
+      reload_ready <= 1'b0;
+    end
+    else if (cand_shaping_pop) begin
+      reload_valid <= 1'b1;
+      reload_ready <= 1'b0;
+    end
+    else if (cand_loaded || (commit_now && target_wheel[1])) begin
+      reload_valid <= 1'b0;
+      reload_ready <= 1'b0;
+    end
+    else begin
+      reload_ready <= reload_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload_valid && !reload_ready) begin
+      reload_bucket <= current_abs[WHEEL_SF] + ABS_W'(BUCKET_BITS'(cand_shaping_bucket - current_low[WHEEL_SF])) + ABS_W'(1);
+    end
+  end
+
+  // Start of the first occupied shaping coarse bucket, in fine buckets
+  // and a cycle old. The fine wheel can hold tags up to a fine span ahead
+  // of its current bucket, so a shaping candidate or a reload bound can lie
+  // beyond a tunnel that waits in the coarse wheel. Only a commit to that
+  // wheel makes its first bucket earlier, and pending covers the lag then.
+  logic             coarse_occupied;
+  logic [ABS_W-1:0] coarse_start;
+  logic [ABS_W-1:0] candidate_bucket;
+  logic [ABS_W-1:0] candidate_lead;
+  logic [ABS_W-1:0] cover_lead;
+  logic [ABS_W-1:0] reload_lead;
+  logic             candidate_capped;
+  logic             cover_capped;
+  logic             reload_capped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coarse_occupied <= 1'b0;
+    end
+    else begin
+      coarse_occupied <= !wheel_empty[WHEEL_SC];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wheel_found[WHEEL_SC] && wheel_found_start[WHEEL_SC] == current_low[WHEEL_SC]) begin
+      coarse_start <= {shaping_coarse_first, BUCKET_BITS'(0)};
+    end
+    else begin
+      coarse_start <= {current_abs[WHEEL_SC][COARSE_W-1:0], BUCKET_BITS'(0)};
+    end
+  end
+
+  // A jump to the candidate's S is granted with a cover of up to two
+  // buckets after the candidate's, so the grant is refused while the
+  // coarse bucket starts before the end of that cover.
+  assign candidate_bucket = cand_start[TAG_W-1:FINE_SHIFT];
+  assign candidate_lead   = candidate_bucket - coarse_start;
+  assign cover_lead       = candidate_bucket + ABS_W'(2) - coarse_start;
+  assign reload_lead      = reload_bucket - coarse_start;
+  assign candidate_capped = coarse_occupied && !candidate_lead[ABS_W-1];
+  assign cover_capped     = coarse_occupied && !cover_lead[ABS_W-1] && (cover_lead != '0);
+  assign reload_capped    = coarse_occupied && !reload_lead[ABS_W-1];
+
+  // A tunnel committed to a shaping wheel shows in its bitmap two cycles
+  // later, so the cycle after the commit takes the shaping fine wheel's
+  // current bucket, which no shaping tag precedes. A candidate that the
+  // commit makes stale is known by then.
+  logic shaping_commit_late;
+  logic shaping_fresh;
+
+  assign shaping_fresh = cand_loaded && cand_wheel == WHEEL_SF && !cand_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shaping_commit_late <= 1'b0;
+    end
+    else begin
+      shaping_commit_late <= commit_now && target_wheel[1];
+    end
+  end
+
+  // First occupied shaping fine bucket, from the candidate's search and
+  // its recent commits, as an offset from the current bucket of the cycle
+  // before. It is taken only while the register holds a scheduling
+  // candidate, which keeps the shaping wheel's search running from its
+  // current bucket. The offset is registered, then added to the current
+  // bucket, and a move of the current bucket in either cycle drops it.
+  logic                   first_offset_valid;
+  logic [BUCKET_BITS-1:0] first_offset;
+  logic                   shaping_first_valid;
+  logic [ABS_W-1:0]       shaping_first_start;
+  logic [ABS_W-1:0]       shaping_first_lead;
+  logic                   shaping_first_capped;
+  logic                   shaping_first_used;
+  logic                   shaping_commit_older;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_offset_valid  <= 1'b0;
+      shaping_first_valid <= 1'b0;
+    end
+    else begin
+      first_offset_valid  <= cand_first_valid && cand_loaded && !cand_wheel[1] && !current_moved[WHEEL_SF];
+      shaping_first_valid <= first_offset_valid && cand_loaded && !cand_wheel[1] && !current_moved[WHEEL_SF];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_offset        <= cand_first_offset;
+    shaping_first_start <= current_abs[WHEEL_SF] + ABS_W'(first_offset);
+  end
+
+  // The first bucket misses the commits of the two cycles before, which
+  // the current bucket still bounds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shaping_commit_older <= 1'b0;
+    end
+    else begin
+      shaping_commit_older <= shaping_commit_late;
+    end
+  end
+
+  assign shaping_first_lead   = shaping_first_start - coarse_start;
+  assign shaping_first_capped = coarse_occupied && !shaping_first_lead[ABS_W-1];
+  assign shaping_first_used   = shaping_first_valid && cand_loaded && !cand_wheel[1] && !shaping_commit_late && !shaping_commit_older;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shape_valid <= 1'b0;
     end
     else begin
-      shape_valid <= (cand_loaded && cand_wheel == WHEEL_SF) || !wheel_empty[WHEEL_SF] || !wheel_empty[WHEEL_SC];
+      shape_valid <= (cand_loaded && cand_wheel == WHEEL_SF) || reload_valid || shaping_commit_late
+                  || !wheel_empty[WHEEL_SF] || !wheel_empty[WHEEL_SC];
     end
   end
 
   // Lower bound on every waiting start tag: the shaping candidate itself,
-  // else the shaping fine current bucket, else the first coarse bucket
+  // else the bucket after a popped one, else the first occupied shaping
+  // fine bucket, else the shaping fine current bucket, else the first
+  // coarse bucket. The first three are capped by the first coarse bucket.
+  // A stale candidate can have an earlier tunnel behind it, so it takes
+  // the current bucket's bound.
   always_ff @(posedge clk) begin
-    if (cand_loaded && cand_wheel == WHEEL_SF) begin
-      shape_start <= cand_start;
+    if (shaping_fresh) begin
+      shape_start <= candidate_capped ? {coarse_start, FINE_SHIFT'(0)} : cand_start;
     end
-    else if (!wheel_empty[WHEEL_SF]) begin
+    else if (reload_ready) begin
+      shape_start <= reload_capped ? {coarse_start, FINE_SHIFT'(0)} : {reload_bucket, FINE_SHIFT'(0)};
+    end
+    else if (shaping_first_used) begin
+      shape_start <= {shaping_first_capped ? coarse_start : shaping_first_start, FINE_SHIFT'(0)};
+    end
+    else if (!wheel_empty[WHEEL_SF] || shaping_commit_late) begin
       shape_start <= {current_abs[WHEEL_SF], {FINE_SHIFT{1'b0}}};
     end
     else if (wheel_found[WHEEL_SC] && wheel_found_start[WHEEL_SC] == current_low[WHEEL_SC]) begin
@@ -1741,6 +2081,17 @@ module shp_bank_ctrl
     end
     else begin
       shape_start <= {current_abs[WHEEL_SC][COARSE_W-1:0], {COARSE_SHIFT{1'b0}}};
+    end
+  end
+
+  // shape_below tells the selector that a jump to shape_start must not
+  // grant the candidate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shape_below <= 1'b1;
+    end
+    else begin
+      shape_below <= !shaping_fresh || candidate_capped || cover_capped;
     end
   end
 

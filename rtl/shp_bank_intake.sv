@@ -17,10 +17,15 @@ module shp_bank_intake #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             head_take,
-  output logic             busy
+  input  logic [9:0]       probe_index,
+  output logic             probe_requeue,
+  output logic             activation
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
+
+  localparam logic [2:0] KIND_ACTIVATE = 3'd1;
+  localparam logic [2:0] KIND_REQUEUE  = 3'd2;
 
   logic                 arrival_valid;
   logic [WIDTH-1:0]     arrival_data;
@@ -28,6 +33,9 @@ module shp_bank_intake #(
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W:0]   count;
   logic [WIDTH-1:0]     storage [DEPTH];
+  logic [POINTER_W:0]   activations;
+  logic                 activation_arriving;
+  logic                 activation_leaving;
 
   // ==========================================================================
   // Input register
@@ -77,6 +85,7 @@ module shp_bank_intake #(
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      activations   <= '0;
       ev_credit     <= 1'b0;
     end
     else begin
@@ -86,14 +95,33 @@ module shp_bank_intake #(
       if (head_take) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count     <= count + (POINTER_W+1)'(arrival_valid) - (POINTER_W+1)'(head_take);
+      count       <= count + (POINTER_W+1)'(arrival_valid) - (POINTER_W+1)'(head_take);
+      activations <= activations + (POINTER_W+1)'(activation_arriving) - (POINTER_W+1)'(activation_leaving);
       ev_credit <= head_take;
     end
   end
 
   assign head_valid = count != '0;
   assign head_data  = storage[read_pointer];
-  assign busy       = head_valid || arrival_valid;
+
+  // ==========================================================================
+  // Activations and requeues held
+  // ==========================================================================
+
+  assign activation_arriving = arrival_valid && arrival_data[47:45] == KIND_ACTIVATE;
+  assign activation_leaving  = head_take && head_data[47:45] == KIND_ACTIVATE;
+  assign activation          = (activations != '0) || activation_arriving;
+
+  always_comb begin
+    probe_requeue = arrival_valid && arrival_data[47:45] == KIND_REQUEUE && arrival_data[41:32] == probe_index;
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [POINTER_W-1:0] place;
+      place = POINTER_W'(i) - read_pointer;
+      if ((POINTER_W+1)'(place) < count && storage[i][47:45] == KIND_REQUEUE && storage[i][41:32] == probe_index) begin
+        probe_requeue = 1'b1;
+      end
+    end
+  end
 
 `ifndef SYNTHESIS
   // Assertions wait for a reset that has lasted longer than the reset

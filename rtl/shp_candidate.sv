@@ -18,6 +18,9 @@ module shp_candidate
   output logic                        cand_valid,
   output logic                        cand_seq,
   output logic                        elig,
+  output logic [INDEX_W-1:0]          port_tunnel,
+  output logic [TAG_W-1:0]            port_finish,
+  output logic [LEN_W-1:0]            port_length,
 
   output logic                        cand_loaded,
   output logic [INDEX_W-1:0]          cand_tunnel,
@@ -28,13 +31,18 @@ module shp_candidate
   output logic [INDEX_W-1:0]          cand_link,
   output logic [1:0]                  cand_wheel,
   output logic [BUCKET_BITS-1:0]      cand_bucket,
+  output logic                        cand_last,
+  output logic                        cand_more,
 
-  output logic                        busy,
   output logic                        withdrawing,
+  output logic                        shaping_pop,
+  output logic [BUCKET_BITS-1:0]      shaping_pop_bucket,
   output logic                        stale,
   output logic [1:0]                  stale_wheel,
   output logic [BUCKET_BITS-1:0]      stale_bucket,
   output logic                        trigger_now,
+  output logic                        shaping_first_valid,
+  output logic [BUCKET_BITS-1:0]      shaping_first_offset,
   output logic                        anchor_valid,
   output logic [1:0]                  anchor_wheel,
   output logic [BUCKET_BITS-1:0]      anchor_bucket,
@@ -121,8 +129,11 @@ module shp_candidate
   endfunction
 
   logic                   loaded;
+  logic                   busy;
   logic                   load;
   logic                   presented;
+  logic                   port_valid;
+  logic                   port_seq;
   logic                   present_pending;
   logic                   sequence_bit;
   logic                   eligible;
@@ -137,6 +148,7 @@ module shp_candidate
   logic [WEIGHT_W-1:0]    register_weight;
   logic [LEN_W-1:0]       register_length;
   logic [INDEX_W-1:0]     register_link;
+  logic                   register_last;
   logic [1:0]             register_wheel;
   logic [BUCKET_BITS-1:0] register_bucket;
 
@@ -154,9 +166,34 @@ module shp_candidate
   assign link_next   = behind_now ? commit_tunnel : register_link;
   assign weight_next = weight_update_valid ? weight_update_value : register_weight;
 
+  // The candidate's wheel is also held one-hot, for the selects of its
+  // current bucket and search result, which would otherwise hang some 30
+  // loads on each decode of register_wheel
+  logic [3:0]             register_select;
+  logic [BUCKET_BITS-1:0] candidate_current;
+  logic                   candidate_search_valid;
+  logic                   candidate_search_found;
+  logic [BUCKET_BITS-1:0] candidate_search_bucket;
+  logic [BUCKET_BITS-1:0] candidate_search_start;
+
+  always_comb begin
+    candidate_current       = '0;
+    candidate_search_valid  = 1'b0;
+    candidate_search_found  = 1'b0;
+    candidate_search_bucket = '0;
+    candidate_search_start  = '0;
+    for (int w = 0; w < 4; w++) begin
+      candidate_current       = candidate_current | ({BUCKET_BITS{register_select[w]}} & current_bucket[w]);
+      candidate_search_valid  = candidate_search_valid | (register_select[w] && search_valid[w]);
+      candidate_search_found  = candidate_search_found | (register_select[w] && search_found[w]);
+      candidate_search_bucket = candidate_search_bucket | ({BUCKET_BITS{register_select[w]}} & search_bucket[w]);
+      candidate_search_start  = candidate_search_start | ({BUCKET_BITS{register_select[w]}} & search_start[w]);
+    end
+  end
+
   logic [BUCKET_BITS-1:0] candidate_offset;
 
-  assign candidate_offset = register_bucket - current_bucket[register_wheel];
+  assign candidate_offset = register_bucket - candidate_current;
 
   // ==========================================================================
   // Lookahead in the candidate wheel
@@ -198,12 +235,12 @@ module shp_candidate
   always_ff @(posedge clk) begin
     logic found_draining;
 
-    found_draining  = drain_active && drain_wheel == register_wheel && drain_bucket == search_bucket[register_wheel];
-    result_complete <= !load && search_valid[register_wheel] && search_start[register_wheel] == after_candidate
-                    && !(search_found[register_wheel] && found_draining);
-    result_found    <= search_found[register_wheel] && search_bucket[register_wheel] != register_bucket;
-    result_bucket   <= search_bucket[register_wheel];
-    result_offset   <= search_bucket[register_wheel] - after_candidate;
+    found_draining  = drain_active && drain_wheel == register_wheel && drain_bucket == candidate_search_bucket;
+    result_complete <= !load && candidate_search_valid && candidate_search_start == after_candidate
+                    && !(candidate_search_found && found_draining);
+    result_found    <= candidate_search_found && candidate_search_bucket != register_bucket;
+    result_bucket   <= candidate_search_bucket;
+    result_offset   <= candidate_search_bucket - after_candidate;
   end
 
   // Nearest of the result and the commits of the four cycles before. Every
@@ -267,6 +304,7 @@ module shp_candidate
 
   logic [2:0]                  first_valid;
   logic [2:0][BUCKET_BITS-1:0] first_bucket;
+  logic [2:0][BUCKET_BITS-1:0] first_offset;
   logic [2:0]                  first_ahead_complete;
   logic [2:0]                  first_ahead_valid;
   logic [2:0][BUCKET_BITS-1:0] first_ahead_bucket;
@@ -338,6 +376,7 @@ module shp_candidate
                      && (!first_ahead_valid[w] || first_recent_offset[w][0] < first_ahead_offset[w]);
       first_valid[w]  = first_ahead_complete[w] && (first_ahead_valid[w] || last_nearer);
       first_bucket[w] = last_nearer ? recent_bucket[0] : first_ahead_bucket[w];
+      first_offset[w] = last_nearer ? first_recent_offset[w][0] : first_ahead_offset[w];
     end
   end
 
@@ -419,6 +458,16 @@ module shp_candidate
     end
   end
 
+  // Pop of a shaping candidate whose successor is known, so that no other
+  // shaping tunnel starts before the next bucket
+  assign shaping_pop = pop_trigger && !stale_flag && register_wheel == WHEEL_SF && next_pick_valid;
+
+  logic [BUCKET_BITS-1:0] issue_pick_bucket;
+
+  // Bucket of the successor, registered at the pop, whose end bounds the
+  // shaping tunnels during the reload
+  assign shaping_pop_bucket = issue_pick_bucket;
+
   // Pop of the last tunnel of its bucket
   assign bitmap_clear_valid  = pop_trigger && !pop_has_link;
   assign bitmap_clear_wheel  = register_wheel;
@@ -444,7 +493,6 @@ module shp_candidate
   logic                   issue_pick_valid;
   logic                   issue_pick_head;
   logic [1:0]             issue_pick_wheel;
-  logic [BUCKET_BITS-1:0] issue_pick_bucket;
   logic [INDEX_W-1:0]     issue_pick_tunnel;
 
   logic                   address_valid;
@@ -682,13 +730,26 @@ module shp_candidate
     end
   end
 
+  // The load selects some 140 register inputs, so those get a copy of
+  // their own, to keep that load off the control logic behind the original
+  logic data_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_load <= 1'b0;
+    end
+    else begin
+      data_load <= read_pick_valid;
+    end
+  end
+
   assign data_offset = data_pick_bucket - current_bucket[data_pick_wheel];
   assign use_newer   = data_pick_valid && newer_first;
   assign load        = data_pick_valid;
-  assign load_entry  = use_newer ? newer_entry : data_entry;
-  assign load_tunnel = use_newer ? newer_tunnel : data_pick_tunnel;
-  assign load_wheel  = use_newer ? newer_held_wheel : data_pick_wheel;
-  assign load_bucket = use_newer ? newer_held_bucket : data_pick_bucket;
+  assign load_entry  = newer_first ? newer_entry : data_entry;
+  assign load_tunnel = newer_first ? newer_tunnel : data_pick_tunnel;
+  assign load_wheel  = newer_first ? newer_held_wheel : data_pick_wheel;
+  assign load_bucket = newer_first ? newer_held_bucket : data_pick_bucket;
 
   // ==========================================================================
   // Candidate register
@@ -698,7 +759,7 @@ module shp_candidate
 
   shp_clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (load || behind_now || weight_update_valid),
+    .enable      (data_load || behind_now || weight_update_valid),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
@@ -706,13 +767,15 @@ module shp_candidate
   // A weight written while the tunnel was on its way into the register is
   // applied again here; the write is the latest for that tunnel.
   always_ff @(posedge register_clk) begin
-    if (load) begin
+    if (data_load) begin
       register_tunnel <= load_tunnel;
       register_start  <= load_entry.start;
       register_finish <= load_entry.finish;
       register_length <= load_entry.length;
       register_link   <= load_entry.link;
+      register_last   <= load_entry.link == load_tunnel;
       register_wheel  <= load_wheel;
+      register_select <= 4'b0001 << load_wheel;
       register_bucket <= load_bucket;
       if (last_weight_valid && last_weight_tunnel == load_tunnel) begin
         register_weight <= last_weight_value;
@@ -723,7 +786,53 @@ module shp_candidate
     end
     else begin
       register_link   <= link_next;
+      register_last   <= register_last && !behind_now;
       register_weight <= weight_next;
+    end
+  end
+
+  // ==========================================================================
+  // Port copies of the candidate register
+  // ==========================================================================
+
+  // The register's fields also feed the controller's compares and write-back
+  // across the bank, which pull it far from the east-edge pins. The ports get
+  // copies of their own, loaded in the same cycles, so that the layout can
+  // place them at the pins. cand_valid and cand_seq are copied where they are
+  // set, below.
+  //
+  // The copies hold by their load enable, not behind a clock gate: a gate
+  // of their own clocked them 33 ps ahead of the bank's other registers at
+  // the fast corner, and their outputs then missed hold.
+  logic               port_load;
+  logic [INDEX_W-1:0] port_tunnel_q;
+  logic [TAG_W-1:0]   port_finish_q;
+  logic [LEN_W-1:0]   port_length_q;
+  logic               port_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_load <= 1'b0;
+    end
+    else begin
+      port_load <= read_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_tunnel_q <= load_tunnel;
+      port_finish_q <= load_entry.finish;
+      port_length_q <= load_entry.length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_last <= load_entry.link == load_tunnel;
+    end
+    else begin
+      port_last <= port_last && !behind_now;
     end
   end
 
@@ -755,8 +864,10 @@ module shp_candidate
     if (!rst_n) begin
       loaded          <= 1'b0;
       presented       <= 1'b0;
+      port_valid      <= 1'b0;
       present_pending <= 1'b0;
       sequence_bit    <= 1'b0;
+      port_seq        <= 1'b0;
       stale_flag      <= 1'b0;
       withdraw_wait   <= 1'b0;
       withdraw_count  <= '0;
@@ -765,6 +876,7 @@ module shp_candidate
       if (trigger) begin
         loaded          <= 1'b0;
         presented       <= 1'b0;
+        port_valid      <= 1'b0;
         present_pending <= 1'b0;
         stale_flag      <= 1'b0;
         withdraw_wait   <= 1'b0;
@@ -777,14 +889,17 @@ module shp_candidate
         end
         if (present_pending) begin
           presented       <= 1'b1;
+          port_valid      <= 1'b1;
           present_pending <= 1'b0;
           sequence_bit    <= !sequence_bit;
+          port_seq        <= !sequence_bit;
         end
         if (commit_earlier) begin
           stale_flag <= 1'b1;
         end
         if (start_withdraw) begin
           presented      <= 1'b0;
+          port_valid     <= 1'b0;
           withdraw_wait  <= 1'b1;
           withdraw_count <= 3'd1;
         end
@@ -818,12 +933,40 @@ module shp_candidate
     end
   end
 
+  // Another tunnel in the scheduling wheels: behind the candidate, in a
+  // later bucket of its wheel, in the other scheduling wheel, or committed
+  // in the last two cycles. A lookahead that is not complete counts as one.
+  logic       more_flag;
+  logic       own_more;
+  logic [1:0] other_empty;
+  logic       scheduling_commit;
+
+  assign own_more          = !register_last || stale_flag || !ahead_complete || ahead_valid
+                          || (recent_valid[0] && recent_ahead_match[0]);
+  assign other_empty[0]    = register_wheel == WHEEL_DF ? wheel_empty[WHEEL_DC] : wheel_empty[WHEEL_DF];
+  assign other_empty[1]    = wheel_empty[WHEEL_DF] && wheel_empty[WHEEL_DC];
+  assign scheduling_commit = (commit_valid && !commit_wheel[1])
+                          || (recent_valid[0] && !recent_wheel[0][1])
+                          || (recent_valid[1] && !recent_wheel[1][1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      more_flag <= 1'b0;
+    end
+    else if (loaded && !register_wheel[1]) begin
+      more_flag <= own_more || !other_empty[0] || scheduling_commit;
+    end
+    else begin
+      more_flag <= !other_empty[1] || scheduling_commit;
+    end
+  end
+
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  assign cand_valid   = presented;
-  assign cand_seq     = sequence_bit;
+  assign cand_valid   = port_valid;
+  assign cand_seq     = port_seq;
   assign elig         = eligible;
   assign cand_loaded  = loaded;
   assign cand_tunnel  = register_tunnel;
@@ -834,12 +977,20 @@ module shp_candidate
   assign cand_link    = register_link;
   assign cand_wheel   = register_wheel;
   assign cand_bucket  = register_bucket;
+  assign cand_last    = port_last;
+  assign port_tunnel  = port_tunnel_q;
+  assign port_finish  = port_finish_q;
+  assign port_length  = port_length_q;
+  assign cand_more    = more_flag;
   assign busy         = issue_valid || address_valid || read_valid || data_valid;
   assign withdrawing  = withdraw_wait;
   assign stale        = stale_flag;
   assign stale_wheel  = earliest_wheel;
   assign stale_bucket = earliest_bucket;
   assign commit_block = data_valid;
+
+  assign shaping_first_valid  = first_valid[WHEEL_SF];
+  assign shaping_first_offset = first_offset[WHEEL_SF];
 
   assign anchor_valid  = (busy && issue_pick_valid) || (busy && address_pick_valid) || read_pick_valid || data_pick_valid || loaded;
   assign anchor_wheel  = busy ? (issue_pick_valid ? issue_pick_wheel : address_pick_valid ? address_pick_wheel : read_pick_valid ? read_pick_wheel : data_pick_wheel) : register_wheel;

@@ -23,7 +23,7 @@ module shp_event_queue
   output logic [47:0] ev_data,
   input  logic        ev_credit,
 
-  output logic        busy
+  output logic        activation
 );
 
   localparam int DEPTH     = EVQ_DEPTH;
@@ -31,9 +31,12 @@ module shp_event_queue
   localparam int COUNT_W   = $clog2(DEPTH + 1);
   localparam int CREDIT_W  = $clog2(INTAKE_DEPTH + 1);
 
-  // The bank raises pending two cycles after ev_valid at the latest, so busy
-  // is held for that long after each send to leave no gap between the two.
+  // The bank raises pending two cycles after ev_valid at the latest, so the
+  // activation flag is held for that long after each activation is sent, to
+  // leave no gap between the two.
   localparam int BUSY_HOLD = 3;
+
+  localparam logic [2:0] KIND_ACTIVATE = 3'd1;
 
   logic [47:0]          entry_data [DEPTH];
   logic [DEPTH-1:0]     entry_clk;
@@ -41,6 +44,8 @@ module shp_event_queue
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
   logic [CREDIT_W-1:0]  credit;
+  logic [COUNT_W-1:0]   activations;
+  logic                 activation_sent;
   logic [BUSY_HOLD-1:0] sent_history;
 
   logic [COUNT_W-1:0]   free;
@@ -108,6 +113,12 @@ module shp_event_queue
 
   assign send = (count != '0) && (credit != '0);
 
+  // Activations held or just sent
+  logic activation_leaving;
+
+  assign activation_leaving = send && entry_data[read_pointer][47:45] == KIND_ACTIVATE;
+  assign activation_sent    = ev_valid && ev_data[47:45] == KIND_ACTIVATE;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -115,8 +126,9 @@ module shp_event_queue
       count         <= '0;
       credit        <= CREDIT_W'(INTAKE_DEPTH);
       ev_valid      <= 1'b0;
+      activations   <= '0;
       sent_history  <= '0;
-      busy          <= 1'b0;
+      activation    <= 1'b0;
     end
     else begin
       write_pointer <= write_pointer + POINTER_W'(written);
@@ -124,8 +136,9 @@ module shp_event_queue
       count         <= count + COUNT_W'(written) - COUNT_W'(send);
       credit        <= credit + CREDIT_W'(ev_credit) - CREDIT_W'(send);
       ev_valid      <= send;
-      sent_history  <= {sent_history[BUSY_HOLD-2:0], ev_valid};
-      busy          <= (count != '0) || ev_valid || (|sent_history);
+      activations   <= activations + COUNT_W'(act_accept) - COUNT_W'(activation_leaving);
+      sent_history  <= {sent_history[BUSY_HOLD-2:0], activation_sent};
+      activation    <= (activations != '0) || activation_sent || (|sent_history);
     end
   end
 

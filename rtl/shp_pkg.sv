@@ -31,16 +31,42 @@ package shp_pkg;
 
   localparam int MAX_OUTSTANDING = 16;
   localparam int EXPIRY_VISITS   = 15;
+  localparam int RELEASE_QUEUE   = MAX_OUTSTANDING;
   localparam int DEP_QUEUE_DEPTH = 8;
   localparam int EVQ_DEPTH       = 8;
   localparam int INTAKE_DEPTH    = 8;
+
+  // ==========================================================================
+  // Pace of outstanding departures
+  // ==========================================================================
+
+  // Marks and pace bounds are kept in units of 2^PACE_SHIFT byte times,
+  // and each F whole. A mark lies at most MARK_LIMIT + 1 units after the
+  // line count that it was taken from, so its distance fits MARK_W bits. No
+  // departure is released within RELEASE_HOLD units of its transfer, which
+  // covers a requeue's round trip in the design and the queue manager. A
+  // departure closer than that keeps in LEAD_W bits how far its pass point
+  // lies before its mark, and the pass point is found from V and C at the
+  // transfer in steps of 2^(PACE_SHIFT-PASS_FINE_W) byte times. A held
+  // departure whose F trails V by more than RELEASE_LAG units at a visit is
+  // released there, so that tags refiled at S = F cannot drift behind V
+  // without limit. RELEASE_LAG must be a power of two.
+  localparam int PACE_SHIFT   = 10;
+  localparam int PACE_W       = TAG_W - PACE_SHIFT;
+  localparam int MARK_W       = 8;
+  localparam int MARK_LIMIT   = 127;
+  localparam int RELEASE_HOLD = 4;
+  localparam int RELEASE_LAG  = 128;
+  localparam int LEAD_W       = $clog2(RELEASE_HOLD) + 1;
+  localparam int PASS_FINE_W  = 3;
+  localparam int SLOT_W       = $clog2(MAX_OUTSTANDING);
 
   // ==========================================================================
   // Scan chains
   // ==========================================================================
 
   localparam int BANK_SCAN_CHAINS = 12;
-  localparam int SEL_SCAN_CHAINS  = 6;
+  localparam int SEL_SCAN_CHAINS  = 8;
   localparam int TOP_SCAN_CHAINS  = 5;
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + SEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

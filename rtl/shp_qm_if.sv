@@ -31,8 +31,9 @@ module shp_qm_if
   input  logic               selector_dep_valid,
   input  logic [INDEX_W+1:0] selector_dep_data,
   output logic               selector_dep_ready,
+  output logic               dep_sent,
 
-  output logic               busy,
+  output logic               activation,
   output logic               departure_empty
 );
 
@@ -115,15 +116,15 @@ module shp_qm_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= '0;
-      busy  <= 1'b0;
+      ready      <= '0;
+      activation <= 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         skid_valid[c] <= '0;
       end
     end
     else begin
-      ready <= init_all ? room_ahead : '0;
-      busy  <= (|transfer) || (|skid_valid[0]) || (|skid_valid[1]);
+      ready      <= init_all ? room_ahead : '0;
+      activation <= transfer[1] || (|skid_valid[1]);
       for (int c = 0; c < CHANNELS; c++) begin
         skid_valid[c] <= next_valid[c];
       end
@@ -207,11 +208,13 @@ module shp_qm_if
       current_valid      <= 1'b0;
       spare_valid        <= 1'b0;
       selector_dep_ready <= 1'b0;
+      dep_sent           <= 1'b0;
     end
     else begin
       current_valid      <= next_current_valid;
       spare_valid        <= next_spare_valid;
       selector_dep_ready <= !(next_current_valid && next_spare_valid);
+      dep_sent           <= current_valid && dep_ready;
     end
   end
 

@@ -69,12 +69,15 @@ module shp_top
   logic [BANKS*32-1:0]            rsp_data;
   logic [BANKS-1:0]               cand_valid;
   logic [BANKS-1:0]               cand_seq;
+  logic [BANKS-1:0]               cand_last;
   logic [BANKS*INDEX_W-1:0]       cand_tunnel;
   logic [BANKS*TAG_W-1:0]         cand_finish;
   logic [BANKS*LEN_W-1:0]         cand_length;
   logic [BANKS-1:0]               elig;
   logic [BANKS-1:0]               shape_valid;
   logic [BANKS*TAG_W-1:0]         shape_start;
+  logic [BANKS-1:0]               shape_below;
+  logic [BANKS-1:0]               cand_more;
   logic [BANKS-1:0]               bank_pending;
   logic [BANKS-1:0]               rq_done;
   logic [BANKS*INDEX_W-1:0]       rq_done_tunnel;
@@ -82,6 +85,8 @@ module shp_top
   logic [BANKS-1:0]               init_done;
   logic [BANKS-1:0]               grant_valid;
   logic [TAG_W-1:0]               vt;
+  logic [BANKS-1:0]               release_valid;
+  logic [BANKS*INDEX_W-1:0]       release_tunnel;
   logic [BANKS-1:0]               stat_drop_act_busy;
   logic [BANKS-1:0]               stat_drop_rq_idle;
   logic [BANKS-1:0]               stat_weight_refused;
@@ -106,12 +111,15 @@ module shp_top
     .rsp_data             (rsp_data[0 +: 32]),
     .cand_valid           (cand_valid[0]),
     .cand_seq             (cand_seq[0]),
+    .cand_last            (cand_last[0]),
+    .cand_more            (cand_more[0]),
     .cand_tunnel          (cand_tunnel[0 +: INDEX_W]),
     .cand_finish          (cand_finish[0 +: TAG_W]),
     .cand_length          (cand_length[0 +: LEN_W]),
     .elig                 (elig[0]),
     .shape_valid          (shape_valid[0]),
     .shape_start          (shape_start[0 +: TAG_W]),
+    .shape_below          (shape_below[0]),
     .pending              (bank_pending[0]),
     .rq_done              (rq_done[0]),
     .rq_done_tunnel       (rq_done_tunnel[0 +: INDEX_W]),
@@ -119,6 +127,8 @@ module shp_top
     .init_done            (init_done[0]),
     .grant_valid          (grant_valid[0]),
     .vt                   (vt),
+    .release_valid        (release_valid[0]),
+    .release_tunnel       (release_tunnel[0 +: INDEX_W]),
     .stat_drop_act_busy   (stat_drop_act_busy[0]),
     .stat_drop_rq_idle    (stat_drop_rq_idle[0]),
     .stat_weight_refused  (stat_weight_refused[0]),
@@ -139,12 +149,15 @@ module shp_top
     .rsp_data             (rsp_data[32 +: 32]),
     .cand_valid           (cand_valid[1]),
     .cand_seq             (cand_seq[1]),
+    .cand_last            (cand_last[1]),
+    .cand_more            (cand_more[1]),
     .cand_tunnel          (cand_tunnel[INDEX_W +: INDEX_W]),
     .cand_finish          (cand_finish[TAG_W +: TAG_W]),
     .cand_length          (cand_length[LEN_W +: LEN_W]),
     .elig                 (elig[1]),
     .shape_valid          (shape_valid[1]),
     .shape_start          (shape_start[TAG_W +: TAG_W]),
+    .shape_below          (shape_below[1]),
     .pending              (bank_pending[1]),
     .rq_done              (rq_done[1]),
     .rq_done_tunnel       (rq_done_tunnel[INDEX_W +: INDEX_W]),
@@ -152,6 +165,8 @@ module shp_top
     .init_done            (init_done[1]),
     .grant_valid          (grant_valid[1]),
     .vt                   (vt),
+    .release_valid        (release_valid[1]),
+    .release_tunnel       (release_tunnel[1*INDEX_W +: INDEX_W]),
     .stat_drop_act_busy   (stat_drop_act_busy[1]),
     .stat_drop_rq_idle    (stat_drop_rq_idle[1]),
     .stat_weight_refused  (stat_weight_refused[1]),
@@ -172,12 +187,15 @@ module shp_top
     .rsp_data             (rsp_data[64 +: 32]),
     .cand_valid           (cand_valid[2]),
     .cand_seq             (cand_seq[2]),
+    .cand_last            (cand_last[2]),
+    .cand_more            (cand_more[2]),
     .cand_tunnel          (cand_tunnel[2*INDEX_W +: INDEX_W]),
     .cand_finish          (cand_finish[2*TAG_W +: TAG_W]),
     .cand_length          (cand_length[2*LEN_W +: LEN_W]),
     .elig                 (elig[2]),
     .shape_valid          (shape_valid[2]),
     .shape_start          (shape_start[2*TAG_W +: TAG_W]),
+    .shape_below          (shape_below[2]),
     .pending              (bank_pending[2]),
     .rq_done              (rq_done[2]),
     .rq_done_tunnel       (rq_done_tunnel[2*INDEX_W +: INDEX_W]),
@@ -185,6 +203,8 @@ module shp_top
     .init_done            (init_done[2]),
     .grant_valid          (grant_valid[2]),
     .vt                   (vt),
+    .release_valid        (release_valid[2]),
+    .release_tunnel       (release_tunnel[2*INDEX_W +: INDEX_W]),
     .stat_drop_act_busy   (stat_drop_act_busy[2]),
     .stat_drop_rq_idle    (stat_drop_rq_idle[2]),
     .stat_weight_refused  (stat_weight_refused[2]),
@@ -205,12 +225,15 @@ module shp_top
     .rsp_data             (rsp_data[96 +: 32]),
     .cand_valid           (cand_valid[3]),
     .cand_seq             (cand_seq[3]),
+    .cand_last            (cand_last[3]),
+    .cand_more            (cand_more[3]),
     .cand_tunnel          (cand_tunnel[3*INDEX_W +: INDEX_W]),
     .cand_finish          (cand_finish[3*TAG_W +: TAG_W]),
     .cand_length          (cand_length[3*LEN_W +: LEN_W]),
     .elig                 (elig[3]),
     .shape_valid          (shape_valid[3]),
     .shape_start          (shape_start[3*TAG_W +: TAG_W]),
+    .shape_below          (shape_below[3]),
     .pending              (bank_pending[3]),
     .rq_done              (rq_done[3]),
     .rq_done_tunnel       (rq_done_tunnel[3*INDEX_W +: INDEX_W]),
@@ -218,6 +241,8 @@ module shp_top
     .init_done            (init_done[3]),
     .grant_valid          (grant_valid[3]),
     .vt                   (vt),
+    .release_valid        (release_valid[3]),
+    .release_tunnel       (release_tunnel[3*INDEX_W +: INDEX_W]),
     .stat_drop_act_busy   (stat_drop_act_busy[3]),
     .stat_drop_rq_idle    (stat_drop_rq_idle[3]),
     .stat_weight_refused  (stat_weight_refused[3]),
@@ -228,19 +253,20 @@ module shp_top
   // Selector
   // ==========================================================================
 
-  logic [BANKS-1:0]   queue_busy;
-  logic               interface_busy;
+  logic [BANKS-1:0]   queue_activation;
+  logic               interface_activation;
   logic [BANKS-1:0]   selector_pending;
   logic               selector_dep_valid;
   logic [INDEX_W+1:0] selector_dep_data;
   logic               selector_dep_ready;
+  logic               dep_sent;
   logic [15:0]        credit_pin;
   logic [23:0]        stat_credit;
   logic               stat_departure;
 
-  // Events held in the top count as pending for the jump rule. This is the
-  // only gate between a bank's port and the selector's input register.
-  assign selector_pending = bank_pending | queue_busy | {BANKS{interface_busy}};
+  // Activations held in the top count as pending for the jump rule. This is
+  // the only gate between a bank's port and the selector's input register.
+  assign selector_pending = bank_pending | queue_activation | {BANKS{interface_activation}};
 
   shp_selector u_selector (
     .clk            (clk),
@@ -251,6 +277,8 @@ module shp_top
     .scan_out       (scan_out[SELECTOR_CHAIN +: SEL_SCAN_CHAINS]),
     .cand_valid     (cand_valid),
     .cand_seq       (cand_seq),
+    .cand_last      (cand_last),
+    .cand_more      (cand_more),
     .elig           (elig),
     .pending        (selector_pending),
     .rq_done        (rq_done),
@@ -261,12 +289,16 @@ module shp_top
     .rq_done_tunnel (rq_done_tunnel),
     .cand_finish    (cand_finish),
     .shape_start    (shape_start),
+    .shape_below    (shape_below),
     .cand_length    (cand_length),
     .grant_valid    (grant_valid),
     .vt             (vt),
+    .release_valid  (release_valid),
+    .release_tunnel (release_tunnel),
     .dep_valid      (selector_dep_valid),
     .dep_data       (selector_dep_data),
     .dep_ready      (selector_dep_ready),
+    .dep_sent       (dep_sent),
     .credit_in      (credit_pin),
     .stat_credit    (stat_credit),
     .stat_departure (stat_departure)
@@ -345,7 +377,8 @@ module shp_top
     .selector_dep_valid (selector_dep_valid),
     .selector_dep_data  (selector_dep_data),
     .selector_dep_ready (selector_dep_ready),
-    .busy               (interface_busy),
+    .dep_sent           (dep_sent),
+    .activation         (interface_activation),
     .departure_empty    (departure_empty)
   );
 
@@ -392,7 +425,7 @@ module shp_top
       .ev_valid   (ev_valid[b]),
       .ev_data    (ev_data[b]),
       .ev_credit  (ev_credit[b]),
-      .busy       (queue_busy[b])
+      .activation (queue_activation[b])
     );
   end
 

@@ -228,21 +228,28 @@ module shp_wheel #(
 
   // The ring search from the start bucket is split into the start group
   // (bits at or above the start bit), the groups above it, and a wrap to
-  // the first occupied group, so no rotator is needed.
+  // the first occupied group, so no rotator is needed. The start is
+  // registered as a one-hot group and as masks of the groups after it and
+  // of the bits from it, so that no bit of the start drives the whole
+  // bitmap's multiplexer.
   logic [BUCKET_BITS-1:0] start;
-  logic [GROUP_BITS-1:0]  start_group;
+  logic [GROUPS-1:0]      start_select;
+  logic [GROUPS-1:0]      start_after;
+  logic [31:0]            start_from;
   logic [31:0]            start_word;
   logic [31:0]            start_word_above;
   logic [GROUPS-1:0]      groups_above;
 
   always_ff @(posedge clk) begin
-    start <= search_start;
+    start        <= search_start;
+    start_select <= GROUPS'(1) << search_start[BUCKET_BITS-1:5];
+    start_after  <= {GROUPS{1'b1}} << (32'(search_start[BUCKET_BITS-1:5]) + 1);
+    start_from   <= {32{1'b1}} << search_start[4:0];
   end
 
-  assign start_group      = start[BUCKET_BITS-1:5];
-  assign start_word       = bitmap[32*start_group +: 32];
-  assign start_word_above = start_word & ({32{1'b1}} << start[4:0]);
-  assign groups_above     = summary & ({GROUPS{1'b1}} << (32'(start_group) + 1));
+  assign start_word       = group_word(bitmap, start_select);
+  assign start_word_above = start_word & start_from;
+  assign groups_above     = summary & start_after;
 
   logic                   first_same_hit;
   logic [4:0]             first_same_bit;

@@ -109,4 +109,4 @@ reason = "the reset bypass for test mode is in the top's reset controller; the p
 [[extra_bench]]
 top      = "shp_bank_cases_tb"
 files    = ["tests/unit/shp_bank_cases_tb.sv"]
-plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound", "+test=drains", "+test=crossings", "+test=coarse_wrap"]
+plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound", "+test=drains", "+test=crossings", "+test=coarse_wrap", "+test=fast_bounds +jump_bound", "+test=releases"]

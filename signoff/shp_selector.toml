@@ -106,3 +106,10 @@ reason = "the reset bypass for test mode is in the top's reset controller; the p
 top      = "shp_selector_tb"
 files    = ["tests/unit/shp_selector_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The review runs that reach the outstanding tables, the held bound and the
+# pace limit, which the runs of the design's own bench seldom leave
+[[extra_bench]]
+top      = "shp_tb"
+files    = ["rtl/shp_sram_sp_256x128.sv", "rtl/shp_sram_tp_128x64.sv", "rtl/shp_prefix_add.sv", "rtl/shp_booth_mul.sv", "rtl/shp_tag_unit.sv", "rtl/shp_wheel.sv", "rtl/shp_bank_intake.sv", "rtl/shp_bank_ctrl.sv", "rtl/shp_candidate.sv", "rtl/shp_bank.sv", "rtl/shp_sync_2ff.sv", "rtl/shp_reset_ctrl.sv", "rtl/shp_qm_if.sv", "rtl/shp_crossbar.sv", "rtl/shp_event_queue.sv", "rtl/shp_reg_frontend.sv", "rtl/shp_reg_block.sv", "rtl/shp_top.sv", "tb/shp_tb.sv"]
+plusargs = ["+test=held_release", "+test=r2_pace_cap", "+test=v3_passed_held", "+test=e1_every_jump", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue", "+test=grant_edges"]

@@ -193,3 +193,10 @@ reason = "scan flops are swapped in and chained after the floorplan, and the RTL
 top      = "shp_top_cases_tb"
 files    = ["tests/unit/shp_top_cases_tb.sv"]
 plusargs = ["+test=order", "+test=linked_write"]
+
+# The review runs that reach the outstanding tables, the held bound and the
+# pace limit, which the runs of the design's own bench seldom leave
+[[extra_bench]]
+top      = "shp_tb"
+files    = ["tb/shp_tb.sv"]
+plusargs = ["+test=held_release", "+test=r2_pace_cap", "+test=v3_passed_held", "+test=e1_every_jump", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue", "+test=grant_edges"]

@@ -23,13 +23,19 @@ module shp_tb;
   localparam int  CREDIT_DISCARD  = 5;
   localparam int  REG_TIMEOUT     = 4000;
   localparam int  MAX_OUTSTANDING = 16;
+  localparam int  PACE_SAMPLES    = 1024;
+  localparam int  SCRUB_PASS_MIN  = 1024;
+  localparam int  OFFER_TIMEOUT   = 20000;
   localparam real BYTE_TIME_NS    = 0.020;
+  localparam longint CREDIT_LIMIT = 8388607;
 
   localparam logic [31:0] ID_VALUE = 32'h5348_5031;
 
   localparam logic [15:0] REG_ID         = 16'h0000;
   localparam logic [15:0] REG_CONFIG     = 16'h0001;
   localparam logic [15:0] REG_VTIME_LO   = 16'h0003;
+  localparam logic [15:0] REG_VTIME_HI   = 16'h0004;
+  localparam logic [15:0] REG_CREDIT     = 16'h0005;
   localparam logic [15:0] REG_DROP_RQ    = 16'h0014;
 
   // queue-manager view of a tunnel
@@ -85,6 +91,22 @@ module shp_tb;
   localparam byte OP_WEIGHT_RACE    = 8'h2C;
   localparam byte OP_EXPECT_VTIME_WITHIN = 8'h2D;
   localparam byte OP_EXPECT_SERVED  = 8'h2E;
+  localparam byte OP_MARK_DEPARTURE = 8'h2F;
+  localparam byte OP_EXPECT_REG_CHANGE = 8'h30;
+  localparam byte OP_EXPECT_BEHIND_HELD = 8'h31;
+  localparam byte OP_EXPECT_GAPS_AFTER = 8'h32;
+  localparam byte OP_EXPECT_VTIME_PACE = 8'h33;
+  localparam byte OP_EXPECT_DEPARTED_BY = 8'h34;
+  localparam byte OP_EXPECT_SCRUB_STEPS = 8'h35;
+  localparam byte OP_EXPECT_STRAY_DROPS = 8'h36;
+  localparam byte OP_FLOOD          = 8'h37;
+  localparam byte OP_AT_STAND       = 8'h38;
+  localparam byte OP_EXPECT_STAND_AT = 8'h39;
+  localparam byte OP_PORT_HOLD      = 8'h3A;
+  localparam byte OP_EXPECT_START_LAG = 8'h3B;
+  localparam byte OP_CREDIT_CUT     = 8'h3C;
+  localparam byte OP_EXPECT_CREDIT_LIMIT = 8'h3D;
+  localparam byte OP_MARK_NUMBER    = 8'h3E;
 
   // ==========================================================================
   // Run settings
@@ -124,8 +146,8 @@ module shp_tb;
   logic [31:0] reg_rdata;
   logic        scan_en;
   logic        scan_mode;
-  logic [58:0] scan_in;
-  logic [58:0] scan_out;
+  logic [60:0] scan_in;
+  logic [60:0] scan_out;
 
   shp_top dut (
     .clk        (clk),
@@ -197,6 +219,9 @@ module shp_tb;
   bit     act_react;
   int     act_tunnel;
   bit     rq_raw;
+  bit     rq_flood;
+  int     flood_tunnel;
+  int     flood_every;
   int     rq_tunnel;
   int     rq_length;
   logic   act_ready_seen;
@@ -223,12 +248,17 @@ module shp_tb;
   real    line_bytes;
   int     ready_mode;
   int     ready_percent;
+  int     port_hold_tunnel;
+  bit     port_hold_offered;
+  longint port_hold_cycle;
 
   // resets
   int     core_reset_request;
   int     core_reset_remaining;
   bit     core_reset_strays;
   bit     core_reset_credit;
+  bit     core_reset_requeues_first;
+  int     strays_waiting;
   bit     backlogged_at_reset [TUNNELS];
   bit     core_in_reset;
   longint core_reset_rise_cycle;
@@ -244,6 +274,10 @@ module shp_tb;
   // V read back for later comparison
   logic [31:0] recorded_vtime_low;
   logic [31:0] recorded_vtime_high;
+  longint      recorded_cycle;
+
+  // transfer of a departure that later checks count from
+  longint marked_cycle;
 
   // figures
   real    loop_interval [4];
@@ -286,6 +320,11 @@ module shp_tb;
       verbose = 1'b1;
     register_first = $test$plusargs("register_first");
     trace_tunnel = -1;
+    flood_tunnel = -1;
+    flood_every = 0;
+    port_hold_tunnel = -1;
+    port_hold_offered = 1'b0;
+    port_hold_cycle = 0;
     void'($value$plusargs("trace=%h", trace_tunnel));
     void'($urandom(seed));
 
@@ -325,6 +364,8 @@ module shp_tb;
     core_reset_remaining = register_first ? 0 : CORE_RESET_MIN;
     core_reset_strays = 1'b0;
     core_reset_credit = 1'b0;
+    core_reset_requeues_first = 1'b0;
+    strays_waiting = 0;
     core_in_reset = 1'b1;
     core_reset_rise_cycle = 0;
     core_reset_fall_time = 0;
@@ -377,6 +418,7 @@ module shp_tb;
     act_react = 1'b0;
     act_tunnel = 0;
     rq_raw = 1'b0;
+    rq_flood = 1'b0;
     rq_tunnel = 0;
     rq_length = 0;
     act_ready_seen = 1'b0;
@@ -506,6 +548,7 @@ module shp_tb;
       raw_requeue[raw_tail % RAW_DEPTH] = stray_word[index];
       raw_tail++;
     end
+    strays_waiting = core_reset_requeues_first ? stray_total : 0;
     act_valid = 1'b0;
     rq_valid = 1'b0;
     for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
@@ -563,6 +606,8 @@ module shp_tb;
 
       // accepted events
       if (rq_valid && rq_ready_seen) begin
+        if (rq_raw && !rq_flood && strays_waiting > 0)
+          strays_waiting--;
         if (!rq_raw) begin
           bank_in_flight[rq_tunnel & 3]--;
           if (rq_length == 0) begin
@@ -616,6 +661,7 @@ module shp_tb;
         if (raw_head != raw_tail) begin
           rq_data = raw_requeue[raw_head % RAW_DEPTH];
           rq_raw = 1'b1;
+          rq_flood = 1'b0;
           rq_valid = 1'b1;
           raw_head++;
         end else if (pool_count > 0) begin
@@ -650,6 +696,7 @@ module shp_tb;
               pool_count--;
               rq_data = event_word(tunnel, length);
               rq_raw = 1'b0;
+              rq_flood = 1'b0;
               rq_tunnel = tunnel;
               rq_length = length;
               rq_valid = 1'b1;
@@ -658,8 +705,18 @@ module shp_tb;
         end
       end
 
-      // activation choice
-      if (!act_valid) begin
+      // A flooded bank takes a stray requeue in one cycle of every
+      // flood_every that no other requeue is due, which slows its idle scrub
+      if (!rq_valid && flood_tunnel >= 0 && (flood_every <= 1 || cycle % flood_every == 0)) begin
+        rq_data = event_word(flood_tunnel, 64);
+        rq_raw = 1'b1;
+        rq_flood = 1'b1;
+        rq_valid = 1'b1;
+      end
+
+      // activation choice, after every requeue owed across a core reset
+      // where the script asks for that order
+      if (!act_valid && strays_waiting == 0) begin
         int react_tunnel;
         react_tunnel = -1;
         if (react_count > 0) begin
@@ -696,6 +753,14 @@ module shp_tb;
         1: dep_ready = ($urandom % 100) < ready_percent;
         default: dep_ready = 1'b0;
       endcase
+
+      // a departure of the held tunnel waits at the port
+      if (port_hold_tunnel >= 0 && dep_valid === 1'b1 && dep_data[11:0] == port_hold_tunnel[11:0]) begin
+        dep_ready = 1'b0;
+        if (!port_hold_offered)
+          port_hold_cycle = cycle;
+        port_hold_offered = 1'b1;
+      end
 
       // egress credit, none in the cycles after a core reset that may discard it
       if (cycle - core_reset_rise_cycle <= CREDIT_DISCARD)
@@ -806,6 +871,395 @@ module shp_tb;
                      address[15] ? $sformatf(" (%s field %0d)", tunnel_name(int'(address[14:3])), address[2:0]) : ""));
   endtask
 
+  // The register is read until it turns from one value to the next, which
+  // must happen between earliest and latest cycles after the marked
+  // departure. The time is known to within one read (about 60 cycles).
+  task automatic expect_reg_change(input logic [15:0] address, input logic [15:0] old_value,
+                                   input logic [15:0] new_value, input longint earliest, input longint latest);
+    logic [31:0] rdata;
+    int          cycles;
+    longint      start;
+    forever begin
+      start = cycle;
+      reg_transfer(1'b0, address, '0, rdata, cycles);
+      if (rdata === 32'(new_value)) begin
+        if (cycle < marked_cycle + earliest)
+          fail($sformatf("register 0x%04h already reads 0x%08h %0d cycles after the marked departure, expected from %0d on",
+                         address, rdata, cycle - marked_cycle, earliest));
+        else if (verbose)
+          $display("cycle %0d register 0x%04h reads 0x%08h, %0d cycles after the marked departure",
+                   cycle, address, rdata, cycle - marked_cycle);
+        return;
+      end
+      if (rdata !== 32'(old_value)) begin
+        fail($sformatf("register 0x%04h read 0x%08h, expected 0x%08h or then 0x%08h", address, rdata, old_value, new_value));
+        return;
+      end
+      if (start > marked_cycle + latest) begin
+        fail($sformatf("register 0x%04h still reads 0x%08h %0d cycles after the marked departure, expected 0x%08h by %0d",
+                       address, rdata, start - marked_cycle, new_value, latest));
+        return;
+      end
+    end
+  endtask
+
+  // The tunnel's departure waits at the port, so the selector has not
+  // learnt of its transfer and its pace has not begun. It is neither passed
+  // nor released, and its F stays put, so V must read at or behind it.
+  task automatic expect_behind_held(input int tunnel, input int samples, input int gap);
+    logic [31:0] vtime;
+    logic [31:0] finish;
+    int          cycles;
+    int          beyond;
+    int          closest;
+    int          taken_before;
+    longint      started;
+    started = cycle;
+    while (!port_hold_offered && cycle - started <= OFFER_TIMEOUT)
+      @(posedge clk);
+    if (port_hold_tunnel != tunnel || !port_hold_offered) begin
+      fail($sformatf("no departure of %s waits at the port after %0d cycles", tunnel_name(tunnel), OFFER_TIMEOUT));
+      return;
+    end
+    taken_before = departed[tunnel];
+    closest = int'(32'h8000_0000);
+    for (int sample = 0; sample < samples; sample++) begin
+      reg_transfer(1'b0, REG_VTIME_LO, '0, vtime, cycles);
+      reg_transfer(1'b0, 16'h8000 | 16'(tunnel << 3) | 16'd4, '0, finish, cycles);
+      if (departed[tunnel] != taken_before || dep_valid !== 1'b1 || dep_data[11:0] != tunnel[11:0]) begin
+        fail($sformatf("departure of %s left the port during the hold", tunnel_name(tunnel)));
+        return;
+      end
+      beyond = int'(vtime - finish);
+      if (beyond > closest)
+        closest = beyond;
+      if (verbose)
+        $display("cycle %0d V 0x%08h, held F of %s 0x%08h", cycle, vtime, tunnel_name(tunnel), finish);
+      if (beyond > 0) begin
+        fail($sformatf("V reads 0x%08h, %0d past the held F 0x%08h of %s, whose departure has waited at the port for %0d cycles (sample %0d of %0d)",
+                       vtime, beyond, finish, tunnel_name(tunnel), cycle - port_hold_cycle, sample + 1, samples));
+        return;
+      end
+      wait_cycles(gap);
+    end
+    $display("V stayed at or behind the held F of %s in %0d samples over %0d cycles at the port, at closest %0d short of it",
+             tunnel_name(tunnel), samples, cycle - port_hold_cycle, -closest);
+  endtask
+
+  // V is read before the tunnel's S, and S only grows, so the lag found is
+  // at least the lag of the time of the V read
+  task automatic expect_start_lag(input int tunnel, input int gap, input longint limit, input longint duration);
+    logic [31:0] vtime;
+    logic [31:0] start;
+    int          cycles;
+    int          samples;
+    longint      lag;
+    longint      largest;
+    longint      started;
+    started = cycle;
+    samples = 0;
+    largest = 0;
+    while (cycle - started < duration) begin
+      reg_transfer(1'b0, REG_VTIME_LO, '0, vtime, cycles);
+      reg_transfer(1'b0, 16'h8000 | 16'(tunnel << 3) | 16'd2, '0, start, cycles);
+      samples++;
+      lag = longint'(int'(vtime - start));
+      if (lag > largest)
+        largest = lag;
+      if (verbose)
+        $display("cycle %0d V 0x%08h, S of %s 0x%08h, %0d behind", cycle, vtime, tunnel_name(tunnel), start, lag);
+      if (lag > limit) begin
+        fail($sformatf("S of %s reads 0x%08h, %0d behind V (0x%08h read before it), limit %0d, in sample %0d after %0d cycles",
+                       tunnel_name(tunnel), start, lag, vtime, limit, samples, cycle - started));
+        return;
+      end
+      wait_cycles(gap);
+    end
+    $display("S of %s trailed V by at most %0d in %0d samples over %0d cycles (limit %0d)",
+             tunnel_name(tunnel), largest, samples, cycle - started, limit);
+  endtask
+
+  // Gaps between the departures that follow the tunnel's next departure
+  task automatic expect_gaps_after(input int tunnel, input int count, input int most, input int timeout);
+    longint start;
+    longint gap;
+    longint longest;
+    int     first;
+    int     earlier_count;
+    start = cycle;
+    earlier_count = departed[tunnel];
+    while (departed[tunnel] == earlier_count && cycle - start <= timeout)
+      @(posedge clk);
+    if (departed[tunnel] == earlier_count) begin
+      fail($sformatf("%s has not departed within %0d cycles", tunnel_name(tunnel), timeout));
+      return;
+    end
+    first = -1;
+    for (int index = (dep_total < LOG_DEPTH ? dep_total : LOG_DEPTH) - 1; index >= 0 && first < 0; index--)
+      if (dep_log_tunnel[index] == tunnel)
+        first = index;
+    start = dep_log_cycle[first];
+    while (dep_total <= first + count && cycle - start <= timeout)
+      @(posedge clk);
+    longest = 0;
+    for (int index = first; index < first + count && index + 1 < dep_total && index + 1 < LOG_DEPTH; index++) begin
+      gap = dep_log_cycle[index + 1] - dep_log_cycle[index];
+      if (gap > longest)
+        longest = gap;
+      if (gap > longint'(most)) begin
+        fail($sformatf("departure %0d of %s came %0d cycles after the one before, %0d departures after %s, limit %0d",
+                       index + 1, tunnel_name(dep_log_tunnel[index + 1]), gap, index + 1 - first,
+                       tunnel_name(tunnel), most));
+        return;
+      end
+    end
+    if (dep_total <= first + count) begin
+      fail($sformatf("only %0d of %0d departures within %0d cycles after %s, limit %0d cycles between two",
+                     dep_total - 1 - first, count, timeout, tunnel_name(tunnel), most));
+      return;
+    end
+    $display("%0d departures after %s, at most %0d cycles apart (limit %0d)", count, tunnel_name(tunnel), longest, most);
+  endtask
+
+  // V is read back to back. The value is sampled somewhere inside its
+  // transfer, so each pair of reads is held to the line count C (125 byte
+  // times in 3 cycles) from the start of the earlier transfer to the end of
+  // the later one, plus the allowance.
+  task automatic expect_vtime_pace(input longint first_cycle, input longint last_cycle, input longint allowance);
+    logic [31:0] value [PACE_SAMPLES];
+    longint      began [PACE_SAMPLES];
+    longint      ended [PACE_SAMPLES];
+    int          samples;
+    int          cycles;
+    longint      advance;
+    longint      allowed;
+    real         rate;
+    real         fastest;
+    while (cycle < marked_cycle + first_cycle)
+      @(posedge clk);
+    samples = 0;
+    while (cycle < marked_cycle + last_cycle && samples < PACE_SAMPLES) begin
+      began[samples] = cycle;
+      reg_transfer(1'b0, REG_VTIME_LO, '0, value[samples], cycles);
+      ended[samples] = cycle;
+      samples++;
+    end
+    if (samples < 2) begin
+      fail($sformatf("%0d reads of V between %0d and %0d cycles after the marked departure", samples, first_cycle, last_cycle));
+      return;
+    end
+    fastest = 0.0;
+    for (int later_read = 1; later_read < samples; later_read++) begin
+      rate = real'(value[later_read] - value[later_read - 1]) / real'(began[later_read] - began[later_read - 1]);
+      if (rate > fastest)
+        fastest = rate;
+    end
+    for (int later_read = 1; later_read < samples; later_read++) begin
+      for (int earlier = 0; earlier < later_read; earlier++) begin
+        advance = longint'(value[later_read] - value[earlier]);
+        allowed = (125 * (ended[later_read] - began[earlier]) + 2) / 3 + allowance;
+        if (advance > allowed) begin
+          fail($sformatf("V advanced %0d byte times in at most %0d cycles (%0d to %0d after the marked departure), line rate allows %0d; fastest read pair %0.2f byte times a cycle",
+                         advance, ended[later_read] - began[earlier], began[earlier] - marked_cycle,
+                         ended[later_read] - marked_cycle, allowed, fastest));
+          return;
+        end
+      end
+    end
+    $display("V advanced %0d byte times over %0d reads in %0d cycles, %0.2f byte times a cycle, fastest read pair %0.2f",
+             longint'(value[samples - 1] - value[0]), samples, ended[samples - 1] - began[0],
+             real'(value[samples - 1] - value[0]) / real'(ended[samples - 1] - began[0]), fastest);
+  endtask
+
+
+  // V is read as HI, LO, HI, and a read whose two HI agree gives V at the
+  // LO read, since V only grows. Every such V must lie within the scrub
+  // limit of its time: 2^36 from the V recorded after more than one epoch
+  // of standing still, and 2^36 and one frame more for each epoch that can
+  // have ended since, each lasting at least one scrub pass. V read twice in
+  // a row at one value while the tunnel still has frames stands at the
+  // limit, and each such stand must lie exactly 2^36 beyond the one before.
+  task automatic expect_scrub_steps(input int tunnel, input int departures, input int least, input longint length);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] high_again;
+    logic [39:0] base;
+    logic [39:0] value;
+    logic [39:0] previous;
+    logic [39:0] stand;
+    logic [39:0] advance;
+    longint      started;
+    longint      read_cycle;
+    longint      allowed;
+    int          cycles;
+    int          stands;
+    int          samples;
+    int          left_before;
+    int          previous_departed;
+    bit          have_previous;
+    bit          have_stand;
+    base = {recorded_vtime_high[7:0], recorded_vtime_low};
+    started = cycle;
+    stands = 0;
+    samples = 0;
+    have_previous = 1'b0;
+    have_stand = 1'b0;
+    while (departed[tunnel] < departures) begin
+      if (cycle - started > 400000) begin
+        fail($sformatf("%s departed %0d of %0d times in %0d cycles", tunnel_name(tunnel), departed[tunnel],
+                       departures, cycle - started));
+        return;
+      end
+      left_before = departures - departed[tunnel];
+      reg_transfer(1'b0, REG_VTIME_HI, '0, high, cycles);
+      read_cycle = cycle;
+      reg_transfer(1'b0, REG_VTIME_LO, '0, low, cycles);
+      reg_transfer(1'b0, REG_VTIME_HI, '0, high_again, cycles);
+      if (high[7:0] != high_again[7:0]) begin
+        have_previous = 1'b0;
+        continue;
+      end
+      samples++;
+      value = {high[7:0], low};
+      advance = value - base;
+      allowed = (longint'(1) << 36) + (1 + (read_cycle - recorded_cycle) / SCRUB_PASS_MIN) * ((longint'(1) << 36) + length) + length;
+      if (verbose)
+        $display("cycle %0d V 0x%010h, %0d past the recorded V, %0d frames of %s left", cycle, value, advance, left_before,
+                 tunnel_name(tunnel));
+      if (longint'(advance) > allowed) begin
+        fail($sformatf("V reads 0x%010h, %0d past the V recorded %0d cycles before, the scrub limit allows %0d",
+                       value, advance, read_cycle - recorded_cycle, allowed));
+        return;
+      end
+      if (have_previous && value == previous && previous_departed == departed[tunnel]) begin
+        if (!have_stand || value != stand) begin
+          if (have_stand && value - stand != 40'(longint'(1) << 36)) begin
+            fail($sformatf("V stands at 0x%010h, %0d past its stand before at 0x%010h, expected exactly 2^36",
+                           value, value - stand, stand));
+            return;
+          end
+          stand = value;
+          have_stand = 1'b1;
+          stands++;
+        end
+      end
+      previous = value;
+      previous_departed = departures - left_before;
+      have_previous = 1'b1;
+    end
+    if (stands < least)
+      fail($sformatf("V stood at %0d scrub limits in %0d reads while %s was backlogged, expected at least %0d",
+                     stands, samples, tunnel_name(tunnel), least));
+    else
+      $display("V stood at %0d scrub limits, each 2^36 past the one before, in %0d reads over %0d cycles",
+               stands, samples, cycle - started);
+  endtask
+
+  // V read as HI, LO, HI, valid when both HI agree, since V only grows
+  task automatic read_vtime_whole(output logic [39:0] value, output bit whole);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] high_again;
+    int          cycles;
+    reg_transfer(1'b0, REG_VTIME_HI, '0, high, cycles);
+    reg_transfer(1'b0, REG_VTIME_LO, '0, low, cycles);
+    reg_transfer(1'b0, REG_VTIME_HI, '0, high_again, cycles);
+    whole = high[7:0] == high_again[7:0];
+    value = {high[7:0], low};
+  endtask
+
+  // Waits until V reads the same twice in a row with no departure between,
+  // and records that value
+  task automatic at_stand(input longint timeout);
+    logic [39:0] value;
+    logic [39:0] previous;
+    longint      started;
+    longint      read_cycle;
+    int          departures_before;
+    bit          whole;
+    bit          have_previous;
+    started = cycle;
+    have_previous = 1'b0;
+    forever begin
+      if (cycle - started > timeout) begin
+        fail($sformatf("V did not stand still in %0d cycles", timeout));
+        return;
+      end
+      departures_before = dep_total;
+      read_cycle = cycle;
+      read_vtime_whole(value, whole);
+      if (whole && have_previous && value == previous && departures_before == dep_total) begin
+        recorded_vtime_low = value[31:0];
+        recorded_vtime_high = {24'h0, value[39:32]};
+        recorded_cycle = read_cycle;
+        if (verbose)
+          $display("cycle %0d V stands at 0x%010h", cycle, value);
+        return;
+      end
+      have_previous = whole && departures_before == dep_total;
+      previous = value;
+    end
+  endtask
+
+  // V must stand at exactly the recorded V plus the advance, and no read
+  // before that may find it beyond
+  task automatic expect_stand_at(input logic [39:0] advance, input longint timeout);
+    logic [39:0] base;
+    logic [39:0] value;
+    logic [39:0] previous;
+    logic [39:0] beyond;
+    longint      started;
+    int          departures_before;
+    bit          whole;
+    bit          have_previous;
+    base = {recorded_vtime_high[7:0], recorded_vtime_low};
+    started = cycle;
+    have_previous = 1'b0;
+    forever begin
+      if (cycle - started > timeout) begin
+        fail($sformatf("V did not stand at 0x%010h, %0d past the recorded V, in %0d cycles", base + advance, advance, timeout));
+        return;
+      end
+      departures_before = dep_total;
+      read_vtime_whole(value, whole);
+      if (!whole) begin
+        have_previous = 1'b0;
+        continue;
+      end
+      beyond = value - base;
+      if (verbose)
+        $display("cycle %0d V 0x%010h, %0d past the recorded V", cycle, value, beyond);
+      if (beyond > advance) begin
+        fail($sformatf("V reads 0x%010h, %0d past the recorded V, beyond the scrub limit %0d past it",
+                       value, beyond, advance));
+        return;
+      end
+      if (have_previous && value == previous && beyond == advance && departures_before == dep_total) begin
+        $display("V stood at the scrub limit 0x%010h, %0d cycles after the recorded V", value, cycle - recorded_cycle);
+        return;
+      end
+      have_previous = departures_before == dep_total;
+      previous = value;
+    end
+  endtask
+
+  // Departures granted since the egress stopped have each taken their own
+  // length, and one granted in the last cycle of returned credit took it
+  // from the saturated count, so the count must read the limit less a whole
+  // number of those frames
+  task automatic expect_credit_limit(input int cut, input int length);
+    logic [31:0] rdata;
+    int          cycles;
+    longint      short_by;
+    reg_transfer(1'b0, REG_CREDIT, '0, rdata, cycles);
+    short_by = CREDIT_LIMIT - longint'(signed'(rdata));
+    if (short_by < 0 || short_by % length != 0 || short_by / length > dep_total - cut)
+      fail($sformatf("credit reads %0d, %0d short of the limit %0d, which is not a whole number of %0d-byte frames up to the %0d departures since the egress stopped",
+                     signed'(rdata), short_by, CREDIT_LIMIT, length, dep_total - cut));
+    else if (verbose)
+      $display("cycle %0d credit reads %0d, %0d frames short of the limit", cycle, signed'(rdata), short_by / length);
+  endtask
+
   // ==========================================================================
   // Waiting
   // ==========================================================================
@@ -895,9 +1349,10 @@ module shp_tb;
   // Resets
   // ==========================================================================
 
-  task automatic core_reset(input int length, input bit strays, input bit credit);
+  task automatic core_reset(input int length, input bit strays, input bit credit, input bit requeues_first);
     core_reset_strays = strays;
     core_reset_credit = credit;
+    core_reset_requeues_first = requeues_first;
     core_reset_request = length;
     wait (core_in_reset === 1'b1);
     wait (rst_n === 1'b1);
@@ -937,6 +1392,7 @@ module shp_tb;
         @(posedge clk);
         core_reset_strays = 1'b0;
         core_reset_credit = 1'b0;
+        core_reset_requeues_first = 1'b0;
         core_reset_request = core_length;
         backlog[probe_tunnel] += 1;
         frames_added++;
@@ -1035,6 +1491,7 @@ module shp_tb;
       end
       core_reset_strays = 1'b0;
       core_reset_credit = 1'b0;
+      core_reset_requeues_first = 1'b0;
       core_reset_request = core_length;
       wait (core_in_reset === 1'b1);
       cycles = 0;
@@ -1313,7 +1770,7 @@ module shp_tb;
       end
 
       OP_CORE_RESET: begin
-        core_reset(int'(a), b[0], b[2]);
+        core_reset(int'(a), b[0], b[2], b[3]);
         if (b[1]) begin
           reg_transfer(1'b0, REG_VTIME_LO, '0, rdata, cycles);
           if (rdata !== 32'h0)
@@ -1370,6 +1827,7 @@ module shp_tb;
       end
 
       OP_RECORD_VTIME: begin
+        recorded_cycle = cycle;
         reg_transfer(1'b0, REG_VTIME_LO, '0, recorded_vtime_low, cycles);
         reg_transfer(1'b0, REG_VTIME_LO + 16'd1, '0, recorded_vtime_high, cycles);
       end
@@ -1435,6 +1893,76 @@ module shp_tb;
             missed++;
           end
         end
+      end
+
+      OP_MARK_DEPARTURE: begin
+        marked_cycle = -1;
+        for (int index = (dep_total < LOG_DEPTH ? dep_total : LOG_DEPTH) - 1; index >= 0 && marked_cycle < 0; index--)
+          if (dep_log_tunnel[index] == int'(a))
+            marked_cycle = dep_log_cycle[index];
+        if (marked_cycle < 0)
+          fail($sformatf("%s has not departed", tunnel_name(int'(a))));
+      end
+
+      OP_EXPECT_SCRUB_STEPS: expect_scrub_steps(int'(a), int'(b), int'(c[31:16]), longint'(c[15:0]));
+
+      OP_FLOOD: begin
+        @(posedge clk);
+        flood_tunnel = b[0] ? int'(a) : -1;
+        flood_every = int'(c);
+      end
+
+      OP_AT_STAND: at_stand(longint'(c));
+
+      OP_EXPECT_STAND_AT: expect_stand_at({b[7:0], a}, longint'(c));
+
+      OP_EXPECT_STRAY_DROPS: begin
+        if (stray_total != int'(a))
+          fail($sformatf("%0d requeues owed at the core reset, the script expects %0d", stray_total, a));
+        for (int bank = 0; bank < 4; bank++)
+          reg_read_checked(REG_DROP_RQ + 16'(bank), 32'(stray_count[bank]), 32'hFFFF_FFFF);
+      end
+
+      OP_EXPECT_REG_CHANGE: expect_reg_change(a[15:0], b[31:16], b[15:0], longint'(a[31:16]), longint'(c));
+
+      OP_EXPECT_BEHIND_HELD: expect_behind_held(int'(a), int'(b), int'(c));
+
+      OP_PORT_HOLD: begin
+        @(negedge clk);
+        port_hold_tunnel = b[0] ? int'(a) : -1;
+        port_hold_offered = 1'b0;
+      end
+
+      OP_EXPECT_START_LAG: expect_start_lag(int'(a[15:0]), int'(a[31:16]), longint'(b), longint'(c));
+
+      OP_CREDIT_CUT: begin
+        wait_departed(int'(a), 50000);
+        wait_cycles(longint'(b));
+        credit_mode = 0;
+      end
+
+      OP_EXPECT_CREDIT_LIMIT: expect_credit_limit(int'(a), int'(b));
+
+      OP_MARK_NUMBER: begin
+        if (int'(a) < 1 || int'(a) > dep_total || int'(a) > LOG_DEPTH)
+          fail($sformatf("departure %0d is not in the log of %0d departures", a, dep_total));
+        else
+          marked_cycle = dep_log_cycle[a - 1];
+      end
+
+      OP_EXPECT_GAPS_AFTER: expect_gaps_after(int'(a), int'(b), int'(c[15:0]), int'(c[31:16]));
+
+      OP_EXPECT_VTIME_PACE: expect_vtime_pace(longint'(a), longint'(b), longint'(c));
+
+      OP_EXPECT_DEPARTED_BY: begin
+        while (dep_total < int'(a) && cycle <= marked_cycle + longint'(b))
+          @(posedge clk);
+        if (dep_total < int'(a))
+          fail($sformatf("%0d departures %0d cycles after the marked departure, expected %0d by then",
+                         dep_total, cycle - marked_cycle, a));
+        else
+          $display("departure %0d came %0d cycles after the marked departure (limit %0d)",
+                   a, dep_log_cycle[a - 1] - marked_cycle, b);
       end
 
       OP_DRAIN: drain(int'(a));

@@ -62,6 +62,22 @@ OP_EXPECT_RATE = 0x2B
 OP_WEIGHT_RACE = 0x2C
 OP_EXPECT_VTIME_WITHIN = 0x2D
 OP_EXPECT_SERVED = 0x2E
+OP_MARK_DEPARTURE = 0x2F
+OP_EXPECT_REG_CHANGE = 0x30
+OP_EXPECT_BEHIND_HELD = 0x31
+OP_EXPECT_GAPS_AFTER = 0x32
+OP_EXPECT_VTIME_PACE = 0x33
+OP_EXPECT_DEPARTED_BY = 0x34
+OP_EXPECT_SCRUB_STEPS = 0x35
+OP_EXPECT_STRAY_DROPS = 0x36
+OP_FLOOD = 0x37
+OP_AT_STAND = 0x38
+OP_EXPECT_STAND_AT = 0x39
+OP_PORT_HOLD = 0x3A
+OP_EXPECT_START_LAG = 0x3B
+OP_CREDIT_CUT = 0x3C
+OP_EXPECT_CREDIT_LIMIT = 0x3D
+OP_MARK_NUMBER = 0x3E
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -2167,12 +2183,19 @@ E1_OTHER_WEIGHT = 128
 E1_OTHER_LENGTH = 250
 E1_OTHER_FRAMES = 20
 
+# The same case at the 125-byte frames of the full case, start tags 133
+# byte times apart: V after a grant stays 8 short of the next start tag, so
+# every departure of the others needs a jump. A stays backlogged for all of
+# their rate windows (16 x 384 cycles).
+E1_EVERY_JUMP_LENGTH = 125
+E1_EVERY_JUMP_FRAMES = 40
 
-def first_lengths():
+
+def first_lengths(other_length):
     """Lengths of the others' first frames, all granted at one V, whose F
     then lie one start-tag spacing apart from the V that they leave behind
     up to one whole frame of tags beyond it."""
-    advance = E1_OTHER_WEIGHT * E1_OTHER_LENGTH
+    advance = E1_OTHER_WEIGHT * other_length
     total = 0
     while True:
         lengths = [-(-(total + advance * (k + 1) // E1_OTHERS) // E1_OTHER_WEIGHT) for k in range(E1_OTHERS)]
@@ -2183,6 +2206,15 @@ def first_lengths():
 
 def round_trip():
     script = Script("e1_round_trip", "A paced tunnel whose round trip is longer than its frame time, shares of the others")
+    return round_trip_case(script, E1_OTHER_LENGTH, E1_FRAMES)
+
+
+def every_jump():
+    script = Script("e1_every_jump", "Case E1 at 125-byte frames, every departure of the others after a jump")
+    return round_trip_case(script, E1_EVERY_JUMP_LENGTH, E1_EVERY_JUMP_FRAMES)
+
+
+def round_trip_case(script, other_length, paced_frames):
     script.watchdog(120000)
     script.latency(E1_LATENCY, E1_LATENCY)
     script.case()
@@ -2197,7 +2229,7 @@ def round_trip():
     # each at its stored F, with no tunnel eligible ahead of time.
     script.set_weight(paced_tunnel, E1_WEIGHT)
     script.set_weight_range(first, 1, E1_OTHERS, E1_OTHER_WEIGHT)
-    lengths = first_lengths()
+    lengths = first_lengths(other_length)
     for tunnel, length in zip(others, lengths):
         script.frames(tunnel, 1, length)
     script.settle(hold=40)
@@ -2205,12 +2237,12 @@ def round_trip():
     script.settle(hold=40)
     vtime = script.shaper.vtime
     for tunnel in others:
-        script.frames(tunnel, E1_OTHER_FRAMES, E1_OTHER_LENGTH)
+        script.frames(tunnel, E1_OTHER_FRAMES, other_length)
         if not m.precedes(vtime, script.shaper.tunnels[tunnel].start):
             raise ValueError("tunnel %#x is eligible before the window" % tunnel)
 
     # A joins at V, and the egress runs at line rate
-    script.frames(paced_tunnel, E1_FRAMES, E1_LENGTH)
+    script.frames(paced_tunnel, paced_frames, E1_LENGTH)
     script.settle(hold=40)
     script.op(OP_CREDIT, CREDIT_LINE_RATE)
     script.unlimited = True
@@ -2224,7 +2256,7 @@ def round_trip():
     buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
     expect_rate(script, paced_tunnel, round_trip_bytes, 2 + math.ceil(buckets / round_trip_cycles))
     for tunnel in others:
-        expect_rate(script, tunnel, E1_OTHER_WEIGHT * E1_OTHER_LENGTH)
+        expect_rate(script, tunnel, E1_OTHER_WEIGHT * other_length)
     script.drain()
     for tunnel in others + [paced_tunnel]:
         script.expect_count(tunnel)
@@ -2366,12 +2398,13 @@ def full_queue_jumps(script):
 # Review case E6. A departure expires at the earliest 14 x 1,024 cycles
 # after its grant (Lenzburg-SHP Shaper Specification, section 2.7), and in
 # an idle bank within 15 x 1,024 cycles of its release, which here comes
-# about 100 cycles after its transfer. The first part returns eight
+# about 125 to 160 cycles after its transfer. The first part returns eight
 # requeues of bank 0 behind a stream of stray requeues to that bank, so
 # that they wait in its intake, and they all reach the port before the
 # earliest expiry. The second part returns a requeue of bank 1 after its
-# departure has expired, while another departure of that bank holds V, so
-# that its second rq_done meets no entry of the outstanding table.
+# departure has expired, while V stands at the F of another departure of
+# that bank, so that its second rq_done meets no entry of the outstanding
+# table.
 E6_TARGETS = 8
 E6_WEIGHT = 32
 E6_LENGTH = 125
@@ -2381,7 +2414,9 @@ E6_STRAYS_EACH = 4
 
 # The holder's F lies 125 x 65,536 byte times ahead, so its departure is
 # held for RELEASE_SPAN (3,146 cycles) after its transfer, well past the
-# read of V, and the shaped tunnel's start tag lies 64 x 1,000,000 beyond
+# read of V, and the shaped tunnel's start tag lies 64 x 1,000,000 beyond.
+# V jumps to the holder's F only once the shaped tunnel waits, because a
+# held F bounds a jump but does not start one.
 E6_HOLDER_WEIGHT = 65536
 E6_SHAPED_WEIGHT = 1000000
 E6_SHAPED_LENGTH = 64
@@ -2443,12 +2478,19 @@ def intake_expiry():
     script.frames(shaped, 1, E6_SHAPED_LENGTH)
     script.credit_for_backlog()
     settle_holding(script, 1)
+
+    # The bench's queue manager drains the shaped tunnel during the settle's
+    # hold, but the model's settle stops at the grant, so the drain is
+    # returned here. Its next frame then starts at the stored F.
+    script.qm.release(shaped)
     script.set_weight(shaped, E6_WEIGHT)
     script.frames(shaped, 1, E6_LENGTH)
     settle_holding(script, 0)
     if script.shaper.eligible(shaped):
         raise ValueError("the shaped tunnel is eligible")
     vtime = script.shaper.vtime
+    if vtime != script.shaper.tunnels[holder].finish:
+        raise ValueError("V does not stand at the holder's F")
 
     # The late requeue drains its tunnel and pulses rq_done once more. The
     # holder's entry must stay, so V must not jump to the shaped tunnel.
@@ -2482,17 +2524,23 @@ LOST_VTIME = 1000000
 LOST_FRAMES = 2
 LOST_FOREIGN_BASE = 5
 
-# T's departure expires at most 32,768 cycles after its grant (Lenzburg-SHP
-# Shaper Interface, section 3.3), and the thirty departures follow it
+# T is released about 125 to 160 cycles after its transfer, and V then moves
+# on at line rate at most until T expires. The last of the thirty frames
+# starts 972,500 byte times past T's F, about 23,400 cycles at line rate.
+# The expiry must be counted between 14,336 and 248,958 cycles after T's
+# transfer (Lenzburg-SHP Shaper Interface, section 3.3), and only once.
 LOST_TIMEOUT = 40000
+LOST_EARLIEST_EXPIRY = 14336
+LOST_LATEST_EXPIRY = 248958
 REG_REQUEUE_TIMEOUT = 0x001C
 
 
-def lost_requeue():
-    script = Script("r2_lost_requeue", "A requeue lost with a foreign base among shaped tunnels")
-    script.watchdog(150000)
-    script.latency(4, 24)
-    script.case()
+def lost_setup(script, read_tags=False):
+    """V at LOST_VTIME, T granted there with F = V + 4,000 and its requeue
+    held, and the fifteen others' one-byte frames granted just after it, so
+    that their stored F lie 250 k past T's F. Returns (lost, anchor, others),
+    with the anchor's requeue still held. With read_tags the finish tags are
+    read back while they wait for the credit, before any of them departs."""
     jumper = tunnel_of(0, 910)
     anchor = tunnel_of(2, 910)
     lost = tunnel_of(1, 910)
@@ -2523,22 +2571,41 @@ def lost_requeue():
     for tunnel in others:
         script.frames(tunnel, 1, 1)
     script.settle(hold=40)
+    if read_tags:
+        for tunnel in (lost, others[0], others[-1]):
+            script.read(m.tunnel_address(tunnel, m.FIELD_FINISH_LO))
     script.credit_add(PACED_LENGTH + len(others))
     script.settle(hold=40)
     finish = script.shaper.tunnels[lost].finish
     if finish != LOST_VTIME + PACED_WEIGHT * PACED_LENGTH:
         raise ValueError("T departs with F = %d" % finish)
+    return lost, anchor, others
+
+
+def check_lost_starts(script, lost, others, read_tags=True):
+    finish = script.shaper.tunnels[lost].finish
+    for number, tunnel in enumerate(others):
+        if script.shaper.tunnels[tunnel].start != finish + PACED_SPACING * (number + 1):
+            raise ValueError("tunnel %#x is not filed at its start tag" % tunnel)
+    if not read_tags:
+        return
+    script.read(m.tunnel_address(lost, m.FIELD_FINISH_LO))
+    script.read(m.tunnel_address(others[0], m.FIELD_START_LO))
+    script.read(m.tunnel_address(others[-1], m.FIELD_START_LO))
+
+
+def lost_requeue():
+    script = Script("r2_lost_requeue", "A requeue lost with a foreign base among shaped tunnels")
+    script.watchdog(LOST_LATEST_EXPIRY + 2 * LOST_TIMEOUT)
+    script.latency(4, 24)
+    script.case()
+    lost, anchor, others = lost_setup(script)
 
     # the fifteen backlogged, waiting with S = F + 250 k
     for tunnel in others:
         script.frames(tunnel, LOST_FRAMES, PACED_LENGTH)
     script.settle(hold=40)
-    for number, tunnel in enumerate(others):
-        if script.shaper.tunnels[tunnel].start != finish + PACED_SPACING * (number + 1):
-            raise ValueError("tunnel %#x is not filed at its start tag" % tunnel)
-    script.read(m.tunnel_address(lost, m.FIELD_FINISH_LO))
-    script.read(m.tunnel_address(others[0], m.FIELD_START_LO))
-    script.read(m.tunnel_address(others[-1], m.FIELD_START_LO))
+    check_lost_starts(script, lost, others)
 
     # T's requeue arrives with a foreign base, then the anchor's
     before = len(script.qm.order)
@@ -2547,7 +2614,12 @@ def lost_requeue():
     script.op(OP_HOLD_REQUEUE, anchor, 0)
     script.op(OP_WAIT_DEPARTED, before + len(others) * LOST_FRAMES, 0, LOST_TIMEOUT)
     script.read_value(m.REG_DROP_FOREIGN, 1)
-    script.read_value(REG_REQUEUE_TIMEOUT + (lost & 3), 1)
+
+    # The release, not the expiry, lets the others go, so the expiry can
+    # come before or after their last departure.
+    script.op(OP_MARK_DEPARTURE, lost)
+    script.op(OP_EXPECT_REG_CHANGE, (LOST_EARLIEST_EXPIRY << 16) | (REG_REQUEUE_TIMEOUT + (lost & 3)), 1,
+              LOST_LATEST_EXPIRY)
 
     # T's own requeue, long after V has passed its F
     script.op(OP_HOLD_REQUEUE, lost, 0)
@@ -2556,6 +2628,223 @@ def lost_requeue():
         script.op(OP_EXPECT_COUNT, tunnel, 1 + LOST_FRAMES)
     script.op(OP_EXPECT_COUNT, lost, LOST_FRAMES)
     script.op(OP_EXPECT_COUNT, anchor, 1)
+    script.read_value(REG_REQUEUE_TIMEOUT + (lost & 3), 1)
+    return script
+
+
+# ============================================================================
+# Line rate while a lost requeue's departure is released
+# ============================================================================
+
+# The case of r2_lost_requeue with the credit for the fifteen given before
+# they are filed, so that they depart as soon as V reaches them. T
+# (D = RELEASE_HOLD) is released at most 146 cycles after its transfer at
+# the port, its F leaves the published held F by the end of the next pass
+# (16 cycles), and the first start tag lies 6 cycles of line rate beyond
+# it. With the fast grant's 3 cycles and about 10 from the decision to the
+# port the first of the fifteen departs by 181 cycles, and the run allows
+# PACE_RESUME. From then on, until T expires at least 14,336 cycles after
+# its transfer, V advances by no more than line rate, PACE_AHEAD (375 byte
+# times) and one frame. V is read back to back over most of that time. The
+# value is sampled somewhere inside its read, so each pair of reads is held
+# to line rate from the start of the earlier one to the end of the later.
+PACE_RESUME = 250
+PACE_FIRST_READ = 250
+PACE_LAST_READ = 12000
+PACE_AHEAD = 375
+PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
+
+
+def pace_cap():
+    script = Script("r2_pace_cap", "V at line rate at most while a lost requeue's departure is released")
+    script.watchdog(LOST_LATEST_EXPIRY + 2 * LOST_TIMEOUT)
+    script.latency(4, 24)
+    script.case()
+    lost, anchor, others = lost_setup(script, read_tags=True)
+    script.release(anchor)
+
+    # credit first, then the fifteen, each two frames; T's requeue is lost
+    before = len(script.qm.order)
+    script.op(OP_CREDIT, CREDIT_ADD, len(others) * LOST_FRAMES * PACED_LENGTH + 2 * PACED_LENGTH)
+    for tunnel in others:
+        script.frames(tunnel, LOST_FRAMES, PACED_LENGTH)
+    script.requeue_raw(m.event_word((LOST_FOREIGN_BASE << 12) | lost, PACED_LENGTH))
+    script.op(OP_MARK_DEPARTURE, lost)
+    script.op(OP_EXPECT_DEPARTED_BY, before + 1, PACE_RESUME)
+    script.op(OP_EXPECT_VTIME_PACE, PACE_FIRST_READ, PACE_LAST_READ, PACE_ALLOWANCE)
+    check_lost_starts(script, lost, others, read_tags=False)
+    script.op(OP_WAIT_DEPARTED, before + len(others) * LOST_FRAMES, 0, LOST_TIMEOUT)
+    script.read_value(m.REG_DROP_FOREIGN, 1)
+
+    # T's own requeue, long after V has passed its F
+    script.shaper.add_credit(len(others) * LOST_FRAMES * PACED_LENGTH + 2 * PACED_LENGTH)
+    script.qm.settle()
+    script.op(OP_HOLD_REQUEUE, lost, 0)
+    script.op(OP_DRAIN, LOST_TIMEOUT)
+    for tunnel in others:
+        script.op(OP_EXPECT_COUNT, tunnel, 1 + LOST_FRAMES)
+    script.op(OP_EXPECT_COUNT, lost, LOST_FRAMES)
+    script.op(OP_EXPECT_COUNT, anchor, 1)
+    return script
+
+
+# ============================================================================
+# A held F hidden behind a released departure's pace bound
+# ============================================================================
+
+# Review fault V2. T (W = 32, L = 125) departs with its requeue held and
+# is released 113 to 144 cycles after its transfer. B (W = 10,000,
+# L = 1,000) departs once and drains, and its stored F lies 10^7 byte times
+# ahead. Eight eligible 8,000-byte frames then carry V 64,000 past T's F,
+# so T's pace bound trails V for the 1,537 cycles that line rate needs to
+# make that good. The pace track is charged with the same burst. A (W = 2,
+# L = 250) joins 100 cycles after the burst. Nothing waits for shaping
+# then, so V stands, and A is granted at S = V with its F 250 ahead of the
+# V after the grant.
+#
+# The queue manager leaves A's first departure at the port, and B is
+# activated behind it at its stored F, which gives V a jump target. The
+# selector has not learnt of A's transfer, so A's pace has not begun, and
+# A is neither passed nor released. Its held F must bound every jump and
+# fast grant, and V must read at or behind it for the whole hold, which
+# outlasts the trailing pace bound by about 1,000 cycles. Once a departure
+# has been transferred, V may pass its F as soon as line rate since the
+# transfer has carried V there, 6 cycles for A, which register reads
+# cannot resolve, so the check is made at the port.
+#
+# A is then owed one frame every round trip, as in e1_round_trip. B's next
+# start tag lies beyond what line rate reaches in the time of A's 300
+# frames, so B departs only once in that time.
+HIDDEN_FAST_FRAMES = 300
+HIDDEN_FAST_LENGTH = 250
+HIDDEN_SLOW_WEIGHT = 10000
+HIDDEN_SLOW_FRAMES = 2
+HIDDEN_SLOW_LENGTH = 1000
+HIDDEN_PUSHERS = 8
+HIDDEN_PUSH_LENGTH = 8000
+HIDDEN_JOIN = 100
+HIDDEN_FREE_SAMPLES = 2
+HIDDEN_SAMPLES = 24
+HIDDEN_SAMPLE_CYCLES = 114
+HIDDEN_SAMPLE_GAP = 10
+HIDDEN_LATENCY = 48
+HIDDEN_TIMEOUT = 50000
+
+
+def hidden_held():
+    script = Script("v2_hidden_held", "A held F of a DR-01 tunnel while a released departure's pace bound trails V")
+    script.watchdog(200000)
+    script.latency(HIDDEN_LATENCY - 4, HIDDEN_LATENCY)
+    script.case()
+    fast = tunnel_of(0, 930)
+    slow = tunnel_of(2, 930)
+    lost = tunnel_of(1, 930)
+    pushers = [tunnel_of(k % m.BANKS, 940 + k // m.BANKS) for k in range(HIDDEN_PUSHERS)]
+    script.set_weight(fast, 2)
+    script.set_weight(slow, HIDDEN_SLOW_WEIGHT)
+    script.set_weight(lost, PACED_WEIGHT)
+    for tunnel in pushers:
+        script.set_weight(tunnel, 1)
+    first = script.shaper.departures
+    script.credit_unlimited()
+
+    # T's requeue stays away until the end, B drains with its F far ahead
+    script.hold(lost)
+    script.frames(lost, 2, PACED_LENGTH)
+    script.wait(40)
+    script.frames(slow, 1, HIDDEN_SLOW_LENGTH)
+    script.wait(200)
+    for tunnel in pushers:
+        script.frames(tunnel, 1, HIDDEN_PUSH_LENGTH)
+    burst_cycles = HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH * BYTE_TIME_NS / PERIOD_NS
+    if HIDDEN_JOIN + HIDDEN_SAMPLES * HIDDEN_SAMPLE_CYCLES < burst_cycles + 1000:
+        raise ValueError("the hold ends before the held F alone bounds V")
+    script.wait(HIDDEN_JOIN)
+
+    # A's first departure held at the port, B behind it
+    script.op(OP_PORT_HOLD, fast, 1)
+    script.frames(fast, HIDDEN_FAST_FRAMES, HIDDEN_FAST_LENGTH)
+    script.op(OP_EXPECT_BEHIND_HELD, fast, HIDDEN_FREE_SAMPLES, HIDDEN_SAMPLE_GAP)
+    script.frames(slow, HIDDEN_SLOW_FRAMES, HIDDEN_SLOW_LENGTH)
+    script.op(OP_EXPECT_BEHIND_HELD, fast, HIDDEN_SAMPLES, HIDDEN_SAMPLE_GAP)
+    script.op(OP_PORT_HOLD, fast, 0)
+
+    # A at one frame a round trip
+    script.op(OP_RATE_START)
+    round_trip_cycles = HIDDEN_LATENCY + DESIGN_ROUND_TRIP
+    round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
+    buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
+    expect_rate(script, fast, round_trip_bytes, 2 + math.ceil(buckets / round_trip_cycles))
+
+    # B's one departure in the time of A's 300
+    # The hold and the rate window are each far shorter than the wait for
+    # A's 300 frames, so twice its timeout covers the run from B's first
+    # departure on.
+    slow_ahead = HIDDEN_SLOW_WEIGHT * HIDDEN_SLOW_LENGTH - HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH - PACE_ALLOWANCE
+    if 2 * HIDDEN_TIMEOUT > slow_ahead * BYTE_TIME_NS / PERIOD_NS:
+        raise ValueError("line rate can carry V to B's next start tag within the run")
+    script.op(OP_WAIT_DEPARTED, first + 2 + HIDDEN_PUSHERS + HIDDEN_FAST_FRAMES, 0, HIDDEN_TIMEOUT)
+    script.op(OP_EXPECT_COUNT, slow, 1)
+    script.release(lost)
+    script.drain()
+    for tunnel in [fast, slow, lost] + pushers:
+        script.expect_count(tunnel)
+    return script
+
+
+# ============================================================================
+# A held F that V passes through the grants of other tunnels
+# ============================================================================
+
+# Review fault V3. Sixteen paced tunnels, one frame each, wait with start
+# tags 250 byte times apart, four a bank, so that every departure needs a
+# jump. A, with W = 16 and its requeue held, starts 60 past the first of
+# them, so its F lies 60 past the ninth start tag, inside that tunnel's
+# frame: the ninth tunnel's grant carries V past A's F. From that grant on
+# A's F bounds nothing, and the pace applies until A's requeue is filed.
+# The next start tag lies at most 375 byte times beyond the V before that
+# grant (neither the grant's jump nor its L is credited to the pace), 9
+# cycles of line rate, and a fast grant follows the change that allows it
+# by 3 cycles. Each later start tag is 250 further, 6 cycles. The gaps
+# between the seven departures after the grant are therefore held to 12
+# cycles. Each round puts A in another bank.
+PASSED_TUNNELS = 16
+PASSED_HELD_OFFSET = 60
+PASSED_HELD_WEIGHT = 16
+PASSED_CHECKED = 7
+PASSED_GAP_LIMIT = 12
+PASSED_TIMEOUT = 2000
+
+
+def passed_held():
+    script = Script("v3_passed_held", "A held F passed through other tunnels' grants stops bounding jumps at once")
+    script.watchdog(200000)
+    script.latency(4, 24)
+    for number in range(m.BANKS):
+        script.case()
+        anchor = tunnel_of((number + 1) % m.BANKS, 600 + number)
+        held = tunnel_of(number, 610 + number)
+        tunnels = [(tunnel_of(k % m.BANKS, 620 + 8 * number + k // m.BANKS), PACED_WEIGHT, PACED_LENGTH,
+                    PACED_SPACING * k, 1) for k in range(PASSED_TUNNELS)]
+        tunnels.insert(1, (held, PASSED_HELD_WEIGHT, PACED_LENGTH, PASSED_HELD_OFFSET, 1))
+        base = paced_start(script, anchor, tunnels)
+        finish = base + PASSED_HELD_OFFSET + PACED_LENGTH * PASSED_HELD_WEIGHT
+        passer = [t for t, _, _, offset, _ in tunnels if offset < finish - base < offset + PACED_LENGTH]
+        if len(passer) != 1 or passer[0] == held:
+            raise ValueError("no single tunnel's frame covers A's F")
+
+        # filed without credit, V at the first start tag; A's requeue held
+        script.hold(held)
+        for tunnel, _, length, _, frames in tunnels:
+            script.frames(tunnel, frames, length)
+        script.settle(hold=60)
+        script.credit_for_backlog()
+        script.op(OP_EXPECT_GAPS_AFTER, passer[0], PASSED_CHECKED, (PASSED_TIMEOUT << 16) | PASSED_GAP_LIMIT)
+        settle_holding(script, len(tunnels), hold=40)
+        script.release(held)
+        script.drain()
+        for tunnel, _, _, _, _ in tunnels:
+            script.expect_count(tunnel)
     return script
 
 
@@ -2616,8 +2905,438 @@ def weight_races():
     return script
 
 
+# ============================================================================
+# DR-01 with a round trip between A's frame time and its release
+# ============================================================================
+
+# A (W = 2, L = 1,000) is owed a frame every 48 cycles, and its requeue
+# comes back after 40 to 44 cycles in the queue manager and about 30 in
+# the design, which is longer than that and shorter than the earliest
+# release (113 cycles after the transfer). Once line rate since A's
+# transfer has passed its F, the departure bounds nothing and the pace
+# applies, so V stands at A's F for at most about 24 cycles of each frame.
+# B (W = 1,000, L = 1,000) must then get its 1/W of line rate over the rate
+# window of 16 of its frame times, with the tolerance of r1_paced, and A
+# one frame a round trip (the queue manager's latency and the design's
+# own path) over the same window. A is backlogged for all of it.
+#
+# A's requeue is filed at S = F while V moves on at line rate, so A's tags
+# fall behind V on every frame. A held departure whose F trails V by more
+# than RELEASE_LAG at a visit is released, and its requeue is then filed at
+# the later of V and F. A's S, read after V, must therefore trail V by no
+# more than RELEASE_LAG, one unit by which the compare may be late, A's
+# L x W from the F compared to the S read, and V's advance while that lag
+# goes unchecked. That time is one pass of visits and a release on its way
+# to the bank (36 cycles) and A's round trip (LONG_TRIP_LATENCY[1] + 64),
+# over which the pace and the credit hold V to line rate, PACE_AHEAD and a
+# frame each of A and B.
+LONG_TRIP_LATENCY = (40, 44)
+LONG_TRIP_FAST_WEIGHT = 2
+LONG_TRIP_SLOW_WEIGHT = 1000
+LONG_TRIP_LENGTH = 1000
+LONG_TRIP_FAST_FRAMES = 6600
+LONG_TRIP_SLOW_FRAMES = 20
+RELEASE_LAG = 1 << 17
+PACE_UNIT = 1024
+LAG_UNCHECKED_CYCLES = 36 + LONG_TRIP_LATENCY[1] + DESIGN_ROUND_TRIP
+LAG_SAMPLE_GAP = 400
+
+
+def long_trip():
+    script = Script("dr01_long_trip", "DR-01 with a round trip between A's frame time and its release, B against 1/W")
+    script.watchdog(700000)
+    script.latency(*LONG_TRIP_LATENCY)
+    script.case()
+    fast = tunnel_of(0, 950)
+    slow = tunnel_of(2, 950)
+    script.set_weight(fast, LONG_TRIP_FAST_WEIGHT)
+    script.set_weight(slow, LONG_TRIP_SLOW_WEIGHT)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+
+    # A first, B once A runs, and the window from B's activation
+    script.frames(fast, LONG_TRIP_FAST_FRAMES, LONG_TRIP_LENGTH)
+    script.wait(100)
+    script.frames(slow, LONG_TRIP_SLOW_FRAMES, LONG_TRIP_LENGTH)
+    script.op(OP_RATE_START)
+    slow_advance = LONG_TRIP_SLOW_WEIGHT * LONG_TRIP_LENGTH
+    window_cycles = RATE_WINDOW_FRAMES * slow_advance * BYTE_TIME_NS / PERIOD_NS
+    round_trip_cycles = script.latency_max + DESIGN_ROUND_TRIP
+    round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
+    fast_frames = int(window_cycles // round_trip_cycles)
+    buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
+    fast_tolerance = 2 + math.ceil(buckets / round_trip_cycles)
+    if fast_frames >= 0x10000 or fast_frames * round_trip_cycles > window_cycles:
+        raise ValueError("A's window does not fit inside B's")
+    if LONG_TRIP_FAST_FRAMES * (LONG_TRIP_LATENCY[0] + 20) < window_cycles + 100:
+        raise ValueError("A may drain inside the window")
+    line_advance = math.ceil(LAG_UNCHECKED_CYCLES * PERIOD_NS / BYTE_TIME_NS)
+    lag_limit = (RELEASE_LAG + PACE_UNIT + LONG_TRIP_FAST_WEIGHT * LONG_TRIP_LENGTH + line_advance +
+                 PACE_AHEAD + 2 * LONG_TRIP_LENGTH)
+    script.op(OP_EXPECT_START_LAG, (LAG_SAMPLE_GAP << 16) | fast, lag_limit, math.ceil(window_cycles))
+    script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
+    expect_rate(script, slow, slow_advance)
+    script.drain(timeout=300000)
+    script.expect_count(fast)
+    script.expect_count(slow)
+    return script
+
+
+# ============================================================================
+# Fast grants of nearly 2^36 against the scrub limit
+# ============================================================================
+
+# K (W = 1,048,575, L = 65,535) is alone backlogged, and each of its frames
+# moves its tags 2^36 - 2^20 - 2^16 + 1 on. Its requeue is filed at S = F
+# beyond the shaping coarse span, V is carried there by jumps, and K is
+# fast-granted once it is presented with its own S, as long as S is not
+# later than the scrub limit. In an idle bank an epoch ends within two
+# passes (2,048 cycles), before V has made those jumps, so the limit is
+# met only while a bank's scrub is slow. Stray requeues to bank 1 in
+# every free cycle hold its scrub to the guaranteed slot, and each epoch
+# then lasts at least one such pass. V then stops at each limit until the
+# epoch ends, and the next limit lies exactly 2^36 beyond. Once V stands
+# at a limit, Q is activated at that V (S = V), and its frames carry its
+# third S to 1,025 byte times past the next limit, inside that limit's
+# coarse bucket, so Q is presented with that S while V stands there: V
+# must stand at the limit and never pass it. Twelve idle tunnels of the
+# other banks drained with their stored F 600 byte times ahead of V, so
+# their first scrub visit leaves them idle. After K's ten frames V has
+# moved on by more than 2^39, and each of them must then start at V.
+SCRUB_RUNNER_FRAMES = 10
+SCRUB_IDLE_WEIGHT = 16
+SCRUB_IDLE_LENGTH = 200
+SCRUB_IDLE_INDICES = (100, 350, 600, 850)
+SCRUB_LATENCY = 30
+SCRUB_SETTLE = 5000
+SCRUB_LEAST_STANDS = 5
+SCRUB_SPAN = 1 << 36
+SCRUB_STAND_TIMEOUT = 80000
+SCRUB_FLOOD_EVERY = 1
+TRAP_WEIGHT = 528620
+TRAP_LENGTH = 64999
+TRAP_FRAMES = 3
+
+
+def wrap_fast():
+    script = Script("wrap_fast", "Fast grants of nearly 2^36 stopped at the scrub limit, idle tunnels started at V")
+    script.watchdog(600000)
+    script.latency(SCRUB_LATENCY, SCRUB_LATENCY)
+    script.case()
+    runner = tunnel_of(0, 990)
+    trap = tunnel_of(2, 990)
+    flooded = tunnel_of(1, 991)
+    idle = [tunnel_of(bank, index) for bank in range(1, m.BANKS) for index in SCRUB_IDLE_INDICES]
+    beyond = 2 * TRAP_LENGTH * TRAP_WEIGHT - SCRUB_SPAN - TRAP_LENGTH
+    if not 0 < beyond < BUCKET_BYTES * 2:
+        raise ValueError("Q's third start tag lies %d past the limit" % beyond)
+
+    # the idle tunnels, filed together at V = 0 and granted together, and
+    # Q once, so that its stored F also lies just ahead of V
+    for tunnel in idle + [trap]:
+        script.set_weight(tunnel, SCRUB_IDLE_WEIGHT)
+        script.frames(tunnel, 1, SCRUB_IDLE_LENGTH)
+    script.settle(hold=40)
+    script.credit_add((len(idle) + 1) * SCRUB_IDLE_LENGTH)
+    script.drain()
+    for tunnel in idle + [trap]:
+        if not m.precedes(script.shaper.vtime, script.shaper.tunnels[tunnel].finish):
+            raise ValueError("tunnel %#x does not finish ahead of V" % tunnel)
+    for tunnel in idle[:2]:
+        script.read_state(tunnel)
+
+    # V still for more than one epoch, then K under the flood
+    script.set_weight(runner, m.WEIGHT_MAX)
+    script.set_weight(trap, TRAP_WEIGHT)
+    script.wait(SCRUB_SETTLE)
+    script.op(OP_FLOOD, flooded, 1, SCRUB_FLOOD_EVERY)
+    script.credit_add(SCRUB_RUNNER_FRAMES * m.LENGTH_MAX + TRAP_FRAMES * TRAP_LENGTH)
+    script.frames(runner, SCRUB_RUNNER_FRAMES, m.LENGTH_MAX)
+
+    # Q at the first stand, then the stand at the next limit
+    script.op(OP_AT_STAND, 0, 0, SCRUB_STAND_TIMEOUT)
+    script.frames(trap, TRAP_FRAMES, TRAP_LENGTH)
+    advance = SCRUB_SPAN + TRAP_LENGTH
+    script.op(OP_EXPECT_STAND_AT, advance & FULL, advance >> 32, SCRUB_STAND_TIMEOUT)
+    script.op(OP_RECORD_VTIME)
+    script.op(OP_EXPECT_SCRUB_STEPS, runner, SCRUB_RUNNER_FRAMES, (SCRUB_LEAST_STANDS << 16) | m.LENGTH_MAX)
+    script.op(OP_FLOOD, flooded, 0)
+    script.drain(timeout=200000)
+    for tunnel in idle:
+        if (script.shaper.vtime - script.shaper.tunnels[tunnel].finish) & m.TAG_MASK <= 1 << 39:
+            raise ValueError("V has not moved 2^39 past the F of tunnel %#x" % tunnel)
+
+    # every idle tunnel starts at V
+    for tunnel in idle:
+        script.op(OP_RECORD_VTIME)
+        script.frames(tunnel, 1, SCRUB_IDLE_LENGTH)
+        script.credit_add(SCRUB_IDLE_LENGTH)
+        script.settle()
+        script.op(OP_EXPECT_START_RECORDED, tunnel)
+        script.drain()
+    script.expect_count(runner)
+    script.expect_count(trap)
+    return script
+
+
+# ============================================================================
+# Requeues owed across a core reset
+# ============================================================================
+
+# Before the core reset X drains, so the queue manager owes it a requeue of
+# length 0, and twelve other tunnels each have a departure outstanding with
+# two frames left. A new frame of X arrives during the reset sweep. The
+# queue manager returns every owed requeue before it activates any tunnel
+# again, so each finds its tunnel idle-stale and is dropped as
+# DROP_RQ_IDLE. Every tunnel with a backlog must then be served again, X
+# included, and DROP_RQ_IDLE must read the number of owed requeues.
+STALE_OTHERS = 12
+STALE_FRAMES = 3
+STALE_LENGTH = 300
+STALE_NEW_FRAMES = 2
+RESET_REQUEUES_FIRST = 0x8
+
+
+def reset_stale_requeue():
+    script = Script("reset_stale_requeue", "Requeues owed across a core reset returned before the tunnels are activated again")
+    script.watchdog(100000)
+    script.latency(4, 24)
+    script.case()
+    drained = tunnel_of(1, 960)
+    others = [tunnel_of(k % m.BANKS, 961 + k // m.BANKS) for k in range(STALE_OTHERS)]
+    script.op(OP_CREDIT, CREDIT_UNLIMITED)
+    for tunnel in [drained] + others:
+        script.op(OP_HOLD_REQUEUE, tunnel, 1)
+    script.op(OP_FRAMES, drained, 1, STALE_LENGTH)
+    for tunnel in others:
+        script.op(OP_FRAMES, tunnel, STALE_FRAMES, STALE_LENGTH)
+    script.op(OP_SETTLE, 1 + STALE_OTHERS, 200, 30000)
+
+    # the reset, then the new frame of X during the sweep
+    script.op(OP_CORE_RESET, 8, RESET_STRAYS | RESET_CREDIT_RETURNED | RESET_REQUEUES_FIRST)
+    for tunnel in [drained] + others:
+        script.op(OP_HOLD_REQUEUE, tunnel, 0)
+    script.op(OP_FRAMES, drained, STALE_NEW_FRAMES, STALE_LENGTH)
+    script.op(OP_DRAIN, 60000)
+    script.op(OP_EXPECT_SERVED)
+    script.op(OP_EXPECT_COUNT, drained, STALE_NEW_FRAMES)
+    for tunnel in others:
+        script.op(OP_EXPECT_COUNT, tunnel, STALE_FRAMES - 1)
+    script.op(OP_EXPECT_STRAY_DROPS, 1 + STALE_OTHERS)
+    return script
+
+
+# ============================================================================
+# Full outstanding tables, covers after fast grants, grants at the credit limit
+# ============================================================================
+
+# Banks 0, 2 and 3 each fill all 16 slots of their outstanding table with
+# departures whose requeues are held, all at one F, so that every slot
+# holds the same bound. F lies more than FULL_TABLE_LEAD beyond V after the
+# grants and has bits 9 and 17 set, so that a slot that lost either bit
+# would publish a bound that V stops at first. The held tunnels keep the
+# weight of the reset sweep, which saves 48 weight writes, so the waiting
+# tunnel's first frame sets bit 9 of V and the frame length sets bit 17
+# of F. The queue manager takes FULL_TABLE_READY_PERCENT of the offered
+# departures while the tables fill, so that transfers trail their grants
+# by varying amounts and the send-order queue names slots of all three
+# banks while others are filled.
+#
+# A tunnel of bank 1 then waits for shaping about FULL_TABLE_BEYOND past
+# F. V must jump to F and stand there exactly, and must reach the waiting
+# tunnel once line rate has released every slot, with the requeues still
+# held. A departure is released at most 3,180 cycles after its transfer,
+# the released entries leave the published pair within two passes (32
+# cycles), V follows the pace limit at line rate from PACE_AHEAD past F to
+# the waiting S, at most FULL_TABLE_BEYOND and a bucket past F (256
+# cycles), the search acts on bounds up to 40 cycles old, and the fast
+# grant reaches the port within 10 cycles. That is 3,518 cycles after the
+# last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
+FULL_TABLE_BANKS = (0, 2, 3)
+FULL_TABLE_LEAD = (1 << 17) + (1 << 15)
+FULL_TABLE_BEYOND = 10000
+FULL_TABLE_TIMEOUT = 6000
+FULL_TABLE_DEPARTS_BY = 3600
+FULL_TABLE_READY_PERCENT = 50
+
+# A leader and a follower in two banks wait for shaping with their S in
+# one fine bucket, the follower's COVER_GAP behind the leader's, which is
+# more than the leader's frame. V reaches the leader's S by a fast grant,
+# after which the leader's bank still presents the granted S until its
+# reload bound arrives. The cover stands for it, so the follower is
+# offered at once and its fast grant follows the leader's by 3 cycles.
+# The departure port passes one every 2 cycles, so the pair must leave at
+# most COVER_FOLLOW_MOST cycles apart. Without the cover the follower
+# waits for the leader's reload bound, 7 cycles. Each frame's L x W is two
+# buckets, so both keep their offsets from round to round, and every round
+# activates both again at their stored F.
+COVER_PAIRS = [(3, 0), (3, 2), (0, 3), (1, 2)]
+COVER_ROUNDS = 2
+COVER_GAP = 400
+COVER_LENGTH = 64
+COVER_WEIGHT = 2 * BUCKET_BYTES // COVER_LENGTH
+COVER_PAIR_SPAN = 8 * BUCKET_BYTES * COVER_ROUNDS
+COVER_FOLLOW_MOST = 4
+COVER_QUIET_CYCLES = 40
+
+# A departure granted in the cycle in which returned credit saturates the
+# count leaves it at the limit less its own L. Once the egress stops, the
+# count therefore reads the limit less a whole number of the frames granted
+# since, and the frame is the granting bank's. Each bank in turn has
+# LIMIT_TUNNELS tunnels at W = LIMIT_TUNNELS with one frame each, granted
+# about every 10 cycles while unlimited credit holds the count at the
+# limit. The egress stops LIMIT_CUT_AFTER departures into a trial and one
+# of LIMIT_CUT_CYCLES cycles later, so that across a bank's trials the
+# last saturated cycle meets every phase of its grants. Each trial starts
+# at the limit again, once returned credit has reached the count. The
+# banks' lengths differ, and none is a multiple of another's, so the
+# length of another bank never gives a reading that a correct count could
+# give.
+LIMIT_LENGTHS = [100, 230, 370, 610]
+LIMIT_TUNNELS = 8
+LIMIT_CUT_AFTER = 2
+LIMIT_CUT_CYCLES = range(12)
+LIMIT_REFILL_CYCLES = 8
+
+
+def full_tables(script):
+    tunnels = [tunnel_of(bank, 600 + k) for bank in FULL_TABLE_BANKS for k in range(m.MAX_OUTSTANDING)]
+    waiting = tunnel_of(1, 600)
+
+    # F of the held departures, and the waiting tunnel's stored F beyond it
+    lift = (BUCKET_BYTES // 2 - script.shaper.vtime) % BUCKET_BYTES + 1
+    start = script.shaper.vtime + lift
+    length = 1
+    while True:
+        finish = start + length * m.DEFAULT_WEIGHT
+        if (finish >> 17) & 1 and finish - start - len(tunnels) * length > FULL_TABLE_LEAD:
+            break
+        length += 1
+    script.set_weight(waiting, -(-(finish + FULL_TABLE_BEYOND - script.shaper.vtime) // lift))
+    script.frames(waiting, 1, lift)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    if script.shaper.vtime != start or not (finish >> 9) & 1:
+        raise ValueError("V is not where the held departures start")
+
+    # every slot of three tables, activated together without credit, and
+    # granted with nothing waiting for shaping, so that V stays
+    for tunnel in tunnels:
+        script.hold(tunnel)
+    for bank in FULL_TABLE_BANKS:
+        script.frames_range(tunnel_of(bank, 600), m.BANKS, m.MAX_OUTSTANDING, 1, length)
+    script.settle(hold=40)
+    script.dep_ready(1, FULL_TABLE_READY_PERCENT)
+    script.credit_add((len(tunnels) + 1) * length)
+    settle_holding(script, len(tunnels), hold=40)
+    script.dep_ready(0)
+    script.op(OP_MARK_NUMBER, script.shaper.departures)
+
+    # the jump to F waits for the waiting tunnel, until every slot has
+    # been scanned
+    script.frames(waiting, 1, length)
+    settle_holding(script, 0, hold=40)
+    if script.shaper.vtime != finish:
+        raise ValueError("the model does not stand at the held F")
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+
+    # released by line rate with the requeues still held
+    if script.qm.settle(limit=1) != 1 or script.qm.order[-1] != waiting:
+        raise ValueError("the model does not grant the waiting tunnel")
+    script.op(OP_EXPECT_DEPARTED_BY, script.shaper.departures, FULL_TABLE_DEPARTS_BY)
+    script.op(OP_SETTLE, script.shaper.departures, 40, FULL_TABLE_TIMEOUT)
+    for tunnel in tunnels:
+        script.release(tunnel)
+    script.drain()
+    for tunnel in tunnels + [waiting]:
+        script.expect_count(tunnel)
+
+
+def cover_rounds(script, leader, follower):
+    for _ in range(COVER_ROUNDS):
+        script.wait(COVER_QUIET_CYCLES)
+        first = len(script.qm.order)
+        script.frames(leader, 1, COVER_LENGTH)
+        script.frames(follower, 1, COVER_LENGTH)
+        script.drain()
+        if script.qm.order[first:] != [leader, follower]:
+            raise ValueError("the model does not grant %#x and then %#x" % (leader, follower))
+        script.expect_order(first)
+        script.expect_intervals(first, first + 1, 1, COVER_FOLLOW_MOST)
+
+
+def credit_trials(script, bank):
+    tunnels = [tunnel_of(bank, 960 + k) for k in range(LIMIT_TUNNELS)]
+    script.set_weight_range(tunnels[0], m.BANKS, LIMIT_TUNNELS, LIMIT_TUNNELS)
+    for cycles in LIMIT_CUT_CYCLES:
+        cut = script.shaper.departures + LIMIT_CUT_AFTER
+        script.op(OP_CREDIT, CREDIT_UNLIMITED)
+        script.wait(LIMIT_REFILL_CYCLES)
+        script.frames_range(tunnels[0], m.BANKS, LIMIT_TUNNELS, 1, LIMIT_LENGTHS[bank])
+        script.op(OP_CREDIT_CUT, cut, cycles)
+        script.drain()
+        script.op(OP_EXPECT_CREDIT_LIMIT, cut, LIMIT_LENGTHS[bank])
+
+
+def grant_edges():
+    script = Script("grant_edges", "Full outstanding tables, covers after fast grants, grants at the credit limit")
+    script.watchdog(150000)
+    script.latency(16, 16)
+    script.case()
+    full_tables(script)
+
+    # stored F of every pair, a bucket start plus 16 for the leader
+    script.case()
+    anchor = tunnel_of(1, 900)
+    pairs = [(tunnel_of(leader, 940 + k), tunnel_of(follower, 940 + k))
+             for k, (leader, follower) in enumerate(COVER_PAIRS)]
+    script.set_weight(anchor, 1)
+    script.hold(anchor)
+    script.frames(anchor, 1, COVER_LENGTH)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    base = (script.shaper.vtime + PACED_LEAD) & m.TAG_MASK
+    offset = (-base) % BUCKET_BYTES + 16
+    for k, (leader, follower) in enumerate(pairs):
+        script.set_weight(leader, PACED_LEAD + offset + k * COVER_PAIR_SPAN)
+        script.set_weight(follower, PACED_LEAD + offset + k * COVER_PAIR_SPAN + COVER_GAP)
+    for leader, follower in pairs:
+        script.frames(leader, 1, 1)
+        script.frames(follower, 1, 1)
+    script.settle(hold=40)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    script.release(anchor)
+    script.settle(hold=40)
+    for leader, follower in pairs:
+        script.set_weight(leader, COVER_WEIGHT)
+        script.set_weight(follower, COVER_WEIGHT)
+
+    # one pair at a time, each round a fast grant of the leader and then
+    # of the follower
+    script.credit_unlimited()
+    for leader, follower in pairs:
+        script.case()
+        cover_rounds(script, leader, follower)
+
+    # every bank's candidate register left with its own length, then the
+    # trials of each bank at the credit limit
+    script.case()
+    for bank in range(m.BANKS):
+        script.set_weight(tunnel_of(bank, 959), 1)
+        script.frames(tunnel_of(bank, 959), 1, LIMIT_LENGTHS[bank])
+    script.drain()
+    for bank in range(m.BANKS):
+        script.case()
+        credit_trials(script, bank)
+    return script
+
+
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
-          paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races)
+          paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
+          every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges)
 
 
 def main():

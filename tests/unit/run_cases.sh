@@ -40,8 +40,8 @@ top_rtl=(
   "$root/rtl/shp_top.sv"
 )
 
-# Bench, its sources and its runs; the last bank run is a listed miss
-bank_runs=("+test=directed +seed=1" "+test=edges +jump_bound" "+test=shaping +seed=1" "+test=drains" "+test=crossings" "+test=coarse_wrap" "+test=directed +seed=1 +jump_bound")
+# Bench, its sources and its runs
+bank_runs=("+test=directed +seed=1" "+test=edges +jump_bound" "+test=shaping +seed=1" "+test=drains" "+test=crossings" "+test=coarse_wrap" "+test=directed +seed=1 +jump_bound" "+test=shaping +seed=1 +jump_bound" "+test=fast_bounds" "+test=fast_bounds +jump_bound" "+test=releases")
 top_runs=("+test=order" "+test=linked_write")
 
 status=0

@@ -42,9 +42,12 @@ module shp_bank_cases_tb;
   logic [INDEX_W-1:0]          cand_tunnel;
   logic [TAG_W-1:0]            cand_finish;
   logic [LEN_W-1:0]            cand_length;
+  logic                        cand_last;
+  logic                        cand_more;
   logic                        elig;
   logic                        shape_valid;
   logic [TAG_W-1:0]            shape_start;
+  logic                        shape_below;
   logic                        pending;
   logic                        rq_done;
   logic [INDEX_W-1:0]          rq_done_tunnel;
@@ -56,6 +59,8 @@ module shp_bank_cases_tb;
   logic                        stat_drop_rq_idle;
   logic                        stat_weight_refused;
   logic                        stat_requeue_timeout;
+  logic                        release_valid;
+  logic [INDEX_W-1:0]          release_tunnel;
   logic [BANK_SCAN_CHAINS-1:0] scan_out;
 
   shp_bank dut (
@@ -72,12 +77,15 @@ module shp_bank_cases_tb;
     .rsp_data            (rsp_data),
     .cand_valid          (cand_valid),
     .cand_seq            (cand_seq),
+    .cand_last           (cand_last),
+    .cand_more           (cand_more),
     .cand_tunnel         (cand_tunnel),
     .cand_finish         (cand_finish),
     .cand_length         (cand_length),
     .elig                (elig),
     .shape_valid         (shape_valid),
     .shape_start         (shape_start),
+    .shape_below         (shape_below),
     .pending             (pending),
     .rq_done             (rq_done),
     .rq_done_tunnel      (rq_done_tunnel),
@@ -85,6 +93,8 @@ module shp_bank_cases_tb;
     .init_done           (init_done),
     .grant_valid         (grant_valid),
     .vt                  (vtime),
+    .release_valid       (release_valid),
+    .release_tunnel      (release_tunnel),
     .stat_drop_act_busy  (stat_drop_act_busy),
     .stat_drop_rq_idle   (stat_drop_rq_idle),
     .stat_weight_refused (stat_weight_refused),
@@ -100,6 +110,9 @@ module shp_bank_cases_tb;
   int          credits;
   logic [47:0] event_queue [$];
   longint      event_due [$];
+  longint      events_sent;
+  longint      event_cycle;
+  int          release_queue [$];
 
   int          qm_state       [1024];
   int          backlog        [1024][$];
@@ -119,15 +132,23 @@ module shp_bank_cases_tb;
   longint      requeue_due    [$];
   int          requeue_tunnel [$];
 
+  // Departures awaiting their rq_done, as the selector's outstanding table
+  // holds them. The bench never releases one.
+  int          outstanding [$];
+
   int          grant_count;
   int          requeue_count;
   int          rq_done_count;
   int          drop_act_count;
   int          drop_rq_count;
   int          refused_count;
+  int          timeout_count;
+  longint      timeout_cycle;
   int          wrap_count;
   int          withdraw_count;
   int          order_misses;
+  int          fast_count;
+  int          jump_count;
   bit          hold_grants;
   bit          check_order;
   longint      grant_cycles [$];
@@ -152,8 +173,9 @@ module shp_bank_cases_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ev_valid <= 1'b0;
-      credits  <= INTAKE_DEPTH;
+      ev_valid    <= 1'b0;
+      credits     <= INTAKE_DEPTH;
+      events_sent <= 0;
     end
     else begin
       int available;
@@ -161,13 +183,32 @@ module shp_bank_cases_tb;
       ev_valid  <= 1'b0;
       if (event_queue.size() != 0 && available > 0 && event_due[0] <= cycle) begin
         ev_valid <= 1'b1;
+        if (event_queue[0][47:45] == KIND_ACTIVATE) begin
+          activation_cycle = cycle;
+        end
         ev_data  <= event_queue.pop_front();
         void'(event_due.pop_front());
         available--;
+        events_sent <= events_sent + 1;
+        event_cycle = cycle;
       end
       credits <= available;
       if (available > INTAKE_DEPTH) begin
         fail("more credits returned than given");
+      end
+    end
+  end
+
+  // Releases from the selector, one a cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end
+    else begin
+      release_valid <= 1'b0;
+      if (release_queue.size() != 0) begin
+        release_valid  <= 1'b1;
+        release_tunnel <= 10'(release_queue.pop_front());
       end
     end
   end
@@ -227,12 +268,16 @@ module shp_bank_cases_tb;
   // Selector model: input register, difference, grant
   // ==========================================================================
 
-  logic               s1_valid, s1_seq, s1_elig, s1_pending, s1_shape_valid;
-  logic [9:0]         s1_tunnel;
+  logic               s1_valid, s1_seq, s1_elig, s1_pending, s1_shape_valid, s1_rq_done, s1_shape_below, s1_more;
+  logic [9:0]         s1_tunnel, s1_rq_done_tunnel;
   logic [39:0]        s1_finish, s1_shape_start;
   logic [15:0]        s1_length;
-  logic               s2_valid, s2_seq, s2_elig, s2_pending, s2_shape_valid;
-  logic [9:0]         s2_tunnel;
+  logic               s2_valid, s2_seq, s2_elig, s2_pending, s2_shape_valid, s2_rq_done, s2_more;
+  logic               s2_due, s2_fast;
+  logic [4:0]         grant_history;
+  logic [2:0]         jump_history;
+  logic [1:0]         change_history;
+  logic [9:0]         s2_tunnel, s2_rq_done_tunnel;
   logic [39:0]        s2_finish, s2_shape_start;
   logic [15:0]        s2_length;
   logic               granted_valid;
@@ -252,6 +297,27 @@ module shp_bank_cases_tb;
   // Tunnels whose F lies beyond the fine span, checked at coarse resolution
   bit                 coarse_check;
   bit                 coarse_member [1024];
+
+  // Shaping candidate of a second bank, offered for a fast grant against
+  // this bank's outputs and the held bound
+  bit                 second_valid;
+  logic [39:0]        second_start;
+  logic [15:0]        second_length;
+  int                 second_fast_count;
+  int                 second_due_count;
+  longint             second_cycle;
+  logic [39:0]        second_vt;
+  longint             second_watch;
+  longint             activation_cycle;
+
+  function automatic bit activation_waiting();
+    foreach (event_queue[i]) begin
+      if (event_queue[i][47:45] == KIND_ACTIVATE) begin
+        return 1'b1;
+      end
+    end
+    return cycle - activation_cycle < 6;
+  endfunction
 
   task automatic record_grant(input int tunnel, input logic [39:0] finish, input int length, input logic [39:0] now_vt);
     grant_count++;
@@ -290,6 +356,7 @@ module shp_bank_cases_tb;
       end
     end
     void'(backlog[tunnel].pop_front());
+    outstanding.push_back(tunnel);
     qm_state[tunnel]     = QM_IN_FLIGHT;
     last_finish[tunnel]  = finish;
     finish_known[tunnel] = 1'b1;
@@ -300,14 +367,18 @@ module shp_bank_cases_tb;
     end
   endtask
 
-  // A jump never passes the start tag of a tunnel that waits for V. The
-  // bench's selector keeps no outstanding finish tags, so a tunnel counts
-  // only from the third cycle after its rq_done, when shape_start must
-  // cover it at the selector's input registers.
+  // A jump never passes the start tag of a tunnel that waits for V in an
+  // earlier fine bucket than the target. Inside the target's own fine
+  // bucket the order is free, since a tunnel may become eligible up to one
+  // fine bucket late. A requeued tunnel counts only from the third cycle
+  // after its rq_done, when its outstanding entry has left the bench's
+  // selector and shape_start must cover it at the selector's input
+  // registers.
   task automatic check_jump(input logic [39:0] target);
     for (int y = 0; y < 1024; y++) begin
       if (qm_state[y] == QM_ACTIVE && expect_known[y] && filed_seen[y] && cycle - filed_cycle[y] > 2
-          && precedes(vtime, expect_start[y]) && precedes(expect_start[y], target)) begin
+          && precedes(vtime, expect_start[y]) && precedes(expect_start[y], target)
+          && (expect_start[y] >> FINE_SHIFT) != (target >> FINE_SHIFT)) begin
         fail($sformatf("jump of V to %0h passes the start tag %0h of tunnel %0d", target, expect_start[y], y));
       end
     end
@@ -317,14 +388,32 @@ module shp_bank_cases_tb;
     if (!rst_n) begin
       s1_valid      <= 1'b0;
       s2_valid      <= 1'b0;
+      s2_due        <= 1'b0;
+      s2_fast       <= 1'b0;
+      s1_rq_done    <= 1'b0;
+      s2_rq_done    <= 1'b0;
       grant_valid   <= 1'b0;
       granted_valid <= 1'b0;
+      grant_history <= '0;
+      jump_history  <= '0;
+      change_history <= '0;
       vtime         <= '0;
     end
     else begin
       logic        fresh;
+      logic        offer;
+      logic        calm;
+      logic        settled;
+      logic        fast;
       logic        jump;
+      logic        granted;
       logic [39:0] next_vt;
+      logic        held_valid;
+      logic [39:0] held_bound;
+      logic        second_first;
+      logic        second_blocked;
+      logic        second_fast;
+      logic [39:0] jump_target;
 
       s1_valid       <= cand_valid;
       s1_seq         <= cand_seq;
@@ -335,6 +424,8 @@ module shp_bank_cases_tb;
       s1_pending     <= pending;
       s1_shape_valid <= shape_valid;
       s1_shape_start <= shape_start;
+      s1_shape_below <= shape_below;
+      s1_more        <= cand_more;
       s2_valid       <= s1_valid;
       s2_seq         <= s1_seq;
       s2_elig        <= s1_elig;
@@ -344,41 +435,128 @@ module shp_bank_cases_tb;
       s2_pending     <= s1_pending;
       s2_shape_valid <= s1_shape_valid;
       s2_shape_start <= s1_shape_start;
+      s2_more        <= s1_more;
+      s1_rq_done        <= rq_done;
+      s1_rq_done_tunnel <= rq_done_tunnel;
+      s2_rq_done        <= s1_rq_done;
+      s2_rq_done_tunnel <= s1_rq_done_tunnel;
+
+      // The selector's own eligibility of a shaping candidate, from its S
+      // against V in cycle 2
+      s2_due  <= s1_valid && !s1_elig && s1_shape_valid && !s1_shape_below && !precedes(vtime, s1_shape_start);
+      s2_fast <= s1_valid && !s1_elig && s1_shape_valid && !s1_shape_below && precedes(vtime, s1_shape_start);
+
+      // Held bound H from the departures awaiting rq_done. An entry still
+      // bounds the decision in the cycle in which it leaves.
+      held_valid = 1'b0;
+      held_bound = '0;
+      foreach (outstanding[i]) begin
+        if (!precedes(last_finish[outstanding[i]], vtime)
+            && (!held_valid || precedes(last_finish[outstanding[i]], held_bound))) begin
+          held_valid = 1'b1;
+          held_bound = last_finish[outstanding[i]];
+        end
+      end
+
+      // An entry leaves with rq_done, in step with the shape_start that
+      // covers the filed tunnel
+      if (s2_rq_done) begin
+        foreach (outstanding[i]) begin
+          if (outstanding[i] == int'(s2_rq_done_tunnel)) begin
+            outstanding.delete(i);
+            break;
+          end
+        end
+      end
 
       // A granted sequence value stays blocked until another one is seen
       if (granted_valid && granted_seq != s2_seq) begin
         granted_valid <= 1'b0;
       end
       fresh   = s2_valid && !(granted_valid && granted_seq == s2_seq);
+      offer   = fresh && (s2_elig || s2_due) && !hold_grants;
+      calm    = !(s2_valid && (s2_elig || s2_due) && (fresh || s2_more)) && !s2_pending;
       next_vt = vtime;
+      granted = 1'b0;
       jump    = 1'b0;
       grant_valid <= 1'b0;
 
-      // Jump only with nothing that could still produce an earlier tunnel
-      if (!(fresh && s2_elig) && !s2_pending && !pending && s2_shape_valid && precedes(vtime, s2_shape_start)
-          && requeue_due.size() == 0 && event_queue.size() == 0 && !hold_grants) begin
+      // Requeues raise no pending, so V moves without a grant of an
+      // eligible tunnel only when every departure has its rq_done, which
+      // never lets V pass a requeue on its way
+      settled = calm && !pending && requeue_due.size() == 0 && outstanding.size() == 0 && event_queue.size() == 0 && !hold_grants;
+
+      // Fast grant of the shaping candidate at its S, with V unchanged for
+      // the two cycles before. The second bank's S goes first only when
+      // it is strictly earlier.
+      second_first = second_valid && (!s2_shape_valid || precedes(second_start, s2_shape_start));
+      fast = !offer && settled && fresh && s2_fast && change_history == 2'b00 && !second_first;
+      jump_target = second_first ? second_start : s2_shape_start;
+
+      // The second bank's fast grant follows the rules of the selector
+      // rather than the bench's wait for every rq_done. Here elig counts
+      // also while cand_valid is low, because the bank lowers cand_valid at
+      // the pop a cycle before elig falls and pending rises.
+      second_blocked = (s2_elig || s2_due) && (!(granted_valid && granted_seq == s2_seq) || s2_more);
+      second_fast = !offer && second_first && !second_blocked && !s2_pending && !activation_waiting() && change_history == 2'b00
+                 && precedes(vtime, second_start) && !(held_valid && precedes(held_bound, second_start));
+
+      if (offer || fast) begin
+        if (fast) begin
+          fast_count++;
+          next_vt = s2_shape_start;
+          if (jump_bound) begin
+            check_jump(next_vt);
+          end
+        end
+        grant_valid   <= 1'b1;
+        granted_valid <= 1'b1;
+        granted_seq   <= s2_seq;
+        granted       = 1'b1;
+        record_grant(int'(s2_tunnel), s2_finish, int'(s2_length), next_vt);
+        next_vt = next_vt + 40'(s2_length);
+      end
+
+      // Jump without a grant, after the search's quiet time
+      else if (settled && s2_shape_valid && precedes(vtime, jump_target) && grant_history == '0 && jump_history == '0) begin
         jump    = 1'b1;
-        next_vt = s2_shape_start;
+        jump_count++;
+        next_vt = jump_target;
         if (jump_bound) begin
           check_jump(next_vt);
         end
       end
 
-      if (fresh && !hold_grants && (s2_elig || (jump && !s2_elig))) begin
-        grant_valid   <= 1'b1;
-        granted_valid <= 1'b1;
-        granted_seq   <= s2_seq;
-        record_grant(int'(s2_tunnel), s2_finish, int'(s2_length), next_vt);
-        next_vt = next_vt + 40'(s2_length);
+      // Second bank: fast grant at its S, or a normal grant once V has
+      // reached it
+      else if (second_fast) begin
+        second_fast_count++;
+        check_jump(second_start);
+        second_cycle = cycle;
+        second_vt    = vtime;
+        second_watch = cycle + 40;
+        second_valid = 1'b0;
+        granted      = 1'b1;
+        next_vt      = second_start + 40'(second_length);
+      end
+      else if (!offer && second_valid && !precedes(vtime, second_start)) begin
+        second_due_count++;
+        second_valid = 1'b0;
+        granted      = 1'b1;
+        next_vt      = vtime + 40'(second_length);
       end
       if (other_period != 0 && cycle % other_period == 0) begin
         other_state = other_state * 1103515245 + 12345;
         next_vt     = next_vt + 40'(64 + (other_state >>> 8) % 1400);
+        granted     = 1'b1;
       end
       if (vtime_move && hold_grants) begin
         next_vt    = vtime_target;
         vtime_move = 1'b0;
       end
+      grant_history  <= {grant_history[3:0], granted};
+      jump_history   <= {jump_history[1:0], jump};
+      change_history <= {change_history[0], next_vt != vtime};
       vtime <= next_vt;
     end
   end
@@ -388,6 +566,7 @@ module shp_bank_cases_tb;
   // ==========================================================================
 
   logic cand_valid_last;
+  logic cand_seq_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -397,6 +576,18 @@ module shp_bank_cases_tb;
     else begin
       cycle           <= cycle + 1;
       cand_valid_last <= cand_valid;
+      cand_seq_last   <= cand_seq;
+
+      // A candidate presented after a fast grant of the second bank must
+      // not have been eligible at the V of that grant
+      if (cycle <= second_watch && cand_valid && (!cand_valid_last || cand_seq != cand_seq_last)) begin
+        logic [39:0] start;
+        start = cand_finish - 40'(cand_length) * 40'(weight[cand_tunnel]);
+        if (!precedes(second_vt, start)) begin
+          fail($sformatf("fast grant of the second bank in cycle %0d at V %0h while tunnel %0d (S %0h) waited eligible, presented %0d cycles later",
+                         second_cycle, second_vt, cand_tunnel, start, cycle - second_cycle));
+        end
+      end
       if (rq_done) begin
         rq_done_count++;
         filed_seen[rq_done_tunnel]  = 1'b1;
@@ -410,6 +601,10 @@ module shp_bank_cases_tb;
       end
       if (stat_weight_refused) begin
         refused_count++;
+      end
+      if (stat_requeue_timeout) begin
+        timeout_count++;
+        timeout_cycle = cycle;
       end
       if (scrub_wrap) begin
         wrap_count++;
@@ -475,7 +670,7 @@ module shp_bank_cases_tb;
     int i;
     for (i = 0; i < limit; i++) begin
       bit busy;
-      busy = event_queue.size() != 0 || requeue_due.size() != 0 || pending || cand_valid;
+      busy = event_queue.size() != 0 || requeue_due.size() != 0 || outstanding.size() != 0 || pending || cand_valid;
       for (int t = 0; t < 1024; t++) begin
         if (qm_state[t] != QM_IDLE || backlog[t].size() != 0) begin
           busy = 1'b1;
@@ -497,7 +692,8 @@ module shp_bank_cases_tb;
           stuck++;
         end
       end
-      fail($sformatf("%s: not drained after %0d cycles (%0d tunnels left, pending %0b, cand_valid %0b)", name, limit, stuck, pending, cand_valid));
+      fail($sformatf("%s: not drained after %0d cycles (%0d tunnels left, %0d awaiting rq_done, pending %0b, cand_valid %0b)",
+                     name, limit, stuck, outstanding.size(), pending, cand_valid));
     end
   endtask
 
@@ -516,8 +712,10 @@ module shp_bank_cases_tb;
     end
     event_queue.delete();
     event_due.delete();
+    release_queue.delete();
     requeue_due.delete();
     requeue_tunnel.delete();
+    outstanding.delete();
     wait_cycles(length);
     rst_n = 1'b1;
     wait_cycles(1);
@@ -1273,6 +1471,414 @@ module shp_bank_cases_tb;
     $display("INFO drain_wheels: other banks every %0d cycles, V %0h", period, vtime);
   endtask
 
+  // Two eligible tunnels in the scheduling wheels, the second linked behind
+  // the candidate (variant 0), in a later fine bucket (1) or in the coarse
+  // wheel (2), and a shaping candidate of a second bank between V and both
+  // finish tags. Once the first is granted, cand_more must hold the second
+  // bank's fast grant back until the bank's next candidate is presented.
+  task automatic test_fast_more(input int variant);
+    logic [39:0] base;
+    int          lead;
+    int          follow;
+    int          fast_before;
+    string       name;
+    lead        = 730 + 2 * variant;
+    follow      = 731 + 2 * variant;
+    name        = $sformatf("fast_more variant %0d", variant);
+    fast_before = second_fast_count;
+    register_write(lead, 0, 32'd64);
+    register_write(follow, 0, variant == 0 ? 32'd64 : variant == 1 ? 32'd80 : 32'd1200);
+    hold_grants = 1'b1;
+    wait_cycles(4);
+    base = aligned_after(vtime, 15, 40'd0);
+    move_vtime(base);
+
+    add_frames(lead, 1, 1000);
+    for (int i = 0; i < 500 && !(cand_valid && cand_tunnel == 10'(lead)); i++) begin
+      @(posedge clk);
+    end
+    if (!(cand_valid && cand_tunnel == 10'(lead))) begin
+      fail($sformatf("%s: tunnel %0d never presented", name, lead));
+    end
+    add_frames(follow, 1, 1000);
+    wait_cycles(60);
+
+    second_start  = base + 40'd20000;
+    second_length = 16'd500;
+    second_valid  = 1'b1;
+    hold_grants   = 1'b0;
+    wait_drained(5000, name);
+    if (departures[lead] != 1 || departures[follow] != 1) begin
+      fail($sformatf("%s: departures %0d %0d", name, departures[lead], departures[follow]));
+    end
+    if (second_valid || second_fast_count == fast_before) begin
+      fail($sformatf("%s: the second bank was not given a fast grant (waiting %0b)", name, second_valid));
+    end
+    second_valid = 1'b0;
+  endtask
+
+  // A scheduling candidate is held while the shaping fine wheel holds a
+  // tunnel ten buckets after V, so shape_start is that bucket's start. A
+  // requeue is filed four buckets after V, and the candidate is granted
+  // offset cycles after the requeue was sent. A second bank waits seven
+  // buckets after V, behind the requeue, and no fast grant may pass it.
+  task automatic test_fast_first(input int offset);
+    logic [39:0] base;
+    int          early;
+    int          late;
+    int          held;
+    int          granted;
+    string       name;
+    early = 720;
+    late  = 721;
+    held  = 722;
+    name  = $sformatf("fast_first offset %0d", offset);
+    if (offset == 0) begin
+      register_write(early, 0, 32'd9);
+      register_write(late, 0, 32'd21);
+      register_write(held, 0, 32'd100);
+    end
+    hold_grants = 1'b1;
+    wait_cycles(4);
+    base = aligned_after(vtime + 40'h2_0000, 15, 40'd0);
+    move_vtime(base);
+
+    // Both first frames depart at V; the late tunnel's requeue files it
+    // in the shaping fine wheel, the early one stays in flight
+    manual_requeue[early] = 1'b1;
+    add_frames(early, 2, 512);
+    add_frames(late, 2, 512);
+    wait_cycles(40);
+    grant_one(granted, name);
+    if (granted != early) begin
+      fail($sformatf("%s: first departure %0d, expected %0d", name, granted, early));
+    end
+    grant_one(granted, name);
+    if (granted != late) begin
+      fail($sformatf("%s: second departure %0d, expected %0d", name, granted, late));
+    end
+    wait_cycles(60);
+
+    add_frames(held, 1, 1000);
+    for (int i = 0; i < 500 && !(cand_valid && cand_tunnel == 10'(held)); i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (!(cand_valid && cand_tunnel == 10'(held) && elig) || !shape_valid
+        || shape_start != (expect_start[late] >> FINE_SHIFT) << FINE_SHIFT) begin
+      fail($sformatf("%s: candidate %0d elig %0b, shape_valid %0b shape_start %0h, expected the start of bucket %0h",
+                     name, cand_tunnel, elig, shape_valid, shape_start, expect_start[late] >> FINE_SHIFT));
+    end
+
+    second_start  = base + 40'd7 * 40'd1024 + 40'd256;
+    second_length = 16'd500;
+    second_valid  = 1'b1;
+    send_requeue(early);
+    manual_requeue[early] = 1'b0;
+    wait_cycles(offset);
+    hold_grants = 1'b0;
+    wait_drained(5000, name);
+    if (second_valid) begin
+      fail($sformatf("%s: the second bank was never granted", name));
+    end
+    second_valid = 1'b0;
+  endtask
+
+  // Requeue of a held departure with its next frame. A released one whose
+  // F lies behind V starts at V, any other at its F.
+  task automatic requeue_after_release(input int tunnel, input bit released);
+    int          length;
+    logic [39:0] start;
+    length = backlog[tunnel][0];
+    start  = released && precedes(last_finish[tunnel], vtime) ? vtime : last_finish[tunnel];
+    send_event(KIND_REQUEUE, 3'd0, tunnel, 32'(length), cycle);
+    requeue_count++;
+    qm_state[tunnel]      = QM_ACTIVE;
+    expect_start[tunnel]  = start;
+    expect_finish[tunnel] = start + 40'(length) * 40'(weight[tunnel]);
+    expect_other[tunnel]  = expect_finish[tunnel];
+    expect_known[tunnel]  = 1'b1;
+    filed_seen[tunnel]    = 1'b0;
+  endtask
+
+  task automatic read_tags(input int tunnel, output logic [39:0] start, output logic [39:0] finish);
+    logic [31:0] low;
+    logic [31:0] high;
+    register_read(tunnel, 2, low);
+    register_read(tunnel, 3, high);
+    start = {high[7:0], low};
+    register_read(tunnel, 4, low);
+    register_read(tunnel, 5, high);
+    finish = {high[7:0], low};
+  endtask
+
+  // Sixteen departures are released and their partners, which differ in
+  // bit 1 or in bit 8, are held in flight beside them. Once V has passed
+  // every F, a released tunnel is requeued at V and a held one at its F.
+  // Otherwise both are requeued at F. The first round runs from the first
+  // release after reset, so release k takes queue slot k.
+  task automatic test_release_round(input int round, input int released [16], input bit pass_finish);
+    int          held [$];
+    int          all [$];
+    logic [39:0] latest;
+    logic [39:0] start;
+    logic [39:0] finish;
+    string       name;
+    name = $sformatf("release round %0d", round);
+    // F behind V files into the current bucket, where order is free
+    check_order = 1'b0;
+    foreach (released[k]) begin
+      held.push_back(released[k] ^ 2);
+      held.push_back(released[k] ^ 256);
+      all.push_back(released[k]);
+    end
+    foreach (held[i]) begin
+      all.push_back(held[i]);
+    end
+    hold_grants = 1'b1;
+    foreach (all[i]) begin
+      manual_requeue[all[i]] = 1'b1;
+      add_frames(all[i], 2, 200 + 8 * i);
+    end
+    wait_cycles(40);
+    hold_grants = 1'b0;
+    for (int i = 0; i < 3000; i++) begin
+      bit flying;
+      flying = 1'b1;
+      foreach (all[j]) begin
+        flying = flying && qm_state[all[j]] == QM_IN_FLIGHT;
+      end
+      if (flying) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    hold_grants = 1'b1;
+    latest = vtime;
+    foreach (all[i]) begin
+      if (qm_state[all[i]] != QM_IN_FLIGHT) begin
+        fail($sformatf("%s: tunnel %0d not granted", name, all[i]));
+        return;
+      end
+      if (precedes(latest, last_finish[all[i]])) begin
+        latest = last_finish[all[i]];
+      end
+    end
+    wait_cycles(20);
+    if (pass_finish) begin
+      move_vtime(latest + 40'h10_0000);
+    end
+    else if (precedes(last_finish[released[0]], vtime)) begin
+      fail($sformatf("%s: V %0h already past F %0h", name, vtime, last_finish[released[0]]));
+    end
+
+    foreach (released[k]) begin
+      release_queue.push_back(released[k]);
+    end
+    wait_cycles(100);
+    foreach (released[k]) begin
+      requeue_after_release(released[k], 1'b1);
+    end
+    foreach (held[i]) begin
+      requeue_after_release(held[i], 1'b0);
+    end
+    for (int i = 0; i < 3000 && !(event_queue.size() == 0 && rq_done_count == requeue_count + timeout_count); i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+
+    foreach (all[i]) begin
+      read_tags(all[i], start, finish);
+      if (start != expect_start[all[i]] || finish != expect_finish[all[i]]) begin
+        fail($sformatf("%s: tunnel %0d (%s) filed at S %0h F %0h, expected S %0h F %0h (V %0h, departed F %0h)",
+                       name, all[i], i < 16 ? $sformatf("released in slot %0d", i) : "held", start, finish,
+                       expect_start[all[i]], expect_finish[all[i]], vtime, last_finish[all[i]]));
+      end
+      manual_requeue[all[i]] = 1'b0;
+    end
+    hold_grants = 1'b0;
+    wait_drained(20000, name);
+    check_order = 1'b1;
+    $display("INFO %s: %0d released, %0d held, V %0h", name, 16, held.size(), vtime);
+  endtask
+
+  // A release for a tunnel that is idle, or filed and waiting, writes
+  // nothing
+  task automatic test_release_ignored();
+    int          idle;
+    int          waiting;
+    logic [31:0] word;
+    logic [39:0] start [2];
+    logic [39:0] finish [2];
+    logic [39:0] start_after;
+    logic [39:0] finish_after;
+    idle    = 422;
+    waiting = 426;
+    add_frames(idle, 1, 300);
+    wait_drained(3000, "release_ignored");
+    hold_grants = 1'b1;
+    add_frames(waiting, 1, 300);
+    wait_cycles(60);
+    read_tags(idle, start[0], finish[0]);
+    read_tags(waiting, start[1], finish[1]);
+    release_queue.push_back(idle);
+    release_queue.push_back(waiting);
+    wait_cycles(60);
+    register_read(idle, 1, word);
+    if (word[1:0] != 2'd0) begin
+      fail($sformatf("release_ignored: idle tunnel %0d in state %0d after a release", idle, word[1:0]));
+    end
+    register_read(waiting, 1, word);
+    if (word[1:0] != 2'd2) begin
+      fail($sformatf("release_ignored: waiting tunnel %0d in state %0d after a release", waiting, word[1:0]));
+    end
+    read_tags(idle, start_after, finish_after);
+    if (start_after != start[0] || finish_after != finish[0]) begin
+      fail($sformatf("release_ignored: idle tunnel %0d tags moved to %0h %0h", idle, start_after, finish_after));
+    end
+    read_tags(waiting, start_after, finish_after);
+    if (start_after != start[1] || finish_after != finish[1]) begin
+      fail($sformatf("release_ignored: waiting tunnel %0d tags moved to %0h %0h", waiting, start_after, finish_after));
+    end
+    hold_grants = 1'b0;
+    wait_drained(3000, "release_ignored");
+    if (departures[waiting] != 1) begin
+      fail($sformatf("release_ignored: waiting tunnel %0d departed %0d times", waiting, departures[waiting]));
+    end
+    $display("INFO release_ignored: done");
+  endtask
+
+  // Pairs of released departures age through 14 scrub passes. In the
+  // fifteenth, the leading tunnel of each pair expires, and the requeue of
+  // the trailing one, spacing entries behind it, is sent offset cycles
+  // later, so that it reaches the intake just before, during or after the
+  // scrub's visit. Every requeue lands in intake slot 2. A requeue that was
+  // in the intake when the visit read the entry must keep the departure
+  // from expiring.
+  task automatic test_expiry_probe(input int spacing, input int first_offset);
+    int          pairs;
+    int          lead [$];
+    int          trail [$];
+    int          start_grants;
+    int          wraps;
+    int          expired [$];
+    int          kept;
+    int          expiries;
+    int          timeouts_before;
+    longint      lead_cycle;
+    longint      sent_cycle;
+    longint      trail_cycle;
+    pairs = 8;
+    for (int j = 0; j < pairs; j++) begin
+      lead.push_back(256 + 64 * j);
+      trail.push_back(256 + 64 * j + spacing);
+    end
+    hold_grants = 1'b1;
+    for (int j = 0; j < pairs; j++) begin
+      manual_requeue[lead[j]]  = 1'b1;
+      manual_requeue[trail[j]] = 1'b1;
+      add_frames(lead[j], 1, 100);
+      add_frames(trail[j], 1, 100);
+    end
+    wait_cycles(40);
+    start_grants = grant_count;
+    hold_grants  = 1'b0;
+    for (int i = 0; i < 3000 && grant_count - start_grants < 2 * pairs; i++) begin
+      @(posedge clk);
+    end
+    hold_grants = 1'b1;
+    wait_cycles(40);
+    timeouts_before = timeout_count;
+
+    // Releases right after a wrap, well ahead of the scrub
+    wraps = wrap_count;
+    for (int i = 0; i < 4000 && wrap_count == wraps; i++) begin
+      @(posedge clk);
+    end
+    for (int j = 0; j < pairs; j++) begin
+      release_queue.push_back(lead[j]);
+      release_queue.push_back(trail[j]);
+    end
+    wraps = wrap_count;
+    for (int i = 0; i < 40000 && wrap_count - wraps < EXPIRY_VISITS - 1; i++) begin
+      @(posedge clk);
+    end
+    if (timeout_count != timeouts_before) begin
+      fail($sformatf("expiry_probe: %0d expiries before the fifteenth pass", timeout_count - timeouts_before));
+    end
+    if (grant_count - start_grants != 2 * pairs) begin
+      fail($sformatf("expiry_probe: %0d of %0d departures granted", grant_count - start_grants, 2 * pairs));
+    end
+
+    kept = 0;
+    for (int j = 0; j < pairs; j++) begin
+      int offset;
+      offset = first_offset + j;
+
+      // Fill the intake up to slot 2 while the scrub is far from the pair
+      while (events_sent % INTAKE_DEPTH != 2 || event_queue.size() != 0) begin
+        if (event_queue.size() == 0) begin
+          send_event(KIND_READ, 3'd1, 1000, 32'd0, cycle);
+        end
+        @(posedge clk);
+      end
+      expiries = timeout_count;
+      for (int i = 0; i < 3000 && timeout_count == expiries; i++) begin
+        @(posedge clk);
+      end
+      if (timeout_count == expiries) begin
+        fail($sformatf("expiry_probe: tunnel %0d never expired", lead[j]));
+        return;
+      end
+      lead_cycle = timeout_cycle;
+      send_event(KIND_REQUEUE, 3'd0, trail[j], 32'd0, lead_cycle + offset);
+      requeue_count++;
+      qm_state[trail[j]] = QM_IDLE;
+      expiries = timeout_count;
+      while (event_queue.size() != 0) begin
+        @(posedge clk);
+      end
+      sent_cycle = event_cycle;
+      wait_cycles(40);
+      trail_cycle = timeout_cycle;
+      if (timeout_count != expiries) begin
+        expired.push_back(offset);
+        // The visit that expired it decided two cycles before the pulse
+        // was seen, and the requeue is in the intake from the cycle after
+        // it was sent
+        if (trail_cycle - sent_cycle >= 3) begin
+          fail($sformatf("expiry_probe: tunnel %0d expired %0d cycles after its requeue was sent, while the requeue waited in the intake",
+                         trail[j], trail_cycle - sent_cycle));
+        end
+      end
+      else if (expired.size() == 0) begin
+        kept++;
+      end
+      $display("INFO expiry_probe: tunnel %0d expired at %0d, requeue of %0d sent at %0d, %s",
+               lead[j], lead_cycle, trail[j], sent_cycle, timeout_count != expiries ? $sformatf("expired at %0d", trail_cycle) : "kept");
+    end
+
+    // The requeue must have met the visit: some offsets come too late and
+    // at least three before them find the requeue in the intake
+    if (expired.size() == 0 || kept < 3) begin
+      fail($sformatf("expiry_probe: offsets %0d to %0d give %0d kept before the first of %0d expiries, the visit was missed",
+                     first_offset, first_offset + pairs - 1, kept, expired.size()));
+    end
+    for (int j = 0; j < pairs; j++) begin
+      send_event(KIND_REQUEUE, 3'd0, lead[j], 32'd0, cycle);
+      requeue_count++;
+      qm_state[lead[j]]        = QM_IDLE;
+      manual_requeue[lead[j]]  = 1'b0;
+      manual_requeue[trail[j]] = 1'b0;
+    end
+    for (int i = 0; i < 3000 && !(event_queue.size() == 0 && rq_done_count == requeue_count + timeout_count); i++) begin
+      @(posedge clk);
+    end
+    hold_grants = 1'b0;
+    wait_drained(5000, "expiry_probe");
+    $display("INFO expiry_probe: %0d expiries", timeout_count);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1289,14 +1895,22 @@ module shp_bank_cases_tb;
     drop_act_count = 0;
     drop_rq_count  = 0;
     refused_count  = 0;
+    timeout_count  = 0;
     wrap_count     = 0;
     withdraw_count = 0;
     order_misses   = 0;
+    fast_count     = 0;
+    jump_count     = 0;
     hold_grants    = 1'b0;
     check_order    = 1'b1;
     vtime_move     = 1'b0;
     other_period   = 0;
     coarse_check   = 1'b0;
+    second_valid      = 1'b0;
+    second_fast_count = 0;
+    second_due_count  = 0;
+    second_watch      = -1;
+    activation_cycle  = -100;
     if (!$value$plusargs("test=%s", test)) begin
       test = "directed";
     end
@@ -1346,15 +1960,41 @@ module shp_bank_cases_tb;
       "coarse_wrap": begin
         test_coarse_wrap();
       end
+      "fast_bounds": begin
+        for (int variant = 0; variant < 3; variant++) begin
+          test_fast_more(variant);
+        end
+        for (int offset = 0; offset <= 24; offset++) begin
+          test_fast_first(offset);
+        end
+        $display("INFO fast_bounds: second bank granted %0d times at a fast grant, %0d times once due",
+                 second_fast_count, second_due_count);
+      end
+      "releases": begin
+        int high [16];
+        int low [16];
+        int middle [16];
+        for (int k = 0; k < 16; k++) begin
+          high[k]   = 1022 - 4 * k;
+          low[k]    = 4 * k + 1;
+          middle[k] = 4 * k + 576;
+        end
+        test_release_round(0, high, 1'b1);
+        test_release_round(1, low, 1'b1);
+        test_release_round(2, middle, 1'b0);
+        test_release_ignored();
+        test_expiry_probe(12, 5);
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
       end
     endcase
 
-    if (rq_done_count != requeue_count) begin
-      fail($sformatf("requeues %0d, rq_done %0d, dropped %0d", requeue_count, rq_done_count, drop_rq_count));
+    if (rq_done_count != requeue_count + timeout_count) begin
+      fail($sformatf("requeues %0d, expiries %0d, rq_done %0d, dropped %0d", requeue_count, timeout_count, rq_done_count, drop_rq_count));
     end
-    $display("INFO departures %0d, withdrawals %0d, order misses %0d", grant_count, withdraw_count, order_misses);
+    $display("INFO departures %0d, withdrawals %0d, order misses %0d, fast grants %0d, jumps without a grant %0d",
+             grant_count, withdraw_count, order_misses, fast_count, jump_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
