@@ -82,9 +82,10 @@ set candidate [get_ports {cand_* elig shape_* pending rq_done* scrub_wrap init_d
 set_output_delay {*}$outside -max $boundary $candidate
 set_output_delay {*}$outside -min -$held    $candidate
 
-# Grant and time in
-set_input_delay  {*}$outside -max $boundary [get_ports {grant_valid vt[*]}]
-set_input_delay  {*}$outside -min $held     [get_ports {grant_valid vt[*]}]
+# Grant, time and release in
+set grant [get_ports {grant_valid vt[*] release_valid release_tunnel[*]}]
+set_input_delay  {*}$outside -max $boundary $grant
+set_input_delay  {*}$outside -min $held     $grant
 
 # Statistics out
 set_output_delay {*}$outside -max $boundary [get_ports stat_*]

@@ -67,15 +67,16 @@ set candidate [get_ports {cand_* elig[*] pending[*] rq_done* shape_* scrub_wrap[
 set_input_delay  {*}$outside -max $boundary $candidate
 set_input_delay  {*}$outside -min $held     $candidate
 
-# Grant and time out
-set_output_delay {*}$outside -max $boundary [get_ports {grant_valid[*] vt[*]}]
-set_output_delay {*}$outside -min -$held    [get_ports {grant_valid[*] vt[*]}]
+# Grant, time and release out
+set grant [get_ports {grant_valid[*] vt[*] release_valid[*] release_tunnel[*]}]
+set_output_delay {*}$outside -max $boundary $grant
+set_output_delay {*}$outside -min -$held    $grant
 
 # Departure and credit
 set_output_delay {*}$outside -max $boundary [get_ports {dep_valid dep_data[*]}]
 set_output_delay {*}$outside -min -$held    [get_ports {dep_valid dep_data[*]}]
-set_input_delay  {*}$outside -max $boundary [get_ports {dep_ready credit_in[*]}]
-set_input_delay  {*}$outside -min $held     [get_ports {dep_ready credit_in[*]}]
+set_input_delay  {*}$outside -max $boundary [get_ports {dep_ready dep_sent credit_in[*]}]
+set_input_delay  {*}$outside -min $held     [get_ports {dep_ready dep_sent credit_in[*]}]
 
 # Statistics out
 set_output_delay {*}$outside -max $boundary [get_ports stat_*]

@@ -19,11 +19,10 @@ FLOW_PYTHON  ?= python3
 
 # The bank outline is solved for the die aspect, so the spine, channel and
 # block halo must agree at every level. The spine holds the selector with
-# the block halo on either side. The selector is made a fifth wider than
-# tall, because at a square outline its vertical routing demand was twice
-# the horizontal. Its top stands one halo below the channel, level with the
-# south banks' top edges, so that its side pins face the banks' candidate
-# pins.
+# the block halo on either side, so the selector's width is fixed and a
+# larger selector only reaches further south in the spine. Its top stands
+# one halo below the channel, level with the south banks' top edges, so
+# that its side pins face the banks' candidate pins.
 export SHP_DIE_ASPECT     = 1.3
 export SHP_SPINE_WIDTH    = 76.0
 export SHP_CHANNEL_HEIGHT = 11.88

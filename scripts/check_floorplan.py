@@ -26,8 +26,8 @@ TABLE_CHANNEL = (8.0, 12.0)
 MAX_CHAIN = 1024
 SCAN_CHAINS = {
     "shp_bank": {"clk": list(range(0, 12))},
-    "shp_selector": {"clk": list(range(0, 6))},
-    "shp_top": {"clk": list(range(54, 58)), "reg_clk": [58]},
+    "shp_selector": {"clk": list(range(0, 8))},
+    "shp_top": {"clk": list(range(56, 60)), "reg_clk": [60]},
 }
 ROUTING = {
     "shp_bank": ("M2", "M6", ["M6"]),
@@ -44,13 +44,14 @@ BANK_PIN_REACH = 0.4
 PIN_PITCH = 0.192
 SELECTOR_PIN_TOP = 2.0
 # Selector ports that carry one bank's field, and the field's width
-BANK_PORT_WIDTHS = {"cand_valid": 1, "cand_seq": 1, "elig": 1, "pending": 1, "rq_done": 1, "shape_valid": 1,
-                    "scrub_wrap": 1, "init_done": 1, "grant_valid": 1, "cand_tunnel": 10, "rq_done_tunnel": 10,
-                    "cand_finish": 40, "shape_start": 40, "cand_length": 16}
+BANK_PORT_WIDTHS = {"cand_valid": 1, "cand_seq": 1, "cand_last": 1, "cand_more": 1, "elig": 1, "pending": 1,
+                    "rq_done": 1, "shape_valid": 1, "shape_below": 1, "scrub_wrap": 1, "init_done": 1,
+                    "grant_valid": 1, "release_valid": 1, "cand_tunnel": 10, "rq_done_tunnel": 10,
+                    "release_tunnel": 10, "cand_finish": 40, "shape_start": 40, "cand_length": 16}
 # Ports that the top passes straight to the partitions: bank b chain i at
 # 12 b + i, selector chain i at 48 + i
 PASSED_CHAINS = [("u_bank%d" % (port // 12), port % 12) for port in range(48)] + \
-                [("u_selector", chain) for chain in range(6)]
+                [("u_selector", chain) for chain in range(8)]
 
 
 class CheckError(Exception):
@@ -368,9 +369,7 @@ def expected_side(level, name, width, height, pin, settings):
     elif level == "shp_bank":
         east_reach = (0.0, BANK_PIN_REACH * height)
         south_reach = ((1 - BANK_PIN_REACH) * width, width)
-        if port in ("cand_valid", "cand_seq", "elig", "pending", "rq_done", "shape_valid", "scrub_wrap",
-                    "init_done", "grant_valid", "cand_tunnel", "rq_done_tunnel", "cand_length",
-                    "cand_finish", "shape_start"):
+        if port in BANK_PORT_WIDTHS:
             return "east", east_reach
         if re.match(r"(ev|rsp|stat|scan)_", port) or port in ("clk", "rst_n", "vt"):
             return "south", south_reach

@@ -53,7 +53,7 @@ def is_clock_gate(cell):
 # ============================================================================
 
 def parse_chains(words):
-    """clk:0-57 reg_clk:58 gives the clock of every scan port."""
+    """clk:0-59 reg_clk:60 gives the clock of every scan port."""
     domains = {}
     for word in words:
         for spec in word.split():

@@ -202,7 +202,12 @@ if {[llength $late_ports] > 0} {
   puts [format "eco: buffers moved, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 }
 
-if {$setup_before >= $::env(SHP_ECO_SETUP_MARGIN) && $hold_before >= $::env(SHP_ECO_HOLD_MARGIN)} {
+# A level that keeps a share of the slew and load limits in hand has them
+# repaired even where timing is met. The bank met timing and skipped this
+# step, and sign-off read two hold buffers at head macro masks and 23 pins
+# of the scan enable tree over the slew limit.
+set timing_met [expr {$setup_before >= $::env(SHP_ECO_SETUP_MARGIN) && $hold_before >= $::env(SHP_ECO_HOLD_MARGIN)}]
+if {$timing_met && ![info exists ::env(SHP_ECO_SLEW_MARGIN)]} {
   puts "eco: nothing to repair"
   return
 }
@@ -214,69 +219,73 @@ if {$setup_before >= $::env(SHP_ECO_SETUP_MARGIN) && $hold_before >= $::env(SHP_
 set cells [eco_cells $block]
 global_route -start_incremental
 
-# Hold buffers from the earlier repairs on paths that now miss setup are
-# taken out where the end's hold slack leaves room for them, 13 ps each at
-# the fast corner, and 0.5 ps left. A bank output missed setup by 14 ps
-# behind a hold buffer that its hold, with 14.5 ps in hand, did not need
-# once routed.
-set hold_margin  $::env(SHP_ECO_HOLD_MARGIN)
-set setup_margin $::env(SHP_ECO_SETUP_MARGIN)
-set spare {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max [expr {$setup_margin * 1e-12}]] {
-  set hold [lindex [find_timing_paths -path_delay min -to [$path pin]] 0]
-  set room [expr {[$hold slack] * 1e12 - 0.5}]
-  foreach pin [[$path path] pins] {
-    set inst [$pin instance]
-    if {$inst == "NULL" || $room < 13.0} {
+if {$timing_met} {
+  puts "eco: timing met, slew and load limits alone"
+} else {
+  # Hold buffers from the earlier repairs on paths that now miss setup are
+  # taken out where the end's hold slack leaves room for them, 13 ps each at
+  # the fast corner, and 0.5 ps left. A bank output missed setup by 14 ps
+  # behind a hold buffer that its hold, with 14.5 ps in hand, did not need
+  # once routed.
+  set hold_margin  $::env(SHP_ECO_HOLD_MARGIN)
+  set setup_margin $::env(SHP_ECO_SETUP_MARGIN)
+  set spare {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max [expr {$setup_margin * 1e-12}]] {
+    set hold [lindex [find_timing_paths -path_delay min -to [$path pin]] 0]
+    set room [expr {[$hold slack] * 1e12 - 0.5}]
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst == "NULL" || $room < 13.0} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match hold* $name] && [lsearch -exact $spare $name] < 0 && [[$block findInst $name] isDoNotTouch] == 0} {
+        lappend spare $name
+        set room [expr {$room - 13.0}]
+      }
+    }
+  }
+  if {[llength $spare] > 0} {
+    remove_buffers $spare
+  }
+  puts "eco: [llength $spare] hold buffers taken off paths that miss setup"
+
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+  # Ends that the repair leaves short of hold get buffers at the register
+  # pin, where their setup slack pays for them. The repair took back such
+  # fixes at the selector's candidate inputs whenever setup slipped anywhere
+  # else, though each of those ends had 14 ps or more of setup in hand. A
+  # buffer is counted at 10 ps at the fast corner and 26 ps at the slow one.
+  # Output ports are left out, since a buffer there drives the port's load
+  # and cost 40 ps of setup where 26 were counted.
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max [expr {$hold_margin * 1e-12}]] {
+    set pin   [$path pin]
+    set hold  [expr {[$path slack] * 1e12}]
+    set setup [expr {[[lindex [find_timing_paths -path_delay max -to $pin] 0] slack] * 1e12}]
+    set wanted  [expr {int(ceil(($hold_margin - $hold) / 10.0))}]
+    set allowed [expr {int(floor(($setup - $setup_margin) / 26.0))}]
+    set count   [expr {min($wanted, $allowed)}]
+    if {$count <= 0} {
       continue
     }
-    set name [get_full_name $inst]
-    if {[string match hold* $name] && [lsearch -exact $spare $name] < 0 && [[$block findInst $name] isDoNotTouch] == 0} {
-      lappend spare $name
-      set room [expr {$room - 13.0}]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]] > 0} {
+      continue
     }
+    set iterm [$block findITerm $name]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -buffer_name hold_pin -net_name hold_pin_net
+    }
+    incr padded
   }
+  puts "eco: $padded register pins padded for hold"
 }
-if {[llength $spare] > 0} {
-  remove_buffers $spare
-}
-puts "eco: [llength $spare] hold buffers taken off paths that miss setup"
-
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-
-# Ends that the repair leaves short of hold get buffers at the register
-# pin, where their setup slack pays for them. The repair took back such
-# fixes at the selector's candidate inputs whenever setup slipped anywhere
-# else, though each of those ends had 14 ps or more of setup in hand. A
-# buffer is counted at 10 ps at the fast corner and 26 ps at the slow one.
-# Output ports are left out, since a buffer there drives the port's load
-# and cost 40 ps of setup where 26 were counted.
-set padded 0
-foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max [expr {$hold_margin * 1e-12}]] {
-  set pin   [$path pin]
-  set hold  [expr {[$path slack] * 1e12}]
-  set setup [expr {[[lindex [find_timing_paths -path_delay max -to $pin] 0] slack] * 1e12}]
-  set wanted  [expr {int(ceil(($hold_margin - $hold) / 10.0))}]
-  set allowed [expr {int(floor(($setup - $setup_margin) / 26.0))}]
-  set count   [expr {min($wanted, $allowed)}]
-  if {$count <= 0} {
-    continue
-  }
-  set name [get_full_name $pin]
-  if {[llength [get_ports -quiet $name]] > 0} {
-    continue
-  }
-  set iterm [$block findITerm $name]
-  if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch]} {
-    continue
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -buffer_name hold_pin -net_name hold_pin_net
-  }
-  incr padded
-}
-puts "eco: $padded register pins padded for hold"
 
 # Slew and load limits, which hold buffers on long wires broke at the bank.
 # A level may keep a share of the limits in hand for sign-off's extraction.
@@ -288,9 +297,20 @@ set scan_free [expr {[info exists ::env(SHP_ECO_SCAN_FREE)] && $::env(SHP_ECO_SC
 if {$scan_free} {
   unset_case_analysis [get_ports scan_en]
 }
+set hold_before_design [sta::worst_slack -min]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 if {$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# The slew repair also resizes hold buffers. At the bank it gave a buffer on
+# a head macro's mask lanes a stronger size and took hold from +6.0 to
+# -7.8 ps, so hold is repaired once more where the slew repair lost some.
+# Where it lost none, a second hold repair only spends setup at the ports.
+set hold_after_design [sta::worst_slack -min]
+puts [format "eco: worst hold %.1f ps before the slew repair, %.1f ps after" $hold_before_design $hold_after_design]
+if {$hold_after_design < $hold_before_design - 0.1} {
+  repair_timing -hold -setup_margin $::env(SHP_ECO_SETUP_MARGIN) -hold_margin $::env(SHP_ECO_HOLD_MARGIN) -verbose
 }
 eco_route $block $cells
 

@@ -69,6 +69,12 @@ foreach inst [$block getInsts] {
 # hung on a leaf with that wire they were clocked 200 ps after the
 # registers, which the bank's timing view then gave as its latency and
 # which cost hold buffers at every memory input.
+#
+# A net takes at most one memory buffer while another leaf's net of the
+# same clock is left. Four buffers and their wires on one net doubled its
+# load and made its 13 leaves 30 ps late, among them the registers of
+# shape_start, which then missed their output budget by 39 ps.
+set loaded {}
 foreach entry $::shp_macro_clocks {
   lassign $entry inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -78,6 +84,8 @@ foreach entry $::shp_macro_clocks {
   }
   set best ""
   set best_distance 0
+  set free ""
+  set free_distance 0
   foreach leaf $leaves {
     lassign $leaf net source leaf_x leaf_y
     if {$source != $net_name} {
@@ -88,12 +96,20 @@ foreach entry $::shp_macro_clocks {
       set best $net
       set best_distance $distance
     }
+    if {[lsearch -exact $loaded [$net getName]] < 0 && ($free == "" || $distance < $free_distance)} {
+      set free $net
+      set free_distance $distance
+    }
   }
   if {$best == ""} {
     utl::error FLW 941 "clocks: no ungated leaf of $net_name for $inst_name/$pin"
   }
+  if {$free != ""} {
+    set best $free
+  }
+  lappend loaded [$best getName]
   $iterm connect $best
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list "$inst_name/$pin"] \
     -buffer_name macro_clock -net_name macro_clock_net
 }
-puts "clocks: [llength $::shp_macro_clocks] memory clock pins buffered from the nets above ungated leaves"
+puts "clocks: [llength $::shp_macro_clocks] memory clock pins buffered from [llength [lsort -unique $loaded]] nets above ungated leaves"

@@ -77,11 +77,12 @@ proc align_pins {name} {
 }
 
 # A facing pair: the west macro mirrored so that both pin edges face the
-# shared channel. Location is the pair's lower-left corner.
+# shared channel. Location is the pair's lower-left corner. An east macro
+# given MY faces east instead, away from the channel.
 # The placer snaps a macro to the M4 tracks of its pins, which can lift it
 # past the core's north edge, so a pair that ends above the core is moved
 # down by one track at a time.
-proc place_pair {west east x y channel} {
+proc place_pair {west east x y channel {east_orient R0}} {
   set block [ord::get_db_block]
   set master [[$block findInst $west] getMaster]
   set dbu [$block getDbUnitsPerMicron]
@@ -89,7 +90,7 @@ proc place_pair {west east x y channel} {
   set core_top [[$block getCoreArea] yMax]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     place_macro -macro_name $west -location [list $x $y] -orientation MY
-    place_macro -macro_name $east -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+    place_macro -macro_name $east -location [list [expr {$x + $width + $channel}] $y] -orientation $east_orient
     set top [expr {max([[[$block findInst $west] getBBox] yMax], [[[$block findInst $east] getBBox] yMax])}]
     if {$top <= $core_top} {
       break
@@ -160,11 +161,17 @@ place_pair [lindex $heads 2] [lindex $heads 3] $x $y $head_channel
 # West edge under the first table pair
 # ----------------------------------------------------------------------------
 
+# The rows begin at the east halo of this row, since the channels are too
+# narrow for rows, so the placer put the cells of the east pair's pins
+# there. With that pair facing inward, the wires of both its macros crossed
+# the east macro on M6, some 120 nets where M1 to M4 are blocked, and global
+# route overflowed at its east edge. Its east macro therefore faces the
+# logic, and only its partner's pins remain in the channel.
 set x $core_x
 set y [expr {$core_y - $table_h - 2 * $halo - $head_h}]
 place_pair [lindex $heads 4] [lindex $heads 5] $x $y $head_channel
 set x [expr {$x + $head_pair + 2 * $halo}]
-place_pair [lindex $heads 6] [lindex $heads 7] $x $y $head_channel
+place_pair [lindex $heads 6] [lindex $heads 7] $x $y $head_channel MY
 
 # ----------------------------------------------------------------------------
 # Head macro pin columns

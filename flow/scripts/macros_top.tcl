@@ -115,6 +115,27 @@ foreach level {1 2 3 4 5 6 7} {
 puts [format "macros: keep-out %.2f %.2f %.2f %.2f" $keep_x0 $keep_y0 $keep_x1 $keep_y1]
 
 # ----------------------------------------------------------------------------
+# Channel ends at the spine
+# ----------------------------------------------------------------------------
+
+# Every event, response, time and scan net of both banks on a side crosses
+# the last stretch of the channel before the spine, along with the
+# queue-manager or credit nets. The placer had filled that stretch to its
+# target density with event queue and interface cells, and global route
+# overflowed there by one track in 27 places, so cells are held to a low
+# density over the length of the banks' pin rows.
+set channel_low  [expr {$center_y - $::env(SHP_CHANNEL_HEIGHT) / 2.0}]
+set channel_high [expr {$center_y + $::env(SHP_CHANNEL_HEIGHT) / 2.0}]
+set spine_west   [expr {$center_x - $::env(SHP_SPINE_WIDTH) / 2.0}]
+set spine_east   [expr {$center_x + $::env(SHP_SPINE_WIDTH) / 2.0}]
+set row_reach    $::env(SHP_CHANNEL_END)
+create_blockage -region [list [expr {$spine_west - $row_reach}] $channel_low $spine_west $channel_high] \
+  -max_density $::env(SHP_CHANNEL_END_DENSITY)
+create_blockage -region [list $spine_east $channel_low [expr {$spine_east + $row_reach}] $channel_high] \
+  -max_density $::env(SHP_CHANNEL_END_DENSITY)
+puts [format "macros: channel ends of %.1f um held to %d%% density" $row_reach $::env(SHP_CHANNEL_END_DENSITY)]
+
+# ----------------------------------------------------------------------------
 # Wires across the gaps beside the selector
 # ----------------------------------------------------------------------------
 

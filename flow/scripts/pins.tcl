@@ -120,8 +120,9 @@ switch $::env(DESIGN_NAME) {
     # order of the selector's own pins. The selector's top stands one
     # junction below the bank's corner, so the row starts that much further
     # from the corner and each pin meets its selector pin on one track.
-    set to_selector [find_pins {cand_valid cand_seq elig pending rq_done shape_valid scrub_wrap \
-      init_done grant_valid cand_tunnel rq_done_tunnel cand_length cand_finish shape_start}]
+    set to_selector [find_pins {cand_valid cand_seq cand_last cand_more elig pending rq_done shape_valid \
+      shape_below scrub_wrap init_done grant_valid release_valid cand_tunnel rq_done_tunnel release_tunnel \
+      cand_length cand_finish shape_start}]
     set from [expr {$margin + $::env(SHP_JUNCTION)}]
     place_edge $to_selector east $horizontal $from [expr {$from + $pin_pitch * [llength $to_selector]}]
 
@@ -138,8 +139,9 @@ switch $::env(DESIGN_NAME) {
     # north-east, south-west and south-east of the selector.
     # Fields in the order of the bank's own pins, which rise from its
     # interface corner
-    set ::per_bank {cand_valid 1 cand_seq 1 elig 1 pending 1 rq_done 1 shape_valid 1 scrub_wrap 1
-                    init_done 1 grant_valid 1 cand_tunnel 10 rq_done_tunnel 10 cand_length 16
+    set ::per_bank {cand_valid 1 cand_seq 1 cand_last 1 cand_more 1 elig 1 pending 1 rq_done 1
+                    shape_valid 1 shape_below 1 scrub_wrap 1 init_done 1 grant_valid 1 release_valid 1
+                    cand_tunnel 10 rq_done_tunnel 10 release_tunnel 10 cand_length 16
                     cand_finish 40 shape_start 40}
     proc of_bank {bank name} {
       set width [dict get $::per_bank [base_name $name]]
@@ -152,7 +154,9 @@ switch $::env(DESIGN_NAME) {
     # take the top of the west and east edges at the bank's pin pitch, so
     # that every wire crosses the narrow gap beside the selector straight.
     set middle [find_pins {vt dep_* credit_in stat_*}]
-    set middle_span [expr {0.048 * 3 * [llength $middle]}]
+    # Four tracks a pin, as the bank groups beside them get. At three, global
+    # route overflowed along the edge where the middle row meets u_bank1's.
+    set middle_span [expr {0.048 * 4 * [llength $middle]}]
     set middle_west [expr {($die_w - $middle_span) / 2.0}]
     set middle_east [expr {($die_w + $middle_span) / 2.0}]
     set spread 1000

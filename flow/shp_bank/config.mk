@@ -38,11 +38,13 @@ export SHP_READ_BAND_DENSITY = 0
 
 export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/post_floorplan_bank.tcl
 export MACRO_PLACEMENT_TCL = $(SHP_SCRIPTS)/macros_bank.tcl
 export MACRO_PLACE_HALO    = 2.0 2.0
 export TAPCELL_TCL         = $(SHP_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(SHP_SCRIPTS)/pdn_partition.tcl
+export PRE_PDN_TCL         = $(SHP_SCRIPTS)/pdn_channels_close.tcl
+export POST_PDN_TCL        = $(SHP_SCRIPTS)/pdn_channels_open.tcl
 
 # Rows end at every macro halo. At an M5 pitch of 5.4 um the rail of a row
 # beside a head macro ran 4.4 um from its halo to the first M5 strap, and a
@@ -57,7 +59,10 @@ export SHP_SCAN_CHAINS        = clk:0-11
 # A stronger port buffer, since a chain's first flop missed setup by 0.8 ps
 # in func mode behind the smallest one, which repairs may not resize.
 export SHP_SCAN_PORT_BUFFER   = BUFx4_ASAP7_75t_R
-export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
+# Registers that drive only an output port are moved onto their pins before
+# the chains are stitched, since the placer left the candidate and response
+# registers 60 to 125 um from the east and south pins.
+export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/post_global_place_bank.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 # The placer swells cells where routes would fill more than 90% of a
 # region, not 100%, because the read multiplexer of the four tables and

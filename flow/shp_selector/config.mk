@@ -36,7 +36,7 @@ export PDN_TCL            = $(SHP_SCRIPTS)/pdn_partition.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export SHP_SCAN_CHAINS        = clk:0-5
+export SHP_SCAN_CHAINS        = clk:0-7
 export POST_GLOBAL_PLACE_TCL  = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 

@@ -43,6 +43,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 export SHP_ROW_HALO       = $(SHP_BLOCK_HALO)
 
+# The banks' pin rows on the channel are 155 pins at 0.192 um, 29.8 um
+# long, and their 310 nets with the 86 queue-manager nets take about 80%
+# of the channel's horizontal tracks at the spine, so cells there may fill
+# about the fifth that is left.
+export SHP_CHANNEL_END         = 31.0
+export SHP_CHANNEL_END_DENSITY = 20
+
 export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/scan_swap.tcl
@@ -55,7 +62,7 @@ export PDN_TCL             = $(SHP_SCRIPTS)/pdn_top.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export SHP_SCAN_CHAINS       = clk:54-57 reg_clk:58
+export SHP_SCAN_CHAINS       = clk:56-59 reg_clk:60
 export POST_GLOBAL_PLACE_TCL = $(SHP_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(SHP_SCRIPTS)/scan_enable_tree.tcl
 export PLACE_DENSITY         = 0.60
