@@ -187,12 +187,14 @@ reason = "scan flops are swapped in and chained after the floorplan, and the RTL
 
 # The top with credit for one grant at a time: the eligibility edge, the
 # pick among buckets filed ahead of a stale candidate and the scrub's
-# compare just behind V, in every bank, and a weight write to the tunnel
-# linked behind the candidate as both are granted
+# compare just behind V, in every bank, a weight write to the tunnel
+# linked behind the candidate as both are granted, an activation that waits
+# in a bank's intake behind seven requeues, and a jump of V across a
+# multiple of 2^26 byte times past a bank's shaping fine wheel
 [[extra_bench]]
 top      = "shp_top_cases_tb"
 files    = ["tests/unit/shp_top_cases_tb.sv"]
-plusargs = ["+test=order", "+test=linked_write"]
+plusargs = ["+test=order", "+test=linked_write", "+test=waiting_activation", "+test=bucket_carry"]
 
 # The review runs that reach the outstanding tables, the held bound and the
 # pace limit, which the runs of the design's own bench seldom leave

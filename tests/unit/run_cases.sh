@@ -42,7 +42,7 @@ top_rtl=(
 
 # Bench, its sources and its runs
 bank_runs=("+test=directed +seed=1" "+test=edges +jump_bound" "+test=shaping +seed=1" "+test=drains" "+test=crossings" "+test=coarse_wrap" "+test=directed +seed=1 +jump_bound" "+test=shaping +seed=1 +jump_bound" "+test=fast_bounds" "+test=fast_bounds +jump_bound" "+test=releases")
-top_runs=("+test=order" "+test=linked_write")
+top_runs=("+test=order" "+test=linked_write" "+test=waiting_activation" "+test=bucket_carry")
 
 status=0
 

@@ -93,6 +93,8 @@ module shp_top_cases_tb;
   int          departed  [$];
   int          credit_add;
   bit          verbose;
+  bit          park_requeues;
+  logic [31:0] rq_parked [$];
 
   task automatic fail(input string message);
     $display("CHECK FAIL cycle %0d: %s", cycle, message);
@@ -168,8 +170,13 @@ module shp_top_cases_tb;
         else begin
           void'(backlog[t].pop_front());
           in_flight[t] = 1'b1;
-          rq_later.push_back({backlog[t].size() == 0 ? 16'd0 : 16'(backlog[t][0]), 16'(t)});
-          rq_due.push_back(cycle + REQUEUE_DELAY);
+          if (park_requeues) begin
+            rq_parked.push_back({backlog[t].size() == 0 ? 16'd0 : 16'(backlog[t][0]), 16'(t)});
+          end
+          else begin
+            rq_later.push_back({backlog[t].size() == 0 ? 16'd0 : 16'(backlog[t][0]), 16'(t)});
+            rq_due.push_back(cycle + REQUEUE_DELAY);
+          end
         end
       end
     end
@@ -471,6 +478,169 @@ module shp_top_cases_tb;
     end
   endtask
 
+  // Seven requeues of one bank come back together and an activation follows
+  // them, so that the eight fill the bank's intake and the activation waits
+  // there while the requeues are filed. The activated tunnel starts at its
+  // stored F, well before the requeued tunnels' S, so V must not jump past
+  // it while it waits, and it departs first. Had V jumped to the requeues'
+  // S, its F would trail theirs.
+  task automatic case_waiting_activation(input int bank);
+    localparam int REQUEUED = 7;
+    int          waiting;
+    int          requeued [REQUEUED];
+    int          granted;
+    int          count;
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] start;
+    waiting = tunnel_of(bank, 500);
+    for (int i = 0; i < REQUEUED; i++) begin
+      requeued[i] = tunnel_of(bank, 501 + i);
+      write_weight(requeued[i], 5000);
+    end
+    write_weight(waiting, 1000);
+
+    // Stored F of the waiting tunnel, 100,000 byte times ahead of V
+    add_frames(waiting, 1, 100);
+    wait_cycles(60);
+    take_one(granted, "waiting_activation");
+    wait_drained(500, "waiting_activation");
+    reg_read({1'b1, 12'(waiting), 3'd4}, start);
+
+    // Departures of the requeued tunnels, their requeues parked
+    park_requeues = 1'b1;
+    for (int i = 0; i < REQUEUED; i++) begin
+      add_frames(requeued[i], 2, 100);
+    end
+    wait_cycles(80);
+    count = departed.size();
+    reg_read(ADDR_CREDIT, word);
+    credit_add = 100 * (REQUEUED - 1) + 1 - int'($signed(word));
+    for (int i = 0; i < 2000 && departed.size() < count + REQUEUED; i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    park_requeues = 1'b0;
+    if (departed.size() != count + REQUEUED || rq_parked.size() != REQUEUED) begin
+      fail($sformatf("waiting_activation bank %0d: %0d departures, %0d requeues parked, where %0d of each were expected",
+                     bank, departed.size() - count, rq_parked.size(), REQUEUED));
+    end
+    read_vtime(value);
+    if ($signed(start - value) <= 0) begin
+      fail($sformatf("waiting_activation bank %0d: stored F %h of %h is not ahead of V %h", bank, start, waiting, value));
+    end
+
+    // The requeues in one burst, then the activation right behind them
+    while (rq_parked.size() > 0) begin
+      rq_words.push_back(rq_parked.pop_front());
+    end
+    while (rq_words.size() > 0) begin
+      @(posedge clk);
+    end
+    add_frames(waiting, 1, 1000);
+    wait_cycles(150);
+
+    read_vtime(value);
+    if (verbose) begin
+      $display("WAITING bank %0d S %h V %h", bank, start, value);
+    end
+    if ($signed(value - start) >= (1 << FINE_SHIFT)) begin
+      fail($sformatf("waiting_activation bank %0d: V %h passed S %h of the activation that waited in the intake",
+                     bank, value, start));
+    end
+    take_one(granted, "waiting_activation");
+    if (granted != waiting) begin
+      fail($sformatf("waiting_activation bank %0d: %h departed first, expected %h", bank, granted, waiting));
+    end
+    drain_by_one("waiting_activation");
+  endtask
+
+  // Give the tunnel a stored F near the target. It sends one frame of the
+  // length that the weight needs, so the target is met to half a weight.
+  task automatic place_finish(input int tunnel, input int weight, input longint target, output logic [31:0] finish);
+    logic [31:0] value;
+    longint      length;
+    int          granted;
+    read_vtime(value);
+    length = (target - longint'(value) + weight / 2) / weight;
+    if (length < 1 || length > 65535) begin
+      fail($sformatf("place_finish %h: length %0d for a target %0d from V %0d", tunnel, length, target, value));
+      length = 1;
+    end
+    write_weight(tunnel, weight);
+    add_frames(tunnel, 1, int'(length));
+    wait_cycles(60);
+    take_one(granted, "place_finish");
+    if (granted != tunnel) begin
+      fail($sformatf("place_finish: %h departed, expected %h", granted, tunnel));
+    end
+    wait_drained(500, "place_finish");
+    reg_read({1'b1, 12'(tunnel), 3'd4}, finish);
+  endtask
+
+  // V jumps across a multiple of 2^26 byte times, where the subtraction of
+  // the shaping fine wheel's current bucket from V's bucket carries through
+  // bit 16, to a shaping tunnel of another bank. Two tunnels of the bank
+  // wait in that wheel beyond the jump's target, so its current bucket must
+  // stop at V's. The three depart in the order of their S.
+  task automatic case_bucket_carry(input int bank);
+    longint      boundary;
+    int          mover;
+    int          target;
+    int          near;
+    int          far;
+    int          order [3];
+    int          granted;
+    logic [31:0] mover_finish;
+    logic [31:0] target_start;
+    logic [31:0] near_start;
+    logic [31:0] far_start;
+    logic [31:0] value;
+    boundary = longint'(bank + 1) << 26;
+    mover    = tunnel_of((bank + 2) % 4, 600);
+    target   = tunnel_of((bank + 1) % 4, 601);
+    near     = tunnel_of(bank, 602);
+    far      = tunnel_of(bank, 603);
+    place_finish(mover, 2048, boundary - 8192, mover_finish);
+    place_finish(target, 2048, boundary + 4096, target_start);
+    place_finish(near, 2048, boundary + 16384, near_start);
+    place_finish(far, 2048, boundary + 49152, far_start);
+
+    // V to a few buckets short of the boundary
+    add_frames(mover, 1, 64);
+    wait_cycles(60);
+    take_one(granted, "bucket_carry");
+    wait_drained(500, "bucket_carry");
+    read_vtime(value);
+    if (granted != mover || longint'(value) >= boundary || longint'(value) < boundary - 16384) begin
+      fail($sformatf("bucket_carry bank %0d: %h departed and left V at %h, expected %h and V a little short of %h",
+                     bank, granted, value, mover, boundary));
+    end
+
+    // The jump across it
+    add_frames(far, 1, 64);
+    add_frames(near, 1, 64);
+    add_frames(target, 1, 64);
+    wait_cycles(100);
+    read_vtime(value);
+    if (verbose) begin
+      $display("CARRY bank %0d V %h S %h, %h and %h", bank, value, target_start, near_start, far_start);
+    end
+    order = '{target, near, far};
+    foreach (order[k]) begin
+      if (errors == 0) begin
+        take_one(granted, "bucket_carry");
+        if (granted >= 0 && granted != order[k]) begin
+          fail($sformatf("bucket_carry bank %0d: departure %0d is %h, expected %h, with S %h, %h and %h and V %h after the jump",
+                         bank, k + 1, granted, order[k], target_start, near_start, far_start, value));
+        end
+      end
+    end
+    if (errors == 0) begin
+      drain_by_one("bucket_carry");
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -483,6 +653,7 @@ module shp_top_cases_tb;
     credit_add  = 0;
     egr_credit  = '0;
     verbose     = $test$plusargs("verbose");
+    park_requeues = 1'b0;
     reg_req     = 1'b0;
     reg_write   = 1'b0;
     reg_addr    = '0;
@@ -528,6 +699,16 @@ module shp_top_cases_tb;
             end
           end
           index = 10;
+        end
+      end
+      "waiting_activation": begin
+        for (int bank = 0; bank < 4 && errors == 0; bank++) begin
+          case_waiting_activation(bank);
+        end
+      end
+      "bucket_carry": begin
+        for (int bank = 0; bank < 4 && errors == 0; bank++) begin
+          case_bucket_carry(bank);
         end
       end
       default: begin
