@@ -45,9 +45,12 @@ foreach macro [$block getInsts] {
 
   dict for {master_name iterms} $groups {
     set master [[ord::get_db] findMaster $master_name]
-    set name "[$macro getName]_[string tolower [string range $master_name 0 4]]"
+    # Plain names, and another for the net than for the cell, since the
+    # netlist is read back by tools that refuse either clash.
+    set base [string trim [regsub -all {[^A-Za-z0-9]+} [$macro getName] _] _]
+    set name "${base}_[string tolower [string range $master_name 0 4]]"
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [output_mterm $master]] connect $net
     foreach iterm $iterms {
       $iterm disconnect
