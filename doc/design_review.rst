@@ -634,7 +634,7 @@ None of the fixes changes the commit loop of eligible candidates.
      - e1_every_jump, r1_paced, e1_round_trip, bank case bench
        +jump_bound; model r1 (1.123 of 1/W), e1_125 (0.939), e1_full
        (0.874)
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V2
      - One published bound served as hard bound and as pace bound. A pace
        bound that trails V hid a held F_A, V passed F_A by line rate while
@@ -644,7 +644,7 @@ None of the fixes changes the commit loop of eligible candidates.
      - The tables publish the two earliest held F, and P takes no pace
        bound (sections 2.4, 2.6).
      - v2_hidden_held
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V3
      - A held F passed by the grants of other tunnels still blocked every
        jump until the next pass without it, 17 to 47 cycles, once in each
@@ -655,7 +655,7 @@ None of the fixes changes the commit loop of eligible candidates.
        With both passed it keeps the second until the next pass, which
        blocked 36 cycles in 90,000 of the model's full E1 (section 2.6).
      - v3_passed_held; model e1_full
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V4
      - V that reached a held F exactly stood there until the release,
        30 to 100 cycles without a departure in 8 of 133 phases of E1.
@@ -664,7 +664,7 @@ None of the fixes changes the commit loop of eligible candidates.
        at a held F that it jumped to, until the requeue or the release,
        and sections 2.1 and 2.4 give that bound.
      - held_release, jumps (DR-01); model held, dr01_30
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V5
      - P's line term restarted at each grant and jump, so it credited the
        stall at a held F and counted a grant's L twice. DR-01 at a round
@@ -674,7 +674,7 @@ None of the fixes changes the commit loop of eligible candidates.
        PACE_AHEAD of V, is not moved by grants, and takes V's value while
        the pace does not apply (section 2.4).
      - r2_pace_cap, jumps; model r2 (V at 1.000 of line rate), held
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V6
      - The release distance was taken from V before the grant, while the
        mark counts from the transfer, so a departure held at the port
@@ -684,7 +684,7 @@ None of the fixes changes the commit loop of eligible candidates.
      - D is taken from V when the selector learns of the transfer
        (dep_sent), which is at least S + L for a fast grant (section 2.6).
      - None yet.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V7
      - The release-time figures did not follow from the mark rule.
      - low
@@ -693,7 +693,7 @@ None of the fixes changes the commit loop of eligible candidates.
        most 3,178 (sections 2.6, 2.7 and the Lenzburg-SHP Shaper
        Interface, section 3.3).
      - None.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V8
      - A core reset in the middle of a jump left V, C, the pace, the
        tables and the requeue of an earlier departure unstated.
@@ -703,7 +703,7 @@ None of the fixes changes the commit loop of eligible candidates.
        has entered reset, and that a requeue of an earlier departure is
        dropped as DROP_RQ_IDLE, with the queue manager's duty.
      - resets
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V9
      - A reload substitute that was the earliest bound was neither a
        target nor said to stop the jump, so E1 could wait 12 to 13 cycles.
@@ -712,7 +712,7 @@ None of the fixes changes the commit loop of eligible candidates.
        earlier, a tie goes to the shape_start, and a cover never moves V
        (section 2.4).
      - e1_every_jump; model e1_125
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V10
      - A tunnel limited by its round trip held one of its bank's slots
        and lowered its bank-mates below 1/W.
@@ -721,7 +721,7 @@ None of the fixes changes the commit loop of eligible candidates.
        bank-mates' share, which the model finds equal to the other
        banks' (mean 0.932 in full E1).
      - e1_round_trip; model e1_full
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V11
      - Section 2.8 gave one bank's R1 loop as 10 cycles, where a jump
        through the search took 13, and named a 192-cycle round trip as
@@ -731,7 +731,7 @@ None of the fixes changes the commit loop of eligible candidates.
        per tunnel holds, and 192 is named as an example beside the
        interface's 188.
      - None.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V12
      - Three statements contradicted the rules: bounds never later than
        the earliest S, shape_start never later than any shaping S, and a
@@ -741,7 +741,7 @@ None of the fixes changes the commit loop of eligible candidates.
        and the margin of one cycle between the covering shape_start and
        the removal is stated (sections 2.6 and 3.8).
      - Bank case bench +jump_bound
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V13
      - r2_lost_requeue: T's released departure stopped giving a pace
        bound once its mark lay more than 128 units behind, and with it the
@@ -751,7 +751,7 @@ None of the fixes changes the commit loop of eligible candidates.
      - The pace applies while any departure is released or passed,
        whatever its mark reads (section 2.4).
      - r2_pace_cap, r2_lost_requeue; model r2
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - V14
      - DR-01 with a passed held F bounding nothing: a grant of B carries V
        past A's held F, V jumps straight to B's next S a million byte
@@ -766,7 +766,7 @@ None of the fixes changes the commit loop of eligible candidates.
        requeues behind it, and the ratio falls toward 24,000 divided by
        the round trip (324 at 88 cycles), with B at its 1/W.
      - jumps; model dr01_30, dr01_54, dr01_88, dr01_150, dr01_250
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
 
 8 Fourth read of the advance rules
 ==================================
@@ -810,7 +810,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        and the pace applies while h1 precedes V or equals V without it
        (sections 2.4, 2.6).
      - jumps (DR-01), dr01_long_trip; model dr01_30, dr01_38, held
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W2
      - DR-01 with B at W = 1,000: V stands at A's held F after every jump
        to it until A's requeue or the release, 113 to 144 cycles after
@@ -832,8 +832,8 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        now gives B 0.988 of 1/W at round trips of 46, 62, 72 and 88
        cycles, 0.867 at 54, 0.916 at 150 and 0.940 at 250 (section 2.8).
      - dr01_long_trip, jumps, held_release, passed on the RTL of commit
-       fd5b860; model dr01_46 to dr01_250
-     - fixed in the specification
+       7207ef3; model dr01_46 to dr01_250
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W3
      - A requeue committed into the shaping fine wheel during the reload
        after a fast grant: rq_done ends the selector's cover, and the
@@ -845,7 +845,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        either shaping wheel ends the reload bound for the rest of the
        reload, as the bank's RTL does (section 3.4).
      - bank case bench +test=reload_commit
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W4
      - A tunnel drains before a core reset and the queue manager
        activates it again after the sweep while its owed requeue of
@@ -859,7 +859,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        first, so the stale requeue is dropped (section 2.2, the
        Lenzburg-SHP Shaper Interface, section 7.2).
      - reset_stale_requeue
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W5
      - E1 at 125-byte frames with the rates adding up to 1: section 2.1
        promised 1/W, and section 2.8's own figures gave the others 0.874
@@ -870,7 +870,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        frames), and says where the slots go: the covers of fast grants
        and the pace without credit.
      - e1_every_jump; model e1_125, e1_full
-     - fixed in the specification
+     - stated in section 2.1; the shortfall stays (open)
    * - W6
      - R1 at a round trip of 90 cycles: section 2.1 promised 1/W because
        the frame time (96 cycles) is longer, but the filing of a requeue
@@ -881,7 +881,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        is the round trip plus 10 cycles (section 2.1, the Lenzburg-SHP
        Shaper Interface, section 3.3).
      - None.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W7
      - The expiry bound of 248,958 cycles did not hold when the scrub
        passes over an interlocked entry or yields its slot to drains and
@@ -895,7 +895,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        which sections 3.7 and 3.8 now both say (sections 2.6, 2.7 and
        the Lenzburg-SHP Shaper Interface, section 3.3).
      - None.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W8
      - The pin record gave every row 0.192 um, which r10's selector
        middle row (0.144 um) and the top's queue-manager row (0.096 um)
@@ -907,7 +907,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        and the rows of the first release 1.1 floorplan, whose north bank
        groups take 0.144 um. The outline states the gaps (section 10).
      - None.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W9
      - Case S5 with fast grants: tunnel K moves V by nearly 2^36 at each
        fast grant, which no compare held at the scrub limit, so V passed
@@ -917,7 +917,7 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        scrub limit, which the selector's RTL already has, and the search
        then stops at the limit (sections 2.4 and 5).
      - wrap_fast
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W10
      - DR-01 at round trips of 150 and 250 cycles, found in the model: A
        is released while V is below its F, its requeue is filed ahead of
@@ -931,9 +931,9 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        shape_start covers it (sections 2.4 and 2.6).
      - model dr01_150, dr01_250, which fail without the hold (a pass of
        997,000 byte times). dr01_long_trip does not cover it: it passed on
-       the RTL of commit fd5b860, which has no hold, and the model's
+       an RTL without the hold, and the model's
        dr01_72 passes without the hold too.
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it
    * - W11
      - DR-01 with A's round trip between its frame time at 1/W and its
        release, found while the RTL of W2 was built: A's departure is
@@ -957,4 +957,4 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
      - dr01_long_trip, its check of A's start tag against V; model
        dr01_54 to dr01_88, of which dr01_72 fails that bound without the
        release
-     - fixed in the specification
+     - fixed; the RTL of commit 7207ef3 follows it

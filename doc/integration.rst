@@ -20,6 +20,14 @@ builds, and run r10 the one that commit 1710840 builds. Run r11 is the
 sign-off run of release 1.0 (commit 6041680); it rebuilt the final DEFs of
 r10 byte for byte, so figures of r10's layout hold for release 1.0.
 
+The RTL on main since release 1.0 (from commit 7207ef3) adds the paced
+advance of virtual time. At the block's edge this changes the scan ports
+to 61 chains (section 4) and the outline: run r12, the layout of commit
+5651bad, is 420.552 x 321.84 um, with taller selector and bank outlines.
+r12 is routed at every level but not signed off, so the timing, power and
+view figures below stay those of release 1.0 until a sign-off run of main
+replaces them.
+
 2 Ports
 =======
 
@@ -39,7 +47,7 @@ register port      reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0],  reg_clk
 core clock, reset  clk, rst_n                                                     south
 register clock,    reg_clk, reg_rst_n                                             north
 reset
-scan               scan_en, scan_mode, scan_in[58:0], scan_out[58:0]              south
+scan               scan_en, scan_mode, scan_in[60:0], scan_out[60:0]              south
 =================  ====================================================  =======  =====
 
 The queue manager sits next to the west edge. Its round trip from a
@@ -86,23 +94,23 @@ reset is given in the Lenzburg-SHP Shaper Interface, section 7.4.
 4 Scan
 ======
 
-The block has 59 scan chains of SDFH flops, with chain 58 on reg_clk and
+The block has 61 scan chains of SDFH flops, with chain 60 on reg_clk and
 the others on clk. Each stage inverts, so a chain with an odd number of
 flops returns its input inverted. The chains by level are listed below
-(run r10), and the mapping of scan_in and scan_out bits to levels is
+(run r12), and the mapping of scan_in and scan_out bits to levels is
 given in the Lenzburg-SHP Shaper Specification, section 9.
 
 ============  ============  =======  ======================
 Level         Top bits      Clock    Flops in each chain
 ============  ============  =======  ======================
-u_bank0 to 3  [0] to [47]   clk      824 or 825
-u_selector    [48] to [53]  clk      883
-shp_top       [54] to [57]  clk      669 or 670
-shp_top       [58]          reg_clk  90
+u_bank0 to 3  [0] to [47]   clk      896 or 897
+u_selector    [48] to [55]  clk      931 or 932
+shp_top       [56] to [59]  clk      674
+shp_top       [60]          reg_clk  90
 ============  ============  =======  ======================
 
 In shift mode scan_en and scan_mode are 1 and both clocks run at
-100 MHz, so a load of the longest chain takes 8.83 us. The scan ports are
+100 MHz, so a load of the longest chain takes 9.32 us. The scan ports are
 timed in shift mode with 2.5 ns of external delay on each side. Every
 scan_out bit is 0 in func mode, and scan_in has a func budget of 100 ps
 because the tester holds it steady. scan_en and scan_mode are not timed,

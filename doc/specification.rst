@@ -135,7 +135,8 @@ gives the other tunnels 0.939 to 0.960 of 1/W in the model with 120 of
 them and 0.874 to 1.019 with all 4,095 (section 2.8, e1_125 and e1_full).
 The bench run e1_every_jump of the same case with 120 tunnels gave each 13
 or 14 of the 16 frames owed in its rate window, most of them 14 (0.875),
-on the RTL of commit fd5b860.
+on an RTL without the pace hold and the release by RELEASE_LAG, and 13
+or more at seeds 1 to 4 on the RTL of commit 7207ef3.
 The slots go in two places. A fast grant covers its bank for up to 7
 cycles with the start of a later bucket, which holds back the start tags
 of other banks that lie behind the cover until the bank presents its next
@@ -687,9 +688,10 @@ The model figures are listed below, with the bench's figure where a run
 of the top-level testbench measures the same case. Each case was run with
 ``python3 model/shp_pace.py CASE``, or all of them with
 ``python3 model/shp_pace.py all``. The bench figures were measured at
-seeds 1 to 4 on the RTL of commit fd5b860, which builds the pass point and
-the end of the stand of section 2.6 (from commit 0f727aa) but neither the
-pace hold of section 2.4 nor the release by RELEASE_LAG.
+seeds 1 to 4 on the RTL of commit 7207ef3, and where a figure says so, on
+an RTL built while the rules were settled, which had the pass point and
+the end of the stand of section 2.6 but neither the pace hold of section
+2.4 nor the release by RELEASE_LAG.
 
 .. list-table::
    :header-rows: 1
@@ -820,9 +822,9 @@ cycles in the RTL (plus 2 in the model). The model gives 376, 325 and 268
 at round trips of 62, 72 and 88 cycles, with B at 41 of its 41.5 frames.
 In dr01_long_trip, at a round trip of about 70 cycles, which stands for
 about 62 in the model, A took one frame in 71 cycles, and B took 17 of
-the 16 frames owed in its rate window on the RTL of commit fd5b860 and 14
-on the RTL that adds the pace hold and RELEASE_LAG (commit b6e4ffe), where
-the run needs 13. There the pace hold lowers B's share, while in the model
+the 16 frames owed in its rate window on the RTL without the pace hold
+and RELEASE_LAG, and 14 on the RTL of commit 7207ef3, which has both,
+where the run needs 13. There the pace hold lowers B's share, while in the model
 at 62 cycles B gets 0.892 without the hold and 0.988 with it. That
 difference between the RTL and the model is not explained yet.
 
@@ -868,7 +870,7 @@ long as the released departure is outstanding, whatever its mark reads.
 The expiry at least 14,336 cycles after the release counts the loss and
 frees T's slot. The bench run r2_pace_cap measured V at 0.83 of line rate
 while T was released (34.52 byte times a cycle) on the RTL of commit
-fd5b860, as on the first release 1.1 RTL, below the model's 1.000. Its
+7207ef3, as on the RTL without the pace hold, below the model's 1.000. Its
 check is the cap of line rate, which that RTL met.
 
 Held release (a held departure with F 100,000 byte times ahead, a tunnel
@@ -1754,7 +1756,9 @@ height holds its cells at 68%. Every level keeps a margin of two rows (0.54 um) 
 die. The figures of run r10 (commit 1710840) are listed below. Run r11,
 the sign-off run of release 1.0 (commit 6041680), rebuilt r10's final DEFs
 byte for byte, so the layout figures of r10 in this section are those of
-release 1.0.
+release 1.0. The RTL on main since commit 7207ef3 adds the paced advance
+of section 2.4, and its outlines, derived by the same rule in run r12 (the
+layout of commit 5651bad), stand beside them.
 
 ============  ===============  ===============  ===============  =========
 Level         Cells at         Core (um)        Die (um)         Die area
@@ -1763,7 +1767,19 @@ Level         Cells at         Core (um)        Die (um)         Die area
 shp_bank      8,103.0          167.40 x 151.20  168.48 x 152.28  25,656
 shp_selector  2,890.3          71.28 x 59.40    72.36 x 60.48    4,376
 shp_top       1,628.0          412.99 x 316.44  414.07 x 317.52  131,476
+bank r12      8,646.1          170.64 x 153.36  171.72 x 154.44  26,520
+selector r12  4,747.2          71.28 x 97.74    72.36 x 98.82    7,151
+top r12       1,640.7          419.47 x 320.76  420.55 x 321.84  135,350
 ============  ===============  ===============  ===============  =========
+
+The r12 selector holds its 4,747.2 um2 of cells at 68% in 6,981 um2,
+which at the fixed core width of 71.28 um takes 362 rows of 0.27 um
+(97.74 um, 6,967 um2, 68.1%). It stands, like release 1.0's, with its top
+edge one halo below the channel, and reaches 38 um further south in the
+spine, which still holds it. The bank's cells grow by 6.7% and its die
+by 3.4%, and the top's die by 2.9% with the banks. The outline goals of the specification's limits
+(selector 4,400 um2, bank 25,800 um2, top 132,000 um2), which were derived
+from release 1.0's areas, no longer hold for main and are listed as open.
 
 The bank's macros block 12,218 um2 of its core, which leaves its cells
 61.9% of the rows outside them. The selector's cells fill 68.3% of its
@@ -1847,6 +1863,12 @@ channel and stand next to that wheel's bitmap: the pairs of wheels 0 and
 1 along the north edge east of the tables, and those of wheels 2 and 3
 along the west edge below the first table pair. Every macro has a halo of
 2 um. The positions of run r10 are listed below, in the bank's own frame.
+In run r12 the east macro of wheel 3's pair, g_head[7], is turned MY as
+well, so that its pins face the logic east of it instead of its partner:
+the cells for its pins stood east of it, and some 120 of their nets
+crossed it on M6, where global route overflowed. The core's M5 straps are
+kept out of the macro channels in r12, since the channels hold no rows,
+and each head macro's constant write-data pins share one tie cell.
 
 ==========================  ===========  ===========  ==================
 Instances                   Master       Orientation  Origin (um)
@@ -2220,18 +2242,22 @@ serpentine bands of 5.4 um in the order of the flops' positions, and the
 two stages of a synchronizer stay together, first stage ahead, so that a
 first stage never ends a chain. Each
 scan_in is buffered at its port, and each scan_out is gated by scan_en
-(section 9). The chains of run r10 are listed below.
+(section 9). The chains of run r10 (release 1.0) and of run r12 (main)
+are listed below.
 
-============  ======  =======  ============================
+============  ======  =======  ======================================
 Level         Chains  Clock    Flops in a chain
-============  ======  =======  ============================
-shp_bank      12      clk      824, and 825 in chains 5 and 11
-shp_selector  6       clk      883
-shp_top       4       clk      669 to 670
+============  ======  =======  ======================================
+shp_bank      12      clk      824, and 825 in chains 5 and 11 (r10);
+                               896 or 897 (r12)
+shp_selector  6, 8    clk      883 (r10, 6 chains); 931 or 932 (r12,
+                               8 chains)
+shp_top       4       clk      669 to 670 (r10); 674 (r12)
 shp_top       1       reg_clk  90
-============  ======  =======  ============================
+============  ======  =======  ======================================
 
-The longest chain holds 883 flops, so one load at 100 MHz takes 8.83 us.
+The longest chain holds 883 flops in r10 and 932 in r12, so one load at
+100 MHz takes 8.83 us and 9.32 us.
 
 
 11 Fixed names
@@ -2265,14 +2291,11 @@ this specification, each with the bench run that shows it and that run's
 figure at seed 1. A run that release 1.0 fails is listed as a miss of the
 release. Two rows show no failing run: the E6 race can't be set up from
 the ports, and the drain's head read was examined for a fault that an
-earlier record named and found to meet its rule. The RTL in the
-repository is still that of release 1.0, so it shows every deviation
-below until the release 1.1 RTL replaces it. The last column says whether
-the design still shows the deviation once its RTL meets the rules of
-sections 2.4 to 2.8 as they now stand, and which figure says so. A bench
-figure there was measured at seeds 1 to 4 on the release 1.1 RTL of
-commit fd5b860, which builds the pass point of section 2.6 but not the
-pace hold of section 2.4 or the release by RELEASE_LAG.
+earlier record named and found to meet its rule. Since commit 7207ef3
+the RTL on main builds the rules of sections 2.4 to 2.8 as they now
+stand. The last column says whether main still shows the deviation, and
+which figure says so. A bench figure there was measured at seeds 1 to 4
+on the RTL of commit 7207ef3 (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -2283,7 +2306,7 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
      - Release 1.0
      - Shows when
      - Bench run and figure
-     - Under the present rules
+     - On main
    * - R1, paced tunnels
      - Every bound of a jump stays valid as it ages, so a jump may follow
        a grant within a few cycles and a paced tunnel departs at 1/W of
@@ -2297,8 +2320,8 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
      - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
        window, where 12 are needed (16 owed less a tolerance of 4).
      - Not shown. The fast grant follows a grant by 3 cycles where 6 are
-       needed, and the model gives 1.123 of 1/W (section 2.8, r1). On the
-       release 1.1 RTL r1_paced gave each tunnel at least 16 frames where
+       needed, and the model gives 1.123 of 1/W (section 2.8, r1). On main
+       r1_paced gave each tunnel at least 16 frames where
        12 are needed.
    * - E1, long round trip
      - A departure bounds jumps only until line rate since its transfer
@@ -2313,7 +2336,7 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
      - Not shown beyond the shortfall that section 2.1 states where every
        departure needs a jump. The model gives the others 0.874 to 1.019
        of 1/W in full E1 and 0.939 to 0.960 at 125 bytes (section 2.8,
-       e1_full, e1_125). On the release 1.1 RTL e1_round_trip gave each
+       e1_full, e1_125). On main e1_round_trip gave each
        tunnel at least 16 frames where 13 are needed, and e1_every_jump 13
        or 14 of 16 where 13 are needed.
    * - E2, departures held at the port
@@ -2328,8 +2351,7 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
      - e2_dep_hold: 17,000 cycles into the hold V reads 50,000 where the
        held F of 4,001 is expected, and REQUEUE_TIMEOUT reads 2, 2, 1 and
        1 in the four banks.
-     - Not shown. The rule is unchanged, and e2_dep_hold passed on the
-       release 1.1 RTL.
+     - Not shown. The rule is unchanged, and e2_dep_hold passes on main.
    * - Held departure's release
      - A held departure stops bounding jumps once line rate since its
        transfer has passed its F, or after RELEASE_SPAN (section 2.6).
@@ -2341,8 +2363,7 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
        left where 5 are due (cycle 4,868).
      - Not shown. V leaves the held F once its pace has passed it and
        moves on at line rate, in the model 2,484 and 2,716 cycles after
-       the transfer (section 2.8, held). held_release passed on the
-       release 1.1 RTL.
+       the transfer (section 2.8, held). held_release passes on main.
    * - E6, requeue in the intake against an expiring visit
      - A scrub visit that would expire a departure waits while that
        tunnel's requeue is in the bank's intake (section 2.7).
@@ -2379,8 +2400,8 @@ pace hold of section 2.4 or the release by RELEASE_LAG.
        case gives the one order miss of +test=shaping +seed=1 (cycle
        17,011), which the run counts but does not fail on.
      - Not shown. The cap and shape_below of section 3.4 keep every jump
-       within one fine bucket. The +jump_bound runs of the previous round
-       found no jump farther than that.
+       within one fine bucket. The bank case bench's +jump_bound runs
+       pass on main.
    * - Drain head read in its granting cycle
      - Each wheel's head read port serves the candidate path, then the
        filing's classify step, then the drain, and a drain's read is

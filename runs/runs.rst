@@ -55,4 +55,7 @@ r10    shp_top       sign-off    +37.3     0.0        +4.6    n/a       0      4
 r11    shp_bank      sign-off    +5.1      n/a        +7.2    n/a       0      167.40 x 151.20    run11_release
 r11    shp_selector  sign-off    +8.4      0.0        +9.9    n/a       0      72.36 x 60.48      run11_release
 r11    shp_top       sign-off    +37.3     0.0        +4.6    n/a       0      411.91 x 315.36    run11_release
+r12    shp_bank      final       +14.2     0.0        +4.9    0         0      171.72 x 154.44    run12_paced_advance
+r12    shp_selector  final       +4.3      0.0        +10.1   3         0      72.36 x 98.82      run12_paced_advance
+r12    shp_top       final       +110.8    0.0        +12.1   1         0      420.55 x 321.84    run12_paced_advance
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

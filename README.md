@@ -15,19 +15,20 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 
 ![Final layout of the top (run r11, 480 x 437 px): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/shp_top_final.png)
 
-**Status: release 1.0 (commit 6041680), signed off on the layout, with
-stated deviations.** In run r11 (`make signoff` from a clean checkout of
-commit 6041680 with an empty build folder) the bank, the selector and the
-top each read SIGNOFF PASS, and the scan shift, four-state and flat timing
-checks pass. The hand-off views were built from that run, and their timing
-agrees with sign-off's within 2.5 ps at every level. One own target is
-missed: the clock spread at the top's partition edges. The RTL departs
-from the specification where its section 12 says, chiefly in the advance
-of virtual time, so paced tunnels do not get their 1/W share (review cases
-R1 and E1). The release and its deviations are described below, and the
-open items stand in `signoff/pending`.
+**Status: main is ahead of release 1.0 and not signed off.** Release 1.0
+(commit 6041680) is signed off on the layout with stated deviations (run
+r11, described below): its RTL advances virtual time by an earlier rule,
+so paced tunnels do not get their 1/W share. Main builds the paced
+advance of the specification (sections 2.4 to 2.8) in the RTL from
+commit 7207ef3. On main every bench run passes at seeds 1 to 4, the review
+runs that release 1.0 misses among them, and run r12 lays out every level
+to GDS with no router fault and positive slack at the flow's own
+extraction. No `make signoff` has been run on main, and its outlines
+exceed the locked goals, which were derived from release 1.0's areas.
+The figures of main are in the section after the release 1.0 table, and
+the open items stand in `signoff/pending`.
 
-## Targets and results
+## Targets and results of release 1.0
 
 The figures below come from run r11 at commit 6041680 (the sign-off
 command's own extraction, SS and FF corners, 5% OCV, 25 ps setup and 8 ps
@@ -74,6 +75,40 @@ cycles, both at seed 1.
 BUCKETS stays at 1,024: at 512 the bank placed at 47,679 cells (run r02),
 which would put the design near 222,000 cells, farther from 290,000 than
 the count measured at 1,024.
+
+## Main after release 1.0
+
+The RTL on main grants a shaping candidate at the jump that makes it
+eligible, in the commit path, so that a departure that needs a jump
+follows the previous grant by 3 cycles where release 1.0 needed 28 to 85.
+A held departure bounds jumps only until line rate since its transfer has
+passed its finish tag; after that, and while a departure is released,
+virtual time moves at line rate at most. Two reads of these rules, by
+working cases through them, found 25 faults, each fixed in the
+specification before the RTL and covered by a bench run or a model case
+(`doc/design_review.rst`, sections 7 and 8). The figures of main are
+listed below. r12 is the layout of commit 5651bad (flow gate, OpenSTA on
+the flow's extraction, not sign-off), and the bench figures are from every
+top run at seeds 1 to 4 on commit 55cd09d.
+
+| Target | Specification | Main | Source | State |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns | bank +14.2 ps, selector +4.3 ps, top +110.8 ps | r12 final timing | met at the flow's extraction, not signed off |
+| Hold at SS and FF | 8 ps uncertainty | bank +4.9 ps, selector +10.1 ps, top +12.1 ps | r12 final timing | met at the flow's extraction, not signed off |
+| Paced tunnels | at least 1/W of the egress rate | r1_paced 16 to 17 of 16 frames (12 needed); e1_round_trip 16 (13 needed); e1_every_jump 13 (13 needed) | bench, seeds 1 to 4 | met in simulation, e1_every_jump with no frame to spare |
+| Throughput, banks spread | one departure per 3 cycles | 2.530 to 2.546 cycles | bench workload, seeds 1 to 4 | met in simulation |
+| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in every bank, spread 0 | bench commit_loop, seeds 1 to 4 | met in simulation |
+| Synthesis before layout | about 5% of the period (42 ps) | bank -69.1 ps, selector -33.9 ps, top +6.7 ps | r12 synthesis | bank open |
+| Outline | top at most 132,000 um2 (locked goals: bank 25,800, selector 4,400) | die 420.55 x 321.84 um (135,350 um2), bank 26,520 um2, selector 7,151 um2 | r12 floorplan | open |
+| Size | about 290,000 placed cells | 301,042 (4 x 64,409 + 32,032 + 11,374); release 1.0 269,906 | r12 | 3.8% over, reported |
+| Selector cells | at most 1.5 x 16,000 synthesized | 26,136 | r12 synthesis | open, reported |
+| Routing | no faults | 0 at every level; global route overflow 0, 3 and 1 | r12 | met |
+
+Cells by level against release 1.0 (synthesized and placed, r12 and r11):
+bank 52,780 and 64,409 (49,684 and 60,145), selector 26,136 and 32,032
+(14,415 and 17,836), top 8,741 and 11,374 (8,674 and 11,490). The run's
+record is `runs/run12_paced_advance.rst`, with pictures in
+`runs/pictures/r12`.
 
 ## Release 1.0
 
@@ -122,47 +157,52 @@ release carries the open items above.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size with the self-checking bench
-(every listed run passes at seeds 1 to 4), review cases R2 and R3,
-resets from random two-state starts, mutants and coverage, constraints
-for func and shift at every level, synthesis with equivalence to the RTL,
-equivalence of every final netlist with scan held off, the layout of every
-level to GDS with a repair stage on the routed database, the whole
-sign-off of every level (r11), the supply grid of every level with the
-summed drop, the keep-out obstruction through the final DEF, the
-partitions' scan_out arcs in their views, the top's scan enable tree, the
-port budgets, the hand-off views with a stand-alone SDC, the floorplan
-record and the integration notes.
+Closed on main: the RTL of every unit at full size with the paced advance
+of virtual time and the self-checking bench (every run of the design's
+list and every review run passes at seeds 1 to 4), the rules of two reads
+of the advance (design review, sections 7 and 8) each with its bench run
+or model case, review cases R1, E1, E2, R2 and R3 and the held release,
+the jump bound of a shaping candidate (the bank case bench's +jump_bound
+runs pass), the check of names used before their declaration, resets from
+random two-state starts, constraints for func and shift at every level
+with the new ports, synthesis with equivalence to the RTL, and the layout
+of every level to GDS with a repair stage on the routed database (r12).
+Release 1.0 stays signed off at its commit (r11).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The paced advance of virtual time. The specification (sections 2.4 to
-  2.8) and the reference model give rules under which a tunnel limited by
-  its own round trip slows no other tunnel below 1/W (review cases R1, E1,
-  E2, E6), and a second read of them found faults P1 to P9, fixed in the
-  specification (`doc/design_review.rst`, section 6). The RTL of release
-  1.0 keeps the earlier rules (specification, section 12), so the review
-  runs r1_paced, e1_round_trip, e2_dep_hold and held_release miss. The
-  RTL of the paced advance is not in this repository yet.
+- Main is not signed off: the sign-off command, scan shift, four-state
+  netlist runs, flat timing, the clock spread at the partition edges and
+  the hand-off views have not been run on the r12 layouts.
+- The outlines exceed the locked goals, which came from release 1.0's
+  areas: selector 7,151 um2 (goal 4,400), bank 26,520 um2 (25,800), top
+  135,350 um2 (132,000), each derived by the rule of the specification's
+  section 10.1 in r12. The selector's 26,136 synthesized cells exceed 1.5
+  times the planned 16,000.
+- Synthesis before layout: the bank reads -69.1 ps and the selector
+  -33.9 ps at SS (r12), beyond the aim of about 42 ps, though both meet
+  setup after layout (`runs/run12_paced_advance.rst`, section 5).
+- Where every departure needs a jump, the other tunnels get less than
+  1/W: e1_every_jump passes with 13 of 16 frames and no frame to spare,
+  and the model gives 0.874 to 1.019 of 1/W in full E1 (specification,
+  sections 2.1 and 2.8; design review W5). In DR-01 with a round trip
+  just above A's frame time the model gives B 0.867 of 1/W.
 - Clock spread at the top's partition edges: 44.2 ps slow and 36.0 ps fast
-  in r11 against 20.8 ps, measured since r11 with each partition's
-  modelled clock driver taken off (49.7 and 39.0 ps before). Three attempts
-  are recorded in `runs/run10_closure.rst`, section 5, and a fourth in
-  `runs/run11_release.rst`, section 4; none was taken into the flow.
-- The jump bound of a shaping candidate (`bank_jump_bound`): the bank
-  presents a shaping fine candidate's start tag as its jump bound without
-  comparing it with the shaping coarse wheel's first bucket, so V can jump
-  past a tunnel waiting there (specification, section 12). The run also
-  flags 24 jumps that pass a start tag inside the target's own fine
-  bucket, which the specification allows and the check does not.
-- Mutant survivors of r11: bank 12, 13, 17, 18, 94, 96; selector 15, 21,
-  99, 103; top 6, 7, 8, 94, 100, 103, 108. Case runs added since kill bank
-  13, 18 and top 94, and top 8 is proved equivalent (`tests/proofs`); the
-  CI mutant check on commit 0252696 leaves bank 12, 17, 94, 96 and top 6,
-  7, 8, 100, 103, 108, and no sign-off run has been made with them yet. Bank 96 is not a fault of the
-  design, as the r10 record said: the state in which it differs is not
-  reached (argument and simulation monitors, no proof;
-  `runs/run11_release.rst`, section 6).
+  in r11 against 20.8 ps; four attempts are recorded in
+  `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
+  section 4. Not measured on r12.
+- Mutants on main (CI check on commit 55cd09d): caught bank 28 of 30 and
+  17 of 20, selector 29 of 30 and 18 of 20, top 27 of 30 and 15 of 20,
+  each with the extra benches; by each design's own bench alone, which is
+  what the release mode counts, bank 76.7% and 70%, selector 40% and 55%,
+  top 83.3% and 60%, so a release of main needs the review runs in the
+  designs' own benches or its own selector bench. Survivors: bank 11, 16
+  (a current bucket that moves a cycle later, no output changed in any
+  run); selector 20 (a span flag that its own hold path rewrites before it
+  is read); top 8, 9 (proved equivalent, `tests/proofs`) and 31 (bits of
+  the line count that nothing reads; an induction proof on the counter
+  alone, run outside the repository's checks, showed the read bits
+  equal).
 
 ## RTL freeze
 
@@ -175,12 +215,26 @@ failing test. The changes since the freeze are these.
 |---------|---------------------------------------------------------------|----------------------------------------------------------------|
 | 4ef6753 | reset scan bypass moved behind the distribution stages        | the top's crossings check at sign-off, run r07 (reset crossing) |
 | 2dbcc57 | expiry of lost requeues, displaced weight write, assertion gate on a whole reset | review cases R2 and R3 (design review, section 4); random-start resets of the gate-level runs |
+| 7207ef3 | releases of held departures (release port, marks, RELEASE_HOLD), jumps without a calm wait, covers, cand_last | review cases R1, E1, E2 and the held release (specification, section 12); runs r1_paced, e1_round_trip, e2_dep_hold, held_release |
+| 7207ef3 | shaping candidate's bound capped at the shaping coarse wheel's first bucket, shape_below, the SF current bucket in the cycle after a shaping commit | bank_jump_bound (bank case bench +jump_bound, cycle 522); shaping +jump_bound cycle 11,590 |
+| 7207ef3 | fast grant of a shaping candidate in the commit path, the selector's own eligibility compare, cand_more, the first occupied SF bucket beside an eligible candidate | design review V1 (E1 at 125 bytes: 53% of 1/W); runs e1_every_jump, r1_paced |
+| 7207ef3 | two earliest held F published, held bound with the stand flag, a grant that reaches a held F passes it | design review V2, V3, V4, W1; runs v2_hidden_held, v3_passed_held |
+| 7207ef3 | pace track without credit for released and passed departures, no published pace bound, 16-cycle hold after a paced entry leaves | design review V5, V13 (r2_lost_requeue: V at 6.5 times line rate), V14, W10; runs r2_pace_cap, model dr01_150 |
+| 7207ef3 | release distance and pass point from V at the transfer, the stand ended at the pass | design review V6, W2; run dr01_long_trip (B 11 of 16 frames before) |
+| 7207ef3 | release of a held departure whose F trails V by RELEASE_LAG | design review W11; dr01_long_trip's start-tag check |
+| 7207ef3 | bank pending in the cycle of a pop or withdrawal | bank case bench fast_bounds with a selector model that reads elig with cand_valid (one-cycle gap) |
+| 7207ef3 | one-hot release read pointer, copies of the load, wheel and filing-target selects, a register for the multiplier's length | bank synthesis of the fourth RTL round, -139.3 ps |
+| 7207ef3 | order entry a cycle after the grant, last two grants' F as search sources, parallel fold of the held pair, credit add split at bit 16, S + L and cover for the one fast-grant bank | selector synthesis, -18.1 to -12.4 ps in the rounds before |
+| 7207ef3 | copies of the candidate register for the bank's output ports | bank layout: output ports -35 ps at global route, registers 60 to 110 um from their pins |
+| 7207ef3 | eight selector scan chains (61 at the top) | 7,451 selector flops over six chains of 1,024 (placement stopped) |
+| 7207ef3 | sum_time and issue_pick_bucket declared before their use | the selector's tables saw one bit of V in synthesis (selector case lag_release on the mutant netlist); the declaration check |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutants checks at every level, the
-equivalence proofs of mutant survivors (`tests/proofs`), coverage
+check of names used before their declaration (`make rtl-declarations`,
+with its bad input), the equivalence proofs of mutant survivors (`tests/proofs`), coverage
 of the RTL (at least 90% of lines and branches), the bank figures, the
 review runs (a run listed under `bench_review` in `signoff/pending` may
 fail, and must not pass), the resets run from random two-state starts at
@@ -194,9 +248,6 @@ commit 6041680, in a fresh clone on this machine, passed all 13 steps in
 2,204 s (other work held up to four of the 15 cores meanwhile), and on
 commit 0252696, with the new case runs and the proof step, all 14 steps
 in 2,239 s.
-The top's mutant check takes about 38 minutes at two jobs, 80% of it in
-proofs, most of them for the survivors, so each survivor that a test kills
-shortens it by 4 to 6 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
@@ -227,7 +278,7 @@ versions and the step each runs, in `tools/README.rst`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock-tree, routing and repair scripts |
 | `designs/`, `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | own checks: floorplan, scan shift, four-state reset, cell mix, flat timing, targets, bank figures |
+| `scripts/` | own checks: floorplan, scan shift, four-state reset, declarations, cell mix, flat timing, targets, bank figures |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | tool settings and commands |
