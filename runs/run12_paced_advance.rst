@@ -136,7 +136,12 @@ one thread. Registered one-hot selects and copies of the load, wheel and
 filing-target signals took the median to -47.0 ps at one thread. At the
 flow's eight threads r12's bank reads -69.1 ps and the selector -33.9 ps,
 against the aim of about 42 ps (5% of the period). The bank misses that
-aim in synthesis; its layout meets setup by 14.2 ps.
+aim in synthesis; its layout meets setup by 14.2 ps. Its two worst paths
+start at registers that synthesis leaves unbuffered on wide nets: the
+multiplier's length operand (fanout 27, 161 ps from clock to output) into
+the first partial-product row of the tag unit (-69.1 ps), and the filing
+eligibility flag (fanout 38, 186 ps) into the match bucket (-57.9 ps).
+Both are buffered in placement.
 
 The selector read -4.9 ps at one thread and -10.3 ps at three threads
 before the declaration fix of section 7, and -33.9 ps at eight threads
