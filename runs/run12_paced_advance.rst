@@ -17,7 +17,10 @@ counts (bank 8, selector 4, top 3) and an empty build folder. Commit
 55cd09d adds only case runs, and commit 90aa987 only renames the head
 macros' tie nets. The RTL is that of commit 7207ef3. Sign-off was not run
 on r12, so the figures below are the flow's and OpenSTA's on the flow's
-own extraction, and they are not signed off.
+own extraction, and they are not signed off. A clean `.ci/run` on commit
+c7da104 (15 of 15 steps in 2,898 s) rebuilt the selector's and the top's
+final DEFs byte for byte and the bank's with only the renamed tie nets and
+the same figures.
 
 The bench figures come from every run of the top bench (the ten of the
 design's own list and the fifteen review runs) at seeds 1 to 4 on the RTL

@@ -247,7 +247,11 @@ integration service ran `.ci/run` on commit 690b7a4 in 2,429 s. A clean `.ci/run
 commit 6041680, in a fresh clone on this machine, passed all 13 steps in
 2,204 s (other work held up to four of the 15 cores meanwhile), and on
 commit 0252696, with the new case runs and the proof step, all 14 steps
-in 2,239 s.
+in 2,239 s. On main, a clean `.ci/run` with an empty HOME on commit
+c7da104 passed all 15 steps in 2,898 s; its layouts repeat run r12 (the
+selector's and the top's final DEFs byte for byte, the bank's with only
+the renamed tie nets and the same figures). The longer mutant checks,
+with the review runs in the extra benches, take most of the growth.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
