@@ -25,7 +25,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# Outline at the starting utilization of 62%, frozen with the RTL
+# Outline at the starting utilization of 62%, derived again from the
+# paced-advance RTL (26,520 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 25800
+max = 26700

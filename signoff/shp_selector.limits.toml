@@ -1,7 +1,7 @@
 # Selector partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 16000
+cells = 52000   # twice the selector's estimate of 26,000 with the paced advance
 
 [limits]
 ir_drop_pct = 0.6
@@ -22,7 +22,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# Outline at the starting utilization of 68%, frozen with the RTL
+# Outline at the starting utilization of 68%, derived again from the
+# paced-advance RTL (7,151 um2 at the fixed core width)
 [[goal]]
 figure = "die_area_um2"
-max = 4400
+max = 7200

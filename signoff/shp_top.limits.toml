@@ -59,7 +59,8 @@ max = 12.0
 figure = "bench_commit_loop_spread_cycles"
 max = 0.0
 
-# Outline from the partitions, spine and channels, 1.3:1, frozen with the RTL
+# Outline from the partitions, spine and channels, 1.3:1, derived again
+# from the paced-advance partitions (135,350 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 132000
+max = 136000
