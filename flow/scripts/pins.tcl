@@ -173,6 +173,13 @@ switch $::env(DESIGN_NAME) {
 
     # Clock, reset and scan from the south end of the spine
     place_edge [find_pins {clk rst_n scan_*}] south $vertical $margin [expr {$die_w - $margin}]
+
+    # Bank 0's and bank 1's candidate wires run along the north edge past
+    # the middle row, and global route overflowed by one track in the top
+    # rows beside the first time pins (run r12). Cells are held to half
+    # density in the eight rows under the edge, which leaves their tracks
+    # to those wires.
+    create_blockage -region [list 0.0 [expr {$die_h - 2.16}] $die_w $die_h] -max_density 50
   }
 
   shp_top {
