@@ -80,6 +80,9 @@ export SLEW_MARGIN           = 20
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Tree nets into the partitions at the plain routing rule
+export SHP_PLAIN_PARTITION_CLOCKS = 1
+
 # Candidate wires from the south banks are a few microns long, and without
 # a margin they missed hold by 10 ps after global route, so hold is
 # repaired with 10 ps to spare.
