@@ -202,6 +202,71 @@ if {[llength $late_ports] > 0} {
   puts [format "eco: buffers moved, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Setup repair takes out buffers that it finds slow, a port's own buffer
+# among them, and sign-off wants a buffer or inverter between every port and
+# its logic. The bank's release_tunnel[2] met its register's data pin
+# directly in run r12. Such a port gets a buffer again, on its pin, and its
+# nets are routed again. An input's buffer is a BUFx6f, which drives the
+# wire to the register as the moved input buffers above do, since a BUFx2
+# there cost the bank 13 ps of setup. Ports held constant by case analysis
+# are left as they are.
+set case_sdc $::env(OBJECTS_DIR)/eco_case.sdc
+write_sdc $case_sdc
+set channel [open $case_sdc]
+set constant {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} {
+    lappend constant {*}$names
+  }
+}
+close $channel
+
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $constant} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $bterm
+      break
+    }
+  }
+}
+puts "eco: [llength $bare] ports without a buffer: [lmap bterm $bare {$bterm getName}]"
+
+if {[llength $bare] > 0} {
+  set cells [eco_cells $block]
+  global_route -start_incremental
+  set core [$block getCoreArea]
+  set dbu  [$block getDbUnitsPerMicron]
+  foreach bterm $bare {
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {max([$core xMin], min($x, [$core xMax])) / double($dbu)}]
+    set y [expr {max([$core yMin], min($y, [$core yMax])) / double($dbu)}]
+    set port [get_ports [$bterm getName]]
+    set net  [get_nets -of_objects $port]
+    if {[$bterm getIoType] == "INPUT"} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer_net
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer_net
+    }
+  }
+  eco_route $block $cells
+  eco_extract $spef
+  set setup_before [sta::worst_slack -max]
+  set hold_before  [sta::worst_slack -min]
+  puts [format "eco: port buffers placed, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+}
+
 # A level that keeps a share of the slew and load limits in hand has them
 # repaired even where timing is met. The bank met timing and skipped this
 # step, and sign-off read two hold buffers at head macro masks and 23 pins
