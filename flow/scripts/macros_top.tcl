@@ -114,6 +114,18 @@ foreach level {1 2 3 4 5 6 7} {
 }
 puts [format "macros: keep-out %.2f %.2f %.2f %.2f" $keep_x0 $keep_y0 $keep_x1 $keep_y1]
 
+# Wires that pass the keep-out turn at its corners, where global route was
+# one track short at the south-west corner among packed cells (run r13).
+# Cells are held to a lower density in a ring around it.
+set ring $::env(SHP_KEEPOUT_RING)
+foreach {x0 y0 x1 y1} [list \
+    [expr {$keep_x0 - $ring}] [expr {$keep_y0 - $ring}] [expr {$keep_x1 + $ring}] $keep_y0 \
+    [expr {$keep_x0 - $ring}] $keep_y1 [expr {$keep_x1 + $ring}] [expr {$keep_y1 + $ring}] \
+    [expr {$keep_x0 - $ring}] $keep_y0 $keep_x0 $keep_y1 \
+    $keep_x1 $keep_y0 [expr {$keep_x1 + $ring}] $keep_y1] {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::env(SHP_KEEPOUT_RING_DENSITY)
+}
+
 # ----------------------------------------------------------------------------
 # Channel ends at the spine
 # ----------------------------------------------------------------------------
@@ -134,6 +146,17 @@ create_blockage -region [list [expr {$spine_west - $row_reach}] $channel_low $sp
 create_blockage -region [list $spine_east $channel_low [expr {$spine_east + $row_reach}] $channel_high] \
   -max_density $::env(SHP_CHANNEL_END_DENSITY)
 puts [format "macros: channel ends of %.1f um held to %d%% density" $row_reach $::env(SHP_CHANNEL_END_DENSITY)]
+
+# The spine's own rows at each mouth take the channel's wires as they turn
+# into the spine. Packed there at the target density, they left global
+# route one or two tracks short at the west mouth (runs r12 and r13), so
+# they are held to a lower density as well.
+set mouth $::env(SHP_MOUTH_DEPTH)
+create_blockage -region [list $spine_west $channel_low [expr {$spine_west + $mouth}] $channel_high] \
+  -max_density $::env(SHP_MOUTH_DENSITY)
+create_blockage -region [list [expr {$spine_east - $mouth}] $channel_low $spine_east $channel_high] \
+  -max_density $::env(SHP_MOUTH_DENSITY)
+puts [format "macros: spine mouths of %.1f um held to %d%% density" $mouth $::env(SHP_MOUTH_DENSITY)]
 
 # ----------------------------------------------------------------------------
 # Wires across the gaps beside the selector

@@ -49,6 +49,10 @@ export SHP_ROW_HALO       = $(SHP_BLOCK_HALO)
 # about the fifth that is left.
 export SHP_CHANNEL_END         = 31.0
 export SHP_CHANNEL_END_DENSITY = 20
+export SHP_MOUTH_DEPTH         = 8.0
+export SHP_MOUTH_DENSITY       = 40
+export SHP_KEEPOUT_RING         = 3.0
+export SHP_KEEPOUT_RING_DENSITY = 30
 
 export PRE_FLOORPLAN_TCL   = $(SHP_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(SHP_SCRIPTS)/pins.tcl
