@@ -1024,8 +1024,11 @@ module shp_tb;
   // V is read back to back. The value is sampled somewhere inside its
   // transfer, so each pair of reads is held to the line count C (125 byte
   // times in 3 cycles) from the start of the earlier transfer to the end of
-  // the later one, plus the allowance.
-  task automatic expect_vtime_pace(input longint first_cycle, input longint last_cycle, input longint allowance);
+  // the later one, plus the allowance. With a floor, each pair must also
+  // have advanced by C from the end of the earlier transfer to the start
+  // of the later one, less the floor.
+  task automatic expect_vtime_pace(input longint first_cycle, input longint last_cycle, input longint allowance,
+                                   input longint floor);
     logic [31:0] value [PACE_SAMPLES];
     longint      began [PACE_SAMPLES];
     longint      ended [PACE_SAMPLES];
@@ -1033,6 +1036,8 @@ module shp_tb;
     int          cycles;
     longint      advance;
     longint      allowed;
+    longint      needed;
+    longint      least_margin;
     real         rate;
     real         fastest;
     while (cycle < marked_cycle + first_cycle)
@@ -1054,6 +1059,7 @@ module shp_tb;
       if (rate > fastest)
         fastest = rate;
     end
+    least_margin = 64'h7fffffffffffffff;
     for (int later_read = 1; later_read < samples; later_read++) begin
       for (int earlier = 0; earlier < later_read; earlier++) begin
         advance = longint'(value[later_read] - value[earlier]);
@@ -1064,8 +1070,21 @@ module shp_tb;
                          ended[later_read] - marked_cycle, allowed, fastest));
           return;
         end
+        if (floor > 0 && began[later_read] > ended[earlier]) begin
+          needed = (125 * (began[later_read] - ended[earlier])) / 3 - floor;
+          if (advance - needed < least_margin)
+            least_margin = advance - needed;
+          if (advance < needed) begin
+            fail($sformatf("V advanced %0d byte times in at least %0d cycles (%0d to %0d after the marked departure), line rate needs %0d",
+                           advance, began[later_read] - ended[earlier], ended[earlier] - marked_cycle,
+                           began[later_read] - marked_cycle, needed));
+            return;
+          end
+        end
       end
     end
+    if (floor > 0)
+      $display("V kept to line rate less %0d byte times over every pair of reads, with %0d to spare", floor, least_margin);
     $display("V advanced %0d byte times over %0d reads in %0d cycles, %0.2f byte times a cycle, fastest read pair %0.2f",
              longint'(value[samples - 1] - value[0]), samples, ended[samples - 1] - began[0],
              real'(value[samples - 1] - value[0]) / real'(ended[samples - 1] - began[0]), fastest);
@@ -1952,7 +1971,7 @@ module shp_tb;
 
       OP_EXPECT_GAPS_AFTER: expect_gaps_after(int'(a), int'(b), int'(c[15:0]), int'(c[31:16]));
 
-      OP_EXPECT_VTIME_PACE: expect_vtime_pace(longint'(a), longint'(b), longint'(c));
+      OP_EXPECT_VTIME_PACE: expect_vtime_pace(longint'(a), longint'(b), longint'(c[15:0]), longint'(c[31:16]));
 
       OP_EXPECT_DEPARTED_BY: begin
         while (dep_total < int'(a) && cycle <= marked_cycle + longint'(b))

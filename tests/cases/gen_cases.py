@@ -2648,15 +2648,20 @@ def lost_requeue():
 # times) and one frame. V is read back to back over most of that time. The
 # value is sampled somewhere inside its read, so each pair of reads is held
 # to line rate from the start of the earlier one to the end of the later.
+# V must also keep up with line rate, since T is never capped while V follows
+# it: V lies at most PACE_AHEAD behind T and at most one frame ahead of it,
+# so each pair of reads must have advanced by line rate from the end of the
+# earlier one to the start of the later, less PACE_FLOOR.
 PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
 PACE_AHEAD = 375
 PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
+PACE_FLOOR = PACE_AHEAD + PACED_LENGTH
 
 
 def pace_cap():
-    script = Script("r2_pace_cap", "V at line rate at most while a lost requeue's departure is released")
+    script = Script("r2_pace_cap", "V at line rate while a lost requeue's departure is released")
     script.watchdog(LOST_LATEST_EXPIRY + 2 * LOST_TIMEOUT)
     script.latency(4, 24)
     script.case()
@@ -2671,7 +2676,7 @@ def pace_cap():
     script.requeue_raw(m.event_word((LOST_FOREIGN_BASE << 12) | lost, PACED_LENGTH))
     script.op(OP_MARK_DEPARTURE, lost)
     script.op(OP_EXPECT_DEPARTED_BY, before + 1, PACE_RESUME)
-    script.op(OP_EXPECT_VTIME_PACE, PACE_FIRST_READ, PACE_LAST_READ, PACE_ALLOWANCE)
+    script.op(OP_EXPECT_VTIME_PACE, PACE_FIRST_READ, PACE_LAST_READ, (PACE_FLOOR << 16) | PACE_ALLOWANCE)
     check_lost_starts(script, lost, others, read_tags=False)
     script.op(OP_WAIT_DEPARTED, before + len(others) * LOST_FRAMES, 0, LOST_TIMEOUT)
     script.read_value(m.REG_DROP_FOREIGN, 1)
