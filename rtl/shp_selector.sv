@@ -571,7 +571,11 @@ module shp_selector
   // of V, and it is P. It is not raised to V by a grant, so a grant that
   // takes V beyond T stops jumps and fast grants until T has caught up, and
   // V gains no credit for a stand. Otherwise T follows V.
-  localparam logic [TAG_W-1:0] PACE_AHEAD = TAG_W'(375);
+  // PACE_AHEAD is 11 cycles of line rate. A jump's V comes 8 registers
+  // after the V that capped the T it takes (T, table_tag, the search's five
+  // and V), and the next jump 4 cycles later, so a smaller lead caps T
+  // while V follows it and V falls below line rate.
+  localparam logic [TAG_W-1:0] PACE_AHEAD = TAG_W'(459);
   localparam int               PACE_HOLD  = 16;
 
   // The requeue of a released or passed departure can be filed ahead of V
