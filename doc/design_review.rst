@@ -632,7 +632,7 @@ None of the fixes changes the commit loop of eligible candidates.
        bank presents its first occupied shaping fine bucket beside an
        eligible candidate, and cand_more is new (sections 2.4, 3.4, 5).
      - e1_every_jump, r1_paced, e1_round_trip, bank case bench
-       +jump_bound; model r1 (1.123 of 1/W), e1_125 (0.939), e1_full
+       +jump_bound; model r1 (1.123 of 1/W), e1_125 (0.896), e1_full
        (0.874)
      - fixed; the RTL of commit 7207ef3 follows it
    * - V2

@@ -131,7 +131,7 @@ Where every departure needs a jump, because each tunnel's next start tag
 lies ahead of V, the departures are fast grants (section 2.4), and tunnels
 whose rates add up to nearly line rate fall short of 1/W. E1 at 125-byte
 frames, with start tags 133 byte times apart and the rates adding up to 1,
-gives the other tunnels 0.939 to 0.960 of 1/W in the model with 120 of
+gives the other tunnels 0.896 to 0.917 of 1/W in the model with 120 of
 them and 0.874 to 1.019 with all 4,095 (section 2.8, e1_125 and e1_full).
 The bench run e1_every_jump of the same case with 120 tunnels gave each 13
 or 14 of the 16 frames owed in its rate window, most of them 14 (0.875),
@@ -669,10 +669,14 @@ exactly 1/W. Every figure marked as a model figure comes from the cycle
 model of the advance rules in model/shp_pace.py, and the command that
 gives it is named with it. The model has four banks with their shaping and
 scheduling fine wheels, the 10-cycle commit loop, withdrawals, pending,
-the reload bound and the bank's shape_start, and the selector's normal
-and fast grants, search, covers, outstanding tables, held bound, releases
-and pace limit. It leaves out the coarse wheels, activations, register
-accesses, the departure queue and the scrub guard. It fails a run in
+the drain of a passed shaping fine bucket, the reload bound and the bank's
+shape_start, and the selector's normal and fast grants, search, covers,
+outstanding tables, held bound, releases and pace limit. It leaves out the
+coarse wheels, activations, register accesses, the departure queue and the
+scrub guard. A drain takes 5 cycles and 4 for each tunnel in the bucket,
+and as in section 3.8 the bank is pending while the drain is needed or
+runs. A candidate whose bucket V has passed is withdrawn for the drain,
+and a grant within the 4 cycles after pops it. It fails a run in
 which a jump passes a waiting start tag by more than one fine bucket, or
 in which a start tag refiled at S = F trails V by more than the bound of
 section 2.5, taken as RELEASE_LAG, the tunnel's L x W, and V's advance
@@ -708,18 +712,19 @@ the end of the stand of section 2.6 but neither the pace hold of section
      - r1_paced: each tunnel at least 16 of the 16 frames owed
    * - e1_250
      - E1 scaled, A beside 120 tunnels at W = 128, L = 250, round trip 190
-     - others 1.003 to 1.024, A 177 frames of 189.5 round trips
+     - others 1.003 to 1.024 (mean 1.007), A 177 frames of 189.5 round
+       trips
      - e1_round_trip: each other tunnel at least 16 of 16 frames
    * - e1_125
      - E1 scaled at L = 125, start tags 133 apart, every departure needs a
        jump
-     - others 0.939 to 0.960 (mean 0.950), a departure every 3.31 cycles
+     - others 0.896 to 0.917 (mean 0.906), a departure every 3.47 cycles
      - e1_every_jump: 13 or 14 of 16 frames (0.81 or 0.88), 14 for 72 to
        77 of the 120 tunnels
    * - e1_full
      - E1, A beside 4,095 tunnels at W = 4,368, L = 125
-     - others 0.874 to 1.019 (mean 0.933), A's bank-mates mean 0.932, a
-       departure every 3.37 cycles where 3.2 are owed, A 452 frames of
+     - others 0.874 to 1.019 (mean 0.908), A's bank-mates mean 0.908, a
+       departure every 3.46 cycles where 3.2 are owed, A 453 frames of
        473.7 round trips
      -
    * - dr01_30
@@ -796,13 +801,19 @@ start tags lie 133 byte times apart with 125-byte frames, so every
 departure needs a jump, and a fast grant every 3.2 cycles on average
 keeps up. A holds its bank's slot for most of each round trip, and its
 bank-mates share the other 15. In the model they got the same mean share
-as the other banks' tunnels. The losses that remain are decisions that
-the held bound or a bank's bucket-wide bound holds back, and the
-stretches in which both published held F have been passed (31 cycles in
-90,000 of e1_full). A takes one frame per round trip less the stalls,
-all that its round trip allows: 452 frames in the model, where one per
-round trip would be 473.7, and in the RTL at most one per round trip plus
-10 cycles, 450.
+as the other banks' tunnels. Most of the loss comes from drains. V
+crosses a fine bucket every 8 departures or so, and each crossing that
+finds a bank's candidate or another of its tunnels still in the passed
+bucket makes that bank pending until the bucket is empty (section 3.8),
+which stops every fast grant. In e1_125 pending stops 15% of the
+decisions, and 1.5% without the drains, which gave the others 0.950 of
+1/W. The e1_every_jump run at seed 1 shows 21% of its decisions stopped
+by pending. The other losses are decisions that the held bound or a
+bank's bucket-wide bound holds back, and the stretches in which both
+published held F have been passed (18 cycles in 90,000 of e1_full). A
+takes one frame per round trip less the stalls, all that its round trip
+allows: 453 frames in the model, where one per round trip would be
+473.7, and in the RTL at most one per round trip plus 10 cycles, 450.
 
 DR-01 (tunnel A with W = 2 and L = 1,000, tunnel B with W = 1,000 and
 L = 1,000, in two banks). V after A's grant is S + 1,000 and A's F is
@@ -2335,7 +2346,7 @@ on the RTL of commit 7207ef3 (run r12).
        rate window, where 13 are needed (16 owed less 3).
      - Not shown beyond the shortfall that section 2.1 states where every
        departure needs a jump. The model gives the others 0.874 to 1.019
-       of 1/W in full E1 and 0.939 to 0.960 at 125 bytes (section 2.8,
+       of 1/W in full E1 and 0.896 to 0.917 at 125 bytes (section 2.8,
        e1_full, e1_125). On main e1_round_trip gave each
        tunnel at least 16 frames where 13 are needed, and e1_every_jump 13
        or 14 of 16 where 13 are needed.

@@ -27,6 +27,11 @@ RELOAD_BOUND = 3
 NEXT_PRESENT = 8
 WITHDRAW_PRESENT = 12
 
+# Drain of a passed shaping fine bucket: head read and cool-down, and each
+# tunnel's table read and filing
+DRAIN_FIXED = 5
+DRAIN_TUNNEL = 4
+
 # Grant to transfer at the departure port, and requeue at the top to its rq_done
 TRANSFER = 6
 FILING = 24
@@ -116,6 +121,8 @@ class Bank:
         self.withdrawn = None
         self.filings = []
         self.pending_last = -100
+        self.drain = None
+        self.reload_until = -100
         self.ghost = None
         self.history = []
 
@@ -162,12 +169,12 @@ class Bank:
         self.cand = None
         self.next_present = max(self.next_present, cycle + WITHDRAW_PRESENT)
 
-    def choose(self):
+    def choose(self, draining):
         wheel_name, wheel = "df", self.scheduling
         b = wheel.first()
         if b is None:
             wheel_name, wheel = "sf", self.shaping
-            b = wheel.first()
+            b = None if draining else wheel.first()
         if b is None:
             return
         self.cand = wheel.lists[b].pop()
@@ -190,6 +197,7 @@ class Bank:
         self.ghost = (tunnel, seq, last, decided + GRANT_SEEN)
         tunnel.in_flight = True
         self.next_present = max(self.next_present, decided + NEXT_PRESENT)
+        self.reload_until = self.next_present
         self.reload_granted = None
         if wheel_name == "sf":
             if not last:
@@ -207,8 +215,9 @@ class Bank:
             self.file(tunnel, cycle)
         if self.withdrawn is not None and cycle > self.withdrawn[2]:
             self.withdrawn = None
+        draining, blocked = self.drain_step(cycle, view)
         if self.cand is None and cycle >= self.next_present:
-            self.choose()
+            self.choose(blocked)
             self.reload_granted = None
 
         out = Output()
@@ -241,10 +250,40 @@ class Bank:
             out.shape_valid, out.shape_start = True, self.reload_bound
         elif current is not None:
             out.shape_valid, out.shape_start = True, current
-        if not self.scheduling.empty() and not (out.valid and out.elig):
+        if draining or (not self.scheduling.empty() and not (out.valid and out.elig)):
             self.pending_last = cycle
         out.pending = cycle - self.pending_last <= 2
         self.history.append(out)
+
+    # A shaping fine bucket that V has passed is moved to the scheduling
+    # calendar, and the bank is pending while the drain is needed or runs
+    # (section 3.8). The drain waits while the bucket is claimed: by the
+    # candidate, which is withdrawn for it, by a withdrawn candidate that a
+    # grant can still pop, or by the reload after a grant, whose tunnel is
+    # then loaded and withdrawn. Returns (pending, choose blocked).
+    def drain_step(self, cycle, view):
+        if self.drain is not None:
+            b, end = self.drain
+            if cycle < end:
+                return True, True
+            for tunnel in self.shaping.lists.get(b, []):
+                moved = self.scheduling.insert(tunnel.finish, tunnel)
+                if self.cand is not None and self.cand_wheel == "df" and moved < self.cand_bucket:
+                    self.withdraw()
+            self.shaping.lists[b] = []
+            self.drain = None
+        first = self.shaping.first()
+        if self.cand is not None and self.cand_wheel == "sf":
+            first = self.cand_bucket if first is None else min(first, self.cand_bucket)
+        if first is None or first >= bucket(view):
+            return False, False
+        if self.cand is not None and self.cand_wheel == "sf" and self.cand_bucket == first:
+            self.withdraw()
+        elif self.cand is None and cycle <= self.reload_until:
+            return True, False
+        elif not (self.withdrawn is not None and self.withdrawn[3] == "sf" and self.withdrawn[4] == first):
+            self.drain = (first, cycle + DRAIN_FIXED + DRAIN_TUNNEL * len(self.shaping.lists[first]))
+        return True, True
 
     def waiting_starts(self):
         first = self.shaping.first()
