@@ -86,7 +86,7 @@ RELEASE_LAG      128                        units by which a held F may trail V 
                                             its departure is released
 PASS_FINE_W      3                          a pass point is found in steps of
                                             2^(PACE_SHIFT - PASS_FINE_W) byte times
-PACE_AHEAD       375                        byte times by which the pace limit may
+PACE_AHEAD       459                        byte times by which the pace limit may
                                             lead V
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
 EVQ_DEPTH        8                          entries of each event queue in the top
@@ -372,11 +372,17 @@ time in which the pace applies. A grant that takes V beyond T is counted
 against the track, since no jump or fast grant moves V again until T has
 passed V. V gains no credit for the time it stands still beyond
 PACE_AHEAD. Normal grants of eligible candidates are not held back by P,
-and the credit holds them to line rate. PACE_AHEAD covers the search,
-which samples P five cycles before its decision and jumps at most every
-4 cycles, so that V can follow T at line rate. A released or passed
-departure therefore never stops V, and V moves on toward the waiting
-start tags at line rate.
+and the credit holds them to line rate. PACE_AHEAD covers the loop from
+V through T and the search back to V. T is a register that takes its
+ceiling from V, and the search takes P through one more register ahead
+of its five, so the V that a jump sets comes 8 cycles after the V that
+capped the jump's target. The next jump follows at least 4 cycles later.
+While V follows T, T therefore leads the V that caps it by up to 11
+cycles of line rate, 458.3 byte times, and PACE_AHEAD is 459, so T is
+never capped and V moves at line rate. A released or passed departure
+therefore never stops V, and V moves on toward the waiting start tags at
+line rate. With a lead of 9 cycles (375 byte times) T was capped in every
+round of jumps, and V moved at 0.83 of line rate (section 2.8, R2).
 
 Scrub guard
 ~~~~~~~~~~~
@@ -673,10 +679,14 @@ the drain of a passed shaping fine bucket, the reload bound and the bank's
 shape_start, and the selector's normal and fast grants, search, covers,
 outstanding tables, held bound, releases and pace limit. It leaves out the
 coarse wheels, activations, register accesses, the departure queue and the
-scrub guard. A drain takes 5 cycles and 4 for each tunnel in the bucket,
-and as in section 3.8 the bank is pending while the drain is needed or
-runs. A candidate whose bucket V has passed is withdrawn for the drain,
-and a grant within the 4 cycles after pops it. It fails a run in
+scrub guard. Its search takes P from the V of the cycle in which it
+samples, two cycles younger than the RTL's (section 2.4), so it keeps the
+pace limit's lead at 375 byte times, which bounds each jump as a
+PACE_AHEAD of 459 bounds the RTL's. A drain takes 5 cycles and 4 for
+each tunnel in the bucket, and as in section 3.8 the bank is pending
+while the drain is needed or runs. A candidate whose bucket V has passed
+is withdrawn for the drain, and a grant within the 4 cycles after pops
+it. It fails a run in
 which a jump passes a waiting start tag by more than one fine bucket, or
 in which a start tag refiled at S = F trails V by more than the bound of
 section 2.5, taken as RELEASE_LAG, the tunnel's L x W, and V's advance
@@ -769,7 +779,8 @@ the end of the stand of section 2.6 but neither the pace hold of section
    * - r2
      - R2, T's requeue lost among 15 waiting tunnels
      - V at 1.000 of line rate while T is released
-     - r2_pace_cap: V at 0.83 of line rate (34.52 byte times a cycle)
+     - r2_pace_cap: V at line rate within 584 byte times over every pair
+       of reads, 41.46 to 41.49 byte times a cycle
    * - held
      - held_release, a held F at 100,000 and a waiting S 10,000 beyond it
      - V leaves the held F 2,484 cycles after the transfer, the later
@@ -881,8 +892,13 @@ long as the released departure is outstanding, whatever its mark reads.
 The expiry at least 14,336 cycles after the release counts the loss and
 frees T's slot. The bench run r2_pace_cap measured V at 0.83 of line rate
 while T was released (34.52 byte times a cycle) on the RTL of commit
-7207ef3, as on the RTL without the pace hold, below the model's 1.000. Its
-check is the cap of line rate, which that RTL met.
+7207ef3, whose pace track led V by 375 byte times. Its jumps came every 4
+cycles, and each set V 8 cycles after the V that had capped its target,
+so T was capped at V + 375 in every round of jumps (section 2.4). With
+PACE_AHEAD at 459 the run reads 41.46 to 41.49 byte times a cycle at seeds
+1 to 4, over a span that includes one read more than V's advance, and it
+holds every pair of reads to line rate from above and from below, within
+PACE_AHEAD and one frame.
 
 Held release (a held departure with F 100,000 byte times ahead, a tunnel
 waiting 10,000 byte times beyond it). V stands at the held F until the

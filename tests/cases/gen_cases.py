@@ -2644,7 +2644,7 @@ def lost_requeue():
 # it. With the fast grant's 3 cycles and about 10 from the decision to the
 # port the first of the fifteen departs by 181 cycles, and the run allows
 # PACE_RESUME. From then on, until T expires at least 14,336 cycles after
-# its transfer, V advances by no more than line rate, PACE_AHEAD (375 byte
+# its transfer, V advances by no more than line rate, PACE_AHEAD (459 byte
 # times) and one frame. V is read back to back over most of that time. The
 # value is sampled somewhere inside its read, so each pair of reads is held
 # to line rate from the start of the earlier one to the end of the later.
@@ -2655,7 +2655,7 @@ def lost_requeue():
 PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
-PACE_AHEAD = 375
+PACE_AHEAD = 459
 PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
 PACE_FLOOR = PACE_AHEAD + PACED_LENGTH
 
@@ -3154,9 +3154,9 @@ def reset_stale_requeue():
 # held. A departure is released at most 3,180 cycles after its transfer,
 # the released entries leave the published pair within two passes (32
 # cycles), V follows the pace limit at line rate from PACE_AHEAD past F to
-# the waiting S, at most FULL_TABLE_BEYOND and a bucket past F (256
+# the waiting S, at most FULL_TABLE_BEYOND and a bucket past F (254
 # cycles), the search acts on bounds up to 40 cycles old, and the fast
-# grant reaches the port within 10 cycles. That is 3,518 cycles after the
+# grant reaches the port within 10 cycles. That is 3,516 cycles after the
 # last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
 FULL_TABLE_BANKS = (0, 2, 3)
 FULL_TABLE_LEAD = (1 << 17) + (1 << 15)
