@@ -1024,9 +1024,9 @@ module shp_tb;
   // V is read back to back. The value is sampled somewhere inside its
   // transfer, so each pair of reads is held to the line count C (125 byte
   // times in 3 cycles) from the start of the earlier transfer to the end of
-  // the later one, plus the allowance. With a floor, each pair must also
-  // have advanced by C from the end of the earlier transfer to the start
-  // of the later one, less the floor.
+  // the later one, plus the allowance. Each pair must also have advanced
+  // by C from the end of the earlier transfer to the start of the later
+  // one, less the floor.
   task automatic expect_vtime_pace(input longint first_cycle, input longint last_cycle, input longint allowance,
                                    input longint floor);
     logic [31:0] value [PACE_SAMPLES];
@@ -1070,7 +1070,7 @@ module shp_tb;
                          ended[later_read] - marked_cycle, allowed, fastest));
           return;
         end
-        if (floor > 0 && began[later_read] > ended[earlier]) begin
+        if (began[later_read] > ended[earlier]) begin
           needed = (125 * (began[later_read] - ended[earlier])) / 3 - floor;
           if (advance - needed < least_margin)
             least_margin = advance - needed;
@@ -1083,8 +1083,7 @@ module shp_tb;
         end
       end
     end
-    if (floor > 0)
-      $display("V kept to line rate less %0d byte times over every pair of reads, with %0d to spare", floor, least_margin);
+    $display("V kept to line rate less %0d byte times over every pair of reads, with %0d to spare", floor, least_margin);
     $display("V advanced %0d byte times over %0d reads in %0d cycles, %0.2f byte times a cycle, fastest read pair %0.2f",
              longint'(value[samples - 1] - value[0]), samples, ended[samples - 1] - began[0],
              real'(value[samples - 1] - value[0]) / real'(ended[samples - 1] - began[0]), fastest);
