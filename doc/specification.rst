@@ -136,13 +136,17 @@ them and 0.874 to 1.019 with all 4,095 (section 2.8, e1_125 and e1_full).
 The bench run e1_every_jump of the same case with 120 tunnels gave each 13
 or 14 of the 16 frames owed in its rate window, most of them 14 (0.875),
 on an RTL without the pace hold and the release by RELEASE_LAG, and 13
-or more at seeds 1 to 4 on the RTL of commit 7207ef3.
-The slots go in two places. A fast grant covers its bank for up to 7
-cycles with the start of a later bucket, which holds back the start tags
-of other banks that lie behind the cover until the bank presents its next
-candidate. And the pace limit gives V no credit for the time that it
-stands still beyond PACE_AHEAD, so a slot lost while a departure is
-released or passed is not made up.
+or more at seeds 1 to 16 on the RTL of commit 7207ef3 and with PACE_AHEAD
+at 459.
+The slots go in three places. Most are lost while a bank is pending
+because V has passed a shaping bucket that still holds its candidate or
+another of its tunnels, which stops every fast grant until the bucket is
+drained or emptied by grants (section 3.8). A fast grant covers its bank
+for up to 7 cycles with the start of a later bucket, which holds back the
+start tags of other banks that lie behind the cover until the bank
+presents its next candidate. And the pace limit gives V no credit for the
+time that it stands still beyond PACE_AHEAD, so a slot lost while a
+departure is released or passed is not made up.
 
 A tunnel limited by its round trip slows the others in two bounded ways.
 Its departure holds one of its bank's MAX_OUTSTANDING slots almost
@@ -705,7 +709,9 @@ of the top-level testbench measures the same case. Each case was run with
 seeds 1 to 4 on the RTL of commit 7207ef3, and where a figure says so, on
 an RTL built while the rules were settled, which had the pass point and
 the end of the stand of section 2.6 but neither the pace hold of section
-2.4 nor the release by RELEASE_LAG.
+2.4 nor the release by RELEASE_LAG. Those of r2, dr01_62 and e1_125 were
+measured with PACE_AHEAD at 459 (commit 35bac43), the last two at seeds
+1 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +735,8 @@ the end of the stand of section 2.6 but neither the pace hold of section
      - E1 scaled at L = 125, start tags 133 apart, every departure needs a
        jump
      - others 0.896 to 0.917 (mean 0.906), a departure every 3.47 cycles
-     - e1_every_jump: 13 or 14 of 16 frames (0.81 or 0.88), 14 for 72 to
-       77 of the 120 tunnels
+     - e1_every_jump: 13 or 14 of 16 frames (0.81 or 0.88), 14 for 99 to
+       105 of the 120 tunnels at seeds 1 to 16
    * - e1_full
      - E1, A beside 4,095 tunnels at W = 4,368, L = 125
      - others 0.874 to 1.019 (mean 0.908), A's bank-mates mean 0.908, a
@@ -757,9 +763,9 @@ the end of the stand of section 2.6 but neither the pace hold of section
      - DR-01, round trip 62
      - A:B 376, B 0.988 (41 of 41.5 frames), A 15,562 frames (one in 64
        cycles), 77 releases by RELEASE_LAG
-     - dr01_long_trip (round trip about 70): B 17 of the 16 frames owed in
-       its rate window, A 5,403 to 5,407 frames in 384,117 cycles (one in
-       71 cycles)
+     - dr01_long_trip (round trip about 70): B 16 of the 16 frames owed in
+       its rate window at seeds 1 to 16, A 5,402 to 5,407 frames in
+       384,117 cycles (one in 71 cycles)
    * - dr01_72
      - DR-01, round trip 72
      - A:B 325, B 0.988, 110 releases by RELEASE_LAG
@@ -846,9 +852,11 @@ In dr01_long_trip, at a round trip of about 70 cycles, which stands for
 about 62 in the model, A took one frame in 71 cycles, and B took 17 of
 the 16 frames owed in its rate window on the RTL without the pace hold
 and RELEASE_LAG, and 14 on the RTL of commit 7207ef3, which has both,
-where the run needs 13. There the pace hold lowers B's share, while in the model
-at 62 cycles B gets 0.892 without the hold and 0.988 with it. That
-difference between the RTL and the model is not explained yet.
+where the run needs 13. On that RTL T was capped at V + 375 in each round
+of jumps after A's departure was passed (section 2.4, and R2 below), and
+the pace hold lengthened those stretches. With PACE_AHEAD at 459 B takes
+16 frames at every seed from 1 to 16, as the model's 0.988 at 62 cycles
+gives.
 
 Once A has fallen behind, its tags fall further behind V on every frame,
 by V's advance at line rate over A's round trip and path, less its L x W.

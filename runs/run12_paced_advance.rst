@@ -184,12 +184,12 @@ Coverage of the RTL by the bench: lines 99.26% and branches 98.06%.
 - Synthesis slack of the bank and the selector beyond the aim (section 5).
 - e1_every_jump passes with no frame to spare (13 of 16 at every seed),
   below the model's 0.939 of 1/W; section 2.1 of the specification states
-  the shortfall where every departure needs a jump.
-- dr01_long_trip gives B 14 of 16 frames, one above the limit. The pace
-  hold after a removal costs B about 3 frames there, while the model at a
-  similar round trip gains from it; the difference was not traced.
-- r2_pace_cap measures V at 0.83 of line rate while T is released, where
-  the model gives 1.000; the run checks only the cap.
+  the shortfall where every departure needs a jump. Traced in section 8:
+  the model left out the drain of a passed shaping bucket.
+- dr01_long_trip gives B 14 of 16 frames, one above the limit, and
+  r2_pace_cap measures V at 0.83 of line rate while T is released, where
+  the model gives 1.000; the run checked only the cap. Traced in section
+  8: the pace track's lead was too short for the RTL's jump loop.
 - Not run on r12: the sign-off command, scan shift, four-state netlist
   runs, flat timing, the boundary clock spread and the hand-off views.
   The outline goals and the selector's cell count against the planned
@@ -198,3 +198,114 @@ Coverage of the RTL by the bench: lines 99.26% and branches 98.06%.
 The pictures of r12 are in runs/pictures/r12, drawn by
 `make -f flow/flow.mk flow-pictures FLOW_PICTURES=runs/pictures/r12
 FLOW_PICTURE_NOTE="run r12"`.
+
+8 Differences against the cycle model
+=====================================
+
+The three differences of section 7 were traced after r12, with a print
+of the selector's V, T, pace flags, jump search and grants and of each
+bank's drain and pending causes in every cycle. The print was added to a
+scratch copy of the bench in the build folder, which is not kept, because
+the design's bench reaches nothing inside the design.
+
+r2_pace_cap and dr01_long_trip share one cause, in the RTL. While the
+pace applies, the search jumps every 4 cycles and takes P through
+table_tag and its own five registers, so the V that a jump sets comes 8
+cycles after the V that capped its target. T, capped at V + PACE_AHEAD,
+needs a lead of 11 cycles of line rate (458.3 byte times) to keep moving
+while V follows it, and it had 375. The lines below are from r2_pace_cap
+at seed 1 on the RTL of commit 7207ef3.
+
+::
+
+    cycle  V          T          jump to
+    2288   1,015,738  1,016,090  1,015,840
+    2292   1,015,840  1,016,215  1,016,007   T = V + 375, capped
+    2293   1,016,007  1,016,215
+    2296   1,016,007  1,016,340  1,016,154
+
+T lost one or two steps at the cap in each round of jumps, and V moved at
+34.5 byte times a cycle. In dr01_long_trip the same caps came in each of
+A's paced stretches (the first at cycle 664, T held at 8,416, V + 375),
+and the 16-cycle pace hold lengthened those stretches, so B lost 2 of its
+frames. The cycle model samples P from the V of its own sampling cycle,
+a loop of 9 cycles that 375 covers, and gave 1.000. The RTL departs from
+section 2.4 of the specification, by which V follows T at line rate.
+Commit 35bac43 sets PACE_AHEAD to 459 in the selector and changes nothing
+else, and section 2.4 now derives the lead from the RTL's loop.
+r2_pace_cap now also holds V to line rate from below, less PACE_AHEAD and
+one frame over every pair of reads. On the RTL of commit 7207ef3 that
+check fails at seeds 1 and 2, at seed 1 with 13,302 byte times in 335
+cycles where 13,374 are needed.
+
+e1_every_jump parts from the model in the bank. At seed 1 some bank was
+pending in 21% of the selector's decisions, and in 913 of the 1,487
+decisions that pending stopped, the cause was a shaping fine bucket that
+V had passed while it still held the bank's candidate, so a drain was
+needed (specification, section 3.8). The model had no drain, and its banks
+were pending in 1.5% of its decisions. Here the model departs from
+sections 3.4 and 3.8. Commit 4b1a98a adds the drain, the withdrawal of a
+candidate whose bucket a drain needs, and the pending while a drain is
+needed or runs, and the others' share in e1_125 falls from 0.950 to 0.906
+of 1/W, against about 0.87 in the RTL. Pending stops 15% of the model's
+decisions against 21% of the RTL's, and that rest was not traced.
+
+With V at line rate under the pace, the DR-02 case of the wheels run gave
+its near tunnel 13 of the first 200 departures at every seed, where the
+transaction model allows 8 to 12. Its fast tunnel, at 64-byte frames, has
+a frame time at 1/W shorter than its round trip, so the design passes its
+departures, which the transaction model does not show. With 250-byte
+frames (commit e0b7d18) V stands at each held F as in that model, and the
+RTL gives the model's counts exactly.
+
+The figures below compare the two RTLs. The run figures are from seeds 1
+to 16 for dr01_long_trip and e1_every_jump and from seeds 1 to 4 for
+r2_pace_cap.
+
+====================================  ==================  ==================  ======================
+Figure                                7207ef3             35bac43             Needed
+====================================  ==================  ==================  ======================
+r2_pace_cap, V per cycle over reads   34.52 to 34.53      41.46 to 41.49      line rate, within 584
+dr01_long_trip, B frames              14                  16                  13 of 16
+dr01_long_trip, A frames              5,404 to 5,412      5,402 to 5,407      3,553
+dr01_long_trip, largest lag           130,602 to 131,667  129,949 to 132,052  142,553 byte times
+e1_every_jump, fewest frames          13                  13                  13 of 16
+e1_every_jump, tunnels at 13          7 or 43             15 or 21            not checked
+====================================  ==================  ==================  ======================
+
+The fewest frames of each run at every seed are listed below, with B's
+frames for dr01_long_trip and the fewest of the 120 other tunnels for
+e1_every_jump, on the RTL of commit 35bac43.
+
+====  ==============  =============
+Seed  dr01_long_trip  e1_every_jump
+====  ==============  =============
+1     16              13
+2     16              13
+3     16              13
+4     16              13
+5     16              13
+6     16              13
+7     16              13
+8     16              13
+9     16              13
+10    16              13
+11    16              13
+12    16              13
+13    16              13
+14    16              13
+15    16              13
+16    16              13
+====  ==============  =============
+
+They were run with `make -f tb/bench.mk bench-runs VERIF_RUNS="e1_every_jump
+dr01_long_trip" BENCH_SEEDS="$(seq -s ' ' 1 16)"`. On RTL 35bac43 every
+run of the top bench passes at seeds 1 to 4, the ten of the design's list
+and the fifteen review runs, and so do the five unit benches. The
+design's runs took 47.7 to 66.5 s a seed against the 40 s allowed, on a
+machine under a load of 13 to 16 on 15 cores, where the first run of
+seed 1 took 39.9 s. The time check therefore failed and was not repeated
+on a quiet machine. Coverage of the RTL by the bench is unchanged at
+99.26% of lines and 98.06% of branches. Not run on RTL 35bac43: synthesis
+and layout of the selector, the sign-off command and the mutant check. e1_every_jump still
+passes with no frame to spare (design review W5).
