@@ -1734,6 +1734,37 @@ def wheels():
     return script
 
 
+def short_frames():
+    """DR-02 as the wheels run had it, with the fast tunnel's 64-byte frames
+    shorter than its round trip, so that its departures are passed and V
+    moves on at line rate under the pace. The counts come from the
+    transaction model, which has no pace track."""
+    script = Script("dr02_short_frames", "DR-02 with the fast tunnel's frames shorter than its round trip")
+    script.watchdog(300000)
+    script.latency(4, 24)
+    script.case()
+    script.credit_unlimited()
+    near = tunnel_of(0, 120)
+    far = tunnel_of(2, 120)
+    fast = tunnel_of(1, 120)
+    script.set_weight(near, 21)
+    script.set_weight(far, 1000)
+    script.set_weight(fast, 16)
+    script.latency(4, 24)
+    first = script.shaper.departures
+    script.frames(fast, 400, 64)
+    script.frames(near, 40, 1000)
+    script.frames(far, 3, 1600)
+    script.qm.settle(limit=200)
+    prefix = first + 200
+    for tunnel in (near, far, fast):
+        count = script.prefix_count(prefix, tunnel)
+        script.expect_prefix(prefix, tunnel, count - 2, count + 2)
+    script.drain()
+    script.read_counters()
+    return script
+
+
 COARSE_CROWD = 4
 CROWD_LENGTH = 4096
 
@@ -3345,7 +3376,8 @@ def grant_edges():
 
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
-          every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges)
+          every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
+          short_frames)
 
 
 def main():
