@@ -545,14 +545,19 @@ def port_net(net, loads, components, net_of):
 
 
 def source_port(net, driver, components, net_of):
-    """Input port that drives a net through buffers, or None."""
+    """Input port that drives a net through buffers and pairs of inverters,
+    which repair puts in as buffers, or None."""
+    inverted = False
     for _ in range(64):
         source = driver.get(net)
         if source is None:
             return None
         if source[0] == "PIN":
-            return source[1]
-        if not re.match(r"(BUF|HB)", components[source[0]]["master"]):
+            return None if inverted else source[1]
+        master = components[source[0]]["master"]
+        if master.startswith("INV"):
+            inverted = not inverted
+        elif not re.match(r"(BUF|HB)", master):
             return None
         net = net_of.get((source[0], "A"))
     return None

@@ -183,6 +183,7 @@ targets-cases:
 	mkdir -p $(TARGETS_CASE_DIR)
 	rm -f $(TARGETS_CASE_DIR)/*.json $(TARGETS_CASE_DIR)/*.tsv $(TARGETS_CASE_DIR)/*.exit
 	$(TARGETS_PYTHON) $(TARGETS_CASES)/make_cases.py
+	$(TARGETS_PYTHON) $(TARGETS_CASES)/scan_gate_cases.py
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/layout_targets.py --level shp_top \
 	  --final $(TARGETS_CASES)/top_faults.def --lef $(TARGETS_KIT)/lef --lef $(TARGETS_CASES)/blocks.lef \
 	  --out $(TARGETS_CASE_DIR)/top.json
