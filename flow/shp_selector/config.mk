@@ -47,6 +47,12 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The tree builder spends skew on timing unless a limit bounds it, and the
+# 653 port registers along three edges then spread over 37.4 ps against the
+# port skew limit of 20.8 ps. With a limit alone the tree stopped at its
+# floor of 21.6 ps with the default clusters, so clusters take 12 sinks.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 16 -sink_clustering_size 12
+
 # The first routed run missed hold by 3.5 ps at the scan and candidate inputs
 # and setup by 0.6 ps at the candidate inputs, so repairs keep 10 ps of hold
 # and 5 ps of setup in hand.
