@@ -710,7 +710,7 @@ seeds 1 to 4 on the RTL of commit 7207ef3, and where a figure says so, on
 an RTL built while the rules were settled, which had the pass point and
 the end of the stand of section 2.6 but neither the pace hold of section
 2.4 nor the release by RELEASE_LAG. Those of r2, dr01_62 and e1_125 were
-measured with PACE_AHEAD at 459 (commit 35bac43), the last two at seeds
+measured with PACE_AHEAD at 459 (commit 16a4e1b), the last two at seeds
 1 to 16.
 
 .. list-table::

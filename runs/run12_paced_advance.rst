@@ -231,7 +231,7 @@ and the 16-cycle pace hold lengthened those stretches, so B lost 2 of its
 frames. The cycle model samples P from the V of its own sampling cycle,
 a loop of 9 cycles that 375 covers, and gave 1.000. The RTL departs from
 section 2.4 of the specification, by which V follows T at line rate.
-Commit 35bac43 sets PACE_AHEAD to 459 in the selector and changes nothing
+Commit 16a4e1b sets PACE_AHEAD to 459 in the selector and changes nothing
 else, and section 2.4 now derives the lead from the RTL's loop.
 r2_pace_cap now also holds V to line rate from below, less PACE_AHEAD and
 one frame over every pair of reads. On the RTL of commit 7207ef3 that
@@ -244,7 +244,7 @@ decisions that pending stopped, the cause was a shaping fine bucket that
 V had passed while it still held the bank's candidate, so a drain was
 needed (specification, section 3.8). The model had no drain, and its banks
 were pending in 1.5% of its decisions. Here the model departs from
-sections 3.4 and 3.8. Commit 4b1a98a adds the drain, the withdrawal of a
+sections 3.4 and 3.8. Commit 83bd65f adds the drain, the withdrawal of a
 candidate whose bucket a drain needs, and the pending while a drain is
 needed or runs, and the others' share in e1_125 falls from 0.950 to 0.906
 of 1/W, against about 0.87 in the RTL. Pending stops 15% of the model's
@@ -255,15 +255,18 @@ its near tunnel 13 of the first 200 departures at every seed, where the
 transaction model allows 8 to 12. Its fast tunnel, at 64-byte frames, has
 a frame time at 1/W shorter than its round trip, so the design passes its
 departures, which the transaction model does not show. With 250-byte
-frames (commit e0b7d18) V stands at each held F as in that model, and the
-RTL gives the model's counts exactly.
+frames (commit 768251c) V stands at each held F as in that model, and the
+RTL gives the model's counts exactly. The case with 64-byte frames stays
+in the bench as the review run dr02_short_frames, listed in
+signoff/pending as a miss, since the bound that the specification gives
+DR-02 at line-rate V was not derived for it.
 
 The figures below compare the two RTLs. The run figures are from seeds 1
 to 16 for dr01_long_trip and e1_every_jump and from seeds 1 to 4 for
 r2_pace_cap.
 
 ====================================  ==================  ==================  ======================
-Figure                                7207ef3             35bac43             Needed
+Figure                                7207ef3             16a4e1b             Needed
 ====================================  ==================  ==================  ======================
 r2_pace_cap, V per cycle over reads   34.52 to 34.53      41.46 to 41.49      line rate, within 584
 dr01_long_trip, B frames              14                  16                  13 of 16
@@ -275,7 +278,7 @@ e1_every_jump, tunnels at 13          7 or 43             15 or 21            no
 
 The fewest frames of each run at every seed are listed below, with B's
 frames for dr01_long_trip and the fewest of the 120 other tunnels for
-e1_every_jump, on the RTL of commit 35bac43.
+e1_every_jump, on the RTL of commit 16a4e1b.
 
 ====  ==============  =============
 Seed  dr01_long_trip  e1_every_jump
@@ -299,13 +302,13 @@ Seed  dr01_long_trip  e1_every_jump
 ====  ==============  =============
 
 They were run with `make -f tb/bench.mk bench-runs VERIF_RUNS="e1_every_jump
-dr01_long_trip" BENCH_SEEDS="$(seq -s ' ' 1 16)"`. On RTL 35bac43 every
+dr01_long_trip" BENCH_SEEDS="$(seq -s ' ' 1 16)"`. On RTL 16a4e1b every
 run of the top bench passes at seeds 1 to 4, the ten of the design's list
 and the fifteen review runs, and so do the five unit benches. The
 design's runs took 47.7 to 66.5 s a seed against the 40 s allowed, on a
 machine under a load of 13 to 16 on 15 cores, where the first run of
 seed 1 took 39.9 s. The time check therefore failed and was not repeated
 on a quiet machine. Coverage of the RTL by the bench is unchanged at
-99.26% of lines and 98.06% of branches. Not run on RTL 35bac43: synthesis
+99.26% of lines and 98.06% of branches. Not run on RTL 16a4e1b: synthesis
 and layout of the selector, the sign-off command and the mutant check. e1_every_jump still
 passes with no frame to spare (design review W5).

@@ -228,7 +228,7 @@ failing test. The changes since the freeze are these.
 | 7207ef3 | copies of the candidate register for the bank's output ports | bank layout: output ports -35 ps at global route, registers 60 to 110 um from their pins |
 | 7207ef3 | eight selector scan chains (61 at the top) | 7,451 selector flops over six chains of 1,024 (placement stopped) |
 | 7207ef3 | sum_time and issue_pick_bucket declared before their use | the selector's tables saw one bit of V in synthesis (selector case lag_release on the mutant netlist); the declaration check |
-| 35bac43 | pace track lead PACE_AHEAD of 459 byte times instead of 375 | run r2_pace_cap (V at 0.83 of line rate, T capped at V + 375 in every round of jumps); run dr01_long_trip (B 14 of 16 frames); record of run r12, section 8 |
+| 16a4e1b | pace track lead PACE_AHEAD of 459 byte times instead of 375 | run r2_pace_cap (V at 0.83 of line rate, T capped at V + 375 in every round of jumps); run dr01_long_trip (B 14 of 16 frames); record of run r12, section 8 |
 
 ## Building and testing
 
