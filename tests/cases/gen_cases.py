@@ -905,6 +905,41 @@ def held_release():
     return script
 
 
+def release_index():
+    """Sixteen released departures of each bank in turn requeued at V, the
+    queue of releases filled in every slot, for tunnels whose index has bits
+    1 and 8 set, so that each release must reach the entry of its own
+    tunnel."""
+    script = Script("release_index", "Released departures requeued at V in every release slot")
+    script.watchdog(250000)
+    script.latency(4, 24)
+    for bank in range(m.BANKS):
+        script.case()
+        helds = [tunnel_of(bank, 0x102 + 4 * k) for k in range(m.MAX_OUTSTANDING)]
+        after = tunnel_of((bank + 2) % m.BANKS, 0x180)
+        for tunnel in helds:
+            script.set_weight(tunnel, HELD_WEIGHT)
+            script.hold(tunnel)
+        script.set_weight(after, 1100)
+        for tunnel in helds:
+            script.frames(tunnel, 2, 100)
+        script.frames(after, 2, 100)
+        script.settle(hold=50)
+        script.credit_add(1 - script.shaper.credit + (len(helds) + 2) * 100 - 1)
+        settle_holding(script, len(helds) + 2, hold=200)
+        if not set(helds) <= script.shaper.released:
+            raise ValueError("the model has not released every held departure")
+        for tunnel in helds:
+            script.release(tunnel)
+        settle_holding(script, 0, hold=100)
+        for tunnel in helds:
+            script.op(OP_EXPECT_START_AT_V, tunnel, (script.shaper.vtime - script.shaper.tunnels[tunnel].start) & m.TAG_MASK)
+        script.credit_for_backlog()
+        script.drain()
+        for tunnel in helds + [after]:
+            script.expect_count(tunnel)
+    return script
+
 def backpressure():
     script = Script("backpressure", "Selector order, departure ready low, credit exhausted, full queues")
     script.watchdog(250000)
@@ -1346,6 +1381,65 @@ def crossing(script, bank, boundary, number):
     script.read(m.REG_VTIME_LO)
     script.read(m.REG_VTIME_HI)
 
+
+
+def bucket_carry(script, bank, boundary, number):
+    """V jumps across the boundary, where the subtraction of the shaping fine
+    wheel's current bucket from V's bucket borrows through a high bit, to a
+    shaping tunnel of another bank, while two tunnels of this bank wait in
+    that wheel beyond the jump's target. The three depart in the order of
+    their S."""
+    script.case()
+    base = 900 + 8 * number
+    jumper = tunnel_of((bank + 3) % m.BANKS, base)
+    trim = tunnel_of((bank + 3) % m.BANKS, base + 1)
+    mover = tunnel_of((bank + 2) % m.BANKS, base + 2)
+    target = tunnel_of((bank + 1) % m.BANKS, base + 3)
+    near = tunnel_of(bank, base + 4)
+    far = tunnel_of(bank, base + 5)
+    move_vtime(script, boundary - (1 << 20), jumper, trim)
+    for tunnel, finish in ((mover, boundary - 8192), (target, boundary + 4096),
+                           (near, boundary + 16384), (far, boundary + 49152)):
+        store_finish(script, tunnel, finish)
+    script.settle(hold=40)
+    script.credit_for_backlog()
+    script.drain()
+
+    # V to a few buckets short of the boundary, then the jump across it
+    script.frames(mover, 1, 64)
+    script.credit_for_backlog()
+    script.drain()
+    first = len(script.qm.order)
+    for tunnel in (far, near, target):
+        script.frames(tunnel, 1, 64)
+    script.settle(hold=40)
+    for _ in range(3):
+        script.credit_step()
+        script.settle(hold=40)
+    if script.qm.order[first:] != [target, near, far]:
+        raise ValueError("the model departs %s after the jump across %#x" % (script.qm.order[first:], boundary))
+    script.expect_order(first)
+    script.credit_for_backlog()
+    script.drain()
+    script.read(m.REG_VTIME_LO)
+    script.read(m.REG_VTIME_HI)
+
+
+# Boundaries where the shaping fine wheel's distance borrows through bit 16
+# and through bit 24, for each bank
+CARRY_BOUNDARIES = [1 << 26, 1 << 35]
+
+
+def bucket_carries():
+    script = Script("bucket_carries", "Jumps across 2^26 and 2^35 with a bank's shaping tunnels waiting beyond them")
+    script.watchdog(250000)
+    script.latency(4, 16)
+    number = 0
+    for boundary in CARRY_BOUNDARIES:
+        for bank in range(m.BANKS):
+            bucket_carry(script, bank, boundary + (bank << 27 if boundary == 1 << 26 else bank << 36), number)
+            number += 1
+    return script
 
 # A new tunnel is activated, for a bucket between the candidate and the next
 # occupied one, at every distance in cycles before the credit for the grant
@@ -3377,7 +3471,7 @@ def grant_edges():
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
-          short_frames)
+          short_frames, release_index, bucket_carries)
 
 
 def main():
