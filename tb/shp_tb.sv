@@ -107,6 +107,7 @@ module shp_tb;
   localparam byte OP_CREDIT_CUT     = 8'h3C;
   localparam byte OP_EXPECT_CREDIT_LIMIT = 8'h3D;
   localparam byte OP_MARK_NUMBER    = 8'h3E;
+  localparam byte OP_RESTART        = 8'h3F;
 
   // ==========================================================================
   // Run settings
@@ -1611,6 +1612,71 @@ module shp_tb;
   // Script
   // ==========================================================================
 
+  // Between the phases of a combined run the bench state and both resets
+  // return to their power-on values, so that each phase runs as it would
+  // alone. The resets start a quarter period after a falling edge to avoid
+  // the countdown at that edge, which keeps them no shorter than at power-on.
+  task automatic restart_phase();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    judge = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_request = 0;
+    core_reset_remaining = CORE_RESET_MIN;
+    core_reset_strays = 1'b0;
+    core_reset_credit = 1'b0;
+    core_reset_requeues_first = 1'b0;
+    strays_waiting = 0;
+    stray_total = 0;
+    cycle = 0;
+    watchdog_cycles = 400000;
+    tunnel_base = 4'd0;
+    latency_min = 4;
+    latency_max = 24;
+    credit_mode = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    flood_tunnel = -1;
+    flood_every = 0;
+    port_hold_tunnel = -1;
+    port_hold_offered = 1'b0;
+    port_hold_cycle = 0;
+    frames_added = 0;
+    dep_all = 0;
+    act_low_cycles = 0;
+    rq_low_cycles = 0;
+    core_reset_rise_cycle = 0;
+    rate_start_cycle = 0;
+    rate_start_departure = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      stray_count[bank] = 0;
+      loop_interval[bank] = 0.0;
+      loop_measured[bank] = 1'b0;
+    end
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      backlog[tunnel] = 0;
+      frame_length[tunnel] = 0;
+      requeue_held[tunnel] = 1'b0;
+      react_target[tunnel] = -1;
+      react_distance[tunnel] = -1;
+      react_length[tunnel] = 0;
+      react_cycle[tunnel] = 0;
+      backlogged_at_reset[tunnel] = 1'b0;
+    end
+    clear_scheduler_view();
+    act_valid = 1'b0;
+    rq_valid = 1'b0;
+    dep_ready = 1'b0;
+    egr_credit = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    repeat (REG_RESET_MIN) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait (rst_n === 1'b1);
+  endtask
+
   task automatic run_line(input logic [103:0] line, output bit done);
     logic [7:0]  op;
     logic [31:0] a;
@@ -1994,6 +2060,8 @@ module shp_tb;
       OP_WEIGHT_RACE: weight_race(int'(a[15:0]), int'(a[31:16]), b, int'(c[31:24]), int'(c[23:16]), int'(c[15:0]));
 
       OP_EXPECT_RATE: expect_rate(int'(a), longint'(b), int'(c[31:16]), int'(c[15:0]));
+
+      OP_RESTART: restart_phase();
 
       default: fail($sformatf("unknown script operation 0x%02h", op));
     endcase

@@ -78,6 +78,7 @@ OP_EXPECT_START_LAG = 0x3B
 OP_CREDIT_CUT = 0x3C
 OP_EXPECT_CREDIT_LIMIT = 0x3D
 OP_MARK_NUMBER = 0x3E
+OP_RESTART = 0x3F
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -3468,10 +3469,31 @@ def grant_edges():
     return script
 
 
+# ============================================================================
+# Combined runs
+# ============================================================================
+
+def combined(name, title, builds):
+    """Plays the scripts of several builds in one run. Before each one after
+    the first, the bench and both resets return to their power-on state, so
+    every phase keeps the checks that it has as a run of its own."""
+    script = Script(name, title)
+    for number, build in enumerate(builds):
+        if number:
+            script.op(OP_RESTART)
+        script.lines.extend(build().lines)
+    return script
+
+
+def held_phases():
+    return combined("held_phases", "Full outstanding tables, a jump after every grant, held and released departures",
+                    (grant_edges, every_jump, held_release, release_index))
+
+
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
-          short_frames, release_index, bucket_carries)
+          short_frames, release_index, bucket_carries, held_phases)
 
 
 def main():
