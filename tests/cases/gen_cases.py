@@ -1426,6 +1426,43 @@ def bucket_carry(script, bank, boundary, number):
     script.read(m.REG_VTIME_HI)
 
 
+
+# Two tunnels filed ahead of a bank's candidate in quick succession, the
+# second into an earlier bucket than the first, so that the pick after the
+# stale candidate leaves must go to the second one's bucket
+STALE_PICK_WEIGHTS = (102, 60, 30)
+STALE_PICK_GAPS = range(4)
+
+
+def stale_picks():
+    script = Script("stale_picks", "Two filings ahead of a stale candidate, the later one into the earlier bucket")
+    script.watchdog(100000)
+    script.latency(4, 16)
+    number = 0
+    for bank in range(m.BANKS):
+        for gap in STALE_PICK_GAPS:
+            script.case()
+            candidate, first, second = (tunnel_of(bank, 960 + 3 * (number % 20) + k) for k in range(3))
+            number += 1
+            for tunnel, weight in zip((candidate, first, second), STALE_PICK_WEIGHTS):
+                script.set_weight(tunnel, weight)
+            script.frames(candidate, 1, 100)
+            script.settle(hold=40)
+            start = len(script.qm.order)
+            script.frames(first, 1, 100)
+            if gap:
+                script.wait(gap)
+            script.frames(second, 1, 100)
+            script.settle(hold=40)
+            for _ in range(3):
+                script.credit_step()
+                script.settle(hold=40)
+            if script.qm.order[start:] != [second, first, candidate]:
+                raise ValueError("the model departs %s" % script.qm.order[start:])
+            script.expect_order(start)
+            script.credit_clear()
+    return script
+
 # Boundaries where the shaping fine wheel's distance borrows through bit 16
 # and through bit 24, for each bank
 CARRY_BOUNDARIES = [1 << 26, 1 << 35]
@@ -3493,7 +3530,7 @@ def held_phases():
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
-          short_frames, release_index, bucket_carries, held_phases)
+          short_frames, release_index, bucket_carries, stale_picks, held_phases)
 
 
 def main():
