@@ -56,9 +56,10 @@
       "+test=registers",
       "+test=resets",
       "+test=wheels",
-      "+test=wide",
       "+test=workload",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=release_index",
+      "+test=bucket_carries"
     ],
     "instance": "dut.u_bank0"
   },

@@ -58,7 +58,7 @@
       "+test=wheels",
       "+test=wide",
       "+test=workload",
-      "+test=wrap"
+      "+test=held_phases"
     ],
     "instance": "dut.u_selector"
   },

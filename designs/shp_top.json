@@ -70,7 +70,9 @@
       "+test=wheels",
       "+test=wide",
       "+test=workload",
-      "+test=wrap"
+      "+test=held_phases",
+      "+test=bucket_carries",
+      "+test=stale_picks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,10 +64,11 @@ bench-runs: $(VERIF_DIR)/bench/obj/shp_tb
 	done; \
 	[ -z "$$failed" ] || { echo "bench runs failed:$$failed"; exit 1; }
 
-# The review runs stay apart from the design description's list, which is
-# full. A run that the design misses is listed in signoff/pending under
-# bench_review with its name, and the step then fails only on an unlisted
-# miss or on a listed run that passes.
+# The review runs stay apart from the design descriptions' lists, which are
+# near their time budget, except those that held_phases plays. A run that
+# the design misses is listed in signoff/pending under bench_review with its
+# name, and the step then fails only on an unlisted miss or on a listed run
+# that passes.
 REVIEW_RUNS := r1_paced r2_lost_requeue r3_weight_write e1_round_trip e2_dep_hold e6_intake_expiry held_release \
                e1_every_jump v2_hidden_held v3_passed_held r2_pace_cap dr01_long_trip wrap_fast reset_stale_requeue \
                grant_edges dr02_short_frames
