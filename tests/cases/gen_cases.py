@@ -3523,8 +3523,8 @@ def combined(name, title, builds):
 
 
 def held_phases():
-    return combined("held_phases", "Full outstanding tables, a jump after every grant, held and released departures",
-                    (grant_edges, every_jump, held_release, release_index))
+    return combined("held_phases", "A jump after every grant, full outstanding tables, held and released departures",
+                    (every_jump, grant_edges, held_release, release_index))
 
 
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
