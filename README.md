@@ -191,18 +191,22 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   in r11 against 20.8 ps; four attempts are recorded in
   `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
   section 4. Not measured on r12.
-- Mutants on main (CI check on commit 55cd09d): caught bank 28 of 30 and
-  17 of 20, selector 29 of 30 and 18 of 20, top 27 of 30 and 15 of 20,
-  each with the extra benches; by each design's own bench alone, which is
-  what the release mode counts, bank 76.7% and 70%, selector 40% and 55%,
-  top 83.3% and 60%, so a release of main needs the review runs in the
-  designs' own benches or its own selector bench. Survivors: bank 11, 16
-  (a current bucket that moves a cycle later, no output changed in any
-  run); selector 20 (a span flag that its own hold path rewrites before it
-  is read); top 8, 9 (proved equivalent, `tests/proofs`) and 31 (bits of
-  the line count that nothing reads; an induction proof on the counter
-  alone, run outside the repository's checks, showed the read bits
-  equal).
+- Mutants on main, by each design's own bench alone, which is what the
+  release mode counts (the sign-off mutant check with the extra benches
+  taken out of a copy of the configuration): bank 26 of 30 and 14 of 20,
+  selector 26 of 30 and 16 of 20, top 26 of 30 and 14 of 20, where the
+  lists of ten runs caught bank 76.7% and 70%, selector 40% and 55% and
+  top 83.3% and 60%. Each list now holds the runs that catch its level's
+  mutants (`tb/README.rst`, section 2). The normal mode, with the extra
+  benches, was not run on these lists. Survivors: bank 5 and 91 (the
+  intake's requeue probe in the race of an expiry), 11 and 16 (a current
+  bucket that moves a cycle later), 12 (a group number of the shaping
+  coarse wheel's second search level), 92, 96, 101, 102 and 109; selector
+  12, 17, 20, 28, 98 and 104 (single slots of the outstanding tables,
+  which the design's runs seldom fill), 90 and 95; top 8 (one lead bit of
+  one outstanding slot), 9 (proved equivalent, `tests/proofs`), 12 (bank
+  1's intake activation flag), 31 (bits of the line count that nothing
+  reads), 91, 93, 95, 103, 104 and 107.
 
 ## RTL freeze
 
