@@ -110,3 +110,9 @@ reason = "the reset bypass for test mode is in the top's reset controller; the p
 top      = "shp_bank_cases_tb"
 files    = ["tests/unit/shp_bank_cases_tb.sv"]
 plusargs = ["+test=directed +seed=1", "+test=edges +jump_bound", "+test=drains", "+test=crossings", "+test=coarse_wrap", "+test=fast_bounds +jump_bound", "+test=releases"]
+
+# The wide run, which the design's own list leaves out for its time
+[[extra_bench]]
+top      = "shp_tb"
+files    = ["rtl/shp_sram_sp_256x128.sv", "rtl/shp_sram_tp_128x64.sv", "rtl/shp_prefix_add.sv", "rtl/shp_booth_mul.sv", "rtl/shp_tag_unit.sv", "rtl/shp_wheel.sv", "rtl/shp_bank_intake.sv", "rtl/shp_bank_ctrl.sv", "rtl/shp_candidate.sv", "rtl/shp_bank.sv", "rtl/shp_sync_2ff.sv", "rtl/shp_reset_ctrl.sv", "rtl/shp_qm_if.sv", "rtl/shp_crossbar.sv", "rtl/shp_event_queue.sv", "rtl/shp_reg_frontend.sv", "rtl/shp_reg_block.sv", "rtl/shp_top.sv", "tb/shp_tb.sv"]
+plusargs = ["+test=wide"]

@@ -112,4 +112,4 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top      = "shp_tb"
 files    = ["rtl/shp_sram_sp_256x128.sv", "rtl/shp_sram_tp_128x64.sv", "rtl/shp_prefix_add.sv", "rtl/shp_booth_mul.sv", "rtl/shp_tag_unit.sv", "rtl/shp_wheel.sv", "rtl/shp_bank_intake.sv", "rtl/shp_bank_ctrl.sv", "rtl/shp_candidate.sv", "rtl/shp_bank.sv", "rtl/shp_sync_2ff.sv", "rtl/shp_reset_ctrl.sv", "rtl/shp_qm_if.sv", "rtl/shp_crossbar.sv", "rtl/shp_event_queue.sv", "rtl/shp_reg_frontend.sv", "rtl/shp_reg_block.sv", "rtl/shp_top.sv", "tb/shp_tb.sv"]
-plusargs = ["+test=r2_pace_cap", "+test=v3_passed_held", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue"]
+plusargs = ["+test=r2_pace_cap", "+test=v3_passed_held", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue", "+test=wrap"]

@@ -201,4 +201,4 @@ plusargs = ["+test=order", "+test=linked_write", "+test=waiting_activation", "+t
 [[extra_bench]]
 top      = "shp_tb"
 files    = ["tb/shp_tb.sv"]
-plusargs = ["+test=r2_pace_cap", "+test=v3_passed_held", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue"]
+plusargs = ["+test=r2_pace_cap", "+test=v3_passed_held", "+test=r1_paced", "+test=e2_dep_hold", "+test=v2_hidden_held", "+test=r2_lost_requeue", "+test=wrap"]

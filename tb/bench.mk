@@ -71,7 +71,7 @@ bench-runs: $(VERIF_DIR)/bench/obj/shp_tb
 # that passes.
 REVIEW_RUNS := r1_paced r2_lost_requeue r3_weight_write e1_round_trip e2_dep_hold e6_intake_expiry held_release \
                e1_every_jump v2_hidden_held v3_passed_held r2_pace_cap dr01_long_trip wrap_fast reset_stale_requeue \
-               grant_edges dr02_short_frames
+               grant_edges dr02_short_frames wrap
 REVIEW_LISTED = $(shell awk '$$1 == "bench_review" { print $$2 }' signoff/pending)
 
 bench-review-runs:
