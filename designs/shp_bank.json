@@ -58,7 +58,7 @@
       "+test=wheels",
       "+test=workload",
       "+test=wrap",
-      "+test=release_index",
+      "+test=held_phases",
       "+test=bucket_carries"
     ],
     "instance": "dut.u_bank0"
