@@ -58,4 +58,7 @@ r11    shp_top       sign-off    +37.3     0.0        +4.6    n/a       0      4
 r12    shp_bank      final       +14.2     0.0        +4.9    0         0      171.72 x 154.44    run12_paced_advance
 r12    shp_selector  final       +4.3      0.0        +10.1   3         0      72.36 x 98.82      run12_paced_advance
 r12    shp_top       final       +110.8    0.0        +12.1   1         0      420.55 x 321.84    run12_paced_advance
+r13    shp_bank      sign-off    +11.0     0.0        +9.8    0         0      171.72 x 154.44    run13_signoff
+r13    shp_selector  sign-off    +4.7      0.0        +9.7    0         0      72.36 x 98.28      run13_signoff
+r13    shp_top       sign-off    +103.6    0.0        +11.1   0         0      420.55 x 321.84    run13_signoff
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================
