@@ -2312,8 +2312,8 @@ testbench figures               departure_interval_cycles, commit_loop_cycles,
 ==============================  ==================================================
 
 
-12 Deviations of release 1.0
-============================
+12 Deviations of the releases
+=============================
 
 Release 1.0 is built from the RTL of commit 2dbcc57, which was written to
 this specification before the paced advance of V (sections 2.4 to 2.8)
@@ -2326,11 +2326,15 @@ this specification, each with the bench run that shows it and that run's
 figure at seed 1. A run that release 1.0 fails is listed as a miss of the
 release. Two rows show no failing run: the E6 race can't be set up from
 the ports, and the drain's head read was examined for a fault that an
-earlier record named and found to meet its rule. Since commit 7207ef3
-the RTL on main builds the rules of sections 2.4 to 2.8 as they now
-stand. The last column says whether main still shows the deviation, and
-which figure says so. A bench figure there was measured at seeds 1 to 4
-on the RTL of commit 7207ef3 (run r12).
+earlier record named and found to meet its rule.
+
+Release 1.1 (commit 79bd26a, signed off by run r14) builds the rules of
+sections 2.4 to 2.8 as they now stand, with the pace lead of 459 byte
+times. The last column says whether release 1.1 still shows each
+deviation of release 1.0, and which figure says so. A bench figure there
+was measured at seeds 1 to 4 on the RTL of commit 7207ef3 (run r12) or,
+where the row names it, of commit 16a4e1b, whose selector differs only in
+the pace lead. The last two rows are deviations of release 1.1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -2341,7 +2345,7 @@ on the RTL of commit 7207ef3 (run r12).
      - Release 1.0
      - Shows when
      - Bench run and figure
-     - On main
+     - Release 1.1
    * - R1, paced tunnels
      - Every bound of a jump stays valid as it ages, so a jump may follow
        a grant within a few cycles and a paced tunnel departs at 1/W of
@@ -2355,7 +2359,7 @@ on the RTL of commit 7207ef3 (run r12).
      - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
        window, where 12 are needed (16 owed less a tolerance of 4).
      - Not shown. The fast grant follows a grant by 3 cycles where 6 are
-       needed, and the model gives 1.123 of 1/W (section 2.8, r1). On main
+       needed, and the model gives 1.123 of 1/W (section 2.8, r1). In release 1.1
        r1_paced gave each tunnel at least 16 frames where
        12 are needed.
    * - E1, long round trip
@@ -2371,7 +2375,7 @@ on the RTL of commit 7207ef3 (run r12).
      - Not shown beyond the shortfall that section 2.1 states where every
        departure needs a jump. The model gives the others 0.874 to 1.019
        of 1/W in full E1 and 0.896 to 0.917 at 125 bytes (section 2.8,
-       e1_full, e1_125). On main e1_round_trip gave each
+       e1_full, e1_125). In release 1.1 e1_round_trip gave each
        tunnel at least 16 frames where 13 are needed, and e1_every_jump 13
        or 14 of 16 where 13 are needed.
    * - E2, departures held at the port
@@ -2386,7 +2390,7 @@ on the RTL of commit 7207ef3 (run r12).
      - e2_dep_hold: 17,000 cycles into the hold V reads 50,000 where the
        held F of 4,001 is expected, and REQUEUE_TIMEOUT reads 2, 2, 1 and
        1 in the four banks.
-     - Not shown. The rule is unchanged, and e2_dep_hold passes on main.
+     - Not shown. The rule is unchanged, and e2_dep_hold passes in release 1.1.
    * - Held departure's release
      - A held departure stops bounding jumps once line rate since its
        transfer has passed its F, or after RELEASE_SPAN (section 2.6).
@@ -2398,7 +2402,7 @@ on the RTL of commit 7207ef3 (run r12).
        left where 5 are due (cycle 4,868).
      - Not shown. V leaves the held F once its pace has passed it and
        moves on at line rate, in the model 2,484 and 2,716 cycles after
-       the transfer (section 2.8, held). held_release passes on main.
+       the transfer (section 2.8, held). held_release passes in release 1.1.
    * - E6, requeue in the intake against an expiring visit
      - A scrub visit that would expire a departure waits while that
        tunnel's requeue is in the bank's intake (section 2.7).
@@ -2436,7 +2440,7 @@ on the RTL of commit 7207ef3 (run r12).
        17,011), which the run counts but does not fail on.
      - Not shown. The cap and shape_below of section 3.4 keep every jump
        within one fine bucket. The bank case bench's +jump_bound runs
-       pass on main.
+       pass in release 1.1.
    * - Drain head read in its granting cycle
      - Each wheel's head read port serves the candidate path, then the
        filing's classify step, then the drain, and a drain's read is
@@ -2456,3 +2460,28 @@ on the RTL of commit 7207ef3 (run r12).
        on a bank whose scheduling coarse drain is removed. Mutant 96
        survives it.
      - No deviation, as in release 1.0.
+   * - W5, every departure needs a jump
+     - Each tunnel gets at least 1/W of line rate (section 2.1), except
+       where every departure needs a jump, for which section 2.1 states a
+       shortfall.
+     - Falls under rows R1 and E1 above.
+     - Tunnels whose start tags lie ahead of V after each grant, while a
+       tunnel with a long round trip takes fast grants of its own.
+     - Release 1.1: e1_every_jump passes with 13 of 16 frames where 13
+       are needed, at every seed 1 to 16 (commit 16a4e1b), and the model
+       gives the others 0.906 of 1/W at 125 bytes and 0.908 in full E1
+       (section 2.8). The RTL reaches about 0.87.
+     - Shown, as section 2.1 states it (Lenzburg-SHP Design Review, W5).
+   * - DR-02 with frames shorter than the round trip
+     - A tunnel requeued behind a slow tunnel's shaping bucket keeps its
+       place by its tags (section 3.4), and V follows the pace track at
+       line rate while departures are passed (section 2.4).
+     - Not run on release 1.0.
+     - The fast tunnel's frame time at 1/W is shorter than its round
+       trip, so its departures are passed and V moves at line rate.
+     - dr02_short_frames (release 1.1, seed 1): the near tunnel takes 13
+       of the first 200 departures where the case's transaction model,
+       which has no pace track, allows 8 to 12. The bound that this
+       specification gives such a case was not derived, so the row stands
+       as a listed miss, not as a finding.
+     - Listed as a miss of release 1.1 (review run dr02_short_frames).

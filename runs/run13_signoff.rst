@@ -17,6 +17,9 @@ of commit 75d2339 with an empty build folder: synthesis, every layout,
 the sign-off command on the two partitions side by side and then on the
 top, scan shift, the four-state netlist runs, flat timing, the own target
 checks and the hand-off views, in 6,860 s with 12 of the 15 cores.
+The own target checks end with one miss, boundary_skew (section 5),
+which is listed, so `make signoff` reports that step as failed and exits
+2, as it did for release 1.0; every other step passed.
 Between the passes the selector's RTL took the pace lead of 459 byte
 times (commit 16a4e1b, record of run r12, section 8), and the layout
 scripts took the fixes of section 3. The thread counts are the flow's
@@ -41,7 +44,7 @@ shp_bank       SIGNOFF PASS    +11.0 ps   +9.8 ps    0.396% / 0.433%       171.7
                                                                            154.44 um
 shp_selector   SIGNOFF PASS    +4.7 ps    +9.7 ps    0.364% / 0.413%       72.36 x       32,926
                                                                            98.28 um
-shp_top        SIGNOFF PASS   +103.6 ps   +11.1 ps    2.06% / 1.87%          420.55 x      11,470
+shp_top        SIGNOFF PASS    +103.6 ps  +11.1 ps   2.06% / 1.87%         420.55 x      11,470
                                                                            321.84 um
 =============  ==============  =========  =========  ====================  ============  ==========
 
