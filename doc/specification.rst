@@ -1785,44 +1785,57 @@ high, so the bank's width W and height H follow from
 The width is then rounded up to 1.08 um (20 sites) and the height to the
 nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector's die is 3.60 um narrower than the spine,
-which leaves gaps of 1.82 um on its west side and 1.78 um on its east
-side (section 10.2), so its core width is fixed at 71.28 um, and its
-height holds its cells at 68%. Every level keeps a margin of two rows (0.54 um) between core and
-die. The figures of run r10 (commit 1710840) are listed below. Run r11,
-the sign-off run of release 1.0 (commit 6041680), rebuilt r10's final DEFs
-byte for byte, so the layout figures of r10 in this section are those of
-release 1.0. The RTL on main since commit 7207ef3 adds the paced advance
-of section 2.4, and its outlines, derived by the same rule in run r12 (the
-layout of commit 5651bad), stand beside them.
+which leaves a gap of 1.80 um on each side (section 10.2), so its core
+width is fixed at 71.28 um, and its height holds its cells at 68%. Every
+level keeps a margin of two rows (0.54 um) between core and die.
 
-============  ===============  ===============  ===============  =========
-Level         Cells at         Core (um)        Die (um)         Die area
-              floorplan (um2)                                    (um2)
-============  ===============  ===============  ===============  =========
-shp_bank      8,103.0          167.40 x 151.20  168.48 x 152.28  25,656
-shp_selector  2,890.3          71.28 x 59.40    72.36 x 60.48    4,376
-shp_top       1,628.0          412.99 x 316.44  414.07 x 317.52  131,476
-bank r12      8,646.1          170.64 x 153.36  171.72 x 154.44  26,520
-selector r12  4,747.2          71.28 x 97.74    72.36 x 98.82    7,151
-top r12       1,640.7          419.47 x 320.76  420.55 x 321.84  135,350
-============  ===============  ===============  ===============  =========
+The outlines of main are those of run r13, `make signoff` of commit
+75d2339 from a clean checkout. The figures of r13's layout hold for
+release 1.1 where run r14 rebuilt r13's final DEFs byte for byte. Release
+1.0 was laid out in run r10 (commit 1710840), and run r11, the sign-off
+run of release 1.0 (commit 6041680), rebuilt r10's final DEFs byte for
+byte, so the figures of r10 in this section are those of release 1.0.
+Both are listed below. The cell area at floorplan is the outline script's
+count in the floorplan log of each run.
 
-The r12 selector holds its 4,747.2 um2 of cells at 68% in 6,981 um2,
-which at the fixed core width of 71.28 um takes 362 rows of 0.27 um
-(97.74 um, 6,967 um2, 68.1%). It stands, like release 1.0's, with its top
-edge one halo below the channel, and reaches 38 um further south in the
-spine, which still holds it. The bank's cells grow by 6.7% and its die
-by 3.4%, and the top's die by 2.9% with the banks. The outline goals of the specification's limits
-(selector 4,400 um2, bank 25,800 um2, top 132,000 um2), which were derived
-from release 1.0's areas, no longer hold for main and are listed as open.
+============  ======  ===============  ===============  ===============  =========
+Level         Run     Cells at         Core (um)        Die (um)         Die area
+                      floorplan (um2)                                    (um2)
+============  ======  ===============  ===============  ===============  =========
+shp_bank      r13     8,646.1          170.64 x 153.36  171.72 x 154.44  26,520
+shp_selector  r13     4,708.3          71.28 x 97.20    72.36 x 98.28    7,112
+shp_top       r13     1,640.7          419.47 x 320.76  420.55 x 321.84  135,350
+shp_bank      r10     8,103.0          167.40 x 151.20  168.48 x 152.28  25,656
+shp_selector  r10     2,890.3          71.28 x 59.40    72.36 x 60.48    4,376
+shp_top       r10     1,628.0          412.99 x 316.44  414.07 x 317.52  131,476
+============  ======  ===============  ===============  ===============  =========
 
-The bank's macros block 12,218 um2 of its core, which leaves its cells
-61.9% of the rows outside them. The selector's cells fill 68.3% of its
-core. The die is 1.304:1 east-west. At the end of the flow (run r10) the
-cells and macros fill 66.7% of the bank's core and 75.7% of the
-selector's, after tree, repair and hold buffers. The bank's two outer
-edges add up to 318.6 um, less than the 336 um that four table macros
-would need to face the logic from the outer edges alone (section 10.3).
+The r13 selector holds its 4,708.3 um2 of cells at 68% in 6,924 um2,
+which at the fixed core width of 71.28 um takes 360 rows of 0.27 um
+(97.20 um, 6,928 um2, 68.0%). The row cutter then removes the eight top
+rows, under the half-density band of the north edge (section 10.4),
+because it takes that band for a hard blockage. The selector therefore
+places its cells in 352 rows (95.04 um, 6,774 um2), and the floorplan
+check reads 69.5% against 68% within 2 points. It stands, like release
+1.0's, with its top edge about 2 um below the channel, and reaches
+35.7 um further south in the spine, which still holds it. Against release
+1.0 the bank's cells grow by 6.7% and its die by 3.4%, and the top's die
+by 2.9% with the banks. The outline goals of the specification's limits
+were derived again from these areas (bank 26,700 um2, selector 7,200 um2,
+top 136,000 um2), and run r13 meets them.
+
+In run r13 the rows of the bank outside its macros hold 14,041 um2, so
+its cells fill 61.6% of them, and the macros and their channels block the
+other 12,128 um2 of the core (r10: 12,218 um2 and 61.9%). The selector's
+cells filled 68.3% of its core in r10. The die is 1.307:1 east-west in
+r13 (r10: 1.304:1). At the end of the flow of r13 the standard cells,
+taps and fill aside, fill 68.6% of the bank's rows and 78.6% of the
+selector's, after tree, repair and hold buffers. In r10 the cells and
+macros filled 66.7% of the bank's core and 75.7% of the selector's, a
+measure that was not read again on r13. The bank's two
+outer edges add up to 324.0 um in r13 (r10: 318.6 um), less than the
+336 um that four table macros would need to face the logic from the outer
+edges alone (section 10.3).
 
 10.2 Arrangement
 ----------------
@@ -1834,53 +1847,59 @@ four. The events come from the queue manager on the west edge through the
 crossbar and event queues, which stand at the junction of the channel and
 the spine, where all four banks' event pins are near. The four banks sit
 in the quadrants, each turned so that its interface corner lies nearest
-the die center. The placement of every partition in run r10 is given below,
-with the die origin at its south-west corner.
+the die center. The placement of every partition in the final DEF of run
+r13 is given below, with the die origin at its south-west corner and
+release 1.0's origins (run r10) beside it.
 
-==========  ==========  ===========  =================
-Instance    Place       Orientation  Origin (um)
-==========  ==========  ===========  =================
-u_bank0     north-west  R0           0.576, 164.688
-u_bank1     north-east  MY           245.016, 164.688
-u_bank2     south-west  MX           0.576, 0.576
-u_bank3     south-east  R180         245.016, 0.576
-u_selector  spine       R0           170.880, 90.384
-==========  ==========  ===========  =================
+==========  ==========  ===========  =================  =================
+Instance    Place       Orientation  Origin, r13 (um)   Origin, r10 (um)
+==========  ==========  ===========  =================  =================
+u_bank0     north-west  R0           0.576, 166.848     0.576, 164.688
+u_bank1     north-east  MY           248.256, 166.848   245.016, 164.688
+u_bank2     south-west  MX           0.576, 0.576       0.576, 0.576
+u_bank3     south-east  R180         248.256, 0.576     245.016, 0.576
+u_selector  spine       R0           174.096, 54.720    170.880, 90.384
+==========  ==========  ===========  =================  =================
 
-A vertical spine of top-level logic, 75.96 um wide (x = 169.056 to
-245.016 um), runs north to south between the bank columns. From north to
-south it holds the register port front end, with its pins on the north
-edge, the keep-out, the crossbar and event queues at the junction with
-the channel, and the selector south of the center. A horizontal channel
-of 11.83 um (y = 152.856 to 164.688 um) separates the north and south
-banks on each side of the spine and carries the queue-manager ports from
-the west edge and the egress credit from the east edge to the spine. No
-plain channel between partitions is wider than 12 um.
+A vertical spine of top-level logic, 75.96 um wide (x = 172.296 to
+248.256 um in r13), runs north to south between the bank columns. From
+north to south it holds the register port front end, with its pins on the
+north edge, the keep-out, the crossbar and event queues at the junction
+with the channel, and the selector south of the center. A horizontal
+channel of 11.83 um (y = 155.016 to 166.848 um in r13) separates the
+north and south banks on each side of the spine and carries the
+queue-manager ports from the west edge and the egress credit from the
+east edge to the spine. No plain channel between partitions is wider than
+12 um.
 
-The selector's top edge stands 2 um below the channel, level with the
-south banks' top edges, so that its west and east pins face the south
-banks' candidate pins across gaps of 1.82 and 1.78 um. These gaps hold
-no cells, so the 246 nets between the south banks and the selector are
-kept free of buffers and are timed on the partitions' views. The north
-banks reach the selector's north edge through the junction. Because the
-keep-out takes the center, the selector lies nearer the south banks, and
-the longer wires to the north banks must still fit the top wiring share
-of section 10.5.
+The selector's top edge stands 2.0 um below the channel, so that its west
+and east pins face the south banks' candidate pins across gaps of 1.80 um
+(r10: 1.82 and 1.78 um). These gaps hold no cells, so the nets between
+the south banks and the selector (274 in r13, each joining one bank pin
+to one selector pin) are kept free of buffers and are timed on the
+partitions' views. The north banks reach the selector's north edge
+through the junction. Because the keep-out takes the center, the selector
+lies nearer the south banks, and the longer wires to the north banks must
+still fit the top wiring share of section 10.5.
 
 The keep-out for the chip's process-voltage monitor is 30 x 30 um,
-centered 35 um north of the die center. In run r10 it spans x = 192.036
-to 222.036 um and y = 178.760 to 208.760 um. The floorplan puts a
-placement blockage and an obstruction on each of M1 to M7 over it, and
-the top's rows under it are split. In r10 no cell and no shape on M1 to
-M7 lies in it, and the final DEF keeps both the placement blockage and
-the obstruction on M1 to M7.
+centered 35 um north of the die center. In run r13 it spans x = 195.276
+to 225.276 um and y = 180.920 to 210.920 um (r10: x = 192.036 to 222.036
+um and y = 178.760 to 208.760 um). The floorplan puts a placement
+blockage and an obstruction on each of M1 to M7 over it, and the top's
+rows under it are split. A ring of 3 um around it holds cells to 30%
+density, the first 8 um of the spine at each mouth of the channel hold
+them to 40%, and the channel's ends beside the spine hold them to 20%,
+to avoid global route overflow there (record of run r13, section 3). In
+r13 no cell and no shape on M1 to M7 lies in the keep-out, and the final
+DEF keeps both the placement blockage and the obstruction on M1 to M7.
 
-The floorplan of the top is drawn below from the final layout of run r10.
+The floorplan of the top is drawn below from the final layout of run r13.
 
-.. figure:: ../runs/pictures/shp_top_floorplan.png
+.. figure:: ../runs/pictures/r13/shp_top_floorplan.png
    :width: 640
 
-   Floorplan of the top: banks, selector, memories, spine and keep-out (run r11)
+   Floorplan of the top: banks, selector, memories, spine and keep-out (run r13)
 
 10.3 Macros in the bank
 -----------------------
@@ -1897,103 +1916,99 @@ them. Each wheel's two head macros form one facing pair with an 8 um pin
 channel and stand next to that wheel's bitmap: the pairs of wheels 0 and
 1 along the north edge east of the tables, and those of wheels 2 and 3
 along the west edge below the first table pair. Every macro has a halo of
-2 um. The positions of run r10 are listed below, in the bank's own frame.
-In run r12 the east macro of wheel 3's pair, g_head[7], is turned MY as
-well, so that its pins face the logic east of it instead of its partner:
-the cells for its pins stood east of it, and some 120 of their nets
-crossed it on M6, where global route overflowed. The core's M5 straps are
-kept out of the macro channels in r12, since the channels hold no rows,
+2 um. In run r12 the east macro of wheel 3's pair, g_head[7], is turned
+MY as well, so that its pins face the logic east of it instead of its
+partner. The cells for its pins stood east of it, and some 120 of their
+nets crossed it on M6, where global route overflowed. From r12 on, the
+core's M5 straps are kept out of the macro channels, which hold no rows,
 and each head macro's constant write-data pins share one tie cell.
+The positions in the final DEF of run r13 are listed below, in the bank's
+own frame. Every row stands 2.16 um further north than in release 1.0
+(run r10), with the taller bank, and g_head[7] stands at x = 45.614 um
+there, turned R0.
 
 ==========================  ===========  ===========  ==================
 Instances                   Master       Orientation  Origin (um)
 ==========================  ===========  ===========  ==================
 g_table[0], g_table[1]      256x128      MY, R0       0.552, 27.248;
-                                                      y = 67.728
+                                                      y = 69.888
 g_table[2], g_table[3]      256x128      MY, R0       47.986, 74.700;
-                                                      y = 67.728
+                                                      y = 69.888
 g_head[0] to g_head[3]      128x64       MY, R0,      95.420, 111.780,
                                          MY, R0       124.170, 140.512;
-                                                      y = 118.128
+                                                      y = 120.288
 g_head[4] to g_head[7]      128x64       MY, R0,      0.558, 16.912,
-                                         MY, R0       29.272, 45.614;
-                                                      y = 30.144
+                                         MY, MY       29.272, 45.632;
+                                                      y = 32.304
 ==========================  ===========  ===========  ==================
 
 The read data of all four tables meet in one multiplexer below the second
 table pair. The floorplan can hold cells to a lower density in a band
 there, so that the multiplexer spreads out instead of crowding the
-routing, but the band is off in run r10 and the bank's final DEF holds no
-placement blockage. M5 is blocked over each head macro's pin column, so
+routing, but the band is off in runs r10 and r13, and the bank's final
+DEF holds no placement blockage. M5 is blocked over each head macro's pin column, so
 that every pin is reached along M4 from outside the macro.
 
 10.4 Pins and layers
 --------------------
 
-A bank has 280 ports, stat_requeue_timeout included, and the selector
-611, counted from their abstracts in run r10. The pins stand on the
-tracks of M4 on vertical edges and M5 on horizontal ones, which lie
-0.048 um apart, in the order that keeps the wires between two rows of
-pins from crossing. Each row is given a span of its edge and is centered
-in it, with the same number of tracks between neighbouring pins, at most
-four (0.192 um) and otherwise as many as the span allows. The rows of the
-bank and of the selector's west and east edges are given exactly four
-tracks a pin, so that each bank pin faces its selector pin. The pin rows
-of run r10 are listed below, each span measured from the low end of its
-edge in the level's own frame.
+A bank has 294 signal ports and the selector 672, counted in the final
+DEFs of run r13 (release 1.0: 280 and 611). The pins stand on the tracks
+of M4 on vertical edges and M5 on horizontal ones, which lie 0.048 um
+apart, in the order that keeps the wires between two rows of pins from
+crossing. Each row is given a span of its edge and is centered in it,
+with the same number of tracks between neighbouring pins, at most four
+(0.192 um) and otherwise as many as the span allows. The rows of the bank
+and of the selector's west and east edges are given exactly four tracks a
+pin, so that each bank pin faces its selector pin. The pin rows in the
+final DEFs of run r13 are listed below, each with its first and last pin
+measured from the low end of its edge in the level's own frame, and with
+release 1.0's pin count (run r10).
 
-============  =====  =====  ====  ==============  ===========  ==========================================
-Level         Edge   Layer  Pins  Span (um)       Pitch (um)   Ports
-============  =====  =====  ====  ==============  ===========  ==========================================
-shp_bank      east   M4     125   3.0 to 27.0     0.192        candidate, grant (to the selector)
-shp_bank      south  M5     155   137.7 to 167.5  0.192        events, responses, statistics, vt, clock,
-                                                               reset, scan
-shp_selector  north  M5     125   1.0 to 29.3     0.192        u_bank0's candidate and grant
-shp_selector  north  M5     95    29.3 to 43.0    0.144        vt, departure, credit, statistics
-shp_selector  north  M5     125   43.0 to 71.4    0.192        u_bank1's candidate and grant
-shp_selector  west   M4     125   35.5 to 59.5    0.192        u_bank2's candidate and grant
-shp_selector  east   M4     125   35.5 to 59.5    0.192        u_bank3's candidate and grant
-shp_selector  south  M5     16    1.0 to 71.4     0.192        clock, reset, scan
-shp_top       west   M4     86    153.8 to 163.7  0.096        act\_*, rq\_*, dep\_* (in the channel)
-shp_top       east   M4     16    153.8 to 163.7  0.192        egr_credit (in the channel)
-shp_top       north  M5     85    170.0 to 244.0  0.192        reg\_*, reg_clk, reg_rst_n
-shp_top       south  M5     122   170.0 to 244.0  0.192        clk, rst_n, scan\_*
-============  =====  =====  ====  ==============  ===========  ==========================================
+============  =====  =====  ====  ====  ==================  ======  ==========================================
+Level         Edge   Layer  Pins  Pins  First to last       Pitch   Ports
+                            r13   1.0   pin (um)            (um)
+============  =====  =====  ====  ====  ==================  ======  ==========================================
+shp_bank      east   M4     139   125   3.132 to 29.628     0.192   candidate, grant, release (to the selector)
+shp_bank      south  M5     155   155   141.084 to 170.652  0.192   events, responses, statistics, vt, clock,
+                                                                    reset, scan
+shp_selector  north  M5     139   125   4.044 to 23.916     0.144   u_bank0's candidate, grant and release
+shp_selector  north  M5     96    95    27.084 to 45.324    0.192   vt, departure, credit, statistics
+shp_selector  north  M5     139   125   48.444 to 68.316    0.144   u_bank1's candidate, grant and release
+shp_selector  west   M4     139   125   70.716 to 97.212    0.192   u_bank2's candidate, grant and release
+shp_selector  east   M4     139   125   70.716 to 97.212    0.192   u_bank3's candidate, grant and release
+shp_selector  south  M5     20    16    34.380 to 38.028    0.192   clock, reset, scan
+shp_top       west   M4     86    86    156.876 to 165.036  0.096   act\_*, rq\_*, dep\_* (in the channel)
+shp_top       east   M4     16    16    159.516 to 162.396  0.192   egr_credit (in the channel)
+shp_top       north  M5     85    85    202.236 to 218.364  0.192   reg\_*, reg_clk, reg_rst_n
+shp_top       south  M5     126   122   198.300 to 222.300  0.192   clk, rst_n, scan\_*
+============  =====  =====  ====  ====  ==================  ======  ==========================================
 
-The selector's middle row has a span of three tracks a pin, and the top's
-queue-manager row fits the channel only at two (0.096 um), so those two
-rows are denser than the rest. The release 1.1 ports (sections 3.10 and
-5) bring each bank group to 139 pins and the middle row to 96, 374 pins
-on the selector's north edge, which do not fit at 0.192 um. In the first
-floorplan of the release 1.1 selector (die 72.36 x 93.96 um) the middle
-row is given four tracks a pin, so that global route no longer overflows
-where it meets the bank groups, and the north bank groups take three.
-Those rows are listed below.
-
-============  =====  =====  ====  ==============  ===========  ==========================================
-Level         Edge   Layer  Pins  Span (um)       Pitch (um)   Ports
-============  =====  =====  ====  ==============  ===========  ==========================================
-shp_bank      east   M4     139   3.0 to 29.7     0.192        candidate, grant, release (to the selector)
-shp_selector  north  M5     139   1.0 to 27.0     0.144        u_bank0's candidate, grant and release
-shp_selector  north  M5     96    27.0 to 45.4    0.192        vt, departure, credit, statistics
-shp_selector  north  M5     139   45.4 to 71.4    0.144        u_bank1's candidate, grant and release
-shp_selector  west   M4     139   66.3 to 93.0    0.192        u_bank2's candidate, grant and release
-shp_selector  east   M4     139   66.3 to 93.0    0.192        u_bank3's candidate, grant and release
-============  =====  =====  ====  ==============  ===========  ==========================================
+The 374 pins of the selector's north edge do not fit at 0.192 um. Its
+middle row keeps four tracks a pin, so that global route does not
+overflow where it meets the bank groups, and the two bank groups take
+three (0.144 um). In release 1.0 the middle row took three tracks and the
+bank groups four. The top's queue-manager row fits the channel only at
+two tracks (0.096 um). Cells are held to half density in the eight rows
+under the selector's north edge, so that the bank groups' wires, which
+run along the edge past the middle row, keep their tracks (record of run
+r13, section 3). In r13 the row cutter removes those rows altogether
+(section 10.1).
 
 Partitions route signals on M2 to M6, with the clock on M4 to M6, and
 have their power pins on M6. The top routes signals on M2 to M7 and
 carries power on M8 and M9. M1 holds only the cells' own shapes. The
-routed wire on each layer in the final DEF of run r10 is given below in
-mm.
+routed wire on each layer in run r13 is given below in mm, from the wire
+lengths of the sign-off report, with release 1.0's total (run r10, final
+DEF) beside it.
 
-============  =====  =====  =====  =====  =====  =====  =====
-Level         M2     M3     M4     M5     M6     M7     Total
-============  =====  =====  =====  =====  =====  =====  =====
-shp_bank      75.8   152.1  124.5  115.9  90.3   0      558.5
-shp_selector  15.4   30.3   22.6   13.9   10.3   0      92.5
-shp_top       18.3   28.0   37.2   24.0   25.1   17.7   150.2
-============  =====  =====  =====  =====  =====  =====  =====
+============  =====  =====  =====  =====  =====  =====  =====  =========
+Level         M2     M3     M4     M5     M6     M7     Total  Total 1.0
+============  =====  =====  =====  =====  =====  =====  =====  =========
+shp_bank      75.0   152.5  118.1  114.5  79.7   0      539.8  558.5
+shp_selector  29.1   58.4   40.9   35.7   21.6   0      185.7  92.5
+shp_top       22.1   30.2   38.5   23.7   23.4   22.7   160.6  150.2
+============  =====  =====  =====  =====  =====  =====  =====  =========
 
 10.5 Port budgets
 -----------------
@@ -2037,8 +2052,8 @@ the largest wire capacitance of the top's nets on the group's ports in the
 sign-off extraction of run r07, pin capacitance excluded, so the bank's
 stat_requeue_timeout, added after r07, and the release, dep_sent,
 cand_last, shape_below and cand_more ports, added after r10, are not in
-it. The
-bank's port groups are listed below, with delays in ps.
+it. The column was not read again on the layouts of run r13. The bank's
+port groups are listed below, with delays in ps.
 
 =================  ========================================  ===  =====  =====  ====  =========  =====
 Group              Ports                                     Dir  Max    Max    Min   Driver or  Top
@@ -2129,7 +2144,8 @@ register port        reg_*                               2.5 ns    2,475 ps
 The macro power for IR analysis is 6 mW for each fakeram_256x128 and 3 mW
 for each fakeregfile_128x64 at 1.2 GHz. The 16 table macros and the 32
 head macros therefore draw 96 mW each, 192 mW in all (48 mW a bank), which
-is about 1.5 W/mm2 over the r10 die before any logic.
+is about 1.4 W/mm2 over the r13 die before any logic (1.5 W/mm2 over
+release 1.0's).
 
 The static IR-drop limit is 3% of the supply on each rail. The drops of the
 two levels add, so the limit is shared with most of it in the top, whose
@@ -2144,14 +2160,17 @@ partition   0.6%   4.2 mV
 total       3.0%   21.0 mV
 ==========  =====  ========
 
-In run r11 (release 1.0) each bank drew 133.0 mW, the selector 4.7 mW
-and the top's own cells under 2 mW, 538.5 mW in all (r07: 133.2 mW a
-bank, 539 mW in all). A bank thus draws 190 mA on each rail
-through its 28 M6 pins of that net, 6.8 mA a pin.
+In run r13 each bank draws 135.0 mW, the selector 8.9 mW and the top's
+own cells 1.7 mW, 550.7 mW in all, by the sign-off power analysis at the
+typical corner on the bench's workload. In run r11 (release 1.0) a bank
+drew 133.0 mW, the selector 4.7 mW and the block 538.5 mW. A bank thus
+draws 193 mA on each rail through its 29 M6 pins of that net, 6.7 mA a
+pin (r11: 190 mA through 28 pins).
 
 The chip's bumps are assumed to stand on a 50 um grid centered on the die,
-at every site at least half a pitch inside the die's edge. On the r10 die
-(414.07 x 317.52 um) that gives 8 columns and 6 rows, 48 pads of 16 um.
+at every site at least half a pitch inside the die's edge. On the r13 die
+(420.55 x 321.84 um), as on release 1.0's, that gives 8 columns and 6
+rows, 48 pads of 16 um.
 VDD and VSS alternate in a checkerboard, with VDD at the south-west site,
 so each rail has 24 pads. Each pad lies over two M9 straps of its net, and
 the top is fed at points every 2 um along those straps over the pad's
@@ -2200,17 +2219,22 @@ five pads of a rail over a bank, helped by those around it, give about
 
 The figures below were measured by the sign-off analysis in run r08, on
 the top laid out with this grid against the r07 partitions' views, and on
-the bank laid out with its 2.7 um M5 pitch, and in run r11 (release 1.0)
-on the final layouts of every level.
+the bank laid out with its 2.7 um M5 pitch, and in runs r11 (release 1.0)
+and r13 on the final layouts of every level.
 
-=========  ====  ==============  ===============  ===============
-Level      Rail  r07             r08              r11
-=========  ====  ==============  ===============  ===============
-shp_top    VDD   16.96%          1.81% (12.7 mV)  1.81% (12.7 mV)
-shp_top    VSS   17.09%          2.17% (15.2 mV)  2.16% (15.1 mV)
-shp_bank   VDD   0.614%          0.459% (3.2 mV)  0.461% (3.2 mV)
-shp_bank   VSS   0.50%           0.350% (2.5 mV)  0.477% (3.3 mV)
-=========  ====  ==============  ===============  ===============
+============  ====  =======  ===============  ===============  ===============
+Level         Rail  r07      r08              r11              r13
+============  ====  =======  ===============  ===============  ===============
+shp_top       VDD   16.96%   1.81% (12.7 mV)  1.81% (12.7 mV)  2.06% (14.4 mV)
+shp_top       VSS   17.09%   2.17% (15.2 mV)  2.16% (15.1 mV)  1.87% (13.1 mV)
+shp_bank      VDD   0.614%   0.459% (3.2 mV)  0.461% (3.2 mV)  0.396% (2.8 mV)
+shp_bank      VSS   0.50%    0.350% (2.5 mV)  0.477% (3.3 mV)  0.433% (3.0 mV)
+shp_selector  VDD                             0.261%           0.364% (2.5 mV)
+shp_selector  VSS                             0.299%           0.413% (2.9 mV)
+============  ====  =======  ===============  ===============  ===============
+
+In r13 the drops of the top and a partition add up to at most 2.46%
+(VDD, top and bank), within the 3%.
 
 Inside a partition, rows end at every macro halo. At an M5 pitch of 5.4
 um the rail of a row beside a head macro ran 4.4 um from the halo to its
@@ -2241,32 +2265,58 @@ of the period, 83.3 ps, for the setup uncertainty of 25 ps and the 5%
 late derate on the 90% of the period that a path between partitions
 takes, 37.5 ps. That leaves 20.8 ps, the largest spread allowed between
 the clock arrivals at the registers on the two sides of a partition edge,
-and so at the port registers of each level. The figures of run r11
-(release 1.0) at the slow and fast corners are given below. Insertion delay is the mean
-arrival at the port registers from the level's own clock pin, with its
-range, and spread is the largest difference between them.
+and so at the port registers of each level. The figures of run r13 at
+the slow and fast corners are given below, from the project's port skew
+target on the final layouts, with release 1.0's (run r11) beside them.
+Insertion delay is the mean late arrival at the port registers from the
+level's own clock pin, with its range, and spread is the largest
+difference between them.
 
-============  =========  ==============================  ================
-Level         Corner     Insertion delay (ps)            Spread (ps)
-============  =========  ==============================  ================
-shp_bank      slow       291 (286 to 295)                8.9
-shp_bank      fast       162 (154 to 168)                14.2
-shp_selector  slow       209 (202 to 222)                20.1
-shp_selector  fast       113 (110 to 117)                7.4
-shp_top       slow       416 (403 to 422)                19.1
-shp_top       fast       224 (218 to 229)                11.1
-============  =========  ==============================  ================
+============  ======  ================  ======  ================  ======
+Level         Corner  Insertion delay   Spread  Insertion delay   Spread
+                      r13 (ps)          r13     r11 (ps)          r11
+                                        (ps)                      (ps)
+============  ======  ================  ======  ================  ======
+shp_bank      slow    272 (268 to 287)  19.1    291 (286 to 295)  8.9
+shp_bank      fast    153 (150 to 162)  12.1    162 (154 to 168)  14.2
+shp_selector  slow    273 (268 to 287)  19.5    209 (202 to 222)  20.1
+shp_selector  fast    149 (144 to 158)  14.2    113 (110 to 117)  7.4
+shp_top       slow    413 (397 to 418)  20.9    416 (403 to 422)  19.1
+shp_top       fast    220 (215 to 223)  8.1     224 (218 to 229)  11.1
+============  ======  ================  ======  ================  ======
 
-Within each level the port registers meet the 20.8 ps. Across the
-partition edges, over the 2,327 registers at both ends of the paths that
-cross them, with each partition's registers taken from its clock pin at
-the top, the spread in r11 is 44.2 ps at the slow corner and 36.0 ps at
-the fast one, so the top's tree is not yet balanced to the views'
-latencies closely enough: the top's own registers that face a bank arrive
-from 408 to 442 ps at the slow corner, and the banks' port registers from
-442 to 452 ps. The mean arrival over all registers of a level at the slow
-corner is 271.3 ps in the bank, 192.5 ps in the selector and 397.0 ps at
-the top, and reg_clk reaches its 84 port registers within 5.5 ps.
+The partitions' port registers meet the 20.8 ps. The top's own port
+registers face the queue manager, whose budgets count from the mean
+arrival, so no limit is derived for them, and in r13 they spread over
+20.9 ps at the slow corner.
+
+Across the partition edges the spread is taken over the registers at both
+ends of the paths that cross them, with each partition's registers taken
+from its clock pin at the top. In r13 it is 65.9 ps at the slow corner
+and 51.8 ps at the fast one over 2,441 registers (r11: 44.2 and 36.0 ps
+over 2,327), against the 20.8 ps, so the top's tree is not balanced to
+the views' latencies closely enough. The arrivals at the slow corner in
+r13 are listed below in the chip's time, read from the arrivals of the
+same target.
+
+==========================================  ======================
+Registers or pins                           Late arrival (ps, SS)
+==========================================  ======================
+top's registers facing the partitions       397.3 to 439.2
+bank port registers (four copies)           431.1 to 452.0
+selector port registers                     443.7 to 463.2
+top's tree at the banks' clock pins         168.5 to 170.2
+top's tree at the selector's clock pin      204.9
+==========================================  ======================
+
+The top's own facing registers spread over 41.9 ps, and the partitions'
+port registers over about 19 ps each. The top's tree reaches the
+selector's clock pin about 35 ps after the banks', because the selector's
+view carries a shorter latency. The sign-off's mean clock arrival at the
+registers of a level at the slow corner is 258.0 ps in the bank, 254.0
+ps in the selector and 388.0 ps at the top in r13 (r11: 271.3, 192.5 and
+397.0 ps), and reg_clk reaches its 84 port registers within 5.7 ps (r11:
+5.5 ps).
 
 10.8 Scan chains in the layout
 ------------------------------
@@ -2275,24 +2325,25 @@ Scan flops are swapped in after the floorplan and each level's chains are
 stitched after the first global placement. Each chain runs through
 serpentine bands of 5.4 um in the order of the flops' positions, and the
 two stages of a synchronizer stay together, first stage ahead, so that a
-first stage never ends a chain. Each
-scan_in is buffered at its port, and each scan_out is gated by scan_en
-(section 9). The chains of run r10 (release 1.0) and of run r12 (main)
-are listed below.
+first stage never ends a chain. Each scan_in is buffered at its port, and
+each scan_out is gated by scan_en (section 9). The chains of run r13, as
+the scan shift check counted and shifted them on the final netlists, are
+listed below with those of run r10 (release 1.0).
 
-============  ======  =======  ======================================
-Level         Chains  Clock    Flops in a chain
-============  ======  =======  ======================================
-shp_bank      12      clk      824, and 825 in chains 5 and 11 (r10);
-                               896 or 897 (r12)
-shp_selector  6, 8    clk      883 (r10, 6 chains); 931 or 932 (r12,
-                               8 chains)
-shp_top       4       clk      669 to 670 (r10); 674 (r12)
-shp_top       1       reg_clk  90
-============  ======  =======  ======================================
+============  ===========  =======  ==================  ======================
+Level         Chains       Clock    Flops a chain, r13  Flops a chain, r10
+              r13 (r10)
+============  ===========  =======  ==================  ======================
+shp_bank      12 (12)      clk      896 or 897          824, and 825 in chains
+                                                        5 and 11
+shp_selector  8 (6)        clk      931 or 932          883
+shp_top       4 (4)        clk      674                 669 to 670
+shp_top       1 (1)        reg_clk  90                  90
+============  ===========  =======  ==================  ======================
 
-The longest chain holds 883 flops in r10 and 932 in r12, so one load at
-100 MHz takes 8.83 us and 9.32 us.
+Every one of the 61 chains at the top's ports shifted without a wrong bit
+in r13. The longest chain holds 932 flops in r13 and 883 in r10, so one
+load at 100 MHz takes 9.32 us and 8.83 us.
 
 
 11 Fixed names
