@@ -14,19 +14,20 @@ the bank partition shp_bank and one selector partition shp_selector. It
 schedules the 4,096 tunnels of one 400G egress pipeline, and the gateway
 uses four instances of it. The function is given in the Lenzburg-SHP
 Shaper Specification and the ports in the Lenzburg-SHP Shaper Interface.
-The block is 414.072 x 317.52 um in run r10. Figures below that come
-from a layout name their run; run r07 is the layout that commit c4d2fe8
-builds, and run r10 the one that commit 1710840 builds. Run r11 is the
-sign-off run of release 1.0 (commit 6041680); it rebuilt the final DEFs of
-r10 byte for byte, so figures of r10's layout hold for release 1.0.
+The block is 420.552 x 321.84 um in run r13. Figures below that come
+from a layout name their run. Run r13 is `make signoff` of commit 75d2339
+from a clean checkout, and every level signs off on it. The figures of
+r13's layout hold for release 1.1 where run r14 rebuilt r13's final DEFs
+byte for byte.
 
 The RTL on main since release 1.0 (from commit 7207ef3) adds the paced
 advance of virtual time. At the block's edge this changes the scan ports
-to 61 chains (section 4) and the outline: run r12, the layout of commit
-5651bad, is 420.552 x 321.84 um, with taller selector and bank outlines.
-r12 is routed at every level but not signed off, so the timing, power and
-view figures below stay those of release 1.0 until a sign-off run of main
-replaces them.
+to 61 chains (section 4) and the outline, with taller selector and bank
+outlines. Release 1.0 (commit 6041680) is 414.072 x 317.52 um. Its
+figures come from run r10, the layout that commit 1710840 builds, and run
+r11, its sign-off run, rebuilt the final DEFs of r10 byte for byte, so
+figures of r10's layout hold for release 1.0. Run r07 is the layout that
+commit c4d2fe8 builds.
 
 2 Ports
 =======
@@ -72,9 +73,10 @@ reg_clk  north    5.0 ns (200 MHz)       10 ns     register port front end
 =======  =======  =====================  ========  ==========================
 
 The clock enters at the south end of the spine and runs north to the
-partitions and the top's flops. The mean arrival at the top's own
-registers in run r11 is 397 ps at the slow corner, and the trees, their
-insertion delay and their spread are given in the Lenzburg-SHP Shaper
+partitions and the top's flops. In run r13 the mean arrival at the top's
+own registers is 388 ps at the slow corner, and 413 ps at its port
+registers (r11: 397 ps at all its registers). The trees, their insertion
+delay and their spread are given in the Lenzburg-SHP Shaper
 Specification, section 10.7.
 
 Both resets are active low and asynchronous at the pin, and each is
@@ -97,7 +99,8 @@ reset is given in the Lenzburg-SHP Shaper Interface, section 7.4.
 The block has 61 scan chains of SDFH flops, with chain 60 on reg_clk and
 the others on clk. Each stage inverts, so a chain with an odd number of
 flops returns its input inverted. The chains by level are listed below
-(run r12), and the mapping of scan_in and scan_out bits to levels is
+(run r13, whose scan shift check shifted all 61 without a wrong bit), and
+the mapping of scan_in and scan_out bits to levels is
 given in the Lenzburg-SHP Shaper Specification, section 9.
 
 ============  ============  =======  ======================
@@ -123,25 +126,28 @@ scan_mode also lets the reset pins act without their synchronizers.
 The block has one power domain, with the nets VDD and VSS. The
 partitions have their power pins on M6. The top carries power on M8 and
 M9, and its VDD and VSS pins are its vertical M9 straps, 2.0 um wide,
-each net every 6.25 um (66 pins of each net in run r10). The feed that
-the grid is designed and analysed for, and the share of the 3% static
-drop between the levels, are given in the Lenzburg-SHP Shaper
-Specification, section 10.6. The power and static drop of run r11
-(release 1.0) are listed below. Both are taken at the typical corner (0.70 V) and
-1.2 GHz, on the simulated workload of sign-off's power check.
+each net every 6.25 um (67 pins of each net in run r13, 66 in r10). The
+feed that the grid is designed and analysed for, and the share of the 3%
+static drop between the levels, are given in the Lenzburg-SHP Shaper
+Specification, section 10.6. The power and static drop of run r13 are
+listed below, from the sign-off reports. Both are taken at the typical
+corner (0.70 V) and 1.2 GHz, on the simulated workload of sign-off's
+power check.
 
 ============  ==========  ============  =============  ============  =====
 Level         Power (mW)  Current (mA)  Drop VDD (%)   Drop VSS (%)  Share
 ============  ==========  ============  =============  ============  =====
-shp_bank      133.0       190           0.46           0.48          0.6%
-shp_selector  4.7         6.7           0.26           0.30          0.6%
-shp_top       538.5       769           1.81           2.16          2.4%
+shp_bank      135.0       193           0.40           0.43          0.6%
+shp_selector  8.9         12.7          0.36           0.41          0.6%
+shp_top       550.7       787           2.06           1.87          2.4%
 ============  ==========  ============  =============  ============  =====
 
 The top's figure includes its four banks and the selector. The 48
 memories draw most of it. The top's drop is taken with the block fed at
-its 48 pads, as the specification's section 10.6 gives them; with a
-partition's own drop added it reaches 2.64% on VSS, within the 3%.
+its 48 pads, as the specification's section 10.6 gives them. With a
+partition's own drop added it reaches 2.46% on VDD, within the 3%. In
+release 1.0 (run r11) a bank drew 133.0 mW, the selector 4.7 mW and the
+block 538.5 mW, and the top's drop read 1.81% on VDD and 2.16% on VSS.
 
 6 Views and timing
 ==================
@@ -174,25 +180,29 @@ propagated. It names no helper and reads into any timing tool. make views
 then times each level in a plain session from these views alone, at every
 mode and corner, and fails if a worst setup or hold slack differs from
 sign-off's by more than 2.5 ps. Sign-off picks the reference register in
-each corner's session and the hand-off file one register for all three,
-and both lie within 0.34 ps of the mean arrival, taken midway between
-early and late. The checks read the early or late arrival, which differ
-between the two registers by up to 1.9 ps. The worst slacks of run r11
-(release 1.0) over both modes and all three corners are compared below.
+each corner's session and the hand-off file one register for all three.
+In run r13 the hand-off file's registers lie within 0.25 ps of the mean
+arrival, taken midway between early and late, at every corner (r11: the
+registers of both within 0.34 ps). The checks read the early or late
+arrival, which differed between the two registers by up to 1.9 ps in
+r11. The worst slacks of run r13 over both modes and all three corners
+are compared below, as make views printed them. The largest difference
+is that of any one mode, corner and check.
 
 ============  =========  =========  =========  =========  ===============
 Level         Setup,     Setup,     Hold,      Hold,      Largest
               sign-off   hand-off   sign-off   hand-off   difference
               (ps)       (ps)       (ps)       (ps)       (ps)
 ============  =========  =========  =========  =========  ===============
-shp_bank      5.10       5.26       7.16       7.16       1.43
-shp_selector  8.37       8.23       9.89       9.89       0.60
-shp_top       37.27      37.27      4.63       4.61       1.38
+shp_bank      10.96      11.69      9.80       9.80       0.86
+shp_selector  4.71       4.63       9.67       9.67       1.00
+shp_top       103.56     103.14     11.09      11.09      0.59
 ============  =========  =========  =========  =========  ===============
 
-With the reference pins left out, so that the budgets count from the clock
-edge at the port, the selector's func setup and hold slacks at the slow
-corner read -177.0 and -159.2 ps, which shows what the resolved pins
+In release 1.0 (run r11) the largest difference was 1.43 ps. With the
+reference pins left out, so that the budgets count from the clock edge at
+the port, the selector's func setup and hold slacks at the slow corner
+read -177.0 and -159.2 ps in r11, which shows what the resolved pins
 carry.
 
 A plain session reads the kit's Liberty (and, for shp_top, the
@@ -217,8 +227,9 @@ retime one partition alone from its own views.
 
 A 30 x 30 um area, centered 35 um north of the center of the block's
 outline, is left for the chip's process-voltage monitor. In block
-coordinates (run r10) it spans x = 192.036 to 222.036 um and y =
-178.760 to 208.760 um. The block places no cells in it and no wires on
+coordinates (run r13) it spans x = 195.276 to 225.276 um and y = 180.920
+to 210.920 um (release 1.0, run r10: x = 192.036 to 222.036 um and y =
+178.760 to 208.760 um). The block places no cells in it and no wires on
 M1 to M7. M8 and M9 are not blocked.
 
 8 Layers
@@ -240,13 +251,29 @@ M7       not used                                signals, clock
 M8, M9   not used                                power, M9 power pins
 =======  ======================================  ==========================
 
-9 Release 1.0: deviations and open items
-========================================
+9 Deviations and open items
+===========================
 
-Release 1.0 signs off at every level, but its RTL does not yet meet every
-rule of the Lenzburg-SHP Shaper Specification. The deviations are listed
-in that specification's section 12, with the conditions under which each
-shows and the bench run that measures it:
+The RTL of main (release 1.1) builds the advance rules of the
+Lenzburg-SHP Shaper Specification, sections 2.4 to 2.8, and every level
+signs off on it in run r13. Two departures from the figures that the
+specification and its review ask for stay open, each with its bench run:
+
+- Where every departure needs a jump, the other tunnels get less than
+  1/W. e1_every_jump passes with 13 of 16 frames where 13 are needed, at
+  every seed from 1 to 16, so with no frame to spare (specification,
+  sections 2.1 and 2.8, and the Lenzburg-SHP Design Review, section 8,
+  case W5).
+- dr02_short_frames, the wheels run's DR-02 case with 64-byte frames,
+  gives the near tunnel 13 of the first 200 departures where the case's
+  transaction model allows 8 to 12. It is listed as a miss, because the
+  bound that the specification gives DR-02 at line-rate V was not derived
+  for it.
+
+Release 1.0 signs off at every level, but its RTL does not meet every
+rule of the specification. Its deviations are listed in the
+specification's section 12, with the conditions under which each shows
+and the bench run that measures it:
 
 - R1, paced tunnels (bench run r1_paced)
 - E1, a long round trip (e1_round_trip)
@@ -261,11 +288,12 @@ shows and the bench run that measures it:
 
 Other open items:
 
-- The clock spread across partition edges is 44.2 ps at the slow corner
-  and 36.0 ps at the fast one in run r11, against 20.8 ps.
+- The clock spread across partition edges is 65.9 ps at the slow corner
+  and 51.8 ps at the fast one in run r13, against 20.8 ps (release 1.0,
+  run r11: 44.2 and 36.0 ps).
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
-  the monitor cannot yet be placed from the abstract.
+  the monitor cannot yet be placed from the abstract (r13 as in r10).
 - The kit gives the macros' Liberty at the typical corner only, so macro
   timing at the slow and fast corners is an estimate, taken with 10%
   derates each way.
