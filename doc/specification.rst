@@ -2049,23 +2049,21 @@ shift mode the same shares of the 10 ns period give 10,000 - 25 - 2,000 =
 7,975 ps on every port. Inputs are budgeted with a BUFx4_ASAP7_75t_R
 driver and outputs with a 10 fF load. The last column of each table gives
 the largest wire capacitance of the top's nets on the group's ports in the
-sign-off extraction of run r07, pin capacitance excluded, so the bank's
-stat_requeue_timeout, added after r07, and the release, dep_sent,
-cand_last, shape_below and cand_more ports, added after r10, are not in
-it. The column was not read again on the layouts of run r13. The bank's
-port groups are listed below, with delays in ps.
+sign-off extraction of run r13 at the slow corner, pin capacitance
+excluded, over the four banks. The bank's port groups are listed below,
+with delays in ps.
 
 =================  ========================================  ===  =====  =====  ====  =========  =====
 Group              Ports                                     Dir  Max    Max    Min   Driver or  Top
                                                                   func   shift        load       wire,
                                                                                                  fF
 =================  ========================================  ===  =====  =====  ====  =========  =====
-events in          ev_valid, ev_data[47:0]                   in   641.4  7,975  25    BUFx4      7.0
-grant and time in  grant_valid, vt[39:0], release_valid,     in   641.4  7,975  25    BUFx4      24.5
+events in          ev_valid, ev_data[47:0]                   in   641.4  7,975  25    BUFx4      9.4
+grant and time in  grant_valid, vt[39:0], release_valid,     in   641.4  7,975  25    BUFx4      15.8
                    release_tunnel[9:0]
-reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.4
-scan in            scan_in[11:0]                             in   516.5  7,975  25    BUFx4      13.6
-candidate out      cand_valid, cand_seq, cand_last,          out  641.4  7,975  -25   10 fF      10.5
+reset              rst_n                                     in   641.4  7,975  25    BUFx4      8.9
+scan in            scan_in[11:0]                             in   516.5  7,975  25    BUFx4      15.7
+candidate out      cand_valid, cand_seq, cand_last,          out  641.4  7,975  -25   10 fF      11.3
                    cand_more,
                    cand_tunnel[9:0], cand_finish[39:0],
                    cand_length[15:0],
@@ -2073,11 +2071,11 @@ candidate out      cand_valid, cand_seq, cand_last,          out  641.4  7,975  
                    rq_done_tunnel[9:0], shape_valid,
                    shape_start[39:0], shape_below,
                    scrub_wrap, init_done
-responses out      ev_credit, rsp_valid, rsp_data[31:0]      out  641.4  7,975  -25   10 fF      12.7
-statistics out     stat_drop_act_busy, stat_drop_rq_idle,    out  641.4  7,975  -25   10 fF      16.0
+responses out      ev_credit, rsp_valid, rsp_data[31:0]      out  641.4  7,975  -25   10 fF      11.4
+statistics out     stat_drop_act_busy, stat_drop_rq_idle,    out  641.4  7,975  -25   10 fF      12.6
                    stat_weight_refused,
                    stat_requeue_timeout
-scan out           scan_out[11:0]                            out  641.4  7,975  -25   10 fF      22.0
+scan out           scan_out[11:0]                            out  641.4  7,975  -25   10 fF      24.0
 =================  ========================================  ===  =====  =====  ====  =========  =====
 
 The selector's port groups are listed below in the same way. Each
@@ -2088,7 +2086,7 @@ Group              Ports                                     Dir  Max    Max    
                                                                   func   shift        load       wire,
                                                                                                  fF
 =================  ========================================  ===  =====  =====  ====  =========  =====
-candidates in      cand_valid[3:0], cand_seq[3:0],           in   641.4  7,975  25    BUFx4      10.5
+candidates in      cand_valid[3:0], cand_seq[3:0],           in   641.4  7,975  25    BUFx4      11.3
                    cand_last[3:0], cand_more[3:0],
                    cand_tunnel[39:0],
                    cand_finish[159:0],
@@ -2097,14 +2095,14 @@ candidates in      cand_valid[3:0], cand_seq[3:0],           in   641.4  7,975  
                    rq_done_tunnel[39:0], shape_valid[3:0],
                    shape_start[159:0], shape_below[3:0],
                    scrub_wrap[3:0], init_done[3:0]
-ready, credit in   dep_ready, dep_sent, credit_in[15:0]      in   641.4  7,975  25    BUFx4      6.4
-reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.6
-scan in            scan_in[5:0]                              in   516.5  7,975  25    BUFx4      4.1
-grant, time out    grant_valid[3:0], vt[39:0],               out  641.4  7,975  -25   10 fF      24.5
+ready, credit in   dep_ready, dep_sent, credit_in[15:0]      in   641.4  7,975  25    BUFx4      17.8
+reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.3
+scan in            scan_in[5:0]                              in   516.5  7,975  25    BUFx4      0.3
+grant, time out    grant_valid[3:0], vt[39:0],               out  641.4  7,975  -25   10 fF      15.8
                    release_valid[3:0], release_tunnel[39:0]
-departure out      dep_valid, dep_data[11:0]                 out  641.4  7,975  -25   10 fF      14.2
-statistics out     stat_credit[23:0], stat_departure         out  641.4  7,975  -25   10 fF      2.9
-scan out           scan_out[5:0]                             out  641.4  7,975  -25   10 fF      11.2
+departure out      dep_valid, dep_data[11:0]                 out  641.4  7,975  -25   10 fF      5.3
+statistics out     stat_credit[23:0], stat_departure         out  641.4  7,975  -25   10 fF      4.2
+scan out           scan_out[5:0]                             out  641.4  7,975  -25   10 fF      8.7
 =================  ========================================  ===  =====  =====  ====  =========  =====
 
 clk is each partition's clock, and scan_en and scan_mode are constant in
@@ -2112,9 +2110,10 @@ each mode, so they have no budget. The partitions' sign-off configurations
 hold their constraints to the same figures.
 
 The wires of vt, which run from the selector to all four banks, and of
-the banks' scan_out, which run to the top's scan ports, carry more than
-the 10 fF assumed. The partition's own timing therefore understates
-those outputs' delay. vt is judged with its real load by the top's timing
+the banks' scan_out, which run to the top's scan ports, carry the most
+(15.8 and 24.0 fF in r13), and the bank's candidate, response and
+statistics outputs carry a little more than the 10 fF assumed. The
+partition's own timing therefore understates those outputs' delay. vt is judged with its real load by the top's timing
 against the partitions' views, and both by the flat timing.
 
 A chip team times the block at its top level with the partitions'
