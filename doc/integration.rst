@@ -202,7 +202,7 @@ shp_top       103.56     103.14     11.09      11.09      0.59
 In release 1.0 (run r11) the largest difference was 1.43 ps. With the
 reference pins left out, so that the budgets count from the clock edge at
 the port, the selector's func setup and hold slacks at the slow corner
-read -177.0 and -159.2 ps in r11, which shows what the resolved pins
+read -177.0 and -159.2 ps on the views of run r07, which shows what the resolved pins
 carry.
 
 A plain session reads the kit's Liberty (and, for shp_top, the

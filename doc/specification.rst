@@ -1795,8 +1795,8 @@ release 1.1 where run r14 rebuilt r13's final DEFs byte for byte. Release
 1.0 was laid out in run r10 (commit 1710840), and run r11, the sign-off
 run of release 1.0 (commit 6041680), rebuilt r10's final DEFs byte for
 byte, so the figures of r10 in this section are those of release 1.0.
-Both are listed below. The cell area at floorplan is the outline script's
-count in the floorplan log of each run.
+Both are listed below. The cell area at floorplan of r13 is the outline
+script's count in that run's floorplan log.
 
 ============  ======  ===============  ===============  ===============  =========
 Level         Run     Cells at         Core (um)        Die (um)         Die area
