@@ -1887,10 +1887,12 @@ centered 35 um north of the die center. In run r13 it spans x = 195.276
 to 225.276 um and y = 180.920 to 210.920 um (r10: x = 192.036 to 222.036
 um and y = 178.760 to 208.760 um). The floorplan puts a placement
 blockage and an obstruction on each of M1 to M7 over it, and the top's
-rows under it are split. A ring of 3 um around it holds cells to 30%
-density, the first 8 um of the spine at each mouth of the channel hold
-them to 40%, and the channel's ends beside the spine hold them to 20%,
-to avoid global route overflow there (record of run r13, section 3). In
+rows under it are split. A ring of 3 um around it, the first 8 um of the
+spine at each mouth of the channel and the channel's ends beside the
+spine are covered by blockages with density limits of 30%, 40% and 20%,
+to avoid global route overflow there. The row cutter splits the rows
+under every blockage that is not soft, so in r13 these areas hold no
+cells at all (record of run r13, section 3). In
 r13 no cell and no shape on M1 to M7 lies in the keep-out, and the final
 DEF keeps both the placement blockage and the obstruction on M1 to M7.
 

@@ -118,21 +118,32 @@ of setup, a BUFx6f nothing (+13.8 ps at the flow's extraction).
 Global route overflow. The selector overflowed by one track in the top
 rows of its north edge beside the first time pins, where bank 0's and
 bank 1's candidate wires run along the edge past the middle row. A lower
-M4 reserve only moved the overflow to M6 in the same place. Cells are now
-held to half density in the eight rows under that edge, and the selector
-routes globally with no overflow. At the top the one track was M5 at
+M4 reserve only moved the overflow to M6 in the same place. A blockage
+with a density limit of 50% now covers the eight rows under that edge,
+and the selector routes globally with no overflow. At the top the one track was M5 at
 u_bank3's clock pin, whose leaf net carried the tree's doubled spacing
 between reset and scan-enable pins at the ordinary pitch; the tree's nets
 into the partitions now take the plain rule. The top then overflowed by
 one or two tracks at the west mouth of the channel into the spine, and,
-once the spine's first 8 um there were held to 40% density, at the
-south-west corner of the process monitor keep-out, which a 3 um ring at
-30% density around the keep-out cleared. Moving the bank's pin row 4 um
+once blockages with a density limit of 40% covered the spine's first
+8 um there, at the south-west corner of the process monitor keep-out,
+which a 3 um ring with a limit of 30% around the keep-out cleared. Moving the bank's pin row 4 um
 from its corner also cleared the top's mouth, but the bank then
-overflowed by 2, and by 7 with a half-density strip under the row and a
-lower M6 reserve, so the bank's pins were left as they were.
+overflowed by 2, and by 7 with a blockage under the row and a lower M6
+reserve, so the bank's pins were left as they were.
 
-Port skew. The half-density strip moved the selector's port registers,
+These blockages hold no cells at all. The tap script splits the rows
+under every blockage that is not soft, one row beyond it on either side,
+and a blockage with a density limit is not soft, so the rows under it are
+removed. The selector places its cells in 352 of its 360 rows, and its
+starting utilization reads 69.5% against 68% within 2 points. No cell
+stands in the spine's first 8 um at either mouth, in the ring around the
+keep-out, or in the channel ends that r12 held to 20% (the r12 record,
+section 4, says 20% density; the layout holds none). The flow's comments
+and messages spoke of the density limits and now say what the layout
+does. Keeping rows there at the stated densities was not tried.
+
+Port skew. The cell-free strip moved the selector's port registers,
 and with the tree builder unbounded they spread over 37.4 ps. Bounding
 the tree to 16 ps stopped it at its own floor of 21.6 ps with the default
 clusters; clusters of 12 sinks took the port registers to 19.5 ps slow and

@@ -116,7 +116,7 @@ puts [format "macros: keep-out %.2f %.2f %.2f %.2f" $keep_x0 $keep_y0 $keep_x1 $
 
 # Wires that pass the keep-out turn at its corners, where global route was
 # one track short at the south-west corner among packed cells (run r13).
-# Cells are held to a lower density in a ring around it.
+# A ring of blockage around it holds no rows once the tap script has cut them.
 set ring $::env(SHP_KEEPOUT_RING)
 foreach {x0 y0 x1 y1} [list \
     [expr {$keep_x0 - $ring}] [expr {$keep_y0 - $ring}] [expr {$keep_x1 + $ring}] $keep_y0 \
@@ -134,8 +134,9 @@ foreach {x0 y0 x1 y1} [list \
 # the last stretch of the channel before the spine, along with the
 # queue-manager or credit nets. The placer had filled that stretch to its
 # target density with event queue and interface cells, and global route
-# overflowed there by one track in 27 places, so cells are held to a low
-# density over the length of the banks' pin rows.
+# overflowed there by one track in 27 places, so a blockage covers the
+# length of the banks' pin rows. The tap script cuts the rows under it, so
+# that stretch holds no cells, whatever its density limit.
 set channel_low  [expr {$center_y - $::env(SHP_CHANNEL_HEIGHT) / 2.0}]
 set channel_high [expr {$center_y + $::env(SHP_CHANNEL_HEIGHT) / 2.0}]
 set spine_west   [expr {$center_x - $::env(SHP_SPINE_WIDTH) / 2.0}]
@@ -145,18 +146,18 @@ create_blockage -region [list [expr {$spine_west - $row_reach}] $channel_low $sp
   -max_density $::env(SHP_CHANNEL_END_DENSITY)
 create_blockage -region [list $spine_east $channel_low [expr {$spine_east + $row_reach}] $channel_high] \
   -max_density $::env(SHP_CHANNEL_END_DENSITY)
-puts [format "macros: channel ends of %.1f um held to %d%% density" $row_reach $::env(SHP_CHANNEL_END_DENSITY)]
+puts [format "macros: channel ends of %.1f um blocked, limit %d%%, rows cut by the tap script" $row_reach $::env(SHP_CHANNEL_END_DENSITY)]
 
 # The spine's own rows at each mouth take the channel's wires as they turn
 # into the spine. Packed there at the target density, they left global
 # route one or two tracks short at the west mouth (runs r12 and r13), so
-# they are held to a lower density as well.
+# they are blocked as well.
 set mouth $::env(SHP_MOUTH_DEPTH)
 create_blockage -region [list $spine_west $channel_low [expr {$spine_west + $mouth}] $channel_high] \
   -max_density $::env(SHP_MOUTH_DENSITY)
 create_blockage -region [list [expr {$spine_east - $mouth}] $channel_low $spine_east $channel_high] \
   -max_density $::env(SHP_MOUTH_DENSITY)
-puts [format "macros: spine mouths of %.1f um held to %d%% density" $mouth $::env(SHP_MOUTH_DENSITY)]
+puts [format "macros: spine mouths of %.1f um blocked, limit %d%%, rows cut by the tap script" $mouth $::env(SHP_MOUTH_DENSITY)]
 
 # ----------------------------------------------------------------------------
 # Wires across the gaps beside the selector

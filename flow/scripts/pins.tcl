@@ -176,9 +176,9 @@ switch $::env(DESIGN_NAME) {
 
     # Bank 0's and bank 1's candidate wires run along the north edge past
     # the middle row, and global route overflowed by one track in the top
-    # rows beside the first time pins (run r12). Cells are held to half
-    # density in the eight rows under the edge, which leaves their tracks
-    # to those wires.
+    # rows beside the first time pins (run r12). A blockage covers the
+    # eight rows under the edge and leaves their tracks to those wires. The
+    # tap script cuts the rows under it, so those rows hold no cells.
     create_blockage -region [list 0.0 [expr {$die_h - 2.16}] $die_w $die_h] -max_density 50
   }
 

@@ -102,7 +102,7 @@ source, and the run's record is `runs/run13_signoff.rst`.
 | Throughput, banks spread | one departure per 3 cycles | 2.530 cycles; wide 3.013 cycles | r13 bench figures, seed 1 | met in simulation |
 | Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in every bank, spread 0 | r13 bench figures | met in simulation |
 | Synthesis before layout | about 5% of the period (42 ps) | bank -69.1 ps, selector -7.4 ps, top +6.7 ps | r13 synthesis | bank open |
-| Starting utilization | banks 62%, selector 68% | 61.6%, 68.1% | r13 targets | met |
+| Starting utilization | banks 62%, selector 68% | 61.6%, 69.5% (the selector's top eight rows are removed under a blockage) | r13 targets | met |
 | Outline | top at most 136,000 um2 (bank 26,700, selector 7,200) | die 420.55 x 321.84 um (135,350 um2), bank 26,520 um2, selector 7,112 um2 | r13 sign-off goals | met |
 | Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 2.06% VDD, 1.87% VSS; bank 0.40%, 0.43%; selector 0.36%, 0.41%; summed at most 2.46% | r13 sign-off, ir_drop target | met |
 | Port skew of the partitions | at most 20.8 ps | bank 19.1 ps, selector 19.5 ps (slow) | r13 targets | met |
