@@ -158,8 +158,8 @@ To rebuild the release: `git checkout 6041680`, make `build/` empty (or a
 link to an empty folder), and run `make signoff`; it rebuilds synthesis,
 every layout, every sign-off run, the checks across the levels and the
 views. r11 rebuilt the final DEFs of run r10 byte for byte (same digests),
-so the floorplan record (specification, section 10) and the integration
-notes, written from r10, hold for it. The sign-off command's own release
+so the r10 figures that the floorplan record (specification, section 10)
+and the integration notes keep beside those of release 1.1 hold for it. The sign-off command's own release
 mode (`--release`, which admits no open item) was not run, since the
 release carries the open items above.
 
