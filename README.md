@@ -207,7 +207,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - Mutants, by each design's own bench alone (the sign-off mutant check
   with the extra benches taken out of a copy of the configuration, on
   commit 6840dfa): bank 26 of 30 and 14 of 20, selector 26 and 16, top 26
-  and 14, each at the bar or one above. The design lists leave wrap
+  and 14, each at the bar or one above (CI on commit 79bd26a read the
+  same own-bench shares). The design lists leave wrap
   (selector and top) and wide (bank) to the review runs and extra
   benches, so the gate-level runs no longer play them. Survivors are
   listed in `runs/run13_signoff.rst`, section 6.
@@ -262,7 +263,12 @@ in 2,239 s. On main, a clean `.ci/run` with an empty HOME on commit
 c7da104 passed all 15 steps in 2,898 s; its layouts repeat run r12 (the
 selector's and the top's final DEFs byte for byte, the bank's with only
 the renamed tie nets and the same figures). The longer mutant checks,
-with the review runs in the extra benches, take most of the growth.
+with the review runs in the extra benches, take most of the growth. A clean `.ci/run` with an empty HOME on
+commit 79bd26a (the release 1.1 candidate), in a fresh clone, passed all
+15 steps in 2,713 s at the lowest scheduling priority while the release
+run r14 held every core, so that time is an upper bound. Its mutant
+checks, with the extra benches, caught bank 28 of 30 and 17 of 20,
+selector 29 and 18, and top 27 and 16.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
