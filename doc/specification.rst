@@ -1790,8 +1790,9 @@ width is fixed at 71.28 um, and its height holds its cells at 68%. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
-75d2339 from a clean checkout. The figures of r13's layout hold for
-release 1.1 where run r14 rebuilt r13's final DEFs byte for byte. Release
+75d2339 from a clean checkout. Run r14, the sign-off run of release 1.1
+(commit 79bd26a), rebuilt r13's final DEFs byte for byte, so the figures
+of r13's layout are those of release 1.1. Release
 1.0 was laid out in run r10 (commit 1710840), and run r11, the sign-off
 run of release 1.0 (commit 6041680), rebuilt r10's final DEFs byte for
 byte, so the figures of r10 in this section are those of release 1.0.

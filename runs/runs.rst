@@ -61,4 +61,7 @@ r12    shp_top       final       +110.8    0.0        +12.1   1         0      4
 r13    shp_bank      sign-off    +11.0     0.0        +9.8    0         0      171.72 x 154.44    run13_signoff
 r13    shp_selector  sign-off    +4.7      0.0        +9.7    0         0      72.36 x 98.28      run13_signoff
 r13    shp_top       sign-off    +103.6    0.0        +11.1   0         0      420.55 x 321.84    run13_signoff
+r14    shp_bank      sign-off    +11.0     0.0        +9.8    0         0      171.72 x 154.44    run14_release
+r14    shp_selector  sign-off    +4.7      0.0        +9.7    0         0      72.36 x 98.28      run14_release
+r14    shp_top       sign-off    +103.6    0.0        +11.1   0         0      420.55 x 321.84    run14_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

@@ -10,7 +10,6 @@ shp_bank,bench_departures_per_cycle_bank0,0.1
 shp_bank,bench_departures_per_cycle_bank1,0.1
 shp_bank,bench_departures_per_cycle_bank2,0.1
 shp_bank,bench_departures_per_cycle_bank3,0.1
-shp_bank,bench_wide_departure_interval_cycles,3.013
 shp_bank,cell_area_um2,9632.44
 shp_bank,core_area_um2,26169.4
 shp_bank,die_area_um2,26520.4

@@ -13,19 +13,90 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top (run r11, 480 x 437 px): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/shp_top_final.png)
+![Final layout of the top of release 1.1 (run r13, whose final DEFs run r14 rebuilt byte for byte): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r13/shp_top_final.png)
 
-**Status: main is signed off at every level and not yet released.**
-Release 1.0 (commit 6041680) is signed off on the layout with stated
-deviations (run r11, described below): its RTL advances virtual time by
-an earlier rule, so paced tunnels do not get their 1/W share. Main builds
-the paced advance of the specification (sections 2.4 to 2.8), and run r13,
-`make signoff` from a clean checkout of commit 75d2339, gives SIGNOFF
-PASS at shp_bank, shp_selector and shp_top, with flat timing met, scan
-shift of every chain and global route without overflow at every level.
-The clock spread at the partition edges stays open, and the open items
-stand in `signoff/pending`. The figures of main are in the section after
-the release 1.0 table.
+**Status: release 1.1 is signed off.** Release 1.1 (commit 79bd26a)
+builds the paced advance of the specification (sections 2.4 to 2.8), so
+paced tunnels get their 1/W share. Its release run r14, `make signoff` from
+a clean checkout with an empty build folder, gives SIGNOFF PASS at
+shp_bank, shp_selector and shp_top, with flat timing met, scan shift of
+every chain, global route without overflow and hand-off views within
+1.0 ps of sign-off. The clock spread at the partition edges stays open,
+and the open items stand in `signoff/pending`. Release 1.0 (commit
+6041680, run r11) stays described below with its rebuild recipe.
+
+## Release 1.1
+
+| | |
+|---|---|
+| Release | 1.1 |
+| Commit | 79bd26a |
+| Signed off by | run r14: `make signoff` from a clean checkout of that commit with an empty build folder, record `runs/run14_release.rst` |
+| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top; scan shift, four-state and flat timing pass; own targets 20 pass, 1 listed miss (boundary_skew) |
+| Hand-off views | built by r14 at every level, each worst slack within 1.0 ps of sign-off's |
+
+Release 1.1 builds the paced advance of virtual time (specification,
+sections 2.4 to 2.8), so a paced tunnel gets its 1/W share where release
+1.0 gave it a fraction. The figures below come from run r14 (the sign-off
+command's own extraction, SS, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
+uncertainty) and from the bench, where a row names it. r14 rebuilt the
+final DEFs of run r13 byte for byte (the same digests at every level), so the figures of r13's layout hold for
+it. Release 1.0's figures are those of run r11. Figures that touch the
+memories rest on their typical-only timing and power views and are
+estimates.
+
+| Target | Specification | Release 1.1 | Release 1.0 | Source | State |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns | bank +11.0 ps, selector +4.7 ps, top +103.6 ps; flat +18.6 ps | +5.1, +8.4, +37.3; flat +25.6 ps | r14 sign-off, flat timing | met |
+| Hold at SS and FF | 8 ps uncertainty | bank +9.8 ps, selector +9.7 ps, top +11.1 ps; flat +9.7 ps (+15.4 ps across partition edges) | +7.2, +9.9, +4.6; flat +7.0 ps | r14 sign-off, flat timing | met |
+| Register port clock | 200 MHz, asynchronous | timed at the top; its 83 port registers within 1.7 ps of their mean arrival at every corner | timed, bounded | r14 sign-off | met |
+| Scan shift | every chain | bank 12, selector 8, top 61 chains shift | 12, 6, 59 | r14 scan-shift | met |
+| Throughput, banks spread | one departure per 3 cycles | 2.530 cycles; wide run 3.013 cycles | 2.526; 3.478 | r14 bench figures, seed 1 | met in simulation |
+| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in banks 0 to 3, spread 0; one departure per 10 cycles in each | 10, spread 0 | r14 bench figures, seed 1 | met in simulation |
+| Paced tunnels | at least 1/W of the egress rate | r1_paced 16 to 17 of 16 frames (12 needed); e1_round_trip 16 (13 needed); dr01_long_trip B 16 (13 needed); e1_every_jump 13 (13 needed); r2_pace_cap V at 41.46 to 41.49 byte times a cycle (line rate 41.67) | r1_paced 2 of 16 | bench, seeds 1 to 4 (dr01_long_trip and e1_every_jump 1 to 16) on the RTL of 7207ef3 and 16a4e1b | met in simulation, e1_every_jump with no frame to spare |
+| Starting utilization | banks 62%, selector 68% | 61.6%, 69.5% | 61.5%, 68.3% | r14 targets | met |
+| Final utilization | reported | bank 68.6%, selector 78.6% | not given | r14 targets | reported |
+| Outline | 1.3:1, top at most 136,000 um2 (bank 26,700, selector 7,200) | die 420.55 x 321.84 um (135,350 um2), bank 171.72 x 154.44 um (26,520), selector 72.36 x 98.28 um (7,112) | 414.07 x 317.52 um, 25,656, 4,376 | r14 sign-off goals | met |
+| Keep-out | 30 x 30 um, 35 um north of center, cells and M1 to M7 | no cell and no M1 to M7 shape in 195.28 to 225.28 by 180.92 to 210.92 um | met | r14 targets | met |
+| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 2.06% VDD, 1.87% VSS; bank 0.40%, 0.43%; selector 0.36%, 0.41%; summed at most 2.46% | top 1.81%, 2.16%; summed 2.64% | r14 sign-off, ir_drop target | met |
+| Port skew of the partitions | at most 20.8 ps | bank 19.1 ps slow, 12.1 ps fast; selector 19.5 ps, 14.2 ps | not given | r14 targets | met |
+| Clock spread at partition edges | at most 20.8 ps | 65.9 ps slow, 51.8 ps fast | 44.2 ps, 36.0 ps | r14 boundary_skew target | open, listed |
+| SLVT share | at most 25% of cells | bank 8.5%, selector 11.7%, top 2.7%, all 8.6% | all 6.3% | r14 targets | met |
+| Size | about 290,000 placed cells, 48 macros | 301,940 placed (4 x 64,386 + 32,926 + 11,470), 48 macros | 269,906 | r14 sign-off | 4.1% over, reported |
+| Synthesized cells | reported | bank 52,768, selector 25,647, top 8,736 | 49,684, 14,415, 8,674 | r14 synthesis | reported |
+| Synthesis before layout | about 5% of the period (42 ps) | bank -69.1 ps, selector -7.4 ps, top +6.7 ps | bank -41.8 ps | r14 synthesis | bank open |
+| Routing | no faults, no global route overflow | 0 faults; overflow 0 at every level | 0 faults | r14 | met |
+| DRC and LVS | no class of error beyond a stock block's | passed at every level | passed | r14 sign-off | met |
+| Mutants | 26 of 30 and 14 of 20 | caught with the extra benches: bank 28 and 17, selector 29 and 18, top 27 and 16; by the design's own bench alone: bank 26 and 14, selector 26 and 16, top 26 and 14 | 26/18, 28/18, 27/16 | r14 sign-off | met, own benches with no margin |
+| Coverage | 90% of lines and branches | top 99.56% and 98.49%, bank 99.11% and 98.47%, selector 100% and 100% | top 99.10%, 98.02% | r14 sign-off | met |
+
+Deviations that remain (specification, section 12): where every
+departure needs a jump, the other tunnels get less than 1/W
+(e1_every_jump passes with 13 of 16 frames and no frame to spare at every
+seed 1 to 16, and the model gives 0.906 of 1/W at 125 bytes; design
+review W5), and the DR-02 case with the fast tunnel's frames shorter than
+its round trip, in which the near tunnel takes 13 of its first 200
+departures where the case's transaction model allows 8 to 12
+(dr02_short_frames, listed).
+
+Listed misses (`signoff/pending`):
+
+| Item | Figure | Limit or rule |
+|---|---|---|
+| boundary_skew | 65.9 ps slow, 51.8 ps fast (r14) | at most 20.8 ps |
+| dr02_short_frames | tunnel 0x1e0 has 13 of the first 200 departures (seed 1) | 8 to 12 by the case's transaction model |
+
+The clock spread at the partition edges has four attempts recorded
+(`runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
+section 4), none of which held on every layout, and r13's record
+(section 5) gives what limits it on the release 1.1 layouts.
+
+To rebuild the release: `git checkout 79bd26a`, make `build/` empty (or a
+link to an empty folder), and run `make signoff`; it rebuilds synthesis,
+every layout, every sign-off run, the checks across the levels and the
+views, and exits 2 on the listed boundary_skew miss alone. The sign-off
+command's own release mode (`--release`, which admits no open item) was
+not run, since the release carries the open items above.
 
 ## Targets and results of release 1.0
 
@@ -75,7 +146,7 @@ BUCKETS stays at 1,024: at 512 the bank placed at 47,679 cells (run r02),
 which would put the design near 222,000 cells, farther from 290,000 than
 the count measured at 1,024.
 
-## Main: the paced advance, signed off (run r13)
+## Main: the paced advance (runs r13 and r14)
 
 The RTL on main grants a shaping candidate at the jump that makes it
 eligible, in the commit path, so that a departure that needs a jump
@@ -89,29 +160,14 @@ case (`doc/design_review.rst`, sections 7 and 8). Run r13 is `make
 signoff` from a clean checkout of commit 75d2339 with an empty build
 folder, and every level is signed off on it. The runs of the design's
 lists changed after it (commit 6840dfa), and their mutant figures come
-from the mutant check alone on that commit. The figures below name their
-source, and the run's record is `runs/run13_signoff.rst`.
+from the mutant check alone on that commit. The run's record is
+`runs/run13_signoff.rst`, and that of the release run
+`runs/run14_release.rst`. Main after commit 79bd26a changes only records.
 
-| Target | Specification | Main | Source | State |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | shp_bank, shp_selector and shp_top: SIGNOFF PASS | r13 sign-off | met |
-| Core clock, setup at SS | 0.833 ns | bank +11.0 ps, selector +4.7 ps, top +103.6 ps; flat +18.6 ps | r13 sign-off, flat timing | met |
-| Hold at SS and FF | 8 ps uncertainty | bank +9.8 ps, selector +9.7 ps, top +11.1 ps; flat +9.7 ps (+15.4 ps across partition edges) | r13 sign-off, flat timing | met |
-| Scan shift | every chain | 12, 8 and 61 chains shift | r13 scan-shift | met |
-| Paced tunnels | at least 1/W of the egress rate | r1_paced 16 to 17 of 16 frames (12 needed), e1_round_trip 16 (13 needed) at 7207ef3; e1_every_jump 13 (13 needed) and dr01_long_trip B 16 (13 needed) at every seed 1 to 16, r2_pace_cap V at 41.46 to 41.49 byte times a cycle (line rate 41.67) at 16a4e1b | bench | met in simulation, e1_every_jump with no frame to spare |
-| Throughput, banks spread | one departure per 3 cycles | 2.530 cycles; wide 3.013 cycles | r13 bench figures, seed 1 | met in simulation |
-| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in every bank, spread 0 | r13 bench figures | met in simulation |
-| Synthesis before layout | about 5% of the period (42 ps) | bank -69.1 ps, selector -7.4 ps, top +6.7 ps | r13 synthesis | bank open |
-| Starting utilization | banks 62%, selector 68% | 61.6%, 69.5% (the selector's top eight rows are removed under a blockage) | r13 targets | met |
-| Outline | top at most 136,000 um2 (bank 26,700, selector 7,200) | die 420.55 x 321.84 um (135,350 um2), bank 26,520 um2, selector 7,112 um2 | r13 sign-off goals | met |
-| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 2.06% VDD, 1.87% VSS; bank 0.40%, 0.43%; selector 0.36%, 0.41%; summed at most 2.46% | r13 sign-off, ir_drop target | met |
-| Port skew of the partitions | at most 20.8 ps | bank 19.1 ps, selector 19.5 ps (slow) | r13 targets | met |
-| Clock spread at partition edges | at most 20.8 ps | 65.9 ps slow, 51.8 ps fast | r13 boundary_skew target | open, listed |
-| Size | about 290,000 placed cells | 301,940 (4 x 64,386 + 32,926 + 11,470); release 1.0 269,906 | r13 sign-off | 4.1% over, reported |
-| Routing | no faults, no global route overflow | 0 faults; overflow 0 at every level | r13 | met |
-| DRC and LVS | no class of error beyond a stock block's | passed at every level | r13 sign-off | met |
-| Mutants, own bench | 26 of 30 and 14 of 20 | bank 26 and 14, selector 26 and 16, top 26 and 14 | mutant check alone at 6840dfa | met, no margin |
-| Coverage | 90% of lines and branches | top 99.56% and 98.49%, bank 98.95% and 98.25%, selector 100% and 100% | r13 sign-off | met |
+Run r13 gave every figure of the release 1.1 table above: r14 rebuilt
+its final DEFs byte for byte and repeats its verdicts, slack, drop,
+targets and views. Only the mutant and coverage figures differ, since the
+designs' bench lists changed after r13 (record of run r14, section 2).
 
 Cells by level against release 1.0 (synthesized and placed, r13 and
 r11): bank 52,768 and 64,386 (49,684 and 60,145), selector 25,647 and
@@ -181,7 +237,8 @@ the four-state netlist runs, static drop within its split, the port skew
 of both partitions, the outline goals derived again from the paced
 advance, and global route without overflow. Each design's own bench
 catches 26 of 30 of its mutants and at least 14 of 20 in control logic.
-Release 1.0 stays signed off at its commit (r11).
+Release 1.1 is signed off at commit 79bd26a (release run r14, views
+within 1.0 ps), and release 1.0 stays signed off at its commit (r11).
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
@@ -212,8 +269,6 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   (selector and top) and wide (bank) to the review runs and extra
   benches, so the gate-level runs no longer play them. Survivors are
   listed in `runs/run13_signoff.rst`, section 6.
-- The hand-off views of main are built by `make signoff` but not
-  released; release 1.0's are the hand-off.
 
 ## RTL freeze
 
