@@ -16,10 +16,11 @@ uses four instances of it. The function is given in the Lenzburg-SHP
 Shaper Specification and the ports in the Lenzburg-SHP Shaper Interface.
 The block is 420.552 x 321.84 um in run r13. Figures below that come
 from a layout name their run. Run r13 is `make signoff` of commit 75d2339
-from a clean checkout, and every level signs off on it. Run r14, the
-sign-off run of release 1.1 (commit 79bd26a), rebuilt r13's final DEFs
-byte for byte and repeats its timing, drop and view figures, so the
-figures of r13 below are those of release 1.1.
+from a clean checkout, and every level gives SIGNOFF PASS on it. Run
+r14b, the release run of release 1.1 (commit ba7c81d), and run r14
+before it rebuilt r13's final DEFs byte for byte and repeat its timing,
+drop and view figures, so the figures of r13 below are those of release
+1.1.
 
 The RTL on main since release 1.0 (from commit 7207ef3) adds the paced
 advance of virtual time. At the block's edge this changes the scan ports

@@ -1790,9 +1790,9 @@ width is fixed at 71.28 um, and its height holds its cells at 68%. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
-75d2339 from a clean checkout. Run r14, the sign-off run of release 1.1
-(commit 79bd26a), rebuilt r13's final DEFs byte for byte, so the figures
-of r13's layout are those of release 1.1. Release
+75d2339 from a clean checkout. Run r14b, the release run of release 1.1
+(commit ba7c81d), rebuilt r13's final DEFs byte for byte, as run r14 did
+before it, so the figures of r13's layout are those of release 1.1. Release
 1.0 was laid out in run r10 (commit 1710840), and run r11, the sign-off
 run of release 1.0 (commit 6041680), rebuilt r10's final DEFs byte for
 byte, so the figures of r10 in this section are those of release 1.0.
@@ -2381,7 +2381,7 @@ release. Two rows show no failing run: the E6 race can't be set up from
 the ports, and the drain's head read was examined for a fault that an
 earlier record named and found to meet its rule.
 
-Release 1.1 (commit 79bd26a, signed off by run r14) builds the rules of
+Release 1.1 (commit ba7c81d, release run r14b) builds the rules of
 sections 2.4 to 2.8 as they now stand, with the pace lead of 459 byte
 times. The last column says whether release 1.1 still shows each
 deviation of release 1.0, and which figure says so. A bench figure there

@@ -15,29 +15,38 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 
 ![Final layout of the top of release 1.1 (run r13, whose final DEFs run r14 rebuilt byte for byte): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r13/shp_top_final.png)
 
-**Status: release 1.1 is signed off.** Release 1.1 (commit 79bd26a)
-builds the paced advance of the specification (sections 2.4 to 2.8), so
-paced tunnels get their 1/W share. Its release run r14, `make signoff` from
-a clean checkout with an empty build folder, gives SIGNOFF PASS at
-shp_bank, shp_selector and shp_top, with flat timing met, scan shift of
-every chain, global route without overflow and hand-off views within
-1.0 ps of sign-off. The clock spread at the partition edges stays open,
-and the open items stand in `signoff/pending`. Release 1.0 (commit
-6041680, run r11) stays described below with its rebuild recipe.
+**Status: not signed off.** Release 1.1 (commit ba7c81d, release run
+r14b) gives SIGNOFF PASS at shp_bank, shp_selector and shp_top, each with
+its record check passing, and meets flat timing, scan shift of every
+chain, global route without overflow and hand-off views within 1.0 ps of
+sign-off. One of the project's own targets misses: the clock spread at
+the partition edges (boundary_skew), so `make signoff` exits 2 and, by
+the specification's rule, the design is not signed off while it misses.
+The open items stand in `signoff/pending`. Release 1.0 (commit 6041680,
+run r11) stays described below with its rebuild recipe.
 
 ## Release 1.1
 
 | | |
 |---|---|
 | Release | 1.1 |
-| Commit | 79bd26a |
-| Signed off by | run r14: `make signoff` from a clean checkout of that commit with an empty build folder, record `runs/run14_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top; scan shift, four-state and flat timing pass; own targets 20 pass, 1 listed miss (boundary_skew) |
-| Hand-off views | built by r14 at every level, each worst slack within 1.0 ps of sign-off's |
+| Commit | ba7c81d |
+| Release run | r14b: `make signoff` from a clean checkout of that commit with an empty build folder and no record renewal, record `runs/run14b_release.rst` |
+| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top, record check passing at each (25, 26 and 27 items); scan shift, four-state and flat timing pass; own targets 20 pass, 1 listed miss (boundary_skew), so not signed off |
+| Hand-off views | built by r14b at every level, each worst slack within 1.0 ps of sign-off's |
+
+Release 1.1 was first cut at commit 79bd26a, whose record file still held
+a figure that the bank's bench no longer measured, so its plain recipe
+fails the bank's record check. Its release run r14 had renewed the record
+and read that check as N/A. The design and layouts were sound, and
+79bd26a is withdrawn for its record alone; ba7c81d carries the renewed
+record, and r14b rebuilt r14's final DEFs byte for byte with the same
+figures.
 
 Release 1.1 builds the paced advance of virtual time (specification,
 sections 2.4 to 2.8), so a paced tunnel gets its 1/W share where release
-1.0 gave it a fraction. The figures below come from run r14 (the sign-off
+1.0 gave it a fraction. The figures below come from run r14, which r14b
+repeats figure for figure (the sign-off
 command's own extraction, SS, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
 uncertainty) and from the bench, where a row names it. r14 rebuilt the
 final DEFs of run r13 byte for byte (the same digests at every level), so the figures of r13's layout hold for
@@ -91,10 +100,11 @@ The clock spread at the partition edges has four attempts recorded
 section 4), none of which held on every layout, and r13's record
 (section 5) gives what limits it on the release 1.1 layouts.
 
-To rebuild the release: `git checkout 79bd26a`, make `build/` empty (or a
-link to an empty folder), and run `make signoff`; it rebuilds synthesis,
-every layout, every sign-off run, the checks across the levels and the
-views, and exits 2 on the listed boundary_skew miss alone. The sign-off
+To rebuild the release: `git checkout ba7c81d`, make `build/` empty (or a
+link to an empty folder), and run `make signoff` without SIGNOFF_RECORD;
+it rebuilds synthesis, every layout, every sign-off run, the checks across
+the levels and the views, and exits 2 on the listed boundary_skew miss
+alone. The sign-off
 command's own release mode (`--release`, which admits no open item) was
 not run, since the release carries the open items above.
 
@@ -158,11 +168,12 @@ times ahead of it. Two reads of these rules found 25 faults, each fixed in
 the specification before the RTL and covered by a bench run or a model
 case (`doc/design_review.rst`, sections 7 and 8). Run r13 is `make
 signoff` from a clean checkout of commit 75d2339 with an empty build
-folder, and every level is signed off on it. The runs of the design's
+folder, and every level gives SIGNOFF PASS on it. The runs of the design's
 lists changed after it (commit 6840dfa), and their mutant figures come
 from the mutant check alone on that commit. The run's record is
 `runs/run13_signoff.rst`, and that of the release run
-`runs/run14_release.rst`. Main after commit 79bd26a changes only records.
+`runs/run14_release.rst`, and that of the release run of commit ba7c81d
+`runs/run14b_release.rst`.
 
 Run r13 gave every figure of the release 1.1 table above: r14 rebuilt
 its final DEFs byte for byte and repeats its verdicts, slack, drop,
@@ -181,7 +192,7 @@ The pictures of r13 are in `runs/pictures/r13`.
 | Release | 1.0 |
 | Commit | 6041680 |
 | Signed off by | run r11: `make signoff` from a clean checkout of that commit with an empty build folder, record `runs/run11_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top; scan shift, four-state and flat timing pass; own targets 20 pass, 1 miss |
+| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top; scan shift, four-state and flat timing pass; own targets 20 pass, 1 miss (boundary_skew), so not signed off |
 | Hand-off views | built from r11 at every level, each worst slack within 2.5 ps of sign-off's |
 
 Deviations of the RTL from the specification (specification, section 12,
@@ -237,8 +248,10 @@ the four-state netlist runs, static drop within its split, the port skew
 of both partitions, the outline goals derived again from the paced
 advance, and global route without overflow. Each design's own bench
 catches 26 of 30 of its mutants and at least 14 of 20 in control logic.
-Release 1.1 is signed off at commit 79bd26a (release run r14, views
-within 1.0 ps), and release 1.0 stays signed off at its commit (r11).
+Release 1.1 (commit ba7c81d, release run r14b, views within 1.0 ps)
+gives SIGNOFF PASS at every level with flat timing met, as release 1.0
+(commit 6041680, run r11) does; neither is signed off, since each carries
+the boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
@@ -295,6 +308,26 @@ failing test. The changes since the freeze are these.
 | 7207ef3 | eight selector scan chains (61 at the top) | 7,451 selector flops over six chains of 1,024 (placement stopped) |
 | 7207ef3 | sum_time and issue_pick_bucket declared before their use | the selector's tables saw one bit of V in synthesis (selector case lag_release on the mutant netlist); the declaration check |
 | 16a4e1b | pace track lead PACE_AHEAD of 459 byte times instead of 375 | run r2_pace_cap (V at 0.83 of line rate, T capped at V + 375 in every round of jumps); run dr01_long_trip (B 14 of 16 frames); record of run r12, section 8 |
+
+## Release procedure
+
+A release is cut in this order:
+
+1. When a change moves the main figures, the record file
+   `runs/signoff.csv` is renewed by a sign-off run with `--record`
+   (`make signoff SIGNOFF_RECORD=--record`, or `signoff run ... --only
+   GROUPS --record` for the groups that moved), and committed.
+2. The release commit is a commit whose record file is current. Its
+   release run is the plain recipe: `make signoff` from a clean checkout
+   with an empty build folder and no SIGNOFF_RECORD, so that every
+   level's record check runs and passes.
+3. Every figure that the README gives for a release comes from a run of
+   the commit that it names, and the release's section names that commit
+   and run.
+
+The design is signed off when one such `make signoff` gives SIGNOFF PASS
+at every level and the project's own checks pass; a listed miss leaves it
+not signed off.
 
 ## Building and testing
 
