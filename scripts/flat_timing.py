@@ -30,6 +30,7 @@ MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 CHECKS = ("setup", "hold")
 SCOPES = ("all", "internal", "boundary")
+CROSSING_MODE = "func"
 
 
 # ============================================================================
@@ -96,7 +97,8 @@ def run_session(args, mode, corner):
     work.mkdir(parents=True, exist_ok=True)
     result = work / "results.tsv"
     log = work / "flat.log"
-    for stale in (result, log, work / "paths.rpt"):
+    crossings = work / "crossings.tsv" if mode == CROSSING_MODE else None
+    for stale in (result, log, work / "paths.rpt", work / "crossings.tsv"):
         stale.unlink(missing_ok=True)
 
     liberty, abstracts = kit_files(args.flow_home, corner)
@@ -123,6 +125,7 @@ def run_session(args, mode, corner):
         "FLAT_PATH_COUNT": str(args.paths),
         "FLAT_RESULT": str(result),
         "FLAT_PATHS": str(work / "paths.rpt"),
+        "FLAT_CROSSINGS": str(crossings or ""),
         "FLAT_LIBERTY": " ".join(str(path) for path in liberty),
         "FLAT_LEF": " ".join(str(path) for path in abstracts),
         "FLAT_NETLISTS": " ".join(str(path) for path in netlists),
@@ -163,6 +166,8 @@ def run_session(args, mode, corner):
         failures.append(f"{spef_warnings} warnings while reading parasitics (see {log})")
 
     parsed = parse_results(result, failures)
+    if crossings:
+        check_crossings(crossings, failures)
     parsed["failures"] = failures
     parsed["inputs"] = {"netlists": netlists, "top_spef": top_spef, "sdc": sdc,
                         "partition_spefs": dict(zip(partition_spefs[::2], partition_spefs[1::2]))}
@@ -240,6 +245,17 @@ def parse_results(path, failures):
         if group not in inside:
             failures.append(f"no clock arrival for the registers of {group}")
     return parsed
+
+
+def check_crossings(path, failures):
+    """The port skew target judges the pairs, and here the file need only
+    be whole."""
+    if not path.is_file():
+        failures.append(f"no crossing pairs written ({path})")
+        return
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        failures.append(f"crossing pairs end early ({path})")
 
 
 # ============================================================================

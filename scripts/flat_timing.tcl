@@ -327,5 +327,80 @@ foreach partition $partitions {
   }
 }
 
+# ============================================================================
+# Clocks of the paths across partition edges
+# ============================================================================
+
+# Every register in a data pin's fanin reaches every register in its
+# fanout through that pin, so these pairs are exactly the launch and
+# capture registers of the paths that cross the edge. Only the functional
+# sessions write them, since the tree is the same in every mode.
+if {$::env(FLAT_CROSSINGS) ne ""} {
+  set crossings [open $::env(FLAT_CROSSINGS) w]
+  puts $crossings "units\t[sta::unit_scale_suffix time]"
+
+  proc clocked {cells} {
+    set names {}
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $::clock_pins $name]} {
+        lappend names $name
+      }
+    }
+    return [lsort -unique $names]
+  }
+
+  set pairs    [dict create]
+  set ends     [dict create]
+  set searched [dict create]
+  foreach partition $partitions {
+    foreach pin [data_pins $partition] {
+      if {[get_property $pin direction] eq "input"} {
+        set direction in
+      } else {
+        set direction out
+      }
+      dict incr searched "$partition\t$direction"
+      set launches [clocked [get_fanin -to $pin -flat -startpoints_only -only_cells -trace_arcs enabled]]
+      set captures [clocked [get_fanout -from $pin -flat -endpoints_only -only_cells -trace_arcs enabled]]
+      foreach launch $launches {
+        dict set ends $launch 1
+        foreach capture $captures {
+          dict set ends $capture 1
+          dict set pairs "$partition\t$direction\t$launch\t$capture" 1
+        }
+      }
+    }
+  }
+
+  # Arrivals of both ends
+  puts $crossings "section\tregisters"
+  foreach instance [lsort [dict keys $ends]] {
+    set late  [arrival $instance max]
+    set early [arrival $instance min]
+    if {$late eq "" || $early eq ""} {
+      error "no clock arrival at $instance"
+    }
+    puts $crossings [join [list register $instance [owner $instance] \
+                             [picoseconds $late] [picoseconds $early]] "\t"]
+  }
+
+  puts $crossings "section\tpairs"
+  foreach key [lsort [dict keys $pairs]] {
+    puts $crossings "pair\t$key"
+  }
+
+  puts $crossings "section\tedges"
+  dict for {edge count} $searched {
+    set found 0
+    foreach key [dict keys $pairs "$edge\t*"] {
+      incr found
+    }
+    puts $crossings "edge\t$edge\t$count\t$found"
+  }
+  puts $crossings end
+  close $crossings
+}
+
 emit end
 close $results
