@@ -16,7 +16,8 @@ import rows
 
 # A path between partitions gets 20% of the period in each partition and 50%
 # in the top. The last 10% covers the setup uncertainty, the 5% late derate
-# on the 90% that the data path takes, and what is left over for skew.
+# on the 90% that the data path takes, and what is left over for skew
+# between that path's launch and capture clocks.
 CORE_CLOCK = "clk"
 PERIOD_NS = 0.833
 KEPT_SHARE = 0.10
@@ -115,12 +116,158 @@ def boundary(top, partitions):
     return pins, sorted(copies)
 
 
+# ----------------------------------------------------------------------------
+# Launch and capture clocks of the paths across partition edges
+# ----------------------------------------------------------------------------
+
+SECTIONS = ("registers", "pairs", "edges")
+DIRECTIONS = ("in", "out")
+
+
+def read_crossings(path, instances):
+    """Clock arrivals at both ends of every register pair that the flat
+    timing found across a partition edge, in ps. Every section must be
+    there, in order, and each edge of each partition must have pairs."""
+    if not os.path.isfile(path):
+        raise ArrivalError("no crossing pairs in %s" % path)
+    registers = {}
+    pairs = []
+    edges = {}
+    units = None
+    seen = []
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            section = seen[-1] if seen else None
+            try:
+                if ended:
+                    raise ValueError
+                if kind == "units" and len(fields) == 2 and not seen:
+                    units = fields[1]
+                elif kind == "section" and len(fields) == 2 and fields[1] in SECTIONS:
+                    due = SECTIONS[len(seen)] if len(seen) < len(SECTIONS) else None
+                    if fields[1] != due:
+                        raise ArrivalError("%s:%d section %s where %s is due" % (path, number, fields[1], due))
+                    seen.append(fields[1])
+                elif kind == "register" and len(fields) == 5 and section == "registers":
+                    registers[fields[1]] = (float(fields[3]), float(fields[4]))
+                elif kind == "pair" and len(fields) == 5 and section == "pairs" and fields[2] in DIRECTIONS:
+                    pairs.append(tuple(fields[1:]))
+                elif kind == "edge" and len(fields) == 5 and section == "edges" and fields[2] in DIRECTIONS:
+                    edges[(fields[1], fields[2])] = (int(fields[3]), int(fields[4]))
+                elif kind == "end" and len(fields) == 1:
+                    ended = True
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ArrivalError("%s:%d unparsed: %s" % (path, number, line.strip()[:80]))
+    for section in SECTIONS:
+        if section not in seen:
+            raise ArrivalError("%s has no %s section" % (path, section))
+    if not ended:
+        raise ArrivalError("%s ends early" % path)
+    if units != "1ps":
+        raise ArrivalError("%s gives times in %s, not 1ps" % (path, units))
+    for instance in instances:
+        for direction in DIRECTIONS:
+            found = sum(1 for pair in pairs if pair[:2] == (instance, direction))
+            listed = edges.get((instance, direction), (0, None))[1]
+            if not found or listed != found:
+                raise ArrivalError("%s gives %d pairs on edge %s %s, against %s listed"
+                                   % (path, found, instance, direction, listed))
+    for edge, direction, launch, capture in pairs:
+        for register in (launch, capture):
+            if register not in registers:
+                raise ArrivalError("%s gives no arrival at %s" % (path, register))
+    return registers, pairs
+
+
+def crossing_skew(registers, pairs):
+    """Capture less launch arrival of every pair, late against late and
+    early against early, so that both ends carry the same derate. The
+    most negative difference (capture early) takes setup margin, the most
+    positive (capture late) hold margin. Worst pairs by edge, and over all."""
+    worst = {}
+    for pair in pairs:
+        edge, direction, launch, capture = pair
+        for index, arrival in enumerate(("late", "early")):
+            difference = registers[capture][index] - registers[launch][index]
+            entry = (difference, arrival, launch, capture,
+                     registers[launch][index], registers[capture][index])
+            for key in ((edge, direction), ("all", "")):
+                capture_early, capture_late = worst.get(key, (entry, entry))
+                if difference < capture_early[0]:
+                    capture_early = entry
+                if difference > capture_late[0]:
+                    capture_late = entry
+                worst[key] = (capture_early, capture_late)
+    return worst
+
+
+def crossing_report(path, figures, counts):
+    """Worst pairs of each edge and corner, for the run record."""
+    lines = ["Launch and capture clocks of the register pairs across partition edges",
+             "Written by scripts/targets/port_skew.py from the flat timing. Times in ps,",
+             "capture less launch, late against late or early against early.", ""]
+    for corner, worst in figures.items():
+        lines += ["%s corner" % corner, ""]
+        table = [("edge", "dir", "pairs", "sense", "skew", "arrival", "launch", "at", "capture", "at")]
+        for key in sorted(worst, key=lambda key: (key[0] == "all", key)):
+            for sense, entry in zip(("capture early", "capture late"), worst[key]):
+                difference, arrival, launch, capture, launch_at, capture_at = entry
+                table.append((key[0], key[1], str(counts[corner].get(key, "")), sense, "%.1f" % difference,
+                              arrival, launch, "%.1f" % launch_at, capture, "%.1f" % capture_at))
+        widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+        for index, row in enumerate(table):
+            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+            if index == 0:
+                lines.append("  ".join("-" * width for width in widths))
+        lines.append("")
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def boundary_rows(level, corners, crossings, instances, report):
+    """The judged skew of the paths across partition edges, from the flat
+    timing's pairs at each corner."""
+    figures = {}
+    counts = {}
+    for name in corners:
+        if name not in crossings:
+            raise ArrivalError("no crossing pairs given for the %s corner" % name)
+        registers, pairs = read_crossings(crossings[name], instances)
+        figures[name] = crossing_skew(registers, pairs)
+        counts[name] = {}
+        for edge, direction, launch, capture in pairs:
+            counts[name][(edge, direction)] = counts[name].get((edge, direction), 0) + 1
+        counts[name][("all", "")] = len({pair[2:] for pair in pairs})
+    crossing_report(report, figures, counts)
+
+    parts = []
+    worst = 0.0
+    for name, found in figures.items():
+        capture_early, capture_late = found[("all", "")]
+        worst = max(worst, -capture_early[0], capture_late[0])
+        parts.append("%s capture early %.1f ps, late %.1f ps" % (name, -capture_early[0], capture_late[0]))
+    first = counts[corners[0]]
+    measured = "%s over %d register pairs on %d edges" % (", ".join(parts), first[("all", "")], len(first) - 1)
+    return rows.judged("boundary_skew", level, SKEW_LIMIT, measured, worst <= SKEW_LIMIT_PS,
+                       "worst pairs in %s" % report)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spread and insertion delay at the port registers")
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", action="append", required=True, help="NAME=ARRIVALS")
     parser.add_argument("--partition", action="append", default=[],
                         help="MASTER:CORNER=ARRIVALS of a partition, for the boundary spread at the top")
+    parser.add_argument("--crossings", action="append", default=[],
+                        help="CORNER=PAIRS from the flat timing, for the boundary skew at the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -163,16 +310,22 @@ def main():
         result.append(rows.row("insertion_delay", args.level, "none derived, reported", ", ".join(insertion),
                                "report"))
 
-        # Partition edges across the levels
+        # Partition edges across the levels. The spread pools registers that
+        # share no path, so it is only reported.
         if args.level == "shp_top":
             parts = []
-            worst = 0.0
             for name, (arrivals, path) in corners.items():
                 pins, copies = boundary(arrivals, partitions.get(name, {}))
-                worst = max(worst, spread(pins))
                 parts.append("%s %.1f ps" % (name, spread(pins)))
             measured = "%s over %d registers of the top and %d partitions" % (", ".join(parts), len(pins), len(copies))
-            result.append(rows.judged("boundary_skew", args.level, SKEW_LIMIT, measured, worst <= SKEW_LIMIT_PS))
+            result.append(rows.row("boundary_spread", args.level, "none derived, reported", measured, "report"))
+
+            crossings = dict(spec.split("=", 1) for spec in args.crossings if "=" in spec)
+            report = os.path.join(os.path.dirname(args.out) or ".", "boundary_pairs.txt")
+            try:
+                result.append(boundary_rows(args.level, list(corners), crossings, copies, report))
+            except (ArrivalError, OSError, ValueError) as error:
+                result.append(rows.row("boundary_skew", args.level, SKEW_LIMIT, "cannot run: %s" % error, "error"))
 
         # Other clocks
         others = {}

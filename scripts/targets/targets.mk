@@ -12,6 +12,7 @@ TARGETS_THREADS ?= 3
 TARGETS_PINNED  := taskset -c $(TARGETS_CPUS)
 TARGETS_FLOW    ?= $(or $(FLOW_BUILD),build/flow)
 TARGETS_SIGNOFF ?= build/signoff
+TARGETS_FLAT    ?= $(or $(FLAT_TIMING_DIR),build/flat)
 
 # The timer runs the arrival script, and may be any OpenROAD-compatible one.
 TARGETS_TIMER ?= openroad -no_init -threads $(TARGETS_THREADS) -exit
@@ -100,7 +101,9 @@ targets-floorplan-%:
 
 # Clock arrival at the port registers, at each corner, with the final
 # parasitics. A missing arrival file is judged by port_skew.py. The top
-# reads the partitions' arrivals, so the aggregate runs it after them.
+# reads the partitions' arrivals, so the aggregate runs it after them, and
+# the register pairs across the partition edges that the flat timing of
+# the functional mode wrote, so flat-timing must run first.
 # $(call targets_arrivals,LEVEL,CORNER)
 define targets_arrivals
 TARGETS_LEVEL=$(1) TARGETS_CORNER=$(2) \
@@ -118,13 +121,15 @@ endef
 
 targets-skew-%:
 	mkdir -p $(TARGETS_DIR)/$*
-	rm -f $(TARGETS_DIR)/$*/arrivals_slow.tsv $(TARGETS_DIR)/$*/arrivals_fast.tsv $(TARGETS_DIR)/$*/port_skew.json
+	rm -f $(TARGETS_DIR)/$*/arrivals_slow.tsv $(TARGETS_DIR)/$*/arrivals_fast.tsv $(TARGETS_DIR)/$*/port_skew.json \
+	  $(TARGETS_DIR)/$*/boundary_pairs.txt
 	$(call targets_arrivals,$*,slow)
 	$(call targets_arrivals,$*,fast)
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level $* \
 	  --corner slow=$(TARGETS_DIR)/$*/arrivals_slow.tsv --corner fast=$(TARGETS_DIR)/$*/arrivals_fast.tsv \
 	  $(if $(filter shp_top,$*),$(foreach level,$(TARGETS_PARTITIONS),$(foreach corner,slow fast, \
-	    --partition $(level):$(corner)=$(TARGETS_DIR)/$(level)/arrivals_$(corner).tsv))) \
+	    --partition $(level):$(corner)=$(TARGETS_DIR)/$(level)/arrivals_$(corner).tsv)) \
+	    $(foreach corner,slow fast,--crossings $(corner)=$(TARGETS_FLAT)/func_$(corner)/crossings.tsv)) \
 	  --out $(TARGETS_DIR)/$*/port_skew.json
 
 # ============================================================================
@@ -211,7 +216,7 @@ targets-cases:
 	  --corner slow=$(TARGETS_CASE_DIR)/skew_slow.tsv --out $(TARGETS_CASE_DIR)/skew.json
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
 	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank.tsv \
-	  --out $(TARGETS_CASE_DIR)/boundary.json
+	  --crossings slow=$(TARGETS_CASES)/boundary_crossings.tsv --out $(TARGETS_CASE_DIR)/boundary.json
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
 	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank_nodriver.tsv \
 	  --out $(TARGETS_CASE_DIR)/boundary_nodriver.json

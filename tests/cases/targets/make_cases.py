@@ -197,6 +197,24 @@ def boundary_case():
     write("boundary_bank_nodriver.tsv", "\n".join(bank) + "\n")
 
 
+def crossing_case():
+    """Register pairs as the flat timing writes them, in ps. The bank's
+    intake captures 10 ps after the top's event queue launches, within the
+    limit, but the top captures the bank's response 31 ps before the bank
+    launches it."""
+    registers = [("event_queue_reg", "shp_top", 430.0, 400.0),
+                 ("u_bank0/intake_reg", "u_bank0", 440.0, 410.0),
+                 ("u_bank0/response_reg", "u_bank0", 445.0, 415.0),
+                 ("response_capture_reg", "shp_top", 414.0, 384.0)]
+    head = ["# %s" % NOTE, "units\t1ps", "section\tregisters"]
+    head += ["register\t%s\t%s\t%.2f\t%.2f" % entry for entry in registers]
+    pairs = ["section\tpairs",
+             "pair\tu_bank0\tin\tevent_queue_reg\tu_bank0/intake_reg",
+             "pair\tu_bank0\tout\tu_bank0/response_reg\tresponse_capture_reg"]
+    edges = ["section\tedges", "edge\tu_bank0\tin\t1\t1", "edge\tu_bank0\tout\t1\t1", "end"]
+    write("boundary_crossings.tsv", "\n".join(head + pairs + edges) + "\n")
+
+
 if __name__ == "__main__":
     blocks_lef()
     top_def()
@@ -205,3 +223,4 @@ if __name__ == "__main__":
     ir_runs()
     skew_case()
     boundary_case()
+    crossing_case()
