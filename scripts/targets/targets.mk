@@ -217,6 +217,12 @@ targets-cases:
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
 	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank.tsv \
 	  --crossings slow=$(TARGETS_CASES)/boundary_crossings.tsv --out $(TARGETS_CASE_DIR)/boundary.json
+	for crossings in cut unparsed ended absent; do \
+	  $(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
+	    --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank.tsv \
+	    --crossings slow=$(TARGETS_CASES)/boundary_crossings_$$crossings.tsv \
+	    --out $(TARGETS_CASE_DIR)/crossings_$$crossings.json || exit 1; \
+	done
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/port_skew.py --level shp_top \
 	  --corner slow=$(TARGETS_CASES)/boundary_top.tsv --partition shp_bank:slow=$(TARGETS_CASES)/boundary_bank_nodriver.tsv \
 	  --out $(TARGETS_CASE_DIR)/boundary_nodriver.json
@@ -226,3 +232,6 @@ targets-cases:
 	  $(TARGETS_CASE_DIR)/top.json $(TARGETS_CASE_DIR)/partition.json $(TARGETS_CASE_DIR)/stale.json \
 	  $(TARGETS_CASE_DIR)/ir.json $(TARGETS_CASE_DIR)/skew.json $(TARGETS_CASE_DIR)/boundary.json \
 	  $(TARGETS_CASE_DIR)/boundary_nodriver.json
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/summary.py --expect-miss --out $(TARGETS_CASE_DIR)/crossings.txt \
+	  --expect-error boundary_skew:shp_top \
+	  $(foreach crossings,cut unparsed ended absent,$(TARGETS_CASE_DIR)/crossings_$(crossings).json)

@@ -201,7 +201,9 @@ def crossing_case():
     """Register pairs as the flat timing writes them, in ps. The bank's
     intake captures 10 ps after the top's event queue launches, within the
     limit, but the top captures the bank's response 31 ps before the bank
-    launches it."""
+    launches it. Three copies are cut short: one loses its pairs section,
+    one has a pair without its capture register, and one stops before its
+    last line. Each must be refused."""
     registers = [("event_queue_reg", "shp_top", 430.0, 400.0),
                  ("u_bank0/intake_reg", "u_bank0", 440.0, 410.0),
                  ("u_bank0/response_reg", "u_bank0", 445.0, 415.0),
@@ -213,6 +215,10 @@ def crossing_case():
              "pair\tu_bank0\tout\tu_bank0/response_reg\tresponse_capture_reg"]
     edges = ["section\tedges", "edge\tu_bank0\tin\t1\t1", "edge\tu_bank0\tout\t1\t1", "end"]
     write("boundary_crossings.tsv", "\n".join(head + pairs + edges) + "\n")
+    write("boundary_crossings_cut.tsv", "\n".join(head + edges) + "\n")
+    unparsed = pairs[:-1] + ["pair\tu_bank0\tout\tu_bank0/response_reg"]
+    write("boundary_crossings_unparsed.tsv", "\n".join(head + unparsed + edges) + "\n")
+    write("boundary_crossings_ended.tsv", "\n".join(head + pairs + edges[:-1]) + "\n")
 
 
 if __name__ == "__main__":
