@@ -339,20 +339,29 @@ if {$::env(FLAT_CROSSINGS) ne ""} {
   set crossings [open $::env(FLAT_CROSSINGS) w]
   puts $crossings "units\t[sta::unit_scale_suffix time]"
 
+  # A clock gate that takes its enable across an edge captures like a
+  # register, although the register search leaves it out.
   proc clocked {cells} {
     set names {}
     foreach cell $cells {
       set name [get_full_name $cell]
-      if {[dict exists $::clock_pins $name]} {
-        lappend names $name
+      if {![dict exists $::clock_pins $name]} {
+        set pins [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if {[llength $pins] != 1} {
+          continue
+        }
+        dict set ::clock_pins $name [lindex $pins 0]
+        dict set ::clock_gates $name 1
       }
+      lappend names $name
     }
     return [lsort -unique $names]
   }
 
-  set pairs    [dict create]
-  set ends     [dict create]
-  set searched [dict create]
+  set clock_gates [dict create]
+  set pairs       [dict create]
+  set ends        [dict create]
+  set searched    [dict create]
   foreach partition $partitions {
     foreach pin [data_pins $partition] {
       if {[get_property $pin direction] eq "input"} {
@@ -381,7 +390,8 @@ if {$::env(FLAT_CROSSINGS) ne ""} {
     if {$late eq "" || $early eq ""} {
       error "no clock arrival at $instance"
     }
-    puts $crossings [join [list register $instance [owner $instance] \
+    set kind [expr {[dict exists $clock_gates $instance] ? "clock_gate" : "register"}]
+    puts $crossings [join [list register $instance [owner $instance] $kind \
                              [picoseconds $late] [picoseconds $early]] "\t"]
   }
 

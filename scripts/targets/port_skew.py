@@ -122,15 +122,18 @@ def boundary(top, partitions):
 
 SECTIONS = ("registers", "pairs", "edges")
 DIRECTIONS = ("in", "out")
+KINDS = ("register", "clock_gate")
 
 
 def read_crossings(path, instances):
     """Clock arrivals at both ends of every register pair that the flat
-    timing found across a partition edge, in ps. Every section must be
-    there, in order, and each edge of each partition must have pairs."""
+    timing found across a partition edge, in ps, and which ends are clock
+    gates. Every section must be there, in order, and each edge of each
+    partition must have pairs."""
     if not os.path.isfile(path):
         raise ArrivalError("no crossing pairs in %s" % path)
     registers = {}
+    gates = set()
     pairs = []
     edges = {}
     units = None
@@ -153,8 +156,10 @@ def read_crossings(path, instances):
                     if fields[1] != due:
                         raise ArrivalError("%s:%d section %s where %s is due" % (path, number, fields[1], due))
                     seen.append(fields[1])
-                elif kind == "register" and len(fields) == 5 and section == "registers":
-                    registers[fields[1]] = (float(fields[3]), float(fields[4]))
+                elif kind == "register" and len(fields) == 6 and section == "registers" and fields[3] in KINDS:
+                    registers[fields[1]] = (float(fields[4]), float(fields[5]))
+                    if fields[3] == "clock_gate":
+                        gates.add(fields[1])
                 elif kind == "pair" and len(fields) == 5 and section == "pairs" and fields[2] in DIRECTIONS:
                     pairs.append(tuple(fields[1:]))
                 elif kind == "edge" and len(fields) == 5 and section == "edges" and fields[2] in DIRECTIONS:
@@ -183,7 +188,7 @@ def read_crossings(path, instances):
         for register in (launch, capture):
             if register not in registers:
                 raise ArrivalError("%s gives no arrival at %s" % (path, register))
-    return registers, pairs
+    return registers, gates, pairs
 
 
 def crossing_skew(registers, pairs):
@@ -213,13 +218,13 @@ def crossing_report(path, figures, counts):
     lines = ["Launch and capture clocks of the register pairs across partition edges",
              "Written by scripts/targets/port_skew.py from the flat timing. Times in ps,",
              "capture less launch, late against late or early against early.", ""]
-    for corner, worst in figures.items():
-        lines += ["%s corner" % corner, ""]
+    for (corner, scope), worst in figures.items():
+        lines += ["%s corner, %s" % (corner, scope), ""]
         table = [("edge", "dir", "pairs", "sense", "skew", "arrival", "launch", "at", "capture", "at")]
         for key in sorted(worst, key=lambda key: (key[0] == "all", key)):
             for sense, entry in zip(("capture early", "capture late"), worst[key]):
                 difference, arrival, launch, capture, launch_at, capture_at = entry
-                table.append((key[0], key[1], str(counts[corner].get(key, "")), sense, "%.1f" % difference,
+                table.append((key[0], key[1], str(counts[(corner, scope)].get(key, "")), sense, "%.1f" % difference,
                               arrival, launch, "%.1f" % launch_at, capture, "%.1f" % capture_at))
         widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
         for index, row in enumerate(table):
@@ -240,21 +245,30 @@ def boundary_rows(level, corners, crossings, instances, report):
     for name in corners:
         if name not in crossings:
             raise ArrivalError("no crossing pairs given for the %s corner" % name)
-        registers, pairs = read_crossings(crossings[name], instances)
-        figures[name] = crossing_skew(registers, pairs)
-        counts[name] = {}
-        for edge, direction, launch, capture in pairs:
-            counts[name][(edge, direction)] = counts[name].get((edge, direction), 0) + 1
-        counts[name][("all", "")] = len({pair[2:] for pair in pairs})
+        registers, gates, pairs = read_crossings(crossings[name], instances)
+        flops = [pair for pair in pairs if not gates & set(pair[2:])]
+        for scope, chosen in (("all pairs", pairs), ("without clock gates", flops)):
+            key = (name, scope)
+            if not chosen:
+                continue
+            figures[key] = crossing_skew(registers, chosen)
+            counts[key] = {}
+            for edge, direction, launch, capture in chosen:
+                counts[key][(edge, direction)] = counts[key].get((edge, direction), 0) + 1
+            counts[key][("all", "")] = len({pair[2:] for pair in chosen})
     crossing_report(report, figures, counts)
 
     parts = []
     worst = 0.0
-    for name, found in figures.items():
-        capture_early, capture_late = found[("all", "")]
+    for name in corners:
+        capture_early, capture_late = figures[(name, "all pairs")][("all", "")]
         worst = max(worst, -capture_early[0], capture_late[0])
-        parts.append("%s capture early %.1f ps, late %.1f ps" % (name, -capture_early[0], capture_late[0]))
-    first = counts[corners[0]]
+        part = "%s capture early %.1f ps, late %.1f ps" % (name, -capture_early[0], capture_late[0])
+        if (name, "without clock gates") in figures and counts[(name, "without clock gates")] != counts[(name, "all pairs")]:
+            capture_early, capture_late = figures[(name, "without clock gates")][("all", "")]
+            part += " (without clock gates %.1f and %.1f ps)" % (-capture_early[0], capture_late[0])
+        parts.append(part)
+    first = counts[(corners[0], "all pairs")]
     measured = "%s over %d register pairs on %d edges" % (", ".join(parts), first[("all", "")], len(first) - 1)
     return rows.judged("boundary_skew", level, SKEW_LIMIT, measured, worst <= SKEW_LIMIT_PS,
                        "worst pairs in %s" % report)

@@ -209,7 +209,7 @@ def crossing_case():
                  ("u_bank0/response_reg", "u_bank0", 445.0, 415.0),
                  ("response_capture_reg", "shp_top", 414.0, 384.0)]
     head = ["# %s" % NOTE, "units\t1ps", "section\tregisters"]
-    head += ["register\t%s\t%s\t%.2f\t%.2f" % entry for entry in registers]
+    head += ["register\t%s\t%s\tregister\t%.2f\t%.2f" % entry for entry in registers]
     pairs = ["section\tpairs",
              "pair\tu_bank0\tin\tevent_queue_reg\tu_bank0/intake_reg",
              "pair\tu_bank0\tout\tu_bank0/response_reg\tresponse_capture_reg"]
