@@ -2262,14 +2262,36 @@ stage beside each partition.
 
 Each level's tree is built by the clock tree synthesis of the layout
 flow from the kit's buffers and inverters and routed on M4 and above. The
-top's tree is built for zero skew. The budgets of section 10.5 keep 10%
-of the period, 83.3 ps, for the setup uncertainty of 25 ps and the 5%
-late derate on the 90% of the period that a path between partitions
-takes, 37.5 ps. That leaves 20.8 ps, the largest spread allowed between
-the clock arrivals at the registers on the two sides of a partition edge,
-and so at the port registers of each level. The figures of run r13 at
-the slow and fast corners are given below, from the project's port skew
-target on the final layouts, with release 1.0's (run r11) beside them.
+top's tree is built for zero skew.
+
+A path that crosses a partition edge runs from a launching register on
+one side to a capturing register on the other, and its data takes 90% of
+the period, 749.7 ps, by the shares of section 10.5. The 10% kept back,
+83.3 ps, must cover the rest of that path's setup check, which is shared
+as below.
+
+=======================================  ======
+Part of the kept share                   ps
+=======================================  ======
+setup uncertainty                        25.0
+5% late derate on the 749.7 ps           37.5
+skew between launch and capture clocks   20.8
+=======================================  ======
+
+The limit is therefore 20.8 ps on the difference between the clock
+arrival at the capturing register of a crossing path and that at its
+launching register, taken in the chip's time, through the top's tree and
+the partition's own tree. A capture clock that is earlier than the launch
+clock takes setup margin, and one that is later takes hold margin, so the
+limit holds in both senses. A clock gate that takes its enable across an
+edge captures like a register. The limit binds only the two ends of a
+crossing path. Registers that share no path, such as a port register of
+u_bank0 and one of u_bank3, are not bound by it. The same figure is held
+at the port registers of each level.
+
+The figures of run r13 at the slow and fast corners are given below,
+from the project's port skew target on the final layouts, with release
+1.0's (run r11) beside them.
 Insertion delay is the mean late arrival at the port registers from the
 level's own clock pin, with its range, and spread is the largest
 difference between them.
@@ -2292,14 +2314,36 @@ registers face the queue manager, whose budgets count from the mean
 arrival, so no limit is derived for them, and in r13 they spread over
 20.9 ps at the slow corner.
 
-Across the partition edges the spread is taken over the registers at both
-ends of the paths that cross them, with each partition's registers taken
-from its clock pin at the top. In r13 it is 65.9 ps at the slow corner
-and 51.8 ps at the fast one over 2,441 registers (r11: 44.2 and 36.0 ps
-over 2,327), against the 20.8 ps, so the top's tree is not balanced to
-the views' latencies closely enough. The arrivals at the slow corner in
-r13 are listed below in the chip's time, read from the arrivals of the
-same target.
+Across the partition edges the flat timing lists every launching and
+capturing pair of the paths through the partitions' data pins, with the
+clock arrival at both ends, and the port skew target judges capture less
+launch for each pair, late arrival against late and early against early,
+at the slow and fast corners. On the r13 layouts (run r15) the 1,518
+pairs give the figures below, against the limit of 20.8 ps.
+
+=======  =============  ============  ===========================
+Corner   Capture early  Capture late  Capture early, without the
+         (ps)           (ps)          21 clock gates (ps)
+=======  =============  ============  ===========================
+slow     95.1           55.7          49.8
+fast     66.8           47.4          45.8
+=======  =============  ============  ===========================
+
+The pairs between two partitions are within 10.7 ps. The pairs with a
+register of the top reach 55.7 ps, and 532 of them at the slow corner
+(776 at the fast one) are over the limit, because the top's registers
+that face the partitions are clocked up to 56 ps earlier than the
+partitions' port registers. The top's clock gates of the statistics
+counters and responses are clocked 47 to 95 ps earlier than the bank
+registers that drive their enables. The top's tree is therefore not
+balanced to the views' latencies closely enough.
+
+The pooled spread over all registers at both ends of the crossing paths,
+with each partition's registers taken from its clock pin at the top, is
+reported beside it. In r13 it is 65.9 ps at the slow corner and 51.8 ps
+at the fast one over 2,441 registers (r11: 44.2 and 36.0 ps over 2,327).
+The arrivals at the slow corner in r13 are listed below in the chip's
+time, read from the arrivals of the same target.
 
 ==========================================  ======================
 Registers or pins                           Late arrival (ps, SS)
