@@ -2318,7 +2318,7 @@ Across the partition edges the flat timing lists every launching and
 capturing pair of the paths through the partitions' data pins, with the
 clock arrival at both ends, and the port skew target judges capture less
 launch for each pair, late arrival against late and early against early,
-at the slow and fast corners. On the r13 layouts (run r15) the 1,518
+at the slow and fast corners. On the r13 layouts (run r14c) the 1,518
 pairs give the figures below, against the limit of 20.8 ps.
 
 =======  =============  ============  ===========================

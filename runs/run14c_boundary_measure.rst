@@ -1,9 +1,9 @@
 .. ============================================================================
-.. run15_boundary_measure.rst  Partition-edge clock skew measured per path
+.. run14c_boundary_measure.rst  Partition-edge clock skew measured per path
 .. ============================================================================
 
 ==================================================
-Run r15: the partition-edge clock skew per path
+Run r14c: the partition-edge clock skew per path
 ==================================================
 
 1 What was run
@@ -19,7 +19,7 @@ capture pair of the crossing paths with the clock arrivals at both ends,
 and the target judges capture less launch for each pair. The pooled
 spread stays as the reported figure boundary_spread.
 
-r15 measured both on the final layouts of run r13, which run r14 rebuilt
+r14c measured both on the final layouts of run r13, which run r14 rebuilt
 byte for byte, from r14's sign-off netlists and parasitics and its flow
 results, before any layout change. These steps ran on commit c905692,
 with three CPUs and two timing sessions at a time:
