@@ -2,6 +2,8 @@
 # shp_model.py  Transaction-level model of the shaper
 # ============================================================================
 
+import math
+
 TAG_BITS = 40
 TAG_MASK = (1 << TAG_BITS) - 1
 TAG_SIGN = 1 << (TAG_BITS - 1)
@@ -123,6 +125,8 @@ class Shaper:
         self.jumps = 0
         self.rotate = 0
         self.standing = False
+        self.passed = set()
+        self.jump_limit = None
 
     # counters saturate at 16 bits
     @staticmethod
@@ -177,6 +181,7 @@ class Shaper:
             self.drop_rq_idle[bank] = self._count(self.drop_rq_idle[bank])
             return "idle"
         self.in_flight.discard(tunnel)
+        self.passed.discard(tunnel)
         late = tunnel in self.released
         self.released.discard(tunnel)
         self.expired.discard(tunnel)
@@ -245,10 +250,15 @@ class Shaper:
         chosen = self._earliest_finish()
         if chosen is None:
             target = self._jump_target()
+            standing = target is not None and target not in [self.tunnels[t].start for t in self.filed]
+            # the pace track holds a jump back to line rate
+            if target is not None and self.jump_limit is not None and precedes(self.jump_limit, target):
+                target = self.jump_limit
+                standing = False
             if target is not None and precedes(self.vtime, target):
                 self.vtime = target
                 self.jumps += 1
-                self.standing = target not in [self.tunnels[t].start for t in self.filed]
+                self.standing = standing
                 self._scrub()
                 chosen = self._earliest_finish()
         if chosen is None or not self._credit_open():
@@ -263,7 +273,7 @@ class Shaper:
         tags = [self.tunnels[t].start for t in self.filed]
         # a held F that V has passed, or reached through a grant, bounds
         # nothing; V stands at one that it jumped to
-        tags += [self.tunnels[t].finish for t in self.in_flight - self.released
+        tags += [self.tunnels[t].finish for t in self.in_flight - self.released - self.passed
                  if precedes(self.vtime, self.tunnels[t].finish)
                  or (self.standing and self.tunnels[t].finish == self.vtime)]
         for tag in tags:
@@ -295,6 +305,7 @@ class Shaper:
         if not self.unlimited_credit:
             self.credit -= entry.length
         entry.state = IN_FLIGHT
+        self.passed.discard(tunnel)
         self.released.discard(tunnel)
         self.expired.discard(tunnel)
         self.rotate = ((tunnel & 3) + 1) % BANKS
@@ -499,4 +510,121 @@ class QueueManager:
             self.counts[tunnel] += 1
             self.backlog[tunnel] -= 1
             self.returning.append((len(self.order) + self.delay, tunnel))
+        return made
+
+
+# ============================================================================
+# Queue manager with the pace track
+# ============================================================================
+
+LINE_RATE = 125 / 3
+PACE_AHEAD = 459
+PACE_HOLD = 16
+RELEASE_LAG_BYTES = 1 << 17
+
+
+class PacedQueueManager(QueueManager):
+    """The queue manager in clk cycles, with the pace track of V.
+
+    round_trip(tunnel) gives the cycles from a grant to the tunnel's next
+    possible grant: the design's path, the queue manager's latency and the
+    presentation after the filing. A held departure is passed once line
+    rate since its grant has carried V past its F, and its pass is noted
+    pass_delay cycles after that, or never when pass_delay is None, so
+    that V stands at the held F until the requeue is filed. While a
+    departure is passed or released, and for PACE_HOLD cycles after its
+    filing, a jump goes no further than the track T, which advances at
+    line rate and never leads V by more than PACE_AHEAD. A departure whose
+    F trails V by more than RELEASE_LAG_BYTES is released before its
+    requeue is filed. Decisions take no time, so V follows T exactly:
+    this is the fastest advance that the pace allows, with no slot lost
+    to pending or to the search.
+    """
+
+    def __init__(self, shaper, round_trip, pass_delay):
+        super().__init__(shaper)
+        self.round_trip = round_trip
+        self.pass_delay = pass_delay
+        self.cycle = 0.0
+        self.passing = {}
+        self.lead = None
+        self.hold_until = -1.0
+        self.lag_releases = 0
+
+    def _paced(self):
+        shaper = self.shaper
+        return bool(shaper.in_flight & (shaper.passed | shaper.released)) or self.cycle < self.hold_until
+
+    def _note_passes(self):
+        for tunnel, due in list(self.passing.items()):
+            if due <= self.cycle:
+                self.shaper.passed.add(tunnel)
+                del self.passing[tunnel]
+
+    def _file_due(self):
+        shaper = self.shaper
+        for due, tunnel in sorted(self.returning):
+            if due > self.cycle or tunnel in self.held:
+                continue
+            self.returning.remove((due, tunnel))
+            self.passing.pop(tunnel, None)
+            entry = shaper.tunnels[tunnel]
+            if tunnel not in shaper.released and precedes((entry.finish + RELEASE_LAG_BYTES) & TAG_MASK, shaper.vtime):
+                shaper.release_outstanding([tunnel])
+                self.lag_releases += 1
+            if tunnel in shaper.passed or tunnel in shaper.released:
+                self.hold_until = self.cycle + PACE_HOLD
+            self._requeue(tunnel)
+
+    def _next_event(self, target):
+        events = [due for due, tunnel in self.returning if tunnel not in self.held]
+        events += list(self.passing.values())
+        if self.lead is not None and target is not None and precedes(self.shaper.vtime, target):
+            reach = min(signed_difference(target, self.shaper.vtime), PACE_AHEAD) - self.lead
+            events.append(self.cycle + max(reach, 1) / LINE_RATE)
+        if self.cycle < self.hold_until:
+            events.append(self.hold_until)
+        later_events = [event for event in events if event > self.cycle]
+        return min(later_events) if later_events else None
+
+    def settle(self, limit=None):
+        shaper = self.shaper
+        made = 0
+        while limit is None or made < limit:
+            self._file_due()
+            self._note_passes()
+
+            # T as its lead over V, which a grant or jump uses up
+            if not self._paced():
+                self.lead = None
+                shaper.jump_limit = None
+            else:
+                if self.lead is None:
+                    self.lead = 0.0
+                shaper.jump_limit = (shaper.vtime + math.floor(self.lead)) & TAG_MASK
+            before = shaper.vtime
+            tunnel = shaper.decide()
+            if self.lead is not None:
+                self.lead -= signed_difference(shaper.vtime, before)
+
+            if tunnel is not None:
+                made += 1
+                self.order.append(tunnel)
+                self.counts[tunnel] += 1
+                self.backlog[tunnel] -= 1
+                self.returning.append((self.cycle + self.round_trip(tunnel), tunnel))
+                ahead = signed_difference(shaper.tunnels[tunnel].finish, shaper.vtime)
+                if ahead <= 0:
+                    shaper.passed.add(tunnel)
+                elif self.pass_delay is not None:
+                    self.passing[tunnel] = self.cycle + ahead / LINE_RATE + self.pass_delay
+                continue
+
+            next_cycle = self._next_event(shaper._jump_target())
+            if next_cycle is None:
+                break
+            if self.lead is not None:
+                self.lead = min(self.lead + (next_cycle - self.cycle) * LINE_RATE, PACE_AHEAD)
+            self.cycle = next_cycle
+        shaper.jump_limit = None
         return made

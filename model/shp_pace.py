@@ -3,6 +3,7 @@
 # ============================================================================
 import argparse
 import heapq
+import random
 import sys
 
 LINE = 125 / 3
@@ -380,6 +381,7 @@ class Sim:
         self.paced_advance = 0
         self.stand_cycles = 0
         self.blocked_cycles = 0
+        self.order = []
         for t in tunnels:
             self.banks[t.bank].put(t, 0)
 
@@ -492,8 +494,10 @@ class Sim:
         if self.measuring(d):
             tunnel.departures += 1
         tunnel.grant_cycles.append(d)
+        self.order.append(tunnel)
         if not tunnel.lost:
-            heapq.heappush(self.arrivals, (d + TRANSFER + self.latency + FILING, tunnel.ident, tunnel))
+            latency = self.latency() if callable(self.latency) else self.latency
+            heapq.heappush(self.arrivals, (d + TRANSFER + latency + FILING, tunnel.ident, tunnel))
         self.last_grant = d
         return new_v
 
@@ -689,6 +693,18 @@ def case_held():
     return [held, Tunnel(1, 1, 500, 100, 1000, "before", 2), Tunnel(2, 2, 1100, 100, 1000, "after", 2)], 14
 
 
+# DR-02 with 64-byte frames of the fast tunnel, requeues after 4 to 24 cycles
+# as in the bench's dr02_short_frames, drawn from the seed
+DR02_PREFIX = 200
+
+
+def case_dr02(seed):
+    draw = random.Random(seed)
+    tunnels = [Tunnel(0, 0, 21, 1000, 0, "near", 40), Tunnel(1, 1, 16, 64, 0, "fast", 400),
+               Tunnel(2, 2, 1000, 1600, 0, "far", 3)]
+    return tunnels, lambda: draw.randint(4, 24)
+
+
 # name: (tunnels and latency, cycles, warmup)
 CASES = {
     "r1": (case_r1, 40000, 4000),
@@ -706,7 +722,9 @@ CASES = {
     "dr01_250": (lambda: case_dr01(250), 1000000, 4000),
     "r2": (case_r2, 16000, 400),
     "held": (case_held, 6000, 10),
+    "dr02": (case_dr02, 20000, 10),
 }
+SEEDED = {"dr02"}
 
 
 def report(name, sim, cycles, warmup):
@@ -738,6 +756,16 @@ def report(name, sim, cycles, warmup):
         a, b = sim.tunnels
         print("  A frames %d, B frames %d, ratio A:B from V's advance %.0f (500 owed)"
               % (a.departures, b.departures, a.departures * 1e6 / advance))
+    if name == "dr02":
+        prefix = sim.order[:DR02_PREFIX]
+        near = prefix.count(sim.tunnels[0])
+        fast = prefix.count(sim.tunnels[1])
+        last = sim.tunnels[0 if prefix[-1] is sim.tunnels[0] else 1].grant_cycles
+        end = [c for t in sim.tunnels for c in t.grant_cycles]
+        end = sorted(end)[DR02_PREFIX - 1] if len(end) >= DR02_PREFIX else None
+        print("  first %d departures: near %d, fast %d, far %d, the last granted at cycle %s, V there %s"
+              % (DR02_PREFIX, near, fast, prefix.count(sim.tunnels[2]), end,
+                 None if end is None else int(sim.vtime(end + 1))))
     if name == "held":
         held, _, after = sim.tunnels
         transfer = held.grant_cycles[0] + TRANSFER
@@ -755,12 +783,13 @@ def report(name, sim, cycles, warmup):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="+", choices=sorted(CASES) + ["all"])
+    parser.add_argument("--seed", type=int, default=1, help="seed of the requeue latencies of dr02")
     args = parser.parse_args()
     names = sorted(CASES) if "all" in args.cases else args.cases
     failed = []
     for name in names:
         build, cycles, warmup = CASES[name]
-        tunnels, latency = build()
+        tunnels, latency = build(args.seed) if name in SEEDED else build()
         sim = Sim(tunnels, latency).run(cycles, warmup)
         if not report(name, sim, cycles, warmup):
             failed.append(name)

@@ -1866,11 +1866,35 @@ def wheels():
     return script
 
 
+# DR-02 with the fast tunnel's 64-byte frames shorter than its round trip.
+# Its departures are passed and V moves on under the pace, so the near
+# tunnel's count over the first 200 departures lies between the order of
+# WF2Q+ with V standing at each held F, less two frames, and the order with
+# V at line rate and the fast tunnel's round trip at its longest (64 cycles
+# in the design and the latency of 24), which the specification derives in
+# section 2.9. The far tunnel's second start tag lies beyond any V that line
+# rate reaches in the window, so it departs once.
+SHORT_PREFIX = 200
+SHORT_ROUND_TRIP = DESIGN_ROUND_TRIP + 24
+
+
+def short_counts(near, far, fast, paced):
+    shaper = m.Shaper()
+    shaper.unlimited_credit = True
+    for tunnel, weight in ((near, 21), (far, 1000), (fast, 16)):
+        shaper.reg_write(m.tunnel_address(tunnel, m.FIELD_WEIGHT), weight)
+    if paced:
+        qm = m.PacedQueueManager(shaper, lambda tunnel: SHORT_ROUND_TRIP, 0)
+    else:
+        qm = m.QueueManager(shaper)
+    qm.add_frames(fast, 400, 64)
+    qm.add_frames(near, 40, 1000)
+    qm.add_frames(far, 3, 1600)
+    qm.settle(limit=SHORT_PREFIX)
+    return [qm.order.count(tunnel) for tunnel in (near, far, fast)]
+
+
 def short_frames():
-    """DR-02 as the wheels run had it, with the fast tunnel's 64-byte frames
-    shorter than its round trip, so that its departures are passed and V
-    moves on at line rate under the pace. The counts come from the
-    transaction model, which has no pace track."""
     script = Script("dr02_short_frames", "DR-02 with the fast tunnel's frames shorter than its round trip")
     script.watchdog(300000)
     script.latency(4, 24)
@@ -1887,11 +1911,19 @@ def short_frames():
     script.frames(fast, 400, 64)
     script.frames(near, 40, 1000)
     script.frames(far, 3, 1600)
-    script.qm.settle(limit=200)
-    prefix = first + 200
-    for tunnel in (near, far, fast):
-        count = script.prefix_count(prefix, tunnel)
-        script.expect_prefix(prefix, tunnel, count - 2, count + 2)
+    script.qm.settle(limit=SHORT_PREFIX)
+    prefix = first + SHORT_PREFIX
+    standing = short_counts(near, far, fast, paced=False)
+    line_rate = short_counts(near, far, fast, paced=True)
+    if standing != [script.prefix_count(prefix, tunnel) for tunnel in (near, far, fast)]:
+        raise ValueError("the order with V standing differs from the script's model")
+    if standing[1] != 1 or line_rate[1] != 1:
+        raise ValueError("the far tunnel departs more than once in the window")
+    near_low = standing[0] - 2
+    near_high = line_rate[0]
+    script.expect_prefix(prefix, near, near_low, near_high)
+    script.expect_prefix(prefix, far, 1, 1)
+    script.expect_prefix(prefix, fast, SHORT_PREFIX - 1 - near_high, SHORT_PREFIX - 1 - near_low)
     script.drain()
     script.read_counters()
     return script
