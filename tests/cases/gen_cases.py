@@ -1871,9 +1871,10 @@ def wheels():
 # tunnel's count over the first 200 departures lies between the order of
 # WF2Q+ with V standing at each held F, less two frames, and the order with
 # V at line rate and the fast tunnel's round trip at its longest (64 cycles
-# in the design and the latency of 24), which the specification derives in
-# section 2.9. The far tunnel's second start tag lies beyond any V that line
-# rate reaches in the window, so it departs once.
+# in the design and the latency of 24), plus one frame for the pace's
+# allowance of PACE_AHEAD and a frame in each of its stretches. The far
+# tunnel's second start tag lies beyond any V that line rate reaches in the
+# window, so it departs once.
 SHORT_PREFIX = 200
 SHORT_ROUND_TRIP = DESIGN_ROUND_TRIP + 24
 
@@ -1920,7 +1921,7 @@ def short_frames():
     if standing[1] != 1 or line_rate[1] != 1:
         raise ValueError("the far tunnel departs more than once in the window")
     near_low = standing[0] - 2
-    near_high = line_rate[0]
+    near_high = line_rate[0] + 1
     script.expect_prefix(prefix, near, near_low, near_high)
     script.expect_prefix(prefix, far, 1, 1)
     script.expect_prefix(prefix, fast, SHORT_PREFIX - 1 - near_high, SHORT_PREFIX - 1 - near_low)
