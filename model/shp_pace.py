@@ -22,16 +22,21 @@ COVER_CYCLES = 7
 PACE_HOLD = 16
 INF = float("inf")
 
-# Bank outputs in cycles after the selector's decision (loop cycle 3)
+# Bank outputs in cycles after the selector's decision (loop cycle 3). A
+# pop that starts no reload still takes the candidate path for its
+# write-back, so the choose step presents the next candidate CHOOSE_LATE
+# cycles after a reload would have.
 GRANT_SEEN = 2
 RELOAD_BOUND = 3
 NEXT_PRESENT = 8
+CHOOSE_LATE = 5
 WITHDRAW_PRESENT = 12
 
-# Drain of a passed shaping fine bucket: head read and cool-down, and each
-# tunnel's table read and filing
+# Drain of a passed shaping fine bucket: head read and cool-down, each
+# tunnel's table read and filing, and the choose step after it
 DRAIN_FIXED = 5
 DRAIN_TUNNEL = 4
+DRAIN_PRESENT = 4
 
 # Grant to transfer at the departure port, and requeue at the top to its rq_done
 TRANSFER = 6
@@ -124,6 +129,7 @@ class Bank:
         self.pending_last = -100
         self.drain = None
         self.reload_until = -100
+        self.reloading = False
         self.ghost = None
         self.history = []
 
@@ -197,7 +203,14 @@ class Bank:
             raise RuntimeError("grant for a candidate that bank %d does not hold" % self.index)
         self.ghost = (tunnel, seq, last, decided + GRANT_SEEN)
         tunnel.in_flight = True
-        self.next_present = max(self.next_present, decided + NEXT_PRESENT)
+        # A reload starts only from the link or the lookahead of the granted
+        # candidate's own wheel. Otherwise the choose step finds the next
+        # bucket once the pop's write-back has left the candidate path, and
+        # it takes no bucket that a drain needs.
+        own = self.scheduling if wheel_name == "df" else self.shaping
+        self.reloading = not last or not own.empty()
+        present = NEXT_PRESENT if self.reloading else NEXT_PRESENT + CHOOSE_LATE
+        self.next_present = max(self.next_present, decided + present)
         self.reload_until = self.next_present
         self.reload_granted = None
         if wheel_name == "sf":
@@ -234,8 +247,16 @@ class Bank:
             out.length = shown.length
             out.start = shown.start
             out.last = last
+        # The first occupied bucket bounds the shaping fine wheel beside an
+        # eligible candidate; otherwise its current bucket does, which never
+        # passes the bucket of V
         first = self.shaping.first()
-        current = None if first is None else first * BUCKET
+        if first is None:
+            current = None
+        elif self.cand is not None and self.cand_wheel == "df":
+            current = first * BUCKET
+        else:
+            current = min(first, bucket(view)) * BUCKET
         out.more = not self.scheduling.empty()
 
         # shape_start, the first bound of section 3.4 that applies
@@ -273,6 +294,7 @@ class Bank:
                     self.withdraw()
             self.shaping.lists[b] = []
             self.drain = None
+            self.next_present = max(self.next_present, cycle + DRAIN_PRESENT)
         first = self.shaping.first()
         if self.cand is not None and self.cand_wheel == "sf":
             first = self.cand_bucket if first is None else min(first, self.cand_bucket)
@@ -280,7 +302,7 @@ class Bank:
             return False, False
         if self.cand is not None and self.cand_wheel == "sf" and self.cand_bucket == first:
             self.withdraw()
-        elif self.cand is None and cycle <= self.reload_until:
+        elif self.cand is None and cycle <= self.reload_until and self.reloading:
             return True, False
         elif not (self.withdrawn is not None and self.withdrawn[3] == "sf" and self.withdrawn[4] == first):
             self.drain = (first, cycle + DRAIN_FIXED + DRAIN_TUNNEL * len(self.shaping.lists[first]))
@@ -340,12 +362,13 @@ class Entry:
 
 
 class Sim:
-    def __init__(self, tunnels, latency):
+    def __init__(self, tunnels, latency, vtime=0):
         self.latency = latency
         self.tunnels = tunnels
         self.banks = [Bank(b, self) for b in range(4)]
         self.cycle = 0
-        self.v = [0]
+        self.start = vtime
+        self.v = [vtime]
         self.credit = 0.0
         self.blocked = [None] * 4
         self.rotate = 0
@@ -383,7 +406,7 @@ class Sim:
         self.blocked_cycles = 0
         self.order = []
         for t in tunnels:
-            self.banks[t.bank].put(t, 0)
+            self.banks[t.bank].put(t, vtime)
 
     def vtime(self, cycle):
         return self.v[max(cycle, 0)]
@@ -641,7 +664,7 @@ class Sim:
     def run(self, cycles, warmup):
         self.measure_from = warmup
         first = 6
-        self.v = [0] * (first + 1)
+        self.v = [self.start] * (first + 1)
         self.held_bound = [INF] * first
         self.pace_bound = [INF] * first
         for bank in self.banks:
@@ -693,6 +716,30 @@ def case_held():
     return [held, Tunnel(1, 1, 500, 100, 1000, "before", 2), Tunnel(2, 2, 1100, 100, 1000, "after", 2)], 14
 
 
+# E1 at 125-byte frames as the bench's e1_every_jump sets it up: the start
+# tags that the others' first frames leave, granted together from V = 0, A
+# filed at V, and the first tunnel filed in each bank as its candidate, with
+# the later ones of its bucket behind it. Other buckets are filled at the
+# head. The queue manager's latency of 160 cycles is taken as 152, since a
+# model round trip stands for an RTL round trip 8 cycles longer.
+def bench_lengths(others, weight, length):
+    advance = weight * length
+    total = 0
+    while True:
+        lengths = [-(-(total + advance * (k + 1) // others) // weight) for k in range(others)]
+        if sum(lengths) <= total:
+            return lengths
+        total = sum(lengths)
+
+
+def case_e1_bench():
+    lengths = bench_lengths(120, 128, 125)
+    vtime = sum(lengths)
+    others = [Tunnel(k + 1, k % 4, 128, 125, 128 * lengths[k], "o") for k in range(120)]
+    tunnels = [Tunnel(0, 0, 16, 125, vtime, "A")] + others[4:] + others[:4]
+    return tunnels, 152, vtime
+
+
 # DR-02 with 64-byte frames of the fast tunnel, requeues after 4 to 24 cycles
 # as in the bench's dr02_short_frames, drawn from the seed
 DR02_PREFIX = 200
@@ -722,6 +769,7 @@ CASES = {
     "dr01_250": (lambda: case_dr01(250), 1000000, 4000),
     "r2": (case_r2, 16000, 400),
     "held": (case_held, 6000, 10),
+    "e1_bench": (case_e1_bench, 5500, 500),
     "dr02": (case_dr02, 20000, 10),
 }
 SEEDED = {"dr02"}
@@ -733,7 +781,8 @@ def report(name, sim, cycles, warmup):
     groups = {}
     for t in sim.tunnels:
         groups.setdefault(t.name, []).append(t.departures * t.length * t.weight / window)
-    for group, shares in sorted(groups.items()):
+    # dr02 is read over its first departures, and its tunnels drain
+    for group, shares in sorted(groups.items()) if name not in SEEDED else ():
         print("  %-7s tunnels %4d  share of 1/W  min %.3f  mean %.3f  max %.3f"
               % (group, len(shares), min(shares), sum(shares) / len(shares), max(shares)))
     advance = sim.vtime(cycles - 1) - sim.vtime(warmup)
@@ -789,8 +838,8 @@ def main():
     failed = []
     for name in names:
         build, cycles, warmup = CASES[name]
-        tunnels, latency = build(args.seed) if name in SEEDED else build()
-        sim = Sim(tunnels, latency).run(cycles, warmup)
+        tunnels, latency, *start = build(args.seed) if name in SEEDED else build()
+        sim = Sim(tunnels, latency, *start).run(cycles, warmup)
         if not report(name, sim, cycles, warmup):
             failed.append(name)
     if failed:
