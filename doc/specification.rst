@@ -131,17 +131,22 @@ Where every departure needs a jump, because each tunnel's next start tag
 lies ahead of V, the departures are fast grants (section 2.4), and tunnels
 whose rates add up to nearly line rate fall short of 1/W. E1 at 125-byte
 frames, with start tags 133 byte times apart and the rates adding up to 1,
-gives the other tunnels 0.896 to 0.917 of 1/W in the model with 120 of
-them and 0.874 to 1.019 with all 4,095 (section 2.8, e1_125 and e1_full).
-The bench run e1_every_jump of the same case with 120 tunnels gave each 13
-or 14 of the 16 frames owed in its rate window, most of them 14 (0.875),
-on an RTL without the pace hold and the release by RELEASE_LAG, and 13
-or more at seeds 1 to 16 on the RTL of commit 7207ef3 and with PACE_AHEAD
-at 459.
-The slots go in three places. Most are lost while a bank is pending
+gives the other tunnels 0.853 to 0.864 of 1/W in the model with 120 of
+them and 0.728 to 0.874 with all 4,095 (section 2.8, e1_125 and e1_full).
+The bench run e1_every_jump of the same case with 120 tunnels gives them
+0.867 to 0.869 of 1/W over the 5,000 cycles from 500 cycles after A's
+first departure, and each of them 13 or 14 of the 16 frames owed in its
+rate window, at seeds 1 to 16 on the RTL of commit 79bd26a. The model
+given the bench's own start tags gives 0.834 (section 2.8, e1_bench).
+The slots go in four places. Most are lost while a bank is pending
 because V has passed a shaping bucket that still holds its candidate or
 another of its tunnels, which stops every fast grant until the bucket is
-drained or emptied by grants (section 3.8). A fast grant covers its bank
+drained or emptied by grants (section 3.8). A bank whose register is
+empty bounds the other banks with its current bucket, which V has
+reached, so no other bank is granted in a fast grant until it presents
+its next candidate, and after a drain, or after the grant of a tunnel
+that leaves no next one in its wheel, that takes the choose step of
+section 3.4, 5 cycles longer than a reload. A fast grant covers its bank
 for up to 7 cycles with the start of a later bucket, which holds back the
 start tags of other banks that lie behind the cover until the bank
 presents its next candidate. And the pace limit gives V no credit for the
@@ -383,7 +388,9 @@ of its five, so the V that a jump sets comes 8 cycles after the V that
 capped the jump's target. The next jump follows at least 4 cycles later.
 While V follows T, T therefore leads the V that caps it by up to 11
 cycles of line rate, 458.3 byte times, and PACE_AHEAD is 459, so T is
-never capped and V moves at line rate. A released or passed departure
+never capped and V moves at line rate. A grant, or a bank's pending, that
+stops the search for longer than that lead leaves T capped meanwhile, and
+V loses the rest of the stop (section 2.9). A released or passed departure
 therefore never stops V, and V moves on toward the waiting start tags at
 line rate. With a lead of 9 cycles (375 byte times) T was capped in every
 round of jumps, and V moved at 0.83 of line rate (section 2.8, R2).
@@ -690,7 +697,13 @@ PACE_AHEAD of 459 bounds the RTL's. A drain takes 5 cycles and 4 for
 each tunnel in the bucket, and as in section 3.8 the bank is pending
 while the drain is needed or runs. A candidate whose bucket V has passed
 is withdrawn for the drain, and a grant within the 4 cycles after pops
-it. It fails a run in
+it. A reload starts only from the granted candidate's link or its own
+wheel's next bucket, and the choose step takes no bucket that a drain
+needs (section 3.4). The choose step presents its candidate 4 model
+cycles after a drain, and 5 cycles later than a reload would after the
+grant of a tunnel that leaves no next one in its wheel, as the RTL does.
+A bank without an eligible candidate bounds its shaping fine wheel by the
+wheel's current bucket, which never passes the bucket of V. It fails a run in
 which a jump passes a waiting start tag by more than one fine bucket, or
 in which a start tag refiled at S = F trails V by more than the bound of
 section 2.5, taken as RELEASE_LAG, the tunnel's L x W, and V's advance
@@ -709,9 +722,11 @@ of the top-level testbench measures the same case. Each case was run with
 seeds 1 to 4 on the RTL of commit 7207ef3, and where a figure says so, on
 an RTL built while the rules were settled, which had the pass point and
 the end of the stand of section 2.6 but neither the pace hold of section
-2.4 nor the release by RELEASE_LAG. Those of r2, dr01_62 and e1_125 were
-measured with PACE_AHEAD at 459 (commit 16a4e1b), the last two at seeds
-1 to 16.
+2.4 nor the release by RELEASE_LAG. Those of r2 and dr01_62 were
+measured with PACE_AHEAD at 459 (commit 16a4e1b), the last at seeds 1 to
+16, and those of e1_125, e1_bench and dr02 at seeds 1 to 16 on the RTL of
+commit 79bd26a, which release 1.1 builds. The dr02 case takes the seed
+of its latencies with ``--seed N``.
 
 .. list-table::
    :header-rows: 1
@@ -723,24 +738,30 @@ measured with PACE_AHEAD at 459 (commit 16a4e1b), the last two at seeds
      - Bench figure
    * - r1
      - R1, 16 tunnels, W = 32, L = 125, start tags 250 apart, round trip 60
-     - share 1.123 to 1.125, a departure every 5.33 cycles where 6 are
+     - share 1.101 to 1.104, a departure every 5.45 cycles where 6 are
        owed
      - r1_paced: each tunnel at least 16 of the 16 frames owed
    * - e1_250
      - E1 scaled, A beside 120 tunnels at W = 128, L = 250, round trip 190
-     - others 1.003 to 1.024 (mean 1.007), A 177 frames of 189.5 round
+     - others 1.003 to 1.024 (mean 1.010), A 178 frames of 189.5 round
        trips
      - e1_round_trip: each other tunnel at least 16 of 16 frames
    * - e1_125
      - E1 scaled at L = 125, start tags 133 apart, every departure needs a
        jump
-     - others 0.896 to 0.917 (mean 0.906), a departure every 3.47 cycles
+     - others 0.853 to 0.864 (mean 0.861), a departure every 3.65 cycles
      - e1_every_jump: 13 or 14 of 16 frames (0.81 or 0.88), 14 for 99 to
        105 of the 120 tunnels at seeds 1 to 16
+   * - e1_bench
+     - e1_every_jump's own start tags and candidates, latency 152 for the
+       bench's 160, 5,000 cycles after 500
+     - others 0.768 to 0.845 (mean 0.834), a departure every 3.76 cycles
+     - e1_every_jump: mean 0.867 to 0.869 over the same cycles from A's
+       first departure, at seeds 1 to 16
    * - e1_full
      - E1, A beside 4,095 tunnels at W = 4,368, L = 125
-     - others 0.874 to 1.019 (mean 0.908), A's bank-mates mean 0.908, a
-       departure every 3.46 cycles where 3.2 are owed, A 453 frames of
+     - others 0.728 to 0.874 (mean 0.849), A's bank-mates mean 0.849, a
+       departure every 3.70 cycles where 3.2 are owed, A 453 frames of
        473.7 round trips
      -
    * - dr01_30
@@ -792,6 +813,11 @@ measured with PACE_AHEAD at 459 (commit 16a4e1b), the last two at seeds
      - V leaves the held F 2,484 cycles after the transfer, the later
        tunnel departs at 2,716
      - held_release passes
+   * - dr02
+     - DR-02 with 64-byte frames of the fast tunnel, latencies 4 to 24
+       drawn from the seed (section 2.9)
+     - near tunnel 16 of the first 200 departures at every seed 1 to 16
+     - dr02_short_frames: 13 at every seed 1 to 16, within 8 to 31
 
 R1 (16 tunnels with W = 32 and L = 125, start tags 250 byte times apart).
 Each tunnel's frame time at 1/W is 4,000 byte times, or 96 cycles, and
@@ -822,12 +848,11 @@ as the other banks' tunnels. Most of the loss comes from drains. V
 crosses a fine bucket every 8 departures or so, and each crossing that
 finds a bank's candidate or another of its tunnels still in the passed
 bucket makes that bank pending until the bucket is empty (section 3.8),
-which stops every fast grant. In e1_125 pending stops 15% of the
-decisions, and 1.5% without the drains, which gave the others 0.950 of
-1/W. The e1_every_jump run at seed 1 shows 21% of its decisions stopped
-by pending. The other losses are decisions that the held bound or a
-bank's bucket-wide bound holds back, and the stretches in which both
-published held F have been passed (18 cycles in 90,000 of e1_full). A
+which stops every fast grant. The bank then bounds the others with its
+current bucket until the choose step has presented the drained tunnel,
+and again after that tunnel's grant when it leaves no next one in its
+wheel. The other losses are decisions that the held bound or a fast
+grant's cover holds back. A
 takes one frame per round trip less the stalls, all that its round trip
 allows: 453 frames in the model, where one per round trip would be
 473.7, and in the RTL at most one per round trip plus 10 cycles, 450.
@@ -922,6 +947,104 @@ scrub limit and the 2^36 bound of section 3.7 still hold, because P only
 slows jumps and no fast grant is offered beyond the scrub limit (section
 2.4).
 
+
+2.9 Share beside a tunnel faster than its round trip
+----------------------------------------------------
+
+The bound below is the one that the review run dr02_short_frames checks.
+It is the DR-02 case of the wheels run with the fast tunnel's frames cut
+to 64 bytes. Three tunnels are activated together at V0, with unlimited
+egress credit and requeues returned 4 to 24 cycles after each departure.
+The tunnels are listed below.
+
+============  ====  ======  =====  =========  ======
+Tunnel        Bank  W       L      L x W      Frames
+============  ====  ======  =====  =========  ======
+N (0x1e0)     0     21      1,000  21,000     40
+Q (0x1e1)     1     16      64     1,024      400
+R (0x1e2)     2     1,000   1,600  1,600,000  3
+============  ====  ======  =====  =========  ======
+
+Q's frame time at 1/W, 1,024 byte times or 24.6 cycles, is shorter than
+its round trip, so Q is limited by its round trip (section 2.1). Its
+departures are passed at their grant or soon after (section 2.6), and V
+moves on under the pace (section 2.4). The run counts N's departures
+among the first 200, written n below, with q for Q's and r for R's, so
+that n + q + r = 200.
+
+R departs once in the window. Its first start tag is V0, and its second
+lies 1,600,000 byte times beyond, further than V gets in the window
+(below 720,000, from the upper bound).
+
+Lower bound. Q's start tag advances by 1,024 with every frame, because a
+passed departure is refiled at S = F and a released one at the later of V
+and F (section 2.2), and Q departs only while its S does not follow V
+(section 2.3). After q departures of Q, V has therefore advanced by at
+least (q - 1) x 1,024. N's requeue comes back within 88 cycles (64 in the
+design and 24 in the queue manager), far inside the 504 cycles in which
+line rate carries V across N's 21,000, so N's start tags lie 21,000
+apart from V0 and each becomes eligible at most one fine bucket after V
+passes it. V advances no slower than that when it stands at every held F
+until the requeue is filed, which is the order of WF2Q+, and that order
+gives N 10 of the first 200 departures. Two frames are allowed for the
+fine bucket of lateness and the ends of the window, as for every count
+over a prefix of departures (testbench, section 4), so n is at least 8.
+
+Upper bound. N departs only while its S does not follow V, so n is at
+most 1 + floor(dV / 21,000), where dV is V's advance over the window. V
+moves no faster than line rate (41.67 byte times a cycle). While the pace
+applies, the pace limit holds its advance to line rate plus PACE_AHEAD
+and one frame (section 2.4), and while it does not, V stands at a held F
+until line rate since the departure's transfer has passed it, which the
+pass point never notes early (section 2.6). A new stretch of the pace
+starts only after Q has returned to V, which needs a release by
+RELEASE_LAG, and so V's gain of 2^17 byte times on Q's tags, so the window
+holds at most six stretches, and with one frame of Q at its end the
+allowances come to at most 13,378 byte times. Q departs at least once in
+each of its round trips of at most 88 cycles, so the window lasts at
+most (q + 1) x 88 cycles, and
+
+    dV <= 41.67 x 88 x (q + 1) + 13,378
+
+With q = 199 - n, n = 31 allows dV up to 633,045, or 31 frames of N,
+and n = 32 allows 629,378, or 30, so n is at most 31. The transaction model with the pace
+track (model/shp_model.py, PacedQueueManager) gives the two ends of the
+range as 10, with V standing at each held F, and 30, with V at line rate
+and Q's round trip at 88 cycles. The script takes 8 and 31 from them, the
+upper end with one frame for the allowances.
+
+The counts that the RTL and the models give are listed below, each at
+seeds 1 to 16. The bench's latencies and those of the models are drawn
+from the same range but not the same stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Source
+     - N of the first 200
+     - Range checked
+   * - RTL of commit 79bd26a, dr02_short_frames
+     - 13 at every seed
+     - 8 to 31
+   * - cycle model, dr02
+     - 16 at every seed
+     -
+   * - transaction model with the pace track, a round trip of 40 cycles
+       and the latency, passes noted at once
+     - 19 or 20
+     -
+   * - transaction model with V standing at each held F, the earlier
+       check
+     - 10
+     - 8 to 12
+
+The RTL's V moves at about 0.77 of line rate in this case, because each
+of Q's grants and the pending of its requeue's filing stop the jump
+search for 13 cycles or so, longer than the lead of PACE_AHEAD covers,
+so that T is capped and V loses about 10 cycles of line rate in each of
+Q's round trips (section 2.4). N then departs once in about 640 cycles
+where line rate would give one in 504.
 
 3 Bank
 ======
@@ -1165,7 +1288,12 @@ last tunnel of its bucket, the bitmap bit is cleared and the head of the
 lookahead bucket is read first. No reload starts when the popped tunnel
 is the last of its bucket and there is no lookahead, or when it links to
 another but a drain needs their bucket. The register then stays empty
-until the choose step finds a bucket. A tunnel filed at the head of any bucket
+until the choose step finds a bucket. The pop still takes the candidate
+path for the write-back of the popped entry, so the choose step starts
+after that, and the bank's next grant comes at the earliest 15 cycles
+after this one, 5 more than the loop of a reload (section 4). After a drain the
+choose step presents the first drained tunnel 5 cycles after the drain's
+last cycle. A tunnel filed at the head of any bucket
 while the reload is under way is held whole, and it is loaded instead of
 the reload's tunnel when its bucket ranks earlier.
 
@@ -2387,7 +2515,11 @@ times. The last column says whether release 1.1 still shows each
 deviation of release 1.0, and which figure says so. A bench figure there
 was measured at seeds 1 to 4 on the RTL of commit 7207ef3 (run r12) or,
 where the row names it, of commit 16a4e1b, whose selector differs only in
-the pace lead. The last two rows are deviations of release 1.1 alone.
+the pace lead. The last two rows concern release 1.1 alone. The W5 row
+stays open, and the DR-02 row is closed by the bound of section 2.9. No
+row shows an RTL change as a candidate for a functional ECO: where the
+cycle model and the RTL parted in W5, the model departed from section
+3.4 (record of run r16).
 
 .. list-table::
    :header-rows: 1
@@ -2412,7 +2544,7 @@ the pace lead. The last two rows are deviations of release 1.1 alone.
      - r1_paced: tunnel 0xc80 departs 2 times in its 1,537-cycle rate
        window, where 12 are needed (16 owed less a tolerance of 4).
      - Not shown. The fast grant follows a grant by 3 cycles where 6 are
-       needed, and the model gives 1.123 of 1/W (section 2.8, r1). In release 1.1
+       needed, and the model gives 1.101 of 1/W (section 2.8, r1). In release 1.1
        r1_paced gave each tunnel at least 16 frames where
        12 are needed.
    * - E1, long round trip
@@ -2426,8 +2558,8 @@ the pace lead. The last two rows are deviations of release 1.1 alone.
      - e1_round_trip: tunnel 0xb18 departs 3 times in its 12,293-cycle
        rate window, where 13 are needed (16 owed less 3).
      - Not shown beyond the shortfall that section 2.1 states where every
-       departure needs a jump. The model gives the others 0.874 to 1.019
-       of 1/W in full E1 and 0.896 to 0.917 at 125 bytes (section 2.8,
+       departure needs a jump. The model gives the others 0.728 to 0.874
+       of 1/W in full E1 and 0.853 to 0.864 at 125 bytes (section 2.8,
        e1_full, e1_125). In release 1.1 e1_round_trip gave each
        tunnel at least 16 frames where 13 are needed, and e1_every_jump 13
        or 14 of 16 where 13 are needed.
@@ -2521,10 +2653,15 @@ the pace lead. The last two rows are deviations of release 1.1 alone.
      - Tunnels whose start tags lie ahead of V after each grant, while a
        tunnel with a long round trip takes fast grants of its own.
      - Release 1.1: e1_every_jump passes with 13 of 16 frames where 13
-       are needed, at every seed 1 to 16 (commit 16a4e1b), and the model
-       gives the others 0.906 of 1/W at 125 bytes and 0.908 in full E1
-       (section 2.8). The RTL reaches about 0.87.
+       are needed, at every seed 1 to 16 (commit 79bd26a), and gives the
+       others 0.867 to 0.869 of 1/W. The model, given the run's own start
+       tags, gives 0.834, and 0.861 at 125 bytes and 0.849 in full E1
+       (section 2.8). It gave 0.937, 0.906 and 0.908 before run r16 found
+       it departing from section 3.4 at the first grant where it parted
+       from the RTL.
      - Shown, as section 2.1 states it (Lenzburg-SHP Design Review, W5).
+       The RTL follows this specification where it parted from the
+       model, so no RTL change is proposed.
    * - DR-02 with frames shorter than the round trip
      - A tunnel requeued behind a slow tunnel's shaping bucket keeps its
        place by its tags (section 3.4), and V follows the pace track at
@@ -2532,9 +2669,10 @@ the pace lead. The last two rows are deviations of release 1.1 alone.
      - Not run on release 1.0.
      - The fast tunnel's frame time at 1/W is shorter than its round
        trip, so its departures are passed and V moves at line rate.
-     - dr02_short_frames (release 1.1, seed 1): the near tunnel takes 13
-       of the first 200 departures where the case's transaction model,
-       which has no pace track, allows 8 to 12. The bound that this
-       specification gives such a case was not derived, so the row stands
-       as a listed miss, not as a finding.
-     - Listed as a miss of release 1.1 (review run dr02_short_frames).
+     - dr02_short_frames: the near tunnel takes 13 of the first 200
+       departures at every seed 1 to 16 (commit 79bd26a). The earlier
+       check allowed 8 to 12 from a transaction model with no pace track,
+       which keeps V standing at every held F, the slowest advance the
+       rules allow. Section 2.9 derives 8 to 31.
+     - Not shown. Within the bound of section 2.9, which the run checks
+       since run r16, so the run passes and is no longer listed.
