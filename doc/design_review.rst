@@ -60,6 +60,10 @@ named by its run number, and "planned" means that it has not yet been run.
        enters is refiled.
      - Bench run wheels: a fast tunnel requeued behind a slow tunnel's
        shaping bucket, with the departure order checked against the model.
+       Review run dr02_short_frames: the same case with the fast tunnel's
+       frames shorter than its round trip, against the bound of the
+       specification, section 2.9 (8 to 31 of the first 200 departures;
+       13 at seeds 1 to 16).
      - passed
    * - DR-03
      - Candidate C is alone in its bucket. Tunnel X is filed into the same
@@ -632,8 +636,8 @@ None of the fixes changes the commit loop of eligible candidates.
        bank presents its first occupied shaping fine bucket beside an
        eligible candidate, and cand_more is new (sections 2.4, 3.4, 5).
      - e1_every_jump, r1_paced, e1_round_trip, bank case bench
-       +jump_bound; model r1 (1.123 of 1/W), e1_125 (0.896), e1_full
-       (0.874)
+       +jump_bound; model r1 (1.101 of 1/W), e1_125 (0.853), e1_full
+       (0.728), the least shares since run r16
      - fixed; the RTL of commit 7207ef3 follows it
    * - V2
      - One published bound served as hard bound and as pace bound. A pace
@@ -866,11 +870,16 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        to 1.019 of it.
      - medium
      - Section 2.1 states the shortfall where every departure needs a
-       jump, with the model's figures and the bench's (13 to 15 of 16
-       frames), and says where the slots go: the covers of fast grants
-       and the pace without credit.
-     - e1_every_jump; model e1_125, e1_full
-     - stated in section 2.1; the shortfall stays (open)
+       jump, with the model's figures and the bench's (13 or 14 of 16
+       frames, 0.867 to 0.869 of 1/W), and says where the slots go:
+       drains, the current-bucket bound of a bank that chooses its next
+       candidate, the covers of fast grants and the pace without credit.
+       Run r16 traced the gap between the model (0.906) and the RTL to the
+       model, which had left out a rule of section 3.4 and the choose
+       step's timing; on the run's own start tags it now gives 0.834.
+     - e1_every_jump; model e1_125, e1_bench, e1_full
+     - stated in section 2.1; the shortfall stays (open), the gap
+       between model and RTL is closed
    * - W6
      - R1 at a round trip of 90 cycles: section 2.1 promised 1/W because
        the frame time (96 cycles) is longer, but the filing of a requeue

@@ -257,19 +257,20 @@ M8, M9   not used                                power, M9 power pins
 
 The RTL of main (release 1.1) builds the advance rules of the
 Lenzburg-SHP Shaper Specification, sections 2.4 to 2.8, and every level
-signs off on it in run r13. Two departures from the figures that the
-specification and its review ask for stay open, each with its bench run:
+signs off on it in run r13. One departure from the figures that the
+specification and its review ask for stays open, with its bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
   1/W. e1_every_jump passes with 13 of 16 frames where 13 are needed, at
-  every seed from 1 to 16, so with no frame to spare (specification,
-  sections 2.1 and 2.8, and the Lenzburg-SHP Design Review, section 8,
-  case W5).
-- dr02_short_frames, the wheels run's DR-02 case with 64-byte frames,
-  gives the near tunnel 13 of the first 200 departures where the case's
-  transaction model allows 8 to 12. It is listed as a miss, because the
-  bound that the specification gives DR-02 at line-rate V was not derived
-  for it.
+  every seed from 1 to 16, so with no frame to spare, and gives them
+  0.867 to 0.869 of 1/W (specification, sections 2.1 and 2.8, and the
+  Lenzburg-SHP Design Review, section 8, case W5).
+
+dr02_short_frames, the wheels run's DR-02 case with 64-byte frames, was
+listed as a miss of release 1.1 because its check came from a model
+without the pace track. The near tunnel takes 13 of the first 200
+departures, within the 8 to 31 that the specification derives in
+section 2.9, and the run passes.
 
 Release 1.0 signs off at every level, but its RTL does not meet every
 rule of the specification. Its deviations are listed in the

@@ -70,21 +70,22 @@ estimates.
 | Mutants | 26 of 30 and 14 of 20 | caught with the extra benches: bank 28 and 17, selector 29 and 18, top 27 and 16; by the design's own bench alone: bank 26 and 14, selector 26 and 16, top 26 and 14 | 26/18, 28/18, 27/16 | r14 sign-off | met, own benches with no margin |
 | Coverage | 90% of lines and branches | top 99.56% and 98.49%, bank 99.11% and 98.47%, selector 100% and 100% | top 99.10%, 98.02% | r14 sign-off | met |
 
-Deviations that remain (specification, section 12): where every
+Deviation that remains (specification, section 12): where every
 departure needs a jump, the other tunnels get less than 1/W
 (e1_every_jump passes with 13 of 16 frames and no frame to spare at every
-seed 1 to 16, and the model gives 0.906 of 1/W at 125 bytes; design
-review W5), and the DR-02 case with the fast tunnel's frames shorter than
-its round trip, in which the near tunnel takes 13 of its first 200
-departures where the case's transaction model allows 8 to 12
-(dr02_short_frames, listed).
+seed 1 to 16, 0.867 to 0.869 of 1/W, and the model gives 0.834 on the
+run's own start tags; design review W5). Run r16 traced the gap between
+the model and the RTL to the model. The DR-02 case with the fast
+tunnel's frames shorter than its round trip (dr02_short_frames) was
+listed in release 1.1 against a bound that left out the pace track; it
+passes the bound that the specification derives in section 2.9 (run
+r16).
 
 Listed misses (`signoff/pending`):
 
 | Item | Figure | Limit or rule |
 |---|---|---|
 | boundary_skew | 65.9 ps slow, 51.8 ps fast (r14) | at most 20.8 ps |
-| dr02_short_frames | tunnel 0x1e0 has 13 of the first 200 departures (seed 1) | 8 to 12 by the case's transaction model |
 
 The clock spread at the partition edges has four attempts recorded
 (`runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
@@ -223,15 +224,15 @@ release carries the open items above.
 
 Closed on main: the RTL of every unit at full size with the paced advance
 of virtual time and the self-checking bench (every run of the design's
-lists and every review run but dr02_short_frames passes), the rules of two
-reads of the advance (design review, sections 7 and 8) each with its bench
-run or model case, review cases R1, E1, E2, R2 and R3 and the held
-release, the jump bound of a shaping candidate, the three differences
-between the cycle model and the RTL that run r12 left (traced in the
-record of run r12, section 8: the pace lead fixed in the RTL, the drain
-added to the model, and a DR-02 case whose frames the transaction model
-can't follow), synthesis with equivalence to the RTL, and sign-off of
-every level on the layout of run r13 (SIGNOFF PASS at shp_bank,
+lists and every review run passes, dr02_short_frames since run r16), the
+rules of two reads of the advance (design review, sections 7 and 8) each
+with its bench run or model case, review cases R1, E1, E2, R2 and R3 and
+the held release, the jump bound of a shaping candidate, the three
+differences between the cycle model and the RTL that run r12 left (traced
+in the record of run r12, section 8: the pace lead fixed in the RTL, the
+drain added to the model, and a DR-02 case whose frames the transaction
+model can't follow), synthesis with equivalence to the RTL, and sign-off
+of every level on the layout of run r13 (SIGNOFF PASS at shp_bank,
 shp_selector and shp_top), with flat timing, scan shift of all 81 chains,
 the four-state netlist runs, static drop within its split, the port skew
 of both partitions, the outline goals derived again from the paced
@@ -248,17 +249,14 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   top's tree reaches the selector's clock pin 35 ps after the banks'.
   Four attempts are recorded in `runs/run10_closure.rst`, section 5, and
   `runs/run11_release.rst`, section 4, and none held on every layout.
-- dr02_short_frames: with the fast tunnel's 64-byte frames shorter than
-  its round trip, the near tunnel takes 13 of the first 200 departures
-  where the case's transaction model, which has no pace track, allows 8
-  to 12. The bound that the specification gives DR-02 at line-rate V was
-  not derived.
 - Where every departure needs a jump, the other tunnels get less than
   1/W: e1_every_jump passes with 13 of 16 frames and no frame to spare at
-  every seed 1 to 16, and the model gives 0.906 of 1/W at 125 bytes and
-  0.908 in full E1 (specification, sections 2.1 and 2.8; design review
-  W5). The rest of the gap between the model and the RTL (0.87) was not
-  traced.
+  every seed 1 to 16, 0.867 to 0.869 of 1/W, and the model gives 0.834
+  on the run's own start tags, 0.861 at 125 bytes and 0.849 in full E1
+  (specification, sections 2.1 and 2.8; design review W5). Run r16
+  traced the gap between the model (0.906 before) and the RTL to the
+  model's bank, which chose from a bucket that a drain needed and left
+  out the choose step's timing.
 - Synthesis before layout: the bank reads -69.1 ps at SS (r13) against
   the aim of about 42 ps, though it meets setup after layout by 11.0 ps.
 - Mutants, by each design's own bench alone (the sign-off mutant check
