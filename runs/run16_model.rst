@@ -19,22 +19,30 @@ traces below come from a scratch copy of the bench in the build folder,
 with a monitor that prints the selector's V, T, pace flag, grants, jumps
 and pending and each bank's pending causes in every cycle. The copy is
 not kept, because the design's bench reaches nothing inside the design.
+The runs and their figures are listed below.
 
-=====================================================  ==========================================
-Command or run                                         Figures
-=====================================================  ==========================================
-dr02_short_frames, seeds 1 to 16, check of commit      fails, 13 where 8 to 12 are allowed
-ba7c81d
-dr02_short_frames, seeds 1 to 16, new check            passes, 13 within 8 to 31
-dr02_short_frames on a selector with the pace limit    fails at seeds 1 to 4, 40 where 8 to 31
-taken out (scratch copy)                               are allowed
-make -f tb/bench.mk bench-review-runs, seed 1          every one of the 17 review runs passes
-e1_every_jump, seeds 1 to 16                           passes, 13 or 14 of 16 frames, 0.867 to
-                                                       0.869 of 1/W
-python3 model/shp_pace.py dr02 --seed N, N = 1 to 16   16 at every seed
-python3 model/shp_pace.py e1_bench                     0.834 of 1/W (0.937 before the fixes)
-python3 model/shp_pace.py all                          every case passes its own checks
-=====================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Command or run
+     - Figures
+   * - dr02_short_frames, seeds 1 to 16, check of commit ba7c81d
+     - fails, 13 where 8 to 12 are allowed
+   * - dr02_short_frames, seeds 1 to 16, new check
+     - passes, 13 within 8 to 31
+   * - dr02_short_frames on a selector with the pace limit taken out (scratch copy), seeds 1 to 4
+     - fails, 40 where 8 to 31 are allowed
+   * - make -f tb/bench.mk bench-review-runs, seed 1
+     - every one of the 17 review runs passes
+   * - e1_every_jump, seeds 1 to 16
+     - passes, 13 or 14 of 16 frames, 0.867 to 0.869 of 1/W
+   * - python3 model/shp_pace.py dr02 --seed N, N = 1 to 16
+     - 16 at every seed
+   * - python3 model/shp_pace.py e1_bench
+     - 0.834 of 1/W (0.937 before the fixes)
+   * - python3 model/shp_pace.py all
+     - every case passes its own checks
 
 2 DR-02 with frames shorter than the round trip
 ===============================================
@@ -79,18 +87,38 @@ again, so V loses about 10 cycles of line rate in each of Q's round trips
 N then departs once in about 640 cycles where line rate gives one in 504.
 The counts are listed below, each at seeds 1 to 16.
 
-=================================================  ==========  ===========  ========
-Source                                             N of 200    Checked      Result
-=================================================  ==========  ===========  ========
-RTL, check of commit ba7c81d                       13          8 to 12      fail
-RTL, check of this run                             13          8 to 31      pass
-RTL without the pace limit, seeds 1 to 4           40          8 to 31      fail
-RTL, pace track and line count at twice line rate  14          8 to 31      pass
-(seed 1)
-cycle model, dr02                                  16
-transaction model, pace track, round trip 40       19 or 20
-cycles and the latency, passes noted at once
-=================================================  ==========  ===========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Source
+     - N of 200
+     - Checked
+     - Result
+   * - RTL, check of commit ba7c81d
+     - 13
+     - 8 to 12
+     - fail
+   * - RTL, check of this run
+     - 13
+     - 8 to 31
+     - pass
+   * - RTL without the pace limit, seeds 1 to 4
+     - 40
+     - 8 to 31
+     - fail
+   * - RTL, pace track and line count at twice line rate, seed 1
+     - 14
+     - 8 to 31
+     - pass
+   * - cycle model, dr02
+     - 16
+     -
+     -
+   * - transaction model, pace track, round trip 40 cycles and the latency, passes noted at once
+     - 19 or 20
+     -
+     -
 
 The run without the pace limit shows the changed check failing: V jumps
 to N's start tag whenever nothing is eligible, and N takes all 40 of its
@@ -170,16 +198,25 @@ tags. The shares of the others that the model gives on the bench's
 stimulus are listed below, over the 5,000 cycles from cycle 500, at the
 latency of the case (152) and at the bench's own (160).
 
-=================================================  ==========  ==========
-Model                                              Latency     Latency
-                                                   152         160
-=================================================  ==========  ==========
-before r16 (commit ba7c81d)                        0.937       0.933
-no choice from a bucket that a drain needs,        0.929       0.911
-current-bucket bound
-and the pop's write-back before the choose step    0.906       0.899
-and the choose step after a drain                  0.834       0.872
-=================================================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Model
+     - Latency 152
+     - Latency 160
+   * - before r16 (commit ba7c81d)
+     - 0.937
+     - 0.933
+   * - no choice from a bucket that a drain needs, current-bucket bound
+     - 0.929
+     - 0.911
+   * - and the pop's write-back before the choose step
+     - 0.906
+     - 0.899
+   * - and the choose step after a drain
+     - 0.834
+     - 0.872
 
 Over latencies from 148 to 164 cycles in steps of 2 the model gave 0.914
 to 0.963 before the fixes and gives 0.834 to 0.887 after them. The RTL
