@@ -1006,16 +1006,17 @@ most (q + 1) x 88 cycles, and
 
     dV <= 41.67 x 88 x (q + 1) + 13,378
 
-With q = 199 - n, n = 31 allows dV up to 633,045, or 31 frames of N,
-and n = 32 allows 629,378, or 30, so n is at most 31. The transaction model with the pace
-track (model/shp_model.py, PacedQueueManager) gives the two ends of the
-range as 10, with V standing at each held F, and 30, with V at line rate
-and Q's round trip at 88 cycles. The script takes 8 and 31 from them, the
-upper end with one frame for the allowances.
+With q = 199 - n, n = 31 allows dV up to 633,045, or 31 frames of N, and
+n = 32 allows 629,378, or 30, so n is at most 31. The transaction model
+with the pace track (model/shp_model.py, PacedQueueManager) gives the two
+ends of the range as 10, with V standing at each held F, and 30, with V
+at line rate and Q's round trip at 88 cycles. The script takes 8 and 31
+from them, the upper end with one frame for the allowances.
 
-The counts that the RTL and the models give are listed below, each at
-seeds 1 to 16. The bench's latencies and those of the models are drawn
-from the same range but not the same stream.
+The counts that the RTL and the models give are listed below. The RTL
+and the cycle model were run at seeds 1 to 16, whose latencies are drawn
+from the same range but not the same stream, and the transaction model
+at the two ends of the range.
 
 .. list-table::
    :header-rows: 1
@@ -1030,10 +1031,10 @@ from the same range but not the same stream.
    * - cycle model, dr02
      - 16 at every seed
      -
-   * - transaction model with the pace track, a round trip of 40 cycles
-       and the latency, passes noted at once
-     - 19 or 20
-     -
+   * - transaction model with the pace track, V at line rate, Q's round
+       trip 88 cycles, passes noted at once
+     - 30
+     - upper end 31
    * - transaction model with V standing at each held F, the earlier
        check
      - 10
