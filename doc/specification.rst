@@ -143,10 +143,10 @@ because V has passed a shaping bucket that still holds its candidate or
 another of its tunnels, which stops every fast grant until the bucket is
 drained or emptied by grants (section 3.8). A bank whose register is
 empty bounds the other banks with its current bucket, which V has
-reached, so no other bank is granted in a fast grant until it presents
-its next candidate, and after a drain, or after the grant of a tunnel
-that leaves no next one in its wheel, that takes the choose step of
-section 3.4, 5 cycles longer than a reload. A fast grant covers its bank
+reached, so no other bank takes a fast grant until it presents its next
+candidate. After a drain, or after the grant of a tunnel that leaves no
+next one in its wheel, that candidate comes from the choose step of
+section 3.4, 5 cycles later than a reload's. A fast grant covers its bank
 for up to 7 cycles with the start of a later bucket, which holds back the
 start tags of other banks that lie behind the cover until the bank
 presents its next candidate. And the pace limit gives V no credit for the
@@ -1284,17 +1284,17 @@ candidate there is no lookahead, since a recent commit alone could lie
 beyond an occupied bucket.
 
 On a grant the candidate is popped. If it links to another tunnel, that
-tunnel is read from the table and becomes the next candidate. If it is the
-last tunnel of its bucket, the bitmap bit is cleared and the head of the
-lookahead bucket is read first. No reload starts when the popped tunnel
-is the last of its bucket and there is no lookahead, or when it links to
-another but a drain needs their bucket. The register then stays empty
-until the choose step finds a bucket. The pop still takes the candidate
-path for the write-back of the popped entry, so the choose step starts
-after that, and the bank's next grant comes at the earliest 15 cycles
-after this one, 5 more than the loop of a reload (section 4). After a drain the
-choose step presents the first drained tunnel 5 cycles after the drain's
-last cycle. A tunnel filed at the head of any bucket
+tunnel is read from the table and becomes the next candidate. If it is
+the last tunnel of its bucket, the bitmap bit is cleared and the head of
+the lookahead bucket is read first. No reload starts when the popped
+tunnel is the last of its bucket and there is no lookahead, or when it
+links to another but a drain needs their bucket. The register then stays
+empty until the choose step finds a bucket. The pop still takes the
+candidate path for the write-back of the popped entry, so the choose step
+starts after that, and the bank's next grant comes at the earliest 15
+cycles after this one, 5 more than the loop of a reload (section 4).
+After a drain the choose step presents the first drained tunnel 5 cycles
+after the drain's last cycle. A tunnel filed at the head of any bucket
 while the reload is under way is held whole, and it is loaded instead of
 the reload's tunnel when its bucket ranks earlier.
 
