@@ -47,7 +47,8 @@ FLOW_SDC_shp_top          ?= $(PROJECT_DIR)/constraints/shp_top_func.sdc
 
 # The top starts again from its floorplan whenever a partition's views change.
 FLOW_VIEWS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/$(level).lef \
-                       $(FLOW_BUILD)/$(level)/results/$(level)_slow.lib $(FLOW_BUILD)/$(level)/results/$(level)_fast.lib)
+                       $(FLOW_BUILD)/$(level)/results/$(level)_slow.lib $(FLOW_BUILD)/$(level)/results/$(level)_fast.lib \
+                       $(FLOW_BUILD)/$(level)/results/$(level)_slow.ports)
 
 # The top's GDS takes in the partitions' own.
 FLOW_GDS_INPUTS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/6_final.gds)

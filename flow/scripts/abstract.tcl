@@ -154,5 +154,59 @@ if {$built} {
 }
 install $view
 
+# ----------------------------------------------------------------------------
+# Port register latency by port
+# ----------------------------------------------------------------------------
+
+# The level above lines up its own registers at each edge with the
+# registers behind each data port, so every such port lists the range of
+# their late and early clock arrivals at this corner. Clock gates that take
+# their enable from a port count as registers. The clock port is timed
+# without a driver, as in the view above.
+if {$built} {
+  set table $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.ports
+  set handle [open $table.new w]
+  puts $handle [format "period\tclk\t%s" [get_property [get_clocks clk] period]]
+  set quiet {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend quiet [get_full_name $source]
+    }
+  }
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $quiet || [string match scan_* $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs enabled]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat -trace_arcs enabled]
+    }
+    set late {}
+    set early {}
+    foreach inst $cells {
+      set master [get_property $inst ref_name]
+      if {[string match fake* $master] || [string match shp_* $master]} {
+        continue
+      }
+      set pins [get_pins -quiet -of_objects $inst -filter "is_clock"]
+      if {[llength $pins] != 1 || [lmap clock [get_property $pins clocks] {get_name $clock}] ne "clk"} {
+        continue
+      }
+      lappend late [get_property $pins arrival_max_rise]
+      lappend early [get_property $pins arrival_min_rise]
+    }
+    if {[llength $late] > 0} {
+      puts $handle [format "port\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $name \
+                      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+                      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    }
+  }
+  puts $handle end
+  close $handle
+  install $table
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef.new
 install $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
