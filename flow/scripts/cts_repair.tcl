@@ -29,6 +29,11 @@ if {[info exists ::env(SHP_PLAIN_PARTITION_CLOCKS)]} {
   puts "cts: plain rule on [llength $plain] clock nets into partitions: $plain"
 }
 
+# Clock gates at the partition edges
+if {[info exists ::env(SHP_EDGE_VIEWS)]} {
+  align_edge_gates
+}
+
 # Port budgets are set from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1

@@ -81,8 +81,27 @@ export SLEW_MARGIN           = 20
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(SHP_SCRIPTS)/clock_edges.tcl
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The partitions' trees are RVT buffers on long wires, which lose 0.57 of
+# their delay from the slow corner to the fast one. An RVT tree at the top,
+# with its small, loaded cells, lost 0.50, and one of LVT cells 0.55, so the
+# top's tree is built of LVT cells and its registers at the edges keep
+# their place against the partitions' at both corners.
+export CTS_ARGS = -repair_clock_nets -latency_as_skew -root_buf BUFx16f_ASAP7_75t_L \
+                  -buf_list "BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+
+# Registers and clock gates at the partition edges, lined up with the port
+# registers behind each partition pin
+export SHP_EDGE_VIEWS      = shp_bank $(SHP_BANK_VIEWS)/shp_bank_slow.ports $(SHP_BANK_VIEWS)/shp_bank_slow.lib \
+                             shp_selector $(SHP_SELECTOR_VIEWS)/shp_selector_slow.ports $(SHP_SELECTOR_VIEWS)/shp_selector_slow.lib
+export SHP_EDGE_BIAS       = 8
+export SHP_EDGE_GATE_CELL  = ICGx4_ASAP7_75t_SL
+export SHP_EDGE_GATE_SINKS = 8
+export SHP_EDGE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export SHP_EDGE_STEP       = 20
 
 # Tree nets into the partitions at the plain routing rule
 export SHP_PLAIN_PARTITION_CLOCKS = 1
