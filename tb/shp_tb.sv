@@ -108,6 +108,7 @@ module shp_tb;
   localparam byte OP_EXPECT_CREDIT_LIMIT = 8'h3D;
   localparam byte OP_MARK_NUMBER    = 8'h3E;
   localparam byte OP_RESTART        = 8'h3F;
+  localparam byte OP_FILL_RACE      = 8'h40;
 
   // ==========================================================================
   // Run settings
@@ -1559,6 +1560,31 @@ module shp_tb;
     join
   endtask
 
+  // A weight write raced against activations of three tunnels, four apart,
+  // and credit for a grant. Both follow the start by the given clk cycles.
+  task automatic fill_race(input int tunnel, input int first_fill, input logic [15:0] weight, input int length,
+                           input int credit_delay, input int fill_delay, input int credit);
+    @(negedge reg_clk);
+    fork
+      reg_write_checked(16'h8000 | 16'(tunnel << 3), 32'(weight));
+      begin
+        repeat (credit_delay) @(posedge clk);
+        credit_remaining += credit;
+        credit_mode = 2;
+      end
+      begin
+        repeat (fill_delay) @(posedge clk);
+        for (int k = 0; k < 3; k++) begin
+          backlog[first_fill + 4 * k] += 1;
+          frame_length[first_fill + 4 * k] = length;
+          frames_added += 1;
+          if (qm_state[first_fill + 4 * k] == QM_IDLE)
+            push_activation(first_fill + 4 * k);
+        end
+      end
+    join
+  endtask
+
   // ==========================================================================
   // Checks on the departure log
   // ==========================================================================
@@ -2062,6 +2088,8 @@ module shp_tb;
       OP_EXPECT_RATE: expect_rate(int'(a), longint'(b), int'(c[31:16]), int'(c[15:0]));
 
       OP_RESTART: restart_phase();
+
+      OP_FILL_RACE: fill_race(int'(a[15:0]), int'(a[31:16]), b[15:0], int'(b[31:16]), int'(c[31:24]), int'(c[23:16]), int'(c[15:0]));
 
       default: fail($sformatf("unknown script operation 0x%02h", op));
     endcase
