@@ -79,6 +79,7 @@ OP_CREDIT_CUT = 0x3C
 OP_EXPECT_CREDIT_LIMIT = 0x3D
 OP_MARK_NUMBER = 0x3E
 OP_RESTART = 0x3F
+OP_FILL_RACE = 0x40
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -3507,6 +3508,411 @@ def grant_edges():
 
 
 # ============================================================================
+# Compare edges and waits in the bank, seen at the ports
+# ============================================================================
+
+# A requeue whose S lies EDGE_LENGTHS bytes after V is not eligible, so an
+# eligible tunnel of the same bank with a far later F departs before it.
+# V is brought to each of EDGE_PHASES modulo EDGE_UNIT first, so that the
+# borrow of V - S runs through different low bits in every round.
+EDGE_LENGTHS = (16, 40, 64, 100)
+EDGE_PHASES = range(0, 128, 32)
+EDGE_UNIT = 128
+EDGE_LATE_WEIGHT = 2
+EDGE_EARLY_WEIGHT = 100
+EDGE_EARLY_LENGTH = 100
+
+
+def move_phase(script, helper, phase, unit):
+    """One frame of a helper at W = 1 brings V to phase modulo unit."""
+    length = (phase - script.shaper.vtime) % unit
+    if length:
+        script.frames(helper, 1, length)
+        script.credit_for_backlog()
+        script.drain()
+
+
+def eligible_edges(script, bank):
+    helper = tunnel_of(bank, 1000)
+    script.set_weight(helper, 1)
+    number = 0
+    for length in EDGE_LENGTHS:
+        for phase in EDGE_PHASES:
+            script.case()
+            late = tunnel_of(bank, 100 + 2 * number)
+            early = tunnel_of(bank, 101 + 2 * number)
+            number += 1
+            script.set_weight(late, EDGE_LATE_WEIGHT)
+            script.set_weight(early, EDGE_EARLY_WEIGHT)
+            move_phase(script, helper, phase - length, EDGE_UNIT)
+            first = len(script.qm.order)
+            script.frames(late, 2, length)
+            script.frames(early, 1, EDGE_EARLY_LENGTH)
+            script.settle(hold=40)
+            for _ in range(2):
+                script.credit_step()
+                script.settle(hold=60)
+            if script.qm.order[first:] != [late, early]:
+                raise ValueError("the model departs %s at the eligibility edge" % script.qm.order[first:])
+            script.expect_order(first)
+            script.credit_for_backlog()
+            script.drain()
+
+
+# The idle scrub marks an idle entry idle-stale once its F precedes V, and
+# leaves it idle while F lies ahead. The scrub's compare of F with V has
+# its carry cross the bit pairs of the prefix tree, so bank 0 gets idle
+# tunnels whose F differs from V first in the bit pair of each entry of
+# SCRUB_FAR_BITS and SCRUB_NEAR_BITS. The far ones take F about 1.5 x 2^bit ahead
+# with long frames, while V stays below 2^20. The others come after V is
+# brought to a multiple of 2^16, from frames of SCRUB_NEAR_LENGTH, each
+# with F = Vw + 2^bit exactly for the V (Vw) that the last one leaves, and
+# bit taken as whichever of the pair is clear in Vw. Then each bank in turn
+# gets a tunnel with F a multiple of 4 and V = F + 2, for
+# SCRUB_WAIT_CYCLES, two passes of an idle bank at 1,024 cycles each.
+SCRUB_FAR_BITS = (22, 26, 30, 34)
+SCRUB_NEAR_BITS = (2, 6, 10, 14, 18)
+SCRUB_NEAR_LENGTH = 4
+SCRUB_LENGTH = 64
+SCRUB_WAIT_CYCLES = 2500
+STATE_MASK = 0x3
+
+
+def scrub_ahead(script, bank):
+    helper = tunnel_of((bank + 1) % m.BANKS, 309)
+    far = [tunnel_of(bank, 310 + k) for k in range(len(SCRUB_FAR_BITS))]
+    near = [tunnel_of(bank, 320 + k) for k in range(len(SCRUB_NEAR_BITS))]
+    if script.shaper.vtime >= 1 << 19:
+        raise ValueError("V is too far on for the scrub's far tags")
+    for tunnel, bit in zip(far, SCRUB_FAR_BITS):
+        length, weight = product_near(3 * (1 << (bit - 1)))
+        script.set_weight(tunnel, weight)
+        script.frames(tunnel, 1, length)
+        script.credit_for_backlog()
+        script.drain()
+    script.set_weight(helper, 1)
+    script.frames(helper, 1, (-script.shaper.vtime) % (1 << 16) or (1 << 16) - 1)
+    script.credit_for_backlog()
+    script.drain()
+
+    final = script.shaper.vtime + SCRUB_NEAR_LENGTH * len(near)
+    for tunnel, pair in zip(near, SCRUB_NEAR_BITS):
+        bit = pair if not (final >> pair) & 1 else pair + 1
+        if (final >> bit) & 1:
+            raise ValueError("V sets both bits %d and %d" % (pair, pair + 1))
+        script.set_weight(tunnel, (final + (1 << bit) - script.shaper.vtime) // SCRUB_NEAR_LENGTH)
+        script.frames(tunnel, 1, SCRUB_NEAR_LENGTH)
+        script.credit_for_backlog()
+        script.drain()
+        if script.shaper.tunnels[tunnel].finish != final + (1 << bit):
+            raise ValueError("F of %#x misses V + 2^%d" % (tunnel, bit))
+    if script.shaper.vtime != final:
+        raise ValueError("V ends at %#x, not %#x" % (script.shaper.vtime, final))
+    for tunnel, bit in zip(far, SCRUB_FAR_BITS):
+        if (script.shaper.tunnels[tunnel].finish ^ final) >> (bit + 1) or not (script.shaper.tunnels[tunnel].finish >> bit) & 1:
+            raise ValueError("F of %#x does not differ from V first in bit %d" % (tunnel, bit))
+
+    script.wait(SCRUB_WAIT_CYCLES)
+    for tunnel in far + near:
+        script.read_value(m.tunnel_address(tunnel, m.FIELD_STATE), m.IDLE, STATE_MASK)
+
+
+def scrub_behind(script, bank):
+    tunnel = tunnel_of(bank, 300)
+    helper = tunnel_of((bank + 1) % m.BANKS, 301)
+    script.set_weight(tunnel, 1)
+    script.set_weight(helper, 1)
+    script.frames(tunnel, 1, SCRUB_LENGTH + (-(script.shaper.vtime + SCRUB_LENGTH)) % 4)
+    script.credit_for_backlog()
+    script.drain()
+    script.frames(helper, 1, 2)
+    script.credit_for_backlog()
+    script.drain()
+    if script.shaper.tunnels[tunnel].finish != script.shaper.vtime - 2:
+        raise ValueError("F of %#x is not 2 behind V" % tunnel)
+    script.wait(SCRUB_WAIT_CYCLES)
+    script.read_value(m.tunnel_address(tunnel, m.FIELD_STATE), m.IDLE_STALE, STATE_MASK)
+
+    # the next activation starts at V
+    script.frames(tunnel, 1, SCRUB_LENGTH)
+    script.settle(hold=40)
+    script.read(m.tunnel_address(tunnel, m.FIELD_START_LO))
+    script.credit_for_backlog()
+    script.drain()
+
+
+# Seven requeues of one bank come back in one burst and an activation
+# follows them, so that it waits in the bank's intake while they are filed.
+# The activated tunnel starts at its stored F, well before the requeued
+# tunnels' S, so V must not jump past it while it waits, and it departs
+# first.
+WAITING_REQUEUES = 7
+WAITING_WEIGHT = 1000
+WAITING_REQUEUED_WEIGHT = 5000
+WAITING_LENGTH = 100
+
+
+def waiting_activation(script, bank):
+    script.case()
+    waiting = tunnel_of(bank, 500)
+    requeued = [tunnel_of(bank, 501 + k) for k in range(WAITING_REQUEUES)]
+    script.set_weight(waiting, WAITING_WEIGHT)
+    for tunnel in requeued:
+        script.set_weight(tunnel, WAITING_REQUEUED_WEIGHT)
+    script.frames(waiting, 1, WAITING_LENGTH)
+    script.credit_for_backlog()
+    script.drain()
+
+    # departures of the requeued tunnels, their requeues held
+    for tunnel in requeued:
+        script.hold(tunnel)
+        script.frames(tunnel, 2, WAITING_LENGTH)
+    script.settle(hold=40)
+    script.credit_add(WAITING_LENGTH * (WAITING_REQUEUES - 1) + 1 - script.shaper.credit)
+    settle_holding(script, WAITING_REQUEUES)
+    if not m.precedes(script.shaper.vtime, script.shaper.tunnels[waiting].finish):
+        raise ValueError("the stored F of %#x is not ahead of V" % waiting)
+
+    # the requeues in one burst, then the activation right behind them
+    first = len(script.qm.order)
+    for tunnel in requeued:
+        script.release(tunnel)
+    script.frames(waiting, 1, 10 * WAITING_LENGTH)
+    script.settle(hold=150)
+    script.credit_step()
+    script.settle(hold=40)
+    if script.qm.order[first:] != [waiting]:
+        raise ValueError("the model departs %s after the burst" % script.qm.order[first:])
+    script.expect_order(first)
+    script.credit_for_backlog()
+    script.drain()
+
+
+# A weight write to a tunnel meets its own requeue, released at each of
+# WRITE_REQUEUE_DELAYS cycles after the write starts, so that the write
+# reaches the bank while the requeue's tags are computed. Either may go
+# first, but the written weight must hold and every frame must depart.
+WRITE_REQUEUE_DELAYS = range(0, 40)
+WRITE_REQUEUE_WEIGHTS = (10, 7)
+WRITE_REQUEUE_LENGTH = 100
+
+
+def write_requeue_races(script, bank):
+    script.case()
+    for number, delay in enumerate(WRITE_REQUEUE_DELAYS):
+        tunnel = tunnel_of(bank, 600 + number)
+        script.set_weight(tunnel, WRITE_REQUEUE_WEIGHTS[0])
+        script.hold(tunnel)
+        script.frames(tunnel, 2, WRITE_REQUEUE_LENGTH)
+        script.settle(hold=20)
+        script.credit_add(WRITE_REQUEUE_LENGTH - script.shaper.credit)
+        settle_holding(script, 1, hold=20)
+        script.op(OP_WEIGHT_RACE, (tunnel << 16) | tunnel, WRITE_REQUEUE_WEIGHTS[1], delay << 16)
+        script.shaper.reg_write(m.tunnel_address(tunnel, m.FIELD_WEIGHT), WRITE_REQUEUE_WEIGHTS[1])
+        script.qm.release(tunnel)
+        script.read_value(m.tunnel_address(tunnel, m.FIELD_WEIGHT), WRITE_REQUEUE_WEIGHTS[1])
+        script.credit_for_backlog()
+        script.drain()
+        script.expect_count(tunnel)
+
+
+# A weight write to the tunnel linked behind the bank's candidate meets the
+# candidate's grant, the reload of the linked tunnel and its own grant,
+# while activations of three other tunnels of the bank, with later finish
+# tags, fill the filing queue ahead of the write. The activations and the
+# credit for both grants follow the start of the write, a reg_clk period
+# before reg_req rises, by each pair of LINKED_FILL_DELAYS and
+# LINKED_CREDIT_DELAYS cycles. The write must hold, the linked tunnel's
+# requeue must be filed and every frame must depart.
+LINKED_FILL_DELAYS = range(7, 10)
+LINKED_CREDIT_DELAYS = range(16, 19)
+LINKED_WEIGHT = 12
+LINKED_LENGTH = 100
+LINKED_FILL_LENGTH = 200
+
+
+def linked_writes(script, bank):
+    index = 10
+    for fill_delay in LINKED_FILL_DELAYS:
+        for credit_delay in LINKED_CREDIT_DELAYS:
+            script.case()
+            candidate = tunnel_of(bank, index)
+            linked = tunnel_of(bank, index + 4)
+            fills = [tunnel_of(bank, index + k) for k in range(1, 4)]
+            index += 5
+            script.frames(candidate, 2, LINKED_LENGTH)
+            script.wait(40)
+            script.frames(linked, 2, LINKED_LENGTH)
+            script.settle(hold=60)
+
+            credit = LINKED_LENGTH + 1 - script.shaper.credit
+            script.op(OP_FILL_RACE, (fills[0] << 16) | linked, (LINKED_FILL_LENGTH << 16) | LINKED_WEIGHT,
+                      (credit_delay << 24) | (fill_delay << 16) | credit)
+            script.shaper.reg_write(m.tunnel_address(linked, m.FIELD_WEIGHT), LINKED_WEIGHT)
+            for tunnel in fills:
+                script.qm.add_frames(tunnel, 1, LINKED_FILL_LENGTH)
+            script.shaper.add_credit(credit)
+            script.wait(300)
+            script.credit_for_backlog()
+            script.drain()
+            script.read_value(m.tunnel_address(linked, m.FIELD_WEIGHT), LINKED_WEIGHT)
+            script.read(m.REG_DROP_RQ_IDLE + bank)
+            for tunnel in [candidate, linked] + fills:
+                script.expect_count(tunnel)
+
+
+# A leader alone in its fine bucket, and a follower of another bank whose S
+# lies one bucket later. Since the leader is the last tunnel of its bucket,
+# its bank can present nothing before the next bucket once it is granted,
+# and the cover takes in that bucket too, so the follower's fast grant
+# follows the leader's as closely as in the same bucket.
+NEXT_COVER_PAIRS = [(0, 3), (0, 1), (2, 0)]
+NEXT_COVER_GAP = BUCKET_BYTES
+
+
+def next_covers():
+    script = Script("next_covers", "Covers after fast grants with the follower one bucket later")
+    script.watchdog(100000)
+    script.latency(16, 16)
+    script.case()
+    anchor = tunnel_of(1, 900)
+    pairs = [(tunnel_of(leader, 940 + k), tunnel_of(follower, 940 + k))
+             for k, (leader, follower) in enumerate(NEXT_COVER_PAIRS)]
+    script.set_weight(anchor, 1)
+    script.hold(anchor)
+    script.frames(anchor, 1, COVER_LENGTH)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    base = (script.shaper.vtime + PACED_LEAD) & m.TAG_MASK
+    offset = (-base) % BUCKET_BYTES + 16
+    for k, (leader, follower) in enumerate(pairs):
+        script.set_weight(leader, PACED_LEAD + offset + k * COVER_PAIR_SPAN)
+        script.set_weight(follower, PACED_LEAD + offset + k * COVER_PAIR_SPAN + NEXT_COVER_GAP)
+    for leader, follower in pairs:
+        script.frames(leader, 1, 1)
+        script.frames(follower, 1, 1)
+    script.settle(hold=40)
+    script.credit_for_backlog()
+    script.settle(hold=40)
+    script.release(anchor)
+    script.settle(hold=40)
+    for leader, follower in pairs:
+        script.set_weight(leader, COVER_WEIGHT)
+        script.set_weight(follower, COVER_WEIGHT)
+    script.credit_unlimited()
+    for leader, follower in pairs:
+        script.case()
+        cover_rounds(script, leader, follower)
+    return script
+
+
+def bank_compares():
+    script = Script("bank_compares", "Eligibility and scrub compares of bank 0 at their edges, weight writes against requeues")
+    script.watchdog(200000)
+    script.latency(4, 4)
+    eligible_edges(script, 0)
+    script.case()
+    scrub_ahead(script, 0)
+    write_requeue_races(script, 0)
+    return script
+
+
+def port_races():
+    script = Script("port_races", "Idle-stale marks, an activation behind a burst, weight writes to linked tunnels")
+    script.watchdog(300000)
+    script.latency(4, 4)
+    for bank in range(m.BANKS):
+        script.case()
+        scrub_behind(script, bank)
+    for bank in range(m.BANKS):
+        waiting_activation(script, bank)
+    for bank in range(m.BANKS):
+        linked_writes(script, bank)
+    return script
+
+
+# ============================================================================
+# A passed departure keeps V at line rate
+# ============================================================================
+
+# A bank holds departures in the first slots of its outstanding table, each
+# with its requeue held and its F 2^18 byte times ahead, which bound no jump
+# that this case makes and are neither passed nor released within it. The
+# next departure of the bank, in the given slot, has its F 64 byte times
+# ahead of V and its requeue held too, so it is passed once line rate since
+# its transfer has carried V past F, and released RELEASE_HOLD units later.
+# A tunnel of the next bank waits for shaping about PASSED_AHEAD beyond V.
+# While that departure is passed or released, V must move at line rate, so
+# the waiting tunnel departs no sooner than line rate (125 byte times in
+# 3 cycles) allows for the distance less PACE_AHEAD and a frame, and within
+# PASSED_SLACK cycles of the line-rate time, which cover a visit of the
+# slot, the jump search and the fast grant.
+PASSED_SLOTS = (8, 14)
+PASSED_AHEAD = 20000
+PASSED_FILL_LENGTH = 64
+PASSED_LENGTH = 64
+PASSED_WEIGHT = 2
+PASSED_SLACK = 80
+
+
+def passed_slot(script, bank, slot, number):
+    script.case()
+    fillers = [tunnel_of(bank, 640 + 16 * number + k) for k in range(slot)]
+    passed = tunnel_of(bank, 639 - number)
+    shaped = tunnel_of((bank + 1) % m.BANKS, 639 - number)
+
+    # the waiting tunnel's S, and the first slots taken
+    script.set_weight(shaped, PASSED_AHEAD)
+    script.frames(shaped, 1, 1)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in fillers:
+        script.hold(tunnel)
+        script.frames(tunnel, 2, PASSED_FILL_LENGTH)
+    script.settle(hold=40)
+    script.credit_add(PASSED_FILL_LENGTH * slot - script.shaper.credit)
+    settle_holding(script, slot)
+
+    # the passed departure's tunnel eligible, the other waiting, no credit
+    script.set_weight(passed, PASSED_WEIGHT)
+    script.hold(passed)
+    script.frames(passed, 2, PASSED_LENGTH)
+    script.set_weight(shaped, 1)
+    script.frames(shaped, 1, PASSED_LENGTH)
+    script.settle(hold=40)
+
+    # the model holds every jump behind a held F and has no line-rate
+    # track, so the two grants and the gap between them are checked
+    # without it, and it catches up once the requeues are released
+    count = script.shaper.departures
+    distance = script.shaper.tunnels[shaped].start - script.shaper.vtime - PASSED_LENGTH
+    fastest = (distance - PACE_AHEAD - PASSED_LENGTH) * 3 // 125
+    slowest = -(-distance * 3 // 125) + PASSED_SLACK
+    script.op(OP_CREDIT, CREDIT_ADD, 2 * PASSED_LENGTH)
+    script.op(OP_WAIT_DEPARTED, count + 2, 0, 5000)
+    script.op(OP_EXPECT_INTERVALS, count, count + 1, (fastest << 16) | slowest)
+    script.shaper.add_credit(2 * PASSED_LENGTH)
+    for tunnel in fillers + [passed]:
+        script.release(tunnel)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in fillers + [passed, shaped]:
+        script.expect_count(tunnel)
+
+
+def passed_slots():
+    script = Script("passed_slots", "V at line rate while a departure in a given slot is passed")
+    script.watchdog(200000)
+    script.latency(4, 4)
+    number = 0
+    for bank in range(m.BANKS):
+        for slot in PASSED_SLOTS:
+            passed_slot(script, bank, slot, number)
+            number += 1
+    return script
+
+
+# ============================================================================
 # Combined runs
 # ============================================================================
 
@@ -3527,10 +3933,21 @@ def held_phases():
                     (every_jump, grant_edges, held_release, release_index))
 
 
+def bank_edges():
+    return combined("bank_edges", "Compare edges of bank 0, weight writes against requeues, covers one bucket on",
+                    (bank_compares, next_covers))
+
+
+def race_phases():
+    return combined("race_phases", "Stale picks, idle-stale marks, an activation behind a burst, linked weight writes",
+                    (stale_picks, port_races))
+
+
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
-          short_frames, release_index, bucket_carries, stale_picks, held_phases)
+          short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
+          race_phases, passed_slots)
 
 
 def main():
