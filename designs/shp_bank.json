@@ -59,7 +59,8 @@
       "+test=workload",
       "+test=wrap",
       "+test=held_phases",
-      "+test=bucket_carries"
+      "+test=bucket_carries",
+      "+test=bank_edges"
     ],
     "instance": "dut.u_bank0"
   },

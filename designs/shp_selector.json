@@ -58,7 +58,8 @@
       "+test=wheels",
       "+test=wide",
       "+test=workload",
-      "+test=held_phases"
+      "+test=held_phases",
+      "+test=passed_slots"
     ],
     "instance": "dut.u_selector"
   },

@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=held_phases",
       "+test=bucket_carries",
-      "+test=stale_picks"
+      "+test=race_phases"
     ]
   },
   "spec": "doc/specification.rst",
