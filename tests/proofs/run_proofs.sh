@@ -31,9 +31,14 @@ run() {
   fi
 }
 
-# Top mutant survivor 8: rdata_load of the register block
+# Top mutant survivor 9: rdata_load of the register block
 run reg_block_rdata prove PASS
 run reg_block_rdata free_responses FAIL
 run reg_block_rdata cover PASS
+
+# Top mutant survivor 31: the line count's bits that the selector reads
+run line_count_bits prove PASS
+run line_count_bits no_reset FAIL
+run line_count_bits cover PASS
 
 exit $status
