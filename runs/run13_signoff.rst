@@ -273,7 +273,9 @@ slot), 9 (proved equivalent, tests/proofs), 12 (bank 1's activation
 flag), 31 (line-count bits that nothing reads), 95 (the tainted weight
 write), 104 and 107 (drain start and head-write compares of banks 1 and
 3). Survivors 92, 101, 102, 109, 90, 95 (selector) and 93 were not
-analysed. None was proved equivalent in this run. The normal mode with
+analysed. The record of run r17 settles or lists each own-bench
+survivor and gives the own-bench figures of the lists that followed.
+None was proved equivalent in this run. The normal mode with
 the new lists, in the clean CI run on commit 79bd26a, caught bank 28 of 30
 and 17 of 20, selector 29 and 18, and top 27 and 16, and gave the same
 own-bench shares.
