@@ -121,7 +121,18 @@ the bench, in `make bench-runs` beside the sign-off run. `make coverage`
 on the top level's list gives 99.45% of lines and 98.39% of branches
 against 99.45% and 98.23% with the list before, the one branch gained
 being the taint of a weight write (shp_bank_ctrl.sv line 1005), which
-race_phases reaches.
+race_phases reaches. On commit f91cf11 the sign-off command's design and
+bench checks pass at every level, and its coverage check, with the extra
+benches, gives the figures below (own bench alone in parentheses, as the
+tool notes them).
+
+=============  ========================  ========================
+Level          Lines                     Branches
+=============  ========================  ========================
+shp_bank       99.27% (99.3%)            98.68% (98.0%)
+shp_selector   100% (100%)               100% (100%)
+shp_top        99.56% (99.4%)            98.49% (98.4%)
+=============  ========================  ========================
 
 Each kill was first seen with the sign-off command's own mutant model,
 rebuilt with the new bench and run with +signoff_mutant=N, and then in
@@ -297,9 +308,8 @@ on, when V has already moved on to the waiting tunnel).
   ran with both proofs (top 9 and top 31): every task gave the verdict it
   must.
 - Not run with the new lists: the sign-off command's gate-level check of
-  the bench (gatesim), its coverage check, the review runs (`make
-  bench-review-runs`) and a CI run. The new runs were run on the RTL
-  only, at seeds 1 to 4.
+  the bench (gatesim), the review runs (`make bench-review-runs`) and a
+  CI run. The new runs were run on the RTL only, at seeds 1 to 4.
 - The times of the lists were taken beside a full sign-off run and stand
   above those of a quiet machine.
 - The trials named in section 5 for selector 95, and a first form of the
