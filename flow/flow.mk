@@ -414,3 +414,25 @@ flow-floorplan-picture: flow-def-shp_top
 	  -rd def_file=$(FLOW_BUILD)/shp_top/results/6_final.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
 	  -rd png=$(FLOW_FLOORPLAN_PICTURE) -rd width=800 -rd font=2
+
+# Clock tree of the top over its floorplan, with the top's registers at the
+# partition edges taken from the flat timing's register pairs. Both inputs
+# are read as they stand, so the DEF must come from the layout that the
+# flat timing was run on. The picture goes to the run's own folder.
+FLOW_PICTURE_RUN   ?=
+FLOW_CLOCK_DEF     ?= $(FLOW_BUILD)/shp_top/results/6_final.def
+FLOW_CLOCK_PAIRS   ?= $(PROJECT_DIR)/build/flat/func_slow/crossings.tsv
+FLOW_CLOCK_PICTURE ?= $(PROJECT_DIR)/runs/pictures/$(FLOW_PICTURE_RUN)/shp_top_clock.png
+FLOW_CLOCK_INPUTS   = $(FLOW_CLOCK_DEF) $(FLOW_CLOCK_PAIRS) $(FLOW_PICTURE_LEFS)
+
+.PHONY: flow-clock-picture
+
+flow-clock-picture:
+	@[ -n "$(FLOW_PICTURE_RUN)" ] || { echo "flow-clock-picture: FLOW_PICTURE_RUN must name the run" >&2; exit 1; }
+	@for input in $(FLOW_CLOCK_INPUTS); do \
+	  [ -f $$input ] || { echo "flow-clock-picture: $$input is missing" >&2; exit 1; }; \
+	done
+	mkdir -p $(dir $(FLOW_CLOCK_PICTURE))
+	QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS_shp_top) $(FLOW_KLAYOUT) -z -nc -rx -r $(FLOW_DIR)/scripts/clock_picture.py \
+	  -rd def=$(FLOW_CLOCK_DEF) -rd pairs=$(FLOW_CLOCK_PAIRS) -rd lefs="$(FLOW_PICTURE_LEFS)" \
+	  -rd out=$(FLOW_CLOCK_PICTURE) -rd run=$(FLOW_PICTURE_RUN) -rd width=$(FLOW_PICTURE_WIDTH_shp_top)
