@@ -58,16 +58,16 @@ shp_top,bench_departures_per_cycle_bank1,0.1
 shp_top,bench_departures_per_cycle_bank2,0.1
 shp_top,bench_departures_per_cycle_bank3,0.1
 shp_top,bench_wide_departure_interval_cycles,3.013
-shp_top,cell_area_um2,1912.98
+shp_top,cell_area_um2,1972.66
 shp_top,core_area_um2,134550
 shp_top,die_area_um2,135350
-shp_top,excepted_endpoints,1388
+shp_top,excepted_endpoints,1420
 shp_top,exceptions,21
-shp_top,hold_slack_ns,0.011093
+shp_top,hold_slack_ns,0.00898
 shp_top,max_delays_ns,15.833
 shp_top,period_ns,0.833
-shp_top,power_mw,550.687
-shp_top,setup_slack_ns,0.103562
+shp_top,power_mw,551.234
+shp_top,setup_slack_ns,0.056484
 shp_top,synth_cells,8736
-shp_top,timed_endpoints,13423
-shp_top,wire_length_um,160623
+shp_top,timed_endpoints,13463
+shp_top,wire_length_um,162026
