@@ -32,7 +32,63 @@ def drop_ports(source, target, top, ports):
         out.write(text[:start.start()] + body + text[end:])
 
 
+def merge_gate_copies(path):
+    """Fold each clock gate copy NAME_copy into NAME: its registers go back
+    onto the original's output. A copy is refused unless it has the same
+    cell, enable and test enable as its original, and a clock that comes
+    from the same net through buffers alone."""
+    text = open(path).read()
+    instances = {}
+    for match in re.finditer(r"^ (\S+) (\\\S+|\S+)\s+\((.*?)\);\n", text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        instances[match.group(2)] = (match.group(1), pins, match.start(), match.end())
+    drivers = {}
+    for name, (cell, pins, start, end) in instances.items():
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, pins)
+
+    def source(net):
+        for _ in range(64):
+            if net not in drivers or not drivers[net][0].startswith("BUF"):
+                return net
+            net = drivers[net][1]["A"]
+        return net
+
+    removed = []
+    renamed = {}
+    for name, (cell, pins, start, end) in instances.items():
+        if not (cell.startswith("ICG") and name.endswith("_copy")):
+            continue
+        original = name[:-len("_copy")]
+        if original not in instances:
+            raise SystemExit(f"gate copy {name}: no gate {original}")
+        original_cell, original_pins = instances[original][:2]
+        if cell != original_cell or any(pins.get(pin) != original_pins.get(pin) for pin in ("ENA", "SE")):
+            raise SystemExit(f"gate copy {name}: cell, enable or test enable differs from {original}")
+        if source(pins["CLK"]) != source(original_pins["CLK"]):
+            raise SystemExit(f"gate copy {name}: clocked from another net than {original}")
+        renamed[pins["GCLK"]] = original_pins["GCLK"]
+        removed.append((start, end))
+    for start, end in sorted(removed, reverse=True):
+        text = text[:start] + text[end:]
+    for copy, original in renamed.items():
+        text = re.sub(r"\(" + re.escape(copy) + r"\)", "(" + original + ")", text)
+    with open(path, "w") as out:
+        out.write(text)
+    return len(removed)
+
+
 def main():
+    # A netlist's gate copies alone, checked and folded into a scratch copy
+    if len(sys.argv) == 3 and sys.argv[1] == "--check-gate-copies":
+        scratch = sys.argv[2] + ".folded"
+        shutil.copy(sys.argv[2], scratch)
+        count = merge_gate_copies(scratch)
+        os.remove(scratch)
+        print(f"{sys.argv[2]}: {count} clock gate copies match their gates")
+        return 0 if count > 0 else 1
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
@@ -45,6 +101,8 @@ def main():
     parser.add_argument("--wall", default="1800")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--remove-port", action="append", default=[], metavar="OUTPUT")
+    parser.add_argument("--merge-gate-copies", action="store_true",
+                        help="fold copies of clock gates (NAME_copy) into their originals first")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -58,6 +116,8 @@ def main():
         drop_ports(args.netlist, os.path.join(inputs, "net.v"), args.top, args.remove_port)
     else:
         shutil.copy(args.netlist, os.path.join(inputs, "net.v"))
+    if args.merge_gate_copies:
+        print(f"{args.top}: {merge_gate_copies(os.path.join(inputs, 'net.v'))} clock gate copies folded into their gates")
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
     # Reference

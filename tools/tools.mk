@@ -85,4 +85,11 @@ prove = $(PINNED) python3 tools/equiv.py --top $(1) --netlist $(2) --stages $(3)
 # outputs that the RTL ties off left out of both designs
 # $(call prove_held,LEVEL,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACKBOXES,HOLDS,REMOVED,FILES)
 prove_held = $(call prove,$(1),$(2),$(3),$(4),$(5),$(6), \
-  $(foreach hold,$(7),--hold $(hold)) $(foreach port,$(8),--remove-port $(port)) $(9))
+  $(foreach hold,$(7),--hold $(hold)) $(foreach port,$(8),--remove-port $(port)) \
+  $(if $(filter $(1),$(EQUIV_GATE_COPIES)),--merge-gate-copies) $(9))
+
+# The top's layout copies the clock gates that take their enable across a
+# partition edge. The proof finds no partner for a copy, so each copy that
+# matches its gate is folded back into it first.
+EQUIV_GATE_COPIES := shp_top
+EQUIV_COPY_CHECK  := python3 tools/equiv.py --check-gate-copies
