@@ -76,7 +76,15 @@ EQUIV_FINAL_DIR := build/equiv-final
 FINAL_HOLDS     := scan_en=0 scan_mode=0
 FINAL_REMOVED   := scan_out
 
-equiv-final: $(addprefix equiv-final-,$(LEVELS))
+equiv-final: equiv-copy-cases $(addprefix equiv-final-,$(LEVELS))
+
+# Folding a clock gate copy into its gate, on a copy that matches and on
+# one whose enable differs, which must be refused
+.PHONY: equiv-copy-cases
+equiv-copy-cases:
+	$(EQUIV_COPY_CHECK) tests/cases/equiv/gate_copies.v
+	if $(EQUIV_COPY_CHECK) tests/cases/equiv/gate_copy_differs.v; then \
+	  echo "equiv-copy-cases: the differing copy was folded"; exit 1; fi
 
 final_results = $(FLOW_BUILD)/$(1)/results/6_final
 
