@@ -20,7 +20,10 @@ from a clean checkout, and every level gives SIGNOFF PASS on it. Run
 r14b, the release run of release 1.1 (commit ba7c81d), and run r14
 before it rebuilt r13's final DEFs byte for byte and repeat its timing,
 drop and view figures, so the figures of r13 below are those of release
-1.1.
+1.1. Run r15, the release run of release 1.2 (commit 79ef4ea), rebuilt
+the partitions' final DEFs of r13 byte for byte and lays out the top
+with its clock tree designed for the partition edges in the same outline.
+Where the top's figures of r15 differ, they are given beside r13's.
 
 The RTL on main since release 1.0 (from commit 7207ef3) adds the paced
 advance of virtual time. At the block's edge this changes the scan ports
@@ -75,9 +78,13 @@ reg_clk  north    5.0 ns (200 MHz)       10 ns     register port front end
 =======  =======  =====================  ========  ==========================
 
 The clock enters at the south end of the spine and runs north to the
-partitions and the top's flops. In run r13 the mean arrival at the top's
-own registers is 388 ps at the slow corner, and 413 ps at its port
-registers (r11: 397 ps at all its registers). The trees, their insertion
+partitions and the top's flops. In run r15 the mean arrival at the
+top's port registers is 402 ps at the slow corner (393 to 440 ps) and
+240 ps at the fast one (r13: 413 and 220 ps). The top's tree is built of
+LVT cells and places each of its registers at a partition edge against
+the partition registers that it meets; it reaches the banks' clock pins
+at 145.9 to 146.6 ps and the selector's at 175.7 ps at the slow corner
+(r13: 168.5 to 170.2 and 204.9 ps). The trees, their insertion
 delay and their spread are given in the Lenzburg-SHP Shaper
 Specification, section 10.7.
 
@@ -187,8 +194,9 @@ In run r13 the hand-off file's registers lie within 0.25 ps of the mean
 arrival, taken midway between early and late, at every corner (r11: the
 registers of both within 0.34 ps). The checks read the early or late
 arrival, which differed between the two registers by up to 1.9 ps in
-r11. The worst slacks of run r13 over both modes and all three corners
-are compared below, as make views printed them. The largest difference
+r11. The worst slacks of run r15 (the partitions' equal r13's) over
+both modes and all three corners are compared below, as make views
+printed them, with r13's top beside. The largest difference
 is that of any one mode, corner and check.
 
 ============  =========  =========  =========  =========  ===============
@@ -198,7 +206,8 @@ Level         Setup,     Setup,     Hold,      Hold,      Largest
 ============  =========  =========  =========  =========  ===============
 shp_bank      10.96      11.69      9.80       9.80       0.86
 shp_selector  4.71       4.63       9.67       9.67       1.00
-shp_top       103.56     103.14     11.09      11.09      0.59
+shp_top       56.48      56.48      8.98       7.27       1.71
+shp_top, r13  103.56     103.14     11.09      11.09      0.59
 ============  =========  =========  =========  =========  ===============
 
 In release 1.0 (run r11) the largest difference was 1.43 ps. With the
@@ -256,9 +265,9 @@ M8, M9   not used                                power, M9 power pins
 9 Deviations and open items
 ===========================
 
-The RTL of main (release 1.1) builds the advance rules of the
+The RTL of main (releases 1.1 and 1.2) builds the advance rules of the
 Lenzburg-SHP Shaper Specification, sections 2.4 to 2.8, and every level
-signs off on it in run r13. One departure from the figures that the
+gives SIGNOFF PASS on it in runs r13 and r15. One departure from the figures that the
 specification and its review ask for stays open, with its bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
@@ -273,8 +282,8 @@ without the pace track. The near tunnel takes 13 of the first 200
 departures, within the 8 to 31 that the specification derives in
 section 2.9, and the run passes.
 
-Release 1.0 signs off at every level, but its RTL does not meet every
-rule of the specification. Its deviations are listed in the
+Release 1.0 gives SIGNOFF PASS at every level, but its RTL does not meet
+every rule of the specification. Its deviations are listed in the
 specification's section 12, with the conditions under which each shows
 and the bench run that measures it:
 
@@ -291,9 +300,12 @@ and the bench run that measures it:
 
 Other open items:
 
-- The clock spread across partition edges is 65.9 ps at the slow corner
-  and 51.8 ps at the fast one in run r13, against 20.8 ps (release 1.0,
-  run r11: 44.2 and 36.0 ps).
+- The clock skew between the launch and capture registers of a path
+  across a partition edge reaches 27.3 ps at the slow corner in run r15
+  (17.2 ps at the fast one) against 20.8 ps, at 25 of the pairs, 21 of
+  them from a bank output into a clock gate of the top's statistics
+  counters and responses (release 1.1's layout, run r14c: 95.1 and 66.8
+  ps). The block is therefore not signed off.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract (r13 as in r10).

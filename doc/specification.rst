@@ -1919,7 +1919,10 @@ width is fixed at 71.28 um, and its height holds its cells at 68%. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
-75d2339 from a clean checkout. Run r14b, the release run of release 1.1
+75d2339 from a clean checkout, and run r15, the release run of release
+1.2 (commit 79ef4ea), keeps them: it rebuilt the partitions' final DEFs
+of r13 byte for byte and lays out the top in the same die with its new
+clock tree (12,118 placed cells against 11,470). Run r14b, the release run of release 1.1
 (commit ba7c81d), rebuilt r13's final DEFs byte for byte, as run r14 did
 before it, so the figures of r13's layout are those of release 1.1. Release
 1.0 was laid out in run r10 (commit 1710840), and run r11, the sign-off
@@ -2391,7 +2394,20 @@ stage beside each partition.
 
 Each level's tree is built by the clock tree synthesis of the layout
 flow from the kit's buffers and inverters and routed on M4 and above. The
-top's tree is built for zero skew.
+partitions' trees use RVT cells. The top's tree uses LVT cells, whose
+delay falls from the slow corner to the fast one in about the ratio of
+the partitions' trees (0.55 against 0.57), so that registers placed
+against each other at one corner stay so at the other. The top does not
+balance its registers at the edges to one figure per partition. Each of
+them is given, as skew built into the tree, the middle of its own window
+against the partition registers behind the pins that it meets, read from
+a table of port register latencies that comes with each partition view.
+The partitions' clock pins stay where the tree balances them against
+their views, which keeps the paths between partitions within the limit
+below. A clock gate of the top that takes its enable across an edge is
+copied where more than 8 registers at the edge stand behind it, sized
+up, and delayed after the tree so that it and its registers lie in their
+windows together.
 
 A path that crosses a partition edge runs from a launching register on
 one side to a capturing register on the other, and its data takes 90% of
@@ -2418,61 +2434,86 @@ crossing path. Registers that share no path, such as a port register of
 u_bank0 and one of u_bank3, are not bound by it. The same figure is held
 at the port registers of each level.
 
-The figures of run r13 at the slow and fast corners are given below,
-from the project's port skew target on the final layouts, with release
-1.0's (run r11) beside them.
-Insertion delay is the mean late arrival at the port registers from the
-level's own clock pin, with its range, and spread is the largest
-difference between them.
+The figures of run r15 (release 1.2) at the slow and fast corners are
+given below, from the project's port skew target on the final layouts,
+with run r13's (release 1.1) beside them. Insertion delay is the mean
+late arrival at the port registers from the level's own clock pin, with
+its range, and spread is the largest difference between them.
 
 ============  ======  ================  ======  ================  ======
 Level         Corner  Insertion delay   Spread  Insertion delay   Spread
-                      r13 (ps)          r13     r11 (ps)          r11
+                      r15 (ps)          r15     r13 (ps)          r13
                                         (ps)                      (ps)
 ============  ======  ================  ======  ================  ======
-shp_bank      slow    272 (268 to 287)  19.1    291 (286 to 295)  8.9
-shp_bank      fast    153 (150 to 162)  12.1    162 (154 to 168)  14.2
-shp_selector  slow    273 (268 to 287)  19.5    209 (202 to 222)  20.1
-shp_selector  fast    149 (144 to 158)  14.2    113 (110 to 117)  7.4
-shp_top       slow    413 (397 to 418)  20.9    416 (403 to 422)  19.1
-shp_top       fast    220 (215 to 223)  8.1     224 (218 to 229)  11.1
+shp_bank      slow    272 (268 to 287)  19.1    272 (268 to 287)  19.1
+shp_bank      fast    153 (150 to 162)  12.1    153 (150 to 162)  12.1
+shp_selector  slow    273 (268 to 287)  19.5    273 (268 to 287)  19.5
+shp_selector  fast    149 (144 to 158)  14.2    149 (144 to 158)  14.2
+shp_top       slow    402 (393 to 440)  47.0    413 (397 to 418)  20.9
+shp_top       fast    240 (237 to 253)  16.8    220 (215 to 223)  8.1
 ============  ======  ================  ======  ================  ======
 
 The partitions' port registers meet the 20.8 ps. The top's own port
 registers face the queue manager, whose budgets count from the mean
-arrival, so no limit is derived for them, and in r13 they spread over
-20.9 ps at the slow corner.
+arrival, so no limit is derived for them. In r15 they spread over 47.0 ps
+at the slow corner, since 32 of the 105 also meet a partition and take
+the latency that their windows ask for.
 
 Across the partition edges the flat timing lists every launching and
 capturing pair of the paths through the partitions' data pins, with the
 clock arrival at both ends, and the port skew target judges capture less
 launch for each pair, late arrival against late and early against early,
-at the slow and fast corners. On the r13 layouts (run r14c) the 1,518
-pairs give the figures below, against the limit of 20.8 ps.
+at the slow and fast corners. The figures of release 1.2 (run r15) and
+of release 1.1's layout (run r14c) are given below, against the limit
+of 20.8 ps.
 
-=======  =============  ============  ===========================
-Corner   Capture early  Capture late  Capture early, without the
-         (ps)           (ps)          21 clock gates (ps)
-=======  =============  ============  ===========================
-slow     95.1           55.7          49.8
-fast     66.8           47.4          45.8
-=======  =============  ============  ===========================
+=======  ======================  ======================  ======================
+Corner   Capture early / late,   Without the clock       Capture early / late,
+         r15 (ps)                gates, r15 (ps)         r14c (ps)
+=======  ======================  ======================  ======================
+slow     27.3 / 21.1             23.0 / 21.1             95.1 / 55.7
+fast     17.2 / 13.1             9.9 / 13.1              66.8 / 47.4
+=======  ======================  ======================  ======================
 
-The pairs between two partitions are within 10.7 ps. The pairs with a
-register of the top reach 55.7 ps, and 532 of them at the slow corner
-(776 at the fast one) are over the limit, because the top's registers
-that face the partitions are clocked up to 56 ps earlier than the
-partitions' port registers. The top's clock gates of the statistics
-counters and responses are clocked 47 to 95 ps earlier than the bank
-registers that drive their enables. The top's tree is therefore not
-balanced to the views' latencies closely enough.
+On release 1.1's layout the top's registers that face the partitions
+were clocked up to 56 ps earlier than the partitions' port registers,
+and its clock gates of the statistics counters and responses 47 to 95
+ps earlier than the bank registers that drive their enables, since its
+tree balanced them to one latency per view. With the tree of release
+1.2, 25 pairs remain over the limit at the slow corner, 21 of them from a
+bank output into such a gate, and none at the fast one. The clock
+arrivals at each edge in r15 are listed below in the chip's time: those
+of the top's registers and gates at the edge, and those of the partition
+registers at the other end (for the pairs between partitions, both
+partitions').
+
+==========  ===  ================  ================  ================  ================
+Edge        Dir  Top, slow (ps)    Partition, slow   Top, fast (ps)    Partition, fast
+                                   (ps)                                (ps)
+==========  ===  ================  ================  ================  ================
+u_bank0     in   420.1 to 443.0    412.1 to 432.6    243.0 to 256.5    239.4 to 255.6
+u_bank0     out  392.3 to 424.9    409.1 to 421.1    230.5 to 249.5    239.8 to 248.6
+u_bank1     in   412.4 to 433.8    412.1 to 430.6    240.5 to 258.0    239.4 to 257.7
+u_bank1     out  392.9 to 436.2    407.8 to 419.1    230.5 to 256.2    239.4 to 249.3
+u_bank2     in   420.1 to 441.9    410.7 to 432.2    243.0 to 255.9    239.4 to 255.2
+u_bank2     out  391.8 to 440.8    410.0 to 420.8    230.1 to 258.8    239.8 to 248.3
+u_bank3     in   411.6 to 432.6    407.6 to 430.3    240.3 to 258.1    239.4 to 257.4
+u_bank3     out  391.8 to 435.3    407.5 to 418.8    230.1 to 256.2    240.0 to 249.0
+u_selector  in   406.9 to 425.5    407.5 to 420.7    237.5 to 249.6    239.4 to 248.9
+u_selector  out  414.9 to 439.7    407.6 to 426.8    241.8 to 253.8    239.4 to 253.5
+==========  ===  ================  ================  ================  ================
+
+In r15 the top's tree reaches the banks' clock pins at 145.9 to 146.6 ps
+and the selector's at 175.7 ps at the slow corner (91.5 to 94.7 ps and
+109.5 ps at the fast one).
 
 The pooled spread over all registers at both ends of the crossing paths,
 with each partition's registers taken from its clock pin at the top, is
-reported beside it. In r13 it is 65.9 ps at the slow corner and 51.8 ps
-at the fast one over 2,441 registers (r11: 44.2 and 36.0 ps over 2,327).
-The arrivals at the slow corner in r13 are listed below in the chip's
-time, read from the arrivals of the same target.
+reported beside it. In r15 it is 37.3 ps at the slow corner and 21.9 ps
+at the fast one over 2,441 registers (r13: 65.9 and 51.8 ps; r11: 44.2
+and 36.0 ps over 2,327). The arrivals at the slow corner in r13 are
+listed below in the chip's time, read from the arrivals of the same
+target.
 
 ==========================================  ======================
 Registers or pins                           Late arrival (ps, SS)
@@ -2564,7 +2605,9 @@ the pace lead. The last two rows concern release 1.1 alone. The W5 row
 stays open, and the DR-02 row is closed by the bound of section 2.9. No
 row shows an RTL change as a candidate for a functional ECO: where the
 cycle model and the RTL parted in W5, the model departed from section
-3.4 (record of run r16).
+3.4 (record of run r16). Release 1.2 (commit 79ef4ea, release run r15)
+keeps the RTL of release 1.1 and changes the top's layout alone, so its
+deviations are those of release 1.1's column, with the DR-02 row closed.
 
 .. list-table::
    :header-rows: 1

@@ -67,4 +67,7 @@ r14    shp_top       sign-off    +103.6    0.0        +11.1   0         0      4
 r14b   shp_bank      sign-off    +11.0     0.0        +9.8    0         0      171.72 x 154.44    run14b_release
 r14b   shp_selector  sign-off    +4.7      0.0        +9.7    0         0      72.36 x 98.28      run14b_release
 r14b   shp_top       sign-off    +103.6    0.0        +11.1   0         0      420.55 x 321.84    run14b_release
+r15    shp_bank      sign-off    +11.0     0.0        +9.8    0         0      171.72 x 154.44    run15_release
+r15    shp_selector  sign-off    +4.7      0.0        +9.7    0         0      72.36 x 98.28      run15_release
+r15    shp_top       sign-off    +56.5     0.0        +9.0    1         0      420.55 x 321.84    run15_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

@@ -13,17 +13,101 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top of release 1.1 (run r13, whose final DEFs run r14 rebuilt byte for byte): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r13/shp_top_final.png)
+![Final layout of the top of release 1.2 (run r15): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r15/shp_top_final.png)
 
-**Status: not signed off.** Release 1.1 (commit ba7c81d, release run
-r14b) gives SIGNOFF PASS at shp_bank, shp_selector and shp_top, each with
+**Status: not signed off.** Release 1.2 (commit 79ef4ea, release run
+r15) gives SIGNOFF PASS at shp_bank, shp_selector and shp_top, each with
 its record check passing, and meets flat timing, scan shift of every
-chain, global route without overflow and hand-off views within 1.0 ps of
-sign-off. One of the project's own targets misses: the clock spread at
-the partition edges (boundary_skew), so `make signoff` exits 2 and, by
-the specification's rule, the design is not signed off while it misses.
-The open items stand in `signoff/pending`. Release 1.0 (commit 6041680,
-run r11) stays described below with its rebuild recipe.
+chain and the four-state runs, with hand-off views within tolerance of
+sign-off. One of the project's own targets misses: the clock skew at the
+partition edges (boundary_skew), 27.3 ps at the slow corner against 20.8
+ps, so `make signoff` exits 2 and, by the specification's rule, the
+design is not signed off while it misses. The open items stand in
+`signoff/pending`. Releases 1.1 (commit ba7c81d, run r14b) and 1.0
+(commit 6041680, run r11) stay described below with their rebuild
+recipes.
+
+## Release 1.2
+
+| | |
+|---|---|
+| Release | 1.2 |
+| Commit | 79ef4ea |
+| Release run | r15: `make signoff` from a clean checkout of that commit with an empty build folder and no record renewal, record `runs/run15_release.rst` |
+| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top, record check passing at each (25, 26 and 27 items); scan shift, four-state and flat timing pass; own targets 20 pass, 1 listed miss (boundary_skew), so not signed off |
+| Hand-off views | built by r15 at every level, each worst slack within 1.71 ps of sign-off's (tolerance 2.5 ps) |
+
+Release 1.2 keeps the RTL and the partitions' layouts of release 1.1 (r15
+rebuilt the bank's and the selector's final DEFs of r14b byte for byte)
+and gives the top a clock tree designed for the partition edges
+(`flow/scripts/clock_edges.tcl`): LVT clock cells, which scale across the
+corners as the partitions' trees do, each top register at an edge placed
+by latency built into the tree in the middle of its window against the
+partition registers behind the pins it meets, and the clock gates that
+take an enable across an edge copied, sized up and delayed to sit with
+their registers. The boundary target now judges each crossing path's own
+launch and capture clocks (specification, section 10.7). It reads 27.3
+ps slow and 17.2 ps fast where release 1.1's layout read 95.1 and 66.8
+ps, and is listed as the fifth attempt at it, with what limits it in the
+record of r15. The top's tree is drawn in
+`runs/pictures/r15/shp_top_clock.png`. The bench lists gained the cases of run r17, which kill
+the mutant survivors that r13 left unanalysed, and dr02_short_frames now
+passes the bound that the specification derives in section 2.9 (run
+r16).
+
+The figures below come from run r15 (the sign-off command's own
+extraction, SS, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
+uncertainty) and from the bench where a row names it; release 1.1's are
+those of runs r14b and r14, which gave the same figures, and of run r14c
+for the per-path measure on r14's layouts. Figures that touch the
+memories rest on their typical-only timing and power views and are
+estimates.
+
+| Target | Specification | Release 1.2 (r15) | Release 1.1 (r14b) | State |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns | bank +11.0 ps, selector +4.7 ps, top +56.5 ps; flat +18.6 ps | +11.0, +4.7, +103.6; flat +18.6 | met |
+| Hold at SS and FF | 8 ps uncertainty | bank +9.8 ps, selector +9.7 ps, top +9.0 ps; flat +8.9 ps (+21.4 ps across partition edges) | +9.8, +9.7, +11.1; flat +9.7 (+15.4) | met |
+| Register port clock | 200 MHz, asynchronous | timed at the top; its 84 port registers within 6.3 ps slow, 3.4 ps fast | 5.7, 3.5 ps | met |
+| Scan shift | every chain | bank 12, selector 8, top 61 chains shift | the same | met |
+| Throughput, banks spread | one departure per 3 cycles | 2.530 cycles; wide run 3.013 cycles (bench figures, seed 1) | the same | met in simulation |
+| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in banks 0 to 3, spread 0 (bench figures, seed 1) | the same | met in simulation |
+| Paced tunnels | at least 1/W of the egress rate | RTL unchanged: e1_every_jump 13 of 16 frames (13 needed) at seeds 1 to 16, 0.867 to 0.869 of 1/W (run r16) | the same RTL | met in simulation, W5 open |
+| Outline | 1.3:1, top at most 136,000 um2 (bank 26,700, selector 7,200) | die 420.55 x 321.84 um (135,350 um2), bank 26,520, selector 7,112 um2 | the same | met |
+| Keep-out | 30 x 30 um, cells and M1 to M7 | no cell, no M1 to M7 shape | the same | met |
+| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 2.06% VDD, 1.87% VSS; bank 0.40%, 0.43%; selector 0.36%, 0.41%; summed at most 2.46% | the same | met |
+| Port skew of the partitions | at most 20.8 ps | bank 19.1 ps slow, 12.1 ps fast; selector 19.5 ps, 14.2 ps | the same | met |
+| Clock skew at partition edges, per path | at most 20.8 ps | slow capture early 27.3 ps, late 21.1 ps; fast 17.2 ps, 13.1 ps (1,538 pairs) | 95.1, 55.7; 66.8, 47.4 ps (r14c) | open, listed |
+| Pooled spread at the edges | reported | 37.3 ps slow, 21.9 ps fast | 65.9, 51.8 ps | reported |
+| SLVT share | at most 25% of cells | bank 8.5%, selector 11.7%, top 4.3%, all 8.7% | 8.5, 11.7, 2.7, 8.6% | met |
+| Size | about 290,000 placed cells, 48 macros | 302,588 placed (4 x 64,386 + 32,926 + 12,118) | 301,940 (top 11,470) | 4.3% over, reported |
+| Routing | no faults, no global route overflow | 0 faults; overflow 0 in the partitions, 1 track on one edge at the top, within its raw capacity (section 6 of the record) | 0 faults, overflow 0 | faults met, overflow reported |
+| DRC and LVS | no class of error beyond a stock block's | passed at every level | passed | met |
+| Mutants | 26 of 30 and 14 of 20 | with the extra benches: bank 28 and 18, selector 29 and 18, top 27 and 16; by each design's own bench: bank 26 and 18, selector 28 and 16, top 27 and 16 | 28/17, 29/18, 27/16; own 26/14, 26/16, 26/14 | met |
+| Coverage | 90% of lines and branches | bank 99.27% and 98.68%, selector 100% and 100%, top 99.56% and 98.49% | 99.11/98.47, 100/100, 99.56/98.49 | met |
+
+The top's setup slack fell from +103.6 ps to +56.5 ps and its hold slack
+from +11.1 ps to +9.0 ps, because the registers at the edges now take up
+to 43 ps of latency as skew and the edge gates their delays, which paths
+from them to the top's other registers pay for. Its 648 more cells are
+the tree's LVT buffers, the gates' copies and 50 delay buffers ahead of
+the gates. The top's own port registers, which face the queue manager,
+now spread over 47.0 ps at the slow corner (20.9 ps in release 1.1),
+since 32 of these 105 registers also meet a partition; their budgets count from the mean
+arrival and no limit is derived for them (specification, section 10.7).
+
+Listed misses (`signoff/pending`):
+
+| Item | Figure | Limit or rule |
+|---|---|---|
+| boundary_skew | slow capture early 27.3 ps, late 21.1 ps; fast 17.2 ps, 13.1 ps (r15) | at most 20.8 ps |
+
+To rebuild the release: `git checkout 79ef4ea`, make `build/` empty (or a
+link to an empty folder), and run `make signoff` without SIGNOFF_RECORD;
+it rebuilds synthesis, every layout, every sign-off run, the checks
+across the levels and the views, and exits 2 on the listed boundary_skew
+miss alone. The sign-off command's release mode (`--release`, which
+admits no open item) was not run, since the release carries a listed
+miss.
 
 ## Release 1.1
 
@@ -156,9 +240,9 @@ BUCKETS stays at 1,024: at 512 the bank placed at 47,679 cells (run r02),
 which would put the design near 222,000 cells, farther from 290,000 than
 the count measured at 1,024.
 
-## Main: the paced advance (runs r13 and r14)
+## The paced advance (runs r13 and r14)
 
-The RTL on main grants a shaping candidate at the jump that makes it
+The RTL of releases 1.1 and 1.2 grants a shaping candidate at the jump that makes it
 eligible, in the commit path, so that a departure that needs a jump
 follows the previous grant by 3 cycles where release 1.0 needed 28 to 85.
 A held departure bounds jumps only until line rate since its transfer has
@@ -234,54 +318,48 @@ release carries the open items above.
 
 Closed on main: the RTL of every unit at full size with the paced advance
 of virtual time and the self-checking bench (every run of the design's
-lists and every review run but dr02_short_frames passes), the rules of two
-reads of the advance (design review, sections 7 and 8) each with its bench
-run or model case, review cases R1, E1, E2, R2 and R3 and the held
-release, the jump bound of a shaping candidate, the three differences
-between the cycle model and the RTL that run r12 left (traced in the
-record of run r12, section 8: the pace lead fixed in the RTL, the drain
-added to the model, and a DR-02 case whose frames the transaction model
-can't follow), synthesis with equivalence to the RTL, and sign-off of
-every level on the layout of run r13 (SIGNOFF PASS at shp_bank,
-shp_selector and shp_top), with flat timing, scan shift of all 81 chains,
-the four-state netlist runs, static drop within its split, the port skew
-of both partitions, the outline goals derived again from the paced
-advance, and global route without overflow. Each design's own bench
-catches 26 of 30 of its mutants and at least 14 of 20 in control logic.
-Release 1.1 (commit ba7c81d, release run r14b, views within 1.0 ps)
-gives SIGNOFF PASS at every level with flat timing met, as release 1.0
-(commit 6041680, run r11) does; neither is signed off, since each carries
-the boundary_skew miss.
+lists and every review run passes, dr02_short_frames against the bound of
+the specification's section 2.9 since run r16), the rules of two reads of
+the advance (design review, sections 7 and 8) each with its bench run or
+model case, review cases R1, E1, E2, R2 and R3 and the held release, the
+jump bound of a shaping candidate, the differences between the cycle
+model and the RTL traced in runs r12 and r16 (the W5 gap was the model's,
+which chose from a bucket that a drain needed), synthesis with
+equivalence to the RTL, and SIGNOFF PASS of every level in run r15 with
+flat timing, scan shift of all 81 chains, the four-state netlist runs,
+static drop within its split and the port skew of both partitions. The
+mutant survivors that r13 left unanalysed are killed by new bench cases
+(bank 92, 101, 102, 109; top 93) or, for selector 90 and 95, explained
+without a test (record of run r17). Releases 1.2 (commit 79ef4ea, run
+r15), 1.1 (commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11)
+each give SIGNOFF PASS at every level with flat timing met; none is
+signed off, since each carries the boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Clock spread at the top's partition edges: 65.9 ps slow and 51.8 ps
-  fast in r13 against 20.8 ps. The top's own facing registers spread over
-  41.9 ps, the partitions' port registers over 19.1 and 19.5 ps, and the
-  top's tree reaches the selector's clock pin 35 ps after the banks'.
-  Four attempts are recorded in `runs/run10_closure.rst`, section 5, and
-  `runs/run11_release.rst`, section 4, and none held on every layout.
-- dr02_short_frames: with the fast tunnel's 64-byte frames shorter than
-  its round trip, the near tunnel takes 13 of the first 200 departures
-  where the case's transaction model, which has no pace track, allows 8
-  to 12. The bound that the specification gives DR-02 at line-rate V was
-  not derived.
+- Clock skew at the partition edges, per crossing path: 27.3 ps at the
+  slow corner against 20.8 ps (r15), met at the fast corner (17.2 ps).
+  Of the 25 pairs over it, 21 run from a bank output into a top clock
+  gate of the statistics counters and responses, which must share one
+  window with its own registers; what is left is the 5 to 10 ps by which
+  the routed tree moves against the estimate that placed it. Five attempts are recorded:
+  four in `runs/run10_closure.rst`, section 5, and
+  `runs/run11_release.rst`, section 4, and the designed tree of release
+  1.2 in `runs/run15_release.rst`.
+- The top's global route leaves one track over the adjusted capacity on
+  one edge at the west end of the channel (within its raw capacity; the
+  router has no fault there).
 - Where every departure needs a jump, the other tunnels get less than
   1/W: e1_every_jump passes with 13 of 16 frames and no frame to spare at
-  every seed 1 to 16, and the model gives 0.906 of 1/W at 125 bytes and
-  0.908 in full E1 (specification, sections 2.1 and 2.8; design review
-  W5). The rest of the gap between the model and the RTL (0.87) was not
-  traced.
-- Synthesis before layout: the bank reads -69.1 ps at SS (r13) against
-  the aim of about 42 ps, though it meets setup after layout by 11.0 ps.
-- Mutants, by each design's own bench alone (the sign-off mutant check
-  with the extra benches taken out of a copy of the configuration, on
-  commit 6840dfa): bank 26 of 30 and 14 of 20, selector 26 and 16, top 26
-  and 14, each at the bar or one above (CI on commit 79bd26a read the
-  same own-bench shares). The design lists leave wrap
-  (selector and top) and wide (bank) to the review runs and extra
-  benches, so the gate-level runs no longer play them. Survivors are
-  listed in `runs/run13_signoff.rst`, section 6.
+  every seed 1 to 16 (0.867 to 0.869 of 1/W), and the corrected model
+  gives 0.834 on the run's own start tags (specification, sections 2.1
+  and 2.8; design review W5; run r16). No RTL change is proposed.
+- Synthesis before layout: the bank reads -69.1 ps at SS against the aim
+  of about 42 ps, though it meets setup after layout by 11.0 ps.
+- Mutants, by each design's own bench alone: bank 26 of 30 and 18 of 20,
+  selector 28 and 16, top 27 and 16 (r15), so the bank stands at its bar
+  over all modules and the top one above. Survivors still open, each with
+  its reason, are listed in the record of run r17.
 
 ## RTL freeze
 
