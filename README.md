@@ -329,8 +329,9 @@ equivalence to the RTL, and SIGNOFF PASS of every level in run r15 with
 flat timing, scan shift of all 81 chains, the four-state netlist runs,
 static drop within its split and the port skew of both partitions. The
 mutant survivors that r13 left unanalysed are killed by new bench cases
-(bank 92, 101, 102, 109; top 93) or, for selector 90 and 95, explained
-without a test (record of run r17). Releases 1.2 (commit 79ef4ea, run
+(bank 92, 101, 102, 109; top 93); selector 90 and 95 were analysed and
+stay open, each with the narrow window in which it could show (record of
+run r17). Releases 1.2 (commit 79ef4ea, run
 r15), 1.1 (commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11)
 each give SIGNOFF PASS at every level with flat timing met; none is
 signed off, since each carries the boundary_skew miss.
@@ -358,8 +359,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   of about 42 ps, though it meets setup after layout by 11.0 ps.
 - Mutants, by each design's own bench alone: bank 26 of 30 and 18 of 20,
   selector 28 and 16, top 27 and 16 (r15), so the bank stands at its bar
-  over all modules and the top one above. Survivors still open, each with
-  its reason, are listed in the record of run r17.
+  over all modules and the top one above. Survivors still open, among
+  them selector 90 and 95, are listed with their reasons in the record of
+  run r17.
 
 ## RTL freeze
 
