@@ -280,7 +280,10 @@ at a larger scale. The final layouts are in runs/pictures/r15.
   same cell, enable, test enable and clock source (commit de910a7, with
   two cases, one of which must be refused), and then proves the netlist
   equal to the RTL. The sign-off command's own equivalence check passed
-  on r15. @CI@
+  on r15. A clean `.ci/run` with an empty HOME of commit b49eecd,
+  which adds the folding and its cases to the release commit, passed all
+  15 steps in 2,370 s, the top's final netlist proved equal to the RTL
+  with its 20 copies folded.
 - The sign-off command's release mode was not run, since the release
   carries a listed miss.
 - The tree's estimate at the tree step is 5 to 10 ps off the routed tree;

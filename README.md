@@ -436,7 +436,13 @@ commit 79bd26a (the release 1.1 candidate), in a fresh clone, passed all
 15 steps in 2,713 s at the lowest scheduling priority while the release
 run r14 held every core, so that time is an upper bound. Its mutant
 checks, with the extra benches, caught bank 28 of 30 and 17 of 20,
-selector 29 and 18, and top 27 and 16.
+selector 29 and 18, and top 27 and 16. A clean `.ci/run` with an empty HOME on the
+release 1.2 commit 79ef4ea, beside its release run, passed 14 of 15 steps
+in 3,413 s: the equivalence proof of the top's final netlist gave no
+answer, finding no partner for the 20 copies of clock gates. The proof
+now folds each copy into its gate after checking that both have the same
+cell, enable, test enable and clock source, and a clean `.ci/run` of
+commit b49eecd passed all 15 steps in 2,370 s.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
