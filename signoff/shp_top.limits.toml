@@ -51,6 +51,12 @@ output_ns = [0.0, 2.5]
 figure = "bench_departure_interval_cycles"
 max = 3.0
 
+# The same figure with every tunnel backlogged, at the tunnel count the
+# block is built for
+[[goal]]
+figure = "bench_wide_departure_interval_cycles"
+max = 3.0
+
 [[goal]]
 figure = "bench_commit_loop_cycles"
 max = 12.0
