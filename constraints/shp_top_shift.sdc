@@ -34,6 +34,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The memories inside the banks have one timing view for every corner, so
+# they take 10% each way wherever their cells are loaded, as in flat timing
+# and the chip's timing. Under the banks' timing views the list is empty,
+# and the guard keeps an empty list from derating every cell.
+set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
+if {[llength $memories]} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late  1.10 -cell_delay $memories
+}
+
 # ============================================================================
 # Drive and load
 # ============================================================================

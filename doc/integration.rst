@@ -229,6 +229,8 @@ A timing view's clock pin carries the mean register latency of its level
 at its corner, and its port arcs hold the level's paths from that point.
 The chip times the block at the top level with shp_top's views, or flat
 with every level's netlist and SPEF under the hand-off SDC of shp_top.
+That SDC derates the memories' cells by 10% each way wherever their
+Liberty is loaded, as the banks' own constraints do.
 The partitions' port budgets (Lenzburg-SHP Shaper Specification,
 section 10.5) are already inside the top's timing, and are needed only to
 retime one partition alone from its own views.
