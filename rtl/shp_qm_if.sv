@@ -173,6 +173,10 @@ module shp_qm_if
   // hold until the transfer. Only the load select of the head register
   // depends on it, to keep the 330 ps input budget.
 
+  // The head stays empty for the cycle after each transfer, so departures
+  // leave at most one every 2 cycles even when the spare and the queue's
+  // head have backed up behind a stall.
+
   logic               current_valid;
   logic [INDEX_W+1:0] current_data;
   logic               spare_valid;
@@ -180,26 +184,26 @@ module shp_qm_if
   logic [3:0]         base_copy;
   logic               intake;
   logic               load_current;
+  logic               refill_valid;
   logic [INDEX_W+1:0] refill_data;
   logic               next_current_valid;
   logic               next_spare_valid;
 
   assign intake       = selector_dep_valid && selector_dep_ready;
   assign load_current = !current_valid || dep_ready;
+  assign refill_valid = !current_valid && (spare_valid || intake);
   assign refill_data  = spare_valid ? spare_data : selector_dep_data;
   assign dep_valid    = current_valid;
   assign dep_data     = {base_copy, current_data};
 
   always_comb begin
-    next_current_valid = current_valid;
-    next_spare_valid   = spare_valid;
+    next_current_valid = load_current ? refill_valid : current_valid;
 
-    if (load_current) begin
-      next_current_valid = spare_valid || intake;
-      next_spare_valid   = spare_valid && intake;
+    if (current_valid) begin
+      next_spare_valid = spare_valid || intake;
     end
-    else if (intake) begin
-      next_spare_valid = 1'b1;
+    else begin
+      next_spare_valid = spare_valid && intake;
     end
   end
 
@@ -213,19 +217,18 @@ module shp_qm_if
     else begin
       current_valid      <= next_current_valid;
       spare_valid        <= next_spare_valid;
-      selector_dep_ready <= !(next_current_valid && next_spare_valid);
+      selector_dep_ready <= !next_spare_valid;
       dep_sent           <= current_valid && dep_ready;
     end
   end
 
-  // Spare loads on every intake behind a full head; its valid bit says
-  // whether the copy is used
+  // Spare loads on every intake; its valid bit says whether the copy is used
   always_ff @(posedge clk) begin
     base_copy <= tunnel_base;
     if (load_current) begin
       current_data <= refill_data;
     end
-    if (intake && current_valid) begin
+    if (intake) begin
       spare_data <= selector_dep_data;
     end
   end
