@@ -338,6 +338,8 @@ module shp_bank
   table_entry_t                commit_entry;
   logic                        weight_update_valid;
   logic [WEIGHT_W-1:0]         weight_update_value;
+  logic                        weight_write_valid;
+  logic [INDEX_W-1:0]          weight_write_tunnel;
   logic                        last_weight_valid;
   logic [INDEX_W-1:0]          last_weight_tunnel;
   logic [WEIGHT_W-1:0]         last_weight_value;
@@ -432,6 +434,8 @@ module shp_bank
     .recent_bucket       (recent_bucket),
     .weight_update_valid (weight_update_valid),
     .weight_update_value (weight_update_value),
+    .weight_write_valid  (weight_write_valid),
+    .weight_write_tunnel (weight_write_tunnel),
     .last_weight_valid   (last_weight_valid),
     .last_weight_tunnel  (last_weight_tunnel),
     .last_weight_value   (last_weight_value)
@@ -523,6 +527,8 @@ module shp_bank
     .recent_bucket           (recent_bucket),
     .weight_update_valid     (weight_update_valid),
     .weight_update_value     (weight_update_value),
+    .weight_write_valid      (weight_write_valid),
+    .weight_write_tunnel     (weight_write_tunnel),
     .last_weight_valid       (last_weight_valid),
     .last_weight_tunnel      (last_weight_tunnel),
     .last_weight_value       (last_weight_value),

@@ -91,6 +91,8 @@ module shp_bank_ctrl
   output logic [3:0][BUCKET_BITS-1:0] recent_bucket,
   output logic                        weight_update_valid,
   output logic [WEIGHT_W-1:0]         weight_update_value,
+  output logic                        weight_write_valid,
+  output logic [INDEX_W-1:0]          weight_write_tunnel,
   output logic                        last_weight_valid,
   output logic [INDEX_W-1:0]          last_weight_tunnel,
   output logic [WEIGHT_W-1:0]         last_weight_value,
@@ -960,6 +962,8 @@ module shp_bank_ctrl
   assign issue_weight_write  = intake_take && event_weight_write && !event_refused;
   assign weight_update_valid = issue_weight_write && event_candidate;
   assign weight_update_value = event_word[WEIGHT_W-1:0];
+  assign weight_write_valid  = issue_weight_write;
+  assign weight_write_tunnel = event_index;
 
   // The latest weight written to each tunnel is kept for one tunnel, which
   // is enough because the register port has one access outstanding.

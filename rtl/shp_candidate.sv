@@ -103,6 +103,8 @@ module shp_candidate
 
   input  logic                        weight_update_valid,
   input  logic [WEIGHT_W-1:0]         weight_update_value,
+  input  logic                        weight_write_valid,
+  input  logic [INDEX_W-1:0]          weight_write_tunnel,
   input  logic                        last_weight_valid,
   input  logic [INDEX_W-1:0]          last_weight_tunnel,
   input  logic [WEIGHT_W-1:0]         last_weight_value
@@ -764,8 +766,15 @@ module shp_candidate
     .gated_clk   (register_clk)
   );
 
-  // A weight written while the tunnel was on its way into the register is
-  // applied again here; the write is the latest for that tunnel.
+  // A weight written while the tunnel was on its way into the register, or
+  // issued in the cycle of the load, is applied here. The table write of
+  // such a write is skipped, and the register writes the weight back.
+  logic load_write_now;
+  logic load_write_kept;
+
+  assign load_write_now  = weight_write_valid && weight_write_tunnel == load_tunnel;
+  assign load_write_kept = last_weight_valid && last_weight_tunnel == load_tunnel;
+
   always_ff @(posedge register_clk) begin
     if (data_load) begin
       register_tunnel <= load_tunnel;
@@ -777,7 +786,10 @@ module shp_candidate
       register_wheel  <= load_wheel;
       register_select <= 4'b0001 << load_wheel;
       register_bucket <= load_bucket;
-      if (last_weight_valid && last_weight_tunnel == load_tunnel) begin
+      if (load_write_now) begin
+        register_weight <= weight_update_value;
+      end
+      else if (load_write_kept) begin
         register_weight <= last_weight_value;
       end
       else begin
