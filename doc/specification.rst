@@ -1415,6 +1415,7 @@ to leave. An event for a candidate that leaves in that cycle waits one
 cycle, and the interlock then holds it until the write-back lands. The
 latest written W is kept and applied again when that tunnel is loaded into
 the register, so a reload that read the old entry still takes the new W. A
+write of W issued in the cycle of the load is applied by the load too. A
 write of W whose tunnel has been loaded into the register since the write
 read its entry does not write the table, because the register's write-back
 carries the new W. Every other write of W writes the table, also when its
@@ -1729,8 +1730,12 @@ The departure queue head feeds a two-entry output stage in the top, whose
 head register drives dep_valid and dep_data and holds them until dep_ready
 is seen high. dep_ready goes straight into that stage and drives only the
 load select of the head register, to keep within its input budget. The
-stage registers each transfer at the port (dep_valid and dep_ready both 1)
-and drives dep_sent to the selector from that flop.
+head register stays empty for the cycle after each transfer and refills
+from the spare entry or the queue in the next, so a departure leaves at
+most every 2 cycles even after a stall has filled both entries. The
+stage takes a departure from the queue only while its spare entry will be
+empty. The stage registers each transfer at the port (dep_valid and
+dep_ready both 1) and drives dep_sent to the selector from that flop.
 
 The register port front end runs on reg_clk and crosses to the core with a
 level handshake through two-flop synchronizers. Address, data and direction
