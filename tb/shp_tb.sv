@@ -26,6 +26,7 @@ module shp_tb;
   localparam int  PACE_SAMPLES    = 1024;
   localparam int  SCRUB_PASS_MIN  = 1024;
   localparam int  OFFER_TIMEOUT   = 20000;
+  localparam int  DEP_SPACING     = 2;
   localparam real BYTE_TIME_NS    = 0.020;
   localparam longint CREDIT_LIMIT = 8388607;
 
@@ -109,6 +110,8 @@ module shp_tb;
   localparam byte OP_MARK_NUMBER    = 8'h3E;
   localparam byte OP_RESTART        = 8'h3F;
   localparam byte OP_FILL_RACE      = 8'h40;
+  localparam byte OP_EXPECT_INTERVAL = 8'h41;
+  localparam byte OP_EXPECT_CREDIT_AT_MOST = 8'h42;
 
   // ==========================================================================
   // Run settings
@@ -192,6 +195,7 @@ module shp_tb;
   // queue manager
   int     backlog        [TUNNELS];
   int     frame_length   [TUNNELS];
+  int     head_length    [TUNNELS];
   byte    qm_state       [TUNNELS];
   int     departed       [TUNNELS];
   bit     requeue_held   [TUNNELS];
@@ -236,6 +240,7 @@ module shp_tb;
   // departures and frames
   int     dep_total;
   longint dep_all;
+  longint dep_last_cycle;
   int     bank_in_flight [4];
   longint frames_added;
   int     dep_log_tunnel [LOG_DEPTH];
@@ -381,6 +386,7 @@ module shp_tb;
     for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
       backlog[tunnel] = 0;
       frame_length[tunnel] = 0;
+      head_length[tunnel] = 0;
       requeue_held[tunnel] = 1'b0;
       react_target[tunnel] = -1;
       react_distance[tunnel] = -1;
@@ -428,6 +434,7 @@ module shp_tb;
     dep_valid_seen = 1'b0;
     dep_data_seen = '0;
     dep_total = 0;
+    dep_last_cycle = -longint'(DEP_SPACING);
     for (int bank = 0; bank < 4; bank++)
       bank_in_flight[bank] = 0;
     credit_remaining = 0;
@@ -483,10 +490,14 @@ module shp_tb;
                      tunnel_name(tunnel), qm_state[tunnel], backlog[tunnel]));
       return;
     end
+    if (cycle - dep_last_cycle < DEP_SPACING)
+      fail($sformatf("departure of %s transferred %0d cycle after the one before, at least %0d apart",
+                     tunnel_name(tunnel), cycle - dep_last_cycle, DEP_SPACING));
+    dep_last_cycle = cycle;
     if (credit_exact && bytes_departed >= credit_given)
       fail($sformatf("departure of %s with %0d bytes departed against %0d bytes of credit",
                      tunnel_name(tunnel), bytes_departed, credit_given));
-    bytes_departed += frame_length[tunnel];
+    bytes_departed += head_length[tunnel];
     bank_in_flight[tunnel & 3]++;
     if (bank_in_flight[tunnel & 3] > MAX_OUTSTANDING)
       fail($sformatf("departure of %s leaves %0d departures of bank %0d awaiting their requeue",
@@ -630,11 +641,14 @@ module shp_tb;
               react_cycle[target] = cycle + react_distance[target];
           end else begin
             qm_state[rq_tunnel] = QM_ACTIVE;
+            head_length[rq_tunnel] = rq_length;
           end
         end
         rq_valid = 1'b0;
       end
       if (act_valid && act_ready_seen) begin
+        if (!act_raw)
+          head_length[act_tunnel] = int'(act_data[31:16]);
         if (act_react) begin
           if (qm_state[act_tunnel] != QM_REACT)
             fail($sformatf("reactivation of %s taken before its requeue", tunnel_name(act_tunnel)));
@@ -1634,6 +1648,38 @@ module shp_tb;
                tunnel_name(tunnel), seen, window_end - rate_start_cycle, frames, tolerance);
   endtask
 
+  // The credit count is read every `gap` cycles until the departure log
+  // reaches the last departure, and no read may exceed the limit
+  task automatic expect_credit_at_most(input longint limit, input int last_departure, input int gap);
+    logic [31:0] rdata;
+    int          cycles;
+    int          samples;
+    longint      count;
+    longint      largest;
+    longint      started;
+    started = cycle;
+    samples = 0;
+    largest = -longint'(CREDIT_LIMIT);
+    while (dep_total < last_departure) begin
+      if (cycle - started > 400000) begin
+        fail($sformatf("only %0d of %0d departures while the credit count was read", dep_total, last_departure));
+        return;
+      end
+      reg_transfer(1'b0, REG_CREDIT, '0, rdata, cycles);
+      samples++;
+      count = longint'(signed'(rdata));
+      if (count > largest)
+        largest = count;
+      if (count > limit) begin
+        fail($sformatf("credit reads %0d after %0d departures, limit %0d (read %0d, %0d cycles after the first)",
+                       count, dep_total, limit, samples, cycle - started));
+        return;
+      end
+      wait_cycles(gap);
+    end
+    $display("credit read at most %0d in %0d reads over %0d cycles (limit %0d)", largest, samples, cycle - started, limit);
+  endtask
+
   // ==========================================================================
   // Script
   // ==========================================================================
@@ -1684,6 +1730,7 @@ module shp_tb;
     for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
       backlog[tunnel] = 0;
       frame_length[tunnel] = 0;
+      head_length[tunnel] = 0;
       requeue_held[tunnel] = 1'b0;
       react_target[tunnel] = -1;
       react_distance[tunnel] = -1;
@@ -2088,6 +2135,19 @@ module shp_tb;
       OP_EXPECT_RATE: expect_rate(int'(a), longint'(b), int'(c[31:16]), int'(c[15:0]));
 
       OP_RESTART: restart_phase();
+
+      OP_EXPECT_INTERVAL: begin
+        wait_departed(int'(b) + 1, 100000);
+        value = interval(int'(a), int'(b));
+        if (value < 0.0 || value > real'(c) / 1000.0)
+          fail($sformatf("departures %0d to %0d came %0.3f cycles apart on average, limit %0.3f",
+                         a, b, value, real'(c) / 1000.0));
+        else
+          $display("departures %0d to %0d came %0.3f cycles apart on average (limit %0.3f)",
+                   a, b, value, real'(c) / 1000.0);
+      end
+
+      OP_EXPECT_CREDIT_AT_MOST: expect_credit_at_most(longint'(signed'(a)), int'(b), int'(c));
 
       OP_FILL_RACE: fill_race(int'(a[15:0]), int'(a[31:16]), b[15:0], int'(b[31:16]), int'(c[31:24]), int'(c[23:16]), int'(c[15:0]));
 

@@ -80,6 +80,8 @@ OP_EXPECT_CREDIT_LIMIT = 0x3D
 OP_MARK_NUMBER = 0x3E
 OP_RESTART = 0x3F
 OP_FILL_RACE = 0x40
+OP_EXPECT_INTERVAL = 0x41
+OP_EXPECT_CREDIT_AT_MOST = 0x42
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -3946,6 +3948,371 @@ def passed_slots():
 
 
 # ============================================================================
+# Departure spacing after a stall
+# ============================================================================
+
+# Eight tunnels in each bank are backlogged on unlimited credit, and
+# dep_ready is held low for STALL_CYCLES, so that the departure queue and
+# the output stage fill. The bench holds every transfer to at least 2
+# cycles after the one before, and each stall ends at another phase of the
+# departures that follow it.
+STALL_TUNNELS = 32
+STALL_FRAMES = 24
+STALL_LENGTH = 64
+STALL_LATENCY = 20
+STALL_CYCLES = 183
+STALL_GAPS = (40, 41, 42, 43)
+STALL_LEAD = 600
+
+
+def departure_spacing():
+    script = Script("departure_spacing", "Departures at least 2 cycles apart after a stall with the queue full")
+    script.watchdog(100000)
+    script.latency(STALL_LATENCY, STALL_LATENCY)
+    script.case()
+    script.frames_range(tunnel_of(0, 700), 1, STALL_TUNNELS, STALL_FRAMES, STALL_LENGTH)
+    script.credit_unlimited()
+    script.wait(STALL_LEAD)
+    for gap in STALL_GAPS:
+        script.dep_ready(2)
+        script.wait(STALL_CYCLES)
+        script.dep_ready(0)
+        script.wait(gap)
+    script.drain()
+    for index in range(STALL_TUNNELS):
+        script.expect_count(tunnel_of(0, 700) + index)
+    return script
+
+
+# ============================================================================
+# A jump while another bank drains a shaping coarse bucket
+# ============================================================================
+
+# E (bank 2) and A (bank 0) each send a 50,000-byte frame and are requeued
+# with 1,000 bytes, so that E is filed at S = 1,550,000 in shaping coarse
+# bucket 1 of its bank and A at S = 2,900,000 in coarse bucket 2 of its own.
+# With no credit left, V must stop at E's S, at most one fine bucket later,
+# while bank 2 moves E from its coarse bucket into the fine wheel. Both
+# requeues are held until V has been read at 100,000.
+ACROSS_EARLY = 0x012
+ACROSS_LATE = 0x004
+ACROSS_EARLY_WEIGHT = 31
+ACROSS_LATE_WEIGHT = 58
+ACROSS_FIRST_LENGTH = 50000
+ACROSS_NEXT_LENGTH = 1000
+ACROSS_WAIT = 2000
+
+
+def jump_across_banks():
+    script = Script("jump_across_banks", "A jump that must stop at a start tag in a bank draining a coarse bucket")
+    script.watchdog(100000)
+    script.case()
+    early, late = ACROSS_EARLY, ACROSS_LATE
+    script.set_weight(early, ACROSS_EARLY_WEIGHT)
+    script.set_weight(late, ACROSS_LATE_WEIGHT)
+    for tunnel in (early, late):
+        script.hold(tunnel)
+        script.frames(tunnel, 1, ACROSS_FIRST_LENGTH)
+    script.settle(hold=40)
+    for tunnel in (early, late):
+        script.frames(tunnel, 1, ACROSS_NEXT_LENGTH)
+    script.credit_add(2 * ACROSS_FIRST_LENGTH)
+    settle_holding(script, 2)
+    script.read(m.REG_VTIME_LO)
+    script.op(OP_RECORD_VTIME)
+    recorded = script.shaper.vtime
+
+    # both requeues filed beyond the fine span, no credit
+    script.release(early)
+    script.release(late)
+    script.settle(hold=ACROSS_WAIT)
+    start = script.shaper.tunnels[early].start
+    if start != ACROSS_FIRST_LENGTH * ACROSS_EARLY_WEIGHT or script.shaper.vtime != start:
+        raise ValueError("the model leaves V at %d with E's S at %d" % (script.shaper.vtime, start))
+    if start >> COARSE_SHIFT == script.shaper.tunnels[late].start >> COARSE_SHIFT:
+        raise ValueError("E and A share a shaping coarse bucket")
+    script.read(m.tunnel_address(early, m.FIELD_START_LO))
+    script.read(m.tunnel_address(late, m.FIELD_START_LO))
+    script.op(OP_EXPECT_VTIME_WITHIN, start - recorded, BUCKET_BYTES)
+
+    # E departs first, then V moves to A
+    first = len(script.qm.order)
+    script.credit_for_backlog()
+    script.drain()
+    script.expect_order(first)
+    script.expect_count(early)
+    script.expect_count(late)
+    return script
+
+
+# ============================================================================
+# Throughput with 256 tunnels in each bank
+# ============================================================================
+
+# 1,024 tunnels, 256 a bank, at the default weight, so that the
+# configuration rule holds over all 4,096 tunnels. They are activated
+# without credit, so every start tag is 0, and credit then comes at line
+# rate. Every requeue of a bank files 256 tunnels into one shaping fine
+# bucket, which the bank drains while the others are granted. Over the
+# rounds after the first, the credit count must stay below what the four
+# banks' outstanding departures take (4 x 16 frames), since a count beyond
+# that is credit that went unused for a whole round trip. The departures
+# must keep to the interval at which line rate returns a frame's credit
+# (3.001 cycles at the bench's 0.833 ns, 3 cycles at 1.2 GHz), with one
+# frame of each bank for the change of the count over the window. Six
+# frames a tunnel keep every tunnel backlogged through the window.
+CROWD_PER_BANK = 256
+CROWD_FRAMES = 6
+CROWD_LENGTH = 125
+CROWD_LATENCY = 20
+CROWD_WINDOW = (1024, 5120)
+CROWD_CREDIT_READS = 500
+
+
+def crowded_banks():
+    script = Script("crowded_banks", "256 tunnels in each bank at line rate, one departure in 3 cycles")
+    script.watchdog(200000)
+    script.latency(CROWD_LATENCY, CROWD_LATENCY)
+    script.case()
+    tunnels = m.BANKS * CROWD_PER_BANK
+    script.frames_range(0, 1, tunnels, CROWD_FRAMES, CROWD_LENGTH)
+    script.settle(hold=100)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    credit_limit = m.BANKS * m.MAX_OUTSTANDING * CROWD_LENGTH
+    window = CROWD_WINDOW[1] - CROWD_WINDOW[0]
+    line_bytes = PERIOD_NS / BYTE_TIME_NS
+    interval_milli = math.ceil(1000 * CROWD_LENGTH * (window + m.BANKS) / (line_bytes * window))
+    script.op(OP_WAIT_DEPARTED, CROWD_WINDOW[0], 0, 20000)
+    script.op(OP_EXPECT_CREDIT_AT_MOST, credit_limit, CROWD_WINDOW[1], CROWD_CREDIT_READS)
+    script.op(OP_EXPECT_INTERVAL, CROWD_WINDOW[0], CROWD_WINDOW[1], interval_milli)
+    script.drain()
+    script.read(m.REG_DEPARTURES)
+    return script
+
+
+# ============================================================================
+# A weight write in the cycle of its tunnel's load
+# ============================================================================
+
+# X departs with W = 53 and its requeue is held, and a long frame of
+# another bank then takes V past X's F, so that the requeue files X
+# eligible. C (F one frame of 1,000 ahead of V) is the bank's candidate
+# and D (F far ahead) waits in its wheel. A write of W = 42 to X then
+# races the credit for C's grant and the release of X's requeue, each at
+# its own delay from the start of the write, so that X's filing meets the
+# pick that follows C's grant and X is loaded as a newer insertion in the
+# cycle in which the write issues. Either order of write and requeue is
+# allowed, but the tags of X's next frame must use 42.
+LOAD_RACES = [(release + lead, release) for release in range(4, 13) for lead in (7, 8, 9)]
+LOAD_WEIGHTS = (53, 42)
+LOAD_CANDIDATE_WEIGHT = 10
+LOAD_LENGTH = 100
+LOAD_LONG = 6000
+LOAD_BANK = 1
+
+
+def weight_at_load():
+    script = Script("weight_at_load", "A weight write in the cycle of its tunnel's load into the candidate register")
+    script.watchdog(400000)
+    script.latency(4, 4)
+    for number, (credit_delay, release_delay) in enumerate(LOAD_RACES):
+        script.case()
+        tunnel = tunnel_of(LOAD_BANK, 300 + number)
+        candidate = tunnel_of(LOAD_BANK, 600 + number)
+        waiting = tunnel_of(LOAD_BANK, 900 + number)
+        long_frame = tunnel_of((LOAD_BANK + 1) % m.BANKS, 300 + number)
+
+        # X departs, its requeue held, and V passes its F
+        script.set_weight(tunnel, LOAD_WEIGHTS[0])
+        script.set_weight(candidate, LOAD_CANDIDATE_WEIGHT)
+        script.hold(tunnel)
+        script.frames(tunnel, 3, LOAD_LENGTH)
+        script.settle(hold=20)
+        script.credit_add(LOAD_LENGTH - script.shaper.credit)
+        settle_holding(script, 1, hold=20)
+        script.frames(long_frame, 1, LOAD_LONG)
+        script.settle(hold=20)
+        script.credit_add(LOAD_LONG - script.shaper.credit)
+        settle_holding(script, 1, hold=20)
+        if m.precedes(script.shaper.vtime, script.shaper.tunnels[tunnel].finish):
+            raise ValueError("V has not passed the F of %#x" % tunnel)
+
+        # C presented, D in the wheel
+        script.frames(candidate, 1, LOAD_LENGTH)
+        script.frames(waiting, 1, LOAD_LENGTH)
+        script.settle(hold=40)
+
+        # the write against C's grant and X's requeue
+        credit = 1 - script.shaper.credit
+        script.op(OP_WEIGHT_RACE, (tunnel << 16) | tunnel, LOAD_WEIGHTS[1],
+                  (credit_delay << 24) | (release_delay << 16) | credit)
+        script.shaper.reg_write(m.tunnel_address(tunnel, m.FIELD_WEIGHT), LOAD_WEIGHTS[1])
+        script.shaper.add_credit(credit)
+        script.qm.release(tunnel)
+        script.settle(hold=40)
+        if script.qm.order[-1] != candidate:
+            raise ValueError("the model grants %#x in place of C" % script.qm.order[-1])
+
+        # X's next frame is filed with its tags, and waits for credit
+        script.credit_add(1 - script.shaper.credit)
+        script.settle(hold=40)
+        if script.qm.order[-1] != tunnel:
+            raise ValueError("the model grants %#x in place of X" % script.qm.order[-1])
+        entry = script.shaper.tunnels[tunnel]
+        if entry.finish - entry.start != LOAD_LENGTH * LOAD_WEIGHTS[1]:
+            raise ValueError("the model files %#x with F - S = %d" % (tunnel, entry.finish - entry.start))
+        script.op(OP_EXPECT_SPAN, tunnel, LOAD_LENGTH * LOAD_WEIGHTS[1])
+        script.read_value(m.tunnel_address(tunnel, m.FIELD_WEIGHT), LOAD_WEIGHTS[1])
+        script.credit_for_backlog()
+        script.drain()
+        for each in (tunnel, candidate, waiting, long_frame):
+            script.expect_count(each)
+    return script
+
+
+# ============================================================================
+# Share beside a tunnel limited by its round trip
+# ============================================================================
+
+# A (W = 2) and B (W = 100) in two banks, both backlogged with 200-byte
+# frames, requeues 40 cycles after each departure, egress credit at line
+# rate. A's round trip of about 70 cycles is far above its frame time
+# (9.6 cycles), and B's frame time at 1/W (480 cycles) far above its own.
+# The configuration rule is held over all 4,096 tunnels by writing
+# W = 1,048,575 to as many idle tunnels as it needs. B must have 1/W of
+# line rate less two frames for the ends of its window, and A one frame a
+# round trip.
+BESIDE_FAST = tunnel_of(0, 900)
+BESIDE_SLOW = tunnel_of(2, 900)
+BESIDE_FAST_WEIGHT = 2
+BESIDE_SLOW_WEIGHT = 100
+BESIDE_LENGTH = 200
+BESIDE_LATENCY = 40
+BESIDE_WINDOW_FRAMES = 62
+BESIDE_TOLERANCE = 2
+BESIDE_FAST_FRAMES = 560
+BESIDE_SLOW_FRAMES = 70
+
+
+def idle_weights_for_rule(busy):
+    """Idle tunnels, from tunnel 0 up, whose weight must be raised to the
+    largest so that the sum of 1/W over all tunnels is at most 1."""
+    total = sum(1.0 / weight for weight in busy.values())
+    idle = [tunnel for tunnel in range(m.TUNNELS) if tunnel not in busy]
+    total += len(idle) / m.DEFAULT_WEIGHT
+    step = 1.0 / m.DEFAULT_WEIGHT - 1.0 / m.WEIGHT_MAX
+    count = max(0, math.ceil((total - 1.0) / step))
+    return idle[:count]
+
+
+def round_trip_share():
+    script = Script("round_trip_share", "A tunnel at 1/W beside a tunnel limited by its round trip")
+    script.watchdog(300000)
+    script.latency(BESIDE_LATENCY, BESIDE_LATENCY)
+    script.case()
+    fast, slow = BESIDE_FAST, BESIDE_SLOW
+    raised = idle_weights_for_rule({fast: BESIDE_FAST_WEIGHT, slow: BESIDE_SLOW_WEIGHT})
+    if raised != list(range(len(raised))) or fast < len(raised) or slow < len(raised):
+        raise ValueError("the raised weights reach a busy tunnel")
+    script.set_weight_range(0, 1, len(raised), m.WEIGHT_MAX)
+    script.set_weight(fast, BESIDE_FAST_WEIGHT)
+    script.set_weight(slow, BESIDE_SLOW_WEIGHT)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+
+    script.frames(fast, BESIDE_FAST_FRAMES, BESIDE_LENGTH)
+    script.wait(100)
+    script.frames(slow, BESIDE_SLOW_FRAMES, BESIDE_LENGTH)
+    script.op(OP_RATE_START)
+    slow_advance = BESIDE_SLOW_WEIGHT * BESIDE_LENGTH
+    window_cycles = BESIDE_WINDOW_FRAMES * slow_advance * BYTE_TIME_NS / PERIOD_NS
+    round_trip_cycles = script.latency_max + DESIGN_ROUND_TRIP
+    round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
+    fast_frames = int(window_cycles // round_trip_cycles)
+    buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
+    fast_tolerance = 2 + math.ceil(buckets / round_trip_cycles)
+    if BESIDE_SLOW_FRAMES <= BESIDE_WINDOW_FRAMES or BESIDE_FAST_FRAMES * (BESIDE_LATENCY + 17) < window_cycles:
+        raise ValueError("a tunnel may drain inside the window")
+    script.op(OP_EXPECT_RATE, slow, slow_advance, (BESIDE_WINDOW_FRAMES << 16) | BESIDE_TOLERANCE)
+    script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
+    script.drain(timeout=200000)
+    script.expect_count(fast)
+    script.expect_count(slow)
+    return script
+
+
+# ============================================================================
+# Eligibility behind the drain of a crowded shaping bucket
+# ============================================================================
+
+# In bank 0, 200 tunnels P (W = 16,384) and a tunnel T (W = 64) send first
+# frames of 6 and 1,553 bytes, whose F lie at 98,304 and 99,392, on credit
+# for exactly those frames. Their requeues of 1,000 and 64 bytes file every
+# P at S = 98,304 in shaping fine bucket 96, with F beyond the fine span,
+# and T at S = 99,392 in bucket 97 with F = 103,488. V jumps to 98,304, and
+# credit then comes at line rate. Each P grant moves V by 1,000, so V has
+# passed the end of T's bucket after the third and one bucket more after
+# the fourth, while bank 0 still drains bucket 96. T must be eligible by
+# then and granted ahead of the P that follow, less the one that its bank
+# may already present: T's second frame must be among the first 201 + 6
+# departures. The activations are given time to be filed before the
+# credit, since the bank files them at about one in 4 cycles.
+DRAIN_BANK = 0
+DRAIN_CROWD = 200
+DRAIN_CROWD_WEIGHT = 16384
+DRAIN_LATE_WEIGHT = 64
+DRAIN_CROWD_LENGTHS = (6, 1000)
+DRAIN_LATE_LENGTHS = (1553, 64)
+DRAIN_LATE_INDEX = 900
+DRAIN_LEAD = 6
+DRAIN_FILING = 1200
+
+
+def drain_eligibility():
+    script = Script("drain_eligibility", "A tunnel eligible one bucket on while its bank drains a crowded bucket")
+    script.watchdog(200000)
+    script.case()
+    first = tunnel_of(DRAIN_BANK, 0)
+    crowd = [tunnel_of(DRAIN_BANK, index) for index in range(DRAIN_CROWD)]
+    late = tunnel_of(DRAIN_BANK, DRAIN_LATE_INDEX)
+    script.set_weight_range(first, m.BANKS, DRAIN_CROWD, DRAIN_CROWD_WEIGHT)
+    script.set_weight(late, DRAIN_LATE_WEIGHT)
+    script.frames_range(first, m.BANKS, DRAIN_CROWD, 1, DRAIN_CROWD_LENGTHS[0])
+    script.frames(late, 1, DRAIN_LATE_LENGTHS[0])
+    script.settle(hold=DRAIN_FILING)
+    script.frames_range(first, m.BANKS, DRAIN_CROWD, 1, DRAIN_CROWD_LENGTHS[1])
+    script.frames(late, 1, DRAIN_LATE_LENGTHS[1])
+    script.credit_add(DRAIN_CROWD * DRAIN_CROWD_LENGTHS[0] + DRAIN_LATE_LENGTHS[0])
+    script.settle(hold=200)
+
+    # the tags of the requeues, and V at the P's S
+    crowd_start = script.shaper.tunnels[first].start
+    late_entry = script.shaper.tunnels[late]
+    if crowd_start >> m.FINE_SHIFT != 96 or late_entry.start >> m.FINE_SHIFT != 97:
+        raise ValueError("P and T are not filed in buckets 96 and 97")
+    if script.shaper.vtime != crowd_start:
+        raise ValueError("the model leaves V at %d" % script.shaper.vtime)
+    script.read(m.tunnel_address(first, m.FIELD_START_LO))
+    script.read(m.tunnel_address(first, m.FIELD_FINISH_LO))
+    script.read(m.tunnel_address(late, m.FIELD_START_LO))
+    script.read(m.tunnel_address(late, m.FIELD_FINISH_LO))
+    script.read(m.REG_VTIME_LO)
+
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    departed = len(script.qm.order)
+    script.expect_prefix(departed + DRAIN_LEAD, late, 2, 2)
+    script.drain()
+    for tunnel in crowd + [late]:
+        script.expect_count(tunnel)
+    return script
+
+
+# ============================================================================
 # Combined runs
 # ============================================================================
 
@@ -3980,7 +4347,8 @@ BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels,
           paced, round_trip, departure_hold, intake_expiry, held_release, lost_requeue, weight_races,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
           short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
-          race_phases, passed_slots)
+          race_phases, passed_slots, departure_spacing, jump_across_banks, crowded_banks, weight_at_load,
+          round_trip_share, drain_eligibility)
 
 
 def main():
