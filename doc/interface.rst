@@ -62,6 +62,9 @@ scan_out       out  61     clk,     scan chain outputs
                            reg_clk
 =============  ===  =====  =======  ====================================================
 
+reg_clk may run slower than 200 MHz and may stop while no access is in
+progress.
+
 In functional mode scan_en and scan_mode must be 0. The scan chains and
 their clocks are given in the Lenzburg-SHP Shaper Specification, section 9.
 
@@ -265,7 +268,8 @@ Address        Name             Access  Reset           Content
 0x0003         VTIME_LO         RO      0               V[31:0]
 0x0004         VTIME_HI         RO      0               [7:0] V[39:32]
 0x0005         CREDIT           RO      0               credit count, sign-extended to 32 bits
-0x0006         DEPARTURES       RO      0               departures issued, 32 bits, wrapping
+0x0006         DEPARTURES       RO      0               departures granted, including up to 16 not yet
+                                                        transferred, 32 bits, wrapping
 0x0007         DROP_FOREIGN     RO      0               events with a foreign base, 16 bits, saturating
 0x0008         DROP_ACT_ZERO    RO      0               activations of length 0, 16 bits, saturating
 0x0010 + b     DROP_ACT_BUSY    RO      0               bank b, activations of a tunnel that is not idle
@@ -306,7 +310,8 @@ Field  Name        Access  Content
 
 The state codes are idle (0), idle-stale (1), filed (2) and in flight (3).
 A filed tunnel waits in a wheel or is its bank's candidate. An in-flight
-tunnel has departed and awaits its requeue. Bits not named read 0.
+tunnel has departed and awaits its requeue. The head length reads 0
+while the tunnel is idle or idle-stale. Bits not named read 0.
 Writes to read-only fields are ignored and acknowledged. A write of W = 0
 is refused (section 6).
 
@@ -340,6 +345,9 @@ activation of a tunnel that is filed or in flight      bank       DROP_ACT_BUSY 
 requeue of a tunnel that is not in flight              bank       DROP_RQ_IDLE b
 register write of W = 0                                bank       WEIGHT_REFUSED b
 =====================================================  =========  =================
+
+An event that meets more than one case is counted once, in the first row
+that it meets.
 
 A dropped requeue does not stand for the requeue of any departure, so the
 outstanding departures are not changed by it. The departure that it was
