@@ -129,7 +129,8 @@ cycles (section 2.4).
 
 Where every departure needs a jump, because each tunnel's next start tag
 lies ahead of V, the departures are fast grants (section 2.4), and tunnels
-whose rates add up to nearly line rate fall short of 1/W. E1 at 125-byte
+whose rates add up to nearly line rate fall short of 1/W. No lowest share
+is guaranteed in this case. E1 at 125-byte
 frames, with start tags 133 byte times apart and the rates adding up to 1,
 gives the other tunnels 0.853 to 0.864 of 1/W in the model with 120 of
 them and 0.728 to 0.874 with all 4,095 (section 2.8, e1_125 and e1_full).
@@ -1504,7 +1505,8 @@ inputs go straight into flops.
 ==============================  ===  =====  =================================================
 Port                            Dir  Width  Function
 ==============================  ===  =====  =================================================
-clk, rst_n                      in   1      core clock, synchronous reset
+clk, rst_n                      in   1      core clock, synchronous reset held low for at
+                                            least 6 cycles
 scan_en, scan_mode              in   1      test controls
 scan_in, scan_out               in,  12     scan chains
                                 out
@@ -1540,9 +1542,10 @@ stat_requeue_timeout
 
 The event kinds in ev_data are activation (1), requeue (2), register read
 (3) and register write (4). For an activation or a requeue, data[15:0]
-holds the length. The top's event queue starts with INTAKE_DEPTH credits,
-and each ev_credit pulse returns one. A register write is answered with
-data 0.
+holds the length. The top sends no activation of length 0, and the bank's
+handling of one is free. The top's event queue starts with INTAKE_DEPTH
+credits, and each ev_credit pulse returns one. A register write is
+answered with data 0.
 
 
 4 Commit loop
@@ -1624,7 +1627,8 @@ the fast grant of section 2.4, or the jump that the search has found.
 
 A bank is granted only while all of these hold:
 
-- its cand_valid is 1 and its cand_seq differs from the one last granted
+- its cand_valid is 1 and its cand_seq has changed since the bank's last
+  grant
 - the credit count is above 0
 - the departure queue is not full
 - the bank has fewer than MAX_OUTSTANDING outstanding departures
@@ -1660,7 +1664,7 @@ at [40*b +: 40].
 Port                                   Dir  Width   Function
 =====================================  ===  ======  =============================================
 clk, rst_n, scan_en, scan_mode         in   1       clock, synchronous reset, test controls
-scan_in, scan_out                      in,  6       scan chains
+scan_in, scan_out                      in,  8       scan chains
                                        out
 cand_valid, cand_seq, cand_last,       in   4       one bit for each bank
 cand_more, elig, pending, rq_done,
@@ -2232,12 +2236,12 @@ candidates in      cand_valid[3:0], cand_seq[3:0],           in   641.4  7,975  
                    scrub_wrap[3:0], init_done[3:0]
 ready, credit in   dep_ready, dep_sent, credit_in[15:0]      in   641.4  7,975  25    BUFx4      17.8
 reset              rst_n                                     in   641.4  7,975  25    BUFx4      0.3
-scan in            scan_in[5:0]                              in   516.5  7,975  25    BUFx4      0.3
+scan in            scan_in[7:0]                              in   516.5  7,975  25    BUFx4      0.3
 grant, time out    grant_valid[3:0], vt[39:0],               out  641.4  7,975  -25   10 fF      15.8
                    release_valid[3:0], release_tunnel[39:0]
 departure out      dep_valid, dep_data[11:0]                 out  641.4  7,975  -25   10 fF      5.3
 statistics out     stat_credit[23:0], stat_departure         out  641.4  7,975  -25   10 fF      4.2
-scan out           scan_out[5:0]                             out  641.4  7,975  -25   10 fF      8.7
+scan out           scan_out[7:0]                             out  641.4  7,975  -25   10 fF      8.7
 =================  ========================================  ===  =====  =====  ====  =========  =====
 
 clk is each partition's clock, and scan_en and scan_mode are constant in
