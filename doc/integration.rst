@@ -77,6 +77,9 @@ clk      south    0.833 ns (1.2 GHz)     10 ns     core, banks and selector
 reg_clk  north    5.0 ns (200 MHz)       10 ns     register port front end
 =======  =======  =====================  ========  ==========================
 
+reg_clk may run slower than 200 MHz and may stop while no access is in
+progress.
+
 The clock enters at the south end of the spine and runs north to the
 partitions and the top's flops. In run r15 the mean arrival at the
 top's port registers is 402 ps at the slow corner (393 to 440 ps) and
