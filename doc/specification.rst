@@ -1587,17 +1587,19 @@ loop is the same for all four.
 The testbench reports the figures below, which the sign-off limits name.
 Each has the limit shown.
 
-==========================  =============================================  =========
-Figure                      Definition                                     Limit
-==========================  =============================================  =========
-departure_interval_cycles   sustained cycles per departure, with eligible  at most 3
-                            tunnels spread over all banks
-commit_loop_cycles          the largest of the four banks' departure       at most 12
-                            intervals when that bank alone holds eligible
-                            tunnels
-commit_loop_spread_cycles   the largest of those intervals less the        0
-                            smallest
-==========================  =============================================  =========
+==============================  =============================================  =========
+Figure                          Definition                                     Limit
+==============================  =============================================  =========
+departure_interval_cycles       sustained cycles per departure, with eligible  at most 3
+                                tunnels spread over all banks
+wide_departure_interval_cycles  sustained cycles per departure, with all       at most 3
+                                4,096 tunnels backlogged
+commit_loop_cycles              the largest of the four banks' departure       at most 12
+                                intervals when that bank alone holds eligible
+                                tunnels
+commit_loop_spread_cycles       the largest of those intervals less the        0
+                                smallest
+==============================  =============================================  =========
 
 
 5 Selector
@@ -2578,8 +2580,9 @@ levels                          shp_bank, shp_selector, shp_top
 clocks                          clk, reg_clk
 modes                           func, shift
 top-level port prefixes         act\_, rq\_, dep\_, egr\_, reg\_, scan\_
-testbench figures               departure_interval_cycles, commit_loop_cycles,
-                                commit_loop_spread_cycles
+testbench figures               departure_interval_cycles,
+                                wide_departure_interval_cycles,
+                                commit_loop_cycles, commit_loop_spread_cycles
 ==============================  ==================================================
 
 
