@@ -274,7 +274,8 @@ below.
 3 Later findings
 ================
 
-Work on the bank after these reviews found the weakness listed below.
+Work on the bank and the register port after these reviews found the
+weaknesses listed below.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +298,27 @@ Work on the bank after these reviews found the weakness listed below.
        to 0, 0 and 0 at seed 1, and to 13 at every size at seed 3.
      - Order count of the bank unit bench.
      - fixed, with the seed 3 residue listed
+   * - L2
+     - The register port alone is reset while a per-tunnel write of W to
+       tunnel T waits in a bank. The front end takes the next request at
+       once, and the core sends it to the bank as soon as the bank answers,
+       so it reaches the bank 7 cycles after that answer instead of 46 or
+       more. With filings queued ahead of it, the table write of T can land
+       more than 20 cycles after its answer, so a write of W to another
+       tunnel U is taken while T's is pending. The bank keeps the pending
+       flag, the mark that the candidate register has loaded the tunnel
+       and the latest W for one write only, and U's write replaces T's.
+       T's table write can then land over a later write-back of T from the
+       candidate register, so a granted T reads filed again and its
+       requeue is dropped. A reload of T that read the old entry takes the
+       old W, and its write-back undoes the write.
+     - medium
+     - None in the RTL yet. The rule and the spacing that the top gives are
+       stated in the Lenzburg-SHP Shaper Specification, section 3.10. The
+       core would have to hold its next per-tunnel write until the table
+       write of a dropped one has landed.
+     - None.
+     - open
 
 4 Review of the changed scheduling rules
 ========================================

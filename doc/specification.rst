@@ -1547,6 +1547,13 @@ handling of one is free. The top's event queue starts with INTAKE_DEPTH
 credits, and each ev_credit pulse returns one. A register write is
 answered with data 0.
 
+A register write of W must reach the bank only after the table write of
+the one before it has landed, because the bank keeps the state of one such
+write only. The top's register crossing leaves at least 46 cycles between
+a bank's answer and its next register event at the rated clocks, and as
+few as 7 after a reset of the register port alone (Lenzburg-SHP Design
+Review, section 3, L2).
+
 
 4 Commit loop
 =============
