@@ -99,10 +99,11 @@ clock runs: 8 clk cycles for rst_n and 4 reg_clk cycles for reg_rst_n
 all scheduling state and starts the reset sweep of the tunnel tables, and
 the block takes no activation or requeue until the sweep has finished,
 within 300 clk cycles after rst_n rises. The register front end is not
-reset by it, so a register access in progress completes against the
-state after the reset. A register port reset alone clears only the front
-end, and an access that the core had already taken is completed without
-acknowledge. The outcome of an access in the first cycle after each
+reset by it. An access that the core answered at least 3 reg_clk cycles
+before entering reset keeps that answer, and one answered later or not at
+all can be served again against the state after the reset. A register
+port reset alone clears only the front end, and an access that the core
+had already taken is completed without acknowledge. The outcome of an access in the first cycle after each
 reset is given in the Lenzburg-SHP Shaper Interface, section 7.4.
 
 4 Scan

@@ -395,11 +395,13 @@ registers are answered as soon as the core has left reset, and per-tunnel
 accesses wait for the sweep. The sweep ends, and act_ready and rq_ready can
 rise, within 300 clk cycles after rst_n rises.
 
-The register front end is not reset. A register access in progress is
-completed after the core reset ends, because the core still sees the
-request and serves it, against the state after the reset. A write that the
-core had already taken before the reset can therefore be carried out a
-second time.
+The register front end is not reset, and reg_ack rises 2 to 3 reg_clk
+cycles after the core answers an access. An access that the core answered
+at least 3 reg_clk cycles before its entry into reset keeps that answer.
+One that it answered later, or had not answered, can be served again after
+the reset against the state after it, because the core still sees the
+request. A read can therefore return the value from after the reset, and
+a write that the core had already taken can be carried out a second time.
 
 A departure taken at the port up to the core's entry into reset was issued
 and is owed its requeue. The queue manager must return, or discard, every
@@ -448,6 +450,10 @@ rst_n       global register                   served once the core has left rese
                                               sweep has finished)
 rst_n       per-tunnel register               served after the sweep, and reads the swept
                                               entry
+rst_n       register access in progress       keeps its answer if the core answered it at
+                                              least 3 reg_clk cycles before its entry into
+                                              reset, and can otherwise be served again after
+                                              the reset (section 7.2)
 reg_rst_n   any register access               served normally, and reg_ack can wait for the
                                               core to finish an access taken before the reset
 both        any                               as for rst_n
