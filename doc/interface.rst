@@ -233,7 +233,8 @@ the crossing into the core clock and back. A per-tunnel access takes one
 clk cycle more for the bank's answer register, and also waits behind the
 events queued for its bank, for the write-back of an earlier
 access to the same tunnel, and for the reset sweep after a core reset.
-reg_ack is not raised while the core is in reset. All addresses are
+reg_ack is not raised while the core is in reset, except for an access
+that the core answered just before it (section 7.2). All addresses are
 acknowledged, including those that hold no register.
 
 5.2 Address map
