@@ -223,6 +223,9 @@ any other tunnel is filed by S in the shaping calendar. A shaping fine
 bucket is transferred to the scheduling calendar, head first, once V has
 passed the bucket. A tunnel can therefore become eligible up to one fine
 bucket late, but never early, and no tunnel departs while its S follows V.
+The transfer takes the bank some cycles, 4 for each tunnel ahead of the
+tunnel in its bucket, and V can move on by the grants of those cycles
+(section 3.3).
 
 2.4 Advance of virtual time
 ---------------------------
@@ -1188,6 +1191,26 @@ itself. The bucket stays claimed for 4 cycles after the clear, until the
 searches no longer show it. A drain of the candidate's bucket withdraws the
 candidate first, and no drain starts on a claimed bucket.
 
+A drain reads its next tunnel only while fewer than two entries wait in
+the filing queue. That keeps the filing engine busy at one tunnel every 4
+cycles, and leaves the rest of the queue to events, which share the issue
+stage with the drain (section 3.5). A bucket of n tunnels therefore takes
+at least 4n cycles to drain, and longer while requeues are filed between
+its tunnels.
+
+V can pass later buckets of SF during such a drain. While SF is drained,
+it searches from the bucket after the drained one, and a bucket that it
+finds there, that V has passed and that is not claimed, is drained ahead
+of the rest. The running drain is set aside before its next tunnel, the
+later bucket is drained from its head, and after that bucket's 4 cycles
+of claim the drain resumes at the tunnel where it stopped. One drain is
+set aside at a time, so a third passed bucket waits for the next tunnel
+of the resumed drain. The set-aside bucket keeps its bitmap bit, and it is
+the drained bucket that the candidate's searches are checked against,
+because any search from the candidate meets it before the later one. A
+tunnel of a later passed bucket is filed again some 20 cycles after V has
+passed its bucket, whatever the length of the running drain.
+
 3.4 Candidate
 -------------
 
@@ -1330,8 +1353,14 @@ Priority  Access              Macros
 
 At the issue stage a drain read comes first, then a release mark
 (section 3.8), then the scrub in its guaranteed slot, then the event at
-the head of the intake, and then the scrub in a free cycle. An access issues only when its macro is free in
-the next cycle and the filing queue has room for every access on its way.
+the head of the intake, and then the scrub in a free cycle. After each
+drain read, the event at the head of the intake goes ahead of the next
+drain read, until that event issues, the intake is empty or the interlock
+holds the event. A bank therefore keeps filing its requeues, raising
+rq_done and taking grants while it drains a long bucket. An access issues
+only when its macro is free in the next cycle and the filing queue has
+room for every access on its way, and a drain read also needs the room of
+section 3.3.
 An event that is answered from the candidate register (section 3.8) needs
 no table read.
 

@@ -195,6 +195,7 @@ module shp_bank
   logic [BUCKET_BITS-1:0] bitmap_clear_bucket;
   logic [1:0]             drain_wheel;
   logic [BUCKET_BITS-1:0] drain_bucket;
+  logic [BUCKET_BITS-1:0] drain_claim_bucket;
   logic [BUCKET_BITS-1:0] commit_bucket;
 
   // Wheels in order: scheduling fine, scheduling coarse, shaping fine,
@@ -418,7 +419,7 @@ module shp_bank
     .drain_needed        (drain_needed),
     .drain_active        (drain_active),
     .drain_wheel         (drain_wheel),
-    .drain_bucket        (drain_bucket),
+    .drain_bucket        (drain_claim_bucket),
     .withdraw_request    (withdraw_request),
     .commit_valid        (commit_valid),
     .commit_behind       (commit_behind),
@@ -510,6 +511,7 @@ module shp_bank
     .drain_active            (drain_active),
     .drain_wheel             (drain_wheel),
     .drain_bucket            (drain_bucket),
+    .drain_claim_bucket      (drain_claim_bucket),
     .withdraw_request        (withdraw_request),
     .commit_valid            (commit_valid),
     .commit_behind           (commit_behind),

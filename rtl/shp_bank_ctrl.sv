@@ -78,6 +78,7 @@ module shp_bank_ctrl
   output logic                        drain_active,
   output logic [1:0]                  drain_wheel,
   output logic [BUCKET_BITS-1:0]      drain_bucket,
+  output logic [BUCKET_BITS-1:0]      drain_claim_bucket,
   output logic                        withdraw_request,
   output logic                        commit_valid,
   output logic                        commit_behind,
@@ -517,9 +518,20 @@ module shp_bank_ctrl
   // ==========================================================================
 
   // The candidate's wheel searches from the bucket after the candidate, so
-  // the next occupied bucket is ready before a grant can arrive.
+  // the next occupied bucket is ready before a grant can arrive. While the
+  // shaping fine wheel is drained, it searches from the bucket after the
+  // drained one for a later bucket that V has passed too.
+  logic                   later_search;
+  logic [BUCKET_BITS-1:0] later_start;
+
   for (genvar w = 0; w < 4; w++) begin : g_search
-    assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1 : current_low[w];
+    if (w == WHEEL_SF) begin : g_shaping
+      assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1
+                                   : later_search ? later_start : current_low[w];
+    end
+    else begin : g_other
+      assign wheel_search_start[w] = (anchor_valid && anchor_wheel == 2'(w)) ? anchor_bucket + 1'b1 : current_low[w];
+    end
   end
 
   // ==========================================================================
@@ -535,13 +547,21 @@ module shp_bank_ctrl
     DRAIN_COOL
   } drain_state_t;
 
-  drain_state_t       drain_state;
-  logic [INDEX_W-1:0] drain_tunnel;
-  logic [1:0]         drain_cool;
-  logic               drain_head_grant;
-  logic               drain_issue_taken;
-  logic               drain_link_valid;
-  logic [INDEX_W-1:0] drain_link;
+  drain_state_t           drain_state;
+  logic [INDEX_W-1:0]     drain_tunnel;
+  logic [1:0]             drain_cool;
+  logic                   drain_head_grant;
+  logic                   drain_issue_taken;
+  logic                   drain_link_valid;
+  logic [INDEX_W-1:0]     drain_link;
+  logic                   drain_preempt;
+  logic                   resume_valid;
+  logic [INDEX_W-1:0]     resume_tunnel;
+  logic [BUCKET_BITS-1:0] resume_bucket;
+  logic                   later_passed;
+  logic [BUCKET_BITS-1:0] later_bucket;
+  logic [BUCKET_BITS-1:0] later_offset;
+  logic                   later_claimed;
 
   assign drain_needed[WHEEL_DF] = 1'b0;
   // Virtual time only moves on, so a shaping bucket that it had passed a
@@ -595,7 +615,10 @@ module shp_bank_ctrl
           drain_state <= DRAIN_ISSUE;
         end
         DRAIN_ISSUE: begin
-          if (drain_issue_taken) begin
+          if (drain_preempt) begin
+            drain_state <= DRAIN_HEAD;
+          end
+          else if (drain_issue_taken) begin
             drain_state <= DRAIN_WAIT;
           end
         end
@@ -610,7 +633,7 @@ module shp_bank_ctrl
         default: begin
           drain_cool <= drain_cool + 1'b1;
           if (drain_cool == 2'd3) begin
-            drain_state <= DRAIN_IDLE;
+            drain_state <= resume_valid ? DRAIN_ISSUE : DRAIN_IDLE;
             drain_cool  <= '0;
           end
         end
@@ -623,15 +646,79 @@ module shp_bank_ctrl
       drain_wheel  <= drain_startable[WHEEL_SF] ? WHEEL_SF : drain_startable[WHEEL_DC] ? WHEEL_DC : WHEEL_SC;
       drain_bucket <= drain_startable[WHEEL_SF] ? current_low[WHEEL_SF] : drain_startable[WHEEL_DC] ? current_low[WHEEL_DC] : current_low[WHEEL_SC];
     end
+    else if (drain_preempt) begin
+      drain_bucket <= later_bucket;
+    end
+    else if (drain_state == DRAIN_COOL && drain_cool == 2'd3) begin
+      drain_bucket <= resume_bucket;
+    end
     if (drain_state == DRAIN_HEAD_WAIT) begin
       drain_tunnel <= head_read_lane[drain_wheel];
     end
     else if (drain_state == DRAIN_WAIT && drain_link_valid) begin
       drain_tunnel <= drain_link;
     end
+    else if (drain_state == DRAIN_COOL && drain_cool == 2'd3) begin
+      drain_tunnel <= resume_tunnel;
+    end
   end
 
   assign drain_active = drain_state != DRAIN_IDLE;
+
+  // Later passed shaping bucket first
+
+  // V can pass later shaping fine buckets while one is drained. The first
+  // of them is drained between two tunnels of the running drain, which then
+  // resumes at its next tunnel. Only one drain is set aside at a time. The
+  // set-aside bucket stays occupied and is shown to the candidate as the
+  // drained bucket, because any search from the candidate meets it before
+  // the later one.
+  assign later_offset = wheel_found_bucket[WHEEL_SF] - current_low[WHEEL_SF];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_search <= 1'b0;
+      later_passed <= 1'b0;
+    end
+    else begin
+      later_search <= drain_active && drain_wheel == WHEEL_SF && !resume_valid;
+      later_passed <= later_search && !drain_preempt && wheel_found[WHEEL_SF] && wheel_found_start[WHEEL_SF] == later_start
+                   && later_offset != '0 && ABS_W'(later_offset) < distance[WHEEL_SF];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    later_start  <= current_low[WHEEL_SF] + 1'b1;
+    later_bucket <= wheel_found_bucket[WHEEL_SF];
+  end
+
+  assign later_claimed = (cand_loaded && cand_wheel == WHEEL_SF && cand_bucket == later_bucket)
+                      || (cand_loaded && cand_stale && cand_stale_wheel == WHEEL_SF && cand_stale_bucket == later_bucket)
+                      || (pick_valid && pick_wheel == WHEEL_SF && pick_bucket == later_bucket)
+                      || (newer_valid && newer_wheel == WHEEL_SF && newer_bucket == later_bucket)
+                      || (backend_file_hold && (backend_state == BACKEND_TARGET ? filing_calendar[WHEEL_SF] : target_wheel == WHEEL_SF));
+  assign drain_preempt = drain_state == DRAIN_ISSUE && drain_wheel == WHEEL_SF && !resume_valid && later_passed && !later_claimed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_valid <= 1'b0;
+    end
+    else if (drain_preempt) begin
+      resume_valid <= 1'b1;
+    end
+    else if (drain_state == DRAIN_COOL && drain_cool == 2'd3) begin
+      resume_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_preempt) begin
+      resume_tunnel <= drain_tunnel;
+      resume_bucket <= drain_bucket;
+    end
+  end
+
+  assign drain_claim_bucket = resume_valid ? resume_bucket : drain_bucket;
 
   // The last tunnel of the bucket links to itself; the bucket is then empty
   for (genvar w = 0; w < 4; w++) begin : g_drain_clear
@@ -849,6 +936,15 @@ module shp_bank_ctrl
   assign on_the_way  = 3'(read1_valid && read1_read) + 3'(read2_valid && read2_read) + 3'(shadow_valid[0]) + 3'(shadow_valid[1]) + 3'(shadow_valid[2]);
   assign filing_room = 4'(filing_count) + 4'(on_the_way) < 4'(FILING_DEPTH);
 
+  // A drain read issues only while fewer than two entries wait for filing,
+  // which keeps the filing engine busy, so that a later bucket's drain or an
+  // event does not wait behind a full queue of drained tunnels. The drain
+  // has no read of its own on the way when it issues. The drain of a later
+  // bucket takes any room.
+  logic drain_room;
+
+  assign drain_room = filing_room && filing_count < 3'd2;
+
   logic event_served;
   logic event_refused;
   logic event_candidate;
@@ -874,6 +970,24 @@ module shp_bank_ctrl
   assign candidate_entry.link   = cand_link;
   assign candidate_entry.state  = STATE_FILED;
 
+  // A drain read gives way once to the event at the head of the intake,
+  // so that requeues are filed and answered while a long bucket drains. The
+  // turn ends when the event issues or leaves, or when the interlock holds
+  // it.
+  logic drain_defer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_defer <= 1'b0;
+    end
+    else if (drain_issue_taken) begin
+      drain_defer <= intake_valid;
+    end
+    else if (intake_take || !intake_valid || event_busy) begin
+      drain_defer <= 1'b0;
+    end
+  end
+
   logic               issue_valid;
   operation_t         issue_op;
   logic               issue_read;
@@ -896,7 +1010,8 @@ module shp_bank_ctrl
     scrub_skip        = 1'b0;
 
     if (initialized) begin
-      if (drain_state == DRAIN_ISSUE && !drain_busy && !issue_blocked[drain_tunnel[1:0]] && filing_room) begin
+      if (drain_state == DRAIN_ISSUE && !drain_preempt && !(drain_defer && intake_valid) && !drain_busy
+          && !issue_blocked[drain_tunnel[1:0]] && (resume_valid ? filing_room : drain_room)) begin
         issue_valid       = 1'b1;
         issue_op          = OP_DRAIN;
         issue_read        = 1'b1;
