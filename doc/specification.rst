@@ -343,11 +343,20 @@ registers. It is made in any cycle in which all of these hold:
 
 A J taken from a bank's shape_start is dropped, and no jump is made, when
 the bank presents another shape_start in the cycle before the decision.
-The search grants nothing. If J follows V, V is set to J, but no further
+J is also compared in that cycle with every source as it is presented
+then, each bank's shape_start or cover and the earlier of H and P, and
+no jump is made when one of them precedes J. The sources were sampled
+four cycles before that compare, when a bank could still have been
+pending with its shape outputs unsettled, for example with shape_valid
+low while it drained a coarse bucket, or could have presented a later
+shape_start before a fresh shaping candidate made it fall to its current
+bucket. pending alone covers that only in the cycle of the compare. The
+search grants nothing. If J follows V, V is set to J, but no further
 than the scrub limit.
 
-No wait for a calm period is needed, because every bound stays valid as
-it ages. A bank's shape_start stays valid through the reload of its
+With that compare no wait for a calm period is needed, because every
+bound in the cycle before the decision stays valid as it ages by one
+cycle. A bank's shape_start stays valid through the reload of its
 candidate (section 3.4). A grant's F bounds every jump after the grant,
 and a requeue that is on its way is bounded by its outstanding departure
 until the bank has filed it. Only an activation can bring a start tag
@@ -414,7 +423,8 @@ Age of the bounds
 ~~~~~~~~~~~~~~~~~
 
 The search may act on bounds and a pace limit that are up to 40 cycles
-old. A bound can only become earlier through a grant, whose F bounds every
+old, and its target is then compared with the sources of the cycle before
+the decision (above). A bound can only become earlier through a grant, whose F bounds every
 jump and fast grant after it, through a filed requeue, which its
 outstanding departure covers until shape_start does (through the held
 bound, or through P when the departure was released or passed), or through

@@ -828,6 +828,30 @@ module shp_selector
     check_current = (check_bank == '0) || (check_source_start == check_tag);
   end
 
+  // The target was found from sources sampled four cycles earlier, when a
+  // bank could still have been pending or about to file an earlier tunnel.
+  // It is compared again with every source as presented now, covers and
+  // H or P included, and dropped when one of them is earlier. The banks'
+  // shape_start come from a copy of the input register, to keep this load
+  // off the fast grant's compares.
+  logic [TAG_W-1:0] fresh_start [BANKS];
+  logic [KEY_W-1:0] fresh_key   [BANKS];
+  logic [BANKS:0]   check_fresh;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      fresh_start[b] <= shape_start[b*TAG_W +: TAG_W];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fresh_key[b]   = (cover_valid && cover_bank[b]) ? {cover_bucket, FINE_SHIFT'(0), 1'b1} : {fresh_start[b], 1'b0};
+      check_fresh[b] = !in_shape_valid[b] || !key_precedes(fresh_key[b], {check_tag, check_cover});
+    end
+    check_fresh[BANKS] = !table_valid || !key_precedes({table_tag, 1'b0}, {check_tag, check_cover});
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_valid <= 1'b0;
@@ -835,7 +859,7 @@ module shp_selector
     end
     else begin
       check_valid <= level3_valid && shaping_seen[2];
-      jump_valid  <= check_valid && (check_beyond ? check_limit_ahead : check_tag_ahead && !check_cover && check_current);
+      jump_valid  <= check_valid && (&check_fresh) && (check_beyond ? check_limit_ahead : check_tag_ahead && !check_cover && check_current);
     end
   end
 
