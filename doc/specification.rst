@@ -88,6 +88,8 @@ PASS_FINE_W      3                          a pass point is found in steps of
                                             2^(PACE_SHIFT - PASS_FINE_W) byte times
 PACE_AHEAD       459                        byte times by which the pace limit may
                                             lead V
+PACE_CREDIT      4,000                      byte times by which the line track may
+                                            lead V
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
 EVQ_DEPTH        8                          entries of each event queue in the top
 INTAKE_DEPTH     8                          entries of each bank's intake buffer
@@ -149,26 +151,61 @@ next one in its wheel, that candidate comes from the choose step of
 section 3.4, 5 cycles later than a reload's. A fast grant covers its bank
 for up to 7 cycles with the start of a later bucket, which holds back the
 start tags of other banks that lie behind the cover until the bank
-presents its next candidate. And the pace limit gives V no credit for the
-time that it stands still beyond PACE_AHEAD, so a slot lost while a
-departure is released or passed is not made up.
+presents its next candidate. The line track of section 2.4 makes up the
+time that V stands still, up to PACE_CREDIT, but only at the rate that
+jumps capped by PACE_AHEAD allow.
 
-A tunnel limited by its round trip slows the others in two bounded ways.
-Its departure holds one of its bank's MAX_OUTSTANDING slots almost
-throughout, so its bank-mates share the other slots. While the departure
-is held, V can stand at its F after a jump to it, until the requeue is
-filed or the departure's pace, line rate since its transfer, has passed F
-(section 2.6). The pass is found in steps of 128 byte times and noted at
-a visit of the entry's slot, so the stand outlasts line rate by up to 47
-cycles, which the pace does not make up. Where the requeue comes back
-after the note, V has moved on and the tunnel's next F lies behind V, so
-no stand follows until a release by RELEASE_LAG starts the tunnel at V
-again. In DR-01 the model gives B 0.988 of 1/W at round trips of 46, 62,
-72 and 88 cycles. At 54 cycles A's requeue mostly comes back before the
-note while A starts at V, so the stands go on, and B gets 0.867. At 150
-and 250 cycles A's departure is released before its requeue comes back,
-V stands at each of A's F for 28 to 29 cycles, and B gets 0.916 and 0.940
-of 1/W (section 2.8).
+A tunnel limited by its round trip slows the others in two ways. Its
+departure holds one of its bank's MAX_OUTSTANDING slots almost
+throughout, so its bank-mates share the other slots. And V stands still
+while the selector waits on it. While the departure is held, V can stand
+at its F after a jump to it, until the requeue is filed or the
+departure's pace, line rate since its transfer, has passed F (section
+2.6). The pass is found in steps of 128 byte times and noted at a visit
+of the entry's slot, so the stand outlasts line rate by up to 47 cycles.
+Each of its grants and filings also stops the jump search for up to
+about 20 cycles, and while both its requeue and that of the other
+tunnel are away, no tunnel waits and V does not move (section 2.4).
+
+The line track of section 2.4 moves on at line rate through every such
+stop, up to PACE_CREDIT (96 cycles) ahead of V, and later jumps make the
+stop up. They move V by at most PACE_AHEAD in each 8 cycles, 57.4 byte
+times a cycle, or 15.7 more than line rate, so a stop of s cycles is
+made up in about 2.7 s cycles. As long as the line track does not reach
+PACE_CREDIT ahead of V, it has advanced at line rate over any window and
+V trails it by less than PACE_CREDIT at the end, while V can lead it by
+one frame at the start. V's advance over the window therefore falls short
+of line rate by at most PACE_CREDIT and one frame L' of the tunnels
+granted in it.
+
+The bound on the slowing follows. Let B be backlogged with requeues that
+keep up, so that its frame time at 1/W is longer than its round trip
+plus 10 cycles. A stand lags line rate by at most the note's 47 cycles, a
+stop of the search lasts about 20 cycles, and B's own round trip, in
+which no tunnel may wait, is at most 88 cycles (64 in the design and 24
+in the queue manager), so every stop is shorter than PACE_CREDIT, and the
+line track stays below it while the stops take less than about a quarter
+of the time. B becomes eligible at most one fine bucket after V passes
+its S (section 2.3), so over any window B is given its 1/W less
+(PACE_CREDIT + 1,024 + L') / (L x W) frames, and less one frame for the
+ends of the window. That is less two frames when L x W is at least
+5,024 + L'. Where the stops take more of the time, the credit grows
+from stop to stop until the line track reaches PACE_CREDIT, and V then
+falls behind line rate by the rest of each stop.
+
+With A at W = 2 and B at W = 100 in two banks, 200-byte frames, requeues
+20 to 60 cycles after each departure (round trips of about 50 to 90
+cycles), line rate credit and the configuration rule held over all 4,096
+tunnels, B took 62 of the 62.5 frames owed over 30,000 cycles at every
+latency, and V moved at 1.00 of line rate. The RTL without the line track
+gave B 50 or 51 frames (0.80 of 1/W), because T stopped at PACE_AHEAD
+during each stop and V lost the rest of it.
+
+The line track also credits the part of a stand in which V waits for
+line rate to reach F, since the selector cannot tell it from the rest.
+After a stand that the note ends, V can therefore lead line rate since
+the transfer by up to that part, within PACE_CREDIT. The model figures
+for DR-01 in section 2.8 come from the pace without the line track.
 
 
 2.2 Start and finish tags
@@ -378,18 +415,29 @@ departure's mark still reads correctly. The 16 cycles are needed because
 the requeue of a released or passed departure can be filed ahead of V, at
 max(V, F) or at S = F, and is then bounded by P alone until its bank's
 shape_start covers it (section 3.8). Without them a fast grant of another
-bank could pass its S by a whole frame of that other tunnel. The selector
-keeps a track T of 40 bits. While the pace does not apply, T takes the
-value of V in every cycle. While it applies, T advances by the step of C
-in every cycle but is never more than PACE_AHEAD ahead of V, and a grant
-does not move it. P is T.
+bank could pass its S by a whole frame of that other tunnel.
+
+The selector keeps a line track of 40 bits, which advances by the step
+of C in every cycle but is never more than PACE_CREDIT ahead of V, tested
+against V a cycle old, and stops up to one step short of it. While the
+pace applies a grant does not move it, and while it does not, the line
+track is raised to V a cycle old whenever it trails that. It therefore
+holds the time that V has stood still, up to PACE_CREDIT, whether V
+stood at a held F, in a stop of the search or with no tunnel waiting.
+The selector also keeps a track T of 40 bits. While the pace does not
+apply, T takes the value of V in every cycle. While it applies, T takes
+the line track's next value but is never more than PACE_AHEAD ahead of
+V. P is T.
 
 P bounds every jump and every fast grant, so that V's advance by jumps and
-fast grants is at most line rate, plus PACE_AHEAD and one frame, over any
-time in which the pace applies. A grant that takes V beyond T is counted
-against the track, since no jump or fast grant moves V again until T has
-passed V. V gains no credit for the time it stands still beyond
-PACE_AHEAD. Normal grants of eligible candidates are not held back by P,
+fast grants is at most line rate, plus PACE_CREDIT and one frame, over any
+time in which the pace applies, and no single jump or fast grant moves V
+more than PACE_AHEAD and one frame beyond the V that capped it. A grant
+that takes V beyond the line track is counted against it, since no jump
+or fast grant moves V again until T has passed V. V gains credit for the
+time it stands still up to PACE_CREDIT (section 2.1). PACE_CREDIT covers
+the longest round trip of a requeue, 88 cycles (3,667 byte times), with 8
+cycles to spare. Normal grants of eligible candidates are not held back by P,
 and the credit holds them to line rate. PACE_AHEAD covers the loop from
 V through T and the search back to V. T is a register that takes its
 ceiling from V, and the search takes P through one more register ahead
@@ -398,11 +446,12 @@ capped the jump's target. The next jump follows at least 4 cycles later.
 While V follows T, T therefore leads the V that caps it by up to 11
 cycles of line rate, 458.3 byte times, and PACE_AHEAD is 459, so T is
 never capped and V moves at line rate. A grant, or a bank's pending, that
-stops the search for longer than that lead leaves T capped meanwhile, and
-V loses the rest of the stop (section 2.9). A released or passed departure
-therefore never stops V, and V moves on toward the waiting start tags at
-line rate. With a lead of 9 cycles (375 byte times) T was capped in every
-round of jumps, and V moved at 0.83 of line rate (section 2.8, R2).
+stops the search for longer than that lead leaves T capped meanwhile,
+while the line track moves on, so the jumps after the stop make it up
+(section 2.1). A released or passed departure therefore never stops V,
+and V moves on toward the waiting start tags at line rate. With a lead of
+9 cycles (375 byte times) and no line track, T was capped in every round
+of jumps, and V moved at 0.83 of line rate (section 2.8, R2).
 
 Scrub guard
 ~~~~~~~~~~~
@@ -703,7 +752,10 @@ coarse wheels, activations, register accesses, the departure queue and the
 scrub guard. Its search takes P from the V of the cycle in which it
 samples, two cycles younger than the RTL's (section 2.4), so it keeps the
 pace limit's lead at 375 byte times, which bounds each jump as a
-PACE_AHEAD of 459 bounds the RTL's. A drain takes 5 cycles and 4 for
+PACE_AHEAD of 459 bounds the RTL's. It has no line track, so its T gives
+no credit for the time that V stands still, and its shares beside a
+tunnel limited by its round trip are lower than the RTL's (section
+2.1). A drain takes 5 cycles and 4 for
 each tunnel in the bucket, and as in section 3.8 the bank is pending
 while the drain is needed or runs. A candidate whose bucket V has passed
 is withdrawn for the drain, and a grant within the 4 cycles after pops
@@ -1003,21 +1055,22 @@ over a prefix of departures (testbench, section 4), so n is at least 8.
 Upper bound. N departs only while its S does not follow V, so n is at
 most 1 + floor(dV / 21,000), where dV is V's advance over the window. V
 moves no faster than line rate (41.67 byte times a cycle). While the pace
-applies, the pace limit holds its advance to line rate plus PACE_AHEAD
+applies, the pace limit holds its advance to line rate plus PACE_CREDIT
 and one frame (section 2.4), and while it does not, V stands at a held F
 until line rate since the departure's transfer has passed it, which the
 pass point never notes early (section 2.6). A new stretch of the pace
 starts only after Q has returned to V, which needs a release by
 RELEASE_LAG, and so V's gain of 2^17 byte times on Q's tags, so the window
 holds at most six stretches, and with one frame of Q at its end the
-allowances come to at most 13,378 byte times. Q departs at least once in
+allowances come to at most 6 x (4,000 + 1,600) + 1,024 = 34,624 byte
+times. Q departs at least once in
 each of its round trips of at most 88 cycles, so the window lasts at
 most (q + 1) x 88 cycles, and
 
-    dV <= 41.67 x 88 x (q + 1) + 13,378
+    dV <= 41.67 x 88 x (q + 1) + 34,624
 
-With q = 199 - n, n = 31 allows dV up to 633,045, or 31 frames of N, and
-n = 32 allows 629,378, or 30, so n is at most 31. The transaction model
+With q = 199 - n, n = 31 allows dV up to 654,291, or 31 frames of N, and
+n = 32 allows 650,624, or 30, so n is at most 31. The transaction model
 with the pace track (model/shp_model.py, PacedQueueManager) gives the two
 ends of the range as 10, with V standing at each held F, and 30, with V
 at line rate and Q's round trip at 88 cycles. The script takes 8 and 31
@@ -1038,6 +1091,9 @@ at the two ends of the range.
    * - RTL of commit 79bd26a, dr02_short_frames
      - 13 at every seed
      - 8 to 31
+   * - RTL with the line track, dr02_short_frames, seeds 1 to 4
+     - 16 at every seed
+     - 8 to 31
    * - cycle model, dr02
      - 16 at every seed
      -
@@ -1050,12 +1106,14 @@ at the two ends of the range.
      - 10
      - 8 to 12
 
-The RTL's V moves at about 0.77 of line rate in this case, because each
-of Q's grants and the pending of its requeue's filing stop the jump
-search for 13 cycles or so, longer than the lead of PACE_AHEAD covers,
-so that T is capped and V loses about 10 cycles of line rate in each of
-Q's round trips (section 2.4). N then departs once in about 640 cycles
-where line rate would give one in 504.
+On the RTL of commit 79bd26a V moved at about 0.77 of line rate in this
+case, because each of Q's grants and the pending of its requeue's filing
+stopped the jump search for 13 cycles or so, longer than the lead of
+PACE_AHEAD covers, so that T was capped and V lost about 10 cycles of line
+rate in each of Q's round trips. N then departed once in about 640
+cycles. The line track of section 2.4 makes those stops up, so V moves at
+1.00 of line rate and N departs once in 505 cycles, where line rate gives
+one in 504.
 
 3 Bank
 ======

@@ -567,10 +567,9 @@ module shp_selector
   // ==========================================================================
 
   // While a released departure is outstanding, or a held F has been passed,
-  // the track T moves on at line rate and never more than PACE_AHEAD ahead
-  // of V, and it is P. It is not raised to V by a grant, so a grant that
-  // takes V beyond T stops jumps and fast grants until T has caught up, and
-  // V gains no credit for a stand. Otherwise T follows V.
+  // the track T follows the line track below and is P. Neither is raised to
+  // V by a grant, so a grant that takes V beyond T stops jumps and fast
+  // grants until T has caught up. Otherwise T follows V.
   // PACE_AHEAD is 11 cycles of line rate. A jump's V comes 8 registers
   // after the V that capped the T it takes (T, table_tag, the search's five
   // and V), and the next jump 4 cycles later, so a smaller lead caps T
@@ -599,27 +598,62 @@ module shp_selector
     end
   end
 
+  // The line track moves on at line rate, up to PACE_CREDIT ahead of V,
+  // so that later jumps make up the time that V stands still, at a held F,
+  // while the search is stopped or while no tunnel waits. While the pace
+  // applies a grant does not raise it, and otherwise it never trails V.
+  // T takes its step but stays within PACE_AHEAD of V, which bounds each
+  // jump. PACE_CREDIT covers the longest requeue round trip, 88 cycles,
+  // with 8 cycles to spare.
+  localparam logic [TAG_W-1:0] PACE_CREDIT = TAG_W'(4000);
+
   logic              paced;
   logic [TAG_W-1:0]  pace_track;
+  logic [TAG_W-1:0]  line_track;
+  logic [TAG_W-1:0]  line_step;
   logic [TAG_W-1:0]  track_step;
   logic [TAG_W-1:0]  track_ceiling;
+  logic [TAG_W-1:0]  credit_ceiling;
 
-  assign paced         = (|table_released) || (|table_passed) || pair_passed || (pace_hold != '0);
-  assign track_step    = pace_track + (line_phase == 2'd0 ? TAG_W'(41) : TAG_W'(42));
-  assign track_ceiling = virtual_time + PACE_AHEAD;
+  // Both limits are tested on the lead of the line track before its step,
+  // so that the tests need one subtraction beside the adds. The line
+  // track's own limits take V a cycle old from a copy, to keep them off
+  // the load of V. It can stop one step short of PACE_CREDIT.
+  (* keep *) logic [TAG_W-1:0] line_time;
+  logic [TAG_W-1:0]  line_lead;
+  logic [TAG_W-1:0]  line_lag;
+  logic              line_full;
+  logic              line_behind;
+  logic              track_over;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_time <= '0;
+    end
+    else begin
+      line_time <= virtual_time;
+    end
+  end
+
+  assign paced          = (|table_released) || (|table_passed) || pair_passed || (pace_hold != '0);
+  assign line_step      = line_phase == 2'd0 ? TAG_W'(41) : TAG_W'(42);
+  assign track_step     = line_track + line_step;
+  assign track_ceiling  = virtual_time + PACE_AHEAD;
+  assign credit_ceiling = line_time + PACE_CREDIT;
+  assign line_lead      = line_track - virtual_time;
+  assign line_lag       = line_track - line_time;
+  assign line_full      = !line_lag[TAG_W-1] && (line_lag >= PACE_CREDIT - TAG_W'(42));
+  assign line_behind    = !paced && line_lag[TAG_W-1];
+  assign track_over     = !line_lead[TAG_W-1] && (line_lead > PACE_AHEAD - line_step);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pace_track <= '0;
-    end
-    else if (!paced) begin
-      pace_track <= virtual_time;
-    end
-    else if (precedes(track_ceiling, track_step)) begin
-      pace_track <= track_ceiling;
+      line_track <= '0;
     end
     else begin
-      pace_track <= track_step;
+      pace_track <= !paced ? virtual_time : track_over ? track_ceiling : track_step;
+      line_track <= line_full ? credit_ceiling : line_behind ? line_time : track_step;
     end
   end
 
