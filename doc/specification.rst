@@ -167,45 +167,57 @@ Each of its grants and filings also stops the jump search for up to
 about 20 cycles, and while both its requeue and that of the other
 tunnel are away, no tunnel waits and V does not move (section 2.4).
 
-The line track of section 2.4 moves on at line rate through every such
-stop, up to PACE_CREDIT (96 cycles) ahead of V, and later jumps make the
-stop up. They move V by at most PACE_AHEAD in each 8 cycles, 57.4 byte
-times a cycle, or 15.7 more than line rate, so a stop of s cycles is
-made up in about 2.7 s cycles. As long as the line track does not reach
-PACE_CREDIT ahead of V, it has advanced at line rate over any window and
-V trails it by less than PACE_CREDIT at the end, while V can lead it by
-one frame at the start. V's advance over the window therefore falls short
-of line rate by at most PACE_CREDIT and one frame L' of the tunnels
-granted in it.
+The line track of section 2.4 moves on at line rate through every stop
+of the search and every time with no tunnel waiting, up to PACE_CREDIT
+(96 cycles) ahead of V, and later jumps make the stop up. They move V by
+at most PACE_AHEAD in each 8 cycles, 57.4 byte times a cycle, or 15.7
+more than line rate, so a stop of s cycles is made up in about 2.7 s
+cycles. A stand at a held F gives no credit while it lasts, because line
+rate may not yet have reached F, and the credit held when it began is
+dropped, because the jump to F can have taken V past line rate. When the
+note ends the stand, C has passed the pass point by less than the 16
+cycles since the slot's last visit, and that part becomes the credit.
+The part between the pace's pass of F and the pass point, 2 to 1,322
+byte times, is not made up.
+
+As long as the line track does not reach PACE_CREDIT ahead of V, it has
+advanced at line rate over any window, less the parts lost in stands,
+and V trails it by less than PACE_CREDIT at the end, while V can lead it
+by one frame at the start. V's advance over the window therefore falls
+short of line rate by at most PACE_CREDIT, one frame L' of the tunnels
+granted in it, and for each stand in it the credit held when the stand
+began and, where a note ends it, 1,322 byte times.
 
 The bound on the slowing follows. Let B be backlogged with requeues that
 keep up, so that its frame time at 1/W is longer than its round trip
-plus 10 cycles. A stand lags line rate by at most the note's 47 cycles, a
-stop of the search lasts about 20 cycles, and B's own round trip, in
-which no tunnel may wait, is at most 88 cycles (64 in the design and 24
-in the queue manager), so every stop is shorter than PACE_CREDIT, and the
-line track stays below it while the stops take less than about a quarter
-of the time. B becomes eligible at most one fine bucket after V passes
-its S (section 2.3), so over any window B is given its 1/W less
-(PACE_CREDIT + 1,024 + L') / (L x W) frames, and less one frame for the
-ends of the window. That is less two frames when L x W is at least
-5,024 + L'. Where the stops take more of the time, the credit grows
-from stop to stop until the line track reaches PACE_CREDIT, and V then
-falls behind line rate by the rest of each stop.
+plus 10 cycles. A stop of the search lasts about 20 cycles, and B's own
+round trip, in which no tunnel may wait, is at most 88 cycles (64 in the
+design and 24 in the queue manager), so every stop is shorter than
+PACE_CREDIT, and the line track stays below it while the stops take less
+than about a quarter of the time. B becomes eligible at most one fine
+bucket after V passes its S (section 2.3), so over any window without
+stands B is given its 1/W less (PACE_CREDIT + 1,024 + L') / (L x W)
+frames, and less one frame for the ends of the window. That is less two
+frames when L x W is at least 5,024 + L'. Each stand in the window can
+cost up to PACE_CREDIT + 1,322 byte times more. Where the stops take more of
+the time, the credit grows from stop to stop until the line track
+reaches PACE_CREDIT, and V then falls behind line rate by the rest of
+each stop. A tunnel limited by its round trip stands at V only while it
+starts at V, after its activation or after a release by RELEASE_LAG
+(section 2.6), and then for each frame until a requeue comes back after
+the note.
 
 With A at W = 2 and B at W = 100 in two banks, 200-byte frames, requeues
 20 to 60 cycles after each departure (round trips of about 50 to 90
 cycles), line rate credit and the configuration rule held over all 4,096
-tunnels, B took 62 of the 62.5 frames owed over 30,000 cycles at every
-latency, and V moved at 1.00 of line rate. The RTL without the line track
-gave B 50 or 51 frames (0.80 of 1/W), because T stopped at PACE_AHEAD
+tunnels, B took 63 of the 62.5 frames owed over 30,000 cycles at every
+latency, and V moved at 0.995 to 1.000 of line rate, with 1 to 5 stands
+in each run. The RTL without the line track
+gave B 50 to 52 frames (0.80 to 0.83 of 1/W), because T stopped at PACE_AHEAD
 during each stop and V lost the rest of it.
 
-The line track also credits the part of a stand in which V waits for
-line rate to reach F, since the selector cannot tell it from the rest.
-After a stand that the note ends, V can therefore lead line rate since
-the transfer by up to that part, within PACE_CREDIT. The model figures
-for DR-01 in section 2.8 come from the pace without the line track.
+The model figures for DR-01 in section 2.8 come from the pace without
+the line track.
 
 
 2.2 Start and finish tags
@@ -421,9 +433,14 @@ The selector keeps a line track of 40 bits, which advances by the step
 of C in every cycle but is never more than PACE_CREDIT ahead of V, tested
 against V a cycle old, and stops up to one step short of it. While the
 pace applies a grant does not move it, and while it does not, the line
-track is raised to V a cycle old whenever it trails that. It therefore
-holds the time that V has stood still, up to PACE_CREDIT, whether V
-stood at a held F, in a stop of the search or with no tunnel waiting.
+track is raised to V a cycle old whenever it trails that. While the
+stand flag is set, the line track takes V a cycle old. In the cycle
+after a visit notes the F that V stands at as passed, it takes that V
+plus the low PACE_SHIFT bits of C at the visit, which is how far C has
+passed the pass point (section 2.6). The line track therefore holds the
+time that V has stood still in a stop of the search or with no tunnel
+waiting, and the part of a stand after the pass point, up to
+PACE_CREDIT (section 2.1).
 The selector also keeps a track T of 40 bits. While the pace does not
 apply, T takes the value of V in every cycle. While it applies, T takes
 the line track's next value but is never more than PACE_AHEAD ahead of
@@ -434,8 +451,7 @@ fast grants is at most line rate, plus PACE_CREDIT and one frame, over any
 time in which the pace applies, and no single jump or fast grant moves V
 more than PACE_AHEAD and one frame beyond the V that capped it. A grant
 that takes V beyond the line track is counted against it, since no jump
-or fast grant moves V again until T has passed V. V gains credit for the
-time it stands still up to PACE_CREDIT (section 2.1). PACE_CREDIT covers
+or fast grant moves V again until T has passed V. PACE_CREDIT covers
 the longest round trip of a requeue, 88 cycles (3,667 byte times), with 8
 cycles to spare. Normal grants of eligible candidates are not held back by P,
 and the credit holds them to line rate. PACE_AHEAD covers the loop from
@@ -1112,8 +1128,8 @@ stopped the jump search for 13 cycles or so, longer than the lead of
 PACE_AHEAD covers, so that T was capped and V lost about 10 cycles of line
 rate in each of Q's round trips. N then departed once in about 640
 cycles. The line track of section 2.4 makes those stops up, so V moves at
-1.00 of line rate and N departs once in 505 cycles, where line rate gives
-one in 504.
+0.97 to 0.99 of line rate at seeds 1 to 4, and N departs once in 506 to
+516 cycles, where line rate gives one in 504.
 
 3 Bank
 ======

@@ -599,12 +599,12 @@ module shp_selector
   end
 
   // The line track moves on at line rate, up to PACE_CREDIT ahead of V,
-  // so that later jumps make up the time that V stands still, at a held F,
-  // while the search is stopped or while no tunnel waits. While the pace
-  // applies a grant does not raise it, and otherwise it never trails V.
-  // T takes its step but stays within PACE_AHEAD of V, which bounds each
-  // jump. PACE_CREDIT covers the longest requeue round trip, 88 cycles,
-  // with 8 cycles to spare.
+  // so that later jumps make up the time that V stands still while the
+  // search is stopped or while no tunnel waits. While the pace applies a
+  // grant does not raise it, and otherwise it never trails V. T takes its
+  // step but stays within PACE_AHEAD of V, which bounds each jump.
+  // PACE_CREDIT covers the longest requeue round trip, 88 cycles, with 8
+  // cycles to spare.
   localparam logic [TAG_W-1:0] PACE_CREDIT = TAG_W'(4000);
 
   logic              paced;
@@ -626,13 +626,27 @@ module shp_selector
   logic              line_behind;
   logic              track_over;
 
+  // A stand at a held F is no credit while line rate has not reached F, so
+  // the line track keeps V during it. When the stand ends at the note of
+  // the pass, C has passed the pass point, a whole unit, by less than the
+  // 16 cycles since the last visit, so its low bits are the part of the
+  // stand after the pass point, and they become the credit.
+  logic                  stand_noted;
+  logic [PACE_SHIFT-1:0] noted_credit;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      line_time <= '0;
+      line_time   <= '0;
+      stand_noted <= 1'b0;
     end
     else begin
-      line_time <= virtual_time;
+      line_time   <= virtual_time;
+      stand_noted <= stand && (|table_stand_passed) && !time_changed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    noted_credit <= line_count[PACE_SHIFT-1:0];
   end
 
   assign paced          = (|table_released) || (|table_passed) || pair_passed || (pace_hold != '0);
@@ -643,7 +657,7 @@ module shp_selector
   assign line_lead      = line_track - virtual_time;
   assign line_lag       = line_track - line_time;
   assign line_full      = !line_lag[TAG_W-1] && (line_lag >= PACE_CREDIT - TAG_W'(42));
-  assign line_behind    = !paced && line_lag[TAG_W-1];
+  assign line_behind    = (!paced && line_lag[TAG_W-1]) || stand;
   assign track_over     = !line_lead[TAG_W-1] && (line_lead > PACE_AHEAD - line_step);
 
   always_ff @(posedge clk) begin
@@ -653,7 +667,8 @@ module shp_selector
     end
     else begin
       pace_track <= !paced ? virtual_time : track_over ? track_ceiling : track_step;
-      line_track <= line_full ? credit_ceiling : line_behind ? line_time : track_step;
+      line_track <= stand_noted ? line_time + TAG_W'(noted_credit)
+                  : line_behind ? line_time : line_full ? credit_ceiling : track_step;
     end
   end
 
@@ -865,25 +880,14 @@ module shp_selector
   // The target was found from sources sampled four cycles earlier, when a
   // bank could still have been pending or about to file an earlier tunnel.
   // It is compared again with every source as presented now, covers and
-  // H or P included, and dropped when one of them is earlier. The banks'
-  // shape_start come from a copy of the input register, to keep this load
-  // off the fast grant's compares.
-  logic [TAG_W-1:0] fresh_start [BANKS];
-  logic [KEY_W-1:0] fresh_key   [BANKS];
-  logic [BANKS:0]   check_fresh;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      fresh_start[b] <= shape_start[b*TAG_W +: TAG_W];
-    end
-  end
+  // H or P included, and dropped when one of them is earlier.
+  logic [BANKS:0] check_fresh;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fresh_key[b]   = (cover_valid && cover_bank[b]) ? {cover_bucket, FINE_SHIFT'(0), 1'b1} : {fresh_start[b], 1'b0};
-      check_fresh[b] = !in_shape_valid[b] || !key_precedes(fresh_key[b], {check_tag, check_cover});
+      check_fresh[b] = !source_valid[b] || !key_precedes(source_key[b], {check_tag, check_cover});
     end
-    check_fresh[BANKS] = !table_valid || !key_precedes({table_tag, 1'b0}, {check_tag, check_cover});
+    check_fresh[BANKS] = !source_valid[BANKS] || !key_precedes(source_key[BANKS], {check_tag, check_cover});
   end
 
   always_ff @(posedge clk) begin
