@@ -299,8 +299,8 @@ shape_start of a bank        the bank's bound on its waiting S           yes
                              (section 3.4)
 held bound H                 the earliest F of the held departures that  only below every waiting
                              V has not passed (section 2.6)              shape_start
-pace limit P                 line rate from V without credit, while a    only below every waiting
-                             departure is released or passed             shape_start and H
+pace limit P                 the line track, within PACE_AHEAD of V,     only below every waiting
+                             while a departure is released or passed     shape_start and H
 cover of a bank              the bank's bound for 7 cycles after a fast  never
                              grant (below)
 scrub limit                  V_mark + 2^36 (below)                       V stops there
@@ -432,8 +432,9 @@ bank could pass its S by a whole frame of that other tunnel.
 The selector keeps a line track of 40 bits, which advances by the step
 of C in every cycle but is never more than PACE_CREDIT ahead of V, tested
 against V a cycle old, and stops up to one step short of it. While the
-pace applies a grant does not move it, and while it does not, the line
-track is raised to V a cycle old whenever it trails that. While the
+pace applies a grant does not move it, and while the pace does not
+apply, the line track is raised to V a cycle old whenever it trails
+that. While the
 stand flag is set, the line track takes V a cycle old. In the cycle
 after a visit notes the F that V stands at as passed, it takes that V
 plus the low PACE_SHIFT bits of C at the visit, which is how far C has
@@ -441,6 +442,7 @@ passed the pass point (section 2.6). The line track therefore holds the
 time that V has stood still in a stop of the search or with no tunnel
 waiting, and the part of a stand after the pass point, up to
 PACE_CREDIT (section 2.1).
+
 The selector also keeps a track T of 40 bits. While the pace does not
 apply, T takes the value of V in every cycle. While it applies, T takes
 the line track's next value but is never more than PACE_AHEAD ahead of
@@ -988,7 +990,7 @@ At 150 and 250 cycles A's departure is released by its mark before its
 requeue comes back, so each requeue starts A at V. V jumps to A's next F
 and stands there until the note, 28 to 29 cycles in each of A's frames.
 The note comes up to 47 cycles later than line rate would carry V past F,
-and the pace does not make up that delay. V moves at 0.92 and 0.95 of
+and the model's pace does not make up that delay. V moves at 0.92 and 0.95 of
 line rate, and B gets 0.916 and 0.940 of 1/W. The queue manager's
 latency of 4 to 24 cycles in the bench's jumps run gives round trips of
 34 to 54 cycles, which stand for 26 to 46 in the model, below A's frame
