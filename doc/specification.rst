@@ -147,12 +147,13 @@ empty bounds the other banks with its current bucket, which V has
 reached, so no other bank takes a fast grant until it presents its next
 candidate. After a drain, or after the grant of a tunnel that leaves no
 next one in its wheel, that candidate comes from the choose step of
-section 3.4, 5 cycles later than a reload's. A fast grant covers its bank
-for up to 7 cycles with the start of a later bucket, which holds back the
-start tags of other banks that lie behind the cover until the bank
-presents its next candidate. And the pace limit gives V no credit for the
-time that it stands still beyond PACE_AHEAD, so a slot lost while a
-departure is released or passed is not made up.
+section 3.4, 5 cycles later than a reload's. The pop of the last tunnel of
+DF is the exception while DC is empty, because it reloads from SF at once.
+A fast grant covers its bank for up to 7 cycles with the start of a later
+bucket, which holds back the start tags of other banks that lie behind the
+cover until the bank presents its next candidate. And the pace limit gives
+V no credit for the time that it stands still beyond PACE_AHEAD, so a slot
+lost while a departure is released or passed is not made up.
 
 A tunnel limited by its round trip slows the others in two bounded ways.
 Its departure holds one of its bank's MAX_OUTSTANDING slots almost
@@ -705,7 +706,9 @@ it. A reload starts only from the granted candidate's link or its own
 wheel's next bucket, and the choose step takes no bucket that a drain
 needs (section 3.4). The choose step presents its candidate 4 model
 cycles after a drain, and 5 cycles later than a reload would after the
-grant of a tunnel that leaves no next one in its wheel, as the RTL does.
+grant of a tunnel that leaves no next one in its wheel. The RTL does the
+same, except that the pop of the last DF tunnel reloads from SF at once
+when DC is empty (section 3.4), so the model is up to 5 cycles late there.
 A bank without an eligible candidate bounds its shaping fine wheel by the
 wheel's current bucket, which never passes the bucket of V. It fails a run in
 which a jump passes a waiting start tag by more than one fine bucket, or
@@ -1308,19 +1311,22 @@ candidate there is no lookahead, since a recent commit alone could lie
 beyond an occupied bucket.
 
 On a grant the candidate is popped. If it links to another tunnel, that
-tunnel is read from the table and becomes the next candidate. If it is
-the last tunnel of its bucket, the bitmap bit is cleared and the head of
-the lookahead bucket is read first. No reload starts when the popped
-tunnel is the last of its bucket and there is no lookahead, or when it
+tunnel is read from the table and becomes the next candidate. If it is the
+last tunnel of its bucket, the bitmap bit is cleared and the head of the
+lookahead bucket is read first. If a DF candidate is the last of its
+bucket, a complete search of DF finds no later tunnel and DC is empty, the
+pop reads the head of the first occupied SF bucket on the choose step's
+terms (no drain of SF needed or under way). No reload starts when the
+popped tunnel is the last of its bucket and neither applies, or when it
 links to another but a drain needs their bucket. The register then stays
 empty until the choose step finds a bucket. The pop still takes the
 candidate path for the write-back of the popped entry, so the choose step
 starts after that, and the bank's next grant comes at the earliest 15
-cycles after this one, 5 more than the loop of a reload (section 4).
-After a drain the choose step presents the first drained tunnel 5 cycles
-after the drain's last cycle. A tunnel filed at the head of any bucket
-while the reload is under way is held whole, and it is loaded instead of
-the reload's tunnel when its bucket ranks earlier.
+cycles after this one, 5 more than the loop of a reload (section 4). After
+a drain the choose step presents the first drained tunnel 5 cycles after
+the drain's last cycle. A tunnel filed at the head of any bucket while the
+reload is under way is held whole, and it is loaded instead of the
+reload's tunnel when its bucket ranks earlier.
 
 A filing commit into a bucket that ranks before the candidate's makes the
 candidate stale, and the bank keeps the earliest such bucket. A stale

@@ -428,6 +428,15 @@ module shp_candidate
   assign trigger_now      = pop_trigger || withdraw_trigger;
   assign pop_has_link     = register_link != register_tunnel;
 
+  // Last scheduling fine tunnel popped with only shaping tunnels left. The
+  // reload takes the choose step's SF bucket at the pop instead of after
+  // the write-back, which presents the next candidate 5 cycles sooner.
+  logic shaping_next;
+
+  assign shaping_next = register_wheel == WHEEL_DF && ahead_complete && !occupied[WHEEL_DC]
+                     && occupied[WHEEL_SF] && first_valid[WHEEL_SF]
+                     && !drain_needed[WHEEL_SF] && !(drain_active && drain_wheel == WHEEL_SF);
+
   logic                   next_pick_valid;
   logic                   next_pick_head;
   logic [1:0]             next_pick_wheel;
@@ -448,9 +457,14 @@ module shp_candidate
         next_pick_valid = !withdraw_request;
         next_pick_head  = 1'b0;
       end
-      else begin
+      else if (lookahead_valid || !shaping_next) begin
         next_pick_valid  = lookahead_valid;
         next_pick_bucket = lookahead_bucket;
+      end
+      else begin
+        next_pick_valid  = 1'b1;
+        next_pick_wheel  = WHEEL_SF;
+        next_pick_bucket = first_bucket[WHEEL_SF];
       end
     end
     else if (choose_trigger) begin
