@@ -1464,7 +1464,36 @@ def stale_picks():
                 raise ValueError("the model departs %s" % script.qm.order[start:])
             script.expect_order(start)
             script.credit_clear()
+    for bank in range(m.BANKS):
+        coarse_before_shaping(script, bank)
     return script
+
+
+# Weights of the shaping, fine and coarse tunnels of coarse_before_shaping
+COARSE_FIRST_WEIGHTS = (64, 128, 65536)
+
+
+def coarse_before_shaping(script, bank):
+    """The last scheduling fine tunnel of a bank is granted while a
+    scheduling coarse tunnel waits and a shaping tunnel starts a few buckets
+    ahead of V, so the coarse tunnel must come next."""
+    script.case()
+    shaping, fine, coarse = (tunnel_of(bank, 930 + k) for k in range(3))
+    for tunnel, weight in zip((shaping, fine, coarse), COARSE_FIRST_WEIGHTS):
+        script.set_weight(tunnel, weight)
+    start = len(script.qm.order)
+    script.frames(shaping, 2, 64)
+    script.frames(fine, 1, 64)
+    script.frames(coarse, 1, 64)
+    script.settle(hold=40)
+    for _ in range(4):
+        script.credit_step()
+        script.settle(hold=40)
+    if script.qm.order[start:] != [shaping, fine, coarse, shaping]:
+        raise ValueError("the model departs %s" % script.qm.order[start:])
+    script.expect_order(start)
+    script.credit_clear()
+
 
 # Boundaries where the shaping fine wheel's distance borrows through bit 16
 # and through bit 24, for each bank
