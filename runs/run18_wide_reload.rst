@@ -131,12 +131,15 @@ by both commits (71.5 s and 70.2 s at seed 1, run side by side), and the
 review run dr01_long_trip alone takes 54.5 s and 52.5 s, so its step
 reports a miss although the run passes. The cycle model still starts the
 choose step after the write-back, so it presents such a candidate 5 cycles
-later than the RTL. Two hand mutants of the new pick's condition, one
-without the test of DC and one without the complete search of DF, pass the
-bank testbench at 256 buckets, and the first also passes commit_loop,
-wheels, jumps and backpressure. No run pops the last DF tunnel while DC
-holds a tunnel and an SF bucket can be chosen. No layout was run, and the
-synthesis slack is before any repair. The wide run measures one start-tag
-pattern, and the remaining loss in its slow stretch (3.1 to 3.9 cycles a
-departure) lies in the drains and in shaping candidates that start after
-V.
+later than the RTL. Two hand mutants of the new pick's condition were
+tried. One without the test of DC passed the bank testbench at 256 buckets
+and the top runs commit_loop, wheels, jumps and backpressure, because no
+run popped the last DF tunnel while DC held a tunnel. stale_picks, and so
+race_phases, now holds that case in each bank, and this mutant stalls
+there at seeds 1 and 2. The other, without the complete search of DF, was
+run on the bank testbench alone and passes it. It differs from the design
+only at a pop that comes before the search of DF is complete, and no case
+aims at that. No layout was run, and the synthesis slack is before any
+repair. The wide run measures one start-tag pattern, and the remaining
+loss in its slow stretch (3.1 to 3.9 cycles a departure) lies in the
+drains and in shaping candidates that start after V.
