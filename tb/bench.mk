@@ -68,7 +68,11 @@ bench-runs: $(VERIF_DIR)/bench/obj/shp_tb
 # near their time budget, except those that held_phases plays. A run that
 # the design misses is listed in signoff/pending under bench_review with its
 # name, and the step then fails only on an unlisted miss or on a listed run
-# that passes.
+# that passes. The design's 40 s budget is for the runs that the gate and
+# mutant checks repeat. A review run is played once, so each has a budget
+# of its own. The longest, dr01_long_trip, took 62 s with the other cores
+# loaded.
+REVIEW_SECONDS := 120
 REVIEW_RUNS := r1_paced r2_lost_requeue r3_weight_write e1_round_trip e2_dep_hold e6_intake_expiry held_release \
                e1_every_jump v2_hidden_held v3_passed_held r2_pace_cap dr01_long_trip wrap_fast reset_stale_requeue \
                grant_edges dr02_short_frames wrap departure_spacing jump_across_banks crowded_banks weight_at_load \
@@ -78,7 +82,7 @@ REVIEW_LISTED = $(shell awk '$$1 == "bench_review" { print $$2 }' signoff/pendin
 bench-review-runs:
 	@failed=""; \
 	for run in $(REVIEW_RUNS); do \
-	  if $(MAKE) --no-print-directory bench-runs VERIF_RUNS=$$run > $(VERIF_DIR)/review_$$run.log 2>&1; then \
+	  if $(MAKE) --no-print-directory bench-runs VERIF_RUNS=$$run VERIF_SECONDS=$(REVIEW_SECONDS) > $(VERIF_DIR)/review_$$run.log 2>&1; then \
 	    verdict=pass; else verdict=miss; fi; \
 	  case " $(REVIEW_LISTED) " in *" $$run "*) listed=yes ;; *) listed=no ;; esac; \
 	  grep -E "^bench $$run|CHECK FAIL" $(VERIF_DIR)/review_$$run.log | head -n 3; \
