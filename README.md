@@ -388,6 +388,12 @@ failing test. The changes since the freeze are these.
 | 7207ef3 | eight selector scan chains (61 at the top) | 7,451 selector flops over six chains of 1,024 (placement stopped) |
 | 7207ef3 | sum_time and issue_pick_bucket declared before their use | the selector's tables saw one bit of V in synthesis (selector case lag_release on the mutant netlist); the declaration check |
 | 16a4e1b | pace track lead PACE_AHEAD of 459 byte times instead of 375 | run r2_pace_cap (V at 0.83 of line rate, T capped at V + 375 in every round of jumps); run dr01_long_trip (B 14 of 16 frames); record of run r12, section 8 |
+| 6e7b670 | departure head register left empty for the cycle after each transfer | run departure_spacing (three departures in three cycles after a 183-cycle stall); runs e2_dep_hold and grant_edges |
+| eb8aad6 | candidate load takes a write of W issued in the same cycle | run weight_at_load (next frame's F - S = 5,300 where W = 42 gives 4,200) |
+| 0c9194c | a turn for the intake's head event after each drain read, drain reads while fewer than two entries wait for filing, a later passed SF bucket drained ahead of a long drain (drain_claim_bucket) | runs crowded_banks (credit count growing, 3.43 cycles a departure with 256 tunnels a bank) and drain_eligibility (T eligible 17 fine buckets late) |
+| e5990ea | jump target compared again with every source in the cycle before the decision | run jump_across_banks (V jumped to 0x200000 past a tunnel waiting at 0x17a6b0) |
+| a81350e, 1138b6a | line track of the pace, a stand credited from its pass point | run round_trip_share (B 50 of the 62.5 frames owed, 0.80 of 1/W) |
+| dc94976 | reload from SF at once after the pop of DF's last tunnel while DC is empty | run wide (3.016 cycles a departure against at most 3.0); record of run r18 |
 
 ## Release procedure
 
