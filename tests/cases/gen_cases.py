@@ -669,10 +669,10 @@ def commit_loop():
 # A held departure whose F lies 100 x HELD_WEIGHT byte times ahead is
 # released about 2,400 cycles after its transfer, and V is read twice
 # before that. A bound may lie up to one fine bucket before the F that it
-# stands for. After the later tunnel's last grant, V may move on at line
-# rate toward that grant's F until its drained requeue is filed and its
-# entry removed, at most 24 + 64 + 32 cycles, or about 5,000 byte times,
-# which HELD_PACE_SPAN rounds up.
+# stands for. After the later tunnel's last grant nothing waits for
+# shaping, so no jump is made, whatever credit the line track holds, and V
+# reads the model's value. The check allows HELD_PACE_SPAN beyond it as
+# margin.
 ORDER_ROUNDS = [(0, 1, 2, 3), (3, 2, 1, 0), (0, 3, 1, 2), (2, 1, 3, 0)]
 JUMP_ROUNDS = [(0, 2, 1, 3), (1, 3, 0, 2)]
 HELD_WEIGHT = 1000
@@ -1904,9 +1904,10 @@ def wheels():
 # WF2Q+ with V standing at each held F, less two frames, and the order with
 # V at line rate and the fast tunnel's round trip at its longest (64 cycles
 # in the design and the latency of 24), plus one frame for the pace's
-# allowance of PACE_AHEAD and a frame in each of its stretches. The far
-# tunnel's second start tag lies beyond any V that line rate reaches in the
-# window, so it departs once.
+# allowance of PACE_CREDIT and a frame in each of its stretches. That is
+# the bound of 31 in the specification, section 2.9. The far tunnel's
+# second start tag lies beyond any V that line rate and those allowances
+# reach in the window, so it departs once.
 SHORT_PREFIX = 200
 SHORT_ROUND_TRIP = DESIGN_ROUND_TRIP + 24
 
@@ -2888,6 +2889,7 @@ PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
 PACE_AHEAD = 459
+PACE_CREDIT = 4000
 PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
 PACE_FLOOR = PACE_AHEAD + PACED_LENGTH
 
@@ -2934,7 +2936,9 @@ def pace_cap():
 # L = 1,000) departs once and drains, and its stored F lies 10^7 byte times
 # ahead. Eight eligible 8,000-byte frames then carry V 64,000 past T's F,
 # so T's pace bound trails V for the 1,537 cycles that line rate needs to
-# make that good. The pace track is charged with the same burst. A (W = 2,
+# make that good. The line track is charged with the same burst, less the
+# credit of at most PACE_CREDIT that it holds when the burst begins, so
+# the pace limit trails V for 1,441 to 1,537 cycles. A (W = 2,
 # L = 250) joins 100 cycles after the burst. Nothing waits for shaping
 # then, so V stands, and A is granted at S = V with its F 250 ahead of the
 # V after the grant.
@@ -2950,8 +2954,8 @@ def pace_cap():
 # cannot resolve, so the check is made at the port.
 #
 # A is then owed one frame every round trip, as in e1_round_trip. B's next
-# start tag lies beyond what line rate reaches in the time of A's 300
-# frames, so B departs only once in that time.
+# start tag lies beyond what line rate, PACE_CREDIT and a frame of B reach
+# in the time of A's 300 frames, so B departs only once in that time.
 HIDDEN_FAST_FRAMES = 300
 HIDDEN_FAST_LENGTH = 250
 HIDDEN_SLOW_WEIGHT = 10000
@@ -3017,7 +3021,8 @@ def hidden_held():
     # The hold and the rate window are each far shorter than the wait for
     # A's 300 frames, so twice its timeout covers the run from B's first
     # departure on.
-    slow_ahead = HIDDEN_SLOW_WEIGHT * HIDDEN_SLOW_LENGTH - HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH - PACE_ALLOWANCE
+    slow_ahead = (HIDDEN_SLOW_WEIGHT * HIDDEN_SLOW_LENGTH - HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH - PACE_CREDIT -
+                  HIDDEN_SLOW_LENGTH)
     if 2 * HIDDEN_TIMEOUT > slow_ahead * BYTE_TIME_NS / PERIOD_NS:
         raise ValueError("line rate can carry V to B's next start tag within the run")
     script.op(OP_WAIT_DEPARTED, first + 2 + HIDDEN_PUSHERS + HIDDEN_FAST_FRAMES, 0, HIDDEN_TIMEOUT)
@@ -3044,7 +3049,8 @@ def hidden_held():
 # cycles of line rate, and a fast grant follows the change that allows it
 # by 3 cycles. Each later start tag is 250 further, 6 cycles. The gaps
 # between the seven departures after the grant are therefore held to 12
-# cycles. Each round puts A in another bank.
+# cycles. The line track never trails V while the pace does not apply, so
+# its credit can only shorten them. Each round puts A in another bank.
 PASSED_TUNNELS = 16
 PASSED_HELD_OFFSET = 60
 PASSED_HELD_WEIGHT = 16
@@ -3385,11 +3391,11 @@ def reset_stale_requeue():
 # tunnel once line rate has released every slot, with the requeues still
 # held. A departure is released at most 3,180 cycles after its transfer,
 # the released entries leave the published pair within two passes (32
-# cycles), V follows the pace limit at line rate from PACE_AHEAD past F to
-# the waiting S, at most FULL_TABLE_BEYOND and a bucket past F (254
-# cycles), the search acts on bounds up to 40 cycles old, and the fast
-# grant reaches the port within 10 cycles. That is 3,516 cycles after the
-# last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
+# cycles), V follows the line track, which keeps V during the stand, at
+# line rate from F to the waiting S, at most FULL_TABLE_BEYOND and a
+# bucket past F (265 cycles), the search acts on bounds up to 40 cycles
+# old, and the fast grant reaches the port within 10 cycles. That is 3,527
+# cycles after the last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
 FULL_TABLE_BANKS = (0, 2, 3)
 FULL_TABLE_LEAD = (1 << 17) + (1 << 15)
 FULL_TABLE_BEYOND = 10000
