@@ -893,8 +893,8 @@ of its latencies with ``--seed N``.
    * - r2
      - R2, T's requeue lost among 15 waiting tunnels
      - V at 1.000 of line rate while T is released
-     - r2_pace_cap: V at line rate within 584 byte times over every pair
-       of reads, 41.46 to 41.49 byte times a cycle
+     - r2_pace_cap: V at line rate within 4,125 byte times over every
+       pair of reads, 41.46 to 41.49 byte times a cycle
    * - held
      - held_release, a held F at 100,000 and a waiting S 10,000 beyond it
      - V leaves the held F 2,484 cycles after the transfer, the later
@@ -1018,7 +1018,7 @@ so T was capped at V + 375 in every round of jumps (section 2.4). With
 PACE_AHEAD at 459 the run reads 41.46 to 41.49 byte times a cycle at seeds
 1 to 4, over a span that includes one read more than V's advance, and it
 holds every pair of reads to line rate from above and from below, within
-PACE_AHEAD and one frame.
+PACE_CREDIT and one frame.
 
 Held release (a held departure with F 100,000 byte times ahead, a tunnel
 waiting 10,000 byte times beyond it). V stands at the held F until the

@@ -2876,22 +2876,26 @@ def lost_requeue():
 # (16 cycles), and the first start tag lies 6 cycles of line rate beyond
 # it. With the fast grant's 3 cycles and about 10 from the decision to the
 # port the first of the fifteen departs by 181 cycles, and the run allows
-# PACE_RESUME. From then on, until T expires at least 14,336 cycles after
-# its transfer, V advances by no more than line rate, PACE_AHEAD (459 byte
-# times) and one frame. V is read back to back over most of that time. The
-# value is sampled somewhere inside its read, so each pair of reads is held
-# to line rate from the start of the earlier one to the end of the later.
-# V must also keep up with line rate, since T is never capped while V follows
-# it: V lies at most PACE_AHEAD behind T and at most one frame ahead of it,
-# so each pair of reads must have advanced by line rate from the end of the
-# earlier one to the start of the later, less PACE_FLOOR.
+# PACE_RESUME. Credit of the line track can only bring it sooner. From then
+# on, until T expires at least 14,336 cycles after its transfer, V
+# advances by no more than line rate, PACE_CREDIT and one frame. V is read
+# back to back over most of that time. The value is sampled somewhere
+# inside its read, so each pair of reads is held to line rate from the
+# start of the earlier one to the end of the later. V must also keep up
+# with line rate. Every stop of the search is shorter than PACE_CREDIT,
+# and the stops around the grants of the fifteen and their filings take
+# far less than a quarter of the time, so the line track never reaches
+# PACE_CREDIT ahead of V. V lies less than PACE_CREDIT behind the line
+# track and at most one frame ahead of it, so each pair of reads must have
+# advanced by line rate from the end of the earlier one to the start of
+# the later, less PACE_FLOOR.
 PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
 PACE_AHEAD = 459
 PACE_CREDIT = 4000
-PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
-PACE_FLOOR = PACE_AHEAD + PACED_LENGTH
+PACE_ALLOWANCE = PACE_CREDIT + PACED_LENGTH
+PACE_FLOOR = PACE_CREDIT + PACED_LENGTH
 
 
 def pace_cap():
