@@ -3175,8 +3175,10 @@ def weight_races():
 # L x W from the F compared to the S read, and V's advance while that lag
 # goes unchecked. That time is one pass of visits and a release on its way
 # to the bank (36 cycles) and A's round trip (LONG_TRIP_LATENCY[1] + 64),
-# over which the pace and the credit hold V to line rate, PACE_AHEAD and a
-# frame each of A and B.
+# over which the pace and the credit hold V to line rate, PACE_CREDIT and
+# a frame each of A and B. The line track runs ahead of V in the stops of
+# the search around A's grants and takes the part of each stand after its
+# pass point, so it can lead V by up to PACE_CREDIT.
 LONG_TRIP_LATENCY = (40, 44)
 LONG_TRIP_FAST_WEIGHT = 2
 LONG_TRIP_SLOW_WEIGHT = 1000
@@ -3220,7 +3222,7 @@ def long_trip():
         raise ValueError("A may drain inside the window")
     line_advance = math.ceil(LAG_UNCHECKED_CYCLES * PERIOD_NS / BYTE_TIME_NS)
     lag_limit = (RELEASE_LAG + PACE_UNIT + LONG_TRIP_FAST_WEIGHT * LONG_TRIP_LENGTH + line_advance +
-                 PACE_AHEAD + 2 * LONG_TRIP_LENGTH)
+                 PACE_CREDIT + 2 * LONG_TRIP_LENGTH)
     script.op(OP_EXPECT_START_LAG, (LAG_SAMPLE_GAP << 16) | fast, lag_limit, math.ceil(window_cycles))
     script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
     expect_rate(script, slow, slow_advance)
