@@ -2892,7 +2892,6 @@ def lost_requeue():
 PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
-PACE_AHEAD = 459
 PACE_CREDIT = 4000
 PACE_ALLOWANCE = PACE_CREDIT + PACED_LENGTH
 PACE_FLOOR = PACE_CREDIT + PACED_LENGTH
@@ -3918,11 +3917,13 @@ def port_races():
 # ahead of V and its requeue held too, so it is passed once line rate since
 # its transfer has carried V past F, and released RELEASE_HOLD units later.
 # A tunnel of the next bank waits for shaping about PASSED_AHEAD beyond V.
-# While that departure is passed or released, V must move at line rate, so
-# the waiting tunnel departs no sooner than line rate (125 byte times in
-# 3 cycles) allows for the distance less PACE_AHEAD and a frame, and within
-# PASSED_SLACK cycles of the line-rate time, which cover a visit of the
-# slot, the jump search and the fast grant.
+# While that departure is passed or released, V must move at line rate. V
+# stands while the passed departure's tunnel waits for its credit, so the
+# line track can lead V by up to PACE_CREDIT when the pace begins, and the
+# waiting tunnel departs no sooner than line rate (125 byte times in 3
+# cycles) allows for the distance less PACE_CREDIT and a frame. It departs
+# within PASSED_SLACK cycles of the line-rate time, which cover a visit of
+# the slot, the jump search and the fast grant.
 PASSED_SLOTS = (8, 14)
 PASSED_AHEAD = 20000
 PASSED_FILL_LENGTH = 64
@@ -3962,7 +3963,7 @@ def passed_slot(script, bank, slot, number):
     # without it, and it catches up once the requeues are released
     count = script.shaper.departures
     distance = script.shaper.tunnels[shaped].start - script.shaper.vtime - PASSED_LENGTH
-    fastest = (distance - PACE_AHEAD - PASSED_LENGTH) * 3 // 125
+    fastest = (distance - PACE_CREDIT - PASSED_LENGTH) * 3 // 125
     slowest = -(-distance * 3 // 125) + PASSED_SLACK
     script.op(OP_CREDIT, CREDIT_ADD, 2 * PASSED_LENGTH)
     script.op(OP_WAIT_DEPARTED, count + 2, 0, 5000)
