@@ -669,10 +669,10 @@ def commit_loop():
 # A held departure whose F lies 100 x HELD_WEIGHT byte times ahead is
 # released about 2,400 cycles after its transfer, and V is read twice
 # before that. A bound may lie up to one fine bucket before the F that it
-# stands for. After the later tunnel's last grant, V may move on at line
-# rate toward that grant's F until its drained requeue is filed and its
-# entry removed, at most 24 + 64 + 32 cycles, or about 5,000 byte times,
-# which HELD_PACE_SPAN rounds up.
+# stands for. After the later tunnel's last grant nothing waits for
+# shaping, so no jump is made, whatever credit the line track holds, and V
+# reads the model's value. The check allows HELD_PACE_SPAN beyond it as
+# margin.
 ORDER_ROUNDS = [(0, 1, 2, 3), (3, 2, 1, 0), (0, 3, 1, 2), (2, 1, 3, 0)]
 JUMP_ROUNDS = [(0, 2, 1, 3), (1, 3, 0, 2)]
 HELD_WEIGHT = 1000
@@ -1904,9 +1904,10 @@ def wheels():
 # WF2Q+ with V standing at each held F, less two frames, and the order with
 # V at line rate and the fast tunnel's round trip at its longest (64 cycles
 # in the design and the latency of 24), plus one frame for the pace's
-# allowance of PACE_AHEAD and a frame in each of its stretches. The far
-# tunnel's second start tag lies beyond any V that line rate reaches in the
-# window, so it departs once.
+# allowance of PACE_CREDIT and a frame in each of its stretches. That is
+# the bound of 31 in the specification, section 2.9. The far tunnel's
+# second start tag lies beyond any V that line rate and those allowances
+# reach in the window, so it departs once.
 SHORT_PREFIX = 200
 SHORT_ROUND_TRIP = DESIGN_ROUND_TRIP + 24
 
@@ -2875,21 +2876,25 @@ def lost_requeue():
 # (16 cycles), and the first start tag lies 6 cycles of line rate beyond
 # it. With the fast grant's 3 cycles and about 10 from the decision to the
 # port the first of the fifteen departs by 181 cycles, and the run allows
-# PACE_RESUME. From then on, until T expires at least 14,336 cycles after
-# its transfer, V advances by no more than line rate, PACE_AHEAD (459 byte
-# times) and one frame. V is read back to back over most of that time. The
-# value is sampled somewhere inside its read, so each pair of reads is held
-# to line rate from the start of the earlier one to the end of the later.
-# V must also keep up with line rate, since T is never capped while V follows
-# it: V lies at most PACE_AHEAD behind T and at most one frame ahead of it,
-# so each pair of reads must have advanced by line rate from the end of the
-# earlier one to the start of the later, less PACE_FLOOR.
+# PACE_RESUME. Credit of the line track can only bring it sooner. From then
+# on, until T expires at least 14,336 cycles after its transfer, V
+# advances by no more than line rate, PACE_CREDIT and one frame. V is read
+# back to back over most of that time. The value is sampled somewhere
+# inside its read, so each pair of reads is held to line rate from the
+# start of the earlier one to the end of the later. V must also keep up
+# with line rate. Every stop of the search is shorter than PACE_CREDIT,
+# and the stops around the grants of the fifteen and their filings take
+# far less than a quarter of the time, so the line track never reaches
+# PACE_CREDIT ahead of V. V lies less than PACE_CREDIT behind the line
+# track and at most one frame ahead of it, so each pair of reads must have
+# advanced by line rate from the end of the earlier one to the start of
+# the later, less PACE_FLOOR.
 PACE_RESUME = 250
 PACE_FIRST_READ = 250
 PACE_LAST_READ = 12000
-PACE_AHEAD = 459
-PACE_ALLOWANCE = PACE_AHEAD + PACED_LENGTH
-PACE_FLOOR = PACE_AHEAD + PACED_LENGTH
+PACE_CREDIT = 4000
+PACE_ALLOWANCE = PACE_CREDIT + PACED_LENGTH
+PACE_FLOOR = PACE_CREDIT + PACED_LENGTH
 
 
 def pace_cap():
@@ -2934,7 +2939,9 @@ def pace_cap():
 # L = 1,000) departs once and drains, and its stored F lies 10^7 byte times
 # ahead. Eight eligible 8,000-byte frames then carry V 64,000 past T's F,
 # so T's pace bound trails V for the 1,537 cycles that line rate needs to
-# make that good. The pace track is charged with the same burst. A (W = 2,
+# make that good. The line track is charged with the same burst, less the
+# credit of at most PACE_CREDIT that it holds when the burst begins, so
+# the pace limit trails V for 1,441 to 1,537 cycles. A (W = 2,
 # L = 250) joins 100 cycles after the burst. Nothing waits for shaping
 # then, so V stands, and A is granted at S = V with its F 250 ahead of the
 # V after the grant.
@@ -2950,8 +2957,8 @@ def pace_cap():
 # cannot resolve, so the check is made at the port.
 #
 # A is then owed one frame every round trip, as in e1_round_trip. B's next
-# start tag lies beyond what line rate reaches in the time of A's 300
-# frames, so B departs only once in that time.
+# start tag lies beyond what line rate, PACE_CREDIT and a frame of B reach
+# in the time of A's 300 frames, so B departs only once in that time.
 HIDDEN_FAST_FRAMES = 300
 HIDDEN_FAST_LENGTH = 250
 HIDDEN_SLOW_WEIGHT = 10000
@@ -3017,7 +3024,8 @@ def hidden_held():
     # The hold and the rate window are each far shorter than the wait for
     # A's 300 frames, so twice its timeout covers the run from B's first
     # departure on.
-    slow_ahead = HIDDEN_SLOW_WEIGHT * HIDDEN_SLOW_LENGTH - HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH - PACE_ALLOWANCE
+    slow_ahead = (HIDDEN_SLOW_WEIGHT * HIDDEN_SLOW_LENGTH - HIDDEN_PUSHERS * HIDDEN_PUSH_LENGTH - PACE_CREDIT -
+                  HIDDEN_SLOW_LENGTH)
     if 2 * HIDDEN_TIMEOUT > slow_ahead * BYTE_TIME_NS / PERIOD_NS:
         raise ValueError("line rate can carry V to B's next start tag within the run")
     script.op(OP_WAIT_DEPARTED, first + 2 + HIDDEN_PUSHERS + HIDDEN_FAST_FRAMES, 0, HIDDEN_TIMEOUT)
@@ -3044,7 +3052,8 @@ def hidden_held():
 # cycles of line rate, and a fast grant follows the change that allows it
 # by 3 cycles. Each later start tag is 250 further, 6 cycles. The gaps
 # between the seven departures after the grant are therefore held to 12
-# cycles. Each round puts A in another bank.
+# cycles. The line track never trails V while the pace does not apply, so
+# its credit can only shorten them. Each round puts A in another bank.
 PASSED_TUNNELS = 16
 PASSED_HELD_OFFSET = 60
 PASSED_HELD_WEIGHT = 16
@@ -3165,8 +3174,10 @@ def weight_races():
 # L x W from the F compared to the S read, and V's advance while that lag
 # goes unchecked. That time is one pass of visits and a release on its way
 # to the bank (36 cycles) and A's round trip (LONG_TRIP_LATENCY[1] + 64),
-# over which the pace and the credit hold V to line rate, PACE_AHEAD and a
-# frame each of A and B.
+# over which the pace and the credit hold V to line rate, PACE_CREDIT and
+# a frame each of A and B. The line track runs ahead of V in the stops of
+# the search around A's grants and takes the part of each stand after its
+# pass point, so it can lead V by up to PACE_CREDIT.
 LONG_TRIP_LATENCY = (40, 44)
 LONG_TRIP_FAST_WEIGHT = 2
 LONG_TRIP_SLOW_WEIGHT = 1000
@@ -3210,7 +3221,7 @@ def long_trip():
         raise ValueError("A may drain inside the window")
     line_advance = math.ceil(LAG_UNCHECKED_CYCLES * PERIOD_NS / BYTE_TIME_NS)
     lag_limit = (RELEASE_LAG + PACE_UNIT + LONG_TRIP_FAST_WEIGHT * LONG_TRIP_LENGTH + line_advance +
-                 PACE_AHEAD + 2 * LONG_TRIP_LENGTH)
+                 PACE_CREDIT + 2 * LONG_TRIP_LENGTH)
     script.op(OP_EXPECT_START_LAG, (LAG_SAMPLE_GAP << 16) | fast, lag_limit, math.ceil(window_cycles))
     script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
     expect_rate(script, slow, slow_advance)
@@ -3385,11 +3396,11 @@ def reset_stale_requeue():
 # tunnel once line rate has released every slot, with the requeues still
 # held. A departure is released at most 3,180 cycles after its transfer,
 # the released entries leave the published pair within two passes (32
-# cycles), V follows the pace limit at line rate from PACE_AHEAD past F to
-# the waiting S, at most FULL_TABLE_BEYOND and a bucket past F (254
-# cycles), the search acts on bounds up to 40 cycles old, and the fast
-# grant reaches the port within 10 cycles. That is 3,516 cycles after the
-# last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
+# cycles), V follows the line track, which keeps V during the stand, at
+# line rate from F to the waiting S, at most FULL_TABLE_BEYOND and a
+# bucket past F (265 cycles), the search acts on bounds up to 40 cycles
+# old, and the fast grant reaches the port within 10 cycles. That is 3,527
+# cycles after the last transfer, rounded up to FULL_TABLE_DEPARTS_BY.
 FULL_TABLE_BANKS = (0, 2, 3)
 FULL_TABLE_LEAD = (1 << 17) + (1 << 15)
 FULL_TABLE_BEYOND = 10000
@@ -3906,11 +3917,13 @@ def port_races():
 # ahead of V and its requeue held too, so it is passed once line rate since
 # its transfer has carried V past F, and released RELEASE_HOLD units later.
 # A tunnel of the next bank waits for shaping about PASSED_AHEAD beyond V.
-# While that departure is passed or released, V must move at line rate, so
-# the waiting tunnel departs no sooner than line rate (125 byte times in
-# 3 cycles) allows for the distance less PACE_AHEAD and a frame, and within
-# PASSED_SLACK cycles of the line-rate time, which cover a visit of the
-# slot, the jump search and the fast grant.
+# While that departure is passed or released, V must move at line rate. V
+# stands while the passed departure's tunnel waits for its credit, so the
+# line track can lead V by up to PACE_CREDIT when the pace begins, and the
+# waiting tunnel departs no sooner than line rate (125 byte times in 3
+# cycles) allows for the distance less PACE_CREDIT and a frame. It departs
+# within PASSED_SLACK cycles of the line-rate time, which cover a visit of
+# the slot, the jump search and the fast grant.
 PASSED_SLOTS = (8, 14)
 PASSED_AHEAD = 20000
 PASSED_FILL_LENGTH = 64
@@ -3950,7 +3963,7 @@ def passed_slot(script, bank, slot, number):
     # without it, and it catches up once the requeues are released
     count = script.shaper.departures
     distance = script.shaper.tunnels[shaped].start - script.shaper.vtime - PASSED_LENGTH
-    fastest = (distance - PACE_AHEAD - PASSED_LENGTH) * 3 // 125
+    fastest = (distance - PACE_CREDIT - PASSED_LENGTH) * 3 // 125
     slowest = -(-distance * 3 // 125) + PASSED_SLACK
     script.op(OP_CREDIT, CREDIT_ADD, 2 * PASSED_LENGTH)
     script.op(OP_WAIT_DEPARTED, count + 2, 0, 5000)
