@@ -989,3 +989,92 @@ wrap_fast and reset_stale_requeue are top-level bench runs, and
        dr01_54 to dr01_88, of which dr01_72 fails that bound without the
        release
      - fixed; the RTL of commit 7207ef3 follows it
+
+9 Review of the shared issue stage, the jump compare and the line track
+=======================================================================
+
+Three later changes were read against the rules by working cases through
+the RTL, and the cases were then run in the bank case bench and the
+top-level testbench. The changes are the bank's shared issue stage with the
+drain of a later passed shaping bucket ahead of a running drain
+(Lenzburg-SHP Shaper Specification, sections 2.3, 3.3 and 3.5), the jump
+search's second compare and the pace's line track (sections 2.1, 2.4 and
+2.9), and the departure output stage of the top (section 6) with the
+candidate load's take of a write of W issued in its cycle (section 3.8).
+
+For the output stage a stall of dep_ready that fills both entries, a
+transfer from every state of the two entries, back-to-back intake and a
+core reset with a departure at the port were worked through, and for the
+candidate load a write of W issued one cycle before, in and one cycle after
+the load of its tunnel, followed by a grant or a withdrawal. No fault was
+shown in either. A set-aside drain meeting a write of W to the tunnel where
+it stopped, an activation, core resets from 0 to 150 cycles into it and a
+wrap of V across 2^40 lost or duplicated no tunnel, requeue or rq_done, and
+no tunnel was granted before its S. A stand meeting a jump, a cover
+ending in the cycle of the second compare and the scrub limit were worked
+through the jump search without a fault. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - One bank holds 20 tunnels in each shaping fine bucket from 96 to
+       103, filed by requeues at S = F with L = 100 and W of 984 to 1,055,
+       so that V passes a bucket every 10 grants while the bank drains. The
+       drain of bucket 97 is set aside at tunnel 41 for bucket 98, and
+       then 5 times more, once for each later bucket, without reading
+       tunnel 41 in between. After each resume the drain waits about 6
+       cycles for fewer than two entries in the filing queue, which the
+       later bucket's tunnels and the requeues still fill, and the search
+       finds the next passed bucket in that time. Tunnel 41 waits from V = 0x18c18 to
+       V = 0x1ac84, about 830 cycles. Section 3.3 says that a third passed
+       bucket waits for the next tunnel of the resumed drain.
+     - medium
+     - None in the RTL yet. Holding the next set-aside until the resumed
+       drain has read a tunnel gives the one tunnel between set-asides
+       that section 3.3 states.
+     - None yet. The bank case above.
+     - open
+   * - C2
+     - The case of C1. Tunnels of buckets 98 to 103 are drained and
+       granted ahead of the rest of bucket 97, so tunnel 147 (S = 0x19834,
+       F = 0x33068) is granted at V = 0x1ac84 while tunnel 41 (F =
+       0x30890) waits with its S passed, 9 fine buckets out of F order.
+       Section 3.3 states that a bank's departures follow F to within one
+       fine bucket. The bank of release 1.2, without the set-aside, grants
+       the same case in F order, and its latest departure comes when V is
+       8 fine buckets past the tunnel's S, against 10 with the set-aside.
+       With C1's fix the inversion is still 8 fine buckets.
+     - medium
+     - None yet. Either the set-aside is limited to a later bucket that
+       follows a long running drain, or section 3.3 states the order that
+       the set-aside gives.
+     - None yet. The bank case of C1, with each grant's F compared with
+       every waiting eligible tunnel.
+     - open
+   * - C3
+     - Bench run round_trip_share with the queue manager's latency at 100
+       cycles in place of 40, a round trip of at most about 164 cycles
+       where the Lenzburg-SHP Shaper Interface, section 3.3, allows 188.
+       B (W = 100, 200-byte frames, a frame time of 480 cycles at 1/W)
+       departs 58 times in its 29,772-cycle window at seeds 1 to 4, where
+       62 less 2 are owed, and 55 times at a latency of 120. Sections 2.1
+       and 2.4 size PACE_CREDIT for a round trip of at most 88 cycles, with
+       24 in the queue manager, which the interface does not bound, so the
+       stops in which no tunnel waits outlast the credit. With PACE_CREDIT
+       at 8,200 byte times B departs 62 times at a latency of 100 and 59
+       at 120.
+     - medium
+     - None yet. Either the interface bounds the queue manager's latency
+       for the share of section 2.1, or PACE_CREDIT is sized from the
+       interface's longest round trip.
+     - None yet. round_trip_share at queue-manager latencies of 80, 100
+       and 120 cycles.
+     - open
