@@ -1239,7 +1239,9 @@ A tag is filed in a calendar by these rules:
 Buckets hold singly linked lists with insertion at the head, and the last
 tunnel of a list links to itself. The order of the tunnels in one bucket is
 free. A bank's departures therefore follow F to within one fine bucket, or
-to within one coarse bucket when its earliest F lies beyond the fine span.
+to within one coarse bucket when its earliest F lies beyond the fine span,
+except behind a drain that is set aside (section 3.3 and design review
+C2), where they have been seen 9 fine buckets out of F order.
 
 The filing engine files one tunnel at a time from a queue of four entries,
 which the tag unit and the event decisions fill. It takes the steps below,
@@ -1294,8 +1296,11 @@ finds there, that V has passed and that is not claimed, is drained ahead
 of the rest. The running drain is set aside before its next tunnel, the
 later bucket is drained from its head, and after that bucket's 4 cycles
 of claim the drain resumes at the tunnel where it stopped. One drain is
-set aside at a time, so a third passed bucket waits for the next tunnel
-of the resumed drain. The set-aside bucket keeps its bitmap bit, and it is
+set aside at a time, but a resumed drain can be set aside again before it
+reads its next tunnel, since it waits for room in the filing queue while
+the search finds the next passed bucket. With a row of passed buckets a
+tunnel of the first can therefore wait for all of them (design review
+C1: about 830 cycles behind six buckets of 20). The set-aside bucket keeps its bitmap bit, and it is
 the drained bucket that the candidate's searches are checked against,
 because any search from the candidate meets it before the later one. A
 tunnel of a later passed bucket is filed again some 20 cycles after V has
