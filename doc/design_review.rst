@@ -1034,12 +1034,12 @@ through the jump search without a fault. The faults found are listed below.
        cycles for fewer than two entries in the filing queue, which the
        later bucket's tunnels and the requeues still fill, and the search
        finds the next passed bucket in that time. Tunnel 41 waits from V = 0x18c18 to
-       V = 0x1ac84, about 830 cycles. Section 3.3 says that a third passed
+       V = 0x1ac84, about 830 cycles. Section 3.3 said that a third passed
        bucket waits for the next tunnel of the resumed drain.
      - medium
-     - None in the RTL yet. Holding the next set-aside until the resumed
-       drain has read a tunnel gives the one tunnel between set-asides
-       that section 3.3 states.
+     - None in the RTL yet, and section 3.3 now states the wait. Holding
+       the next set-aside until the resumed drain has read a tunnel gives
+       one tunnel between set-asides.
      - None yet. The bank case above.
      - open
    * - C2
@@ -1047,15 +1047,15 @@ through the jump search without a fault. The faults found are listed below.
        granted ahead of the rest of bucket 97, so tunnel 147 (S = 0x19834,
        F = 0x33068) is granted at V = 0x1ac84 while tunnel 41 (F =
        0x30890) waits with its S passed, 9 fine buckets out of F order.
-       Section 3.3 states that a bank's departures follow F to within one
+       Section 3.2 stated that a bank's departures follow F to within one
        fine bucket. The bank of release 1.2, without the set-aside, grants
        the same case in F order, and its latest departure comes when V is
        8 fine buckets past the tunnel's S, against 10 with the set-aside.
        With C1's fix the inversion is still 8 fine buckets.
      - medium
-     - None yet. Either the set-aside is limited to a later bucket that
-       follows a long running drain, or section 3.3 states the order that
-       the set-aside gives.
+     - None in the RTL yet, and section 3.2 now states the order that the
+       set-aside gives. The set-aside could be limited to a later bucket
+       that follows a long running drain.
      - None yet. The bank case of C1, with each grant's F compared with
        every waiting eligible tunnel.
      - open
