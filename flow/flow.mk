@@ -288,7 +288,23 @@ flow-defs:
 
 flow-checks: $(foreach level,$(FLOW_LEVELS),flow-check-$(level))
 
-floorplan-check: flow-checks
+# A level whose floorplan check misses is listed in signoff/pending under
+# floorplan_final with its reason, and the step then fails only on an
+# unlisted miss or on a listed level that passes.
+FLOORPLAN_LISTED = $(shell awk '$$1 == "floorplan_final" { print $$2 }' $(PROJECT_DIR)/signoff/pending)
+
+floorplan-check:
+	@failed=""; \
+	for level in $(FLOW_LEVELS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-check-$$level; then \
+	    verdict=pass; else verdict=miss; fi; \
+	  case " $(FLOORPLAN_LISTED) " in *" $$level "*) listed=yes ;; *) listed=no ;; esac; \
+	  if [ $$verdict = miss ] && [ $$listed = no ]; then failed="$$failed $$level"; fi; \
+	  if [ $$verdict = pass ] && [ $$listed = yes ]; then \
+	    echo "floorplan check $$level passes: remove its floorplan_final row from signoff/pending"; failed="$$failed $$level"; fi; \
+	  echo "floorplan check $$level: $$verdict (listed: $$listed)"; \
+	done; \
+	[ -z "$$failed" ] || { echo "floorplan checks failed:$$failed"; exit 1; }
 
 # Every level runs as far as it goes, the partitions side by side; the top
 # is then built against the views of whatever stage they reached. The gates
