@@ -5,69 +5,69 @@ shp_bank,bench_commit_loop_cycles_bank1,10
 shp_bank,bench_commit_loop_cycles_bank2,10
 shp_bank,bench_commit_loop_cycles_bank3,10
 shp_bank,bench_commit_loop_spread_cycles,0
-shp_bank,bench_departure_interval_cycles,2.53
+shp_bank,bench_departure_interval_cycles,2.533
 shp_bank,bench_departures_per_cycle_bank0,0.1
 shp_bank,bench_departures_per_cycle_bank1,0.1
 shp_bank,bench_departures_per_cycle_bank2,0.1
 shp_bank,bench_departures_per_cycle_bank3,0.1
-shp_bank,cell_area_um2,9632.44
+shp_bank,cell_area_um2,9647.75
 shp_bank,core_area_um2,26169.4
 shp_bank,die_area_um2,26520.4
 shp_bank,excepted_endpoints,0
 shp_bank,exceptions,4
-shp_bank,hold_slack_ns,0.009799
+shp_bank,hold_slack_ns,0.008893
 shp_bank,period_ns,0.833
-shp_bank,power_mw,135.037
-shp_bank,setup_slack_ns,0.010957
-shp_bank,synth_cells,52768
-shp_bank,timed_endpoints,46418
-shp_bank,wire_length_um,539817
+shp_bank,power_mw,135.338
+shp_bank,setup_slack_ns,0.00663
+shp_bank,synth_cells,52796
+shp_bank,timed_endpoints,46594
+shp_bank,wire_length_um,557503
 shp_selector,bench_commit_loop_cycles,10
 shp_selector,bench_commit_loop_cycles_bank0,10
 shp_selector,bench_commit_loop_cycles_bank1,10
 shp_selector,bench_commit_loop_cycles_bank2,10
 shp_selector,bench_commit_loop_cycles_bank3,10
 shp_selector,bench_commit_loop_spread_cycles,0
-shp_selector,bench_departure_interval_cycles,2.53
+shp_selector,bench_departure_interval_cycles,2.533
 shp_selector,bench_departures_per_cycle_bank0,0.1
 shp_selector,bench_departures_per_cycle_bank1,0.1
 shp_selector,bench_departures_per_cycle_bank2,0.1
 shp_selector,bench_departures_per_cycle_bank3,0.1
-shp_selector,bench_wide_departure_interval_cycles,3.013
-shp_selector,cell_area_um2,5322.31
-shp_selector,core_area_um2,6774.45
-shp_selector,die_area_um2,7111.54
+shp_selector,bench_wide_departure_interval_cycles,2.909
+shp_selector,cell_area_um2,5368.85
+shp_selector,core_area_um2,6812.94
+shp_selector,die_area_um2,7150.62
 shp_selector,excepted_endpoints,0
 shp_selector,exceptions,4
-shp_selector,hold_slack_ns,0.009666
+shp_selector,hold_slack_ns,0.009685
 shp_selector,period_ns,0.833
-shp_selector,power_mw,8.85705
-shp_selector,setup_slack_ns,0.004713
-shp_selector,synth_cells,25647
-shp_selector,timed_endpoints,30344
-shp_selector,wire_length_um,185707
+shp_selector,power_mw,9.04017
+shp_selector,setup_slack_ns,0.008485
+shp_selector,synth_cells,26473
+shp_selector,timed_endpoints,30708
+shp_selector,wire_length_um,191025
 shp_top,bench_commit_loop_cycles,10
 shp_top,bench_commit_loop_cycles_bank0,10
 shp_top,bench_commit_loop_cycles_bank1,10
 shp_top,bench_commit_loop_cycles_bank2,10
 shp_top,bench_commit_loop_cycles_bank3,10
 shp_top,bench_commit_loop_spread_cycles,0
-shp_top,bench_departure_interval_cycles,2.53
+shp_top,bench_departure_interval_cycles,2.533
 shp_top,bench_departures_per_cycle_bank0,0.1
 shp_top,bench_departures_per_cycle_bank1,0.1
 shp_top,bench_departures_per_cycle_bank2,0.1
 shp_top,bench_departures_per_cycle_bank3,0.1
-shp_top,bench_wide_departure_interval_cycles,3.013
-shp_top,cell_area_um2,1972.66
+shp_top,bench_wide_departure_interval_cycles,2.909
+shp_top,cell_area_um2,1995.55
 shp_top,core_area_um2,134550
 shp_top,die_area_um2,135350
 shp_top,excepted_endpoints,1420
 shp_top,exceptions,21
-shp_top,hold_slack_ns,0.00898
+shp_top,hold_slack_ns,0.012028
 shp_top,max_delays_ns,15.833
 shp_top,period_ns,0.833
 shp_top,power_mw,551.234
-shp_top,setup_slack_ns,0.056484
-shp_top,synth_cells,8736
+shp_top,setup_slack_ns,0.101419
+shp_top,synth_cells,8722
 shp_top,timed_endpoints,13463
-shp_top,wire_length_um,162026
+shp_top,wire_length_um,162789
