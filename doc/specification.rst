@@ -2059,7 +2059,8 @@ The width is then rounded up to 1.08 um (20 sites) and the height to the
 nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector's die is 3.60 um narrower than the spine,
 which leaves a gap of 1.80 um on each side (section 10.2), so its core
-width is fixed at 71.28 um, and its height holds its cells at 68%. Every
+width is fixed at 71.28 um, and its height holds its cells at the
+level's setting, 68% up to release 1.2 and 69.5% from release 1.3. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
@@ -2075,10 +2076,19 @@ byte, so the figures of r10 in this section are those of release 1.0.
 Both are listed below. The cell area at floorplan of r13 is the outline
 script's count in that run's floorplan log.
 
+Release 1.3 (run r19, commit a93015b) keeps the bank's and the top's
+dies. The pace's line track brought the selector to 4,830.6 um2 of cells
+at floorplan, which at 68% would take a die of 7,307 um2 against the
+selector's limit of 7,200 um2, so its cells are placed at 69.5% of the
+core. The floorplan check then reads a starting utilization of 70.9%
+against the plan's 68% within 2 points, which is listed as a miss.
+
 ============  ======  ===============  ===============  ===============  =========
 Level         Run     Cells at         Core (um)        Die (um)         Die area
                       floorplan (um2)                                    (um2)
 ============  ======  ===============  ===============  ===============  =========
+shp_bank      r19     8,677.0          170.64 x 153.36  171.72 x 154.44  26,520
+shp_selector  r19     4,830.6          71.28 x 97.74    72.36 x 98.82    7,151
 shp_bank      r13     8,646.1          170.64 x 153.36  171.72 x 154.44  26,520
 shp_selector  r13     4,708.3          71.28 x 97.20    72.36 x 98.28    7,112
 shp_top       r13     1,640.7          419.47 x 320.76  420.55 x 321.84  135,350
