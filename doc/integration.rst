@@ -307,11 +307,11 @@ and the bench run that measures it:
 Other open items:
 
 - The clock skew between the launch and capture registers of a path
-  across a partition edge reaches 27.3 ps at the slow corner in run r15
-  (17.2 ps at the fast one) against 20.8 ps, at 25 of the pairs, 21 of
-  them from a bank output into a clock gate of the top's statistics
-  counters and responses (release 1.1's layout, run r14c: 95.1 and 66.8
-  ps). The block is therefore not signed off.
+  across a partition edge reaches 31.4 ps at the slow corner in run r19
+  (20.4 ps at the fast one) against 20.8 ps. The worst pairs end at the
+  clock gates of the top's statistics counters and responses, and
+  without them the skew reads 21.6 ps (release 1.2, run r15: 27.3 and
+  17.2 ps). The block is therefore not signed off.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract (r13 as in r10).
