@@ -51,7 +51,7 @@ FLOW_VIEWS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/r
                        $(FLOW_BUILD)/$(level)/results/$(level)_slow.ports)
 
 # The top's GDS takes in the partitions' own.
-FLOW_GDS_INPUTS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/6_final.gds)
+FLOW_GDS_INPUTS_shp_top = $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/results/6_final.merge.gds)
 
 FLOW_CHECK_LEFS_shp_top = --lef $(FLOW_BUILD)/shp_bank/results/shp_bank.lef \
                           --lef $(FLOW_BUILD)/shp_selector/results/shp_selector.lef
@@ -193,6 +193,8 @@ flow-finish-$(1): flow-inputs-$(1)
 	$$(flow_make_$(1)) $$(FLOW_WORK_$(1))/logs/6_report.log
 	$$(call flow_export,$(1),6_final)
 	$$(call flow_stream,$(1))
+	$$(if $$(filter $(1),$$(FLOW_PARTITIONS)),$$(FLOW_PYTHON) $$(FLOW_DIR)/scripts/merge_names.py \
+	  --input $$(FLOW_RESULTS_$(1))/6_final.gds --output $$(FLOW_RESULTS_$(1))/6_final.merge.gds --prefix $(1))
 
 # After a hook or setting has changed, the stage it belongs to and every
 # later one are cleared: make flow-restart-LEVEL FLOW_FROM=place

@@ -31,10 +31,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                          $(SHP_BANK_VIEWS)/shp_bank_typical.lib \
                          $(SHP_SELECTOR_VIEWS)/shp_selector_typical.lib
 
-# The partitions' layouts are merged into the top's GDS. The memories'
-# layouts are empty, as in the partitions.
-export ADDITIONAL_GDS  = $(SHP_BANK_VIEWS)/6_final.gds \
-                         $(SHP_SELECTOR_VIEWS)/6_final.gds
+# The partitions' layouts are merged into the top's GDS from copies whose
+# via cells carry the partition's name, since the partitions' routers can
+# give one via name different metal. The memories' layouts are empty, as
+# in the partitions.
+export ADDITIONAL_GDS  = $(SHP_BANK_VIEWS)/6_final.merge.gds \
+                         $(SHP_SELECTOR_VIEWS)/6_final.merge.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
