@@ -29,8 +29,10 @@ views were not built.
 Commit 35ba049 merges the partitions into the top's GDS from copies
 whose via cells carry the partition's name. On r19w's layout (the same
 DEFs) the top's GDS was streamed again with it, and the sign-off
-command's LVS check alone was run on it: 7 of 7 items passed in 1,157 s. No whole sign-off
-of the top has read the mended GDS. The pictures in runs/pictures/r19
+command's LVS check alone was run on it: 7 of 7 items passed in 1,157 s. The top's goals check,
+run there with its bench group alone, passed its four bench goals, the
+wide departure interval among them ("2.909 (at most 3)"). No whole
+sign-off of the top has read the mended GDS. The pictures in runs/pictures/r19
 were drawn from r19w's build, whose final DEFs equal r19's. Its record file was renewed before it by
 working run r19w: a clean checkout of commit 9c4bd2e (the same RTL,
 constraints and layout settings), `make synth flow-final`, then the
