@@ -35,8 +35,9 @@ def drop_ports(source, target, top, ports):
 def merge_gate_copies(path):
     """Fold each clock gate copy NAME_copy into NAME: its registers go back
     onto the original's output. A copy is refused unless it has the same
-    cell, enable and test enable as its original, and a clock that comes
-    from the same net through buffers alone."""
+    cell as its original, and an enable, a test enable and a clock that
+    each come from the original's net through buffers alone (the router's
+    hold fixing puts buffers on a copy's enable)."""
     text = open(path).read()
     instances = {}
     for match in re.finditer(r"^ (\S+) (\\\S+|\S+)\s+\((.*?)\);\n", text, re.M | re.S):
@@ -50,7 +51,7 @@ def merge_gate_copies(path):
 
     def source(net):
         for _ in range(64):
-            if net not in drivers or not drivers[net][0].startswith("BUF"):
+            if net not in drivers or not drivers[net][0].startswith(("BUF", "HB")):
                 return net
             net = drivers[net][1]["A"]
         return net
@@ -64,7 +65,8 @@ def merge_gate_copies(path):
         if original not in instances:
             raise SystemExit(f"gate copy {name}: no gate {original}")
         original_cell, original_pins = instances[original][:2]
-        if cell != original_cell or any(pins.get(pin) != original_pins.get(pin) for pin in ("ENA", "SE")):
+        if cell != original_cell or any(pins.get(pin) is None or source(pins[pin]) != source(original_pins.get(pin))
+                                        for pin in ("ENA", "SE")):
             raise SystemExit(f"gate copy {name}: cell, enable or test enable differs from {original}")
         if source(pins["CLK"]) != source(original_pins["CLK"]):
             raise SystemExit(f"gate copy {name}: clocked from another net than {original}")
@@ -84,8 +86,10 @@ def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--check-gate-copies":
         scratch = sys.argv[2] + ".folded"
         shutil.copy(sys.argv[2], scratch)
-        count = merge_gate_copies(scratch)
-        os.remove(scratch)
+        try:
+            count = merge_gate_copies(scratch)
+        finally:
+            os.remove(scratch)
         print(f"{sys.argv[2]}: {count} clock gate copies match their gates")
         return 0 if count > 0 else 1
 
