@@ -78,11 +78,13 @@ FINAL_REMOVED   := scan_out
 
 equiv-final: equiv-copy-cases $(addprefix equiv-final-,$(LEVELS))
 
-# Folding a clock gate copy into its gate, on a copy that matches and on
-# one whose enable differs, which must be refused
+# Folding a clock gate copy into its gate, on a copy that matches, on one
+# whose enable passes a hold buffer, and on one whose enable differs, which
+# must be refused
 .PHONY: equiv-copy-cases
 equiv-copy-cases:
 	$(EQUIV_COPY_CHECK) tests/cases/equiv/gate_copies.v
+	$(EQUIV_COPY_CHECK) tests/cases/equiv/gate_copy_buffered.v
 	if $(EQUIV_COPY_CHECK) tests/cases/equiv/gate_copy_differs.v; then \
 	  echo "equiv-copy-cases: the differing copy was folded"; exit 1; fi
 

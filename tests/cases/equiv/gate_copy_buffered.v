@@ -1,11 +1,11 @@
 // ============================================================================
-// gate_copy_differs.v  Clock gate copy with another enable
+// gate_copy_buffered.v  Clock gate copy whose enable passes a hold buffer
 // ============================================================================
 
-module gate_copy_differs (clk, en, se, d, q);
+module gate_copy_buffered (clk, en, se, d, q);
   input clk, en, se, d;
   output [1:0] q;
-  wire clk_a, clk_b, gclk, gclk_copy;
+  wire clk_a, clk_b, en_held, gclk, gclk_copy;
 
  BUFx2_ASAP7_75t_L edge_delay1 (.A(clk),
     .Y(clk_a));
@@ -15,7 +15,9 @@ module gate_copy_differs (clk, en, se, d, q);
     .GCLK(gclk),
     .SE(se),
     .CLK(clk_a));
- ICGx4_ASAP7_75t_SL \u_gate.u_icg_copy  (.ENA(d),
+ BUFx4_ASAP7_75t_R hold1 (.A(en),
+    .Y(en_held));
+ ICGx4_ASAP7_75t_SL \u_gate.u_icg_copy  (.ENA(en_held),
     .GCLK(gclk_copy),
     .SE(se),
     .CLK(clk_b));
