@@ -112,6 +112,11 @@ module shp_tb;
   localparam byte OP_FILL_RACE      = 8'h40;
   localparam byte OP_EXPECT_INTERVAL = 8'h41;
   localparam byte OP_EXPECT_CREDIT_AT_MOST = 8'h42;
+  localparam byte OP_ROW_TAGS       = 8'h43;
+  localparam byte OP_EXPECT_ROW     = 8'h44;
+
+  localparam int  ROW_DRAIN_STEPS   = 1;
+  localparam int  ROW_ORDER         = 2;
 
   // ==========================================================================
   // Run settings
@@ -286,6 +291,16 @@ module shp_tb;
   // transfer of a departure that later checks count from
   longint marked_cycle;
 
+  // row of shaping buckets, with the tags of each tunnel's row frame and
+  // the number of the requeue that filed it
+  bit     row_member   [TUNNELS];
+  longint row_start    [TUNNELS];
+  longint row_finish   [TUNNELS];
+  int     row_filed    [TUNNELS];
+  int     last_requeue [TUNNELS];
+  int     requeue_number;
+  int     row_first;
+
   // figures
   real    loop_interval [4];
   bit     loop_measured [4];
@@ -413,7 +428,11 @@ module shp_tb;
     for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
       qm_state[tunnel] = QM_IDLE;
       departed[tunnel] = 0;
+      row_member[tunnel] = 1'b0;
+      last_requeue[tunnel] = 0;
     end
+    requeue_number = 0;
+    row_first = 0;
     act_head = 0;
     act_tail = 0;
     raw_head = 0;
@@ -623,6 +642,8 @@ module shp_tb;
           strays_waiting--;
         if (!rq_raw) begin
           bank_in_flight[rq_tunnel & 3]--;
+          requeue_number++;
+          last_requeue[rq_tunnel] = requeue_number;
           if (rq_length == 0) begin
             int target;
             target = react_target[rq_tunnel];
@@ -1681,6 +1702,172 @@ module shp_tb;
   endtask
 
   // ==========================================================================
+  // Drain of a row of shaping buckets
+  // ==========================================================================
+
+  function automatic longint fine_bucket(input longint tag);
+    return tag >>> 10;
+  endfunction
+
+  // Reads V back until every tunnel of the row has departed with its row
+  // frame, then checks the order of those departures. V at a departure is
+  // at most the value of the first read that starts after it, since V only
+  // grows. The row frames have one length, and a grant moves V by at least
+  // that length and leaves it at or after the granted S, which gives V a
+  // lower bound at each grant from V_start.
+  task automatic expect_row(input int check, input longint length, input longint allowance, input int timeout);
+    int          granted_order [$];
+    int          position [TUNNELS];
+    int          log_index [TUNNELS];
+    longint      read_cycle [$];
+    longint      read_value [$];
+    int          members;
+    int          scanned;
+    longint      started;
+    longint      read_started;
+    logic [31:0] rdata;
+    int          cycles;
+    longint      vtime_start;
+    longint      lower;
+    longint      largest;
+    longint      lowest;
+    longint      highest;
+    string       first_message;
+
+    members = 0;
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      position[tunnel] = -1;
+      if (row_member[tunnel])
+        members++;
+    end
+    scanned = row_first;
+    started = cycle;
+    forever begin
+      while (scanned < dep_total && scanned < LOG_DEPTH) begin
+        if (row_member[dep_log_tunnel[scanned]] && position[dep_log_tunnel[scanned]] < 0) begin
+          position[dep_log_tunnel[scanned]] = granted_order.size();
+          log_index[dep_log_tunnel[scanned]] = scanned;
+          granted_order.push_back(dep_log_tunnel[scanned]);
+        end
+        scanned++;
+      end
+      read_started = cycle;
+      reg_transfer(1'b0, REG_VTIME_LO, '0, rdata, cycles);
+      read_cycle.push_back(read_started);
+      read_value.push_back(longint'(rdata));
+      if (granted_order.size() == members)
+        break;
+      if (cycle - started > timeout) begin
+        fail($sformatf("%0d of the %0d row frames departed after %0d cycles", granted_order.size(), members, timeout));
+        return;
+      end
+    end
+    vtime_start = longint'({recorded_vtime_high[7:0], recorded_vtime_low});
+    first_message = "";
+    if (recorded_vtime_high[7:0] != 8'h00) begin
+      fail($sformatf("V is 0x%010h where the row check reads V[31:0] alone", vtime_start));
+      return;
+    end
+    $display("row of %0d tunnels departed by cycle %0d, V read %0d times from 0x%0h to 0x%0h",
+             members, dep_log_cycle[scanned - 1], read_value.size(), vtime_start, read_value[read_value.size() - 1]);
+
+    // One tunnel between set-asides. A drain reads its bucket in list
+    // order, newest filing first, and a tunnel of
+    // bucket a that departs after a tunnel of a later bucket c, whose F lies
+    // in a later fine bucket, was read after the drain of c began. A later
+    // bucket is drained only once V has passed it. Between two reads of one
+    // drain at most one later bucket may therefore be drained.
+    if (check == ROW_DRAIN_STEPS) begin
+      largest = 0;
+      lowest = -1;
+      highest = -1;
+      for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+        if (row_member[tunnel] && (lowest < 0 || fine_bucket(row_start[tunnel]) < lowest))
+          lowest = fine_bucket(row_start[tunnel]);
+        if (row_member[tunnel] && fine_bucket(row_start[tunnel]) > highest)
+          highest = fine_bucket(row_start[tunnel]);
+      end
+      for (longint bucket = lowest; bucket <= highest; bucket++) begin
+        int list [$];
+        for (int tunnel = 0; tunnel < TUNNELS; tunnel++)
+          if (row_member[tunnel] && fine_bucket(row_start[tunnel]) == bucket)
+            list.push_back(tunnel);
+        list.rsort() with (row_filed[item]);
+        for (int step = 0; step + 1 < list.size(); step++) begin
+          int     earlier;
+          int     later;
+          longint first_drained;
+          longint last_drained;
+          longint upper;
+          int     witness;
+          earlier = list[step];
+          later = list[step + 1];
+          upper = -1;
+          for (int read = 0; read < read_value.size() && upper < 0; read++)
+            if (read_cycle[read] >= dep_log_cycle[log_index[earlier]])
+              upper = read_value[read];
+          first_drained = fine_bucket(upper) > bucket + 1 ? fine_bucket(upper) : bucket + 1;
+          last_drained = -1;
+          witness = -1;
+          for (int index = 0; index < position[later]; index++) begin
+            int other;
+            other = granted_order[index];
+            if (fine_bucket(row_start[other]) > bucket && fine_bucket(row_finish[other]) > fine_bucket(row_finish[later])
+                && fine_bucket(row_start[other]) > last_drained) begin
+              last_drained = fine_bucket(row_start[other]);
+              witness = other;
+            end
+          end
+          if (last_drained - first_drained + 1 > largest)
+            largest = last_drained - first_drained + 1;
+          if (last_drained - first_drained + 1 > 1 && first_message == "")
+            first_message = $sformatf("bucket %0d read %s after %s with the drains of buckets %0d to %0d between: V was at most 0x%0h at the grant of %s, and %s departed after %s of bucket %0d; one tunnel between set-asides allows one",
+                                      bucket, tunnel_name(later), tunnel_name(earlier), first_drained, last_drained, upper,
+                                      tunnel_name(earlier), tunnel_name(later), tunnel_name(witness), last_drained);
+        end
+      end
+      if (first_message != "")
+        fail($sformatf("%s (at most %0d drains between two reads in the row)", first_message, largest));
+      else
+        $display("row drains: at most %0d later buckets drained between two reads of one bucket (at most 1)", largest);
+    end
+
+    // F order within one fine bucket among waiting eligible tunnels. A
+    // tunnel counts as eligible once V has passed the end of its S's fine
+    // bucket by the allowance for the transfer of that bucket.
+    if (check == ROW_ORDER) begin
+      largest = 0;
+      lower = vtime_start;
+      for (int index = 0; index < granted_order.size(); index++) begin
+        int granted;
+        granted = granted_order[index];
+        if (index > 0)
+          lower += length;
+        if (row_start[granted] > lower)
+          lower = row_start[granted];
+        for (int rest = index + 1; rest < granted_order.size(); rest++) begin
+          int     waiting;
+          longint behind;
+          waiting = granted_order[rest];
+          if (lower < ((fine_bucket(row_start[waiting]) + 1) << 10) + allowance)
+            continue;
+          behind = fine_bucket(row_finish[granted]) - fine_bucket(row_finish[waiting]);
+          if (behind > largest)
+            largest = behind;
+          if (behind > 1 && first_message == "")
+            first_message = $sformatf("row departure %0d is %s with F = 0x%0h at V of at least 0x%0h, while %s (S = 0x%0h, F = 0x%0h) waits eligible: %0d fine buckets out of F order, at most 1",
+                                      index + 1, tunnel_name(granted), row_finish[granted], lower, tunnel_name(waiting),
+                                      row_start[waiting], row_finish[waiting], behind);
+        end
+      end
+      if (first_message != "")
+        fail($sformatf("%s (up to %0d in the row)", first_message, largest));
+      else
+        $display("row order: F at most %0d fine buckets after a waiting eligible tunnel's (at most 1)", largest);
+    end
+  endtask
+
+  // ==========================================================================
   // Script
   // ==========================================================================
 
@@ -2148,6 +2335,16 @@ module shp_tb;
       end
 
       OP_EXPECT_CREDIT_AT_MOST: expect_credit_at_most(longint'(signed'(a)), int'(b), int'(c));
+
+      OP_ROW_TAGS: begin
+        row_member[a] = 1'b1;
+        row_start[a] = longint'(b);
+        row_finish[a] = longint'(c);
+        row_filed[a] = last_requeue[a];
+        row_first = dep_total;
+      end
+
+      OP_EXPECT_ROW: expect_row(int'(a[15:0]), longint'(a[31:16]), longint'(b), int'(c));
 
       OP_FILL_RACE: fill_race(int'(a[15:0]), int'(a[31:16]), b[15:0], int'(b[31:16]), int'(c[31:24]), int'(c[23:16]), int'(c[15:0]));
 

@@ -82,6 +82,8 @@ OP_RESTART = 0x3F
 OP_FILL_RACE = 0x40
 OP_EXPECT_INTERVAL = 0x41
 OP_EXPECT_CREDIT_AT_MOST = 0x42
+OP_ROW_TAGS = 0x43
+OP_EXPECT_ROW = 0x44
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -4235,6 +4237,7 @@ BESIDE_LATENCY = 40
 BESIDE_WINDOW_FRAMES = 62
 BESIDE_TOLERANCE = 2
 BESIDE_FAST_FRAMES = 560
+BESIDE_WATCHDOG = 300000
 BESIDE_SLOW_FRAMES = 70
 
 
@@ -4250,40 +4253,62 @@ def idle_weights_for_rule(busy):
 
 
 def round_trip_share():
-    script = Script("round_trip_share", "A tunnel at 1/W beside a tunnel limited by its round trip")
-    script.watchdog(300000)
-    script.latency(BESIDE_LATENCY, BESIDE_LATENCY)
-    script.case()
-    fast, slow = BESIDE_FAST, BESIDE_SLOW
-    raised = idle_weights_for_rule({fast: BESIDE_FAST_WEIGHT, slow: BESIDE_SLOW_WEIGHT})
-    if raised != list(range(len(raised))) or fast < len(raised) or slow < len(raised):
-        raise ValueError("the raised weights reach a busy tunnel")
-    script.set_weight_range(0, 1, len(raised), m.WEIGHT_MAX)
-    script.set_weight(fast, BESIDE_FAST_WEIGHT)
-    script.set_weight(slow, BESIDE_SLOW_WEIGHT)
-    script.op(OP_CREDIT, CREDIT_LINE_RATE)
-    script.unlimited = True
-    script.shaper.unlimited_credit = True
+    return beside_case("round_trip_share", [BESIDE_LATENCY], BESIDE_FAST_FRAMES)
 
-    script.frames(fast, BESIDE_FAST_FRAMES, BESIDE_LENGTH)
-    script.wait(100)
-    script.frames(slow, BESIDE_SLOW_FRAMES, BESIDE_LENGTH)
-    script.op(OP_RATE_START)
-    slow_advance = BESIDE_SLOW_WEIGHT * BESIDE_LENGTH
-    window_cycles = BESIDE_WINDOW_FRAMES * slow_advance * BYTE_TIME_NS / PERIOD_NS
-    round_trip_cycles = script.latency_max + DESIGN_ROUND_TRIP
-    round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
-    fast_frames = int(window_cycles // round_trip_cycles)
-    buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
-    fast_tolerance = 2 + math.ceil(buckets / round_trip_cycles)
-    if BESIDE_SLOW_FRAMES <= BESIDE_WINDOW_FRAMES or BESIDE_FAST_FRAMES * (BESIDE_LATENCY + 17) < window_cycles:
-        raise ValueError("a tunnel may drain inside the window")
-    script.op(OP_EXPECT_RATE, slow, slow_advance, (BESIDE_WINDOW_FRAMES << 16) | BESIDE_TOLERANCE)
-    script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
-    script.drain(timeout=200000)
-    script.expect_count(fast)
-    script.expect_count(slow)
+
+def beside_case(name, latencies, fast_frames_given):
+    """Writes the weights once, then plays the two tunnels' traffic at each latency in turn."""
+    script = Script(name, "A tunnel at 1/W beside a tunnel limited by its round trip")
+    script.watchdog(BESIDE_WATCHDOG * len(latencies))
+    fast, slow = BESIDE_FAST, BESIDE_SLOW
+    for number, latency in enumerate(latencies):
+        script.latency(latency, latency)
+        script.case()
+        if number == 0:
+            raised = idle_weights_for_rule({fast: BESIDE_FAST_WEIGHT, slow: BESIDE_SLOW_WEIGHT})
+            if raised != list(range(len(raised))) or fast < len(raised) or slow < len(raised):
+                raise ValueError("the raised weights reach a busy tunnel")
+            script.set_weight_range(0, 1, len(raised), m.WEIGHT_MAX)
+            script.set_weight(fast, BESIDE_FAST_WEIGHT)
+            script.set_weight(slow, BESIDE_SLOW_WEIGHT)
+            script.op(OP_CREDIT, CREDIT_LINE_RATE)
+            script.unlimited = True
+            script.shaper.unlimited_credit = True
+
+        script.frames(fast, fast_frames_given, BESIDE_LENGTH)
+        script.wait(100)
+        script.frames(slow, BESIDE_SLOW_FRAMES, BESIDE_LENGTH)
+        script.op(OP_RATE_START)
+        slow_advance = BESIDE_SLOW_WEIGHT * BESIDE_LENGTH
+        window_cycles = BESIDE_WINDOW_FRAMES * slow_advance * BYTE_TIME_NS / PERIOD_NS
+        round_trip_cycles = script.latency_max + DESIGN_ROUND_TRIP
+        round_trip_bytes = math.ceil(round_trip_cycles * PERIOD_NS / BYTE_TIME_NS)
+        fast_frames = int(window_cycles // round_trip_cycles)
+        buckets = 2 * BUCKET_BYTES * BYTE_TIME_NS / PERIOD_NS
+        fast_tolerance = 2 + math.ceil(buckets / round_trip_cycles)
+        if BESIDE_SLOW_FRAMES <= BESIDE_WINDOW_FRAMES or fast_frames_given * (latency + 17) < window_cycles:
+            raise ValueError("a tunnel may drain inside the window")
+        script.op(OP_EXPECT_RATE, slow, slow_advance, (BESIDE_WINDOW_FRAMES << 16) | BESIDE_TOLERANCE)
+        script.op(OP_EXPECT_RATE, fast, round_trip_bytes, (fast_frames << 16) | fast_tolerance)
+        script.drain(timeout=200000)
+        script.expect_count(fast)
+        script.expect_count(slow)
     return script
+
+
+# The case of round_trip_share with the queue manager's latency at 100 and
+# then 120 cycles, round trips that the interface allows (up to 188 cycles)
+# and that are longer than the 88 for which PACE_CREDIT is sized. B is owed
+# the same share, 1/W of line rate less two frames over 62 frame times, and
+# A one frame a round trip. The weights are written once, and A is given
+# fewer frames, enough to stay backlogged through the window at the longer
+# round trips.
+LONG_LATENCIES = (100, 120)
+LONG_FAST_FRAMES = 300
+
+
+def long_round_trip():
+    return beside_case("c3_long_round_trip", LONG_LATENCIES, LONG_FAST_FRAMES)
 
 
 # ============================================================================
@@ -4355,6 +4380,101 @@ def drain_eligibility():
 
 
 # ============================================================================
+# A row of crowded shaping buckets drained behind a set-aside
+# ============================================================================
+
+# The case of design review findings C1 and C2. In bank 0, 20 tunnels in
+# each shaping fine bucket from 96 to 103, each with W from 984 to 1,055 so
+# that L x W of its 100-byte frames lies in that bucket. Their first frames
+# start at V = 0, and their requeues file the second, the row frame, at
+# S = L x W and F = 2 x L x W. V then jumps to the earliest S, and once
+# credit comes each grant moves V by 100, so that V passes a bucket about
+# every 10 grants while the bank drains 20 tunnels a bucket at 4 cycles
+# each. The requeues of the row frames, which carry the third frames, are
+# filed between the drained tunnels. Every F of a later bucket lies at
+# least one fine bucket after every F of an earlier one.
+#
+# c1_resumed_drain takes the rule of the Lenzburg-SHP Shaper
+# Specification, section 3.3, as C1 asks it to hold: a drain that is set
+# aside reads its next tunnel before it is set aside again, so at most one
+# later bucket is drained between two reads of one bucket. The section now
+# states the present wait instead. c2_drain_order takes the order of
+# section 3.3 without the exception for a set-aside drain that C2 added: a
+# bank's departures follow F to within one fine bucket. A tunnel counts as
+# eligible for it once V has passed the end of its S's fine bucket (section
+# 2.3) by the transfer of that bucket: 19 tunnels ahead at 4 cycles each,
+# while the requeue of each grant takes up to 5 cycles of the filing engine
+# and one bank alone is granted at most once in 10 cycles, so at most 152
+# cycles and 16 grants of 100 bytes.
+ROW_BANK = 0
+ROW_BUCKETS = range(96, 104)
+ROW_PER_BUCKET = 20
+ROW_LENGTH = 100
+ROW_FRAMES = 3
+ROW_WEIGHTS = (984, 1055)
+ROW_FILING = 1000
+ROW_TIMEOUT = 20000
+ROW_DRAIN_STEPS = 1
+ROW_ORDER = 2
+ROW_TRANSFER_CYCLES = 4 * (ROW_PER_BUCKET - 1) * 10 // (10 - 5)
+ROW_TRANSFER = math.ceil(ROW_TRANSFER_CYCLES / 10) * ROW_LENGTH
+
+
+def row_tunnels():
+    """(tunnel, W) of the row, 20 to a bucket, W spread over the bucket's range."""
+    row = []
+    for bucket in ROW_BUCKETS:
+        low = max(ROW_WEIGHTS[0], -(-(bucket << m.FINE_SHIFT) // ROW_LENGTH))
+        high = min(ROW_WEIGHTS[1], (((bucket + 1) << m.FINE_SHIFT) - 1) // ROW_LENGTH)
+        for number in range(ROW_PER_BUCKET):
+            row.append((tunnel_of(ROW_BANK, len(row)), low + number % (high - low + 1)))
+    return row
+
+
+def set_aside_row(name, title, check, allowance=0):
+    script = Script(name, title)
+    script.watchdog(100000)
+    script.case()
+    row = row_tunnels()
+    for tunnel, weight in row:
+        script.set_weight(tunnel, weight)
+    for tunnel, weight in row:
+        script.frames(tunnel, ROW_FRAMES, ROW_LENGTH)
+    script.settle(hold=ROW_FILING)
+    script.credit_add(len(row) * ROW_LENGTH)
+    script.settle(hold=ROW_FILING)
+    for tunnel, weight in row:
+        entry = script.shaper.tunnels[tunnel]
+        if entry.start != ROW_LENGTH * weight or entry.finish != 2 * ROW_LENGTH * weight:
+            raise ValueError("%#x is filed at S = %d, F = %d" % (tunnel, entry.start, entry.finish))
+        if entry.start >> m.FINE_SHIFT not in ROW_BUCKETS:
+            raise ValueError("%#x starts outside the row" % tunnel)
+    script.read(m.tunnel_address(row[0][0], m.FIELD_START_LO))
+    script.read(m.tunnel_address(row[-1][0], m.FIELD_FINISH_LO))
+
+    # V where the row starts, then the row frames' tags for the checks
+    script.op(OP_RECORD_VTIME)
+    for tunnel, weight in row:
+        script.op(OP_ROW_TAGS, tunnel, ROW_LENGTH * weight, 2 * ROW_LENGTH * weight)
+    script.credit_add(len(row) * ROW_LENGTH * (ROW_FRAMES - 1))
+    script.op(OP_EXPECT_ROW, (ROW_LENGTH << 16) | check, allowance, ROW_TIMEOUT)
+    script.drain()
+    for tunnel, weight in row:
+        script.expect_count(tunnel)
+    return script
+
+
+def resumed_drain():
+    return set_aside_row("c1_resumed_drain", "A drain set aside again before it reads its next tunnel",
+                         ROW_DRAIN_STEPS)
+
+
+def drain_order():
+    return set_aside_row("c2_drain_order", "F order among eligible tunnels behind a set-aside drain",
+                         ROW_ORDER, ROW_TRANSFER)
+
+
+# ============================================================================
 # Combined runs
 # ============================================================================
 
@@ -4390,7 +4510,7 @@ BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
           short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
           race_phases, passed_slots, departure_spacing, jump_across_banks, crowded_banks, weight_at_load,
-          round_trip_share, drain_eligibility)
+          round_trip_share, drain_eligibility, resumed_drain, drain_order, long_round_trip)
 
 
 def main():
