@@ -1040,7 +1040,12 @@ through the jump search without a fault. The faults found are listed below.
      - None in the RTL yet, and section 3.3 now states the wait. Holding
        the next set-aside until the resumed drain has read a tunnel gives
        one tunnel between set-asides.
-     - None yet. The bank case above.
+     - Review run c1_resumed_drain, the bank case above at the ports,
+       which holds every two reads of one bucket to at most one later
+       bucket drained between them. The RTL misses it: bucket 97 reads
+       its next tunnel after the drains of buckets 99 to 103. The bank
+       of release 1.2, and the RTL with the next set-aside held until
+       the resumed drain has read a tunnel, pass it.
      - open
    * - C2
      - The case of C1. Tunnels of buckets 98 to 103 are drained and
@@ -1056,8 +1061,10 @@ through the jump search without a fault. The faults found are listed below.
      - None in the RTL yet, and section 3.2 now states the order that the
        set-aside gives. The set-aside could be limited to a later bucket
        that follows a long running drain.
-     - None yet. The bank case of C1, with each grant's F compared with
-       every waiting eligible tunnel.
+     - Review run c2_drain_order, the bank case of C1 with each grant's
+       F compared with that of every waiting eligible tunnel. The RTL
+       misses it by up to 12 fine buckets, and with C1's fix by up to 11.
+       The bank of release 1.2 passes it in F order.
      - open
    * - C3
      - Bench run round_trip_share with the queue manager's latency at 100
@@ -1075,6 +1082,7 @@ through the jump search without a fault. The faults found are listed below.
      - None yet. Either the interface bounds the queue manager's latency
        for the share of section 2.1, or PACE_CREDIT is sized from the
        interface's longest round trip.
-     - None yet. round_trip_share at queue-manager latencies of 80, 100
-       and 120 cycles.
+     - Review run c3_long_round_trip, round_trip_share at queue-manager
+       latencies of 100 and 120 cycles. The RTL misses it at 100, with
+       B at 58 of 62 less 2.
      - open
