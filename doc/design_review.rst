@@ -1052,13 +1052,13 @@ through the jump search without a fault. The faults found are listed below.
        granted ahead of the rest of bucket 97, so tunnel 147 (S = 0x19834,
        F = 0x33068) is granted at V = 0x1ac84 while tunnel 41 (F =
        0x30890) waits with its S passed, 9 fine buckets out of F order.
-       Section 3.2 stated that a bank's departures follow F to within one
+       Section 3.3 stated that a bank's departures follow F to within one
        fine bucket. The bank of release 1.2, without the set-aside, grants
        the same case in F order, and its latest departure comes when V is
        8 fine buckets past the tunnel's S, against 10 with the set-aside.
        With C1's fix the inversion is still 8 fine buckets.
      - medium
-     - None in the RTL yet, and section 3.2 now states the order that the
+     - None in the RTL yet, and section 3.3 now states the order that the
        set-aside gives. The set-aside could be limited to a later bucket
        that follows a long running drain.
      - Review run c2_drain_order, the bank case of C1 with each grant's
