@@ -1240,8 +1240,9 @@ Buckets hold singly linked lists with insertion at the head, and the last
 tunnel of a list links to itself. The order of the tunnels in one bucket is
 free. A bank's departures therefore follow F to within one fine bucket, or
 to within one coarse bucket when its earliest F lies beyond the fine span,
-except behind a drain that is set aside (section 3.3 and design review
-C2), where they have been seen 9 fine buckets out of F order.
+except behind a drain that is set aside (below, and design review C2),
+where review run c2_drain_order sees them up to 12 fine buckets out of F
+order.
 
 The filing engine files one tunnel at a time from a queue of four entries,
 which the tag unit and the event decisions fill. It takes the steps below,
