@@ -3881,6 +3881,52 @@ def next_covers():
     return script
 
 
+# A departure of bank 0 whose requeue the queue manager keeps must expire
+# in the idle bank, although register reads of its tunnel have passed
+# through every slot of the bank's intake after the transfer. Only a
+# requeue of the tunnel that waits in the intake keeps the departure from
+# expiring (specification, section 2.7). The release comes at most 3,200
+# cycles after the transfer, an idle bank visits every entry once in 1,024
+# cycles, and the reads can make the interlock pass over two visits, so
+# the fifteenth visit comes by 3,200 + 17 x 1,024 cycles. The run allows
+# 400 cycles more for the count and its read.
+EXPIRY_READ_WEIGHT = 1
+EXPIRY_READ_LENGTH = 64
+EXPIRY_READ_FIELDS = (m.FIELD_WEIGHT, m.FIELD_STATE, m.FIELD_START_LO, m.FIELD_START_HI)
+EXPIRY_READ_EARLIEST = 14336
+EXPIRY_READ_LATEST = 3200 + 17 * 1024 + 400
+
+
+def expiry_reads():
+    script = Script("expiry_reads", "Expiry of a kept requeue after reads of its tunnel through the intake")
+    script.watchdog(60000)
+    script.latency(4, 4)
+    script.case()
+    tunnel = tunnel_of(0, 700)
+    script.set_weight(tunnel, EXPIRY_READ_WEIGHT)
+    script.hold(tunnel)
+    script.frames(tunnel, 2, EXPIRY_READ_LENGTH)
+    script.credit_for_backlog()
+    settle_holding(script, 1)
+    script.op(OP_MARK_DEPARTURE, tunnel)
+
+    # two reads of each field fill the eight slots of the intake
+    for _ in range(2):
+        for field in EXPIRY_READ_FIELDS:
+            if field == m.FIELD_STATE:
+                script.read_value(m.tunnel_address(tunnel, field), m.IN_FLIGHT, STATE_MASK)
+            else:
+                script.read(m.tunnel_address(tunnel, field))
+    script.op(OP_EXPECT_REG_CHANGE, (EXPIRY_READ_EARLIEST << 16) | REG_REQUEUE_TIMEOUT, 1, EXPIRY_READ_LATEST)
+
+    # the kept requeue, long after the expiry, and the second frame
+    script.release(tunnel)
+    script.drain()
+    script.expect_count(tunnel)
+    script.read_value(REG_REQUEUE_TIMEOUT, 1)
+    return script
+
+
 def bank_compares():
     script = Script("bank_compares", "Eligibility and scrub compares of bank 0 at their edges, weight writes against requeues")
     script.watchdog(200000)
@@ -4376,8 +4422,8 @@ def held_phases():
 
 
 def bank_edges():
-    return combined("bank_edges", "Compare edges of bank 0, weight writes against requeues, covers one bucket on",
-                    (bank_compares, next_covers))
+    return combined("bank_edges", "Compare edges of bank 0, weight writes against requeues, covers one bucket on, "
+                    "expiry after reads", (bank_compares, next_covers, expiry_reads))
 
 
 def race_phases():
