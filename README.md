@@ -107,7 +107,7 @@ on their typical-only timing and power views and are estimates.
 | Synthesis before layout | about 5% of the period (42 ps) | bank -47.7 ps, selector -8.0 ps, top -26.2 ps | -69.1, -7.4, +6.7 | open |
 | Routing | no faults, no global route overflow | 0 faults; overflow 0 at the selector and the top, 11 tracks on 11 edges at the bank, within raw capacity | 0 faults; top 1 track | faults met, overflow reported |
 | DRC and LVS | no class of error beyond a stock block's | DRC and LVS pass at the bank and the selector; the top's LVS fails on the merged via cell (mended in 35ba049, not yet signed off), its DRC was stopped | passed | open at the top |
-| Mutants | 26 of 30 and 14 of 20 | with the extra benches: bank 26 and 18, selector 28 and 18; by each design's own bench: bank 24 and 18, selector 26 and 16; the top's mutants were not reached in r19 | own: bank 26/18, selector 28/16, top 27/16 | bank below the bar by its own bench |
+| Mutants | 26 of 30 and 14 of 20 | with the extra benches: bank 26 and 18, selector 28 and 18; by each design's own bench: bank 24 and 18, selector 26 and 16; the top's mutants were not reached in r19; bank in r20: 24 and 19 by its own bench | own: bank 26/18, selector 28/16, top 27/16 | bank below the bar by its own bench |
 | Coverage | 90% of lines and branches | bank 99.15% and 98.55%, selector 100% and 100%, top 99.4% and 98.3% (the top by its own bench) | bank 99.27/98.68, selector 100/100, top 99.56/98.49 | met |
 
 Listed misses (`signoff/pending`):
@@ -471,7 +471,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - Routing: the bank's global route ends 11 tracks over the adjusted
   capacity on 11 edges (within the raw capacity; the router has no
   fault).
-- Mutants, by each design's own bench alone: bank 24 of 30 and 18 of 20, below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23 among others, in the bank controller's event interlock, claim compare and drain states); selector 26 and 16; the top's were not reached in r19. Survivors
+- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r20, where bank_edges kills control mutant 91), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23 among others, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); selector 26 and 16; the top's were not reached in r19. Survivors
   still open, among them selector 90 and 95, are listed with their
   reasons in the record of run r17.
 
