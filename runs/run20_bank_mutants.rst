@@ -159,4 +159,8 @@ phase and 2.71 s with it, at seeds 1 and 2.
 - The bank's list was timed only under the load of the release run, at
   63.3 and 62.2 s, so whether it stays within the bench's 40 s on a
   quiet machine was not measured.
+- tests/cases/wheels.hex differs from what gen_cases.py writes on this
+  commit in 291 lines, from line 122 on. The script written now also
+  passes at seed 1. The committed script was left as it is, because the
+  bank's mutant check plays it.
 - The release mode was not run.
