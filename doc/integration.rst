@@ -214,6 +214,20 @@ shp_top       56.48      56.48      8.98       7.27       1.71
 shp_top, r13  103.56     103.14     11.09      11.09      0.59
 ============  =========  =========  =========  =========  ===============
 
+Release 1.3 (commit 50db6bb, release run r21) lays out the selector with
+the pace's line track in a taller outline and keeps the bank's and the
+top's. Its views compare with sign-off as below.
+
+==================  =========  =========  =========  =========  ==========
+Level               Setup,     Setup,     Hold,      Hold,      Largest
+                    sign-off   hand-off   sign-off   hand-off   difference
+                    (ps)       (ps)       (ps)       (ps)       (ps)
+==================  =========  =========  =========  =========  ==========
+shp_bank, r21       6.63       4.72       8.89       8.89       1.91
+shp_selector, r21   8.48       6.74       9.68       9.69       1.77
+shp_top, r21        101.42     101.42     12.03      11.96      2.14
+==================  =========  =========  =========  =========  ==========
+
 In release 1.0 (run r11) the largest difference was 1.43 ps. With the
 reference pins left out, so that the budgets count from the clock edge at
 the port, the selector's func setup and hold slacks at the slow corner
@@ -307,8 +321,8 @@ and the bench run that measures it:
 Other open items:
 
 - The clock skew between the launch and capture registers of a path
-  across a partition edge reaches 31.4 ps at the slow corner in run r19
-  (20.4 ps at the fast one) against 20.8 ps. The worst pairs end at the
+  across a partition edge reaches 31.4 ps at the slow corner in release
+  run r21 (20.4 ps at the fast one) against 20.8 ps. The worst pairs end at the
   clock gates of the top's statistics counters and responses, and
   without them the skew reads 21.6 ps (release 1.2, run r15: 27.3 and
   17.2 ps). The block is therefore not signed off.

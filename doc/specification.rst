@@ -2077,7 +2077,8 @@ byte, so the figures of r10 in this section are those of release 1.0.
 Both are listed below. The cell area at floorplan of r13 is the outline
 script's count in that run's floorplan log.
 
-Release 1.3 (run r19, commit a93015b) keeps the bank's and the top's
+Release 1.3 (commit 50db6bb, release run r21, whose final DEFs equal
+those of r19) keeps the bank's and the top's
 dies. The pace's line track brought the selector to 4,830.6 um2 of cells
 at floorplan, which at 68% would take a die of 7,307 um2 against the
 selector's limit of 7,200 um2, so its cells are placed at 69.5% of the

@@ -73,4 +73,7 @@ r15    shp_top       sign-off    +56.5     0.0        +9.0    1         0      4
 r19    shp_bank      sign-off    +6.6      0.0        +8.9    11        0      171.72 x 154.44    run19_release
 r19    shp_selector  sign-off    +8.5      0.0        +9.7    0         0      72.36 x 98.82      run19_release
 r19    shp_top       lvs fail    +101.4    0.0        +12.0   0         0      420.55 x 321.84    run19_release
+r21    shp_bank      sign-off    +6.6      0.0        +8.9    11        0      171.72 x 154.44    run21_release
+r21    shp_selector  sign-off    +8.5      0.0        +9.7    0         0      72.36 x 98.82      run21_release
+r21    shp_top       sign-off    +101.4    0.0        +12.0   0         0      420.55 x 321.84    run21_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

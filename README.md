@@ -13,35 +13,30 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top of release 1.3 (run r19): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r19/shp_top_final.png)
+![Final layout of the top of release 1.3 (runs r19 and r21, the same final DEFs): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r19/shp_top_final.png)
 
-**Status: not signed off, release 1.3 not cut.** The release run r19
-of commit a93015b gives SIGNOFF PASS at shp_bank and shp_selector, each
-with its record check passing, and SIGNOFF FAIL at shp_top on its LVS
-check alone: the top's GDS merge drew one via cell of two partitions
-with both partitions' metal, because the bank's and the selector's
-routers gave different vias the same name. The merge now takes copies
-of the partitions' GDS whose via cells carry the partition's name
-(`flow/scripts/merge_names.py`, commit 35ba049), and the sign-off command's LVS check of the top passes on a GDS streamed with it from the same layout (7 of 7 items, working run r19w). The
-top's whole sign-off on the mended GDS has not yet been run. Two of the
-project's own targets also miss: the clock skew at the partition edges
-(boundary_skew), 31.4 ps at the slow corner against 20.8 ps, and the
-selector's starting utilization, 70.9% against the plan's 68% within 2
-points, which its outline limit forces. The open items stand in
-`signoff/pending` and in the section on what is open below. Release 1.2
-(commit 79ef4ea, run r15) is the latest release; it and releases 1.1
-(commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay
-described below with their rebuild recipes.
+**Status: not signed off.** Release 1.3 (commit 50db6bb, release run
+r21) gives SIGNOFF PASS at every level, each with its record check
+passing, and its flat timing, scan shift and four-state runs pass. Two
+of the project's own targets miss, so the design is not signed off: the
+clock skew at the partition edges (boundary_skew), 31.4 ps at the slow
+corner against 20.8 ps, and the selector's starting utilization, 70.9%
+against the plan's 68% within 2 points, which its outline limit forces.
+The open items stand in `signoff/pending` and in the section on what is
+open below. Releases 1.2 (commit 79ef4ea, run r15), 1.1 (commit
+ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay described
+below with their rebuild recipes. Commits after 50db6bb add bench cases
+and records and change no RTL, constraint or layout setting.
 
-## Release 1.3 candidate
+## Release 1.3
 
 | | |
 |---|---|
-| Release | 1.3, not cut |
-| Commit | a93015b, with the GDS merge mended at 35ba049 |
-| Release run | r19: `make signoff` from a clean checkout of a93015b with an empty build folder and no record renewal, record `runs/run19_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank and shp_selector, record check passing at each (25 and 26 items); SIGNOFF FAIL at shp_top on its LVS check alone, with 23 other checks passed when the run was stopped before its drc and mutants ended (section 1 of the record); flat timing passes; own targets: boundary_skew and the selector's starting utilization miss |
-| Hand-off views | not built in r19 |
+| Release | 1.3 |
+| Commit | 50db6bb |
+| Release run | r21: `make signoff` from a clean checkout of that commit with an empty build folder and no record renewal, record `runs/run21_release.rst` (run r19 of a93015b laid out the same final DEFs and failed the top's LVS check on the GDS merge, record `runs/run19_release.rst`) |
+| Verdicts | SIGNOFF PASS at shp_bank, shp_selector and shp_top, record check passing at each (25, 26 and 27 items); scan shift, four-state and flat timing pass; own targets 18 pass, 3 listed misses (boundary_skew, the selector's starting utilization and its floorplan check), so not signed off |
+| Hand-off views | built by r21 at every level, each worst slack within 2.14 ps of sign-off's (tolerance 2.5 ps) |
 
 Release 1.3 mends six scheduling faults that runs at the ports of release
 1.2 showed, and the memories' derate in flat timing, and is laid out again
@@ -74,30 +69,30 @@ before it reads its next tunnel (C1), grants can leave F order by up to 9
 fine buckets behind a set-aside drain (C2), and PACE_CREDIT covers a
 round trip of 88 cycles where the interface allows 188, so a tunnel at
 W = 100 gets 58 of 62 frames at a queue-manager latency of 100 cycles
-(C3). The specification states what the design does in each.
+(C3). The specification states what the design does in each, and the
+review runs c1_resumed_drain, c2_drain_order and c3_long_round_trip,
+added after the release commit, show each and are listed misses.
 
-The figures below come from run r19 and the checks run by hand on its
-build (the sign-off command's own extraction, SS, TT and FF, 5% OCV with
-10% on the memories, 25 ps setup and 8 ps hold uncertainty), the top's
-slack and sizes from working run r19w on the same final DEFs, since the
-top's own run was stopped before it wrote its figures, and from the
-bench where a row names it; release 1.2's are those of run r15. Figures that touch the memories rest
+The figures below come from run r21 (the sign-off command's own
+extraction, SS, TT and FF, 5% OCV with 10% on the memories, 25 ps setup
+and 8 ps hold uncertainty) and from the bench where a row names it;
+release 1.2's are those of run r15. Figures that touch the memories rest
 on their typical-only timing and power views and are estimates.
 
-| Target | Specification | Release 1.3 (r19) | Release 1.2 (r15) | State |
+| Target | Specification | Release 1.3 (r21) | Release 1.2 (r15) | State |
 |---|---|---|---|---|
 | Core clock, setup at SS | 0.833 ns | bank +6.6 ps, selector +8.5 ps, top +101.4 ps; flat +19.7 ps | +11.0, +4.7, +56.5; flat +18.6 | met |
 | Hold at SS and FF | 8 ps uncertainty | bank +8.9 ps, selector +9.7 ps, top +12.0 ps; flat +8.9 ps (+24.4 ps across partition edges) | +9.8, +9.7, +9.0; flat +8.9 (+21.4) | met |
 | Memories' derate | 10% each way (typical-only views) | in every level's constraints, flat timing and the hand-off SDC | banks only | met |
 | Register port clock | 200 MHz, asynchronous | timed at the top; its 84 port registers within 5.1 ps slow, 5.2 ps fast | 6.3, 3.4 ps | met |
-| Scan shift | every chain | bank 12, selector 8, top 61 chains shift (on r19's build) | bank 12, selector 8, top 61 | met |
-| Throughput, banks spread | one departure per 3 cycles | 2.533 cycles (workload); 2.909 cycles with every tunnel backlogged (wide); figures of r19's bench check, seed 1 | 2.530; 3.013 | met in simulation |
-| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in banks 0 to 3, spread 0 (r19 bench figures) | the same | met in simulation |
+| Scan shift | every chain | bank 12, selector 8, top 61 chains shift | bank 12, selector 8, top 61 | met |
+| Throughput, banks spread | one departure per 3 cycles | 2.533 cycles (workload); 2.909 cycles with every tunnel backlogged (wide); figures of r21's bench check, seed 1 | 2.530; 3.013 | met in simulation |
+| Commit loop, each bank alone | at most 12 cycles, equal for all banks | 10 cycles in banks 0 to 3, spread 0 (r21 bench figures) | the same | met in simulation |
 | Paced tunnels | at least 1/W of the egress rate | e1_every_jump 14 or 15 of 16 frames (13 needed) at seeds 1 to 16; round_trip_share B 63 of 62.5 frames | e1_every_jump 13 of 16 | met in simulation, W5 and C3 open |
 | Outline | 1.3:1, top at most 136,000 um2 (bank 26,700, selector 7,200) | die 420.55 x 321.84 um (135,350 um2), bank 26,520, selector 7,151 um2 | the same, selector 7,112 | met |
 | Starting utilization | banks 62%, selector 68% (plan), within 2 points | bank 61.8%, selector 70.9% | 61.6%, 69.5% | selector open, listed |
 | Keep-out | 30 x 30 um, cells and M1 to M7 | no cell, no M1 to M7 shape | the same | met |
-| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | bank 0.41%, selector 0.31%; the top's check passed (2 of 2 items), its figure was not written since the run was stopped | top 2.06%, 1.87%; summed at most 2.46% | met at the partitions |
+| Static IR drop | 3% per rail (top 2.4%, partitions 0.6%) | top 2.06% VDD, 1.88% VSS; bank 0.41%, 0.36%; selector 0.31%, 0.31%; summed at most 2.48% | top 2.06%, 1.87%; summed at most 2.46% | met |
 | Port skew of the partitions | at most 20.8 ps | bank 13.1 ps slow, 5.9 ps fast; selector 14.2 ps, 8.4 ps | 19.1, 12.1; 19.5, 14.2 ps | met |
 | Clock skew at partition edges, per path | at most 20.8 ps | slow capture early 31.4 ps, late 21.9 ps (without clock gates 21.6, 21.9); fast 20.4 ps, 19.2 ps (1,538 pairs) | 27.3, 21.1; 17.2, 13.1 ps | open, listed |
 | Pooled spread at the edges | reported | 30.3 ps slow, 25.9 ps fast | 37.3, 21.9 ps | reported |
@@ -106,25 +101,26 @@ on their typical-only timing and power views and are estimates.
 | Synthesized cells | reported | bank 52,796, selector 26,473, top 8,722 | 52,768, 25,647, 8,736 | reported |
 | Synthesis before layout | about 5% of the period (42 ps) | bank -47.7 ps, selector -8.0 ps, top -26.2 ps | -69.1, -7.4, +6.7 | open |
 | Routing | no faults, no global route overflow | 0 faults; overflow 0 at the selector and the top, 11 tracks on 11 edges at the bank, within raw capacity | 0 faults; top 1 track | faults met, overflow reported |
-| DRC and LVS | no class of error beyond a stock block's | DRC and LVS pass at the bank and the selector; the top's LVS fails on the merged via cell (mended in 35ba049, not yet signed off), its DRC was stopped | passed | open at the top |
-| Mutants | 26 of 30 and 14 of 20 | with the extra benches: bank 26 and 18, selector 28 and 18; by each design's own bench: bank 24 and 18, selector 26 and 16; the top's mutants were not reached in r19; bank in r20: 24 and 19 by its own bench | own: bank 26/18, selector 28/16, top 27/16 | bank below the bar by its own bench |
-| Coverage | 90% of lines and branches | bank 99.15% and 98.55%, selector 100% and 100%, top 99.4% and 98.3% (the top by its own bench) | bank 99.27/98.68, selector 100/100, top 99.56/98.49 | met |
+| DRC and LVS | no class of error beyond a stock block's | passed at every level | passed | met |
+| Mutants | 26 of 30 and 14 of 20 | with the extra benches: bank 26 and 18, selector 28 and 18, top 27 and 16; by each design's own bench: bank 24 and 18, selector 26 and 16, top 27 and 16; bank in r20 (after the release commit): 24 and 19 by its own bench | own: bank 26/18, selector 28/16, top 27/16 | bank below the bar by its own bench |
+| Coverage | 90% of lines and branches | bank 99.15% and 98.55%, selector 100% and 100%, top 99.49% and 98.44% (99.4% and 98.3% by its own bench) | bank 99.27/98.68, selector 100/100, top 99.56/98.49 | met |
 
 Listed misses (`signoff/pending`):
 
 | Item | Figure | Limit or rule |
 |---|---|---|
-| boundary_skew | slow capture early 31.4 ps, late 21.9 ps; fast 20.4 ps, 19.2 ps (r19) | at most 20.8 ps |
+| boundary_skew | slow capture early 31.4 ps, late 21.9 ps; fast 20.4 ps, 19.2 ps (r21) | at most 20.8 ps |
 | utilization_start, shp_selector | 70.9% | the plan's 68% within 2 points |
 | floorplan_final, shp_selector | the floorplan check reads 0.695 against 0.68 | the plan's starting utilization |
 
-To rebuild the candidate: `git checkout 35ba049`, make `build/`
-empty (or a link to an empty folder), and run `make signoff` without
+To rebuild release 1.3: `git checkout 50db6bb`, make `build/` empty
+(or a link to an empty folder), and run `make signoff` without
 SIGNOFF_RECORD; it rebuilds synthesis, every layout, every sign-off run,
-the checks across the levels and the views. That recipe has not been run
-on this commit; on a93015b it gave the verdicts above. The sign-off
-command's release mode (`--release`, which admits no open item) was not
-run, since the candidate carries listed misses.
+the checks across the levels and the views, and ends with "signoff
+failed: targets" on the three listed misses. This is run r21, whose
+final DEFs equal those of r19 byte for byte. The sign-off command's
+release mode (`--release`, which admits no open item) was not run, since
+the release carries listed misses.
 
 ## Release 1.2
 
@@ -417,28 +413,28 @@ release carries the open items above.
 
 Closed on main: the RTL of every unit at full size with the paced advance
 of virtual time and its line track, and the self-checking bench (every run
-of the design's lists and every review run passes, among them the six
-cases of the scheduling faults of release 1.2), the rules of two reads of
+of the design's lists passes, and every review run but the three listed
+ones of design review C1 to C3, among them the six cases of the
+scheduling faults of release 1.2), the rules of two reads of
 the advance (design review, sections 7 and 8) each with its bench run or
 model case, review cases R1, E1, E2, R2 and R3 and the held release, the
 jump bound of a shaping candidate, synthesis with equivalence to the RTL,
-SIGNOFF PASS of the bank and the selector in run r19, and in r19 flat
-timing under the memories' 10% derate, scan shift of all 81 chains, the four-state RTL and netlist runs of every level, the partitions' static drop within their split, and the port skew of
-both partitions. The throughput target holds at the full tunnel count
-(wide run 2.909 cycles a departure). Releases 1.2 (commit 79ef4ea, run
-r15), 1.1 (commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11)
-each give SIGNOFF PASS at every level with flat timing met; none is
-signed off, since each carries the boundary_skew miss.
+SIGNOFF PASS of every level in release run r21 of release 1.3, and in r21
+flat timing under the memories' 10% derate, scan shift of all 81 chains,
+the four-state RTL and netlist runs of every level, the static drop of
+each partition and the top within the split and summed, and the port
+skew of both partitions. The throughput target holds at the full tunnel count
+(wide run 2.909 cycles a departure). Releases 1.3 (commit 50db6bb, run
+r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit ba7c81d, run r14b) and
+1.0 (commit 6041680, run r11) each give SIGNOFF PASS at every level with
+flat timing met; none is signed off, since each carries the
+boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The top's sign-off on release 1.3's layout: r19 failed its LVS check on
-  the via cell that the GDS merge drew with both partitions' metal. The
-  merge is mended (35ba049) and the top's LVS check passes on the mended GDS (r19w), but no whole sign-off
-  run of the top has read the mended GDS, so release 1.3 is not cut.
 - Clock skew at the partition edges, per crossing path: 31.4 ps at the
   slow corner (21.6 ps without the top's clock gates at the edges), met at
-  the fast corner (20.4 ps), in run r19,
+  the fast corner (20.4 ps), in run r21,
   against 20.8 ps. Five attempts are recorded: four in
   `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
   section 4, and the designed tree of release 1.2 in
@@ -447,10 +443,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   within 2 points, and its floorplan check: the line track's cells do not
   fit the outline of 7,200 um2 at 68% (record of run r19, section 4).
 - Design review C1 and C2: a resumed drain can be set aside again before
-  it reads its next tunnel, and grants can leave F order by up to 9 fine
+  it reads its next tunnel, and grants can leave F order by up to 12 fine
   buckets behind a set-aside drain; C3: PACE_CREDIT covers an 88-cycle
-  round trip where the interface allows 188, so round_trip_share at a
-  queue-manager latency of 100 cycles gives B 58 of 62 frames.
+  round trip where the interface allows 188, so at a queue-manager
+  latency of 100 cycles a tunnel at W = 100 gets 58 of 62 frames. Review
+  runs c1_resumed_drain, c2_drain_order and c3_long_round_trip show each
+  and are listed under bench_review.
 - Behind a long drain a tunnel of a later passed bucket is filed some 20
   cycles after V passes its bucket, so V can be up to about two fine
   buckets past it (drain_eligibility: 1,952 byte times past the bucket's
@@ -471,7 +469,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - Routing: the bank's global route ends 11 tracks over the adjusted
   capacity on 11 edges (within the raw capacity; the router has no
   fault).
-- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r20, where bank_edges kills control mutant 91), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23 among others, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); selector 26 and 16; the top's were not reached in r19. Survivors
+- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r20, where bank_edges kills control mutant 91), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23 among others, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); selector 26 and 16 (run r21). Survivors
   still open, among them selector 90 and 95, are listed with their
   reasons in the record of run r17.
 
