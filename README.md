@@ -558,7 +558,13 @@ in 3,413 s: the equivalence proof of the top's final netlist gave no
 answer, finding no partner for the 20 copies of clock gates. The proof
 now folds each copy into its gate after checking that both have the same
 cell, enable, test enable and clock source, and a clean `.ci/run` of
-commit b49eecd passed all 15 steps in 2,370 s.
+commit b49eecd passed all 15 steps in 2,370 s. On the layout of release
+1.3 the router's hold repair put a buffer on one copy's enable, and the
+continuous integration of commit 31e8e24 failed that proof's fold; the
+fold now follows buffers on the enable and test enable as on the clock
+(commit 0b9882d). A clean `.ci/run` with an empty HOME of commit
+7532ece, in a fresh clone on seven cores beside the release run r21,
+passed all 15 steps in about 4,900 s.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
