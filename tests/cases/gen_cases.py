@@ -4151,32 +4151,32 @@ def jump_across_banks():
 # (3.001 cycles at the bench's 0.833 ns, 3 cycles at 1.2 GHz), with one
 # frame of each bank for the change of the count over the window. Six
 # frames a tunnel keep every tunnel backlogged through the window.
-CROWD_PER_BANK = 256
-CROWD_FRAMES = 6
-CROWD_LENGTH = 125
-CROWD_LATENCY = 20
-CROWD_WINDOW = (1024, 5120)
-CROWD_CREDIT_READS = 500
+CROWDED_PER_BANK = 256
+CROWDED_FRAMES = 6
+CROWDED_LENGTH = 125
+CROWDED_LATENCY = 20
+CROWDED_WINDOW = (1024, 5120)
+CROWDED_CREDIT_READS = 500
 
 
 def crowded_banks():
     script = Script("crowded_banks", "256 tunnels in each bank at line rate, one departure in 3 cycles")
     script.watchdog(200000)
-    script.latency(CROWD_LATENCY, CROWD_LATENCY)
+    script.latency(CROWDED_LATENCY, CROWDED_LATENCY)
     script.case()
-    tunnels = m.BANKS * CROWD_PER_BANK
-    script.frames_range(0, 1, tunnels, CROWD_FRAMES, CROWD_LENGTH)
+    tunnels = m.BANKS * CROWDED_PER_BANK
+    script.frames_range(0, 1, tunnels, CROWDED_FRAMES, CROWDED_LENGTH)
     script.settle(hold=100)
     script.op(OP_CREDIT, CREDIT_LINE_RATE)
     script.unlimited = True
     script.shaper.unlimited_credit = True
-    credit_limit = m.BANKS * m.MAX_OUTSTANDING * CROWD_LENGTH
-    window = CROWD_WINDOW[1] - CROWD_WINDOW[0]
+    credit_limit = m.BANKS * m.MAX_OUTSTANDING * CROWDED_LENGTH
+    window = CROWDED_WINDOW[1] - CROWDED_WINDOW[0]
     line_bytes = PERIOD_NS / BYTE_TIME_NS
-    interval_milli = math.ceil(1000 * CROWD_LENGTH * (window + m.BANKS) / (line_bytes * window))
-    script.op(OP_WAIT_DEPARTED, CROWD_WINDOW[0], 0, 20000)
-    script.op(OP_EXPECT_CREDIT_AT_MOST, credit_limit, CROWD_WINDOW[1], CROWD_CREDIT_READS)
-    script.op(OP_EXPECT_INTERVAL, CROWD_WINDOW[0], CROWD_WINDOW[1], interval_milli)
+    interval_milli = math.ceil(1000 * CROWDED_LENGTH * (window + m.BANKS) / (line_bytes * window))
+    script.op(OP_WAIT_DEPARTED, CROWDED_WINDOW[0], 0, 20000)
+    script.op(OP_EXPECT_CREDIT_AT_MOST, credit_limit, CROWDED_WINDOW[1], CROWDED_CREDIT_READS)
+    script.op(OP_EXPECT_INTERVAL, CROWDED_WINDOW[0], CROWDED_WINDOW[1], interval_milli)
     script.drain()
     script.read(m.REG_DEPARTURES)
     return script
