@@ -239,6 +239,14 @@ rtl-declarations:
 	if python3 scripts/rtl_declarations.py --top port_before_declaration tests/cases/declarations/port_before_declaration.sv; then \
 	  echo "rtl-declarations: the bad input passed"; exit 1; fi
 
+# Every committed bench script must be what its generator writes now, and
+# a stale script must be found
+.PHONY: cases-current
+cases-current:
+	python3 scripts/cases_current.py --work build/cases-current
+	if python3 scripts/cases_current.py --cases tests/cases/stale --present-only --work build/cases-stale; then \
+	  echo "cases-current: the stale script passed"; exit 1; fi
+
 .PHONY: mutant-proofs
 mutant-proofs:
 	BUILD_DIR=$(abspath build/proofs) tests/proofs/run_proofs.sh
@@ -249,7 +257,7 @@ mutant-proofs:
 
 # The layout flow provides flow-ci (every level as far as it routes) and
 # floorplan-check. Every step runs, and the run fails if any step failed.
-CI_STEPS := design-checks rtl-declarations mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
+CI_STEPS := design-checks rtl-declarations cases-current mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
             equiv-final early floorplan-check targets-cases
 
 ci:
