@@ -530,7 +530,9 @@ not signed off.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutants checks at every level, the
 check of names used before their declaration (`make rtl-declarations`,
-with its bad input), the equivalence proofs of mutant survivors (`tests/proofs`), coverage
+with its bad input), the check that every committed bench script is what
+its generator writes (`make cases-current`, with a stale script as its
+bad input), the equivalence proofs of mutant survivors (`tests/proofs`), coverage
 of the RTL (at least 90% of lines and branches), the bank figures, the
 review runs (a run listed under `bench_review` in `signoff/pending` may
 fail, and must not pass), the resets run from random two-state starts at
@@ -564,7 +566,10 @@ continuous integration of commit 31e8e24 failed that proof's fold; the
 fold now follows buffers on the enable and test enable as on the clock
 (commit 0b9882d). A clean `.ci/run` with an empty HOME of commit
 7532ece, in a fresh clone on seven cores beside the release run r21,
-passed all 15 steps in about 4,900 s.
+passed all 15 steps in about 4,900 s. The case check was added after that run, when
+the generator was found to write another wheels script than the
+committed one: the crowded_banks case's constants had taken the names
+of the wheels run's own.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
