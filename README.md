@@ -569,7 +569,8 @@ fold now follows buffers on the enable and test enable as on the clock
 passed all 15 steps in about 4,900 s. The case check was added after that run, when
 the generator was found to write another wheels script than the
 committed one: the crowded_banks case's constants had taken the names
-of the wheels run's own.
+of the wheels run's own. A clean `.ci/run` with an empty HOME of commit
+80a97bc, in a fresh clone, passed all 16 steps in about 4,130 s.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
