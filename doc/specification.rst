@@ -1726,7 +1726,9 @@ Each has the limit shown.
 Figure                          Definition                                     Limit
 ==============================  =============================================  =========
 departure_interval_cycles       sustained cycles per departure, with eligible  at most 3
-                                tunnels spread over all banks
+                                tunnels spread over all banks, and with
+                                egress credit beyond line rate only with up
+                                to 16 tunnels in each bank
 wide_departure_interval_cycles  sustained cycles per departure, with all       at most 3
                                 4,096 tunnels backlogged
 commit_loop_cycles              the largest of the four banks' departure       at most 12
