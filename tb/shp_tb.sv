@@ -114,9 +114,14 @@ module shp_tb;
   localparam byte OP_EXPECT_CREDIT_AT_MOST = 8'h42;
   localparam byte OP_ROW_TAGS       = 8'h43;
   localparam byte OP_EXPECT_ROW     = 8'h44;
+  localparam byte OP_ORDER_MEMBERS  = 8'h45;
+  localparam byte OP_ORDER_TAGS     = 8'h46;
+  localparam byte OP_EXPECT_ORDER   = 8'h47;
+  localparam byte OP_EXPECT_GROUP_FIRST = 8'h48;
 
   localparam int  ROW_DRAIN_STEPS   = 1;
   localparam int  ROW_ORDER         = 2;
+  localparam int  ORDER_FRAMES      = 8;
 
   // ==========================================================================
   // Run settings
@@ -250,6 +255,13 @@ module shp_tb;
   longint frames_added;
   int     dep_log_tunnel [LOG_DEPTH];
   longint dep_log_cycle  [LOG_DEPTH];
+  int     dep_log_length [LOG_DEPTH];
+
+  // activations and requeues that gave a tunnel a frame, as taken at the port
+  int     event_log_tunnel [LOG_DEPTH];
+  longint event_log_cycle  [LOG_DEPTH];
+  int     event_total;
+  int     last_event [TUNNELS];
 
   // credit and departure-ready patterns
   int     credit_mode;
@@ -300,6 +312,16 @@ module shp_tb;
   int     last_requeue [TUNNELS];
   int     requeue_number;
   int     row_first;
+
+  // tunnels held to F order from a first departure on, with the tags of
+  // each one's next frame and the advance of every frame after it
+  bit     order_member [TUNNELS];
+  bit     order_known  [TUNNELS];
+  longint order_start  [TUNNELS];
+  longint order_step   [TUNNELS];
+  int     order_event  [TUNNELS];
+  int     order_first;
+  int     order_event_first;
 
   // figures
   real    loop_interval [4];
@@ -430,9 +452,14 @@ module shp_tb;
       departed[tunnel] = 0;
       row_member[tunnel] = 1'b0;
       last_requeue[tunnel] = 0;
+      order_member[tunnel] = 1'b0;
+      last_event[tunnel] = -1;
     end
     requeue_number = 0;
     row_first = 0;
+    order_first = 0;
+    order_event_first = 0;
+    event_total = 0;
     act_head = 0;
     act_tail = 0;
     raw_head = 0;
@@ -469,6 +496,15 @@ module shp_tb;
 
   function automatic logic [31:0] event_word(input int tunnel, input int length);
     return {length[15:0], tunnel_base, tunnel[11:0]};
+  endfunction
+
+  function automatic void log_event(input int tunnel);
+    if (event_total < LOG_DEPTH) begin
+      event_log_tunnel[event_total] = tunnel;
+      event_log_cycle[event_total] = cycle;
+    end
+    last_event[tunnel] = event_total;
+    event_total++;
   endfunction
 
   function automatic void push_activation(input int tunnel);
@@ -527,6 +563,7 @@ module shp_tb;
     if (dep_total < LOG_DEPTH) begin
       dep_log_tunnel[dep_total] = tunnel;
       dep_log_cycle[dep_total] = cycle;
+      dep_log_length[dep_total] = head_length[tunnel];
     end
     dep_total++;
     dep_all++;
@@ -663,13 +700,16 @@ module shp_tb;
           end else begin
             qm_state[rq_tunnel] = QM_ACTIVE;
             head_length[rq_tunnel] = rq_length;
+            log_event(rq_tunnel);
           end
         end
         rq_valid = 1'b0;
       end
       if (act_valid && act_ready_seen) begin
-        if (!act_raw)
+        if (!act_raw) begin
           head_length[act_tunnel] = int'(act_data[31:16]);
+          log_event(act_tunnel);
+        end
         if (act_react) begin
           if (qm_state[act_tunnel] != QM_REACT)
             fail($sformatf("reactivation of %s taken before its requeue", tunnel_name(act_tunnel)));
@@ -1868,6 +1908,227 @@ module shp_tb;
   endtask
 
   // ==========================================================================
+  // F order of each bank's departures
+  // ==========================================================================
+
+  function automatic void order_register(input int tunnel, input bit known, input longint start, input longint step);
+    order_member[tunnel] = 1'b1;
+    order_known[tunnel] = known;
+    order_start[tunnel] = start;
+    order_step[tunnel] = step;
+    order_event[tunnel] = qm_state[tunnel] == QM_ACTIVE ? last_event[tunnel] : -1;
+    order_first = dep_total;
+    order_event_first = event_total;
+  endfunction
+
+  // Holds every departure of a member after the first departure of the
+  // check to F order within one fine bucket, against each member of its
+  // bank that waits eligible. A member's frames after that departure
+  // advance its tags by one step each, so its tags follow from those of
+  // its next frame, given by the script or derived from the F read back
+  // once the member has drained. A frame counts as eligible from the
+  // departure that comes filing_cycles after its activation or requeue
+  // was taken, and once V has passed the end of its S's fine bucket by the
+  // transfer of the tunnels filed after it into that bucket and one
+  // presentation. That time is ahead_cycles a tunnel and present_cycles,
+  // taken as V at grants_per_ten grants in 10 cycles of up to longest bytes.
+  // V at each departure is at least V at the one before plus its length,
+  // and at least the departing frame's S.
+  task automatic expect_order(input int ahead_cycles, input int present_cycles, input int grants_per_ten,
+                              input longint longest, input longint filing_cycles);
+    int          count [TUNNELS];
+    int          done [TUNNELS];
+    int          frames [TUNNELS];
+    int          frame_event [TUNNELS * ORDER_FRAMES];
+    int          ahead [TUNNELS * ORDER_FRAMES];
+    int          bank_members [4][$];
+    int          last;
+    int          checked;
+    int          cycles;
+    logic [31:0] finish_low;
+    logic [31:0] finish_high;
+    longint      finish;
+    longint      lower;
+    longint      largest;
+    string       first_message;
+
+    last = dep_total;
+    if (last > LOG_DEPTH || event_total > LOG_DEPTH) begin
+      fail($sformatf("%0d departures and %0d frame events exceed the log of %0d", last, event_total, LOG_DEPTH));
+      return;
+    end
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      count[tunnel] = 0;
+      done[tunnel] = 0;
+      frames[tunnel] = 0;
+      if (order_member[tunnel])
+        bank_members[tunnel & 3].push_back(tunnel);
+    end
+    for (int index = order_first; index < last; index++)
+      if (order_member[dep_log_tunnel[index]])
+        count[dep_log_tunnel[index]]++;
+
+    // tags from the F read back after the drain
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      if (!order_member[tunnel] || order_known[tunnel])
+        continue;
+      if (count[tunnel] == 0 || backlog[tunnel] != 0 || qm_state[tunnel] != QM_IDLE) begin
+        fail($sformatf("%s has %0d departures and %0d frames left, so its tags cannot be derived",
+                       tunnel_name(tunnel), count[tunnel], backlog[tunnel]));
+        return;
+      end
+      reg_transfer(1'b0, 16'h8000 | 16'(tunnel << 3) | 16'd4, '0, finish_low, cycles);
+      reg_transfer(1'b0, 16'h8000 | 16'(tunnel << 3) | 16'd5, '0, finish_high, cycles);
+      finish = longint'({finish_high[7:0], finish_low});
+      order_start[tunnel] = finish - count[tunnel] * order_step[tunnel];
+      if (order_start[tunnel] < 0) begin
+        fail($sformatf("%s reads F = 0x%0h after %0d frames of %0d, which gives a first S below 0",
+                       tunnel_name(tunnel), finish, count[tunnel], order_step[tunnel]));
+        return;
+      end
+    end
+
+    // the activation or requeue that gave each frame
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      if (order_member[tunnel] && order_event[tunnel] >= 0) begin
+        frame_event[tunnel * ORDER_FRAMES] = order_event[tunnel];
+        frames[tunnel] = 1;
+      end
+    end
+    for (int index = order_event_first; index < event_total; index++) begin
+      int tunnel;
+      tunnel = event_log_tunnel[index];
+      if (!order_member[tunnel])
+        continue;
+      if (frames[tunnel] == ORDER_FRAMES) begin
+        fail($sformatf("%s has more than %0d frames in the order check", tunnel_name(tunnel), ORDER_FRAMES));
+        return;
+      end
+      frame_event[tunnel * ORDER_FRAMES + frames[tunnel]] = index;
+      frames[tunnel]++;
+    end
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
+      if (order_member[tunnel] && frames[tunnel] < count[tunnel]) begin
+        fail($sformatf("%s departed %0d times on %0d frames", tunnel_name(tunnel), count[tunnel], frames[tunnel]));
+        return;
+      end
+    end
+
+    // Tunnels ahead of a frame in its shaping bucket: those of its bank
+    // filed into the same fine bucket after it, since a list is filled at
+    // its head and drained from there
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int member = 0; member < bank_members[bank].size(); member++) begin
+        int tunnel;
+        tunnel = bank_members[bank][member];
+        for (int frame = 0; frame < count[tunnel]; frame++) begin
+          longint bucket;
+          bucket = fine_bucket(order_start[tunnel] + frame * order_step[tunnel]);
+          ahead[tunnel * ORDER_FRAMES + frame] = 0;
+          for (int other_member = 0; other_member < bank_members[bank].size(); other_member++) begin
+            int other;
+            other = bank_members[bank][other_member];
+            if (other == tunnel)
+              continue;
+            for (int other_frame = 0; other_frame < count[other]; other_frame++)
+              if (fine_bucket(order_start[other] + other_frame * order_step[other]) == bucket
+                  && frame_event[other * ORDER_FRAMES + other_frame] > frame_event[tunnel * ORDER_FRAMES + frame])
+                ahead[tunnel * ORDER_FRAMES + frame]++;
+          end
+        end
+      end
+    end
+
+    largest = 0;
+    checked = 0;
+    lower = 0;
+    first_message = "";
+    for (int index = order_first; index < last; index++) begin
+      int     granted;
+      int     bank;
+      longint granted_start;
+      longint granted_finish;
+      granted = dep_log_tunnel[index];
+      bank = granted & 3;
+      if (index > order_first)
+        lower += dep_log_length[index - 1];
+      if (!order_member[granted])
+        continue;
+      granted_start = order_start[granted] + done[granted] * order_step[granted];
+      granted_finish = granted_start + order_step[granted];
+      if (granted_start > lower)
+        lower = granted_start;
+      for (int member = 0; member < bank_members[bank].size(); member++) begin
+        int     waiting;
+        int     frame;
+        longint start;
+        longint eligible_by;
+        longint behind;
+        waiting = bank_members[bank][member];
+        frame = done[waiting];
+        if (waiting == granted || frame >= count[waiting])
+          continue;
+        if (dep_log_cycle[index] < event_log_cycle[frame_event[waiting * ORDER_FRAMES + frame]] + filing_cycles)
+          continue;
+        start = order_start[waiting] + frame * order_step[waiting];
+        eligible_by = ((fine_bucket(start) + 1) << 10)
+                      + longint'((ahead[waiting * ORDER_FRAMES + frame] * ahead_cycles + present_cycles) * grants_per_ten + 9) / 10 * longest;
+        if (lower < eligible_by)
+          continue;
+        checked++;
+        behind = fine_bucket(granted_finish) - fine_bucket(start + order_step[waiting]);
+        if (behind > largest)
+          largest = behind;
+        if (behind > 1 && first_message == "")
+          first_message = $sformatf("departure %0d is %s with F = 0x%0h at V of at least 0x%0h, while %s (S = 0x%0h, F = 0x%0h, %0d filed after it in its bucket) waits eligible from V = 0x%0h: %0d fine buckets out of F order, at most 1",
+                                    index + 1, tunnel_name(granted), granted_finish, lower, tunnel_name(waiting), start,
+                                    start + order_step[waiting], ahead[waiting * ORDER_FRAMES + frame], eligible_by, behind);
+      end
+      done[granted]++;
+    end
+    if (first_message != "")
+      fail($sformatf("%s (up to %0d over %0d departures)", first_message, largest, last - order_first));
+    else
+      $display("F order: at most %0d fine buckets after a waiting eligible tunnel over %0d departures, %0d pairs (at most 1)",
+               largest, last - order_first, checked);
+  endtask
+
+  // Every tunnel of the first group leaves with its next frame before any
+  // tunnel of the second group leaves with its own
+  task automatic expect_group_first(input int first_start, input int first_count, input int second_start,
+                                    input int second_count, input int stride);
+    bit seen [TUNNELS];
+    int waiting;
+    int oldest;
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++)
+      seen[tunnel] = 1'b0;
+    waiting = first_count;
+    for (int index = order_first; index < dep_total && index < LOG_DEPTH; index++) begin
+      int tunnel;
+      tunnel = dep_log_tunnel[index];
+      if (seen[tunnel])
+        continue;
+      seen[tunnel] = 1'b1;
+      if (tunnel >= first_start && tunnel < first_start + first_count * stride && (tunnel - first_start) % stride == 0)
+        waiting--;
+      if (tunnel >= second_start && tunnel < second_start + second_count * stride && (tunnel - second_start) % stride == 0
+          && waiting > 0) begin
+        oldest = -1;
+        for (int number = 0; number < first_count && oldest < 0; number++)
+          if (!seen[first_start + number * stride])
+            oldest = first_start + number * stride;
+        fail($sformatf("departure %0d is %s while %0d of the first group still wait, among them %s",
+                       index + 1, tunnel_name(tunnel), waiting, tunnel_name(oldest)));
+        return;
+      end
+    end
+    if (waiting > 0)
+      fail($sformatf("%0d of the first group never left", waiting));
+    else
+      $display("group order: all %0d of the first group left before any of the second", first_count);
+  endtask
+
+  // ==========================================================================
   // Script
   // ==========================================================================
 
@@ -2345,6 +2606,17 @@ module shp_tb;
       end
 
       OP_EXPECT_ROW: expect_row(int'(a[15:0]), longint'(a[31:16]), longint'(b), int'(c));
+
+      OP_ORDER_MEMBERS: begin
+        for (int index = 0; index < int'(b); index++)
+          order_register(int'(a[31:16]) + index * int'(a[15:0]), 1'b0, 0, longint'(c));
+      end
+
+      OP_ORDER_TAGS: order_register(int'(a), 1'b1, longint'(b), longint'(c));
+
+      OP_EXPECT_ORDER: expect_order(int'(a[31:24]), int'(a[23:16]), int'(a[15:0]), longint'(b), longint'(c));
+
+      OP_EXPECT_GROUP_FIRST: expect_group_first(int'(a[31:16]), int'(a[15:0]), int'(b[31:16]), int'(b[15:0]), int'(c));
 
       OP_FILL_RACE: fill_race(int'(a[15:0]), int'(a[31:16]), b[15:0], int'(b[31:16]), int'(c[31:24]), int'(c[23:16]), int'(c[15:0]));
 
