@@ -76,7 +76,8 @@ REVIEW_SECONDS := 120
 REVIEW_RUNS := r1_paced r2_lost_requeue r3_weight_write e1_round_trip e2_dep_hold e6_intake_expiry held_release \
                e1_every_jump v2_hidden_held v3_passed_held r2_pace_cap dr01_long_trip wrap_fast reset_stale_requeue \
                grant_edges dr02_short_frames wrap departure_spacing jump_across_banks crowded_banks weight_at_load \
-               round_trip_share drain_eligibility c1_resumed_drain c2_drain_order c3_long_round_trip
+               round_trip_share drain_eligibility c1_resumed_drain c2_drain_order c3_long_round_trip \
+               setaside_order drain_row_order long_trip_share
 REVIEW_LISTED = $(shell awk '$$1 == "bench_review" { print $$2 }' signoff/pending)
 
 bench-review-runs:

@@ -84,6 +84,10 @@ OP_EXPECT_INTERVAL = 0x41
 OP_EXPECT_CREDIT_AT_MOST = 0x42
 OP_ROW_TAGS = 0x43
 OP_EXPECT_ROW = 0x44
+OP_ORDER_MEMBERS = 0x45
+OP_ORDER_TAGS = 0x46
+OP_EXPECT_ORDER = 0x47
+OP_EXPECT_GROUP_FIRST = 0x48
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
@@ -4357,6 +4361,17 @@ def long_round_trip():
     return beside_case("c3_long_round_trip", LONG_LATENCIES, LONG_FAST_FRAMES)
 
 
+# The case at queue-manager latencies of 139 and then 109 cycles, round
+# trips of about 170 and 140 cycles. B's frame time at 1/W, 480 cycles,
+# stays far above either round trip plus 10, so B is owed the same share.
+LONG_SHARE_LATENCIES = (139, 109)
+LONG_SHARE_FAST_FRAMES = 300
+
+
+def long_trip_share():
+    return beside_case("long_trip_share", LONG_SHARE_LATENCIES, LONG_SHARE_FAST_FRAMES)
+
+
 # ============================================================================
 # Eligibility behind the drain of a crowded shaping bucket
 # ============================================================================
@@ -4521,6 +4536,159 @@ def drain_order():
 
 
 # ============================================================================
+# F order behind a set-aside drain
+# ============================================================================
+
+# The departures of a bank follow F to within one fine bucket (Lenzburg-SHP
+# Shaper Specification, section 3.3), and a tunnel becomes eligible up to
+# one fine bucket after V passes its S, plus the transfer of the tunnels
+# ahead of it in its bucket (section 2.3). The bench allows a frame that
+# transfer once V has passed the end of its S's fine bucket: 4 cycles for
+# each tunnel filed after it into that bucket, doubled because the bank is
+# granted at most once in 10 cycles and each grant's requeue takes up to 5
+# cycles of the filing engine, and one commit loop of 10 cycles to present
+# it. That time becomes V at the most grants that it can hold, each of the
+# longest frame. A frame whose activation or requeue was taken counts only
+# from the departure that comes a design round trip and a loop later.
+ORDER_AHEAD_CYCLES = 8
+ORDER_PRESENT_CYCLES = 10
+ORDER_FILING_CYCLES = DESIGN_ROUND_TRIP + ORDER_PRESENT_CYCLES
+
+
+def expect_order(script, grants_per_ten, longest):
+    script.op(OP_EXPECT_ORDER, (ORDER_AHEAD_CYCLES << 24) | (ORDER_PRESENT_CYCLES << 16) | grants_per_ten,
+              longest, ORDER_FILING_CYCLES)
+
+
+# In bank 0, 200 tunnels P at the default W of 4,096 and 30 tunnels Q at
+# W = 1,024 are activated at V = 0 with first frames of 24 and 97 + r bytes,
+# so that P's F lie at 98,304 (fine bucket 96) and Q r's at
+# (97 + r) x 1,024. Q's W is then raised to 4,096, and credit comes for
+# exactly the first frames. The requeues, 20 cycles after each departure,
+# file every P at S = 98,304 with F = S + 819,200 and Q r at
+# S = (97 + r) x 1,024 with F = S + 860,160, so every Q's F lies at least 40
+# fine buckets after every P's, and V jumps to 98,304. Credit then comes at
+# line rate. V passes a Q bucket about every five grants while bank 0 drains
+# the 200 P of bucket 96, and the drain reads a tunnel in at most 8 cycles
+# where the bank is granted at most once in 10, so a P transferred and not
+# yet granted always waits while P remain. Every P must therefore leave
+# before any Q. The configuration rule is held by writing W = 1,048,575 to
+# idle tunnels from tunnel 0 up.
+SETASIDE_BANK = 0
+SETASIDE_CROWD = 200
+SETASIDE_CROWD_INDEX = 100
+SETASIDE_CROWD_WEIGHT = m.DEFAULT_WEIGHT
+SETASIDE_CROWD_LENGTHS = (24, 200)
+SETASIDE_LATE = 30
+SETASIDE_LATE_INDEX = 400
+SETASIDE_LATE_WEIGHTS = (1024, 4096)
+SETASIDE_LATE_FIRST = 97
+SETASIDE_LATE_LENGTH = 210
+SETASIDE_FRAMES = 2
+SETASIDE_LATENCY = 20
+SETASIDE_FILING = 1500
+
+
+def setaside_order():
+    script = Script("setaside_order", "F order of a bank behind the set-aside drain of a crowded bucket")
+    script.watchdog(200000)
+    script.latency(SETASIDE_LATENCY, SETASIDE_LATENCY)
+    script.case()
+    crowd = [tunnel_of(SETASIDE_BANK, SETASIDE_CROWD_INDEX + number) for number in range(SETASIDE_CROWD)]
+    late = [tunnel_of(SETASIDE_BANK, SETASIDE_LATE_INDEX + number) for number in range(SETASIDE_LATE)]
+
+    # configuration rule with Q at its first weight
+    busy = {tunnel: SETASIDE_CROWD_WEIGHT for tunnel in crowd}
+    busy.update({tunnel: SETASIDE_LATE_WEIGHTS[0] for tunnel in late})
+    raised = idle_weights_for_rule(busy)
+    if raised != list(range(len(raised))):
+        raise ValueError("the raised weights reach a busy tunnel")
+    script.set_weight_range(0, 1, len(raised), m.WEIGHT_MAX)
+    for tunnel in late:
+        script.set_weight(tunnel, SETASIDE_LATE_WEIGHTS[0])
+
+    # first frames, then Q's new weight before its requeue
+    script.frames_range(crowd[0], m.BANKS, SETASIDE_CROWD, 1, SETASIDE_CROWD_LENGTHS[0])
+    for number, tunnel in enumerate(late):
+        script.frames(tunnel, 1, SETASIDE_LATE_FIRST + number)
+    script.settle(hold=SETASIDE_FILING)
+    for tunnel in late:
+        script.set_weight(tunnel, SETASIDE_LATE_WEIGHTS[1])
+    script.frames_range(crowd[0], m.BANKS, SETASIDE_CROWD, SETASIDE_FRAMES, SETASIDE_CROWD_LENGTHS[1])
+    for tunnel in late:
+        script.frames(tunnel, SETASIDE_FRAMES, SETASIDE_LATE_LENGTH)
+    first_bytes = SETASIDE_CROWD * SETASIDE_CROWD_LENGTHS[0]
+    first_bytes += sum(SETASIDE_LATE_FIRST + number for number in range(SETASIDE_LATE))
+    script.credit_add(first_bytes)
+    script.settle(hold=SETASIDE_FILING)
+
+    # the requeues' tags and V at P's S
+    crowd_start = SETASIDE_CROWD_LENGTHS[0] * SETASIDE_CROWD_WEIGHT
+    for tunnel in crowd:
+        entry = script.shaper.tunnels[tunnel]
+        if entry.start != crowd_start or entry.finish != crowd_start + SETASIDE_CROWD_LENGTHS[1] * SETASIDE_CROWD_WEIGHT:
+            raise ValueError("%#x is filed at S = %d, F = %d" % (tunnel, entry.start, entry.finish))
+    for number, tunnel in enumerate(late):
+        entry = script.shaper.tunnels[tunnel]
+        start = (SETASIDE_LATE_FIRST + number) * SETASIDE_LATE_WEIGHTS[0]
+        if entry.start != start or entry.finish != start + SETASIDE_LATE_LENGTH * SETASIDE_LATE_WEIGHTS[1]:
+            raise ValueError("%#x is filed at S = %d, F = %d" % (tunnel, entry.start, entry.finish))
+    if script.shaper.vtime != crowd_start:
+        raise ValueError("the model leaves V at %d" % script.shaper.vtime)
+    for tunnel in (crowd[0], late[0], late[-1]):
+        script.read(m.tunnel_address(tunnel, m.FIELD_START_LO))
+        script.read(m.tunnel_address(tunnel, m.FIELD_FINISH_LO))
+    script.read(m.REG_VTIME_LO)
+
+    # line rate, then the checks over the departures that follow
+    for tunnel in crowd + late:
+        entry = script.shaper.tunnels[tunnel]
+        script.op(OP_ORDER_TAGS, tunnel, entry.start, entry.finish - entry.start)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    script.drain()
+    for tunnel in crowd + late:
+        script.expect_count(tunnel)
+    expect_order(script, 1, SETASIDE_LATE_LENGTH)
+    script.op(OP_EXPECT_GROUP_FIRST, (crowd[0] << 16) | SETASIDE_CROWD, (late[0] << 16) | SETASIDE_LATE, m.BANKS)
+    return script
+
+
+# 1,024 tunnels, 256 in each bank, at W = 1,040 with 125-byte frames, all
+# backlogged on line-rate credit, so that they are activated while V moves
+# and their tags spread over the buckets. The F order of every bank's
+# departures is checked as in setaside_order, with V taken at four grants
+# in 10 cycles of 125 bytes. Each tunnel's tags follow from its last F,
+# read back after the drain. The idle tunnels keep the default weight: they
+# file no tags, and the order rule does not rest on the configuration rule.
+BACKLOG_PER_BANK = 256
+BACKLOG_WEIGHT = 1040
+BACKLOG_LENGTH = 125
+BACKLOG_FRAMES = 3
+BACKLOG_LATENCY = 20
+
+
+def drain_row_order():
+    script = Script("drain_row_order", "F order of every bank with 256 backlogged tunnels in each")
+    script.watchdog(400000)
+    script.latency(BACKLOG_LATENCY, BACKLOG_LATENCY)
+    script.case()
+    tunnels = m.BANKS * BACKLOG_PER_BANK
+    script.set_weight_range(0, 1, tunnels, BACKLOG_WEIGHT)
+    script.op(OP_ORDER_MEMBERS, (0 << 16) | 1, tunnels, BACKLOG_LENGTH * BACKLOG_WEIGHT)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    script.frames_range(0, 1, tunnels, BACKLOG_FRAMES, BACKLOG_LENGTH)
+    script.drain()
+    for tunnel in range(tunnels):
+        script.expect_count(tunnel)
+    expect_order(script, m.BANKS, BACKLOG_LENGTH)
+    return script
+
+
+# ============================================================================
 # Combined runs
 # ============================================================================
 
@@ -4556,7 +4724,8 @@ BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels,
           every_jump, hidden_held, passed_held, pace_cap, long_trip, wrap_fast, reset_stale_requeue, grant_edges,
           short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
           race_phases, passed_slots, departure_spacing, jump_across_banks, crowded_banks, weight_at_load,
-          round_trip_share, drain_eligibility, resumed_drain, drain_order, long_round_trip)
+          round_trip_share, drain_eligibility, resumed_drain, drain_order, long_round_trip, setaside_order,
+          drain_row_order, long_trip_share)
 
 
 def main():
