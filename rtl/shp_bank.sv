@@ -196,6 +196,9 @@ module shp_bank
   logic [1:0]             drain_wheel;
   logic [BUCKET_BITS-1:0] drain_bucket;
   logic [BUCKET_BITS-1:0] drain_claim_bucket;
+  logic                   order_hold;
+  logic                   order_shut;
+  logic [TAG_W-1:0]       order_finish;
   logic [BUCKET_BITS-1:0] commit_bucket;
 
   // Wheels in order: scheduling fine, scheduling coarse, shaping fine,
@@ -422,6 +425,9 @@ module shp_bank
     .drain_active        (drain_active),
     .drain_wheel         (drain_wheel),
     .drain_bucket        (drain_claim_bucket),
+    .order_hold          (order_hold),
+    .order_shut          (order_shut),
+    .order_finish        (order_finish),
     .withdraw_request    (withdraw_request),
     .commit_valid        (commit_valid),
     .commit_behind       (commit_behind),
@@ -516,6 +522,9 @@ module shp_bank
     .drain_wheel             (drain_wheel),
     .drain_bucket            (drain_bucket),
     .drain_claim_bucket      (drain_claim_bucket),
+    .order_hold              (order_hold),
+    .order_shut              (order_shut),
+    .order_finish            (order_finish),
     .withdraw_request        (withdraw_request),
     .commit_valid            (commit_valid),
     .commit_behind           (commit_behind),

@@ -79,6 +79,9 @@ module shp_bank_ctrl
   output logic [1:0]                  drain_wheel,
   output logic [BUCKET_BITS-1:0]      drain_bucket,
   output logic [BUCKET_BITS-1:0]      drain_claim_bucket,
+  output logic                        order_hold,
+  output logic                        order_shut,
+  output logic [TAG_W-1:0]            order_finish,
   output logic                        withdraw_request,
   output logic                        commit_valid,
   output logic                        commit_behind,
@@ -564,6 +567,7 @@ module shp_bank_ctrl
   logic [BUCKET_BITS-1:0] later_bucket;
   logic [BUCKET_BITS-1:0] later_offset;
   logic                   later_claimed;
+  logic                   resume_unread;
 
   assign drain_needed[WHEEL_DF] = 1'b0;
   // Virtual time only moves on, so a shaping bucket that it had passed a
@@ -671,10 +675,10 @@ module shp_bank_ctrl
 
   // V can pass later shaping fine buckets while one is drained. The first
   // of them is drained between two tunnels of the running drain, which then
-  // resumes at its next tunnel. Only one drain is set aside at a time. The
-  // set-aside bucket stays occupied and is shown to the candidate as the
-  // drained bucket, because any search from the candidate meets it before
-  // the later one.
+  // resumes at its next tunnel and reads it before another set-aside. Only
+  // one drain is set aside at a time. The set-aside bucket stays occupied
+  // and is shown to the candidate as the drained bucket, because any search
+  // from the candidate meets it before the later one.
   assign later_offset = wheel_found_bucket[WHEEL_SF] - current_low[WHEEL_SF];
 
   always_ff @(posedge clk) begin
@@ -699,7 +703,8 @@ module shp_bank_ctrl
                       || (pick_valid && pick_wheel == WHEEL_SF && pick_bucket == later_bucket)
                       || (newer_valid && newer_wheel == WHEEL_SF && newer_bucket == later_bucket)
                       || (backend_file_hold && (backend_state == BACKEND_TARGET ? filing_calendar[WHEEL_SF] : target_wheel == WHEEL_SF));
-  assign drain_preempt = drain_state == DRAIN_ISSUE && drain_wheel == WHEEL_SF && !resume_valid && later_passed && !later_claimed;
+  assign drain_preempt = drain_state == DRAIN_ISSUE && drain_wheel == WHEEL_SF && !resume_valid && !resume_unread
+                      && later_passed && !later_claimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -717,6 +722,18 @@ module shp_bank_ctrl
     if (drain_preempt) begin
       resume_tunnel <= drain_tunnel;
       resume_bucket <= drain_bucket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_unread <= 1'b0;
+    end
+    else if (drain_state == DRAIN_COOL && drain_cool == 2'd3 && resume_valid) begin
+      resume_unread <= 1'b1;
+    end
+    else if (drain_issue_taken) begin
+      resume_unread <= 1'b0;
     end
   end
 
@@ -1330,6 +1347,42 @@ module shp_bank_ctrl
 
   assign drain_link_valid = read2_valid && read2_op == OP_DRAIN;
   assign drain_link       = read2_entry.link;
+
+  // F order behind a set-aside drain
+
+  // The later bucket's tunnels, and any other tunnel of the bank, can
+  // follow the unread rest of the set-aside bucket in F. Until that bucket
+  // is drained, the candidate is shown only while its F lies within a fine
+  // bucket of the earliest F read from it, and not at all while the drain
+  // is set aside or has read no tunnel of it.
+  logic             order_read;
+  logic             order_bound;
+  logic [TAG_W-1:0] order_lead;
+
+  assign order_read = drain_state == DRAIN_WAIT && drain_link_valid && drain_wheel == WHEEL_SF && !resume_valid;
+  assign order_lead = read2_entry.finish - order_finish;
+  assign order_shut = order_hold && (resume_valid || !order_bound);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain_state == DRAIN_IDLE) begin
+      order_hold  <= 1'b0;
+      order_bound <= 1'b0;
+    end
+    else begin
+      if (drain_preempt) begin
+        order_hold <= 1'b1;
+      end
+      if (order_read) begin
+        order_bound <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_read && (!order_bound || order_lead[TAG_W-1])) begin
+      order_finish <= read2_entry.finish;
+    end
+  end
 
   // ==========================================================================
   // Tag unit

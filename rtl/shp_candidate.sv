@@ -89,6 +89,9 @@ module shp_candidate
   input  logic [1:0]                  drain_wheel,
   input  logic [BUCKET_BITS-1:0]      drain_bucket,
   input  logic                        withdraw_request,
+  input  logic                        order_hold,
+  input  logic                        order_shut,
+  input  logic [TAG_W-1:0]            order_finish,
 
   input  logic                        commit_valid,
   input  logic                        commit_behind,
@@ -890,7 +893,6 @@ module shp_candidate
     if (!rst_n) begin
       loaded          <= 1'b0;
       presented       <= 1'b0;
-      port_valid      <= 1'b0;
       present_pending <= 1'b0;
       sequence_bit    <= 1'b0;
       port_seq        <= 1'b0;
@@ -902,7 +904,6 @@ module shp_candidate
       if (trigger) begin
         loaded          <= 1'b0;
         presented       <= 1'b0;
-        port_valid      <= 1'b0;
         present_pending <= 1'b0;
         stale_flag      <= 1'b0;
         withdraw_wait   <= 1'b0;
@@ -915,7 +916,6 @@ module shp_candidate
         end
         if (present_pending) begin
           presented       <= 1'b1;
-          port_valid      <= 1'b1;
           present_pending <= 1'b0;
           sequence_bit    <= !sequence_bit;
           port_seq        <= !sequence_bit;
@@ -925,7 +925,6 @@ module shp_candidate
         end
         if (start_withdraw) begin
           presented      <= 1'b0;
-          port_valid     <= 1'b0;
           withdraw_wait  <= 1'b1;
           withdraw_count <= 3'd1;
         end
@@ -933,6 +932,39 @@ module shp_candidate
           withdraw_count <= withdraw_count + 1'b1;
         end
       end
+    end
+  end
+
+  // The port shows the presented candidate except while the rest of a
+  // set-aside drain can precede it in F. A grant can still arrive for
+  // GRANT_ROUND_TRIP cycles after the port falls, as after a withdrawal,
+  // and the candidate stays loaded for it.
+  logic             presented_next;
+  logic             present_hold;
+  logic [TAG_W-1:0] order_lead;
+
+  assign order_lead   = register_finish - order_finish;
+  assign present_hold = order_shut || (order_hold && !order_lead[TAG_W-1] && |order_lead[TAG_W-2:FINE_SHIFT+1]);
+
+  always_comb begin
+    presented_next = presented;
+    if (trigger) begin
+      presented_next = 1'b0;
+    end
+    else if (present_pending) begin
+      presented_next = 1'b1;
+    end
+    else if (start_withdraw) begin
+      presented_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end
+    else begin
+      port_valid <= presented_next && !present_hold;
     end
   end
 

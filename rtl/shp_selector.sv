@@ -606,6 +606,7 @@ module shp_selector
   // PACE_CREDIT covers the longest requeue round trip, 88 cycles, with 8
   // cycles to spare.
   localparam logic [TAG_W-1:0] PACE_CREDIT = TAG_W'(4000);
+  localparam logic [TAG_W-1:0] PACE_DRIFT  = TAG_W'(2000);
 
   logic              paced;
   logic [TAG_W-1:0]  pace_track;
@@ -623,6 +624,7 @@ module shp_selector
   logic [TAG_W-1:0]  line_lead;
   logic [TAG_W-1:0]  line_lag;
   logic              line_full;
+  logic              line_drift;
   logic              line_behind;
   logic              track_over;
 
@@ -657,6 +659,7 @@ module shp_selector
   assign line_lead      = line_track - virtual_time;
   assign line_lag       = line_track - line_time;
   assign line_full      = !line_lag[TAG_W-1] && (line_lag >= PACE_CREDIT - TAG_W'(42));
+  assign line_drift     = !line_lag[TAG_W-1] && (line_lag >= PACE_DRIFT);
   assign line_behind    = (!paced && line_lag[TAG_W-1]) || stand;
   assign track_over     = !line_lead[TAG_W-1] && (line_lead > PACE_AHEAD - line_step);
 
@@ -675,16 +678,19 @@ module shp_selector
   // The jump search takes the earlier of H and P, one register on, and
   // notes whether it is H. The last two grants' F cover that cycle.
   logic              table_valid;
+  logic              table_drift;
   logic              table_held_first;
   logic [TAG_W-1:0]  table_tag;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_valid      <= 1'b0;
+      table_drift      <= 1'b0;
       table_held_first <= 1'b0;
     end
     else begin
       table_valid      <= held_valid || paced;
+      table_drift      <= held_valid && line_drift;
       table_held_first <= held_valid && (!paced || !precedes(pace_track, held_bound));
     end
   end
@@ -706,11 +712,12 @@ module shp_selector
   // P, and the last two grants' F, and check it against V and the limit.
   // The search grants nothing. Sources 0 to 3 are banks' shape_start and
   // come first, so a tie goes to the shaping source. A cover carries a low
-  // key bit of 1, so that it loses a tie with a shape_start. A held F or P
-  // is a target only while some bank that is not covered presents
-  // shape_valid. With none, nothing waits but the tunnels after a granted
-  // candidate, and V stays where the last grant left it even when a
-  // departure's requeue is still on its way.
+  // key bit of 1, so that it loses a tie with a shape_start. A held F is a
+  // target only while some bank that is not covered presents shape_valid.
+  // With none, nothing waits but the tunnels after a granted candidate, and
+  // V moves only to P, while the pace applies, a held F lies ahead and the
+  // line track is PACE_CREDIT ahead, and never to the F of a departure
+  // whose requeue is still on its way.
 
   localparam int KEY_W = TAG_W + 1;
 
@@ -738,6 +745,7 @@ module shp_selector
   logic [SOURCE_W-1:0] level3_source;
   logic                level3_held;
   logic [2:0]          shaping_seen;
+  logic [2:0]          drift_seen;
 
   logic                jump_valid;
   logic [TAG_W-1:0]    jump_target;
@@ -785,6 +793,7 @@ module shp_selector
       end
       level3_valid <= 1'b0;
       shaping_seen <= '0;
+      drift_seen   <= '0;
     end
     else begin
       for (int k = 0; k < 3; k++) begin
@@ -795,6 +804,7 @@ module shp_selector
       level2_valid[1] <= level1_valid[2] || level1_valid[3];
       level3_valid    <= level2_valid[0] || level2_valid[1];
       shaping_seen    <= {shaping_seen[1:0], |(in_shape_valid & ~(cover_bank & {BANKS{cover_valid}}))};
+      drift_seen      <= {drift_seen[1:0], table_drift};
     end
   end
 
@@ -852,6 +862,15 @@ module shp_selector
     end
   end
 
+  // While a held departure's requeue is on its way, no tunnel waits and
+  // the line track has reached its credit, V follows P toward the held F,
+  // because a longer stop would leave V behind line rate for good. P wins
+  // the search only while it precedes every held F and the last two
+  // grants' F.
+  logic pace_first;
+
+  assign pace_first = level3_source == SOURCE_W'(BANKS) && !level3_held && drift_seen[2];
+
   // Target against V and the limit, compared a cycle ahead of the decision
   // because the two 40-bit compares and the mux do not fit in one
   logic                check_valid;
@@ -896,7 +915,7 @@ module shp_selector
       jump_valid  <= 1'b0;
     end
     else begin
-      check_valid <= level3_valid && shaping_seen[2];
+      check_valid <= level3_valid && (shaping_seen[2] || pace_first);
       jump_valid  <= check_valid && (&check_fresh) && (check_beyond ? check_limit_ahead : check_tag_ahead && !check_cover && check_current);
     end
   end

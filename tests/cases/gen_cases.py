@@ -4347,8 +4347,8 @@ def beside_case(name, latencies, fast_frames_given):
 
 
 # The case of round_trip_share with the queue manager's latency at 100 and
-# then 120 cycles, round trips that the interface allows (up to 188 cycles)
-# and that are longer than the 88 for which PACE_CREDIT is sized. B is owed
+# then 120 cycles, round trips that the interface allows (up to 188 cycles
+# at a bank's full rate). B is owed
 # the same share, 1/W of line rate less two frames over 62 frame times, and
 # A one frame a round trip. The weights are written once, and A is given
 # fewer frames, enough to stay backlogged through the window at the longer
@@ -4361,10 +4361,10 @@ def long_round_trip():
     return beside_case("c3_long_round_trip", LONG_LATENCIES, LONG_FAST_FRAMES)
 
 
-# The case at queue-manager latencies of 139 and then 109 cycles, round
-# trips of about 170 and 140 cycles. B's frame time at 1/W, 480 cycles,
-# stays far above either round trip plus 10, so B is owed the same share.
-LONG_SHARE_LATENCIES = (139, 109)
+# The case at queue-manager latencies of 139, 109 and 420 cycles, round
+# trips of about 170, 140 and 450 cycles. B's frame time at 1/W, 480
+# cycles, stays above each round trip plus 10, so B is owed the same share.
+LONG_SHARE_LATENCIES = (139, 109, 420)
 LONG_SHARE_FAST_FRAMES = 300
 
 
