@@ -1037,16 +1037,12 @@ through the jump search without a fault. The faults found are listed below.
        V = 0x1ac84, about 830 cycles. Section 3.3 said that a third passed
        bucket waits for the next tunnel of the resumed drain.
      - medium
-     - None in the RTL yet, and section 3.3 now states the wait. Holding
-       the next set-aside until the resumed drain has read a tunnel gives
-       one tunnel between set-asides.
+     - A resumed drain reads its next tunnel before it can be set aside
+       again (section 3.3).
      - Review run c1_resumed_drain, the bank case above at the ports,
        which holds every two reads of one bucket to at most one later
-       bucket drained between them. The RTL misses it: bucket 97 reads
-       its next tunnel after the drains of buckets 99 to 103. The bank
-       of release 1.2, and the RTL with the next set-aside held until
-       the resumed drain has read a tunnel, pass it.
-     - open
+       bucket drained between them.
+     - fixed; the RTL of commit 7ce1c9f follows it
    * - C2
      - The case of C1. Tunnels of buckets 98 to 103 are drained and
        granted ahead of the rest of bucket 97, so tunnel 147 (S = 0x19834,
@@ -1058,14 +1054,18 @@ through the jump search without a fault. The faults found are listed below.
        8 fine buckets past the tunnel's S, against 10 with the set-aside.
        With C1's fix the inversion is still 8 fine buckets.
      - medium
-     - None in the RTL yet, and section 3.3 now states the order that the
-       set-aside gives. The set-aside could be limited to a later bucket
-       that follows a long running drain.
+     - From the first set-aside of a drain until its bucket is drained,
+       the bank shows its candidate only while the candidate's F lies
+       less than two fine buckets after the earliest F read from that
+       bucket, and never while the drain is set aside (sections 3.3 and
+       3.4).
      - Review run c2_drain_order, the bank case of C1 with each grant's
-       F compared with that of every waiting eligible tunnel. The RTL
-       misses it by up to 12 fine buckets, and with C1's fix by up to 11.
-       The bank of release 1.2 passes it in F order.
-     - open
+       F compared with that of every waiting eligible tunnel; review
+       runs setaside_order (200 tunnels of bucket 96 against 30 later
+       buckets of one tunnel each, whose F lie 40 or more fine buckets
+       later) and drain_row_order (256 backlogged tunnels in each bank at
+       line rate).
+     - fixed; the RTL of commit 7ce1c9f follows it
    * - C3
      - Bench run round_trip_share with the queue manager's latency at 100
        cycles in place of 40, a round trip of at most about 164 cycles
@@ -1079,10 +1079,11 @@ through the jump search without a fault. The faults found are listed below.
        at 8,200 byte times B departs 62 times at a latency of 100 and 59
        at 120.
      - medium
-     - None yet. Either the interface bounds the queue manager's latency
-       for the share of section 2.1, or PACE_CREDIT is sized from the
-       interface's longest round trip.
-     - Review run c3_long_round_trip, round_trip_share at queue-manager
-       latencies of 100 and 120 cycles. The RTL misses it at 100, with
-       B at 58 of 62 less 2.
-     - open
+     - While the pace applies, a held F lies ahead and no tunnel waits,
+       V follows the line track once it leads by PACE_DRIFT, so a round
+       trip of any length leaves V at most PACE_DRIFT behind line rate
+       (sections 2.1 and 2.4).
+     - Review runs c3_long_round_trip, round_trip_share at queue-manager
+       latencies of 100 and 120 cycles, and long_trip_share at 139, 109
+       and 420 cycles.
+     - fixed; the RTL of commit 7ce1c9f follows it

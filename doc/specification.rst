@@ -90,6 +90,8 @@ PACE_AHEAD       459                        byte times by which the pace limit m
                                             lead V
 PACE_CREDIT      4,000                      byte times by which the line track may
                                             lead V
+PACE_DRIFT       2,000                      lead of the line track at which V follows
+                                            it with no tunnel waiting
 DEP_QUEUE_DEPTH  8                          entries of the selector's departure queue
 EVQ_DEPTH        8                          entries of each event queue in the top
 INTAKE_DEPTH     8                          entries of each bank's intake buffer
@@ -167,14 +169,19 @@ departure's pace, line rate since its transfer, has passed F (section
 of the entry's slot, so the stand outlasts line rate by up to 47 cycles.
 Each of its grants and filings also stops the jump search for up to
 about 20 cycles, and while both its requeue and that of the other
-tunnel are away, no tunnel waits and V does not move (section 2.4).
+tunnel are away, no tunnel waits and V moves only behind the line track
+(section 2.4).
 
 The line track of section 2.4 moves on at line rate through every stop
 of the search and every time with no tunnel waiting, up to PACE_CREDIT
 (96 cycles) ahead of V, and later jumps make the stop up. They move V by
 at most PACE_AHEAD in each 8 cycles, 57.4 byte times a cycle, or 15.7
 more than line rate, so a stop of s cycles is made up in about 2.7 s
-cycles. A stand at a held F gives no credit while it lasts, because line
+cycles. Where no tunnel waits while a held F lies ahead of V and the pace
+applies, V follows the line track once it leads by PACE_DRIFT (48
+cycles), so such a stop leaves V at most PACE_DRIFT behind it however
+long it lasts, and the rest of the credit is kept for the stops of the
+search. A stand at a held F gives no credit while it lasts, because line
 rate may not yet have reached F, and the credit held when it began is
 dropped, because the jump to F can have taken V past line rate. When the
 note ends the stand, C has passed the pass point by less than the 16
@@ -192,11 +199,15 @@ began and, where a note ends it, 1,322 byte times.
 
 The bound on the slowing follows. Let B be backlogged with requeues that
 keep up, so that its frame time at 1/W is longer than its round trip
-plus 10 cycles. A stop of the search lasts about 20 cycles, and B's own
-round trip, in which no tunnel may wait, is at most 88 cycles (64 in the
-design and 24 in the queue manager), so every stop is shorter than
-PACE_CREDIT, and the line track stays below it while the stops take less
-than about a quarter of the time. B becomes eligible at most one fine
+plus 10 cycles. A stop of the search lasts about 20 cycles. B's own
+round trip, in which no tunnel may wait, has no upper bound, but B's
+departure is held through it, so V follows the line track at PACE_DRIFT
+behind it once the pace applies, and the line track keeps the time of
+every such stop. The other PACE_CREDIT - PACE_DRIFT cover the stops of
+the search, and the line track stays below PACE_CREDIT while they take
+less than about a quarter of the time. While the pace does not apply, no
+jump is held back, and V reaches B's start tag at the first jump after
+its filing. B becomes eligible at most one fine
 bucket after V passes its S (section 2.3), so over any window without
 stands B is given its 1/W less (PACE_CREDIT + 1,024 + L') / (L x W)
 frames, and less one frame for the ends of the window. That is less two
@@ -209,14 +220,13 @@ starts at V, after its activation or after a release by RELEASE_LAG
 (section 2.6), and then for each frame until a requeue comes back after
 the note.
 
-With A at W = 2 and B at W = 100 in two banks, 200-byte frames, requeues
-20 to 60 cycles after each departure (round trips of about 50 to 90
-cycles), line rate credit and the configuration rule held over all 4,096
-tunnels, B took 63 of the 62.5 frames owed over 30,000 cycles at every
-latency, and V moved at 0.995 to 1.000 of line rate, with 1 to 5 stands
-in each run. The RTL without the line track
-gave B 50 to 52 frames (0.80 to 0.83 of 1/W), because T stopped at PACE_AHEAD
-during each stop and V lost the rest of it.
+With A at W = 2 and B at W = 100 in two banks, 200-byte frames, line
+rate credit and the configuration rule held over all 4,096 tunnels, B
+takes 62 or 63 of the 62.5 frames owed over 29,772 cycles with the queue
+manager's latency at 40, 100, 109, 120, 139 and 420 cycles (round trips
+of about 70 to 450 cycles) in the bench runs round_trip_share,
+c3_long_round_trip and long_trip_share at seed 1 on the RTL of commit
+7ce1c9f.
 
 The model figures for DR-01 in section 2.8 come from the pace without
 the line track.
@@ -290,9 +300,12 @@ that are at most one fine bucket later than the true earliest start tag
 
 A jump is made only while a tunnel waits for shaping, which the selector
 sees as a bank with shape_valid set. With no such bank, V stays where the
-last grant left it, because no tunnel would become eligible. In particular
-V does not move to the F of a departure whose requeue is on its way, since
-that requeue can drain its tunnel.
+last grant left it, because no tunnel would become eligible, unless the
+pace applies, a held F lies ahead of V and the line track leads V by
+PACE_DRIFT (below). V then follows P toward the held F, so that a round
+trip of any length leaves V behind line rate by no more than PACE_DRIFT
+(section 2.1). V never moves to the F of a departure whose requeue is on
+its way, since that requeue can drain its tunnel.
 
 The bounds are listed below. A bound that is a target can be the value
 that V jumps to, and every bound holds V back.
@@ -305,7 +318,10 @@ shape_start of a bank        the bank's bound on its waiting S           yes
 held bound H                 the earliest F of the held departures that  only below every waiting
                              V has not passed (section 2.6)              shape_start
 pace limit P                 the line track, within PACE_AHEAD of V,     only below every waiting
-                             while a departure is released or passed     shape_start and H
+                             while a departure is released or passed     shape_start and H, or below
+                                                                         H with no shape_start
+                                                                         while the line track leads
+                                                                         V by PACE_DRIFT
 cover of a bank              the bank's bound for 7 cycles after a fast  never
                              grant (below)
 scrub limit                  V_mark + 2^36 (below)                       V stops there
@@ -458,9 +474,10 @@ fast grants is at most line rate, plus PACE_CREDIT and one frame, over any
 time in which the pace applies, and no single jump or fast grant moves V
 more than PACE_AHEAD and one frame beyond the V that capped it. A grant
 that takes V beyond the line track is counted against it, since no jump
-or fast grant moves V again until T has passed V. PACE_CREDIT covers
-the longest round trip of a requeue, 88 cycles (3,667 byte times), with 8
-cycles to spare. Normal grants of eligible candidates are not held back by P,
+or fast grant moves V again until T has passed V. PACE_CREDIT, 96
+cycles of line rate, covers the stops of the search and the PACE_DRIFT
+(48 cycles) by which V trails the line track after a stop with no tunnel
+waiting. Normal grants of eligible candidates are not held back by P,
 and the credit holds them to line rate. PACE_AHEAD covers the loop from
 V through T and the search back to V. T is a register that takes its
 ceiling from V, and the search takes P through one more register ahead
@@ -1239,10 +1256,7 @@ A tag is filed in a calendar by these rules:
 Buckets hold singly linked lists with insertion at the head, and the last
 tunnel of a list links to itself. The order of the tunnels in one bucket is
 free. A bank's departures therefore follow F to within one fine bucket, or
-to within one coarse bucket when its earliest F lies beyond the fine span,
-except behind a drain that is set aside (below, and design review C2),
-where review run c2_drain_order sees them up to 12 fine buckets out of F
-order.
+to within one coarse bucket when its earliest F lies beyond the fine span.
 
 The filing engine files one tunnel at a time from a queue of four entries,
 which the tag unit and the event decisions fill. It takes the steps below,
@@ -1297,15 +1311,25 @@ finds there, that V has passed and that is not claimed, is drained ahead
 of the rest. The running drain is set aside before its next tunnel, the
 later bucket is drained from its head, and after that bucket's 4 cycles
 of claim the drain resumes at the tunnel where it stopped. One drain is
-set aside at a time, but a resumed drain can be set aside again before it
-reads its next tunnel, since it waits for room in the filing queue while
-the search finds the next passed bucket. With a row of passed buckets a
-tunnel of the first can therefore wait for all of them (design review
-C1: about 830 cycles behind six buckets of 20). The set-aside bucket keeps its bitmap bit, and it is
-the drained bucket that the candidate's searches are checked against,
-because any search from the candidate meets it before the later one. A
-tunnel of a later passed bucket is filed again some 20 cycles after V has
-passed its bucket, whatever the length of the running drain.
+set aside at a time, and a resumed drain reads its next tunnel before it
+can be set aside again. A tunnel of a later passed bucket is therefore
+filed again some 20 cycles after V has passed its bucket, whatever the
+length of the running drain, and every bucket that V has passed moves on
+by at least one tunnel between two drains of later buckets.
+
+The later bucket's tunnels, and the other tunnels of the bank, can follow
+the unread rest of the set-aside bucket in F. From the first set-aside
+of a drain until its bucket is drained, the bank therefore shows its
+candidate only while the candidate's F lies less than two fine buckets
+after the earliest F that the drain has read from that bucket, and never
+while the drain is set aside or before it has read a tunnel of the bucket
+(section 3.4). The earliest F read stands for the unread rest, whose tags
+the bank cannot see. No tunnel of the bank departs while the rest waits
+for the later bucket's drain, and after the resume the bank's departures
+keep to F as they do behind a drain in list order. The set-aside bucket
+keeps its bitmap bit, and it is the drained bucket that the candidate's
+searches are checked against, because any search from the candidate
+meets it before the later one.
 
 3.4 Candidate
 -------------
@@ -1425,6 +1449,12 @@ candidate stale, and the bank keeps the earliest such bucket. A stale
 candidate is withdrawn. After a stale candidate leaves, by grant or by
 withdrawal, the next pick goes to the earliest bucket filed since its
 load.
+
+While a drain of SF is set aside, and from then until its bucket is
+drained while the candidate's F lies two fine buckets or more after the
+earliest F read from that bucket (section 3.3), cand_valid is 0 and the
+candidate stays loaded. A grant that arrives in the first 4 cycles pops
+it, and cand_valid returns with the same cand_seq once the hold ends.
 
 A bank withdraws its candidate when it is stale or when a drain needs its
 bucket. It lowers cand_valid, waits 4 cycles for any grant still in flight,
