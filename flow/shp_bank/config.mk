@@ -32,7 +32,9 @@ export SHP_UTILIZATION    = 0.62
 export SHP_MACRO_HALO     = 2.0
 export SHP_ROW_HALO       = 2.0
 export SHP_TABLE_CHANNEL  = 10.0
-export SHP_HEAD_CHANNEL   = 8.0
+# A channel of 8.0 gave an outline of 26,706 um2 against the 26,700
+# allowed; 7.8 takes the core one row pair lower.
+export SHP_HEAD_CHANNEL   = 7.8
 export SHP_READ_BAND_DENSITY = 0
 
 

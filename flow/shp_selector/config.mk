@@ -23,9 +23,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The line track of the pace brought the synthesized selector to 26,473
-# cells, whose outline at 0.68 reached 7,307 um2 against its 7,200.
-export SHP_UTILIZATION    = 0.695
+# The synthesized selector holds 27,462 cells, whose outline at 0.68
+# reaches about 7,390 um2 against its 7,200, and 0.70 is the lowest that
+# keeps it within.
+export SHP_UTILIZATION    = 0.70
 export SHP_ROW_HALO       = 2.0
 
 export PRE_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/outline.tcl
