@@ -4029,6 +4029,44 @@ def passed_slot(script, bank, slot, number):
         script.expect_count(tunnel)
 
 
+# A (W = 2) and B (W = 100) in two banks send a 200-byte frame each, and
+# both requeues are held. B's grant takes V to A's F, which is passed, and
+# B's F lies 20,000 byte times ahead and is held. No tunnel waits, so V
+# follows the line track at PACE_DRIFT behind it toward B's F
+# (specification, section 2.4). V is read some 350 cycles after the
+# grants, before line rate since B's transfer reaches B's F: it must have
+# moved on by at least DRIFT_LEAST and stay short of B's F. The model
+# keeps V where the grants left it, so this case comes last.
+DRIFT_FAST = tunnel_of(0, 600)
+DRIFT_SLOW = tunnel_of(1, 600)
+DRIFT_LENGTH = 200
+DRIFT_HOLD = 350
+DRIFT_LEAST = 8000
+
+
+def drift_case(script):
+    script.case()
+    script.set_weight(DRIFT_FAST, 2)
+    script.set_weight(DRIFT_SLOW, 100)
+    script.op(OP_RECORD_VTIME)
+    recorded = script.shaper.vtime
+    for tunnel in (DRIFT_FAST, DRIFT_SLOW):
+        script.hold(tunnel)
+        script.frames(tunnel, 2, DRIFT_LENGTH)
+    script.credit_add(2 * DRIFT_LENGTH - script.shaper.credit)
+    settle_holding(script, 2, hold=DRIFT_HOLD)
+    slow_finish = script.shaper.tunnels[DRIFT_SLOW].finish
+    if slow_finish - recorded != DRIFT_LENGTH * 100 or script.shaper.vtime - recorded != 2 * DRIFT_LENGTH:
+        raise ValueError("the drift case does not start from A's and B's first tags")
+    script.op(OP_EXPECT_VTIME_WITHIN, DRIFT_LEAST, slow_finish - recorded - DRIFT_LEAST - 1)
+    for tunnel in (DRIFT_FAST, DRIFT_SLOW):
+        script.release(tunnel)
+    script.credit_for_backlog()
+    script.drain()
+    for tunnel in (DRIFT_FAST, DRIFT_SLOW):
+        script.expect_count(tunnel)
+
+
 def passed_slots():
     script = Script("passed_slots", "V at line rate while a departure in a given slot is passed")
     script.watchdog(200000)
@@ -4038,6 +4076,7 @@ def passed_slots():
         for slot in PASSED_SLOTS:
             passed_slot(script, bank, slot, number)
             number += 1
+    drift_case(script)
     return script
 
 
