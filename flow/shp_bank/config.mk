@@ -108,13 +108,16 @@ export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
 # Last repair on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold keeps 5 ps in hand for what flat timing across the levels may add
-# to this level's own figure.
+# Hold keeps a margin in hand for what flat timing across the levels and
+# sign-off's own extraction may add to this level's own figure.
 export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
 # The repair's hold buffers before the tables cost up to 6 ps of setup
 # once rerouted, so the bank keeps 6 ps of setup in hand here.
 export SHP_ECO_SETUP_MARGIN = 6
-export SHP_ECO_HOLD_MARGIN  = 5
+# Sign-off read the input ev_data[17] 0.7 ps short of hold where the layout
+# tool read it 0.3 ps short and OpenSTA on the flow's extraction 1.5 ps
+# over (commit fc49d9f), so the bank keeps 8 ps of hold in hand here.
+export SHP_ECO_HOLD_MARGIN  = 8
 export SHP_ECO_SLEW_MARGIN  = 20
 # The layout tool's extraction read the wire of ev_data[9] 9% lighter than
 # sign-off's, and the path into its register 4.5 ps faster (run r09), so
