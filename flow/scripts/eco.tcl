@@ -384,4 +384,42 @@ eco_route $block $cells
 # ----------------------------------------------------------------------------
 
 eco_extract $spef
+
+# Inputs near hold
+
+# Sign-off's extraction read the bank's input ev_data[17] 0.7 ps short of
+# hold where this step read it 1.5 ps over, and the repairs above cost
+# setup elsewhere when given a larger hold margin. The cells between such
+# an input and its register take the regular threshold voltage in place,
+# which needs no new wires, while the register keeps the setup asked for.
+if {[info exists ::env(SHP_ECO_INPUT_HOLD)]} {
+  set swapped 0
+  set limit [expr {$::env(SHP_ECO_INPUT_HOLD) * 1e-12}]
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 500 -slack_max $limit] {
+    set setup [lindex [find_timing_paths -path_delay max -to [$path pin]] 0]
+    if {$setup == "" || [$setup slack] * 1e12 < $::env(SHP_ECO_INPUT_SETUP)} {
+      continue
+    }
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst == "NULL"} {
+        continue
+      }
+      set dbinst [$block findInst [get_full_name $inst]]
+      if {$dbinst == "NULL"} {
+        continue
+      }
+      set name [[$dbinst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+        continue
+      }
+      set regular [[ord::get_db] findMaster ${stem}R]
+      if {$regular != "NULL"} {
+        $dbinst swapMaster $regular
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped cells on inputs near hold given the regular threshold voltage"
+}
 puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -114,10 +114,13 @@ export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
 # The repair's hold buffers before the tables cost up to 6 ps of setup
 # once rerouted, so the bank keeps 6 ps of setup in hand here.
 export SHP_ECO_SETUP_MARGIN = 6
-# Sign-off read the input ev_data[17] 0.7 ps short of hold where the layout
-# tool read it 0.3 ps short and OpenSTA on the flow's extraction 1.5 ps
-# over (commit fc49d9f), so the bank keeps 8 ps of hold in hand here.
-export SHP_ECO_HOLD_MARGIN  = 8
+export SHP_ECO_HOLD_MARGIN  = 5
+# Sign-off read the input ev_data[17] 0.7 ps short of hold where OpenSTA
+# on the flow's extraction read it 1.5 ps over (commit fc49d9f), and a
+# hold margin of 8 ps cost the bank setup and hold elsewhere. Inputs under
+# 4 ps of hold with 15 ps of setup in hand get slower cells instead.
+export SHP_ECO_INPUT_HOLD   = 4
+export SHP_ECO_INPUT_SETUP  = 15
 export SHP_ECO_SLEW_MARGIN  = 20
 # The layout tool's extraction read the wire of ev_data[9] 9% lighter than
 # sign-off's, and the path into its register 4.5 ps faster (run r09), so
