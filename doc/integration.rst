@@ -285,25 +285,16 @@ M8, M9   not used                                power, M9 power pins
 9 Deviations and open items
 ===========================
 
-The RTL of main is that of release 1.3 (commit 50db6bb). It builds the
+The RTL of main is that of release 1.4 (commit 7ce1c9f). It builds the
 advance rules of the Lenzburg-SHP Shaper Specification, sections 2.4 to
-2.8, with the line track, and every level gives SIGNOFF PASS on it in
-release run r21. The functional items below stay open, each with its
+2.8, with the line track, and both partitions give SIGNOFF PASS on it in
+sign-off run r22. The functional items below stay open, each with its
 bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
-  1/W. e1_every_jump gives them 14 or 15 of the 16 frames owed, where 13
-  are needed, at seeds 1 to 16, and no lowest share is guaranteed
-  (specification, section 2.1, and the Lenzburg-SHP Design Review,
-  section 8, case W5).
-- A resumed drain can be set aside again before it reads its next
-  tunnel, and a bank's grants can leave F order by up to 12 fine buckets
-  behind a set-aside drain (design review C1 and C2, review runs
-  c1_resumed_drain and c2_drain_order).
-- Beside a tunnel limited by its round trip, a tunnel at W = 100 gets 58
-  of its 62 frames at a queue-manager latency of 100 cycles, because
-  PACE_CREDIT covers a round trip of 88 cycles (design review C3, review
-  run c3_long_round_trip).
+  1/W, and no lowest share is guaranteed (specification, section 2.1,
+  and the Lenzburg-SHP Design Review, section 8, case W5, bench run
+  e1_every_jump).
 - Behind a long drain a tunnel of a later passed bucket is filed some 20
   cycles after V passes its bucket, so V can be up to about two fine
   buckets past it (drain_eligibility).

@@ -2093,7 +2093,8 @@ nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector's die is 3.60 um narrower than the spine,
 which leaves a gap of 1.80 um on each side (section 10.2), so its core
 width is fixed at 71.28 um, and its height holds its cells at the
-level's setting, 68% up to release 1.2 and 69.5% from release 1.3. Every
+level's setting, 68% up to release 1.2, 69.5% in release 1.3 and 70% from
+release 1.4. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
@@ -2117,10 +2118,22 @@ selector's limit of 7,200 um2, so its cells are placed at 69.5% of the
 core. The floorplan check then reads a starting utilization of 70.9%
 against the plan's 68% within 2 points, which is listed as a miss.
 
+Release 1.4 (sign-off run r22) is laid out again at every level. Its
+synthesized selector brings 4,904.4 um2 of cells to the floorplan, which
+at 69.5% would take a die of 7,229 um2, so its cells are placed at 70% of
+the core, and the floorplan check reads a starting utilization of 71.6%.
+The bank's cells at 62% with head pin channels of 8 um would take a die
+of 26,706 um2 against its 26,700 um2, and with channels of 7.8 um its core
+is one row pair lower. The top's die grows by that pair on each side of
+the channel.
+
 ============  ======  ===============  ===============  ===============  =========
 Level         Run     Cells at         Core (um)        Die (um)         Die area
                       floorplan (um2)                                    (um2)
 ============  ======  ===============  ===============  ===============  =========
+shp_bank      r22     8,741.4          170.64 x 153.90  171.72 x 154.98  26,613
+shp_selector  r22     4,904.4          71.28 x 98.28    72.36 x 99.36    7,190
+shp_top       r22     1,639.9          419.47 x 321.84  420.55 x 322.92  135,805
 shp_bank      r19     8,677.0          170.64 x 153.36  171.72 x 154.44  26,520
 shp_selector  r19     4,830.6          71.28 x 97.74    72.36 x 98.82    7,151
 shp_bank      r13     8,646.1          170.64 x 153.36  171.72 x 154.44  26,520
@@ -2235,8 +2248,8 @@ stand in two facing pairs, an MY and an R0 macro side by side with a pin
 channel of 10 um between them that opens toward the logic, since two
 tables alone would fill the outer edges. A pair is 43.4 um wide and 84 um
 deep. The two pairs stand along the north edge, and M5 and M6 cross over
-them. Each wheel's two head macros form one facing pair with an 8 um pin
-channel and stand next to that wheel's bitmap: the pairs of wheels 0 and
+them. Each wheel's two head macros form one facing pair with a 7.8 um
+pin channel (8 um up to release 1.3) and stand next to that wheel's bitmap: the pairs of wheels 0 and
 1 along the north edge east of the tables, and those of wheels 2 and 3
 along the west edge below the first table pair. Every macro has a halo of
 2 um. In run r12 the east macro of wheel 3's pair, g_head[7], is turned

@@ -15,18 +15,74 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 
 ![Final layout of the top of release 1.3 (runs r19 and r21, the same final DEFs): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r19/shp_top_final.png)
 
-**Status: not signed off.** Release 1.3 (commit 50db6bb, release run
-r21) gives SIGNOFF PASS at every level, each with its record check
-passing, and its flat timing, scan shift and four-state runs pass. Two
-of the project's own targets miss, so the design is not signed off: the
-clock skew at the partition edges (boundary_skew), 31.4 ps at the slow
-corner against 20.8 ps, and the selector's starting utilization, 70.9%
-against the plan's 68% within 2 points, which its outline limit forces.
-The open items stand in `signoff/pending` and in the section on what is
-open below. Releases 1.2 (commit 79ef4ea, run r15), 1.1 (commit
-ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay described
-below with their rebuild recipes. Commits after 50db6bb add bench cases
-and records and change no RTL, constraint or layout setting.
+**Status: not signed off.** Main holds release 1.4, whose RTL (commit
+7ce1c9f) mends the drain order behind a set-aside drain and the share of
+a tunnel beside one limited by its round trip at long queue-manager
+latencies (design review C1 to C3). Its sign-off run r22, with the record
+renewed, gives SIGNOFF PASS at shp_bank and shp_selector. The top's
+sign-off, scan shift, the four-state runs, flat timing, the target checks
+and the hand-off views of r22 had not ended when this README was
+written, so release 1.4 is not yet signed off at the top; see the record
+`runs/run22_release.rst`. Two of the project's own targets missed in
+release 1.3 and stay open: the clock skew at the partition edges
+(boundary_skew, 31.4 ps at the slow corner against 20.8 ps in run r21) and
+the selector's starting utilization (71.6% in r22 against the plan's 68%
+within 2 points), which its outline limit forces. The open items stand in
+`signoff/pending` and in the section on what is open below. Releases 1.3
+(commit 50db6bb, run r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit
+ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay described below
+with their rebuild recipes.
+
+## Release 1.4
+
+![Final layout of the top of release 1.4 (run r22): banks blue, selector green, top-level cells violet, table and head memories orange and yellow](runs/pictures/r22/shp_top_final.png)
+
+| | |
+|---|---|
+| Release | 1.4 |
+| Commit | 208ecde (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde) |
+| Sign-off run | r22: the sign-off command on each level with `--record`, on the layout of commit 208ecde (the bank's last repair rerun from detailed routing, the selector's layout of fc49d9f, which 208ecde leaves unchanged), record `runs/run22_release.rst` |
+| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; shp_top, scan shift, four-state, flat timing, targets: not ended when this was written |
+| Hand-off views | not yet built for release 1.4 |
+
+Release 1.4 mends two scheduling faults of release 1.3 at their causes
+and is laid out again at every level. Each fault has cases of its own
+among the bench's review runs, which fail on the RTL of release 1.3 and
+pass on this one.
+
+| Fault | Mend | Cases | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|
+| Behind a set-aside drain, tunnels of later buckets were granted ahead of the unread rest of the earlier bucket, and a resumed drain could be set aside again before it read a tunnel | a resumed drain reads a tunnel before another set-aside; from the first set-aside until the bucket is drained, the bank shows its candidate only while its F lies less than two fine buckets after the earliest F read from that bucket, and never while the drain is set aside | setaside_order, drain_row_order, c1_resumed_drain, c2_drain_order | a Q 43 fine buckets out of F order with 186 of 200 P waiting; 2 (up to 10) in drain_row_order; six set-asides at one tunnel | every P before any Q; every bank within one fine bucket; one tunnel between set-asides |
+| A tunnel that keeps up fell short of 1/W beside a tunnel limited by its round trip once the queue manager answered later than about 60 cycles | while the pace applies, a held F lies ahead and no tunnel waits, V follows the line track once it leads by PACE_DRIFT (2,000 byte times), so a stop of any length leaves V at most PACE_DRIFT behind line rate | long_trip_share (latencies 139, 109 and 420), c3_long_round_trip (100, 120), and the drift case of passed_slots | B 49 and 58 frames of 62 less 2 at 139 and 109; 58 and 55 at 100 and 120 | 62 to 63 at every latency from 40 to 420 cycles |
+
+The order hold costs throughput where the banks' drains fall behind V:
+the workload run, on unlimited credit, gives 2.682 cycles a departure
+against 2.533, within the limit of 3. The wide run gives 2.928 cycles
+(2.909). The bench figures are those of r22's bench check at seed 1.
+
+The layout keeps every outline within its limit: the selector's cells
+are placed at 70% of its core (7,189.7 um2 against 7,200), and the bank's
+head memories face each other across a pin channel of 7.8 um instead of
+8 um (26,613 um2 against 26,700). On the bank, sign-off read one input
+0.7 ps short of hold where the flow's own timing read it 1.5 ps over, so
+the last repair on the routed database gives the cells between an input
+under 4 ps of hold and its register the regular threshold voltage, in
+place, where the register keeps 15 ps of setup (four cells).
+
+| Figure | r22 (release 1.4) | r21 (release 1.3) |
+|---|---|---|
+| Setup slack, bank / selector | +1.3 / +5.4 ps | +6.6 / +8.5 ps |
+| Hold slack, bank / selector | +0.9 / +9.2 ps | +8.9 / +9.7 ps |
+| Static drop, bank / selector (worst rail) | 0.46% / 0.25% | 0.41% / 0.31% |
+| Die area, bank / selector | 26,613 / 7,190 um2 | 26,520 / 7,151 um2 |
+| Synthesized cells, bank / selector / top | 53,341 / 27,462 / 8,727 | 52,796 / 26,473 / 8,722 |
+| Synthesis slack, bank / selector / top | -67.1 / -48.1 / -26.2 ps | -47.7 / -8.0 / -26.2 ps |
+| Placed cells, bank / selector | 63,904 / 33,992 | 64,382 / 33,039 |
+| Power, bank / selector (TT) | 135.6 / 8.7 mW | 135.3 / 9.0 mW |
+| Mutants by own bench, bank (all / control) | 24 / 18 | 24 / 18 |
+| Mutants by own bench, selector (all / control) | 26 / 16 | 26 / 16 |
+| Coverage, bank (lines / branches) | 99.2% / 98.2% | 99.15% / 98.55% |
+| Workload / wide departure interval | 2.682 / 2.928 cycles | 2.533 / 2.909 cycles |
 
 ## Release 1.3
 
@@ -64,14 +120,13 @@ of 7,200 um2, so they are placed at 0.695 of the core and the starting
 utilization misses its target (listed below).
 
 A review of the three changes by cases (design review, section 9) found
-three faults that stay open: a resumed drain can be set aside again
+three faults, mended in release 1.4: a resumed drain can be set aside again
 before it reads its next tunnel (C1), grants can leave F order by up to 9
 fine buckets behind a set-aside drain (C2), and PACE_CREDIT covers a
 round trip of 88 cycles where the interface allows 188, so a tunnel at
 W = 100 gets 58 of 62 frames at a queue-manager latency of 100 cycles
-(C3). The specification states what the design does in each, and the
-review runs c1_resumed_drain, c2_drain_order and c3_long_round_trip,
-added after the release commit, show each and are listed misses.
+(C3). The review runs c1_resumed_drain, c2_drain_order and
+c3_long_round_trip, added after the release commit, fail on it.
 
 The figures below come from run r21 (the sign-off command's own
 extraction, SS, TT and FF, 5% OCV with 10% on the memories, 25 ps setup
@@ -413,24 +468,31 @@ release carries the open items above.
 
 Closed on main: the RTL of every unit at full size with the paced advance
 of virtual time and its line track, and the self-checking bench (every run
-of the design's lists passes, and every review run but the three listed
-ones of design review C1 to C3, among them the six cases of the
-scheduling faults of release 1.2), the rules of two reads of
+of the design's lists and every review run passes, among them the cases
+of the scheduling faults of releases 1.2 and 1.3), the rules of two reads of
 the advance (design review, sections 7 and 8) each with its bench run or
 model case, review cases R1, E1, E2, R2 and R3 and the held release, the
-jump bound of a shaping candidate, synthesis with equivalence to the RTL,
-SIGNOFF PASS of every level in release run r21 of release 1.3, and in r21
+jump bound of a shaping candidate, the drain order behind a set-aside
+drain and the share beside a tunnel limited by its round trip at any
+queue-manager latency (design review C1 to C3, release 1.4), synthesis
+with equivalence to the RTL, SIGNOFF PASS of both partitions of release
+1.4 in run r22, SIGNOFF PASS of every level in release run r21 of release
+1.3, and in r21
 flat timing under the memories' 10% derate, scan shift of all 81 chains,
 the four-state RTL and netlist runs of every level, the static drop of
 each partition and the top within the split and summed, and the port
 skew of both partitions. The throughput target holds at the full tunnel count
-(wide run 2.909 cycles a departure). Releases 1.3 (commit 50db6bb, run
+(wide run 2.928 cycles a departure in r22's bench check). Releases 1.3 (commit 50db6bb, run
 r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit ba7c81d, run r14b) and
 1.0 (commit 6041680, run r11) each give SIGNOFF PASS at every level with
 flat timing met; none is signed off, since each carries the
 boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
+
+- Release 1.4's sign-off at the top, its scan shift, four-state runs,
+  flat timing, target checks and hand-off views (run r22, not ended when
+  this was written), and its release run without the record renewal.
 
 - Clock skew at the partition edges, per crossing path: 31.4 ps at the
   slow corner (21.6 ps without the top's clock gates at the edges), met at
@@ -439,16 +501,14 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
   section 4, and the designed tree of release 1.2 in
   `runs/run15_release.rst`.
-- The selector's starting utilization, 70.9% against the plan's 68%
-  within 2 points, and its floorplan check: the line track's cells do not
-  fit the outline of 7,200 um2 at 68% (record of run r19, section 4).
-- Design review C1 and C2: a resumed drain can be set aside again before
-  it reads its next tunnel, and grants can leave F order by up to 12 fine
-  buckets behind a set-aside drain; C3: PACE_CREDIT covers an 88-cycle
-  round trip where the interface allows 188, so at a queue-manager
-  latency of 100 cycles a tunnel at W = 100 gets 58 of 62 frames. Review
-  runs c1_resumed_drain, c2_drain_order and c3_long_round_trip show each
-  and are listed under bench_review.
+- The selector's starting utilization, 71.6% against the plan's 68%
+  within 2 points, and its floorplan check: its 27,462 synthesized cells
+  do not fit the outline of 7,200 um2 at 68% (run r22).
+- The F order behind a set-aside drain rests on the earliest F that the
+  drain has read from the set-aside bucket, which stands for the unread
+  rest: a tunnel of that bucket whose F is earlier than every F read can
+  still be overtaken after the resume, as behind any drain in list order
+  (specification, section 3.3).
 - Behind a long drain a tunnel of a later passed bucket is filed some 20
   cycles after V passes its bucket, so V can be up to about two fine
   buckets past it (drain_eligibility: 1,952 byte times past the bucket's
@@ -463,13 +523,17 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - The models of the specification have no line track and no reload at
   the pop of the last tunnel of DF, so their figures in sections 2.8 and
   4 are those of the older rules.
-- Synthesis before layout: the bank reads -47.7 ps and the top -26.2 ps
-  at SS against the aim of about 42 ps of margin, though both meet setup
-  after layout.
-- Routing: the bank's global route ends 11 tracks over the adjusted
-  capacity on 11 edges (within the raw capacity; the router has no
-  fault).
-- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r20, where bank_edges kills control mutant 91), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23 among others, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); selector 26 and 16 (run r21). Survivors
+- Synthesis before layout: the bank reads -67.1 ps, the selector -48.1
+  ps and the top -26.2 ps at SS in r22 against the aim of about 42 ps of
+  margin, though all meet setup after layout.
+- Routing: the bank's global route ends with an overflow of 68 in r22
+  (the router has no fault).
+- The layout flow redoes a stage when its netlist, constraints or the
+  partitions' views change, but not when a level's settings file does:
+  after a change to `flow/*/config.mk` the level is restarted by hand
+  (`make -f flow/flow.mk flow-restart-LEVEL FLOW_FROM=floorplan`), while a
+  clean build folder picks it up.
+- Mutants, by each design's own bench alone: bank 24 of 30 and 18 of 20 (run r22), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); the bank's new control survivor 91 of r22 takes the reset term out of the clear of the order hold, which the drain's idle state, held through every reset, clears as well, and it has no proof yet; selector 26 and 16 (run r22, where the drift case of passed_slots kills survivor 97, pace_first stuck at 0). Survivors
   still open, among them selector 90 and 95, are listed with their
   reasons in the record of run r17.
 
@@ -504,6 +568,7 @@ failing test. The changes since the freeze are these.
 | e5990ea | jump target compared again with every source in the cycle before the decision | run jump_across_banks (V jumped to 0x200000 past a tunnel waiting at 0x17a6b0) |
 | a81350e, 1138b6a | line track of the pace, a stand credited from its pass point | run round_trip_share (B 50 of the 62.5 frames owed, 0.80 of 1/W) |
 | dc94976 | reload from SF at once after the pop of DF's last tunnel while DC is empty | run wide (3.016 cycles a departure against at most 3.0); record of run r18 |
+| 7ce1c9f | a resumed drain reads a tunnel before another set-aside; the bank shows its candidate behind a set-aside drain only within a fine bucket of the earliest F read from the set-aside bucket; V follows the line track at PACE_DRIFT with no tunnel waiting while a held F lies ahead | design review C1 to C3; runs setaside_order, drain_row_order, c1_resumed_drain, c2_drain_order, c3_long_round_trip, long_trip_share |
 
 ## Release procedure
 
