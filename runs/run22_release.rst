@@ -60,6 +60,10 @@ Mutants own bench, selector (all, control)    26 / 16             26 / 16
 Workload / wide departure interval            2.682 / 2.928       2.533 / 2.909
 ============================================  ==================  ==================
 
+Scan shift passes on the final netlists of every level (12, 8 and 61
+chains), and the four-state runs pass on the RTL and the final netlist
+of every level, 400 cycles after reset.
+
 The bank's worst hold, +0.87 ps, is at input ev_data[4] at the slow
 corner. The sign-off lines of each partition are in runs/signoff/r22,
 and the pictures of the layouts in runs/pictures/r22.
@@ -67,9 +71,8 @@ and the pictures of the layouts in runs/pictures/r22.
 3 What failed or went unchecked
 ===============================
 
-- The top's sign-off, scan shift, the four-state runs, flat timing, the
-  target checks and the hand-off views of r22 had not ended when this
-  record was written.
+- The top's sign-off, flat timing, the target checks and the hand-off
+  views of r22 had not ended when this record was written.
 - The run renews the record, so it is not the plain release run of the
   release procedure (a clean `make signoff` without SIGNOFF_RECORD),
   which has not been run.

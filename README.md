@@ -19,10 +19,11 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 7ce1c9f) mends the drain order behind a set-aside drain and the share of
 a tunnel beside one limited by its round trip at long queue-manager
 latencies (design review C1 to C3). Its sign-off run r22, with the record
-renewed, gives SIGNOFF PASS at shp_bank and shp_selector. The top's
-sign-off, scan shift, the four-state runs, flat timing, the target checks
-and the hand-off views of r22 had not ended when this README was
-written, so release 1.4 is not yet signed off at the top; see the record
+renewed, gives SIGNOFF PASS at shp_bank and shp_selector, and scan shift
+(12, 8 and 61 chains) and the four-state RTL and netlist runs pass at
+every level on its final netlists. The top's sign-off, flat timing, the
+target checks and the hand-off views of r22 had not ended when this
+README was written, so release 1.4 is not yet signed off at the top; see the record
 `runs/run22_release.rst`. Two of the project's own targets missed in
 release 1.3 and stay open: the clock skew at the partition edges
 (boundary_skew, 31.4 ps at the slow corner against 20.8 ps in run r21) and
@@ -42,7 +43,7 @@ with their rebuild recipes.
 | Release | 1.4 |
 | Commit | 208ecde (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde) |
 | Sign-off run | r22: the sign-off command on each level with `--record`, on the layout of commit 208ecde (the bank's last repair rerun from detailed routing, the selector's layout of fc49d9f, which 208ecde leaves unchanged), record `runs/run22_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; shp_top, scan shift, four-state, flat timing, targets: not ended when this was written |
+| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; scan shift and four-state pass at every level; shp_top, flat timing, targets: not ended when this was written |
 | Hand-off views | not yet built for release 1.4 |
 
 Release 1.4 mends two scheduling faults of release 1.3 at their causes
@@ -490,9 +491,9 @@ boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Release 1.4's sign-off at the top, its scan shift, four-state runs,
-  flat timing, target checks and hand-off views (run r22, not ended when
-  this was written), and its release run without the record renewal.
+- Release 1.4's sign-off at the top, flat timing, target checks and
+  hand-off views (run r22, not ended when this was written), and its
+  release run without the record renewal.
 
 - Clock skew at the partition edges, per crossing path: 31.4 ps at the
   slow corner (21.6 ps without the top's clock gates at the edges), met at
