@@ -636,7 +636,10 @@ passed all 15 steps in about 4,900 s. The case check was added after that run, w
 the generator was found to write another wheels script than the
 committed one: the crowded_banks case's constants had taken the names
 of the wheels run's own. A clean `.ci/run` with an empty HOME of commit
-80a97bc, in a fresh clone, passed all 16 steps in about 4,130 s.
+80a97bc, in a fresh clone, passed all 16 steps in about 4,130 s. A clean
+`.ci/run` with an empty HOME of commit 208ecde (the RTL and layout
+settings of release 1.4), in a fresh clone on four cores beside the
+sign-off run r22, passed all 16 steps between 05:02 and 07:14 UTC.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
