@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=held_phases",
       "+test=bucket_carries",
-      "+test=race_phases"
+      "+test=race_phases", "+test=setaside_order"
     ]
   },
   "spec": "doc/specification.rst",
