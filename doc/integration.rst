@@ -287,8 +287,9 @@ M8, M9   not used                                power, M9 power pins
 
 The RTL of main is that of release 1.4 (commit 7ce1c9f). It builds the
 advance rules of the Lenzburg-SHP Shaper Specification, sections 2.4 to
-2.8, with the line track, and both partitions give SIGNOFF PASS on it in
-sign-off run r22. The functional items below stay open, each with its
+2.8, with the line track. In sign-off run r22 both partitions give
+SIGNOFF PASS on it, and the top passes every check but levels, which its
+run took before the bank's run had passed. The functional items below stay open, each with its
 bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
@@ -327,11 +328,13 @@ and the bench run that measures it:
 Other open items:
 
 - The clock skew between the launch and capture registers of a path
-  across a partition edge reaches 31.4 ps at the slow corner in release
-  run r21 (20.4 ps at the fast one) against 20.8 ps. The worst pairs end at the
-  clock gates of the top's statistics counters and responses, and
-  without them the skew reads 21.6 ps (release 1.2, run r15: 27.3 and
-  17.2 ps). The block is therefore not signed off.
+  across a partition edge reaches 51.4 ps at the slow corner in run r22
+  of release 1.4 (25.8 ps at the fast one; release 1.3, run r21: 31.4 and
+  20.4 ps) against 20.8 ps, and the bank's own port skew reaches 23.3 ps
+  there (r21: 13.1 ps). In r21 the worst pairs ended at the clock gates
+  of the top's statistics counters and responses, and without them the
+  skew read 21.6 ps; in r22 it reads 51.4 ps without them too. The
+  block is therefore not signed off.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract (r13 as in r10).

@@ -49,14 +49,24 @@ Figure                                        r22 (release 1.4)   r21 (release 1
 ============================================  ==================  ==================
 Verdict, shp_bank                             SIGNOFF PASS        SIGNOFF PASS
 Verdict, shp_selector                         SIGNOFF PASS        SIGNOFF PASS
+Verdict, shp_top                              FAIL on levels      SIGNOFF PASS
 Setup slack, bank / selector                  +1.27 / +5.37 ps    +6.63 / +8.48 ps
 Hold slack, bank / selector                   +0.87 / +9.22 ps    +8.89 / +9.68 ps
+Setup / hold slack, top                       +94.2 / +9.2 ps     +101.4 / +12.0 ps
+Flat timing, setup / hold                     +32.7 / +9.2 ps     +19.7 / +8.9 ps
+Flat hold across partition edges              +17.5 ps            +24.4 ps
+boundary_skew, slow early / late              40.8 / 51.4 ps      31.4 / 21.9 ps
+boundary_skew, fast early / late              25.8 / 18.3 ps      20.4 / 19.2 ps
+Port skew, bank / selector (slow)             23.3 / 13.4 ps      13.1 / 14.2 ps
+Static drop summed, worst rail                2.32%               2.48%
 Die area, bank / selector                     26,613 / 7,190 um2  26,520 / 7,151 um2
 Placed cells, bank / selector                 63,904 / 33,992     64,382 / 33,039
 Static drop, bank / selector (worst rail)     0.46% / 0.25%       0.41% / 0.31%
 Power, bank / selector (TT)                   135.6 / 8.75 mW     135.3 / 9.04 mW
 Mutants own bench, bank (all, control)        24 / 18             24 / 18
 Mutants own bench, selector (all, control)    26 / 16             26 / 16
+Mutants own bench, top (all, control)         27 / 15             27 / 16
+Targets: pass / miss                          17 / 4              18 / 3
 Workload / wide departure interval            2.682 / 2.928       2.533 / 2.909
 ============================================  ==================  ==================
 
@@ -71,8 +81,25 @@ and the pictures of the layouts in runs/pictures/r22.
 3 What failed or went unchecked
 ===============================
 
-- The top's sign-off, flat timing, the target checks and the hand-off
-  views of r22 had not ended when this record was written.
+- The top's run failed one check, levels: it was started at 05:02 beside
+  the bank's run (started 04:57), so that the drc check, which took 9,911
+  s of it, could overlap the partitions. Every run empties its folder
+  first, and the top's levels check found no run of the bank's own for the
+  bank's GDS. The bank's run passed at 06:27 on that same GDS (SHA-256
+  5c748f0f...), and the levels check alone, run again at 07:51 with
+  `--only levels`, passes both partitions; that run is partial, so the
+  top stands unsigned until its whole run is repeated after the
+  partitions', as `make signoff` orders them. The other 28 checks of the
+  top pass.
+- The target checks end with 17 passes and 4 misses: boundary_skew (51.4
+  ps at the slow corner), the bank's port skew (23.3 ps, new with this
+  layout, listed in signoff/pending and not yet analysed), and the
+  selector's starting utilization and floorplan check.
+- Top mutant 108 (the order hold's clear on an idle drain inverted)
+  survived the top's own list. setaside_order kills it on a copy of the
+  RTL with that change (43 fine buckets out of F order) and was added to
+  the bank's and the top's lists after this run (commit 1db136a).
+- The hand-off views were being built when this record was written.
 - The run renews the record, so it is not the plain release run of the
   release procedure (a clean `make signoff` without SIGNOFF_RECORD),
   which has not been run.

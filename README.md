@@ -19,16 +19,19 @@ its own clock, and the reset distribution. The design is built in ASAP7 for
 7ce1c9f) mends the drain order behind a set-aside drain and the share of
 a tunnel beside one limited by its round trip at long queue-manager
 latencies (design review C1 to C3). Its sign-off run r22, with the record
-renewed, gives SIGNOFF PASS at shp_bank and shp_selector, and scan shift
-(12, 8 and 61 chains) and the four-state RTL and netlist runs pass at
-every level on its final netlists. The top's sign-off, flat timing, the
-target checks and the hand-off views of r22 had not ended when this
-README was written, so release 1.4 is not yet signed off at the top; see the record
-`runs/run22_release.rst`. Two of the project's own targets missed in
-release 1.3 and stay open: the clock skew at the partition edges
-(boundary_skew, 31.4 ps at the slow corner against 20.8 ps in run r21) and
-the selector's starting utilization (71.6% in r22 against the plan's 68%
-within 2 points), which its outline limit forces. The open items stand in
+renewed, gives SIGNOFF PASS at shp_bank and shp_selector. At shp_top it
+passes 28 checks and fails one, levels, because the top's run was started
+beside the bank's and found no bank run of its own for the bank's GDS;
+the levels check alone, run again once the bank's run had passed, passes
+(a partial run, so the top is not signed off until its run is repeated
+after the partitions', as `make signoff` orders them). Scan shift (12, 8
+and 61 chains), the four-state RTL and netlist runs and flat timing
+(setup +32.7 ps, hold +9.2 ps) pass. Four of the project's own targets
+miss: the clock skew at the partition edges (boundary_skew, 51.4 ps at
+the slow corner against 20.8 ps in r22, 31.4 ps in release 1.3), the
+bank's port skew (23.3 ps against 20.8 ps, new with this layout), and
+the selector's starting utilization (71.6% against the plan's 68% within
+2 points) with its floorplan check; see the record `runs/run22_release.rst`. The open items stand in
 `signoff/pending` and in the section on what is open below. Releases 1.3
 (commit 50db6bb, run r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit
 ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay described below
@@ -43,7 +46,7 @@ with their rebuild recipes.
 | Release | 1.4 |
 | Commit | 208ecde (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde) |
 | Sign-off run | r22: the sign-off command on each level with `--record`, on the layout of commit 208ecde (the bank's last repair rerun from detailed routing, the selector's layout of fc49d9f, which 208ecde leaves unchanged), record `runs/run22_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; scan shift and four-state pass at every level; shp_top, flat timing, targets: not ended when this was written |
+| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; SIGNOFF FAIL at shp_top on levels alone (28 passed; the run started before the bank's had passed; levels alone passes when run again); scan shift, four-state and flat timing pass; own targets 17 pass, 4 miss (boundary_skew, bank port_skew, selector utilization_start and floorplan_final), so not signed off |
 | Hand-off views | not yet built for release 1.4 |
 
 Release 1.4 mends two scheduling faults of release 1.3 at their causes
@@ -72,16 +75,21 @@ place, where the register keeps 15 ps of setup (four cells).
 
 | Figure | r22 (release 1.4) | r21 (release 1.3) |
 |---|---|---|
-| Setup slack, bank / selector | +1.3 / +5.4 ps | +6.6 / +8.5 ps |
-| Hold slack, bank / selector | +0.9 / +9.2 ps | +8.9 / +9.7 ps |
+| Setup slack, bank / selector / top | +1.3 / +5.4 / +94.2 ps | +6.6 / +8.5 / +101.4 ps |
+| Hold slack, bank / selector / top | +0.9 / +9.2 / +9.2 ps | +8.9 / +9.7 / +12.0 ps |
+| Flat timing, setup / hold (hold across partition edges) | +32.7 / +9.2 ps (+17.5) | +19.7 / +8.9 ps (+24.4) |
+| boundary_skew, slow early / late | 40.8 / 51.4 ps | 31.4 / 21.9 ps |
+| Port skew, bank / selector (slow) | 23.3 / 13.4 ps | 13.1 / 14.2 ps |
+| Static drop summed, worst rail | 2.32% | 2.48% |
 | Static drop, bank / selector (worst rail) | 0.46% / 0.25% | 0.41% / 0.31% |
-| Die area, bank / selector | 26,613 / 7,190 um2 | 26,520 / 7,151 um2 |
+| Die area, bank / selector / top | 26,613 / 7,190 / 135,805 um2 | 26,520 / 7,151 / 135,350 um2 |
 | Synthesized cells, bank / selector / top | 53,341 / 27,462 / 8,727 | 52,796 / 26,473 / 8,722 |
 | Synthesis slack, bank / selector / top | -67.1 / -48.1 / -26.2 ps | -47.7 / -8.0 / -26.2 ps |
 | Placed cells, bank / selector | 63,904 / 33,992 | 64,382 / 33,039 |
 | Power, bank / selector (TT) | 135.6 / 8.7 mW | 135.3 / 9.0 mW |
 | Mutants by own bench, bank (all / control) | 24 / 18 | 24 / 18 |
 | Mutants by own bench, selector (all / control) | 26 / 16 | 26 / 16 |
+| Mutants by own bench, top (all / control) | 27 / 15 | 27 / 16 |
 | Coverage, bank (lines / branches) | 99.2% / 98.2% | 99.15% / 98.55% |
 | Workload / wide departure interval | 2.682 / 2.928 cycles | 2.533 / 2.909 cycles |
 
@@ -491,14 +499,19 @@ boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Release 1.4's sign-off at the top, flat timing, target checks and
-  hand-off views (run r22, not ended when this was written), and its
-  release run without the record renewal.
+- Release 1.4's sign-off at the top, which failed its levels check in run
+  r22 only because it started before the bank's run had passed, the
+  hand-off views of r22, and the release run without the record renewal.
+- The bank's port skew, 23.3 ps at the slow corner in r22 against 20.8 ps
+  (13.1 ps in release 1.3), new with the bank's new layout and not yet
+  analysed.
+- Top mutant 108 of r22 (the order hold's clear on an idle drain
+  inverted) survived the top's own list; setaside_order, now in the bank's
+  and the top's lists, kills it, but no sign-off run has counted that.
 
-- Clock skew at the partition edges, per crossing path: 31.4 ps at the
-  slow corner (21.6 ps without the top's clock gates at the edges), met at
-  the fast corner (20.4 ps), in run r21,
-  against 20.8 ps. Five attempts are recorded: four in
+- Clock skew at the partition edges, per crossing path: 51.4 ps at the
+  slow corner in run r22 (release 1.3, run r21: 31.4 ps), 25.8 ps at the
+  fast corner, against 20.8 ps. Five attempts are recorded: four in
   `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
   section 4, and the designed tree of release 1.2 in
   `runs/run15_release.rst`.
