@@ -52,22 +52,22 @@ shp_top,bench_commit_loop_cycles_bank1,10
 shp_top,bench_commit_loop_cycles_bank2,10
 shp_top,bench_commit_loop_cycles_bank3,10
 shp_top,bench_commit_loop_spread_cycles,0
-shp_top,bench_departure_interval_cycles,2.533
+shp_top,bench_departure_interval_cycles,2.682
 shp_top,bench_departures_per_cycle_bank0,0.1
 shp_top,bench_departures_per_cycle_bank1,0.1
 shp_top,bench_departures_per_cycle_bank2,0.1
 shp_top,bench_departures_per_cycle_bank3,0.1
-shp_top,bench_wide_departure_interval_cycles,2.909
-shp_top,cell_area_um2,1995.55
-shp_top,core_area_um2,134550
-shp_top,die_area_um2,135350
+shp_top,bench_wide_departure_interval_cycles,2.928
+shp_top,cell_area_um2,2003.64
+shp_top,core_area_um2,135003
+shp_top,die_area_um2,135805
 shp_top,excepted_endpoints,1420
 shp_top,exceptions,21
-shp_top,hold_slack_ns,0.012028
+shp_top,hold_slack_ns,0.009249
 shp_top,max_delays_ns,15.833
 shp_top,period_ns,0.833
-shp_top,power_mw,551.234
-shp_top,setup_slack_ns,0.101419
+shp_top,power_mw,10.9815
+shp_top,setup_slack_ns,0.094204
 shp_top,synth_cells,8722
 shp_top,timed_endpoints,13463
-shp_top,wire_length_um,162789
+shp_top,wire_length_um,162393
