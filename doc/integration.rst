@@ -216,13 +216,18 @@ shp_top, r13  103.56     103.14     11.09      11.09      0.59
 
 Release 1.3 (commit 50db6bb, release run r21) lays out the selector with
 the pace's line track in a taller outline and keeps the bank's and the
-top's. Its views compare with sign-off as below.
+top's. Release 1.4 (run r22) lays out every level again. Their views
+compare with sign-off as below. The bank's views of r22 read its hold at
+the slow corner 0.01 ps short, where sign-off reads +0.87 ps.
 
 ==================  =========  =========  =========  =========  ==========
 Level               Setup,     Setup,     Hold,      Hold,      Largest
                     sign-off   hand-off   sign-off   hand-off   difference
                     (ps)       (ps)       (ps)       (ps)       (ps)
 ==================  =========  =========  =========  =========  ==========
+shp_bank, r22       1.27       0.73       0.87       -0.01      1.26
+shp_selector, r22   5.37       5.18       9.22       9.61       1.26
+shp_top, r22        94.20      95.80      9.25       9.25       1.60
 shp_bank, r21       6.63       4.72       8.89       8.89       1.91
 shp_selector, r21   8.48       6.74       9.68       9.69       1.77
 shp_top, r21        101.42     101.42     12.03      11.96      2.14

@@ -99,7 +99,10 @@ and the pictures of the layouts in runs/pictures/r22.
   survived the top's own list. setaside_order kills it on a copy of the
   RTL with that change (43 fine buckets out of F order) and was added to
   the bank's and the top's lists after this run (commit 1db136a).
-- The hand-off views were being built when this record was written.
+- The hand-off views (make views, 08:00 to 08:45 UTC) time every level
+  within 2.5 ps of sign-off's worst slacks: largest differences 1.26 ps
+  (bank), 1.26 ps (selector) and 1.60 ps (top). The bank's slow-corner
+  hold reads -0.01 ps in the views against +0.87 ps at sign-off.
 - The run renews the record, so it is not the plain release run of the
   release procedure (a clean `make signoff` without SIGNOFF_RECORD),
   which has not been run.

@@ -47,7 +47,7 @@ with their rebuild recipes.
 | Commit | 208ecde (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde) |
 | Sign-off run | r22: the sign-off command on each level with `--record`, on the layout of commit 208ecde (the bank's last repair rerun from detailed routing, the selector's layout of fc49d9f, which 208ecde leaves unchanged), record `runs/run22_release.rst` |
 | Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; SIGNOFF FAIL at shp_top on levels alone (28 passed; the run started before the bank's had passed; levels alone passes when run again); scan shift, four-state and flat timing pass; own targets 17 pass, 4 miss (boundary_skew, bank port_skew, selector utilization_start and floorplan_final), so not signed off |
-| Hand-off views | not yet built for release 1.4 |
+| Hand-off views | built by r22 at every level, each worst slack within 1.60 ps of sign-off's (tolerance 2.5 ps); the bank's hold at the slow corner reads -0.01 ps in the views against +0.87 ps at sign-off |
 
 Release 1.4 mends two scheduling faults of release 1.3 at their causes
 and is laid out again at every level. Each fault has cases of its own
@@ -500,8 +500,12 @@ boundary_skew miss.
 Open, each with its figure in `signoff/pending` where a check measures it:
 
 - Release 1.4's sign-off at the top, which failed its levels check in run
-  r22 only because it started before the bank's run had passed, the
-  hand-off views of r22, and the release run without the record renewal.
+  r22 only because it started before the bank's run had passed, and the
+  release run without the record renewal.
+- The bank's hand-off views read its hold at the slow corner at -0.01 ps
+  where sign-off reads +0.87 ps (within the views' tolerance of 2.5 ps):
+  an integrator timing with the views sees a hold miss at input ev_data[4]
+  unless the bank keeps more hold in hand.
 - The bank's port skew, 23.3 ps at the slow corner in r22 against 20.8 ps
   (13.1 ps in release 1.3), new with the bank's new layout and not yet
   analysed.
