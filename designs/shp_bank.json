@@ -60,7 +60,7 @@
       "+test=wrap",
       "+test=held_phases",
       "+test=bucket_carries",
-      "+test=bank_edges", "+test=setaside_order"
+      "+test=bank_edges"
     ],
     "instance": "dut.u_bank0"
   },

@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=held_phases",
       "+test=bucket_carries",
-      "+test=race_phases", "+test=setaside_order"
+      "+test=race_phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4750,12 +4750,13 @@ def held_phases():
 
 def bank_edges():
     return combined("bank_edges", "Compare edges of bank 0, weight writes against requeues, covers one bucket on, "
-                    "expiry after reads", (bank_compares, next_covers, expiry_reads))
+                    "expiry after reads, F order behind a set-aside drain",
+                    (bank_compares, next_covers, expiry_reads, setaside_order))
 
 
 def race_phases():
-    return combined("race_phases", "Stale picks, idle-stale marks, an activation behind a burst, linked weight writes",
-                    (stale_picks, port_races))
+    return combined("race_phases", "Stale picks, idle-stale marks, an activation behind a burst, linked weight writes, "
+                    "F order behind a set-aside drain", (stale_picks, port_races, setaside_order))
 
 
 BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels, wrap, resets, wide,
