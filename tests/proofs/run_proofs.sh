@@ -41,4 +41,9 @@ run line_count_bits prove PASS
 run line_count_bits no_reset FAIL
 run line_count_bits cover PASS
 
+# Bank mutant survivor 91: the reset term of the order bound's clear
+run order_bound_reset prove PASS
+run order_bound_reset no_reset FAIL
+run order_bound_reset cover PASS
+
 exit $status
