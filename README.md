@@ -507,8 +507,11 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   an integrator timing with the views sees a hold miss at input ev_data[4]
   unless the bank keeps more hold in hand.
 - The bank's port skew, 23.3 ps at the slow corner in r22 against 20.8 ps
-  (13.1 ps in release 1.3), new with the bank's new layout and not yet
-  analysed.
+  (13.1 ps in release 1.3), new with the bank's new layout. Read from
+  r22's final DEF and arrivals: four input registers of V and of the
+  intake, 55 to 100 um into the core, hang from two late branches of the
+  tree and are clocked 11 to 18 ps after the earliest port register;
+  without them the spread is 15.3 ps (signoff/pending). Not mended.
 - Top mutant 108 of r22 (the order hold's clear on an idle drain
   inverted) survived the top's own list; setaside_order, now in the bank's
   and the top's lists, kills it, but no sign-off run has counted that.
