@@ -510,7 +510,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   (13.1 ps in release 1.3), new with the bank's new layout. Read from
   r22's final DEF and arrivals: four input registers of V and of the
   intake, 55 to 100 um into the core, hang from two late branches of the
-  tree and are clocked 11 to 18 ps after the earliest port register;
+  tree and are clocked at 312.9 to 319.6 ps, against 296.3 to 311.6 ps for the other 271;
   without them the spread is 15.3 ps (signoff/pending). Not mended.
 - Top mutant 108 of r22 (the order hold's clear on an idle drain
   inverted) survived the top's own list; setaside_order, now in the bank's
