@@ -154,11 +154,18 @@ flow_make_$(1) = mkdir -p $$(FLOW_WORK_$(1)) && cd $$(FLOW_WORK_$(1)) && \
 # told that the copies are old, so its database of them is removed here.
 # That happens only when an input's content has changed: an input that is
 # merely newer (a checkout or a copy) leaves the copy as it is and marks
-# it current. The partitions' views are held by their digests.
-$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_VIEWS_$(1))
+# it current. The partitions' views are held by their digests, and so are
+# the level's settings, the layout's scripts and the flow's command line
+# (FLOW_SETUP_LEVEL): a change of any of them lays the level out again
+# from its floorplan.
+FLOW_SETUP_$(1) = $$(FLOW_DIR)/$(1)/config.mk $$(sort $$(wildcard $$(FLOW_DIR)/scripts/*.tcl))
+
+$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_VIEWS_$(1)) $$(FLOW_SETUP_$(1))
 	mkdir -p $$(dir $$@)
 	touch $$@.views
-	$$(if $$(FLOW_VIEWS_$(1)),sha256sum $$(FLOW_VIEWS_$(1)) | cut -c1-64,true) > $$@.views.new
+	{ $$(if $$(FLOW_VIEWS_$(1)),sha256sum $$(FLOW_VIEWS_$(1)) | cut -c1-64 &&,) \
+	  cd $$(FLOW_DIR) && sha256sum $$(patsubst $$(FLOW_DIR)/%,%,$$(FLOW_SETUP_$(1))) && \
+	  echo "NUM_CORES=$$(FLOW_THREADS_$(1)) DONT_USE_CELLS=$$(FLOW_DONT_USE)"; } > $$@.views.new
 	if [ -f $$@ ] && cmp -s $$< $$@ && cmp -s $$@.views.new $$@.views; then \
 	  touch $$@; \
 	else \

@@ -549,11 +549,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   margin, though all meet setup after layout.
 - Routing: the bank's global route ends with an overflow of 68 in r22
   (the router has no fault).
-- The layout flow redoes a stage when its netlist, constraints or the
-  partitions' views change, but not when a level's settings file does:
-  after a change to `flow/*/config.mk` the level is restarted by hand
-  (`make -f flow/flow.mk flow-restart-LEVEL FLOW_FROM=floorplan`), while a
-  clean build folder picks it up.
+- The layout flow lays a level out again from its floorplan when the
+  content of its netlist, constraints, settings file (`flow/*/config.mk`),
+  the layout's scripts (`flow/scripts/*.tcl`), its thread count or the
+  partitions' views change, whichever stage the change belongs to; a
+  restart from a later stage is by hand
+  (`make -f flow/flow.mk flow-restart-LEVEL FLOW_FROM=route`).
 - Mutants, by each design's own bench alone: bank 24 of 30 and 18 of 20 (run r22), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); the bank's control survivor 91 of r22 takes the reset term out of the clear of the order bound, which the drain's idle state, reached in every reset, clears one cycle later while the order hold is clear: tests/proofs/order_bound_reset proves that no port shows it (make mutant-proofs); selector 26 and 16 (run r22, where the drift case of passed_slots kills survivor 97, pace_first stuck at 0). Survivors
   still open, among them selector 90 and 95, are listed with their
   reasons in the record of run r17.
