@@ -163,7 +163,7 @@ FLOW_SETUP_$(1) = $$(FLOW_DIR)/$(1)/config.mk $$(sort $$(wildcard $$(FLOW_DIR)/s
 $$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_VIEWS_$(1)) $$(FLOW_SETUP_$(1))
 	mkdir -p $$(dir $$@)
 	touch $$@.views
-	{ $$(if $$(FLOW_VIEWS_$(1)),sha256sum $$(FLOW_VIEWS_$(1)) | cut -c1-64 &&,) \
+	{ $$(if $$(FLOW_VIEWS_$(1)),sums=$$$$(sha256sum $$(FLOW_VIEWS_$(1))) && echo "$$$$sums" | cut -c1-64 &&,) \
 	  cd $$(FLOW_DIR) && sha256sum $$(patsubst $$(FLOW_DIR)/%,%,$$(FLOW_SETUP_$(1))) && \
 	  echo "NUM_CORES=$$(FLOW_THREADS_$(1)) DONT_USE_CELLS=$$(FLOW_DONT_USE)"; } > $$@.views.new
 	if [ -f $$@ ] && cmp -s $$< $$@ && cmp -s $$@.views.new $$@.views; then \
