@@ -66,7 +66,7 @@ shp_top,exceptions,21
 shp_top,hold_slack_ns,0.009249
 shp_top,max_delays_ns,15.833
 shp_top,period_ns,0.833
-shp_top,power_mw,10.9815
+shp_top,power_mw,553.303
 shp_top,setup_slack_ns,0.094204
 shp_top,synth_cells,8722
 shp_top,timed_endpoints,13463
