@@ -660,7 +660,12 @@ of the wheels run's own. A clean `.ci/run` with an empty HOME of commit
 80a97bc, in a fresh clone, passed all 16 steps in about 4,130 s. A clean
 `.ci/run` with an empty HOME of commit 208ecde (the RTL and layout
 settings of release 1.4), in a fresh clone on four cores beside the
-sign-off run r22, passed all 16 steps between 05:02 and 07:14 UTC.
+sign-off run r22, passed all 16 steps between 05:02 and 07:14 UTC. A clean `.ci/run` with an empty HOME of commit ee76eb5 (the
+commit of release run r23), in a fresh clone on four cores beside r23,
+passed all 16 steps between 10:19 and 12:29 UTC, and one of commit
+9ce3239 (the survivor proof of bank mutant 91 and the flow's digest of
+its settings and scripts) between 12:42 and 14:43 UTC. Later commits
+change records, documents and the top's recorded power alone.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the two partitions side by side and then on the top,
