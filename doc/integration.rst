@@ -216,22 +216,23 @@ shp_top, r13  103.56     103.14     11.09      11.09      0.59
 
 Release 1.3 (commit 50db6bb, release run r21) lays out the selector with
 the pace's line track in a taller outline and keeps the bank's and the
-top's. Release 1.4 (run r22) lays out every level again. Their views
-compare with sign-off as below. The bank's views of r22 read its hold at
+top's. Release 1.4 (run r22) lays out every level again, and its
+release run r23 repeats the same final DEFs and views. Their views
+compare with sign-off as below. The bank's views of r22 and r23 read its hold at
 the slow corner 0.01 ps short, where sign-off reads +0.87 ps.
 
-==================  =========  =========  =========  =========  ==========
-Level               Setup,     Setup,     Hold,      Hold,      Largest
-                    sign-off   hand-off   sign-off   hand-off   difference
-                    (ps)       (ps)       (ps)       (ps)       (ps)
-==================  =========  =========  =========  =========  ==========
-shp_bank, r22       1.27       0.73       0.87       -0.01      1.26
-shp_selector, r22   5.37       5.18       9.22       9.61       1.26
-shp_top, r22        94.20      95.80      9.25       9.25       1.60
-shp_bank, r21       6.63       4.72       8.89       8.89       1.91
-shp_selector, r21   8.48       6.74       9.68       9.69       1.77
-shp_top, r21        101.42     101.42     12.03      11.96      2.14
-==================  =========  =========  =========  =========  ==========
+======================  =========  =========  =========  =========  ==========
+Level                   Setup,     Setup,     Hold,      Hold,      Largest
+                        sign-off   hand-off   sign-off   hand-off   difference
+                        (ps)       (ps)       (ps)       (ps)       (ps)
+======================  =========  =========  =========  =========  ==========
+shp_bank, r22, r23      1.27       0.73       0.87       -0.01      1.26
+shp_selector, r22, r23  5.37       5.18       9.22       9.61       1.26
+shp_top, r22, r23       94.20      95.80      9.25       9.25       1.60
+shp_bank, r21           6.63       4.72       8.89       8.89       1.91
+shp_selector, r21       8.48       6.74       9.68       9.69       1.77
+shp_top, r21            101.42     101.42     12.03      11.96      2.14
+======================  =========  =========  =========  =========  ==========
 
 In release 1.0 (run r11) the largest difference was 1.43 ps. With the
 reference pins left out, so that the budgets count from the clock edge at
@@ -292,10 +293,10 @@ M8, M9   not used                                power, M9 power pins
 
 The RTL of main is that of release 1.4 (commit 7ce1c9f). It builds the
 advance rules of the Lenzburg-SHP Shaper Specification, sections 2.4 to
-2.8, with the line track. In sign-off run r22 both partitions give
-SIGNOFF PASS on it, and the top passes every check but levels, which its
-run took before the bank's run had passed. The functional items below stay open, each with its
-bench run:
+2.8, with the line track. In its release run r23 both partitions give
+SIGNOFF PASS on it, and the top, whose run was repeated after its record
+of power was renewed, gives SIGNOFF PASS in that repeat (r23b). The functional items below stay open,
+each with its bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
   1/W, and no lowest share is guaranteed (specification, section 2.1,

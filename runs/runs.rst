@@ -79,4 +79,7 @@ r21    shp_top       sign-off    +101.4    0.0        +12.0   0         0      4
 r22    shp_bank      sign-off    +1.3      0.0        +0.9    68        0      171.72 x 154.98    run22_release
 r22    shp_selector  sign-off    +5.4      0.0        +9.2    0         0      72.36 x 99.36      run22_release
 r22    shp_top       sign-off    +94.2     0.0        +9.2    2         0      420.55 x 322.92    run22_release
+r23    shp_bank      sign-off    +1.3      0.0        +0.9    68        0      171.72 x 154.98    run23_release
+r23    shp_selector  sign-off    +5.4      0.0        +9.2    0         0      72.36 x 99.36      run23_release
+r23    shp_top       sign-off    +94.2     0.0        +9.2    2         0      420.55 x 322.92    run23_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

@@ -13,41 +13,40 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top of release 1.3 (runs r19 and r21, the same final DEFs): banks blue, selector green, top-level cells violet, table and head memories orange and yellow, M9 and M8 grid as dark lines, keep-out hatched red](runs/pictures/r19/shp_top_final.png)
+![Final layout of the top of release 1.4 (runs r22 and r23, the same final DEFs): banks blue, selector green, top-level cells violet, table and head memories orange and yellow](runs/pictures/r22/shp_top_final.png)
 
 **Status: not signed off.** Main holds release 1.4, whose RTL (commit
 7ce1c9f) mends the drain order behind a set-aside drain and the share of
 a tunnel beside one limited by its round trip at long queue-manager
-latencies (design review C1 to C3). Its sign-off run r22, with the record
-renewed, gives SIGNOFF PASS at shp_bank and shp_selector. At shp_top it
-passes 28 checks and fails one, levels, because the top's run was started
-beside the bank's and found no bank run of its own for the bank's GDS;
-the levels check alone, run again once the bank's run had passed, passes
-(a partial run, so the top is not signed off until its run is repeated
-after the partitions', as `make signoff` orders them). Scan shift (12, 8
-and 61 chains), the four-state RTL and netlist runs and flat timing
-(setup +32.7 ps, hold +9.2 ps) pass. Four of the project's own targets
-miss: the clock skew at the partition edges (boundary_skew, 51.4 ps at
-the slow corner against 20.8 ps in r22, 31.4 ps in release 1.3), the
+latencies (design review C1 to C3). Its release run r23, `make signoff`
+from a clean checkout of commit ee76eb5 with an empty build folder and no
+record renewal, gives SIGNOFF PASS at shp_bank and shp_selector. The
+top's run failed its record check on one figure, the top's power, which
+run r22 had recorded from a run without the partitions' (10.98 mW against
+553.3 mW); with that figure renewed alone (commit 703dab3), the top's
+whole run repeated on r23's build gives SIGNOFF PASS (30 passed, record 27 of 27; run r23b). Scan shift (12, 8 and
+61 chains), the four-state RTL and netlist runs, flat timing (setup +32.7
+ps, hold +9.2 ps) and the hand-off views pass. Four of the project's own
+targets miss: the clock skew at the partition edges (boundary_skew, 51.4
+ps at the slow corner against 20.8 ps; 31.4 ps in release 1.3), the
 bank's port skew (23.3 ps against 20.8 ps, new with this layout), and
 the selector's starting utilization (71.6% against the plan's 68% within
-2 points) with its floorplan check; see the record `runs/run22_release.rst`. The open items stand in
-`signoff/pending` and in the section on what is open below. Releases 1.3
-(commit 50db6bb, run r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit
-ba7c81d, run r14b) and 1.0 (commit 6041680, run r11) stay described below
-with their rebuild recipes.
+2 points) with its floorplan check, so `make signoff` ends "signoff
+failed: shp_top targets"; see the record `runs/run23_release.rst`. The
+open items stand in `signoff/pending` and in the section on what is open
+below. Releases 1.3 (commit 50db6bb, run r21), 1.2 (commit 79ef4ea, run
+r15), 1.1 (commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11)
+stay described below with their rebuild recipes.
 
 ## Release 1.4
-
-![Final layout of the top of release 1.4 (run r22): banks blue, selector green, top-level cells violet, table and head memories orange and yellow](runs/pictures/r22/shp_top_final.png)
 
 | | |
 |---|---|
 | Release | 1.4 |
-| Commit | 208ecde (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde) |
-| Sign-off run | r22: the sign-off command on each level with `--record`, on the layout of commit 208ecde (the bank's last repair rerun from detailed routing, the selector's layout of fc49d9f, which 208ecde leaves unchanged), record `runs/run22_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_bank (28 passed) and shp_selector (27 passed), record renewed; SIGNOFF FAIL at shp_top on levels alone (28 passed; the run started before the bank's had passed; levels alone passes when run again); scan shift, four-state and flat timing pass; own targets 17 pass, 4 miss (boundary_skew, bank port_skew, selector utilization_start and floorplan_final), so not signed off |
-| Hand-off views | built by r22 at every level, each worst slack within 1.60 ps of sign-off's (tolerance 2.5 ps); the bank's hold at the slow corner reads -0.01 ps in the views against +0.87 ps at sign-off |
+| Commit | ee76eb5 (RTL of 7ce1c9f, layout settings of fc49d9f and 208ecde, bench lists of ee76eb5); the top's record of 703dab3 |
+| Release run | r23: `make signoff` from a clean checkout of ee76eb5 with an empty build folder and no record renewal, record `runs/run23_release.rst`; r23b: the top's run repeated from a checkout of 703dab3 on r23's build. The final DEFs equal those of run r22 (the sign-off command with `--record` on the layout of 208ecde, record `runs/run22_release.rst`) |
+| Verdicts | SIGNOFF PASS at shp_bank (29 passed) and shp_selector (28 passed), record check passing; shp_top in r23 29 passed and record failed on power_mw, in r23b SIGNOFF PASS (30 passed, record 27 of 27; run r23b); scan shift, four-state and flat timing pass; own targets 17 pass, 4 miss (boundary_skew, bank port_skew, selector utilization_start and floorplan_final), so not signed off |
+| Hand-off views | built by r23 at every level, each worst slack within 1.60 ps of sign-off's (tolerance 2.5 ps), as in r22; the bank's hold at the slow corner reads -0.01 ps in the views against +0.87 ps at sign-off |
 
 Release 1.4 mends two scheduling faults of release 1.3 at their causes
 and is laid out again at every level. Each fault has cases of its own
@@ -62,7 +61,8 @@ pass on this one.
 The order hold costs throughput where the banks' drains fall behind V:
 the workload run, on unlimited credit, gives 2.682 cycles a departure
 against 2.533, within the limit of 3. The wide run gives 2.928 cycles
-(2.909). The bench figures are those of r22's bench check at seed 1.
+(2.909). The bench figures are those of r23's bench check at seed 1, the
+same as r22's.
 
 The layout keeps every outline within its limit: the selector's cells
 are placed at 70% of its core (7,189.7 um2 against 7,200), and the bank's
@@ -73,23 +73,24 @@ the last repair on the routed database gives the cells between an input
 under 4 ps of hold and its register the regular threshold voltage, in
 place, where the register keeps 15 ps of setup (four cells).
 
-| Figure | r22 (release 1.4) | r21 (release 1.3) |
+| Figure | r23 (release 1.4) | r21 (release 1.3) |
 |---|---|---|
 | Setup slack, bank / selector / top | +1.3 / +5.4 / +94.2 ps | +6.6 / +8.5 / +101.4 ps |
 | Hold slack, bank / selector / top | +0.9 / +9.2 / +9.2 ps | +8.9 / +9.7 / +12.0 ps |
 | Flat timing, setup / hold (hold across partition edges) | +32.7 / +9.2 ps (+17.5) | +19.7 / +8.9 ps (+24.4) |
 | boundary_skew, slow early / late | 40.8 / 51.4 ps | 31.4 / 21.9 ps |
 | Port skew, bank / selector (slow) | 23.3 / 13.4 ps | 13.1 / 14.2 ps |
-| Static drop summed, worst rail | 2.32% | 2.48% |
+| Static drop summed, worst rail | 2.63% | 2.48% |
+| Power, top with partitions (TT) | 553.3 mW | 552.6 mW |
 | Static drop, bank / selector (worst rail) | 0.46% / 0.25% | 0.41% / 0.31% |
 | Die area, bank / selector / top | 26,613 / 7,190 / 135,805 um2 | 26,520 / 7,151 / 135,350 um2 |
 | Synthesized cells, bank / selector / top | 53,341 / 27,462 / 8,727 | 52,796 / 26,473 / 8,722 |
 | Synthesis slack, bank / selector / top | -67.1 / -48.1 / -26.2 ps | -47.7 / -8.0 / -26.2 ps |
 | Placed cells, bank / selector | 63,904 / 33,992 | 64,382 / 33,039 |
 | Power, bank / selector (TT) | 135.6 / 8.7 mW | 135.3 / 9.0 mW |
-| Mutants by own bench, bank (all / control) | 24 / 18 | 24 / 18 |
+| Mutants by own bench, bank (all / control) | 24 / 19 | 24 / 18 |
 | Mutants by own bench, selector (all / control) | 26 / 16 | 26 / 16 |
-| Mutants by own bench, top (all / control) | 27 / 15 | 27 / 16 |
+| Mutants by own bench, top (all / control) | 27 / 16 | 27 / 16 |
 | Coverage, bank (lines / branches) | 99.2% / 98.2% | 99.15% / 98.55% |
 | Workload / wide departure interval | 2.682 / 2.928 cycles | 2.533 / 2.909 cycles |
 
@@ -484,14 +485,14 @@ model case, review cases R1, E1, E2, R2 and R3 and the held release, the
 jump bound of a shaping candidate, the drain order behind a set-aside
 drain and the share beside a tunnel limited by its round trip at any
 queue-manager latency (design review C1 to C3, release 1.4), synthesis
-with equivalence to the RTL, SIGNOFF PASS of both partitions of release
-1.4 in run r22, SIGNOFF PASS of every level in release run r21 of release
-1.3, and in r21
+with equivalence to the RTL, SIGNOFF PASS of every level of release
+1.4 in release run r23 (the top in its repeated run r23b) and of release
+1.3 in release run r21, and in r21
 flat timing under the memories' 10% derate, scan shift of all 81 chains,
 the four-state RTL and netlist runs of every level, the static drop of
 each partition and the top within the split and summed, and the port
 skew of both partitions. The throughput target holds at the full tunnel count
-(wide run 2.928 cycles a departure in r22's bench check). Releases 1.3 (commit 50db6bb, run
+(wide run 2.928 cycles a departure in r23's bench check). Releases 1.3 (commit 50db6bb, run
 r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit ba7c81d, run r14b) and
 1.0 (commit 6041680, run r11) each give SIGNOFF PASS at every level with
 flat timing met; none is signed off, since each carries the
@@ -499,25 +500,19 @@ boundary_skew miss.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Release 1.4's sign-off at the top, which failed its levels check in run
-  r22 only because it started before the bank's run had passed, and the
-  release run without the record renewal.
 - The bank's hand-off views read its hold at the slow corner at -0.01 ps
   where sign-off reads +0.87 ps (within the views' tolerance of 2.5 ps):
   an integrator timing with the views sees a hold miss at input ev_data[4]
   unless the bank keeps more hold in hand.
-- The bank's port skew, 23.3 ps at the slow corner in r22 against 20.8 ps
+- The bank's port skew, 23.3 ps at the slow corner in r22 and r23 against 20.8 ps
   (13.1 ps in release 1.3), new with the bank's new layout. Read from
   r22's final DEF and arrivals: four input registers of V and of the
   intake, 55 to 100 um into the core, hang from two late branches of the
   tree and are clocked at 312.9 to 319.6 ps, against 296.3 to 311.6 ps for the other 271;
   without them the spread is 15.3 ps (signoff/pending). Not mended.
-- Top mutant 108 of r22 (the order hold's clear on an idle drain
-  inverted) survived the top's own list; setaside_order, now in the bank's
-  and the top's lists, kills it, but no sign-off run has counted that.
 
 - Clock skew at the partition edges, per crossing path: 51.4 ps at the
-  slow corner in run r22 (release 1.3, run r21: 31.4 ps), 25.8 ps at the
+  slow corner in runs r22 and r23 (release 1.3, run r21: 31.4 ps), 25.8 ps at the
   fast corner, against 20.8 ps. Five attempts are recorded: four in
   `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
   section 4, and the designed tree of release 1.2 in
@@ -555,7 +550,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   partitions' views change, whichever stage the change belongs to; a
   restart from a later stage is by hand
   (`make -f flow/flow.mk flow-restart-LEVEL FLOW_FROM=route`).
-- Mutants, by each design's own bench alone: bank 24 of 30 and 18 of 20 (run r22), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); the bank's control survivor 91 of r22 takes the reset term out of the clear of the order bound, which the drain's idle state, reached in every reset, clears one cycle later while the order hold is clear: tests/proofs/order_bound_reset proves that no port shows it (make mutant-proofs); selector 26 and 16 (run r22, where the drift case of passed_slots kills survivor 97, pace_first stuck at 0). Survivors
+- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r23), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); the bank's control mutant 91 takes the reset term out of the clear of the order bound, which the drain's idle state, reached in every reset, clears one cycle later while the order hold is clear: tests/proofs/order_bound_reset proves that no port shows it (make mutant-proofs), and the sign-off command's own check counts it as equivalent in r23; selector 26 and 16 (runs r22 and r23, where the drift case of passed_slots kills survivor 97, pace_first stuck at 0). Survivors
   still open, among them selector 90 and 95, are listed with their
   reasons in the record of run r17.
 
