@@ -21,6 +21,7 @@ module shp_tb;
   localparam int  REG_RESET_MIN   = 4;
   localparam int  INIT_CYCLES     = 256;
   localparam int  CREDIT_DISCARD  = 5;
+  localparam int  CREDIT_GAP      = 200;
   localparam int  REG_TIMEOUT     = 4000;
   localparam int  MAX_OUTSTANDING = 16;
   localparam int  PACE_SAMPLES    = 1024;
@@ -118,6 +119,9 @@ module shp_tb;
   localparam byte OP_ORDER_TAGS     = 8'h46;
   localparam byte OP_EXPECT_ORDER   = 8'h47;
   localparam byte OP_EXPECT_GROUP_FIRST = 8'h48;
+  localparam byte OP_LENGTH_DRAW    = 8'h49;
+  localparam byte OP_FRAMES_DRAWN   = 8'h4A;
+  localparam byte OP_EXPECT_CYCLE_WINDOW = 8'h4B;
 
   localparam int  ROW_DRAIN_STEPS   = 1;
   localparam int  ROW_ORDER         = 2;
@@ -270,6 +274,10 @@ module shp_tb;
   longint bytes_departed;
   bit     credit_exact;
   real    line_bytes;
+  longint credit_start_cycle;
+  longint paced_bytes;
+  longint paced_cycles;
+  longint paced_step;
   int     ready_mode;
   int     ready_percent;
   int     port_hold_tunnel;
@@ -290,6 +298,13 @@ module shp_tb;
   int     stray_count [4];
   int     stray_total;
   logic [31:0] stray_word [RAW_DEPTH];
+
+  // frame lengths drawn for each tunnel from a seed of the script
+  int          draw_seed;
+  int          draw_low;
+  int          draw_high;
+  bit          draws_length [TUNNELS];
+  logic [31:0] draw_state   [TUNNELS];
 
   // rate window
   longint rate_start_cycle;
@@ -488,6 +503,10 @@ module shp_tb;
     bytes_departed = 0;
     credit_exact = 1'b1;
     line_bytes = 0.0;
+    credit_start_cycle = 0;
+    paced_step = 0;
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++)
+      draws_length[tunnel] = 1'b0;
   endtask
 
   // ==========================================================================
@@ -496,6 +515,18 @@ module shp_tb;
 
   function automatic logic [31:0] event_word(input int tunnel, input int length);
     return {length[15:0], tunnel_base, tunnel[11:0]};
+  endfunction
+
+  // xorshift32 on a state seeded by the script's seed and the tunnel, as
+  // gen_cases.py draws the same lengths for the model
+  function automatic int next_length(input int tunnel);
+    logic [31:0] state;
+    state = draw_state[tunnel];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    draw_state[tunnel] = state;
+    return draw_low + int'(state % 32'(draw_high - draw_low + 1));
   endfunction
 
   function automatic void log_event(input int tunnel);
@@ -748,6 +779,8 @@ module shp_tb;
             int tunnel;
             int length;
             tunnel = pool_tunnel[slot];
+            if (draws_length[tunnel] && backlog[tunnel] > 0)
+              frame_length[tunnel] = next_length(tunnel);
             length = backlog[tunnel] > 0 ? frame_length[tunnel] : 0;
             if (length == 0 && react_target[tunnel] >= 0 && react_distance[react_target[tunnel]] == 0) begin
               int target;
@@ -852,6 +885,14 @@ module shp_tb;
           line_bytes += period_ns / BYTE_TIME_NS;
           egr_credit = 16'($rtoi(line_bytes));
           line_bytes -= real'(egr_credit);
+          credit_exact = 1'b0;
+        end
+        // a whole number of bytes every few cycles, spread over them
+        4: begin
+          paced_step++;
+          egr_credit = 16'((paced_bytes * paced_step) / paced_cycles - (paced_bytes * (paced_step - 1)) / paced_cycles);
+          if (paced_step == paced_cycles)
+            paced_step = 0;
           credit_exact = 1'b0;
         end
         2: begin
@@ -1741,6 +1782,67 @@ module shp_tb;
     $display("credit read at most %0d in %0d reads over %0d cycles (limit %0d)", largest, samples, cycle - started, limit);
   endtask
 
+  // Over the cycles from `offset` to `offset + span` after the credit
+  // started, the departures transferred must come at most `most_milli`
+  // thousandths of a cycle apart on average, counted as the workload's
+  // figure is. With `credit_limit` above 0 CREDIT is also read every
+  // CREDIT_GAP cycles through the window, and no read may exceed the limit.
+  task automatic expect_cycle_window(input longint offset, input longint span, input int most_milli, input int credit_limit);
+    logic [31:0] rdata;
+    int          cycles;
+    int          samples;
+    int          first;
+    int          last;
+    longint      count;
+    longint      largest;
+    longint      largest_cycle;
+    longint      window_start;
+    longint      window_end;
+    real         value;
+    window_start = credit_start_cycle + offset;
+    window_end = window_start + span;
+    samples = 0;
+    largest = -longint'(CREDIT_LIMIT);
+    largest_cycle = 0;
+    while (cycle < window_start)
+      @(posedge clk);
+    while (cycle < window_end) begin
+      if (credit_limit > 0) begin
+        reg_transfer(1'b0, REG_CREDIT, '0, rdata, cycles);
+        count = longint'(signed'(rdata));
+        samples++;
+        if (count > largest) begin
+          largest = count;
+          largest_cycle = cycle - credit_start_cycle;
+        end
+        wait_cycles(CREDIT_GAP);
+      end else begin
+        @(posedge clk);
+      end
+    end
+
+    first = -1;
+    last = -1;
+    for (int index = 0; index < dep_total && index < LOG_DEPTH; index++) begin
+      if (dep_log_cycle[index] >= window_start && dep_log_cycle[index] < window_end) begin
+        if (first < 0)
+          first = index;
+        last = index;
+      end
+    end
+    value = first >= 0 && last > first ? interval(first, last) : -1.0;
+    $display("cycles %0d to %0d after the credit: departures %0d to %0d, %0.3f cycles apart on average (limit %0.3f)",
+             offset, offset + span, first, last, value, real'(most_milli) / 1000.0);
+    if (credit_limit > 0)
+      $display("credit read at most %0d in %0d reads over the window, %0d cycles after the credit (limit %0d)",
+               largest, samples, largest_cycle, credit_limit);
+    if (value < 0.0 || value > real'(most_milli) / 1000.0)
+      fail($sformatf("departures %0d to %0d came %0.3f cycles apart on average, limit %0.3f",
+                     first, last, value, real'(most_milli) / 1000.0));
+    if (credit_limit > 0 && largest > longint'(credit_limit))
+      fail($sformatf("credit reads %0d at cycle %0d after the credit, limit %0d", largest, largest_cycle, credit_limit));
+  endtask
+
   // ==========================================================================
   // Drain of a row of shaping buckets
   // ==========================================================================
@@ -2251,9 +2353,40 @@ module shp_tb;
       OP_CREDIT: begin
         @(posedge clk);
         credit_mode = int'(a);
+        credit_start_cycle = cycle;
         if (a == 2)
           credit_remaining += b;
+        if (a == 4) begin
+          paced_bytes = longint'(b);
+          paced_cycles = longint'(c);
+          paced_step = 0;
+        end
       end
+
+      OP_LENGTH_DRAW: begin
+        draw_seed = int'(a);
+        draw_low = int'(b);
+        draw_high = int'(c);
+      end
+
+      OP_FRAMES_DRAWN: begin
+        @(posedge clk);
+        for (int index = 0; index < int'(b); index++) begin
+          int tunnel;
+          tunnel = int'(a[31:16]) + index * int'(a[15:0]);
+          draws_length[tunnel] = 1'b1;
+          draw_state[tunnel] = 32'(draw_seed) * 32'h9E3779B1 + 32'(tunnel + 1) * 32'h85EBCA6B;
+          if (draw_state[tunnel] == '0)
+            draw_state[tunnel] = 32'd1;
+          backlog[tunnel] += int'(c);
+          frame_length[tunnel] = next_length(tunnel);
+          frames_added += c;
+          if (qm_state[tunnel] == QM_IDLE)
+            push_activation(tunnel);
+        end
+      end
+
+      OP_EXPECT_CYCLE_WINDOW: expect_cycle_window(longint'(a), longint'(b), int'(c[31:16]), int'(c[15:0]));
 
       OP_SETTLE: settle(int'(a), int'(b), int'(c));
 

@@ -88,11 +88,15 @@ OP_ORDER_MEMBERS = 0x45
 OP_ORDER_TAGS = 0x46
 OP_EXPECT_ORDER = 0x47
 OP_EXPECT_GROUP_FIRST = 0x48
+OP_LENGTH_DRAW = 0x49
+OP_FRAMES_DRAWN = 0x4A
+OP_EXPECT_CYCLE_WINDOW = 0x4B
 
 CREDIT_NONE = 0
 CREDIT_UNLIMITED = 1
 CREDIT_ADD = 2
 CREDIT_LINE_RATE = 3
+CREDIT_PACED = 4
 
 FULL = 0xFFFFFFFF
 
@@ -4728,6 +4732,146 @@ def drain_row_order():
 
 
 # ============================================================================
+# Throughput behind the drain order
+# ============================================================================
+
+class DrawnQueueManager(m.QueueManager):
+    """The queue manager with frame lengths drawn for some tunnels, as the
+    testbench draws them: xorshift32 on a state seeded by the script's seed
+    and the tunnel, one draw for the first frame and one at each requeue
+    that carries a frame."""
+
+    def __init__(self, shaper):
+        super().__init__(shaper)
+        self.draws = {}
+        self.draw_range = (0, 0)
+
+    def next_length(self, tunnel):
+        state = self.draws[tunnel]
+        state ^= (state << 13) & FULL
+        state ^= state >> 17
+        state ^= (state << 5) & FULL
+        self.draws[tunnel] = state
+        low, high = self.draw_range
+        return low + state % (high - low + 1)
+
+    def add_drawn(self, tunnel, frames, seed):
+        state = (seed * 0x9E3779B1 + (tunnel + 1) * 0x85EBCA6B) & FULL
+        self.draws[tunnel] = state or 1
+        self.add_frames(tunnel, frames, self.next_length(tunnel))
+
+    def _requeue(self, tunnel):
+        if tunnel in self.draws and self.backlog[tunnel] > 0:
+            self.length[tunnel] = self.next_length(tunnel)
+        super()._requeue(tunnel)
+
+
+# 1,024 tunnels, 256 in each bank and taken in turn over the banks, at
+# W = 1,040 with 125-byte frames, and the fewest idle tunnels raised to the
+# largest W that hold the configuration rule. Every frame moves a tunnel's
+# tags 130,000 byte times on, so each round of 1,024 departures leaves V
+# 2,000 short of the next start tags, which all fall in one shaping fine
+# bucket of each bank. Credit comes at exactly line rate at 1.2 GHz, 41,
+# 42 and 42 bytes in turn, so no design can depart faster than one frame
+# every 3 cycles. The window opens 2,000 cycles after the credit starts,
+# once the first round has passed, and ends in the fifth round, so eight
+# frames a tunnel keep every tunnel backlogged through it.
+#
+# At a round's end nothing is eligible until the last departure's requeue
+# has been filed, one round trip of the design and the queue manager, in
+# which line rate returns 3,500 bytes. A shaper that keeps up therefore
+# holds the credit count below that, and one that loses 1% of line rate
+# passes it within the window.
+LINE_ROUND_PER_BANK = 256
+LINE_ROUND_WEIGHT = 1040
+LINE_ROUND_LENGTH = 125
+LINE_ROUND_FRAMES = 8
+LINE_ROUND_LATENCY = 20
+LINE_ROUND_DARK = 200
+LINE_ROUND_WINDOW = (2000, 12000)
+LINE_ROUND_INTERVAL_MILLI = 3000
+PACED_BYTES = 125
+PACED_CYCLES = 3
+LINE_ROUND_CREDIT_LIMIT = -(-(DESIGN_ROUND_TRIP + LINE_ROUND_LATENCY) * PACED_BYTES // PACED_CYCLES)
+
+
+def line_rate_rounds():
+    script = Script("line_rate_rounds", "1,024 tunnels in rounds at exactly line rate, one departure in 3 cycles")
+    script.watchdog(600000)
+    script.latency(LINE_ROUND_LATENCY, LINE_ROUND_LATENCY)
+    script.case()
+    tunnels = m.BANKS * LINE_ROUND_PER_BANK
+    busy = {tunnel: LINE_ROUND_WEIGHT for tunnel in range(tunnels)}
+    raised = idle_weights_for_rule(busy)
+    if raised != list(range(tunnels, tunnels + len(raised))):
+        raise ValueError("the raised weights are not one run above the busy tunnels")
+    script.set_weight_range(0, 1, tunnels, LINE_ROUND_WEIGHT)
+    script.set_weight_range(tunnels, 1, len(raised), m.WEIGHT_MAX)
+
+    script.frames_range(0, 1, tunnels, LINE_ROUND_FRAMES, LINE_ROUND_LENGTH)
+    script.wait(LINE_ROUND_DARK)
+    script.op(OP_CREDIT, CREDIT_PACED, PACED_BYTES, PACED_CYCLES)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    script.op(OP_EXPECT_CYCLE_WINDOW, LINE_ROUND_WINDOW[0], LINE_ROUND_WINDOW[1],
+              (LINE_ROUND_INTERVAL_MILLI << 16) | LINE_ROUND_CREDIT_LIMIT)
+
+    script.drain(timeout=400000)
+    for tunnel in range(tunnels):
+        script.expect_count(tunnel)
+    script.read(m.REG_DEPARTURES)
+    return script
+
+
+# Beyond line rate: n tunnels in each bank, taken in turn, at W = 4n so
+# that their rates add up to exactly 1, the idle tunnels at the reset W as
+# in the workload run, 400 frames each whose lengths are drawn uniformly
+# from 64 to 1,500 bytes, and credit far beyond line rate. Each draw is a
+# count a bank and a seed of the lengths. The window opens 3,000 cycles
+# after the credit starts and spans 15,000 cycles, about 6,000 departures.
+# Of the draws of 14, 15 and 16 tunnels at seeds 1 to 6, the three kept
+# are among those that the order hold of release 1.4 takes above 3 cycles.
+BEYOND_FRAMES = 400
+BEYOND_LENGTHS = (64, 1500)
+BEYOND_LATENCY = 20
+BEYOND_WINDOW = (3000, 15000)
+BEYOND_INTERVAL_MILLI = 3000
+BEYOND_DRAWS = ((14, 2), (15, 2), (16, 4))
+
+
+def beyond_draw(per_bank, seed):
+    def build():
+        script = Script("beyond_%d_%d" % (per_bank, seed),
+                        "%d tunnels in each bank beyond line rate, lengths of seed %d" % (per_bank, seed))
+        script.qm = DrawnQueueManager(script.shaper)
+        script.watchdog(600000)
+        script.latency(BEYOND_LATENCY, BEYOND_LATENCY)
+        script.case()
+        tunnels = m.BANKS * per_bank
+        script.set_weight_range(0, 1, tunnels, tunnels)
+
+        script.credit_unlimited()
+        script.op(OP_LENGTH_DRAW, seed, BEYOND_LENGTHS[0], BEYOND_LENGTHS[1])
+        script.op(OP_FRAMES_DRAWN, (0 << 16) | 1, tunnels, BEYOND_FRAMES)
+        script.qm.draw_range = BEYOND_LENGTHS
+        for tunnel in range(tunnels):
+            script.qm.add_drawn(tunnel, BEYOND_FRAMES, seed)
+        script.op(OP_EXPECT_CYCLE_WINDOW, BEYOND_WINDOW[0], BEYOND_WINDOW[1], BEYOND_INTERVAL_MILLI << 16)
+
+        script.drain(timeout=200000)
+        for tunnel in range(tunnels):
+            script.expect_count(tunnel)
+        script.read(m.REG_DEPARTURES)
+        return script
+    return build
+
+
+def beyond_line_rate():
+    return combined("beyond_line_rate", "Tunnels of drawn lengths beyond line rate, one departure in 3 cycles",
+                    [beyond_draw(per_bank, seed) for per_bank, seed in BEYOND_DRAWS])
+
+
+# ============================================================================
 # Combined runs
 # ============================================================================
 
@@ -4765,7 +4909,7 @@ BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels,
           short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
           race_phases, passed_slots, departure_spacing, jump_across_banks, crowded_banks, weight_at_load,
           round_trip_share, drain_eligibility, resumed_drain, drain_order, long_round_trip, setaside_order,
-          drain_row_order, long_trip_share)
+          drain_row_order, long_trip_share, line_rate_rounds, beyond_line_rate)
 
 
 def main():
