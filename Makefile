@@ -257,7 +257,7 @@ mutant-proofs:
 
 # The layout flow provides flow-ci (every level as far as it routes) and
 # floorplan-check. Every step runs, and the run fails if any step failed.
-CI_STEPS := design-checks rtl-declarations cases-current mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-random-resets synth-check equiv-synth flow-ci \
+CI_STEPS := design-checks rtl-declarations cases-current mutant-checks mutant-proofs coverage bench-figures bench-review-runs bench-throughput-runs bench-random-resets synth-check equiv-synth flow-ci \
             equiv-final early floorplan-check targets-cases
 
 ci:

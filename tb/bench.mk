@@ -17,7 +17,7 @@ VERIF_PERIOD  := 0.833
 
 VERILATE = $(VERIF_PINNED) verilator --binary --timing -j $(VERIF_THREADS) -Wno-fatal --top-module shp_tb
 
-.PHONY: bench-runs bench-review-runs bench-figures coverage bench-random-resets
+.PHONY: bench-runs bench-review-runs bench-throughput-runs bench-figures coverage bench-random-resets
 
 # ============================================================================
 # Builds
@@ -93,6 +93,36 @@ bench-review-runs:
 	  echo "review run $$run: $$verdict (listed: $$listed)"; \
 	done; \
 	[ -z "$$failed" ] || { echo "review runs failed:$$failed"; exit 1; }
+
+# ============================================================================
+# Throughput runs
+# ============================================================================
+
+# The throughput runs hold the interval of one departure in 3 cycles with
+# the tunnels crowded into one shaping bucket of each bank at line rate,
+# and beyond line rate with lengths drawn from 64 to 1,500 bytes. They are
+# longer than the design descriptions' lists allow, so they run here, each
+# once at seed 1 with a budget of its own. A run that the design misses is
+# listed in signoff/pending under bench_throughput with its name, as the
+# review runs are.
+THROUGHPUT_SECONDS := 120
+THROUGHPUT_RUNS := line_rate_rounds beyond_line_rate
+THROUGHPUT_LISTED = $(shell awk '$$1 == "bench_throughput" { print $$2 }' signoff/pending)
+
+bench-throughput-runs:
+	@failed=""; \
+	for run in $(THROUGHPUT_RUNS); do \
+	  if $(MAKE) --no-print-directory bench-runs VERIF_RUNS=$$run VERIF_SECONDS=$(THROUGHPUT_SECONDS) > $(VERIF_DIR)/throughput_$$run.log 2>&1; then \
+	    verdict=pass; else verdict=miss; fi; \
+	  case " $(THROUGHPUT_LISTED) " in *" $$run "*) listed=yes ;; *) listed=no ;; esac; \
+	  grep -E "^bench $$run|CHECK FAIL" $(VERIF_DIR)/throughput_$$run.log | head -n 3; \
+	  grep -hE "^cycles [0-9]+ to [0-9]+ after the credit|^credit read at most" $(VERIF_DIR)/bench/logs/$$run.1.log; \
+	  if [ $$verdict = miss ] && [ $$listed = no ]; then failed="$$failed $$run"; fi; \
+	  if [ $$verdict = pass ] && [ $$listed = yes ]; then \
+	    echo "throughput run $$run passes: remove its bench_throughput row from signoff/pending"; failed="$$failed $$run"; fi; \
+	  echo "throughput run $$run: $$verdict (listed: $$listed)"; \
+	done; \
+	[ -z "$$failed" ] || { echo "throughput runs failed:$$failed"; exit 1; }
 
 # ============================================================================
 # Bank figures

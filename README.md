@@ -670,7 +670,7 @@ views` builds the views alone into `build/views/` (GDS, LEF, Liberty at
 three corners, netlist, SPEF, and a stand-alone SDC by mode whose slack is
 checked against the sign-off run in a plain timing session); it reads the
 sign-off runs. Other targets: `make synth`, `make bench`, `make coverage`,
-`make bench-review-runs`, `make bench-random-resets`, `make scan-shift`,
+`make bench-review-runs`, `make bench-throughput-runs`, `make bench-random-resets`, `make scan-shift`,
 `make four-state`, `make flat-timing`, `make targets`, `make early`, `make mutant-proofs`, `make
 equiv-final`, `make flow-views-cases` (the hand-off check on bad inputs)
 and `make -f flow/flow.mk flow-pictures` (the layout pictures in `runs/pictures`).
