@@ -23,10 +23,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The synthesized selector holds 27,462 cells, whose outline at 0.68
-# reaches about 7,390 um2 against its 7,200, and 0.70 is the lowest that
-# keeps it within.
-export SHP_UTILIZATION    = 0.70
+# The plan's 68%. The 27,462 synthesized cells then take a core of
+# 71.28 x 100.98 um and an outline of 7,385 um2 against the 7,400 allowed.
+# Taps and row ends hold about 2% of the core, so the cells start at
+# about 69.7% of the rows.
+export SHP_UTILIZATION    = 0.68
 export SHP_ROW_HALO       = 2.0
 
 export PRE_FLOORPLAN_TCL  = $(SHP_SCRIPTS)/outline.tcl
