@@ -77,6 +77,14 @@ export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
 # ----------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = $(SHP_SCRIPTS)/macro_clocks_detach.tcl
+
+# Without a limit the tree builder left four input registers of vt and
+# the intake, 55 to 100 um into the core, on two late branches at 313 to
+# 320 ps against 296 to 302 ps for the other port registers (run r22), a
+# port skew of 23.3 ps against 20.8 ps. A limit of 16 ps bounds every
+# branch, and clusters of 12 sinks let the tree reach it, as at the
+# selector.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 16 -sink_clustering_size 12
 export POST_CTS_TCL           = $(SHP_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
