@@ -391,35 +391,74 @@ eco_extract $spef
 # hold where this step read it 1.5 ps over, and the repairs above cost
 # setup elsewhere when given a larger hold margin. The cells between such
 # an input and its register take the regular threshold voltage in place,
-# which needs no new wires, while the register keeps the setup asked for.
-if {[info exists ::env(SHP_ECO_INPUT_HOLD)]} {
-  set swapped 0
-  set limit [expr {$::env(SHP_ECO_INPUT_HOLD) * 1e-12}]
-  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 500 -slack_max $limit] {
-    set setup [lindex [find_timing_paths -path_delay max -to [$path pin]] 0]
-    if {$setup == "" || [$setup slack] * 1e12 < $::env(SHP_ECO_INPUT_SETUP)} {
-      continue
+# which needs no new wires. They are swapped from the register back, one
+# at a time, until the input keeps its hold margin, and a swap is taken
+# back where any end behind that cell would keep less than the setup asked
+# for. The check reads every end that the cell reaches, since a swapped
+# cell can also feed registers other than the input's own. The paths are
+# found by a slack limit in the constraints' unit (ps), while slacks read
+# back are in seconds.
+proc input_hold_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  return [expr {$path == "" ? 1.0 : [$path slack]}]
+}
+
+proc output_setup_slack {inst} {
+  set worst 1.0
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
-    foreach pin [[$path path] pins] {
+  }
+  return $worst
+}
+
+if {[info exists ::env(SHP_ECO_INPUT_HOLD)]} {
+  set hold_limit  [expr {$::env(SHP_ECO_INPUT_HOLD) * 1e-12}]
+  set setup_limit [expr {$::env(SHP_ECO_INPUT_SETUP) * 1e-12}]
+  set swapped 0
+  set refused 0
+  set short {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 500 -slack_max $::env(SHP_ECO_INPUT_HOLD)] {
+    set end [$path pin]
+    set cells {}
+    foreach pin [lreverse [[$path path] pins]] {
       set inst [$pin instance]
-      if {$inst == "NULL"} {
-        continue
+      if {$inst != "NULL" && [lsearch -exact $cells [get_full_name $inst]] < 0} {
+        lappend cells [get_full_name $inst]
       }
-      set dbinst [$block findInst [get_full_name $inst]]
+    }
+    foreach name $cells {
+      if {[input_hold_slack $end] >= $hold_limit} {
+        break
+      }
+      set dbinst [$block findInst $name]
       if {$dbinst == "NULL"} {
         continue
       }
-      set name [[$dbinst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+      set master [$dbinst getMaster]
+      if {[regexp {^(SDF|DFF|ICG)} [$master getName]] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
         continue
       }
       set regular [[ord::get_db] findMaster ${stem}R]
-      if {$regular != "NULL"} {
-        $dbinst swapMaster $regular
+      if {$regular == "NULL"} {
+        continue
+      }
+      $dbinst swapMaster $regular
+      if {[output_setup_slack [get_cells $name]] < $setup_limit} {
+        $dbinst swapMaster $master
+        incr refused
+      } else {
         incr swapped
       }
     }
+    set slack [input_hold_slack $end]
+    if {$slack < $hold_limit} {
+      lappend short [format "%s %.1f" [get_full_name $end] [expr {$slack * 1e12}]]
+    }
   }
-  puts "eco: $swapped cells on inputs near hold given the regular threshold voltage"
+  puts "eco: $swapped cells on inputs near hold given the regular threshold voltage, $refused taken back for setup"
+  puts "eco: [llength $short] input ends still under [format %.1f $::env(SHP_ECO_INPUT_HOLD)] ps of hold: [lsort -unique $short]"
 }
 puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

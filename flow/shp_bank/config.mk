@@ -126,8 +126,11 @@ export SHP_ECO_HOLD_MARGIN  = 5
 # Sign-off read the input ev_data[17] 0.7 ps short of hold where OpenSTA
 # on the flow's extraction read it 1.5 ps over (commit fc49d9f), and a
 # hold margin of 8 ps cost the bank setup and hold elsewhere. Inputs under
-# 4 ps of hold with 15 ps of setup in hand get slower cells instead.
-export SHP_ECO_INPUT_HOLD   = 4
+# a hold limit get slower cells instead, each kept only where every end
+# behind it keeps 15 ps of setup. This step read ev_data[4] at 12.1 ps of
+# hold on the layout of run r22, where the hand-off views read -0.01 ps at
+# the slow corner and sign-off +0.87 ps, so the limit is 16 ps.
+export SHP_ECO_INPUT_HOLD   = 16
 export SHP_ECO_INPUT_SETUP  = 15
 export SHP_ECO_SLEW_MARGIN  = 20
 # The layout tool's extraction read the wire of ev_data[9] 9% lighter than
