@@ -23,7 +23,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
 # Outline at the starting utilization of 68%, derived again from the
-# paced-advance RTL (7,151 um2 at the fixed core width)
+# RTL with the line track and its drift (27,462 synthesized cells, about
+# 7,390 um2 at the fixed core width)
 [[goal]]
 figure = "die_area_um2"
-max = 7200
+max = 7400
