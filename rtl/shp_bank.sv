@@ -197,8 +197,10 @@ module shp_bank
   logic [BUCKET_BITS-1:0] drain_bucket;
   logic [BUCKET_BITS-1:0] drain_claim_bucket;
   logic                   order_hold;
-  logic                   order_shut;
+  logic                   order_stall;
   logic [TAG_W-1:0]       order_finish;
+  logic [TAG_W-FINE_SHIFT-1:0] order_start;
+  logic                   order_bound;
   logic [BUCKET_BITS-1:0] commit_bucket;
 
   // Wheels in order: scheduling fine, scheduling coarse, shaping fine,
@@ -426,8 +428,10 @@ module shp_bank
     .drain_wheel         (drain_wheel),
     .drain_bucket        (drain_claim_bucket),
     .order_hold          (order_hold),
-    .order_shut          (order_shut),
     .order_finish        (order_finish),
+    .order_start         (order_start),
+    .order_bound         (order_bound),
+    .order_stall         (order_stall),
     .withdraw_request    (withdraw_request),
     .commit_valid        (commit_valid),
     .commit_behind       (commit_behind),
@@ -523,8 +527,10 @@ module shp_bank
     .drain_bucket            (drain_bucket),
     .drain_claim_bucket      (drain_claim_bucket),
     .order_hold              (order_hold),
-    .order_shut              (order_shut),
+    .order_stall             (order_stall),
     .order_finish            (order_finish),
+    .order_start             (order_start),
+    .order_bound             (order_bound),
     .withdraw_request        (withdraw_request),
     .commit_valid            (commit_valid),
     .commit_behind           (commit_behind),

@@ -80,8 +80,10 @@ module shp_bank_ctrl
   output logic [BUCKET_BITS-1:0]      drain_bucket,
   output logic [BUCKET_BITS-1:0]      drain_claim_bucket,
   output logic                        order_hold,
-  output logic                        order_shut,
+  input  logic                        order_stall,
   output logic [TAG_W-1:0]            order_finish,
+  output logic [TAG_W-FINE_SHIFT-1:0] order_start,
+  output logic                        order_bound,
   output logic                        withdraw_request,
   output logic                        commit_valid,
   output logic                        commit_behind,
@@ -568,6 +570,9 @@ module shp_bank_ctrl
   logic [BUCKET_BITS-1:0] later_offset;
   logic                   later_claimed;
   logic                   resume_unread;
+  logic                   order_taken;
+  logic                   order_swapped;
+  logic                   drain_swap;
 
   assign drain_needed[WHEEL_DF] = 1'b0;
   // Virtual time only moves on, so a shaping bucket that it had passed a
@@ -655,6 +660,9 @@ module shp_bank_ctrl
     else if (drain_preempt) begin
       drain_bucket <= later_bucket;
     end
+    else if (drain_swap) begin
+      drain_bucket <= resume_bucket;
+    end
     else if (drain_state == DRAIN_COOL && drain_cool == 2'd3) begin
       drain_bucket <= resume_bucket;
     end
@@ -665,6 +673,9 @@ module shp_bank_ctrl
       drain_tunnel <= drain_link;
     end
     else if (drain_state == DRAIN_COOL && drain_cool == 2'd3) begin
+      drain_tunnel <= resume_tunnel;
+    end
+    else if (drain_swap) begin
       drain_tunnel <= resume_tunnel;
     end
   end
@@ -704,7 +715,7 @@ module shp_bank_ctrl
                       || (newer_valid && newer_wheel == WHEEL_SF && newer_bucket == later_bucket)
                       || (backend_file_hold && (backend_state == BACKEND_TARGET ? filing_calendar[WHEEL_SF] : target_wheel == WHEEL_SF));
   assign drain_preempt = drain_state == DRAIN_ISSUE && drain_wheel == WHEEL_SF && !resume_valid && !resume_unread
-                      && later_passed && !later_claimed;
+                      && later_passed && later_bucket != drain_bucket && !later_claimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -719,9 +730,24 @@ module shp_bank_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (drain_preempt) begin
+    if (drain_preempt || drain_swap) begin
       resume_tunnel <= drain_tunnel;
       resume_bucket <= drain_bucket;
+    end
+  end
+
+  // A later bucket's tunnel held back by F order leaves the bank without a
+  // candidate to show while the set-aside bucket waits, so the two drains
+  // change places once. The set-aside bucket is then drained to its end,
+  // and the later bucket resumes where it stopped.
+  assign drain_swap = drain_state == DRAIN_ISSUE && resume_valid && !order_swapped && order_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain_state == DRAIN_IDLE || (drain_state == DRAIN_COOL && drain_cool == 2'd3)) begin
+      order_swapped <= 1'b0;
+    end
+    else if (drain_swap) begin
+      order_swapped <= 1'b1;
     end
   end
 
@@ -737,7 +763,7 @@ module shp_bank_ctrl
     end
   end
 
-  assign drain_claim_bucket = resume_valid ? resume_bucket : drain_bucket;
+  assign drain_claim_bucket = resume_valid && !order_swapped ? resume_bucket : drain_bucket;
 
   // The last tunnel of the bucket links to itself; the bucket is then empty
   for (genvar w = 0; w < 4; w++) begin : g_drain_clear
@@ -1029,7 +1055,7 @@ module shp_bank_ctrl
     scrub_skip        = 1'b0;
 
     if (initialized) begin
-      if (drain_state == DRAIN_ISSUE && !drain_preempt && !(drain_defer && intake_valid) && !drain_busy
+      if (drain_state == DRAIN_ISSUE && !drain_preempt && !drain_swap && !(drain_defer && intake_valid) && !drain_busy
           && !issue_blocked[drain_tunnel[1:0]] && (resume_valid ? filing_room : drain_room)) begin
         issue_valid       = 1'b1;
         issue_op          = OP_DRAIN;
@@ -1350,21 +1376,37 @@ module shp_bank_ctrl
 
   // F order behind a set-aside drain
 
-  // The later bucket's tunnels, and any other tunnel of the bank, can
-  // follow the unread rest of the set-aside bucket in F. Until that bucket
-  // is drained, the candidate is shown only while its F lies within a fine
-  // bucket of the earliest F read from it, and not at all while the drain
-  // is set aside or has read no tunnel of it.
-  logic             order_read;
-  logic             order_bound;
-  logic [TAG_W-1:0] order_lead;
+  // The later bucket's tunnels can follow the unread rest of the set-aside
+  // bucket in F. Each tunnel read from that bucket gives its F less the
+  // offset of its S in the bucket, the F that it would have with its own
+  // L x W from the bucket's start, and the least of these stands for the
+  // unread rest. From the set-aside until the bucket's last tunnel is read,
+  // a candidate whose S lies after the bucket is not shown before a tunnel
+  // of the bucket has been read, and then only while its F lies at most one
+  // fine bucket after that one's. Other candidates go as behind a drain in
+  // list order.
+  logic                        order_read;
+  logic [TAG_W-1:0]            order_reach;
+  logic [TAG_W-1:0]            order_lead;
 
-  assign order_read = drain_state == DRAIN_WAIT && drain_link_valid && drain_wheel == WHEEL_SF && !resume_valid;
-  assign order_lead = read2_entry.finish - order_finish;
-  assign order_shut = order_hold && (resume_valid || !order_bound);
+  assign order_read = drain_state == DRAIN_WAIT && drain_link_valid && drain_wheel == WHEEL_SF && (!resume_valid || order_swapped);
+  assign order_lead = order_reach - order_finish;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || drain_state == DRAIN_IDLE) begin
+    if (!rst_n) begin
+      order_taken <= 1'b0;
+    end
+    else begin
+      order_taken <= order_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_reach <= read2_entry.finish - TAG_W'(read2_entry.start[FINE_SHIFT-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain_state == DRAIN_IDLE || (drain_state == DRAIN_COOL && drain_cool == 2'd3 && order_swapped)) begin
       order_hold  <= 1'b0;
       order_bound <= 1'b0;
     end
@@ -1372,15 +1414,21 @@ module shp_bank_ctrl
       if (drain_preempt) begin
         order_hold <= 1'b1;
       end
-      if (order_read) begin
+      else if (order_read && drain_link == drain_tunnel) begin
+        order_hold <= 1'b0;
+      end
+      if (order_taken) begin
         order_bound <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_read && (!order_bound || order_lead[TAG_W-1])) begin
-      order_finish <= read2_entry.finish;
+    if (order_taken && (!order_bound || order_lead[TAG_W-1])) begin
+      order_finish <= order_reach;
+    end
+    if (drain_state == DRAIN_IDLE) begin
+      order_start <= current_abs[WHEEL_SF];
     end
   end
 

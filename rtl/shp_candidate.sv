@@ -90,8 +90,10 @@ module shp_candidate
   input  logic [BUCKET_BITS-1:0]      drain_bucket,
   input  logic                        withdraw_request,
   input  logic                        order_hold,
-  input  logic                        order_shut,
   input  logic [TAG_W-1:0]            order_finish,
+  input  logic [TAG_W-FINE_SHIFT-1:0] order_start,
+  input  logic                        order_bound,
+  output logic                        order_stall,
 
   input  logic                        commit_valid,
   input  logic                        commit_behind,
@@ -941,10 +943,13 @@ module shp_candidate
   // and the candidate stays loaded for it.
   logic             presented_next;
   logic             present_hold;
-  logic [TAG_W-1:0] order_lead;
+  logic [TAG_W-FINE_SHIFT-1:0] order_lead;
+  logic [TAG_W-FINE_SHIFT-1:0] order_after;
 
-  assign order_lead   = register_finish - order_finish;
-  assign present_hold = order_shut || (order_hold && !order_lead[TAG_W-1] && |order_lead[TAG_W-2:FINE_SHIFT+1]);
+  assign order_lead   = register_finish[TAG_W-1:FINE_SHIFT] - order_finish[TAG_W-1:FINE_SHIFT];
+  assign order_after  = order_start - register_start[TAG_W-1:FINE_SHIFT];
+  assign present_hold = order_hold && order_after[TAG_W-FINE_SHIFT-1]
+                     && (!order_bound || !order_lead[TAG_W-FINE_SHIFT-1] && |order_lead[TAG_W-FINE_SHIFT-2:1]);
 
   always_comb begin
     presented_next = presented;
@@ -961,10 +966,12 @@ module shp_candidate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_valid  <= 1'b0;
+      order_stall <= 1'b0;
     end
     else begin
-      port_valid <= presented_next && !present_hold;
+      port_valid  <= presented_next && !present_hold;
+      order_stall <= presented_next && present_hold;
     end
   end
 
