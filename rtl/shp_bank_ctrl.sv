@@ -1427,8 +1427,8 @@ module shp_bank_ctrl
     if (order_taken && (!order_bound || order_lead[TAG_W-1])) begin
       order_finish <= order_reach;
     end
-    if (drain_state == DRAIN_IDLE) begin
-      order_start <= current_abs[WHEEL_SF];
+    if (drain_preempt) begin
+      order_start <= current_abs[WHEEL_SF] + ABS_W'(BUCKET_BITS'(drain_bucket - current_low[WHEEL_SF]));
     end
   end
 
