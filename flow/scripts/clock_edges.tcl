@@ -207,8 +207,12 @@ proc edge_latency {partners} {
     set latest [expr {max($latest, $high)}]
     set earliest [expr {min($earliest, $low)}]
     set path [tree_path_at [dict get $::edge_paths $master] 0]
+    set bias $::env(SHP_EDGE_BIAS)
+    if {[info exists ::env(SHP_EDGE_BIAS_$master)]} {
+      set bias $::env(SHP_EDGE_BIAS_$master)
+    }
   }
-  return [expr {($latest + $earliest) / 2.0 - $path + $::env(SHP_EDGE_BIAS)}]
+  return [expr {($latest + $earliest) / 2.0 - $path + $bias}]
 }
 
 # A gate at an edge and the registers behind it, which are often at the

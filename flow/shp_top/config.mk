@@ -100,6 +100,11 @@ export CTS_ARGS = -repair_clock_nets -latency_as_skew -root_buf BUFx16f_ASAP7_75
 export SHP_EDGE_VIEWS      = shp_bank $(SHP_BANK_VIEWS)/shp_bank_slow.ports $(SHP_BANK_VIEWS)/shp_bank_slow.lib \
                              shp_selector $(SHP_SELECTOR_VIEWS)/shp_selector_slow.ports $(SHP_SELECTOR_VIEWS)/shp_selector_slow.lib
 export SHP_EDGE_BIAS       = 8
+# On the banks' views of release 1.5 the tree landed the registers at the
+# bank edges 40 ps after the banks' port registers with the bias above, and
+# 33 ps before them with 35 ps less, so the banks' registers ask for less.
+export SHP_EDGE_BIAS_shp_bank = -10
+export SHP_EDGE_BIAS_shp_selector = -4
 export SHP_EDGE_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export SHP_EDGE_GATE_SINKS = 8
 export SHP_EDGE_DELAY_CELL = BUFx2_ASAP7_75t_L
