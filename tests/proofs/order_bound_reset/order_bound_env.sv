@@ -1,12 +1,9 @@
 // ============================================================================
-// order_bound_env.sv  Bank control beside the mutant's order bound, for the proof
+// order_bound_env.sv  Bank control beside mutant 91's order registers
 // ============================================================================
 
-// shp_bank_ctrl with every input free. The ports are those of
-// shp_bank_ctrl; the proof fails to read if they part. Beside
-// the design the environment keeps order_bound and order_finish as the
-// mutant keeps them, with the '!rst_n' term of order_bound's clear taken
-// out, and compares what shp_candidate reads of them.
+// The ports are those of shp_bank_ctrl, every one of them free, and the
+// proof fails to read if they part.
 
 module order_bound_env
   import shp_pkg::*;
@@ -85,8 +82,10 @@ module order_bound_env
   output logic [BUCKET_BITS-1:0]      drain_bucket,
   output logic [BUCKET_BITS-1:0]      drain_claim_bucket,
   output logic                        order_hold,
-  output logic                        order_shut,
+  input  logic                        order_stall,
   output logic [TAG_W-1:0]            order_finish,
+  output logic [TAG_W-FINE_SHIFT-1:0] order_start,
+  output logic                        order_bound,
   output logic                        withdraw_request,
   output logic                        commit_valid,
   output logic                        commit_behind,
@@ -163,51 +162,98 @@ module order_bound_env
   shp_bank_ctrl dut (.*);
 
   // ==========================================================================
-  // The mutant's order bound, finish and shut
+  // Mutant 91: '!rst_n' taken out of the shared clear of order_hold and
+  // order_bound
   // ==========================================================================
 
+  logic             mutant_hold;
   logic             mutant_bound;
   logic [TAG_W-1:0] mutant_finish;
   logic [TAG_W-1:0] mutant_lead;
-  logic             mutant_shut;
+  logic             drain_done;
 
-  assign mutant_lead = dut.read2_entry.finish - mutant_finish;
-  assign mutant_shut = order_hold && (dut.resume_valid || !mutant_bound);
+  assign drain_done  = (dut.drain_state == dut.DRAIN_IDLE) || (dut.drain_state == dut.DRAIN_COOL && dut.drain_cool == 2'd3 && dut.order_swapped);
+  assign mutant_lead = dut.order_reach - mutant_finish;
 
   always @(posedge clk) begin
-    if ((dut.drain_state == dut.DRAIN_IDLE)) begin
+    if (drain_done) begin
+      mutant_hold  <= 1'b0;
       mutant_bound <= 1'b0;
     end
-    else if (dut.order_read) begin
-      mutant_bound <= 1'b1;
+    else begin
+      if (dut.drain_preempt) begin
+        mutant_hold <= 1'b1;
+      end
+      else if (dut.order_read && dut.drain_link == dut.drain_tunnel) begin
+        mutant_hold <= 1'b0;
+      end
+      if (dut.order_taken) begin
+        mutant_bound <= 1'b1;
+      end
     end
-    if (dut.order_read && (!mutant_bound || mutant_lead[TAG_W-1])) begin
-      mutant_finish <= dut.read2_entry.finish;
+    if (dut.order_taken && (!mutant_bound || mutant_lead[TAG_W-1])) begin
+      mutant_finish <= dut.order_reach;
     end
   end
 
   // ==========================================================================
-  // The run starts in reset; a step of the solver is a cycle of clk, the
-  // clock gates folded into enables of the registers that they clock
+  // The narrower reading: the term taken out of order_bound's clear alone
   // ==========================================================================
 
-  logic first = 1'b1;
-  logic reset_done = 1'b0;
+  logic             narrow_bound;
+  logic [TAG_W-1:0] narrow_finish;
+  logic [TAG_W-1:0] narrow_lead;
+
+  assign narrow_lead = dut.order_reach - narrow_finish;
 
   always @(posedge clk) begin
-    first <= 1'b0;
+    if (drain_done) begin
+      narrow_bound <= 1'b0;
+    end
+    else if (dut.order_taken) begin
+      narrow_bound <= 1'b1;
+    end
+    if (dut.order_taken && (!narrow_bound || narrow_lead[TAG_W-1])) begin
+      narrow_finish <= dut.order_reach;
+    end
   end
 
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic first        = 1'b1;
+  logic reset_done   = 1'b0;
+  logic reset_last   = 1'b0;
+  logic reset_before = 1'b0;
+  logic reset_edge;
+
   always @(posedge clk) begin
+    first        <= 1'b0;
+    reset_last   <= !rst_n;
+    reset_before <= reset_last;
     if (!rst_n) begin
       reset_done <= 1'b1;
     end
   end
 
+  // The first state after a cycle of reset that followed one out of reset
+  assign reset_edge = reset_last && !reset_before;
+
   always @* begin
 `ifndef NO_RESET
     if (first) begin
       assume (!rst_n);
+    end
+`endif
+`ifdef COVER
+    // One chip, so the mutant's registers start as the design's
+    if (first) begin
+      assume (mutant_hold == order_hold);
+      assume (mutant_bound == order_bound);
+      assume (mutant_finish == order_finish);
+      assume (narrow_bound == order_bound);
+      assume (narrow_finish == order_finish);
     end
 `endif
   end
@@ -216,40 +262,43 @@ module order_bound_env
   // Properties
   // ==========================================================================
 
-  // shp_candidate reads order_shut, and order_finish only while order_hold
-  // is set and order_shut is not
+  // The candidate reads order_finish only while order_bound is set. In the
+  // first state after a reset edge the mutant's registers may still be set,
+  // with the drain idle, so they are cleared one cycle later.
+`ifndef COVER
   always @* begin
 `ifdef NO_RESET
     if (!first) begin
 `else
-    // The first rising edge of clk is a reset
     assert (first || reset_done);
-    if (reset_done) begin
+    if (reset_done && !reset_edge) begin
 `endif
-      assert (order_shut == mutant_shut);
-      if (order_hold && !order_shut) begin
+      assert (order_hold == mutant_hold);
+      assert (order_bound == mutant_bound);
+      assert (order_bound == narrow_bound);
+      if (order_bound) begin
         assert (order_finish == mutant_finish);
-      end
-      // The steps of the induction: the two bounds differ only in an idle
-      // drain with order_hold clear, the mutant's is set whenever the
-      // design's is, and while both are set the two finishes agree
-      if (dut.order_bound != mutant_bound) begin
-        assert ((dut.drain_state == dut.DRAIN_IDLE) && !order_hold);
-      end
-      if (dut.order_bound) begin
-        assert (mutant_bound);
-      end
-      if (dut.order_bound && mutant_bound) begin
-        assert (order_finish == mutant_finish);
+        assert (order_finish == narrow_finish);
       end
     end
+`ifndef NO_RESET
+    // Induction steps
+    if (reset_done && (order_hold != mutant_hold || order_bound != mutant_bound || order_bound != narrow_bound)) begin
+      assert (reset_edge && dut.drain_state == dut.DRAIN_IDLE && !dut.order_taken);
+    end
+`endif
   end
+`endif
 
-  // The mutant's bound does differ from the design's
+  // From the design's own state, a reset leaves the mutant's registers set
+`ifdef COVER
   always @* begin
-    if (reset_done) begin
-      cover (dut.order_bound != mutant_bound);
+    if (reset_done && reset_edge) begin
+      cover (mutant_hold && !order_hold);
+      cover (mutant_bound && !order_bound);
+      cover (narrow_bound && !order_bound);
     end
   end
+`endif
 
 endmodule
