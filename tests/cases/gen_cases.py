@@ -4698,6 +4698,94 @@ def setaside_order():
     return script
 
 
+# The case of setaside_order with the crowded bucket split. 100 tunnels R
+# are filed into shaping fine bucket 96 after 100 tunnels P, so the drain
+# reads them first. R's 230-byte frames give F = 1,040,384 (fine bucket
+# 1,016), after every Q's, and P keep F = 917,504 (fine bucket 896). The
+# first frames of bucket 96 leave in list order: the first tunnel filed
+# becomes the candidate at the head and the rest are linked behind it, last
+# filed first. One P is therefore activated first, then every R and then the
+# other P, so that every P leaves before any R and the requeues file R last.
+# The F less S offset that the order hold takes from the set-aside bucket is
+# then R's, and P, whose L x W is smaller, can be overtaken by Q whose F lie
+# between the two. Every P is still required before any Q.
+SETASIDE_REST = 100
+SETASIDE_REST_INDEX = 100
+SETASIDE_REST_LENGTH = 230
+SETASIDE_REST_CROWD_INDEX = 200
+
+
+def setaside_rest_order():
+    script = Script("setaside_rest_order", "F order behind a set-aside drain whose first tunnels have late F")
+    script.watchdog(200000)
+    script.latency(SETASIDE_LATENCY, SETASIDE_LATENCY)
+    script.case()
+    rest = [tunnel_of(SETASIDE_BANK, SETASIDE_REST_INDEX + number) for number in range(SETASIDE_REST)]
+    crowd = [tunnel_of(SETASIDE_BANK, SETASIDE_REST_CROWD_INDEX + number) for number in range(SETASIDE_REST)]
+    late = [tunnel_of(SETASIDE_BANK, SETASIDE_LATE_INDEX + number) for number in range(SETASIDE_LATE)]
+
+    # configuration rule with Q at its first weight
+    busy = {tunnel: SETASIDE_CROWD_WEIGHT for tunnel in rest + crowd}
+    busy.update({tunnel: SETASIDE_LATE_WEIGHTS[0] for tunnel in late})
+    raised = idle_weights_for_rule(busy)
+    if raised != list(range(len(raised))):
+        raise ValueError("the raised weights reach a busy tunnel")
+    script.set_weight_range(0, 1, len(raised), m.WEIGHT_MAX)
+    for tunnel in late:
+        script.set_weight(tunnel, SETASIDE_LATE_WEIGHTS[0])
+
+    # first frames, one P, every R, then the other P
+    script.frames(crowd[0], 1, SETASIDE_CROWD_LENGTHS[0])
+    script.frames_range(rest[0], m.BANKS, SETASIDE_REST, 1, SETASIDE_CROWD_LENGTHS[0])
+    script.frames_range(crowd[1], m.BANKS, SETASIDE_REST - 1, 1, SETASIDE_CROWD_LENGTHS[0])
+    for number, tunnel in enumerate(late):
+        script.frames(tunnel, 1, SETASIDE_LATE_FIRST + number)
+    script.settle(hold=SETASIDE_FILING)
+    for tunnel in late:
+        script.set_weight(tunnel, SETASIDE_LATE_WEIGHTS[1])
+    script.frames_range(rest[0], m.BANKS, SETASIDE_REST, SETASIDE_FRAMES, SETASIDE_REST_LENGTH)
+    script.frames_range(crowd[0], m.BANKS, SETASIDE_REST, SETASIDE_FRAMES, SETASIDE_CROWD_LENGTHS[1])
+    for tunnel in late:
+        script.frames(tunnel, SETASIDE_FRAMES, SETASIDE_LATE_LENGTH)
+    first_bytes = 2 * SETASIDE_REST * SETASIDE_CROWD_LENGTHS[0]
+    first_bytes += sum(SETASIDE_LATE_FIRST + number for number in range(SETASIDE_LATE))
+    script.credit_add(first_bytes)
+    script.settle(hold=SETASIDE_FILING)
+
+    # the requeues' tags and V at the bucket's start
+    crowd_start = SETASIDE_CROWD_LENGTHS[0] * SETASIDE_CROWD_WEIGHT
+    for group, length in ((rest, SETASIDE_REST_LENGTH), (crowd, SETASIDE_CROWD_LENGTHS[1])):
+        for tunnel in group:
+            entry = script.shaper.tunnels[tunnel]
+            if entry.start != crowd_start or entry.finish != crowd_start + length * SETASIDE_CROWD_WEIGHT:
+                raise ValueError("%#x is filed at S = %d, F = %d" % (tunnel, entry.start, entry.finish))
+    for number, tunnel in enumerate(late):
+        entry = script.shaper.tunnels[tunnel]
+        start = (SETASIDE_LATE_FIRST + number) * SETASIDE_LATE_WEIGHTS[0]
+        if entry.start != start or entry.finish != start + SETASIDE_LATE_LENGTH * SETASIDE_LATE_WEIGHTS[1]:
+            raise ValueError("%#x is filed at S = %d, F = %d" % (tunnel, entry.start, entry.finish))
+    if script.shaper.vtime != crowd_start:
+        raise ValueError("the model leaves V at %d" % script.shaper.vtime)
+    for tunnel in (rest[0], crowd[0], late[0], late[-1]):
+        script.read(m.tunnel_address(tunnel, m.FIELD_START_LO))
+        script.read(m.tunnel_address(tunnel, m.FIELD_FINISH_LO))
+    script.read(m.REG_VTIME_LO)
+
+    # line rate, then the checks over the departures that follow
+    for tunnel in rest + crowd + late:
+        entry = script.shaper.tunnels[tunnel]
+        script.op(OP_ORDER_TAGS, tunnel, entry.start, entry.finish - entry.start)
+    script.op(OP_CREDIT, CREDIT_LINE_RATE)
+    script.unlimited = True
+    script.shaper.unlimited_credit = True
+    script.drain()
+    for tunnel in rest + crowd + late:
+        script.expect_count(tunnel)
+    expect_order(script, 1, max(SETASIDE_REST_LENGTH, SETASIDE_LATE_LENGTH))
+    script.op(OP_EXPECT_GROUP_FIRST, (crowd[0] << 16) | SETASIDE_REST, (late[0] << 16) | SETASIDE_LATE, m.BANKS)
+    return script
+
+
 # 1,024 tunnels, 256 in each bank, at W = 1,040 with 125-byte frames, all
 # backlogged on line-rate credit, so that they are activated while V moves
 # and their tags spread over the buckets. The F order of every bank's
@@ -4909,7 +4997,7 @@ BUILDS = (workload, commit_loop, backpressure, events, registers, jumps, wheels,
           short_frames, release_index, bucket_carries, stale_picks, held_phases, bank_edges,
           race_phases, passed_slots, departure_spacing, jump_across_banks, crowded_banks, weight_at_load,
           round_trip_share, drain_eligibility, resumed_drain, drain_order, long_round_trip, setaside_order,
-          drain_row_order, long_trip_share, line_rate_rounds, beyond_line_rate)
+          setaside_rest_order, drain_row_order, long_trip_share, line_rate_rounds, beyond_line_rate)
 
 
 def main():
