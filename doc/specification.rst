@@ -1256,7 +1256,8 @@ A tag is filed in a calendar by these rules:
 Buckets hold singly linked lists with insertion at the head, and the last
 tunnel of a list links to itself. The order of the tunnels in one bucket is
 free. A bank's departures therefore follow F to within one fine bucket, or
-to within one coarse bucket when its earliest F lies beyond the fine span.
+to within one coarse bucket when its earliest F lies beyond the fine span,
+with the exception behind a set-aside drain given below.
 
 The filing engine files one tunnel at a time from a queue of four entries,
 which the tag unit and the event decisions fill. It takes the steps below,
@@ -1314,22 +1315,41 @@ of claim the drain resumes at the tunnel where it stopped. One drain is
 set aside at a time, and a resumed drain reads its next tunnel before it
 can be set aside again. A tunnel of a later passed bucket is therefore
 filed again some 20 cycles after V has passed its bucket, whatever the
-length of the running drain, and every bucket that V has passed moves on
-by at least one tunnel between two drains of later buckets.
+length of the running drain, unless the two drains change places as
+described below, and every bucket that V has passed moves on by at least
+one tunnel between two drains of later buckets.
 
-The later bucket's tunnels, and the other tunnels of the bank, can follow
-the unread rest of the set-aside bucket in F. From the first set-aside
-of a drain until its bucket is drained, the bank therefore shows its
-candidate only while the candidate's F lies less than two fine buckets
-after the earliest F that the drain has read from that bucket, and never
-while the drain is set aside or before it has read a tunnel of the bucket
-(section 3.4). The earliest F read stands for the unread rest, whose tags
-the bank cannot see. No tunnel of the bank departs while the rest waits
-for the later bucket's drain, and after the resume the bank's departures
-keep to F as they do behind a drain in list order. The set-aside bucket
-keeps its bitmap bit, and it is the drained bucket that the candidate's
-searches are checked against, because any search from the candidate
-meets it before the later one.
+The later bucket's tunnels can follow the unread rest of the set-aside
+bucket in F, and the bank cannot see the rest's tags. It estimates them
+from the tunnels read so far: each tunnel read from the set-aside bucket
+gives its F less the offset of its S within the bucket, which is the F
+that it would have with its own L x W from the bucket's start, and the
+least of these stands for the rest. From the first set-aside of a drain
+until the last tunnel of its bucket is read, a candidate whose S lies
+after the set-aside bucket is held back (section 3.4). It is not shown
+before a tunnel of the bucket has been read, and then only while its F
+lies at most one fine bucket after the estimate. Other candidates, the
+set-aside bucket's own tunnels among them, are shown as behind a drain in
+list order.
+
+A candidate held back while the drain is set aside leaves the bank
+without a candidate to show until the set-aside bucket is read. The two
+drains therefore change places once: the set-aside bucket is drained to
+its end, and the later bucket then resumes at its next tunnel as the
+running drain, which can itself be set aside once it has read a tunnel.
+The set-aside bucket keeps its bitmap bit until its drain clears it, and
+it is the bucket that the candidate's searches are checked against while
+both drains are open, because any search from the candidate meets it
+before the later one.
+
+The estimate holds for every tunnel of the rest whose L x W is at least
+the least one read. A tunnel of the rest with a smaller L x W can be
+overtaken by tunnels of later buckets whose F lies between its own and
+the estimate. In the case of bench script setaside_rest_order, that of
+setaside_order with bucket 96 holding 100 tunnels R whose F (1,040,384)
+follow every Q's, read first, and 100 P read after them, 25 of the 30 Q
+depart before the first P, where behind a drain in list order (release
+1.2) none does.
 
 3.4 Candidate
 -------------
@@ -1450,11 +1470,10 @@ candidate is withdrawn. After a stale candidate leaves, by grant or by
 withdrawal, the next pick goes to the earliest bucket filed since its
 load.
 
-While a drain of SF is set aside, and from then until its bucket is
-drained while the candidate's F lies two fine buckets or more after the
-earliest F read from that bucket (section 3.3), cand_valid is 0 and the
-candidate stays loaded. A grant that arrives in the first 4 cycles pops
-it, and cand_valid returns with the same cand_seq once the hold ends.
+While the order hold behind a set-aside drain keeps the candidate back
+(section 3.3), cand_valid is 0 and the candidate stays loaded. A grant
+that arrives in the first 4 cycles pops it, and cand_valid returns with
+the same cand_seq once the hold ends.
 
 A bank withdraws its candidate when it is stale or when a drain needs its
 bucket. It lowers cand_valid, waits 4 cycles for any grant still in flight,
