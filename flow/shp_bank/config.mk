@@ -32,9 +32,10 @@ export SHP_UTILIZATION    = 0.62
 export SHP_MACRO_HALO     = 2.0
 export SHP_ROW_HALO       = 2.0
 export SHP_TABLE_CHANNEL  = 10.0
-# A channel of 8.0 gave an outline of 26,706 um2 against the 26,700
-# allowed; 7.8 takes the core one row pair lower.
-export SHP_HEAD_CHANNEL   = 7.8
+# The outline must stay within the 26,700 um2 allowed. With the 8,794 um2
+# of cells of release 1.5 the core needs 286.2 row pairs at a channel of
+# 7.8 um (26,706 um2), and 285.2 at 7.2 um, one pair lower.
+export SHP_HEAD_CHANNEL   = 7.2
 export SHP_READ_BAND_DENSITY = 0
 
 
@@ -120,8 +121,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(SHP_SCRIPTS)/route_layers.tcl
 # sign-off's own extraction may add to this level's own figure.
 export PRE_FILLCELL_TCL     = $(SHP_SCRIPTS)/eco.tcl
 # The repair's hold buffers before the tables cost up to 6 ps of setup
-# once rerouted, so the bank keeps 6 ps of setup in hand here.
-export SHP_ECO_SETUP_MARGIN = 6
+# once rerouted, and sign-off read the first layout of release 1.5 at
+# +3.1 ps of setup where OpenSTA on the flow's extraction read +6.7 ps, so
+# the bank keeps 10 ps of setup in hand here.
+export SHP_ECO_SETUP_MARGIN = 10
 export SHP_ECO_HOLD_MARGIN  = 5
 # Sign-off read the input ev_data[17] 0.7 ps short of hold where OpenSTA
 # on the flow's extraction read it 1.5 ps over (commit fc49d9f), and a
@@ -129,14 +132,19 @@ export SHP_ECO_HOLD_MARGIN  = 5
 # a hold limit get slower cells instead, each kept only where every end
 # behind it keeps 15 ps of setup. This step read ev_data[4] at 12.1 ps of
 # hold on the layout of run r22, where the hand-off views read -0.01 ps at
-# the slow corner and sign-off +0.87 ps, so the limit is 16 ps.
-export SHP_ECO_INPUT_HOLD   = 16
+# the slow corner and sign-off +0.87 ps. A limit of 16 ps left the inputs
+# vt[2] and vt[18] at 2.4 and 2.6 ps of setup behind swapped cells on the
+# layout of release 1.5, where sign-off had read inputs 3.6 ps shorter of
+# setup than this step, so the limit is 8 ps.
+export SHP_ECO_INPUT_HOLD   = 8
 export SHP_ECO_INPUT_SETUP  = 15
 export SHP_ECO_SLEW_MARGIN  = 20
 # The layout tool's extraction read the wire of ev_data[9] 9% lighter than
 # sign-off's, and the path into its register 4.5 ps faster (run r09), so
-# every input under 15 ps of setup has its buffer moved onto its pin.
-export SHP_ECO_PORT_MARGIN  = 15
+# every input under 25 ps of setup has its buffer moved onto its pin. At
+# 15 ps the input vt[11] kept its buffer beside the register, behind 28 ps
+# of wire from the pin, and 2.9 ps of setup on the layout of release 1.5.
+export SHP_ECO_PORT_MARGIN  = 25
 # Sign-off read 16 scan enable pins up to 47 ps over the slew limit, on a
 # tree that the repairs could not see under case analysis.
 export SHP_ECO_SCAN_FREE    = 1
