@@ -108,7 +108,9 @@ export SHP_EDGE_BIAS_shp_selector = -4
 export SHP_EDGE_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export SHP_EDGE_GATE_SINKS = 8
 export SHP_EDGE_DELAY_CELL = BUFx2_ASAP7_75t_L
-export SHP_EDGE_STEP       = 20
+# Gate delays stop within half a step of their aim. At 20 ps a gate of the
+# responses stood 37 ps ahead of the bank register it captures once routed.
+export SHP_EDGE_STEP       = 10
 
 # Tree nets into the partitions at the plain routing rule
 export SHP_PLAIN_PARTITION_CLOCKS = 1
