@@ -134,17 +134,21 @@ export SHP_ECO_HOLD_MARGIN  = 5
 # hold on the layout of run r22, where the hand-off views read -0.01 ps at
 # the slow corner and sign-off +0.87 ps. A limit of 16 ps left the inputs
 # vt[2] and vt[18] at 2.4 and 2.6 ps of setup behind swapped cells on the
-# layout of release 1.5, where sign-off had read inputs 3.6 ps shorter of
-# setup than this step, so the limit is 8 ps.
-export SHP_ECO_INPUT_HOLD   = 8
-export SHP_ECO_INPUT_SETUP  = 15
+# layout of release 1.5, and at 8 ps sign-off read ev_data[37] 0.9 ps
+# short of setup behind its swapped buffer, where this step read 5.8 ps in
+# hand. The limit is 4 ps, and a swap is kept only where 20 ps of setup
+# stay behind it.
+export SHP_ECO_INPUT_HOLD   = 4
+export SHP_ECO_INPUT_SETUP  = 20
 export SHP_ECO_SLEW_MARGIN  = 20
 # The layout tool's extraction read the wire of ev_data[9] 9% lighter than
 # sign-off's, and the path into its register 4.5 ps faster (run r09), so
-# every input under 25 ps of setup has its buffer moved onto its pin. At
+# every input under 40 ps of setup has its buffer moved onto its pin. At
 # 15 ps the input vt[11] kept its buffer beside the register, behind 28 ps
-# of wire from the pin, and 2.9 ps of setup on the layout of release 1.5.
-export SHP_ECO_PORT_MARGIN  = 25
+# of wire from the pin, and 2.9 ps of setup on the layout of release 1.5,
+# and at 25 ps ev_data[37] kept it behind 34 ps of wire, where sign-off
+# read it 0.9 ps short of setup.
+export SHP_ECO_PORT_MARGIN  = 40
 # Sign-off read 16 scan enable pins up to 47 ps over the slew limit, on a
 # tree that the repairs could not see under case analysis.
 export SHP_ECO_SCAN_FREE    = 1
