@@ -291,12 +291,14 @@ M8, M9   not used                                power, M9 power pins
 9 Deviations and open items
 ===========================
 
-The RTL of main is that of release 1.4 (commit 7ce1c9f). It builds the
+The RTL of main is that of release 1.5 (commit 293736c). It builds the
 advance rules of the Lenzburg-SHP Shaper Specification, sections 2.4 to
-2.8, with the line track. In its release run r23 both partitions give
-SIGNOFF PASS on it, and the top, whose run was repeated after its record
-of power was renewed, gives SIGNOFF PASS in that repeat (r23b). The functional items below stay open,
-each with its bench run:
+2.8, with the line track, and the order hold behind a set-aside drain of
+section 3.3, which keeps one departure in 3 cycles at line rate with 256
+backlogged tunnels in each bank. In run r24 both partitions give SIGNOFF
+PASS on the layouts of release 1.5. The top is not signed off on them,
+and the views of section 6 are those of release 1.4 until it is. The
+functional items below stay open, each with its bench run:
 
 - Where every departure needs a jump, the other tunnels get less than
   1/W, and no lowest share is guaranteed (specification, section 2.1,
@@ -305,6 +307,14 @@ each with its bench run:
 - Behind a long drain a tunnel of a later passed bucket is filed some 20
   cycles after V passes its bucket, so V can be up to about two fine
   buckets past it (drain_eligibility).
+- Behind a set-aside drain the bank holds later buckets' tunnels against
+  an estimate of the unread rest taken from the tunnels read, so a tunnel
+  of the rest whose L x W is smaller than every one read can be overtaken
+  (specification, section 3.3; setaside_rest_order, where 25 of 30 later
+  tunnels leave before the first of the rest).
+- Beyond line rate with 16 tunnels in each bank the departure interval
+  lies within about 1% of 3 cycles, and some draws exceed it
+  (beyond_line_rate at seeds 2 and 4, 3.009 cycles).
 - A write of W that reaches a bank 7 cycles after the previous register
   event, after a reset of the register port alone, can meet the previous
   write's table write still pending (design review L2).
@@ -334,13 +344,12 @@ and the bench run that measures it:
 Other open items:
 
 - The clock skew between the launch and capture registers of a path
-  across a partition edge reaches 51.4 ps at the slow corner in run r22
-  of release 1.4 (25.8 ps at the fast one; release 1.3, run r21: 31.4 and
-  20.4 ps) against 20.8 ps, and the bank's own port skew reaches 23.3 ps
-  there (r21: 13.1 ps). In r21 the worst pairs ended at the clock gates
-  of the top's statistics counters and responses, and without them the
-  skew read 21.6 ps; in r22 it reads 51.4 ps without them too. The
-  block is therefore not signed off.
+  across a partition edge reaches 27.1 ps early and 31.4 ps late at the
+  slow corner on the layout of release 1.5 (13.4 and 18.3 ps at the fast
+  one), by flat timing on the flow's results, against 20.8 ps. The worst
+  pairs end at the clock gates of the top's statistics counters and
+  responses and at the registers behind them. The block is therefore not
+  signed off.
 - The final DEF keeps the keep-out's M1 to M7 obstruction, but the LEF
   obstructs M1 to M9 over the whole outline, the keep-out included, so
   the monitor cannot yet be placed from the abstract (r13 as in r10).

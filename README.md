@@ -13,30 +13,79 @@ queue-manager interface, the crossbar and event queues, the register port on
 its own clock, and the reset distribution. The design is built in ASAP7 for
 1.2 GHz at the SS corner, with 48 SRAM macros and BUCKETS = 1,024.
 
-![Final layout of the top of release 1.4 (runs r22 and r23, the same final DEFs): banks blue, selector green, top-level cells violet, table and head memories orange and yellow](runs/pictures/r22/shp_top_final.png)
+![Final layout of the top of release 1.5 (the layout of commit 5c2f244): banks blue, selector green, top-level cells violet, table and head memories orange and yellow](runs/pictures/r24/shp_top_final.png)
 
-**Status: not signed off.** Main holds release 1.4, whose RTL (commit
-7ce1c9f) mends the drain order behind a set-aside drain and the share of
-a tunnel beside one limited by its round trip at long queue-manager
-latencies (design review C1 to C3). Its release run r23, `make signoff`
-from a clean checkout of commit ee76eb5 with an empty build folder and no
-record renewal, gives SIGNOFF PASS at shp_bank and shp_selector. The
-top's run failed its record check on one figure, the top's power, which
-run r22 had recorded from a run without the partitions' (10.98 mW against
-553.3 mW); with that figure renewed alone (commit 703dab3), the top's
-whole run repeated on r23's build gives SIGNOFF PASS (30 passed, record 27 of 27; run r23b). Scan shift (12, 8 and
-61 chains), the four-state RTL and netlist runs, flat timing (setup +32.7
-ps, hold +9.2 ps) and the hand-off views pass. Four of the project's own
-targets miss: the clock skew at the partition edges (boundary_skew, 51.4
-ps at the slow corner against 20.8 ps; 31.4 ps in release 1.3), the
-bank's port skew (23.3 ps against 20.8 ps, new with this layout), and
-the selector's starting utilization (71.6% against the plan's 68% within
-2 points) with its floorplan check, so `make signoff` ends "signoff
-failed: shp_top targets"; see the record `runs/run23_release.rst`. The
-open items stand in `signoff/pending` and in the section on what is open
-below. Releases 1.3 (commit 50db6bb, run r21), 1.2 (commit 79ef4ea, run
-r15), 1.1 (commit ba7c81d, run r14b) and 1.0 (commit 6041680, run r11)
-stay described below with their rebuild recipes.
+**Status: not signed off.** Main holds release 1.5. Its RTL (commits
+04cf12d and 293736c) keeps line rate behind the bank's drain-order hold,
+and its layout settings (up to commit 5c2f244) lay every level out again.
+In run r24 the sign-off command gives SIGNOFF PASS at shp_selector and
+shp_bank on their final layouts. The top has not been signed off on this
+layout: its sign-off run had not ended when these figures were written
+(record `runs/run24_release.rst`). Scan shift, the four-state runs and
+the hand-off views have not been run on this layout. By the flow's own
+results, flat timing meets setup and hold, and the boundary skew reads
+27.1 ps early and 31.4 ps late at the slow corner against 20.8 ps, which
+is worse than the 27.3 ps of release 1.2 on the late side. The open items
+are in `signoff/pending` and in the section on what is open below.
+Releases 1.4 (commit ee76eb5, run r23), 1.3 (commit 50db6bb, run r21),
+1.2 (commit 79ef4ea, run r15), 1.1 (commit ba7c81d, run r14b) and 1.0
+(commit 6041680, run r11) stay described below with their rebuild
+recipes.
+
+## Release 1.5
+
+| | |
+|---|---|
+| Release | 1.5 |
+| Commit | 5c2f244 (RTL of 293736c, layout settings of ca6b211, beaa614, 210a2bc, 7120064, 28a0039, 71c3dfe and 5c2f244) |
+| Runs | r24: the sign-off command with `--record` on each partition, on the layouts of commit 5c2f244 (bank) and 7120064 (selector, whose settings and netlist did not change after it), record `runs/run24_release.rst` |
+| Verdicts | SIGNOFF PASS at shp_selector (27 passed) and shp_bank; shp_top not signed off |
+| Hand-off views | not built on this layout |
+
+Release 1.5 mends the throughput that the order hold of release 1.4 cost
+where banks hold many backlogged tunnels, keeps the order of release 1.4
+behind a set-aside drain, and lays every level out again against the
+layout targets that release 1.4 missed.
+
+| Fault | Mend | Cases | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|
+| The order hold kept each bank's candidate back while a drain was set aside or had read no tunnel, so crowded banks fell behind line rate | the hold applies only to a candidate whose S lies after the set-aside bucket, against an estimate of the unread rest (the least F less S offset read), and ends at the bucket's last read; where it holds the presented candidate while the drain is set aside, the two drains change places once (specification, section 3.3) | line_rate_rounds, beyond_line_rate (make bench-throughput-runs) | 3.280 cycles a departure, CREDIT up to 41,333 bytes; 3.027, 3.038 and 3.021 | 3.000, CREDIT at most 1,166 bytes; 2.985, 2.973 and 2.974 (seed 1) |
+
+The order runs setaside_order, drain_row_order, c2_drain_order and
+c1_resumed_drain pass on release 1.5 as on release 1.4. The estimate
+of the unread rest can be wrong where the tunnels read first have a
+larger L x W than the rest: in setaside_rest_order 25 of 30 later
+tunnels leave before the first of the rest, where behind a drain in list
+order none does (specification, section 3.3). beyond_line_rate misses at
+seeds 2 and 4 (3.009 cycles in its second phase), and over 26 drawn cases
+of 14 to 16 tunnels a bank at seed 1 two read 3.005 and 3.012 cycles,
+where the RTL of release 1.4 with the hold tied off reads at most 3.001
+on the same draws.
+
+The figures below come from run r24's sign-off runs of the partitions
+and, where a row says so, from the flow's own results (OpenSTA on the
+flow's extraction, and flat timing and target scripts on the flow's
+results, not on sign-off's).
+
+| Target | Specification | Release 1.5 | Release 1.4 (r23) | State |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns | bank +1.5 ps, selector +13.2 ps (r24); top +66.8 ps and flat +13.1 ps by the flow | +1.3, +5.4, +94.2; flat +32.7 | partitions met, top not signed off |
+| Hold at SS and FF | 8 ps uncertainty | bank +5.2 ps, selector +6.7 ps (r24); top +9.5 ps and flat +7.6 ps by the flow | +0.9, +9.2, +9.2; flat +9.2 | partitions met, top not signed off |
+| Throughput, banks spread | one departure per 3 cycles | workload 2.646 cycles, wide 2.911 (selector's bench check in r24, seed 1); line_rate_rounds 3.000, beyond_line_rate 2.985 / 2.973 / 2.974 (seed 1) | 2.682, 2.928; 3.280; 3.027 / 3.038 / 3.021 | met at seed 1; beyond_line_rate misses at seeds 2 and 4 |
+| Outline | top at most 136,000 um2, bank 26,700, selector 7,400 | bank 26,613 um2, selector 7,385 um2 (r24); top 135,804 um2 by the flow | 26,613, 7,190, 135,805 | met |
+| Starting utilization | banks 62%, selector 68%, within 2 points | selector 69.6% by the flow's target script | 71.6% | met |
+| Port skew of the partitions | at most 20.8 ps | bank 12.6 ps slow, 9.3 ps fast; selector 16.5 ps, 8.8 ps, by the flow's target script | 23.3, 10.0; 13.4 | met |
+| Clock skew at partition edges, per path | at most 20.8 ps | slow capture early 27.1 ps, late 31.4 ps (without clock gates 21.3, 31.4); fast 13.4, 18.3 ps (1,538 pairs), by flat timing on the flow's results | 40.8, 51.4; 25.8, 18.3 | open, listed |
+| Bank hand-off views, hold | meet hold | not built on this layout | -0.01 ps at the slow corner | open |
+| Mutants, bank | 26 of 30 and 14 of 20 | 26 and 18 with the extra benches, 24 and 18 by its own bench (continuous integration on 0e6902d); survivors 2, 11, 16, 23, 92 and 97 | 24 / 19 by its own bench | bank below the bar by its own bench |
+| Mutants, selector | 26 of 30 and 14 of 20 | 28 and 18 with the extra benches, 26 and 16 by its own bench (r24) | 26 / 16 by its own bench | met |
+| Coverage, selector | 90% of lines and branches | 100% and 100% (r24) | 100 / 100 | met |
+
+Listed misses (`signoff/pending`):
+
+| Item | Figure | Limit or rule |
+|---|---|---|
+| boundary_skew | slow capture early 27.1 ps, late 31.4 ps; fast 13.4 ps, 18.3 ps (flow's results) | at most 20.8 ps |
 
 ## Release 1.4
 
@@ -478,57 +527,53 @@ release carries the open items above.
 
 Closed on main: the RTL of every unit at full size with the paced advance
 of virtual time and its line track, and the self-checking bench (every run
-of the design's lists and every review run passes, among them the cases
-of the scheduling faults of releases 1.2 and 1.3), the rules of two reads of
-the advance (design review, sections 7 and 8) each with its bench run or
-model case, review cases R1, E1, E2, R2 and R3 and the held release, the
-jump bound of a shaping candidate, the drain order behind a set-aside
-drain and the share beside a tunnel limited by its round trip at any
-queue-manager latency (design review C1 to C3, release 1.4), synthesis
-with equivalence to the RTL, SIGNOFF PASS of every level of release
-1.4 in release run r23 (the top in its repeated run r23b) and of release
-1.3 in release run r21, and in r21
-flat timing under the memories' 10% derate, scan shift of all 81 chains,
-the four-state RTL and netlist runs of every level, the static drop of
-each partition and the top within the split and summed, and the port
-skew of both partitions. The throughput target holds at the full tunnel count
-(wide run 2.928 cycles a departure in r23's bench check). Releases 1.3 (commit 50db6bb, run
-r21), 1.2 (commit 79ef4ea, run r15), 1.1 (commit ba7c81d, run r14b) and
-1.0 (commit 6041680, run r11) each give SIGNOFF PASS at every level with
-flat timing met; none is signed off, since each carries the
-boundary_skew miss.
+of the design's lists, every review run and both throughput runs pass at
+seed 1, among them the cases of the scheduling faults of releases 1.2 to
+1.4), the rules of two reads of the advance (design review, sections 7
+and 8) each with its bench run or model case, review cases R1, E1, E2, R2
+and R3 and the held release, the jump bound of a shaping candidate, the
+drain order behind a set-aside drain and the share beside a tunnel limited
+by its round trip at any queue-manager latency (design review C1 to C3),
+line rate behind the drain-order hold (release 1.5), synthesis with
+equivalence to the RTL, SIGNOFF PASS of both partitions of release 1.5
+in run r24, with their port skew, outlines and the selector's starting
+utilization within their targets, and SIGNOFF PASS of every level of
+release 1.4 (run r23, the top in r23b) and of release 1.3 (run r21).
+Releases 1.4 to 1.0 each give SIGNOFF PASS at every level with flat
+timing met; none is signed off, since each carries listed misses.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The bank's hand-off views read its hold at the slow corner at -0.01 ps
-  where sign-off reads +0.87 ps (within the views' tolerance of 2.5 ps):
-  an integrator timing with the views sees a hold miss at input ev_data[4]
-  unless the bank keeps more hold in hand.
-- The bank's port skew, 23.3 ps at the slow corner in r22 and r23 against 20.8 ps
-  (13.1 ps in release 1.3), new with the bank's new layout. Read from
-  r22's final DEF and arrivals: four input registers of V and of the
-  intake, 55 to 100 um into the core, hang from two late branches of the
-  tree and are clocked at 312.9 to 319.6 ps, against 296.3 to 311.6 ps for the other 271;
-  without them the spread is 15.3 ps (signoff/pending). Not mended.
-
-- Clock skew at the partition edges, per crossing path: 51.4 ps at the
-  slow corner in runs r22 and r23 (release 1.3, run r21: 31.4 ps), 25.8 ps at the
-  fast corner, against 20.8 ps. Five attempts are recorded: four in
-  `runs/run10_closure.rst`, section 5, and `runs/run11_release.rst`,
-  section 4, and the designed tree of release 1.2 in
-  `runs/run15_release.rst`.
-- The selector's starting utilization, 71.6% against the plan's 68%
-  within 2 points, and its floorplan check: its 27,462 synthesized cells
-  do not fit the outline of 7,200 um2 at 68% (run r22).
-- The F order behind a set-aside drain rests on the earliest F that the
-  drain has read from the set-aside bucket, which stands for the unread
-  rest: a tunnel of that bucket whose F is earlier than every F read can
-  still be overtaken after the resume, as behind any drain in list order
-  (specification, section 3.3).
+- The top of release 1.5 is not signed off: its sign-off run on the
+  layout of commit 5c2f244 had not ended when this was written, and flat
+  timing, scan shift, the four-state runs, the target checks and the
+  hand-off views have not been run on sign-off's results of this layout.
+  The bank's hold in its hand-off views (-0.01 ps at the slow corner in
+  release 1.4) has therefore not been read again.
+- Clock skew at the partition edges, per crossing path: 27.1 ps early and
+  31.4 ps late at the slow corner by flat timing on the flow's results of
+  release 1.5, 13.4 and 18.3 ps at the fast corner, against 20.8 ps; the
+  late side is worse than the 27.3 ps of release 1.2. The worst pairs run
+  from a bank's responses and statistics into the top's clock gates and
+  the registers behind them, which stand about 50 ps apart once routed.
+  The attempts are recorded in `runs/run10_closure.rst`, section 5,
+  `runs/run11_release.rst`, section 4, `runs/run15_release.rst` and
+  `runs/run24_release.rst`.
+- Throughput beyond line rate: beyond_line_rate misses at seeds 2 and 4
+  (3.009 cycles a departure in its second phase), and 2 of 26 drawn cases
+  of 16 tunnels a bank read 3.005 and 3.012 cycles at seed 1. The RTL of
+  release 1.4 with the order hold tied off reads up to 3.001 on the same
+  draws, so the margin at 16 tunnels a bank is small with or without the
+  hold.
+- The F order behind a set-aside drain rests on an estimate of the unread
+  rest taken from the tunnels read: a tunnel of the rest whose L x W is
+  smaller than every one read can be overtaken by later buckets'
+  tunnels, 25 of 30 of them in setaside_rest_order (specification,
+  section 3.3). Where the drains change places, the later bucket's rest
+  waits for the set-aside bucket's end.
 - Behind a long drain a tunnel of a later passed bucket is filed some 20
   cycles after V passes its bucket, so V can be up to about two fine
-  buckets past it (drain_eligibility: 1,952 byte times past the bucket's
-  end, where one fine bucket is 1,024).
+  buckets past it (drain_eligibility).
 - L2: a write of W that reaches a bank 7 cycles after the previous
   register event, after a reset of the register port alone, can meet the
   previous write's table write still pending (design review, section 3).
@@ -536,23 +581,41 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   1/W: e1_every_jump gives them 14 or 15 of the 16 frames owed (13
   needed) at every seed 1 to 16, and no lowest share is guaranteed
   (specification, section 2.1; design review W5).
+- v3_passed_held misses at seed 2 (3 of 7 departures within 2,000 cycles
+  after the paced tunnel, limit 12 cycles between two) on release 1.5 and
+  on release 1.4 alike; the review runs play seed 1.
 - The models of the specification have no line track and no reload at
   the pop of the last tunnel of DF, so their figures in sections 2.8 and
   4 are those of the older rules.
 - Synthesis before layout: the bank reads -67.1 ps, the selector -48.1
   ps and the top -26.2 ps at SS in r22 against the aim of about 42 ps of
-  margin, though all meet setup after layout.
-- Routing: the bank's global route ends with an overflow of 68 in r22
-  (the router has no fault).
+  margin, though all meet setup after layout; not read again on release
+  1.5.
+- Routing: the bank's global route ends with an overflow of 40 on release
+  1.5 (the router has no fault).
 - The layout flow lays a level out again from its floorplan when the
   content of its netlist, constraints, settings file (`flow/*/config.mk`),
   the layout's scripts (`flow/scripts/*.tcl`), its thread count or the
   partitions' views change, whichever stage the change belongs to; a
   restart from a later stage is by hand
   (`make -f flow/flow.mk flow-restart-LEVEL FLOW_FROM=route`).
-- Mutants, by each design's own bench alone: bank 24 of 30 and 19 of 20 (run r23), below the bar of 26 over all modules that binds in the release mode (survivors 2, 11, 16 and 23, in the bank controller's event interlock, claim compare and drain states, each a change of timing or of order within a bucket that no rule at the ports fixes, record of run r20); the bank's control mutant 91 takes the reset term out of the clear of the order bound, which the drain's idle state, reached in every reset, clears one cycle later while the order hold is clear: tests/proofs/order_bound_reset proves that no port shows it (make mutant-proofs), and the sign-off command's own check counts it as equivalent in r23; selector 26 and 16 (runs r22 and r23, where the drift case of passed_slots kills survivor 97, pace_first stuck at 0). Survivors
-  still open, among them selector 90 and 95, are listed with their
-  reasons in the record of run r17.
+- Mutants, by each design's own bench alone: bank 24 of 30 and 18 of 20
+  on release 1.5 (continuous integration on commit 0e6902d), below the bar
+  of 26 over all modules that binds in the release mode. The survivors 2,
+  11, 16 and 23 lie in the bank controller's event interlock, claim
+  compare and drain states, each a change of timing or of order within a
+  bucket that no rule at the ports fixes (record of run r20). Control
+  survivor 92 takes the reset term out of the clear of the order hold and
+  bound, and tests/proofs/order_bound_reset proves that no port of the
+  controller shows it after the first cycle of a reset (make
+  mutant-proofs). Control survivor 97 lets the drain's head read proceed
+  on another wheel's free port; the record `runs/run25_drain_head_mutant.rst`
+  argues that the drain never finds its own port taken in its head step,
+  which a monitor saw in no run, but this is not proved. Selector 26 and
+  16 by its own bench (r24). Survivors still open, among them selector 90
+  and 95, are listed with their reasons in the record of run r17.
+- The bench's design lists took 58 s (bank) and 67 s (selector) of
+  simulation in r24, against the 40 s that the sign-off command notes.
 
 ## RTL freeze
 
