@@ -2112,8 +2112,8 @@ nearest pair of rows that keeps the area, so that a mirrored bank keeps
 its rail order. The selector's die is 3.60 um narrower than the spine,
 which leaves a gap of 1.80 um on each side (section 10.2), so its core
 width is fixed at 71.28 um, and its height holds its cells at the
-level's setting, 68% up to release 1.2, 69.5% in release 1.3 and 70% from
-release 1.4. Every
+level's setting, 68% up to release 1.2, 69.5% in release 1.3, 70% in
+release 1.4 and 68% from release 1.5. Every
 level keeps a margin of two rows (0.54 um) between core and die.
 
 The outlines of main are those of run r13, `make signoff` of commit
@@ -2146,10 +2146,22 @@ of 26,706 um2 against its 26,700 um2, and with channels of 7.8 um its core
 is one row pair lower. The top's die grows by that pair on each side of
 the channel.
 
+Release 1.5 (run r24) is laid out again at every level. The selector's
+limit is now 7,400 um2, so its 4,904.4 um2 of cells are placed at the
+plan's 68% (core 71.28 x 100.98 um, die 7,385 um2), and the floorplan
+check reads a starting utilization of 69.6%. The drain swap brings the
+bank to 8,793.5 um2 of cells at floorplan, which with head pin channels
+of 7.8 um needs 286.2 row pairs of core and a die of 26,706 um2; with
+channels of 7.2 um it needs 285.2 and keeps the die of release 1.4. The
+top's die is unchanged.
+
 ============  ======  ===============  ===============  ===============  =========
 Level         Run     Cells at         Core (um)        Die (um)         Die area
                       floorplan (um2)                                    (um2)
 ============  ======  ===============  ===============  ===============  =========
+shp_bank      r24     8,793.5          170.64 x 153.90  171.72 x 154.98  26,613
+shp_selector  r24     4,904.4          71.28 x 100.98   72.36 x 102.06   7,385
+shp_top       r24     1,639.9          419.47 x 321.84  420.55 x 322.92  135,805
 shp_bank      r22     8,741.4          170.64 x 153.90  171.72 x 154.98  26,613
 shp_selector  r22     4,904.4          71.28 x 98.28    72.36 x 99.36    7,190
 shp_top       r22     1,639.9          419.47 x 321.84  420.55 x 322.92  135,805
