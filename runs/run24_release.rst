@@ -94,13 +94,21 @@ Figure                                shp_bank             shp_selector
 Verdict                               SIGNOFF PASS         SIGNOFF PASS
 Setup / hold slack                    +1.5 / +5.2 ps       +13.2 / +6.7 ps
 Die area                              26,613 um2           7,385 um2
-Synthesized / placed cells            53,662 / see below   27,462 / 33,018
+Synthesized / placed cells            53,662 / 64,782      27,462 / 33,018
 Port skew, slow / fast (flow)         12.6 / 9.3 ps        16.5 / 8.8 ps
 Starting utilization (flow)           61.7%                69.6%
-Mutants, all / control                see below            28 / 18 (own 26 / 16)
-Coverage, lines / branches            see below            100% / 100%
+Mutants, all / control                26 / 18 (own 24/18)  28 / 18 (own 26 / 16)
+Coverage, lines / branches            99.2% / 98.6%        100% / 100%
 Workload / wide interval (bench)      2.646 cycles         2.646 / 2.911 cycles
+Power (TT) / static drop              135.9 mW / 0.35%     8.6 mW / 0.31%
 ====================================  ===================  ===================
+
+The bank's survivors are 2, 11, 16 and 23 over all modules, as in
+release 1.4, and 92 and 97 among the control mutants. 92 is the reset
+term of the order hold's clear, which tests/proofs/order_bound_reset
+covers; 97 is argued in the record of run r25. The bank's bench lists
+took 69 s and the selector's 67 s of simulation. The sign-off lines are
+in runs/signoff/r24.
 
 The throughput runs (make bench-throughput-runs, seed 1) give 3.000
 cycles a departure at line rate with CREDIT at most 1,166 bytes, and

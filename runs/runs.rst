@@ -82,4 +82,6 @@ r22    shp_top       sign-off    +94.2     0.0        +9.2    2         0      4
 r23    shp_bank      sign-off    +1.3      0.0        +0.9    68        0      171.72 x 154.98    run23_release
 r23    shp_selector  sign-off    +5.4      0.0        +9.2    0         0      72.36 x 99.36      run23_release
 r23    shp_top       sign-off    +94.2     0.0        +9.2    2         0      420.55 x 322.92    run23_release
+r24    shp_selector  sign-off    +13.2     0.0        +6.7    0         0      72.36 x 102.06     run24_release
+r24    shp_bank      sign-off    +1.5      0.0        +5.2    40        0      171.72 x 154.98    run24_release
 =====  ============  ==========  ========  =========  ======  ========  =====  =================  ===================

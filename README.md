@@ -39,7 +39,7 @@ recipes.
 | Release | 1.5 |
 | Commit | 5c2f244 (RTL of 293736c, layout settings of ca6b211, beaa614, 210a2bc, 7120064, 28a0039, 71c3dfe and 5c2f244) |
 | Runs | r24: the sign-off command with `--record` on each partition, on the layouts of commit 5c2f244 (bank) and 7120064 (selector, whose settings and netlist did not change after it), record `runs/run24_release.rst` |
-| Verdicts | SIGNOFF PASS at shp_selector (27 passed) and shp_bank; shp_top not signed off |
+| Verdicts | SIGNOFF PASS at shp_selector (27 passed) and shp_bank (28 passed), each with its record renewed; shp_top not signed off |
 | Hand-off views | not built on this layout |
 
 Release 1.5 mends the throughput that the order hold of release 1.4 cost
@@ -77,7 +77,10 @@ results, not on sign-off's).
 | Port skew of the partitions | at most 20.8 ps | bank 12.6 ps slow, 9.3 ps fast; selector 16.5 ps, 8.8 ps, by the flow's target script | 23.3, 10.0; 13.4 | met |
 | Clock skew at partition edges, per path | at most 20.8 ps | slow capture early 27.1 ps, late 31.4 ps (without clock gates 21.3, 31.4); fast 13.4, 18.3 ps (1,538 pairs), by flat timing on the flow's results | 40.8, 51.4; 25.8, 18.3 | open, listed |
 | Bank hand-off views, hold | meet hold | not built on this layout | -0.01 ps at the slow corner | open |
-| Mutants, bank | 26 of 30 and 14 of 20 | 26 and 18 with the extra benches, 24 and 18 by its own bench (continuous integration on 0e6902d); survivors 2, 11, 16, 23, 92 and 97 | 24 / 19 by its own bench | bank below the bar by its own bench |
+| Mutants, bank | 26 of 30 and 14 of 20 | 26 and 18 with the extra benches, 24 and 18 by its own bench (r24); survivors 2, 11, 16, 23, 92 and 97 | 24 / 19 by its own bench | bank below the bar by its own bench |
+| Coverage, bank | 90% of lines and branches | 99.2% and 98.6% (r24) | 99.2 / 98.2 | met |
+| Static drop, partitions | 0.6% per rail | bank 0.35%, selector 0.31% (r24) | 0.46%, 0.25% | met |
+| Power (TT) | reported | bank 135.9 mW, selector 8.6 mW (r24) | 135.6, 8.7 | reported |
 | Mutants, selector | 26 of 30 and 14 of 20 | 28 and 18 with the extra benches, 26 and 16 by its own bench (r24) | 26 / 16 by its own bench | met |
 | Coverage, selector | 90% of lines and branches | 100% and 100% (r24) | 100 / 100 | met |
 
@@ -614,7 +617,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   which a monitor saw in no run, but this is not proved. Selector 26 and
   16 by its own bench (r24). Survivors still open, among them selector 90
   and 95, are listed with their reasons in the record of run r17.
-- The bench's design lists took 58 s (bank) and 67 s (selector) of
+- The bench's design lists took 69 s (bank) and 67 s (selector) of
   simulation in r24, against the 40 s that the sign-off command notes.
 
 ## RTL freeze
