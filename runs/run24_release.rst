@@ -110,6 +110,11 @@ covers; 97 is argued in the record of run r25. The bank's bench lists
 took 69 s and the selector's 67 s of simulation. The sign-off lines are
 in runs/signoff/r24.
 
+Scan shift (make scan-shift) passes on the final netlists of every level
+of this layout, 12, 8 and 61 chains, and the four-state runs (make
+four-state) pass on the RTL and the final netlist of every level, 400
+cycles after reset.
+
 The throughput runs (make bench-throughput-runs, seed 1) give 3.000
 cycles a departure at line rate with CREDIT at most 1,166 bytes, and
 2.985, 2.973 and 2.974 cycles beyond it; at seeds 2 and 4 the second
@@ -123,8 +128,10 @@ phase beyond line rate reads 3.009 cycles.
   were stopped and the bank laid out again.
 - Boundary skew misses at the slow corner, and its late side is worse
   than the 27.3 ps of release 1.2.
-- Flat timing, scan shift, the four-state runs, the target checks and
-  the hand-off views on sign-off's results of this layout: see section 4.
+- The top's sign-off run, started at 22:43 UTC after the bank's passed,
+  had not ended when this record was written, so flat timing, the target
+  checks and the top's hand-off views on sign-off's results were not run.
+  Its figures above come from the flow's own results.
 - Continuous integration on commit 0e6902d passed 16 of 17 steps; its
   top mutant check was stopped by hand while the release runs were being
   stopped, so mutant-checks failed, and it was not run again.

@@ -21,8 +21,10 @@ and its layout settings (up to commit 5c2f244) lay every level out again.
 In run r24 the sign-off command gives SIGNOFF PASS at shp_selector and
 shp_bank on their final layouts. The top has not been signed off on this
 layout: its sign-off run had not ended when these figures were written
-(record `runs/run24_release.rst`). Scan shift, the four-state runs and
-the hand-off views have not been run on this layout. By the flow's own
+(record `runs/run24_release.rst`). Scan shift (12, 8 and 61 chains) and
+the four-state RTL and netlist runs pass on the final netlists of every
+level; flat timing on sign-off's results and the hand-off views of the
+top have not been run on this layout. By the flow's own
 results, flat timing meets setup and hold, and the boundary skew reads
 27.1 ps early and 31.4 ps late at the slow corner against 20.8 ps, which
 is worse than the 27.3 ps of release 1.2 on the late side. The open items
@@ -549,8 +551,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 
 - The top of release 1.5 is not signed off: its sign-off run on the
   layout of commit 5c2f244 had not ended when this was written, and flat
-  timing, scan shift, the four-state runs, the target checks and the
-  hand-off views have not been run on sign-off's results of this layout.
+  timing, the target checks and the top's hand-off views have not been
+  run on sign-off's results of this layout (scan shift and the four-state
+  runs pass on its final netlists).
   The bank's hold in its hand-off views (-0.01 ps at the slow corner in
   release 1.4) has therefore not been read again.
 - Clock skew at the partition edges, per crossing path: 27.1 ps early and
