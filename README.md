@@ -42,7 +42,7 @@ recipes.
 | Commit | 5c2f244 (RTL of 293736c, layout settings of ca6b211, beaa614, 210a2bc, 7120064, 28a0039, 71c3dfe and 5c2f244) |
 | Runs | r24: the sign-off command with `--record` on each partition, on the layouts of commit 5c2f244 (bank) and 7120064 (selector, whose settings and netlist did not change after it), record `runs/run24_release.rst` |
 | Verdicts | SIGNOFF PASS at shp_selector (27 passed) and shp_bank (28 passed), each with its record renewed; shp_top not signed off |
-| Hand-off views | not built on this layout |
+| Hand-off views | the bank's built on this layout, each worst slack within 2.01 ps of sign-off's (tolerance 2.5 ps); the selector's and the top's not |
 
 Release 1.5 mends the throughput that the order hold of release 1.4 cost
 where banks hold many backlogged tunnels, keeps the order of release 1.4
@@ -78,7 +78,7 @@ results, not on sign-off's).
 | Starting utilization | banks 62%, selector 68%, within 2 points | selector 69.6% by the flow's target script | 71.6% | met |
 | Port skew of the partitions | at most 20.8 ps | bank 12.6 ps slow, 9.3 ps fast; selector 16.5 ps, 8.8 ps, by the flow's target script | 23.3, 10.0; 13.4 | met |
 | Clock skew at partition edges, per path | at most 20.8 ps | slow capture early 27.1 ps, late 31.4 ps (without clock gates 21.3, 31.4); fast 13.4, 18.3 ps (1,538 pairs), by flat timing on the flow's results | 40.8, 51.4; 25.8, 18.3 | open, listed |
-| Bank hand-off views, hold | meet hold | not built on this layout | -0.01 ps at the slow corner | open |
+| Bank hand-off views, hold | meet hold | +3.8 ps slow, +4.4 typical, +5.6 fast in the views (sign-off +5.2, +6.4, +6.9); setup +0.15 ps slow in the views against +1.5 at sign-off (make -f flow/flow.mk flow-views-shp_bank) | -0.01 ps at the slow corner | met |
 | Mutants, bank | 26 of 30 and 14 of 20 | 26 and 18 with the extra benches, 24 and 18 by its own bench (r24); survivors 2, 11, 16, 23, 92 and 97 | 24 / 19 by its own bench | bank below the bar by its own bench |
 | Coverage, bank | 90% of lines and branches | 99.2% and 98.6% (r24) | 99.2 / 98.2 | met |
 | Static drop, partitions | 0.6% per rail | bank 0.35%, selector 0.31% (r24) | 0.46%, 0.25% | met |
@@ -553,9 +553,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   layout of commit 5c2f244 had not ended when this was written, and flat
   timing, the target checks and the top's hand-off views have not been
   run on sign-off's results of this layout (scan shift and the four-state
-  runs pass on its final netlists).
-  The bank's hold in its hand-off views (-0.01 ps at the slow corner in
-  release 1.4) has therefore not been read again.
+  runs pass on its final netlists). The selector's hand-off views were
+  not finished either. The bank's views read hold +3.8 ps and setup +0.15
+  ps at the slow corner, within 2.01 ps of its sign-off run.
 - Clock skew at the partition edges, per crossing path: 27.1 ps early and
   31.4 ps late at the slow corner by flat timing on the flow's results of
   release 1.5, 13.4 and 18.3 ps at the fast corner, against 20.8 ps; the
